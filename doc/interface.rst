@@ -1,0 +1,361 @@
+Haro-RAST interface
+===================
+
+This page gives what you can see at the ports and registers of the two levels, ``haro_rast`` (the
+macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times). Bit
+layouts of records and results, and every arithmetic rule, are in the specification.
+
+Every handshake in this page is valid/ready: a transfer completes on a rising edge of its clock
+where both valid and ready are high. Once valid is high it stays high, with the data unchanged,
+until the transfer completes. Ready may change at any time.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - south
+     - 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``core_rst_n``
+     - in
+     - south
+     - asynchronous, active low, synchronized inside
+   * - ``apb_clk``
+     - in
+     - south
+     - 100 MHz, asynchronous to ``core_clk``
+   * - ``apb_rst_n``
+     - in
+     - south
+     - asynchronous, active low, synchronized inside
+   * - ``splat_in_valid``
+     - in
+     - west
+     - a beat is offered
+   * - ``splat_in_ready``
+     - out
+     - west
+     - the beat is taken
+   * - ``splat_in_first``
+     - in
+     - west
+     - the beat is a bin header
+   * - ``splat_in_last``
+     - in
+     - west
+     - the beat is the last of its bin (the header itself for an empty list)
+   * - ``splat_in_data[255:0]``
+     - in
+     - west
+     - header or splat record
+   * - ``result_valid``
+     - out
+     - east
+     - a pixel result is offered
+   * - ``result_ready``
+     - in
+     - east
+     - the frame writer takes it
+   * - ``result_last``
+     - out
+     - east
+     - the beat is pixel 255 of its bin
+   * - ``result_data[127:0]``
+     - out
+     - east
+     - pixel result
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - south
+     - APB3 control, on ``apb_clk``
+   * - ``apb_paddr[11:0]``
+     - in
+     - south
+     - byte address
+   * - ``apb_pwdata[31:0]``
+     - in
+     - south
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - south
+     - read data, valid in the access phase while ``apb_pready`` is high
+   * - ``apb_pready``
+     - out
+     - south
+     - high in the access phase, low while the APB domain is in reset
+   * - ``apb_pslverr``
+     - out
+     - south
+     - error on an unmapped address
+   * - ``scan_en``
+     - in
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[16:0]``
+     - in
+     - south
+     - chain inputs: 0 to 15 on ``core_clk``, 16 on ``apb_clk``
+   * - ``scan_out[16:0]``
+     - out
+     - south
+     - chain outputs
+
+Splat input
+~~~~~~~~~~~
+
+A bin is sent as one header beat, with ``splat_in_first`` high, followed by its records in
+front-to-back order. ``splat_in_last`` is high on the last beat of the bin, which is the header
+itself when the list is empty. The header holds ``bin_x`` in bits 7:0 and ``bin_y`` in bits 15:8,
+and its other bits are ignored.
+
+``splat_in_first`` is read only while the block waits for a header. A beat taken while it waits,
+with ``splat_in_first`` low, is discarded, so after a core reset that cut a list short the rest of
+that list is dropped until the next header arrives. ``splat_in_first`` on a beat inside an open
+list is ignored, and that beat is stored as a record.
+
+Records past the 256th of a list are taken and dropped. The bin is then rendered with its first
+256 records and ``ERROR.LIST_OVERFLOW`` is set.
+
+A header is taken only when one of the two list buffers is free and ``CTRL.ENABLE`` (as seen in
+the core domain) is 1. While no list is open and either condition fails, ``splat_in_ready`` is low.
+Once a header has been taken, records are taken at one per cycle until the list ends.
+
+Results
+~~~~~~~
+
+Each bin gives 256 result beats, pixel index 0 to 255 in order, with ``result_last`` on pixel 255.
+Bins leave in the order their headers were taken. ``result_valid`` can stay low for any number of
+cycles between beats, and the block holds a beat until ``result_ready`` takes it.
+
+APB
+~~~
+
+The slave follows APB3 with no wait states: every access phase has ``apb_pready`` high, except
+while the APB domain is in reset, when ``apb_pready`` is low and no transfer completes. An
+address that is not listed below, or that is not a multiple of 4, completes with
+``apb_pslverr`` high, read data 0 and no effect.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 66
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - bits 31:16 are 0x4852, bits 7:0 are ``NUM_TILES``, other bits 0
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 ``ENABLE``, reset 1. When 0, no further header is taken; lists and bins already taken
+       are rendered and sent
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - bit 0 ``IDLE``, bit 1 ``STOPPED``, bits 3:2 list buffer 1:0 holds a list, bits 5:4 result
+       buffer 1:0 holds results
+   * - 0x00C
+     - ``BIN_COUNT``
+     - RO
+     - bits 15:0 count the bins whose last result beat has been sent, modulo 65536
+   * - 0x010
+     - ``ERROR``
+     - W1C
+     - bit 0 ``LIST_OVERFLOW``, set when a list had more than 256 records
+
+Writes to read-only registers complete without error and change nothing. Bits not listed read 0
+and ignore writes.
+
+``IDLE`` is 1 when no list is open or held, no group is running and no result is held.
+``STOPPED`` is 1 when ``ENABLE`` has reached the core as 0 and the core is idle at the same time.
+Before you reset the core or stop ``core_clk``, clear ``ENABLE`` and wait for ``STOPPED``: a bin
+whose header was taken in the cycles before ``ENABLE`` reached the core keeps ``STOPPED`` at 0 until
+its last result beat has been sent. ``IDLE`` alone can read 1 for up to three ``apb_clk`` cycles after
+such a header was taken.
+
+Every status bit crosses from the core through its own two-stage synchronizer, so bits read in one
+access can come from different core cycles. ``BIN_COUNT`` crosses as a Gray code and never reads a
+value that the core's count did not hold.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - An overflow and a write of 1 to ``ERROR.LIST_OVERFLOW`` in the same ``apb_clk`` cycle
+     - the bit stays 1
+   * - A write of 0 to ``CTRL.ENABLE`` while a header is being taken
+     - the header is taken and its bin is rendered; ``STOPPED`` stays 0 until it has been sent
+   * - A header offered while both list buffers are held
+     - it waits with ``splat_in_ready`` low until the older buffer is released
+   * - A new bin while both result buffers hold results
+     - the bin does not start until one result buffer has been drained
+   * - A core reset while a bin is being received, rendered or sent
+     - every list, group and result in the core is dropped; no further beat of them is sent
+   * - An APB access during a core reset
+     - completes as usual; ``STATUS`` shows the reset values, ``BIN_COUNT`` holds its last value
+       until two ``apb_clk`` cycles after the core has left reset, then reads 0
+   * - An APB reset alone
+     - ``CTRL.ENABLE`` returns to 1 and ``ERROR`` to 0; the core goes on, and ``BIN_COUNT`` reads the
+       core's count once the reset ends
+
+Resets
+------
+
+Both resets are asynchronous inputs, synchronized by three flip-flops into their own domain, and
+then act synchronously. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - reset
+     - minimum assertion
+     - effect at the ports
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is longer
+     - ``splat_in_ready`` and ``result_valid`` are low from the fourth ``core_clk`` rising edge after
+       ``core_rst_n`` falls until the reset has ended. A transfer that completes before then is dropped
+       by the reset. After ``core_rst_n`` rises, ``splat_in_ready`` can rise from the twelfth
+       ``core_clk`` edge on.
+   * - ``apb_rst_n``
+     - 4 ``apb_clk`` cycles
+     - ``apb_pready`` is low from the fourth ``apb_clk`` rising edge after ``apb_rst_n`` falls until the
+       third edge after it rises. An access phase that ends before then completes and its write is
+       then lost to the reset.
+
+A core reset alone sets no error and tears no count: the APB side holds ``BIN_COUNT`` and reloads its
+overflow reference while the core is in reset and for two ``apb_clk`` cycles after. An APB reset alone
+leaves the core running.
+
+Tile ports
+----------
+
+The tile has one clock, ``core_clk``, and a synchronous reset, ``rst_n``, driven by the top's reset
+pipeline. Every input except ``res_ready`` goes straight into a register at the pin, and every output
+comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - west
+     - clock
+   * - ``rst_n``
+     - in
+     - west
+     - synchronous reset, active low
+   * - ``rec_valid``
+     - in
+     - west
+     - a record beat is on the broadcast
+   * - ``rec_beat[1:0]``
+     - in
+     - west
+     - beat number 0 to 3
+   * - ``rec_data[63:0]``
+     - in
+     - west
+     - beat b carries record bits 64b+63 to 64b
+   * - ``rec_start``, ``rec_end``, ``rec_null``
+     - in
+     - west
+     - group start, group end, null record; read on beat 0
+   * - ``rec_bank``, ``rec_tag``
+     - in
+     - west
+     - pixel bank of the record's group and its use tag; read on beat 0
+   * - ``pix_quad[5:0]``, ``pix_active``
+     - in
+     - west
+     - the tile's quad in the group, and whether it has one; read on beat 0 of a start record
+   * - ``grp_done[1:0]``
+     - out
+     - west
+     - bank b: every pixel of its latest group has stopped
+   * - ``grp_tag[1:0]``
+     - out
+     - west
+     - bank b: the use tag of the group that ``grp_done[b]`` describes
+   * - ``res_valid``
+     - out
+     - east
+     - a pixel result is offered
+   * - ``res_ready``
+     - in
+     - east
+     - the collector takes it
+   * - ``res_bank``, ``res_slot[1:0]``
+     - out
+     - east
+     - bank and slot (pixel of the quad) of the result
+   * - ``res_data[91:0]``
+     - out
+     - east
+     - result bits 91:0 of the result beat (colors, normal, depth, final T)
+   * - ``scan_en``
+     - in
+     - west
+     - scan shift enable
+   * - ``scan_in[3:0]``
+     - in
+     - west
+     - chain inputs
+   * - ``scan_out[3:0]``
+     - out
+     - east
+     - chain outputs
+
+Broadcast
+~~~~~~~~~
+
+Records arrive on a fixed grid of four cycles. A grid slot carries the four beats of one record on
+consecutive cycles, with ``rec_beat`` counting 0 to 3, or nothing, with ``rec_valid`` low for all four
+cycles. Flags are read on beat 0. A record with ``rec_start`` opens a group on bank ``rec_bank``:
+the tile then resets that bank's four pixels, takes ``pix_quad`` and ``pix_active`` for it, and records
+``rec_tag``. A record with ``rec_end`` closes it. One record can carry both. A null record
+(``rec_null`` high) changes no pixel, and its data beats are ignored.
+
+Quad q covers the pixels (2(q mod 8) + dx, 2(q div 8) + dy) of the bin, and slot k = 2dy + dx.
+
+Group status
+~~~~~~~~~~~~
+
+``grp_done[b]`` is 1 while all four pixels of bank b have stopped (final T below the threshold) in
+the group whose tag ``grp_tag[b]`` shows. ``grp_tag[b]`` takes a group's tag no earlier than the cycle
+after all four pixels of the bank have been reset for that group, so the pair (``grp_done[b]``,
+``grp_tag[b]``) never shows done with a new tag from an old group. An inactive tile reports nothing
+useful on these ports and the top ignores them.
+
+Results from the tile
+~~~~~~~~~~~~~~~~~~~~~
+
+After a group's end record has passed the accumulators of all four slots, the tile offers the four
+results of that bank, slot 0 first. Results of two banks leave in the order their groups ended.
+An inactive tile never raises ``res_valid``. The top decides when a bank can start a new group: it
+counts four results from every active tile.

@@ -1,0 +1,400 @@
+Haro-RAST specification
+=======================
+
+Haro-RAST renders 16x16-pixel screen bins of 2D Gaussian surfels. An upstream binning unit sends each
+bin as a header and a front-to-back list of up to 256 splat records. The macro stores the list in one
+of two list buffers and replays it once for each pixel group through ``NUM_TILES`` identical pixel
+tiles (8 in this build). A tile holds one quad (2x2 pixels) of the group and retires one pixel-splat
+pair per cycle, interleaving its four pixels cycle by cycle. The 256 results of a bin are collected
+in one of two result buffers and sent to the frame writer in pixel order. Everything except the APB
+register block runs on ``core_clk`` at 1.0 GHz.
+
+Ports, registers and reset behaviour at the ports are in the interface description. The Python
+reference model (``model/haro_model.py``) implements every rule of the Arithmetic section and is the
+reference for bit-exact results.
+
+Formats
+-------
+
+Splat record
+~~~~~~~~~~~~
+
+A record is 256 bits, sent to the tiles as four 64-bit beats, so its fields are ordered by when a tile
+needs them. Plane coefficients are signed 16-bit mantissas. They share the record's exponent, which
+cancels in u and v and scales only the depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - bits
+     - field
+     - bits
+     - field
+   * - 15:0
+     - plane W, x coefficient ``Aw``
+     - 143:128
+     - plane V, x coefficient ``Av``
+   * - 31:16
+     - plane W, y coefficient ``Bw``
+     - 159:144
+     - plane V, y coefficient ``Bv``
+   * - 47:32
+     - plane W, constant ``Cw``
+     - 175:160
+     - plane V, constant ``Cv``
+   * - 55:48
+     - exponent ``E`` (signed)
+     - 183:176
+     - color B
+   * - 63:56
+     - opacity ``o`` (unsigned)
+     - 191:184
+     - normal X
+   * - 79:64
+     - plane U, x coefficient ``Au``
+     - 207:192
+     - depth, u coefficient ``du``
+   * - 95:80
+     - plane U, y coefficient ``Bu``
+     - 223:208
+     - depth, v coefficient ``dv``
+   * - 111:96
+     - plane U, constant ``Cu``
+     - 239:224
+     - depth, constant ``d0``
+   * - 119:112
+     - color R
+     - 247:240
+     - normal Y
+   * - 127:120
+     - color G
+     - 255:248
+     - normal Z
+
+Colors and normal components are unsigned 8-bit values. A normal component n in [-1, 1] is sent as
+round(127.5 (n + 1)), as in a normal map.
+
+The plane constants refer to the bin's top-left corner, in screen pixels: the plane P is
+P(x, y) = A (x + 0.5) + B (y + 0.5) + C at the centre of pixel (x, y) of the bin, with x and y from 0 to
+15. The bin's position (``bin_x``, ``bin_y``) only labels the results. This keeps the constants small
+and leaves the mantissas their full range for the gradients of narrow surfels far from the screen's
+origin.
+
+Result beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - 9:0, 19:10, 29:20
+     - color R, G, B, unsigned 8.2 fixed point (value 4c for color c)
+   * - 39:30, 49:40, 59:50
+     - normal X, Y, Z, same scale as color
+   * - 75:60
+     - depth, 16-bit unsigned
+   * - 91:76
+     - final transmittance T, 65535 for 1.0
+   * - 99:92
+     - pixel index 16y + x
+   * - 107:100
+     - ``bin_x``
+   * - 115:108
+     - ``bin_y``
+   * - 127:116
+     - zero
+
+A tile's ``res_data[91:0]`` carries bits 91:0 of the beat.
+
+Arithmetic
+----------
+
+Every product is exact unless a shift is shown, and every right shift is arithmetic (it rounds toward
+minus infinity). The pixel centre is (x + 0.5, y + 0.5), and each plane is evaluated doubled so that it
+stays an integer.
+
+Plane evaluation
+~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   W2 = Aw (2x + 1) + Bw (2y + 1) + 2 Cw        (23-bit signed)
+   U2 = Au (2x + 1) + Bu (2y + 1) + 2 Cu
+   V2 = Av (2x + 1) + Bv (2y + 1) + 2 Cv
+
+A pair with W2 at or below zero contributes nothing: the pixel's ray meets the disk's plane behind the
+viewer, or not at all.
+
+Reciprocal
+~~~~~~~~~~
+
+W2 is normalized to a 16-bit mantissa M with its top bit set, keeping the leading-one position s (0 to
+21). Bits below the mantissa are dropped.
+
+.. code-block:: text
+
+   s     = position of the leading one of W2
+   M     = W2 << (15 - s)   if s <= 15,   else W2 >> (s - 15)
+   R0    = SEED[M[14:7]],   SEED[i] = floor(2^25 / (513 + 2i))      (256 entries, Q0.16)
+   E     = 2^32 - M R0                                               (Q1.31)
+   R1    = min((R0 (E >> 14)) >> 15, 2^18 - 1)                       (Q0.18)
+
+The seed is 1/m at the middle of each of 256 intervals of m = M / 2^15, and the Newton step
+R0 (2 - m R0) brings the relative error of R1 against 2^s / W2 below 3e-5 over every W2.
+
+Intersection
+~~~~~~~~~~~~
+
+.. code-block:: text
+
+   u = sat16((U2 R1) >> (6 + s))        (signed Q3.12, so u = U / W)
+   v = sat16((V2 R1) >> (6 + s))
+
+sat16 saturates to the signed 16-bit range, so any |u| of 8 or more falls outside the three-sigma disk.
+
+Radius and Gaussian
+~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   r2 = u^2 + v^2                              (Q6.24)
+   pair contributes nothing if r2 > 9 * 2^24   (beyond three sigma)
+   i  = r2 >> 22,   f = (r2 >> 14) mod 256
+   G  = EXPV[i] - ((EXPS[i] f) >> 8)           (Q0.16)
+
+The table holds the Gaussian exp(-q) at q = r2 / 2 = i / 8 for 64 entries, of which entries 0 to 36 are
+reachable:
+
+.. code-block:: text
+
+   EXPV[i] = min(65535, floor(65536 exp(-i / 8) + 0.5))
+   EXPS[i] = EXPV'[i] - EXPV'[i + 1],   with EXPV' the same formula without the min
+
+Alpha
+~~~~~
+
+.. code-block:: text
+
+   alpha = min((G o) >> 8, 64880)          (Q0.16; 64880 = floor(0.99 * 2^16))
+   pair contributes nothing if alpha < 258
+
+An opacity byte o stands for o / 256. The threshold is exact: alpha / 2^16 < 1/255 holds for
+alpha <= 257 and fails for 258.
+
+Depth
+~~~~~
+
+Depth is evaluated over the disk, because only 1/z, not z, is linear in screen space:
+
+.. code-block:: text
+
+   D = d0 * 2^12 + du u + dv v                 (in units of 2^-12 of a mantissa step)
+   z = clamp(floor(D * 2^(E - 12)), 0, 65535)
+
+Transmittance and accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T is an unsigned 16-bit fraction, and 1.0 is held as 65535. Each pixel starts a group with T = 65535 and
+all accumulators at zero. For each contributing pair, in list order:
+
+.. code-block:: text
+
+   w      = (T alpha) >> 16
+   T_next = T - w
+   if T_next < 8:     the pixel stops; this pair is not composited and T keeps its value
+   else:              T = T_next
+                      color[c]  += w * color_c,  normal[c] += w * normal_c,  depth += w * z
+
+8 is 2^-13 in this format. A stopped pixel ignores every later record of its list. The pixel also stops
+when its list ends. A color or normal accumulator stays below 2^24 and the depth accumulator below 2^32.
+
+Output rounding
+~~~~~~~~~~~~~~~
+
+Colors and normal components are the accumulator divided by 2^14, and depth the accumulator divided by
+2^16, each rounded half to even. T is sent as held.
+
+Throughput and latency
+----------------------
+
+A group of L records occupies a tile for 4L cycles, and a bin takes ceil(64 / ``NUM_TILES``) groups, so
+a bin of 64 records takes 2,048 cycles at 8 tiles, and about 2,100 with its start and drain. Consecutive
+groups and consecutive bins follow each other with no idle grid slot when their banks and buffers are
+free. The sustained rate is 1000 x pairs / (``NUM_TILES`` x cycles), measured by the testbench's workload
+run over 16 bins of 64 records without early termination, from the first record taken to the last result
+beat. It must be at least 970.
+
+With 6 or 7 tiles the last group of a bin is partial and the idle tiles cost 3.0% or 8.6% of the rate,
+so only 8 tiles meet the rate.
+
+A record reaches the accumulators of the last pixel of a tile's quad at most 30 cycles after its first
+beat enters the tile.
+
+Pixel groups and flow control
+-----------------------------
+
+Quads are numbered 0 to 63 in raster order. Quad q covers the pixels (2(q mod 8) + dx, 2(q div 8) + dy),
+and its slot k = 2dy + dx is the pixel that the tile handles in cycle k of each grid slot. Group g gives
+tile t quad g ``NUM_TILES`` + t. A tile whose quad would be 64 or more is inactive for that group: it offers
+no result and never holds the group up.
+
+The broadcast runs on a fixed grid of four cycles. Each grid slot carries one record as four beats, a null
+record, or nothing, and the feeder waits only in whole grid slots. The first record of a group carries the
+start flag, the group's pixel bank and the bank's use tag, and each tile takes its quad with it. The last
+record carries the end flag. An empty list is one null record with both flags.
+
+Each tile keeps two pixel banks, and groups alternate banks so that group g + 1 starts while group g
+drains. The result collector counts the results of each group and frees its bank after four results from
+every active tile. The bin scheduler starts a group only when its bank is free, and starts a bin only when
+its list is complete and its result buffer is empty. It ends a group early when every active tile reports
+``grp_done`` with the tag of the bank's latest start, by closing the group with a null record carrying the
+end flag. Records already in flight change nothing, because their pixels have stopped. The tag makes sure
+that status left from a bank's previous group, or from an idle bank after reset, never ends a group.
+
+A list buffer is released once its bin's last record slot has been read. A result buffer is full after 256
+writes and free after its 256th output beat. An SRAM is never read and written in the same cycle.
+
+Tile pipeline
+-------------
+
+Cycle 0 is beat 0 of a record in the tile's input register, and beats 1 to 3 follow in cycles 1 to 3.
+Slot k reads plane W at cycle 1 + k, U at 2 + k and V at 3 + k, and carries U and V down its own pipeline
+until the reciprocal is ready. Fields that are needed late (exponent, opacity, colors, normal and depth
+coefficients) wait in a record delay line that steps once per grid slot, and a tap read at a phase that
+straddles a step has a register of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - stage
+     - cycles
+     - work
+   * - input and record latch
+     - 2
+     - pin registers, fields latched as beats arrive
+   * - plane evaluation
+     - 2
+     - W, then U and V, at the slot's pixel
+   * - reciprocal
+     - 5
+     - normalize, seed, Newton step
+   * - intersection
+     - 2
+     - u and v
+   * - radius
+     - 2
+     - squares, sum, three-sigma test
+   * - Gaussian
+     - 3
+     - table and interpolation
+   * - alpha
+     - 2
+     - opacity product, clamp, 1/255 test
+   * - transmittance
+     - 4
+     - T alpha, new T, stop test, write back; the recurrence closes in exactly these 4 cycles
+   * - accumulation
+     - 2
+     - weight times colors, normal and depth, added into the slot's bank
+
+Depth is evaluated from u and v in parallel with the radius, Gaussian and alpha stages.
+
+Memories
+--------
+
+Six ``sram_256x128`` wrappers around the kit's ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge
+on M4, M1 to M4 blocked, typical timing view only): four list SRAMs and two result SRAMs. List buffer b
+keeps record bits 127:0 in ``u_list_lo[b]`` and bits 255:128 in ``u_list_hi[b]``, at the record's index.
+Read data is valid only in the cycle after a read with ``ce_in`` high and is captured there. A write and a
+read of one SRAM never share a cycle, because each buffer is either filling or in use. The kit's
+simulation model ORs a write into the old word, so the testbench and sign-off use the project's own model
+(``sim/fakeram_256x128.v``). Power analysis counts 2.5 mW for each SRAM at one access per cycle.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - clock
+     - functional
+     - scan shift
+     - reaches
+   * - ``core_clk``
+     - 1.0 GHz
+     - 100 MHz
+     - the top's logic, the SRAMs and every tile's clock pin
+   * - ``apb_clk``
+     - 100 MHz
+     - 100 MHz
+     - ``apb_regs`` and the APB side of its synchronizers
+
+The two clocks are asynchronous. The top's clock tree balances its own flops against the tiles' internal
+latency taken from their timing views, and the SRAM clock pins hang on the register tree, not on a macro
+tree of their own. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% on-chip
+variation. Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast
+corners for hold.
+
+Crossings
+~~~~~~~~~
+
+Each crossing is bounded by a maximum delay of one ``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - signal
+     - direction
+     - scheme
+   * - ``ENABLE``
+     - APB to core
+     - level, ``sync_2ff``
+   * - core in reset
+     - core to APB
+     - level, ``sync_2ff``
+   * - ``STATUS`` bits
+     - core to APB
+     - levels, one ``sync_2ff`` each
+   * - ``BIN_COUNT``
+     - core to APB
+     - 16-bit Gray counter, one ``sync_2ff`` per bit
+   * - ``LIST_OVERFLOW``
+     - core to APB
+     - toggle, one flip per overflowed bin, ``sync_2ff``
+
+An overflowed bin holds at least 257 records, so toggle edges are at least 257 core cycles apart and
+BIN_COUNT steps at least 256 core cycles apart, well beyond two ``apb_clk`` cycles. The core-side toggle
+is not reset. The APB side loads its reference from the synchronizer output while its own domain or the
+core is in reset and for two ``apb_clk`` cycles after the core leaves reset, and holds ``BIN_COUNT`` over
+the same cycles, so a reset of either domain alone sets no false error and shows no torn count.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are asynchronous at the pins and active low. Each passes a three-stage
+synchronizer of plain flops in its own domain, because no scan flop of the kit has an asynchronous reset.
+``reset_pipe`` then gives registered copies to each region of the top and to each tile's ``rst_n``. Every
+reset acts synchronously, so both clocks must run while either reset is asserted. Only control state is
+reset. Datapath registers are qualified by valid bits. The enable of every clock gate over reset registers
+includes its domain's synchronized reset, so that reset values load.
+
+The minimum assertion of ``core_rst_n`` is 64 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is
+longer. It covers the synchronizer, the reset pipeline, the 30-cycle tile pipeline and the two
+``apb_clk`` cycles that the APB side needs to see the core in reset. The minimum assertion of
+``apb_rst_n`` is 4 ``apb_clk`` cycles. Latencies at the ports are in the interface description.
+
+Test
+----
+
+Every flop is a scan flop. Chains stay within one clock domain, so no lockup latch is needed. The tile
+has four chains. The top has 17: chains 0 to 15 on ``core_clk`` each pass through two tile chains and a
+share of the top's own flops, and chain 16 holds the APB domain. No chain exceeds 2,500 flops. In shift
+mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Clock gates, with their test enable on
+``scan_en``, sit on the record latch and delay line, on each bank and slot's accumulators, on the SRAM
+capture registers and on the APB registers.
