@@ -1,0 +1,102 @@
+{
+  "top": "haro_rast",
+  "files": [
+    "rtl/rast_tables_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/tile_alpha.sv",
+    "rtl/tile_broadcast.sv",
+    "rtl/tile_composite.sv",
+    "rtl/tile_delay.sv",
+    "rtl/tile_depth.sv",
+    "rtl/tile_gauss.sv",
+    "rtl/tile_intersect.sv",
+    "rtl/tile_plane.sv",
+    "rtl/tile_radius.sv",
+    "rtl/tile_recip.sv",
+    "rtl/tile_result.sv",
+    "rtl/tile_transmit.sv",
+    "rtl/rast_tile.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_pipe.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/splat_in.sv",
+    "rtl/list_buf.sv",
+    "rtl/bin_sched.sv",
+    "rtl/rec_feed.sv",
+    "rtl/channel_stage.sv",
+    "rtl/res_collect.sv",
+    "rtl/res_out.sv",
+    "rtl/apb_regs.sv",
+    "rtl/haro_rast.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "haro_rast_tb",
+    "files": [
+      "tb/haro_rast_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=early",
+      "+test=lengths",
+      "+test=short",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=apb",
+      "+test=enable"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/haro_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "rast_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/haro_rast/setup.tcl",
+    "sdc": [
+      "constraints/haro_rast/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

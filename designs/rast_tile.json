@@ -1,0 +1,89 @@
+{
+  "top": "rast_tile",
+  "files": [
+    "rtl/rast_tables_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/tile_alpha.sv",
+    "rtl/tile_broadcast.sv",
+    "rtl/tile_composite.sv",
+    "rtl/tile_delay.sv",
+    "rtl/tile_depth.sv",
+    "rtl/tile_gauss.sv",
+    "rtl/tile_intersect.sv",
+    "rtl/tile_plane.sv",
+    "rtl/tile_radius.sv",
+    "rtl/tile_recip.sv",
+    "rtl/tile_result.sv",
+    "rtl/tile_transmit.sv",
+    "rtl/rast_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "haro_rast_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/reset_pipe.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/splat_in.sv",
+      "rtl/list_buf.sv",
+      "rtl/bin_sched.sv",
+      "rtl/rec_feed.sv",
+      "rtl/channel_stage.sv",
+      "rtl/res_collect.sv",
+      "rtl/res_out.sv",
+      "rtl/apb_regs.sv",
+      "rtl/haro_rast.sv",
+      "sim/fakeram_256x128.v",
+      "tb/haro_rast_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=early",
+      "+test=lengths",
+      "+test=short",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=apb",
+      "+test=enable"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/haro_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rast_tile/setup.tcl",
+    "sdc": [
+      "constraints/rast_tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases
+through it. A second set of cases came from a later reading of the plan and the requirements. Each row
+gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named
+by their plusargs (see ``tests/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Group status was stale when a bank was reused: at group g+2's start every tile still showed done
+       from group g, so the scheduler ended the group at once and 32 pixels got no records. After reset
+       an idle bank read as done. With empty lists bank 0 restarted while group 0's results waited, so
+       results were lost and the result buffer never filled.
+     - high
+     - The start record carries a per-bank use tag, ``grp_tag`` returns it, and the scheduler acts only
+       on done with the current tag. The collector frees a bank after four results from every active tile.
+     - ``test=short`` (back-to-back empty and one-record bins), ``test=random``, ``test=early``, all
+       bit-exact; RTL assertion that no group ends before its first record has reached every tile
+   * - DR-2
+     - The delay line stepped every 4 cycles, but separate start and end beats put 6 cycles between
+       groups, so slots near a boundary read a neighbouring record's late fields.
+     - high
+     - Fixed 4-cycle grid, start and end as flags, null records for empty and abandoned groups, own
+       registers for taps at other phases.
+     - ``test=random`` and ``test=workload`` with mixed lengths, bit-exact; RTL assertion that beats keep
+       the grid
+   * - DR-3
+     - With one latch per field, slot 3 read U after the next record had overwritten it, and slot 0 read
+       the depth plane before beat 3 arrived.
+     - high
+     - Slot k reads W at 1+k, U at 2+k, V at 3+k and carries U and V; depth is evaluated late.
+     - every multi-record run, bit-exact, with different expected values in all four pixels of a quad
+   * - DR-4
+     - At 6 tiles group 10 gave two tiles quads 64 and 65, which do not exist, and the scheduler hung or
+       results wrapped. At 6 or 7 tiles the rate is below 970.
+     - medium
+     - A tile without a quad is inactive and left out of the collector's count. Only 8 tiles meet the rate.
+     - ``scripts/sim_tiles.sh`` at 6 and 7 tiles; ``test=workload`` figure at 8
+   * - DR-5
+     - One feed point per bump reads about 2.3% of drop at the top against its 2% share.
+     - medium
+     - Each bump is modelled as feed points along the M9 straps under its 16 um pad.
+     - sign-off's ir check at the top with those sources, and at the tile
+   * - DR-6
+     - The broadcast's register stage for the two eastern columns could only sit in a channel, which
+       the floorplan rules did not allow.
+     - low
+     - The channels hold that stage and its clock branch.
+     - the floorplan check in CI
+   * - DR-7
+     - PREADY was always high, so a write just before the APB block left reset was dropped; gates whose
+       enable was the write strobe kept reset values from loading; ready and valid stayed live after
+       ``core_rst_n`` fell.
+     - medium
+     - PREADY is low during the synchronized APB reset; every gate over reset registers has the reset in
+       its enable; the interface gives each reset's latency to its ports.
+     - ``test=resets``; gate-level runs from random starts in sign-off
+   * - DR-8
+     - A reset of one domain broke the crossings: the overflow toggle and its reference disagreed after an
+       odd number of overflows, and BIN_COUNT could read a torn value.
+     - medium
+     - Each domain's reset state reaches the other; the APB side holds BIN_COUNT and reloads its reference
+       during a core reset and two cycles after.
+     - ``test=resets``
+   * - DR-9
+     - The kit's SRAM model ORs writes into the old word, so reused buffers read corrupt data.
+     - low
+     - The testbench and sign-off use the project's own model.
+     - every run that reuses all list and result buffers at least twice
+   * - DR-10
+     - A tile abstract with occupied layers bloated obstructs all of M6, leaving the top's buses a 10 um
+       channel.
+     - high
+     - The tile's abstract is written without bloating, so the band stays open.
+     - floorplan check on the tile's LEF in CI; the top's global route
+   * - DR-11
+     - One toggle per dropped record flipped twice within 2 ns, and the APB side saw nothing; a reset
+       cleared the toggle and set a false error.
+     - medium
+     - One flip per overflowed bin, the toggle is not reset, and the APB reference loads from the
+       synchronizer during either reset.
+     - ``test=lengths`` (257 and 258 records), ``test=resets``
+   * - SR-1
+     - Planes at absolute screen coordinates: a surfel 60 px wide and 1 px tall at (1400.5, 1400.5)
+       cannot hold its x gradient in a 16-bit mantissa.
+     - high
+     - Plane constants refer to the bin's corner and planes are evaluated at (x + 0.5, y + 0.5) within
+       the bin.
+     - every bit-exact run (the model and the generator use bin-relative planes)
+   * - SR-2
+     - A depth plane in screen x and y is not exact for a tilted disk (130 mm off at 2 m).
+     - medium
+     - Depth is d0 + du u + dv v over the disk, evaluated after the intersection.
+     - every bit-exact run
+   * - SR-3
+     - After a core reset in mid-list, the next record was taken as a bin header.
+     - medium
+     - ``splat_in_first`` marks a header; beats without it are discarded while a header is expected.
+     - ``test=resets``
+   * - SR-4
+     - STATUS could read idle just after ENABLE was cleared although a bin had been taken.
+     - medium
+     - ``STATUS.STOPPED`` is made in the core from the synchronized ENABLE and idle, and is the condition
+       for a reset or a clock stop.
+     - ``test=apb``

@@ -1,0 +1,38 @@
+include = "signoff/haro_rast.limits.toml"
+design = "designs/haro_rast.json"
+patience = 3
+
+[files]
+synth = "build/haro_rast/1_synth.v"
+def = "build/haro_rast/final.def"
+gds = "build/haro_rast/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/haro_rast/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/haro_rast/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "rast_tile"
+lef = "build/rast_tile/abstract/rast_tile.lef"
+gds = "build/rast_tile/final.gds"
+lib = { slow = "build/rast_tile/abstract/rast_tile_ss.lib", typical = "build/rast_tile/abstract/rast_tile_tt.lib", fast = "build/rast_tile/abstract/rast_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# Resets from the pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+reason = "asynchronous resets, each sampled by its own three-stage synchronizer"

@@ -1,0 +1,43 @@
+include = "signoff/rast_tile.limits.toml"
+design = "designs/rast_tile.json"
+
+[files]
+synth = "build/rast_tile/1_synth.v"
+def = "build/rast_tile/final.def"
+gds = "build/rast_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_tile/shift.sdc"]
+
+# Port budgets of the tile
+# Inputs arrive 550 ps after the clock and outputs may use 450 ps, so both are 550 ps of outside delay.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
