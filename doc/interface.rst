@@ -251,8 +251,11 @@ Tile ports
 ----------
 
 The tile has one clock, ``core_clk``, and a synchronous reset, ``rst_n``, driven by the top's reset
-pipeline. Every input except ``res_ready`` goes straight into a register at the pin, and every output
-comes straight from a register.
+pipeline. Every input except ``res_ready`` and ``scan_en`` goes straight into a register at the pin, and
+every output comes straight from a register. ``res_ready`` feeds a short path into the output
+registers, and ``scan_en`` drives the test enables of the clock gates. Because ``rst_n`` is registered at
+the pin, the tile is in reset from the second edge with ``rst_n`` low, and no record beat may reach the
+pins in the first cycle after ``rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +350,8 @@ Group status
 ~~~~~~~~~~~~
 
 ``grp_done[b]`` is 1 while all four pixels of bank b have stopped (final T below the threshold) in
-the group whose tag ``grp_tag[b]`` shows. ``grp_tag[b]`` takes a group's tag no earlier than the cycle
+the group whose tag ``grp_tag[b]`` shows. For a few cycles after a bank restarts, ``grp_done[b]`` can read
+0 while ``grp_tag[b]`` still shows the old group's tag. ``grp_tag[b]`` takes a group's tag no earlier than the cycle
 after all four pixels of the bank have been reset for that group, so the pair (``grp_done[b]``,
 ``grp_tag[b]``) never shows done with a new tag from an old group. An inactive tile reports nothing
 useful on these ports and the top ignores them.
@@ -357,5 +361,6 @@ Results from the tile
 
 After a group's end record has passed the accumulators of all four slots, the tile offers the four
 results of that bank, slot 0 first. Results of two banks leave in the order their groups ended.
-An inactive tile never raises ``res_valid``. The top decides when a bank can start a new group: it
+An inactive tile never raises ``res_valid``, even when the top restarts a bank while the inactive
+tile still has pairs of that bank's previous group in flight. The top decides when a bank can start a new group: it
 counts four results from every active tile.

@@ -121,7 +121,7 @@ Plane evaluation
 
 .. code-block:: text
 
-   W2 = Aw (2x + 1) + Bw (2y + 1) + 2 Cw        (23-bit signed)
+   W2 = Aw (2x + 1) + Bw (2y + 1) + 2 Cw        (22-bit signed)
    U2 = Au (2x + 1) + Bu (2y + 1) + 2 Cu
    V2 = Av (2x + 1) + Bv (2y + 1) + 2 Cv
 
@@ -132,7 +132,7 @@ Reciprocal
 ~~~~~~~~~~
 
 W2 is normalized to a 16-bit mantissa M with its top bit set, keeping the leading-one position s (0 to
-21). Bits below the mantissa are dropped.
+20). Bits below the mantissa are dropped.
 
 .. code-block:: text
 
@@ -268,40 +268,35 @@ straddles a step has a register of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 16 84
 
-   * - stage
-     - cycles
-     - work
-   * - input and record latch
-     - 2
-     - pin registers, fields latched as beats arrive
-   * - plane evaluation
-     - 2
-     - W, then U and V, at the slot's pixel
-   * - reciprocal
-     - 5
-     - normalize, seed, Newton step
-   * - intersection
-     - 2
-     - u and v
-   * - radius
-     - 2
-     - squares, sum, three-sigma test
-   * - Gaussian
-     - 3
-     - table and interpolation
-   * - alpha
-     - 2
-     - opacity product, clamp, 1/255 test
-   * - transmittance
-     - 4
-     - T alpha, new T, stop test, write back; the recurrence closes in exactly these 4 cycles
-   * - accumulation
-     - 2
-     - weight times colors, normal and depth, added into the slot's bank
+   * - cycle
+     - work, for slot 0 (slot k runs k cycles later)
+   * - 0
+     - pin registers; beats 0 to 2 are latched at cycles 1 to 4, 2 to 5 and 3 to 6
+   * - 1 to 3
+     - planes W, U and V at the slot's pixel
+   * - 2 to 5
+     - reciprocal: normalize, seed, M R0, Newton step
+   * - 6 to 8
+     - u and v: two half-products, join, shift and saturate
+   * - 9 to 10
+     - squares, then their sum and the three-sigma test
+   * - 11 to 12
+     - Gaussian table, then interpolation
+   * - 13 to 14
+     - opacity product, then clamp, 1/255 test and 1 - alpha
+   * - 14 to 17
+     - transmittance: read T, T (1 - alpha), stop test, write back; the recurrence closes in exactly
+       these 4 cycles
+   * - 18 to 19
+     - weight products, then the sums into the slot's bank
 
-Depth is evaluated from u and v in parallel with the radius, Gaussian and alpha stages.
+Slot 3 reaches its accumulators at the end of cycle 22, which leaves 8 cycles of the 30-cycle limit for
+stages that placement may add. The delay line fills at cycle 3, and three tap registers serve depth and
+exponent (cycles 9 to 12), opacity (13 to 16), and colors and normal (18 to 21).
+
+Depth is evaluated from u and v in cycles 9 to 11, alongside the radius stage, and held to cycle 18.
 
 Memories
 --------
