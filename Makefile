@@ -1,0 +1,128 @@
+# Haro-RAST build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BLOCK ?= rast_tile
+BUILD := build/$(BLOCK)
+LOGS := $(BUILD)/logs
+export FLOW_HOME ?= /opt/orfs/flow
+export BLOCK
+
+# Synthesis settings by block
+# Synthesis maps to RVT and LVT; layout repair may add SLVT.
+SYNTH_VTS := RVT LVT
+SYNTH_EFFORT := 2
+KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
+resets_rast_tile := rst_n
+resets_haro_rast := core_rst_n apb_rst_n
+macro_libs_haro_rast := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib
+macro_lefs_haro_rast := $(KIT_VIEWS)/lef/fakeram_256x128.lef
+blackboxes_haro_rast := rast_tile
+
+# Packages are read first; the modules below the top are found by name in RTL_DIR.
+RTL_DIR ?= rtl
+SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(RTL_DIR)/$(BLOCK).sv
+SYNTH_SETTINGS := $(SYNTH_VTS) $(SYNTH_EFFORT) $(resets_$(BLOCK)) $(blackboxes_$(BLOCK)) $(SYNTH_SOURCES)
+SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(wildcard constraints/$(BLOCK)/*.sdc) \
+	tools/synth.tcl tools/tools.mk flow/lib/kit.tcl $(SDC_HELPER_DIR)/sdc.tcl $(macro_libs_$(BLOCK)) $(macro_lefs_$(BLOCK))
+
+# Inputs of every layout stage
+LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER_DIR)/sdc.tcl \
+	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk
+stage_name = $(word 2,$(subst _, ,$(1)))
+TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
+
+.PHONY: FORCE synth floorplan pdn place cts route vt-shares check-floorplan \
+	test-check-floorplan ci-flow clean-block
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the hash of the inputs' contents, the settings and the
+# tool versions changes, so a stage is redone for a changed input and not for a new date.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(BLOCK) $(basename $(@F)): inputs changed"; fi
+endef
+
+# Run a stage with its log and time
+# $(1) stage, $(2) input, $(3) command
+define run_stage
+	@mkdir -p $(LOGS)
+	@echo "$(BLOCK) $(1): running"
+	@start=$$(date +%s); \
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$@ STAGE_DIR=$(BUILD) $(3) 2>&1 | tee $(LOGS)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt
+endef
+
+# Synthesis
+$(BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	$(call run_stage,1_synth,,SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+		SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_SDC=constraints/$(BLOCK)/func.sdc \
+		SYNTH_RESETS="$(resets_$(BLOCK))" SYNTH_BLACKBOXES="$(blackboxes_$(BLOCK))" \
+		SYNTH_MACRO_LIBS="$(macro_libs_$(BLOCK))" SYNTH_MACRO_LEFS="$(macro_lefs_$(BLOCK))" \
+		SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(call synthesize,$(THREADS)))
+
+# Layout stages, generic for every block
+define layout_stage
+$(BUILD)/$(1).stamp: $(2) FORCE
+	$$(call stamp,$(2) flow/$(BLOCK)/$(call stage_name,$(1)).tcl $(LAYOUT_COMMON))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(call run_stage,$(1),$(2),$$(call layout,flow/$(BLOCK)/$(call stage_name,$(1)).tcl))
+endef
+$(eval $(call layout_stage,2_floorplan,$(BUILD)/1_synth.v))
+$(eval $(call layout_stage,3_pdn,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_place,$(BUILD)/3_pdn.odb))
+$(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb))
+$(eval $(call layout_stage,6_route,$(BUILD)/5_cts.odb))
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+
+# Vt shares of a stage's database
+VT_STAGE ?= 4_place
+vt-shares: $(BUILD)/$(VT_STAGE).odb
+	CHECK_DB=$< $(call layout,scripts/vt_shares.tcl)
+
+# Floorplan and scan check of the placed database
+check-floorplan: $(BUILD)/4_place.odb
+	CHECK_DB=$< $(call layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The check must fail on each bad case, for the reason that the case names
+FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+test-check-floorplan: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/cases
+	@for case in $(FLOORPLAN_CASES); do \
+		name=$$(basename $$case .tcl); \
+		expected=$$(sed -n 's/^# Fails: //p' $$case); \
+		echo "Case $$name: expecting FAIL $$expected"; \
+		CHECK_DB=$< CASE_DB=$(BUILD)/cases/$$name.odb $(call layout,$$case) > $(BUILD)/cases/$$name.log 2>&1; \
+		if CHECK_DB=$(BUILD)/cases/$$name.odb $(call layout,scripts/check_floorplan.tcl) >> $(BUILD)/cases/$$name.log 2>&1; then \
+			echo "Case $$name: the check passed a bad database"; exit 1; \
+		fi; \
+		if ! grep -q "^FAIL $$expected " $(BUILD)/cases/$$name.log; then \
+			echo "Case $$name: the check failed, but not on $$expected"; exit 1; \
+		fi; \
+		echo "Case $$name: failed as expected"; \
+	done
+
+# Flow through placement for CI
+ci-flow:
+	$(MAKE) BLOCK=rast_tile place
+	$(MAKE) BLOCK=rast_tile check-floorplan
+	$(MAKE) BLOCK=rast_tile test-check-floorplan
+
+clean-block:
+	rm -rf $(BUILD)

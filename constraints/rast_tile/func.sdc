@@ -1,0 +1,13 @@
+# Tile constraints, functional mode
+
+# core_clk at 1.0 GHz
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable held low
+# In functional mode the top ties scan_en to 0, so the scan muxes and the clock gates' test
+# inputs carry no functional path.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/rast_tile/interface.sdc

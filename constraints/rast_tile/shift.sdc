@@ -1,0 +1,13 @@
+# Tile constraints, scan shift mode
+
+# core_clk at 100 MHz
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable held high
+# During shift the top holds scan_en at 1, so every flop loads its scan input and every
+# clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/rast_tile/interface.sdc

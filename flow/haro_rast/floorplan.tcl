@@ -1,0 +1,189 @@
+# Top floorplan
+
+source [file join flow haro_rast setup.tcl]
+
+# Read the netlist
+read_verilog $::env(STAGE_INPUT)
+link_design $block
+read_constraints $func_sdc
+print_vt_shares synthesis
+
+# Swap every flop for its scan twin
+scan_swap_flops $scan_enable
+
+# Find the macros by master and name
+set block_db [ord::get_db_block]
+set tiles {}
+set list_srams {}
+set result_srams {}
+foreach inst [$block_db getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$master eq $tile_master && [regexp {tile\\?\[(\d+)\\?\]} $name -> index]} {
+        dict set tiles $index $inst
+    } elseif {$master eq $sram_master && [regexp {u_list_buf.*buffer\\?\[(\d)\\?\]\.u_list_(lo|hi)} $name -> buffer half]} {
+        dict set list_srams $buffer $half $inst
+    } elseif {$master eq $sram_master && [regexp {u_res_collect.*buffer\\?\[(\d)\\?\]} $name -> buffer]} {
+        dict set result_srams $buffer $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "macro $name ($master) has no place in the floorplan"
+    }
+}
+if {[dict size $tiles] != $tile_columns * $tile_rows || [dict size $list_srams] != 2 || [dict size $result_srams] != 2} {
+    error "expected [expr {$tile_columns * $tile_rows}] tiles, 2 list buffers and 2 result buffers"
+}
+
+# Order the tiles by the broadcast stage that feeds them
+# Tiles whose record port is driven from the channel stage take the two eastern columns; in
+# each half the lower tile numbers take the western column, and the even one the south row.
+proc broadcast_stage {tile} {
+    set net [[$tile findITerm rec_valid] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match u_channel_stage* [[$iterm getInst] getName]]} {
+            return far
+        }
+    }
+    return near
+}
+set tile_order {}
+foreach stage {near far} {
+    foreach index [lsort -integer [dict keys $tiles]] {
+        set tile [dict get $tiles $index]
+        if {[broadcast_stage $tile] eq $stage} {
+            lappend tile_order $tile
+        }
+    }
+}
+
+# Snap a length to a grid, both in um
+proc snap_up {value grid} {
+    expr {$grid * ceil($value / $grid - 1e-9)}
+}
+proc snap_down {value grid} {
+    expr {$grid * floor($value / $grid + 1e-9)}
+}
+proc on_grid {value grid} {
+    expr {abs($value / $grid - round($value / $grid)) < 1e-6}
+}
+
+# Macro sizes
+set tile_width [ord::dbu_to_microns [[[ord::get_db] findMaster $tile_master] getWidth]]
+set tile_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tile_master] getHeight]]
+set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getWidth]]
+set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
+
+# Grids, in um from the die's origin
+# Macros stand on whole sites and on a common step of the M4, M5, M6 and M7 tracks (0.192 um),
+# so that their pins lie on the top's tracks. Rows are 0.27 um tall.
+set site_width 0.054
+set row_height 0.27
+set macro_step_x 1.728
+set macro_step_y 0.192
+
+# Columns from west to east
+# List buffer 0 stands flush with the west edge, pins east; buffer 1 faces it across the logic
+# channel; the array follows one macro gap further on; the result buffers face the collector.
+set list_west_x $core_margin
+set list_east_x [snap_up [expr {$list_west_x + $sram_width + $list_channel}] $macro_step_x]
+set array_x [snap_up [expr {$list_east_x + $sram_width + $macro_gap}] $macro_step_x]
+set column_pitch [snap_down [expr {$tile_width + $tile_channel}] $macro_step_x]
+set array_east [expr {$array_x + ($tile_columns - 1) * $column_pitch + $tile_width}]
+set result_x [snap_up [expr {$array_east + $collector_channel}] $macro_step_x]
+set core_east [snap_up [expr {$result_x + $sram_width + $output_strip}] $site_width]
+
+# Rows of the array from south to north
+# The north row and the SRAMs are flush with the core's north edge. That edge is found on the
+# row grid where it also puts the tiles and the SRAMs on their step; the south row keeps the
+# south strip below it.
+set row_pitch [snap_down [expr {$tile_height + $tile_channel}] $macro_step_y]
+set core_north [expr {$core_margin + [snap_up [expr {$south_strip + $row_pitch * ($tile_rows - 1) + $tile_height}] $row_height]}]
+while {![on_grid [expr {$core_north - $tile_height}] $macro_step_y] || ![on_grid [expr {$core_north - $sram_height}] $macro_step_y]} {
+    set core_north [expr {$core_north + $row_height}]
+}
+set array_north_y [expr {$core_north - $tile_height}]
+
+# Outline
+set die_width [expr {$core_east + $core_margin}]
+set die_height [expr {$core_north + $core_margin}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin $core_east $core_north] -site $kit_site
+source [file join $kit_platform openRoad make_tracks.tcl]
+puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
+    [expr {$core_east - $core_margin}] [expr {$core_north - $core_margin}]]
+
+# Place the tiles
+foreach tile $tile_order position [lsort -integer [dict keys $tiles]] {
+    set column [expr {$position / $tile_rows}]
+    set row [expr {$position % $tile_rows}]
+    set x [expr {$array_x + $column * $column_pitch}]
+    set y [expr {$array_north_y - ($tile_rows - 1 - $row) * $row_pitch}]
+    place_macro -macro_name [$tile getName] -location [list $x $y] -orientation R0 -exact
+    puts [format "Tile %s: column %d, row %d at (%.3f, %.3f)" [$tile getName] $column $row $x $y]
+}
+
+# Place the list buffers, lo above hi, pins facing the logic channel
+set sram_top_y [expr {$core_north - $sram_height}]
+foreach buffer {0 1} x [list $list_west_x $list_east_x] orient {MY R0} {
+    foreach half {lo hi} y [list $sram_top_y [expr {$sram_top_y - $sram_height}]] {
+        set sram [dict get $list_srams $buffer $half]
+        place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
+        puts [format "List SRAM %s: %s at (%.3f, %.3f)" [$sram getName] $orient $x $y]
+    }
+}
+
+# Place the result buffers in one column, pins facing the collector
+foreach buffer {0 1} y [list $sram_top_y [expr {$sram_top_y - $sram_height}]] {
+    set sram [dict get $result_srams $buffer]
+    place_macro -macro_name [$sram getName] -location [list $result_x $y] -orientation R0 -exact
+    puts [format "Result SRAM %s: R0 at (%.3f, %.3f)" [$sram getName] $result_x $y]
+}
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Give the centre height of an instance's pin in um
+proc pin_centre_y {inst pin} {
+    set box [[$inst findITerm $pin] getBBox]
+    ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place the splat input's data pins at the list SRAMs' write pins
+# Bits 127:0 go to the lo SRAMs and 255:128 to the hi ones; both columns have their write
+# pins at the same heights, so each bit runs straight east over buffer 0 to the channel.
+set west_sram [dict get $list_srams 0]
+for {set bit 0} {$bit < 256} {incr bit} {
+    set sram [dict get $west_sram [expr {$bit < 128 ? "lo" : "hi"}]]
+    set y [pin_centre_y $sram "wd_in\[[expr {$bit % 128}]\]"]
+    place_pin -pin_name "splat_in_data\[$bit\]" -layer $bus_pin_layer -location [list 0 $y] -force_to_die_boundary
+}
+
+# Place the result data pins between the result SRAMs' read pins
+# Each output register takes bit i from either SRAM, so its pin sits midway between the two.
+set upper [dict get $result_srams 0]
+set lower [dict get $result_srams 1]
+for {set bit 0} {$bit < 128} {incr bit} {
+    set y [expr {([pin_centre_y $upper "rd_out\[$bit\]"] + [pin_centre_y $lower "rd_out\[$bit\]"]) / 2}]
+    place_pin -pin_name "result_data\[$bit\]" -layer $bus_pin_layer -location [list $die_width $y] -force_to_die_boundary
+}
+
+# Place the handshakes beside their buses, and the south pins
+# The APB pins lie below the west region; the clock, reset and scan pins at the array's centre.
+set west_low [pin_centre_y [dict get $west_sram hi] "wd_in\[127\]"]
+set west_high [pin_centre_y [dict get $west_sram lo] "wd_in\[0\]"]
+set east_low [pin_centre_y $lower "rd_out\[127\]"]
+set east_high [pin_centre_y $upper "rd_out\[0\]"]
+set array_centre [expr {($array_x + $array_east) / 2}]
+set_io_pin_constraint -pin_names {splat_in_valid splat_in_ready splat_in_first splat_in_last} \
+    -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names {result_valid result_ready result_last} -region right:$east_low-$east_high
+set_io_pin_constraint -pin_names $apb_south_pins -region bottom:$core_margin-$array_x
+set_io_pin_constraint -pin_names $core_south_pins \
+    -region bottom:[expr {$array_centre - 40}]-[expr {$array_centre + 40}]
+place_pins -hor_layers $bus_pin_layer -ver_layers $south_pin_layer
+
+# Place taps
+tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell
+
+write_db $::env(STAGE_OUTPUT)

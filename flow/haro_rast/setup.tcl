@@ -1,0 +1,59 @@
+# Top settings
+
+source [file join flow lib setup.tcl]
+
+set block haro_rast
+set func_sdc constraints/haro_rast/func.sdc
+set shift_sdc constraints/haro_rast/shift.sdc
+
+# Read the macro views
+# The SRAMs have a typical view only, which stands for both corners and carries the SDC's
+# wider derate. The tile's LEF and its views of each corner come from the tile's abstract step.
+set sram_master fakeram_256x128
+set tile_master rast_tile
+set tile_view_dir [file join build rast_tile abstract]
+read_lef [file join $kit_lef_dir $sram_master.lef]
+read_lef [file join $tile_view_dir $tile_master.lef]
+foreach corner {slow fast} {
+    read_liberty -corner $corner [file join $kit_lib_dir $sram_master.lib]
+    read_liberty -corner $corner [file join $tile_view_dir ${tile_master}_$corner.lib]
+}
+
+# Tile array, 4 columns by 2 rows, all R0
+set tile_columns 4
+set tile_rows 2
+set tile_channel 10.0
+
+# Regions around the array
+# A macro is flush with the core edge or at least 14 um from it and from other macros,
+# because shorter row pieces beside a macro get no tap.
+set macro_gap 14.0
+set list_channel 18.0
+set collector_channel 16.0
+set output_strip 14.0
+set south_strip 14.0
+set core_margin 1.08
+
+# Macro orientations
+# The SRAMs' pins lie on their west edge in R0; MY turns them east.
+set macro_orients {R0 MY}
+
+# Pins
+# The west and east buses cross macros, so their pins are on M6 above the SRAMs' blockage.
+set bus_pin_layer M6
+set south_pin_layer M5
+set core_south_pins {core_clk core_rst_n scan_en scan_in* scan_out*}
+set apb_south_pins {apb_clk apb_rst_n apb_p*}
+
+# Routing layers
+# M8 and M9 carry only the supply.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Taps every 25 um, within the kit's 30 um reach
+set tap_distance 25
+
+# Scan
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out

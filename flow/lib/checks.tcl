@@ -1,0 +1,94 @@
+# Checks that stop the flow
+
+# Read constraints and stop at a name that matches nothing
+proc read_constraints {file} {
+    with_output_to_variable text { read_sdc $file }
+    puts -nonewline $text
+    set missed [regexp -all -line {STA-\d+\].* not found} $text]
+    if {$missed} {
+        error "$file: $missed names match nothing"
+    }
+}
+
+# Stop where check_setup finds a gap, such as an unconstrained endpoint
+# Timing is brought up to date first, so that library warnings of the first update stay out
+# of the findings.
+proc check_constrained {} {
+    report_worst_slack -max -digits 1
+    with_output_to_variable text { check_setup -verbose }
+    set found [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+    foreach line $found {
+        puts $line
+    }
+    if {[llength $found]} {
+        error "constraints leave endpoints or registers untimed"
+    }
+    puts "Constraints: every endpoint is timed"
+}
+
+# Stop at a supply pin on no supply net
+proc check_supplies {} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} {
+                    puts "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no $type net"
+                }
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are unconnected"
+    }
+    puts "Supplies: every supply pin is connected"
+}
+
+# Stop at a macro that is unplaced, off the grid, outside the core or on another
+proc check_macros {allowed_orients} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set macros {}
+    set faults {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        lappend macros $inst
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$inst getOrient] ni $allowed_orients} {
+            lappend faults "$name has orientation [$inst getOrient]"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+    }
+    foreach first $macros {
+        foreach second $macros {
+            if {[$first getName] >= [$second getName]} continue
+            set a [$first getBBox]
+            set b [$second getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                lappend faults "[$first getName] overlaps [$second getName]"
+            }
+        }
+    }
+    foreach fault $faults {
+        puts "Macro: $fault"
+    }
+    if {[llength $faults]} {
+        error "[llength $faults] macro faults"
+    }
+    puts "Macros: [llength $macros] placed legally"
+}

@@ -1,0 +1,59 @@
+# Tile abstract and timing views
+
+source [file join flow lib kit.tcl]
+source [file join flow lib checks.tcl]
+
+set block rast_tile
+set func_sdc constraints/rast_tile/func.sdc
+set view_dir [file join $::env(STAGE_DIR) abstract]
+file mkdir $view_dir
+
+# Read one corner only
+# A session with several corners gives every view the slow clock-to-output, which hides hold
+# misses at the top, so each corner's view is written in a session of its own.
+set corner $::env(ABSTRACT_CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set flow_vts {RVT LVT SLVT}
+define_corners $corner
+foreach lib [kit_liberty $process $flow_vts] {
+    read_liberty -corner $corner $lib
+}
+read_lef $kit_tech_lef
+foreach lef [kit_cell_lefs $flow_vts] {
+    read_lef $lef
+}
+read_db $::env(STAGE_INPUT)
+
+# Write the LEF with the band open
+# The M6 blockage over the band only kept the tile's own router out, so it is removed before
+# the LEF is written. Shapes are merged at the default bloat and occupied layers are not
+# blocked whole, so the band stays open to the top's buses.
+if {$corner eq "slow"} {
+    set tile_db [ord::get_db_block]
+    set band_layer [[ord::get_db_tech] findLayer M6]
+    foreach obstruction [$tile_db getObstructions] {
+        if {[[$obstruction getBBox] getTechLayer] eq $band_layer} {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+    write_abstract_lef [file join $view_dir $block.lef]
+}
+
+# Read the functional constraints without driving cells
+# A driving cell on an input, the clock among them, would be counted into every arc of the
+# view and again by the top's own driver, so set_driving_cell is muted while the SDC is read.
+set ::clock_tree_built 1
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints $func_sdc
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires and write the view
+source [file join $kit_platform setRC.tcl]
+extract_parasitics -for_timing -ext_model_file [file join $kit_platform rcx_patterns.rules]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name ${block}_$corner [file join $view_dir ${block}_$corner.lib]
+puts "Abstract: $corner view of $block written to $view_dir"

@@ -1,0 +1,44 @@
+# Tile clock tree
+
+source [file join flow rast_tile setup.tcl]
+source [file join flow rast_tile reports.tcl]
+read_db $::env(STAGE_INPUT)
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the tree from the west-edge clock pin
+# Strong LVT buffers keep the insertion short, so the top's flops and the tile's registers
+# stay within reach of one another. The slew aim leaves room under the 60 ps limit at the
+# typical corner for the routed wires.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20 -max_slew 45
+report_cts
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack "the tree"
+report_clock_tree "the tree"
+
+# Repair setup, then hold at both corners
+# The setup margin is spent again by the routed wires. The hold margin is left for the top,
+# where flat timing reads hold inside the tile a few ps worse than the tile alone.
+set hold_margin 6
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# Check and report
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+report_corner_slack "clock tree repair"
+report_clock_tree "clock tree repair"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+print_vt_shares "clock tree"
+
+write_db $::env(STAGE_OUTPUT)

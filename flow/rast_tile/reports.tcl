@@ -1,0 +1,35 @@
+# Tile stage reports
+
+# Report setup, TNS and hold at each corner
+proc report_corner_slack {label} {
+    foreach corner {slow fast} {
+        puts [format "Slack after %s at %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner]]
+    }
+}
+
+# Report latency and skew at each corner, and the worst slew on the clock nets
+# The slew is the worst over the loaded corners, so the slow corner's; clock gates count
+# among the pins, as do the tree's own buffers.
+proc report_clock_tree {label} {
+    foreach corner {slow fast} {
+        report_clock_latency -corner $corner -digits 1
+    }
+    set worst 0.0
+    set worst_pin none
+    set pins 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            incr pins
+            set slew [get_property [get_pins [$iterm getName]] slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [$iterm getName]
+            }
+        }
+    }
+    puts [format "Clock slew after %s: worst %.1f ps over %d clock-tree pins, at %s" $label $worst $pins $worst_pin]
+    return $worst
+}
