@@ -68,6 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=early",
       "+test=lengths",
       "+test=short",

@@ -54,10 +54,11 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile0",
+    "instance": "dut.tile[0].u_tile",
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=early",
       "+test=lengths",
       "+test=short",

@@ -181,8 +181,10 @@ Registers
 Writes to read-only registers complete without error and change nothing. Bits not listed read 0
 and ignore writes.
 
-``IDLE`` is 1 when no list is open or held, no group is running and no result is held.
-``STOPPED`` is 1 when ``ENABLE`` has reached the core as 0 and the core is idle at the same time.
+``IDLE`` is 1 when no list is open or held, no group is running and no result is held. Result buffer
+bits 5:4 are 1 from the start of a bin that uses the buffer until its last beat has been sent.
+``STOPPED`` is 1 when ``ENABLE`` has reached the core as 0, ``splat_in_ready`` is low and the core is
+idle, all at the same time.
 Before you reset the core or stop ``core_clk``, clear ``ENABLE`` and wait for ``STOPPED``: a bin
 whose header was taken in the cycles before ``ENABLE`` reached the core keeps ``STOPPED`` at 0 until
 its last result beat has been sent. ``IDLE`` alone can read 1 for up to three ``apb_clk`` cycles after
@@ -212,8 +214,9 @@ Requests that meet
    * - A core reset while a bin is being received, rendered or sent
      - every list, group and result in the core is dropped; no further beat of them is sent
    * - An APB access during a core reset
-     - completes as usual; ``STATUS`` shows the reset values, ``BIN_COUNT`` holds its last value
-       until two ``apb_clk`` cycles after the core has left reset, then reads 0
+     - completes as usual; ``STATUS`` shows the reset values, and ``BIN_COUNT`` holds its last value
+       until the APB side has seen the core leave reset and two ``apb_clk`` cycles more, at most eight
+       ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0
    * - An APB reset alone
      - ``CTRL.ENABLE`` returns to 1 and ``ERROR`` to 0; the core goes on, and ``BIN_COUNT`` reads the
        core's count once the reset ends
@@ -233,15 +236,17 @@ then act synchronously. Both clocks must run while either reset is asserted.
      - effect at the ports
    * - ``core_rst_n``
      - 64 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is longer
-     - ``splat_in_ready`` and ``result_valid`` are low from the fourth ``core_clk`` rising edge after
-       ``core_rst_n`` falls until the reset has ended. A transfer that completes before then is dropped
-       by the reset. After ``core_rst_n`` rises, ``splat_in_ready`` can rise from the twelfth
-       ``core_clk`` edge on.
+     - ``splat_in_ready`` and ``result_valid`` are low after the fourth ``core_clk`` rising edge that
+       follows the fall of ``core_rst_n``, until the reset has ended. A transfer that completes before
+       then is dropped by the reset. After ``core_rst_n`` rises, ``splat_in_ready`` can rise after the
+       fifth ``core_clk`` edge, and a header offered then is taken.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` cycles
-     - ``apb_pready`` is low from the fourth ``apb_clk`` rising edge after ``apb_rst_n`` falls until the
-       third edge after it rises. An access phase that ends before then completes and its write is
-       then lost to the reset.
+     - ``apb_pready`` is low after the fourth ``apb_clk`` rising edge that follows the fall of
+       ``apb_rst_n``, and high again after the fourth edge that follows its rise. An access phase that
+       ends before it falls completes, and its write is then lost to the reset.
+
+Edges are counted from the first rising edge after the pin changes.
 
 A core reset alone sets no error and tears no count: the APB side holds ``BIN_COUNT`` and reloads its
 overflow reference while the core is in reset and for two ``apb_clk`` cycles after. An APB reset alone
@@ -255,7 +260,8 @@ pipeline. Every input except ``res_ready`` and ``scan_en`` goes straight into a 
 every output comes straight from a register. ``res_ready`` feeds a short path into the output
 registers, and ``scan_en`` drives the test enables of the clock gates. Because ``rst_n`` is registered at
 the pin, the tile is in reset from the second edge with ``rst_n`` low, and no record beat may reach the
-pins in the first cycle after ``rst_n`` rises.
+pins in the first cycle after ``rst_n`` rises. Reset clears ``grp_done`` and ``grp_tag`` to 0, and the
+top's first start on each bank after reset carries tag 1.
 
 .. list-table::
    :header-rows: 1

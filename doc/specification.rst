@@ -170,8 +170,8 @@ reachable:
 
 .. code-block:: text
 
-   EXPV[i] = min(65535, floor(65536 exp(-i / 8) + 0.5))
-   EXPS[i] = EXPV'[i] - EXPV'[i + 1],   with EXPV' the same formula without the min
+   EXPV[i] = min(65535, floor(65536 exp(-i / 8) + 0.5))      (i = 0 to 64)
+   EXPS[i] = EXPV[i] - EXPV[i + 1]                            (i = 0 to 63)
 
 Alpha
 ~~~~~
@@ -303,7 +303,8 @@ Memories
 
 Six ``sram_256x128`` wrappers around the kit's ``fakeram_256x128`` (16.72 x 84 um, pins on one long edge
 on M4, M1 to M4 blocked, typical timing view only): four list SRAMs and two result SRAMs. List buffer b
-keeps record bits 127:0 in ``u_list_lo[b]`` and bits 255:128 in ``u_list_hi[b]``, at the record's index.
+keeps record bits 127:0 in ``u_list_buf.buffer[b].u_list_lo`` and bits 255:128 in
+``u_list_buf.buffer[b].u_list_hi``, at the record's index. The tiles are ``tile[t].u_tile``.
 Read data is valid only in the cycle after a read with ``ce_in`` high and is captured there. A write and a
 read of one SRAM never share a cycle, because each buffer is either filling or in use. The kit's
 simulation model ORs a write into the old word, so the testbench and sign-off use the project's own model
