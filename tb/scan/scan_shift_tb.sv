@@ -9,6 +9,7 @@ module scan_shift_tb;
     localparam int LEAST_MATCH = 64;
 
     logic clock = 1'b0;
+    wire  apb_clock;
     logic [CHAINS-1:0] scan_in = '0;
     wire  [CHAINS-1:0] scan_out;
 
@@ -16,15 +17,18 @@ module scan_shift_tb;
     `SCAN_TOP dut (
         .core_clk (clock),
 `ifdef SCAN_APB_CLOCK
-        .apb_clk  (clock),
+        .apb_clk  (apb_clock),
 `endif
         .scan_en  (1'b1),
         .scan_in  (scan_in),
         .scan_out (scan_out)
     );
 
-    // Shift clock at 100 MHz
+    // Shift clocks at 100 MHz
+    // apb_clk rises 2.5 ns after core_clk, so that a chain that passes from a core_clk flop to an
+    // apb_clk flop loses a cycle and fails.
     always #5 clock = ~clock;
+    assign #2.5 apb_clock = clock;
 
     int lengths [CHAINS];
     bit inversions [CHAINS];
@@ -113,6 +117,7 @@ module scan_shift_tb;
         int unknown;
         int first;
         logic expected;
+        string verdict;
         read_chains();
         longest = 0;
         for (int c = 0; c < CHAINS; c++) begin
@@ -160,9 +165,10 @@ module scan_shift_tb;
                          cycles - lengths[c], lengths[c], polarity(inversions[c]));
             end else begin
                 failures++;
-                $display("scan shift: chain %0d FAIL: %0d of %0d bits wrong (%0d unknown), first at cycle %0d; expected scan_in[%0d] after %0d shifts, %s; %s",
-                         c, wrong, cycles - lengths[c], unknown, first, c, lengths[c],
-                         polarity(inversions[c]), diagnose(c));
+                verdict = $sformatf("%0d of %0d bits wrong (%0d unknown), first at cycle %0d", wrong,
+                                    cycles - lengths[c], unknown, first);
+                $display("scan shift: chain %0d FAIL: %s; expected scan_in[%0d] after %0d shifts, %s; %s", c,
+                         verdict, c, lengths[c], polarity(inversions[c]), diagnose(c));
             end
         end
 
