@@ -6,6 +6,8 @@ SHELL := /bin/bash
 .SECONDARY:
 
 include tools/tools.mk
+include ci.mk
+include scan.mk
 
 BLOCK ?= rast_tile
 BUILD := build/$(BLOCK)
@@ -37,7 +39,7 @@ LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER
 stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
-.PHONY: FORCE synth floorplan pdn place cts route vt-shares check-floorplan \
+.PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares check-floorplan \
 	test-check-floorplan ci-flow clean-block
 
 # Stamp a stage's inputs by content
@@ -84,12 +86,44 @@ $(eval $(call layout_stage,4_place,$(BUILD)/3_pdn.odb))
 $(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb))
 $(eval $(call layout_stage,6_route,$(BUILD)/5_cts.odb))
 
+# Fill, final checks, database, DEF, netlist and parasitics
+$(BUILD)/final.stamp: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$(BUILD)/6_route.odb flow/$(BLOCK)/final.tcl $(LAYOUT_COMMON))
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(call run_stage,7_final,$(BUILD)/6_route.odb,$(call layout,flow/$(BLOCK)/final.tcl))
+
+# GDS from the final DEF and the kit's cell layouts
+# The cells stay instances of the kit's layouts, and the platform's layer map places the pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(KIT_VIEWS)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(KIT_VIEWS)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS := $(foreach vt,R L SL,$(KIT_VIEWS)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream_gds.py
+	@$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --def $(BUILD)/final.def --tech $(KIT_VIEWS)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(KIT_LEFS) $(macro_lefs_$(BLOCK))) $(addprefix --gds ,$(KIT_GDS)) --output $@ \
+		2>&1 | tee $(LOGS)/8_gds.log
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+# Functional mode holds scan_en low; the scan outputs, which the RTL ties off, and the taps,
+# which have no pins, are left out of both sides.
+EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF AO OA SIMPLE, \
+	$(wildcard $(KIT_VIEWS)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+equiv: $(BUILD)/4_place.odb
+	@EQUIV_TOP=$(BLOCK) EQUIV_NETLIST=$(BUILD)/4_place.v EQUIV_DIR=$(BUILD)/equiv \
+		EQUIV_STAGES=$(BUILD)/synth_stages EQUIV_CLOCKS="core_clk" EQUIV_CONSTANTS="scan_en=0" \
+		EQUIV_REMOVED_PORTS="scan_out" EQUIV_PINLESS_CELLS="TAPCELL_*" EQUIV_LIBERTY="$(EQUIV_LIBERTY)" \
+		EQUIV_SOURCES="$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))" \
+		$(prove_equivalence) 2>&1 | tee $(LOGS)/equiv.log
 
 # Vt shares of a stage's database
 VT_STAGE ?= 4_place
@@ -123,6 +157,9 @@ ci-flow:
 	$(MAKE) BLOCK=rast_tile place
 	$(MAKE) BLOCK=rast_tile check-floorplan
 	$(MAKE) BLOCK=rast_tile test-check-floorplan
+	$(MAKE) BLOCK=rast_tile equiv
+	$(MAKE) BLOCK=rast_tile scan-check SCAN_STAGE=4_place
+	$(MAKE) BLOCK=rast_tile test-scan-check SCAN_STAGE=4_place
 
 clean-block:
 	rm -rf $(BUILD)

@@ -63,14 +63,16 @@ by their plusargs (see ``tests/README.rst``).
      - medium
      - PREADY is low during the synchronized APB reset; every gate over reset registers has the reset in
        its enable; the interface gives each reset's latency to its ports.
-     - ``test=resets``; gate-level runs from random starts in sign-off
+     - ``test=core_reset``, ``test=apb_reset``, ``test=both_reset``; gate-level runs from random starts
+       in sign-off
    * - DR-8
      - A reset of one domain broke the crossings: the overflow toggle and its reference disagreed after an
        odd number of overflows, and BIN_COUNT could read a torn value.
      - medium
      - Each domain's reset state reaches the other; the APB side holds BIN_COUNT and reloads its reference
        during a core reset and two cycles after.
-     - ``test=resets``
+     - ``test=core_reset`` (reset after an overflowed bin, and at each step of ``BIN_COUNT``),
+       ``test=apb_reset``
    * - DR-9
      - The kit's SRAM model ORs writes into the old word, so reused buffers read corrupt data.
      - low
@@ -88,7 +90,7 @@ by their plusargs (see ``tests/README.rst``).
      - medium
      - One flip per overflowed bin, the toggle is not reset, and the APB reference loads from the
        synchronizer during either reset.
-     - ``test=lengths`` (257 and 258 records), ``test=resets``
+     - ``test=lengths`` (257 and 258 records), ``test=core_reset``, ``test=apb_reset``
    * - SR-1
      - Planes at absolute screen coordinates: a surfel 60 px wide and 1 px tall at (1400.5, 1400.5)
        cannot hold its x gradient in a 16-bit mantissa.
@@ -105,10 +107,10 @@ by their plusargs (see ``tests/README.rst``).
      - After a core reset in mid-list, the next record was taken as a bin header.
      - medium
      - ``splat_in_first`` marks a header; beats without it are discarded while a header is expected.
-     - ``test=resets``
+     - ``test=core_reset`` (the rest of a cut list is offered without a header)
    * - SR-4
      - STATUS could read idle just after ENABLE was cleared although a bin had been taken.
      - medium
      - ``STATUS.STOPPED`` is made in the core from the synchronized ENABLE and idle, and is the condition
        for a reset or a clock stop.
-     - ``test=apb``
+     - ``test=enable`` (a header offered at 20 points around the write that clears ``ENABLE``)

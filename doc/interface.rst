@@ -370,3 +370,12 @@ results of that bank, slot 0 first. Results of two banks leave in the order thei
 An inactive tile never raises ``res_valid``, even when the top restarts a bank while the inactive
 tile still has pairs of that bank's previous group in flight. The top decides when a bank can start a new group: it
 counts four results from every active tile.
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Every flop of the kit's scan library has
+only an inverted output, so a chain of odd length delivers ``scan_in`` inverted at its ``scan_out``, and a
+chain of even length delivers it as sent. ``make scan-check BLOCK=NAME`` prints each chain's length and
+polarity. The tile's four chains are of equal length (934 flops in the placed layout of the first full
+pass).

@@ -1,0 +1,37 @@
+# Checks run on every landing
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+CI_OUT := build/ci
+LEVELS := rast_tile haro_rast
+
+.PHONY: ci ci-function ci-early
+
+# Run the function checks of one level
+# A run that fails exits non-zero; a partial verdict is the expected outcome of --only.
+ci-function-%:
+	@mkdir -p $(CI_OUT)
+	@echo "ci: $* function checks ($(SIGNOFF_CI_CHECKS))"
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/$*-function 2>&1 | tee $(CI_OUT)/$*-function.log
+	@tail -1 $(CI_OUT)/$*-function.log | grep -q "^SIGNOFF PARTIAL"
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+# Judge constraints and taps before routing
+# The tile is judged on its placed layout, the top on its synthesized netlist.
+ci-early: ci-flow
+	$(MAKE) BLOCK=haro_rast synth
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/rast_tile.toml --early build/rast_tile/4_place.def --out $(CI_OUT)/rast_tile-early 2>&1 | tee $(CI_OUT)/rast_tile-early.log
+	@tail -1 $(CI_OUT)/rast_tile-early.log | grep -q "^SIGNOFF PARTIAL"
+	signoff run signoff/haro_rast.toml --early build/haro_rast/1_synth.v --out $(CI_OUT)/haro_rast-early 2>&1 | tee $(CI_OUT)/haro_rast-early.log
+	@tail -1 $(CI_OUT)/haro_rast-early.log | grep -q "^SIGNOFF PARTIAL"
+
+ci: ci-function xcheck sim-tiles ci-flow ci-early
+
+# Own simulation checks
+.PHONY: xcheck sim-tiles
+xcheck:
+	scripts/xcheck
+
+sim-tiles:
+	scripts/sim_tiles.sh
