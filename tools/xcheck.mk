@@ -1,8 +1,4 @@
 # Four-state check of the control outputs after reset
-#
-# Included by scripts/xcheck. The bench's xcheck run fails on any unknown value of
-# splat_in_ready, result_valid, result_last, apb_pready or apb_pslverr once the first
-# reset has acted; the simulator starts every register at X.
 
 XCHECK_DIR ?= build/xcheck
 XCHECK_RTL ?= rtl
