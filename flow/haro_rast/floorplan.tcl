@@ -34,16 +34,23 @@ if {[dict size $tiles] != $tile_columns * $tile_rows || [dict size $list_srams] 
 }
 
 # Order the tiles by the broadcast stage that feeds them
-# Tiles whose record port is driven from the channel stage take the two eastern columns; in
-# each half the lower tile numbers take the western column, and the even one the south row.
+# The register behind a tile's rec_valid, past any inverters and buffers, tells the stage.
+# Tiles fed from the channel stage take the two eastern columns; in each half the lower tile
+# numbers take the western column, and the even one the south row.
 proc broadcast_stage {tile} {
     set net [[$tile findITerm rec_valid] getNet]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match u_channel_stage* [[$iterm getInst] getName]]} {
-            return far
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+                set inputs [lmap pin [$driver getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+            }
         }
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
     }
-    return near
+    expr {[string match u_channel_stage* [$driver getName]] ? "far" : "near"}
 }
 set tile_order {}
 foreach stage {near far} {
@@ -73,12 +80,13 @@ set sram_width [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] get
 set sram_height [ord::dbu_to_microns [[[ord::get_db] findMaster $sram_master] getHeight]]
 
 # Grids, in um from the die's origin
-# Macros stand on whole sites and on a common step of the M4, M5, M6 and M7 tracks (0.192 um),
-# so that their pins lie on the top's tracks. Rows are 0.27 um tall.
+# Macros stand on whole sites and on a common step of the M5 and M7 tracks (1.728 um) across,
+# and on the M4 track step (0.048 um) upward, so that their pins lie on the top's tracks.
+# Rows are 0.27 um tall.
 set site_width 0.054
 set row_height 0.27
 set macro_step_x 1.728
-set macro_step_y 0.192
+set macro_step_y 0.048
 
 # Columns from west to east
 # List buffer 0 stands flush with the west edge, pins east; buffer 1 faces it across the logic
@@ -111,14 +119,16 @@ source [file join $kit_platform openRoad make_tracks.tcl]
 puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um" $die_width $die_height \
     [expr {$core_east - $core_margin}] [expr {$core_north - $core_margin}]]
 
-# Place the tiles
-foreach tile $tile_order position [lsort -integer [dict keys $tiles]] {
+# Place the tiles, each column from south to north
+set position 0
+foreach tile $tile_order {
     set column [expr {$position / $tile_rows}]
     set row [expr {$position % $tile_rows}]
     set x [expr {$array_x + $column * $column_pitch}]
     set y [expr {$array_north_y - ($tile_rows - 1 - $row) * $row_pitch}]
     place_macro -macro_name [$tile getName] -location [list $x $y] -orientation R0 -exact
     puts [format "Tile %s: column %d, row %d at (%.3f, %.3f)" [$tile getName] $column $row $x $y]
+    incr position
 }
 
 # Place the list buffers, lo above hi, pins facing the logic channel
@@ -141,6 +151,15 @@ foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
     }
+}
+
+# Keep the top's straps and wires off M5 over the tiles
+# The tile routes M1 to M6 and its abstract leaves gaps between its M5 shapes, which the
+# top's grid and router would otherwise fill. The tiles' pins are on M4 and stay open.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach tile $tile_order {
+    set box [$tile getBBox]
+    odb::dbObstruction_create $block_db $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # Give the centre height of an instance's pin in um
@@ -182,6 +201,62 @@ set_io_pin_constraint -pin_names $apb_south_pins -region bottom:$core_margin-$ar
 set_io_pin_constraint -pin_names $core_south_pins \
     -region bottom:[expr {$array_centre - 40}]-[expr {$array_centre + 40}]
 place_pins -hor_layers $bus_pin_layer -ver_layers $south_pin_layer
+
+# Keep logic out of the tile channels
+# Global placement avoids soft blockages, while repeaters and clock buffers can still be
+# legalized into them. The channel west of the first far column holds the broadcast's
+# channel stage instead, kept there by a fence that leaves room for the stage's clock
+# branch; placement clears other logic out of it.
+set array_south_y [expr {$array_north_y - ($tile_rows - 1) * $row_pitch}]
+set near_columns [expr {[llength [lmap tile $tile_order { if {[broadcast_stage $tile] eq "near"} { set tile } else continue }]] / $tile_rows}]
+set stage_channel {}
+for {set column 0} {$column < $tile_columns - 1} {incr column} {
+    set channel [list [expr {$array_x + $column * $column_pitch + $tile_width}] $array_south_y \
+        [expr {$array_x + ($column + 1) * $column_pitch}] $core_north]
+    if {$column == $near_columns - 1} {
+        set stage_channel $channel
+        continue
+    }
+    [odb::dbBlockage_create $block_db {*}[lmap value $channel { ord::microns_to_dbu $value }]] setSoft
+}
+for {set row 0} {$row < $tile_rows - 1} {incr row} {
+    set bottom [expr {$array_south_y + $row * $row_pitch + $tile_height}]
+    set channel [list $array_x $bottom $array_east [expr {$array_south_y + ($row + 1) * $row_pitch}]]
+    [odb::dbBlockage_create $block_db {*}[lmap value $channel { ord::microns_to_dbu $value }]] setSoft
+}
+if {![llength $stage_channel]} {
+    error "no tile is fed from the channel stage, so its channel is unknown"
+}
+
+# Keep a unit's cells within a box, in um
+# Other cells may still enter the box; the unit's own may not leave it.
+proc fence {name box patterns} {
+    global block_db
+    set region [odb::dbRegion_create $block_db $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block_db getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    puts [format "Fence %s: %d cells from x %.2f to %.2f, y %.2f to %.2f um" $name $count {*}[lindex [list [lmap index {0 2 1 3} { lindex $box $index }]] 0]]
+}
+
+# Fence the units by the data flow
+# The splat input, scheduler and feeder fill the west region; the APB block its south part,
+# below the list buffers; the collector and the output the east region.
+fence channel_stage $stage_channel {u_channel_stage*}
+set list_bottom [expr {$sram_top_y - $sram_height}]
+fence west [list $core_margin $core_margin $array_x $core_north] {u_splat_in* u_bin_sched* u_rec_feed* u_list_buf*}
+fence apb [list $core_margin $core_margin $array_x $list_bottom] {u_apb_regs* u_apb_reset*}
+fence east [list $array_east $core_margin $core_east $core_north] {u_res_collect* u_res_out*}
 
 # Place taps
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell

@@ -1,6 +1,7 @@
 # Top settings
 
 source [file join flow lib setup.tcl]
+source [file join flow haro_rast channels.tcl]
 
 set block haro_rast
 set func_sdc constraints/haro_rast/func.sdc
@@ -14,9 +15,9 @@ set tile_master rast_tile
 set tile_view_dir [file join build rast_tile abstract]
 read_lef [file join $kit_lef_dir $sram_master.lef]
 read_lef [file join $tile_view_dir $tile_master.lef]
-foreach corner {slow fast} {
+foreach {corner process} {slow ss fast ff} {
     read_liberty -corner $corner [file join $kit_lib_dir $sram_master.lib]
-    read_liberty -corner $corner [file join $tile_view_dir ${tile_master}_$corner.lib]
+    read_liberty -corner $corner [file join $tile_view_dir ${tile_master}_$process.lib]
 }
 
 # Tile array, 4 columns by 2 rows, all R0
@@ -25,8 +26,9 @@ set tile_rows 2
 set tile_channel 10.0
 
 # Regions around the array
-# A macro is flush with the core edge or at least 14 um from it and from other macros,
-# because shorter row pieces beside a macro get no tap.
+# A macro is flush with the core edge or at least 14 um from it and from the SRAMs, because
+# shorter row pieces beside a macro get no tap. The tile channels are narrower; their row
+# pieces are tapped by their end cells, which are tap cells on this kit.
 set macro_gap 14.0
 set list_channel 18.0
 set collector_channel 16.0
@@ -46,14 +48,25 @@ set core_south_pins {core_clk core_rst_n scan_en scan_in* scan_out*}
 set apb_south_pins {apb_clk apb_rst_n apb_p*}
 
 # Routing layers
-# M8 and M9 carry only the supply.
+# M8 and M9 carry only the supply. The tiles' buses keep to M6 and M7 over the array.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set bus_layers M6-M7
+
+# Estimate signal wires on M6 and M7
+# Most of the top's wire runs between regions and over the array, where it is routed high;
+# the kit's fitted average, made for blocks, buffers those nets many times over.
+set_wire_rc -signal -layers {M6 M7}
 
 # Taps every 25 um, within the kit's 30 um reach
 set tap_distance 25
 
-# Scan
+# Placement density, well above the top's own use of its free area
+set placement_density 0.6
+
+# Scan: 17 chains, the last on apb_clk
+set scan_chains 17
+set apb_chain 16
 set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out

@@ -55,5 +55,6 @@ source [file join $kit_platform setRC.tcl]
 extract_parasitics -for_timing -ext_model_file [file join $kit_platform rcx_patterns.rules]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${block}_$corner [file join $view_dir ${block}_$corner.lib]
+set view_name ${block}_[string tolower $process]
+write_timing_model -library_name $view_name [file join $view_dir $view_name.lib]
 puts "Abstract: $corner view of $block written to $view_dir"

@@ -1,17 +1,24 @@
 # Tile clock tree
 
 source [file join flow rast_tile setup.tcl]
-source [file join flow rast_tile reports.tcl]
+source [file join flow lib reports.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Buffer every switching port
+# Sign-off wants a cell between each port and the logic, and placement repair left some
+# ports on a register or gate. scan_en, held by case analysis, keeps the tree it has.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
 # Build the tree from the west-edge clock pin
 # Strong LVT buffers keep the insertion short, so the top's flops and the tile's registers
-# stay within reach of one another. The slew aim leaves room under the 60 ps limit at the
-# typical corner for the routed wires.
+# stay within reach of one another. The slew aim at the registers is set below what they
+# need, because it also paces the upper levels: at 45 ps the clock gates' inputs on the root
+# net reached 63 ps at the slow corner, against the 60 ps limit.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 20 -max_slew 45
+    -max_skew 20 -max_slew 38
 report_cts
 
 # Count port budgets from the tree's mean arrival

@@ -1,7 +1,7 @@
 # Tile routing
 
 source [file join flow rast_tile setup.tcl]
-source [file join flow rast_tile reports.tcl]
+source [file join flow lib reports.tcl]
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -23,7 +23,7 @@ puts $text
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $text -> horizontal vertical overflow]} {
     error "global routing printed no congestion total"
 }
-puts "Global route overflow: $overflow ($horizontal horizontal, $vertical vertical)"
+puts "Global route overflow: $overflow tracks (at most $horizontal horizontal and $vertical vertical on one gcell edge)"
 
 # Repair timing on the global routes
 estimate_parasitics -global_routing
@@ -44,7 +44,7 @@ write_db ${output_root}_global.odb
 # A miss of 2% of the period is left to the repair on extracted wires.
 set setup_slack [worst_slack -max]
 if {$overflow > 0} {
-    error "global route overflows on $overflow gcell edges, see [file join $report_dir congestion.rpt]"
+    error "global route overflows by $overflow tracks, see [file join $report_dir congestion.rpt]"
 }
 if {$setup_slack < -20} {
     error [format "setup misses by %.1f ps on the global routes" $setup_slack]
@@ -64,35 +64,6 @@ puts "Detailed route after repair: $violations violations"
 global_connect
 
 # Keep the band of M6 free of signal wires
-proc band_wires {layer_name bottom top} {
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    set low [ord::microns_to_dbu $bottom]
-    set high [ord::microns_to_dbu $top]
-    set iterator [odb::new_dbWireShapeItr]
-    set shape [odb::new_dbShape]
-    set found {}
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWireShapeItr_begin $iterator $wire
-        while {[odb::dbWireShapeItr_next $iterator $shape]} {
-            if {[odb::dbShape_isVia $shape]} {
-                set via [odb::dbShape_getTechVia $shape]
-                if {$via eq "NULL"} {
-                    set via [odb::dbShape_getVia $shape]
-                }
-                set shape_layer [$via getTopLayer]
-            } else {
-                set shape_layer [odb::dbShape_getTechLayer $shape]
-            }
-            if {$shape_layer ne $layer} continue
-            if {[odb::dbShape_yMax $shape] > $low && [odb::dbShape_yMin $shape] < $high} {
-                lappend found [$net getName]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
 set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set intruders [band_wires $band_layer [expr {$die_height * $band_bottom_share}] [expr {$die_height * $band_top_share}]]
 puts "Band: [llength $intruders] nets have wires on $band_layer in the band"

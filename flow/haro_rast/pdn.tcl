@@ -1,0 +1,107 @@
+# Top power grid
+
+source [file join flow haro_rast setup.tcl]
+read_db $::env(STAGE_INPUT)
+
+# Join every supply pin to VDD and VSS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Read the tile's supply straps on M6, as {net bottom top} in um from its origin
+proc tile_straps {master} {
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach mpin [[$master findMTerm $net] getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M6"} {
+                    lappend straps [list $net [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+                }
+            }
+        }
+    }
+    lsort -real -index 1 $straps
+}
+set tile [[ord::get_db] findMaster $tile_master]
+set straps [tile_straps $tile]
+lassign [lindex $straps 0] first_net first_bottom first_top
+lassign [lindex $straps 1] second_net second_bottom second_top
+set strap_pitch [expr {[lindex [lsearch -all -inline -index 0 $straps $first_net] 1 1] - $first_bottom}]
+puts [format "Tile straps: %d on M6, %s first at %.3f um, pitch %.3f um" [llength $straps] $first_net $first_bottom $strap_pitch]
+
+# Core grid
+# Rails on M1 and M2 rise to M5 straps, which join M8 by stacked vias, so M6 and M7 stay
+# free for signals. M8 keeps the tiles' strap pitch and M9 crosses the die, both wide, since
+# they spread each bump's current to the tiles and hold the top's pins. Cut pitches keep the
+# stacked vias within the kit's cut spacing on V5 to V8.
+set wide_width 1.6
+set wide_spacing 1.1
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width $wide_width -spacing $wide_spacing -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width $wide_width -spacing 0.9 -pitch 5.0 -offset 1.0 -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: M8 straps over their M6 straps, joined by stacked vias
+# Each of these M8 straps is wider than the M6 strap below and grows away from its neighbour,
+# so the pair keeps the tile's own spacing; pdngen's offset is a strap's centre. A wide strap
+# in each gap between pairs, of either rail in turn, joins only M9 and carries current across;
+# it keeps the kit's 0.5 um spacing of wide M8 from the pairs.
+set pair_width 0.48
+set pair_spacing [expr {$second_bottom - $first_top}]
+set gap_centre [expr {($second_bottom + $first_top + $strap_pitch) / 2}]
+set gap [expr {$first_top + $strap_pitch - $second_bottom - 2 * $pair_width}]
+if {$gap < $wide_width + 1.0} {
+    error [format "the gap of %.3f um between the tile's strap pairs leaves no room for a wide M8 strap" $gap]
+}
+define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE
+add_pdn_stripe -grid tiles -layer M8 -width $pair_width -spacing $pair_spacing -pitch $strap_pitch \
+    -offset [expr {$first_top - $pair_width / 2}] -starts_with [expr {$first_net eq "VDD" ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid tiles -layer M8 -width $wide_width -pitch [expr {2 * $strap_pitch}] -nets VDD -offset $gap_centre
+add_pdn_stripe -grid tiles -layer M8 -width $wide_width -pitch [expr {2 * $strap_pitch}] -nets VSS \
+    -offset [expr {$gap_centre + $strap_pitch}]
+add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs: their M4 rails join the M5 straps
+define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE -halo 2.0
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+
+# Check that every tile strap has its via stack
+set block_db [ord::get_db_block]
+set faults 0
+foreach inst [$block_db getInsts] {
+    if {[$inst getMaster] ne $tile} continue
+    set box [$inst getBBox]
+    set joined 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block_db findNet $net] getSWires] {
+            foreach shape [$swire getWires] {
+                if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
+                set via [$shape getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+                    incr joined
+                }
+            }
+        }
+    }
+    if {$joined != [llength $straps]} {
+        puts "Tile [$inst getName]: $joined of [llength $straps] M6 straps reach M8"
+        incr faults
+    }
+}
+if {$faults} {
+    error "$faults tiles are not fully joined to the grid"
+}
+puts "Tiles: every M6 strap of every tile reaches M8"
+
+check_supplies
+write_db $::env(STAGE_OUTPUT)

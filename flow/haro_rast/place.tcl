@@ -1,0 +1,222 @@
+# Top placement
+
+source [file join flow haro_rast setup.tcl]
+source [file join flow lib reports.tcl]
+read_db $::env(STAGE_INPUT)
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block_db [ord::get_db_block]
+
+# Route the tiles' buses over the array on M6 and M7
+# The broadcast, the group status and the results cross the tiles in the band of M6 that each
+# tile leaves open, and M7 above it, so their estimates and repairs take those layers.
+set tile_nets {}
+foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [regexp {^(rec|pix|grp|res)_} [[$iterm getMTerm] getName]]} {
+            dict set tile_nets [$net getName] 1
+        }
+    }
+}
+set_net_routing -layers $bus_layers [get_nets [dict keys $tile_nets]]
+puts "Tile buses: [dict size $tile_nets] nets on $bus_layers"
+
+# Keep SLVT for timing repair alone
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+
+# Place once to learn where the flops stand
+global_placement -routability_driven -density $placement_density
+
+# Follow a clock net back through gates and buffers to its port
+proc clock_port {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Find where each chain enters a tile, or its own output port
+# Chains with a tile run from their input port through the top's share into the tile's chain
+# pin; a chain without one runs to its output port. Synthesis may have put buffers on the way.
+proc chain_end {chain} {
+    global block_db scan_in scan_out tile_master
+    set net [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]
+    set output [$block_db findBTerm "$scan_out\[$chain\]"]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set next NULL
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $tile_master} {
+                return $iterm
+            }
+            if {[$iterm isInputSignal] && [llength [lsearch -all -inline -not [lmap pin [$inst getITerms] { $pin isInputSignal }] 0]] == 1} {
+                set next [[$inst findITerm Y] getNet]
+            }
+        }
+        if {[$output getNet] eq $net} {
+            return $output
+        }
+        if {$next eq "NULL"} break
+        set net $next
+    }
+    error "chain $chain reaches neither a tile nor its output port"
+}
+
+# Remove buffers that drive nothing, back to the port
+proc drop_idle_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} return
+            set driver [$iterm getInst]
+        }
+        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# Stitch a list of flops from a chain's input port to its end
+# The end, a tile pin or the output port, leaves its net for the last flop's QN. A
+# synchronizer's first stage never ends a share, since it may drive only its second stage.
+proc stitch_share {chain flops end} {
+    global block_db scan_in
+    if {[llength $flops] > 1 && [string match *stage1* [[lindex $flops end] getName]]} {
+        set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
+    }
+    set net [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block_db "scan_[$inst getName]"]
+            [$inst findITerm QN] connect $net
+        }
+    }
+    set old_net [$end getNet]
+    $end disconnect
+    $end connect $net
+    drop_idle_buffers $old_net
+}
+
+# Stitch the top's flops into the chains by domain and location
+# apb_clk's flops form the APB chain. core_clk's flops are cut into shares from west to
+# east, one for each other chain, taken in the order of the tiles they enter; each share
+# is a snake within its columns.
+set domains [dict create core_clk {} apb_clk {}]
+foreach inst [scan_flops] {
+    dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] $inst
+}
+if {[dict size $domains] != 2} {
+    error "scan flops on clocks other than core_clk and apb_clk: [dict keys $domains]"
+}
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain == $apb_chain} continue
+    set box [[chain_end $chain] getBBox]
+    lappend core_chains [list [$box xMin] $chain]
+}
+set core_chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_chains]] { lindex $entry 1 }]
+set core_flops [lmap entry [lsort -integer -index 0 [lsort -index 1 [lmap inst [dict get $domains core_clk] {
+    list [lindex [scan_center $inst] 0] [$inst getName] $inst
+}]]] { lindex $entry 2 }]
+set core_height [[$block_db getCoreArea] dy]
+set total [llength $core_flops]
+set shares [llength $core_chains]
+set lengths {}
+set rank 0
+foreach chain $core_chains {
+    set flops [lrange $core_flops [expr {$total * $rank / $shares}] [expr {$total * ($rank + 1) / $shares - 1}]]
+    set xs [lmap inst $flops { lindex [scan_center $inst] 0 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
+    stitch_share $chain [scan_snake $flops $width $core_height] [chain_end $chain]
+    lappend lengths "$chain: [llength $flops]"
+    incr rank
+}
+set apb_flops [dict get $domains apb_clk]
+stitch_share $apb_chain [scan_snake $apb_flops [[$block_db getCoreArea] dx] $core_height] [chain_end $apb_chain]
+lappend lengths "$apb_chain: [llength $apb_flops]"
+puts "Scan stitch: top flops per chain, [join $lengths {, }]"
+
+# Place again with the chains' wires, timing driven
+global_placement -incremental -timing_driven -routability_driven -density $placement_density
+estimate_parasitics -placement
+print_vt_shares "global placement"
+
+# Repair slew, load and fanout
+# scan_en is held by case analysis, so it is named for a buffer tree of its own.
+repair_design -case_ports
+clear_channels
+detailed_placement
+global_connect
+
+# Repair setup at the slow corner, SLVT allowed
+unset_dont_use $slvt_cells
+set_dont_use $kit_dont_use
+estimate_parasitics -placement
+repair_timing -setup
+clear_channels
+detailed_placement
+global_connect
+
+# Stop at an untimed endpoint, the asynchronous resets aside
+# The reset pins carry no input delay, and the first synchronizer stages behind them are bounded
+# by set_max_delay alone, which check_setup counts as unconstrained; every other item fails.
+proc check_constrained_but_resets {ports} {
+    set allowed $ports
+    foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {
+        lappend allowed [get_full_name $pin]
+    }
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
+    set faults {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $allowed} {
+            lappend faults $item
+        }
+    }
+    foreach fault $faults {
+        puts "Untimed: $fault"
+    }
+    if {[llength $faults]} {
+        error "constraints leave [llength $faults] endpoints, ports or registers untimed"
+    }
+    puts "Constraints: every endpoint is timed, the reset synchronizers by their bound"
+}
+
+# Check and report
+check_placement -verbose
+check_constrained_but_resets {core_rst_n apb_rst_n}
+check_macros $macro_orients
+check_supplies
+estimate_parasitics -placement
+report_corner_slack placement
+report_checks -path_delay max -format full_clock_expanded -digits 1
+print_vt_shares placement
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
+write_verilog [file rootname $::env(STAGE_OUTPUT)].v

@@ -1,0 +1,69 @@
+# Tile views and the top's own checks
+
+TILE_BUILD := build/rast_tile
+TILE_VIEWS := $(TILE_BUILD)/abstract
+TILE_VIEW_FILES := $(TILE_VIEWS)/rast_tile.lef $(addprefix $(TILE_VIEWS)/rast_tile_,ss.lib tt.lib ff.lib)
+TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
+	$(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
+TOP_BUILD := build/haro_rast
+
+.PHONY: tile-views check-tile-band test-check-tile-band check-channels test-check-channels
+
+# Build the routed tile from the top's make
+ifneq ($(BLOCK),rast_tile)
+$(TILE_BUILD)/final.odb: FORCE
+	$(MAKE) BLOCK=rast_tile final
+endif
+
+# Write one corner's timing view of the tile, and the LEF with the slow one
+# Each corner has a session of its own, so no view takes another corner's delays.
+define tile_view
+	@mkdir -p $(TILE_BUILD)/logs
+	ABSTRACT_CORNER=$(1) STAGE_INPUT=$(TILE_BUILD)/final.odb STAGE_DIR=$(TILE_BUILD) \
+		$(call layout,flow/rast_tile/abstract.tcl) 2>&1 | tee $(TILE_BUILD)/logs/8_abstract_$(1).log
+endef
+
+$(TILE_VIEWS)/rast_tile.lef $(TILE_VIEWS)/rast_tile_ss.lib &: $(TILE_VIEW_INPUTS)
+	$(call tile_view,slow)
+
+$(TILE_VIEWS)/rast_tile_tt.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_view,typical)
+
+$(TILE_VIEWS)/rast_tile_ff.lib: $(TILE_VIEW_INPUTS)
+	$(call tile_view,fast)
+
+tile-views: $(TILE_VIEW_FILES)
+
+# The top reads the tile's views from synthesis on
+$(TOP_BUILD)/1_synth.stamp $(TOP_BUILD)/2_floorplan.stamp: | $(TILE_VIEW_FILES)
+
+# The band of M6 over the tile stays open in its LEF
+check-tile-band: $(TILE_VIEWS)/rast_tile.lef
+	ABSTRACT_LEF=$< $(call layout,scripts/check_tile_band.tcl) 2>&1 | tee $(TILE_BUILD)/logs/check_tile_band.log
+
+# The band check must fail on a bloated abstract
+test-check-tile-band: $(TILE_BUILD)/final.odb
+	@mkdir -p $(TILE_BUILD)/cases
+	CHECK_DB=$< CASE_LEF=$(TILE_BUILD)/cases/bloated.lef $(call layout,tests/cases/band_bloated.tcl) \
+		> $(TILE_BUILD)/cases/band_bloated.log 2>&1
+	@if ABSTRACT_LEF=$(TILE_BUILD)/cases/bloated.lef $(call layout,scripts/check_tile_band.tcl) \
+		>> $(TILE_BUILD)/cases/band_bloated.log 2>&1; then \
+		echo "Case band_bloated: the check passed a bloated abstract"; exit 1; fi
+	@grep -q "^FAIL band " $(TILE_BUILD)/cases/band_bloated.log
+	@echo "Case band_bloated: failed as expected"
+
+# The tile channels hold only repeaters, clock buffers and the channel stage
+check-channels: $(TOP_BUILD)/4_place.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	CHECK_DB=$< $(call layout,scripts/check_top_channels.tcl) 2>&1 | tee $(TOP_BUILD)/logs/check_channels.log
+
+# The channel check must fail on a register moved into a channel
+test-check-channels: $(TOP_BUILD)/4_place.odb
+	@mkdir -p $(TOP_BUILD)/cases
+	CHECK_DB=$< CASE_DB=$(TOP_BUILD)/cases/channels_logic.odb $(call layout,tests/cases/channels_logic.tcl) \
+		> $(TOP_BUILD)/cases/channels_logic.log 2>&1
+	@if CHECK_DB=$(TOP_BUILD)/cases/channels_logic.odb $(call layout,scripts/check_top_channels.tcl) \
+		>> $(TOP_BUILD)/cases/channels_logic.log 2>&1; then \
+		echo "Case channels_logic: the check passed a register in a channel"; exit 1; fi
+	@grep -q "^FAIL channels " $(TOP_BUILD)/cases/channels_logic.log
+	@echo "Case channels_logic: failed as expected"
