@@ -264,11 +264,21 @@ def stopped_summary(name, bins, indices=None):
         print(f"gen_cases: {name}: bin {index} has {len(records)} records, {stopped} pixels stop")
 
 
-def abandoned_groups(records, tiles=8):
+def stop_positions(records):
+    """List position (from 1) at which each pixel stops, or 0 where it never stops."""
+    return [stop_index(records, index % 16, index // 16) or 0 for index in range(model.PIXELS)]
+
+
+def write_stops(name, stops, note):
+    lines = [HEADER, f"// {note}\n"]
+    for positions in stops:
+        lines += [f"{position:03x}\n" for position in positions]
+    (CASES / f"{name}.stop.hex").write_text("".join(lines))
+    print(f"gen_cases: {name}: stop positions of {len(stops)} bins")
+
+
+def abandoned_groups(records, positions, tiles=8):
     """Groups of 4*tiles pixels whose pixels all stop before the list ends."""
-    stops = {}
-    for index in range(model.PIXELS):
-        stops[index] = stop_index(records, index % 16, index // 16)
     abandoned = 0
     groups = 64 // tiles
     for group in range(groups):
@@ -276,8 +286,8 @@ def abandoned_groups(records, tiles=8):
         for quad in range(group * tiles, (group + 1) * tiles):
             qx, qy = quad % 8, quad // 8
             indices += [(2 * qy + dy) * 16 + 2 * qx + dx for dy in (0, 1) for dx in (0, 1)]
-        last = [stops[i] for i in indices]
-        if all(s is not None for s in last) and max(last) < len(records):
+        last = [positions[i] for i in indices]
+        if all(last) and max(last) < len(records):
             abandoned += 1
     return abandoned
 
@@ -299,9 +309,16 @@ def main():
     # early termination
     plan = [(48, 4, False), (64, 1, False), (100, 10, False), (40, 20, False), (80, 2, True), (120, 0, False)]
     bins = [(200 + i, 17, opaque_bin(rng, n, cover, half)) for i, (n, cover, half) in enumerate(plan)]
-    write_case("early", bins, "opaque surfels over the bin, so groups are abandoned")
-    for index, (_, _, records) in enumerate(bins):
-        print(f"gen_cases: early: bin {index} abandons {abandoned_groups(records)} of 8 groups")
+
+    # bins timed one at a time, from a generator of their own so that the later cases do not depend on them
+    timed_rng = random.Random(20261)
+    plan = [(120, 0, False), (120, 30, False), (90, 6, True), (64, 58, False), (100, 3, False), (16, 0, False)]
+    bins += [(210 + i, 18, opaque_bin(timed_rng, n, cover, half)) for i, (n, cover, half) in enumerate(plan)]
+    write_case("early", bins, "opaque surfels over the bin, so groups are abandoned; bins 6 to 11 are timed")
+    stops = [stop_positions(records) for _, _, records in bins]
+    write_stops("early", stops, "list position at which each pixel stops, 0 for never, 256 lines a bin")
+    for index, ((_, _, records), positions) in enumerate(zip(bins, stops)):
+        print(f"gen_cases: early: bin {index} abandons {abandoned_groups(records, positions)} of 8 groups")
 
     # list lengths at the buffer's limits
     lengths = [0, 1, 2, 255, 256, 257, 258]
@@ -366,6 +383,11 @@ def main():
     # enable and status
     bins = [(60 + i, 60, light_bin(rng, rng.randint(1, 4))) for i in range(26)]
     write_case("enable", bins, "short bins for the ENABLE and STATUS run")
+
+    # empty bins that the count run sends over and over, and a last bin
+    bins = [(70 + i, 70, []) for i in range(16)]
+    bins.append((90, 70, one_record_bin(rng)))
+    write_case("count", bins, "16 empty bins, sent in turn past 4096 bins, and a one-record bin")
 
 
 if __name__ == "__main__":
