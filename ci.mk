@@ -4,14 +4,14 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 CI_OUT := build/ci
 LEVELS := rast_tile haro_rast
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-rest ci-function ci-early
 
 # Run the function checks of one level
 # A run that fails exits non-zero; a partial verdict is the expected outcome of --only.
 ci-function-%:
 	@mkdir -p $(CI_OUT)
 	@echo "ci: $* function checks ($(SIGNOFF_CI_CHECKS))"
-	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) --out $(CI_OUT)/$*-function 2>&1 | tee $(CI_OUT)/$*-function.log
+	signoff run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j 4 --out $(CI_OUT)/$*-function 2>&1 | tee $(CI_OUT)/$*-function.log
 	@tail -1 $(CI_OUT)/$*-function.log | grep -q "^SIGNOFF PARTIAL"
 
 ci-function: $(addprefix ci-function-,$(LEVELS))
@@ -26,7 +26,13 @@ ci-early: ci-flow
 	signoff run signoff/haro_rast.toml --early build/haro_rast/1_synth.v --out $(CI_OUT)/haro_rast-early 2>&1 | tee $(CI_OUT)/haro_rast-early.log
 	@tail -1 $(CI_OUT)/haro_rast-early.log | grep -q "^SIGNOFF PARTIAL"
 
-ci: ci-function xcheck sim-tiles ci-flow ci-early
+# Run both levels' function checks beside the flow
+# Each sign-off run takes 4 cores; the flow and the simulations take the rest.
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-rest
+
+ci-rest:
+	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles ci-flow ci-early
 
 # Own simulation checks
 .PHONY: xcheck sim-tiles

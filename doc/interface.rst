@@ -260,8 +260,9 @@ pipeline. Every input except ``res_ready`` and ``scan_en`` goes straight into a 
 every output comes straight from a register. ``res_ready`` feeds a short path into the output
 registers, and ``scan_en`` drives the test enables of the clock gates. Because ``rst_n`` is registered at
 the pin, the tile is in reset from the second edge with ``rst_n`` low, and no record beat may reach the
-pins in the first cycle after ``rst_n`` rises. Reset clears ``grp_done`` and ``grp_tag`` to 0, and the
-top's first start on each bank after reset carries tag 1.
+pins in the first cycle after ``rst_n`` rises. ``rst_n`` must stay low for at least 2 ``core_clk``
+cycles, and a reset of that length drops every pair in flight, whatever the pipeline held. Reset clears
+``grp_done`` and ``grp_tag`` to 0, and the top's first start on each bank after reset carries tag 1.
 
 .. list-table::
    :header-rows: 1
