@@ -32,7 +32,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-rest
 
 ci-rest:
-	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles ci-flow ci-early
+	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles ci-flow check-tile-band test-check-tile-band ci-early
 
 # Own simulation checks
 .PHONY: xcheck sim-tiles

@@ -1,0 +1,432 @@
+Haro-RAST floorplan and power plan
+==================================
+
+Data flows west to east through Haro-RAST. Splat records enter on the west edge, wait in the list
+buffers of the west region, and are broadcast east across a 4 x 2 array of pixel tiles. The tiles'
+results return east to the collector and the result buffers of the east region, and leave on the
+east edge. The record broadcast and the result returns cross the tiles on M6, which is horizontal in
+this kit, in a band that every tile leaves free for them. This page gives the sizes and margins of
+both levels as the layout scripts build them, and the figures measured in the runs recorded in
+``runs/``. Ports are described in the interface description, and the clocks, memories and scan
+chains in the specification.
+
+The tile figures come from the runs named with them. The top has not yet been taken through a
+recorded run, so its sizes are derived here from its floorplan script (``flow/haro_rast/floorplan.tcl``
+and ``setup.tcl``) for the tile outline of run rast_tile-4. Its power grid, drop, clock tree and chains
+are not measured yet.
+
+Tile
+----
+
+.. figure:: images/rast_tile.png
+   :width: 300px
+
+   The routed tile of run rast_tile-4, drawn from its GDS. M4 is blue, M5 green and M6 red. The
+   middle third carries no M6, neither signal wires nor supply straps. You can redraw it with
+   ``make pictures``.
+
+Outline
+~~~~~~~
+
+The tile is an upright rectangle, twice as tall as it is wide, so that the band of M6 over its middle
+third holds as many east-west tracks as its area allows. A tile lying on its side would offer half of
+them. The floorplan script sizes the outline from the area of the cells after the scan swap, at 58%
+utilization. With the core one margin m inside the die, the die width W solves
+
+.. code-block:: text
+
+   (W - 2m) (2W - 2m) = A / u
+
+for the cell area A and the utilization u, and is then rounded to a whole number of 1.08 um steps
+(20 sites across, and 8 rows up for the doubled height). The margin m is 1.08 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - source
+   * - cell area after the scan swap
+     - 3,016.5 um2
+     - run rast_tile-4, floorplan
+   * - core area needed at 58%
+     - 5,200.9 um2
+     - derived
+   * - die width before rounding
+     - 52.62 um
+     - derived
+   * - die
+     - 52.92 x 105.84 um
+     - run rast_tile-4, floorplan
+   * - core
+     - 50.76 x 103.68 um, 384 rows
+     - run rast_tile-4, floorplan
+   * - utilization before placement
+     - 57.3%
+     - run rast_tile-4, floorplan
+   * - utilization after routing
+     - 61% (3,208 um2)
+     - run rast_tile-4, routing
+
+The rise from 57% to 61% is the buffers that placement, the clock tree and timing repair add. The
+floorplan check in CI allows the placed tile at most 65%.
+
+Taps stand every 25 um, within the kit's reach of 30 um, and every row ends in a tap cell. Run
+rast_tile-4 placed 386 taps and 768 end cells. Signals route on M2 to M6, and the clock on M4 to M6.
+
+Band of M6 for the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The band spans the middle third of the tile's height, from 35.28 to 70.56 um. At the M6 pitch of
+0.064 um its 35.28 um hold 551 horizontal tracks. While the tile is routed, an M6 obstruction over
+the band keeps the tile's own wires out, and the routing stage stops if any signal wire lies on M6
+there. Run rast_tile-4 left no net in the band. The grid generator cuts the tile's M6 straps at the
+same obstruction, so the band carries no supply either. The abstract step removes the obstruction
+before it writes the tile's LEF, and writes the LEF without blocking occupied layers whole, so the
+band stays open to the top's router. ``make check-tile-band`` reads the LEF and fails on any M6
+obstruction or pin shape in the band, and ``make test-check-tile-band`` shows it failing on a bloated
+abstract (the design review, DR-10).
+
+The top's buses to and from the tiles are routed on M6 and M7, so they run east-west in the bands and
+turn north or south in the channels. The table counts the nets that must cross over each column of
+one row, if each row's buses stay in that row's band and the shared broadcast crosses both rows.
+Each tile returns 97 nets of results (``res_*`` with ``res_ready``) and takes 72 nets of broadcast
+(``rec_*``), 7 of pixel assignment (``pix_*``) and returns 4 of group status (``grp_*``). The two
+western columns take the broadcast from the feeder, and the two eastern ones from the channel stage
+between the second and third columns, which also relays the eastern tiles' assignment and status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 38 20
+
+   * - over column
+     - results
+     - broadcast, assignment and status
+     - nets
+   * - 1 (west)
+     - 0
+     - 72 + 11 + 22
+     - 105
+   * - 2
+     - 97
+     - 72 + 22
+     - 191
+   * - 3
+     - 194
+     - 72 + 11
+     - 277
+   * - 4 (east)
+     - 291
+     - 0
+     - 291
+
+The busiest crossing, over the east column, uses 291 of the 551 tracks (53%). Each tile's reset and
+the shared ``scan_en`` add a few nets more. The scan chains turn inside their own tile's channels.
+
+Pins
+~~~~
+
+Every tile pin is on M4, which is horizontal and so reaches the west and east edges, and lies within
+the band's height. A bus wire can then leave the band on M6 and drop onto its pin in the channel
+without crossing the tile's own M6. The scan inputs and outputs are placed as ordered groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 66 22
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - ``core_clk``, ``rst_n``, ``rec_*``, ``pix_*``, ``grp_*``, ``scan_en``, ``scan_in[3:0]``
+     - 90
+   * - east
+     - ``res_*``, ``scan_out[3:0]``
+     - 101
+
+The north and south edges have no pins. The clock-tree stage puts a buffer on every switching port
+(run rast_tile-2), so no port meets a register or gate directly.
+
+Top
+---
+
+The top is a core of rows around eight tile macros and six SRAM macros. Every macro stands on a grid
+of 1.728 um across, the common step of the sites (0.054 um) and of the M5 and M7 tracks, and of
+0.048 um upward, the M4 track step, so that the pins of the tiles and SRAMs lie on the top's tracks.
+A macro is either flush with the core edge or at least 14 um from it and from the next macro, because
+shorter row pieces beside a macro get no tap. The channels between tiles are narrower, and their
+row pieces are tapped by their end cells.
+
+Array
+~~~~~
+
+The eight tiles stand in four columns and two rows, all in R0. The column pitch is 62.208 um and the
+row pitch 115.824 um, so the channels between tiles are 9.288 um wide between columns and 9.984 um
+between rows, within the 10 um that the array allows. The north row is flush with the core's north
+edge, and the south row stands 14.86 um above the south edge, which leaves the south strip to the
+pins and the APB block.
+
+The tiles that the feeder drives directly take the two western columns, and the tiles behind the
+channel stage the two eastern ones. The floorplan script tells them apart by the register behind
+each tile's ``rec_valid``. Within each half the lower tile numbers take the western column and the
+even tile the south row, so tiles 0 and 1 stand in the first column and tiles 6 and 7 in the last.
+
+The channels are soft placement blockages, and placement moves any cell out of them except
+repeaters, clock buffers, taps and fill. The channel between the second and third columns is the
+exception. It holds the broadcast's channel stage, fenced there with room for its clock branch (the
+design review, DR-6), and its registers relay the broadcast to the two eastern columns. The top lays
+an M5 obstruction over every tile, so that its own M5 straps and wires stay off the tile's M5.
+
+West and east regions
+~~~~~~~~~~~~~~~~~~~~~
+
+All four SRAMs of the list buffers and both result SRAMs stand flush with the core's north edge,
+each list buffer as a column with its ``u_list_lo`` above its ``u_list_hi``. An SRAM has its pins on one
+long edge, on M4, which faces west in R0. The regions are laid out from west to east as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - item
+     - from x (um)
+     - to x (um)
+     - placement and reason
+   * - list buffer 0
+     - 1.08
+     - 17.80
+     - MY, flush with the west edge, pins east into the logic channel
+   * - logic channel
+     - 17.80
+     - 36.29
+     - splat input, scheduler and feeder, between the pins of both buffers
+   * - list buffer 1
+     - 36.29
+     - 53.01
+     - R0, pins west into the logic channel
+   * - gap to the array
+     - 53.01
+     - 67.39
+     - 14.38 um of rows
+   * - tile array
+     - 67.39
+     - 306.94
+     - four columns
+   * - collector channel
+     - 306.94
+     - 323.14
+     - collector and output registers, at the result SRAMs' pins
+   * - result buffers 0 and 1
+     - 323.14
+     - 339.86
+     - R0, one column, buffer 0 above buffer 1, pins west to the collector
+   * - output strip
+     - 339.86
+     - 353.86
+     - 14.01 um of rows to the core's east edge
+
+The west region is thus 66.31 um wide and the east region 46.93 um. The list SRAMs span y 69.60 to
+237.60 um. Below them, from the south edge to y 69.60 um, the west region holds the APB block. The
+first placement pass fences the units to their regions: the splat input, scheduler, feeder and
+list buffer logic to the west region, the APB block and its reset logic to the part below the SRAMs,
+and the collector and output to the east region. Placement then releases these fences, so that the
+repair and clock buffers can stand beside the cells they serve. Only the channel stage stays fenced.
+
+Die and pins
+~~~~~~~~~~~~
+
+The die is 354.94 x 238.68 um, with the core 1.08 um inside it. Both sizes are derived from the
+floorplan script and the tile outline above, and the first run of the top will confirm them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``splat_in_data[255:0]``
+     - west
+     - M6
+     - at the heights of list buffer 0's write-data pins, bits 127:0 at the lo SRAM and 255:128 at the
+       hi one, so each bit runs straight east over buffer 0 into the logic channel
+   * - ``splat_in_valid``, ``_ready``, ``_first``, ``_last``
+     - west
+     - M6
+     - within the height of the data pins
+   * - ``result_data[127:0]``
+     - east
+     - M6
+     - each midway between the two result SRAMs' read-data pins of its bit
+   * - ``result_valid``, ``_ready``, ``_last``
+     - east
+     - M6
+     - within the height of the data pins
+   * - ``apb_*``
+     - south
+     - M5
+     - below the west region
+   * - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - south
+     - M5
+     - within 40 um of the array's centre
+
+The buses use M6 because they cross the SRAMs, which block M1 to M4.
+
+Power
+-----
+
+Tile grid
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 16 22
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - note
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+     -
+   * - M5
+     - vertical straps, VDD and VSS 0.072 um apart
+     - 0.12
+     - 2.7
+     - half the M6 pitch
+   * - M6
+     - horizontal straps, 0.096 um apart
+     - 0.288
+     - 5.4
+     - cut at the band, the tile's supply pins
+
+The cells in the band draw their current along the M5 straps for up to 17.6 um to the nearest M6
+strap, which is why M5 stands at half the M6 pitch. At a 5.4 um M5 pitch the tile read 1.45% of
+static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um it read 0.79% on VDD
+and 0.77% on VSS (run rast_tile-4), within the tile's share.
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 14 12 16
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+     - note
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+     -
+   * - M5
+     - vertical straps, off the tiles
+     - 0.12
+     - 5.4
+     - join the SRAMs' M4 rails
+   * - M8
+     - horizontal straps over the rows, 1.1 um apart
+     - 1.6
+     - 5.4
+     - the tile's strap pitch
+   * - M8
+     - over each tile, a strap on each tile M6 strap, joined by stacked vias
+     - 0.48
+     - 5.4
+     - keeps the tile's spacing
+   * - M8
+     - over each tile, a strap in every gap between those, rails in turn, joined to M9 only
+     - 1.6
+     - 10.8
+     - carries current across the tile
+   * - M9
+     - vertical straps across the die, 0.9 um apart
+     - 1.6
+     - 5.0
+     - the top's supply pins
+
+Apart from the landings of the stacked vias that climb to M8, M6 and M7 carry no supply at the top,
+so they stay free for signals. The power grid script checks that every M6 strap of every tile
+reaches M8, and stops otherwise.
+
+Drop budget and bumps
+~~~~~~~~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 3% per rail is shared out as 1% inside the tile and 2% for
+the top, from the bumps to the pins of the tiles and SRAMs. Each level's sign-off configuration holds
+its share. The SRAMs draw the power that the specification gives them (section Memories).
+
+The top's drop analysis feeds each rail at bumps on a 50 um pitch. The VSS pattern is offset half a
+pitch from the VDD pattern in both directions, and the two patterns sit a quarter pitch either side
+of the die's centre, so both reach the edges alike. Each bump has a 16 um pad and feeds the grid at
+points 4 um apart along every M9 strap of its rail under the pad, not at one point and not along the
+whole strap (the design review, DR-5). A bump counts only where its pad lies wholly on the die, which
+gives 7 x 4 bumps per rail on the die above. ``scripts/power_sources.tcl`` writes these feed points
+for the sign-off configuration.
+
+Clocks
+------
+
+The tile's clock tree starts at its ``core_clk`` pin on the west edge. Its root is a BUFx16f and its
+levels BUFx8 and BUFx12f, all LVT, so the insertion delay stays short. The tree is built with a skew
+bound of 20 ps and a slew aim of 38 ps at the registers. The aim is below what the registers need,
+because it also paces the upper levels. At an aim of 45 ps the clock gates on the root net reached
+63.7 ps at the slow corner, over the 60 ps limit (run rast_tile-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - figure, run rast_tile-3
+     - value
+   * - clock buffers
+     - 220
+   * - insertion delay, slow corner
+     - 171 to 181 ps
+   * - worst slew at any tree pin, slow corner, routed
+     - 51.9 ps
+   * - skew, sign-off
+     - 11.9 ps
+
+The top's clock tree has not been built in a recorded run yet. As the specification requires
+(section Clocks), it balances the top's flops against the tiles' insertion delay, which the top reads
+from the tiles' timing views, and the SRAM clock pins hang on the register tree, not on the early
+tree of the macros. The floorplan prepares it with the ``core_clk`` pin at the south edge below the
+array's centre, every tile's clock pin on its west edge, and room beside the channel stage for its
+branch. ``apb_clk`` reaches only the APB block, south of
+the list buffers, and the APB side of its synchronizers.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin right after synthesis, before the outline is sized, and the
+chains are stitched by location after a first global placement. The tile cuts its flops into four
+horizontal stripes of equal count, and the chain whose input pin lies lowest takes the lowest
+stripe. Each stripe is ordered as a snake of columns from west to east. Run rast_tile-4 stitched 4
+chains of 934 flops.
+
+At the top, chains 2t and 2t + 1 pass through tile t's chains 0 and 1 and its chains 2 and 3, and
+chain 16 holds the APB domain alone, so no chain crosses between clocks. The top's own ``core_clk`` flops
+are cut into 16 shares by their position from west to east, and the chains are ranked by the
+position of the tile pin that they enter, so the chain that enters the westmost tile takes the
+westmost share. Each share runs as a snake from the chain's input pin to the tile's chain pin. With
+two tile chains in each top chain, the specification's limit of 2,500 flops (section Test) leaves at
+most 632 flops for a share.
+The shares' lengths are not measured yet.
+
+What has been run
+-----------------
+
+The tile has been taken to GDS and run through the sign-off command in runs rast_tile-1 to
+rast_tile-3, and its grid was changed and judged by the power and drop checks in run rast_tile-4. The top has been through no
+recorded run, so its sizes here are derived, and its grid, drop, clock tree and chains are
+unmeasured. You can find each run's record under its name in ``runs/``.

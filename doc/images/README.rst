@@ -1,0 +1,6 @@
+Layout pictures
+===============
+
+The PNG files here are generated. ``make pictures`` draws each block's ``build/<block>/final.gds``
+with ``scripts/layout_picture.py``, and ``rast_tile.png`` was drawn from the routed tile of run
+rast_tile-4.
