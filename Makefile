@@ -8,6 +8,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 include ci.mk
 include scan.mk
+include flow/haro_rast/views.mk
+include pictures.mk
+include signoff.mk
 
 BLOCK ?= rast_tile
 BUILD := build/$(BLOCK)
@@ -22,8 +25,9 @@ SYNTH_EFFORT := 2
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
 resets_rast_tile := rst_n
 resets_haro_rast := core_rst_n apb_rst_n
-macro_libs_haro_rast := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib
-macro_lefs_haro_rast := $(KIT_VIEWS)/lef/fakeram_256x128.lef
+# The top sees the tile through its LEF and slow timing view, and the tile's RTL stays unread.
+macro_libs_haro_rast := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/rast_tile_ss.lib
+macro_lefs_haro_rast := $(KIT_VIEWS)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rast_tile.lef
 blackboxes_haro_rast := rast_tile
 
 # Packages are read first; the modules below the top are found by name in RTL_DIR.
@@ -34,8 +38,10 @@ SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(wildcard constraints/$(BLO
 	tools/synth.tcl tools/tools.mk flow/lib/kit.tcl $(SDC_HELPER_DIR)/sdc.tcl $(macro_libs_$(BLOCK)) $(macro_lefs_$(BLOCK))
 
 # Inputs of every layout stage
+# The top's stages also read its channel procedures and the tile's views.
+layout_inputs_haro_rast := flow/haro_rast/channels.tcl $(TILE_VIEW_FILES)
 LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER_DIR)/sdc.tcl \
-	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk
+	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk $(layout_inputs_$(BLOCK))
 stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
@@ -85,13 +91,14 @@ $(eval $(call layout_stage,3_pdn,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_place,$(BUILD)/3_pdn.odb))
 $(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb))
 $(eval $(call layout_stage,6_route,$(BUILD)/5_cts.odb))
+$(eval $(call layout_stage,7_recover,$(BUILD)/6_route.odb))
 
 # Fill, final checks, database, DEF, netlist and parasitics
-$(BUILD)/final.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb flow/$(BLOCK)/final.tcl $(LAYOUT_COMMON))
+$(BUILD)/final.stamp: $(BUILD)/7_recover.odb FORCE
+	$(call stamp,$(BUILD)/7_recover.odb flow/$(BLOCK)/final.tcl $(LAYOUT_COMMON))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	$(call run_stage,7_final,$(BUILD)/6_route.odb,$(call layout,flow/$(BLOCK)/final.tcl))
+	$(call run_stage,8_final,$(BUILD)/7_recover.odb,$(call layout,flow/$(BLOCK)/final.tcl))
 
 # GDS from the final DEF and the kit's cell layouts
 # The cells stay instances of the kit's layouts, and the platform's layer map places the pins.
@@ -102,7 +109,7 @@ KIT_GDS := $(foreach vt,R L SL,$(KIT_VIEWS)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream_gds.py
 	@$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --def $(BUILD)/final.def --tech $(KIT_VIEWS)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(KIT_LEFS) $(macro_lefs_$(BLOCK))) $(addprefix --gds ,$(KIT_GDS)) --output $@ \
-		2>&1 | tee $(LOGS)/8_gds.log
+		2>&1 | tee $(LOGS)/9_gds.log
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -110,6 +117,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+recover: $(BUILD)/7_recover.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
