@@ -356,7 +356,10 @@ Quad q covers the pixels (2(q mod 8) + dx, 2(q div 8) + dy) of the bin, and slot
 Group status
 ~~~~~~~~~~~~
 
-``grp_done[b]`` is 1 while all four pixels of bank b have stopped (final T below the threshold) in
+A bank must not be restarted sooner than 33 cycles after its previous start, because the tile reads a
+bank's tag when the start record reaches its last stage. The top waits for every active tile's four
+results before it restarts a bank, which takes longer. ``grp_done[b]`` is 1 while all four pixels of bank
+b have stopped (final T below the threshold) in
 the group whose tag ``grp_tag[b]`` shows. For a few cycles after a bank restarts, ``grp_done[b]`` can read
 0 while ``grp_tag[b]`` still shows the old group's tag. ``grp_tag[b]`` takes a group's tag no earlier than the cycle
 after all four pixels of the bank have been reset for that group, so the pair (``grp_done[b]``,
