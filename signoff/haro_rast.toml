@@ -44,3 +44,32 @@ reason = "asynchronous resets, each sampled by its own three-stage synchronizer"
 top = "haro_rast_tb"
 files = ["tb/haro_rast_tb.sv"]
 plusargs = ["+test=count"]
+
+# Clocks and resets, south edge
+# The resets are asynchronous, bounded by a maximum delay in the constraints, so they carry no budget here.
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "apb_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "apb_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Scan ports in functional mode
+# scan_en is 0, so these only reach the scan inputs of the chains' first flops and leave from
+# their last; the tester does not drive them at speed, and 250 ps keeps them constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
