@@ -30,6 +30,11 @@ macro_libs_haro_rast := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/
 macro_lefs_haro_rast := $(KIT_VIEWS)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rast_tile.lef
 blackboxes_haro_rast := rast_tile
 
+# Macro layouts merged into the top's GDS
+# The kit has no layout for the SRAM, which stays a black box there.
+macro_gds_haro_rast := $(TILE_BUILD)/final.gds
+gds_blackboxes_haro_rast := fakeram_256x128
+
 # Packages are read first; the modules below the top are found by name in RTL_DIR.
 RTL_DIR ?= rtl
 SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(RTL_DIR)/$(BLOCK).sv
@@ -106,9 +111,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_LEFS := $(KIT_VIEWS)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(KIT_VIEWS)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 KIT_GDS := $(foreach vt,R L SL,$(KIT_VIEWS)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream_gds.py
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/lib/stream_gds.py $(macro_gds_$(BLOCK))
 	@$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --def $(BUILD)/final.def --tech $(KIT_VIEWS)/KLayout/asap7.lyt \
-		$(addprefix --lef ,$(KIT_LEFS) $(macro_lefs_$(BLOCK))) $(addprefix --gds ,$(KIT_GDS)) --output $@ \
+		$(addprefix --lef ,$(KIT_LEFS) $(macro_lefs_$(BLOCK))) $(addprefix --gds ,$(KIT_GDS) $(macro_gds_$(BLOCK))) \
+		$(addprefix --blackbox ,$(gds_blackboxes_$(BLOCK))) --output $@ \
 		2>&1 | tee $(LOGS)/9_gds.log
 
 synth: $(BUILD)/1_synth.v

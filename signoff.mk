@@ -41,10 +41,13 @@ scan-final-%:
 	$(MAKE) BLOCK=$* SCAN_STAGE=final scan-check
 
 # Flat timing of the final netlists with sign-off's parasitics
+# Each level's sign-off folder may be given apart, for a run kept under another name.
+FLAT_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/haro_rast
+FLAT_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/rast_tile
 flat-%:
 	@mkdir -p build/flat
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 		FLAT_TOP_NETLIST=build/haro_rast/final.v FLAT_TILE_NETLIST=build/rast_tile/final.v \
-		FLAT_TOP_SPEF=$(SIGNOFF_OUT)/haro_rast/parasitics/$(word 2,$(subst -, ,$*)).spef \
-		FLAT_TILE_SPEF=$(SIGNOFF_OUT)/rast_tile/parasitics/$(word 2,$(subst -, ,$*)).spef \
+		FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
+		FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 		FLAT_REPORT_DIR=build/flat $(call layout,scripts/flat_timing.tcl) 2>&1 | tee build/flat/$*.log

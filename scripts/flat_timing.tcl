@@ -53,12 +53,12 @@ set_propagated_clock [all_clocks]
 # Report the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $report_dir setup_${mode}_${corner}.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $report_dir hold_${mode}_${corner}.rpt]
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
 
 # Judge the figures
-# Times are in ps, the kit's unit.
+# The timer's commands give slack in the SDC's unit, ps; its internal calls would give seconds.
+set setup_wns [worst_slack -max]
+set hold_wns [worst_slack -min]
+set setup_tns [total_negative_slack -max]
 puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_wns $setup_tns $hold_wns]
 if {$setup_wns < 0 || $hold_wns < 0} {
     puts "flat_timing: FAIL $mode $corner"

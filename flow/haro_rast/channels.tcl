@@ -28,11 +28,50 @@ proc channel_cell {inst} {
     string match u_channel_stage* [$inst getName]
 }
 
+# Put the buffers that serve only the channel stage into its group
+# The stage's fence keeps out every cell outside its group, so its clock leaves and the
+# repair buffers on its inputs would be legalized far from it. A buffer or inverter joins when
+# every load of its output is in the group; chains join from the stage backwards.
+proc join_channel_stage {} {
+    set group [[ord::get_db_block] findGroup channel_stage]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+            set loads 0
+            set outside 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} {
+                    incr outside
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    if {[[$load getInst] getGroup] ne $group} {
+                        incr outside
+                    }
+                }
+            }
+            if {$loads && !$outside} {
+                $group addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "Channel stage: $joined buffers joined its group"
+    return $joined
+}
+
 # Move every other cell out of the channels
 # A cell goes to the nearest open end of its channel: the south end of a vertical channel,
 # since the north row is flush with the core's edge, or the nearer end of a horizontal one.
-# Legalization then finds it a site there.
+# Legalization then finds it a site there. The stage's own buffers join its group first.
 proc clear_channels {} {
+    join_channel_stage
     set margin [ord::microns_to_dbu 1.0]
     set boxes [channel_boxes]
     set moved 0
@@ -50,6 +89,8 @@ proc clear_channels {} {
             } else {
                 set x [expr {$x2 + $margin}]
             }
+            puts [format "Channels: %s (%s) moved from (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+                {*}[lmap value [concat [$inst getLocation] [list $x $y]] { ord::dbu_to_microns $value }]]
             $inst setLocation $x $y
             incr moved
             break

@@ -131,10 +131,16 @@ foreach tile $tile_order {
     incr position
 }
 
-# Place the list buffers, lo above hi, pins facing the logic channel
+# Stack the SRAMs of a column a little apart
+# The upper SRAM's lowest pin lies 48 nm above its edge, beside its own supply rail, and the
+# router could not reach it with the lower SRAM abutting. No cell may stand in the gap.
+set sram_gap 0.96
 set sram_top_y [expr {$core_north - $sram_height}]
+set sram_lower_y [expr {$sram_top_y - $sram_gap - $sram_height}]
+
+# Place the list buffers, lo above hi, pins facing the logic channel
 foreach buffer {0 1} x [list $list_west_x $list_east_x] orient {MY R0} {
-    foreach half {lo hi} y [list $sram_top_y [expr {$sram_top_y - $sram_height}]] {
+    foreach half {lo hi} y [list $sram_top_y $sram_lower_y] {
         set sram [dict get $list_srams $buffer $half]
         place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
         puts [format "List SRAM %s: %s at (%.3f, %.3f)" [$sram getName] $orient $x $y]
@@ -142,7 +148,7 @@ foreach buffer {0 1} x [list $list_west_x $list_east_x] orient {MY R0} {
 }
 
 # Place the result buffers in one column, pins facing the collector
-foreach buffer {0 1} y [list $sram_top_y [expr {$sram_top_y - $sram_height}]] {
+foreach buffer {0 1} y [list $sram_top_y $sram_lower_y] {
     set sram [dict get $result_srams $buffer]
     place_macro -macro_name [$sram getName] -location [list $result_x $y] -orientation R0 -exact
     puts [format "Result SRAM %s: R0 at (%.3f, %.3f)" [$sram getName] $result_x $y]
@@ -152,6 +158,10 @@ foreach inst [$block_db getInsts] {
         $inst setPlacementStatus FIRM
     }
 }
+foreach x [list $list_west_x $list_east_x $result_x] {
+    odb::dbBlockage_create $block_db {*}[lmap value [list $x [expr {$sram_lower_y + $sram_height}] \
+        [expr {$x + $sram_width}] $sram_top_y] { ord::microns_to_dbu $value }]
+}
 
 # Keep the top's straps and wires off M5 over the tiles
 # The tile routes M1 to M6 and its abstract leaves gaps between its M5 shapes, which the
@@ -160,6 +170,18 @@ set m5 [[ord::get_db_tech] findLayer M5]
 foreach tile $tile_order {
     set box [$tile getBBox]
     odb::dbObstruction_create $block_db $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# Keep the top's M3 off the first track inside each tile's west edge
+# The tile's abstract leaves that track open beside its west pins, and the router led two nets
+# onto it at each end of the pin block, where they shorted. Closed, it makes the router reach
+# every west pin on M4 from the channel.
+set m3 [[ord::get_db_tech] findLayer M3]
+set m3_track_pitch 0.036
+foreach tile $tile_order {
+    set box [$tile getBBox]
+    odb::dbObstruction_create $block_db $m3 [$box xMin] [$box yMin] \
+        [expr {[$box xMin] + [ord::microns_to_dbu $m3_track_pitch]}] [$box yMax]
 }
 
 # Give the centre height of an instance's pin in um
@@ -229,7 +251,7 @@ if {![llength $stage_channel]} {
 }
 
 # Keep a unit's cells within a box, in um
-# Other cells may still enter the box; the unit's own may not leave it.
+# Only the group's own cells may stand in the box.
 proc fence {name box patterns} {
     global block_db
     set region [odb::dbRegion_create $block_db $name]
@@ -251,9 +273,12 @@ proc fence {name box patterns} {
 
 # Fence the units by the data flow
 # The splat input, scheduler and feeder fill the west region; the APB block its south part,
-# below the list buffers; the collector and the output the east region.
+# below the list buffers; the collector and the output the east region. Placement releases
+# these three fences after its first pass, so that repair and clock buffers can stand beside
+# the cells they serve. The channel stage keeps its fence, and the buffers that serve only
+# the stage join its group (channels.tcl).
 fence channel_stage $stage_channel {u_channel_stage*}
-set list_bottom [expr {$sram_top_y - $sram_height}]
+set list_bottom $sram_lower_y
 fence west [list $core_margin $core_margin $array_x $core_north] {u_splat_in* u_bin_sched* u_rec_feed* u_list_buf*}
 fence apb [list $core_margin $core_margin $array_x $list_bottom] {u_apb_regs* u_apb_reset*}
 fence east [list $array_east $core_margin $core_east $core_north] {u_res_collect* u_res_out*}

@@ -34,7 +34,8 @@ puts [format "Tile straps: %d on M6, %s first at %.3f um, pitch %.3f um" [llengt
 # Rails on M1 and M2 rise to M5 straps, which join M8 by stacked vias, so M6 and M7 stay
 # free for signals. M8 keeps the tiles' strap pitch and M9 crosses the die, both wide, since
 # they spread each bump's current to the tiles and hold the top's pins. Cut pitches keep the
-# stacked vias within the kit's cut spacing on V5 to V8.
+# stacked vias within the kit's cut spacing on V5 to V8, and the M9 straps keep the 1 um that
+# the kit asks between wide straps on a long run.
 set wide_width 1.6
 set wide_spacing 1.1
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -42,17 +43,21 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width $wide_width -spacing $wide_spacing -pitch $strap_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width $wide_width -spacing 0.9 -pitch 5.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $wide_width -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M8 straps over their M6 straps, joined by stacked vias
+# Tiles: M8 straps over their M6 straps, joined through M7 stripes
 # Each of these M8 straps is wider than the M6 strap below and grows away from its neighbour,
 # so the pair keeps the tile's own spacing; pdngen's offset is a strap's centre. A wide strap
 # in each gap between pairs, of either rail in turn, joins only M9 and carries current across;
 # it keeps the kit's 0.5 um spacing of wide M8 from the pairs.
+# M6 and M8 are joined where thin M7 stripes cross both, every 5.12 um along each strap and of
+# either rail in turn. Vias along the whole overlap of the parallel straps would lay an M7 bar
+# across the tile at every strap and close M7 to the vertical wires over the array; the
+# stripes take one M7 track in sixteen. Their centres lie on M7 tracks.
 set pair_width 0.48
 set pair_spacing [expr {$second_bottom - $first_top}]
 set gap_centre [expr {($second_bottom + $first_top + $strap_pitch) / 2}]
@@ -66,7 +71,12 @@ add_pdn_stripe -grid tiles -layer M8 -width $pair_width -spacing $pair_spacing -
 add_pdn_stripe -grid tiles -layer M8 -width $wide_width -pitch [expr {2 * $strap_pitch}] -nets VDD -offset $gap_centre
 add_pdn_stripe -grid tiles -layer M8 -width $wide_width -pitch [expr {2 * $strap_pitch}] -nets VSS \
     -offset [expr {$gap_centre + $strap_pitch}]
-add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch 0.078
+set link_width 0.16
+set link_pitch 10.24
+add_pdn_stripe -grid tiles -layer M7 -width $link_width -spacing [expr {$link_pitch / 2 - $link_width}] \
+    -pitch $link_pitch -offset 2.576
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 rails join the M5 straps
@@ -75,21 +85,36 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# Check that every tile strap has its via stack
+# Check that every tile strap has its vias
+# A strap is joined when a via from M6 of its net lies within its height over the tile.
 set block_db [ord::get_db_block]
+set m6_vias {}
+foreach net {VDD VSS} {
+    foreach swire [[$block_db findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} continue
+            set via [$shape getBlockVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
+                lappend m6_vias [list $net [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]]
+            }
+        }
+    }
+}
 set faults 0
 foreach inst [$block_db getInsts] {
     if {[$inst getMaster] ne $tile} continue
     set box [$inst getBBox]
+    set origin_y [ord::dbu_to_microns [$box yMin]]
     set joined 0
-    foreach net {VDD VSS} {
-        foreach swire [[$block_db findNet $net] getSWires] {
-            foreach shape [$swire getWires] {
-                if {![$shape isVia] || [$shape xMin] < [$box xMin] || [$shape xMax] > [$box xMax] || [$shape yMin] < [$box yMin] || [$shape yMax] > [$box yMax]} continue
-                set via [$shape getBlockVia]
-                if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M6"} {
-                    incr joined
-                }
+    foreach strap $straps {
+        lassign $strap net bottom top
+        set low [ord::microns_to_dbu [expr {$origin_y + $bottom}]]
+        set high [ord::microns_to_dbu [expr {$origin_y + $top}]]
+        foreach via $m6_vias {
+            lassign $via via_net x1 x2 y1 y2
+            if {$via_net eq $net && $x1 >= [$box xMin] && $x2 <= [$box xMax] && $y1 >= $low && $y2 <= $high} {
+                incr joined
+                break
             }
         }
     }

@@ -7,21 +7,7 @@ read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block_db [ord::get_db_block]
 
-# Route the tiles' buses over the array on M6 and M7
-# The broadcast, the group status and the results cross the tiles in the band of M6 that each
-# tile leaves open, and M7 above it, so their estimates and repairs take those layers.
-set tile_nets {}
-foreach inst [$block_db getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [regexp {^(rec|pix|grp|res)_} [[$iterm getMTerm] getName]]} {
-            dict set tile_nets [$net getName] 1
-        }
-    }
-}
-set_net_routing -layers $bus_layers [get_nets [dict keys $tile_nets]]
-puts "Tile buses: [dict size $tile_nets] nets on $bus_layers"
+route_tile_buses
 
 # Keep SLVT for timing repair alone
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
@@ -29,6 +15,18 @@ set_dont_use $slvt_cells
 
 # Place once to learn where the flops stand
 global_placement -routability_driven -density $placement_density
+
+# Release the unit fences
+# They have drawn each unit into its region. Left standing, they would keep out every repair
+# and clock buffer that joins no group, so only the channel stage stays fenced.
+foreach region [$block_db getRegions] {
+    if {[$region getName] eq "channel_stage"} continue
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    puts "Fence [$region getName]: released"
+    odb::dbRegion_destroy $region
+}
 
 # Follow a clock net back through gates and buffers to its port
 proc clock_port {net} {

@@ -2,6 +2,7 @@
 
 source [file join flow lib setup.tcl]
 source [file join flow haro_rast channels.tcl]
+source [file join flow haro_rast reports.tcl]
 
 set block haro_rast
 set func_sdc constraints/haro_rast/func.sdc
@@ -53,6 +54,26 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set bus_layers M6-M7
 
+# Give the tiles' buses their routing layers
+# The broadcast, the group status and the results cross the tiles in the band of M6 that each
+# tile leaves open, and M7 above it, so their estimates and repairs take those layers until the
+# routes are known. Nets behind new repeaters take the range over.
+proc route_tile_buses {} {
+    global tile_master bus_layers
+    set tile_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [regexp {^(rec|pix|grp|res)_} [[$iterm getMTerm] getName]]} {
+                dict set tile_nets [$net getName] 1
+            }
+        }
+    }
+    set_net_routing -layers $bus_layers [get_nets [dict keys $tile_nets]]
+    puts "Tile buses: [dict size $tile_nets] nets on $bus_layers"
+}
+
 # Estimate signal wires on M6 and M7
 # Most of the top's wire runs between regions and over the array, where it is routed high;
 # the kit's fitted average, made for blocks, buffers those nets many times over.
@@ -62,7 +83,7 @@ set_wire_rc -signal -layers {M6 M7}
 set tap_distance 25
 
 # Placement density, well above the top's own use of its free area
-set placement_density 0.6
+set placement_density 0.35
 
 # Scan: 17 chains, the last on apb_clk
 set scan_chains 17

@@ -9,10 +9,13 @@ TOP_BUILD := build/haro_rast
 
 .PHONY: tile-views check-tile-band test-check-tile-band check-channels test-check-channels
 
-# Build the routed tile from the top's make
+# Build the routed tile and its GDS from the top's make
 ifneq ($(BLOCK),rast_tile)
 $(TILE_BUILD)/final.odb: FORCE
 	$(MAKE) BLOCK=rast_tile final
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/final.odb
+	$(MAKE) BLOCK=rast_tile gds
 endif
 
 # Write one corner's timing view of the tile, and the LEF with the slow one
@@ -53,7 +56,8 @@ test-check-tile-band: $(TILE_BUILD)/final.odb
 	@echo "Case band_bloated: failed as expected"
 
 # The tile channels hold only repeaters, clock buffers and the channel stage
-check-channels: $(TOP_BUILD)/4_place.odb
+CHANNEL_STAGE ?= 4_place
+check-channels: $(TOP_BUILD)/$(CHANNEL_STAGE).odb
 	@mkdir -p $(TOP_BUILD)/logs
 	CHECK_DB=$< $(call layout,scripts/check_top_channels.tcl) 2>&1 | tee $(TOP_BUILD)/logs/check_channels.log
 
@@ -67,3 +71,8 @@ test-check-channels: $(TOP_BUILD)/4_place.odb
 		echo "Case channels_logic: the check passed a register in a channel"; exit 1; fi
 	@grep -q "^FAIL channels " $(TOP_BUILD)/cases/channels_logic.log
 	@echo "Case channels_logic: failed as expected"
+
+# Write the bump feed points of the top's grid for the sign-off configuration
+.PHONY: power-sources
+power-sources: $(TOP_BUILD)/3_pdn.odb
+	CHECK_DB=$< SOURCES_TOML=$(TOP_BUILD)/power_sources.toml $(call layout,scripts/power_sources.tcl)

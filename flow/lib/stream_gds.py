@@ -12,7 +12,8 @@ def parse_arguments():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF first, then cell LEFs")
-    parser.add_argument("--gds", action="append", required=True, help="GDS files of the cells")
+    parser.add_argument("--gds", action="append", required=True, help="GDS files of the cells and macros")
+    parser.add_argument("--blackbox", action="append", default=[], help="macro left as an empty cell")
     parser.add_argument("--output", required=True)
     return parser.parse_args()
 
@@ -47,7 +48,9 @@ def main():
     print(f"Design: {top.name} from {arguments.def_file}")
 
     # Stop at a placed cell without a layout
-    missing = sorted(design.cell(index).name for index in top.called_cells() if design.cell(index).is_empty())
+    # A black box, such as a memory that the kit gives no layout for, stays an empty cell.
+    missing = sorted(design.cell(index).name for index in top.called_cells()
+                     if design.cell(index).is_empty() and design.cell(index).name not in arguments.blackbox)
     for name in missing:
         print(f"No layout for {name}")
     if missing:

@@ -1,0 +1,135 @@
+# Top clock tree
+
+source [file join flow haro_rast setup.tcl]
+source [file join flow lib reports.tcl]
+read_db $::env(STAGE_INPUT)
+read_constraints $func_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+route_tile_buses
+set block_db [ord::get_db_block]
+
+# Buffer every switching port
+# Sign-off wants a cell between each port and the logic. scan_en, held by case analysis,
+# keeps the tree that placement gave it.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+clear_channels
+detailed_placement
+
+# Build the trees from the south pins
+# The tiles' clock pins carry their internal latency in their timing views, so the tree
+# builder delays the top's registers to meet the tiles' registers. The SRAMs have none, and
+# the builder balances their clock pins with the registers, each on a leaf of its own. The
+# slew aim is the tile's, which keeps every pin of the tree under the sign-off limit at the
+# slow corner.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_skew 20 -max_slew 38
+report_cts
+
+# Give the driver of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Move each SRAM two levels up its branch of the register tree
+# The SRAMs want 50 ps of hold on every input, which at the registers' latency took two or three
+# hold buffers on each of their data inputs. A copy of the SRAM's leaf buffer, fed from the
+# input of the buffer two levels up, clocks it about 50 ps ahead of the registers that write
+# it; its reads have room for that. The leaf left without loads is removed.
+set srams [lmap inst [$block_db getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
+set index 0
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    set leaf [net_driver [$pin getNet]]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        error "SRAM [$inst getName] has no leaf buffer of the tree"
+    }
+    set source $leaf
+    for {set level 0} {$level < 2} {incr level} {
+        set upper [net_driver [[$source findITerm A] getNet]]
+        if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+            error "SRAM [$inst getName] has no buffer two levels up its branch"
+        }
+        set source $upper
+    }
+    set leaf_net [$pin getNet]
+    set copy [odb::dbInst_create $block_db [$leaf getMaster] sram_clock_buffer_$index]
+    [$copy findITerm A] connect [[$source findITerm A] getNet]
+    set net [odb::dbNet_create $block_db sram_clock_$index]
+    $net setSigType CLOCK
+    [$copy findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+    $copy setLocation {*}[$leaf getLocation]
+    $copy setPlacementStatus PLACED
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+    puts "SRAM [$inst getName]: clocked from the input of [$source getName]"
+    incr index
+}
+clear_channels
+detailed_placement
+global_connect
+
+# Hold the tree's buffers in place
+# Setup repair moves cells off sagging supply rails and along late paths, clock buffers too,
+# and legalization moves them for the hold buffers; either stretched trunk wires.
+set fixed 0
+foreach inst [$block_db getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+    }
+}
+puts "Clock tree: $fixed buffers held in place"
+
+# Count port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack "the tree"
+report_clock_tree "the tree"
+report_tile_clocks "the tree"
+
+# Repair setup, then hold at both corners
+# The hold margin is left for flat timing, which reads hold at the tiles' pins and inside them
+# a few ps worse than the top and the tile do alone.
+set hold_margin 10
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin $hold_margin
+
+# Win back what clearing the channels costs
+# Setup repair can rebuild logic in a channel, and a gate moved from there to the channel's end
+# lost over 100 ps on the path from the tiles' results to the collector's clock gate. A second
+# repair that only sizes, buffers and swaps pins builds no logic.
+if {[clear_channels]} {
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 20 -sequence {size buffer swap}
+    repair_timing -hold -hold_margin $hold_margin
+    clear_channels
+}
+detailed_placement
+global_connect
+
+# Check and report
+check_placement -verbose
+check_supplies
+estimate_parasitics -placement
+report_corner_slack "clock tree repair"
+report_clock_tree "clock tree repair"
+report_tile_clocks "clock tree repair"
+report_checks -path_delay max -format full_clock_expanded -digits 1
+report_checks -path_delay min -format full_clock_expanded -digits 1
+print_vt_shares "clock tree"
+
+write_db $::env(STAGE_OUTPUT)
