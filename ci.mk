@@ -1,6 +1,6 @@
 # Checks run on every landing
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_OUT := build/ci
 LEVELS := rast_tile haro_rast
 
