@@ -46,8 +46,9 @@ the top routed clean. Each fault and its fix:
      -
      -
 
-With the last change the routing stage took 37 s. The figures of that run, at the router's
-extraction:
+With the last change the routing stage took 37 s. Sign-off then found two more faults, whose fixes
+are in run haro_rast-4. The figures below are from the layout with those fixes, at the router's
+estimates or extraction; the routing stage took 34 s.
 
 .. list-table::
    :header-rows: 1
@@ -58,25 +59,27 @@ extraction:
      - setup, fast
      - hold, fast
    * - clock tree repair (estimates)
-     - 68.3 ps
-     - 31.5 ps
-     - 291.9 ps
-     - 10.2 ps
+     - 48.9 ps
+     - 33.2 ps
+     - 304.3 ps
+     - 10.1 ps
    * - global route repair (estimates)
-     - 122.3 ps
-     - 35.2 ps
-     - 316.1 ps
-     - 10.9 ps
+     - 138.4 ps
+     - 21.2 ps
+     - 299.8 ps
+     - 10.4 ps
    * - detailed route, extracted
-     - 88.6 ps
-     - 43.3 ps
-     - 315.2 ps
-     - 16.6 ps
-   * - after Vt recovery and fill, extracted
+     - 150.5 ps
+     - 39.4 ps
+     - 310.7 ps
      - 14.1 ps
-     - 49.1 ps
-     - 288.6 ps
-     - 16.6 ps
+   * - after Vt recovery and fill, extracted
+     - 28.4 ps
+     - 39.5 ps
+     - 275.3 ps
+     - 14.2 ps
 
-TNS was 0 at every stage. The die is 354.94 x 238.68 um, and the cells, tiles and SRAMs fill 67% of
-the core. Flat timing and sign-off of this layout are in run haro_rast-4.
+TNS was 0 at every stage. Global routing used 6.9% of all tracks, M6 10.8%, with no overflow, and
+the bands of M6 over the tiles are 10% to 47% used on the routed layout, the busiest over the
+first tile of the broadcast. The die is 354.94 x 238.68 um, and the cells, tiles and SRAMs fill 67%
+of the core.

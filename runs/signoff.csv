@@ -1,4 +1,20 @@
 name,figure,value
+haro_rast,bench_cycles,33151
+haro_rast,bench_early_time_permille,986
+haro_rast,bench_pair_rate_permille,988
+haro_rast,cell_area_um2,2059.22
+haro_rast,core_area_um2,83440
+haro_rast,die_area_um2,84717.6
+haro_rast,excepted_endpoints,108
+haro_rast,exceptions,14
+haro_rast,hold_slack_ns,0.00947
+haro_rast,max_delays_ns,1
+haro_rast,period_ns,1
+haro_rast,power_mw,109.542
+haro_rast,setup_slack_ns,0.025879
+haro_rast,synth_cells,5582
+haro_rast,timed_endpoints,11026
+haro_rast,wire_length_um,386929
 rast_tile,bench_cycles,33151
 rast_tile,bench_early_time_permille,986
 rast_tile,bench_pair_rate_permille,988

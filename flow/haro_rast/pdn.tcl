@@ -35,7 +35,9 @@ puts [format "Tile straps: %d on M6, %s first at %.3f um, pitch %.3f um" [llengt
 # free for signals. M8 keeps the tiles' strap pitch and M9 crosses the die, both wide, since
 # they spread each bump's current to the tiles and hold the top's pins. Cut pitches keep the
 # stacked vias within the kit's cut spacing on V5 to V8, and the M9 straps keep the 1 um that
-# the kit asks between wide straps on a long run.
+# the kit asks between wide straps on a long run. The stacks from M5 to M8 have two rows of
+# cuts: at the M8 strap's full width, their M6 landings stood 1.5 um tall against the kit's
+# 0.64 um, and their V7 rows outran the M7 landing that V6 gives.
 set wide_width 1.6
 set wide_spacing 1.1
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -46,7 +48,7 @@ add_pdn_stripe -grid top -layer M8 -width $wide_width -spacing $wide_spacing -pi
 add_pdn_stripe -grid top -layer M9 -width $wide_width -spacing 1.0 -pitch 5.2 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: M8 straps over their M6 straps, joined through M7 stripes

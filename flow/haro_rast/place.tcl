@@ -55,31 +55,37 @@ proc clock_port {net} {
     return ""
 }
 
-# Find where each chain enters a tile, or its own output port
-# Chains with a tile run from their input port through the top's share into the tile's chain
-# pin; a chain without one runs to its output port. Synthesis may have put buffers on the way.
-proc chain_end {chain} {
-    global block_db scan_in scan_out tile_master
-    set net [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]
+# Find where each chain leaves its tile, or its own input port
+# A chain with a tile runs from its input port through two of the tile's chains to its output
+# port; a chain without one joins its two ports. The top's share goes in ahead of the output
+# port, so that the tile's chain inputs keep the nets that the RTL gives them. Synthesis may
+# have put buffers on the way back from the output port. Returns the net and its driver pin.
+proc chain_source {chain} {
+    global block_db scan_out tile_master
     set output [$block_db findBTerm "$scan_out\[$chain\]"]
+    set net [$output getNet]
     for {set depth 0} {$depth < 8} {incr depth} {
-        set next NULL
+        foreach bterm [$net getBTerms] {
+            if {$bterm ne $output} {
+                return [list $net $bterm]
+            }
+        }
+        set driver NULL
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $tile_master} {
-                return $iterm
-            }
-            if {[$iterm isInputSignal] && [llength [lsearch -all -inline -not [lmap pin [$inst getITerms] { $pin isInputSignal }] 0]] == 1} {
-                set next [[$inst findITerm Y] getNet]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
             }
         }
-        if {[$output getNet] eq $net} {
-            return $output
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            return [list $net $driver]
         }
-        if {$next eq "NULL"} break
-        set net $next
+        set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
     }
-    error "chain $chain reaches neither a tile nor its output port"
+    error "chain $chain comes from neither a tile nor its input port"
 }
 
 # Remove buffers that drive nothing, back to the port
@@ -98,15 +104,16 @@ proc drop_idle_buffers {net} {
     }
 }
 
-# Stitch a list of flops from a chain's input port to its end
-# The end, a tile pin or the output port, leaves its net for the last flop's QN. A
-# synchronizer's first stage never ends a share, since it may drive only its second stage.
-proc stitch_share {chain flops end} {
-    global block_db scan_in
+# Stitch a list of flops from a chain's source to its output port
+# The output port leaves its net for the last flop's QN, and the buffers that led to it are
+# removed. A synchronizer's first stage never ends a share, since it may drive only its second
+# stage.
+proc stitch_share {chain flops source} {
+    global block_db scan_out
     if {[llength $flops] > 1 && [string match *stage1* [[lindex $flops end] getName]]} {
         set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
     }
-    set net [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]
+    set net $source
     foreach inst $flops {
         [$inst findITerm SI] connect $net
         set net [[$inst findITerm QN] getNet]
@@ -115,15 +122,22 @@ proc stitch_share {chain flops end} {
             [$inst findITerm QN] connect $net
         }
     }
-    set old_net [$end getNet]
-    $end disconnect
-    $end connect $net
+    set output [$block_db findBTerm "$scan_out\[$chain\]"]
+    set old_net [$output getNet]
+    $output disconnect
+    $output connect $net
     drop_idle_buffers $old_net
+
+    # Rename a net left with the output port's name, which would stand for the port in the netlist
+    set stale [$block_db findNet [$output getName]]
+    if {$stale ne "NULL" && $stale ne $net} {
+        $stale rename "scan_source_$chain"
+    }
 }
 
 # Stitch the top's flops into the chains by domain and location
 # apb_clk's flops form the APB chain. core_clk's flops are cut into shares from west to
-# east, one for each other chain, taken in the order of the tiles they enter; each share
+# east, one for each other chain, taken in the order of the tiles they leave; each share
 # is a snake within its columns.
 set domains [dict create core_clk {} apb_clk {}]
 foreach inst [scan_flops] {
@@ -135,7 +149,7 @@ if {[dict size $domains] != 2} {
 set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain == $apb_chain} continue
-    set box [[chain_end $chain] getBBox]
+    set box [[lindex [chain_source $chain] 1] getBBox]
     lappend core_chains [list [$box xMin] $chain]
 }
 set core_chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_chains]] { lindex $entry 1 }]
@@ -151,12 +165,12 @@ foreach chain $core_chains {
     set flops [lrange $core_flops [expr {$total * $rank / $shares}] [expr {$total * ($rank + 1) / $shares - 1}]]
     set xs [lmap inst $flops { lindex [scan_center $inst] 0 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
-    stitch_share $chain [scan_snake $flops $width $core_height] [chain_end $chain]
+    stitch_share $chain [scan_snake $flops $width $core_height] [lindex [chain_source $chain] 0]
     lappend lengths "$chain: [llength $flops]"
     incr rank
 }
 set apb_flops [dict get $domains apb_clk]
-stitch_share $apb_chain [scan_snake $apb_flops [[$block_db getCoreArea] dx] $core_height] [chain_end $apb_chain]
+stitch_share $apb_chain [scan_snake $apb_flops [[$block_db getCoreArea] dx] $core_height] [lindex [chain_source $apb_chain] 0]
 lappend lengths "$apb_chain: [llength $apb_flops]"
 puts "Scan stitch: top flops per chain, [join $lengths {, }]"
 

@@ -17,9 +17,10 @@ set before [recover_figures $leakage]
 print_vt_shares "recovery start"
 
 # Set the floors
-# The setup margin covers the few ps between this timing and sign-off's. The hold margin is
-# the one that the clock tree stage repaired to, for the SRAMs' inputs.
-set setup_margin 10
+# The setup margin covers the 7 ps by which sign-off read the top's setup below this timing,
+# with room left for flat timing. The hold margin is the one that the clock tree stage
+# repaired to, for the SRAMs' inputs.
+set setup_margin 20
 set hold_margin 10
 set floors [recover_floors $before $setup_margin $hold_margin]
 

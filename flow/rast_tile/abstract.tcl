@@ -24,6 +24,63 @@ foreach lef [kit_cell_lefs $flow_vts] {
 }
 read_db $::env(STAGE_INPUT)
 
+# Drop the obstructions that lie within a pin's own shape
+# Where the tile's wire covers a pin, the abstract repeats the pin as an obstruction, and the
+# top's wire that ends on the pin then breaks the end-of-line keep-out against the tile, though
+# both are the pin's net (seen on core_clk and rec_data[55]).
+proc drop_pin_obstructions {file} {
+    set in [open $file]
+    set lines [split [read $in] "\n"]
+    close $in
+
+    # Collect the pins' rectangles by layer
+    set pins {}
+    set section ""
+    set layer ""
+    foreach line $lines {
+        if {[regexp {^\s*PIN\s} $line]} {
+            set section pin
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set section obstruction
+        }
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+        if {$section eq "pin" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            dict lappend pins $layer [list $x1 $y1 $x2 $y2]
+        }
+    }
+
+    # Write every line but the obstructions inside a pin of their layer
+    set kept {}
+    set dropped 0
+    set section ""
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set section obstruction
+        }
+        regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+        if {$section eq "obstruction" && [dict exists $pins $layer]
+                && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+            set inside 0
+            foreach pin [dict get $pins $layer] {
+                lassign $pin px1 py1 px2 py2
+                if {$x1 >= $px1 && $y1 >= $py1 && $x2 <= $px2 && $y2 <= $py2} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr dropped
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    set out [open $file w]
+    puts -nonewline $out [join $kept "\n"]
+    close $out
+    puts "Abstract: $dropped obstructions within pins dropped"
+}
+
 # Write the LEF with the band open
 # The M6 blockage over the band only kept the tile's own router out, so it is removed before
 # the LEF is written. Shapes are merged at the default bloat and occupied layers are not
@@ -37,6 +94,7 @@ if {$corner eq "slow"} {
         }
     }
     write_abstract_lef [file join $view_dir $block.lef]
+    drop_pin_obstructions [file join $view_dir $block.lef]
 }
 
 # Read the functional constraints without driving cells
