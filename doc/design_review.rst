@@ -114,3 +114,11 @@ by their plusargs (see ``tests/README.rst``).
      - ``STATUS.STOPPED`` is made in the core from the synchronized ENABLE and idle, and is the condition
        for a reset or a clock stop.
      - ``test=enable`` (a header offered at 20 points around the write that clears ``ENABLE``)
+   * - IM-1
+     - Found while writing the tile's own testbench: a bank restarted within about five grid slots of
+       the start of a short inactive group reuses the 1-bit tag, so the tile can show done with the
+       new tag from the group before last and a group is closed early.
+     - low
+     - The interface requires 33 cycles between two starts on one bank. The top always waits longer,
+       for four results from every active tile.
+     - ``rast_tile_tb`` restarts banks at the earliest allowed cycle; the top's runs

@@ -10,11 +10,45 @@ frame writer in pixel order. An APB3 register block runs on its own clock.
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420"> <img src="doc/images/rast_tile.png" alt="rast_tile layout" width="100">
 
-**Status: not signed off.** The open items, each with its figure, are in `signoff/pending`.
+**Status.** Each level gives SIGNOFF PASS in its own sign-off run (excerpts in `signoff/reports`),
+on layouts built stage by stage. A single `make signoff` from a clean checkout is the hand-off
+criterion; its state is given under Sign-off below. RTL is frozen: later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and results
 
-TABLE
+| target | limit | rast_tile | haro_rast |
+| --- | --- | --- | --- |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS |
+| setup WNS, SS 0.63 V 100 C, 1.0 GHz, 5% OCV, 30 ps uncertainty | at least 0 | +14.8 ps | +25.9 ps |
+| setup TNS at SS | 0 | 0 | 0 |
+| worst hold (FF; 8 ps uncertainty) | at least 0 | +4.2 ps | +9.5 ps |
+| scan shift mode, setup / hold | at least 0 | +9.01 ns / +4.2 ps | +0.54 ns / +9.5 ps |
+| static IR drop, worst rail | tile 1%, top 2% | 0.78% | 1.54% |
+| Vt mix: SLVT / RVT share of cells | at most 32% / at least 35% | 0.5% / 84.7% | 0.0% / 98.7% |
+| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 |
+| clock-pin slew at TT | at most 60 ps | 27.5 ps | 35.7 ps |
+| utilization | tile 58% at floorplan | 57.3% at floorplan, 61.0% final | 66.7% with macros |
+| outline | tile 2:1 | 52.92 x 105.84 um | 354.94 x 238.68 um |
+| tile channels | at most 10 um | | 9.29 um and 9.98 um |
+| cells at first synthesis | 26,000 and 14,000 planned | 18,101 | 5,582 own, 150,333 with 8 tiles |
+| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,151 cycles) |
+| results against the model | bit-exact | every bench run | every bench run |
+| power at 1.0 GHz, workload activity, TT | | 9.0 mW | 109.5 mW with 8 tiles and 6 SRAMs |
+
+The tile's figures come from its sign-off run on the layout of run rast_tile-5 (commit 904bd9c),
+the top's from its sign-off run on commit 576b61c, both recorded in `runs/signoff.csv`. The SRAMs
+have a typical timing view only, so their paths carry a 10% derate and their figures are estimates.
+The Vt recovery's figures before and after are in `runs/rast_tile-5-recovery.rst` and
+`runs/haro_rast-4-recovery.rst`.
+
+## Sign-off
+
+`make signoff` rebuilds both levels from the RTL to GDS, runs `signoff` on the tile and then on the
+top, and then the project's own checks: the Vt mix of each final layout, the scan shift through every
+chain of the final netlists, flat timing of both levels' netlists with sign-off's parasitics (SS and
+FF, both modes) and the four-state run. Anything that does not pass stands in `signoff/pending` with
+its figure.
 
 ## Using the repository
 
