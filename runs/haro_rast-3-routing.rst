@@ -47,7 +47,7 @@ the top routed clean. Each fault and its fix:
      -
 
 With the last change the routing stage took 37 s. Sign-off then found two more faults, whose fixes
-are in run haro_rast-4. The figures below are from the layout with those fixes, at the router's
+are in run haro_rast-5. The figures below are from the layout with those fixes, at the router's
 estimates or extraction; the routing stage took 34 s.
 
 .. list-table::

@@ -4,4 +4,8 @@ rast_tile-2,tile,signoff,50.7,0,6.4,0,0,3188.2,940cf1e,every port buffered; elec
 rast_tile-3,tile,signoff,45.3,0,6.9,0,0,3197.3,f40df68,clock slew aim 38 ps; worst tree pin 51.9 ps at the slow corner; fails only ir (1.42%) on the layout
 rast_tile-4,tile,power and ir,35.4,0,8.9,0,0,,f40df68,M5 straps on a 2.7 um pitch in a copy of the tree; IR drop 0.79%; figures from the router
 rast_tile-5,tile,recovery,14.8,0,4.2,0,0,3208,0705d95,Vt recovery on the routed tile; RVT 65.9 to 84.7%; leakage 12.4 to 6.6 uW; sign-off slack electrical power only
+haro_rast-1,top,placement,74.5,0,,,,,e9d7811,units fenced to their regions; 11229 repair buffers crowded the strip south of the array; fences now released after the first pass
+haro_rast-2,top,clock tree,91.9,0,10.3,,,,50fd996,SRAMs two levels up their own branches: 776 hold buffers against 1510 to 1769; tree buffers held in place; figures from estimates
+haro_rast-3,top,route,88.6,0,16.6,0,0,,50fd996,M7 link stripes over the tiles; freed layers for the result nets; M9 spacing; SRAM gap; M3 off the tiles' west edge; 38054 router violations to 0
 haro_rast-4,top,recovery,14.1,0,16.6,0,0,55580,d090aff,Vt recovery on the first routed top; RVT 95.6 to 98.7%; router figures; no sign-off run
+haro_rast-5,top,signoff,25.9,0,9.5,0,0,2059.2,576b61c,SIGNOFF PASS after allow and crossing entries; chains end at the output ports; tile abstract without pin obstructions; two-row M5 to M8 stacks

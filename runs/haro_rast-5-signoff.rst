@@ -1,8 +1,8 @@
 Top, first sign-off runs
 ========================
 
-The whole sign-off configuration ran three times on the routed top, with the tile's sign-off run
-passing on the same tile layout. Each run took about 16 minutes at eight jobs, most of it in drc and
+The whole sign-off configuration ran three times on the routed top, after the Vt recovery of run
+haro_rast-4, with the tile's sign-off run passing on the same tile layout. Each run took about 16 minutes at eight jobs, most of it in drc and
 mutants, and under 10 GB.
 
 First run
@@ -81,3 +81,63 @@ still carried the port's name, which the netlist then writes as the port itself,
 
 Between the two runs the Vt recovery's setup floor at the top went from 10 to 20 ps, since sign-off
 had read 7 ps less setup than the router's extraction.
+
+Third run
+---------
+
+The third run, with ``--record``, passed every check::
+
+    SIGNOFF PASS haro_rast: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, sign-off
+     - value
+   * - setup, slow corner
+     - 25.9 ps
+   * - hold, fast corner
+     - 9.5 ps
+   * - clock latency, slow corner (the top's registers)
+     - 316 ps mean
+   * - clock skew (the top's registers)
+     - 72.5 ps
+   * - port register skew, slow corner
+     - 48.5 ps (at most 50)
+   * - register clock-pin slew, typical corner
+     - 35.7 ps (at most 60)
+   * - IR drop
+     - 1.54% (at most 2%)
+   * - power
+     - 109.5 mW
+   * - DRC markers judged
+     - 0, on 173 of the 864 windows
+
+The port register skew is within 1.5 ps of its limit: the channel stage's registers are clocked
+49 ps after the mean arrival at the slow corner, and a tree that puts their leaf later would fail
+the check.
+
+Flat timing of both final netlists, with this run's parasitics for the top and the tile's own
+sign-off parasitics for each tile (``make flat-MODE-CORNER``), found the worst paths inside the tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup
+     - hold
+   * - func, SS
+     - 7.0 ps
+     - 33.1 ps
+   * - func, FF
+     - 276.5 ps
+     - 8.6 ps
+   * - shift, SS
+     - 539.9 ps
+     - 33.1 ps
+   * - shift, FF
+     - 766.5 ps
+     - 8.6 ps
+
+The flat script first printed its slack in seconds, which its format rounded to 0.0; it now takes
+the timer's slack in ps.
