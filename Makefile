@@ -11,6 +11,7 @@ include scan.mk
 include flow/haro_rast/views.mk
 include pictures.mk
 include signoff.mk
+include handoff.mk
 
 BLOCK ?= rast_tile
 BUILD := build/$(BLOCK)

@@ -10,10 +10,11 @@ both levels as the layout scripts build them, and the figures measured in the ru
 ``runs/``. Ports are described in the interface description, and the clocks, memories and scan
 chains in the specification.
 
-The tile figures come from the runs named with them. The top has not yet been taken through a
-recorded run, so its sizes are derived here from its floorplan script (``flow/haro_rast/floorplan.tcl``
-and ``setup.tcl``) for the tile outline of run rast_tile-4. Its power grid, drop, clock tree and chains
-are not measured yet.
+Both levels are signed off. The tile's figures come from the runs named with them and from the
+sign-off run of the tile, made on the layout of run rast_tile-5. The top's sizes are derived from its
+floorplan script (``flow/haro_rast/floorplan.tcl`` and ``setup.tcl``), and its measured figures come
+from the sign-off run of the top, made on the layout of run haro_rast-5. That run is the third of the
+sign-off runs that the record of run haro_rast-5 describes, the one that passed.
 
 Tile
 ----
@@ -21,7 +22,7 @@ Tile
 .. figure:: images/rast_tile.png
    :width: 300px
 
-   The routed tile of run rast_tile-4, drawn from its GDS. M4 is blue, M5 green and M6 red. The
+   The routed tile of run rast_tile-5, drawn from its GDS. M4 is blue, M5 green and M6 red. The
    middle third carries no M6, neither signal wires nor supply straps. You can redraw it with
    ``make pictures``.
 
@@ -49,7 +50,7 @@ for the cell area A and the utilization u, and is then rounded to a whole number
      - source
    * - cell area after the scan swap
      - 3,016.5 um2
-     - run rast_tile-4, floorplan
+     - run rast_tile-5, floorplan
    * - core area needed at 58%
      - 5,200.9 um2
      - derived
@@ -58,22 +59,22 @@ for the cell area A and the utilization u, and is then rounded to a whole number
      - derived
    * - die
      - 52.92 x 105.84 um
-     - run rast_tile-4, floorplan
+     - run rast_tile-5, floorplan
    * - core
      - 50.76 x 103.68 um, 384 rows
-     - run rast_tile-4, floorplan
+     - run rast_tile-5, floorplan
    * - utilization before placement
      - 57.3%
-     - run rast_tile-4, floorplan
+     - run rast_tile-5, floorplan
    * - utilization after routing
-     - 61% (3,208 um2)
-     - run rast_tile-4, routing
+     - 61.0% (3,174.2 um2)
+     - the sign-off run of the tile
 
 The rise from 57% to 61% is the buffers that placement, the clock tree and timing repair add. The
 floorplan check in CI allows the placed tile at most 65%.
 
 Taps stand every 25 um, within the kit's reach of 30 um, and every row ends in a tap cell. Run
-rast_tile-4 placed 386 taps and 768 end cells. Signals route on M2 to M6, and the clock on M4 to M6.
+rast_tile-5 placed 386 taps and 768 end cells. Signals route on M2 to M6, and the clock on M4 to M6.
 
 Band of M6 for the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -81,7 +82,7 @@ Band of M6 for the top
 The band spans the middle third of the tile's height, from 35.28 to 70.56 um. At the M6 pitch of
 0.064 um its 35.28 um hold 551 horizontal tracks. While the tile is routed, an M6 obstruction over
 the band keeps the tile's own wires out, and the routing stage stops if any signal wire lies on M6
-there. Run rast_tile-4 left no net in the band. The grid generator cuts the tile's M6 straps at the
+there. Run rast_tile-5 left no net in the band. The grid generator cuts the tile's M6 straps at the
 same obstruction, so the band carries no supply either. The abstract step removes the obstruction
 before it writes the tile's LEF, and writes the LEF without blocking occupied layers whole, so the
 band stays open to the top's router. ``make check-tile-band`` reads the LEF and fails on any M6
@@ -121,8 +122,10 @@ between the second and third columns, which also relays the eastern tiles' assig
      - 0
      - 291
 
-The busiest crossing, over the east column, uses 291 of the 551 tracks (53%). Each tile's reset and
-the shared ``scan_en`` add a few nets more. The scan chains turn inside their own tile's channels.
+The busiest crossing, over the east column, needs 291 of the 551 tracks (53%). Each tile's reset and
+the shared ``scan_en`` add a few nets more. The scan chains turn inside their own tile's channels. On
+the routed top the router used 10% to 47% of the band's tracks over each tile, the most over tile 0,
+the first that the broadcast reaches (run haro_rast-3).
 
 Pins
 ~~~~
@@ -156,7 +159,16 @@ of 1.728 um across, the common step of the sites (0.054 um) and of the M5 and M7
 0.048 um upward, the M4 track step, so that the pins of the tiles and SRAMs lie on the top's tracks.
 A macro is either flush with the core edge or at least 14 um from it and from the next macro, because
 shorter row pieces beside a macro get no tap. The channels between tiles are narrower, and their
-row pieces are tapped by their end cells.
+row pieces are tapped by their end cells. The two SRAMs of a column stand closer still, with no rows
+between them (section West and east regions).
+
+.. figure:: images/haro_rast.png
+   :width: 600px
+
+   The routed top of run haro_rast-5, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
+   purple. The eight tiles stand in the middle, with the top's buses crossing the middle third of
+   each on M6. The six SRAMs show only the top's wires over them, because the kit gives them no
+   layout. You can redraw it with ``make pictures``.
 
 Array
 ~~~~~
@@ -181,9 +193,12 @@ an M5 obstruction over every tile, so that its own M5 straps and wires stay off 
 West and east regions
 ~~~~~~~~~~~~~~~~~~~~~
 
-All four SRAMs of the list buffers and both result SRAMs stand flush with the core's north edge,
-each list buffer as a column with its ``u_list_lo`` above its ``u_list_hi``. An SRAM has its pins on one
-long edge, on M4, which faces west in R0. The regions are laid out from west to east as follows.
+The list buffers and the result buffers stand as three columns of two SRAMs, flush with the core's
+north edge. Each list buffer is a column with its ``u_list_lo`` above its ``u_list_hi``. The two SRAMs
+of a column stand 0.96 um apart, with a placement blockage in the gap, because the lowest pin of the
+upper SRAM lies 48 nm above its edge and the router cannot reach it when the lower SRAM abuts. An SRAM
+has its pins on one long edge, on M4, which faces west in R0. The regions are laid out from west to
+east as follows.
 
 .. list-table::
    :header-rows: 1
@@ -226,18 +241,20 @@ long edge, on M4, which faces west in R0. The regions are laid out from west to 
      - 353.86
      - 14.01 um of rows to the core's east edge
 
-The west region is thus 66.31 um wide and the east region 46.93 um. The list SRAMs span y 69.60 to
-237.60 um. Below them, from the south edge to y 69.60 um, the west region holds the APB block. The
-first placement pass fences the units to their regions: the splat input, scheduler, feeder and
-list buffer logic to the west region, the APB block and its reset logic to the part below the SRAMs,
-and the collector and output to the east region. Placement then releases these fences, so that the
-repair and clock buffers can stand beside the cells they serve. Only the channel stage stays fenced.
+The west region is thus 66.31 um wide and the east region 46.93 um. Each SRAM column spans y 68.64 to
+237.60 um. Below the list SRAMs, from the south edge to y 68.64 um, the west region holds the APB
+block. The first placement pass fences the units to their regions: the splat input, scheduler,
+feeder and list buffer logic to the west region, the APB block and its reset logic to the part
+below the SRAMs, and the collector and output to the east region. Placement then releases these
+fences, so that the repair and clock buffers can stand beside the cells they serve. Only the channel
+stage stays fenced.
 
 Die and pins
 ~~~~~~~~~~~~
 
-The die is 354.94 x 238.68 um, with the core 1.08 um inside it. Both sizes are derived from the
-floorplan script and the tile outline above, and the first run of the top will confirm them.
+The die is 354.94 x 238.68 um (84,718 um2), with the core 1.08 um inside it (352.78 x 236.52 um,
+83,440 um2). The tiles and SRAMs take 53,235 um2 of it and the top's own logic 2,059 um2, and with
+the taps and end cells the core is 66.7% full (the sign-off run of the top).
 
 .. list-table::
    :header-rows: 1
@@ -308,8 +325,8 @@ Tile grid
 
 The cells in the band draw their current along the M5 straps for up to 17.6 um to the nearest M6
 strap, which is why M5 stands at half the M6 pitch. At a 5.4 um M5 pitch the tile read 1.45% of
-static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um it read 0.79% on VDD
-and 0.77% on VSS (run rast_tile-4), within the tile's share.
+static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um the sign-off run of
+the tile read 0.78% on VDD and 0.77% on VSS, within the tile's share.
 
 Top grid
 ~~~~~~~~
@@ -329,7 +346,7 @@ Top grid
      - 0.54
      -
    * - M5
-     - vertical straps, off the tiles
+     - vertical straps, VDD and VSS 0.072 um apart, off the tiles
      - 0.12
      - 5.4
      - join the SRAMs' M4 rails
@@ -339,24 +356,33 @@ Top grid
      - 5.4
      - the tile's strap pitch
    * - M8
-     - over each tile, a strap on each tile M6 strap, joined by stacked vias
+     - over each tile, a strap on each tile M6 strap
      - 0.48
      - 5.4
      - keeps the tile's spacing
+   * - M7
+     - over each tile, vertical stripes that join each M6 strap to the M8 strap above it, of either
+       rail in turn, 5.12 um apart
+     - 0.16
+     - 10.24
+     - one M7 track in sixteen
    * - M8
      - over each tile, a strap in every gap between those, rails in turn, joined to M9 only
      - 1.6
      - 10.8
      - carries current across the tile
    * - M9
-     - vertical straps across the die, 0.9 um apart
+     - vertical straps across the die, 1.0 um apart
      - 1.6
-     - 5.0
+     - 5.2
      - the top's supply pins
 
-Apart from the landings of the stacked vias that climb to M8, M6 and M7 carry no supply at the top,
-so they stay free for signals. The power grid script checks that every M6 strap of every tile
-reaches M8, and stops otherwise.
+The M5 straps climb to M8 through stacked vias with two rows of cuts, which keeps their landings on
+M6 within the kit's width rule. Apart from those landings and the M7 stripes over the tiles, M6 and M7
+carry no supply at the top, so they stay free for signals. The stripes join the tile's straps at
+points rather than along their whole length, because vias along the whole overlap would lay an M7 bar
+across the tile at every strap and close M7 to the vertical wires over the array (run haro_rast-3).
+The power grid script checks that every M6 strap of every tile reaches M8, and stops otherwise.
 
 Drop budget and bumps
 ~~~~~~~~~~~~~~~~~~~~~
@@ -373,6 +399,11 @@ whole strap (the design review, DR-5). A bump counts only where its pad lies who
 gives 7 x 4 bumps per rail on the die above. ``scripts/power_sources.tcl`` writes these feed points
 for the sign-off configuration.
 
+The sign-off run of the top read a static drop of 1.54% on VDD and 1.04% on VSS, within its share.
+Both worst points lie at the south end of the channel stage's channel, near (189, 16) um. Added to
+the tile's worst drop above, the worst rail comes to at most 2.32%, within the 3%. The top's figures
+are estimates, because the SRAMs have a typical timing and power view only.
+
 Clocks
 ------
 
@@ -382,28 +413,39 @@ bound of 20 ps and a slew aim of 38 ps at the registers. The aim is below what t
 because it also paces the upper levels. At an aim of 45 ps the clock gates on the root net reached
 63.7 ps at the slow corner, over the 60 ps limit (run rast_tile-3).
 
+The top's tree is built the same way from the ``core_clk`` pin at the south edge below the array's
+centre, with the tile's cells and settings. As the specification requires (section Clocks), it
+balances the top's flops against the tiles' insertion delay, which the top reads from the tiles'
+timing views, and the SRAM clock pins hang on the register tree, not on the early tree of the macros.
+The tree builder balances each SRAM's clock pin with the registers on a leaf of its own. Each SRAM is
+then moved two levels up its own branch, through a copy of its leaf buffer, so that it is clocked
+ahead of the registers that write it by about the 50 ps of hold that its inputs need. That took the
+hold buffers from 1,769 to 776 (run haro_rast-2). Once the tree stands, its buffers are held
+in place, so that later repairs cannot stretch its trunks. ``apb_clk`` reaches only the APB block,
+south of the list buffers, and the APB side of its synchronizers.
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
-   * - figure, run rast_tile-3
-     - value
-   * - clock buffers
-     - 220
-   * - insertion delay, slow corner
-     - 171 to 181 ps
-   * - worst slew at any tree pin, slow corner, routed
-     - 51.9 ps
-   * - skew, sign-off
-     - 11.9 ps
+   * - figure, sign-off
+     - tile
+     - top
+   * - clock skew at the registers
+     - 12.7 ps
+     - 72.5 ps
+   * - skew of the port registers, slow corner (at most 50 ps)
+     - 3.5 ps
+     - 48.5 ps
+   * - worst register clock-pin slew, typical corner (at most 60 ps)
+     - 27.5 ps
+     - 35.7 ps
 
-The top's clock tree has not been built in a recorded run yet. As the specification requires
-(section Clocks), it balances the top's flops against the tiles' insertion delay, which the top reads
-from the tiles' timing views, and the SRAM clock pins hang on the register tree, not on the early
-tree of the macros. The floorplan prepares it with the ``core_clk`` pin at the south edge below the
-array's centre, every tile's clock pin on its west edge, and room beside the channel stage for its
-branch. ``apb_clk`` reaches only the APB block, south of
-the list buffers, and the APB side of its synchronizers.
+The tile's column is from the sign-off run of the tile and the top's from the sign-off run of the top.
+The tile's registers see a mean insertion delay of 153 ps at the slow corner. The top's, at every
+corner and for both clocks, is in the integration notes (section Clocks and port budgets). The top's
+port registers come within 1.5 ps of their skew limit, because the channel stage's registers are
+clocked 49 ps after the mean arrival at the slow corner (run haro_rast-5).
 
 Scan chains
 -----------
@@ -411,22 +453,24 @@ Scan chains
 Every flop is swapped for its scan twin right after synthesis, before the outline is sized, and the
 chains are stitched by location after a first global placement. The tile cuts its flops into four
 horizontal stripes of equal count, and the chain whose input pin lies lowest takes the lowest
-stripe. Each stripe is ordered as a snake of columns from west to east. Run rast_tile-4 stitched 4
+stripe. Each stripe is ordered as a snake of columns from west to east. Run rast_tile-5 stitched 4
 chains of 934 flops.
 
 At the top, chains 2t and 2t + 1 pass through tile t's chains 0 and 1 and its chains 2 and 3, and
-chain 16 holds the APB domain alone, so no chain crosses between clocks. The top's own ``core_clk`` flops
-are cut into 16 shares by their position from west to east, and the chains are ranked by the
-position of the tile pin that they enter, so the chain that enters the westmost tile takes the
-westmost share. Each share runs as a snake from the chain's input pin to the tile's chain pin. With
-two tile chains in each top chain, the specification's limit of 2,500 flops (section Test) leaves at
-most 632 flops for a share.
-The shares' lengths are not measured yet.
+chain 16 holds the APB domain alone, so no chain crosses between clocks. The top's own ``core_clk``
+flops are cut into 16 shares by their position from west to east, and the chains are ranked by the
+position of the tile pin that they leave, so the chain that leaves the westmost tile takes the
+westmost share. Each share runs as a snake from the tile's chain output to the chain's output pin, so
+the tile's chain inputs keep the nets that the RTL gives them (run haro_rast-5). With two tile chains
+in each top chain, the specification's limit of 2,500 flops (section Test) leaves at most 632 flops for
+a share. ``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain.
 
 What has been run
 -----------------
 
-The tile has been taken to GDS and run through the sign-off command in runs rast_tile-1 to
-rast_tile-3, and its grid was changed and judged by the power and drop checks in run rast_tile-4. The top has been through no
-recorded run, so its sizes here are derived, and its grid, drop, clock tree and chains are
-unmeasured. You can find each run's record under its name in ``runs/``.
+The tile was taken to GDS and through the sign-off command in runs rast_tile-1 to rast_tile-3, its grid
+was changed for the drop in run rast_tile-4, and its Vt recovery was added in run rast_tile-5. The
+sign-off run of the tile passed on that layout. The top was placed, given its clock tree, routed and
+recovered in runs haro_rast-1 to haro_rast-4, and the sign-off run of the top passed in run
+haro_rast-5. That record also gives flat timing across the top and the tiles. You can find each run's
+record under its name in ``runs/``.

@@ -11,44 +11,51 @@ edges and layers in the floorplan and power plan (sections Top and Power).
 Views
 -----
 
-``make`` writes every view under ``build/``, which is not part of the checkout. The tile's views are
-written now. The top has not yet been taken to GDS, so its views are not written yet, and no make
-target yet writes a LEF or Liberty view of the top.
+``make`` writes every view under ``build/``, which is not part of the checkout. ``make handoff``
+writes them all and gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of each level in
+``build/handoff/NAME``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 12 32 32 24
 
    * - view
      - tile
+     - top
      - written by
    * - GDS
      - ``build/rast_tile/final.gds``
-     - ``make BLOCK=rast_tile gds``
+     - ``build/haro_rast/final.gds``
+     - ``make BLOCK=NAME gds``
    * - DEF
      - ``build/rast_tile/final.def``
-     - ``make BLOCK=rast_tile final``
+     - ``build/haro_rast/final.def``
+     - ``make BLOCK=NAME final``
    * - netlist
      - ``build/rast_tile/final.v``
-     - ``make BLOCK=rast_tile final``
+     - ``build/haro_rast/final.v``
+     - ``make BLOCK=NAME final``
    * - SPEF
      - ``build/rast_tile/final.spef``
-     - ``make BLOCK=rast_tile final``
+     - ``build/haro_rast/final.spef``
+     - ``make BLOCK=NAME final``
    * - LEF
      - ``build/rast_tile/abstract/rast_tile.lef``
-     - ``make tile-views``
+     - ``build/haro_rast/abstract/haro_rast.lef``
+     - ``make tile-views``, ``make top-views``
    * - Liberty
      - ``build/rast_tile/abstract/rast_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``make tile-views``
+     - ``build/haro_rast/abstract/haro_rast_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``make tile-views``, ``make top-views``
    * - SDC
      - ``constraints/rast_tile/func.sdc``, ``shift.sdc``
+     - ``constraints/haro_rast/func.sdc``, ``shift.sdc``
      - in the checkout
 
-The top's GDS, DEF, netlist and SPEF will come from the same targets with ``BLOCK=haro_rast``, and its
-constraints are ``constraints/haro_rast/func.sdc`` and ``shift.sdc``. Each Liberty view of the tile is
-written in a session of its own corner, so no view carries another corner's delays, and without the
-SDC's driving cells, which the top counts with its own drivers. The tile's LEF leaves the band of M6
-over its middle third open for the top's buses.
+The top's GDS holds the tiles' layouts but not the SRAMs', for which the kit has abstract views
+only. Each Liberty view is written in a session of its own corner, so no view carries another corner's delays, and without the SDC's driving cells, which
+the top counts with its own drivers. The tile's LEF leaves the band of M6 over its middle third open
+for the top's buses.
 
 Every SDC file of both levels reads the sign-off installation's ``sdc.tcl`` for the procedure
 ``at_mean_arrival``. You need that file, or a procedure of the same name and result, to read them.
@@ -60,8 +67,8 @@ Clocks and port budgets
 uncertainty and the on-chip variation are in the specification (section Clocks). Every budget below
 is counted from the mean arrival of its clock at the macro's own registers, as if your register at
 the other end were clocked at that moment. Your clock tree must therefore balance your registers
-against the macro's insertion delay, which the macro's timing views carry. Each input is timed as
-driven by a BUFx4_ASAP7_75t_R and each output with a load of 5 fF. Every minimum delay is 0.
+against the macro's insertion delay. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
+output with a load of 5 fF. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +119,28 @@ An input delay is the part of the cycle that your logic may use before the pin, 
 the part that your logic needs after it. In functional mode the scan ports are held, and their
 budgets only keep the paths timed.
 
+The sign-off run of the top measured these mean arrivals at the top's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - clock
+     - slow corner
+     - typical corner
+     - fast corner
+   * - ``core_clk``
+     - 316 ps
+     - 240 ps
+     - 197 ps
+   * - ``apb_clk``
+     - 73 ps
+     - 54 ps
+     - 43 ps
+
+The port registers of ``apb_clk`` are clocked within 2 ps of its mean arrival, and those of
+``core_clk`` within the port skew that the floorplan and power plan gives (section Clocks).
+
 Resets
 ------
 
@@ -131,9 +160,11 @@ south across the whole die. The drop analysis assumes the bump pattern and feed 
 floorplan and power plan (section Power). Your bumps should match that pattern, since the top's
 share of the drop holds only for that feed.
 
-Run rast_tile-4 measured 9.13 mW for one tile at the typical corner, with the activity of the
-testbench's sustained workload. The SRAMs are counted at the power that the specification gives them
-(section Memories). The top's own logic has not been measured yet.
+The sign-off run of the top measured 109.5 mW for the whole macro at the typical corner, with the
+activity of the testbench's sustained workload. It counts each tile at the 9.00 mW that the sign-off
+run of the tile measured, and each SRAM from its typical-only view and the power that the
+specification gives it (section Memories), so the figure is an estimate. The drop on each rail is in
+the floorplan and power plan (section Drop budget and bumps).
 
 Scan
 ----
@@ -146,15 +177,16 @@ specification gives (section Test), and in functional mode you tie ``scan_en`` t
 Every scan flop of the kit has only an inverted output, so a chain of odd length delivers its input
 inverted at its output (the interface description, section Scan). Each tile chain has an even
 length (the floorplan and power plan, section Scan chains) and delivers its input as sent. The
-polarity of the top's chains follows from their lengths, which the top's first run will give.
-``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain.
+polarity of each top chain follows from its length, which ``make scan-check BLOCK=haro_rast`` prints
+with the polarity for every chain of the final netlist.
 
 Threshold voltages
 ------------------
 
 At every level, SLVT cells may be at most 32% of the cells and RVT cells must be at least 35%, to meet
 the standby leakage budget. Synthesis maps to RVT and LVT only, and timing repair alone may add SLVT.
-The flow's count leaves out taps, fill and decaps.
+The flow's count leaves out taps, fill and decaps, and the top's count leaves out the tiles and SRAMs,
+which are macros. Both rows are from the layouts that were signed off.
 
 .. list-table::
    :header-rows: 1
@@ -165,23 +197,23 @@ The flow's count leaves out taps, fill and decaps.
      - LVT
      - SLVT
      - cells
-   * - tile, routed, run rast_tile-4
-     - 65.9%
-     - 32.2%
-     - 1.8%
+   * - tile, after Vt recovery, run rast_tile-5
+     - 84.7%
+     - 14.8%
+     - 0.5%
      - 19,557
-   * - top
-     - not measured
-     -
-     -
-     -
+   * - top's own cells, on the layout of the sign-off run of the top
+     - 98.7%
+     - 1.3%
+     - 0.0% (6 cells)
+     - 14,461
 
 ``make vt-shares BLOCK=NAME VT_STAGE=STAGE`` counts them on a stage's database.
 
 What has been run
 -----------------
 
-The tile has been routed and run through the sign-off command in runs rast_tile-1 to rast_tile-3,
-which list the items it failed, and its grid was changed and judged again for drop in run
-rast_tile-4. The top has been through no recorded run, so none of
-its views exists and its timing, drop, chains and threshold shares are not measured.
+Both levels passed the sign-off command: the tile in the sign-off run of the tile, on the layout of run
+rast_tile-5, and the top in the sign-off run of the top, on the layout of run haro_rast-5. Run
+haro_rast-5 also times the top and the tiles flat. The runs before them are recorded under their names
+in ``runs/``. The top's SRAM figures rest on a typical-only model and are estimates.

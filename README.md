@@ -62,7 +62,7 @@ from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the test command: function checks of both levels (lock, design, bench, mutants), the four-state and tile-count runs, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
 | `make signoff` | builds both levels from the RTL to GDS and runs the sign-off command on the tile, then the top, then the project's own checks |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
-| `make tile-views` | the tile's LEF and one Liberty view per corner |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` holds every result and is rebuilt by `make` from the committed files. A stage is redone
