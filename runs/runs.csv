@@ -9,3 +9,4 @@ haro_rast-2,top,clock tree,91.9,0,10.3,,,,50fd996,SRAMs two levels up their own 
 haro_rast-3,top,route,88.6,0,16.6,0,0,,50fd996,M7 link stripes over the tiles; freed layers for the result nets; M9 spacing; SRAM gap; M3 off the tiles' west edge; 38054 router violations to 0
 haro_rast-4,top,recovery,14.1,0,16.6,0,0,55580,d090aff,Vt recovery on the first routed top; RVT 95.6 to 98.7%; router figures; no sign-off run
 haro_rast-5,top,signoff,25.9,0,9.5,0,0,2059.2,576b61c,SIGNOFF PASS after allow and crossing entries; chains end at the output ports; tile abstract without pin obstructions; two-row M5 to M8 stacks
+signoff-1-clean,both,make signoff,7.0,0,8.6,0,0,,576b61c,clean checkout; SIGNOFF PASS at tile and top; own checks pass; flat figures

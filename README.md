@@ -10,10 +10,10 @@ frame writer in pixel order. An APB3 register block runs on its own clock.
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420"> <img src="doc/images/rast_tile.png" alt="rast_tile layout" width="100">
 
-**Status.** Each level gives SIGNOFF PASS in its own sign-off run (excerpts in `signoff/reports`),
-on layouts built stage by stage. A single `make signoff` from a clean checkout is the hand-off
-criterion; its state is given under Sign-off below. RTL is frozen: later RTL changes need a reason
-from a report, a review or a failing test.
+**Status: signed off.** `make signoff` from a clean checkout of commit 576b61c rebuilt both levels
+to GDS in 24 minutes and gave SIGNOFF PASS at the tile and at the top, and every check of the
+project's own passed (excerpts in `signoff/reports`, record in `runs/signoff-1-clean.rst`). RTL is
+frozen: later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -47,8 +47,8 @@ The Vt recovery's figures before and after are in `runs/rast_tile-5-recovery.rst
 `make signoff` rebuilds both levels from the RTL to GDS, runs `signoff` on the tile and then on the
 top, and then the project's own checks: the Vt mix of each final layout, the scan shift through every
 chain of the final netlists, flat timing of both levels' netlists with sign-off's parasitics (SS and
-FF, both modes) and the four-state run. Anything that does not pass stands in `signoff/pending` with
-its figure.
+FF, both modes) and the four-state run. Anything that does not pass would stand in `signoff/pending`
+with its figure; nothing does.
 
 ## Using the repository
 
