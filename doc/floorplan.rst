@@ -404,6 +404,52 @@ Both worst points lie at the south end of the channel stage's channel, near (189
 the tile's worst drop above, the worst rail comes to at most 2.32%, within the 3%. The top's figures
 are estimates, because the SRAMs have a typical timing and power view only.
 
+Electrical limits
+-----------------
+
+Both levels' constraints set the same three limits in both modes. They apply at every corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - limit
+     - value
+     - where it applies
+   * - data transition
+     - 160 ps
+     - every pin outside the clock trees
+   * - clock-path transition
+     - 75 ps
+     - every pin of the clock trees, clock gates and clock pins included
+   * - fanout
+     - 32
+     - every net, the clock trees' leaves included
+
+The data limit is 16% of the 1 ns period and half of the 320 ps at which the kit's Liberty tables
+end, which is also each cell pin's own limit. At the slow corner, a 160 ps edge on a flop's D pin
+costs about 18 ps of setup time against a 20 ps edge (DFFHQNx1 RVT, 40 ps clock edge: 14.9 ps at
+20 ps and 33.0 ps at 160 ps), so a path at the limit loses under 2% of the period to its last edge.
+Edges beyond that start to read the ends of the tables, where the timing is extrapolated.
+
+The clock-path limit follows from the registers' clock-pin limit. Sign-off holds the registers' clock
+pins to 60 ps at the typical corner. For the same load, the tree's LVT buffers give 1.45 to 1.5 times
+their typical transition at the slow corner (BUFx8 into 23 fF: 28.6 ps typical, 42.4 ps slow), so
+60 ps at the typical corner stands for about 88 ps at the slow one. The limit is set to 75 ps, about
+15% inside that, and it holds every pin of the tree, not only the registers' clock pins. The trees
+are built to meet it at the slow corner, where the transitions are longest. Because no sign-off check
+reads the whole tree at every corner, ``make signoff`` runs the project's own check
+(``scripts/clock_slew.tcl``) on each level, mode and corner, with sign-off's parasitics.
+
+The fanout limit bounds a net's pin load. Thirty-two flop D pins of about 0.52 fF, with 10 to 15 fF
+of wire within a cluster, give 27 to 32 fF. At the slow corner, the BUFx4 that the port budgets
+assume gives a 91 ps edge into 23 fF and a 172 ps edge into 46 fF, so about 125 ps into such a
+net, within the data limit. The tree builder takes the same
+limit as the largest leaf, so no clock net has more than 32 sinks.
+
+Sign-off judges the data limits at each corner, since its configurations name them
+(``max_slew_ns`` and ``max_fanout``).
+
 Clocks
 ------
 

@@ -7,6 +7,11 @@ synth = "build/haro_rast/1_synth.v"
 def = "build/haro_rast/final.def"
 gds = "build/haro_rast/final.gds"
 
+# Data limits of the constraints, judged by sign-off at every corner
+[timing]
+max_slew_ns = 0.16
+max_fanout = 32
+
 [[mode]]
 name = "func"
 sdc = ["constraints/haro_rast/func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/rast_tile/1_synth.v"
 def = "build/rast_tile/final.def"
 gds = "build/rast_tile/final.gds"
 
+# Data limits of the constraints, judged by sign-off at every corner
+[timing]
+max_slew_ns = 0.16
+max_fanout = 32
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rast_tile/func.sdc"]

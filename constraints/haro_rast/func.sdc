@@ -83,3 +83,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+
+# Electrical limits
+# Data and clock-path transitions and the fanout are derived in the floorplan document, section
+# Electrical limits. The clock-path limit applies at every corner and is measured at every pin
+# of the tree by the project's own check.
+set_max_transition 160 [current_design]
+set_max_transition 75 -clock_path [all_clocks]
+set_max_fanout 32 [current_design]
