@@ -3,10 +3,14 @@
 SIGNOFF_OUT := build/signoff
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_CHECKS := $(foreach level,rast_tile haro_rast,$(foreach mode,func shift, \
+	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
 OWN_CHECKS := $(foreach level,rast_tile haro_rast,vt-mix-$(level) scan-final-$(level)) \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) xcheck
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) xcheck \
+	$(CLOCK_SLEW_CHECKS)
 
-.PHONY: signoff signoff-levels signoff-own test-vt-mix
+.PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew
 
 # Build both levels to GDS, run the sign-off command on each, then the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
@@ -51,3 +55,60 @@ flat-%:
 		FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 		FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 		FLAT_REPORT_DIR=build/flat $(call layout,scripts/flat_timing.tcl) 2>&1 | tee build/flat/$*.log
+
+# Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
+# The parasitics folders follow the flat timing's sign-off folders unless given apart.
+CLOCK_SLEW_OUT := build/clockslew
+CLOCK_SLEW_PARASITICS_rast_tile ?= $(FLAT_TILE_SIGNOFF)/parasitics
+CLOCK_SLEW_PARASITICS_haro_rast ?= $(FLAT_TOP_SIGNOFF)/parasitics
+
+# Run the check: $(call clock_slew,LEVEL,MODE,CORNER,SDC,PARASITICS,REPORT_DIR)
+clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
+	CLOCK_SLEW_NETLIST=build/$(1)/final.v CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
+	CLOCK_SLEW_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(3)))).lib \
+	CLOCK_SLEW_REPORT_DIR=$(6) $(call layout,scripts/clock_slew.tcl)
+
+clock-slew-%:
+	@mkdir -p $(CLOCK_SLEW_OUT)
+	$(call clock_slew,$(clock_slew_level),$(clock_slew_mode),$(clock_slew_corner),$(clock_slew_sdc),$(clock_slew_parasitics),$(CLOCK_SLEW_OUT)) \
+		2>&1 | tee $(CLOCK_SLEW_OUT)/$*.log
+
+# Split the stem LEVEL-MODE-CORNER
+clock_slew_level = $(word 1,$(subst -, ,$*))
+clock_slew_mode = $(word 2,$(subst -, ,$*))
+clock_slew_corner = $(word 3,$(subst -, ,$*))
+clock_slew_sdc = constraints/$(clock_slew_level)/$(clock_slew_mode).sdc
+clock_slew_parasitics = $(CLOCK_SLEW_PARASITICS_$(clock_slew_level))
+
+# The slew check must fail on a tight limit, a missing limit, a clock gate cut by a constraint, a
+# missing SPEF, a SPEF without the tree, a SPEF older than the netlist and one of another design
+# Each case runs on the tile at SS in the functional mode and must end on its own reason.
+CLOCK_SLEW_CASES := $(CLOCK_SLEW_OUT)/cases
+CLOCK_SLEW_TILE_SDC := constraints/rast_tile/func.sdc
+test-clock-slew:
+	@mkdir -p $(CLOCK_SLEW_CASES)/no_clock_nets $(CLOCK_SLEW_CASES)/stale $(CLOCK_SLEW_CASES)/other_design
+	awk -f tests/cases/clock_slew_strip_clock_nets.awk $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef \
+		> $(CLOCK_SLEW_CASES)/no_clock_nets/SS.spef
+	cp $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef $(CLOCK_SLEW_CASES)/stale/SS.spef
+	touch -d 2000-01-01 $(CLOCK_SLEW_CASES)/stale/SS.spef
+	sed '1,10s/^\*DESIGN "rast_tile"/*DESIGN "haro_rast"/' $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef \
+		> $(CLOCK_SLEW_CASES)/other_design/SS.spef
+	@for case in tight no_limit cut_gate no_spef no_clock_nets stale other_design; do \
+		sdc=$(CLOCK_SLEW_TILE_SDC); parasitics=$(CLOCK_SLEW_PARASITICS_rast_tile); \
+		case $$case in \
+		tight) sdc=tests/cases/clock_slew_tight.sdc; reason="over: FAIL";; \
+		no_limit) sdc=tests/cases/clock_slew_no_limit.sdc; reason="sets no set_max_transition -clock_path";; \
+		cut_gate) sdc=tests/cases/clock_slew_cut_gate.sdc; reason="gives no slew";; \
+		no_spef) parasitics=$(CLOCK_SLEW_CASES)/no_spef; reason="missing input .*/SS.spef";; \
+		no_clock_nets) parasitics=$(CLOCK_SLEW_CASES)/no_clock_nets; reason="without parasitics";; \
+		stale) parasitics=$(CLOCK_SLEW_CASES)/stale; reason="is older than";; \
+		other_design) parasitics=$(CLOCK_SLEW_CASES)/other_design; reason="is not a SPEF of rast_tile";; \
+		esac; \
+		log=$(CLOCK_SLEW_CASES)/$$case.log; \
+		echo "Case clock_slew_$$case: running"; \
+		if $(call clock_slew,rast_tile,func,SS,$$sdc,$$parasitics,$(CLOCK_SLEW_CASES)/$$case) > $$log 2>&1; then \
+			echo "Case clock_slew_$$case: the check passed, see $$log"; exit 1; fi; \
+		grep -q "^clock_slew: .*$$reason" $$log || { echo "Case clock_slew_$$case: failed for another reason, see $$log"; exit 1; }; \
+		grep "^clock_slew: .*FAIL" $$log | tail -1; \
+		echo "Case clock_slew_$$case: failed as expected"; \
+	done
