@@ -19,9 +19,14 @@ signoff:
 	$(MAKE) BLOCK=haro_rast gds
 	$(MAKE) -k signoff-levels signoff-own
 
+# Run both levels at the release bars, the tile first, since the top's run reads its verdict
+# The top runs even when the tile fails. SIGNOFF_FLAGS += --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
 signoff-levels:
-	signoff run signoff/rast_tile.toml -j 8 --out $(SIGNOFF_OUT)/rast_tile 2>&1 | tee build/signoff-rast_tile.log
-	signoff run signoff/haro_rast.toml -j 8 --out $(SIGNOFF_OUT)/haro_rast 2>&1 | tee build/signoff-haro_rast.log
+	@status=0; for level in rast_tile haro_rast; do \
+		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/$$level 2>&1 \
+			| tee build/signoff-$$level.log || status=1; \
+	done; exit $$status
 
 signoff-own: $(OWN_CHECKS)
 
