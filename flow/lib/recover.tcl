@@ -46,6 +46,19 @@ proc recover_same_footprint {master twin} {
     expr {$pins eq $twin_pins}
 }
 
+# Tell whether a cell drives a net that case analysis holds
+# The timer reads no slew on the scan enable's tree, which both modes hold, but sign-off
+# judges it, so a weaker flavour there could break the slew limit unseen.
+proc recover_drives_held {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[sta::pin_sim_logic_value [sta::db_to_sta_pin $iterm]] in {0 1}} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # List the cells that may move to a slower flavour, largest leakage saving first
 # Each entry is {saving name instance twin}. Clock-tree cells and cells under dont_touch keep
 # their flavour. Ties go by name, so the order is fixed.
@@ -59,7 +72,7 @@ proc recover_candidates {from_vts target leakage} {
         if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
         if {![regexp {^(\w+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> base suffix]} continue
         if {[dict get $kit_vt_names $suffix] ni $from_vts} continue
-        if {[$inst isDoNotTouch] || [recover_drives_clock $inst]} continue
+        if {[$inst isDoNotTouch] || [recover_drives_clock $inst] || [recover_drives_held $inst]} continue
         set twin [$db findMaster ${base}_ASAP7_75t_$target_suffix]
         if {$twin eq "NULL" || ![recover_same_footprint $master $twin]} continue
         if {![dict exists $leakage [$master getName]] || ![dict exists $leakage [$twin getName]]} continue

@@ -35,6 +35,16 @@ report_clock_tree "the tree"
 set hold_margin 6
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin
+
+# Buffer the scan enable's tree for slew
+# Case analysis holds scan_en in both modes, so the timer reads no slew on its nets, but
+# sign-off judges them. Repair them with the hold lifted, with a margin for sign-off's
+# extraction, then read the constraints again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 global_connect
 

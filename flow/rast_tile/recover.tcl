@@ -17,9 +17,10 @@ set before [recover_figures $leakage]
 print_vt_shares "recovery start"
 
 # Set the floors
-# The setup margin covers the few ps between this timing and sign-off's. The hold margin is
-# the one that routing repaired to, kept for the top's flat timing.
-set setup_margin 10
+# The setup margin covers the 8 ps by which flat timing at the top reads the tile's own paths
+# below the tile alone, with room for a later change. The hold margin is the one that
+# routing repaired to, kept for the top's flat timing.
+set setup_margin 25
 set hold_margin 6
 set floors [recover_floors $before $setup_margin $hold_margin]
 
