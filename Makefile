@@ -12,6 +12,7 @@ include flow/haro_rast/views.mk
 include pictures.mk
 include signoff.mk
 include handoff.mk
+include recovery.mk
 
 BLOCK ?= rast_tile
 BUILD := build/$(BLOCK)

@@ -2,9 +2,14 @@ include = "signoff/haro_rast.limits.toml"
 design = "designs/haro_rast.json"
 patience = 3
 
+# Layout, without its extension
+# make recovery judges the routed layout before Vt recovery with -D layout=PATH.
+[vars]
+layout = "build/haro_rast/final"
+
 [files]
 synth = "build/haro_rast/1_synth.v"
-def = "build/haro_rast/final.def"
+def = "$layout.def"
 gds = "build/haro_rast/final.gds"
 
 # Data limits of the constraints, judged by sign-off at every corner

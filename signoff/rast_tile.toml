@@ -1,9 +1,14 @@
 include = "signoff/rast_tile.limits.toml"
 design = "designs/rast_tile.json"
 
+# Layout, without its extension
+# make recovery judges the routed layout before Vt recovery with -D layout=PATH.
+[vars]
+layout = "build/rast_tile/final"
+
 [files]
 synth = "build/rast_tile/1_synth.v"
-def = "build/rast_tile/final.def"
+def = "$layout.def"
 gds = "build/rast_tile/final.gds"
 
 # Data limits of the constraints, judged by sign-off at every corner
