@@ -11,54 +11,194 @@ edges and layers in the floorplan and power plan (sections Top and Power).
 Views
 -----
 
-``make`` writes every view under ``build/``, which is not part of the checkout. ``make handoff``
-writes them all and gathers the GDS, LEF, Liberty, netlist, SPEF and SDC of each level in
-``build/handoff/NAME``.
+``make handoff`` gathers the views of both levels in ``build/handoff``, one folder for each level
+(``rast_tile`` and ``haro_rast``), with a README that names the commit and the sign-off runs they come
+from. The folder holds everything you need to place and time either level, apart from the kit's own
+files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 32 32 24
+   :widths: 22 38 40
+
+   * - file
+     - use
+     - made by
+   * - ``NAME.gds``
+     - layout, for the chip's GDS merge, DRC and LVS
+     - the level's final layout (``make BLOCK=NAME gds``)
+   * - ``NAME.lef``
+     - abstract, for floorplanning and routing over and to the macro
+     - the abstract step on the final layout, with the slow view (``make tile-views``, ``make top-views``)
+   * - ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing of the macro as a block, one file for each corner
+     - the abstract step, one session for each corner
+   * - ``NAME.v``
+     - netlist of the final layout, for gate-level simulation, equivalence and flat timing
+     - the level's final stage (``make BLOCK=NAME final``)
+   * - ``NAME_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the final layout at each corner, for timing with the netlist
+     - the extraction of the level's sign-off run
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of each mode, with every value resolved
+     - ``scripts/handoff_sdc.tcl`` on the final layout, with the sign-off run's parasitics
+
+The top's GDS holds the tiles' layouts but not the SRAMs', for which the kit has abstract views only.
+Each Liberty view is written in a session of its own corner, so no view carries another corner's
+delays, and without the SDC's driving cells, which the parent counts with its own drivers. The
+tile's LEF leaves the band of M6 over its middle third open for the top's buses. The kit has one set
+of RC rules, so the three SPEF files of a level hold the same parasitics.
+
+The hand-off does not copy the kit's files. You take them from the ASAP7 platform of the flow
+scripts (``$FLOW_HOME/platforms/asap7``, with ``FLOW_HOME`` at ``/opt/orfs/flow`` by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
    * - view
-     - tile
-     - top
-     - written by
-   * - GDS
-     - ``build/rast_tile/final.gds``
-     - ``build/haro_rast/final.gds``
-     - ``make BLOCK=NAME gds``
-   * - DEF
-     - ``build/rast_tile/final.def``
-     - ``build/haro_rast/final.def``
-     - ``make BLOCK=NAME final``
-   * - netlist
-     - ``build/rast_tile/final.v``
-     - ``build/haro_rast/final.v``
-     - ``make BLOCK=NAME final``
-   * - SPEF
-     - ``build/rast_tile/final.spef``
-     - ``build/haro_rast/final.spef``
-     - ``make BLOCK=NAME final``
-   * - LEF
-     - ``build/rast_tile/abstract/rast_tile.lef``
-     - ``build/haro_rast/abstract/haro_rast.lef``
-     - ``make tile-views``, ``make top-views``
-   * - Liberty
-     - ``build/rast_tile/abstract/rast_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``build/haro_rast/abstract/haro_rast_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``make tile-views``, ``make top-views``
-   * - SDC
-     - ``constraints/rast_tile/func.sdc``, ``shift.sdc``
-     - ``constraints/haro_rast/func.sdc``, ``shift.sdc``
-     - in the checkout
+     - file in the platform
+   * - SRAM ``fakeram_256x128``, LEF
+     - ``lef/fakeram_256x128.lef``
+   * - SRAM ``fakeram_256x128``, Liberty (typical only)
+     - ``lib/NLDM/fakeram_256x128.lib``
+   * - standard cells, Liberty at each corner
+     - ``lib/NLDM/asap7sc7p5t_GROUP_VT_CORNER_nldm_*.lib*`` (RVT, LVT and SLVT)
+   * - standard cells, LEF and GDS
+     - ``lef/asap7sc7p5t_28_{R,L,SL}_1x_220121a.lef``, ``gds/asap7sc7p5t_28_{R,L,SL}_220121a.gds``
+   * - technology LEF
+     - ``lef/asap7_tech_1x_201209.lef``
 
-The top's GDS holds the tiles' layouts but not the SRAMs', for which the kit has abstract views
-only. Each Liberty view is written in a session of its own corner, so no view carries another corner's delays, and without the SDC's driving cells, which
-the top counts with its own drivers. The tile's LEF leaves the band of M6 over its middle third open
-for the top's buses.
+The SRAM's Liberty gives typical figures only, and the same file serves every corner. The top's
+constraints derate its cells by 10% early and late instead of the 5% of every other cell, so every
+figure of a path through an SRAM is an estimate.
 
-Every SDC file of both levels reads the sign-off installation's ``sdc.tcl`` for the procedure
-``at_mean_arrival``. You need that file, or a procedure of the same name and result, to read them.
+Constraints
+~~~~~~~~~~~
+
+The project's own constraints (``constraints/NAME/``) count each port budget from the mean arrival
+of its clock at the registers, which they ask from a procedure of the sign-off installation, and the
+tile's read a second file by a path in the checkout. The hand-off files need neither. Their port
+delays are plain numbers, and each counts from its clock's arrival at one named register clock pin,
+the reference pin. The sign-off installation's procedure chose it on the final layout, with the
+sign-off parasitics, as the register nearest the mean arrival at all three corners at once. The
+head of each file gives the mean arrival and the reference pin's arrival at each corner, and the
+script and commit that wrote it. Times are in ps and capacitances in fF.
+
+A reference pin lies inside the level, so it serves when you time the level from its netlist and
+SPEF. When you use a Liberty view instead, read the budgets of the next section and count them from
+the mean arrival given there. The sign-off run picks the nearest register at each corner apart, so
+its port paths can differ from the hand-off's by the gap between the two pins, which was at most 1 ps
+in the check below.
+
+Timing the views
+~~~~~~~~~~~~~~~~
+
+To time a level in OpenSTA or another timer of the same commands, read the kit's standard-cell
+Liberty of one corner, the SRAM's Liberty and, for the top, the tile's Liberty of that corner. Then
+link ``NAME.v``, read ``NAME_MODE.sdc`` and read ``NAME_CORNER.spef``. The kit's fill, decap and tap
+cells have no Liberty and stay black boxes, which is harmless since they have no signal pins.
+
+The kit's clock gates need one change for the shift mode. Their Liberty conditions a falling arc from
+``CLK`` to ``GCLK`` on ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 that condition is always
+true, and OpenSTA then drops the gate's unconditioned arc, which carries the rising edge, so every
+gated register loses its clock. Delete that ``when`` line from the ``combinational_fall`` groups of
+the ``ICG`` cells in a copy of the kit's ``SEQ`` Liberty files. The sign-off run's timer reads the
+kit's files with the same change, and ``scripts/check_handoff.tcl`` makes such a copy.
+
+``make check-handoff`` rebuilds the hand-off, then times each level from the hand-off folder and the
+kit alone, in a clean OpenSTA session for each mode and corner. It fails on a view that is missing or
+cannot be read, on a constraints file that reads another file or names a pin that does not exist, on
+a loaded net without parasitics, on a Liberty or LEF view that lacks one of the netlist's ports, and
+where a setup or hold WNS lies more than 3 ps from the sign-off run's figure. ``make test-check-handoff``
+shows it failing on four damaged copies of the hand-off (``tests/cases/handoff_*.tcl``): a SPEF
+removed, the tile's slow Liberty cut short, the project's own constraints in place of the resolved
+ones, and an input budget widened by 50 ps.
+
+The check on the layouts of runs rast_tile-5 and haro_rast-5 compared with the tile's sign-off run
+and with a sign-off run of the top's corners, parasitics and slack alone. Every figure is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 16 16 16
+
+   * - level and mode
+     - corner
+     - setup WNS
+     - sign-off
+     - hold WNS
+     - sign-off
+   * - tile, functional
+     - SS
+     - 14.81
+     - 14.81
+     - 31.79
+     - 31.83
+   * -
+     - TT
+     - 146.69
+     - 145.69
+     - 13.94
+     - 13.16
+   * -
+     - FF
+     - 213.06
+     - 213.15
+     - 4.26
+     - 4.21
+   * - tile, scan shift
+     - SS
+     - 9014.81
+     - 9014.81
+     - 31.79
+     - 31.83
+   * -
+     - TT
+     - 9146.69
+     - 9145.69
+     - 13.94
+     - 13.16
+   * -
+     - FF
+     - 9213.06
+     - 9213.15
+     - 4.26
+     - 4.21
+   * - top, functional
+     - SS
+     - 25.88
+     - 25.88
+     - 38.94
+     - 39.00
+   * -
+     - TT
+     - 194.18
+     - 193.46
+     - 23.90
+     - 23.90
+   * -
+     - FF
+     - 277.23
+     - 277.40
+     - 9.47
+     - 9.47
+   * - top, scan shift
+     - SS
+     - 539.87
+     - 539.87
+     - 38.94
+     - 39.00
+   * -
+     - TT
+     - 686.20
+     - 686.20
+     - 23.90
+     - 23.90
+   * -
+     - FF
+     - 766.59
+     - 766.59
+     - 9.47
+     - 9.47
 
 Clocks and port budgets
 -----------------------
@@ -117,26 +257,55 @@ output with a load of 5 fF. Every minimum delay is 0.
 
 An input delay is the part of the cycle that your logic may use before the pin, and an output delay
 the part that your logic needs after it. In functional mode the scan ports are held, and their
-budgets only keep the paths timed.
+budgets only keep the paths timed. Every port of the tile has a budget of 550 ps in both modes,
+counted from the tile's own mean arrival, which leaves 450 ps of each cycle to the top.
 
-The sign-off run of the top measured these mean arrivals at the top's registers.
+The insertion delay that you balance against is the mean arrival of each clock at the level's own
+registers, macros and clock gates left out. The top's SRAMs and tiles are clocked from the same tree
+and are balanced against these registers. The hand-off script measured these arrivals, with the
+reference pins that the hand-off constraints name, on the layouts of runs rast_tile-5 and
+haro_rast-5 with the parasitics of the sign-off runs above. The sign-off runs measured the same means
+to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 16 34 17 17 16
 
    * - clock
+     - arrival
      - slow corner
      - typical corner
      - fast corner
-   * - ``core_clk``
-     - 316 ps
-     - 240 ps
-     - 197 ps
-   * - ``apb_clk``
-     - 73 ps
-     - 54 ps
-     - 43 ps
+   * - top ``core_clk``
+     - mean at the top's registers
+     - 316.4 ps
+     - 240.2 ps
+     - 197.2 ps
+   * -
+     - at ``u_bin_sched.done_q[0]$_DFF_P_/CLK``
+     - 315.7 ps
+     - 240.4 ps
+     - 197.9 ps
+   * - top ``apb_clk``
+     - mean at the top's registers
+     - 72.8 ps
+     - 53.7 ps
+     - 43.3 ps
+   * -
+     - at ``u_apb_regs.count_bit[15].u_sync.stage1$_DFF_P_/CLK``
+     - 72.7 ps
+     - 53.7 ps
+     - 43.4 ps
+   * - tile ``core_clk``
+     - mean at the tile's registers
+     - 153.3 ps
+     - 113.0 ps
+     - 91.7 ps
+   * -
+     - at ``u_composite.g_pixel[1].stored_normal[1][4]$_DFF_P_/CLK``
+     - 153.3 ps
+     - 112.9 ps
+     - 91.7 ps
 
 The port registers of ``apb_clk`` are clocked within 2 ps of its mean arrival, and those of
 ``core_clk`` within the port skew that the floorplan and power plan gives (section Clocks).
@@ -155,16 +324,60 @@ clear ``CTRL.ENABLE`` and wait for ``STATUS.STOPPED`` (the interface description
 Power
 -----
 
-The macro has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9 straps, which run north to
-south across the whole die. The drop analysis assumes the bump pattern and feed points given in the
-floorplan and power plan (section Power). Your bumps should match that pattern, since the top's
-share of the drop holds only for that feed.
+Each level has one supply pair, ``VDD`` and ``VSS``, and its supply pins are its top straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 54 20
+
+   * - level
+     - layer
+     - supply pins
+     - width and pitch
+   * - top
+     - M9
+     - 68 straps of each rail, north to south over the whole die height, VDD and VSS alternating
+       1.0 um apart, the first VSS strap centred at x = 2.08 um and the first VDD strap at 4.68 um
+     - 1.6 um, 5.2 um for each rail
+   * - tile
+     - M6
+     - 14 straps of each rail, east to west across the tile, VDD and VSS 0.096 um apart, seven
+       below and seven above the band over the middle third, which has none
+     - 0.288 um, 5.4 um for each rail
+
+The top joins each tile's M6 straps to M8 through thin M7 stripes and carries its current on M8 and
+M9. The floorplan and power plan gives every layer of both grids (section Power).
+
+The top's drop analysis assumes bumps on a 50 um pitch for each rail, with a 16 um square pad.
+Each pad feeds the grid at points 4 um apart along every M9 strap of its rail under the pad. The VSS
+pattern is offset by half a pitch from the VDD pattern in both directions, and only pads that lie
+wholly on the die count, which gives 28 bumps of each rail. Your bumps should match this pattern,
+since the top's share of the drop holds only for this feed. ``make power-sources`` writes the feed
+points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_rast.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - rail
+     - pad centres, x (um)
+     - pad centres, y (um)
+   * - VDD
+     - 14.97 + 50 i, for i from 0 to 6
+     - 56.84 + 50 j, for j from 0 to 3
+   * - VSS
+     - 39.97 + 50 i, for i from 0 to 6
+     - 31.84 + 50 j, for j from 0 to 3
+
+With this feed the sign-off run of the top read a static drop of 1.54% on VDD and 1.04% on VSS, and
+the tile's own sign-off run 0.78% on VDD and 0.77% on VSS. The drops of the two levels add, and the
+specification's 3% per rail is shared out as 1% for the tile and 2% for the top (the floorplan and
+power plan, section Drop budget and bumps).
 
 The sign-off run of the top measured 109.5 mW for the whole macro at the typical corner, with the
 activity of the testbench's sustained workload. It counts each tile at the 9.00 mW that the sign-off
 run of the tile measured, and each SRAM from its typical-only view and the power that the
-specification gives it (section Memories), so the figure is an estimate. The drop on each rail is in
-the floorplan and power plan (section Drop budget and bumps).
+specification gives it (section Memories), so the figure is an estimate.
 
 Scan
 ----
@@ -210,6 +423,41 @@ which are macros. Both rows are from the layouts that were signed off.
 
 ``make vt-shares BLOCK=NAME VT_STAGE=STAGE`` counts them on a stage's database.
 
+Rebuilding the views
+--------------------
+
+Every view is rebuilt by ``make`` from the checkout and the installed tools. A layout and its sign-off
+run must come first, since the hand-off takes its parasitics from the sign-off run and refuses a run
+that timed another layout or other tile views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - command
+     - what it rebuilds
+   * - ``make BLOCK=rast_tile final gds``
+     - the tile's layout, DEF, netlist and GDS
+   * - ``make tile-views``
+     - the tile's LEF and its Liberty views at the three corners
+   * - ``make BLOCK=haro_rast final gds``
+     - the top's layout, DEF, netlist and GDS, with the tile's views
+   * - ``make top-views``
+     - the top's LEF and its Liberty views at the three corners
+   * - ``make signoff``
+     - both levels, then the sign-off run of each level in ``build/signoff/NAME`` with its
+       parasitics at each corner, then the project's own checks
+   * - ``make handoff``
+     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
+   * - ``make check-handoff``
+     - the hand-off, then its check against the sign-off runs
+   * - ``make test-check-handoff``
+     - the hand-off, then the check on each damaged copy, which must fail
+
+``make handoff`` takes each level's parasitics from ``build/signoff/NAME``. To take them from a
+sign-off run kept under another name, give its folder as ``HANDOFF_TILE_SIGNOFF=DIR`` or
+``HANDOFF_TOP_SIGNOFF=DIR``. The check reads its figures from the same folders.
+
 What has been run
 -----------------
 
@@ -217,3 +465,12 @@ Both levels passed the sign-off command: the tile in the sign-off run of the til
 rast_tile-5, and the top in the sign-off run of the top, on the layout of run haro_rast-5. Run
 haro_rast-5 also times the top and the tiles flat. The runs before them are recorded under their names
 in ``runs/``. The top's SRAM figures rest on a typical-only model and are estimates.
+
+The hand-off views and their check above were made on the same two layouts. The top's parasitics came
+from a sign-off run of its corners, parasitics and slack alone on that layout, which gave the same
+slack figures as the full sign-off run of the top. The check reads the GDS only to see that it is
+there, and compares only the pin names of the LEF and Liberty views with the netlist's ports.
+
+The release's hand-off is made from the final layouts, which carry the electrical limits. Its commit
+is (release run), and the figures that replace those of the sections Timing the views and Clocks and
+port budgets are (release run).
