@@ -227,6 +227,24 @@ def covering_record(rng):
     return surfel(rng, (255, 255), sigma=(150.0, 300.0), centre=(6.0, 10.0), perspective=0.001)[1]
 
 
+def wide_bin(rng, length):
+    """Wide, partly transparent surfels in which each record changes some pixel of every pixel row."""
+    for _ in range(50):
+        records = front_to_back([surfel(rng, (60, 140), sigma=(25.0, 45.0), centre=(5.0, 11.0), perspective=0.005)
+                                 for _ in range(length)])
+        kept = [model.unpack_record(r) for r in records]
+        shown = True
+        for count in range(1, length + 1):
+            for y in range(16):
+                before = [model.render_pixel(kept[:count - 1], x, y)[0] for x in (0, 5, 10, 15)]
+                after = [model.render_pixel(kept[:count], x, y)[0] for x in (0, 5, 10, 15)]
+                if before == after:
+                    shown = False
+        if shown:
+            return records
+    raise RuntimeError("no wide bin whose records all show in every row")
+
+
 def one_record_bin(rng):
     """One record that covers most of the bin with distinct values per pixel."""
     return [surfel(rng, (60, 250), sigma=(5.0, 12.0), centre=(4.0, 12.0))[1]]
@@ -314,7 +332,14 @@ def main():
     timed_rng = random.Random(20261)
     plan = [(120, 0, False), (120, 30, False), (90, 6, True), (64, 58, False), (100, 3, False), (16, 0, False)]
     bins += [(210 + i, 18, opaque_bin(timed_rng, n, cover, half)) for i, (n, cover, half) in enumerate(plan)]
-    write_case("early", bins, "opaque surfels over the bin, so groups are abandoned; bins 6 to 11 are timed")
+
+    # pairs of an opaque bin and a four-record bin, sent once the block is idle (bins 12 to 17)
+    status_rng = random.Random(20262)
+    for i in range(3):
+        bins.append((220 + i, 19, [covering_record(status_rng), covering_record(status_rng)]))
+        bins.append((220 + i, 20, wide_bin(status_rng, 4)))
+    write_case("early", bins, "opaque surfels over the bin, so groups are abandoned; bins 6 to 11 are timed, "
+               "and bins 12 to 17 are pairs of an opaque and a four-record bin")
     stops = [stop_positions(records) for _, _, records in bins]
     write_stops("early", stops, "list position at which each pixel stops, 0 for never, 256 lines a bin")
     for index, ((_, _, records), positions) in enumerate(zip(bins, stops)):
