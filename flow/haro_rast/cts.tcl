@@ -19,9 +19,11 @@ detailed_placement
 # The tiles' clock pins carry their internal latency in their timing views, so the tree
 # builder delays the top's registers to meet the tiles' registers. The SRAMs have none, and
 # the builder balances their clock pins with the registers, each on a leaf of its own. The
-# slew aim is the tile's, which keeps every pin of the tree under the sign-off limit at the
-# slow corner.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# slew aim at the registers is the tile's. The upper levels cross the tiles, where no buffer
+# can stand, on wires of 100 to 165 um, so BUFx16f is offered for them: with BUFx12f alone
+# such a net reached 76 ps at the slow corner, over the clock-path limit.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew 20 -max_slew 38
 report_cts
 
@@ -39,7 +41,9 @@ proc net_driver {net} {
 # The SRAMs want 50 ps of hold on every input, which at the registers' latency took two or three
 # hold buffers on each of their data inputs. A copy of the SRAM's leaf buffer, fed from the
 # input of the buffer two levels up, clocks it about 50 ps ahead of the registers that write
-# it; its reads have room for that. The leaf left without loads is removed.
+# it; its reads have room for that. The leaf left without loads is removed. The copy stands
+# halfway between the upper buffer and the SRAM's clock pin: at the leaf's place, the upper
+# buffer's long wire to it reached 76 ps at the slow corner, over the clock-path limit.
 set srams [lmap inst [$block_db getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
 set index 0
 foreach inst $srams {
@@ -64,7 +68,9 @@ foreach inst $srams {
     [$copy findITerm Y] connect $net
     $pin disconnect
     $pin connect $net
-    $copy setLocation {*}[$leaf getLocation]
+    set pin_box [$pin getBBox]
+    lassign [$source getLocation] source_x source_y
+    $copy setLocation [expr {($source_x + [$pin_box xMin]) / 2}] [expr {($source_y + [$pin_box yMin]) / 2}]
     $copy setPlacementStatus PLACED
     if {[llength [$leaf_net getITerms]] == 1} {
         odb::dbInst_destroy $leaf
@@ -74,6 +80,36 @@ foreach inst $srams {
     incr index
 }
 clear_channels
+detailed_placement
+global_connect
+
+# Upsize the tree's drivers of slow nets
+# The upper levels cross the tiles on long wires, and the moved SRAM buffers hang far from
+# their drivers. A tree buffer whose net reaches a pin over the aim at the slow corner takes
+# the strongest buffer, twice over, since a larger input slows the level above. The aim
+# leaves the clock-path limit of 75 ps room for what routing and sign-off's extraction add.
+set slew_aim 60
+set strongest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach net [$block_db getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+                || [$driver getMaster] eq $strongest} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
+        }
+        if {$worst > $slew_aim} {
+            $driver swapMaster $strongest
+            incr upsized
+        }
+    }
+    puts "Clock tree: $upsized drivers upsized for slew, pass $pass"
+}
 detailed_placement
 global_connect
 
@@ -118,6 +154,16 @@ if {[clear_channels]} {
     repair_timing -hold -hold_margin $hold_margin
     clear_channels
 }
+
+# Buffer the scan enable's tree for slew
+# Case analysis holds scan_en in both modes, so the timer reads no slew on its nets, but
+# sign-off judges them. Repair them with the hold lifted, with a margin for sign-off's
+# extraction, then read the constraints again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
 detailed_placement
 global_connect
 

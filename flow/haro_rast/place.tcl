@@ -107,11 +107,16 @@ proc drop_idle_buffers {net} {
 # Stitch a list of flops from a chain's source to its output port
 # The output port leaves its net for the last flop's QN, and the buffers that led to it are
 # removed. A synchronizer's first stage never ends a share, since it may drive only its second
-# stage.
+# stage. Nor does a channel-stage register, because the tree clocks those late to meet the
+# tiles, and the register that drives an output port must stay near the mean arrival.
 proc stitch_share {chain flops source} {
     global block_db scan_out
-    if {[llength $flops] > 1 && [string match *stage1* [[lindex $flops end] getName]]} {
-        set flops [concat [lrange $flops 0 end-2] [list [lindex $flops end] [lindex $flops end-1]]]
+    for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
+        set name [[lindex $flops $index] getName]
+        if {![string match *stage1* $name] && ![string match u_channel_stage.* $name]} break
+    }
+    if {$index < [llength $flops] - 1} {
+        set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
     }
     set net $source
     foreach inst $flops {

@@ -17,10 +17,12 @@ set before [recover_figures $leakage]
 print_vt_shares "recovery start"
 
 # Set the floors
-# The setup margin covers the 7 ps by which sign-off read the top's setup below this timing,
-# with room left for flat timing. The hold margin is the one that the clock tree stage
-# repaired to, for the SRAMs' inputs.
-set setup_margin 20
+# The top's own cells were over 95% RVT before the stage and their leakage is a few uW, so
+# the setup margin is kept wide: sign-off read the result collector's select paths 10 ps
+# below this timing, and flat timing reads paths into and out of the tiles a few ps lower
+# still. The hold margin is the one that the clock tree stage repaired to, for the SRAMs'
+# inputs.
+set setup_margin 45
 set hold_margin 10
 set floors [recover_floors $before $setup_margin $hold_margin]
 

@@ -74,8 +74,10 @@ set violations [detailed_route_num_drvs]
 puts "Detailed route: $violations violations left by the router"
 
 # Repair timing on extracted wires
-# Each round routes again and extracts, so the hold margin is met on the real wires.
-repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+# Each round routes again and extracts, so the hold margin is met on the real wires. The
+# setup margin keeps the result paths from the western tiles, which lost over 100 ps from
+# global to detailed routing, well clear of the recovery stage's floor.
+repair_routed_timing -setup_margin 40 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
 detailed_route -check_only -output_drc [file join $report_dir route_drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "Detailed route after repair: $violations violations"
