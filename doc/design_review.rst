@@ -24,7 +24,9 @@ by their plusargs (see ``tests/README.rst``).
      - The start record carries a per-bank use tag, ``grp_tag`` returns it, and the scheduler acts only
        on done with the current tag. The collector frees a bank after four results from every active tile.
      - ``test=short`` (back-to-back empty and one-record bins), ``test=random``, ``test=early``, all
-       bit-exact; RTL assertion that no group ends before its first record has reached every tile
+       bit-exact; ``test=early`` ends with four-record bins whose second group starts on a bank where
+       every pixel stopped, while the first start record is still in the tiles; RTL assertion that no
+       group ends before its first record has reached every tile
    * - DR-2
      - The delay line stepped every 4 cycles, but separate start and end beats put 6 cycles between
        groups, so slots near a boundary read a neighbouring record's late fields.
