@@ -117,3 +117,18 @@ test-clock-slew:
 		grep "^clock_slew: .*FAIL" $$log | tail -1; \
 		echo "Case clock_slew_$$case: failed as expected"; \
 	done
+
+# Excerpts of both sign-off logs for review
+# The build folder is a link to a cache outside the checkout, whose path each log names; the
+# excerpt gives the folder relative to the repository instead.
+.PHONY: report-excerpts
+report-excerpts:
+	@for level in rast_tile haro_rast; do \
+		log=build/signoff-$$level.log; \
+		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
+		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
+		{ echo "Sign-off of $$level on commit $$(git rev-parse --short HEAD): signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)."; \
+		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; echo; \
+		  sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log; } > signoff/reports/$$level.txt; \
+		echo "report-excerpts: signoff/reports/$$level.txt"; \
+	done
