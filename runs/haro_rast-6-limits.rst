@@ -55,7 +55,8 @@ made, each judged on the routed top by the router's extraction:
      - 59.8 ps, ``clkbuf_leaf_5_core_clk/A``
 
 The project's clock-tree slew check, on sign-off's parasitics, then read 65.0 ps at SS, 61.5 ps at
-TT and 61.0 ps at FF in both modes, against the 75 ps limit.
+TT and 61.0 ps at FF in both modes, against the 75 ps limit, and 65.4 ps at SS on the final layout
+of this run, after the recovery floor below was raised.
 
 Pins in the tile's abstract
 ---------------------------
@@ -111,18 +112,22 @@ router. The tile's floor went from 10 ps to 25 ps (run rast_tile-6).
      - 9.0 ps
    * - worst clock-tree pin at SS, own check (at most 75 ps)
      - 95.3 ps
-     - 65.0 ps
+     - 65.4 ps
    * - register clock-pin slew at TT (at most 60 ps)
      - 35.7 ps
      - 41.7 ps
    * - flat setup at SS, func, own check
      - +7.0 ps
-     - see the release record
+     - +25.3 ps
+   * - flat hold at FF, func, own check
+     - +8.6 ps
+     - +8.4 ps
    * - RVT share of the top's cells
      - 98.7%
      - 98.5%
 
 The register clock-pin slew at TT rose by 6 ps with the upsized drivers above the leaves. The
-figures of this table come from sign-off runs of the layout and timing checks alone, on the
-layout of this run. The function checks and the full runs of both levels are in the release
-record.
+sign-off figures of this table come from runs of the layout and timing checks alone, on the layout
+of this run, and equal those of the release run of release 1.0, which rebuilt the same layout from a
+clean checkout. The own checks' figures come from that release run, whose record also gives the
+function checks and the full runs of both levels.

@@ -10,3 +10,6 @@ haro_rast-3,top,route,88.6,0,16.6,0,0,,50fd996,M7 link stripes over the tiles; f
 haro_rast-4,top,recovery,14.1,0,16.6,0,0,55580,d090aff,Vt recovery on the first routed top; RVT 95.6 to 98.7%; router figures; no sign-off run
 haro_rast-5,top,signoff,25.9,0,9.5,0,0,2059.2,576b61c,SIGNOFF PASS after allow and crossing entries; chains end at the output ports; tile abstract without pin obstructions; two-row M5 to M8 stacks
 signoff-1-clean,both,make signoff,7.0,0,8.6,0,0,,576b61c,clean checkout; SIGNOFF PASS at tile and top; own checks pass; flat figures
+rast_tile-6,tile,signoff,27.4,0,8.4,0,0,3293.3,ad20d21,electrical limits; scan enable tree repaired for slew with its case analysis lifted; recovery floor 25 ps; sign-off layout and timing checks
+haro_rast-6,top,signoff,37.8,0,14.3,0,0,2065.5,ad20d21,electrical limits; no chain ends on a channel-stage flop (port skew 9.0 ps); BUFx16f and upsized tree drivers (tree pins 65 ps); routed repair at 40 ps; recovery floor 45 ps
+release-1.0,both,make signoff,25.3,0,8.4,0,0,,0f6fea8,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks and hand-off check pass; flat figures
