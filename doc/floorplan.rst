@@ -10,11 +10,11 @@ both levels as the layout scripts build them, and the figures measured in the ru
 ``runs/``. Ports are described in the interface description, and the clocks, memories and scan
 chains in the specification.
 
-Both levels are signed off. The tile's figures come from the runs named with them and from the
-sign-off run of the tile, made on the layout of run rast_tile-5. The top's sizes are derived from its
+Both levels are signed off at the release bars in the release run of release 1.0
+(``runs/release-1.0.rst``), on the layouts of runs rast_tile-6 and haro_rast-6. The tile's figures
+come from the runs named with them and from the release run. The top's sizes are derived from its
 floorplan script (``flow/haro_rast/floorplan.tcl`` and ``setup.tcl``), and its measured figures come
-from the sign-off run of the top, made on the layout of run haro_rast-5. That run is the third of the
-sign-off runs that the record of run haro_rast-5 describes, the one that passed.
+from the release run.
 
 Tile
 ----
@@ -22,7 +22,7 @@ Tile
 .. figure:: images/rast_tile.png
    :width: 300px
 
-   The routed tile of run rast_tile-5, drawn from its GDS. M4 is blue, M5 green and M6 red. The
+   The routed tile of the release run, drawn from its GDS. M4 is blue, M5 green and M6 red. The
    middle third carries no M6, neither signal wires nor supply straps. You can redraw it with
    ``make pictures``.
 
@@ -49,28 +49,31 @@ for the cell area A and the utilization u, and is then rounded to a whole number
      - value
      - source
    * - cell area after the scan swap
-     - 3,016.5 um2
-     - run rast_tile-5, floorplan
+     - 3,027.8 um2
+     - release run, floorplan
    * - core area needed at 58%
-     - 5,200.9 um2
+     - 5,220.3 um2
      - derived
    * - die width before rounding
-     - 52.62 um
+     - 52.71 um
      - derived
    * - die
      - 52.92 x 105.84 um
-     - run rast_tile-5, floorplan
+     - release run, floorplan
    * - core
      - 50.76 x 103.68 um, 384 rows
-     - run rast_tile-5, floorplan
+     - release run, floorplan
    * - utilization before placement
-     - 57.3%
-     - run rast_tile-5, floorplan
+     - 57.5%
+     - release run, floorplan
    * - utilization after routing
-     - 61.0% (3,174.2 um2)
-     - the sign-off run of the tile
+     - 63.2% (3,293.3 um2)
+     - release run, sign-off
 
-The rise from 57% to 61% is the buffers that placement, the clock tree and timing repair add. The
+The outline was fixed at RTL freeze from run rast_tile-5, whose cells took 3,016.5 um2 after the scan
+swap. Synthesis with the electrical limits adds 11 um2, which the same outline holds. The rise from
+57.5% to 63.2% is the buffers that placement, the clock tree, the slew and fanout limits and timing
+repair add. The
 floorplan check in CI allows the placed tile at most 65%.
 
 Taps stand every 25 um, within the kit's reach of 30 um, and every row ends in a tap cell. Run
@@ -165,7 +168,7 @@ between them (section West and east regions).
 .. figure:: images/haro_rast.png
    :width: 600px
 
-   The routed top of run haro_rast-5, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
+   The routed top of the release run, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
    purple. The eight tiles stand in the middle, with the top's buses crossing the middle third of
    each on M6. The six SRAMs show only the top's wires over them, because the kit gives them no
    layout. You can redraw it with ``make pictures``.
@@ -325,8 +328,8 @@ Tile grid
 
 The cells in the band draw their current along the M5 straps for up to 17.6 um to the nearest M6
 strap, which is why M5 stands at half the M6 pitch. At a 5.4 um M5 pitch the tile read 1.45% of
-static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um the sign-off run of
-the tile read 0.78% on VDD and 0.77% on VSS, within the tile's share.
+static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um the release run read
+0.80% on VDD and 0.79% on VSS, within the tile's share.
 
 Top grid
 ~~~~~~~~
@@ -399,9 +402,9 @@ whole strap (the design review, DR-5). A bump counts only where its pad lies who
 gives 7 x 4 bumps per rail on the die above. ``scripts/power_sources.tcl`` writes these feed points
 for the sign-off configuration.
 
-The sign-off run of the top read a static drop of 1.54% on VDD and 1.04% on VSS, within its share.
+The release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, within its share.
 Both worst points lie at the south end of the channel stage's channel, near (189, 16) um. Added to
-the tile's worst drop above, the worst rail comes to at most 2.32%, within the 3%. The top's figures
+the tile's worst drop above, the worst rail comes to at most 2.12%, within the 3%. The top's figures
 are estimates, because the SRAMs have a typical timing and power view only.
 
 Electrical limits
@@ -457,7 +460,8 @@ The tile's clock tree starts at its ``core_clk`` pin on the west edge. Its root 
 levels BUFx8 and BUFx12f, all LVT, so the insertion delay stays short. The tree is built with a skew
 bound of 20 ps and a slew aim of 38 ps at the registers. The aim is below what the registers need,
 because it also paces the upper levels. At an aim of 45 ps the clock gates on the root net reached
-63.7 ps at the slow corner, over the 60 ps limit (run rast_tile-3).
+63.7 ps at the slow corner (run rast_tile-3). The fanout limit of 32 also bounds each leaf, so the
+tree's pins stay under 35 ps at the slow corner, far inside the 75 ps clock-path limit.
 
 The top's tree is built the same way from the ``core_clk`` pin at the south edge below the array's
 centre, with the tile's cells and settings. As the specification requires (section Clocks), it
@@ -466,32 +470,42 @@ timing views, and the SRAM clock pins hang on the register tree, not on the earl
 The tree builder balances each SRAM's clock pin with the registers on a leaf of its own. Each SRAM is
 then moved two levels up its own branch, through a copy of its leaf buffer, so that it is clocked
 ahead of the registers that write it by about the 50 ps of hold that its inputs need. That took the
-hold buffers from 1,769 to 776 (run haro_rast-2). Once the tree stands, its buffers are held
-in place, so that later repairs cannot stretch its trunks. ``apb_clk`` reaches only the APB block,
+hold buffers from 1,769 to 776 (run haro_rast-2). Each SRAM's buffer stands halfway between its
+new driver and the SRAM. The tree's upper levels cross the tiles, where no buffer can stand, on wires
+of 100 to 165 um, so the top's tree may also use BUFx16f, and after the SRAMs' buffers move, every
+tree buffer whose net reaches a pin over 60 ps on the placement estimates at the slow corner becomes
+a BUFx16f. That took the worst tree pin from 76 ps to 65 ps at the slow corner (run haro_rast-6).
+Once the tree stands, its buffers are held in place, so that later repairs cannot stretch its
+trunks. ``apb_clk`` reaches only the APB block,
 south of the list buffers, and the APB side of its synchronizers.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure, sign-off
+   * - figure, release run
      - tile
      - top
-   * - clock skew at the registers
-     - 12.7 ps
-     - 72.5 ps
-   * - skew of the port registers, slow corner (at most 50 ps)
+   * - clock skew at the registers, sign-off
+     - 9.9 ps
+     - 45.1 ps
+   * - skew of the port registers, worst corner (at most 50 ps), sign-off
      - 3.5 ps
-     - 48.5 ps
-   * - worst register clock-pin slew, typical corner (at most 60 ps)
-     - 27.5 ps
-     - 35.7 ps
+     - 9.0 ps
+   * - worst register clock-pin slew, typical corner (at most 60 ps), sign-off
+     - 25.0 ps
+     - 41.7 ps
+   * - worst slew at any pin of the tree, slow corner (at most 75 ps), own check
+     - 34.6 ps
+     - 65.4 ps
 
-The tile's column is from the sign-off run of the tile and the top's from the sign-off run of the top.
 The tile's registers see a mean insertion delay of 153 ps at the slow corner. The top's, at every
-corner and for both clocks, is in the integration notes (section Clocks and port budgets). The top's
-port registers come within 1.5 ps of their skew limit, because the channel stage's registers are
-clocked 49 ps after the mean arrival at the slow corner (run haro_rast-5).
+corner and for both clocks, is in the integration notes (section Clocks and port budgets). The top
+clocks its channel stage up to 38 ps after the mean arrival at the slow corner in the release run
+(63 ps in run haro_rast-5), to meet the tiles' registers, so no
+scan chain ends on a channel-stage register: the last flop of a chain drives an output port and is
+held to the port skew. On the landed layout of run haro_rast-5 one chain did, and the port skew
+came to 48.5 ps (run haro_rast-6).
 
 Scan chains
 -----------
@@ -515,8 +529,9 @@ What has been run
 -----------------
 
 The tile was taken to GDS and through the sign-off command in runs rast_tile-1 to rast_tile-3, its grid
-was changed for the drop in run rast_tile-4, and its Vt recovery was added in run rast_tile-5. The
-sign-off run of the tile passed on that layout. The top was placed, given its clock tree, routed and
-recovered in runs haro_rast-1 to haro_rast-4, and the sign-off run of the top passed in run
-haro_rast-5. That record also gives flat timing across the top and the tiles. You can find each run's
-record under its name in ``runs/``.
+was changed for the drop in run rast_tile-4, and its Vt recovery was added in run rast_tile-5. The top
+was placed, given its clock tree, routed and recovered in runs haro_rast-1 to haro_rast-4, and both
+levels passed the sign-off command in run haro_rast-5. Both levels were rebuilt with the electrical
+limits in runs rast_tile-6 and haro_rast-6, and passed at the release bars in the release run of
+release 1.0, which also gives flat timing across the top and the tiles. You can find each run's record
+under its name in ``runs/``.

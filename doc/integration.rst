@@ -82,7 +82,9 @@ delays are plain numbers, and each counts from its clock's arrival at one named 
 the reference pin. The sign-off installation's procedure chose it on the final layout, with the
 sign-off parasitics, as the register nearest the mean arrival at all three corners at once. The
 head of each file gives the mean arrival and the reference pin's arrival at each corner, and the
-script and commit that wrote it. Times are in ps and capacitances in fF.
+script and commit that wrote it. Times are in ps and capacitances in fF. The files also carry the
+levels' electrical limits: a data transition of 160 ps, a clock-path transition of 75 ps and a fanout
+of 32, at every corner (the floorplan and power plan, section Electrical limits).
 
 A reference pin lies inside the level, so it serves when you time the level from its netlist and
 SPEF. When you use a Liberty view instead, read the budgets of the next section and count them from
@@ -114,8 +116,9 @@ shows it failing on four damaged copies of the hand-off (``tests/cases/handoff_*
 removed, the tile's slow Liberty cut short, the project's own constraints in place of the resolved
 ones, and an input budget widened by 50 ps.
 
-The check on the layouts of runs rast_tile-5 and haro_rast-5 compared with the tile's sign-off run
-and with a sign-off run of the top's corners, parasitics and slack alone. Every figure is in ps.
+The check in the release run of release 1.0 (commit 0f6fea8) compared the hand-off with both levels'
+sign-off runs of the same release run. Every figure is in ps, and no figure lies more than 0.7 ps
+from sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -129,76 +132,76 @@ and with a sign-off run of the top's corners, parasitics and slack alone. Every 
      - sign-off
    * - tile, functional
      - SS
-     - 14.81
-     - 14.81
-     - 31.79
-     - 31.83
+     - 27.27
+     - 27.41
+     - 21.96
+     - 21.95
    * -
      - TT
-     - 146.69
-     - 145.69
-     - 13.94
-     - 13.16
+     - 154.46
+     - 154.66
+     - 13.07
+     - 13.07
    * -
      - FF
-     - 213.06
-     - 213.15
-     - 4.26
-     - 4.21
+     - 220.05
+     - 220.74
+     - 8.07
+     - 8.39
    * - tile, scan shift
      - SS
-     - 9014.81
-     - 9014.81
-     - 31.79
-     - 31.83
+     - 9027.27
+     - 9027.41
+     - 21.96
+     - 21.95
    * -
      - TT
-     - 9146.69
-     - 9145.69
-     - 13.94
-     - 13.16
+     - 9154.46
+     - 9154.66
+     - 13.07
+     - 13.07
    * -
      - FF
-     - 9213.06
-     - 9213.15
-     - 4.26
-     - 4.21
+     - 9220.05
+     - 9220.74
+     - 8.07
+     - 8.39
    * - top, functional
      - SS
-     - 25.88
-     - 25.88
-     - 38.94
-     - 39.00
+     - 37.78
+     - 37.78
+     - 47.44
+     - 47.44
    * -
      - TT
-     - 194.18
-     - 193.46
-     - 23.90
-     - 23.90
+     - 219.43
+     - 219.93
+     - 26.50
+     - 26.50
    * -
      - FF
-     - 277.23
-     - 277.40
-     - 9.47
-     - 9.47
+     - 292.76
+     - 293.12
+     - 14.32
+     - 14.32
    * - top, scan shift
      - SS
-     - 539.87
-     - 539.87
-     - 38.94
-     - 39.00
+     - 546.77
+     - 546.77
+     - 47.44
+     - 47.44
    * -
      - TT
-     - 686.20
-     - 686.20
-     - 23.90
-     - 23.90
+     - 688.66
+     - 688.66
+     - 26.50
+     - 26.50
    * -
      - FF
-     - 766.59
-     - 766.59
-     - 9.47
-     - 9.47
+     - 765.87
+     - 765.87
+     - 14.32
+     - 14.32
 
 Clocks and port budgets
 -----------------------
@@ -263,9 +266,8 @@ counted from the tile's own mean arrival, which leaves 450 ps of each cycle to t
 The insertion delay that you balance against is the mean arrival of each clock at the level's own
 registers, macros and clock gates left out. The top's SRAMs and tiles are clocked from the same tree
 and are balanced against these registers. The hand-off script measured these arrivals, with the
-reference pins that the hand-off constraints name, on the layouts of runs rast_tile-5 and
-haro_rast-5 with the parasitics of the sign-off runs above. The sign-off runs measured the same means
-to within 0.1 ps.
+reference pins that the hand-off constraints name, on the layouts of the release run with the
+parasitics of its sign-off runs. The sign-off runs measured the same means to within 0.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -278,37 +280,37 @@ to within 0.1 ps.
      - fast corner
    * - top ``core_clk``
      - mean at the top's registers
-     - 316.4 ps
-     - 240.2 ps
-     - 197.2 ps
+     - 320.1 ps
+     - 243.0 ps
+     - 199.9 ps
    * -
-     - at ``u_bin_sched.done_q[0]$_DFF_P_/CLK``
-     - 315.7 ps
-     - 240.4 ps
-     - 197.9 ps
+     - at ``u_res_collect.write_data_q[36]$_DFF_P_/CLK``
+     - 320.1 ps
+     - 243.6 ps
+     - 200.6 ps
    * - top ``apb_clk``
      - mean at the top's registers
-     - 72.8 ps
-     - 53.7 ps
-     - 43.3 ps
+     - 83.1 ps
+     - 61.1 ps
+     - 49.3 ps
    * -
-     - at ``u_apb_regs.count_bit[15].u_sync.stage1$_DFF_P_/CLK``
-     - 72.7 ps
-     - 53.7 ps
-     - 43.4 ps
+     - at ``u_apb_regs.count_bit[0].u_sync.stage1$_DFF_P_/CLK``
+     - 83.0 ps
+     - 61.1 ps
+     - 49.3 ps
    * - tile ``core_clk``
      - mean at the tile's registers
-     - 153.3 ps
-     - 113.0 ps
-     - 91.7 ps
+     - 153.4 ps
+     - 113.3 ps
+     - 91.5 ps
    * -
-     - at ``u_composite.g_pixel[1].stored_normal[1][4]$_DFF_P_/CLK``
-     - 153.3 ps
-     - 112.9 ps
-     - 91.7 ps
+     - at ``u_composite.g_pixel[3].stored_normal[1][22]$_DFF_P_/CLK``
+     - 153.5 ps
+     - 113.5 ps
+     - 91.6 ps
 
-The port registers of ``apb_clk`` are clocked within 2 ps of its mean arrival, and those of
-``core_clk`` within the port skew that the floorplan and power plan gives (section Clocks).
+In the release run the port registers of ``apb_clk`` were clocked within 1.5 ps of its mean arrival
+at every corner, those of the top's ``core_clk`` within 9.0 ps, and the tile's within 3.5 ps.
 
 Resets
 ------
@@ -369,15 +371,20 @@ points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_r
      - 39.97 + 50 i, for i from 0 to 6
      - 31.84 + 50 j, for j from 0 to 3
 
-With this feed the sign-off run of the top read a static drop of 1.54% on VDD and 1.04% on VSS, and
-the tile's own sign-off run 0.78% on VDD and 0.77% on VSS. The drops of the two levels add, and the
+With this feed the release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, and
+0.80% on VDD and 0.79% on VSS in the tile. The drops of the two levels add, and the
 specification's 3% per rail is shared out as 1% for the tile and 2% for the top (the floorplan and
 power plan, section Drop budget and bumps).
 
-The sign-off run of the top measured 109.5 mW for the whole macro at the typical corner, with the
-activity of the testbench's sustained workload. It counts each tile at the 9.00 mW that the sign-off
-run of the tile measured, and each SRAM from its typical-only view and the power that the
-specification gives it (section Memories), so the figure is an estimate.
+The release run measured 113.9 mW for the whole macro at the typical corner, with the activity of
+the testbench's sustained workload (``+test=workload``, 33,738 ns, functional mode, no glitch power).
+It counts each tile at the 9.54 mW of the tile's own run, each SRAM at the 2.83 mW of its
+typical-only view, and then adds the 2.5 mW per SRAM that the sign-off limits give for the drop
+analysis, so each SRAM is counted twice. Counted once, the macro draws 98.9 mW on this workload: 76.3
+mW in the tiles, 17.0 mW in the SRAMs and 5.6 mW in the top's own cells, of which 1.3 mW is its clock
+tree. Take 98.9 mW as the estimate, since the SRAMs' figures rest on a stand-in view. The breakdown is
+in ``runs/power-breakdown.rst``. The drop analysis sees the higher figure, so its result is on the
+safe side.
 
 Scan
 ----
@@ -410,16 +417,16 @@ which are macros. Both rows are from the layouts that were signed off.
      - LVT
      - SLVT
      - cells
-   * - tile, after Vt recovery, run rast_tile-5
-     - 84.7%
-     - 14.8%
-     - 0.5%
-     - 19,557
-   * - top's own cells, on the layout of the sign-off run of the top
-     - 98.7%
+   * - tile, after Vt recovery, release run
+     - 86.6%
+     - 11.1%
+     - 2.4%
+     - 21,497
+   * - top's own cells, after Vt recovery, release run
+     - 98.5%
      - 1.3%
-     - 0.0% (6 cells)
-     - 14,461
+     - 0.1% (18 cells)
+     - 14,917
 
 ``make vt-shares BLOCK=NAME VT_STAGE=STAGE`` counts them on a stage's database.
 
@@ -461,16 +468,11 @@ sign-off run kept under another name, give its folder as ``HANDOFF_TILE_SIGNOFF=
 What has been run
 -----------------
 
-Both levels passed the sign-off command: the tile in the sign-off run of the tile, on the layout of run
-rast_tile-5, and the top in the sign-off run of the top, on the layout of run haro_rast-5. Run
-haro_rast-5 also times the top and the tiles flat. The runs before them are recorded under their names
-in ``runs/``. The top's SRAM figures rest on a typical-only model and are estimates.
+Both levels passed the sign-off command at the release bars in the release run of release 1.0,
+from a clean checkout of commit 0f6fea8 with an empty build folder (``runs/release-1.0.rst``), on the
+layouts of runs rast_tile-6 and haro_rast-6. The same run timed the top and the tiles flat, and
+wrote and checked the hand-off views above. The runs before them are recorded under their names in
+``runs/``. The top's SRAM figures rest on a typical-only model and are estimates.
 
-The hand-off views and their check above were made on the same two layouts. The top's parasitics came
-from a sign-off run of its corners, parasitics and slack alone on that layout, which gave the same
-slack figures as the full sign-off run of the top. The check reads the GDS only to see that it is
-there, and compares only the pin names of the LEF and Liberty views with the netlist's ports.
-
-The release's hand-off is made from the final layouts, which carry the electrical limits. Its commit
-is (release run), and the figures that replace those of the sections Timing the views and Clocks and
-port budgets are (release run).
+The check reads the GDS only to see that it is there, and compares only the pin names of the LEF
+and Liberty views with the netlist's ports.
