@@ -130,5 +130,15 @@ sign-off's timing checks (the README, section Vt recovery), and the tests of the
 on the release's layouts: ``make test-recovery-table test-clock-slew test-pin-column-contacts
 test-check-handoff``. The layout pictures in ``doc/images`` were drawn from the release's GDS.
 
-Not run in this release: glitch power, DRC on the windows that the sample left out, a drop analysis
+Sign-off's DRC judges a sample of windows, which ``--seed`` draws. As a review, its DRC check alone
+ran again on the release's GDS with ``--seed 2`` at both levels, on another draw of 173 of the top's
+864 windows and 36 of the tile's 66, and passed at both::
+
+    PASS  drc          3 of 3 items passed, 777 s      (haro_rast, --seed 2)
+    PASS  drc          3 of 3 items passed, 195 s      (rast_tile, --seed 2)
+
+The windows of the two draws may overlap, and how many of the die's windows the two draws
+covered together was not counted.
+
+Not run in this release: glitch power, DRC on the windows that neither draw took, a drop analysis
 with the tiles' grids inside the top's, and DRC or LVS inside the SRAMs, which have no layout.
