@@ -101,8 +101,8 @@ cells at TT.
 - Sign-off ran every check at both levels at the release bars, where an extra bench counts for
   neither coverage nor mutants. The top's bench alone gives the tile's coverage and mutants.
 - Sign-off's DRC at the top ran the kit's deck on 173 of the die's 864 windows, a sample that its
-  `--seed` draws, and the tile's on 36 of 66. Markers of the 16 rules that stock blocks break too
-  are not judged.
+  `--seed` draws, and the tile's on 36 of 66. A second draw (`--seed 2`) passed at both levels too.
+  Markers of the rules that stock blocks break too (16 at the top, 10 in the tile) are not judged.
 - The SRAMs have no layout in the kit. They are black boxes to DRC and LVS, taken as their LEF
   pins, and the tiles are traced to their pins in the top's LVS and checked inside by the tile's
   own run.
