@@ -129,6 +129,12 @@ A header is taken only when one of the two list buffers is free and ``CTRL.ENABL
 the core domain) is 1. While no list is open and either condition fails, ``splat_in_ready`` is low.
 Once a header has been taken, records are taken at one per cycle until the list ends.
 
+``CTRL.ENABLE`` is 0 after an APB reset, so the block takes no header until software has written it
+to 1. After the ``apb_clk`` edge that completes that write, with a list buffer free and the core out of
+reset, ``splat_in_ready`` rises after the third ``core_clk`` rising edge, or after the fourth when the
+synchronizer takes an edge more, and a header offered then is taken on the next edge. Bring the block
+up in this order: release both resets, set up the frame writer, and then write 1 to ``ENABLE``.
+
 Results
 ~~~~~~~
 
@@ -162,7 +168,7 @@ Registers
    * - 0x004
      - ``CTRL``
      - RW
-     - bit 0 ``ENABLE``, reset 1. When 0, no further header is taken; lists and bins already taken
+     - bit 0 ``ENABLE``, reset 0. When 0, no further header is taken; lists and bins already taken
        are rendered and sent
    * - 0x008
      - ``STATUS``
@@ -218,8 +224,9 @@ Requests that meet
        until the APB side has seen the core leave reset and two ``apb_clk`` cycles more, at most eight
        ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0
    * - An APB reset alone
-     - ``CTRL.ENABLE`` returns to 1 and ``ERROR`` to 0; the core goes on, and ``BIN_COUNT`` reads the
-       core's count once the reset ends
+     - ``CTRL.ENABLE`` returns to 0 and ``ERROR`` to 0. The core renders and sends the lists and bins
+       it has taken, takes no further header until ``ENABLE`` is written to 1 again, and ``BIN_COUNT``
+       reads the core's count once the reset ends
 
 Resets
 ------
@@ -249,8 +256,17 @@ then act synchronously. Both clocks must run while either reset is asserted.
 Edges are counted from the first rising edge after the pin changes.
 
 A core reset alone sets no error and tears no count: the APB side holds ``BIN_COUNT`` and reloads its
-overflow reference while the core is in reset and for two ``apb_clk`` cycles after. An APB reset alone
-leaves the core running.
+overflow reference while the core is in reset and for two ``apb_clk`` cycles after. It leaves
+``CTRL.ENABLE`` as it was, so with ``ENABLE`` at 1 a header offered after the fifth edge is taken, and
+with ``ENABLE`` at 0 ``splat_in_ready`` stays low until software writes it. An APB reset alone leaves
+the lists and bins already taken running, and clears ``ENABLE``.
+
+Release 1.0 differs
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.0, ``CTRL.ENABLE`` is 1 after an APB reset, so the block takes a header as soon as the core
+leaves reset, and an APB reset alone lets the core go on taking headers. Software written for release
+1.1, which writes ``ENABLE`` to 1 after reset, also runs on release 1.0.
 
 Tile ports
 ----------
