@@ -179,3 +179,4 @@ ci-flow:
 
 clean-block:
 	rm -rf $(BUILD)
+include eco.mk
