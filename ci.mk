@@ -26,10 +26,10 @@ ci-early: ci-flow
 	signoff run signoff/haro_rast.toml --early build/haro_rast/1_synth.v --out $(CI_OUT)/haro_rast-early 2>&1 | tee $(CI_OUT)/haro_rast-early.log
 	@tail -1 $(CI_OUT)/haro_rast-early.log | grep -q "^SIGNOFF PARTIAL"
 
-# Run both levels' function checks beside the flow
+# Run both levels' function checks, and those of release 1.1 in its patched copy, beside the flow
 # Each sign-off run takes 4 cores; the flow and the simulations take the rest.
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-rest
+	$(MAKE) -j 4 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-function-eco ci-rest
 
 ci-rest:
 	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles ci-flow check-tile-band test-check-tile-band ci-early

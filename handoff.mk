@@ -95,7 +95,8 @@ sign-off runs above.
 endef
 
 # Gather GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-# Each level's folder is written anew, so no view of an earlier layout stays behind.
+# Each level's folder is written anew, so no view of an earlier layout stays behind. Release
+# 1.1's top follows in a folder of its own (eco.mk).
 handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 	@for level in $(HANDOFF_LEVELS); do \
 		signoff_dir=$$( [ $$level = rast_tile ] && echo $(HANDOFF_TILE_SIGNOFF) || echo $(HANDOFF_TOP_SIGNOFF) ); \
@@ -118,6 +119,7 @@ handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 		echo "handoff: $$level views in $(HANDOFF_DIR)/$$level, parasitics of $$signoff_dir"; \
 	done
 	@$(MAKE) --no-print-directory handoff-readme
+	@$(MAKE) --no-print-directory eco-handoff
 
 # Write the README once the views are in place
 # Make expands a whole recipe before its first line runs, so the README has a target of its own.
@@ -158,6 +160,7 @@ endef
 
 check-handoff: handoff
 	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
+	@$(MAKE) --no-print-directory eco-check-handoff
 
 # The check must fail on each damaged copy, for the reason that the case names
 # The copy is a tree of links to the hand-off, and a case replaces the links that it damages, so

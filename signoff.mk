@@ -12,12 +12,14 @@ OWN_CHECKS := $(foreach level,rast_tile haro_rast,vt-mix-$(level) scan-final-$(l
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew
 
-# Build both levels to GDS, run the sign-off command on each, then the project's own checks
+# Build both levels to GDS and the ECO of release 1.1, run the sign-off command on each, then
+# the project's own checks
 # Every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds
-	$(MAKE) -k signoff-levels signoff-own
+	$(MAKE) eco
+	$(MAKE) -k signoff-levels signoff-own eco-signoff-levels eco-signoff-own
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict
 # The top runs even when the tile fails. SIGNOFF_FLAGS += --record renews runs/signoff.csv.
@@ -51,25 +53,30 @@ scan-final-%:
 
 # Flat timing of the final netlists with sign-off's parasitics
 # Each level's sign-off folder may be given apart, for a run kept under another name.
+# The ECO's top is given by its own layout and sign-off folders.
 FLAT_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/haro_rast
 FLAT_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/rast_tile
+FLAT_TOP_BUILD ?= build/haro_rast
+FLAT_OUT ?= build/flat
 flat-%:
-	@mkdir -p build/flat
+	@mkdir -p $(FLAT_OUT)
 	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
-		FLAT_TOP_NETLIST=build/haro_rast/final.v FLAT_TILE_NETLIST=build/rast_tile/final.v \
+		FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TILE_NETLIST=build/rast_tile/final.v \
 		FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 		FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
-		FLAT_REPORT_DIR=build/flat $(call layout,scripts/flat_timing.tcl) 2>&1 | tee build/flat/$*.log
+		FLAT_REPORT_DIR=$(FLAT_OUT) $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(FLAT_OUT)/$*.log
 
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
 # The parasitics folders follow the flat timing's sign-off folders unless given apart.
-CLOCK_SLEW_OUT := build/clockslew
+CLOCK_SLEW_OUT ?= build/clockslew
 CLOCK_SLEW_PARASITICS_rast_tile ?= $(FLAT_TILE_SIGNOFF)/parasitics
 CLOCK_SLEW_PARASITICS_haro_rast ?= $(FLAT_TOP_SIGNOFF)/parasitics
+CLOCK_SLEW_BUILD_rast_tile ?= build/rast_tile
+CLOCK_SLEW_BUILD_haro_rast ?= $(FLAT_TOP_BUILD)
 
 # Run the check: $(call clock_slew,LEVEL,MODE,CORNER,SDC,PARASITICS,REPORT_DIR)
 clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
-	CLOCK_SLEW_NETLIST=build/$(1)/final.v CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
+	CLOCK_SLEW_NETLIST=$(CLOCK_SLEW_BUILD_$(1))/final.v CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
 	CLOCK_SLEW_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(3)))).lib \
 	CLOCK_SLEW_REPORT_DIR=$(6) $(call layout,scripts/clock_slew.tcl)
 

@@ -9,8 +9,9 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set signoff_dir $::env(HANDOFF_SIGNOFF)
 set output $::env(HANDOFF_SDC)
-set layout_db build/$level/final.odb
-set layout_def build/$level/final.def
+set layout [expr {[info exists ::env(HANDOFF_LAYOUT)] ? $::env(HANDOFF_LAYOUT) : "build/$level/final"}]
+set layout_db $layout.odb
+set layout_def $layout.def
 set mode_sdc constraints/$level/$mode.sdc
 set corners {SS TT FF}
 set tile_views build/rast_tile/abstract
