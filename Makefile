@@ -180,3 +180,4 @@ ci-flow:
 clean-block:
 	rm -rf $(BUILD)
 include eco.mk
+include drc_places.mk
