@@ -225,8 +225,9 @@ Requests that meet
        ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0
    * - An APB reset alone
      - ``CTRL.ENABLE`` returns to 0 and ``ERROR`` to 0. The core renders and sends the lists and bins
-       it has taken, takes no further header until ``ENABLE`` is written to 1 again, and ``BIN_COUNT``
-       reads the core's count once the reset ends
+       it has taken, and ``BIN_COUNT`` reads the core's count once the reset ends. A header can still be
+       taken until the third ``core_clk`` rising edge after the fifth ``apb_clk`` rising edge that follows
+       the fall of ``apb_rst_n``, and none after that until ``ENABLE`` is written to 1 again
 
 Resets
 ------
