@@ -116,6 +116,15 @@ by their plusargs (see ``tests/README.rst``).
      - ``STATUS.STOPPED`` is made in the core from the synchronized ENABLE and idle, and is the condition
        for a reset or a clock stop.
      - ``test=enable`` (a header offered at 20 points around the write that clears ``ENABLE``)
+   * - SR-5
+     - Found in the SoC's bring-up order after release 1.0: with ``CTRL.ENABLE`` reset to 1, the binning
+       unit can push a bin into the block as soon as the core leaves reset, before software has set up the
+       frame writer.
+     - medium
+     - Release 1.1 resets ``ENABLE`` to 0, and software writes 1 once the frame writer is ready. The
+       change is a functional ECO on release 1.0's routed top.
+     - ``test=enable_reset`` and the ``CTRL`` reads after every reset in the release 1.1 testbench;
+       sign-off of release 1.1's top (``signoff/haro_rast_eco.toml``)
    * - IM-1
      - Found while writing the tile's own testbench: a bank restarted within about five grid slots of
        the start of a short inactive group reuses the 1-bit tag, so the tile can show done with the
