@@ -128,13 +128,15 @@ test-clock-slew:
 # Excerpts of both sign-off logs for review
 # The build folder is a link to a cache outside the checkout, whose path each log names; the
 # excerpt gives the folder relative to the repository instead.
+# Release 1.1's configurations ran in the patched copy, whose path the excerpt names.
 .PHONY: report-excerpts
 report-excerpts:
-	@for level in rast_tile haro_rast; do \
+	@for level in rast_tile haro_rast rast_tile_eco haro_rast_eco; do \
 		log=build/signoff-$$level.log; \
+		where=""; case $$level in *_eco) where=" in the patched copy build/eco/repo";; esac; \
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
-		{ echo "Sign-off of $$level on commit $$(git rev-parse --short HEAD): signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)."; \
+		{ echo "Sign-off of $$level on commit $$(git rev-parse --short HEAD): signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)$$where."; \
 		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; echo; \
 		  sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log; } > signoff/reports/$$level.txt; \
 		echo "report-excerpts: signoff/reports/$$level.txt"; \

@@ -8,6 +8,42 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
+Release 1.1
+-----------
+
+Release 1.1 changes one register: ``CTRL.ENABLE`` is 0 after an APB reset, where release 1.0 sets it
+to 1. The block takes no bin until software writes 1 to ``ENABLE``, so bring it up in this order:
+release both resets, set up the frame writer, then write ``ENABLE``. The latency from that write to
+``splat_in_ready``, and what each reset alone does to ``ENABLE``, are in the interface description
+(sections Splat input, Requests that meet and Release 1.0 differs). Software that writes ``ENABLE``
+after every reset runs on both releases.
+
+The change was made as a functional ECO on release 1.0's routed top (``make eco``), so the top of
+release 1.1 is release 1.0's layout with six cells added and three removed beside the APB pins on the
+south edge, and 19 nets routed again. No other cell moved or changed size, and the ports, pins,
+outline, clock tree and supply grid are release 1.0's. The tile did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - in release 1.1
+   * - ``rast_tile`` views
+     - release 1.0's, unchanged
+   * - ``haro_rast.gds``, ``haro_rast.v``, ``haro_rast_*.spef``
+     - new, from the ECO's layout and its sign-off run
+   * - ``haro_rast.lef``
+     - the same pins and outline; obstructions differ only where wires were routed again
+   * - ``haro_rast_*.lib``
+     - written again from the ECO's layout; every arc's values equal release 1.0's, and only the first
+       breakpoint of some table templates moved (0.2556 to 0.2542)
+   * - ``haro_rast_func.sdc``, ``haro_rast_shift.sdc``
+     - resolved again on the ECO's layout
+
+``make handoff`` writes release 1.1's top in ``build/handoff/release-1.1/haro_rast``, beside release
+1.0's folders, and ``build/handoff/release-1.1/rast_tile`` links release 1.0's tile folder.
+
 Views
 -----
 
@@ -322,6 +358,7 @@ period and has no hold check. The minimum length of each reset, and what each do
 while it is asserted and after it ends, are in the interface description (section Resets). Both
 clocks must run while either reset is asserted. Before you reset the core or stop ``core_clk``,
 clear ``CTRL.ENABLE`` and wait for ``STATUS.STOPPED`` (the interface description, section Registers).
+In release 1.1 an APB reset clears ``ENABLE``, so software writes it to 1 after every APB reset.
 
 Power
 -----
