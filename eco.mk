@@ -239,3 +239,13 @@ test-eco-cones: $(ECO_BUILD)/eco_plan.tcl
 		&& grep -q "changed: register u_apb_regs.error_q" $(ECO_CASES)/rewire_register.log \
 		|| { echo "Case eco_rewire_register: the comparison did not find the rewired register alone"; exit 1; }; \
 	echo "Case eco_rewire_register: found as expected"
+
+# Table of release 1.0's top against release 1.1's, from their sign-off runs
+.PHONY: eco-table
+eco-table:
+	python3 scripts/recovery_table.py --title "Top, release 1.0 and release 1.1" \
+		--columns "release 1.0" "release 1.1" --with-ir \
+		--before $(SIGNOFF_OUT)/haro_rast --before-shares build/haro_rast/logs/vt_mix.log \
+		--after $(ECO_TOP_SIGNOFF) --after-shares $(ECO_LOGS)/vt_mix.log \
+		--source "the sign-off runs in build/signoff/haro_rast and $(ECO_TOP_SIGNOFF) (make eco-table)" \
+		--output $(ECO_BUILD)/eco_table.rst

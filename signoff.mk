@@ -19,7 +19,7 @@ signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds
 	$(MAKE) eco
-	$(MAKE) -k signoff-levels signoff-own eco-signoff-levels eco-signoff-own
+	$(MAKE) -k signoff-levels signoff-own eco-signoff-levels eco-signoff-own eco-table
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict
 # The top runs even when the tile fails. SIGNOFF_FLAGS += --record renews runs/signoff.csv.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vt recovery table"""
+"""Before-and-after table of two sign-off runs"""
 
 import argparse
 import csv
@@ -76,7 +76,7 @@ def vt_shares(path):
 
 
 # Gather the figures of one layout
-def gather(run, shares_log):
+def gather(run, shares_log, with_ir):
     path = run / "report.json"
     if not path.is_file():
         raise Failure(f"missing sign-off report {path}")
@@ -89,6 +89,8 @@ def gather(run, shares_log):
             figures[f"hold {mode} {corner}"] = 1000 * figure(report, path, f"hold_slack_{mode}_{corner}_ns")
     figures["leakage"] = 1e6 * own_leakage(run)
     figures["power"] = figure(report, path, "power_mw")
+    if with_ir:
+        figures["ir"] = figure(report, path, "ir_drop_pct")
     figures["shares"] = vt_shares(shares_log)
     defs = [name for name in report.get("inputs", {}) if name.endswith(".def")]
     if len(defs) != 1:
@@ -100,7 +102,7 @@ def gather(run, shares_log):
 
 
 # Write the table as an RST fragment
-def write_table(title, before, after, output):
+def write_table(title, before, after, output, source, columns, with_ir):
     rows = []
     for mode in MODES:
         for corner in CORNERS:
@@ -110,14 +112,14 @@ def write_table(title, before, after, output):
         for corner in CORNERS:
             rows.append((f"worst hold, {mode}, {corner} (ps)", f"hold {mode} {corner}"))
     lines = [
-        ".. Written by scripts/recovery_table.py from the sign-off runs in build/recovery (make recovery).",
+        f".. Written by scripts/recovery_table.py from {source}.",
         "",
         f".. list-table:: {title}",
         "   :header-rows: 1",
         "",
         "   * - figure",
-        "     - before",
-        "     - after",
+        f"     - {columns[0]}",
+        f"     - {columns[1]}",
     ]
     for label, key in rows:
         lines += [f"   * - {label}", f"     - {before[key]:.1f}", f"     - {after[key]:.1f}"]
@@ -131,6 +133,14 @@ def write_table(title, before, after, output):
         "   * - total power at TT, sign-off workload (mW)",
         f"     - {before['power']:.2f}",
         f"     - {after['power']:.2f}",
+    ]
+    if with_ir:
+        lines += [
+            "   * - static IR drop, worst rail (%)",
+            f"     - {before['ir']:.2f}",
+            f"     - {after['ir']:.2f}",
+        ]
+    lines += [
         "   * - layout judged",
         f"     - ``{before['layout']}``",
         f"     - ``{after['layout']}``",
@@ -150,18 +160,23 @@ def main():
     parser.add_argument("--before-shares", type=Path, required=True)
     parser.add_argument("--after-shares", type=Path, required=True)
     parser.add_argument("--output", type=Path, required=True)
+    parser.add_argument("--source", default="the sign-off runs in build/recovery (make recovery)",
+                        help="where the runs come from, for the table's first line")
+    parser.add_argument("--columns", nargs=2, default=["before", "after"])
+    parser.add_argument("--with-ir", action="store_true", help="add the worst rail's static IR drop")
     arguments = parser.parse_args()
 
     # Read both layouts, then write the table
     try:
         print(f"recovery_table: reading {arguments.before}")
-        before = gather(arguments.before, arguments.before_shares)
+        before = gather(arguments.before, arguments.before_shares, arguments.with_ir)
         print(f"recovery_table: reading {arguments.after}")
-        after = gather(arguments.after, arguments.after_shares)
+        after = gather(arguments.after, arguments.after_shares, arguments.with_ir)
     except Failure as failure:
         print(f"recovery_table: FAIL {failure}")
         return 1
-    write_table(arguments.title, before, after, arguments.output)
+    write_table(arguments.title, before, after, arguments.output, arguments.source, arguments.columns,
+                arguments.with_ir)
     print(f"recovery_table: wrote {arguments.output}")
     return 0
 
