@@ -24,7 +24,8 @@ $(ECO_ROOT)/repo.done: $(ECO_ROOT)/repo.stamp
 	@echo "eco: copying the repository to $(ECO_REPO) and applying $(ECO_PATCH)"
 	rm -rf $(ECO_REPO)
 	mkdir -p $(ECO_REPO) $(ECO_REPO_BUILD)
-	printf '%s\n' $(ECO_FILES) | rsync -a --files-from=- ./ $(ECO_REPO)/
+	@printf '%s\n' $(ECO_FILES) | rsync -a --files-from=- ./ $(ECO_REPO)/
+	@echo "eco: $(words $(ECO_FILES)) files copied"
 	patch -p1 -d $(ECO_REPO) --no-backup-if-mismatch --forward < $(ECO_PATCH)
 	ln -sfn ../build $(ECO_REPO)/build
 	ln -sfn ../../rast_tile $(ECO_REPO_BUILD)/rast_tile
