@@ -1,10 +1,12 @@
 # DRC windows at the top's pin column contacts
 
 DRC_DRAWS ?= build/signoff/haro_rast/drc
-DRC_PLACES_OUT := build/drc-places
+DRC_PLACES_OUT ?= build/drc-places
 DRC_PLACES_SCRIPT := scripts/drc_places.py
-DRC_PLACES_INPUTS := --gds build/haro_rast/final.gds --log build/haro_rast/logs/8_final.log \
-	--drc-report build/haro_rast/reports/final_drc.rpt
+DRC_PLACES_GDS ?= build/haro_rast/final.gds
+DRC_PLACES_LOG ?= build/haro_rast/logs/8_final.log
+DRC_PLACES_REPORT ?= build/haro_rast/reports/final_drc.rpt
+DRC_PLACES_INPUTS := --gds $(DRC_PLACES_GDS) --log $(DRC_PLACES_LOG) --drc-report $(DRC_PLACES_REPORT)
 
 .PHONY: drc-places test-drc-places
 
