@@ -40,6 +40,10 @@ def parse_arguments():
     parser.add_argument("--tech", help="KLayout technology file whose layer map the DEF reader takes")
     parser.add_argument("--output", required=True, help="PNG file to write")
     parser.add_argument("--size", type=int, default=800, help="longest side of the picture in pixels")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="part of the die to draw, in um; the whole die by default")
+    parser.add_argument("--mark", type=float, nargs=4, action="append", default=[], metavar=("X1", "Y1", "X2", "Y2"),
+                        help="a box to outline in black, in um")
     arguments = parser.parse_args()
     if arguments.def_file and not (arguments.lef and arguments.tech):
         parser.error("--def needs --lef and --tech")
@@ -105,14 +109,29 @@ def main():
     view.clear_layers()
     for entry in drawn:
         add_layer(view, *entry)
+
+    # Outline the marked boxes on a layer of their own
+    if arguments.mark:
+        marks = layout.layer(1000, 0)
+        for mark in arguments.mark:
+            top.shapes(marks).insert(db.DBox(*mark))
+        add_layer(view, 1000, 0, "marks", 0x000000, HOLLOW)
     print("Layers: " + ", ".join(entry[2] for entry in drawn))
 
     # Draw every level of the hierarchy
     view.max_hier()
 
     # Fit the longest side to the picture size, with a margin that keeps edge pins in view
-    margin = 0.02 * max(box.width(), box.height())
-    box = box.enlarged(margin, margin)
+    # A window is drawn as given, and must lie on the die.
+    if arguments.window:
+        window = db.DBox(*arguments.window)
+        if window.empty() or not window.overlaps(box):
+            print(f"The window {window} does not lie on the die {box}")
+            sys.exit(1)
+        box = window
+    else:
+        margin = 0.02 * max(box.width(), box.height())
+        box = box.enlarged(margin, margin)
     scale = arguments.size / max(box.width(), box.height())
     width = max(1, round(box.width() * scale))
     height = max(1, round(box.height() * scale))
