@@ -247,6 +247,6 @@ eco-table:
 	python3 scripts/recovery_table.py --title "Top, release 1.0 and release 1.1" \
 		--columns "release 1.0" "release 1.1" --with-ir \
 		--before $(SIGNOFF_OUT)/haro_rast --before-shares build/haro_rast/logs/vt_mix.log \
-		--after $(ECO_TOP_SIGNOFF) --after-shares $(ECO_LOGS)/vt_mix.log \
+		--after $(ECO_TOP_SIGNOFF) --after-shares $(ECO_LOGS)/vt_mix.log --after-layout $(ECO_BUILD)/final.def \
 		--source "the sign-off runs in build/signoff/haro_rast and $(ECO_TOP_SIGNOFF) (make eco-table)" \
 		--output $(ECO_BUILD)/eco_table.rst

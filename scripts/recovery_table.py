@@ -76,7 +76,7 @@ def vt_shares(path):
 
 
 # Gather the figures of one layout
-def gather(run, shares_log, with_ir):
+def gather(run, shares_log, with_ir, layout=None):
     path = run / "report.json"
     if not path.is_file():
         raise Failure(f"missing sign-off report {path}")
@@ -92,11 +92,16 @@ def gather(run, shares_log, with_ir):
     if with_ir:
         figures["ir"] = figure(report, path, "ir_drop_pct")
     figures["shares"] = vt_shares(shares_log)
+    # An ECO's run also reads its start layout, so the judged one may be named
     defs = [name for name in report.get("inputs", {}) if name.endswith(".def")]
+    if layout is not None:
+        if layout not in defs:
+            raise Failure(f"{layout} is not among the inputs of {path}")
+        defs = [layout]
     if len(defs) != 1:
         raise Failure(f"expected one layout among the inputs of {path}, found {len(defs)}")
     figures["layout"] = defs[0]
-    failed = [name for name, check in report.get("checks", {}).items() if check.get("status") != "pass"]
+    failed = [name for name, check in report.get("checks", {}).items() if check.get("status") not in ("pass", "n/a")]
     figures["verdict"] = report.get("verdict", "?") + (", failed: " + ", ".join(failed) if failed else "")
     return figures
 
@@ -164,6 +169,7 @@ def main():
                         help="where the runs come from, for the table's first line")
     parser.add_argument("--columns", nargs=2, default=["before", "after"])
     parser.add_argument("--with-ir", action="store_true", help="add the worst rail's static IR drop")
+    parser.add_argument("--after-layout", help="the DEF that the after run judged, where it read more than one")
     arguments = parser.parse_args()
 
     # Read both layouts, then write the table
@@ -171,7 +177,7 @@ def main():
         print(f"recovery_table: reading {arguments.before}")
         before = gather(arguments.before, arguments.before_shares, arguments.with_ir)
         print(f"recovery_table: reading {arguments.after}")
-        after = gather(arguments.after, arguments.after_shares, arguments.with_ir)
+        after = gather(arguments.after, arguments.after_shares, arguments.with_ir, arguments.after_layout)
     except Failure as failure:
         print(f"recovery_table: FAIL {failure}")
         return 1
