@@ -23,6 +23,10 @@ release 1.1 is release 1.0's layout with six cells added and three removed besid
 south edge, and 19 nets routed again. No other cell moved or changed size, and the ports, pins,
 outline, clock tree and supply grid are release 1.0's. The tile did not change.
 
+.. image:: images/haro_rast_eco.png
+   :width: 480
+   :alt: The south-west corner of release 1.1's top, with the ECO's six cells in a black box
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
