@@ -495,8 +495,12 @@ that timed another layout or other tile views.
    * - ``make signoff``
      - both levels, then the sign-off run of each level in ``build/signoff/NAME`` with its
        parasitics at each corner, then the project's own checks
+   * - ``make eco``
+     - release 1.0's layouts, then release 1.1's top in ``build/haro_rast_eco``: the patched copy, the
+       changed RTL's netlist, the ECO on release 1.0's final top, its DEF, netlist and GDS
    * - ``make handoff``
-     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
+     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder, then release 1.1's top
+       views and folder (``build/handoff/release-1.1``)
    * - ``make check-handoff``
      - the hand-off, then its check against the sign-off runs
    * - ``make test-check-handoff``
@@ -508,6 +512,12 @@ sign-off run kept under another name, give its folder as ``HANDOFF_TILE_SIGNOFF=
 
 What has been run
 -----------------
+
+Release 1.1 was built and judged from a clean checkout of commit e879525 with an empty build folder
+(``runs/release-1.1.rst``). Release 1.0's tile and top, the tile under the release 1.1 testbench and
+release 1.1's top all passed the sign-off command at the release bars, the project's own checks passed
+on both tops, and both hand-off folders were written and checked, every figure within 0.7 ps of
+sign-off's. The paragraph below describes release 1.0's own release run.
 
 Both levels passed the sign-off command at the release bars in the release run of release 1.0,
 from a clean checkout of commit 0f6fea8 with an empty build folder (``runs/release-1.0.rst``), on the

@@ -13,3 +13,5 @@ signoff-1-clean,both,make signoff,7.0,0,8.6,0,0,,576b61c,clean checkout; SIGNOFF
 rast_tile-6,tile,signoff,27.4,0,8.4,0,0,3293.3,ad20d21,electrical limits; scan enable tree repaired for slew with its case analysis lifted; recovery floor 25 ps; sign-off layout and timing checks
 haro_rast-6,top,signoff,37.8,0,14.3,0,0,2065.5,ad20d21,electrical limits; no chain ends on a channel-stage flop (port skew 9.0 ps); BUFx16f and upsized tree drivers (tree pins 65 ps); routed repair at 40 ps; recovery floor 45 ps
 release-1.0,both,make signoff,25.3,0,8.4,0,0,,0f6fea8,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks and hand-off check pass; flat figures
+haro_rast-eco-1.1,top,eco,37.8,0,14.3,0,0,2065.6,45940e2,functional ECO on release 1.0's final top (CTRL.ENABLE resets to 0); 6 cells added and 3 removed; no cell moved; 19 nets routed again; SIGNOFF PASS in the --record run
+release-1.1,both,make signoff,25.3,0,8.4,0,0,,e879525,clean checkout and empty build; release 1.0 and its ECO; SIGNOFF PASS at the release bars in four runs; own checks on both tops and both hand-off checks pass; flat figures
