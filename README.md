@@ -26,8 +26,9 @@ of the repository.
 
 Every figure below comes from the release run of release 1.1 on commit e879525
 (`runs/release-1.1.rst`), which rebuilt release 1.0 and then the ECO, unless the row names another
-source. The tile is the same in both releases and was judged under each release's testbench with the
-same figures; release 1.0's top gave the same figures in its own release run on commit 0f6fea8. The
+source. The tile is the same in both releases, and under each release's testbench it gave the same
+figures but the workload's power; release 1.0's top gave the same figures in its own release run
+on commit 0f6fea8. The
 sign-off figures are also in `runs/signoff.csv`.
 
 | target | limit | rast_tile, 1.0 and 1.1 | haro_rast, 1.0 | haro_rast, 1.1 |
@@ -73,7 +74,9 @@ all. The first synthesis corrected that to 18,101 cells for a tile and 5,582 for
 logic, 150,333 in all, with `NUM_TILES` at 8, the largest value the specification allows and the
 only one that meets the sustained rate. Nothing was added to reach a size. The release netlists,
 synthesized with the transition and fanout limits, have 18,321 and 5,666 cells, and 151,983 logic
-cells in all as sign-off counts them, buffers and ties aside.
+cells in all as sign-off counts them, buffers and ties aside. Release 1.1's changed RTL synthesizes to
+5,655 cells for the top, against which its layout is proved equivalent; the layout itself holds
+release 1.0's cells with six added and three removed.
 
 ### Vt recovery
 
