@@ -2,7 +2,8 @@ Haro-RAST interface
 ===================
 
 This page gives what you can see at the ports and registers of the two levels, ``haro_rast`` (the
-macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times). Bit
+macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times), as built in
+release 1.1. Release 1.0 differs in one register value, given at the end of section Resets. Bit
 layouts of records and results, and every arithmetic rule, are in the specification.
 
 Every handshake in this page is valid/ready: a transfer completes on a rising edge of its clock

@@ -146,3 +146,10 @@ bound of 3 ps of its sign-off run, the farthest 0.69 ps apart::
     check_handoff: PASS build/handoff/release-1.1, every view read and every figure within 3 ps of sign-off
 
 Release 1.1's top views differ from release 1.0's as the integration notes give (section Release 1.1).
+
+CI
+--
+
+``.ci/run``, which runs ``make ci`` and now adds the function checks of release 1.1's configuration in
+the patched copy, passed from a clean clone of commit 598067c with an empty ``HOME`` in 587 seconds.
+The later commits change only the documents.
