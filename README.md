@@ -165,7 +165,7 @@ instead, since a release run compares its figures with that record.
 
 The project needs the installed `signoff` command (the project's sign-off), the four tools named in
 [tools/README.rst](tools/README.rst) (synthesis, layout, simulation and equivalence), Verilator,
-KLayout with its Python module, OpenROAD with OpenSTA, and Python 3. The ASAP7 kit and its flow
+KLayout with its Python module, OpenROAD with OpenSTA, Python 3, rsync and patch. The ASAP7 kit and its flow
 platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
