@@ -147,6 +147,14 @@ bound of 3 ps of its sign-off run, the farthest 0.69 ps apart::
 
 Release 1.1's top views differ from release 1.0's as the integration notes give (section Release 1.1).
 
+After the release
+-----------------
+
+In the same folder, the bad-input tests of the two new scripts passed (``make test-eco-cones
+test-drc-places``), and ``make drc-places`` found each of the top's six pin column contacts held by a
+judged window of both tops' sign-off DRC (windows 78, 117 and 47 of the seed-1 draw, on release 1.0's
+GDS and on release 1.1's), with no marker at any of them (``runs/drc-places.rst``).
+
 CI
 --
 
