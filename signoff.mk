@@ -133,11 +133,13 @@ test-clock-slew:
 report-excerpts:
 	@for level in rast_tile haro_rast rast_tile_eco haro_rast_eco; do \
 		log=build/signoff-$$level.log; \
-		where=""; case $$level in *_eco) where=" in the patched copy build/eco/repo";; esac; \
+		where=""; drop=""; case $$level in *_eco) where=" in the patched copy build/eco/repo"; drop="N/A   lock ";; esac; \
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
 		{ echo "Sign-off of $$level on commit $$(git rev-parse --short HEAD): signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)$$where."; \
-		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; echo; \
-		  sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log; } > signoff/reports/$$level.txt; \
+		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; \
+		  case $$level in *_eco) echo "The lock line is left out: the copy has no locked files beside it, and the checkout's runs compare them.";; esac; \
+		  echo; sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log \
+			| awk -v drop="$$drop" '!(drop != "" && index($$0, drop) == 1)'; } > signoff/reports/$$level.txt; \
 		echo "report-excerpts: signoff/reports/$$level.txt"; \
 	done
