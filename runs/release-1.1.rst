@@ -160,4 +160,4 @@ CI
 
 ``.ci/run``, which runs ``make ci`` and now adds the function checks of release 1.1's configuration in
 the patched copy, passed from a clean clone of commit 598067c with an empty ``HOME`` in 587 seconds.
-The later commits change only the documents.
+The later commits change only the documents and the step that writes the sign-off excerpts.
