@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {
@@ -56,17 +56,18 @@
     "seconds": 40,
     "instance": "dut.tile[0].u_tile",
     "plusargs": [
-      "+test=workload",
-      "+test=random",
-      "+test=random +seed=2",
-      "+test=early",
-      "+test=lengths",
-      "+test=short",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_reset",
-      "+test=apb",
-      "+test=enable"
+      "+test=workload +period_ns=0.833",
+      "+test=random +period_ns=0.833",
+      "+test=random +seed=2 +period_ns=0.833",
+      "+test=early +period_ns=0.833",
+      "+test=lengths +period_ns=0.833",
+      "+test=short +period_ns=0.833",
+      "+test=core_reset +period_ns=0.833",
+      "+test=apb_reset +period_ns=0.833",
+      "+test=both_reset +period_ns=0.833",
+      "+test=apb +period_ns=0.833",
+      "+test=enable +period_ns=0.833",
+      "+test=enable_reset +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",

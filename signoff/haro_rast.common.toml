@@ -95,7 +95,7 @@ reason = "asynchronous resets, each sampled by its own three-stage synchronizer"
 [[extra_bench]]
 top = "haro_rast_tb"
 files = ["tb/haro_rast_tb.sv"]
-plusargs = ["+test=count"]
+plusargs = ["+test=count +period_ns=0.833"]
 
 # Clocks and resets, south edge
 # The resets are asynchronous, bounded by a maximum delay in the constraints, so they carry no budget here.

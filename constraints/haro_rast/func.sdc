@@ -4,7 +4,7 @@ set_units -time ps -capacitance fF
 source /opt/signoff/sdc.tcl
 
 # core_clk
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -73,14 +73,14 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # Both resets are asynchronous at the pins and enter three-stage synchronizers, so each path is
 # bounded to one core_clk period instead of being timed against a clock, and has no hold check.
 set resets [get_ports {core_rst_n apb_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Crossings between core_clk and apb_clk
 # The clocks are asynchronous and every crossing passes a two-stage synchronizer, so each path is
 # bounded to one core_clk period instead of being timed between edges, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 

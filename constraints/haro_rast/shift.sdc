@@ -73,15 +73,15 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[16]}]
 # to one core_clk period of the functional mode instead of being timed against a clock, and has no
 # hold check.
 set resets [get_ports {core_rst_n apb_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Crossings between core_clk and apb_clk
 # The clocks are asynchronous and every crossing passes a two-stage synchronizer, so each path is
 # bounded to one functional core_clk period instead of being timed between edges, and has no hold
 # check. No chain crosses between the clocks.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 

@@ -1,7 +1,7 @@
 # Tile constraints, functional mode
 
-# core_clk at 1.0 GHz
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# core_clk at 1.2 GHz
+create_clock -name core_clk -period 833 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 

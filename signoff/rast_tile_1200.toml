@@ -1,4 +1,4 @@
-include = "signoff/rast_tile.limits.toml"
+include = "signoff/rast_tile_1200.limits.toml"
 design = "designs/rast_tile.json"
 
 # Layout, without its extension
@@ -25,20 +25,20 @@ name = "shift"
 sdc = ["constraints/rast_tile/shift.sdc"]
 
 # Port budgets of the tile
-# Inputs arrive 550 ps after the clock and outputs may use 450 ps, so both are 550 ps of outside delay.
+# Inputs arrive 458 ps after the clock and outputs may use 375 ps, so both are 458 ps of outside delay.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+input_ns = [0.0, 0.458]
+output_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -46,7 +46,7 @@ load_ff = 5
 [[extra_bench]]
 top = "rast_tile_tb"
 files = ["tb/rast_tile_tb.sv"]
-plusargs = ["+test=traffic +seed=1", "+test=traffic +seed=2", "+test=reset +seed=3"]
+plusargs = ["+test=traffic +seed=1 +period_ns=0.833", "+test=traffic +seed=2 +period_ns=0.833", "+test=reset +seed=3 +period_ns=0.833"]
 
 [[macro]]
 name = "fakeram_256x128"
