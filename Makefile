@@ -181,3 +181,4 @@ clean-block:
 	rm -rf $(BUILD)
 include eco.mk
 include drc_places.mk
+include rate.mk

@@ -161,10 +161,10 @@ def stop_index(records, x, y):
     return low
 
 
-def workload_bin(rng, length):
-    """A list with low opacity, so that no pixel of the bin stops."""
+def workload_bin(rng, length, opacity=(8, 56)):
+    """A list with opacities low enough that no pixel of the bin stops."""
     for _ in range(20):
-        records = front_to_back([surfel(rng, (8, 56)) for _ in range(length)])
+        records = front_to_back([surfel(rng, opacity) for _ in range(length)])
         _, stopped = model.render_bin(0, 0, records)
         if stopped == 0:
             return records
@@ -310,6 +310,25 @@ def abandoned_groups(records, positions, tiles=8):
     return abandoned
 
 
+def lowest_t(bins):
+    """Lowest final T over every pixel of the bins."""
+    beats, _ = model.render_stream(bins)
+    return min((beat >> 76) & 0xFFFF for beat in beats)
+
+
+def write_flipped(name, source, bit, note):
+    """Copy an expected-result file with one bit of its beats inverted."""
+    lines = (CASES / f"{source}.out.hex").read_text().splitlines(keepends=True)
+    beats = [index for index, line in enumerate(lines) if not line.startswith("//")]
+    beat, position = divmod(bit, 128)
+    index = beats[beat]
+    value = int(lines[index], 16) ^ (1 << position)
+    lines[index] = f"{value:032x}\n"
+    lines.insert(1, f"// {note}\n")
+    (CASES / f"{name}.out.hex").write_text("".join(lines))
+    print(f"gen_cases: {name}: {source} with bit {position} of beat {beat} inverted")
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     rng = random.Random(20260)
@@ -413,6 +432,16 @@ def main():
     bins = [(70 + i, 70, []) for i in range(16)]
     bins.append((90, 70, one_record_bin(rng)))
     write_case("count", bins, "16 empty bins, sent in turn past 4096 bins, and a one-record bin")
+
+    # short-list rate: 16 bins of 15 records, from a generator of their own, no pixel stops
+    rate_rng = random.Random(20263)
+    bins = [(40 + i % 8, 80 + i // 8, workload_bin(rate_rng, 15, opacity=(16, 200))) for i in range(16)]
+    write_case("rate15", bins, "16 bins of 15 records, no pixel stops")
+    print(f"gen_cases: rate15: lowest final T {lowest_t(bins)} (a pixel stops below {model.T_STOP})")
+
+    # the same expected results with one bit inverted: bin 9, pixel 77, bit 13 (color G)
+    write_flipped("rate15_flipped", "rate15", (9 * model.PIXELS + 77) * 128 + 13,
+                  "bad input: rate15.out.hex with bit 13 of bin 9, pixel 77 inverted")
 
 
 if __name__ == "__main__":
