@@ -11,7 +11,7 @@ xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@echo "xcheck: four-state run of the bench, +test=xcheck, sources from $(XCHECK_RTL)"
 	@poppy sim $(XCHECK_SOURCES) --top haro_rast_tb --timescale 1ns/1ps --threads 4 --seed 1 \
-		--cache $(XCHECK_DIR)/cache +test=xcheck +period_ns=1 > $(XCHECK_DIR)/xcheck.log 2>&1; \
+		--cache $(XCHECK_DIR)/cache +test=xcheck +period_ns=0.833 > $(XCHECK_DIR)/xcheck.log 2>&1; \
 	code=$$?; \
 	grep -E "^(\[|BENCH|FIGURE)" $(XCHECK_DIR)/xcheck.log || true; \
 	if [ $$code -ne 0 ] || grep -q "BENCH FAIL" $(XCHECK_DIR)/xcheck.log \
