@@ -182,3 +182,4 @@ clean-block:
 include eco.mk
 include drc_places.mk
 include rate.mk
+include releases.mk
