@@ -1,6 +1,6 @@
 # DRC windows at the top's pin column contacts
 
-DRC_DRAWS ?= build/signoff/haro_rast/drc
+DRC_DRAWS ?= $(call signoff_dir,haro_rast)/drc
 DRC_PLACES_OUT ?= build/drc-places
 DRC_PLACES_SCRIPT := scripts/drc_places.py
 DRC_PLACES_GDS ?= build/haro_rast/final.gds

@@ -10,8 +10,8 @@ TOP_VIEW_INPUTS := build/haro_rast/final.odb flow/haro_rast/abstract.tcl flow/li
 
 # Sign-off runs whose extraction the hand-off carries
 # Each must have timed the current layout. A run kept under another name is given by its folder.
-HANDOFF_TILE_SIGNOFF ?= build/signoff/rast_tile
-HANDOFF_TOP_SIGNOFF ?= build/signoff/haro_rast
+HANDOFF_TILE_SIGNOFF ?= $(call signoff_dir,rast_tile)
+HANDOFF_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
 signoff_of_rast_tile = $(HANDOFF_TILE_SIGNOFF)
 signoff_of_haro_rast = $(HANDOFF_TOP_SIGNOFF)
 
@@ -55,7 +55,7 @@ HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 handoff_commit = $(shell git describe --always --dirty)
 handoff_verdict = $(shell sed -n 's/^ *"verdict": "\([A-Z]*\)".*/\1/p' $(1)/report.json)
 define handoff_readme
-Haro-RAST hand-off views
+Haro-RAST hand-off views, 1.2 GHz grade (release 2.0)
 
 Written by make handoff at commit $(handoff_commit). The integration notes of that commit
 (doc/integration.rst) describe each view and how the macro is integrated.
@@ -95,8 +95,7 @@ sign-off runs above.
 endef
 
 # Gather GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-# Each level's folder is written anew, so no view of an earlier layout stays behind. Release
-# 1.1's top follows in a folder of its own (eco.mk).
+# Each level's folder is written anew, so no view of an earlier layout stays behind.
 handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 	@for level in $(HANDOFF_LEVELS); do \
 		signoff_dir=$$( [ $$level = rast_tile ] && echo $(HANDOFF_TILE_SIGNOFF) || echo $(HANDOFF_TOP_SIGNOFF) ); \
@@ -119,7 +118,6 @@ handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 		echo "handoff: $$level views in $(HANDOFF_DIR)/$$level, parasitics of $$signoff_dir"; \
 	done
 	@$(MAKE) --no-print-directory handoff-readme
-	@$(MAKE) --no-print-directory eco-handoff
 
 # Write the README once the views are in place
 # Make expands a whole recipe before its first line runs, so the README has a target of its own.
@@ -160,7 +158,6 @@ endef
 
 check-handoff: handoff
 	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR))
-	@$(MAKE) --no-print-directory eco-check-handoff
 
 # The check must fail on each damaged copy, for the reason that the case names
 # The copy is a tree of links to the hand-off, and a case replaces the links that it damages, so

@@ -27,7 +27,7 @@ define recovery_signoff
 		echo "recovery: $$available GB available, more than $(recovery_memory_$(1)) needed for the $(1) run"; exit 1; \
 	fi
 	@echo "recovery: $(1) $(2), sign-off on $(3).def"
-	signoff run signoff/$(1).toml --only $(RECOVERY_CHECKS) -j 4 -D layout=$(3) --out $(RECOVERY_OUT)/$(1)-$(2) \
+	signoff run signoff/$(signoff_config_$(1)).toml --only $(RECOVERY_CHECKS) -j 4 -D layout=$(3) --out $(RECOVERY_OUT)/$(1)-$(2) \
 		2>&1 | tee $(RECOVERY_OUT)/$(1)-$(2).log || true
 	@tail -1 $(RECOVERY_OUT)/$(1)-$(2).log | grep -Eq "^SIGNOFF (PARTIAL|FAIL) " || \
 		{ echo "recovery: the $(1) $(2) run gave no verdict"; exit 1; }

@@ -1,33 +1,45 @@
 # Sign-off of every level
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_LEVELS := rast_tile haro_rast
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 CLOCK_SLEW_CORNERS := SS TT FF
-CLOCK_SLEW_CHECKS := $(foreach level,rast_tile haro_rast,$(foreach mode,func shift, \
+
+# Configuration and run folder of each level at the 1.2 GHz grade
+# The top's configuration reads the tile's verdict from the tile's run folder.
+signoff_config_rast_tile := rast_tile_1200
+signoff_config_haro_rast := haro_rast_1200
+signoff_dir = $(SIGNOFF_OUT)/$(signoff_config_$(1))
+SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(signoff_config_$(level)))
+
+# Own checks of both final layouts
+# The sustained rate at short lists and the top's pins against release 1.1 have targets of
+# their own (rate-short, check-pins).
+CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift, \
 	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
-OWN_CHECKS := $(foreach level,rast_tile haro_rast,vt-mix-$(level) scan-final-$(level)) \
+OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) xcheck \
-	$(CLOCK_SLEW_CHECKS)
+	$(CLOCK_SLEW_CHECKS) rate-short check-pins
 
-.PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew
+.PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
-# Build both levels to GDS and the ECO of release 1.1, run the sign-off command on each, then
-# the project's own checks
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Build both levels to GDS, run the sign-off command on each, then the project's own checks
+# A level that fails to build stops the target, since every later step reads its layout. From
+# there every step runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds
-	$(MAKE) eco
-	$(MAKE) -k signoff-levels signoff-own eco-signoff-levels eco-signoff-own eco-table
+	$(MAKE) -k signoff-levels signoff-own
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict
-# The top runs even when the tile fails. SIGNOFF_FLAGS += --record renews runs/signoff.csv.
+# The top runs even when the tile fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --release
 signoff-levels:
-	@status=0; for level in rast_tile haro_rast; do \
-		signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/$$level 2>&1 \
-			| tee build/signoff-$$level.log || status=1; \
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+		echo "signoff: $$config, $(SIGNOFF_FLAGS)"; \
+		signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) -j 8 --out $(SIGNOFF_OUT)/$$config 2>&1 \
+			| tee build/signoff-$$config.log || status=1; \
 	done; exit $$status
 
 signoff-own: $(OWN_CHECKS)
@@ -51,11 +63,19 @@ test-vt-mix: build/rast_tile/final.odb
 scan-final-%:
 	$(MAKE) BLOCK=$* SCAN_STAGE=final scan-check
 
+# Floorplan of each level
+# The tile's placed database is held to its outline, its utilization at the floorplan and
+# after placement, its band, pins, chains and layers; the top's channels to their contents.
+floorplan-rast_tile:
+	$(MAKE) BLOCK=rast_tile check-floorplan
+
+floorplan-haro_rast:
+	$(MAKE) BLOCK=haro_rast check-channels
+
 # Flat timing of the final netlists with sign-off's parasitics
 # Each level's sign-off folder may be given apart, for a run kept under another name.
-# The ECO's top is given by its own layout and sign-off folders.
-FLAT_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/haro_rast
-FLAT_TILE_SIGNOFF ?= $(SIGNOFF_OUT)/rast_tile
+FLAT_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
+FLAT_TILE_SIGNOFF ?= $(call signoff_dir,rast_tile)
 FLAT_TOP_BUILD ?= build/haro_rast
 FLAT_OUT ?= build/flat
 flat-%:
@@ -128,18 +148,14 @@ test-clock-slew:
 # Excerpts of both sign-off logs for review
 # The build folder is a link to a cache outside the checkout, whose path each log names; the
 # excerpt gives the folder relative to the repository instead.
-# Release 1.1's configurations ran in the patched copy, whose path the excerpt names.
 .PHONY: report-excerpts
 report-excerpts:
-	@for level in rast_tile haro_rast rast_tile_eco haro_rast_eco; do \
-		log=build/signoff-$$level.log; \
-		where=""; drop=""; case $$level in *_eco) where=" in the patched copy build/eco/repo"; drop="N/A   lock ";; esac; \
+	@for config in $(SIGNOFF_CONFIGS); do \
+		log=build/signoff-$$config.log; \
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
-		{ echo "Sign-off of $$level on commit $$(git rev-parse --short HEAD): signoff run signoff/$$level.toml $(SIGNOFF_FLAGS)$$where."; \
+		{ echo "Sign-off of $$config on commit $$(git rev-parse --short HEAD): signoff run signoff/$$config.toml $(SIGNOFF_FLAGS)."; \
 		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; \
-		  case $$level in *_eco) echo "The lock line is left out: the copy has no locked files beside it, and the checkout's runs compare them.";; esac; \
-		  echo; sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log \
-			| awk -v drop="$$drop" '!(drop != "" && index($$0, drop) == 1)'; } > signoff/reports/$$level.txt; \
-		echo "report-excerpts: signoff/reports/$$level.txt"; \
+		  echo; sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log; } > signoff/reports/$$config.txt; \
+		echo "report-excerpts: signoff/reports/$$config.txt"; \
 	done
