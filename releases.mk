@@ -76,8 +76,9 @@ release-tree:
 
 # Run the release commit's own steps in its work tree
 # The commit's make runs with its own settings and thread count, so this make's flags and
-# variables are kept from it.
-release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BLOCK TMPDIR=/tmp $(MAKE)
+# variables are kept from it. It is called by name rather than as $(MAKE), so that make -n
+# prints the steps instead of starting an hour of work.
+release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BLOCK TMPDIR=/tmp make
 release-steps:
 	@test -s $(RELEASE_ROOT)/commit || { echo "releases: FAIL no work tree in $(RELEASE_TREE), see make release-tree"; exit 1; }
 	@mkdir -p $(RELEASE_LOGS)
