@@ -170,16 +170,16 @@ platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: function checks of both levels (lock, design, bench, coverage, mutants) and of release 1.1's top in the patched copy, the four-state and tile-count runs, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
-| `make signoff` | builds both levels of release 1.0 and the ECO of release 1.1, runs the sign-off command on each at the release bars, then the project's own checks |
-| `make eco` | release 1.1: copies the repository with `eco/release-1.1.patch` applied, synthesizes the changed RTL, compares it with release 1.0's netlist, and changes release 1.0's final top to GDS in `build/haro_rast_eco` |
-| `make eco-table` | release 1.0's top against release 1.1's, from their sign-off runs |
-| `make drc-places` | which window of each sign-off DRC draw held each pin column contact of the top |
+| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
+| `make signoff` | builds the tile, its views and the top to GDS, runs the sign-off command at the release bars on `rast_tile_1200` and then `haro_rast_1200`, then the project's own checks, each of which runs even after another fails |
+| `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the frozen top's netlist, and changes the grade's final top to GDS in `build/haro_rast_eco` (it stops at once without a patch) |
+| `make test-eco-cones` | shows the ECO's netlist comparison failing on equal netlists and a dropped register, and finding a rewired register |
+| `make drc-places` | which window of each sign-off DRC draw of the top held each pin column contact |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
-| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved; release 1.1's top in `build/handoff/release-1.1` |
-| `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with sign-off's |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved |
+| `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
-| `make pictures`, `make picture-eco` | the layout pictures in `doc/images` |
+| `make pictures` | the layout pictures in `doc/images` |
 
 `build/` holds every result and is rebuilt by `make` from the committed files. A stage is redone
 when the content of its inputs changes.
