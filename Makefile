@@ -21,8 +21,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export BLOCK
 
 # Synthesis settings by block
-# Synthesis maps to RVT and LVT; layout repair may add SLVT.
-SYNTH_VTS := RVT LVT
+# The top maps to RVT and LVT, and layout repair may add SLVT. The tile maps to all three, so
+# that its arithmetic cones meet 0.833 ns with SLVT cells rather than larger ones and the
+# netlist stays within the tile's outline at 58% utilization.
+synth_vts_rast_tile := RVT LVT SLVT
+synth_vts_haro_rast := RVT LVT
+SYNTH_VTS ?= $(synth_vts_$(BLOCK))
 SYNTH_EFFORT := 2
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
 resets_rast_tile := rst_n

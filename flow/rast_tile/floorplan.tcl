@@ -9,20 +9,19 @@ read_constraints $func_sdc
 print_vt_shares synthesis
 
 # Swap every flop for its scan twin
-# The swap comes first so that the core is sized on the scan netlist.
+# The swap comes first so that the utilization is measured on the scan netlist.
 scan_swap_flops $scan_enable
 
-# Size the outline from the cell area
-# The die width W solves (W - 2m)(2W - 2m) = cells / utilization for the core margin m.
+# Measure the cell area
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_target [expr {$cell_area / $utilization}]
-set width [expr {(6 * $core_margin + sqrt(4 * $core_margin ** 2 + 8 * $core_target)) / 4}]
-set width [expr {$width_step * round($width / $width_step)}]
-set height [expr {2 * $width}]
+
+# Lay out the fixed outline
+set width $die_width
+set height $die_height
 set core [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area $core -site $kit_site
 source [file join $kit_platform openRoad make_tracks.tcl]

@@ -7,11 +7,13 @@ set func_sdc constraints/rast_tile/func.sdc
 
 # Outline
 # Upright, twice as tall as wide, so the reserved third of M6 over the tile holds as many
-# east-west tracks as it can. The die steps by 1.08 um in width (whole sites) and 2.16 um
-# in height (whole rows, M4 tracks), with the core one margin inside.
+# east-west tracks as it can. The outline is release 1.1's, whose top holds the tiles in
+# channels that cannot widen; it was sized for 58% utilization, which the floorplan check
+# still holds, with the core one margin inside.
 set utilization 0.58
 set core_margin 1.08
-set width_step 1.08
+set die_width 52.92
+set die_height 105.84
 
 # Band of M6 left to the top, across the middle
 set band_layer M6
