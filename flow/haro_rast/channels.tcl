@@ -31,15 +31,23 @@ proc channel_cell {inst} {
 # Put the buffers that serve only the channel stage into its group
 # The stage's fence keeps out every cell outside its group, so its clock leaves and the
 # repair buffers on its inputs would be legalized far from it. A buffer or inverter joins when
-# every load of its output is in the group; chains join from the stage backwards.
+# every load of its output is in the group; chains join from the stage backwards. Only a cell
+# that stands within reach of the fence joins: a repeater far out on a broadcast net would
+# otherwise be pulled into the channel and leave its driver a long wire (at 0.833 ns a broadcast
+# bit into tile 2 lost 55 ps so, with a cell moved 146 um).
 proc join_channel_stage {} {
     set group [[ord::get_db_block] findGroup channel_stage]
+    set reach [ord::microns_to_dbu 5.0]
+    set fence [lindex [[[ord::get_db_block] findRegion channel_stage] getBoundaries] 0]
     set joined 0
     set changed 1
     while {$changed} {
         set changed 0
         foreach inst [[ord::get_db_block] getInsts] {
             if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+            set cell [$inst getBBox]
+            if {[$cell xMax] < [$fence xMin] - $reach || [$cell xMin] > [$fence xMax] + $reach ||
+                [$cell yMax] < [$fence yMin] - $reach || [$cell yMin] > [$fence yMax] + $reach} continue
             set loads 0
             set outside 0
             foreach iterm [$inst getITerms] {
