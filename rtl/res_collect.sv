@@ -37,6 +37,13 @@ module res_collect #(
     logic [1:0][15:0] bin_q;
     logic [1:0][5:0]  results_q;
 
+    // Result captured beside each tile
+    logic [NUM_TILES-1:0]       capture_valid_q;
+    logic [NUM_TILES-1:0]       capture_bank_q;
+    logic [NUM_TILES-1:0][1:0]  capture_slot_q;
+    logic [NUM_TILES-1:0][91:0] capture_data_q;
+    logic [INDEX_BITS-1:0]      capture_tile_q;
+
     // Result taken from a tile
     logic        taken;
     logic        taken_bank;
@@ -88,18 +95,50 @@ module res_collect #(
         end
     end
 
-    // Take the granted tile's result
-    // The result goes straight into registers, because it comes from as far as the western column.
+    // Capture the granted tile's result
+    // Each tile's result is registered on its own before the multiplexer, so that no path
+    // crosses the array twice. With the multiplexer in the same cycle, its gates stood beside
+    // the western tiles, and the grant ran west and the selected result back east.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            capture_valid_q <= '0;
+        end else begin
+            capture_valid_q <= grant_q & res_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        capture_tile_q <= grant_index_q;
+    end
+
+    for (genvar t = 0; t < NUM_TILES; t++) begin : capture
+        logic capture_clock;
+
+        clock_gate u_capture_gate (
+            .clk      (clk),
+            .enable   (grant_q[t] & res_valid[t]),
+            .scan_en  (scan_en),
+            .gated_clk(capture_clock)
+        );
+
+        always_ff @(posedge capture_clock) begin
+            capture_bank_q[t] <= res_bank[t];
+            capture_slot_q[t] <= res_slot[t];
+            capture_data_q[t] <= res_data[t];
+        end
+    end
+
+    // Take the captured result
     always_comb begin
         taken = 1'b0;
         taken_bank = 1'b0;
         taken_slot = 2'b00;
         taken_data = '0;
         for (int t = 0; t < NUM_TILES; t++) begin
-            taken = taken | (grant_q[t] & res_valid[t]);
-            taken_bank = taken_bank | (grant_q[t] & res_bank[t]);
-            taken_slot = taken_slot | ({2{grant_q[t]}} & res_slot[t]);
-            taken_data = taken_data | ({92{grant_q[t]}} & res_data[t]);
+            taken = taken | capture_valid_q[t];
+            taken_bank = taken_bank | (capture_valid_q[t] & capture_bank_q[t]);
+            taken_slot = taken_slot | ({2{capture_valid_q[t]}} & capture_slot_q[t]);
+            taken_data = taken_data | ({92{capture_valid_q[t]}} & capture_data_q[t]);
         end
     end
 
@@ -112,7 +151,7 @@ module res_collect #(
     end
 
     always_ff @(posedge clk) begin
-        taken_tile_q <= grant_index_q;
+        taken_tile_q <= capture_tile_q;
         taken_bank_q <= taken_bank;
         taken_slot_q <= taken_slot;
     end
