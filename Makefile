@@ -187,3 +187,4 @@ include eco.mk
 include drc_places.mk
 include rate.mk
 include releases.mk
+include pins.mk
