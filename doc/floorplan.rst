@@ -10,11 +10,18 @@ both levels as the layout scripts build them, and the figures measured in the ru
 ``runs/``. Ports are described in the interface description, and the clocks, memories and scan
 chains in the specification.
 
-Both levels are signed off at the release bars in the release run of release 1.0
-(``runs/release-1.0.rst``), on the layouts of runs rast_tile-6 and haro_rast-6. The tile's figures
-come from the runs named with them and from the release run. The top's sizes are derived from its
-floorplan script (``flow/haro_rast/floorplan.tcl`` and ``setup.tcl``), and its measured figures come
-from the release run.
+This page describes the 1.2 GHz grade (release 2.0), whose ``core_clk`` period is 0.833 ns. The
+grade drops into release 1.1's place in the SoC floorplan, so it keeps release 1.1's outlines, pins,
+grids and electrical limits, and the sizes below are release 1.1's. What depends on the period is
+derived again at 0.833 ns: the drop budget, the electrical limits and the timing budgets.
+
+The measured layout figures are still those of 1.0 GHz until the grade's own runs replace them. Both
+levels were signed off at the release bars in the release run of release 1.0
+(``runs/release-1.0.rst``), on the layouts of runs rast_tile-6 and haro_rast-6. Release 1.1 kept both
+layouts, with six cells added and three removed at the top by its ECO. The tile's figures come from
+the runs named with them and from the release run. The top's sizes are derived from its floorplan
+script (``flow/haro_rast/floorplan.tcl`` and ``setup.tcl``), and its measured figures come from the
+release run.
 
 Tile
 ----
@@ -75,6 +82,11 @@ swap. Synthesis with the electrical limits adds 11 um2, which the same outline h
 57.5% to 63.2% is the buffers that placement, the clock tree, the slew and fanout limits and timing
 repair add. The
 floorplan check in CI allows the placed tile at most 65%.
+
+The 1.2 GHz grade must keep this outline. The top's channels are already 9.29 and 9.98 um wide
+against the 10 um that the array allows, so a larger tile would grow the top and move its pins. The
+grade's added pipeline registers, upsizing and hold buffers must therefore fit at 58 +/- 1.5% before
+placement and under the 65% after it.
 
 Taps stand every 25 um, within the kit's reach of 30 um, and every row ends in a tap cell. Run
 rast_tile-5 placed 386 taps and 768 end cells. Signals route on M2 to M6, and the clock on M4 to M6.
@@ -295,6 +307,70 @@ the taps and end cells the core is 66.7% full (the sign-off run of the top).
 
 The buses use M6 because they cross the SRAMs, which block M1 to M4.
 
+Pins of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes release 1.1's place in the SoC floorplan, so its top keeps release 1.1's die and
+every pin at release 1.1's place, on its layer and in its order, with the same VDD and VSS straps on
+M9. ``make check-pins`` reads the top's LEF (``build/haro_rast/abstract/haro_rast.lef``, which
+``make top-views`` writes) and compares it with a table of release 1.1's top LEF,
+``tests/cases/haro_rast_pins_release_1.1.txt``. The table has one row for each pin shape in the LEF's
+order, with the pin's name, direction, use, layer and rectangle. The check fails on any difference in
+the die's size or origin, in the pins' names, directions, layers, shapes or order, or in the supply
+straps, and on a missing file or a line that it cannot read. It does not compare the obstructions,
+which follow the top's own wiring. Release 1.0's top LEF passes the same check, because release 1.1's
+ECO moved no pin.
+
+``make pins-reference`` writes the table again from release 1.1's top LEF in the work tree that
+``make releases`` builds, and names the release commit in the table's first line. It fails if that
+LEF is missing. ``make test-check-pins`` first runs the check on release 1.1's own LEF, which must
+pass, and then on each bad case below. Every case is a ``sed`` script in ``tests/cases`` that edits
+release 1.1's LEF, and the check must fail on the case's reason and on no other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - case
+     - edit of release 1.1's LEF
+     - fails on
+   * - ``pins_moved``
+     - ``splat_in_valid`` two M6 tracks north
+     - place
+   * - ``pins_layer``
+     - ``result_valid`` on M4 instead of M6
+     - layer
+   * - ``pins_swapped``
+     - ``result_data[0]`` and ``result_data[1]`` in each other's place
+     - order
+   * - ``pins_sequence``
+     - ``apb_clk`` written after ``apb_paddr[0]``
+     - sequence
+   * - ``pins_missing``
+     - ``result_last`` deleted
+     - missing
+   * - ``pins_extra``
+     - a pin ``test_mode`` added on the east edge
+     - extra
+   * - ``pins_direction``
+     - ``result_ready`` an output
+     - direction
+   * - ``pins_supply``
+     - the easternmost VDD strap 1 um west
+     - supply
+   * - ``pins_die``
+     - the die two rows taller
+     - die
+   * - ``pins_unparsed``
+     - a rectangle of ``core_clk`` without its last value
+     - unparsed
+   * - ``pins_truncated``
+     - the file cut off from ``result_last`` on
+     - unparsed
+   * - ``missing_file``
+     - no LEF at all
+     - file
+
 Power
 -----
 
@@ -390,9 +466,41 @@ The power grid script checks that every M6 strap of every tile reaches M8, and s
 Drop budget and bumps
 ~~~~~~~~~~~~~~~~~~~~~
 
-The drops of the two levels add, so the 3% per rail is shared out as 1% inside the tile and 2% for
-the top, from the bumps to the pins of the tiles and SRAMs. Each level's sign-off configuration holds
-its share. The SRAMs draw the power that the specification gives them (section Memories).
+The drops of the two levels add, so the 3% per rail is shared out between the tile and the top, from
+the bumps to the pins of the tiles and SRAMs. Each level's sign-off configuration holds its share.
+The static drop follows the mean current, which grows with the clock, since the leakage is a few uW
+against milliwatts of switching. At 1.2 GHz the release run's drops therefore grow by a factor of
+1.2, and each SRAM draws 3.0 mW instead of 2.5 mW for one access per cycle (2.5 pJ per access). The
+grade gives 1.2% to the tile and 1.8% to the top, which leaves the tile about 20% and the top about
+12% of its share for the grade's added cells and SLVT leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - worst rail
+     - share at 1.0 GHz
+     - release run, 1.0 GHz
+     - estimate at 1.2 GHz
+     - share at 1.2 GHz
+   * - tile
+     - 1.0%
+     - 0.80%
+     - 0.96%
+     - 1.2%
+   * - top
+     - 2.0%
+     - 1.32%
+     - 1.58%
+     - 1.8%
+   * - both levels added
+     - 3.0%
+     - 2.12%
+     - 2.54%
+     - 3.0%
+
+The estimates at 1.2 GHz scale the release run's figures and stand until the grade's layouts are
+analysed.
 
 The top's drop analysis feeds each rail at bumps on a 50 um pitch. The VSS pattern is offset half a
 pitch from the VDD pattern in both directions, and the two patterns sit a quarter pitch either side
@@ -402,10 +510,10 @@ whole strap (the design review, DR-5). A bump counts only where its pad lies who
 gives 7 x 4 bumps per rail on the die above. ``scripts/power_sources.tcl`` writes these feed points
 for the sign-off configuration.
 
-The release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, within its share.
-Both worst points lie at the south end of the channel stage's channel, near (189, 16) um. Added to
-the tile's worst drop above, the worst rail comes to at most 2.12%, within the 3%. The top's figures
-are estimates, because the SRAMs have a typical timing and power view only.
+The release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, within its share at
+1.0 GHz. Both worst points lie at the south end of the channel stage's channel, near (189, 16) um.
+Added to the tile's worst drop above, the worst rail came to at most 2.12%, within the 3%. The top's
+figures are estimates, because the SRAMs have a typical timing and power view only.
 
 Electrical limits
 -----------------
@@ -429,26 +537,34 @@ Both levels' constraints set the same three limits in both modes. They apply at 
      - 32
      - every net, the clock trees' leaves included
 
-The data limit is 16% of the 1 ns period and half of the 320 ps at which the kit's Liberty tables
-end, which is also each cell pin's own limit. At the slow corner, a 160 ps edge on a flop's D pin
-costs about 18 ps of setup time against a 20 ps edge (DFFHQNx1 RVT, 40 ps clock edge: 14.9 ps at
-20 ps and 33.0 ps at 160 ps), so a path at the limit loses under 2% of the period to its last edge.
-Edges beyond that start to read the ends of the tables, where the timing is extrapolated.
+None of the three limits is derived from the period, so all three stay at 0.833 ns. The data limit
+is half of the 320 ps at which the kit's Liberty tables end, which is also each cell pin's own limit.
+Edges beyond that start to read the ends of the tables, where the timing is extrapolated. At
+0.833 ns the limit is 19% of the period, against 16% at 1.0 GHz. Its cost falls on the register at
+the end of a slow edge. At the slow corner, the design's scan flop (SDFHx1 RVT, 40 ps clock edge)
+needs 56.6 ps of setup time after a rising 160 ps edge on its D pin and 26.6 ps after a 20 ps edge,
+so a path that ends at the limit loses 30 ps, 3.6% of the period (3.0% at 1.0 GHz). The timer reads
+this cost on every path from the edge that the path really has, so the limit hides no setup time,
+and the paths that the grade must speed up already end on fast edges. On release 1.1's
+tile timed at 0.833 ns, the slowest edge at the D pin of any of its 2,000 worst endpoints is 96 ps,
+and that of the worst path 28 ps. A tighter limit would add buffers on nets with slack to spare.
 
 The clock-path limit follows from the registers' clock-pin limit. Sign-off holds the registers' clock
-pins to 60 ps at the typical corner. For the same load, the tree's LVT buffers give 1.45 to 1.5 times
-their typical transition at the slow corner (BUFx8 into 23 fF: 28.6 ps typical, 42.4 ps slow), so
-60 ps at the typical corner stands for about 88 ps at the slow one. The limit is set to 75 ps, about
-15% inside that, and it holds every pin of the tree, not only the registers' clock pins. The trees
-are built to meet it at the slow corner, where the transitions are longest. Because no sign-off check
-reads the whole tree at every corner, ``make signoff`` runs the project's own check
-(``scripts/clock_slew.tcl``) on each level, mode and corner, with sign-off's parasitics.
+pins to 60 ps at the typical corner at any period. For the same load, the tree's LVT buffers give
+1.45 to 1.5 times their typical transition at the slow corner (BUFx8 into 23 fF: 28.6 ps typical,
+42.4 ps slow), so 60 ps at the typical corner stands for about 88 ps at the slow one. The limit is
+set to 75 ps, about 15% inside that, and it holds every pin of the tree, not only the registers'
+clock pins. The trees are built to meet it at the slow corner, where the transitions are longest.
+Because no sign-off check reads the whole tree at every corner, ``make signoff`` runs the project's
+own check (``scripts/clock_slew.tcl``) on each level, mode and corner, with sign-off's parasitics. A
+75 ps clock edge is 9% of the 0.833 ns period, and the trees of release 1.1 stay at or below 65.4 ps
+at every pin.
 
 The fanout limit bounds a net's pin load. Thirty-two flop D pins of about 0.52 fF, with 10 to 15 fF
 of wire within a cluster, give 27 to 32 fF. At the slow corner, the BUFx4 that the port budgets
-assume gives a 91 ps edge into 23 fF and a 172 ps edge into 46 fF, so about 125 ps into such a
-net, within the data limit. The tree builder takes the same
-limit as the largest leaf, so no clock net has more than 32 sinks.
+assume gives a 91 ps edge into 23 fF and a 172 ps edge into 46 fF, so about 125 ps into such a net,
+within the data limit. The tree builder takes the same limit as the largest leaf, so no clock net has
+more than 32 sinks.
 
 Sign-off judges the data limits at each corner, since its configurations name them
 (``max_slew_ns`` and ``max_fanout``).
@@ -489,7 +605,7 @@ south of the list buffers, and the APB side of its synchronizers.
    * - clock skew at the registers, sign-off
      - 9.9 ps
      - 45.1 ps
-   * - skew of the port registers, worst corner (at most 50 ps), sign-off
+   * - skew of the port registers, worst corner (at most 5% of the period), sign-off
      - 3.5 ps
      - 9.0 ps
    * - worst register clock-pin slew, typical corner (at most 60 ps), sign-off
@@ -505,7 +621,164 @@ clocks its channel stage up to 38 ps after the mean arrival at the slow corner i
 (63 ps in run haro_rast-5), to meet the tiles' registers, so no
 scan chain ends on a channel-stage register: the last flop of a chain drives an output port and is
 held to the port skew. On the landed layout of run haro_rast-5 one chain did, and the port skew
-came to 48.5 ps (run haro_rast-6).
+came to 48.5 ps (run haro_rast-6). Sign-off allows 5% of the period, which was 50 ps at 1.0 GHz and
+is 41.7 ps at 0.833 ns, so such a chain would now fail by 7 ps.
+
+Timing budgets
+--------------
+
+At the slow corner a register-to-register path at 0.833 ns keeps about 833 - 30 (uncertainty) - 85
+(scan flop clock-to-output, RVT) - 25 (setup) - 8 (variation on the unshared clock path) = 685 ps
+for its logic, against about 850 ps at 1.0 GHz. The budgets below share out the same period where a
+path crosses a level's edge. Every port budget counts from the mean clock arrival at the level's own
+registers (the integration notes, section Clocks and port budgets).
+
+The measured figures in this section were taken at the slow corner from the final netlists of
+release 1.1's release run, with its sign-off parasitics, under the grade's constraints of commit
+b8652dd. They show where release 1.1's layouts stand at 0.833 ns before the grade changes them. The
+tile's own figures come from the tile alone under its own constraints. The split of the paths
+between the levels comes from flat timing of the top with all eight tiles, as ``make flat-func-SS``
+reads them, and the top's port and SRAM figures from the top alone with the tiles' timing views, as
+sign-off reads it. These sessions are not part of make.
+
+Tile ports
+~~~~~~~~~~
+
+The tile's constraints give every port 458 ps outside the tile, 55% of the period, which is the share
+that 550 ps had at 1.0 GHz. That leaves the tile 375 ps for its own part of each port path, the 30 ps
+uncertainty and the capturing register's setup time included. The table gives the tile's part under
+its own constraints, and for each tile in the array the split of the worst path through the group:
+the top's part runs from the mean clock arrival at that tile's registers to its port buffer, or from
+the port buffer's output to the top's register, and the two parts add to the period less the slack.
+The ranges run over the eight tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - ports
+     - tile alone (ps)
+     - tile's part, flat (ps)
+     - top's part, flat (ps)
+     - worst flat slack (ps)
+     - tile at worst
+   * - ``rec_*``, ``pix_*``, in
+     - 200
+     - 195 to 208
+     - 530 to 684
+     - -51.4
+     - 6
+   * - ``rst_n``, in
+     - 198
+     - 200 to 217
+     - 174 to 375
+     - +254.4
+     - 5
+   * - ``res_ready``, in
+     - 423
+     - 431 to 447
+     - 177 to 408
+     - -10.4
+     - 1
+   * - ``grp_*``, out
+     - 218
+     - 178 to 205
+     - 83 to 213
+     - +416.0
+     - 6
+   * - ``res_valid``, ``res_bank``, ``res_slot``, ``res_data``, out
+     - 300
+     - 177 to 285
+     - 340 to 740
+     - -108.4
+     - 1
+
+The 458 ps budget suits the reset and the group status, whose paths are short on both sides. It
+does not describe the data buses. The tile's broadcast input stage uses about 200 ps of its 375 ps and
+its result output stage about 300 ps, while the top's part of the broadcast, from the feeder and the
+channel stage, takes up to 684 ps and its result returns to the collector up to 740 ps. At 1.0 GHz
+too the top took more than its 550 ps on these paths, and they closed because the tile used less than
+its part. The top's sign-off times these paths against the tile's timing view, not against the
+budget, so the top must bring its part of the broadcast within about 833 - 208 = 625 ps and of the
+result returns within about 833 - 285 = 548 ps. The repeaters on both buses are almost all RVT on
+release 1.1's layout, and the grade allows another broadcast register stage where LVT or SLVT
+repeaters are not enough.
+
+``res_ready`` goes the other way. The tile's path from the pin through the result queue's selection
+to its bank register needs 423 ps alone and up to 447 ps in the array, against the 375 ps that the
+budget leaves, so the tile must shorten it by about 50 to 70 ps. The top's part, from the collector's
+grant register, needs at most 408 ps.
+
+The tile's part of the broadcast paths includes its hold buffers, 59 ps on tile 6's worst path,
+because the budget's minimum delay outside is 0.
+
+Top ports
+~~~~~~~~~
+
+The delays outside the macro are the neighbours' clock-to-output and wires, which do not scale with
+its clock, so the top keeps the specification's 450 ps outside the west ports and 400 ps outside the
+east ones. The west port registers keep 833 - 450 - 30 = 353 ps and the east ones 833 - 400 - 30 =
+403 ps, setup included, where they had 520 and 570 ps at 1.0 GHz. On release 1.1's top, both
+inputs need more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - worst path
+     - budget inside (ps)
+     - release 1.1 (ps)
+     - slack (ps)
+   * - ``splat_in_valid`` to ``u_splat_in.ready_q``
+     - 353
+     - 438
+     - -85.1
+   * - ``u_core_reset_pipe`` to ``splat_in_ready``
+     - 353
+     - 294
+     - +59.5
+   * - ``result_ready`` to ``u_res_out.queued_q``
+     - 403
+     - 448
+     - -45.2
+   * - ``u_core_reset_pipe`` to ``result_valid``
+     - 403
+     - 344
+     - +59.4
+
+SRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+An SRAM read takes 218 ps from the clock to the read data in the macro's typical view, and 240 ps
+with the 10% derate that the constraints give a view without corners. After the 30 ps uncertainty and
+about 25 ps of setup, about 538 ps of the period remain for the read data's wires and logic. On
+release 1.1's top, the slowest read (result buffer 0 to ``u_res_out.out_data_q``) keeps +140.6 ps at
+0.833 ns, and the slowest path into an SRAM's pins +124.6 ps.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Every crossing between ``core_clk`` and ``apb_clk``, and both resets from their pins, is bounded by a
+maximum delay of one ``core_clk`` period (the specification, section Crossings), now 833 ps. The bound
+is loose for these paths. On release 1.1's layouts the slowest crossing, from ``u_res_out.gray_q[10]``
+to its synchronizer in the APB block, arrives after 413 ps and keeps +380 ps, and the resets reach
+their first synchronizer stage after 30 ps.
+
+Margins for later changes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every hold check in the design compares two rising edges of one clock, so hold does not depend on the
+period. At the fast corner the release run kept a hold margin of 8.4 ps in the tile, 14.3 ps at the
+top and 8.4 ps in flat timing, and the flows repair hold to 6 ps in the tile and 10 ps at the top, as
+at 1.0 GHz. An SLVT scan flop reaches its output about 15 ps sooner than an RVT one at the fast corner
+(SDFHx1, 40 ps clock edge, 1.4 fF: 31.2 and 46.0 ps), which is more than the tile's hold margin, so
+each register that the grade moves to SLVT has its hold paths repaired again.
+
+The Vt recovery stages stop at setup floors of 25 ps in the tile and 45 ps at the top. The tile's
+floor covers the 8 ps by which flat timing reads the tile's paths below the tile alone, and the top's
+the 10 ps by which sign-off read the collector's select paths below the layout's own timing. These
+are differences between timers and views, not shares of the period, so the floors stay in
+picoseconds. They are 3.0% and 5.4% of the 0.833 ns period.
 
 Scan chains
 -----------
@@ -535,3 +808,7 @@ levels passed the sign-off command in run haro_rast-5. Both levels were rebuilt 
 limits in runs rast_tile-6 and haro_rast-6, and passed at the release bars in the release run of
 release 1.0, which also gives flat timing across the top and the tiles. You can find each run's record
 under its name in ``runs/``.
+
+Nothing on this page has yet been measured on the grade's own layouts. The timing budgets at
+0.833 ns were measured on release 1.1's layouts, and the drops at 1.2 GHz are scaled from the release
+run.
