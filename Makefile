@@ -56,7 +56,7 @@ LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER
 stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
-.PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares check-floorplan \
+.PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares unit-paths check-floorplan \
 	test-check-floorplan ci-flow clean-block
 
 # Stamp a stage's inputs by content
@@ -149,6 +149,11 @@ equiv: $(BUILD)/4_place.odb
 VT_STAGE ?= 4_place
 vt-shares: $(BUILD)/$(VT_STAGE).odb
 	CHECK_DB=$< $(call layout,scripts/vt_shares.tcl)
+
+# Worst setup path of each unit at a stage, on placement estimates
+UNIT_STAGE ?= 4_place
+unit-paths: $(BUILD)/$(UNIT_STAGE).odb
+	BLOCK=$(BLOCK) CHECK_DB=$< CHECK_ESTIMATE=-placement $(call layout,scripts/unit_paths.tcl) 2>&1 | tee $(LOGS)/unit_paths.log
 
 # Floorplan and scan check of the placed database
 check-floorplan: $(BUILD)/4_place.odb
