@@ -24,12 +24,14 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
-# Build both levels to GDS, run the sign-off command on each, then the project's own checks
+# Build both levels to GDS with their views, run the sign-off command on each, then the
+# project's own checks
 # A level that fails to build stops the target, since every later step reads its layout. From
-# there every step runs even when an earlier one fails, and the target fails if any did.
+# there every step runs even when an earlier one fails, and the target fails if any did. The
+# top's views are built here because check-pins reads its LEF as it stands.
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
-	$(MAKE) BLOCK=haro_rast gds
+	$(MAKE) BLOCK=haro_rast gds top-views
 	$(MAKE) -k signoff-levels signoff-own
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict

@@ -171,7 +171,7 @@ platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
-| `make signoff` | builds the tile, its views and the top to GDS, runs the sign-off command at the release bars on `rast_tile_1200` and then `haro_rast_1200`, then the project's own checks, each of which runs even after another fails |
+| `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and then `haro_rast_1200`, then the project's own checks, each of which runs even after another fails |
 | `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the frozen top's netlist, and changes the grade's final top to GDS in `build/haro_rast_eco` (it stops at once without a patch) |
 | `make test-eco-cones` | shows the ECO's netlist comparison failing on equal netlists and a dropped register, and finding a rewired register |
 | `make drc-places` | which window of each sign-off DRC draw of the top held each pin column contact |
