@@ -7,7 +7,11 @@ of two list buffers and replays it once for each pixel group through ``NUM_TILES
 tiles (8 in this build). A tile holds one quad (2x2 pixels) of the group and retires one pixel-splat
 pair per cycle, interleaving its four pixels cycle by cycle. The 256 results of a bin are collected
 in one of two result buffers and sent to the frame writer in pixel order. Everything except the APB
-register block runs on ``core_clk`` at 1.0 GHz.
+register block runs on ``core_clk`` at 1.2 GHz, a period of 0.833 ns.
+
+This specification describes release 2.0, the 1.2 GHz grade. It has release 1.1's function, ports,
+registers and outline. It differs from release 1.1 in its clock, in the budgets that follow from the
+clock, and in one register stage of the result collector (section Pixel groups and flow control).
 
 Ports, registers and reset behaviour at the ports are in the interface description. The Python
 reference model (``model/haro_model.py``) implements every rule of the Arithmetic section and is the
@@ -153,7 +157,7 @@ Intersection
    u = sat16((U2 R1) >> (6 + s))        (signed Q3.12, so u = U / W)
    v = sat16((V2 R1) >> (6 + s))
 
-sat16 saturates to the signed 16-bit range, so any |u| of 8 or more falls outside the three-sigma disk.
+sat16 saturates to the signed 16-bit range, so any ``|u|`` of 8 or more falls outside the three-sigma disk.
 
 Radius and Gaussian
 ~~~~~~~~~~~~~~~~~~~
@@ -223,9 +227,32 @@ Throughput and latency
 A group of L records occupies a tile for 4L cycles, and a bin takes ceil(64 / ``NUM_TILES``) groups, so
 a bin of 64 records takes 2,048 cycles at 8 tiles, and about 2,100 with its start and drain. Consecutive
 groups and consecutive bins follow each other with no idle grid slot when their banks and buffers are
-free. The sustained rate is 1000 x pairs / (``NUM_TILES`` x cycles), measured by the testbench's workload
-run over 16 bins of 64 records without early termination, from the first record taken to the last result
-beat. It must be at least 970.
+free. The sustained rate is 1000 x pairs / (``NUM_TILES`` x cycles), counted from the first record taken
+to the last result beat over 16 bins without early termination.
+
+The render target is two panels of 1,800 x 1,800 pixels at 90 Hz with 15 list entries per pixel, which
+needs 8.75 G pairs/s. Eight tiles at 1.2 GHz give 9.6 G pairs/s at one pair per tile per cycle, and
+9.48 G at 988 per mille, the rate of the workload run. Short lists cost more than long ones, because
+group g + 2 reuses the pixel bank of group g. The bank is free only after group g's end record has
+passed slot 3's accumulators and its results have been collected and counted, so at 15 records a pair
+of groups takes 124 cycles for 120 cycles of work, and the start and drain of a run weigh more against
+the shorter bins. The rate must therefore meet two floors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 54 24
+
+   * - bins
+     - measured by
+     - floor (per mille)
+   * - 64 records
+     - the testbench's workload run
+     - 970
+   * - 15 records
+     - the short-list rate testbench
+     - 912
+
+912 per mille of 9.6 G pairs/s is the render target's 8.75 G.
 
 With 6 or 7 tiles the last group of a bin is partial and the idle tiles cost 3.0% or 8.6% of the rate,
 so only 8 tiles meet the rate.
@@ -247,12 +274,20 @@ start flag, the group's pixel bank and the bank's use tag, and each tile takes i
 record carries the end flag. An empty list is one null record with both flags.
 
 Each tile keeps two pixel banks, and groups alternate banks so that group g + 1 starts while group g
-drains. The result collector counts the results of each group and frees its bank after four results from
-every active tile. The bin scheduler starts a group only when its bank is free, and starts a bin only when
+drains. The bin scheduler starts a group only when its bank is free, and starts a bin only when
 its list is complete and its result buffer is empty. It ends a group early when every active tile reports
 ``grp_done`` with the tag of the bank's latest start, by closing the group with a null record carrying the
 end flag. Records already in flight change nothing, because their pixels have stopped. The tag makes sure
 that status left from a bank's previous group, or from an idle bank after reset, never ends a group.
+
+The result collector grants the tiles in turn, one each cycle, so a tile can hand over a result every
+``NUM_TILES`` cycles. A result taken from a tile is first registered beside that tile, in a capture
+register whose clock is gated by the tile's grant and ``res_valid``, and only then selected among the
+tiles. The capture register keeps the grant and the selected result from crossing the tile array in one
+cycle. The selected result is registered again with its pixel index and written into the result buffer
+on the third rising edge after the edge that took it from the tile. The collector counts the results of
+each group and frees the group's bank after four results from every active tile, on that same third edge
+after the last of them.
 
 A list buffer is released once its bin's last record slot has been read. A result buffer is full after 256
 writes and free after its 256th output beat. An SRAM is never read and written in the same cycle.
@@ -293,8 +328,10 @@ straddles a step has a register of its own.
      - weight products, then the sums into the slot's bank
 
 Slot 3 reaches its accumulators at the end of cycle 22, which leaves 8 cycles of the 30-cycle limit for
-stages that placement may add. The delay line fills at cycle 3, and three tap registers serve depth and
-exponent (cycles 9 to 12), opacity (13 to 16), and colors and normal (18 to 21).
+stages that placement may add. Each added stage also lengthens the bank-reuse loop by a cycle, and the
+rate floor on 15-record bins leaves that loop room for about one more cycle (section Throughput and
+latency). The delay line fills at cycle 3, and three tap registers serve depth and exponent (cycles 9 to
+12), opacity (13 to 16), and colors and normal (18 to 21).
 
 Depth is evaluated from u and v in cycles 9 to 11, alongside the radius stage, and held to cycle 18.
 
@@ -308,7 +345,8 @@ keeps record bits 127:0 in ``u_list_buf.buffer[b].u_list_lo`` and bits 255:128 i
 Read data is valid only in the cycle after a read with ``ce_in`` high and is captured there. A write and a
 read of one SRAM never share a cycle, because each buffer is either filling or in use. The kit's
 simulation model ORs a write into the old word, so the testbench and sign-off use the project's own model
-(``sim/fakeram_256x128.v``). Power analysis counts 2.5 mW for each SRAM at one access per cycle.
+(``sim/fakeram_256x128.v``). Power and drop analysis count 3.0 mW for each SRAM at one access per cycle
+at 1.2 GHz (2.5 pJ per access).
 
 Clocks
 ------
@@ -322,7 +360,7 @@ Clocks
      - scan shift
      - reaches
    * - ``core_clk``
-     - 1.0 GHz
+     - 1.2 GHz (0.833 ns)
      - 100 MHz
      - the top's logic, the SRAMs and every tile's clock pin
    * - ``apb_clk``
@@ -339,7 +377,8 @@ corners for hold.
 Crossings
 ~~~~~~~~~
 
-Each crossing is bounded by a maximum delay of one ``core_clk`` period.
+Each crossing, and each reset from its pin to its first synchronizer stage, is bounded by a maximum delay
+of one ``core_clk`` period, 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +420,10 @@ reset. Datapath registers are qualified by valid bits. The enable of every clock
 includes its domain's synchronized reset, so that reset values load.
 
 The minimum assertion of ``core_rst_n`` is 64 ``core_clk`` cycles and 4 ``apb_clk`` cycles, whichever is
-longer. It covers the synchronizer, the reset pipeline, the 30-cycle tile pipeline and the two
-``apb_clk`` cycles that the APB side needs to see the core in reset. The minimum assertion of
-``apb_rst_n`` is 4 ``apb_clk`` cycles. Latencies at the ports are in the interface description.
+longer, which is 53.3 ns at 1.2 GHz. It covers the synchronizer, the reset pipeline, the 30-cycle tile
+pipeline and the two ``apb_clk`` cycles that the APB side needs to see the core in reset. The minimum
+assertion of ``apb_rst_n`` is 4 ``apb_clk`` cycles. Latencies at the ports are in the interface
+description.
 
 Test
 ----
@@ -393,4 +433,4 @@ has four chains. The top has 17: chains 0 to 15 on ``core_clk`` each pass throug
 share of the top's own flops, and chain 16 holds the APB domain. No chain exceeds 2,500 flops. In shift
 mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Clock gates, with their test enable on
 ``scan_en``, sit on the record latch and delay line, on each bank and slot's accumulators, on the SRAM
-capture registers and on the APB registers.
+capture registers, on the collector's capture registers and on the APB registers.
