@@ -50,7 +50,7 @@ for tiles in "${counts[@]}"; do
         log="$build/$name.log"
         start=$(date +%s.%N)
         # shellcheck disable=SC2086
-        "$build/obj/haro_rast_tb" $run +num_tiles=$tiles +rate_floor=$floor +period_ns=1 > "$log" 2>&1 || true
+        "$build/obj/haro_rast_tb" $run +num_tiles=$tiles +rate_floor=$floor +period_ns=0.833 > "$log" 2>&1 || true
         seconds=$(echo "$(date +%s.%N) - $start" | bc)
         verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1 || true)
         if grep -q "BENCH FAIL" "$log" || ! grep -qx "BENCH PASS" "$log"; then
