@@ -3,8 +3,11 @@ Haro-RAST interface
 
 This page gives what you can see at the ports and registers of the two levels, ``haro_rast`` (the
 macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times), as built in
-release 1.1. Release 1.0 differs in one register value, given at the end of section Resets. Bit
-layouts of records and results, and every arithmetic rule, are in the specification.
+release 2.0, the 1.2 GHz grade. Release 2.0 has release 1.1's ports and registers, with ``core_clk``
+at 1.2 GHz, and every latency that this page states is the same in cycles. Its result beats can leave
+one cycle later than release 1.1's for the same input, a delay that this page leaves open (section
+Results). Release 1.0 differs in one register value, given at the end of section Resets. Bit layouts
+of records and results, and every arithmetic rule, are in the specification.
 
 Every handshake in this page is valid/ready: a transfer completes on a rising edge of its clock
 where both valid and ready are high. Once valid is high it stays high, with the data unchanged,
@@ -24,7 +27,7 @@ Top-level ports
    * - ``core_clk``
      - in
      - south
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
+     - 1.2 GHz (0.833 ns) in functional mode, 100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - south
@@ -141,7 +144,9 @@ Results
 
 Each bin gives 256 result beats, pixel index 0 to 255 in order, with ``result_last`` on pixel 255.
 Bins leave in the order their headers were taken. ``result_valid`` can stay low for any number of
-cycles between beats, and the block holds a beat until ``result_ready`` takes it.
+cycles between beats, and the block holds a beat until ``result_ready`` takes it. The time from a bin's
+records to its result beats is not specified, because it depends on the list lengths, on early
+termination and on the bins ahead of it.
 
 APB
 ~~~
@@ -268,7 +273,7 @@ Release 1.0 differs
 
 In release 1.0, ``CTRL.ENABLE`` is 1 after an APB reset, so the block takes a header as soon as the core
 leaves reset, and an APB reset alone lets the core go on taking headers. Software written for release
-1.1, which writes ``ENABLE`` to 1 after reset, also runs on release 1.0.
+1.1 or 2.0, which writes ``ENABLE`` to 1 after reset, also runs on release 1.0.
 
 Tile ports
 ----------
