@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases
 through it. A second set of cases came from a later reading of the plan and the requirements. Each row
 gives the failing case, its severity, the fix, and the test or run that covers it. Bench runs are named
-by their plusargs (see ``tests/README.rst``).
+by their plusargs, as in the testbench description.
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ by their plusargs (see ``tests/README.rst``).
      - Release 1.1 resets ``ENABLE`` to 0, and software writes 1 once the frame writer is ready. The
        change is a functional ECO on release 1.0's routed top.
      - ``test=enable_reset`` and the ``CTRL`` reads after every reset in the release 1.1 testbench;
-       sign-off of release 1.1's top (``signoff/haro_rast_eco.toml``)
+       sign-off of release 1.1's top in its release run
    * - IM-1
      - Found while writing the tile's own testbench: a bank restarted within about five grid slots of
        the start of a short inactive group reuses the 1-bit tag, so the tile can show done with the
@@ -133,3 +133,59 @@ by their plusargs (see ``tests/README.rst``).
      - The interface requires 33 cycles between two starts on one bank. The top always waits longer,
        for four results from every active tile.
      - ``rast_tile_tb`` restarts banks at the earliest allowed cycle; the top's runs
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade was reviewed in the same way, against the grade's budgets and at its
+limits, by a reviewer who had no part in it. The review also worked through the tile testbench's
+status bounds with 8 added pipeline cycles, the early-termination allowance, the SRAM, crossing and
+reset budgets at 0.833 ns, the result path with LVT repeaters, and the static drop at about 1.04% in
+the tile and 1.69% at the top, and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - At the render target's 15-record bins a group lasts 60 cycles, and group g + 2 waits for group
+       g's bank, 124 cycles for each pair of groups at release 1.1. With all 8 free cycles of the tile
+       pipeline used, the loop takes 132 cycles, 909 per mille or 8.73 G pairs/s at 1.2 GHz, below the
+       8.75 G that the grade is for. The workload run counts 64-record bins only and cannot show it.
+     - high
+     - The grade must also reach 912 per mille on 15-record bins. The plan allowed the bank-reuse loop
+       6 cycles over release 1.1's, from its steady-state rate of 968 per mille. The short-list bench
+       then measured 929 on release 1.1's RTL: each bin after the first takes 496 cycles, four pairs of
+       groups of 124, but the run's start and drain cost about 330 cycles more, which the plan's figure
+       left out. The loop must therefore still round to 124 cycles on the 4-cycle grid, which leaves
+       about 2 added cycles, not 6. The grade adds one, the collector's capture stage.
+     - the short-list rate testbench (``make rate-short``), 16 bins of 15 records, bit-exact: 929 per
+       mille (8,266 cycles) on release 1.1's RTL and 928 (8,267 cycles) on the grade's at commit
+       b1b7454; ``make ci`` and ``make signoff`` run it, and it fails below 912
+   * - SG-2
+     - The tile's outline is fixed, and the top's channels are at 9.29 and 9.98 um of their 10 um, so
+       the tile cannot grow. Within 58 +/- 1.5% at floorplan the tile has room for about 280 scan flops
+       (100 um2), and the placed density limit of 65% leaves about 127 um2. Eight added stages of about
+       60 bits are 480 flops and 175 um2, 60.9% at floorplan and over 65.9% placed before upsizing, the
+       longer delay line and hold repair.
+     - high
+     - Vt and sizing first, and pipeline stages only where a placed path cannot close otherwise, at
+       most about 280 flops, with hold buffers and upsizing counted against the placed density. The
+       tile is synthesized with SLVT as well as RVT and LVT, keeps release 1.1's outline of 52.92 x
+       105.84 um, and has no added pipeline flop (0 of the 280). The collector's capture stage puts its
+       flops in the top, 760 of them for the captured results, and the top's own logic stays far below
+       its ceiling of 28,000 cells.
+     - the floorplan check's utilization at 58 +/- 1.5% (58.4% at commit aa8a7fc); the placed density
+       and the cells added by unit in the grade's run records (see ``runs/``)
+   * - SG-3
+     - The east port budget was given as 433 ps. With the 30 ps uncertainty it is 833 - 400 - 30 =
+       403 ps, from the ``result_*`` registers to the pins and from ``result_ready`` to its registers.
+     - low
+     - Corrected to 403 ps. The top's functional constraints keep the specification's 400 ps outside
+       the east ports, as sign-off's limits do.
+     - sign-off's port-budget and slack checks at the top in the functional mode
