@@ -209,20 +209,25 @@ for {set bit 0} {$bit < 128} {incr bit} {
     place_pin -pin_name "result_data\[$bit\]" -layer $bus_pin_layer -location [list $die_width $y] -force_to_die_boundary
 }
 
-# Place the handshakes beside their buses, and the south pins
-# The APB pins lie below the west region; the clock, reset and scan pins at the array's centre.
-set west_low [pin_centre_y [dict get $west_sram hi] "wd_in\[127\]"]
-set west_high [pin_centre_y [dict get $west_sram lo] "wd_in\[0\]"]
-set east_low [pin_centre_y $lower "rd_out\[127\]"]
-set east_high [pin_centre_y $upper "rd_out\[0\]"]
-set array_centre [expr {($array_x + $array_east) / 2}]
-set_io_pin_constraint -pin_names {splat_in_valid splat_in_ready splat_in_first splat_in_last} \
-    -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names {result_valid result_ready result_last} -region right:$east_low-$east_high
-set_io_pin_constraint -pin_names $apb_south_pins -region bottom:$core_margin-$array_x
-set_io_pin_constraint -pin_names $core_south_pins \
-    -region bottom:[expr {$array_centre - 40}]-[expr {$array_centre + 40}]
-place_pins -hor_layers $bus_pin_layer -ver_layers $south_pin_layer
+# Place the handshakes and the south pins at release 1.1's places
+# The SoC floorplan holds the macro's pins where release 1.1 has them. These pins were placed
+# there by the pin placer, beside their buses and below the west region and the array's
+# centre, and the placer would now move some with the netlist, so each is placed from the
+# table of release 1.1's places.
+proc fixed_pin {name layer x1 y1 x2 y2} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "pin $name of release 1.1's table is not a port of the top"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }]
+    $bpin setPlacementStatus PLACED
+}
+source [file join flow haro_rast pins_release_1.1.tcl]
 
 # Keep logic out of the tile channels
 # Global placement avoids soft blockages, while repeaters and clock buffers can still be

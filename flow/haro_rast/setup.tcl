@@ -43,10 +43,8 @@ set macro_orients {R0 MY}
 
 # Pins
 # The west and east buses cross macros, so their pins are on M6 above the SRAMs' blockage.
+# The handshake, APB, clock, reset and scan pins follow release 1.1's table (floorplan.tcl).
 set bus_pin_layer M6
-set south_pin_layer M5
-set core_south_pins {core_clk core_rst_n scan_en scan_in* scan_out*}
-set apb_south_pins {apb_clk apb_rst_n apb_p*}
 
 # Routing layers
 # M8 and M9 carry only the supply. The tiles' buses keep to M6 and M7 over the array.
