@@ -19,6 +19,28 @@ set column_ends [lsort -integer -unique [lmap box $boxes { $box xMax }]]
 puts [format "Array: %d tiles in %d columns, %.2f x %.2f um" [llength $tiles] [llength $column_ends] \
     [ord::dbu_to_microns [expr {[lindex $array_box 2] - [lindex $array_box 0]}]] [ord::dbu_to_microns [expr {[lindex $array_box 3] - [lindex $array_box 1]}]]]
 
+# Measure the channels between columns and between rows
+# The specification allows plain channels of at most 10 um between tiles.
+set width_limit 10.0
+set faults {}
+foreach axis {x y} {
+    set low [expr {$axis eq "x" ? "xMin" : "yMin"}]
+    set high [expr {$axis eq "x" ? "xMax" : "yMax"}]
+    set starts [lsort -integer -unique [lmap box $boxes { $box $low }]]
+    set ends [lsort -integer -unique [lmap box $boxes { $box $high }]]
+    if {[llength $starts] != [llength $ends]} {
+        lappend faults "the tiles do not line up in $axis"
+        continue
+    }
+    for {set index 1} {$index < [llength $starts]} {incr index} {
+        set width [ord::dbu_to_microns [expr {[lindex $starts $index] - [lindex $ends [expr {$index - 1}]]}]]
+        puts [format "Channel %d along %s: %.2f um" $index $axis $width]
+        if {$width > $width_limit} {
+            lappend faults [format "channel %d along %s is %.2f um wide, over %.1f um" $index $axis $width $width_limit]
+        }
+    }
+}
+
 # Decide whether a cell may stand in a channel
 # Channels hold repeaters and clock buffers, the channel stage of the broadcast, and the
 # taps, fill and decap of their rows; nothing else.
@@ -34,7 +56,6 @@ proc allowed_in_channel {inst} {
 }
 
 # Check every cell in the channels
-set faults {}
 set counts [dict create]
 set stage_gaps {}
 lassign $array_box x1 y1 x2 y2
@@ -74,4 +95,4 @@ if {[llength $faults]} {
     puts "FAIL channels ([llength $faults])"
     exit 1
 }
-puts "pass channels: only repeaters, clock buffers, the channel stage and row cells"
+puts "pass channels: at most $width_limit um wide, with only repeaters, clock buffers, the channel stage and row cells"

@@ -62,16 +62,20 @@ check-channels: $(TOP_BUILD)/$(CHANNEL_STAGE).odb
 	@mkdir -p $(TOP_BUILD)/logs
 	CHECK_DB=$< $(call layout,scripts/check_top_channels.tcl) 2>&1 | tee $(TOP_BUILD)/logs/check_channels.log
 
-# The channel check must fail on a register moved into a channel
+# The channel check must fail on a register moved into a channel and on a widened channel
 test-check-channels: $(TOP_BUILD)/4_place.odb
 	@mkdir -p $(TOP_BUILD)/cases
-	CHECK_DB=$< CASE_DB=$(TOP_BUILD)/cases/channels_logic.odb $(call layout,tests/cases/channels_logic.tcl) \
-		> $(TOP_BUILD)/cases/channels_logic.log 2>&1
-	@if CHECK_DB=$(TOP_BUILD)/cases/channels_logic.odb $(call layout,scripts/check_top_channels.tcl) \
-		>> $(TOP_BUILD)/cases/channels_logic.log 2>&1; then \
-		echo "Case channels_logic: the check passed a register in a channel"; exit 1; fi
-	@grep -q "^FAIL channels " $(TOP_BUILD)/cases/channels_logic.log
-	@echo "Case channels_logic: failed as expected"
+	@for name in channels_logic channels_wide; do \
+		echo "Case $$name: expecting FAIL channels"; \
+		CHECK_DB=$< CASE_DB=$(TOP_BUILD)/cases/$$name.odb $(call layout,tests/cases/$$name.tcl) \
+			> $(TOP_BUILD)/cases/$$name.log 2>&1; \
+		if CHECK_DB=$(TOP_BUILD)/cases/$$name.odb $(call layout,scripts/check_top_channels.tcl) \
+			>> $(TOP_BUILD)/cases/$$name.log 2>&1; then \
+			echo "Case $$name: the check passed a bad layout"; exit 1; fi; \
+		grep -q "^FAIL channels " $(TOP_BUILD)/cases/$$name.log || { echo "Case $$name: no FAIL line"; exit 1; }; \
+		grep "over 10.0 um\|stands in a channel" $(TOP_BUILD)/cases/$$name.log | head -1; \
+		echo "Case $$name: failed as expected"; \
+	done
 
 # Write the bump feed points of the top's grid for the sign-off configuration
 .PHONY: power-sources
