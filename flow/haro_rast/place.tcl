@@ -108,12 +108,15 @@ proc drop_idle_buffers {net} {
 # The output port leaves its net for the last flop's QN, and the buffers that led to it are
 # removed. A synchronizer's first stage never ends a share, since it may drive only its second
 # stage. Nor does a channel-stage register, because the tree clocks those late to meet the
-# tiles, and the register that drives an output port must stay near the mean arrival.
+# tiles, and the register that drives an output port must stay near the mean arrival. Nor does
+# one of the collector's capture registers, which stand out among the tiles behind their own
+# clock gates (up to 72 ps after the mean at 0.833 ns).
 proc stitch_share {chain flops source} {
     global block_db scan_out
     for {set index [expr {[llength $flops] - 1}]} {$index > 0} {incr index -1} {
         set name [[lindex $flops $index] getName]
-        if {![string match *stage1* $name] && ![string match u_channel_stage.* $name]} break
+        if {![string match *stage1* $name] && ![string match u_channel_stage.* $name] &&
+            ![string match u_res_collect.capture_* $name]} break
     }
     if {$index < [llength $flops] - 1} {
         set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
