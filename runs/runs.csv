@@ -15,3 +15,4 @@ haro_rast-6,top,signoff,37.8,0,14.3,0,0,2065.5,ad20d21,electrical limits; no cha
 release-1.0,both,make signoff,25.3,0,8.4,0,0,,0f6fea8,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks and hand-off check pass; flat figures
 haro_rast-eco-1.1,top,eco,37.8,0,14.3,0,0,2065.6,45940e2,functional ECO on release 1.0's final top (CTRL.ENABLE resets to 0); 6 cells added and 3 removed; no cell moved; 19 nets routed again; SIGNOFF PASS in the --record run
 release-1.1,both,make signoff,25.3,0,8.4,0,0,,e879525,clean checkout and empty build; release 1.0 and its ECO; SIGNOFF PASS at the release bars in four runs; own checks on both tops and both hand-off checks pass; flat figures
+releases-rebuild,both,make releases,25.3,0,8.4,0,0,,e8d3e88,clean clone and empty build; releases 1.0 and 1.1 rebuilt from commit e879525 in a work tree; SIGNOFF PASS at the release bars in four runs; own checks and both hand-off checks pass; all 62 recorded figures equal; flat figures
