@@ -88,23 +88,38 @@ global_connect
 # their drivers. A tree buffer whose net reaches a pin over the aim at the slow corner takes
 # the strongest buffer, twice over, since a larger input slows the level above. The aim
 # leaves the clock-path limit of 75 ps room for what routing and sign-off's extraction add.
+# A clock gate whose gated net is slow takes the strongest gate of its Vt: the collector's
+# capture gates stand apart from their registers, and one drove 76.8 ps into its tree's root
+# at the slow corner.
 set slew_aim 60
 set strongest [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+proc strongest_for {master} {
+    global strongest
+    set name [$master getName]
+    if {[regexp {^ICG\w*_ASAP7_75t_(\w+)$} $name -> vt]} {
+        return [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$vt]
+    }
+    if {[string match BUF* $name]} {
+        return $strongest
+    }
+    return NULL
+}
 for {set pass 1} {$pass <= 2} {incr pass} {
     estimate_parasitics -placement
     set upsized 0
     foreach net [$block_db getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [net_driver $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]
-                || [$driver getMaster] eq $strongest} continue
+        if {$driver eq "NULL"} continue
+        set target [strongest_for [$driver getMaster]]
+        if {$target eq "NULL" || [$driver getMaster] eq $target} continue
         set worst 0.0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max])}]
         }
         if {$worst > $slew_aim} {
-            $driver swapMaster $strongest
+            $driver swapMaster $target
             incr upsized
         }
     }
