@@ -2,19 +2,19 @@ name,figure,value
 haro_rast_1200,bench_cycles,33152
 haro_rast_1200,bench_early_time_permille,986
 haro_rast_1200,bench_pair_rate_permille,988
-haro_rast_1200,cell_area_um2,2608.86
+haro_rast_1200,cell_area_um2,2569.04
 haro_rast_1200,core_area_um2,83440
 haro_rast_1200,die_area_um2,84717.6
 haro_rast_1200,excepted_endpoints,108
 haro_rast_1200,exceptions,14
-haro_rast_1200,hold_slack_ns,0.011156
+haro_rast_1200,hold_slack_ns,0.009237
 haro_rast_1200,max_delays_ns,0.833
 haro_rast_1200,period_ns,0.833
-haro_rast_1200,power_mw,137.359
-haro_rast_1200,setup_slack_ns,0.02959
+haro_rast_1200,power_mw,137.047
+haro_rast_1200,setup_slack_ns,0.018124
 haro_rast_1200,synth_cells,6463
 haro_rast_1200,timed_endpoints,14126
-haro_rast_1200,wire_length_um,473917
+haro_rast_1200,wire_length_um,451169
 rast_tile_1200,bench_cycles,33152
 rast_tile_1200,bench_early_time_permille,986
 rast_tile_1200,bench_pair_rate_permille,988
