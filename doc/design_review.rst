@@ -178,10 +178,11 @@ the tile and 1.69% at the top, and found no fault in them.
        most about 280 flops, with hold buffers and upsizing counted against the placed density. The
        tile is synthesized with SLVT as well as RVT and LVT, keeps release 1.1's outline of 52.92 x
        105.84 um, and has no added pipeline flop (0 of the 280). The collector's capture stage puts its
-       flops in the top, 760 of them for the captured results, and the top's own logic stays far below
+       flops in the top, 771 of them (760 for the captured results), and the top's own logic stays far below
        its ceiling of 28,000 cells.
-     - the floorplan check's utilization at 58 +/- 1.5% (58.4% at commit aa8a7fc); the placed density
-       and the cells added by unit in the grade's run records (see ``runs/``)
+     - the floorplan check's utilization at 58 +/- 1.5% (58.4% in the release run of release 2.0) and
+       its placed density of 61.9% against 65%; the cells added by unit in runs rast_tile-7 and
+       haro_rast-7
    * - SG-3
      - The east port budget was given as 433 ps. With the 30 ps uncertainty it is 833 - 400 - 30 =
        403 ps, from the ``result_*`` registers to the pins and from ``result_ready`` to its registers.

@@ -1,5 +1,5 @@
 Top, 1.2 GHz grade: result capture stage, global-route repair and pins
-=====================================================================
+======================================================================
 
 The top was placed and routed at 0.833 ns over the grade's tile views. Placement met setup at
 the slow corner, but three runs stopped at the global-route gate of the routing stage, which lets
@@ -81,6 +81,20 @@ behind their own clock gates and so drive the scan output ports from a late cloc
 stage's registers, they no longer end a share. Run 6 then met setup with +38.6 ps and hold with
 +14.0 ps on the router's figures.
 
+Clock-tree slew behind a capture gate
+-------------------------------------
+
+Sign-off passed run 6 with setup +29.6 ps and hold +11.2 ps (``--record``), but the project's own
+clock-tree slew check read 76.8 ps at SS, over the 75 ps clock-path limit, at the root buffer behind
+tile 3's capture gate (an ICGx4 SLVT), which stood apart from its registers::
+
+    clock_slew: haro_rast func SS: 3319 pins, worst 76.8 ps at clkbuf_0__04288_/A, limit 75 ps, 1 over: FAIL
+
+The tree stage upsizes a tree buffer whose net reaches a pin over the 60 ps aim, and now does the
+same for a clock gate (ICGx8DC of the gate's Vt). In run 7 the check read 73.0 ps at SS, and sign-off
+passed again with setup +18.1 ps and hold +9.2 ps. The placement that followed the larger gate left
+less setup at the collector, so the margin fell by 11.5 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -112,7 +126,11 @@ stage's registers, they no longer end a share. Run 6 then met setup with +38.6 p
      - no scan share ends on a capture register
      - +40.2
      - final +38.6 / +14.0
+   * - 7
+     - slow clock gates upsized
+     - +13.6
+     - final +30.0 / +11.2
 
-The slacks are the router's, at the slow corner for setup and the fast corner for hold. The top of
-run 6 holds 17,949 cells, 97.1% RVT and 0.4% SLVT after Vt recovery; its sign-off figures are in the
-release record.
+The slacks are the router's, at the slow corner for setup and the fast corner for hold. Runs 1 to 7
+are rows haro_rast-7 to haro_rast-13 of ``runs/runs.csv``. The top of run 7 holds 17,681 cells,
+96.9% RVT and 0.7% SLVT after Vt recovery, and is the top of release 2.0.

@@ -1,5 +1,5 @@
 Tile, 1.2 GHz grade: placement, outline and band drop
-====================================================
+=====================================================
 
 The tile was placed at 0.833 ns on release 1.1's RTL, with scan flops, clock gates, the 5% derates
 and 30 ps of setup uncertainty in, and taken through the flow and a sign-off run. The RTL did not
@@ -161,3 +161,5 @@ the fast corner (router, extracted), and Vt recovery took the tile from 19.4% to
 The hold slack at the fast corner, +5.7 ps, is below release 1.1's +8.4 ps, because the SLVT
 registers are faster from clock to output. Flat timing across both levels, which holds the tile's
 inputs to the top's wires, was not run on these layouts; the release run records it.
+
+The first and second runs are rows rast_tile-7 and rast_tile-8 of ``runs/runs.csv``.

@@ -16,3 +16,12 @@ release-1.0,both,make signoff,25.3,0,8.4,0,0,,0f6fea8,clean checkout and empty b
 haro_rast-eco-1.1,top,eco,37.8,0,14.3,0,0,2065.6,45940e2,functional ECO on release 1.0's final top (CTRL.ENABLE resets to 0); 6 cells added and 3 removed; no cell moved; 19 nets routed again; SIGNOFF PASS in the --record run
 release-1.1,both,make signoff,25.3,0,8.4,0,0,,e879525,clean checkout and empty build; release 1.0 and its ECO; SIGNOFF PASS at the release bars in four runs; own checks on both tops and both hand-off checks pass; flat figures
 releases-rebuild,both,make releases,25.3,0,8.4,0,0,,e8d3e88,clean clone and empty build; releases 1.0 and 1.1 rebuilt from commit e879525 in a work tree; SIGNOFF PASS at the release bars in four runs; own checks and both hand-off checks pass; all 62 recorded figures equal; flat figures
+rast_tile-7,tile,signoff,28.5,0,6.0,0,0,3467.7,b8652dd,0.833 ns on release 1.1's RTL; RVT and LVT synthesis grew the die to 5832 um2 over the outline goal; band drop 1.47% against 1.2%
+rast_tile-8,tile,signoff,28.0,0,5.7,0,0,3309.4,aa8a7fc,SLVT in synthesis; release 1.1's outline at 58.4%; 0.216 um band straps; drop 0.67%; SIGNOFF PASS in the --record run
+haro_rast-7,top,global route,-55.5,-55.5,,,,,b8652dd,a broadcast repeater joined the channel stage's group and was legalized 146 um away
+haro_rast-8,top,global route,-128.4,-866.7,,,,,47d0968,the collector's grant crossed the array twice in one cycle; repair taken back
+haro_rast-9,top,global route,-81.9,-92.4,,,,,b1b7454,result capture stage in the collector; full repair taken back on a broadcast bit into tile 3
+haro_rast-10,top,detailed route,42.6,0,13.3,0,8,,b1b7454,sizing then buffering at global route; 8 router faults at rec_data[55] pin columns
+haro_rast-11,top,signoff,30.7,0,15.8,0,0,2495.6,c06c8c9,pins at release 1.1's places; fails port skew (72 ps against 41.65) on capture registers ending scan shares
+haro_rast-12,top,signoff,29.6,0,11.2,0,0,2608.9,d2d034f,no scan share ends on a capture register; SIGNOFF PASS in the --record run; own clock-tree slew 76.8 ps against 75
+haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized; SIGNOFF PASS in the --record run; clock-tree slew 73.0 ps; flat +3.6 / +1.2 ps
