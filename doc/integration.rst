@@ -8,45 +8,80 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 changes one register: ``CTRL.ENABLE`` is 0 after an APB reset, where release 1.0 sets it
-to 1. The block takes no bin until software writes 1 to ``ENABLE``, so bring it up in this order:
-release both resets, set up the frame writer, then write ``ENABLE``. The latency from that write to
-``splat_in_ready``, and what each reset alone does to ``ENABLE``, are in the interface description
-(sections Splat input, Requests that meet and Release 1.0 differs). Software that writes ``ENABLE``
-after every reset runs on both releases.
+Release 2.0 is the 1.2 GHz grade of the macro. It has release 1.1's function and drops into release
+1.1's place in the chip's floorplan: the outline of 354.942 x 238.680 um, the same 513 pins at the
+same places, on the same layers and in the same order, and the same supply pins and straps. ``make
+check-pins`` compares the grade's top LEF with a table of release 1.1's, and it passed on the LEF of
+both signed-off tops of the grade (the floorplan and power plan, section Pins of the 1.2 GHz grade).
+``core_clk`` runs at 1.2 GHz (0.833 ns), and with it the timing, power and drop figures change.
 
-The change was made as a functional ECO on release 1.0's routed top (``make eco``), so the top of
-release 1.1 is release 1.0's layout with six cells added and three removed beside the APB pins on the
-south edge, and 19 nets routed again. No other cell moved or changed size, and the ports, pins,
-outline, clock tree and supply grid are release 1.0's. The tile did not change.
-
-.. image:: images/haro_rast_eco.png
-   :width: 480
-   :alt: The south-west corner of release 1.1's top, with the ECO's six cells in a black box
+The ports and registers are release 1.1's. ``CTRL.ENABLE`` is 0 after an APB reset, and the block
+takes no bin until software writes 1 to ``ENABLE``, so bring it up in this order: release both resets,
+set up the frame writer, then write ``ENABLE``. The latency from that write to ``splat_in_ready``, and
+what each reset alone does to ``ENABLE``, are in the interface description (sections Splat input,
+Requests that meet and Release 1.0 differs). Software that writes ``ENABLE`` after every reset runs on
+every release. The collector registers each tile's result once more on its way to the output, so a
+result beat can leave one cycle later than in release 1.1 for the same input. The interface leaves
+that latency open (section Results).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 35 35
 
-   * - view
-     - in release 1.1
-   * - ``rast_tile`` views
-     - release 1.0's, unchanged
-   * - ``haro_rast.gds``, ``haro_rast.v``, ``haro_rast_*.spef``
-     - new, from the ECO's layout and its sign-off run
-   * - ``haro_rast.lef``
-     - the same pins and outline; obstructions differ only where wires were routed again
-   * - ``haro_rast_*.lib``
-     - written again from the ECO's layout; every arc's values equal release 1.0's, and only the first
-       breakpoint of some table templates moved (0.2556 to 0.2542)
-   * - ``haro_rast_func.sdc``, ``haro_rast_shift.sdc``
-     - resolved again on the ECO's layout
+   * - item
+     - release 1.1
+     - release 2.0
+   * - ``core_clk``, functional
+     - 1.0 GHz (1.000 ns)
+     - 1.2 GHz (0.833 ns)
+   * - ``core_clk`` in scan shift, ``apb_clk``
+     - 100 MHz
+     - 100 MHz
+   * - outline, pins, supply pins
+     - 354.942 x 238.680 um, 513 pins
+     - the same, at the same places, layers and order
+   * - ports and registers
+     - ``CTRL.ENABLE`` resets to 0
+     - the same
+   * - port budgets outside the macro
+     - splat input 450 ps, results 400 ps, APB 5 ns
+     - the same
+   * - mean ``core_clk`` insertion at SS
+     - 320.1 ps
+     - 339.8 ps
+   * - power at TT, each SRAM counted once
+     - 98.8 mW
+     - 119.0 mW
+   * - static drop at the top, VDD / VSS
+     - 1.32% / 1.00% (share 2%)
+     - 1.53% / 1.18% (share 1.8%)
+   * - static drop in the tile, VDD / VSS
+     - 0.80% / 0.79% (share 1%)
+     - 0.67% / 0.65% (share 1.2%)
+   * - pairs per second, 64-record bins
+     - 7.9 G (988 per mille)
+     - 9.48 G (988 per mille)
+   * - pairs per second, 15-record bins
+     - 7.4 G (929 per mille)
+     - about 8.9 G (928 per mille)
 
-``make handoff`` writes release 1.1's top in ``build/handoff/release-1.1/haro_rast``, beside release
-1.0's folders, and ``build/handoff/release-1.1/rast_tile`` links release 1.0's tile folder.
+The render target of the 1.2 GHz grade (two panels of 1,800 x 1,800 pixels at 90 Hz, 15 list entries
+per pixel) needs 8.75 G pairs/s, which is 912 per mille of eight tiles at 1.2 GHz (the
+specification, section Throughput and latency). The rates are counted in cycles by the testbench's
+workload run on 16 bins of 64 records and by the short-list rate run on 16 bins of 15 records, both at
+0.833 ns.
+
+The release 2.0 figures come from the ``--record`` sign-off runs of the grade, ``rast_tile_1200`` on
+the tile of the second run in ``runs/rast_tile-7-grade-placement.rst`` and ``haro_rast_1200`` on the
+top of ``runs/haro_rast-7-grade-closure.rst`` rebuilt at commit f87951f, both SIGNOFF PASS (figures
+recorded at commits 3220bc2 and aceb82e). A ``make signoff`` from a clean checkout gives the
+release's own figures later. The release 1.1 figures come from its release run (commit e879525),
+and the clock insertion from release 1.0's, whose clock tree release 1.1 keeps. Its power is that
+run's 113.8 mW less the 15.0 mW that the sign-off command adds for the SRAMs at 1.0 GHz (section
+Power).
 
 Views
 -----
@@ -54,7 +89,7 @@ Views
 ``make handoff`` gathers the views of both levels in ``build/handoff``, one folder for each level
 (``rast_tile`` and ``haro_rast``), with a README that names the commit and the sign-off runs they come
 from. The folder holds everything you need to place and time either level, apart from the kit's own
-files.
+files. Every view of release 2.0 is written from the grade's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +105,7 @@ files.
      - abstract, for floorplanning and routing over and to the macro
      - the abstract step on the final layout, with the slow view (``make tile-views``, ``make top-views``)
    * - ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing of the macro as a block, one file for each corner
+     - timing of the macro as a block at 0.833 ns, one file for each corner
      - the abstract step, one session for each corner
    * - ``NAME.v``
      - netlist of the final layout, for gate-level simulation, equivalence and flat timing
@@ -86,7 +121,9 @@ The top's GDS holds the tiles' layouts but not the SRAMs', for which the kit has
 Each Liberty view is written in a session of its own corner, so no view carries another corner's
 delays, and without the SDC's driving cells, which the parent counts with its own drivers. The
 tile's LEF leaves the band of M6 over its middle third open for the top's buses. The kit has one set
-of RC rules, so the three SPEF files of a level hold the same parasitics.
+of RC rules, so the three SPEF files of a level hold the same parasitics. The tile keeps release
+1.1's outline and supply pins, but its signal pins were placed again for the grade, so a tile view of
+an earlier release does not fit the grade's top.
 
 The hand-off does not copy the kit's files. You take them from the ASAP7 platform of the flow
 scripts (``$FLOW_HOME/platforms/asap7``, with ``FLOW_HOME`` at ``/opt/orfs/flow`` by default).
@@ -129,8 +166,8 @@ of 32, at every corner (the floorplan and power plan, section Electrical limits)
 A reference pin lies inside the level, so it serves when you time the level from its netlist and
 SPEF. When you use a Liberty view instead, read the budgets of the next section and count them from
 the mean arrival given there. The sign-off run picks the nearest register at each corner apart, so
-its port paths can differ from the hand-off's by the gap between the two pins, which was at most 1 ps
-in the check below.
+its port paths can differ from the hand-off's by the gap between the two pins. On the grade's layouts
+each reference pin lies within 0.5 ps of its mean arrival (section Clocks and port budgets).
 
 Timing the views
 ~~~~~~~~~~~~~~~~
@@ -156,92 +193,66 @@ shows it failing on four damaged copies of the hand-off (``tests/cases/handoff_*
 removed, the tile's slow Liberty cut short, the project's own constraints in place of the resolved
 ones, and an input budget widened by 50 ps.
 
-The check in the release run of release 1.0 (commit 0f6fea8) compared the hand-off with both levels'
-sign-off runs of the same release run. Every figure is in ps, and no figure lies more than 0.7 ps
-from sign-off's.
+``make check-handoff`` has not yet been run on the grade's layouts. The table gives the sign-off
+figures that it compares with, from the ``--record`` runs named in section Release 2.0. Every figure
+is in ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 16 16 16 16
+   :widths: 30 14 28 28
 
    * - level and mode
      - corner
      - setup WNS
-     - sign-off
      - hold WNS
-     - sign-off
    * - tile, functional
      - SS
-     - 27.27
-     - 27.41
-     - 21.96
-     - 21.95
+     - 28.0
+     - 19.4
    * -
      - TT
-     - 154.46
-     - 154.66
-     - 13.07
-     - 13.07
+     - 126.1
+     - 12.0
    * -
      - FF
-     - 220.05
-     - 220.74
-     - 8.07
-     - 8.39
+     - 177.4
+     - 5.7
    * - tile, scan shift
      - SS
-     - 9027.27
-     - 9027.41
-     - 21.96
-     - 21.95
+     - 9195.0
+     - 19.4
    * -
      - TT
-     - 9154.46
-     - 9154.66
-     - 13.07
-     - 13.07
+     - 9293.1
+     - 12.0
    * -
      - FF
-     - 9220.05
-     - 9220.74
-     - 8.07
-     - 8.39
+     - 9344.4
+     - 5.7
    * - top, functional
      - SS
-     - 37.78
-     - 37.78
-     - 47.44
-     - 47.44
+     - 18.1
+     - 29.3
    * -
      - TT
-     - 219.43
-     - 219.93
-     - 26.50
-     - 26.50
+     - 135.1
+     - 15.7
    * -
      - FF
-     - 292.76
-     - 293.12
-     - 14.32
-     - 14.32
+     - 177.6
+     - 9.2
    * - top, scan shift
      - SS
-     - 546.77
-     - 546.77
-     - 47.44
-     - 47.44
+     - 330.1
+     - 29.3
    * -
      - TT
-     - 688.66
-     - 688.66
-     - 26.50
-     - 26.50
+     - 496.9
+     - 15.7
    * -
      - FF
-     - 765.87
-     - 765.87
-     - 14.32
-     - 14.32
+     - 586.6
+     - 9.2
 
 Clocks and port budgets
 -----------------------
@@ -251,7 +262,9 @@ uncertainty and the on-chip variation are in the specification (section Clocks).
 is counted from the mean arrival of its clock at the macro's own registers, as if your register at
 the other end were clocked at that moment. Your clock tree must therefore balance your registers
 against the macro's insertion delay. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
-output with a load of 5 fF. Every minimum delay is 0.
+output with a load of 5 fF. Every minimum delay is 0. The budgets are release 1.1's, since the
+neighbours' clock-to-output and wire delays do not scale with the macro's clock, so the part of the
+cycle left inside the macro is shorter at 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +313,17 @@ output with a load of 5 fF. Every minimum delay is 0.
 
 An input delay is the part of the cycle that your logic may use before the pin, and an output delay
 the part that your logic needs after it. In functional mode the scan ports are held, and their
-budgets only keep the paths timed. Every port of the tile has a budget of 550 ps in both modes,
-counted from the tile's own mean arrival, which leaves 450 ps of each cycle to the top.
+budgets only keep the paths timed. Every port of the tile has a budget of 458 ps in both modes,
+counted from the tile's own mean arrival, which leaves 375 ps of each cycle to the tile's own part of
+the path (the floorplan and power plan, section Tile ports).
 
 The insertion delay that you balance against is the mean arrival of each clock at the level's own
 registers, macros and clock gates left out. The top's SRAMs and tiles are clocked from the same tree
-and are balanced against these registers. The hand-off script measured these arrivals, with the
-reference pins that the hand-off constraints name, on the layouts of the release run with the
-parasitics of its sign-off runs. The sign-off runs measured the same means to within 0.2 ps.
+and are balanced against these registers. The figures below were measured by the hand-off's
+constraints script (``scripts/handoff_sdc.tcl``, which ``make handoff`` runs), run alone on the final
+layouts of the ``--record`` runs with their parasitics, for the tile at commit 99b9fde and for the top
+at commit 19023d0. Neither the script nor the constraints changed between the two. The sign-off runs
+measured the same means to within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -320,37 +336,38 @@ parasitics of its sign-off runs. The sign-off runs measured the same means to wi
      - fast corner
    * - top ``core_clk``
      - mean at the top's registers
-     - 320.1 ps
-     - 243.0 ps
-     - 199.9 ps
+     - 339.8 ps
+     - 262.1 ps
+     - 218.1 ps
    * -
-     - at ``u_res_collect.write_data_q[36]$_DFF_P_/CLK``
-     - 320.1 ps
-     - 243.6 ps
-     - 200.6 ps
+     - at ``u_channel_stage.grp_done_out[1]$_DFF_P_/CLK``
+     - 339.3 ps
+     - 261.9 ps
+     - 218.3 ps
    * - top ``apb_clk``
      - mean at the top's registers
-     - 83.1 ps
-     - 61.1 ps
-     - 49.3 ps
+     - 68.7 ps
+     - 50.6 ps
+     - 40.9 ps
    * -
-     - at ``u_apb_regs.count_bit[0].u_sync.stage1$_DFF_P_/CLK``
-     - 83.0 ps
-     - 61.1 ps
-     - 49.3 ps
+     - at ``u_apb_regs.status_bit[3].u_sync.stage1$_DFF_P_/CLK``
+     - 68.8 ps
+     - 50.7 ps
+     - 40.9 ps
    * - tile ``core_clk``
      - mean at the tile's registers
-     - 153.4 ps
-     - 113.3 ps
-     - 91.5 ps
+     - 138.1 ps
+     - 102.2 ps
+     - 82.9 ps
    * -
-     - at ``u_composite.g_pixel[3].stored_normal[1][22]$_DFF_P_/CLK``
-     - 153.5 ps
-     - 113.5 ps
-     - 91.6 ps
+     - at ``u_delay.line4_normal[12]$_DFF_P_/CLK``
+     - 138.1 ps
+     - 102.2 ps
+     - 82.9 ps
 
-In the release run the port registers of ``apb_clk`` were clocked within 1.5 ps of its mean arrival
-at every corner, those of the top's ``core_clk`` within 9.0 ps, and the tile's within 3.5 ps.
+In the sign-off runs the port registers of ``apb_clk`` were clocked within 1.1 ps of its mean arrival
+at every corner, those of the top's ``core_clk`` within 18.8 ps, and the tile's within 3.9 ps. Sign-off
+bounds the ``core_clk`` figures to 41.65 ps, 5% of the period, in the functional mode.
 
 Resets
 ------
@@ -358,16 +375,17 @@ Resets
 ``core_rst_n`` and ``apb_rst_n`` enter on the south edge. Both are asynchronous and active low, and
 each passes a three-stage synchronizer in its own domain, so you need not time either against a
 clock. The path from each reset pin to its first synchronizer stage is bounded to one ``core_clk``
-period and has no hold check. The minimum length of each reset, and what each does at the ports
-while it is asserted and after it ends, are in the interface description (section Resets). Both
+period (0.833 ns) and has no hold check. The minimum length of each reset, and what each does at the
+ports while it is asserted and after it ends, are in the interface description (section Resets). Both
 clocks must run while either reset is asserted. Before you reset the core or stop ``core_clk``,
 clear ``CTRL.ENABLE`` and wait for ``STATUS.STOPPED`` (the interface description, section Registers).
-In release 1.1 an APB reset clears ``ENABLE``, so software writes it to 1 after every APB reset.
+An APB reset clears ``ENABLE``, so software writes it to 1 after every APB reset.
 
 Power
 -----
 
-Each level has one supply pair, ``VDD`` and ``VSS``, and its supply pins are its top straps.
+Each level has one supply pair, ``VDD`` and ``VSS``, and its supply pins are its top straps. Both are
+release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +414,7 @@ Each pad feeds the grid at points 4 um apart along every M9 strap of its rail un
 pattern is offset by half a pitch from the VDD pattern in both directions, and only pads that lie
 wholly on the die count, which gives 28 bumps of each rail. Your bumps should match this pattern,
 since the top's share of the drop holds only for this feed. ``make power-sources`` writes the feed
-points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_rast.toml``.
+points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_rast.common.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -412,20 +430,22 @@ points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_r
      - 39.97 + 50 i, for i from 0 to 6
      - 31.84 + 50 j, for j from 0 to 3
 
-With this feed the release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, and
-0.80% on VDD and 0.79% on VSS in the tile. The drops of the two levels add, and the
-specification's 3% per rail is shared out as 1% for the tile and 2% for the top (the floorplan and
-power plan, section Drop budget and bumps).
+The drops of the two levels add, and the specification's 3% per rail is shared out as 1.2% for the
+tile and 1.8% for the top at 1.2 GHz (the floorplan and power plan, section Drop budget and bumps).
+With this feed the top's ``--record`` run read a static drop of 1.53% on VDD and 1.18% on VSS at the
+top, and the tile's run 0.67% on VDD and 0.65% on VSS in the tile. Added, the worst rail comes to
+2.19%. The top's figures are estimates, because the SRAMs have a typical view only.
 
-The release run measured 113.9 mW for the whole macro at the typical corner, with the activity of
-the testbench's sustained workload (``+test=workload``, 33,738 ns, functional mode, no glitch power).
-It counts each tile at the 9.54 mW of the tile's own run, each SRAM at the 2.83 mW of its
-typical-only view, and then adds the 2.5 mW per SRAM that the sign-off limits give for the drop
-analysis, so each SRAM is counted twice. Counted once, the macro draws 98.9 mW on this workload: 76.3
-mW in the tiles, 17.0 mW in the SRAMs and 5.6 mW in the top's own cells, of which 1.3 mW is its clock
-tree. Take 98.9 mW as the estimate, since the SRAMs' figures rest on a stand-in view. The breakdown is
-in ``runs/power-breakdown.rst``. The drop analysis sees the higher figure, so its result is on the
-safe side.
+The top's ``--record`` run measured 137.0 mW for the whole macro at the typical corner, with the
+activity of the testbench's sustained workload (``+test=workload``, 28,206.7 ns at 0.834 ns,
+functional mode, no glitch power). It counts each tile at the 11.56 mW of the tile's own run, each
+SRAM at the 3.36 mW of its typical-only view, and then adds the 3.0 mW per SRAM that the sign-off
+limits give for the drop analysis, so each SRAM is counted twice. Counted once, the macro draws
+119.0 mW on this workload: 92.5 mW in the tiles, 20.2 mW in the SRAMs and 6.4 mW in the top's own
+cells, of which 1.75 mW is its clock tree. Take 119.0 mW as the estimate, since the SRAMs' figures
+rest on a stand-in view. The breakdown and its comparison with 1.0 GHz are in
+``runs/power-breakdown.rst``. The drop analysis sees the higher figure, so its result is on the safe
+side.
 
 Scan
 ----
@@ -437,17 +457,20 @@ specification gives (section Test), and in functional mode you tie ``scan_en`` t
 
 Every scan flop of the kit has only an inverted output, so a chain of odd length delivers its input
 inverted at its output (the interface description, section Scan). Each tile chain has an even
-length (the floorplan and power plan, section Scan chains) and delivers its input as sent. The
-polarity of each top chain follows from its length, which ``make scan-check BLOCK=haro_rast`` prints
-with the polarity for every chain of the final netlist.
+length (934 flops, the floorplan and power plan, section Scan chains) and delivers its input as sent.
+In the scan check of the grade's top, chains 3, 7, 11 and 15 hold 2,032 flops and deliver their input
+as sent, the other twelve ``core_clk`` chains hold 2,031 and invert it, and the APB chain holds 79 and
+inverts it. ``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain of the
+final netlist.
 
 Threshold voltages
 ------------------
 
 At every level, SLVT cells may be at most 32% of the cells and RVT cells must be at least 35%, to meet
-the standby leakage budget. Synthesis maps to RVT and LVT only, and timing repair alone may add SLVT.
-The flow's count leaves out taps, fill and decaps, and the top's count leaves out the tiles and SRAMs,
-which are macros. Both rows are from the layouts that were signed off.
+the standby leakage budget. At the grade the tile is synthesized in RVT, LVT and SLVT, and Vt
+recovery moves cells back to RVT on the routed layout. The flow's count leaves out taps, fill and
+decaps, and the top's count leaves out the tiles and SRAMs, which are macros. Both rows are from the
+layouts of the ``--record`` runs, counted by the project's Vt mix check that ``make signoff`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -458,16 +481,16 @@ which are macros. Both rows are from the layouts that were signed off.
      - LVT
      - SLVT
      - cells
-   * - tile, after Vt recovery, release run
-     - 86.6%
-     - 11.1%
-     - 2.4%
-     - 21,497
-   * - top's own cells, after Vt recovery, release run
-     - 98.5%
-     - 1.3%
-     - 0.1% (18 cells)
-     - 14,917
+   * - tile, after Vt recovery
+     - 71.2%
+     - 18.7%
+     - 10.1%
+     - 21,637
+   * - top's own cells, after Vt recovery
+     - 96.9%
+     - 2.3%
+     - 0.7% (131 cells)
+     - 17,681
 
 ``make vt-shares BLOCK=NAME VT_STAGE=STAGE`` counts them on a stage's database.
 
@@ -493,37 +516,53 @@ that timed another layout or other tile views.
    * - ``make top-views``
      - the top's LEF and its Liberty views at the three corners
    * - ``make signoff``
-     - both levels, then the sign-off run of each level in ``build/signoff/NAME`` with its
-       parasitics at each corner, then the project's own checks
-   * - ``make eco``
-     - release 1.0's layouts, then release 1.1's top in ``build/haro_rast_eco``: the patched copy, the
-       changed RTL's netlist, the ECO on release 1.0's final top, its DEF, netlist and GDS
+     - both levels with their views, then the sign-off runs ``rast_tile_1200`` and ``haro_rast_1200``
+       in ``build/signoff/NAME`` with their parasitics at each corner, then the project's own checks
    * - ``make handoff``
-     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder, then release 1.1's top
-       views and folder (``build/handoff/release-1.1``)
+     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
    * - ``make check-handoff``
      - the hand-off, then its check against the sign-off runs
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
+   * - ``make releases``
+     - releases 1.0 and 1.1 with their hand-off views, from their own commit (section Earlier releases)
 
-``make handoff`` takes each level's parasitics from ``build/signoff/NAME``. To take them from a
-sign-off run kept under another name, give its folder as ``HANDOFF_TILE_SIGNOFF=DIR`` or
-``HANDOFF_TOP_SIGNOFF=DIR``. The check reads its figures from the same folders.
+``make handoff`` takes each level's parasitics from ``build/signoff/rast_tile_1200`` and
+``build/signoff/haro_rast_1200``. To take them from a sign-off run kept under another name, give its
+folder as ``HANDOFF_TILE_SIGNOFF=DIR`` or ``HANDOFF_TOP_SIGNOFF=DIR``. The check reads its figures
+from the same folders.
+
+Earlier releases
+----------------
+
+Releases 1.0 and 1.1 are rebuilt from commit e879525 by ``make releases``, which checks that commit
+out in a work tree under ``build/release-1.1``, runs its own ``make signoff``, ``make handoff`` and
+``make check-handoff`` there, and compares every figure with that commit's record
+(``runs/release-rebuild.rst``). Release 1.0's hand-off views are then in the work tree's
+``build/handoff`` and release 1.1's in its ``build/handoff/release-1.1``. Release 1.1's top is
+release 1.0's layout with a functional ECO beside the APB pins, and its tile is release 1.0's.
 
 What has been run
 -----------------
 
-Release 1.1 was built and judged from a clean checkout of commit e879525 with an empty build folder
-(``runs/release-1.1.rst``). Release 1.0's tile and top, the tile under the release 1.1 testbench and
-release 1.1's top all passed the sign-off command at the release bars, the project's own checks passed
-on both tops, and both hand-off folders were written and checked, every figure within 0.7 ps of
-sign-off's. The paragraph below describes release 1.0's own release run.
+The release 2.0 figures in these notes come from the ``--record`` sign-off runs of the grade, not yet
+from a release run. ``signoff run signoff/rast_tile_1200.toml --record`` on the tile (figures at
+commit 3220bc2) and ``signoff run signoff/haro_rast_1200.toml --record`` on the top rebuilt at
+commit f87951f (figures at commit aceb82e) both gave SIGNOFF PASS. An earlier ``--record`` run of the
+top, before a clock gate was upsized, also passed (figures at commit 99b9fde). The runs before them
+are recorded under their names in ``runs/``.
 
-Both levels passed the sign-off command at the release bars in the release run of release 1.0,
-from a clean checkout of commit 0f6fea8 with an empty build folder (``runs/release-1.0.rst``), on the
-layouts of runs rast_tile-6 and haro_rast-6. The same run timed the top and the tiles flat, and
-wrote and checked the hand-off views above. The runs before them are recorded under their names in
-``runs/``. The top's SRAM figures rest on a typical-only model and are estimates.
+The project's own checks (``make -k signoff-own``) ran on that earlier top and on the same tile. The
+top's clock-tree slew check failed there at SS in both modes, with 76.8 ps at the root buffer behind
+one of the collector's capture gates against 75 ps, and commit f87951f upsized that gate. Every
+other check passed. On the rebuilt top the top's checks ran again and all passed: the Vt mix, the
+scan shift through all 17 chains, the channel check, flat timing of both levels in both modes at SS
+and FF, the slew at every clock-tree pin (worst 73.0 ps at SS), and ``make check-pins``. Flat timing
+gave +3.6 ps of setup at SS and +1.2 ps of hold at FF in the functional mode. The tile's checks (Vt
+mix, scan shift through its 4 chains, floorplan check, clock-tree slew at every corner, worst
+44.9 ps) passed in the first round on the same tile, and the four-state run and the short-list rate,
+which run on the RTL, passed there too. The top's SRAM figures rest on a typical-only model and are
+estimates.
 
-The check reads the GDS only to see that it is there, and compares only the pin names of the LEF
-and Liberty views with the netlist's ports.
+Not yet run on the grade: ``make signoff`` from a clean checkout, ``make handoff`` and ``make
+check-handoff``. Until they have run, no hand-off folder of release 2.0 has been written or checked.
