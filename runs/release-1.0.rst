@@ -120,7 +120,7 @@ came within 0.7 ps of sign-off's (bound 3 ps)::
 
     check_handoff: PASS build/handoff, every view read and every figure within 3 ps of sign-off
 
-The figures of the check are in the integration notes (section Timing the views).
+The figures of the check are in the integration notes of commit 0f6fea8 (section Timing the views).
 
 After the release
 -----------------

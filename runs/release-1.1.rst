@@ -145,7 +145,7 @@ bound of 3 ps of its sign-off run, the farthest 0.69 ps apart::
     check_handoff: PASS build/handoff, every view read and every figure within 3 ps of sign-off
     check_handoff: PASS build/handoff/release-1.1, every view read and every figure within 3 ps of sign-off
 
-Release 1.1's top views differ from release 1.0's as the integration notes give (section Release 1.1).
+Release 1.1's top views differ from release 1.0's as the integration notes of commit e879525 give (section Release 1.1).
 
 After the release
 -----------------
