@@ -11,17 +11,16 @@ both levels as the layout scripts build them, and the figures measured in the ru
 chains in the specification.
 
 This page describes the 1.2 GHz grade (release 2.0), whose ``core_clk`` period is 0.833 ns. The
-grade drops into release 1.1's place in the SoC floorplan, so it keeps release 1.1's outlines, pins,
-grids and electrical limits, and the sizes below are release 1.1's. What depends on the period is
-derived again at 0.833 ns: the drop budget, the electrical limits and the timing budgets.
+grade drops into release 1.1's place in the SoC floorplan, so it keeps release 1.1's outlines, pins
+and grids, and the sizes below are release 1.1's. What depends on the period is derived again at
+0.833 ns: the drop budget, the electrical limits and the timing budgets.
 
-The measured layout figures are still those of 1.0 GHz until the grade's own runs replace them. Both
-levels were signed off at the release bars in the release run of release 1.0
-(``runs/release-1.0.rst``), on the layouts of runs rast_tile-6 and haro_rast-6. Release 1.1 kept both
-layouts, with six cells added and three removed at the top by its ECO. The tile's figures come from
-the runs named with them and from the release run. The top's sizes are derived from its floorplan
-script (``flow/haro_rast/floorplan.tcl`` and ``setup.tcl``), and its measured figures come from the
-release run.
+The measured figures are those of the grade's final layouts, the tile of run rast_tile-8 and the
+top of run haro_rast-13 at commit aceb82e, which the release run of release 2.0 (a ``make signoff``
+of that commit from a clean checkout) rebuilds byte for byte. Sign-off's figures are quoted as the
+release run's and were read from sign-off's reports on these layouts. The project's own checks (flat
+timing, clock-tree slew, scan, floorplan, channels and pins) ran on the same layouts, and the flow's
+figures come from the logs of the run named with them.
 
 Tile
 ----
@@ -29,67 +28,68 @@ Tile
 .. figure:: images/rast_tile.png
    :width: 300px
 
-   The routed tile of the release run, drawn from its GDS. M4 is blue, M5 green and M6 red. The
-   middle third carries no M6, neither signal wires nor supply straps. You can redraw it with
-   ``make pictures``.
+   The routed tile of release 2.0 (run rast_tile-8), drawn from its GDS. M4 is blue, M5 green and
+   M6 red. The middle third carries no M6, neither signal wires nor supply straps. You can redraw
+   it with ``make pictures``.
 
 Outline
 ~~~~~~~
 
 The tile is an upright rectangle, twice as tall as it is wide, so that the band of M6 over its middle
 third holds as many east-west tracks as its area allows. A tile lying on its side would offer half of
-them. The floorplan script sizes the outline from the area of the cells after the scan swap, at 58%
+them. The outline was sized for release 1.0 from the area of the cells after the scan swap, at 58%
 utilization. With the core one margin m inside the die, the die width W solves
 
 .. code-block:: text
 
    (W - 2m) (2W - 2m) = A / u
 
-for the cell area A and the utilization u, and is then rounded to a whole number of 1.08 um steps
-(20 sites across, and 8 rows up for the doubled height). The margin m is 1.08 um.
+for the cell area A and the utilization u, and is then rounded up to a whole number of 1.08 um steps
+(20 sites across, and 8 rows up for the doubled height). The margin m is 1.08 um. At RTL freeze of
+release 1.0 the cells took 3,016.5 um2 (run rast_tile-5), which gives 52.62 um before rounding and
+52.92 um after it.
+
+The grade must keep this outline. The top's channels are 9.29 and 9.98 um wide against the 10 um
+that the array allows, so a larger tile would grow the top and move its pins. The grade's first run
+still sized the die by the rule above, from a faster netlist in RVT and LVT, and drew 5,832 um2, over
+the outline goal of 5,602 um2 (run rast_tile-7). The final netlist, synthesized in RVT, LVT and SLVT,
+would round up to 54.0 um as well. The outline is therefore a fixed setting of the flow
+(``flow/rast_tile/setup.tcl``), and the floorplan check in CI holds the cells to 58 +/- 1.5% of its
+core before placement and to at most 65% after it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 32 28
 
    * - figure
      - value
      - source
-   * - cell area after the scan swap
-     - 3,027.8 um2
-     - release run, floorplan
-   * - core area needed at 58%
-     - 5,220.3 um2
-     - derived
-   * - die width before rounding
-     - 52.71 um
-     - derived
    * - die
-     - 52.92 x 105.84 um
-     - release run, floorplan
+     - 52.92 x 105.84 um (5,601.1 um2)
+     - release run of release 2.0, sign-off
    * - core
-     - 50.76 x 103.68 um, 384 rows
-     - release run, floorplan
+     - 50.76 x 103.68 um, 384 rows (5,262.8 um2)
+     - release run of release 2.0, sign-off
+   * - cell area after the scan swap
+     - 3,073.3 um2
+     - run rast_tile-8, floorplan
    * - utilization before placement
-     - 57.5%
-     - release run, floorplan
+     - 58.4%
+     - run rast_tile-8, floorplan
+   * - utilization after placement
+     - 61.9%
+     - run rast_tile-8, floorplan check
    * - utilization after routing
-     - 63.2% (3,293.3 um2)
-     - release run, sign-off
+     - 63.5% (3,309.4 um2 of cells)
+     - release run of release 2.0, sign-off
 
-The outline was fixed at RTL freeze from run rast_tile-5, whose cells took 3,016.5 um2 after the scan
-swap. Synthesis with the electrical limits adds 11 um2, which the same outline holds. The rise from
-57.5% to 63.2% is the buffers that placement, the clock tree, the slew and fanout limits and timing
-repair add. The
-floorplan check in CI allows the placed tile at most 65%.
-
-The 1.2 GHz grade must keep this outline. The top's channels are already 9.29 and 9.98 um wide
-against the 10 um that the array allows, so a larger tile would grow the top and move its pins. The
-grade's added pipeline registers, upsizing and hold buffers must therefore fit at 58 +/- 1.5% before
-placement and under the 65% after it.
+The rise from 58.4% to 63.5% is the buffers and larger cells that timing-driven placement, the clock
+tree, the slew and fanout limits, setup repair and hold repair add. Release 1.1's tile went from 57.5%
+to 63.2% on the same outline.
 
 Taps stand every 25 um, within the kit's reach of 30 um, and every row ends in a tap cell. Run
-rast_tile-5 placed 386 taps and 768 end cells. Signals route on M2 to M6, and the clock on M4 to M6.
+rast_tile-8 placed 386 taps and 768 end cells, and sign-off found no cell farther than 12.4 um from a
+tap. Signals route on M2 to M6, and the clock on M4 to M6.
 
 Band of M6 for the top
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -97,7 +97,7 @@ Band of M6 for the top
 The band spans the middle third of the tile's height, from 35.28 to 70.56 um. At the M6 pitch of
 0.064 um its 35.28 um hold 551 horizontal tracks. While the tile is routed, an M6 obstruction over
 the band keeps the tile's own wires out, and the routing stage stops if any signal wire lies on M6
-there. Run rast_tile-5 left no net in the band. The grid generator cuts the tile's M6 straps at the
+there. Run rast_tile-8 left no net in the band. The grid generator cuts the tile's M6 straps at the
 same obstruction, so the band carries no supply either. The abstract step removes the obstruction
 before it writes the tile's LEF, and writes the LEF without blocking occupied layers whole, so the
 band stays open to the top's router. ``make check-tile-band`` reads the LEF and fails on any M6
@@ -139,8 +139,9 @@ between the second and third columns, which also relays the eastern tiles' assig
 
 The busiest crossing, over the east column, needs 291 of the 551 tracks (53%). Each tile's reset and
 the shared ``scan_en`` add a few nets more. The scan chains turn inside their own tile's channels. On
-the routed top the router used 10% to 47% of the band's tracks over each tile, the most over tile 0,
-the first that the broadcast reaches (run haro_rast-3).
+the grade's routed top, the nets that cross each tile's centre line on M6 in the band take 88 to 189
+of the 552 tracks that the routing stage counts there (15.9% to 34.2%). The most cross tile 7 and
+tile 6 in the east column, where the results of the other columns pass (run haro_rast-13).
 
 Pins
 ~~~~
@@ -163,8 +164,8 @@ without crossing the tile's own M6. The scan inputs and outputs are placed as or
      - ``res_*``, ``scan_out[3:0]``
      - 101
 
-The north and south edges have no pins. The clock-tree stage puts a buffer on every switching port
-(run rast_tile-2), so no port meets a register or gate directly.
+The north and south edges have no pins. The clock-tree stage puts a buffer on every switching port,
+83 on inputs and 104 on outputs in run rast_tile-8, so no port meets a register or gate directly.
 
 Top
 ---
@@ -180,19 +181,21 @@ between them (section West and east regions).
 .. figure:: images/haro_rast.png
    :width: 600px
 
-   The routed top of the release run, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
-   purple. The eight tiles stand in the middle, with the top's buses crossing the middle third of
-   each on M6. The six SRAMs show only the top's wires over them, because the kit gives them no
-   layout. You can redraw it with ``make pictures``.
+   The routed top of run haro_rast-12, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
+   purple. Release 2.0's top (run haro_rast-13) shares its floorplan and placement stage, and
+   differs from the clock tree on, where its slow clock gates are upsized. The eight tiles stand in
+   the middle, with the top's buses crossing the middle third of each on M6. The six SRAMs show only
+   the top's wires over them, because the kit gives them no layout. You can redraw it from the
+   current layout with ``make pictures``.
 
 Array
 ~~~~~
 
 The eight tiles stand in four columns and two rows, all in R0. The column pitch is 62.208 um and the
 row pitch 115.824 um, so the channels between tiles are 9.288 um wide between columns and 9.984 um
-between rows, within the 10 um that the array allows. The north row is flush with the core's north
-edge, and the south row stands 14.86 um above the south edge, which leaves the south strip to the
-pins and the APB block.
+between rows, within the 10 um that the array allows. The channel check reads 9.29, 9.29, 9.29 and
+9.98 um on the grade's placed top. The north row is flush with the core's north edge, and the south
+row stands 14.86 um above the south edge, which leaves the south strip to the pins and the APB block.
 
 The tiles that the feeder drives directly take the two western columns, and the tiles behind the
 channel stage the two eastern ones. The floorplan script tells them apart by the register behind
@@ -203,7 +206,9 @@ The channels are soft placement blockages, and placement moves any cell out of t
 repeaters, clock buffers, taps and fill. The channel between the second and third columns is the
 exception. It holds the broadcast's channel stage, fenced there with room for its clock branch (the
 design review, DR-6), and its registers relay the broadcast to the two eastern columns. The top lays
-an M5 obstruction over every tile, so that its own M5 straps and wires stay off the tile's M5.
+an M5 obstruction over every tile, so that its own M5 straps and wires stay off the tile's M5. On the
+grade's placed top the channels hold only inverters and buffers, the channel stage's 116 flops, and
+tap cells.
 
 West and east regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -264,12 +269,34 @@ below the SRAMs, and the collector and output to the east region. Placement then
 fences, so that the repair and clock buffers can stand beside the cells they serve. Only the channel
 stage stays fenced.
 
+Collector
+~~~~~~~~~
+
+The collector registers each tile's result before its multiplexer, so that no path crosses the
+array twice in one cycle. Without this capture stage the grant ran from the east region to a
+multiplexer gate beside tile 0 and back within one cycle (run haro_rast-8). The stage holds 768
+flops for the eight tiles' data, bank, slot and valid, each tile's behind a clock gate of its own.
+It starts in the east region's fence with the rest of the collector, and once the fences are
+released it stands wherever its paths pull it between the tiles' result pins and the multiplexer,
+outside the channels. On the grade's final top 636 of these flops stand in the east region, 113 in
+the south strip below the array and 19 west of the array (run haro_rast-13). Their clock gates stand apart from their
+registers, which is why the top's tree upsizes slow clock gates (section Clocks) and why no scan
+share ends on a capture register (section Scan chains).
+
 Die and pins
 ~~~~~~~~~~~~
 
 The die is 354.94 x 238.68 um (84,718 um2), with the core 1.08 um inside it (352.78 x 236.52 um,
-83,440 um2). The tiles and SRAMs take 53,235 um2 of it and the top's own logic 2,059 um2, and with
-the taps and end cells the core is 66.7% full (the sign-off run of the top).
+83,440 um2). The tiles and SRAMs take 53,235 um2 of it and the top's own logic 2,569 um2, and with
+the 752 taps and 7,488 end cells the core is 67.3% full (sign-off, the release run of release 2.0).
+Release 1.1's top held 2,059 um2 of its own logic, at 66.7%. The grade's top grew by the capture
+stage and by its repair and hold buffers.
+
+The pins stand where release 1.1 has them. The bus pins are placed by computation from the SRAMs'
+pin heights, which the grade's floorplan shares with release 1.1's. The other 127 pins are placed
+from a table of release 1.1's places, ``flow/haro_rast/pins_release_1.1.tcl``, which
+``make pins-floorplan`` generates, because with the grade's netlist the pin placer had moved 46 of
+them.
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +314,7 @@ the taps and end cells the core is 66.7% full (the sign-off run of the top).
    * - ``splat_in_valid``, ``_ready``, ``_first``, ``_last``
      - west
      - M6
-     - within the height of the data pins
+     - release 1.1's places, within the height of the data pins
    * - ``result_data[127:0]``
      - east
      - M6
@@ -295,15 +322,15 @@ the taps and end cells the core is 66.7% full (the sign-off run of the top).
    * - ``result_valid``, ``_ready``, ``_last``
      - east
      - M6
-     - within the height of the data pins
+     - release 1.1's places, within the height of the data pins
    * - ``apb_*``
      - south
      - M5
-     - below the west region
+     - release 1.1's places, below the west region
    * - ``core_clk``, ``core_rst_n``, ``scan_*``
      - south
      - M5
-     - within 40 um of the array's centre
+     - release 1.1's places, within 40 um of the array's centre
 
 The buses use M6 because they cross the SRAMs, which block M1 to M4.
 
@@ -319,12 +346,14 @@ order, with the pin's name, direction, use, layer and rectangle. The check fails
 the die's size or origin, in the pins' names, directions, layers, shapes or order, or in the supply
 straps, and on a missing file or a line that it cannot read. It does not compare the obstructions,
 which follow the top's own wiring. Release 1.0's top LEF passes the same check, because release 1.1's
-ECO moved no pin.
+ECO moved no pin. On the LEF of the grade's top (run haro_rast-13) the check passed, with the outline
+and all 513 pins equal to release 1.1's.
 
 ``make pins-reference`` writes the table again from release 1.1's top LEF in the work tree that
 ``make releases`` builds, and names the release commit in the table's first line. It fails if that
-LEF is missing. ``make test-check-pins`` first runs the check on release 1.1's own LEF, which must
-pass, and then on each bad case below. Every case is a ``sed`` script in ``tests/cases`` that edits
+LEF is missing. ``make pins-floorplan`` writes the floorplan's table of pin places from the same
+reference. ``make test-check-pins`` first runs the check on release 1.1's own LEF, which must pass,
+and then on each bad case below. Every case is a ``sed`` script in ``tests/cases`` that edits
 release 1.1's LEF, and the check must fail on the case's reason and on no other.
 
 .. list-table::
@@ -393,7 +422,7 @@ Tile grid
      -
    * - M5
      - vertical straps, VDD and VSS 0.072 um apart
-     - 0.12
+     - 0.216
      - 2.7
      - half the M6 pitch
    * - M6
@@ -404,8 +433,12 @@ Tile grid
 
 The cells in the band draw their current along the M5 straps for up to 17.6 um to the nearest M6
 strap, which is why M5 stands at half the M6 pitch. At a 5.4 um M5 pitch the tile read 1.45% of
-static drop on each rail in the middle of the band (run rast_tile-2). At 2.7 um the release run read
-0.80% on VDD and 0.79% on VSS, within the tile's share.
+static drop on each rail in the middle of the band (run rast_tile-2). Straps of 0.12 um at 2.7 um
+held release 1.0 to 0.80%, but at 1.2 GHz the grade's first run read 1.47% on VDD at the clock root
+buffer in the middle of the band, on its larger die (run rast_tile-7), over the tile's 1.2% share.
+The M5 straps are therefore 0.216 um wide, the next step of the kit's width table over 0.12 um. The
+release run of release 2.0 reads 0.67% on VDD and 0.65% on VSS, both worst points in the band near
+(12, 55) um.
 
 Top grid
 ~~~~~~~~
@@ -469,38 +502,39 @@ Drop budget and bumps
 The drops of the two levels add, so the 3% per rail is shared out between the tile and the top, from
 the bumps to the pins of the tiles and SRAMs. Each level's sign-off configuration holds its share.
 The static drop follows the mean current, which grows with the clock, since the leakage is a few uW
-against milliwatts of switching. At 1.2 GHz the release run's drops therefore grow by a factor of
-1.2, and each SRAM draws 3.0 mW instead of 2.5 mW for one access per cycle (2.5 pJ per access). The
-grade gives 1.2% to the tile and 1.8% to the top, which leaves the tile about 20% and the top about
-12% of its share for the grade's added cells and SLVT leakage.
+against milliwatts of switching. At 1.2 GHz the drops of release 1.0 and 1.1 were therefore expected
+to grow by a factor of 1.2, and each SRAM draws 3.0 mW instead of 2.5 mW for one access per cycle
+(2.5 pJ per access). The grade gives 1.2% to the tile and 1.8% to the top. The grade's tile, with its wider band straps,
+reads less than the estimate, and its top about the estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 22 14 16 16 16 16
 
    * - worst rail
      - share at 1.0 GHz
-     - release run, 1.0 GHz
+     - release 1.0 and 1.1
      - estimate at 1.2 GHz
+     - release 2.0
      - share at 1.2 GHz
    * - tile
      - 1.0%
      - 0.80%
      - 0.96%
+     - 0.67%
      - 1.2%
    * - top
      - 2.0%
      - 1.32%
      - 1.58%
+     - 1.53%
      - 1.8%
    * - both levels added
      - 3.0%
      - 2.12%
      - 2.54%
+     - 2.20%
      - 3.0%
-
-The estimates at 1.2 GHz scale the release run's figures and stand until the grade's layouts are
-analysed.
 
 The top's drop analysis feeds each rail at bumps on a 50 um pitch. The VSS pattern is offset half a
 pitch from the VDD pattern in both directions, and the two patterns sit a quarter pitch either side
@@ -510,10 +544,13 @@ whole strap (the design review, DR-5). A bump counts only where its pad lies who
 gives 7 x 4 bumps per rail on the die above. ``scripts/power_sources.tcl`` writes these feed points
 for the sign-off configuration.
 
-The release run read a static drop of 1.32% on VDD and 1.00% on VSS at the top, within its share at
-1.0 GHz. Both worst points lie at the south end of the channel stage's channel, near (189, 16) um.
-Added to the tile's worst drop above, the worst rail came to at most 2.12%, within the 3%. The top's
-figures are estimates, because the SRAMs have a typical timing and power view only.
+The release run of release 2.0 reads a static drop of 1.53% on VDD and 1.18% on VSS at the top,
+within its share of 1.8%. The worst VDD point lies at the south end of the channel stage's channel,
+near (189, 15) um, as at 1.0 GHz. The worst VSS point lies in the west region's logic channel, at
+one of the SRAMs' clock buffers, near (21, 211) um. Added to the tile's 0.67%, the worst rail
+comes to 2.20%, within the 3%. Each level's drop is judged apart against its share, and no analysis
+with the tiles' grids inside the top's was run. The top's figures are estimates, because the SRAMs
+have a typical timing and power view only.
 
 Electrical limits
 -----------------
@@ -545,9 +582,10 @@ the end of a slow edge. At the slow corner, the design's scan flop (SDFHx1 RVT, 
 needs 56.6 ps of setup time after a rising 160 ps edge on its D pin and 26.6 ps after a 20 ps edge,
 so a path that ends at the limit loses 30 ps, 3.6% of the period (3.0% at 1.0 GHz). The timer reads
 this cost on every path from the edge that the path really has, so the limit hides no setup time,
-and the paths that the grade must speed up already end on fast edges. On release 1.1's
-tile timed at 0.833 ns, the slowest edge at the D pin of any of its 2,000 worst endpoints is 96 ps,
-and that of the worst path 28 ps. A tighter limit would add buffers on nets with slack to spare.
+and the paths that the grade had to speed up end on fast edges. In the grade's tile the five worst
+paths end on edges of 11 to 26 ps at their D pins, and the slowest data edge anywhere is 120.5 ps in
+the tile and 140.5 ps at the top, both at the slow corner (sign-off, the release run of release 2.0).
+A tighter limit would add buffers on nets with slack to spare.
 
 The clock-path limit follows from the registers' clock-pin limit. Sign-off holds the registers' clock
 pins to 60 ps at the typical corner at any period. For the same load, the tree's LVT buffers give
@@ -557,8 +595,8 @@ set to 75 ps, about 15% inside that, and it holds every pin of the tree, not onl
 clock pins. The trees are built to meet it at the slow corner, where the transitions are longest.
 Because no sign-off check reads the whole tree at every corner, ``make signoff`` runs the project's
 own check (``scripts/clock_slew.tcl``) on each level, mode and corner, with sign-off's parasitics. A
-75 ps clock edge is 9% of the 0.833 ns period, and the trees of release 1.1 stay at or below 65.4 ps
-at every pin.
+75 ps clock edge is 9% of the 0.833 ns period. Release 2.0's trees reach 44.9 ps in the tile and
+73.0 ps at the top, both at the slow corner.
 
 The fanout limit bounds a net's pin load. Thirty-two flop D pins of about 0.52 fF, with 10 to 15 fF
 of wire within a cluster, give 27 to 32 fF. At the slow corner, the BUFx4 that the port budgets
@@ -576,8 +614,10 @@ The tile's clock tree starts at its ``core_clk`` pin on the west edge. Its root 
 levels BUFx8 and BUFx12f, all LVT, so the insertion delay stays short. The tree is built with a skew
 bound of 20 ps and a slew aim of 38 ps at the registers. The aim is below what the registers need,
 because it also paces the upper levels. At an aim of 45 ps the clock gates on the root net reached
-63.7 ps at the slow corner (run rast_tile-3). The fanout limit of 32 also bounds each leaf, so the
-tree's pins stay under 35 ps at the slow corner, far inside the 75 ps clock-path limit.
+63.7 ps at the slow corner (run rast_tile-3). The fanout limit of 32 also bounds each leaf. In run
+rast_tile-8 the tree has 173 buffers in four levels (one BUFx16f, 90 BUFx12f and 82 BUFx8) for 3,736
+registers, and its pins stay at or under 44.9 ps at the slow corner, far inside the 75 ps
+clock-path limit.
 
 The top's tree is built the same way from the ``core_clk`` pin at the south edge below the array's
 centre, with the tile's cells and settings. As the specification requires (section Clocks), it
@@ -587,42 +627,55 @@ The tree builder balances each SRAM's clock pin with the registers on a leaf of 
 then moved two levels up its own branch, through a copy of its leaf buffer, so that it is clocked
 ahead of the registers that write it by about the 50 ps of hold that its inputs need. That took the
 hold buffers from 1,769 to 776 (run haro_rast-2). Each SRAM's buffer stands halfway between its
-new driver and the SRAM. The tree's upper levels cross the tiles, where no buffer can stand, on wires
-of 100 to 165 um, so the top's tree may also use BUFx16f, and after the SRAMs' buffers move, every
-tree buffer whose net reaches a pin over 60 ps on the placement estimates at the slow corner becomes
-a BUFx16f. That took the worst tree pin from 76 ps to 65 ps at the slow corner (run haro_rast-6).
-Once the tree stands, its buffers are held in place, so that later repairs cannot stretch its
-trunks. ``apb_clk`` reaches only the APB block,
-south of the list buffers, and the APB side of its synchronizers.
+new driver and the SRAM. On the grade's final top the SRAMs' clock pins are reached 42 to 60 ps
+before the mean of the top's registers at the slow corner (run haro_rast-13).
+
+The tree's upper levels cross the tiles, where no buffer can stand, on wires of 100 to 165 um, so
+the top's tree may also use BUFx16f. After the SRAMs' buffers move, every tree buffer whose net
+reaches a pin over 60 ps on the placement estimates at the slow corner becomes a BUFx16f, and every
+clock gate whose gated net does becomes the ICGx8DC of its own Vt. The gates matter at the grade's
+top because the collector's capture gates stand apart from their registers. Before the gates were
+upsized, the root buffer behind tile 3's capture gate read 76.8 ps at the slow corner (run
+haro_rast-12). In run haro_rast-13 the upsizing took five drivers, and the final tree holds 33
+BUFx16f and seven ICGx8DC. Once the tree stands, its buffers are held in place, so that later
+repairs cannot stretch its trunks. ``apb_clk`` reaches only the APB block, south of the list
+buffers, and the APB side of its synchronizers.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
-   * - figure, release run
+   * - figure, release run of release 2.0
      - tile
      - top
    * - clock skew at the registers, sign-off
-     - 9.9 ps
-     - 45.1 ps
-   * - skew of the port registers, worst corner (at most 5% of the period), sign-off
-     - 3.5 ps
-     - 9.0 ps
+     - 13.0 ps
+     - 54.4 ps
+   * - skew of the port registers, worst corner (at most 5% of the period, 41.65 ps), sign-off
+     - 3.9 ps
+     - 18.8 ps
    * - worst register clock-pin slew, typical corner (at most 60 ps), sign-off
-     - 25.0 ps
-     - 41.7 ps
+     - 26.0 ps
+     - 36.4 ps
    * - worst slew at any pin of the tree, slow corner (at most 75 ps), own check
-     - 34.6 ps
-     - 65.4 ps
+     - 44.9 ps
+     - 73.0 ps
+   * - mean insertion delay at the registers, slow corner, sign-off
+     - 138 ps
+     - 340 ps
 
-The tile's registers see a mean insertion delay of 153 ps at the slow corner. The top's, at every
-corner and for both clocks, is in the integration notes (section Clocks and port budgets). The top
-clocks its channel stage up to 38 ps after the mean arrival at the slow corner in the release run
-(63 ps in run haro_rast-5), to meet the tiles' registers, so no
-scan chain ends on a channel-stage register: the last flop of a chain drives an output port and is
-held to the port skew. On the landed layout of run haro_rast-5 one chain did, and the port skew
-came to 48.5 ps (run haro_rast-6). Sign-off allows 5% of the period, which was 50 ps at 1.0 GHz and
-is 41.7 ps at 0.833 ns, so such a chain would now fail by 7 ps.
+Release 1.1 read 9.9 and 45.1 ps of skew, 3.5 and 9.0 ps at the port registers and 34.6 and 65.4 ps
+on the trees, at 1.0 GHz. The top's insertion delay at every corner, and for both clocks, is in the
+integration notes (section Clocks and port budgets). In the grade's final top the tiles' clock pins
+are reached after 198 to 223 ps at the slow corner (run haro_rast-13), and the tile adds its own
+138 ps.
+
+The top clocks its channel stage late to meet the tiles' registers, up to 38.8 ps after the mean
+arrival at the top's registers at the slow corner (sign-off, the release run of release 2.0). The
+last flop of a scan chain drives an output port and is held to the port skew, which sign-off allows
+up to 5% of the period, 41.65 ps at 0.833 ns. No chain therefore ends on a channel-stage register,
+nor on one of the collector's capture registers, which stand behind their own gates. Run
+haro_rast-11 ended four chain shares on capture registers, and its port skew came to 72.0 ps.
 
 Timing budgets
 --------------
@@ -633,84 +686,79 @@ for its logic, against about 850 ps at 1.0 GHz. The budgets below share out the 
 path crosses a level's edge. Every port budget counts from the mean clock arrival at the level's own
 registers (the integration notes, section Clocks and port budgets).
 
-The measured figures in this section were taken at the slow corner from the final netlists of
-release 1.1's release run, with its sign-off parasitics, under the grade's constraints of commit
-b8652dd. They show where release 1.1's layouts stand at 0.833 ns before the grade changes them. The
-tile's own figures come from the tile alone under its own constraints. The split of the paths
-between the levels comes from flat timing of the top with all eight tiles, as ``make flat-func-SS``
-reads them, and the top's port and SRAM figures from the top alone with the tiles' timing views, as
-sign-off reads it. These sessions are not part of make.
+The measured figures in this section were taken at the slow corner on the grade's final layouts with
+sign-off's parasitics. The tile's own figures come from the tile alone under its own constraints, and
+the top's from the top alone with the tiles' timing views, both as sign-off read them in the release
+run of release 2.0. The worst paths across both levels come from the project's flat timing check of
+the top with all eight tiles.
 
 Tile ports
 ~~~~~~~~~~
 
 The tile's constraints give every port 458 ps outside the tile, 55% of the period, which is the share
 that 550 ps had at 1.0 GHz. That leaves the tile 375 ps for its own part of each port path, the 30 ps
-uncertainty and the capturing register's setup time included. The table gives the tile's part under
-its own constraints, and for each tile in the array the split of the worst path through the group:
-the top's part runs from the mean clock arrival at that tile's registers to its port buffer, or from
-the port buffer's output to the top's register, and the two parts add to the period less the slack.
-The ranges run over the eight tiles.
+uncertainty and the capturing register's setup time included. The table gives the tile's part of
+each group's worst path under its own constraints (375 ps less its slack), and the worst slack of the
+group's whole paths as the top's sign-off reads them at the tiles' pins, against the tiles' timing
+views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 34 16 16 18 16
 
    * - ports
-     - tile alone (ps)
-     - tile's part, flat (ps)
-     - top's part, flat (ps)
-     - worst flat slack (ps)
+     - tile's part alone (ps)
+     - tile alone, slack (ps)
+     - top with the tiles' views, slack (ps)
      - tile at worst
    * - ``rec_*``, ``pix_*``, in
-     - 200
-     - 195 to 208
-     - 530 to 684
-     - -51.4
-     - 6
+     - 196
+     - +178.7
+     - +18.1
+     - 7
    * - ``rst_n``, in
-     - 198
-     - 200 to 217
-     - 174 to 375
-     - +254.4
+     - 172
+     - +203.2
+     - +340.9
      - 5
    * - ``res_ready``, in
-     - 423
-     - 431 to 447
-     - 177 to 408
-     - -10.4
+     - 342
+     - +33.5
+     - +38.1
      - 1
    * - ``grp_*``, out
-     - 218
-     - 178 to 205
-     - 83 to 213
-     - +416.0
+     - 199
+     - +175.9
+     - +380.3
      - 6
    * - ``res_valid``, ``res_bank``, ``res_slot``, ``res_data``, out
-     - 300
-     - 177 to 285
-     - 340 to 740
-     - -108.4
-     - 1
+     - 267
+     - +107.8
+     - +47.5
+     - 3
 
 The 458 ps budget suits the reset and the group status, whose paths are short on both sides. It
 does not describe the data buses. The tile's broadcast input stage uses about 200 ps of its 375 ps and
-its result output stage about 300 ps, while the top's part of the broadcast, from the feeder and the
-channel stage, takes up to 684 ps and its result returns to the collector up to 740 ps. At 1.0 GHz
-too the top took more than its 550 ps on these paths, and they closed because the tile used less than
-its part. The top's sign-off times these paths against the tile's timing view, not against the
-budget, so the top must bring its part of the broadcast within about 833 - 208 = 625 ps and of the
-result returns within about 833 - 285 = 548 ps. The repeaters on both buses are almost all RVT on
-release 1.1's layout, and the grade allows another broadcast register stage where LVT or SLVT
-repeaters are not enough.
+its result output stage about 270 ps, and the top takes the rest of the cycle for its wires. The top's
+sign-off times these paths against the tile's timing view, not against the budget. The broadcast
+from the channel stage into tile 7 (``rec_data[55]``) is the top's worst path at +18.1 ps. The result
+returns end at the collector's capture registers, which give them a cycle of their own, and keep
++47.5 ps, from tile 3's ``res_valid`` to its capture gate's enable. The grade added no broadcast
+register stage.
 
 ``res_ready`` goes the other way. The tile's path from the pin through the result queue's selection
-to its bank register needs 423 ps alone and up to 447 ps in the array, against the 375 ps that the
-budget leaves, so the tile must shorten it by about 50 to 70 ps. The top's part, from the collector's
-grant register, needs at most 408 ps.
+to its bank register needed 423 ps alone on release 1.1's tile at 0.833 ns, over the 375 ps that the
+budget leaves. The grade's tile needs 342 ps, and the top meets the whole path with +38.1 ps from the
+collector's grant register to tile 1. Release 1.1's tile needed 200, 198, 218 and 300 ps for the
+other four groups at 0.833 ns.
 
-The tile's part of the broadcast paths includes its hold buffers, 59 ps on tile 6's worst path,
-because the budget's minimum delay outside is 0.
+The split of each path between the levels in the array, which flat timing gave for release 1.1's
+layouts, was not measured on the grade's layouts, because the flat check reports only the worst paths
+of each clock. Flat timing reads its worst setup path at +3.6 ps, from the top's reset pipeline to
+``splat_in_ready``, and the worst inside a tile at +5.0 ps, tile 0's path from
+``u_intersect.partial_low_v[8]`` to ``u_intersect.scaled_v[33]``. The tile's part of the broadcast
+paths includes the hold buffers that its flow puts behind the input pins, because the budget's
+minimum delay outside is 0.
 
 Top ports
 ~~~~~~~~~
@@ -718,75 +766,90 @@ Top ports
 The delays outside the macro are the neighbours' clock-to-output and wires, which do not scale with
 its clock, so the top keeps the specification's 450 ps outside the west ports and 400 ps outside the
 east ones. The west port registers keep 833 - 450 - 30 = 353 ps and the east ones 833 - 400 - 30 =
-403 ps, setup included, where they had 520 and 570 ps at 1.0 GHz. On release 1.1's top, both
-inputs need more.
+403 ps, setup included, where they had 520 and 570 ps at 1.0 GHz. Release 1.1's top, timed at
+0.833 ns, missed both inputs. The grade's top meets all four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - worst path
      - budget inside (ps)
-     - release 1.1 (ps)
-     - slack (ps)
+     - release 2.0, used (ps)
+     - release 2.0, slack (ps)
+     - release 1.1 at 0.833 ns, slack (ps)
    * - ``splat_in_valid`` to ``u_splat_in.ready_q``
      - 353
-     - 438
+     - 289
+     - +64.0
      - -85.1
    * - ``u_core_reset_pipe`` to ``splat_in_ready``
      - 353
-     - 294
+     - 302
+     - +50.6
      - +59.5
    * - ``result_ready`` to ``u_res_out.queued_q``
      - 403
-     - 448
+     - 327
+     - +75.8
      - -45.2
    * - ``u_core_reset_pipe`` to ``result_valid``
      - 403
-     - 344
+     - 307
+     - +96.1
      - +59.4
+
+The release 2.0 figures are sign-off's at the slow corner. ``result_ready`` also reaches the output
+stage's clock gate, ``u_res_out.u_out_gate``, whose enable keeps +74.3 ps.
 
 SRAM reads and writes
 ~~~~~~~~~~~~~~~~~~~~~
 
 An SRAM read takes 218 ps from the clock to the read data in the macro's typical view, and 240 ps
 with the 10% derate that the constraints give a view without corners. After the 30 ps uncertainty and
-about 25 ps of setup, about 538 ps of the period remain for the read data's wires and logic. On
-release 1.1's top, the slowest read (result buffer 0 to ``u_res_out.out_data_q``) keeps +140.6 ps at
-0.833 ns, and the slowest path into an SRAM's pins +124.6 ps.
+about 25 ps of setup, about 538 ps of the period remain for the read data's wires and logic. On the
+grade's top, the worst endpoint that an SRAM read decides (result buffer 0 to
+``u_res_out.head_data_q[41]``) keeps +104.5 ps, and the slowest path into an SRAM's pins (to list
+buffer 1's address) +153.0 ps. Both are estimates, because the SRAMs have a typical view only.
 
 Crossings and resets
 ~~~~~~~~~~~~~~~~~~~~
 
 Every crossing between ``core_clk`` and ``apb_clk``, and both resets from their pins, is bounded by a
 maximum delay of one ``core_clk`` period (the specification, section Crossings), now 833 ps. The bound
-is loose for these paths. On release 1.1's layouts the slowest crossing, from ``u_res_out.gray_q[10]``
-to its synchronizer in the APB block, arrives after 413 ps and keeps +380 ps, and the resets reach
-their first synchronizer stage after 30 ps.
+is loose for these paths. On the grade's top the slowest crossing, from ``u_res_out.gray_q[11]`` to its
+synchronizer in the APB block, arrives after 461 ps and keeps +330 ps, and the reset pins reach their
+first synchronizer stage with +771 ps (``apb_rst_n``) and +775 ps (``core_rst_n``) to spare.
 
 Margins for later changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every hold check in the design compares two rising edges of one clock, so hold does not depend on the
-period. At the fast corner the release run kept a hold margin of 8.4 ps in the tile, 14.3 ps at the
-top and 8.4 ps in flat timing, and the flows repair hold to 6 ps in the tile and 10 ps at the top, as
-at 1.0 GHz. An SLVT scan flop reaches its output about 15 ps sooner than an RVT one at the fast corner
-(SDFHx1, 40 ps clock edge, 1.4 fF: 31.2 and 46.0 ps), which is more than the tile's hold margin, so
-each register that the grade moves to SLVT has its hold paths repaired again.
+period. At the fast corner, sign-off keeps a hold margin of 5.7 ps in the tile (``scan_in[1]`` into
+``u_transmit``) and 9.2 ps at the top (``splat_in_data[145]`` into ``u_splat_in``). Flat timing reads
+that same top path at +1.2 ps, its worst hold. The flows repair hold to 6 ps in the tile and 10 ps
+at the top, as at 1.0 GHz, and sign-off reads the tile's worst hold 0.3 ps under the routing stage's
+figure. An SLVT scan flop reaches its output about 15 ps sooner than an RVT one at the fast corner
+(SDFHx1, 40 ps clock edge, 1.4 fF: 31.2 and 46.0 ps), which is more than either level's hold margin,
+so each register that a later change moves to SLVT has its hold paths repaired again.
 
-The Vt recovery stages stop at setup floors of 25 ps in the tile and 45 ps at the top. The tile's
-floor covers the 8 ps by which flat timing reads the tile's paths below the tile alone, and the top's
-the 10 ps by which sign-off read the collector's select paths below the layout's own timing. These
-are differences between timers and views, not shares of the period, so the floors stay in
-picoseconds. They are 3.0% and 5.4% of the 0.833 ns period.
+The Vt recovery stages stop at setup floors of 25 ps in the tile and 45 ps at the top, on the routing
+stage's own timing, or at what a path had where that was less. The tile's floor was set for the 8 ps
+by which flat timing read the tile's paths below the tile alone at 1.0 GHz. On the grade's layouts
+the difference is larger. The tile alone keeps +30.0 ps on ``u_intersect.partial_low_v[8]`` to
+``u_intersect.scaled_v[33]``, and flat timing reads the same path at +13.4 ps in tiles 3, 5 and 7 and
+at +5.0 ps in tile 0. The top's floor leaves room for the difference between the routing stage's
+timing and sign-off's, which read the grade's final top at +30.0 and +18.1 ps. These are differences
+between timers and views, not shares of the period, so the floors stay in picoseconds. They are 3.0%
+and 5.4% of the 0.833 ns period.
 
 Scan chains
 -----------
 
-Every flop is swapped for its scan twin right after synthesis, before the outline is sized, and the
-chains are stitched by location after a first global placement. The tile cuts its flops into four
+Every flop is swapped for its scan twin right after synthesis, before the floorplan is laid out, and
+the chains are stitched by location after a first global placement. The tile cuts its flops into four
 horizontal stripes of equal count, and the chain whose input pin lies lowest takes the lowest
-stripe. Each stripe is ordered as a snake of columns from west to east. Run rast_tile-5 stitched 4
+stripe. Each stripe is ordered as a snake of columns from west to east. Run rast_tile-8 stitched 4
 chains of 934 flops.
 
 At the top, chains 2t and 2t + 1 pass through tile t's chains 0 and 1 and its chains 2 and 3, and
@@ -794,21 +857,28 @@ chain 16 holds the APB domain alone, so no chain crosses between clocks. The top
 flops are cut into 16 shares by their position from west to east, and the chains are ranked by the
 position of the tile pin that they leave, so the chain that leaves the westmost tile takes the
 westmost share. Each share runs as a snake from the tile's chain output to the chain's output pin, so
-the tile's chain inputs keep the nets that the RTL gives them (run haro_rast-5). With two tile chains
-in each top chain, the specification's limit of 2,500 flops (section Test) leaves at most 632 flops for
-a share. ``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain.
+the tile's chain inputs keep the nets that the RTL gives them. A synchronizer's first stage, a
+channel-stage register or a capture register never ends a share (section Clocks). With two tile
+chains in each top chain, the specification's limit of 2,500 flops (section Test) leaves at most 632
+flops for a share. On the grade's top the shares hold 163 or 164 flops, so twelve chains hold 2,031
+flops and four hold 2,032, and the APB chain 79 (run haro_rast-13). ``make scan-check
+BLOCK=haro_rast`` prints the length and polarity of every chain, and the scan shift through every
+chain of both final netlists passed.
 
 What has been run
 -----------------
 
-The tile was taken to GDS and through the sign-off command in runs rast_tile-1 to rast_tile-3, its grid
-was changed for the drop in run rast_tile-4, and its Vt recovery was added in run rast_tile-5. The top
-was placed, given its clock tree, routed and recovered in runs haro_rast-1 to haro_rast-4, and both
-levels passed the sign-off command in run haro_rast-5. Both levels were rebuilt with the electrical
-limits in runs rast_tile-6 and haro_rast-6, and passed at the release bars in the release run of
-release 1.0, which also gives flat timing across the top and the tiles. You can find each run's record
-under its name in ``runs/``.
+The grade's tile was laid out and signed off in runs rast_tile-7 and rast_tile-8, and its top in
+runs haro_rast-7 to haro_rast-13, of which the first four stopped at routing (records
+``runs/rast_tile-7-grade-placement.rst`` and ``runs/haro_rast-7-grade-closure.rst``). Sign-off passed
+on the layouts of runs rast_tile-8 and haro_rast-13 in their ``--record`` runs, and the project's own
+checks passed on them: the Vt mix, the scan shift, flat timing in both modes at the slow and fast
+corners, the clock-tree slew at every corner and mode, the floorplan and channel checks and the pin
+check. The Vt recovery of both levels is recorded in ``runs/recovery-2.0.rst``. The release run of
+release 2.0 rebuilds these layouts byte for byte. Releases 1.0 and 1.1 came from runs rast_tile-1 to
+rast_tile-6 and haro_rast-1 to haro_rast-6, whose records stay in ``runs/``.
 
-Nothing on this page has yet been measured on the grade's own layouts. The timing budgets at
-0.833 ns were measured on release 1.1's layouts, and the drops at 1.2 GHz are scaled from the release
-run.
+Not measured on the grade's layouts: the split of each tile port path between the levels in the
+array, the edges at the D pins of the tile's worst endpoints beyond the five that sign-off reports,
+and a drop analysis with the tiles' grids inside the top's. The picture of the top is that of run
+haro_rast-12, not of the final layout.
