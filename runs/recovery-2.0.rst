@@ -21,8 +21,9 @@ was (18.1 ps), since the paths under the top's floor kept their cells. Hold at F
 moved the worst hold path. The total power at TT fell by 0.28 mW in the tile and by 0.05 mW at the
 top.
 
-The top's setup margin is thinner than release 1.1's (+37.8 ps at 1.0 GHz), and its worst path at
-SS runs through the collector's multiplexer after the capture stage.
+The top's setup margin is thinner than release 1.1's (+37.8 ps at 1.0 GHz). Its worst path at SS
+runs from the channel stage into tile 7's ``rec_data[55]`` (+18.1 ps), and the collector's capture
+gate enable follows at +22.0 ps.
 
 
 .. list-table:: Tile, sign-off figures before and after Vt recovery

@@ -55,7 +55,7 @@ The SRAMs have a typical timing and power view only, so their paths carry a 10% 
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
 its one figure covers the tiles' paths and the top's together. Its margins are thin: setup +3.6 ps
 on `splat_in_ready` from the top's reset pipeline and +5.0 ps inside tile 0's u and v, and hold
-+1.2 ps inside a tile at FF, which reads hold about 4.5 ps worse in the top than alone. The top's
++1.2 ps at FF from the `splat_in_data[145]` port into the splat input's register. The top's
 power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that
 the drop analysis needs; `runs/power-breakdown.rst` counts it once.
 
