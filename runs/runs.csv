@@ -25,3 +25,4 @@ haro_rast-10,top,detailed route,42.6,0,13.3,0,8,,b1b7454,sizing then buffering a
 haro_rast-11,top,signoff,30.7,0,15.8,0,0,2495.6,c06c8c9,pins at release 1.1's places; fails port skew (72 ps against 41.65) on capture registers ending scan shares
 haro_rast-12,top,signoff,29.6,0,11.2,0,0,2608.9,d2d034f,no scan share ends on a capture register; SIGNOFF PASS in the --record run; own clock-tree slew 76.8 ps against 75
 haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized; SIGNOFF PASS in the --record run; clock-tree slew 73.0 ps; flat +3.6 / +1.2 ps
+release-2.0,both,make signoff,3.6,0,1.2,0,0,,aceb82e,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; hand-off check within 1.77 ps; flat figures

@@ -102,8 +102,10 @@ own cells at TT.
   `--seed` draws, and the tile's on 36 of 66. Markers of the rules that stock blocks break too are
   not judged. The router counts apart eight M4 spacing faults, one at `rec_data[55]` of each tile,
   between the top's wire on the pin and the abstract's obstruction over the pin's column. Sign-off's
-  routing and LVS checks passed them; of its DRC draw, only one window held one of these places
-  (tile 6), with no judged marker there, and the other seven were not judged (`make drc-places`).
+  routing and LVS checks passed them. Of its DRC draws, the release draw and a second one with
+  `--seed 2` on the same layout, only the window at tile 6 held one of these places, with no judged
+  marker there (six markers of a stock rule lie within 1 um); the other seven places were judged by
+  no DRC window (`make drc-places`).
 - The SRAMs have no layout in the kit. They are black boxes to DRC and LVS, taken as their LEF
   pins, and the tiles are traced to their pins in the top's LVS and checked inside by the tile's
   own run.
