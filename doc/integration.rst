@@ -77,8 +77,9 @@ workload run on 16 bins of 64 records and by the short-list rate run on 16 bins 
 The release 2.0 figures come from the ``--record`` sign-off runs of the grade, ``rast_tile_1200`` on
 the tile of the second run in ``runs/rast_tile-7-grade-placement.rst`` and ``haro_rast_1200`` on the
 top of ``runs/haro_rast-7-grade-closure.rst`` rebuilt at commit f87951f, both SIGNOFF PASS (figures
-recorded at commits 3220bc2 and aceb82e). A ``make signoff`` from a clean checkout gives the
-release's own figures later. The release 1.1 figures come from its release run (commit e879525),
+recorded at commits 3220bc2 and aceb82e). The release run of release 2.0, a ``make signoff`` from
+a clean checkout of commit aceb82e, rebuilt the same layouts and gave the same figures
+(``runs/release-2.0.rst``). The release 1.1 figures come from its release run (commit e879525),
 and the clock insertion from release 1.0's, whose clock tree release 1.1 keeps. Its power is that
 run's 113.8 mW less the 15.0 mW that the sign-off command adds for the SRAMs at 1.0 GHz (section
 Power).
@@ -193,9 +194,10 @@ shows it failing on four damaged copies of the hand-off (``tests/cases/handoff_*
 removed, the tile's slow Liberty cut short, the project's own constraints in place of the resolved
 ones, and an input budget widened by 50 ps.
 
-``make check-handoff`` has not yet been run on the grade's layouts. The table gives the sign-off
-figures that it compares with, from the ``--record`` runs named in section Release 2.0. Every figure
-is in ps.
+In the release run of release 2.0 (commit aceb82e, ``runs/release-2.0.rst``) ``make
+check-handoff`` passed, with every setup and hold WNS within 1.77 ps of sign-off's. The table gives
+the sign-off figures that it compares with, which the release run and the ``--record`` runs gave
+alike. Every figure is in ps.
 
 .. list-table::
    :header-rows: 1
@@ -545,24 +547,19 @@ release 1.0's layout with a functional ECO beside the APB pins, and its tile is 
 What has been run
 -----------------
 
-The release 2.0 figures in these notes come from the ``--record`` sign-off runs of the grade, not yet
-from a release run. ``signoff run signoff/rast_tile_1200.toml --record`` on the tile (figures at
-commit 3220bc2) and ``signoff run signoff/haro_rast_1200.toml --record`` on the top rebuilt at
-commit f87951f (figures at commit aceb82e) both gave SIGNOFF PASS. An earlier ``--record`` run of the
-top, before a clock gate was upsized, also passed (figures at commit 99b9fde). The runs before them
-are recorded under their names in ``runs/``.
+The release 2.0 figures in these notes come from the release run of commit aceb82e
+(``runs/release-2.0.rst``): ``make signoff`` from a clean checkout with an empty build folder gave
+SIGNOFF PASS at the release bars at ``rast_tile_1200`` and ``haro_rast_1200`` and passed every check
+of the project's own, and ``make handoff`` and ``make check-handoff`` followed and passed. The final
+layouts of that run equal, by the sha256 of their DEF, those of the ``--record`` runs of
+``runs/signoff.csv`` (figures at commits 3220bc2 and aceb82e). The runs before them are recorded
+under their names in ``runs/``.
 
-The project's own checks (``make -k signoff-own``) ran on that earlier top and on the same tile. The
-top's clock-tree slew check failed there at SS in both modes, with 76.8 ps at the root buffer behind
-one of the collector's capture gates against 75 ps, and commit f87951f upsized that gate. Every
-other check passed. On the rebuilt top the top's checks ran again and all passed: the Vt mix, the
-scan shift through all 17 chains, the channel check, flat timing of both levels in both modes at SS
-and FF, the slew at every clock-tree pin (worst 73.0 ps at SS), and ``make check-pins``. Flat timing
-gave +3.6 ps of setup at SS and +1.2 ps of hold at FF in the functional mode. The tile's checks (Vt
-mix, scan shift through its 4 chains, floorplan check, clock-tree slew at every corner, worst
-44.9 ps) passed in the first round on the same tile, and the four-state run and the short-list rate,
-which run on the RTL, passed there too. The top's SRAM figures rest on a typical-only model and are
+The project's own checks gave the following on the release layouts: the Vt mix, the scan shift
+through all 4 chains of the tile and all 17 of the top, the floorplan and channel checks, the
+four-state run, the short-list rate (928 per mille), ``make check-pins``, flat timing of both levels
+in both modes at SS and FF (+3.6 ps of setup at SS and +1.2 ps of hold at FF in the functional
+mode), and the slew at every clock-tree pin (worst 44.9 ps in the tile and 73.0 ps at the top, at SS,
+against 75 ps). An earlier top, before a clock gate was upsized, failed the clock-tree slew check
+with 76.8 ps (run haro_rast-7). The top's SRAM figures rest on a typical-only model and are
 estimates.
-
-Not yet run on the grade: ``make signoff`` from a clean checkout, ``make handoff`` and ``make
-check-handoff``. Until they have run, no hand-off folder of release 2.0 has been written or checked.
