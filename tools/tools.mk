@@ -26,3 +26,6 @@ tool-check:
 		command -v $$tool >/dev/null 2>&1 || { echo "tool-check: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "tool-check: gatesyn, laypnr, poppy and eqcheck found"
+
+# Timer settings of the project's own timing checks
+TIMER_SETTINGS := tools/timer.tcl
