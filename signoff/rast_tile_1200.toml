@@ -25,23 +25,135 @@ name = "shift"
 sdc = ["constraints/rast_tile/shift.sdc"]
 
 # Port budgets of the tile
-# Inputs arrive 458 ps after the clock and outputs may use 375 ps, so both are 458 ps of outside delay.
+# Each group's delays outside the tile are those of the constraints, derived from the array in the
+# floorplan document (section Timing budgets). The entry for every port holds the largest minimum
+# and the smallest maximum of the groups, and each group's entry tightens it to its own.
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.458]
-output_ns = [0.0, 0.458]
+input_ns = [0.03, 0.345]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+input_ns = [0.02, 0.66]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.01, 0.61]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.02, 0.345]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["func"]
+input_ns = [0.03, 0.485]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.015, 0.585]
+
+[[timing.port]]
+name = "grp_*"
+modes = ["func"]
+output_ns = [-0.025, 0.25]
+
+[[timing.port]]
+name = "res_valid"
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "res_bank"
+modes = ["func"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "res_slot"
+modes = ["func"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "res_data*"
+modes = ["func"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.015, 0.435]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.458]
-output_ns = [0.0, 0.458]
+input_ns = [0.03, 0.345]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.02, 0.66]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.01, 0.61]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.02, 0.345]
+
+[[timing.port]]
+name = "res_ready"
+modes = ["shift"]
+input_ns = [0.03, 0.485]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.015, 0.585]
+
+[[timing.port]]
+name = "grp_*"
+modes = ["shift"]
+output_ns = [-0.025, 0.25]
+
+[[timing.port]]
+name = "res_valid"
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "res_bank"
+modes = ["shift"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "res_slot"
+modes = ["shift"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "res_data*"
+modes = ["shift"]
+output_ns = [-0.035, 0.53]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.015, 0.435]
 # The tile at its own ports: inactive groups, group status timing and short resets
 [[extra_bench]]
 top = "rast_tile_tb"
