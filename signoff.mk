@@ -75,18 +75,67 @@ floorplan-haro_rast:
 	$(MAKE) BLOCK=haro_rast check-channels
 
 # Flat timing of the final netlists with sign-off's parasitics
-# Each level's sign-off folder may be given apart, for a run kept under another name.
+# Each level's sign-off folder may be given apart, for a run kept under another name. The top's
+# constraints are first resolved on the top alone with the tiles' views, as its sign-off reads
+# them, so that its port budgets count from its own registers and not from the tiles'.
 FLAT_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
 FLAT_TILE_SIGNOFF ?= $(call signoff_dir,rast_tile)
 FLAT_TOP_BUILD ?= build/haro_rast
+FLAT_TILE_BUILD ?= build/rast_tile
+FLAT_TILE_BUDGETS ?= constraints/rast_tile/interface.sdc
 FLAT_OUT ?= build/flat
+
+# Resolve the top's constraints: $(call flat_reference,MODE,CORNER,OUTPUT)
+flat_reference = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef \
+	FLAT_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst F,f,$(2))).lib \
+	FLAT_TOP_SDC=$(3) $(call layout,scripts/flat_reference.tcl)
+
+# Time both levels flat: $(call flat_timing,MODE,CORNER,TOP_SDC,BUDGETS,REPORT_DIR)
+flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TILE_NETLIST=$(FLAT_TILE_BUILD)/final.v \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(2).spef \
+	FLAT_TOP_SDC=$(3) FLAT_TILE_BUDGETS=$(4) FLAT_TIMER_SETTINGS=$(TIMER_SETTINGS) \
+	FLAT_REPORT_DIR=$(5) $(call layout,scripts/flat_timing.tcl)
+
+flat_mode = $(word 1,$(subst -, ,$*))
+flat_corner = $(word 2,$(subst -, ,$*))
+
 flat-%:
 	@mkdir -p $(FLAT_OUT)
-	FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
-		FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TILE_NETLIST=build/rast_tile/final.v \
-		FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
-		FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
-		FLAT_REPORT_DIR=$(FLAT_OUT) $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(FLAT_OUT)/$*.log
+	$(call flat_reference,$(flat_mode),$(flat_corner),$(FLAT_OUT)/haro_rast_$(flat_mode)_$(flat_corner).sdc) \
+		2>&1 | tee $(FLAT_OUT)/$*.log
+	$(call flat_timing,$(flat_mode),$(flat_corner),$(FLAT_OUT)/haro_rast_$(flat_mode)_$(flat_corner).sdc,$(FLAT_TILE_BUDGETS),$(FLAT_OUT)) \
+		2>&1 | tee -a $(FLAT_OUT)/$*.log
+
+# The flat check must fail on the top's own constraints read flat, which count the top's port
+# budgets from a tile's register, on a reference pin moved off the top's mean, on a tile budget that
+# its broadcast paths exceed, and on a budget line that it cannot read
+# Each case runs in the functional mode at SS and must end on its own reason.
+FLAT_CASES := $(FLAT_OUT)/cases
+.PHONY: test-flat-timing
+test-flat-timing:
+	@mkdir -p $(FLAT_CASES)
+	$(call flat_reference,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc) > $(FLAT_CASES)/reference.log 2>&1
+	sed -f tests/cases/flat_late_reference.sed $(FLAT_CASES)/haro_rast_func_SS.sdc > $(FLAT_CASES)/late_reference.sdc
+	sed -f tests/cases/flat_tight_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/tight_budget.sdc
+	sed -f tests/cases/flat_unparsed_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/unparsed_budget.sdc
+	@for case in tile_reference late_reference tight_budget unparsed_budget; do \
+		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); \
+		case $$case in \
+		tile_reference) sdc=constraints/haro_rast/func.sdc; reason="count from tile.*not of the top";; \
+		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
+		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="part is over its budget in";; \
+		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
+		esac; \
+		log=$(FLAT_CASES)/$$case.log; \
+		echo "Case flat_$$case: running"; \
+		if $(call flat_timing,func,SS,$$sdc,$$budgets,$(FLAT_CASES)/$$case) > $$log 2>&1; then \
+			echo "Case flat_$$case: the check passed, see $$log"; exit 1; fi; \
+		grep -q "^flat_timing: FAIL .*$$reason" $$log || { echo "Case flat_$$case: failed for another reason, see $$log"; exit 1; }; \
+		grep "^flat_timing: FAIL" $$log | tail -1; \
+		echo "Case flat_$$case: failed as expected"; \
+	done
 
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
 # The parasitics folders follow the flat timing's sign-off folders unless given apart.

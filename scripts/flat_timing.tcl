@@ -1,28 +1,89 @@
 # Flat timing across the hierarchy
 
+# Stop with a reason
+proc fail {reason} {
+    puts "flat_timing: FAIL $reason"
+    exit 1
+}
+
 # Read the settings
-# FLAT_MODE is func or shift, FLAT_CORNER is SS or FF; netlists and parasitics come from the
-# final layouts and sign-off's extraction of each level.
+# FLAT_MODE is func or shift and FLAT_CORNER is SS or FF. Netlists and parasitics come from the
+# final layouts and sign-off's extraction of each level. FLAT_TOP_SDC holds the top's
+# constraints as its sign-off reads them (scripts/flat_reference.tcl), FLAT_TILE_BUDGETS the
+# tile's port budgets, and FLAT_TIMER_SETTINGS the timer's settings.
+foreach name {MODE CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TOP_SDC TILE_BUDGETS TIMER_SETTINGS REPORT_DIR} {
+    if {![info exists ::env(FLAT_$name)] || $::env(FLAT_$name) eq ""} {
+        fail "FLAT_$name is not set"
+    }
+}
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set tile_spef $::env(FLAT_TILE_SPEF)
+set top_sdc $::env(FLAT_TOP_SDC)
+set tile_budgets $::env(FLAT_TILE_BUDGETS)
 set report_dir $::env(FLAT_REPORT_DIR)
+set run "$mode $corner"
 file mkdir $report_dir
 source [file join flow lib kit.tcl]
 
 # Stop on a missing input
-foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef] {
-    if {![file exists $input]} {
-        puts "flat_timing: FAIL missing input $input"
-        exit 1
+foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $top_sdc $tile_budgets $::env(FLAT_TIMER_SETTINGS)] {
+    if {![file isfile $input]} {
+        fail "missing input $input"
     }
 }
 
+# Refuse parasitics of another design or of an older netlist
+# Sign-off extracts after the layout is written, so an older SPEF belongs to an earlier netlist
+# whose nets may share the names of the new one.
+foreach {spef design netlist} [list $top_spef haro_rast $top_netlist $tile_spef rast_tile $tile_netlist] {
+    set channel [open $spef]
+    set header [read $channel 2000]
+    close $channel
+    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design] || $spef_design ne $design} {
+        fail "$spef is not a SPEF of $design"
+    }
+    if {[file mtime $spef] < [file mtime $netlist]} {
+        fail "$spef is older than $netlist"
+    }
+}
+
+# Read the tile's port budgets
+# Each line gives one side of the delay outside the tile for a list of ports, counted from the
+# tile's mean clock arrival. A delay line of another form stops the check.
+set budgets {}
+set channel [open $tile_budgets]
+foreach line [split [read $channel] "\n"] {
+    if {![regexp {^\s*set_(input|output)_delay\M} $line]} continue
+    if {![regexp {^\s*set_(input|output)_delay \{\*\}\$outside -(max|min) ([-0-9.]+) \[get_ports \{?([^\]\}]+)\}?\]\s*$} $line -> direction side value patterns]} {
+        fail "unparsed budget in $tile_budgets: $line"
+    }
+    foreach pattern $patterns {
+        lappend budgets [list $direction $side $value $pattern]
+    }
+}
+close $channel
+if {![llength $budgets]} {
+    fail "$tile_budgets gives no port budget"
+}
+
+# Give the budget of a tile port on one side
+proc port_budget {port direction side} {
+    set bare [regsub {\[\d+\]$} $port {}]
+    foreach entry $::budgets {
+        lassign $entry entry_direction entry_side value pattern
+        if {$entry_direction eq $direction && $entry_side eq $side && ([string match $pattern $port] || [string match $pattern $bare])} {
+            return $value
+        }
+    }
+    fail "no $side $direction budget for tile port $port in $::tile_budgets"
+}
+
 # Read the cells and macros of the corner
-puts "flat_timing: $mode at $corner"
+puts "flat_timing: $run"
 foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
     read_liberty $lib
 }
@@ -37,22 +98,289 @@ link_design haro_rast
 read_spef $top_spef
 set tiles [get_cells -filter "ref_name == rast_tile" *]
 if {[llength $tiles] == 0} {
-    puts "flat_timing: FAIL no rast_tile instance in $top_netlist"
-    exit 1
+    fail "no rast_tile instance in $top_netlist"
 }
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_spef
 }
 puts "flat_timing: [llength $tiles] tiles annotated"
 
-# Read the top's constraints as after the clock tree
+# Stop where a net with a load has no parasitics
+# Unread inputs and unloaded outputs have no net in the SPEF and are left out.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+        fail "unannotated driver $name not found in the netlist"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated]} {
+    fail "[llength $unannotated] loaded nets without parasitics, first at [lindex $unannotated 0]"
+}
+set tile_names [lsort [lmap tile $tiles { string map {\\ ""} [get_full_name $tile] }]]
+
+# Time gates input by input, as sign-off does
+source $::env(FLAT_TIMER_SETTINGS)
+
+# Read the top's constraints as its sign-off reads them
+# Read here, the constraints would count the port budgets from the mean clock arrival over the
+# tiles' registers and the top's together, which the top's sign-off and the macro's views never
+# see. The file was written from the top with the tiles as macros, so its reference pins are the
+# top's own registers.
 set ::clock_tree_built 1
-read_sdc constraints/haro_rast/$mode.sdc
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
+
+# Write the constraints as the timer holds them, to read their reference pins
+set held [file join $report_dir constraints_${mode}_${corner}.sdc]
+write_sdc -digits 6 $held
+set channel [open $held]
+set constraints [read $channel]
+close $channel
+
+# Give a clock pin's arrival midway between early and late, or nothing where it has none
+proc mid_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e9} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Give the mean arrival of a clock at a set of register clock pins
+proc mean_arrival {pins} {
+    set times {}
+    foreach pin $pins {
+        set time [mid_arrival $pin]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Sort the register clock pins of each clock by level
+# Clock gates and the SRAMs are no registers of the tree, as in the constraints' mean.
+proc level_of {name} {
+    set name [string map {\\ ""} $name]
+    foreach tile $::tile_names {
+        if {[string first "$tile/" $name] == 0} {
+            return $tile
+        }
+    }
+    return top
+}
+set registers {}
+foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        dict lappend registers [list $clock_name [level_of [get_full_name $pin]]] $pin
+    }
+}
+
+# Check that each port budget of the top counts from the top's own registers
+# The reference pin must be a register of the top, and its arrival within 5 ps of the mean of
+# the top's registers, where the register nearest the mean normally lies within 1 ps.
+set references {}
+foreach {match clock pin} [regexp -all -inline -- {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
+    dict set references $clock $pin 1
+}
+if {![dict exists $references core_clk]} {
+    fail "$run: the constraints of $top_sdc give no port budget of core_clk with a reference pin"
+}
+set reference_lines {}
+dict for {clock pins} $references {
+    if {![dict exists $registers [list $clock top]]} {
+        fail "$run: $clock reaches no register of the top"
+    }
+    set top_mean [mean_arrival [dict get $registers [list $clock top]]]
+    foreach name [dict keys $pins] {
+        set level [level_of $name]
+        if {$level ne "top"} {
+            fail "$run: the port budgets of $clock count from $name, a register of $level, not of the top"
+        }
+        set pin [get_pins $name]
+        set arrival [mid_arrival $pin]
+        if {$arrival eq "" || abs($arrival - $top_mean) > 5.0} {
+            fail [format "%s: the port budgets of %s count from %s at %s ps, not within 5 ps of the top's mean %.1f ps" \
+                $run $clock $name [expr {$arrival eq "" ? "no" : [format %.1f $arrival]}] $top_mean]
+        }
+        set line [format "%s: budgets of %s count from %s at %.1f ps, mean of the top's registers %.1f ps" \
+            $run $clock $name $arrival $top_mean]
+        lappend reference_lines $line
+        puts "flat_timing: $line"
+    }
+}
 
 # Report the worst paths
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $report_dir setup_${mode}_${corner}.rpt]
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $report_dir hold_${mode}_${corner}.rpt]
+
+# Read the period and uncertainties of core_clk
+if {![regexp -- {create_clock -name core_clk -period ([0-9.]+)} $constraints -> period]
+    || ![regexp -- {set_clock_uncertainty -setup ([0-9.]+) core_clk} $constraints -> setup_uncertainty]
+    || ![regexp -- {set_clock_uncertainty -hold ([0-9.]+) core_clk} $constraints -> hold_uncertainty]} {
+    fail "$run: the constraints of $top_sdc give no period or uncertainty of core_clk"
+}
+
+# Take each tile's mean clock arrival as its budgets' reference
+set top_core_mean [mean_arrival [dict get $registers [list core_clk top]]]
+set tile_reference {}
+foreach tile $tile_names {
+    if {![dict exists $registers [list core_clk $tile]]} {
+        fail "$run: core_clk reaches no register of $tile"
+    }
+    dict set tile_reference $tile [mean_arrival [dict get $registers [list core_clk $tile]]]
+}
+
+# Port groups of the tile
+set groups {
+    broadcast input {rec_* pix_*}
+    reset input {rst_n}
+    result_ready input {res_ready}
+    group_status output {grp_*}
+    results output {res_valid res_bank res_slot res_data*}
+    scan input {scan_in*}
+    scan_out output {scan_out*}
+}
+
+# Split each port path of every tile between the levels
+# On an input the part outside runs from the top's launch to the tile's pin and the part inside
+# from the pin to the tile's capture; on an output the other way. Both count from the tile's mean
+# clock arrival, as the tile's budgets do. For setup, outside + inside + slack is the period less
+# the uncertainty; for hold, outside + inside - slack is the hold uncertainty.
+set rows {}
+set open_pins 0
+foreach tile $tile_names {
+    set reference [dict get $tile_reference $tile]
+    foreach {group direction patterns} $groups {
+        set pins {}
+        foreach pattern $patterns {
+            lappend pins {*}[get_pins -quiet [string map {[ \\[ ] \\]} $tile]/$pattern]
+        }
+        if {![llength $pins]} {
+            fail "$run: $tile has no pin of $group ($patterns)"
+        }
+        foreach pin $pins {
+            set port [string range [string map {\\ ""} [get_full_name $pin]] [string length $tile/] end]
+            foreach check {setup hold} {
+                set side [expr {$check eq "setup" ? "max" : "min"}]
+                set budget [port_budget $port $direction $side]
+                foreach edge {rise fall} {
+                    set arrival [get_property $pin arrival_${side}_$edge]
+                    set slack [get_property $pin slack_${side}_$edge]
+                    if {![string is double -strict $arrival] || ![string is double -strict $slack] || abs($slack) > 1e9 || abs($arrival) > 1e9} {
+                        incr open_pins
+                        continue
+                    }
+                    if {$check eq "setup"} {
+                        set required [expr {$arrival + $slack}]
+                        set far [expr {$period - $setup_uncertainty - ($required - $reference)}]
+                        set near [expr {$arrival - $reference}]
+                        set budget_inside [expr {$period - $setup_uncertainty - $budget}]
+                    } else {
+                        set required [expr {$arrival - $slack}]
+                        set far [expr {$reference - $required + $hold_uncertainty}]
+                        set near [expr {$arrival - $reference}]
+                        set budget_inside [expr {$hold_uncertainty - $budget}]
+                    }
+                    if {$direction eq "input"} {
+                        set outside $near
+                        set inside $far
+                    } else {
+                        set outside $far
+                        set inside $near
+                    }
+                    lappend rows [list $check $group $tile $port $edge $slack $outside $inside $budget $budget_inside]
+                }
+            }
+        }
+    }
+}
+
+# Write every pin's split for the budgets' derivation
+set table [open [file join $report_dir ports_${mode}_${corner}.tsv] w]
+puts $table [join {check group tile port edge slack outside inside budget budget_inside} "\t"]
+foreach row $rows {
+    puts $table [join [lmap value $row { expr {[string is double -strict $value] ? [format %.1f $value] : $value} }] "\t"]
+}
+close $table
+
+# Write the worst path of each group with its split, and judge the tile's part against its budget
+# For setup a part is over its budget when it is longer, for hold when it is shorter. The top's
+# part is shown against the same budget but not judged, because the top's sign-off times it
+# against the tile's timing views, and in the shift mode the tile's budgets are far inside the
+# period.
+set report [open [file join $report_dir ports_${mode}_${corner}.rpt] w]
+puts $report "Tile port paths, $mode mode at $corner, split at the tile's pins"
+puts $report "Times are in ps from each tile's mean clock arrival, and the budgets come from $tile_budgets."
+puts $report "Each group's worst path is followed by the pins whose part outside and inside comes nearest its budget."
+foreach line $reference_lines {
+    puts $report $line
+}
+puts $report [format "Mean clock arrival of each tile's registers, the reference of its budgets, against the top's %.1f ps (%d registers):" \
+    $top_core_mean [llength [dict get $registers [list core_clk top]]]]
+foreach tile $tile_names {
+    puts $report [format "  %-14s %.1f ps (%+.1f ps), %d registers" $tile [dict get $tile_reference $tile] \
+        [expr {[dict get $tile_reference $tile] - $top_core_mean}] [llength [dict get $registers [list core_clk $tile]]]]
+}
+puts $report ""
+set header [format "%-6s %-13s %-14s %-18s %8s %8s %8s %8s %8s" check group tile pin slack outside budget inside budget]
+puts $report $header
+set over {}
+foreach check {setup hold} {
+    foreach {group direction patterns} $groups {
+        set group_rows [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $rows $check] $group]
+        if {![llength $group_rows]} {
+            puts $report [format "%-6s %-13s no timed path" $check $group]
+            continue
+        }
+        set worst [lindex [lsort -real -index 5 $group_rows] 0]
+        lassign $worst - - tile port edge slack outside inside budget budget_inside
+        puts $report [format "%-6s %-13s %-14s %-18s %+8.1f %8.1f %8.0f %8.1f %8.0f" $check $group $tile $port $slack $outside $budget $inside $budget_inside]
+        foreach {part index budget_index} {outside 6 8 inside 7 9} {
+            set nearest ""
+            foreach row $group_rows {
+                set value [lindex $row $index]
+                set limit [lindex $row $budget_index]
+                set excess [expr {$check eq "setup" ? $value - $limit : $limit - $value}]
+                if {$nearest eq "" || $excess > [lindex $nearest 0]} {
+                    set nearest [list $excess $row]
+                }
+            }
+            lassign $nearest excess row
+            set value [lindex $row $index]
+            set limit [lindex $row $budget_index]
+            set verdict [expr {$excess > 0 ? "over" : "within"}]
+            puts $report [format "%-6s %-13s %-14s %-18s %8s   %.1f, %s %.0f by %.1f" "" "  $part" [lindex $row 2] [lindex $row 3] "" \
+                $value $verdict $limit [expr {abs($excess)}]]
+            if {$excess > 0 && $part eq "inside"} {
+                lappend over [format "%s %s: the tile's part in %s at %s takes %.1f ps against its budget %.0f ps" \
+                    $check $group [lindex $row 2] [lindex $row 3] $value $limit]
+            }
+        }
+    }
+}
+puts $report ""
+puts $report "Pin edges without a timed path (constants and untimed pins): $open_pins"
+close $report
+puts "flat_timing: tile ports split in [file join $report_dir ports_${mode}_${corner}.rpt]"
 
 # Judge the figures
 # The timer's commands give slack in the SDC's unit, ps; its internal calls would give seconds.
@@ -60,8 +388,13 @@ set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_wns $setup_tns $hold_wns]
-if {$setup_wns < 0 || $hold_wns < 0} {
-    puts "flat_timing: FAIL $mode $corner"
-    exit 1
+foreach line $over {
+    puts "flat_timing: over budget: $line"
 }
-puts "flat_timing: PASS $mode $corner"
+if {$setup_wns < 0 || $hold_wns < 0} {
+    fail "$run: negative slack"
+}
+if {[llength $over]} {
+    fail "$run: the tile's part is over its budget in [llength $over] of [expr {[llength $groups] / 3 * 2}] group checks"
+}
+puts "flat_timing: PASS $run"
