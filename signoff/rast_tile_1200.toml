@@ -33,7 +33,7 @@ sdc = ["constraints/rast_tile/shift.sdc"]
 name = "*"
 modes = ["func"]
 input_ns = [0.03, 0.345]
-output_ns = [0.0, 0.25]
+output_ns = [0.01, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -65,38 +65,38 @@ input_ns = [-0.015, 0.585]
 [[timing.port]]
 name = "grp_*"
 modes = ["func"]
-output_ns = [-0.025, 0.25]
+output_ns = [-0.015, 0.25]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["func"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["func"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["func"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.015, 0.435]
+output_ns = [-0.005, 0.435]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.03, 0.345]
-output_ns = [0.0, 0.25]
+output_ns = [0.01, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -128,32 +128,32 @@ input_ns = [-0.015, 0.585]
 [[timing.port]]
 name = "grp_*"
 modes = ["shift"]
-output_ns = [-0.025, 0.25]
+output_ns = [-0.015, 0.25]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["shift"]
-output_ns = [0.0, 0.55]
+output_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["shift"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["shift"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["shift"]
-output_ns = [-0.035, 0.53]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.015, 0.435]
+output_ns = [-0.005, 0.435]
 # The tile at its own ports: inactive groups, group status timing and short resets
 [[extra_bench]]
 top = "rast_tile_tb"

@@ -16,9 +16,10 @@ set outside [at_mean_arrival core_clk]
 
 # Budgets from the array
 # Each delay is what the top takes outside the tile in the array, measured by flat timing on
-# release 2.0's layouts, with 20 ps of margin: maximum at the slow corner plus the margin, minimum
-# at the fast corner less it (floorplan document, section Timing budgets). A minimum above 0 lets
-# the inputs go without hold buffers, and one below 0 asks the outputs for more hold.
+# release 2.0's layouts: the maximum at the slow corner plus 20 ps, the minimum at the fast corner
+# less 20 ps on inputs and 10 ps on outputs (floorplan document, section Timing budgets). A
+# minimum above 0 lets an input go without hold buffers, and one below 0 asks an output for more
+# hold.
 
 # Broadcast and pixel assignment, west edge
 set_input_delay {*}$outside -max 660 [get_ports rec_*]
@@ -32,19 +33,19 @@ set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Group status, west edge
 set_output_delay {*}$outside -max 250 [get_ports grp_*]
-set_output_delay {*}$outside -min -25 [get_ports grp_*]
+set_output_delay {*}$outside -min -15 [get_ports grp_*]
 
 # Results and their handshake, east edge
 # res_valid ends at the collector's capture gate, and the other results at its capture registers.
 set_input_delay {*}$outside -max 485 [get_ports res_ready]
 set_input_delay {*}$outside -min 30 [get_ports res_ready]
 set_output_delay {*}$outside -max 550 [get_ports res_valid]
-set_output_delay {*}$outside -min 0 [get_ports res_valid]
+set_output_delay {*}$outside -min 10 [get_ports res_valid]
 set_output_delay {*}$outside -max 530 [get_ports {res_bank res_slot res_data}]
-set_output_delay {*}$outside -min -35 [get_ports {res_bank res_slot res_data}]
+set_output_delay {*}$outside -min -25 [get_ports {res_bank res_slot res_data}]
 
 # Scan chains, in west and out east
 set_input_delay {*}$outside -max 585 [get_ports scan_in]
 set_input_delay {*}$outside -min -15 [get_ports scan_in]
 set_output_delay {*}$outside -max 435 [get_ports scan_out]
-set_output_delay {*}$outside -min -15 [get_ports scan_out]
+set_output_delay {*}$outside -min -5 [get_ports scan_out]
