@@ -686,79 +686,195 @@ for its logic, against about 850 ps at 1.0 GHz. The budgets below share out the 
 path crosses a level's edge. Every port budget counts from the mean clock arrival at the level's own
 registers (the integration notes, section Clocks and port budgets).
 
-The measured figures in this section were taken at the slow corner on the grade's final layouts with
-sign-off's parasitics. The tile's own figures come from the tile alone under its own constraints, and
-the top's from the top alone with the tiles' timing views, both as sign-off read them in the release
-run of release 2.0. The worst paths across both levels come from the project's flat timing check of
-the top with all eight tiles.
+The measured figures in this section were taken on the grade's final layouts with sign-off's
+parasitics. The tile's own figures come from the tile alone under its own constraints, and the top's
+from the top alone with the tiles' timing views, both as sign-off read them in the release run of
+release 2.0. The figures across both levels come from the project's flat timing check of the top
+with all eight tiles, which reads the top's constraints as the top's sign-off does, so that the top's
+port budgets count from the top's own registers (the integration notes, section Clocks and port
+budgets).
 
 Tile ports
 ~~~~~~~~~~
 
-The tile's constraints give every port 458 ps outside the tile, 55% of the period, which is the share
-that 550 ps had at 1.0 GHz. That leaves the tile 375 ps for its own part of each port path, the 30 ps
-uncertainty and the capturing register's setup time included. The table gives the tile's part of
-each group's worst path under its own constraints (375 ps less its slack), and the worst slack of the
-group's whole paths as the top's sign-off reads them at the tiles' pins, against the tiles' timing
-views.
+The flat check splits every path through a tile pin at the pin. On an input the part outside the
+tile runs from the top's launching register to the pin, and the part inside from the pin to the
+tile's capturing register. On an output it is the other way. Both parts count from the mean clock
+arrival at that tile's own registers, as the tile's budgets do. For setup the two parts and the
+slack add up to the period less the 30 ps uncertainty, 803 ps. For hold the two parts less the
+slack are the 8 ps uncertainty. The timer has no arrival on the pin itself, so the part outside
+ends at the output of the top's last cell before the pin, and the wire into the tile counts inside.
+The tile alone sees the same wire behind the BUFx4 that drives each input in its constraints.
+
+The tile's budgets are derived from that split on release 2.0's layouts, where every port had 458 ps
+outside and a minimum of 0. Each maximum is the longest part outside of its ports at the slow
+corner plus 20 ps, and leaves the tile 803 ps less the maximum. Each minimum is the shortest part
+outside at the fast corner less 20 ps on inputs and less 10 ps on outputs. The tile must then keep
+its own part of a hold path at least 8 ps less the minimum. Values are rounded outwards to 5 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 18 16
+   :widths: 30 14 14 14 14 14
 
    * - ports
-     - tile's part alone (ps)
-     - tile alone, slack (ps)
-     - top with the tiles' views, slack (ps)
-     - tile at worst
-   * - ``rec_*``, ``pix_*``, in
-     - 196
-     - +178.7
-     - +18.1
-     - 7
+     - longest outside, SS (ps)
+     - maximum (ps)
+     - tile's part at setup, at most (ps)
+     - shortest outside, FF (ps)
+     - minimum (ps)
+   * - ``rec_*``, in
+     - 635.7
+     - 660
+     - 143
+     - 41.5
+     - 20
+   * - ``pix_*``, in
+     - 587.0
+     - 610
+     - 193
+     - 31.3
+     - 10
    * - ``rst_n``, in
-     - 172
-     - +203.2
-     - +340.9
-     - 5
+     - 324.6
+     - 345
+     - 458
+     - 43.7
+     - 20
    * - ``res_ready``, in
-     - 342
-     - +33.5
-     - +38.1
-     - 1
+     - 464.5
+     - 485
+     - 318
+     - 52.9
+     - 30
+   * - ``scan_in``, in
+     - 562.0
+     - 585
+     - 218
+     - 7.2
+     - -15
    * - ``grp_*``, out
-     - 199
-     - +175.9
-     - +380.3
-     - 6
-   * - ``res_valid``, ``res_bank``, ``res_slot``, ``res_data``, out
-     - 267
-     - +107.8
-     - +47.5
-     - 3
+     - 229.8
+     - 250
+     - 553
+     - -0.8
+     - -15
+   * - ``res_valid``, out
+     - 528.9
+     - 550
+     - 253
+     - 24.9
+     - 10
+   * - ``res_bank``, ``res_slot``, ``res_data``, out
+     - 509.7
+     - 530
+     - 273
+     - -11.8
+     - -25
+   * - ``scan_out``, out
+     - 414.7
+     - 435
+     - 368
+     - 9.9
+     - -5
 
-The 458 ps budget suits the reset and the group status, whose paths are short on both sides. It
-does not describe the data buses. The tile's broadcast input stage uses about 200 ps of its 375 ps and
-its result output stage about 270 ps, and the top takes the rest of the cycle for its wires. The top's
-sign-off times these paths against the tile's timing view, not against the budget. The broadcast
-from the channel stage into tile 7 (``rec_data[55]``) is the top's worst path at +18.1 ps. The result
-returns end at the collector's capture registers, which give them a cycle of their own, and keep
-+47.5 ps, from tile 3's ``res_valid`` to its capture gate's enable. The grade added no broadcast
-register stage.
+The margins answer what can move each side later. A metal-only fix adds a spare cell and its wire
+to a path, which can take 15 to 20 ps at the slow corner, and the tile alone and the array read the
+tile's part a few ps apart. Both are covered by the 20 ps on every maximum. A fix can only lengthen
+a hold path, but the top's tree places the tiles' registers between 26 ps ahead of the mean of the
+top's registers and 5 ps after it at the slow corner, and between 20 ps ahead and 7 ps after at the
+fast corner (section Margins for later changes). If the tree is changed to align them, the input
+parts outside of an early tile shrink at hold by as much, which the 20 ps on the inputs' minimum
+covers. The same change lengthens that tile's output parts outside at hold, so the outputs' minimum
+keeps 10 ps for the timers and for tile 2, which lies 7 ps after the top's mean at the fast corner. It also lengthens each output's part outside at
+setup, by up to 26 ps, which the outputs' maximum does not cover. Derive the budgets again from the
+flat check once the top's tree changes.
 
-``res_ready`` goes the other way. The tile's path from the pin through the result queue's selection
-to its bank register needed 423 ps alone on release 1.1's tile at 0.833 ns, over the 375 ps that the
-budget leaves. The grade's tile needs 342 ps, and the top meets the whole path with +38.1 ps from the
-collector's grant register to tile 1. Release 1.1's tile needed 200, 198, 218 and 300 ps for the
-other four groups at 0.833 ns.
+One budget for ``rec_*`` asks the tile for a short broadcast stage. Within the group, the pins with
+the longest parts outside (``rec_data[10]``, 635.7 ps) are not those with the longest parts inside
+(``rec_data[55]``, 191.6 ps, with two hold buffers), and the release 2.0 tile's 191.6 ps is over the
+new 143 ps. The inputs' minimum above 0 removes those hold buffers. The results are split the same
+way, because ``res_valid`` ends at the collector's capture gate, whose enable path is the longest
+outside, while the data bits have the longest paths inside.
 
-The split of each path between the levels in the array, which flat timing gave for release 1.1's
-layouts, was not measured on the grade's layouts, because the flat check reports only the worst paths
-of each clock. Flat timing reads its worst setup path at +3.6 ps, from the top's reset pipeline to
-``splat_in_ready``, and the worst inside a tile at +5.0 ps, tile 0's path from
-``u_intersect.partial_low_v[8]`` to ``u_intersect.scaled_v[33]``. The tile's part of the broadcast
-paths includes the hold buffers that its flow puts behind the input pins, because the budget's
-minimum delay outside is 0.
+The tile's flow closed against these budgets (run rast_tile-budgets, run record Flat timing against
+each level's sign-off). The broadcast inputs went from 145 hold buffers within six levels of their
+pins to one, and the tile as a whole from 442 to 338. Sign-off's timing read the tile at +28.1 ps
+setup at the slow corner and +5.1 ps hold at the fast corner, against +28.0 and +5.7 ps in release
+2.0. The table gives the flat check's split on release 2.0's top with this tile, at the slow corner
+for setup and the fast corner for hold. Every tile's part is within its budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - ports
+     - tile's part, setup (ps)
+     - worst setup slack (ps)
+     - tile's part, hold (ps)
+     - worst hold slack (ps)
+     - release 2.0 tile's part, setup and hold (ps)
+   * - ``rec_*``, in
+     - 127.8
+     - +86.5
+     - 0.1
+     - +43.6
+     - 191.6, 21.8
+   * - ``pix_*``, in
+     - 141.6
+     - +102.4
+     - 14.2
+     - +43.6
+     - 168.7, 23.2
+   * - ``rst_n``, in
+     - 106.8
+     - +383.7
+     - 9.1
+     - +50.3
+     - 148.7, 25.6
+   * - ``res_ready``, in
+     - 304.2
+     - +61.7
+     - 32.8
+     - +85.3
+     - 325.7, 33.0
+   * - ``scan_in``, in
+     - 199.6
+     - +58.3
+     - 31.3
+     - +42.2
+     - 186.3, 19.3
+   * - ``grp_*``, out
+     - 205.5
+     - +370.5
+     - 40.2
+     - +37.0
+     - 198.9, 41.5
+   * - ``res_valid``, out
+     - 217.2
+     - +57.2
+     - 50.4
+     - +68.7
+     - 224.1, 52.7
+   * - ``res_bank``, ``res_slot``, ``res_data``, out
+     - 263.9
+     - +66.2
+     - 46.2
+     - +39.7
+     - 274.0, 40.7
+   * - ``scan_out``, out
+     - 224.2
+     - +163.5
+     - 37.9
+     - +57.9
+     - 237.3, 40.6
+
+The broadcast from the channel stage into tile 7, the top's worst path in release 2.0 at +17.4 ps
+flat, now keeps +86.5 ps. The release 2.0 tile is over the new budgets in four places
+(``rec_*``, ``res_ready`` and the result data at setup, ``scan_in`` at hold), and the flat check fails
+on it. In the shift mode the scan inputs arrive about 2.3 ns after the tile's mean, because the top's
+scan ports carry 2 ns outside. The tile's budgets are the same in both modes, and the tile's part
+stays far inside the 10 ns period. The flat check shows the top's part against the budget and judges
+only the tile's part, because the top's sign-off times the top's part against the tiles' views.
 
 Top ports
 ~~~~~~~~~
@@ -802,6 +918,14 @@ east ones. The west port registers keep 833 - 450 - 30 = 353 ps and the east one
 The release 2.0 figures are sign-off's at the slow corner. ``result_ready`` also reaches the output
 stage's clock gate, ``u_res_out.u_out_gate``, whose enable keeps +74.3 ps.
 
+The flat check reads the path to ``splat_in_ready`` at +19.8 ps, 30.8 ps below sign-off, with the
+same launch at 348.3 ps and the same budget reference, a register of ``u_splat_in`` at the top's mean
+of 339.8 ps. The two timers count the budget from that register differently. Sign-off's timer takes
+its late clock arrival, 363.6 ps, and credits no shared clock path. The router's timer, which the
+flat check uses, takes its early arrival, 316.0 ps, and credits the 16.8 ps of the tree that the
+launching register shares with it. The router's reading is the stricter one, and the flat check keeps
+it, so this path limits flat setup on release 2.0's layouts.
+
 SRAM reads and writes
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -826,22 +950,78 @@ Margins for later changes
 
 Every hold check in the design compares two rising edges of one clock, so hold does not depend on the
 period. At the fast corner, sign-off keeps a hold margin of 5.7 ps in the tile (``scan_in[1]`` into
-``u_transmit``) and 9.2 ps at the top (``splat_in_data[145]`` into ``u_splat_in``). Flat timing reads
-that same top path at +1.2 ps, its worst hold. The flows repair hold to 6 ps in the tile and 10 ps
-at the top, as at 1.0 GHz, and sign-off reads the tile's worst hold 0.3 ps under the routing stage's
-figure. An SLVT scan flop reaches its output about 15 ps sooner than an RVT one at the fast corner
-(SDFHx1, 40 ps clock edge, 1.4 fF: 31.2 and 46.0 ps), which is more than either level's hold margin,
-so each register that a later change moves to SLVT has its hold paths repaired again.
+``u_transmit``) and 9.2 ps at the top (``splat_in_data[145]`` into ``u_splat_in``). The flows repair
+hold to 6 ps in the tile and 10 ps at the top, as at 1.0 GHz, and sign-off reads the tile's worst hold
+0.3 ps under the routing stage's figure. An SLVT scan flop reaches its output about 15 ps sooner than
+an RVT one at the fast corner (SDFHx1, 40 ps clock edge, 1.4 fF: 31.2 and 46.0 ps), which is more
+than either level's hold margin, so each register that a later change moves to SLVT has its hold
+paths repaired again.
+
+A later metal-only fix adds a spare cell and its wire to a path, so the flat margins aim at +15 ps of
+setup at the slow corner in both modes and +5 ps of hold at the fast corner. The table gives the flat
+check on release 2.0's top, before and after the check was corrected, and then with the tile closed
+against the budgets of section Tile ports (run record Flat timing against each level's sign-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - flat figure
+     - release 2.0
+     - corrected check
+     - re-budgeted tile
+   * - setup at SS, functional mode
+     - +3.6 ps
+     - +17.4 ps
+     - +19.8 ps
+   * - setup at SS, shift mode
+     - +330.2 ps
+     - +330.2 ps
+     - +330.2 ps
+   * - hold at FF, both modes
+     - +1.2 ps
+     - +6.0 ps
+     - +8.2 ps
+
+Setup is limited by the path from the top's reset pipeline to ``splat_in_ready`` (section Top ports),
+then by the collector's grant into its capture gate for tile 1 at +22.0 ps and by the tiles' own
+paths from ``u_delay.tap_color[8]`` at +28.1 ps. Hold is limited by ``splat_in_data[145]`` into
+``u_splat_in`` at +8.2 ps, which the top's sign-off reads at +9.2 ps, and then inside tile 2, from
+``u_delay.line4_color[5]`` to ``held_depth[16][9]`` at +8.6 ps.
+
+The flat check itself read two of the differences from each level's sign-off wrongly, and both are
+corrected there. Read flat, the top's constraints counted
+the top's port budgets from the mean clock arrival over the tiles' registers and the top's together,
+330.2 ps at the slow corner, and took a register of tile 3 as the reference, which cost
+``splat_in_ready`` 16.2 ps. At the fast corner it took a register of ``u_splat_in`` 8 ps ahead of the
+top's mean, which cost ``splat_in_data[145]`` 7.0 ps of hold. The router's timer also counts two
+inputs of a gate that switch together as slowing it, which sign-off's timer does not. That took
+16.5 ps from tile 5's path from ``u_intersect.partial_low_v[8]`` to ``u_intersect.scaled_v[33]``,
+mostly in two full adders (``_31591_`` and ``_31593_``, 7.7 and 8.0 ps), and 25.0 ps from tile 0's,
+where a third (``_31590_``, 7.8 ps) counted it too, with the same netlist, parasitics and input
+slews. Without it both read +30.0 ps, as the tile alone does. The flat check now reads the top's
+constraints resolved on the top alone, and times each input of a gate alone. The third difference,
+between the timers' readings of an output budget, stays (section Top ports).
 
 The Vt recovery stages stop at setup floors of 25 ps in the tile and 45 ps at the top, on the routing
 stage's own timing, or at what a path had where that was less. The tile's floor was set for the 8 ps
 by which flat timing read the tile's paths below the tile alone at 1.0 GHz. On the grade's layouts
-the difference is larger. The tile alone keeps +30.0 ps on ``u_intersect.partial_low_v[8]`` to
-``u_intersect.scaled_v[33]``, and flat timing reads the same path at +13.4 ps in tiles 3, 5 and 7 and
-at +5.0 ps in tile 0. The top's floor leaves room for the difference between the routing stage's
+that difference came from the router's timer, and flat timing now reads the tile's paths as the
+tile alone does, so the floor is a margin for later changes. The top's floor leaves room for the difference between the routing stage's
 timing and sign-off's, which read the grade's final top at +30.0 and +18.1 ps. These are differences
 between timers and views, not shares of the period, so the floors stay in picoseconds. They are 3.0%
 and 5.4% of the 0.833 ns period.
+
+One cause lies in the design. The top's tree places the tiles' registers ahead of its own. At the
+slow corner the mean arrival at
+each tile's registers lies 26.4, 20.4, 8.8, 20.9 and 14.2 ps before the top's mean in tiles 0, 1, 3,
+5 and 7, and 1.9, 5.0 and 0.5 ps around it in tiles 2, 4 and 6. The tiles' timing view gives the tree
+inside the tile to within 3 ps of what it is in the array. The offset is the tree's, whose branches
+reach the tiles' clock roots between 188.3 and 212.7 ps, midway between early and late, a spread of
+24 ps. Each tile that is early takes as much setup from the broadcast into it (14.2 ps in tile 7,
+the top's worst path in release 2.0) and gives the results' hold their negative parts outside. A
+tree that brings every tile's mean within 5 ps of the top's would give the broadcast that time back
+and make the budgets' margins hold as derived.
 
 Scan chains
 -----------
@@ -878,7 +1058,8 @@ check. The Vt recovery of both levels is recorded in ``runs/recovery-2.0.rst``. 
 release 2.0 rebuilds these layouts byte for byte. Releases 1.0 and 1.1 came from runs rast_tile-1 to
 rast_tile-6 and haro_rast-1 to haro_rast-6, whose records stay in ``runs/``.
 
-Not measured on the grade's layouts: the split of each tile port path between the levels in the
-array, the edges at the D pins of the tile's worst endpoints beyond the five that sign-off reports,
-and a drop analysis with the tiles' grids inside the top's. The picture of the top is that of run
+Not measured on the grade's layouts: the edges at the D pins of the tile's worst endpoints beyond the
+five that sign-off reports, and a drop analysis with the tiles' grids inside the top's. The split of
+each tile port path between the levels was measured by the flat check on release 2.0's top with the
+re-budgeted tile, which was not yet laid out again with the spare cells or signed off whole. The picture of the top is that of run
 haro_rast-12, not of the final layout.

@@ -263,7 +263,14 @@ Clocks and port budgets
 uncertainty and the on-chip variation are in the specification (section Clocks). Every budget below
 is counted from the mean arrival of its clock at the macro's own registers, as if your register at
 the other end were clocked at that moment. Your clock tree must therefore balance your registers
-against the macro's insertion delay. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
+against the macro's insertion delay.
+
+The macro's own registers are the top's, outside the tiles. The tiles are hardened blocks with
+their own budgets, and their registers count for neither the mean nor the reference pin. In release
+2.0 they are clocked up to 26 ps ahead of the top's mean at the slow corner (the floorplan and power
+plan, section Margins for later changes), so a mean over both levels would lie some 10 ps earlier.
+The top's sign-off, the hand-off's constraints and timing views, and the project's flat timing check
+all count the macro's budgets from the top's registers alone. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
 output with a load of 5 fF. Every minimum delay is 0. The budgets are release 1.1's, since the
 neighbours' clock-to-output and wire delays do not scale with the macro's clock, so the part of the
 cycle left inside the macro is shorter at 0.833 ns.
@@ -315,9 +322,11 @@ cycle left inside the macro is shorter at 0.833 ns.
 
 An input delay is the part of the cycle that your logic may use before the pin, and an output delay
 the part that your logic needs after it. In functional mode the scan ports are held, and their
-budgets only keep the paths timed. Every port of the tile has a budget of 458 ps in both modes,
-counted from the tile's own mean arrival, which leaves 375 ps of each cycle to the tile's own part of
-the path (the floorplan and power plan, section Tile ports).
+budgets only keep the paths timed. Each group of the tile's ports has a budget of its own, the same
+in both modes and counted from the mean arrival at the tile's own registers. It is derived from what
+the top takes outside the tile in the array, with a margin, and a minimum above 0 on an input spares
+the tile hold buffers there (the floorplan and power plan, section Tile ports). In release 2.0 every
+port of the tile had 458 ps outside and a minimum of 0.
 
 The insertion delay that you balance against is the mean arrival of each clock at the level's own
 registers, macros and clock gates left out. The top's SRAMs and tiles are clocked from the same tree
