@@ -88,6 +88,17 @@ flat-%:
 		FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(word 2,$(subst -, ,$*)).spef \
 		FLAT_REPORT_DIR=$(FLAT_OUT) $(call layout,scripts/flat_timing.tcl) 2>&1 | tee $(FLAT_OUT)/$*.log
 
+# Clock arrival at both levels' registers and the register paths between them, one corner
+# The report reads the same netlists and parasitics as the flat timing.
+ALIGN_OUT ?= build/clockalign
+align_view = $(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
+clock-alignment-%:
+	@mkdir -p $(ALIGN_OUT)
+	ALIGN_CORNER=$* ALIGN_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v ALIGN_TILE_NETLIST=build/rast_tile/final.v \
+		ALIGN_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$*.spef ALIGN_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$*.spef \
+		ALIGN_TILE_LIB=$(call align_view,$*) ALIGN_REPORT_DIR=$(ALIGN_OUT) \
+		$(call layout,scripts/clock_alignment.tcl) 2>&1 | tee $(ALIGN_OUT)/$*.log
+
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
 # The parasitics folders follow the flat timing's sign-off folders unless given apart.
 CLOCK_SLEW_OUT ?= build/clockslew

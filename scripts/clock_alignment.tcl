@@ -1,0 +1,184 @@
+# Clock alignment across the hierarchy
+
+# Stop with a reason
+proc fail {reason} {
+    puts "clock_alignment: FAIL $reason"
+    exit 1
+}
+
+# Read the settings
+# ALIGN_CORNER is SS, TT or FF. The tile's timing view of that corner gives the latency that the
+# top's tree builder balances the tiles' clock pins with.
+foreach name {CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_LIB REPORT_DIR} {
+    if {![info exists ::env(ALIGN_$name)] || $::env(ALIGN_$name) eq ""} {
+        fail "ALIGN_$name is not set"
+    }
+}
+set corner $::env(ALIGN_CORNER)
+set top_netlist $::env(ALIGN_TOP_NETLIST)
+set tile_netlist $::env(ALIGN_TILE_NETLIST)
+set top_spef $::env(ALIGN_TOP_SPEF)
+set tile_spef $::env(ALIGN_TILE_SPEF)
+set tile_lib $::env(ALIGN_TILE_LIB)
+set report_dir $::env(ALIGN_REPORT_DIR)
+if {$corner ni {SS TT FF}} {
+    fail "unknown corner $corner"
+}
+source [file join flow lib kit.tcl]
+foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib] {
+    if {![file isfile $input]} {
+        fail "$corner: missing input $input"
+    }
+}
+file mkdir $report_dir
+
+# Read the view's clock latency tables
+# The view gives the earliest and the latest register of the tile behind its clock pin, without
+# derates, as a function of the slew at the pin.
+source [file join flow haro_rast view_latency.tcl]
+if {[catch {read_view_latency $tile_lib core_clk} view_tables]} {
+    fail "$corner: $view_tables"
+}
+
+# Read the cells and macros of the corner
+puts "clock_alignment: func at $corner"
+foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
+    read_liberty $lib
+}
+read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
+
+# Link both levels flat and annotate every tile copy
+read_verilog $tile_netlist
+read_verilog $top_netlist
+link_design haro_rast
+read_spef $top_spef
+set tiles [get_cells -filter "ref_name == rast_tile" *]
+if {[llength $tiles] == 0} {
+    fail "$corner: no rast_tile instance in $top_netlist"
+}
+foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+}
+
+# Read the top's constraints as after the clock tree
+set ::clock_tree_built 1
+read_sdc constraints/haro_rast/func.sdc
+set_propagated_clock [all_clocks]
+
+# Sort the core clock's register clock pins by level
+# Clock gates and SRAMs are kept apart from the registers.
+set arrivals {}
+set registers {}
+set tile_names [lmap tile $tiles { get_full_name $tile }]
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    set reference [get_property $cell ref_name]
+    if {[string match ICG* $reference]} {
+        continue
+    }
+    set level [lindex [split $name /] 0]
+    if {$level ni $tile_names} {
+        set level top
+    }
+    if {[string match fakeram* $reference]} {
+        set level "$level SRAM"
+    } else {
+        dict lappend registers $level $cell
+    }
+    dict lappend arrivals "$level late" [get_property $pin arrival_max_rise]
+    dict lappend arrivals "$level early" [get_property $pin arrival_min_rise]
+}
+if {![dict exists $registers top]} {
+    fail "$corner: no register of the top is clocked by core_clk"
+}
+
+# Give count, least, greatest and mean of a list
+proc spread {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    set sorted [lsort -real $values]
+    return [list [llength $values] [lindex $sorted 0] [lindex $sorted end] [expr {$sum / [llength $values]}]]
+}
+
+# Report the arrival at the registers of each level
+set report [open [file join $report_dir clock_alignment_$corner.rpt] w]
+set top_mean [lindex [spread [dict get $arrivals "top late"]] 3]
+puts $report "Clock arrival at the registers, func, $corner (ps, derates included)"
+puts $report [format "%-18s %6s %8s %8s %8s %8s %8s %8s" level count "late min" "late max" "late mean" \
+    "spread" "early" "to top"]
+foreach level [linsert $tile_names 0 top "top SRAM"] {
+    if {![dict exists $arrivals "$level late"]} {
+        fail "$corner: no register clock pin of $level"
+    }
+    lassign [spread [dict get $arrivals "$level late"]] count least greatest mean
+    set early_mean [lindex [spread [dict get $arrivals "$level early"]] 3]
+    set line [format "%-18s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %+8.1f" $level $count $least $greatest $mean \
+        [expr {$greatest - $least}] $early_mean [expr {$mean - $top_mean}]]
+    puts $report $line
+    puts "ALIGN $corner $line"
+}
+
+# Report each tile's clock entry against its view
+# The two levels' parasitics meet at the tile's pin, which the timer does not place on the
+# wire, so each tile is read at its first clock cell instead. The real latency runs from there
+# to the tile's registers. The view's latest register, derated by the SDC's late factor as the
+# top's timer derates it, also holds the tile's short wire from its pin to that cell.
+set late_derate 1.05
+puts $report ""
+puts $report "Tile clock entries against the view, $corner (ps)"
+puts $report [format "%-18s %8s %8s %8s %8s %8s %8s" tile "entry" slew "real min" "real mean" \
+    "real max" "view max"]
+foreach tile $tiles {
+    set tile_name [get_full_name $tile]
+    set entry_net [get_nets [string map {[ \\[ ] \\]} $tile_name]/core_clk]
+    set entry_pins [get_pins -of_objects $entry_net]
+    if {[llength $entry_pins] != 1} {
+        fail "$corner: $tile_name has [llength $entry_pins] clock cells on its pin's net, not one"
+    }
+    set entry [lindex $entry_pins 0]
+    set entry_late [get_property $entry arrival_max_rise]
+    set slew [get_property $entry slew_max_rise]
+    lassign [spread [dict get $arrivals "$tile_name late"]] count least greatest mean
+    set view [expr {$late_derate * [view_latency $view_tables late $slew]}]
+    set line [format "%-18s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $tile_name $entry_late $slew \
+        [expr {$least - $entry_late}] [expr {$mean - $entry_late}] [expr {$greatest - $entry_late}] $view]
+    puts $report $line
+    puts "ALIGN $corner entry $line"
+}
+
+# Report the register-to-register paths between the levels
+# Port budgets are left out: each path starts and ends on a register of a different level.
+puts $report ""
+puts $report "Worst register paths between the levels, $corner (ps)"
+puts $report [format "%-24s %10s %10s" direction setup hold]
+proc worst_between {from to delay} {
+    set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+        return NaN
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+set worst_setup Inf
+set worst_hold Inf
+foreach tile $tiles {
+    set tile_name [get_full_name $tile]
+    foreach {direction from to} [list "top to $tile_name" [dict get $registers top] [dict get $registers $tile_name] \
+            "$tile_name to top" [dict get $registers $tile_name] [dict get $registers top]] {
+        set setup [worst_between $from $to max]
+        set hold [worst_between $from $to min]
+        if {$setup eq "NaN" || $hold eq "NaN"} {
+            fail "$corner: no register path from [lindex $direction 0] to [lindex $direction end]"
+        }
+        set worst_setup [expr {min($worst_setup, $setup)}]
+        set worst_hold [expr {min($worst_hold, $hold)}]
+        set line [format "%-24s %+10.1f %+10.1f" $direction $setup $hold]
+        puts $report $line
+        puts "ALIGN $corner path $line"
+    }
+}
+close $report
+puts [format "CLOCK_ALIGNMENT %s top_late_mean_ps %.1f between_levels_setup_ps %.1f between_levels_hold_ps %.1f" \
+    $corner $top_mean $worst_setup $worst_hold]
