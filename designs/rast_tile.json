@@ -31,43 +31,20 @@
     "sync": true
   },
   "bench": {
-    "top": "haro_rast_tb",
+    "top": "rast_tile_tb",
     "files": [
-      "rtl/sync_2ff.sv",
-      "rtl/reset_sync.sv",
-      "rtl/reset_pipe.sv",
-      "rtl/sram_256x128.sv",
-      "rtl/splat_in.sv",
-      "rtl/list_buf.sv",
-      "rtl/bin_sched.sv",
-      "rtl/rec_feed.sv",
-      "rtl/channel_stage.sv",
-      "rtl/res_collect.sv",
-      "rtl/res_out.sv",
-      "rtl/apb_regs.sv",
-      "rtl/haro_rast.sv",
-      "sim/fakeram_256x128.v",
-      "tb/haro_rast_tb.sv"
+      "tb/rast_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "instance": "dut.tile[0].u_tile",
     "plusargs": [
       "+test=workload +period_ns=0.833",
-      "+test=random +period_ns=0.833",
-      "+test=random +seed=2 +period_ns=0.833",
-      "+test=early +period_ns=0.833",
-      "+test=lengths +period_ns=0.833",
-      "+test=short +period_ns=0.833",
-      "+test=core_reset +period_ns=0.833",
-      "+test=apb_reset +period_ns=0.833",
-      "+test=both_reset +period_ns=0.833",
-      "+test=apb +period_ns=0.833",
-      "+test=enable +period_ns=0.833",
-      "+test=enable_reset +period_ns=0.833"
+      "+test=traffic +seed=1 +period_ns=0.833",
+      "+test=traffic +seed=2 +period_ns=0.833",
+      "+test=reset +seed=3 +period_ns=0.833"
     ]
   },
   "spec": "doc/specification.rst",

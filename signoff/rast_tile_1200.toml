@@ -42,12 +42,6 @@ output_ns = [0.0, 0.458]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# The tile at its own ports: inactive groups, group status timing and short resets
-[[extra_bench]]
-top = "rast_tile_tb"
-files = ["tb/rast_tile_tb.sv"]
-plusargs = ["+test=traffic +seed=1 +period_ns=0.833", "+test=traffic +seed=2 +period_ns=0.833", "+test=reset +seed=3 +period_ns=0.833"]
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
