@@ -89,14 +89,6 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 reason = "asynchronous resets, each sampled by its own three-stage synchronizer"
 
-# Long count run
-# BIN_COUNT bit 12 needs 4,096 bins, about 1.15 million cycles; it runs for coverage and mutants only,
-# because gate-level runs of the whole macro would take hours at that length.
-[[extra_bench]]
-top = "haro_rast_tb"
-files = ["tb/haro_rast_tb.sv"]
-plusargs = ["+test=count +period_ns=0.833"]
-
 # Clocks and resets, south edge
 # The resets are asynchronous, bounded by a maximum delay in the constraints, so they carry no budget here.
 [[timing.port]]

@@ -398,7 +398,11 @@ def main():
     bins.append((10, 9, light_bin(rng, 4)))         # 8: after the overflow
     for i in range(40):                             # 9..48: empty bins for the count
         bins.append((20 + i, 9, []))
-    bins.append((11, 0, light_bin(rng, 12)))        # 49: last
+    bins.append((11, 0, light_bin(rng, 12)))        # 49: after the count
+    # opaque bins from a generator of their own, so that the later cases do not depend on them
+    reset_rng = random.Random(20264)
+    bins.append((11, 1, opaque_bin(reset_rng, 48, 2)))    # 50: cut by a reset at its minimum mid-render
+    bins.append((11, 2, opaque_bin(reset_rng, 40, 0)))    # 51: offered as that reset ends
     write_case("core_reset", bins, "bins in the order the core reset run sends them")
 
     # APB resets
@@ -422,7 +426,9 @@ def main():
 
     # registers
     bins = [(50, 0, long_bin(rng, 257)), (50, 1, light_bin(rng, 3)), (50, 2, [])]
-    write_case("apb", bins, "an overflowed bin and two short bins")
+    # empty bins that the run then sends over and over, so that BIN_COUNT passes 4096
+    bins += [(51 + i, 70, []) for i in range(16)]
+    write_case("apb", bins, "an overflowed bin, two short bins, and 16 empty bins for the count")
 
     # enable and status
     bins = [(60 + i, 60, light_bin(rng, rng.randint(1, 4))) for i in range(26)]
