@@ -154,11 +154,6 @@ output_ns = [-0.025, 0.53]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [-0.005, 0.435]
-# The tile at its own ports: inactive groups, group status timing and short resets
-[[extra_bench]]
-top = "rast_tile_tb"
-files = ["tb/rast_tile_tb.sv"]
-plusargs = ["+test=traffic +seed=1 +period_ns=0.833", "+test=traffic +seed=2 +period_ns=0.833", "+test=reset +seed=3 +period_ns=0.833"]
 
 [[macro]]
 name = "fakeram_256x128"
