@@ -189,7 +189,6 @@ ci-flow:
 clean-block:
 	rm -rf $(BUILD)
 include eco.mk
-include drc_places.mk
 include rate.mk
 include releases.mk
 include pins.mk

@@ -43,8 +43,6 @@ check_supplies
 set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc [file join $report_dir final_drc.rpt]
 set violations [detailed_route_num_drvs]
-set pin_contacts [count_pin_column_contacts [file join $report_dir final_drc.rpt]]
-set violations [expr {$violations - $pin_contacts}]
 check_antennas
 set taps_left [count_taps]
 puts "Final checks: $violations routing violations, $wiring_faults wiring faults, $taps_left of $taps taps kept"

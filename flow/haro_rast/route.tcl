@@ -112,12 +112,6 @@ report_design_area
 print_vt_shares "detailed route"
 
 # Stop on router violations
-# A spacing fault between a top wire on a tile pin and the abstract's obstruction over that
-# pin's column is counted apart, as in the final stage, and left to sign-off's routing and DRC
-# checks. At 0.833 ns the rebuilt tile's rec_data[55] gave one in every tile that no round of
-# the router moved.
-set pin_contacts [count_pin_column_contacts [file join $report_dir route_drc.rpt]]
-set violations [expr {$violations - $pin_contacts}]
 if {$violations > 0} {
     error "$violations routing violations remain, see [file join $report_dir route_drc.rpt]"
 }

@@ -7,8 +7,7 @@ TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/lib
 	$(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
 TOP_BUILD := build/haro_rast
 
-.PHONY: tile-views check-tile-band test-check-tile-band check-channels test-check-channels \
-	test-pin-column-contacts
+.PHONY: tile-views check-tile-band test-check-tile-band check-channels test-check-channels
 
 # Build the routed tile and its GDS from the top's make
 ifneq ($(BLOCK),rast_tile)
@@ -81,12 +80,3 @@ test-check-channels: $(TOP_BUILD)/4_place.odb
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/3_pdn.odb
 	CHECK_DB=$< SOURCES_TOML=$(TOP_BUILD)/power_sources.toml $(call layout,scripts/power_sources.tcl)
-
-# The final routing check counts apart only a fault on a wire's own pin column
-# Of three written faults, one on the pin's column, one on another pin's column and one between
-# two top nets, only the first may be counted apart.
-test-pin-column-contacts: $(TOP_BUILD)/final.odb
-	@mkdir -p $(TOP_BUILD)/cases
-	CHECK_DB=$< CASE_DIR=$(TOP_BUILD)/cases $(call layout,tests/cases/pin_column_contacts.tcl) \
-		2>&1 | tee $(TOP_BUILD)/cases/pin_column_contacts.log
-	@grep -q "^PASS pin column contacts" $(TOP_BUILD)/cases/pin_column_contacts.log

@@ -92,37 +92,3 @@ proc check_macros {allowed_orients} {
     }
     puts "Macros: [llength $macros] placed legally"
 }
-
-# Count the reported spacing faults between a wire and the tile on that wire's own pin
-# The tile's abstract closes the column of each block of pins with one obstruction, and a
-# check outside a routing session reads the top's wire on a pin as spacing against it, where
-# the router and sign-off's routing check both take the pin's own shape. Such a fault is
-# counted apart and listed, where it lies in the pin's column within one track of the pin.
-proc count_pin_column_contacts {report} {
-    set block [ord::get_db_block]
-    set track 0.048
-    set count 0
-    set in [open $report]
-    set text [read $in]
-    close $in
-    foreach {- type sources x1 y1 x2 y2 layer} [regexp -all -inline \
-            {violation type: ([^\n]+)\n\s*srcs: ([^\n]+)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
-        if {$type ne "Metal Spacing" || ![regexp {^net:(\S+) inst:(\S+)$} [string trim $sources] -> net_name inst_name]} continue
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-        set net [$block findNet [string map {\\ {}} $net_name]]
-        if {$inst eq "NULL" || $net eq "NULL" || ![[$inst getMaster] isBlock]} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $inst} continue
-            set box [$iterm getBBox]
-            set pin_x1 [ord::dbu_to_microns [$box xMin]]
-            set pin_x2 [ord::dbu_to_microns [$box xMax]]
-            set pin_y1 [ord::dbu_to_microns [$box yMin]]
-            set pin_y2 [ord::dbu_to_microns [$box yMax]]
-            if {$x1 >= $pin_x1 - 0.001 && $x2 <= $pin_x2 + 0.001 && $y1 >= $pin_y1 - $track && $y2 <= $pin_y2 + $track} {
-                puts "Pin column contact: $net_name on [$iterm getName] at $x1 $y1 um, left to sign-off's routing check"
-                incr count
-            }
-        }
-    }
-    return $count
-}
