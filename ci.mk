@@ -35,7 +35,7 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-rest
 
 ci-rest:
-	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles rate-short ci-flow check-tile-band test-check-tile-band ci-early
+	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles rate-short ci-flow check-tile-band test-check-tile-band test-check-tile-pins ci-early
 
 # Own simulation checks
 .PHONY: xcheck sim-tiles

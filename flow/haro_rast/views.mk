@@ -4,10 +4,11 @@ TILE_BUILD := build/rast_tile
 TILE_VIEWS := $(TILE_BUILD)/abstract
 TILE_VIEW_FILES := $(TILE_VIEWS)/rast_tile.lef $(addprefix $(TILE_VIEWS)/rast_tile_,ss.lib tt.lib ff.lib)
 TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
-	$(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
+	scripts/check_tile_pins.tcl $(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
 TOP_BUILD := build/haro_rast
 
-.PHONY: tile-views check-tile-band test-check-tile-band check-channels test-check-channels
+.PHONY: tile-views check-tile-band test-check-tile-band check-tile-pins test-check-tile-pins check-channels \
+	test-check-channels
 
 # Build the routed tile and its GDS from the top's make
 ifneq ($(BLOCK),rast_tile)
@@ -26,8 +27,11 @@ define tile_view
 		$(call layout,flow/rast_tile/abstract.tcl) 2>&1 | tee $(TILE_BUILD)/logs/8_abstract_$(1).log
 endef
 
+# The LEF is judged at once, so that the top never routes against obstructions that crowd the pins.
 $(TILE_VIEWS)/rast_tile.lef $(TILE_VIEWS)/rast_tile_ss.lib &: $(TILE_VIEW_INPUTS)
 	$(call tile_view,slow)
+	ABSTRACT_LEF=$(TILE_VIEWS)/rast_tile.lef $(call layout,scripts/check_tile_pins.tcl) 2>&1 | \
+		tee $(TILE_BUILD)/logs/check_tile_pins.log
 
 $(TILE_VIEWS)/rast_tile_tt.lib: $(TILE_VIEW_INPUTS)
 	$(call tile_view,typical)
@@ -54,6 +58,22 @@ test-check-tile-band: $(TILE_BUILD)/final.odb
 		echo "Case band_bloated: the check passed a bloated abstract"; exit 1; fi
 	@grep -q "^FAIL band " $(TILE_BUILD)/cases/band_bloated.log
 	@echo "Case band_bloated: failed as expected"
+
+# The tile's obstructions keep off the pin layer's tracks beside its edge pins
+check-tile-pins: $(TILE_VIEWS)/rast_tile.lef
+	ABSTRACT_LEF=$< $(call layout,scripts/check_tile_pins.tcl) 2>&1 | tee $(TILE_BUILD)/logs/check_tile_pins.log
+
+# The pin check must fail on release 2.0's obstruction beside rec_data[55]
+test-check-tile-pins: $(TILE_VIEWS)/rast_tile.lef
+	@mkdir -p $(TILE_BUILD)/cases
+	sed -f tests/cases/tile_pins_crowded.sed $< > $(TILE_BUILD)/cases/pins_crowded.lef
+	@if cmp -s $< $(TILE_BUILD)/cases/pins_crowded.lef; then echo "Case pins_crowded: the edit changed nothing"; exit 1; fi
+	@if ABSTRACT_LEF=$(TILE_BUILD)/cases/pins_crowded.lef $(call layout,scripts/check_tile_pins.tcl) \
+		> $(TILE_BUILD)/cases/pins_crowded.log 2>&1; then \
+		echo "Case pins_crowded: the check passed a crowded abstract"; exit 1; fi
+	@grep -q "^FAIL tile pins " $(TILE_BUILD)/cases/pins_crowded.log
+	@grep "36.048 um off" $(TILE_BUILD)/cases/pins_crowded.log
+	@echo "Case pins_crowded: failed as expected"
 
 # The tile channels hold only repeaters, clock buffers and the channel stage
 CHANNEL_STAGE ?= 4_place
