@@ -81,15 +81,15 @@ proc drop_pin_obstructions {file} {
     puts "Abstract: $dropped obstructions within pins dropped"
 }
 
-# Write the LEF with the band and the pin margins open
-# The blockages on M6 over the band and on M4 around the edge pins only kept the tile's own
-# router out, so they are removed before the LEF is written. Shapes are merged at the default
-# bloat and occupied layers are not blocked whole, so the band stays open to the top's buses.
+# Write the LEF with the band open
+# The M6 blockage over the band only kept the tile's own router out, so it is removed before
+# the LEF is written. Shapes are merged at the default bloat and occupied layers are not
+# blocked whole, so the band stays open to the top's buses.
 if {$corner eq "slow"} {
     set tile_db [ord::get_db_block]
-    set router_layers [lmap name {M4 M6} { [ord::get_db_tech] findLayer $name }]
+    set band_layer [[ord::get_db_tech] findLayer M6]
     foreach obstruction [$tile_db getObstructions] {
-        if {[[$obstruction getBBox] getTechLayer] in $router_layers} {
+        if {[[$obstruction getBBox] getTechLayer] eq $band_layer} {
             odb::dbObstruction_destroy $obstruction
         }
     }

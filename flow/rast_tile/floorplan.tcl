@@ -55,7 +55,7 @@ place_pins -hor_layers $pin_layer -ver_layers M5
 # spaces as wide metal (72 nm). A tile wire one track beside a pin so became a fault on the top's
 # wire to that pin (rec_data[55] in release 2.0). Within the core margin only the pins' tracks
 # stay open, for a stub of two tracks, and the clock pin's track through the margin, since the
-# clock routes on M4 to M6 only. The blockage is removed before the abstract is written.
+# clock routes on M4 to M6 only. The routing stage removes the blockage when it is done.
 set pin_layer_db [[ord::get_db_tech] findLayer $pin_layer]
 set pin_pitch [ord::dbu_to_microns [$pin_layer_db getPitch]]
 set stub_length [expr {2 * $pin_pitch}]
