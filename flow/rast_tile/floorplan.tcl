@@ -53,31 +53,22 @@ place_pins -hor_layers $pin_layer -ver_layers M5
 # Keep the tile's own wires off the pin layer around the edge pins
 # The abstract merges shapes closer than 0.48 um into one obstruction, which the top's router
 # spaces as wide metal (72 nm). A tile wire one track beside a pin so became a fault on the top's
-# wire to that pin (rec_data[55] in release 2.0). Within the core margin only the pins' tracks
-# stay open, for a stub of two tracks, and the clock pin's track through the margin, since the
-# clock routes on M4 to M6 only. The routing stage removes the blockage when it is done.
+# wire to that pin (rec_data[55] in release 2.0). A short wire behind a pin is a hazard too,
+# because its corners lie in the end-of-line keep-out of the pin. Within the core margin only
+# the pins stay open, and each pin is reached by a via on the pin itself. The routing stage
+# removes the blockage when it is done.
 set pin_layer_db [[ord::get_db_tech] findLayer $pin_layer]
-set pin_pitch [ord::dbu_to_microns [$pin_layer_db getPitch]]
-set stub_length [expr {2 * $pin_pitch}]
 
 # Keep 4 nm more than the spacing from each pin
 # The end-of-line keep-out reaches 24.25 nm beside a wire, so a blockage corner at the spacing
 # alone would lie within it.
 set pin_clearance [expr {[ord::dbu_to_microns [$pin_layer_db getSpacing]] + 0.004}]
 
-# Find the clock ports
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-        lappend clock_ports [get_full_name $port]
-    }
-}
 set blockages 0
 foreach edge {west east} {
 
     # Collect the edge's pin shapes on the pin layer
     set spans {}
-    set open_spans {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
@@ -85,12 +76,8 @@ foreach edge {west east} {
                 set x1 [ord::dbu_to_microns [$box xMin]]
                 set x2 [ord::dbu_to_microns [$box xMax]]
                 if {($edge eq "west" && $x1 > 0.001) || ($edge eq "east" && $x2 < $width - 0.001)} continue
-                set span [list [expr {[ord::dbu_to_microns [$box yMin]] - $pin_clearance}] \
+                lappend spans [list [expr {[ord::dbu_to_microns [$box yMin]] - $pin_clearance}] \
                     [expr {[ord::dbu_to_microns [$box yMax]] + $pin_clearance}]]
-                lappend spans $span
-                if {[$bterm getName] in $clock_ports} {
-                    lappend open_spans $span
-                }
                 set pin_depth [expr {$x2 - $x1}]
             }
         }
@@ -99,27 +86,18 @@ foreach edge {west east} {
         error "no $pin_layer pins on the $edge edge"
     }
 
-    # Block the tracks between the pins up to the stubs' end
-    set stub_end [expr {$pin_depth + $stub_length}]
-    set rows {}
+    # Block the tracks between the pins as far as the pins reach, and every track behind them
+    set pins_end [expr {$pin_depth + $pin_clearance}]
+    set rows [list [list $pins_end 0.0 $core_margin $height]]
     set bottom 0.0
     foreach span [lsort -real -index 0 $spans] {
         lassign $span low high
         if {$low > $bottom} {
-            lappend rows [list 0.0 $bottom $stub_end $low]
+            lappend rows [list 0.0 $bottom $pins_end $low]
         }
         set bottom [expr {max($bottom, $high)}]
     }
-    lappend rows [list 0.0 $bottom $stub_end $height]
-
-    # Block every track behind the stubs but the clock pin's
-    set bottom 0.0
-    foreach span [lsort -real -index 0 $open_spans] {
-        lassign $span low high
-        lappend rows [list $stub_end $bottom $core_margin $low]
-        set bottom $high
-    }
-    lappend rows [list $stub_end $bottom $core_margin $height]
+    lappend rows [list 0.0 $bottom $pins_end $height]
 
     # Mirror the rows for the east edge and space them as wires of minimum width
     # A blockage stands for no metal, so it needs no wide-metal spacing from the pins.
@@ -133,7 +111,7 @@ foreach edge {west east} {
         $blockage setEffectiveWidth [$pin_layer_db getWidth]
         incr blockages
     }
-    puts [format "Pin access: %d %s pins, %s blocked within %.2f um of the %s edge but for their tracks" \
+    puts [format "Pin access: %d %s pins, %s blocked within %.2f um of the %s edge but for the pins" \
         [llength $spans] $edge $pin_layer $core_margin $edge]
 }
 puts "Pin access: $blockages blockages on $pin_layer"
