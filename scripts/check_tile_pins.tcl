@@ -13,8 +13,9 @@ set min_width [ord::dbu_to_microns [$layer getWidth]]
 set width [ord::dbu_to_microns [$master getWidth]]
 set faults {}
 
-# Collect the top and bottom edges of the pins on each side
+# Collect the top and bottom edges of the pins on each side, and how far the pins reach
 set pin_edges [dict create west {} east {}]
+set pin_depth 0.0
 foreach mterm [$master getMTerms] {
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
@@ -27,6 +28,7 @@ foreach mterm [$master getMTerms] {
                 continue
             }
             dict lappend pin_edges $side [$box yMin] [$box yMax]
+            set pin_depth [expr {max($pin_depth, [ord::dbu_to_microns [$box dx]])}]
         }
     }
 }
@@ -34,13 +36,14 @@ foreach side {west east} {
     if {![llength [dict get $pin_edges $side]]} {
         lappend faults "no pin on $pin_layer at the $side edge"
     }
-    puts [format "Pins: %d on the %s edge" [expr {[llength [dict get $pin_edges $side]] / 2}] $side]
+    puts [format "Pins: %d on the %s edge, reaching %.3f um in" \
+        [expr {[llength [dict get $pin_edges $side]] / 2}] $side $pin_depth]
 }
 
 # Judge every obstruction on the pin layer that reaches into a margin
-# A wide obstruction whose edge falls between two pin tracks gives the top's wire on the next
-# pin the wide-metal spacing, which it cannot have, and one that crosses the margin can carry
-# such an edge from the core to the pins.
+# Within the core margin the tile's own metal on the pin layer is the pins alone. An obstruction
+# edge between two pin tracks gives the top's wire on the next pin the wide-metal spacing, and
+# a corner past a pin's end lies in the end-of-line keep-out of the top's wire on that pin.
 set judged 0
 foreach box [$master getObstructions] {
     if {[$box getTechLayer] ne $layer} continue
@@ -52,15 +55,16 @@ foreach box [$master getObstructions] {
     foreach side {west east} {
         if {$side eq "west"} {
             set reaches [expr {$x1 < $core_margin}]
-            set crosses [expr {$x2 >= $core_margin}]
+            set depth $x2
         } else {
             set reaches [expr {$x2 > $width - $core_margin}]
-            set crosses [expr {$x1 <= $width - $core_margin}]
+            set depth [expr {$width - $x1}]
         }
         if {!$reaches} continue
         incr judged
-        if {$crosses && $y2 - $y1 > $min_width + 0.0005} {
-            lappend faults "obstruction $shape crosses the $side margin and is wider than one track"
+        if {$depth > $pin_depth + 0.0005} {
+            lappend faults [format "obstruction %s reaches %.3f um in from the %s edge, past the pins' ends" \
+                $shape $depth $side]
         }
         foreach edge [list [$box yMin] [$box yMax]] {
             if {$edge ni [dict get $pin_edges $side]} {
@@ -80,4 +84,4 @@ if {[llength $faults]} {
     puts "FAIL tile pins ([llength $faults])"
     exit 1
 }
-puts "pass tile pins: every $pin_layer obstruction within $core_margin um of an edge lies on the pins' tracks"
+puts "pass tile pins: every $pin_layer obstruction within $core_margin um of an edge lies within the pins' columns"
