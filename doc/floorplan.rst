@@ -104,6 +104,23 @@ band stays open to the top's router. ``make check-tile-band`` reads the LEF and 
 obstruction or pin shape in the band, and ``make test-check-tile-band`` shows it failing on a bloated
 abstract (the design review, DR-10).
 
+Pin margins
+~~~~~~~~~~~
+
+The tile's pins are M4 stubs 84 nm long at a 96 nm pitch on the west and east edges. Within the
+core margin of 1.08 um at each of these edges, the tile keeps no M4 of its own but the pins, and it
+reaches each pin by a via on the pin. While the tile is routed, an M4 blockage over the margin
+leaves only the pins open, 28 nm clear of them, and the routing stage removes it when it is done.
+
+The rule comes from the abstract, which merges shapes closer than 0.48 um into one obstruction.
+A tile wire one track beside a pin then becomes the edge of a wide obstruction, which the top's
+router holds 72 nm from its wire on the pin, and a short wire past a pin's end puts obstruction
+corners into the pin's end-of-line keep-out. In release 2.0 the first gave a router fault at
+``rec_data[55]`` of every tile (run record "Top, pin access without router faults"). You can
+check a tile LEF with ``make check-tile-pins``, which fails on any M4 obstruction within the margin
+that reaches past the pins' ends or has an edge off a pin's edge. The views step runs it on every
+new LEF, and ``make test-check-tile-pins`` shows it failing on release 2.0's obstruction.
+
 The top's buses to and from the tiles are routed on M6 and M7, so they run east-west in the bands and
 turn north or south in the channels. The table counts the nets that must cross over each column of
 one row, if each row's buses stay in that row's band and the shared broadcast crosses both rows.
