@@ -26,3 +26,5 @@ haro_rast-11,top,signoff,30.7,0,15.8,0,0,2495.6,c06c8c9,pins at release 1.1's pl
 haro_rast-12,top,signoff,29.6,0,11.2,0,0,2608.9,d2d034f,no scan share ends on a capture register; SIGNOFF PASS in the --record run; own clock-tree slew 76.8 ps against 75
 haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized; SIGNOFF PASS in the --record run; clock-tree slew 73.0 ps; flat +3.6 / +1.2 ps
 release-2.0,both,make signoff,3.6,0,1.2,0,0,,aceb82e,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; hand-off check within 1.77 ps; flat figures
+rast_tile-9,tile,recovery,23.0,0,7.4,0,0,3347,f21e35d,M4 blocked within the core margin but for the edge pins; abstract's M4 there is the pin columns alone; sign-off routing lvs drc slack electrical clocks pass; router figures
+haro_rast-14,top,recovery,41.8,0,12.2,0,0,56238,f21e35d,no router fault at the tiles' pins and none counted apart; sign-off routing lvs drc slack electrical clocks pass; own clock-tree slew 143.8 ps at SS against 75 at the channel stage's leaves
