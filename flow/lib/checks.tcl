@@ -12,11 +12,35 @@ proc read_constraints {file} {
 
 # Stop where check_setup finds a gap, such as an unconstrained endpoint
 # Timing is brought up to date first, so that library warnings of the first update stay out
-# of the findings.
+# of the findings. The spare flops' clock pins are tied low, so they are listed as unclocked;
+# they and a heading left with no other item are passed over, and every other item fails.
 proc check_constrained {} {
     report_worst_slack -max -digits 1
     with_output_to_variable text { check_setup -verbose }
-    set found [lsearch -all -inline -regexp [split $text "\n"] {\S}]
+    set found {}
+    set heading ""
+    set spares 0
+    foreach line [split $text "\n"] {
+        if {![regexp {\S} $line]} continue
+        if {[regexp {^\s+spare_} $line]} {
+            incr spares
+        } elseif {[regexp {^\s} $line]} {
+            if {$heading ne ""} {
+                lappend found $heading
+                set heading ""
+            }
+            lappend found $line
+        } else {
+            set heading $line
+            if {![string match *unclocked* $line]} {
+                lappend found $line
+                set heading ""
+            }
+        }
+    }
+    if {$spares} {
+        puts "Constraints: $spares unclocked spare flop clock pins passed over"
+    }
     foreach line $found {
         puts $line
     }

@@ -35,11 +35,12 @@ proc scan_swap_flops {scan_enable} {
 }
 
 # List the scan flops of the block, in every size that repair may choose
+# Spare flops stay off the chains, so that a later fix can use them without a new chain order.
 proc scan_flops {} {
     global kit_scan_flops
     set flops {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $kit_scan_flops [[$inst getMaster] getName]]} {
+        if {[string match $kit_scan_flops [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend flops $inst
         }
     }

@@ -13,6 +13,12 @@ set_dont_use $slvt_cells
 # The density target leaves room a little over the utilization for repair buffers.
 global_placement -routability_driven -density [expr {$utilization + 0.1}]
 
+# Place spare clusters on a grid over the core
+# About 17 um apart, so that no cell is more than about 12 um from a cluster.
+source [file join flow lib spares.tcl]
+set core [[ord::get_db_block] getCoreArea]
+spare_place [spare_grid grid [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }] 17.0]
+
 # Stitch the chains by location, then place again with their wires
 scan_stitch $scan_chains $scan_in $scan_out
 global_placement -incremental -timing_driven -routability_driven -density [expr {$utilization + 0.1}]
