@@ -28,6 +28,12 @@ foreach region [$block_db getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Place spare clusters over the top's own logic regions
+# About 50 um apart along each region, and 4 um inside it.
+source [file join flow lib spares.tcl]
+source [file join flow haro_rast spares.tcl]
+spare_place [top_spare_clusters 50.0 4.0]
+
 # Follow a clock net back through gates and buffers to its port
 proc clock_port {net} {
     while {$net ne "NULL"} {
@@ -203,9 +209,10 @@ clear_channels
 detailed_placement
 global_connect
 
-# Stop at an untimed endpoint, the asynchronous resets aside
+# Stop at an untimed endpoint, the asynchronous resets and the spare flops aside
 # The reset pins carry no input delay, and the first synchronizer stages behind them are bounded
-# by set_max_delay alone, which check_setup counts as unconstrained; every other item fails.
+# by set_max_delay alone, which check_setup counts as unconstrained. The spare flops' clock pins
+# are tied low, so they count as unclocked. Every other item fails.
 proc check_constrained_but_resets {ports} {
     set allowed $ports
     foreach pin [get_fanout -from [get_ports $ports] -endpoints_only] {
@@ -214,7 +221,7 @@ proc check_constrained_but_resets {ports} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks }
     set faults {}
     foreach line [split $text "\n"] {
-        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $allowed} {
+        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $allowed && ![string match spare_* $item]} {
             lappend faults $item
         }
     }
