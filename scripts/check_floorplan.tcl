@@ -44,10 +44,24 @@ if {abs($die_height / $die_width - 2.0) > 0.005} {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+
+# Count the spare cells with the floorplan's cells
+# They are placed after the floorplan, but they are planned cells and take their room.
+set spare_area 0.0
+set spare_count 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        incr spare_count
+    }
+}
 if {$property eq "NULL"} {
     lappend faults "the database holds no floorplan cell area"
 } else {
-    set planned [expr {[$property getValue] / $core_area}]
+    set planned [expr {([$property getValue] + $spare_area) / $core_area}]
+    puts [format "Floorplan cells %.1f um2 and %d spare cells %.1f um2 on a core of %.1f um2 (%.1f%%)" \
+        [$property getValue] $spare_count $spare_area $core_area [expr {100 * $planned}]]
     if {abs($planned - $utilization) > $utilization_tolerance} {
         lappend faults [format "floorplan utilization %.1f%% is not within %.1f points of %.1f%%" \
             [expr {100 * $planned}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
@@ -206,10 +220,23 @@ set flop_names [dict create]
 foreach inst $flops {
     dict set flop_names [$inst getName] 1
 }
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name] && ![dict exists $flop_names [$inst getName]]} {
+    if {![regexp {^(DFF|SDF|DHL|DLL)} $master_name] || [dict exists $flop_names [$inst getName]]} continue
+    if {![string match spare_* [$inst getName]]} {
         lappend faults "[$inst getName] ($master_name) is no scan flop"
+        continue
+    }
+
+    # Hold a spare flop to its ties, off every chain and clock
+    incr spare_flops
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match spare_*_tie_lo_*_net [$net getName]]} {
+            lappend faults "spare [$inst getName] has [[$iterm getMTerm] getName] off its cluster's ties"
+        }
     }
 }
 foreach inst $flops {
@@ -222,7 +249,7 @@ foreach inst $flops {
         lappend faults "[$inst getName] has SE off $scan_enable"
     }
 }
-verdict scan_flops $faults "([llength $flops] scan flops on $scan_clocks)"
+verdict scan_flops $faults "([llength $flops] scan flops on $scan_clocks, $spare_flops spare flops tied off)"
 
 # Trace each chain from its input to its output
 set faults {}
@@ -262,6 +289,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [[lindex $scan_inputs 0] getInst]
+        if {[string match spare_* [$inst getName]]} {
+            lappend faults "chain $chain passes the spare [$inst getName]"
+            break
+        }
         if {[dict exists $seen [$inst getName]]} {
             lappend faults "chain $chain passes [$inst getName] twice"
             break

@@ -245,6 +245,11 @@ def cell_kind(module):
     return None
 
 
+def is_spare(name):
+    """Tell whether an instance is a spare cell for metal-only fixes."""
+    return name.lstrip("\\").startswith("spare_")
+
+
 # Trace chains
 
 class Tracer:
@@ -308,7 +313,8 @@ class Tracer:
                         loads.setdefault(find(net), []).append((name, master, pin_bit))
                     elif cell.directions.get(pin) == "output":
                         outputs_of[(name, pin_bit)] = find(net)
-            if kind[0] == "flop":
+            # Count the flops that must be chained; spare flops stay off every chain
+            if kind[0] == "flop" and not is_spare(name):
                 flop_count += 1
             elif kind[0] == "block":
                 self.chain_map(master)
@@ -375,6 +381,8 @@ class Tracer:
                         faults.append(f"meets {name} a second time (first on {used[name]})")
                         break
                     used[name] = start
+                    if is_spare(name):
+                        faults.append(f"passes the spare flop {name}")
                     length += 1
                     inversion ^= self.kind(master)[1] == "QN"
                     flops.append(name)
@@ -456,7 +464,7 @@ def main():
         print(f"scan_chains: chain {number}: {chain['length']} flops and {chain['repeaters']} buffers "
               f"or inverters, {polarity}, {start} to {chain['end'] or 'nowhere'}")
     chained = sum(chains[start]["length"] for start in top.bits(arguments.scan_in))
-    if chained != total:
+    if chained < total:
         faults.append(f"{total - chained} of {total} scan flops are on no chain")
 
     Path(arguments.chains).write_text("\n".join(lines) + "\n")
