@@ -182,6 +182,7 @@ ci-flow:
 	$(MAKE) BLOCK=rast_tile place
 	$(MAKE) BLOCK=rast_tile check-floorplan
 	$(MAKE) BLOCK=rast_tile test-check-floorplan
+	$(MAKE) BLOCK=rast_tile test-check-constrained
 	$(MAKE) BLOCK=rast_tile equiv
 	$(MAKE) BLOCK=rast_tile scan-check SCAN_STAGE=4_place
 	$(MAKE) BLOCK=rast_tile test-scan-check SCAN_STAGE=4_place
@@ -193,3 +194,4 @@ include drc_places.mk
 include rate.mk
 include releases.mk
 include pins.mk
+include spares.mk
