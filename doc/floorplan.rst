@@ -865,6 +865,170 @@ flops and four hold 2,032, and the APB chain 79 (run haro_rast-13). ``make scan-
 BLOCK=haro_rast`` prints the length and polarity of every chain, and the scan shift through every
 chain of both final netlists passed.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later functional fix can be made by
+changing metal alone. The spares stand in small clusters of twenty RVT cells each, on a grid over the
+tile's core and over the top's own logic regions. ``flow/lib/spares.tcl`` builds and places the
+clusters, and each level's placement script calls it after the first global placement, before the
+scan chains are stitched. The cells of a cluster are placed on free sites nearest the cluster's grid
+point and fixed there, so that the second placement pass and the legalizer move the design's cells
+around them. Their names begin with ``spare_``, followed by the cluster and the kind, for example
+``spare_grid_1_4_nand2_0``.
+
+Mix
+~~~
+
+The mix follows the cells that the final netlists of release 2.0 use most (runs rast_tile-8 and
+haro_rast-13). The kit has no multiplexer cell, and synthesis builds the design's multiplexers from
+AO22 and AO222 cells with an inverter on the select, so the cluster's multiplexer is an AO22x1 beside
+its inverters. Every flop of the design is a rising-edge SDFH scan flop without reset, mostly the x1
+size, so the spare flops are SDFHx1. The strong inverter and buffer drive a longer wire or a wider
+fanout than the x1 gates can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 14 24 24
+
+   * - kind
+     - cell
+     - per cluster
+     - cells of the kind in the tile's netlist
+     - cells of the kind in the top's netlist
+   * - ``inv``, ``inv_x4``
+     - INVx1, INVx4
+     - 2, 1
+     - 5,111 (4,365 INVx1)
+     - 1,628 (1,254 INVx1)
+   * - ``buf``, ``buf_x4``
+     - BUFx2, BUFx4
+     - 1, 1
+     - 1,557 (871 BUFx2)
+     - 11,280 (4,613 BUFx2, 1,709 BUFx4)
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - 321
+     - 100
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 311
+     - 49
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1, 1
+     - 155, 124
+     - 4, 23
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - 1, 1
+     - 18, 23
+     - 0, 112
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - 396 (264 XOR2x2)
+     - 42
+   * - ``mux``
+     - AO22x1
+     - 1
+     - 88 AO22 and 455 AO222
+     - 53 AO22
+   * - ``flop``
+     - SDFHx1
+     - 2
+     - 3,736 (3,531 SDFHx1)
+     - 2,691 (2,316 SDFHx1)
+   * - ``tie_lo``, ``tie_hi``
+     - TIELOx1, TIEHIx1
+     - 2, 1
+     - 2 TIELOx1
+     - 25 TIELOx1
+
+The AND-OR cells that the netlists also use in numbers (AO32, OA332, AO21, OA222) are left out. An
+AOI or OAI gate with an inverter makes their two- and three-input forms, and a wider one takes two
+gates of a cluster.
+
+Size
+~~~~
+
+Release 1.1's functional ECO, the one fix made to this design so far, rebuilt one register's next
+state from seven leaves with six gates placed in one spot (the run record of the ECO of release 1.1).
+A cluster holds a fix of that size with room for a second register and a strong driver, and a fix
+takes its cells from the cluster nearest to the logic it changes. The grid is therefore set by the
+distance to the nearest cluster, and the count follows from it.
+
+In the tile the clusters stand on a grid of 3 columns and 6 rows over the core, 16.9 um apart across
+and 17.3 um up, so that no cell is farther than about 12 um from a cluster. The 18 clusters hold 360
+cells, 1.7% of the tile's 21,637 logic cells of release 2.0, and take 42.8 um2, 0.8% of its core. The
+floorplan check counts the spares with the cells planned at the floorplan, which gives 59.2% against
+the bound of 58 +/- 1.5%, and 62.6% after placement against 65% (run rast_tile-spares).
+
+At the top the clusters stand about 50 um apart in each of the top's own logic regions, which the
+script finds from the SRAM columns and the tile array. Each region is taken 4 um inside its edges,
+which keeps the clusters off the SRAMs' pins, the tiles' pins and the channels between tiles. The
+top's 14 clusters hold 280 cells, 1.6% of its 17,681 logic cells of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - region
+     - units
+     - clusters
+     - found between
+   * - ``list``
+     - splat input and list buffers
+     - 3
+     - the two list buffer columns
+   * - ``feeder``
+     - scheduler and feeder
+     - 3
+     - list buffer 1 and the array
+   * - ``apb``
+     - APB block
+     - 1
+     - the south edge and the list buffers
+   * - ``collector``
+     - collector
+     - 3
+     - the array and the result buffers
+   * - ``result``
+     - collector and result output
+     - 1
+     - the south edge and the result buffers, east of the array
+   * - ``output``
+     - result output
+     - 3
+     - the result buffers and the east edge
+
+Connections
+~~~~~~~~~~~
+
+Every input of a cluster, the flops' clock, data, scan input and scan enable included, is tied to
+one of the cluster's two TIELOx1 cells in turn, so that neither drives more than 21 pins, within the
+fanout limit of 32. The outputs stay open, and the TIEHIx1 is a spare constant 1. A fix cuts the tie
+wire of the inputs that it needs. Every spare cell but the flops is dont_touch, and so are the tie
+nets, so that no repair sizes, buffers or removes them. The flops are left free, because a dont_touch
+flop stops the clock tree builder, and no step of the flow resizes a flop.
+
+The spare flops' clock pins are tied low rather than hung on a clock leaf, because sign-off accepts
+an unclocked spare register: its constrained check counted no register clock pin without a clock
+on the tile with its 36 tied spare flops, and its clock, slack, structure and equivalence checks
+passed on both levels with them (the run record Spare cells of release 2.1). The flow's own check
+at placement lists them as unclocked, and passes over exactly the clock pins of instances named
+``spare_``. ``make test-check-constrained`` shows it failing on a spare flop renamed outside the
+spares and on an output port without a delay. No listed allowance of sign-off was needed for the
+spares.
+
+The spare flops are on no scan chain. The chain stitch leaves every ``spare_`` instance out, the
+floorplan check fails a spare flop whose inputs leave its cluster's ties, and the chain trace of the
+scan shift check fails a chain that passes a spare flop. Each of these has a bad case among the
+checks' tests. ``make spares`` lists every spare cell of both final layouts by kind and place, and
+marks a spare that a fix has used (section Spare cells of the integration notes).
+
 What has been run
 -----------------
 
