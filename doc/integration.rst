@@ -465,6 +465,119 @@ as sent, the other twelve ``core_clk`` chains hold 2,031 and invert it, and the 
 inverts it. ``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain of the
 final netlist.
 
+Spare cells
+-----------
+
+Release 2.1 carries spare cells in the base layers of the tile and of the top, so that a later
+functional fix can be made by changing metal alone. They stand in clusters of twenty RVT cells, with
+every input tied low to the cluster's own tie cells and every output open, and no spare flop is on a
+scan chain. Their names begin with ``spare_``. The mix, the places and the reasons are in the
+floorplan and power plan (section Spare cells). Each tile copy holds the tile's spares at its own
+place in the array, so the macro holds 8 x 360 + 280 = 3,160 spare cells in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 18 18
+
+   * - kind
+     - cell
+     - each tile
+     - top's own
+     - whole macro
+   * - ``inv``
+     - INVx1
+     - 36
+     - 28
+     - 316
+   * - ``inv_x4``
+     - INVx4
+     - 18
+     - 14
+     - 158
+   * - ``buf``
+     - BUFx2
+     - 18
+     - 14
+     - 158
+   * - ``buf_x4``
+     - BUFx4
+     - 18
+     - 14
+     - 158
+   * - ``nand2``
+     - NAND2x1
+     - 36
+     - 28
+     - 316
+   * - ``nor2``
+     - NOR2x1
+     - 36
+     - 28
+     - 316
+   * - ``aoi21``
+     - AOI21x1
+     - 18
+     - 14
+     - 158
+   * - ``oai21``
+     - OAI21x1
+     - 18
+     - 14
+     - 158
+   * - ``aoi22``
+     - AOI22x1
+     - 18
+     - 14
+     - 158
+   * - ``oai22``
+     - OAI22x1
+     - 18
+     - 14
+     - 158
+   * - ``xor2``
+     - XOR2x2
+     - 18
+     - 14
+     - 158
+   * - ``mux``
+     - AO22x1
+     - 18
+     - 14
+     - 158
+   * - ``flop``
+     - SDFHx1
+     - 36
+     - 28
+     - 316
+   * - ``tie_lo``
+     - TIELOx1
+     - 36
+     - 28
+     - 316
+   * - ``tie_hi``
+     - TIEHIx1
+     - 18
+     - 14
+     - 158
+   * - all
+     -
+     - 360
+     - 280
+     - 3,160
+
+The counts were written by ``make spares`` on the final layouts of runs rast_tile-spares and
+haro_rast-spares. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
+``build/spares/haro_rast.csv``, with each spare's instance, kind, cell, lower-left corner in um,
+orientation and state. A spare is ``free`` while its inputs are on its cluster's ties and its outputs
+drive nothing, and ``used`` once a fix has changed either. The tile's places are in the tile's own
+coordinates. Add the origin of a tile instance in the top's layout to find that copy's spares.
+
+The spares add no port, pin or timing arc, since nothing reads their outputs, and they draw only
+leakage. The layouts around them were placed and routed again, so the tile's timing views were
+written again. The spare flops' clock pins are tied low, so they load no clock tree. A fix that uses
+a spare flop must bring a clock leaf to it, and its hold and the tree's skew must then be checked
+again.
+
 Threshold voltages
 ------------------
 
