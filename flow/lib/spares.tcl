@@ -1,6 +1,7 @@
 # Spare cells for metal-only fixes
 
-# Cells of one cluster, all RVT: kind, cell and count
+# Cells of one cluster, all RVT
+# Each entry gives the kind, which names the instances, the cell and the count.
 # The kit has no multiplexer cell, and synthesis builds the design's muxes from AO22 with an
 # inverter on the select, so the cluster's mux is an AO22x1. Both flops are the design's SDFHx1.
 set spare_cluster {
@@ -196,9 +197,4 @@ proc spare_grid {label box pitch} {
         }
     }
     return $clusters
-}
-
-# Tell whether an instance is a spare cell
-proc is_spare {inst} {
-    string match spare_* [$inst getName]
 }
