@@ -1012,7 +1012,9 @@ one of the cluster's two TIELOx1 cells in turn, so that neither drives more than
 fanout limit of 32. The outputs stay open, and the TIEHIx1 is a spare constant 1. A fix cuts the tie
 wire of the inputs that it needs. Every spare cell but the flops is dont_touch, and so are the tie
 nets, so that no repair sizes, buffers or removes them. The flops are left free, because a dont_touch
-flop stops the clock tree builder, and no step of the flow resizes a flop.
+flop stops the clock tree builder. With their inputs tied they lie on no timing path, so no repair
+changes them. Every spare of both levels stood in the final layouts with its cell and place of the
+placement stage.
 
 The spare flops' clock pins are tied low rather than hung on a clock leaf, because sign-off accepts
 an unclocked spare register: its constrained check counted no register clock pin without a clock
