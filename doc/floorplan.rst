@@ -1017,9 +1017,9 @@ changes them. Every spare of both levels stood in the final layouts with its cel
 placement stage.
 
 The spare flops' clock pins are tied low rather than hung on a clock leaf, because sign-off accepts
-an unclocked spare register: its constrained check counted no register clock pin without a clock
-on the tile with its 36 tied spare flops, and its clock, slack, structure and equivalence checks
-passed on both levels with them (the run record Spare cells of release 2.1). The flow's own check
+them so. Its constrained check counted no register clock pin without a clock on the tile with its 36
+tied spare flops, and its clock, slack, structure and equivalence checks passed on both levels with
+them (the run record Spare cells of release 2.1). The flow's own check
 at placement lists them as unclocked, and passes over exactly the clock pins of instances named
 ``spare_``. ``make test-check-constrained`` shows it failing on a spare flop renamed outside the
 spares and on an output port without a delay. No listed allowance of sign-off was needed for the
@@ -1030,6 +1030,11 @@ floorplan check fails a spare flop whose inputs leave its cluster's ties, and th
 scan shift check fails a chain that passes a spare flop. Each of these has a bad case among the
 checks' tests. ``make spares`` lists every spare cell of both final layouts by kind and place, and
 marks a spare that a fix has used (section Spare cells of the integration notes).
+
+On the first layouts with spares (runs rast_tile-spares and haro_rast-spares) the tile passed every
+check that was run. The top failed sign-off's routing check at each tile's ``rec_data[58]`` pin and
+the project's clock-tree slew check at one of the collector's capture gates, both away from any
+spare and both with the respun tile. The run record gives the causes.
 
 What has been run
 -----------------
