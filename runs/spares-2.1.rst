@@ -24,8 +24,9 @@ the tile array::
     Spare region output: x 343.86 to 349.86, y 72.64 to 233.60 um
     Spares: 14 clusters, 280 cells
 
-Each cluster took a patch of about 2 x 2 um of rows next to its grid point. ``make spares`` listed 360 free
-spares in the tile and 280 at the top, by kind as in the integration notes (section Spare cells).
+Each cluster took a patch of about 2 x 2 um of rows next to its grid point. ``make spares`` listed
+360 free spares in the tile and 280 at the top, by kind as in the integration notes (section Spare
+cells).
 
 Figures before and after
 ------------------------
@@ -123,6 +124,9 @@ Checks run
      - fail, 16 end-of-line faults
    * - sign-off gatesim
      - pass, 24 of 24 runs
+     - pass, 24 of 24 runs
+   * - sign-off grid, DRC and LVS
+     - pass (DRC on 36 of 66 windows)
      - see below
    * - floorplan check (utilization, band, pins, scan flops, chains, layers)
      - pass
@@ -160,9 +164,9 @@ Checks run
 
 Sign-off's constrained check passed on the tile with its 36 tied spare flops and at the top with its
 28, and no listed allowance was needed for any check. The equivalence and RTL checks passed with the
-spare flops present. The channel check read the same widths (9.29 um
-three times and 9.98 um) and the same kinds of cells in the channels as release 2.0, namely
-inverters, buffers, the channel stage's 116 flops and taps. The count of repeaters there rose from
+spare flops present. The channel check read the same widths (9.29 um three times and 9.98 um) and
+the same kinds of cells in the channels as release 2.0, namely inverters, buffers, the channel
+stage's 116 flops and taps. The count of repeaters there rose from
 1,289 to 1,634 with the new netlist, and no spare stands in a channel.
 
 What failed
@@ -182,9 +186,9 @@ on the pin then breaks the keep-out against it. Release 2.0's abstract had one o
 column there and no such piece. The nearest spare in the tile stands 8.6 um from its west edge.
 
 The project's clock-tree slew check reads 108.0 ps at SS at the clock pin of the collector's capture
-gate for tile 1, against 75 ps. The placement stage left that gate in the channel between the tile
-rows, and the clock tree stage moved it 88 um east out of the channel to the collector channel, far
-from its leaf buffer over the array. A trial of the top's placement and clock tree stages without
+gate for tile 1, against 75 ps. When the clock tree stage began, that gate stood in the channel
+between the tile rows, and clearing the channel moved it 88 um east to the collector channel, far
+from the leaf buffer that the tree then gave it over the array. A trial of the top's placement and clock tree stages without
 the spares, against the same respun tile views, moved the same gate the same way and read 129.3 ps
 after the tree, against 118.8 ps with the spares. Sign-off's clocks check, which reads the
 registers' clock pins, passed at 40.7 ps.
@@ -194,5 +198,7 @@ top's clock tree around the collector's gates, and are left to the work on those
 clock-tree pin also rose, from 44.9 to 58.4 ps at the root's net to one leaf buffer, within the limit.
 
 Flat timing and the clock-tree slew check read the parasitics of these sign-off runs. Release 2.0's
-flat timing read +3.6 ps of setup and +1.2 ps of hold. Not run: sign-off's DRC, LVS, grid, antenna,
-power and drop checks, the hand-off views and a full ``make signoff``.
+flat timing read +3.6 ps of setup and +1.2 ps of hold. In the tile, sign-off's DRC ran the kit's deck
+on 36 of the die's 66 windows, the draw of its default seed, which need not hold every cluster. Antenna is
+not applicable on this kit. Not run: sign-off's power and drop checks at either level, the hand-off
+views and a full ``make signoff``.
