@@ -127,7 +127,7 @@ Checks run
      - pass, 24 of 24 runs
    * - sign-off grid, DRC and LVS
      - pass (DRC on 36 of 66 windows)
-     - see below
+     - pass (DRC on 173 of 864 windows)
    * - floorplan check (utilization, band, pins, scan flops, chains, layers)
      - pass
      -
@@ -198,7 +198,7 @@ top's clock tree around the collector's gates, and are left to the work on those
 clock-tree pin also rose, from 44.9 to 58.4 ps at the root's net to one leaf buffer, within the limit.
 
 Flat timing and the clock-tree slew check read the parasitics of these sign-off runs. Release 2.0's
-flat timing read +3.6 ps of setup and +1.2 ps of hold. In the tile, sign-off's DRC ran the kit's deck
-on 36 of the die's 66 windows, the draw of its default seed, which need not hold every cluster. Antenna is
-not applicable on this kit. Not run: sign-off's power and drop checks at either level, the hand-off
+flat timing read +3.6 ps of setup and +1.2 ps of hold. Sign-off's DRC ran the kit's deck on the
+windows of its default draw, 36 of the tile's 66 and 173 of the top's 864, which need not hold every
+cluster. Antenna is not applicable on this kit. Not run: sign-off's power and drop checks at either level, the hand-off
 views and a full ``make signoff``.
