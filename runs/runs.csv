@@ -26,5 +26,5 @@ haro_rast-11,top,signoff,30.7,0,15.8,0,0,2495.6,c06c8c9,pins at release 1.1's pl
 haro_rast-12,top,signoff,29.6,0,11.2,0,0,2608.9,d2d034f,no scan share ends on a capture register; SIGNOFF PASS in the --record run; own clock-tree slew 76.8 ps against 75
 haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized; SIGNOFF PASS in the --record run; clock-tree slew 73.0 ps; flat +3.6 / +1.2 ps
 release-2.0,both,make signoff,3.6,0,1.2,0,0,,aceb82e,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; hand-off check within 1.77 ps; flat figures
-rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); structure to slack pass; DRC and LVS not run; clock-tree slew 58.4 ps
-haro_rast-spares,top,signoff partial,21.7,0,11.9,0,,2631.0,e4a0e05,14 spare clusters (280) in six logic regions; routing fails on 16 end-of-line faults at each tile's rec_data[58]; clock-tree slew 108.0 ps at a capture gate; DRC and LVS not run
+rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,0,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); every check run passes (structure to slack, gatesim, grid, DRC, LVS); power and drop not run; clock-tree slew 58.4 ps
+haro_rast-spares,top,signoff partial,21.7,0,11.9,0,0,2631.0,e4a0e05,14 spare clusters (280) in six logic regions; routing fails on 16 end-of-line faults at each tile's rec_data[58]; clock-tree slew 108.0 ps at a capture gate; gatesim grid DRC LVS pass; power and drop not run
