@@ -50,7 +50,7 @@ input_ns = [0.01, 0.61]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.02, 0.345]
+input_ns = [-0.005, 0.485]
 
 [[timing.port]]
 name = "res_ready"
@@ -113,7 +113,7 @@ input_ns = [0.01, 0.61]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.02, 0.345]
+input_ns = [-0.005, 0.485]
 
 [[timing.port]]
 name = "res_ready"

@@ -10,6 +10,12 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Hold the data inputs to a sharp edge
+# The budgets inside the tile assume the driving cell's edge above. In the array a 150 ps edge at
+# the end of a long broadcast wire added 35 ps to a tile's first input buffer, so the top must bring
+# every data input in within 60 ps (floorplan document, section Timing budgets).
+set_max_transition 60 [get_ports {rec_* pix_* rst_n res_ready scan_in}]
+
 # Count budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -28,8 +34,10 @@ set_input_delay {*}$outside -max 610 [get_ports pix_*]
 set_input_delay {*}$outside -min 10 [get_ports pix_*]
 
 # Reset from the top's reset pipeline, west edge
-set_input_delay {*}$outside -max 345 [get_ports rst_n]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
+# Taken from release 2.1's array, where the buffers that bring the reset to every tile within the
+# 60 ps edge above take 460 ps.
+set_input_delay {*}$outside -max 485 [get_ports rst_n]
+set_input_delay {*}$outside -min -5 [get_ports rst_n]
 
 # Group status, west edge
 set_output_delay {*}$outside -max 250 [get_ports grp_*]

@@ -115,4 +115,48 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 set view_name ${block}_[string tolower $process]
 write_timing_model -library_name $view_name [file join $view_dir $view_name.lib]
+
+# Carry the inputs' transition limit into the view
+# The view gives each input the limit of its first cell, 160 ps, but the tile's budgets need the
+# sharper edge that the interface constraints ask of the top. Written into the view, the limit is
+# repaired by the top's flow and judged by the top's sign-off.
+proc limit_input_transitions {lib_file sdc_file} {
+    set channel [open $sdc_file]
+    set sdc [read $channel]
+    close $channel
+    if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[get_ports \{([^\}]+)\}\]} $sdc -> limit patterns]} {
+        error "$sdc_file sets no transition limit on input ports"
+    }
+    set channel [open $lib_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin ""
+    set limited 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin ""
+            set bus [regsub {\[\d+\]$} $name ""]
+            foreach pattern $patterns {
+                if {[string match $pattern $name] || [string match $pattern $bus]} {
+                    set pin $name
+                }
+            }
+        }
+        if {$pin ne "" && [regexp {^(\s*max_transition : )([0-9.]+);} $line -> prefix value] && $value > $limit} {
+            set line "$prefix$limit;"
+            incr limited
+            set pin ""
+        }
+        lappend kept $line
+    }
+    if {$limited == 0} {
+        error "no input pin of $lib_file matches $patterns"
+    }
+    set channel [open $lib_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "Abstract: $limited input pins limited to $limit ps of transition"
+}
+limit_input_transitions [file join $view_dir $view_name.lib] constraints/rast_tile/interface.sdc
 puts "Abstract: $corner view of $block written to $view_dir"
