@@ -1,23 +1,42 @@
-# Rebuild of releases 1.0 and 1.1
+# Rebuild of the earlier releases
 
-RELEASE := 1.1
-RELEASE_ROOT := build/release-$(RELEASE)
-RELEASE_TREE := $(RELEASE_ROOT)/repo
-RELEASE_LOGS := $(RELEASE_ROOT)/logs
+# Release commits to rebuild, one after the other
+# Release 1.1's commit also rebuilds release 1.0, whose layout its make signoff makes before the
+# ECO. Each commit gets a work tree with an empty build folder of its own in build/release-NAME.
+RELEASES := 1.1 2.0
+release_title_1.1 := releases 1.0 and 1.1
+release_title_2.0 := release 2.0
+release_root = build/release-$(1)
+release_tree = $(call release_root,$(1))/repo
+release_logs = $(call release_root,$(1))/logs
 RELEASE_STEPS := signoff handoff check-handoff
 RELEASE_COMPARE := python3 scripts/release_compare.py
+RELEASES_STATUS := build/releases-status
 
-# Sign-off folders of the rebuild
-# The release commit signs release 1.1's tile and top off in its patched copy, whose build folder
-# is build/eco/build.
-RELEASE_REPORTS := $(RELEASE_TREE)/build/signoff $(RELEASE_TREE)/build/eco/build/signoff
+# Sign-off folders of each rebuild
+# Release 1.1's commit signs release 1.1's tile and top off in its patched copy, whose build
+# folder is build/eco/build. Release 2.0's commit signs off in build/signoff alone.
+release_reports_1.1 := build/signoff build/eco/build/signoff
+release_reports_2.0 := build/signoff
+release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1)))
+
+# Memory a release's step waits for
+# Each sign-off takes up to 8 cores and much memory, and the machine is shared, so a step waits
+# until this much is available, and fails after the given minutes.
+RELEASE_MEMORY_GB ?= 12
+RELEASE_MEMORY_WAIT ?= 60
 
 # Lines of the steps' logs that give a verdict
 RELEASE_VERDICTS := ^SIGNOFF |^[a-z_]+: .*(PASS|FAIL)|^make(\[[0-9]+\])?: \*\*\*
 
-.PHONY: releases release-tree release-steps release-compare test-release-compare
+RELEASE_TREE_TARGETS := $(addprefix release-tree-,$(RELEASES))
+RELEASE_STEP_TARGETS := $(addprefix release-steps-,$(RELEASES))
+RELEASE_COMPARE_TARGETS := $(addprefix release-compare-,$(RELEASES))
 
-# Find the release's commit in the README's Releases table
+.PHONY: releases release-compare test-release-compare test-release-commit
+.PHONY: $(RELEASE_TREE_TARGETS) $(RELEASE_STEP_TARGETS) $(RELEASE_COMPARE_TARGETS)
+
+# Find a release's commit in the README's Releases table
 # The columns are found by their headings, so the table stays the one place that names the commit.
 define release_commit_awk
 /^#/ { in_table = ($$0 ~ /^## Releases[[:space:]]*$$/); next }
@@ -39,91 +58,148 @@ in_table && /^\|/ {
 endef
 export release_commit_awk
 
-# Rebuild both releases in a work tree of the release commit, then compare with its record
-# Every step runs even when an earlier one fails, and the target fails if any did.
-releases: release-tree
-	@start=$$(date -u +%s); status=0; \
-	$(MAKE) --no-print-directory release-steps || status=1; \
-	$(MAKE) --no-print-directory release-compare || status=1; \
-	echo "releases: finished after $$(( $$(date -u +%s) - start )) s"; \
-	if [ $$status -ne 0 ]; then echo "releases: FAIL releases 1.0 and $(RELEASE) from commit $$(cat $(RELEASE_ROOT)/commit)"; exit 1; fi; \
-	echo "releases: PASS releases 1.0 and $(RELEASE) rebuilt from commit $$(cat $(RELEASE_ROOT)/commit)"
-
-# Make a fresh work tree of the release commit
-# A stale tree is removed with its build folder, which is a plain folder inside the tree.
-release-tree:
-	@commit=$$(awk -F'|' -v release=$(RELEASE) "$$release_commit_awk" README.md); \
+# Set commit to release $(1)'s commit in the Releases table of $(2), or fail
+# Two rows of one release give two lines, which the hexadecimal test refuses.
+release_commit = commit=$$(awk -F'|' -v release=$(1) "$$release_commit_awk" $(2)); \
 	case "$$commit" in \
-	""|*[!0-9a-f]*) echo "releases: FAIL the README's Releases table gives no single commit for release $(RELEASE) (found '$$commit')"; exit 1;; \
-	esac; \
-	if ! full=$$(git rev-parse --verify --quiet "$$commit^{commit}"); then \
-		echo "releases: FAIL commit $$commit of release $(RELEASE), named in the README, is not in this repository's history"; exit 1; \
-	fi; \
-	echo "releases: release $(RELEASE) is commit $$commit ($$full), read from the README"; \
-	if [ -e $(RELEASE_TREE) ]; then \
-		echo "releases: removing the stale work tree $(RELEASE_TREE)"; \
-		git worktree remove --force $(RELEASE_TREE) 2>/dev/null || true; \
-	fi; \
-	rm -rf $(RELEASE_ROOT); \
-	git worktree prune; \
-	mkdir -p $(RELEASE_LOGS); \
-	git worktree add --detach $(RELEASE_TREE) $$full; \
-	mkdir $(RELEASE_TREE)/build; \
-	echo $$commit > $(RELEASE_ROOT)/commit; \
-	echo "main $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with changes'), release $$commit" \
-		> $(RELEASE_LOGS)/commits.txt; \
-	echo "releases: work tree $(RELEASE_TREE) at $$commit, with an empty build folder"
+	""|*[!0-9a-f]*) echo "releases: FAIL the Releases table of $(2) gives no single commit for release $(1) (found '$$commit')"; exit 1;; \
+	esac
 
-# Run the release commit's own steps in its work tree
+# Give release $(1)'s verdict from the steps that failed
+release_verdict = commit=$$(cat $(call release_root,$(1))/commit 2>/dev/null || echo unknown); \
+	failed=$$(awk '$$1 == "$(1)" { printf " %s", $$2 }' $(RELEASES_STATUS)/failed); \
+	if [ -n "$$failed" ]; then \
+		echo "releases: FAIL $(release_title_$(1)) from commit $$commit, failed:$$failed"; status=1; \
+	else \
+		echo "releases: PASS $(release_title_$(1)) rebuilt from commit $$commit"; \
+	fi;
+
+# Rebuild every release in a work tree of its commit, then compare with its record
+# The releases run one after the other. Every step runs even when an earlier one fails, and the
+# target fails if any did. The verdict stands on a line of its own, so that make -n prints it
+# rather than reporting on steps that it did not run.
+releases:
+	@rm -rf $(RELEASES_STATUS)
+	@mkdir -p $(RELEASES_STATUS)
+	@date -u +%s > $(RELEASES_STATUS)/start
+	@touch $(RELEASES_STATUS)/failed
+	@for release in $(RELEASES); do \
+		if ! $(MAKE) --no-print-directory release-tree-$$release; then \
+			echo "$$release tree" >> $(RELEASES_STATUS)/failed; continue; \
+		fi; \
+		$(MAKE) --no-print-directory release-steps-$$release || echo "$$release steps" >> $(RELEASES_STATUS)/failed; \
+		$(MAKE) --no-print-directory release-compare-$$release || echo "$$release comparison" >> $(RELEASES_STATUS)/failed; \
+	done
+	@echo "releases: finished after $$(( $$(date -u +%s) - $$(cat $(RELEASES_STATUS)/start) )) s"; \
+	status=0; \
+	$(foreach release,$(RELEASES),$(call release_verdict,$(release))) \
+	exit $$status
+
+# Make a fresh work tree of a release's commit
+# A stale tree is removed with its build folder, which is a plain folder inside the tree.
+$(RELEASE_TREE_TARGETS): release-tree-%:
+	@$(call release_commit,$*,README.md); \
+	if ! full=$$(git rev-parse --verify --quiet "$$commit^{commit}"); then \
+		echo "releases: FAIL commit $$commit of release $*, named in the README, is not in this repository's history"; exit 1; \
+	fi; \
+	echo "releases: release $* is commit $$commit ($$full), read from the README"; \
+	if [ -e $(call release_tree,$*) ]; then \
+		echo "releases: removing the stale work tree $(call release_tree,$*)"; \
+		git worktree remove --force $(call release_tree,$*) 2>/dev/null || true; \
+	fi; \
+	rm -rf $(call release_root,$*); \
+	git worktree prune; \
+	mkdir -p $(call release_logs,$*); \
+	git worktree add --detach $(call release_tree,$*) $$full; \
+	mkdir $(call release_tree,$*)/build; \
+	echo $$commit > $(call release_root,$*)/commit; \
+	echo "main $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with changes'), release $$commit" \
+		> $(call release_logs,$*)/commits.txt; \
+	echo "releases: work tree $(call release_tree,$*) at $$commit, with an empty build folder"
+
+# Run a release commit's own steps in its work tree
 # The commit's make runs with its own settings and thread count, so this make's flags and
 # variables are kept from it. It is called by name rather than as $(MAKE), so that make -n
 # prints the steps instead of starting an hour of work.
-release_make = cd $(RELEASE_TREE) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BLOCK TMPDIR=/tmp make
-release-steps:
-	@test -s $(RELEASE_ROOT)/commit || { echo "releases: FAIL no work tree in $(RELEASE_TREE), see make release-tree"; exit 1; }
-	@mkdir -p $(RELEASE_LOGS)
-	@rm -f $(RELEASE_LOGS)/times.txt $(RELEASE_LOGS)/verdicts.txt
+release_make = cd $(call release_tree,$(1)) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BLOCK \
+	-u release_commit_awk TMPDIR=/tmp make
+$(RELEASE_STEP_TARGETS): release-steps-%:
+	@test -s $(call release_root,$*)/commit || { echo "releases: FAIL no work tree in $(call release_tree,$*), see make release-tree-$*"; exit 1; }
+	@mkdir -p $(call release_logs,$*)
+	@rm -f $(call release_logs,$*)/times.txt $(call release_logs,$*)/verdicts.txt
 	@failed=""; \
 	for step in $(RELEASE_STEPS); do \
-		log=$(RELEASE_LOGS)/$$step.log; \
+		log=$(call release_logs,$*)/$$step.log; \
+		waited=0; \
+		while :; do \
+			available=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
+			case "$$available" in ""|*[!0-9]*) echo "releases: FAIL cannot read the available memory"; exit 1;; esac; \
+			[ $$available -lt $(RELEASE_MEMORY_GB) ] || break; \
+			if [ $$waited -ge $(RELEASE_MEMORY_WAIT) ]; then \
+				echo "releases: FAIL make $$step of release $*, $$available GB available after $$waited min, below $(RELEASE_MEMORY_GB) GB"; exit 1; \
+			fi; \
+			echo "releases: $$available GB available, waiting for $(RELEASE_MEMORY_GB) GB before make $$step"; \
+			sleep 60; waited=$$(( waited + 1 )); \
+		done; \
 		start=$$(date -u +%s); \
-		echo "releases: make $$step in $(RELEASE_TREE), started $$(date -u '+%F %T') UTC, log in $$log"; \
-		status=0; ( $(release_make) $$step ) > $$log 2>&1 || status=$$?; \
+		echo "releases: make $$step in $(call release_tree,$*), started $$(date -u '+%F %T') UTC with $$available GB available, log in $$log"; \
+		status=0; ( $(call release_make,$*) $$step ) > $$log 2>&1 || status=$$?; \
 		seconds=$$(( $$(date -u +%s) - start )); \
-		echo "$$step $$(date -u -d @$$start '+%F %T') $$seconds s exit $$status" >> $(RELEASE_LOGS)/times.txt; \
-		{ grep -E '$(RELEASE_VERDICTS)' $$log || true; } | tee -a $(RELEASE_LOGS)/verdicts.txt; \
+		echo "$$step $$(date -u -d @$$start '+%F %T') $$seconds s exit $$status" >> $(call release_logs,$*)/times.txt; \
+		{ grep -E '$(RELEASE_VERDICTS)' $$log || true; } | tee -a $(call release_logs,$*)/verdicts.txt; \
 		echo "releases: make $$step exited with $$status after $$seconds s"; \
 		[ $$status -eq 0 ] || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "releases: FAIL make$$failed in $(RELEASE_TREE)"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "releases: FAIL make$$failed in $(call release_tree,$*)"; exit 1; fi
 
-# Compare every sign-off run of the rebuild with the release commit's record
-release-compare:
-	@test -s $(RELEASE_ROOT)/commit || { echo "releases: FAIL no work tree in $(RELEASE_TREE), see make release-tree"; exit 1; }
-	@commit=$$(cat $(RELEASE_ROOT)/commit); \
-	git show $$commit:runs/signoff.csv > $(RELEASE_ROOT)/signoff.csv || \
+# Compare every sign-off run of a rebuild with its release commit's record
+$(RELEASE_COMPARE_TARGETS): release-compare-%:
+	@test -s $(call release_root,$*)/commit || { echo "releases: FAIL no work tree in $(call release_tree,$*), see make release-tree-$*"; exit 1; }
+	@commit=$$(cat $(call release_root,$*)/commit); \
+	git show $$commit:runs/signoff.csv > $(call release_root,$*)/signoff.csv || \
 		{ echo "releases: FAIL commit $$commit has no runs/signoff.csv"; exit 1; }; \
-	echo "releases: comparing the rebuild's sign-off runs with runs/signoff.csv of $$commit"
-	$(RELEASE_COMPARE) --record $(RELEASE_ROOT)/signoff.csv $(addprefix --reports ,$(RELEASE_REPORTS)) \
-		2>&1 | tee $(RELEASE_LOGS)/compare.log
+	echo "releases: comparing the sign-off runs of release $*'s rebuild with runs/signoff.csv of $$commit"
+	$(RELEASE_COMPARE) --record $(call release_root,$*)/signoff.csv $(addprefix --reports ,$(call release_reports,$*)) \
+		2>&1 | tee $(call release_logs,$*)/compare.log
+
+# Compare every kept rebuild again
+release-compare:
+	@status=0; for release in $(RELEASES); do \
+		$(MAKE) --no-print-directory release-compare-$$release || status=1; \
+	done; exit $$status
 
 # The comparison must pass a good report and fail on each damaged input, for its own reason
-# Each case is one report of rast_tile, or the record with one line cut short.
+# Each case of release 1.1's figures is one report of rast_tile, or the record with one line cut
+# short. The cases of release 2.0 hold a report of each 1.2 GHz configuration, and the top's
+# setup slack lies between 2% of 0.833 ns and 2% of 1 ns from its record, so that the bar must
+# follow the record's own period.
 RELEASE_CASES := build/release-compare-cases
 RELEASE_CASE_RECORD := tests/cases/release_compare.csv
+RELEASE_CASE_RECORD_1200 := tests/cases/release_compare_1200.csv
 test-release-compare:
 	@rm -rf $(RELEASE_CASES)
 	@mkdir -p $(RELEASE_CASES)/missing
-	@for case in good slack_off verdict_fail no_figure; do \
+	@for case in good slack_off verdict_fail no_figure not_release; do \
 		mkdir -p $(RELEASE_CASES)/$$case/rast_tile; \
 		cp tests/cases/release_compare_$$case.json $(RELEASE_CASES)/$$case/rast_tile/report.json; \
 	done
-	@echo "Case release_compare_good: expecting PASS"
-	@$(RELEASE_COMPARE) --record $(RELEASE_CASE_RECORD) --reports $(RELEASE_CASES)/good \
-		> $(RELEASE_CASES)/good.log 2>&1 || \
-		{ cat $(RELEASE_CASES)/good.log; echo "Case release_compare_good: the comparison failed a good report"; exit 1; }
-	@grep "^release_compare: PASS" $(RELEASE_CASES)/good.log
-	@echo "Case release_compare_good: passed as expected"
+	@for case in good slack_off; do \
+		mkdir -p $(RELEASE_CASES)/$${case}_1200/rast_tile_1200 $(RELEASE_CASES)/$${case}_1200/haro_rast_1200; \
+		cp tests/cases/release_compare_1200_good.rast_tile_1200.json $(RELEASE_CASES)/$${case}_1200/rast_tile_1200/report.json; \
+		cp tests/cases/release_compare_1200_$$case.haro_rast_1200.json $(RELEASE_CASES)/$${case}_1200/haro_rast_1200/report.json; \
+	done
+	@while read name record reports equal; do \
+		log=$(RELEASE_CASES)/$$name.log; \
+		echo "Case release_compare_$$name: expecting PASS"; \
+		$(RELEASE_COMPARE) --record $$record --reports $(RELEASE_CASES)/$$reports > $$log 2>&1 || \
+			{ cat $$log; echo "Case release_compare_$$name: the comparison failed a good report"; exit 1; }; \
+		grep "^release_compare: PASS" $$log; \
+		grep -q "^release_compare: $$equal figures equal to the record" $$log || \
+			{ cat $$log; echo "Case release_compare_$$name: expected $$equal figures equal to the record"; exit 1; }; \
+		echo "Case release_compare_$$name: passed as expected, with $$equal figures equal"; \
+	done < <(printf '%s\n' \
+		"good $(RELEASE_CASE_RECORD) good 4 of 6" \
+		"good_1200 $(RELEASE_CASE_RECORD_1200) good_1200 9 of 12")
 	@while read name record reports expected; do \
 		log=$(RELEASE_CASES)/$$name.log; \
 		echo "Case release_compare_$$name: expecting FAIL $$expected"; \
@@ -138,5 +214,26 @@ test-release-compare:
 		"slack_off $(RELEASE_CASE_RECORD) slack_off rast_tile setup_slack_ns: " \
 		"verdict_fail $(RELEASE_CASE_RECORD) verdict_fail rast_tile: verdict FAIL, not PASS" \
 		"no_figure $(RELEASE_CASE_RECORD) no_figure rast_tile power_mw: recorded as 9.5399, not measured" \
+		"not_release $(RELEASE_CASE_RECORD) not_release rast_tile: the run did not apply the release bars" \
 		"unparsed tests/cases/release_compare_unparsed.csv good tests/cases/release_compare_unparsed.csv line 4: unparsed line" \
-		"missing $(RELEASE_CASE_RECORD) missing rast_tile: no report.json in")
+		"missing $(RELEASE_CASE_RECORD) missing rast_tile: no report.json in" \
+		"slack_off_1200 $(RELEASE_CASE_RECORD_1200) slack_off_1200 haro_rast_1200 setup_slack_ns: " \
+		"wrong_folder_1200 $(RELEASE_CASE_RECORD_1200) good rast_tile_1200: no report.json in")
+
+# The README's Releases table must give each release's commit, and fail where it gives none or two
+# The good case also holds a table of the same headings under a later section, which must not be
+# read.
+test-release-commit:
+	@while read release readme expected; do \
+		echo "Case release_commit $$release, $$readme: expecting $$expected"; \
+		found=$$( ( $(call release_commit,$$release,$$readme); echo "commit $$commit" ) 2>&1 ) || true; \
+		echo "$$found"; \
+		case "$$found" in \
+		"$$expected"*) echo "Case release_commit $$release, $$readme: as expected";; \
+		*) echo "Case release_commit $$release, $$readme: expected $$expected"; exit 1;; \
+		esac; \
+	done < <(printf '%s\n' \
+		"1.1 tests/cases/release_readme.md commit 1a2b3c4" \
+		"2.0 tests/cases/release_readme.md commit 5d6e7f8" \
+		"2.1 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.1" \
+		"2.0 tests/cases/release_readme_twice.md releases: FAIL the Releases table of tests/cases/release_readme_twice.md gives no single commit for release 2.0")

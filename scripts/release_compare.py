@@ -5,6 +5,7 @@ import csv
 import json
 import math
 import sys
+from decimal import Decimal, InvalidOperation, ROUND_HALF_EVEN
 from pathlib import Path
 
 HEADER = ["name", "figure", "value"]
@@ -54,7 +55,7 @@ def read_record(path):
             figures = record.setdefault(name, {})
             if figure in figures:
                 raise Failure(f"{path} line {line}: {name} {figure} is recorded twice")
-            figures[figure] = value
+            figures[figure] = (value, text.strip())
     if not record:
         raise Failure(f"{path} records no figure")
     return record
@@ -77,6 +78,18 @@ def find_report(name, folders):
     return path, report
 
 
+# Tell whether a measured figure equals its record at the record's own precision
+# The measured value is rounded half-even to the last decimal place that the record's text gives.
+def equal_at_precision(measured, text):
+    try:
+        recorded = Decimal(text)
+        rounded = Decimal(repr(float(measured))).quantize(Decimal(1).scaleb(recorded.as_tuple().exponent),
+                                                          rounding=ROUND_HALF_EVEN)
+    except InvalidOperation:
+        return False
+    return rounded == recorded
+
+
 # Give the bar of one figure
 # A time is held to a share of the period. The exception counts are recorded so that a widened
 # exception shows, and must not change at all.
@@ -91,12 +104,14 @@ def bar_of(figure, recorded, period, percent):
 def compare(record, folders, percent):
     rows = []
     failures = []
+    equal_counts = {}
     for name in sorted(record):
+        equal_counts[name] = 0
         try:
             path, report = find_report(name, folders)
         except Failure as failure:
             failures.append(str(failure))
-            rows.append((name, "report", "", "missing", "", "FAIL"))
+            rows.append((name, "report", "", "missing", "", "", "FAIL"))
             continue
         verdict = report.get("verdict")
         release = report.get("release")
@@ -108,32 +123,35 @@ def compare(record, folders, percent):
         if release is not True:
             failures.append(f"{name}: the run did not apply the release bars (--release)")
         rows.append((name, "verdict", "PASS", f"{verdict}{'' if release is True else ' (not --release)'}", "",
-                     "ok" if verdict == "PASS" and release is True else "FAIL"))
+                     "", "ok" if verdict == "PASS" and release is True else "FAIL"))
 
         # Take the period from the record, else from the report
         figures = report["figures"]
-        period = record[name].get("period_ns", figures.get("period_ns"))
-        for figure, recorded in sorted(record[name].items()):
+        period = record[name]["period_ns"][0] if "period_ns" in record[name] else figures.get("period_ns")
+        for figure, (recorded, text) in sorted(record[name].items()):
             measured = figures.get(figure)
             if isinstance(measured, bool) or not isinstance(measured, (int, float)) or not math.isfinite(measured):
                 failures.append(f"{name} {figure}: recorded as {recorded:g}, not measured ({measured!r})")
-                rows.append((name, figure, f"{recorded:g}", "missing", "", "FAIL"))
+                rows.append((name, figure, f"{recorded:g}", "missing", "", "", "FAIL"))
                 continue
+            equal = equal_at_precision(measured, text)
+            equal_counts[name] += equal
             if figure.endswith("_ns") and not isinstance(period, (int, float)):
                 failures.append(f"{name} {figure}: no period to set the bar of a time")
-                rows.append((name, figure, f"{recorded:g}", f"{measured:g}", "", "FAIL"))
+                rows.append((name, figure, f"{recorded:g}", f"{measured:g}", "", "yes" if equal else "no", "FAIL"))
                 continue
             bar = bar_of(figure, recorded, period, percent)
             distance = abs(measured - recorded)
             within = distance <= bar + 1e-9 * max(1.0, abs(recorded))
             if not within:
                 failures.append(f"{name} {figure}: {measured:g} against {recorded:g}, {distance:g} apart, bar {bar:g}")
-            rows.append((name, figure, f"{recorded:g}", f"{measured:g}", f"{bar:g}", "ok" if within else "FAIL"))
-    return rows, failures
+            rows.append((name, figure, f"{recorded:g}", f"{measured:g}", f"{bar:g}", "yes" if equal else "no",
+                         "ok" if within else "FAIL"))
+    return rows, failures, equal_counts
 
 
 def print_table(rows):
-    header = ("configuration", "figure", "recorded", "measured", "bar", "result")
+    header = ("configuration", "figure", "recorded", "measured", "bar", "equal", "result")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip(), flush=True)
@@ -146,11 +164,16 @@ def main():
         count = sum(len(figures) for figures in record.values())
         say(f"record {arguments.record}: {count} figures of {len(record)} configurations "
             f"({', '.join(sorted(record))})")
-        rows, failures = compare(record, arguments.reports, arguments.percent)
+        rows, failures, equal_counts = compare(record, arguments.reports, arguments.percent)
     except Failure as failure:
         say(f"FAIL {failure}")
         return 1
     print_table(rows)
+
+    # Count the figures equal to the record, apart from their bars
+    for name in sorted(record):
+        say(f"{name}: {equal_counts[name]} of {len(record[name])} figures equal to the record at its precision")
+    say(f"{sum(equal_counts.values())} of {count} figures equal to the record at its precision")
     for failure in failures:
         say(f"FAIL {failure}")
     if failures:

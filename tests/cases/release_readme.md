@@ -1,0 +1,16 @@
+# Releases table case
+
+## Releases
+
+| release | record | commit |
+| --- | --- | --- |
+| 1.0 | `runs/release-1.0.rst` | 0a0b0c0 |
+| 1.1 | `runs/release-1.1.rst` | `1a2b3c4` |
+| 2.0 | `runs/release-2.0.rst` | 5d6e7f8 |
+| 2.0.1 | `runs/release-2.0.1.rst` | 9a9b9c9 |
+
+## Documents
+
+| release | commit |
+| --- | --- |
+| 2.0 | 7f7f7f7 |
