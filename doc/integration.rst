@@ -527,7 +527,8 @@ that timed another layout or other tile views.
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
    * - ``make releases``
-     - releases 1.0 and 1.1 with their hand-off views, from their own commit (section Earlier releases)
+     - releases 1.0, 1.1 and 2.0 with their hand-off views, from their own commits (section Earlier
+       releases)
 
 ``make handoff`` takes each level's parasitics from ``build/signoff/rast_tile_1200`` and
 ``build/signoff/haro_rast_1200``. To take them from a sign-off run kept under another name, give its
@@ -537,12 +538,27 @@ from the same folders.
 Earlier releases
 ----------------
 
-Releases 1.0 and 1.1 are rebuilt from commit e879525 by ``make releases``, which checks that commit
-out in a work tree under ``build/release-1.1``, runs its own ``make signoff``, ``make handoff`` and
-``make check-handoff`` there, and compares every figure with that commit's record
-(``runs/release-rebuild.rst``). Release 1.0's hand-off views are then in the work tree's
-``build/handoff`` and release 1.1's in its ``build/handoff/release-1.1``. Release 1.1's top is
-release 1.0's layout with a functional ECO beside the APB pins, and its tile is release 1.0's.
+``make releases`` rebuilds the earlier releases from their own commits, which it reads from the
+README's Releases table. Releases 1.0 and 1.1 come from commit e879525 and release 2.0 from commit
+aceb82e. Each commit is checked out in a work tree of its own, under ``build/release-1.1`` and
+``build/release-2.0``, and the two rebuilds run one after the other. In each work tree the commit's
+own ``make signoff``, ``make handoff`` and ``make check-handoff`` run, and every figure is then
+compared with that commit's record (run record Releases rebuilt from their commits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - hand-off views after ``make releases``
+   * - 1.0
+     - ``build/release-1.1/repo/build/handoff``
+   * - 1.1
+     - ``build/release-1.1/repo/build/handoff/release-1.1``
+   * - 2.0
+     - ``build/release-2.0/repo/build/handoff``
+
+Release 1.1's top is release 1.0's layout with a functional ECO beside the APB pins, and its tile is
+release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins.
 
 What has been run
 -----------------
