@@ -1,137 +1,274 @@
-Releases 1.0 and 1.1 rebuilt
-============================
+Releases rebuilt from their commits
+===================================
 
-The main line carries the 1.2 GHz grade, so releases 1.0 and 1.1 are rebuilt from their own commit.
-``make releases`` reads release 1.1's commit from the README's Releases table, checks it out in a
-work tree in ``build/release-1.1/repo`` with an empty build folder of its own, and runs that commit's
-own steps there, one after the other::
+The main line moves on after each release, so every earlier release is rebuilt from its own commit.
+``make releases`` reads each release commit from the README's Releases table, checks it out in a
+work tree of its own with an empty build folder, and runs that commit's own steps there, one after
+the other::
 
-    make signoff          # release 1.0 to GDS, the ECO of release 1.1, four sign-off runs, own checks
-    make handoff          # the hand-off views of both releases
-    make check-handoff    # both hand-offs, loaded alone and compared with sign-off
+    make signoff          # both levels to GDS, sign-off at the release bars, own checks
+    make handoff          # the hand-off views
+    make check-handoff    # the views loaded alone and compared with sign-off
 
 It then compares the verdict and every figure of that commit's ``runs/signoff.csv`` with the
-``report.json`` of each of the four sign-off runs. Release 1.0's tile and top and release 1.1's ECO
-are all made by release 1.1's ``make signoff``, so the one commit rebuilds both releases.
-
-The run
--------
-
-Commit e8d3e88 of the main line was cloned into a new folder and given an empty build folder, and
-``make releases`` ran there in the background. It rebuilt commit e879525 with that commit's own
-settings and thread count (8).
+``report.json`` of each of its sign-off runs. The two release commits are rebuilt one after the
+other, never side by side, because each sign-off takes up to 8 cores.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - release commit
+     - releases
+     - work tree
+     - sign-off runs compared
+   * - e879525 (row 1.1)
+     - 1.0 and 1.1
+     - ``build/release-1.1/repo``
+     - ``rast_tile``, ``haro_rast``, ``rast_tile_eco``, ``haro_rast_eco``
+   * - aceb82e (row 2.0)
+     - 2.0
+     - ``build/release-2.0/repo``
+     - ``rast_tile_1200``, ``haro_rast_1200``
+
+Release 1.0's tile and top and release 1.1's ECO are all made by commit e879525's ``make signoff``,
+so that one commit rebuilds both releases. A step of either commit waits until 12 GB of memory is
+available, because the machine is shared.
+
+The comparison holds a time to 2% of the period (20 ps at 1.0 GHz, 16.66 ps at 0.833 ns) and the two
+exception counts to equality, and every other figure to 2% of its recorded value. It also counts
+the figures equal to the record at the record's own precision, which is a stronger result than the
+bars ask for.
+
+Run of commit 396e58a
+---------------------
+
+Commit 396e58a, the first to rebuild release 2.0 in ``make releases``, was cloned into a new folder
+and given an empty build folder, and ``make releases`` ran there in the background from 2026-12-25
+20:48:05 UTC. Both release commits ran with their own settings and thread count (8). Other flows
+shared the machine during the run, and the load average lay between 10 and 24 whenever it was read.
+This is why commit e879525's ``make signoff`` took 6 minutes longer than in the earlier run below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - step
      - started (UTC)
      - time
      - exit
-   * - ``make signoff``
-     - 2026-12-25 17:03:06
-     - 51.5 min (3,089 s)
+   * - e879525
+     - ``make signoff``
+     - 20:48:05
+     - 57.9 min (3,475 s)
      - 0
-   * - ``make handoff``
-     - 17:54:35
+   * - e879525
+     - ``make handoff``
+     - 21:46:00
      - 31 s
      - 0
-   * - ``make check-handoff``
-     - 17:55:06
-     - 3.6 min (217 s)
+   * - e879525
+     - ``make check-handoff``
+     - 21:46:31
+     - 3.7 min (221 s)
      - 0
-   * - comparison with the record
-     - 17:58:43
-     - 1 s
+   * - e879525
+     - comparison with the record
+     - 21:50:12
+     - under 1 s
+     - 0
+   * - aceb82e
+     - ``make signoff``
+     - 21:50:13
+     - 24.9 min (1,496 s)
+     - 0
+   * - aceb82e
+     - ``make handoff``
+     - 22:15:09
+     - 12 s
+     - 0
+   * - aceb82e
+     - ``make check-handoff``
+     - 22:15:21
+     - 2.6 min (157 s)
+     - 0
+   * - aceb82e
+     - comparison with the record
+     - 22:17:58
+     - under 1 s
      - 0
 
-The three steps and the comparison took 55.6 minutes (3,338 s), and ``make releases`` ended with::
+No step had to wait for memory. Every step started with 40 GB or more available. The whole run took
+89.9 minutes (5,393 s), and ``make releases`` ended with::
 
     releases: PASS releases 1.0 and 1.1 rebuilt from commit e879525
+    releases: PASS release 2.0 rebuilt from commit aceb82e
 
 Verdicts
 --------
 
-::
+These are the lines of the steps' logs that give a verdict, in the order they came. The clock-tree
+slew lines are summed up in the table below them.
+
+Commit e879525::
 
     SIGNOFF PASS rast_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS haro_rast: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    xcheck: PASS
+    vt_mix: PASS rast_tile
+    scan_shift: rast_tile PASS, 4 chains of 934, 934, 934, 934 flops, in 1.4 s
+    vt_mix: PASS haro_rast
+    scan_shift: haro_rast PASS, 17 chains of 1983 (15 chains), 1984, 79 flops, in 2.6 s
+    flat_timing: PASS func SS, func FF, shift SS, shift FF
     SIGNOFF PASS rast_tile_eco: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS haro_rast_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    vt_mix: PASS haro_rast
+    scan_shift: haro_rast PASS, 17 chains of 1983 (15 chains), 1984, 79 flops, in 2.6 s
+    xcheck: PASS
+    flat_timing: PASS func SS, func FF, shift SS, shift FF
     check_handoff: PASS build/handoff, every view read and every figure within 3 ps of sign-off
     check_handoff: PASS build/handoff/release-1.1, every view read and every figure within 3 ps of sign-off
     release_compare: PASS 4 configurations passed at the release bars, and 62 recorded figures lie within their bars
 
-All four sign-off runs applied the release bars (``--release``). The project's own checks in ``make
-signoff`` passed on release 1.0's tile and top and on release 1.1's top: the Vt mix, the scan shift
-through all 4 tile chains and all 17 top chains, flat timing in both modes at SS and FF, the slew at
-every clock-tree pin in both modes at SS, TT and FF (worst 34.6 ps in the tile and 65.4 ps at the
-top, against 75 ps), and the four-state run. In ``make check-handoff`` the farthest of the 36
-figures was 0.69 ps from its sign-off run.
+Commit aceb82e::
 
-Comparison with the record
---------------------------
+    SIGNOFF PASS rast_tile_1200: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS haro_rast_1200: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    xcheck: PASS
+    compare_pins: PASS outline and 513 pins match the reference: names, directions, layers, shapes and order
+    vt_mix: PASS rast_tile
+    scan_shift: rast_tile PASS, 4 chains of 934, 934, 934, 934 flops, in 1.2 s
+    vt_mix: PASS haro_rast
+    scan_shift: haro_rast PASS, 17 chains of 2031 (12 chains), 2032 (4 chains), 79 flops, in 2.7 s
+    flat_timing: PASS func SS, func FF, shift SS, shift FF
+    check_handoff: PASS build/handoff, every view read and every figure within 3 ps of sign-off
+    release_compare: PASS 2 configurations passed at the release bars, and 31 recorded figures lie within their bars
 
-A time must lie within 2% of the period (20 ps at 1.0 GHz). The two exception counts must be
-equal, and every other figure must lie within 2% of its recorded value. Every one of the 62 figures
-came out equal to its record at the record's precision. You can run the comparison again on the
-kept work tree with ``make release-compare``.
+The chain lists and the four flat timing lines are shortened here. Every sign-off run applied the
+release bars (``--release``). Two own checks of commit aceb82e print their verdict in a form that
+the verdict filter of ``make releases`` does not pick up, so they were read in its log: the tile's
+floorplan check passed every item (placed at 61.9%, band, 193 pins, scan flops, chains, layers), the
+top's channels passed (at most 10.0 um, with only repeaters, clock buffers, the channel stage and row
+cells), and the short-list rate was 928 per mille against its floor of 912.
 
 .. list-table::
    :header-rows: 1
 
-   * - configuration
+   * - own check
+     - e879525, release 1.0 and release 1.1's top
+     - aceb82e, release 2.0
+   * - flat timing, setup at SS / hold at FF
+     - +25.3 / +8.4 ps
+     - +3.6 / +1.2 ps
+   * - clock-tree slew, worst at SS, both modes (at most 75 ps)
+     - tile 34.6 ps over 4,315 pins, top 65.4 ps over 2,276
+     - tile 44.9 ps over 4,137 pins, top 73.0 ps over 3,319
+   * - ``make check-handoff``, farthest figure from sign-off (bound 3 ps)
+     - 0.69 ps of 36
+     - 1.77 ps of 24
+
+Comparison with the records
+---------------------------
+
+Every figure of both records came out equal to its record at the record's precision, 62 of 62 for
+commit e879525 and 31 of 31 for commit aceb82e. You can run the comparisons again on the kept work
+trees with ``make release-compare``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - configuration
      - verdict
      - figures equal to the record
      - setup / hold slack (ps)
      - power (mW)
      - synthesized cells
-   * - rast_tile
+   * - e879525
+     - rast_tile
      - PASS
      - 15 of 15
      - +27.4 / +8.4
      - 9.54
      - 18,321
-   * - haro_rast
+   * - e879525
+     - haro_rast
      - PASS
      - 16 of 16
      - +37.8 / +14.3
      - 113.89
      - 5,666
-   * - rast_tile_eco
+   * - e879525
+     - rast_tile_eco
      - PASS
      - 15 of 15
      - +27.4 / +8.4
      - 9.53
      - 18,321
-   * - haro_rast_eco
+   * - e879525
+     - haro_rast_eco
      - PASS
      - 16 of 16
      - +37.8 / +14.3
      - 113.80
      - 5,655
+   * - aceb82e
+     - rast_tile_1200
+     - PASS
+     - 15 of 15
+     - +28.0 / +5.7
+     - 11.56
+     - 19,059
+   * - aceb82e
+     - haro_rast_1200
+     - PASS
+     - 16 of 16
+     - +18.1 / +9.2
+     - 137.05
+     - 6,463
 
-Beyond the record, each run's whole list of figures (89 to 102 of them) was set beside that of
-release 1.1's own release run, and only the simulation's wall time differed. The final DEFs of the
-tile and of both tops, the tile's LEF and release 1.1's top LEF are the same byte for byte as that
-run's. The three GDS files differ only in the date fields of their headers. The 16 flat-timing
-reports are equal too. These comparisons were made by hand after the run and are not part of
-``make releases``.
+The following comparisons were made by hand after the run and are not part of ``make releases``.
+Release 2.0's two sign-off runs report 89 and 97 figures in all, and set beside those of release
+2.0's own release run (run record Release 2.0) only the simulation's wall time differed. The final DEFs of
+both levels are the same byte for byte as that run's, and the two GDS files are the same once the
+date fields of their library and cell headers are set aside. The final DEFs of release 1.1's
+commit (tile, top and ECO top) equal those of that commit's own build.
 
-The work tree is kept in place. Release 1.1's top LEF is
-``build/release-1.1/repo/build/haro_rast_eco/abstract/haro_rast.lef``, and its hand-off views are in
-``build/release-1.1/repo/build/handoff/release-1.1``.
+The work trees are kept in place. Release 1.1's top LEF, which ``make check-pins`` reads, is in
+``build/release-1.1/repo/build/haro_rast_eco/abstract/haro_rast.lef``, and release 2.0's hand-off
+views are in ``build/release-2.0/repo/build/handoff``.
 
 What was not run
 ----------------
 
-- The work tree has no locked limits beside it, so ``lock`` had nothing to compare in any of the four
-  runs. The locked files of the main line are now those of the 1.2 GHz grade. This is why
-  ``rast_tile`` and ``haro_rast`` count one check fewer than in release 1.1's own run (27 and 29
-  against 28 and 30).
-- Only the three steps above ran in the work tree. The commit's CI, its bad-input tests, ``make
+- The work trees have no locked limits beside them, so ``lock`` had nothing to compare in any of the
+  six sign-off runs. This is why ``rast_tile`` and ``haro_rast`` count one check fewer than in
+  release 1.1's own run. Release 2.0's own release run had no locked files beside it either, and
+  counted the same 27 and 29 checks.
+- Only the three steps above ran in the work trees. The commits' CI, their bad-input tests, ``make
   recovery``, ``make drc-places`` and the second DRC draw were not run again.
-- Release 1.1's run record was committed after the release commit, so the work tree does not hold
-  it. The comparison reads only the record of figures, ``runs/signoff.csv`` of commit e879525.
-- ``make test-release-compare`` shows the comparison pass a good report and fail on a slack off its
-  bar, a failed verdict, a missing figure, a missing report and a record line cut short.
+- The comparison reads only the record of figures, ``runs/signoff.csv`` of each commit. The run
+  records of releases 1.1 and 2.0 were committed after their release commits, so the work trees do
+  not hold them.
+- The verdict filter of ``make releases`` misses the lines of the floorplan checks and of the
+  short-list rate, which were read by hand as said above. Their failure would still have failed the
+  commit's ``make signoff`` and with it ``make releases``.
+- The 2% bar on a time is wider than the top's setup slack of release 2.0 (16.66 ps against
+  +18.1 ps). The comparison still needs a PASS at the release bars, so a rebuild that met timing with
+  less slack would pass the bar. The count of figures equal to the record shows such a drift.
+- ``make test-release-compare`` shows the comparison pass a good report of each period and fail on a
+  slack off its bar at 1.0 GHz and at 0.833 ns, a failed verdict, a missing figure, a run without the
+  release bars, a missing report, reports of the wrong release's names and a record line cut short.
+  ``make test-release-commit`` shows the Releases table fail where it gives no row or two rows of a
+  release.
+
+Earlier run of releases 1.0 and 1.1
+-----------------------------------
+
+Before release 2.0 was added, commit e8d3e88 of the main line ran ``make releases`` from a clean clone
+with an empty build folder, and rebuilt commit e879525 alone. ``make signoff`` took 51.5 minutes
+(3,089 s), ``make handoff`` 31 s and ``make check-handoff`` 3.6 minutes (217 s), all with exit 0,
+and the comparison passed with all 62 figures equal to the record. That run gave the same verdicts
+and recorded figures as the run above. Each run's whole list of figures (89 to 102 of them) was also
+set beside that of release 1.1's own release run, and only the simulation's wall time differed. The
+final DEFs of the tile and of both tops, the tile's LEF and release 1.1's top LEF were the same byte
+for byte as that run's, and the three GDS files differed only in the date fields of their headers.

@@ -26,3 +26,4 @@ haro_rast-11,top,signoff,30.7,0,15.8,0,0,2495.6,c06c8c9,pins at release 1.1's pl
 haro_rast-12,top,signoff,29.6,0,11.2,0,0,2608.9,d2d034f,no scan share ends on a capture register; SIGNOFF PASS in the --record run; own clock-tree slew 76.8 ps against 75
 haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized; SIGNOFF PASS in the --record run; clock-tree slew 73.0 ps; flat +3.6 / +1.2 ps
 release-2.0,both,make signoff,3.6,0,1.2,0,0,,aceb82e,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; hand-off check within 1.77 ps; flat figures
+releases-rebuild-2,both,make releases,3.6,0,1.2,0,0,,396e58a,clean clone and empty build; releases 1.0 and 1.1 from commit e879525 then release 2.0 from commit aceb82e in work trees of their own; SIGNOFF PASS at the release bars in six runs; own checks and all three hand-off checks pass; 62 of 62 and 31 of 31 recorded figures equal; flat figures of release 2.0
