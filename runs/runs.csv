@@ -30,3 +30,4 @@ rast_tile-9,tile,recovery,23.0,0,7.4,0,0,3347,f21e35d,M4 blocked within the core
 haro_rast-14,top,recovery,41.8,0,12.2,0,0,56238,f21e35d,no router fault at the tiles' pins and none counted apart; sign-off routing lvs drc slack electrical clocks pass; own clock-tree slew 143.8 ps at SS against 75 at the channel stage's leaves
 rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,0,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); every check run passes (structure to slack, gatesim, grid, DRC, LVS); power and drop not run; clock-tree slew 58.4 ps
 haro_rast-spares,top,signoff partial,21.7,0,11.9,0,0,2631.0,e4a0e05,14 spare clusters (280) in six logic regions; routing fails on 16 end-of-line faults at each tile's rec_data[58]; clock-tree slew 108.0 ps at a capture gate; gatesim grid DRC LVS pass; power and drop not run
+releases-rebuild-2,both,make releases,3.6,0,1.2,0,0,,396e58a,clean clone and empty build; releases 1.0 and 1.1 from commit e879525 then release 2.0 from commit aceb82e in work trees of their own; SIGNOFF PASS at the release bars in six runs; own checks and all three hand-off checks pass; 62 of 62 and 31 of 31 recorded figures equal; flat figures of release 2.0
