@@ -50,7 +50,7 @@ input_ns = [0.01, 0.61]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.005, 0.485]
+input_ns = [0.005, 0.495]
 
 [[timing.port]]
 name = "res_ready"
@@ -60,7 +60,7 @@ input_ns = [0.03, 0.485]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [-0.015, 0.585]
+input_ns = [0.005, 0.575]
 
 [[timing.port]]
 name = "grp_*"
@@ -113,7 +113,7 @@ input_ns = [0.01, 0.61]
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.005, 0.485]
+input_ns = [0.005, 0.495]
 
 [[timing.port]]
 name = "res_ready"
@@ -123,7 +123,7 @@ input_ns = [0.03, 0.485]
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.015, 0.585]
+input_ns = [0.005, 0.575]
 
 [[timing.port]]
 name = "grp_*"

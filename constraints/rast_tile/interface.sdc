@@ -34,10 +34,10 @@ set_input_delay {*}$outside -max 610 [get_ports pix_*]
 set_input_delay {*}$outside -min 10 [get_ports pix_*]
 
 # Reset from the top's reset pipeline, west edge
-# Taken from release 2.1's array, where the buffers that bring the reset to every tile within the
-# 60 ps edge above take 460 ps.
-set_input_delay {*}$outside -max 485 [get_ports rst_n]
-set_input_delay {*}$outside -min -5 [get_ports rst_n]
+# The reset and the scan inputs are taken from release 2.1's array, where the buffers that bring
+# them to every tile within the 60 ps edge above changed their paths.
+set_input_delay {*}$outside -max 495 [get_ports rst_n]
+set_input_delay {*}$outside -min 5 [get_ports rst_n]
 
 # Group status, west edge
 set_output_delay {*}$outside -max 250 [get_ports grp_*]
@@ -53,7 +53,7 @@ set_output_delay {*}$outside -max 530 [get_ports {res_bank res_slot res_data}]
 set_output_delay {*}$outside -min -25 [get_ports {res_bank res_slot res_data}]
 
 # Scan chains, in west and out east
-set_input_delay {*}$outside -max 585 [get_ports scan_in]
-set_input_delay {*}$outside -min -15 [get_ports scan_in]
+set_input_delay {*}$outside -max 575 [get_ports scan_in]
+set_input_delay {*}$outside -min 5 [get_ports scan_in]
 set_output_delay {*}$outside -max 435 [get_ports scan_out]
 set_output_delay {*}$outside -min -5 [get_ports scan_out]

@@ -234,16 +234,22 @@ foreach tile $tiles {
 }
 
 # Remove the tree buffers left without loads, up their branch
+# The drivers are followed by name, since two tiles can share one and a removed buffer's handle
+# is stale.
 proc remove_unloaded_drivers {drivers} {
+    set block_db [ord::get_db_block]
     set removed 0
-    set pending $drivers
+    set pending [lmap driver $drivers { if {$driver eq "NULL"} continue else { $driver getName } }]
     while {[llength $pending] > 0} {
-        set driver [lindex $pending 0]
+        set driver [$block_db findInst [lindex $pending 0]]
         set pending [lrange $pending 1 end]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
         set output [[$driver findITerm Y] getNet]
         if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} continue
-        lappend pending [net_driver [[$driver findITerm A] getNet]]
+        set upper [net_driver [[$driver findITerm A] getNet]]
+        if {$upper ne "NULL"} {
+            lappend pending [$upper getName]
+        }
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $output
         incr removed
@@ -307,6 +313,15 @@ for {set round 1} {$round <= 2} {incr round} {
             $round [$tile getName] [$best_net getName] [$best_master getName] $best_error]
     }
 }
+
+# Remove the tree buffers that the second round left without loads
+set unloaded {}
+foreach net [$block_db getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        lappend unloaded [net_driver $net]
+    }
+}
+puts "Tile clocks: [remove_unloaded_drivers $unloaded] tree buffers left without loads after the taps removed"
 
 detailed_placement
 global_connect
