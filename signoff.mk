@@ -217,7 +217,7 @@ report-excerpts:
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
 		{ echo "Sign-off of $$config on commit $$(git rev-parse --short HEAD): signoff run signoff/$$config.toml $(SIGNOFF_FLAGS)."; \
-		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk)."; \
-		  echo; sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" $$log; } > signoff/reports/$$config.txt; \
+		  echo "Excerpt of the run log, written by make report-excerpts (signoff.mk), without the lock line."; \
+		  echo; sed -e "s|$$(readlink -f build)/|build/|g" -e "s|$(CURDIR)/||g" -e '/^[A-Z/]* *lock  /d' $$log; } > signoff/reports/$$config.txt; \
 		echo "report-excerpts: signoff/reports/$$config.txt"; \
 	done
