@@ -12,9 +12,10 @@ set_load 5 [all_outputs]
 
 # Hold the data inputs to a sharp edge
 # The budgets inside the tile assume the driving cell's edge above. In the array a 150 ps edge at
-# the end of a long broadcast wire added 35 ps to a tile's first input buffer, so the top must bring
-# every data input in within 60 ps (floorplan document, section Timing budgets).
-set_max_transition 60 [get_ports {rec_* pix_* rst_n res_ready scan_in}]
+# the end of a long broadcast wire added 35 ps to a tile's first input buffer, and at 48 ps the
+# wire and buffer still took 28 ps more than in the tile alone, so the top must bring every data
+# input in within 45 ps (floorplan document, section Timing budgets).
+set_max_transition 45 [get_ports {rec_* pix_* rst_n res_ready scan_in}]
 
 # Count budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -35,7 +36,7 @@ set_input_delay {*}$outside -min 10 [get_ports pix_*]
 
 # Reset from the top's reset pipeline, west edge
 # The reset and the scan inputs are taken from release 2.1's array, where the buffers that bring
-# them to every tile within the 60 ps edge above changed their paths.
+# them to every tile within the edge above changed their paths.
 set_input_delay {*}$outside -max 495 [get_ports rst_n]
 set_input_delay {*}$outside -min 5 [get_ports rst_n]
 

@@ -89,6 +89,48 @@ clear_channels
 detailed_placement
 global_connect
 
+# Hang a clock gate that the channels pushed away on the nearest leaf
+# Legalization can leave a clock gate in a channel between the tile rows, where the tree builder
+# puts its leaf beside it, and clearing the channel then moves the gate to the channel's end, up to
+# 110 um from that leaf. Such a net read 96 ps at the slow corner after routing. A gate over 40 um
+# from its leaf moves to the nearest leaf of the ungated tree, and the old leaf goes if it is left
+# without loads.
+set leaves [lmap net [$block_db getNets] {
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_*_core_clk [$net getName]]} { set net } else continue
+}]
+set far_reach [ord::microns_to_dbu 40.0]
+foreach inst [$block_db getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set old_leaf [net_driver $old_net]
+    if {$old_net eq "NULL" || $old_leaf eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$old_leaf getLocation] leaf_x leaf_y
+    if {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y) <= $far_reach} continue
+    set nearest NULL
+    set nearest_distance $far_reach
+    foreach leaf $leaves {
+        set driver [net_driver $leaf]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq "NULL"} continue
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    puts [format "Clock gate %s: moved from %s to %s, %.1f um away" [$inst getName] [$old_net getName] [$nearest getName] \
+        [ord::dbu_to_microns $nearest_distance]]
+    if {[llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $old_leaf
+        odb::dbNet_destroy $old_net
+    }
+}
+
 # Upsize the tree's drivers of slow nets
 # The upper levels cross the tiles on long wires, and the moved SRAM buffers hang far from
 # their drivers. A tree buffer whose net reaches a pin over the aim at the slow corner takes
@@ -133,6 +175,56 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 detailed_placement
 global_connect
+
+# Split a slow net whose driver is already the strongest
+# The tree builder can give one buffer loads on both sides of a tile, and one such net reached
+# 83 ps at the slow corner after routing. Its loads are cut in two at the median along the wider
+# side, and a copy of the driver, fed from the same net, drives the half farther from it from
+# that half's centre.
+estimate_parasitics -placement
+set split 0
+foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [$driver getMaster] ne $strongest} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] < 2} continue
+    set worst [tcl::mathfunc::max {*}[lmap iterm $loads { get_property [get_pins [$iterm getName]] slew_max }]]
+    if {$worst <= $slew_aim} continue
+    set points [lmap iterm $loads { concat [list $iterm] [[$iterm getInst] getLocation] }]
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set driver_side [expr {$index == 1 ? $driver_x : $driver_y}]
+    set median [lindex $sorted $half $index]
+    set far [expr {$driver_side < $median ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+    set copy [odb::dbInst_create $block_db $strongest [$driver getName]_split]
+    set copy_net [odb::dbNet_create $block_db [$net getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach point $far {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    set far_x [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far]))}]
+    set far_y [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 2 }]] / double([llength $far]))}]
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    puts [format "Clock tree: %s split, %d of %d loads on a copy at (%.1f, %.1f) um, worst slew %.1f ps" [$net getName] \
+        [llength $far] [llength $loads] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y] $worst]
+    incr split
+}
+puts "Clock tree: $split slow nets split"
+if {$split} {
+    clear_channels
+    detailed_placement
+    global_connect
+}
 
 # Drive each tile's clock pin from a buffer of its own, timed to the top's registers
 # The tree builder balances a tile's pin with the view's latest register, but left the pins

@@ -14,10 +14,12 @@ set_dont_use $slvt_cells
 global_placement -routability_driven -density [expr {$utilization + 0.1}]
 
 # Place spare clusters on a grid over the core
-# About 17 um apart, so that no cell is more than about 12 um from a cluster.
+# Two columns and five rows, 25 by 21 um apart, so that no cell is more than about 16 um from a
+# cluster. A grid of 3 by 6 brought the tile to 59.6% at floorplan with the budgets of release
+# 2.1, over the 59.5% that its fixed outline allows.
 source [file join flow lib spares.tcl]
 set core [[ord::get_db_block] getCoreArea]
-spare_place [spare_grid grid [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }] 17.0]
+spare_place [spare_grid grid [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }] 22.0]
 
 # Stitch the chains by location, then place again with their wires
 scan_stitch $scan_chains $scan_in $scan_out
