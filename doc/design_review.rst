@@ -190,3 +190,70 @@ the tile and 1.69% at the top, and found no fault in them.
      - Corrected to 403 ps. The top's functional constraints keep the specification's 400 ps outside
        the east ports, as sign-off's limits do.
      - sign-off's port-budget and slack checks at the top in the functional mode
+
+Release 2.1
+-----------
+
+Release 2.1 lays the base layers out once more for later metal-only fixes. The cases below were
+found while bringing its layouts and checks to the margins that such fixes need, by reading the
+paths, the router's reports and the abstracts of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21-1
+     - The flat timing check read the top's constraints on the whole array, so the reference pin of
+       the top's port budgets came from the mean over the tiles' 29,888 registers and the top's 2,612.
+       It picked a tile register 16.2 ps ahead of the top's own, and ``splat_in_ready`` read +3.6 ps
+       flat against +50.6 ps in the top's sign-off. At the fast corner the same choice cost
+       ``splat_in_data[145]`` 7.0 ps of hold.
+     - medium
+     - The flat check resolves the top's constraints on the top alone with the tiles' views, as the
+       top's sign-off does, and fails when a budget's reference pin is a tile register or lies more
+       than 5 ps from the top's mean. The integration notes say that the macro's budgets count from
+       the top's own registers.
+     - ``make test-flat-timing`` (four bad inputs) and the flat check of ``make signoff``
+   * - R21-2
+     - The router's timer counts two inputs of a gate that switch together as slowing it, and
+       sign-off's timer does not. On release 2.0's layouts it added 7.4 to 8.7 ps to three adders of
+       tile 0's ``u_intersect`` path, which read +5.0 ps flat against +30.0 ps in the tile alone.
+     - low
+     - The project's own timing checks take sign-off's setting. The layout flow keeps the stricter one.
+     - the flat check of ``make signoff``, tile 0 and tile 5 equal on that path
+   * - R21-3
+     - The tile's abstract merges shapes closer than 0.48 um. A tile wire one track above
+       ``rec_data[55]`` became a 0.744 um tall obstruction, which the router treats as wide metal with
+       72 nm of spacing where the real wire needs 24 nm, so the top's wire on that pin made one fault
+       in every tile. Release 2.0 counted the eight faults apart, and seven of their places lay in no
+       judged DRC window.
+     - medium
+     - The tile's M4 is blocked within the core margin at both edges except on the pins, so its
+       abstract shows only the pin columns there. The counting apart is gone.
+     - the top's detailed routing and final stage with 0 faults, sign-off's routing check, and
+       ``make check-tile-pins`` on every tile LEF (``make test-check-tile-pins`` fails on release
+       2.0's abstract)
+   * - R21-4
+     - The top's tree reached the eight tiles' clock pins 197 to 227 ps after the edge at the slow
+       corner, two tiles on one BUFx8 over 75 um. Their registers sat from 26 ps ahead of the top's
+       mean to 5 ps after it, which the broadcast into the early tiles paid for, and the top's worst
+       clock pin read 73.0 ps of slew against 75 ps.
+     - medium
+     - Each tile's clock pin has a buffer of its own, tapped from the core tree so that the tile's
+       latest register, by its timing view, lands 9 ps after the top's mean.
+     - ``make clock-alignment-SS`` and ``-FF``, the clock-tree slew check and flat timing of
+       ``make signoff``
+   * - R21-5
+     - The tile's budgets assume the edge of the BUFx4 that drives each input in its constraints. In
+       the array a broadcast wire brought a 150 ps edge to tile 5's ``rec_data[24]``, whose input
+       buffer took 35 ps more, and the tile's part of the path was 16.3 ps over its budget.
+     - medium
+     - The tile's constraints ask for an edge of at most 45 ps at every data input, and the tile's
+       views carry that limit, so the top's repair meets it and the top's sign-off judges it. A first
+       limit of 60 ps still left a 48 ps edge at the end of a 50 um wire, 3.5 ps over the budget.
+     - the flat check's group budgets, and sign-off's electrical check at the top

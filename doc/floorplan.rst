@@ -1157,11 +1157,14 @@ A cluster holds a fix of that size with room for a second register and a strong 
 takes its cells from the cluster nearest to the logic it changes. The grid is therefore set by the
 distance to the nearest cluster, and the count follows from it.
 
-In the tile the clusters stand on a grid of 3 columns and 6 rows over the core, 16.9 um apart across
-and 17.3 um up, so that no cell is farther than about 12 um from a cluster. The 18 clusters hold 360
-cells, 1.7% of the tile's 21,637 logic cells of release 2.0, and take 42.8 um2, 0.8% of its core. The
-floorplan check counts the spares with the cells planned at the floorplan, which gives 59.2% against
-the bound of 58 +/- 1.5%, and 62.6% after placement against 65% (run rast_tile-spares).
+In the tile the clusters stand on a grid of 2 columns and 5 rows over the core, 25.4 um apart across
+and 20.7 um up, so that no cell is farther than about 16 um from a cluster. The 10 clusters hold 200
+cells, 0.9% of the tile's logic cells, and take 23.8 um2, 0.5% of its core. The floorplan check counts
+the spares with the cells planned at the floorplan, which gives 59.2% against the bound of 58 +/-
+1.5%, and 62.6% after placement against 65% (run rast_tile-10). The first layouts had a grid of 3 by
+6, 18 clusters and 360 cells (run rast_tile-spares). With the port budgets of release 2.1 the tile's
+netlist grew by 18.5 um2, and that grid brought it to 59.6% at floorplan, over the bound, so the grid
+was opened to the one above. The tile's nearest cluster is then still closer than the top's.
 
 At the top the clusters stand about 50 um apart in each of the top's own logic regions, which the
 script finds from the SRAM columns and the tile array. Each region is taken 4 um inside its edges,
@@ -1214,7 +1217,7 @@ changes them. Every spare of both levels stood in the final layouts with its cel
 placement stage.
 
 The spare flops' clock pins are tied low rather than hung on a clock leaf, because sign-off accepts
-them so. Its constrained check counted no register clock pin without a clock on the tile with its 36
+them so. Its constrained check counted no register clock pin without a clock on the tile with its
 tied spare flops, and its clock, slack, structure and equivalence checks passed on both levels with
 them (the run record Spare cells of release 2.1). The flow's own check
 at placement lists them as unclocked, and passes over exactly the clock pins of instances named

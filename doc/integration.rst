@@ -482,7 +482,7 @@ functional fix can be made by changing metal alone. They stand in clusters of tw
 every input tied low to the cluster's own tie cells and every output open, and no spare flop is on a
 scan chain. Their names begin with ``spare_``. The mix, the places and the reasons are in the
 floorplan and power plan (section Spare cells). Each tile copy holds the tile's spares at its own
-place in the array, so the macro holds 8 x 360 + 280 = 3,160 spare cells in all.
+place in the array, so the macro holds 8 x 200 + 280 = 1,880 spare cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -495,87 +495,87 @@ place in the array, so the macro holds 8 x 360 + 280 = 3,160 spare cells in all.
      - whole macro
    * - ``inv``
      - INVx1
-     - 36
+     - 20
      - 28
-     - 316
+     - 188
    * - ``inv_x4``
      - INVx4
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``buf``
      - BUFx2
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``buf_x4``
      - BUFx4
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``nand2``
      - NAND2x1
-     - 36
+     - 20
      - 28
-     - 316
+     - 188
    * - ``nor2``
      - NOR2x1
-     - 36
+     - 20
      - 28
-     - 316
+     - 188
    * - ``aoi21``
      - AOI21x1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``oai21``
      - OAI21x1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``aoi22``
      - AOI22x1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``oai22``
      - OAI22x1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``xor2``
      - XOR2x2
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``mux``
      - AO22x1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - ``flop``
      - SDFHx1
-     - 36
+     - 20
      - 28
-     - 316
+     - 188
    * - ``tie_lo``
      - TIELOx1
-     - 36
+     - 20
      - 28
-     - 316
+     - 188
    * - ``tie_hi``
      - TIEHIx1
-     - 18
+     - 10
      - 14
-     - 158
+     - 94
    * - all
      -
-     - 360
+     - 200
      - 280
-     - 3,160
+     - 1,880
 
-The counts were written by ``make spares`` on the final layouts of runs rast_tile-spares and
-haro_rast-spares. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
+The counts were written by ``make spares`` on the final layouts of runs rast_tile-10 and
+haro_rast-16. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
 ``build/spares/haro_rast.csv``, with each spare's instance, kind, cell, lower-left corner in um,
 orientation and state. A spare is ``free`` while its inputs are on its cluster's ties and its outputs
 drive nothing, and ``used`` once a fix has changed either. The tile's places are in the tile's own
