@@ -179,8 +179,8 @@ global_connect
 # Split a slow net whose driver is already the strongest
 # The tree builder can give one buffer loads on both sides of a tile, and one such net reached
 # 83 ps at the slow corner after routing. Its loads are cut in two at the median along the wider
-# side, and a copy of the driver, fed from the same net, drives the half farther from it from
-# that half's centre.
+# side, and a copy of the driver, fed from the same net, stands at the centre of the half farther
+# from it and takes every load nearer to it than to the driver.
 estimate_parasitics -placement
 set split 0
 foreach net [$block_db getNets] {
@@ -206,17 +206,29 @@ foreach net [$block_db getNets] {
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
     [$copy findITerm Y] connect $copy_net
-    foreach point $far {
-        set iterm [lindex $point 0]
-        $iterm disconnect
-        $iterm connect $copy_net
-    }
     set far_x [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / double([llength $far]))}]
     set far_y [expr {round([tcl::mathop::+ {*}[lmap point $far { lindex $point 2 }]] / double([llength $far]))}]
     $copy setLocation $far_x $far_y
     $copy setPlacementStatus PLACED
+
+    # Give each load to the nearer of the two drivers
+    # Where every load lies far from the driver, the copy takes them all, and the driver goes.
+    set moved_loads 0
+    foreach point $points {
+        lassign $point iterm x y
+        if {abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y)} {
+            $iterm disconnect
+            $iterm connect $copy_net
+            incr moved_loads
+        }
+    }
     puts [format "Clock tree: %s split, %d of %d loads on a copy at (%.1f, %.1f) um, worst slew %.1f ps" [$net getName] \
-        [llength $far] [llength $loads] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y] $worst]
+        $moved_loads [llength $loads] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y] $worst]
+    if {$moved_loads == [llength $loads]} {
+        puts "Clock tree: [$driver getName] left without loads and removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
     incr split
 }
 puts "Clock tree: $split slow nets split"
