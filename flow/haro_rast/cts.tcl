@@ -99,8 +99,8 @@ set leaves [lmap net [$block_db getNets] {
     if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_*_core_clk [$net getName]]} { set net } else continue
 }]
 set far_reach [ord::microns_to_dbu 40.0]
-foreach inst [$block_db getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+set gates [lmap inst [$block_db getInsts] { if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue }]
+foreach inst $gates {
     set clock_pin [$inst findITerm CLK]
     set old_net [$clock_pin getNet]
     set old_leaf [net_driver $old_net]

@@ -18,7 +18,7 @@ read_lef [file join $kit_lef_dir $sram_master.lef]
 read_lef [file join $tile_view_dir $tile_master.lef]
 foreach {corner process} {slow ss fast ff} {
     read_liberty -corner $corner [file join $kit_lib_dir $sram_master.lib]
-    read_liberty -corner $corner [file join $tile_view_dir ${tile_master}_$process.lib]
+    read_liberty -corner $corner [file join $tile_view_dir ${tile_master}_${process}_layout.lib]
 }
 
 # Tile array, 4 columns by 2 rows, all R0

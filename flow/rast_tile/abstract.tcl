@@ -116,11 +116,13 @@ report_worst_slack -min -digits 1
 set view_name ${block}_[string tolower $process]
 write_timing_model -library_name $view_name [file join $view_dir $view_name.lib]
 
-# Carry the inputs' transition limit into the view
+# Write the top's layout copy of the view with the inputs' edge limit
 # The view gives each input the limit of its first cell, 160 ps, but the tile's budgets need the
-# sharper edge that the interface constraints ask of the top. Written into the view, the limit is
-# repaired by the top's flow and judged by the top's sign-off.
-proc limit_input_transitions {lib_file sdc_file} {
+# sharper edge that the interface constraints ask of the top. The top's layout stages read a copy
+# of the view with that limit, so that their repair meets it. Sign-off and the hand-off read the
+# view itself: sign-off's extraction reads these edges up to 18% above the router's, and the flat
+# check judges what the edge costs inside the tile against the tile's budgets.
+proc limit_input_transitions {lib_file sdc_file output_file} {
     set channel [open $sdc_file]
     set sdc [read $channel]
     close $channel
@@ -153,10 +155,13 @@ proc limit_input_transitions {lib_file sdc_file} {
     if {$limited == 0} {
         error "no input pin of $lib_file matches $patterns"
     }
-    set channel [open $lib_file w]
+    set channel [open $output_file w]
     puts -nonewline $channel [join $kept "\n"]
     close $channel
-    puts "Abstract: $limited input pins limited to $limit ps of transition"
+    puts "Abstract: $limited input pins limited to $limit ps of transition in $output_file"
 }
-limit_input_transitions [file join $view_dir $view_name.lib] constraints/rast_tile/interface.sdc
-puts "Abstract: $corner view of $block written to $view_dir"
+set view_file [file join $view_dir $view_name.lib]
+if {$corner ne "typical"} {
+    limit_input_transitions $view_file constraints/rast_tile/interface.sdc \
+        [file join $view_dir ${view_name}_layout.lib]
+}
