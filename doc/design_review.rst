@@ -253,7 +253,9 @@ paths, the router's reports and the abstracts of release 2.0.
        the array a broadcast wire brought a 150 ps edge to tile 5's ``rec_data[24]``, whose input
        buffer took 35 ps more, and the tile's part of the path was 16.3 ps over its budget.
      - medium
-     - The tile's constraints ask for an edge of at most 45 ps at every data input, and the tile's
-       views carry that limit, so the top's repair meets it and the top's sign-off judges it. A first
-       limit of 60 ps still left a 48 ps edge at the end of a 50 um wire, 3.5 ps over the budget.
-     - the flat check's group budgets, and sign-off's electrical check at the top
+     - The tile's constraints ask for an edge of at most 45 ps at every data input, and the top's
+       layout stages read a copy of the tile's views with that limit, so that their repair meets
+       it. A first limit of 60 ps still left a 48 ps edge at the end of a 50 um wire, 3.5 ps over the
+       budget. Sign-off's extraction reads these edges up to 18% above the router's, so the views
+       that sign-off reads keep the tile's own limits.
+     - the flat check's group budgets

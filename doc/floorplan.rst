@@ -752,11 +752,11 @@ its own part of a hold path at least 8 ps less the minimum. Values are rounded o
      - 31.3
      - 10
    * - ``rst_n``, in
-     - 324.6
-     - 345
-     - 458
-     - 43.7
-     - 20
+     - 472.2
+     - 495
+     - 308
+     - 25.8
+     - 5
    * - ``res_ready``, in
      - 464.5
      - 485
@@ -764,11 +764,11 @@ its own part of a hold path at least 8 ps less the minimum. Values are rounded o
      - 52.9
      - 30
    * - ``scan_in``, in
-     - 562.0
-     - 585
-     - 218
-     - 7.2
-     - -15
+     - 554.5
+     - 575
+     - 228
+     - 25.3
+     - 5
    * - ``grp_*``, out
      - 229.8
      - 250
@@ -793,6 +793,23 @@ its own part of a hold path at least 8 ps less the minimum. Values are rounded o
      - 368
      - 9.9
      - -5
+
+The reset and the scan inputs are taken from an array of release 2.1 (run haro_rast-17), whose top
+brought every data input to the tiles within a 60 ps edge, as the next paragraph explains. The
+buffers that this takes lengthened the reset's part outside from 324.6 to 472.2 ps, so the same rule
+was applied to both groups there. The other rows are release 2.0's.
+
+The tile's part of an input path also depends on the edge at its pin. The tile alone sees the edge of
+the BUFx4 that its constraints give each input, about 17 ps, while in the array a broadcast wire of
+release 2.1's first joined layout brought 161.6 ps to tile 5's ``rec_data[24]``, and the tile's input
+buffer took 78.0 ps there against 43.5 ps at 20.6 ps. The tile's constraints therefore ask the top for
+an edge of at most 45 ps at every data input. The top's layout stages read a copy of the tile's
+timing views that carries that limit, so that their repair meets it, while sign-off and the hand-off
+read the views themselves, with the tile's own limits. Sign-off's extraction reads these edges up to
+18% above the router's (51.6 ps against 43.7 ps at tile 5's ``rec_data[29]``), and the flat check
+judges what they cost inside the tile against its budgets. A first limit of 60 ps left a 48
+ps edge at the end of a 50 um wire, whose tile's part was 3.5 ps over its budget (run record Both
+levels of release 2.1 brought together).
 
 The margins answer what can move each side later. A metal-only fix adds a spare cell and its wire
 to a path, which can take 15 to 20 ps at the slow corner, and the tile alone and the array read the

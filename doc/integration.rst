@@ -575,7 +575,7 @@ place in the array, so the macro holds 8 x 200 + 280 = 1,880 spare cells in all.
      - 1,880
 
 The counts were written by ``make spares`` on the final layouts of runs rast_tile-10 and
-haro_rast-16. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
+haro_rast-25. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
 ``build/spares/haro_rast.csv``, with each spare's instance, kind, cell, lower-left corner in um,
 orientation and state. A spare is ``free`` while its inputs are on its cluster's ties and its outputs
 drive nothing, and ``used`` once a fix has changed either. The tile's places are in the tile's own
