@@ -1053,9 +1053,19 @@ each tile's registers lies 26.4, 20.4, 8.8, 20.9 and 14.2 ps before the top's me
 inside the tile to within 3 ps of what it is in the array. The offset is the tree's, whose branches
 reach the tiles' clock roots between 188.3 and 212.7 ps, midway between early and late, a spread of
 24 ps. Each tile that is early takes as much setup from the broadcast into it (14.2 ps in tile 7,
-the top's worst path in release 2.0) and gives the results' hold their negative parts outside. A
-tree that brings every tile's mean within 5 ps of the top's would give the broadcast that time back
-and make the budgets' margins hold as derived.
+the top's worst path in release 2.0) and gives the results' hold their negative parts outside.
+
+Release 2.1's tree gives each tile's clock pin a buffer of its own, tapped from the core tree so that
+the tile's latest register lands 9 ps after the top's mean (run record Top clock tree against the
+tiles' registers). On the signed-off layouts (run haro_rast-25, ``make clock-alignment-SS``) the mean
+arrival at each tile's registers lies +6.7, +0.5, -9.1, +0.5, +6.1, +32.1, +1.2 and +17.2 ps from the
+top's mean of 378.7 ps in tiles 0 to 7. Tile 5's tap shares a net that a split of the tree moved, and
+lands late. The worst register path between the levels keeps +53.4 ps of setup (into tile 7) and
++95.1 ps of hold at the slow corner. The flat margins of that layout are +23.5 ps of setup at SS in the
+functional mode, on the Gray count of ``BIN_COUNT`` into its first synchronizer stage and on tile 5's
+``scan_in[2]``, +365.5 ps in the shift mode, and +9.1 ps of hold at FF in both modes, from the
+``apb_paddr[2]`` port into the APB block. The worst clock-tree pin reads 61.8 ps at the top and 53.1
+ps in the tile at the slow corner, under the 70 ps that a fix leaves itself against the 75 ps limit.
 
 Scan chains
 -----------

@@ -8,6 +8,58 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
+Release 2.1
+-----------
+
+Release 2.1 lays out the base layers of both levels once more, so that a later functional fix can be
+made in metal alone, and hands off a layout in which the router reports no fault. Its function,
+clocks, ports, registers and limits are release 2.0's, and it drops into release 2.0's place: the same
+outline of 354.942 x 238.680 um and the same 513 pins at the same places, layers and order (``make
+check-pins`` passed on the top's LEF of the release run). What changed for you is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - function, ports, registers, outline, pins
+     - release 1.1's, at 1.2 GHz
+     - the same
+   * - spare cells (section Spare cells)
+     - none
+     - 1,880, in clusters of 20 over the tiles and the top's own logic
+   * - router faults in the handed-off layout
+     - 8, at ``rec_data[55]`` of every tile, counted apart
+     - none
+   * - port budgets outside the macro and their reference
+     - 450, 400 ps and 5 ns, from the top's registers
+     - the same
+   * - mean ``core_clk`` insertion at SS
+     - 339.8 ps
+     - 353.0 ps
+   * - power at TT, each SRAM counted once
+     - 119.0 mW
+     - 122.5 mW
+   * - static drop at the top, VDD
+     - 1.53% (share 1.8%)
+     - 1.65% (share 1.8%)
+   * - static drop in the tile, VDD
+     - 0.67% (share 1.2%)
+     - 0.61% (share 1.2%)
+   * - flat timing across both levels, setup at SS and hold at FF
+     - +3.6 ps and +1.2 ps
+     - +23.5 ps and +9.1 ps
+
+The tiles' timing views changed with their layout, and the top's Liberty view with its own. The
+macro's budgets still count from the top's own registers, and the flat check now counts them so too.
+The tiles' own budgets were derived from the array (the floorplan and power plan, section Timing
+budgets), which changes nothing at the macro's ports. The release 2.1 figures come from the
+``--record`` sign-off runs on the layouts of runs rast_tile-10 and haro_rast-25, which the release run
+of release 2.1 rebuilt from a clean checkout with the same figures (``runs/release-2.1.rst``). The power
+counts each SRAM once, as in section Power.
+
 Release 2.0
 -----------
 
@@ -443,20 +495,21 @@ points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_r
 
 The drops of the two levels add, and the specification's 3% per rail is shared out as 1.2% for the
 tile and 1.8% for the top at 1.2 GHz (the floorplan and power plan, section Drop budget and bumps).
-With this feed the top's ``--record`` run read a static drop of 1.53% on VDD and 1.18% on VSS at the
-top, and the tile's run 0.67% on VDD and 0.65% on VSS in the tile. Added, the worst rail comes to
-2.19%. The top's figures are estimates, because the SRAMs have a typical view only.
+With this feed the top's ``--record`` run of release 2.1 read a static drop of 1.65% on VDD and 1.42%
+on VSS at the top, and the tile's run 0.61% on VDD and 0.60% on VSS in the tile. Added, the worst rail
+comes to 2.26%. The top's figures are estimates, because the SRAMs have a typical view only.
 
-The top's ``--record`` run measured 137.0 mW for the whole macro at the typical corner, with the
-activity of the testbench's sustained workload (``+test=workload``, 28,206.7 ns at 0.834 ns,
-functional mode, no glitch power). It counts each tile at the 11.56 mW of the tile's own run, each
-SRAM at the 3.36 mW of its typical-only view, and then adds the 3.0 mW per SRAM that the sign-off
-limits give for the drop analysis, so each SRAM is counted twice. Counted once, the macro draws
-119.0 mW on this workload: 92.5 mW in the tiles, 20.2 mW in the SRAMs and 6.4 mW in the top's own
-cells, of which 1.75 mW is its clock tree. Take 119.0 mW as the estimate, since the SRAMs' figures
-rest on a stand-in view. The breakdown and its comparison with 1.0 GHz are in
-``runs/power-breakdown.rst``. The drop analysis sees the higher figure, so its result is on the safe
-side.
+The top's ``--record`` run of release 2.1 measured 140.5 mW for the whole macro at the typical corner,
+with the activity of the testbench's sustained workload (``+test=workload`` at 0.834 ns, functional
+mode, no glitch power). It counts each tile at the 11.91 mW of the tile's own run, which takes its
+activity from the workload run of the tile's own testbench, each SRAM at the 3.36 mW of its
+typical-only view, and then adds the 3.0 mW per SRAM that the sign-off limits give for the drop
+analysis, so each SRAM is counted twice. Counted once, the macro draws 122.5 mW: 95.3 mW in the
+tiles, 20.2 mW in the SRAMs and 7.0 mW in the top's own cells, of which 1.87 mW is its clock tree.
+Take 122.5 mW as the estimate, since the SRAMs' figures rest on a stand-in view. The tile's
+workload uses every grid slot, so the tiles' share is on the high side. The drop analysis sees the
+higher figure, so its result is on the safe side. Release 2.0's breakdown, with the tiles at the top's
+workload (119.0 mW), is in ``runs/power-breakdown.rst``.
 
 Scan
 ----

@@ -31,3 +31,17 @@ haro_rast-14,top,recovery,41.8,0,12.2,0,0,56238,f21e35d,no router fault at the t
 rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,0,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); every check run passes (structure to slack, gatesim, grid, DRC, LVS); power and drop not run; clock-tree slew 58.4 ps
 haro_rast-spares,top,signoff partial,21.7,0,11.9,0,0,2631.0,e4a0e05,14 spare clusters (280) in six logic regions; routing fails on 16 end-of-line faults at each tile's rec_data[58]; clock-tree slew 108.0 ps at a capture gate; gatesim grid DRC LVS pass; power and drop not run
 releases-rebuild-2,both,make releases,3.6,0,1.2,0,0,,396e58a,clean clone and empty build; releases 1.0 and 1.1 from commit e879525 then release 2.0 from commit aceb82e in work trees of their own; SIGNOFF PASS at the release bars in six runs; own checks and all three hand-off checks pass; 62 of 62 and 31 of 31 recorded figures equal; flat figures of release 2.0
+rast_tile-budgets,tile,signoff timing,28.1,0,5.1,0,0,,d58ee52,port budgets from release 2.0's array with 20 ps of margin (10 ps on the outputs' minimum); hold buffers 442 to 338; every timing check passes; flat on release 2.0's top +19.8 / +8.2 ps
+haro_rast-clock-taps,top,signoff timing,30.9,0,13.6,0,0,,9e41172,each tile clock pin on a buffer tapped from the core tree over release 2.0's tile; tiles' register means -3.4 to +16.8 ps from the top's; clock-tree slew 64.1 ps; electrical fails on the channel stage's scan enable (205 ps)
+haro_rast-15,top,own checks,,,,0,0,,bcc6352,five changes joined; flat +18.9 / +10.1 ps; tile's part over budget at tile 5 rec_data[24] (159.3 of 143 ps) and scan_in[0]; edges up to 161.6 ps at tile pins; clock-tree slew 69.0 ps
+haro_rast-16,top,own checks,,,,0,0,,11d1475,60 ps edge at the tiles' data inputs; flat +28.5 / +8.4 ps; every tile part within budget; reset's part outside 460.5 ps against 345; clock-tree slew 68.8 ps
+haro_rast-17,top,own checks,,,,0,0,,11d1475,reset budget 485 ps; flat +26.3 / +8.2 ps; tile's part over budget at tile 4 scan_in[2] (221.1 of 218 ps); clock-tree slew 71.5 ps
+haro_rast-18,top,own checks,40.3,0,12.5,0,0,,249f589,reset and scan-in budgets from this array; flat +27.9 / +6.6 ps; clock-tree slew 69.7 ps; tile 59.6% at floorplan with 360 spares (over 59.5%)
+haro_rast-19,top,own checks,41.4,0,9.0,0,0,,200298a,tile spare grid 2 by 5 (59.2%); flat +23.5 / +7.1 ps; tile's part over budget at tile 6 rec_data[46] (146.5 of 143 ps); clock-tree slew 71.7 ps
+haro_rast-20,top,own checks,,,13.4,0,0,,200298a,45 ps edge at the tiles' data inputs; flat +26.0 / +9.1 ps; clock-tree slew 96.4 ps at a collector capture gate moved 107 um along the row channel
+haro_rast-21,top,own checks,41.8,0,10.0,0,0,,200298a,moved capture gate on its nearest leaf; flat +27.2 / +9.1 ps; clock-tree slew 83.2 ps at clkbuf_leaf_78_core_clk/A
+haro_rast-22,top,own checks,33.6,0,14.8,0,0,,200298a,slow nets with the strongest driver split; flat +23.2 / +9.1 ps; clock-tree slew 74.3 ps
+haro_rast-23,top,own checks,41.9,0,13.5,0,0,,cda0cc4,loads of a split net on the nearer driver; flat +23.5 / +9.1 ps; clock-tree slew 61.8 ps; the --record run failed electrical at four tile pins (51.6 ps against the views' 45 ps)
+haro_rast-24,top,own checks,19.7,0,10.2,0,0,,cda0cc4,layout stages asked for 36 ps at the tile inputs; flat +11.7 / +9.1 ps; clock-tree slew 104.4 ps; electrical still fails; taken back
+rast_tile-10,tile,signoff,27.1,0,7.9,0,0,3378.4,5664465,spares on a 2 by 5 grid (200); pin margins; budgets from the array; 45 ps input edge; SIGNOFF PASS in the --record run; 59.2% at floorplan and 62.8% placed; clock-tree slew 53.1 ps
+haro_rast-25,top,signoff,24.5,0,11.0,0,0,2687.0,5664465,views keep the tile's own limits and the layout stages read a copy with the 45 ps edge; SIGNOFF PASS in the --record run; flat +23.5 / +9.1 ps; clock-tree slew 61.8 ps; 0 router faults

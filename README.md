@@ -1,7 +1,7 @@
 # Haro-RAST
 
 Haro-RAST is the 2D Gaussian surfel rasterizer of a headset SoC, built as one ASAP7 macro. This is
-release 2.0, its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
+release 2.1 of its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
 a front-to-back list of splat records. The macro stores the list in one of two SRAM list buffers,
 broadcasts it once per pixel group to eight identical pixel tiles, and each tile composites one
 pixel-splat pair per cycle (plane intersection, reciprocal with a Newton step, Gaussian table,
@@ -10,139 +10,152 @@ SRAMs and sent to the frame writer in pixel order. An APB3 register block runs o
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420">
 
-**Status: release 2.0, signed off at the release bars at 1.2 GHz.** Release 2.0 has release 1.1's
-function (`CTRL.ENABLE` is 0 after an APB reset) and drops into release 1.1's place in the SoC: the
-same outline, ports, pins, layers, pin order and supply pins, with core_clk at 0.833 ns. `make
-signoff` from a clean checkout of commit aceb82e, with an empty build folder, rebuilt both levels to
-GDS and gave SIGNOFF PASS with `--release` at `rast_tile_1200` and `haro_rast_1200`, and every check of
-the project's own passed (`runs/release-2.0.rst`). Excerpts of both sign-off logs are in
-`signoff/reports`. Releases 1.0 and 1.1 are rebuilt from their own commit by `make releases`.
+**Status: release 2.1, signed off at the release bars at 1.2 GHz.** Release 2.1 keeps release 2.0's
+function, clock, outline, ports, pins and limits, and lays the base layers of both levels out once
+more for later fixes in metal alone: spare cells in both levels, a tile pin access on which the top
+routes with no fault, the tile's port budgets from the array, and margins that a metal-only fix can
+use. `make signoff` from a clean checkout of commit 5664465, with an empty build folder, rebuilt
+both levels to GDS and gave SIGNOFF PASS with `--release` at `rast_tile_1200` and `haro_rast_1200`,
+and every check of the project's own passed (`runs/release-2.1.rst`). Excerpts of both sign-off logs
+are in `signoff/reports`. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits by `make
+releases`.
 
 ## Targets and results
 
-Every figure of release 2.0 below comes from the release run on commit aceb82e
-(`runs/release-2.0.rst`) unless the row names another source, and the release 1.1 column from
-release 1.1's release run on commit e879525 (`runs/release-1.1.rst`). The sign-off figures are also
+Every figure of release 2.1 below comes from the release run on commit 5664465
+(`runs/release-2.1.rst`) unless the row names another source, and the release 2.0 columns from
+release 2.0's release run on commit aceb82e (`runs/release-2.0.rst`). The sign-off figures are also
 in `runs/signoff.csv`.
 
-| target | limit at 1.2 GHz | rast_tile, 2.0 | haro_rast, 2.0 | haro_rast, 1.1 at 1.0 GHz |
-| --- | --- | --- | --- | --- |
-| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS |
-| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +28.0 ps | +18.1 ps | +37.8 ps at 1.0 ns |
-| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 |
-| worst hold (FF; 8 ps uncertainty) | at least 0 | +5.7 ps | +9.2 ps | +14.3 ps |
-| flat timing across both levels (own check), setup at SS / hold at FF | at least 0 | | +3.6 ps / +1.2 ps | +25.3 ps / +8.4 ps |
-| scan shift mode, setup at SS / hold at FF | at least 0 | +9.20 ns / +5.7 ps | +0.33 ns / +9.2 ps | +0.55 ns / +14.3 ps |
-| port-register skew, worst corner | at most 41.65 ps (5%) | 3.9 ps | 18.8 ps | 9.0 ps (limit 50) |
-| clock-pin slew of registers at TT | at most 60 ps | 26.0 ps | 36.4 ps | 41.7 ps |
-| slew at every clock-tree pin, worst corner (own check) | at most 75 ps | 44.9 ps | 73.0 ps | 65.4 ps |
-| data slew and fanout at every corner | 160 ps, 32 | met | met | met |
-| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.67% | 1.53% | 0.80% / 1.32% (shares 1% / 2%) |
-| Vt mix: SLVT / RVT share of logic cells | at most 32% / at least 35% | 10.1% / 71.2% | 0.7% / 96.9% | 0.1% / 98.5% |
-| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 |
-| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
-| top pins against release 1.1 (own check) | equal | | outline and 513 pins equal | |
-| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 58.4% at floorplan, 61.9% placed | 67.3% with macros | 66.7% |
-| tile channels | at most 10 um | | 9.29 um and 9.98 um | 9.29 um and 9.98 um |
-| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,152 cycles) | 988 (33,150 cycles) |
-| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | 928 (8,267 cycles) | 929 on release 1.1's RTL at 0.833 ns |
-| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 14 | 28 (+1 equivalent) / 19 (+3 equivalent) | 28 / 19 |
-| power at TT, workload activity | | 11.56 mW | 137.0 mW as sign-off counts it | 113.8 mW at 1.0 GHz |
-| synthesized cells (ceilings 52,000 and 28,000) | | 19,059 | 6,463 of the top's own | 18,321 / 5,655 |
+| target | limit at 1.2 GHz | rast_tile, 2.1 | haro_rast, 2.1 | rast_tile, 2.0 | haro_rast, 2.0 |
+| --- | --- | --- | --- | --- | --- |
+| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +24.5 ps | +28.0 ps | +18.1 ps |
+| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 | 0 |
+| worst hold (FF; 8 ps uncertainty) | at least 0 | +7.9 ps | +11.0 ps | +5.7 ps | +9.2 ps |
+| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | +23.5 / +9.1 ps | | +3.6 / +1.2 ps |
+| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | +0.37 ns | | |
+| tile's part of each port group within its budget (own check) | all 14 groups | | met | | |
+| scan shift mode, setup at SS / hold at FF | at least 0 | +9.19 ns / +7.9 ps | +0.37 ns / +11.0 ps | +9.20 ns / +5.7 ps | +0.33 ns / +9.2 ps |
+| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 25.7 ps | 3.9 ps | 18.8 ps |
+| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 42.3 ps | 26.0 ps | 36.4 ps |
+| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 61.8 ps | 44.9 ps | 73.0 ps |
+| data slew and fanout at every corner | 160 ps, 32 | met | met | met | met |
+| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 1.65% | 0.67% | 1.53% |
+| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 0.2% / 93.0% | 10.1% / 71.2% | 0.7% / 96.9% |
+| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 (8 counted apart) |
+| spare cells | about 1 to 2% of cells | 200 (0.9%) | 280 (1.5%), 1,880 in the macro | | |
+| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 84,718 um2 | 5,601 um2 | 84,718 um2 |
+| top pins against release 1.1 (own check) | equal | | outline and 513 pins equal | | outline and 513 pins equal |
+| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 67.4% with macros | 58.4%, 61.9% | 67.3% |
+| tile channels | at most 10 um | | 9.29 um and 9.98 um | | 9.29 um and 9.98 um |
+| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,152 cycles) | | 988 (33,152 cycles) |
+| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | 928 (8,267 cycles) | | 928 (8,267 cycles) |
+| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 / 14 (top's bench) | 28 (+1 equivalent) / 19 (+3 equivalent) |
+| power at TT, workload activity | | 11.91 mW (tile's own workload) | 140.5 mW as sign-off counts it | 11.56 mW (top's workload) | 137.0 mW |
+| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 6,530 of the top's own | 19,059 | 6,463 |
 
 The SRAMs have a typical timing and power view only, so their paths carry a 10% derate and their
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
-its one figure covers the tiles' paths and the top's together. Its margins are thin: setup +3.6 ps
-on `splat_in_ready` from the top's reset pipeline and +5.0 ps inside tile 0's u and v, and hold
-+1.2 ps at FF from the `splat_in_data[145]` port into the splat input's register. The top's
-power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that
-the drop analysis needs; `runs/power-breakdown.rst` counts it once.
+its one figure covers the tiles' paths and the top's together, with the top's port budgets counted
+from the top's own registers as the top's sign-off counts them. Its margins are +23.5 ps of setup at SS on the Gray count of
+`BIN_COUNT` into its synchronizer in the APB block, and on tile 5's `scan_in[2]`, and +9.1 ps of hold
+at FF from the `apb_paddr[2]` port into the APB block. The top's power counts
+each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that the drop
+analysis needs. The tile's power comes from the workload run of its own bench, which the tile's sign-off
+now scores and which uses every grid slot.
 
-### Closure
+### Release 2.1
 
-The tile's RTL did not change for the grade, and no pipeline stage was added to it: synthesis in
-RVT, LVT and SLVT met 0.833 ns at placement with +32.5 ps while the tile kept release 1.1's outline
-at 58.4% utilization (run rast_tile-7). At the top, the collector's result multiplexer had drawn the
-grant from the east region to the western tiles and the result back in one cycle. The collector now
-registers each tile's result before the multiplexer, which adds one cycle to the result path, 771
-flops at the top and none in the tiles (run haro_rast-7). The locked workload's rate stayed at 988
-per mille and the short-list rate fell from 929 to 928 per mille.
+Spare cells stand in clusters of twenty RVT cells (inverters, buffers, NAND2, NOR2, AOI and OAI
+gates, an XOR2, an AO22 as multiplexer, two SDFHx1 flops and three tie cells) on a grid of 2 by 5 over
+the tile's core and in 14 clusters over the top's own logic regions, inputs tied low, outputs open,
+off the scan chains, with their flops' clocks tied low. `make spares` lists each by level, kind and
+place (doc/floorplan.rst and doc/integration.rst, sections Spare cells).
+
+The eight faults that release 2.0's top counted apart at `rec_data[55]` came from the tile's
+abstract, which merged a tile wire one track above the pin into a tall obstruction that the router
+treats as wide metal. The tile's M4 is now blocked within its core margin except on the pins, the
+top routes with no fault, and the counting apart is gone (run record Top pin access without router
+faults).
+
+The flat check had counted the top's port budgets from a tile register picked over the mean of both
+levels, and timed gates with the layout timer's joined-input delays, which sign-off's timer leaves
+out. It now reads the top's constraints as the top's sign-off does, fails on a budget counted from a
+tile register, and reports each tile port group with its split between the levels (run record Flat
+timing against each level's sign-off). The tile's budgets were derived from that split, each tile
+clock pin got a buffer of its own timed to the top's registers (run record Top clock tree against the
+tiles' registers), and the top asks its layout for a 45 ps edge at the tiles' data inputs. Joining
+the changes took eleven more runs of the top, whose faults and fixes are in the run record Both levels
+of release 2.1 brought together.
+
+The tile is now scored by its own testbench at its ports, which catches every control mutant drawn
+in it, and the top's bench reaches `BIN_COUNT` bit 12 and checks a header offered as an APB reset
+falls (`runs/bench-2.1.rst`).
 
 ### Vt recovery
 
 Each level's flow ends with a recovery stage that moves cells to RVT on the routed database, down to
 a setup floor. The Vt mix was met before the stage at both levels. The figures come from `make
 recovery`, which runs sign-off's timing, electrical and power checks on the routed database before
-the stage and on the final one (record in `runs/recovery-2.0.rst`). Leakage is that of the level's
+the stage and on the final one (record in `runs/recovery-2.1.rst`). Leakage is that of the level's
 own cells at TT.
 
-| figure (sign-off) | tile before | tile after | top before | top after |
-| --- | --- | --- | --- | --- |
-| setup WNS, func, SS (ps) | 31.2 | 28.0 | 18.1 | 18.1 |
-| setup WNS, func, FF (ps) | 183.2 | 177.4 | 176.5 | 177.6 |
-| setup TNS, both modes, SS and FF (ps) | 0.0 | 0.0 | 0.0 | 0.0 |
-| worst hold, func, SS (ps) | 19.4 | 19.4 | 10.0 | 29.3 |
-| worst hold, func, FF (ps) | 5.5 | 5.7 | 5.5 | 9.2 |
-| setup WNS, shift, SS (ps) | 9198.2 | 9195.0 | 400.0 | 330.1 |
-| worst hold, shift, FF (ps) | 5.5 | 5.7 | 5.5 | 9.2 |
-| SLVT share of logic cells | 19.4% (4192) | 10.1% (2193) | 3.0% (530) | 0.7% (131) |
-| LVT share of logic cells | 29.5% (6384) | 18.7% (4045) | 5.8% (1029) | 2.3% (411) |
-| RVT share of logic cells | 51.1% (11061) | 71.2% (15399) | 91.2% (16122) | 96.9% (17139) |
-| leakage of the level's own cells at TT (uW) | 49.53 | 27.65 | 17.16 | 7.19 |
-| total power at TT, sign-off workload (mW) | 11.84 | 11.56 | 137.10 | 137.05 |
+@RECOVERY_TABLE@
 
 ## What was run and what was not
 
 - Sign-off ran every check at both levels at the release bars, where an extra bench counts for
-  neither coverage nor mutants. The top's bench alone gives the tile's coverage and mutants.
+  neither coverage nor mutants. No level has an extra bench any more: the tile's own bench gives the
+  tile's coverage, mutants and power, and the top's bench the top's.
 - In the clean checkout the lock check had no locked files beside it; it passed in the working
   checkout (`signoff lock`).
-- Sign-off's DRC at the top ran the kit's deck on 173 of the die's 864 windows, a sample that its
-  `--seed` draws, and the tile's on 36 of 66. Markers of the rules that stock blocks break too are
-  not judged. The router counts apart eight M4 spacing faults, one at `rec_data[55]` of each tile,
-  between the top's wire on the pin and the abstract's obstruction over the pin's column. Sign-off's
-  routing and LVS checks passed them. Of its DRC draws, the release draw and a second one with
-  `--seed 2` on the same layout, only the window at tile 6 held one of these places, with no judged
-  marker there (six markers of a stock rule lie within 1 um); the other seven places were judged by
-  no DRC window (`make drc-places`).
+- Sign-off's DRC at the top ran the kit's deck on a sample of the die's windows that its `--seed`
+  draws, and the tile's on 36 of 66. Markers of the rules that stock blocks break too are not
+  judged. The router reports no fault at either level, and none is counted apart.
 - The SRAMs have no layout in the kit. They are black boxes to DRC and LVS, taken as their LEF
   pins, and the tiles are traced to their pins in the top's LVS and checked inside by the tile's
   own run.
 - The project's own checks ran on both levels: the Vt mix, a scan shift through every chain of the
-  final netlists (4 tile chains of 934 flops; at the top 12 chains of 2,031, four of 2,032 and the
-  APB chain of 79), flat timing of both levels in both modes at SS and FF, the slew at every
-  clock-tree pin at every corner and mode, a four-state run in which no control output is unknown
-  after reset, the floorplan checks (utilization, band, pins, scan flops, channel widths and
-  contents), the top's pins against release 1.1's, and the short-list rate bench.
+  final netlists, flat timing of both levels in both modes at SS and FF with each tile port group's
+  split, the slew at every clock-tree pin at every corner and mode, a four-state run in which no
+  control output is unknown after reset, the floorplan checks (utilization with the spares,
+  band, pins, scan flops, spare ties, channel widths and contents), the tile's abstract against
+  crowded pins, the top's pins against release 1.1's, and the short-list rate bench.
 - The hand-off views were loaded alone in a clean timer session and compared with sign-off's
-  (`make check-handoff`, `runs/release-2.0.rst`).
+  (`make check-handoff`, `runs/release-2.1.rst`).
+- The tile's 45 ps input edge is a layout target of the top: the top's layout stages repair against
+  it, and sign-off's extraction reads up to 18% more on those wires, so the flat check, not the top's
+  sign-off, judges what it costs inside the tiles.
 - Not run: glitch power, a drop analysis with the tiles' own grids inside the top's (each level's
-  drop is judged apart against its share), and DRC or LVS inside the SRAMs.
+  drop is judged apart against its share), DRC or LVS inside the SRAMs, and a metal-only fix that
+  uses the spares.
 
 ## Closed and open
 
-Closed in release 2.0: both levels at 0.833 ns at the release bars with release 1.1's outlines and
-pins, the Vt mix after recovery, the static drop within the grade's shares, the rate at 64-record
-and 15-record bins, and the hand-off views of the grade.
+Closed in release 2.1: spare cells in both levels; no router fault in the top, with nothing counted
+apart; flat timing read as each level's sign-off reads it, with the split of every tile port group
+and the tile's part within its budget; the tile's budgets from the array; flat setup and hold and the
+clock-tree slew within the margins set for metal-only fixes; the tile scored by its own bench with
+every control mutant caught; `BIN_COUNT` bit 12 reached in a scored run; release 2.0 rebuilt by `make
+releases`.
 
-Open, listed in `tb/pending`: the mutants that survive the locked testbenches (one general and six
-control mutants in the tile, whose control share meets its bar of 14 of 20 exactly, and two at the
-top) and a case that no locked run reaches (a header offered just as an APB reset falls), each with
-the test that would catch it. The locked benches cannot change in this release. The flat timing
-margins (+3.6 ps setup, +1.2 ps hold) and the top's clock-tree slew (73.0 ps against 75 ps) leave
-little room for later changes.
+Open, listed in `tb/pending`: three mutants that survive the benches (tile 25, and tiles' 27 and 108
+drawn at the top), each with the test that was added and the reason no input at the ports shows it.
+The part outside the tiles of some port groups lies over the budget that the tile assumes, by up to
+37.4 ps (the scan inputs' 612.4 ps against 575 ps), with the whole path met (the floorplan and power plan, section Timing budgets).
 
 ## Sign-off
 
 `make signoff` builds the tile and the top to GDS with their views, runs `signoff` at the release
 bars on `rast_tile_1200` and then `haro_rast_1200`, and then the project's own checks: the Vt mix of
 each final layout, the scan shift through every chain of the final netlists, flat timing of both
-levels' netlists with sign-off's parasitics (SS and FF, both modes), the slew at every clock-tree
-pin of both levels (SS, TT and FF, both modes), the four-state run, the floorplan checks of both
-levels, the short-list rate bench (fails below 912 per mille) and the top's pins against release
-1.1's. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead, since a release run
-compares its figures with that record.
+levels' netlists with sign-off's parasitics (SS and FF, both modes, with the tile's part of each port
+group against its budget), the slew at every clock-tree pin of both levels (SS, TT and FF, both
+modes), the four-state run, the floorplan checks of both levels, the short-list rate bench (fails
+below 912 per mille) and the top's pins against release 1.1's. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv` instead, since a release run compares its figures with that record.
 
 ## Using the repository
 
@@ -160,13 +173,18 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
 | `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad LEFs |
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
-| `make releases` | rebuilds releases 1.0 and 1.1 from the commit of the table below, signs them off and compares every figure with that commit's record |
+| `make releases` | rebuilds releases 1.0 and 1.1 and then release 2.0 from the commits of the table below, one after the other, signs them off and compares every figure with each commit's record |
+| `make test-release-compare`, `make test-release-commit` | the release comparison failing on bad reports, and the Releases table read for each release, failing on a missing or doubled row |
 | `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the frozen top's netlist, and changes the grade's final top to GDS in `build/haro_rast_eco` (it stops at once without a patch) |
 | `make test-eco-cones` | shows the ECO's netlist comparison failing on equal netlists and a dropped register, and finding a rewired register |
-| `make drc-places` | which window of each sign-off DRC draw of the top held each pin column contact |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved |
 | `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
+| `make spares` | every spare cell of both final layouts by level, kind, cell, place and state, in `build/spares` |
+| `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, and a budget line it can't read |
+| `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level and the worst register paths between the top and each tile |
+| `make check-tile-pins`, `make test-check-tile-pins` | the tile's LEF against obstructions that crowd its edge pins, and the check failing on release 2.0's abstract |
+| `make test-check-constrained` | the flow's constraint check failing on a flop outside the spares without a clock and on an output without a delay |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` holds every result and is rebuilt by `make` from the committed files. A stage is redone
@@ -178,11 +196,13 @@ when the content of its inputs changes.
 | --- | --- | --- | --- |
 | 1.0 | 0f6fea8 | `runs/release-1.0.rst` | `make releases`, from commit e879525, whose `make signoff` builds release 1.0 before its ECO |
 | 1.1 | e879525 | `runs/release-1.1.rst`, `runs/eco-1.1.rst` | `make releases`, from commit e879525 |
-| 2.0 | aceb82e | `runs/release-2.0.rst` | `make signoff` and `make handoff` in a checkout of that commit |
+| 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
+| 2.1 | 5664465 | `runs/release-2.1.rst` | `make signoff` and `make handoff` in a checkout of that commit |
 
-`make releases` rebuilds releases 1.0 and 1.1 from commit e879525, which it reads from this table, in
-a work tree in `build/release-1.1/repo`, and compares the four sign-off runs with that commit's
-`runs/signoff.csv`. Its run is recorded in `runs/release-rebuild.rst`.
+`make releases` rebuilds releases 1.0 and 1.1 from commit e879525 and then release 2.0 from commit
+aceb82e, which it reads from this table, in work trees in `build/release-1.1/repo` and
+`build/release-2.0/repo`, and compares the six sign-off runs with each commit's `runs/signoff.csv`.
+Its run is recorded in `runs/release-rebuild.rst`.
 
 ## Documents
 
