@@ -102,7 +102,20 @@ recovery`, which runs sign-off's timing, electrical and power checks on the rout
 the stage and on the final one (record in `runs/recovery-2.1.rst`). Leakage is that of the level's
 own cells at TT.
 
-@RECOVERY_TABLE@
+| figure (sign-off) | tile before | tile after | top before | top after |
+| --- | --- | --- | --- | --- |
+| setup WNS, func, SS (ps) | 29.7 | 27.1 | 26.2 | 24.5 |
+| setup WNS, func, FF (ps) | 83.2 | 83.0 | 164.2 | 164.7 |
+| setup TNS, both modes, SS and FF (ps) | 0.0 | 0.0 | 0.0 | 0.0 |
+| worst hold, func, SS (ps) | 13.9 | 13.6 | 31.6 | 36.0 |
+| worst hold, func, FF (ps) | 7.0 | 7.9 | 11.0 | 11.0 |
+| setup WNS, shift, SS (ps) | 9196.7 | 9194.1 | 371.5 | 365.4 |
+| worst hold, shift, FF (ps) | 7.0 | 7.9 | 11.0 | 11.0 |
+| SLVT share of cells, spares counted | 16.2% (3626) | 8.3% (1851) | 3.8% (715) | 0.2% (38) |
+| LVT share of cells | 29.8% (6649) | 18.7% (4167) | 6.5% (1239) | 6.8% (1281) |
+| RVT share of cells | 54.0% (12043) | 73.0% (16300) | 89.7% (17009) | 93.0% (17644) |
+| leakage of the level's own cells at TT (uW) | 43.18 | 23.77 | 20.79 | 7.98 |
+| total power at TT, sign-off workload (mW) | 12.15 | 11.91 | 140.51 | 140.45 |
 
 ## What was run and what was not
 
