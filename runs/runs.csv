@@ -45,3 +45,4 @@ haro_rast-23,top,own checks,41.9,0,13.5,0,0,,cda0cc4,loads of a split net on the
 haro_rast-24,top,own checks,19.7,0,10.2,0,0,,cda0cc4,layout stages asked for 36 ps at the tile inputs; flat +11.7 / +9.1 ps; clock-tree slew 104.4 ps; electrical still fails; taken back
 rast_tile-10,tile,signoff,27.1,0,7.9,0,0,3378.4,5664465,spares on a 2 by 5 grid (200); pin margins; budgets from the array; 45 ps input edge; SIGNOFF PASS in the --record run; 59.2% at floorplan and 62.8% placed; clock-tree slew 53.1 ps
 haro_rast-25,top,signoff,24.5,0,11.0,0,0,2687.0,5664465,views keep the tile's own limits and the layout stages read a copy with the 45 ps edge; SIGNOFF PASS in the --record run; flat +23.5 / +9.1 ps; clock-tree slew 61.8 ps; 0 router faults
+release-2.1,both,make signoff,23.5,0,9.1,0,0,,5664465,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; final DEFs equal the working build's; hand-off check within 1.68 ps; flat figures
