@@ -106,7 +106,8 @@ handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 		rm -rf $(HANDOFF_DIR)/$$level; \
 		mkdir -p $(HANDOFF_DIR)/$$level; \
 		cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp build/$$level/abstract/$$level.lef build/$$level/abstract/$$level\_*.lib $(HANDOFF_DIR)/$$level/; \
+		cp build/$$level/abstract/$$level.lef $(foreach corner,ss tt ff,build/$$level/abstract/$$level\_$(corner).lib) \
+			$(HANDOFF_DIR)/$$level/; \
 		cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 		for corner in $(HANDOFF_CORNERS); do \
 			suffix=$$(echo $$corner | tr A-Z a-z); \

@@ -128,6 +128,12 @@ and hold WNS came within the bound of 3 ps of its sign-off run, the farthest 1.6
 
     check_handoff: PASS build/handoff, every view read and every figure within 3 ps of sign-off
 
+The release commit's hand-off also copied the tile's two layout copies of its views
+(``rast_tile_ss_layout.lib`` and ``rast_tile_ff_layout.lib``), which carry the top's 45 ps target
+at the tile's inputs and are no view for integration. A later commit copies only the three corners'
+views, and ``make handoff`` and ``make check-handoff`` passed again with it in the working build
+(farthest figure 1.68 ps from sign-off).
+
 CI
 --
 
