@@ -4,8 +4,8 @@ Both levels of release 2.1 brought together
 Release 2.1 joins five changes that were made apart on release 2.0's layouts: the spare cells of
 both levels, the tile's pin margins, the tile's budgets from the array, the flat check that counts
 the top's budgets from the top's own registers, and the top's taps of the tiles' clock pins (run
-records Spare cells of release 2.1, Top pin access without router faults, Flat timing against each
-level's sign-off, and Top clock tree against the tiles' registers). Together they gave new layouts
+records "Spare cells of release 2.1", "Top, pin access without router faults", "Flat timing against
+each level's sign-off" and "Top clock tree against the tiles' registers"). Together they gave new layouts
 of both levels, and the flat check, the clock-tree slew check and the floorplan check found five
 faults that none of the separate runs had shown. This record follows the runs from the first joined
 layout to the one that was signed off. Each run rebuilt the tile where its inputs changed and the top

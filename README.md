@@ -59,12 +59,12 @@ in `runs/signoff.csv`.
 The SRAMs have a typical timing and power view only, so their paths carry a 10% derate and their
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
 its one figure covers the tiles' paths and the top's together, with the top's port budgets counted
-from the top's own registers as the top's sign-off counts them. Its margins are +23.5 ps of setup at SS on the Gray count of
-`BIN_COUNT` into its synchronizer in the APB block, and on tile 5's `scan_in[2]`, and +9.1 ps of hold
-at FF from the `apb_paddr[2]` port into the APB block. The top's power counts
-each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that the drop
-analysis needs. The tile's power comes from the workload run of its own bench, which the tile's sign-off
-now scores and which uses every grid slot.
+from the top's own registers as the top's sign-off counts them. Its margins are +23.5 ps of setup
+at SS on the Gray count of `BIN_COUNT` into its synchronizer in the APB block, and on tile 5's
+`scan_in[2]`, and +9.1 ps of hold at FF from the `apb_paddr[2]` port into the APB block. The top's
+power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that
+the drop analysis needs. The tile's power comes from the workload run of its own bench, which the
+tile's sign-off now scores and which uses every grid slot.
 
 ### Release 2.1
 
@@ -77,7 +77,7 @@ place (doc/floorplan.rst and doc/integration.rst, sections Spare cells).
 The eight faults that release 2.0's top counted apart at `rec_data[55]` came from the tile's
 abstract, which merged a tile wire one track above the pin into a tall obstruction that the router
 treats as wide metal. The tile's M4 is now blocked within its core margin except on the pins, the
-top routes with no fault, and the counting apart is gone (run record Top pin access without router
+top routes with no fault, and the counting apart is gone (run record Top, pin access without router
 faults).
 
 The flat check had counted the top's port budgets from a tile register picked over the mean of both
