@@ -138,8 +138,11 @@ CI
 --
 
 ``.ci/run`` passed from a clean clone of commit ce57ab2 with an empty ``HOME`` in 611 seconds, with
-the release run and ``make recovery`` sharing the machine. The commits after 5664465 change only the
-documents, the run records, the layout pictures and the report excerpts.
+the release run and ``make recovery`` sharing the machine, and again from a clean clone of commit
+6e80d4c in 534 seconds. The commits after 5664465 change the documents, the run records, the layout
+pictures, the report excerpts, the hand-off's file list and two bad-input cases (of the hand-off
+check and of the Vt mix check), which ``make test-check-handoff`` and ``make test-vt-mix`` ran in the
+working build: each bad case failed for its own reason.
 
 Not run
 -------
