@@ -11,6 +11,7 @@ release_tree = $(call release_root,$(1))/repo
 release_logs = $(call release_root,$(1))/logs
 RELEASE_STEPS := signoff handoff check-handoff
 RELEASE_COMPARE := python3 scripts/release_compare.py
+RELEASE_VERDICTS := python3 scripts/release_verdicts.py
 RELEASES_STATUS := build/releases-status
 
 # Sign-off folders of each rebuild
@@ -26,15 +27,19 @@ release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1))
 RELEASE_MEMORY_GB ?= 12
 RELEASE_MEMORY_WAIT ?= 60
 
-# Lines of the steps' logs that give a verdict
-RELEASE_VERDICTS := ^SIGNOFF |^[a-z_]+: .*(PASS|FAIL)|^make(\[[0-9]+\])?: \*\*\*
+# Record of every verdict line of each rebuild's steps
+# scripts/release_verdicts.py knows each shape of verdict line, the sign-off command's table and
+# summary, the own checks' lines and make's errors, and fails on a verdict word in any other shape.
+release_verdict_record = runs/release-$(1)-verdicts.txt
+release_verdict_logs = $(foreach step,$(RELEASE_STEPS),--log $(step)=$(call release_logs,$(1))/$(step).log)
 
 RELEASE_TREE_TARGETS := $(addprefix release-tree-,$(RELEASES))
 RELEASE_STEP_TARGETS := $(addprefix release-steps-,$(RELEASES))
 RELEASE_COMPARE_TARGETS := $(addprefix release-compare-,$(RELEASES))
+RELEASE_RECORD_TARGETS := $(addprefix release-verdicts-record-,$(RELEASES))
 
 .PHONY: releases release-compare test-release-compare test-release-commit
-.PHONY: $(RELEASE_TREE_TARGETS) $(RELEASE_STEP_TARGETS) $(RELEASE_COMPARE_TARGETS)
+.PHONY: $(RELEASE_TREE_TARGETS) $(RELEASE_STEP_TARGETS) $(RELEASE_COMPARE_TARGETS) $(RELEASE_RECORD_TARGETS)
 
 # Find a release's commit in the README's Releases table
 # The columns are found by their headings, so the table stays the one place that names the commit.
@@ -146,21 +151,41 @@ $(RELEASE_STEP_TARGETS): release-steps-%:
 		status=0; ( $(call release_make,$*) $$step ) > $$log 2>&1 || status=$$?; \
 		seconds=$$(( $$(date -u +%s) - start )); \
 		echo "$$step $$(date -u -d @$$start '+%F %T') $$seconds s exit $$status" >> $(call release_logs,$*)/times.txt; \
-		{ grep -E '$(RELEASE_VERDICTS)' $$log || true; } | tee -a $(call release_logs,$*)/verdicts.txt; \
+		$(RELEASE_VERDICTS) --list --log $$step=$$log | tee -a $(call release_logs,$*)/verdicts.txt || \
+			echo "releases: FAIL the verdict lines of $$log could not be listed"; \
 		echo "releases: make $$step exited with $$status after $$seconds s"; \
 		[ $$status -eq 0 ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "releases: FAIL make$$failed in $(call release_tree,$*)"; exit 1; fi
 
-# Compare every sign-off run of a rebuild with its release commit's record
+# Compare every sign-off run of a rebuild with its release commit's record, and every verdict
+# line of its steps' logs with the record of that release's verdicts
+# Both comparisons run, and the target fails if either does.
 $(RELEASE_COMPARE_TARGETS): release-compare-%:
 	@test -s $(call release_root,$*)/commit || { echo "releases: FAIL no work tree in $(call release_tree,$*), see make release-tree-$*"; exit 1; }
 	@commit=$$(cat $(call release_root,$*)/commit); \
 	git show $$commit:runs/signoff.csv > $(call release_root,$*)/signoff.csv || \
 		{ echo "releases: FAIL commit $$commit has no runs/signoff.csv"; exit 1; }; \
 	echo "releases: comparing the sign-off runs of release $*'s rebuild with runs/signoff.csv of $$commit"
+	@status=0; \
 	$(RELEASE_COMPARE) --record $(call release_root,$*)/signoff.csv $(addprefix --reports ,$(call release_reports,$*)) \
-		2>&1 | tee $(call release_logs,$*)/compare.log
+		2>&1 | tee $(call release_logs,$*)/compare.log || status=1; \
+	echo "releases: comparing the verdict lines of release $*'s rebuild with $(call release_verdict_record,$*)"; \
+	$(RELEASE_VERDICTS) --record $(call release_verdict_record,$*) $(call release_verdict_logs,$*) \
+		2>&1 | tee $(call release_logs,$*)/verdicts-compare.log || status=1; \
+	exit $$status
+
+# Write the record of a release's verdicts from the logs of its kept rebuild
+# The record is committed, so only a rebuild whose every step passed should write it.
+$(RELEASE_RECORD_TARGETS): release-verdicts-record-%:
+	@test -s $(call release_logs,$*)/commits.txt || \
+		{ echo "releases: FAIL no logs of a rebuild of release $* in $(call release_logs,$*)"; exit 1; }
+	@if grep -qv ' exit 0$$' $(call release_logs,$*)/times.txt; then \
+		echo "releases: FAIL a step of the kept rebuild of release $* did not exit with 0, see $(call release_logs,$*)/times.txt"; exit 1; \
+	fi
+	$(RELEASE_VERDICTS) --write --record $(call release_verdict_record,$*) $(call release_verdict_logs,$*) \
+		--source "the rebuild of $(release_title_$*) by make releases ($$(cat $(call release_logs,$*)/commits.txt))" \
+		--generator "make $@ (releases.mk)"
 
 # Compare every kept rebuild again
 release-compare:
@@ -219,6 +244,49 @@ test-release-compare:
 		"missing $(RELEASE_CASE_RECORD) missing rast_tile: no report.json in" \
 		"slack_off_1200 $(RELEASE_CASE_RECORD_1200) slack_off_1200 haro_rast_1200 setup_slack_ns: " \
 		"wrong_folder_1200 $(RELEASE_CASE_RECORD_1200) good rast_tile_1200: no report.json in")
+	@$(MAKE) --no-print-directory test-release-verdicts
+
+# The verdict comparison must pass a good rebuild whose wall times and table order differ from its
+# record, and fail on each damaged log and on a missing log, for its own reason and no other
+RELEASE_VERDICT_CASE_RECORD := tests/cases/release_verdicts_record.txt
+RELEASE_VERDICT_CASE_LOG := tests/cases/release_verdicts_make_signoff.txt
+RELEASE_VERDICT_CASE_HANDOFF := tests/cases/release_verdicts_make_check-handoff.txt
+RELEASE_VERDICT_CASES := $(sort $(wildcard tests/cases/release_verdicts_*.sed))
+.PHONY: test-release-verdicts
+test-release-verdicts:
+	@mkdir -p $(RELEASE_CASES)/verdicts
+	@echo "Case release_verdicts_good: expecting PASS"
+	@$(RELEASE_VERDICTS) --record $(RELEASE_VERDICT_CASE_RECORD) --log signoff=$(RELEASE_VERDICT_CASE_LOG) \
+		--log check-handoff=$(RELEASE_VERDICT_CASE_HANDOFF) > $(RELEASE_CASES)/verdicts/good.out 2>&1 || \
+		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: the comparison failed a good rebuild"; exit 1; }
+	@grep "^release_verdicts: PASS" $(RELEASE_CASES)/verdicts/good.out
+	@grep -q " 26 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
+		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 26 lines equal to the record"; exit 1; }
+	@echo "Case release_verdicts_good: passed as expected"
+	@for case in $(RELEASE_VERDICT_CASES) missing_log; do \
+		name=$$(basename $$case .sed); \
+		signoff=$(RELEASE_CASES)/verdicts/$$name.signoff.log; handoff=$(RELEASE_VERDICT_CASE_HANDOFF); \
+		if [ $$case = missing_log ]; then \
+			name=release_verdicts_missing_log; expected=file; handoff=$(RELEASE_CASES)/verdicts/missing.log; \
+			cp $(RELEASE_VERDICT_CASE_LOG) $$signoff; \
+		else \
+			expected=$$(sed -n 's/^# Fails: //p' $$case); \
+			sed -f $$case $(RELEASE_VERDICT_CASE_LOG) > $$signoff; \
+			if cmp -s $$signoff $(RELEASE_VERDICT_CASE_LOG); then echo "Case $$name: the edit changed nothing"; exit 1; fi; \
+		fi; \
+		out=$(RELEASE_CASES)/verdicts/$$name.out; \
+		echo "Case $$name: expecting FAIL $$expected"; \
+		if $(RELEASE_VERDICTS) --record $(RELEASE_VERDICT_CASE_RECORD) --log signoff=$$signoff --log check-handoff=$$handoff \
+			> $$out 2>&1; then \
+			echo "Case $$name: the comparison passed a bad rebuild, see $$out"; exit 1; \
+		fi; \
+		reasons=$$(sed -n 's/^release_verdicts: FAIL \([a-z]*\) .*/\1/p' $$out | sort -u | xargs); \
+		if [ "$$reasons" != "$$expected" ]; then \
+			cat $$out; echo "Case $$name: the comparison failed on '$$reasons', not on $$expected"; exit 1; \
+		fi; \
+		grep -m 2 "^release_verdicts: FAIL $$expected" $$out; \
+		echo "Case $$name: failed as expected"; \
+	done
 
 # The README's Releases table must give each release's commit, and fail where it gives none or two
 # The good case also holds a table of the same headings under a later section, which must not be

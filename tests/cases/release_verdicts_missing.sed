@@ -1,0 +1,3 @@
+# Rebuild whose log lacks the channel check's verdict
+# Fails: missing
+/^pass channels: /d
