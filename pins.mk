@@ -30,16 +30,19 @@ pins-reference:
 		--source "the top LEF of release 1.1 (commit $(PINS_RELEASE_COMMIT))"
 
 # Show the check failing on each bad LEF, for the reason that the case names
-# Each case edits release 1.1's own LEF, which must pass first; the check must then fail on
-# the case's reason and on no other.
+# Each case edits the top's LEF that make top-views writes, whose outline and pins equal release
+# 1.1's, so that make signoff runs the cases on what it builds. The LEF must pass first; the
+# check must then fail on the case's reason and on no other. PINS_CASE_LEF can name release 1.1's
+# own LEF instead.
+PINS_CASE_LEF ?= $(PINS_LEF)
 test-check-pins:
-	@test -f $(PINS_RELEASE_LEF) || \
-		{ echo "test-check-pins: FAIL release 1.1's top LEF $(PINS_RELEASE_LEF) is missing; make releases builds it"; exit 1; }
+	@test -f $(PINS_CASE_LEF) || \
+		{ echo "test-check-pins: FAIL the top's LEF $(PINS_CASE_LEF) is missing; make BLOCK=haro_rast top-views writes it"; exit 1; }
 	@mkdir -p $(PINS_OUT)/cases
-	@echo "Case release: expecting PASS on release 1.1's own LEF"
-	@python3 $(PINS_SCRIPT) --lef $(PINS_RELEASE_LEF) --reference $(PINS_REFERENCE) > $(PINS_OUT)/cases/release.log 2>&1 || \
-		{ echo "Case release: the check failed on the LEF that the reference comes from"; cat $(PINS_OUT)/cases/release.log; exit 1; }
-	@echo "Case release: passed as expected"
+	@echo "Case good: expecting PASS on $(PINS_CASE_LEF)"
+	@python3 $(PINS_SCRIPT) --lef $(PINS_CASE_LEF) --reference $(PINS_REFERENCE) > $(PINS_OUT)/cases/good.log 2>&1 || \
+		{ echo "Case good: the check failed on the LEF that the cases edit"; cat $(PINS_OUT)/cases/good.log; exit 1; }
+	@echo "Case good: passed as expected, $$(sed -n 's/^compare_pins: PASS //p' $(PINS_OUT)/cases/good.log)"
 	@for case in $(PINS_CASES) missing_file; do \
 		name=$$(basename $$case .sed); \
 		lef=$(PINS_OUT)/cases/$$name.lef; \
@@ -47,8 +50,8 @@ test-check-pins:
 			expected=file; rm -f $$lef; \
 		else \
 			expected=$$(sed -n 's/^# Fails: //p' $$case); \
-			sed -f $$case $(PINS_RELEASE_LEF) > $$lef; \
-			if cmp -s $$lef $(PINS_RELEASE_LEF); then echo "Case $$name: the edit changed nothing"; exit 1; fi; \
+			sed -f $$case $(PINS_CASE_LEF) > $$lef; \
+			if cmp -s $$lef $(PINS_CASE_LEF); then echo "Case $$name: the edit changed nothing"; exit 1; fi; \
 		fi; \
 		echo "Case $$name: expecting FAIL $$expected"; \
 		if python3 $(PINS_SCRIPT) --lef $$lef --reference $(PINS_REFERENCE) > $(PINS_OUT)/cases/$$name.log 2>&1; then \
@@ -58,9 +61,9 @@ test-check-pins:
 		if [ "$$reasons" != "$$expected" ]; then \
 			echo "Case $$name: the check failed on '$$reasons', not on $$expected"; cat $(PINS_OUT)/cases/$$name.log; exit 1; \
 		fi; \
-		grep "^compare_pins: FAIL" $(PINS_OUT)/cases/$$name.log | head -2; \
-		echo "Case $$name: failed as expected"; \
+		echo "Case $$name: failed as expected, $$(sed -n '/^compare_pins: FAIL /{s///p;q}' $(PINS_OUT)/cases/$$name.log)"; \
 	done
+	@echo "test-check-pins: PASS $(PINS_CASE_LEF) passed, and each of $(words $(PINS_CASES) missing_file) bad cases failed for its own reason"
 
 # Write the floorplan's places of the pins that the buses do not set, from the reference
 # The handshake, APB, clock, reset and scan pins stand where release 1.1's pin placer put them.

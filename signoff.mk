@@ -15,12 +15,13 @@ SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(signoff_config_$(level)))
 
 # Own checks of both final layouts
 # The sustained rate at short lists and the top's pins against release 1.1 have targets of
-# their own (rate-short, check-pins).
+# their own (rate-short, check-pins). The pin check's bad cases edit the same LEF
+# (test-check-pins), so that every run shows the check failing on them.
 CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift, \
 	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
 OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) xcheck \
-	$(CLOCK_SLEW_CHECKS) rate-short check-pins
+	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
@@ -28,7 +29,7 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 # project's own checks
 # A level that fails to build stops the target, since every later step reads its layout. From
 # there every step runs even when an earlier one fails, and the target fails if any did. The
-# top's views are built here because check-pins reads its LEF as it stands.
+# top's views are built here because check-pins and test-check-pins read its LEF as it stands.
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds top-views
