@@ -260,8 +260,8 @@ test-release-verdicts:
 		--log check-handoff=$(RELEASE_VERDICT_CASE_HANDOFF) > $(RELEASE_CASES)/verdicts/good.out 2>&1 || \
 		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: the comparison failed a good rebuild"; exit 1; }
 	@grep "^release_verdicts: PASS" $(RELEASE_CASES)/verdicts/good.out
-	@grep -q " 26 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
-		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 26 lines equal to the record"; exit 1; }
+	@grep -q " 29 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
+		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 29 lines equal to the record"; exit 1; }
 	@echo "Case release_verdicts_good: passed as expected"
 	@for case in $(RELEASE_VERDICT_CASES) missing_log; do \
 		name=$$(basename $$case .sed); \

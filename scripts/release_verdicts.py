@@ -15,13 +15,16 @@ SIGNOFF_CHECK = re.compile(r"^(?P<verdict>[A-Z][A-Z/]*) {2,}(?P<subject>[a-z_]+)
 FLOORPLAN_SUMMARY = re.compile(r"^Floorplan check (?P<verdict>passed|FAILED)\b")
 CHECK_ITEM = re.compile(r"^(?P<verdict>pass|FAIL) (?P<subject>[a-z_]+)\b")
 TAGGED = re.compile(r"^(?P<subject>[A-Z][A-Z_]+) (?P<verdict>PASS|FAIL)\b")
+CASE_END = re.compile(r"^Case (?P<subject>\S+): (passed|failed) as expected")
 NAMED = re.compile(r"^(?P<name>[a-z][\w-]*(?: [a-z][\w-]*)?): (?P<rest>.*)$")
 VERDICT_WORD = re.compile(r"(?<![\w/-])(PASS|PASSED|FAIL|FAILED|DIFFERENT)(?![\w/-])")
 COMPARED = re.compile(r"(?<=: )(same|DIFFERENT)$")
 FIGURE = re.compile(r"^[-+]?\d+\.\d+")
 
 # Lines that hold a verdict word without giving a verdict
+# A bad-input test names the verdict it expects before each case.
 TOOL_MESSAGE = re.compile(r"^\[(INFO|WARNING|ERROR) [A-Z]+-\d+\]|^\s+note: ")
+CASE_START = re.compile(r"^Case \S+: expecting ")
 WALL_TIME = re.compile(r"(?<![\w.])\d+(\.\d+)? s(?!\w)")
 REPORT_LIMIT = 20
 
@@ -65,8 +68,11 @@ def classify(text):
     match = TAGGED.match(text)
     if match:
         return match["subject"], match["verdict"]
-    if TOOL_MESSAGE.match(text):
+    if TOOL_MESSAGE.match(text) or CASE_START.match(text):
         return None
+    match = CASE_END.match(text)
+    if match:
+        return f"Case {match['subject']}", "PASS"
     match = NAMED.match(text)
     word = (COMPARED.search(match["rest"]) or VERDICT_WORD.search(match["rest"])) if match else None
     if word:
