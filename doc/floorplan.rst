@@ -369,16 +369,19 @@ and all 513 pins equal to release 1.1's.
 ``make pins-reference`` writes the table again from release 1.1's top LEF in the work tree that
 ``make releases`` builds, and names the release commit in the table's first line. It fails if that
 LEF is missing. ``make pins-floorplan`` writes the floorplan's table of pin places from the same
-reference. ``make test-check-pins`` first runs the check on release 1.1's own LEF, which must pass,
-and then on each bad case below. Every case is a ``sed`` script in ``tests/cases`` that edits
-release 1.1's LEF, and the check must fail on the case's reason and on no other.
+reference. ``make test-check-pins`` first runs the check on the top's LEF that ``make top-views``
+writes, which must pass, and then on each bad case below. Every case is a ``sed`` script in
+``tests/cases`` that edits that LEF, and the check must fail on the case's reason and on no other.
+Because the top's LEF holds release 1.1's outline and pins, the edits apply to it as they do to
+release 1.1's own LEF, which ``PINS_CASE_LEF=FILE`` can name instead. ``make signoff`` runs
+``make test-check-pins`` among its own checks, right after ``make check-pins``.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 52 24
 
    * - case
-     - edit of release 1.1's LEF
+     - edit of the top's LEF
      - fails on
    * - ``pins_moved``
      - ``splat_in_valid`` two M6 tracks north

@@ -717,8 +717,9 @@ Earlier releases
 README's Releases table. Releases 1.0 and 1.1 come from commit e879525 and release 2.0 from commit
 aceb82e. Each commit is checked out in a work tree of its own, under ``build/release-1.1`` and
 ``build/release-2.0``, and the two rebuilds run one after the other. In each work tree the commit's
-own ``make signoff``, ``make handoff`` and ``make check-handoff`` run, and every figure is then
-compared with that commit's record (run record Releases rebuilt from their commits).
+own ``make signoff``, ``make handoff`` and ``make check-handoff`` run. Every figure is then
+compared with that commit's record, and every verdict line of the three logs with the release's
+verdict record (run record Releases rebuilt from their commits).
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,9 @@ the other::
     make check-handoff    # the views loaded alone and compared with sign-off
 
 It then compares the verdict and every figure of that commit's ``runs/signoff.csv`` with the
-``report.json`` of each of its sign-off runs. The two release commits are rebuilt one after the
-other, never side by side, because each sign-off takes up to 8 cores.
+``report.json`` of each of its sign-off runs, and every verdict line of the three steps' logs with
+the release's verdict record (section Verdict records). The two release commits are rebuilt one
+after the other, never side by side, because each sign-off takes up to 8 cores.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +145,13 @@ Commit aceb82e::
     release_compare: PASS 2 configurations passed at the release bars, and 31 recorded figures lie within their bars
 
 The chain lists and the four flat timing lines are shortened here. Every sign-off run applied the
-release bars (``--release``). Two own checks of commit aceb82e print their verdict in a form that
-the verdict filter of ``make releases`` does not pick up, so they were read in its log: the tile's
-floorplan check passed every item (placed at 61.9%, band, 193 pins, scan flops, chains, layers), the
-top's channels passed (at most 10.0 um, with only repeaters, clock buffers, the channel stage and row
-cells), and the short-list rate was 928 per mille against its floor of 912.
+release bars (``--release``). Three own checks of commit aceb82e print their verdict in a form that
+the verdict filter of ``make releases`` at commit 396e58a did not pick up, so they were read in its
+log: the tile's floorplan check passed every item (placed at 61.9%, band, 193 pins, scan flops,
+chains, layers), the top's channels passed (at most 10.0 um, with only repeaters, clock buffers, the
+channel stage and row cells), and the short-list rate was 928 per mille against its floor of 912. The
+per-figure lines of ``make check-handoff`` were missed in the same way. The comparison of verdict
+lines that replaced the filter reads all of them.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +229,48 @@ trees with ``make release-compare``.
      - 137.05
      - 6,463
 
+Verdict records
+---------------
+
+After this run, ``make releases`` gained a comparison of verdict lines
+(``scripts/release_verdicts.py``). It reads every verdict line of each step's log by its shape: the
+sign-off command's table of checks and its SIGNOFF line, each own check's lines (the floorplan items,
+the channels, the short-list rate and its bench, the scan chains, the hand-off figures among them)
+and make's errors. A line with a verdict word in any other shape fails the comparison. Each check's
+verdicts must then equal those of the release's record, ``runs/release-1.1-verdicts.txt`` or
+``runs/release-2.0-verdicts.txt``, whatever their order, and the comparison counts the lines that are
+equal to the record apart from wall times.
+
+``make release-verdicts-record-1.1`` and ``-2.0`` wrote both records from the logs of this run. The
+work trees' sign-off runs have no locked files beside them, so the records come from the rebuilds
+rather than from the releases' own runs. ``make release-compare`` on the kept trees and logs then
+passed both comparisons of each commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - verdict lines of ``make signoff``
+     - of ``make handoff``
+     - of ``make check-handoff``
+     - equal to the record
+   * - e879525
+     - 235
+     - 0
+     - 38
+     - 273 of 273
+   * - aceb82e
+     - 139
+     - 0
+     - 25
+     - 164 of 164
+
+The same comparison was also run by hand on the ``make signoff`` logs of the releases' own runs,
+against the sign-off part of each record. Release 2.0's log (run record Release 2.0) gave all 139
+verdict lines equal to the record. Release 1.1's log failed on ``lock`` alone, which passed there
+with the locked files beside the checkout and is N/A in the work tree, in both ``rast_tile`` and
+``haro_rast``.
+
 The following comparisons were made by hand after the run and are not part of ``make releases``.
 Release 2.0's two sign-off runs report 89 and 97 figures in all, and set beside those of release
 2.0's own release run (run record Release 2.0) only the simulation's wall time differed. The final DEFs of
@@ -233,7 +278,7 @@ both levels are the same byte for byte as that run's, and the two GDS files are 
 date fields of their library and cell headers are set aside. The final DEFs of release 1.1's
 commit (tile, top and ECO top) equal those of that commit's own build.
 
-The work trees are kept in place. Release 1.1's top LEF, which ``make check-pins`` reads, is in
+The work trees are kept in place. Release 1.1's top LEF, which ``make pins-reference`` reads, is in
 ``build/release-1.1/repo/build/haro_rast_eco/abstract/haro_rast.lef``, and release 2.0's hand-off
 views are in ``build/release-2.0/repo/build/handoff``.
 
@@ -246,18 +291,22 @@ What was not run
   counted the same 27 and 29 checks.
 - Only the three steps above ran in the work trees. The commits' CI, their bad-input tests, ``make
   recovery``, ``make drc-places`` and the second DRC draw were not run again.
-- The comparison reads only the record of figures, ``runs/signoff.csv`` of each commit. The run
-  records of releases 1.1 and 2.0 were committed after their release commits, so the work trees do
-  not hold them.
-- The verdict filter of ``make releases`` misses the lines of the floorplan checks and of the
-  short-list rate, which were read by hand as said above. Their failure would still have failed the
-  commit's ``make signoff`` and with it ``make releases``.
+- The comparison of figures reads only the record of figures, ``runs/signoff.csv`` of each commit.
+  The run records of releases 1.1 and 2.0 were committed after their release commits, so the work
+  trees do not hold them.
+- The verdict filter of ``make releases`` in this run missed the lines of the floorplan checks, of
+  the short-list rate and of the hand-off figures, which were read by hand as said above. Their
+  failure would still have failed the commit's ``make signoff`` and with it ``make releases``. The
+  comparison of verdict lines that replaced the filter has not yet run inside a whole ``make
+  releases``, only on this run's kept logs.
 - The 2% bar on a time is wider than the top's setup slack of release 2.0 (16.66 ps against
   +18.1 ps). The comparison still needs a PASS at the release bars, so a rebuild that met timing with
   less slack would pass the bar. The count of figures equal to the record shows such a drift.
 - ``make test-release-compare`` shows the comparison pass a good report of each period and fail on a
   slack off its bar at 1.0 GHz and at 0.833 ns, a failed verdict, a missing figure, a run without the
   release bars, a missing report, reports of the wrong release's names and a record line cut short.
+  It also shows the comparison of verdict lines fail on a changed verdict, a missing line, a new make
+  error, a verdict in an unknown shape and a missing log.
   ``make test-release-commit`` shows the Releases table fail where it gives no row or two rows of a
   release.
 

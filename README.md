@@ -167,7 +167,8 @@ each final layout, the scan shift through every chain of the final netlists, fla
 levels' netlists with sign-off's parasitics (SS and FF, both modes, with the tile's part of each port
 group against its budget), the slew at every clock-tree pin of both levels (SS, TT and FF, both
 modes), the four-state run, the floorplan checks of both levels, the short-list rate bench (fails
-below 912 per mille) and the top's pins against release 1.1's. `make signoff SIGNOFF_FLAGS=--record`
+below 912 per mille) and the top's pins against release 1.1's, with that check's bad cases on the
+same LEF. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv` instead, since a release run compares its figures with that record.
 
 ## Using the repository
@@ -184,10 +185,10 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
-| `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad LEFs |
+| `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad edits of that LEF (both run in `make signoff`) |
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
-| `make releases` | rebuilds releases 1.0 and 1.1 and then release 2.0 from the commits of the table below, one after the other, signs them off and compares every figure with each commit's record |
-| `make test-release-compare`, `make test-release-commit` | the release comparison failing on bad reports, and the Releases table read for each release, failing on a missing or doubled row |
+| `make releases` | rebuilds releases 1.0 and 1.1 and then release 2.0 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
+| `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
 | `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the frozen top's netlist, and changes the grade's final top to GDS in `build/haro_rast_eco` (it stops at once without a patch) |
 | `make test-eco-cones` | shows the ECO's netlist comparison failing on equal netlists and a dropped register, and finding a rewired register |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved |
@@ -215,7 +216,10 @@ when the content of its inputs changes.
 `make releases` rebuilds releases 1.0 and 1.1 from commit e879525 and then release 2.0 from commit
 aceb82e, which it reads from this table, in work trees in `build/release-1.1/repo` and
 `build/release-2.0/repo`, and compares the six sign-off runs with each commit's `runs/signoff.csv`.
-Its run is recorded in `runs/release-rebuild.rst`.
+It also compares every verdict line of each commit's `make signoff`, `make handoff` and `make
+check-handoff` with `runs/release-1.1-verdicts.txt` and `runs/release-2.0-verdicts.txt`, which `make
+release-verdicts-record-1.1` and `-2.0` write from a kept rebuild. Its run is recorded in
+`runs/release-rebuild.rst`.
 
 ## Documents
 
