@@ -91,10 +91,11 @@ flat_reference = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_BUI
 	FLAT_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst F,f,$(2))).lib \
 	FLAT_TOP_SDC=$(3) $(call layout,scripts/flat_reference.tcl)
 
-# Time both levels flat: $(call flat_timing,MODE,CORNER,TOP_SDC,BUDGETS,REPORT_DIR)
+# Time both levels flat: $(call flat_timing,MODE,CORNER,TOP_SDC,BUDGETS,REPORT_DIR[,TOP_NETLIST,TOP_SPEF,TILE_NETLIST])
+# The last three default to the final netlists and sign-off's parasitics of each level.
 flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v FLAT_TILE_NETLIST=$(FLAT_TILE_BUILD)/final.v \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(2).spef \
+	FLAT_TOP_NETLIST=$(or $(6),$(FLAT_TOP_BUILD)/final.v) FLAT_TILE_NETLIST=$(or $(8),$(FLAT_TILE_BUILD)/final.v) \
+	FLAT_TOP_SPEF=$(or $(7),$(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef) FLAT_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(2).spef \
 	FLAT_TOP_SDC=$(3) FLAT_TILE_BUDGETS=$(4) FLAT_TIMER_SETTINGS=$(TIMER_SETTINGS) \
 	FLAT_REPORT_DIR=$(5) $(call layout,scripts/flat_timing.tcl)
 
@@ -110,27 +111,51 @@ flat-%:
 
 # The flat check must fail on the top's own constraints read flat, which count the top's port
 # budgets from a tile's register, on a reference pin moved off the top's mean, on a tile budget that
-# its broadcast paths exceed, and on a budget line that it cannot read
+# its broadcast paths exceed, on a budget line that it cannot read, and on a SPEF that does not
+# belong to its netlist: a tile netlist with one net renamed, a top netlist with one instance
+# removed, and the tile's SPEF named as the top's. It must pass on the top's own SPEF dated before
+# its netlist, since a new checkout or copy dates files at random.
 # Each case runs in the functional mode at SS and must end on its own reason.
 FLAT_CASES := $(FLAT_OUT)/cases
+FLAT_REMOVED_INSTANCE := _08818_
 .PHONY: test-flat-timing
 test-flat-timing:
-	@mkdir -p $(FLAT_CASES)
+	@mkdir -p $(FLAT_CASES)/swapped_dates
 	$(call flat_reference,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc) > $(FLAT_CASES)/reference.log 2>&1
 	sed -f tests/cases/flat_late_reference.sed $(FLAT_CASES)/haro_rast_func_SS.sdc > $(FLAT_CASES)/late_reference.sdc
 	sed -f tests/cases/flat_tight_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/tight_budget.sdc
 	sed -f tests/cases/flat_unparsed_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/unparsed_budget.sdc
-	@for case in tile_reference late_reference tight_budget unparsed_budget; do \
-		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); \
+	sed -f tests/cases/flat_renamed_net.sed $(FLAT_TILE_BUILD)/final.v > $(FLAT_CASES)/renamed_net.v
+	awk -v instance='$(FLAT_REMOVED_INSTANCE)' -f tests/cases/flat_removed_instance.awk $(FLAT_TOP_BUILD)/final.v \
+		> $(FLAT_CASES)/removed_instance.v
+	@cmp -s $(FLAT_TILE_BUILD)/final.v $(FLAT_CASES)/renamed_net.v && { echo "Case flat_renamed_net: no net renamed"; exit 1; } || true
+	@cmp -s $(FLAT_TOP_BUILD)/final.v $(FLAT_CASES)/removed_instance.v && { echo "Case flat_removed_instance: no instance removed"; exit 1; } || true
+	sed '1,10s/^\*DESIGN "rast_tile"/*DESIGN "haro_rast"/' $(FLAT_TILE_SIGNOFF)/parasitics/SS.spef > $(FLAT_CASES)/tile_spef_as_top.spef
+	cp $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef $(FLAT_CASES)/swapped_dates/SS.spef
+	touch -d 2000-01-01 $(FLAT_CASES)/swapped_dates/SS.spef
+	@echo "Case flat_swapped_dates: running"
+	@log=$(FLAT_CASES)/swapped_dates.log; \
+	test $(FLAT_CASES)/swapped_dates/SS.spef -ot $(FLAT_TOP_BUILD)/final.v || { echo "Case flat_swapped_dates: the SPEF is not older"; exit 1; }; \
+	if ! $(call flat_timing,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc,$(FLAT_TILE_BUDGETS),$(FLAT_CASES)/swapped_dates,,$(FLAT_CASES)/swapped_dates/SS.spef) \
+		> $$log 2>&1; then echo "Case flat_swapped_dates: the check failed, see $$log"; exit 1; fi; \
+	grep -q "^flat_timing: .*swapped_dates/SS.spef matches" $$log || { echo "Case flat_swapped_dates: no match line, see $$log"; exit 1; }; \
+	grep "^flat_timing: PASS" $$log; \
+	echo "Case flat_swapped_dates: passed as expected"
+	@for case in tile_reference late_reference tight_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
+		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
+		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
 		tile_reference) sdc=constraints/haro_rast/func.sdc; reason="count from tile.*not of the top";; \
 		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
 		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="part is over its budget in";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
+		renamed_net) tile_netlist=$(FLAT_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
+		removed_instance) top_netlist=$(FLAT_CASES)/removed_instance.v; reason="does not match .*$(FLAT_REMOVED_INSTANCE)";; \
+		tile_spef_as_top) top_spef=$(FLAT_CASES)/tile_spef_as_top.spef; reason="tile_spef_as_top.spef does not match";; \
 		esac; \
 		log=$(FLAT_CASES)/$$case.log; \
 		echo "Case flat_$$case: running"; \
-		if $(call flat_timing,func,SS,$$sdc,$$budgets,$(FLAT_CASES)/$$case) > $$log 2>&1; then \
+		if $(call flat_timing,func,SS,$$sdc,$$budgets,$(FLAT_CASES)/$$case,$$top_netlist,$$top_spef,$$tile_netlist) > $$log 2>&1; then \
 			echo "Case flat_$$case: the check passed, see $$log"; exit 1; fi; \
 		grep -q "^flat_timing: FAIL .*$$reason" $$log || { echo "Case flat_$$case: failed for another reason, see $$log"; exit 1; }; \
 		grep "^flat_timing: FAIL" $$log | tail -1; \
@@ -156,9 +181,9 @@ CLOCK_SLEW_PARASITICS_haro_rast ?= $(FLAT_TOP_SIGNOFF)/parasitics
 CLOCK_SLEW_BUILD_rast_tile ?= build/rast_tile
 CLOCK_SLEW_BUILD_haro_rast ?= $(FLAT_TOP_BUILD)
 
-# Run the check: $(call clock_slew,LEVEL,MODE,CORNER,SDC,PARASITICS,REPORT_DIR)
+# Run the check: $(call clock_slew,LEVEL,MODE,CORNER,SDC,PARASITICS,REPORT_DIR[,NETLIST])
 clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
-	CLOCK_SLEW_NETLIST=$(CLOCK_SLEW_BUILD_$(1))/final.v CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
+	CLOCK_SLEW_NETLIST=$(or $(7),$(CLOCK_SLEW_BUILD_$(1))/final.v) CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
 	CLOCK_SLEW_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(3)))).lib \
 	CLOCK_SLEW_REPORT_DIR=$(6) $(call layout,scripts/clock_slew.tcl)
 
@@ -175,32 +200,45 @@ clock_slew_sdc = constraints/$(clock_slew_level)/$(clock_slew_mode).sdc
 clock_slew_parasitics = $(CLOCK_SLEW_PARASITICS_$(clock_slew_level))
 
 # The slew check must fail on a tight limit, a missing limit, a clock gate cut by a constraint, a
-# missing SPEF, a SPEF without the tree, a SPEF older than the netlist and one of another design
+# missing SPEF, a SPEF without the tree, one of another design and a netlist with one net renamed,
+# and pass on its own SPEF dated before the netlist
+# The SPEF without the tree now stops at the comparison with the netlist, before the check of the
+# clock nets' parasitics.
 # Each case runs on the tile at SS in the functional mode and must end on its own reason.
 CLOCK_SLEW_CASES := $(CLOCK_SLEW_OUT)/cases
 CLOCK_SLEW_TILE_SDC := constraints/rast_tile/func.sdc
 test-clock-slew:
-	@mkdir -p $(CLOCK_SLEW_CASES)/no_clock_nets $(CLOCK_SLEW_CASES)/stale $(CLOCK_SLEW_CASES)/other_design
+	@mkdir -p $(CLOCK_SLEW_CASES)/no_clock_nets $(CLOCK_SLEW_CASES)/swapped_dates $(CLOCK_SLEW_CASES)/other_design
 	awk -f tests/cases/clock_slew_strip_clock_nets.awk $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef \
 		> $(CLOCK_SLEW_CASES)/no_clock_nets/SS.spef
-	cp $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef $(CLOCK_SLEW_CASES)/stale/SS.spef
-	touch -d 2000-01-01 $(CLOCK_SLEW_CASES)/stale/SS.spef
+	cp $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef $(CLOCK_SLEW_CASES)/swapped_dates/SS.spef
+	touch -d 2000-01-01 $(CLOCK_SLEW_CASES)/swapped_dates/SS.spef
 	sed '1,10s/^\*DESIGN "rast_tile"/*DESIGN "haro_rast"/' $(CLOCK_SLEW_PARASITICS_rast_tile)/SS.spef \
 		> $(CLOCK_SLEW_CASES)/other_design/SS.spef
-	@for case in tight no_limit cut_gate no_spef no_clock_nets stale other_design; do \
-		sdc=$(CLOCK_SLEW_TILE_SDC); parasitics=$(CLOCK_SLEW_PARASITICS_rast_tile); \
+	sed -f tests/cases/flat_renamed_net.sed $(CLOCK_SLEW_BUILD_rast_tile)/final.v > $(CLOCK_SLEW_CASES)/renamed_net.v
+	@cmp -s $(CLOCK_SLEW_BUILD_rast_tile)/final.v $(CLOCK_SLEW_CASES)/renamed_net.v && { echo "Case clock_slew_renamed_net: no net renamed"; exit 1; } || true
+	@echo "Case clock_slew_swapped_dates: running"
+	@log=$(CLOCK_SLEW_CASES)/swapped_dates.log; \
+	test $(CLOCK_SLEW_CASES)/swapped_dates/SS.spef -ot $(CLOCK_SLEW_BUILD_rast_tile)/final.v || { echo "Case clock_slew_swapped_dates: the SPEF is not older"; exit 1; }; \
+	if ! $(call clock_slew,rast_tile,func,SS,$(CLOCK_SLEW_TILE_SDC),$(CLOCK_SLEW_CASES)/swapped_dates,$(CLOCK_SLEW_CASES)/swapped_dates) \
+		> $$log 2>&1; then echo "Case clock_slew_swapped_dates: the check failed, see $$log"; exit 1; fi; \
+	grep -q "^clock_slew: .*swapped_dates/SS.spef matches" $$log || { echo "Case clock_slew_swapped_dates: no match line, see $$log"; exit 1; }; \
+	grep "^clock_slew: .*PASS" $$log; \
+	echo "Case clock_slew_swapped_dates: passed as expected"
+	@for case in tight no_limit cut_gate no_spef no_clock_nets other_design renamed_net; do \
+		sdc=$(CLOCK_SLEW_TILE_SDC); parasitics=$(CLOCK_SLEW_PARASITICS_rast_tile); netlist=$(CLOCK_SLEW_BUILD_rast_tile)/final.v; \
 		case $$case in \
 		tight) sdc=tests/cases/clock_slew_tight.sdc; reason="over: FAIL";; \
 		no_limit) sdc=tests/cases/clock_slew_no_limit.sdc; reason="sets no set_max_transition -clock_path";; \
 		cut_gate) sdc=tests/cases/clock_slew_cut_gate.sdc; reason="gives no slew";; \
 		no_spef) parasitics=$(CLOCK_SLEW_CASES)/no_spef; reason="missing input .*/SS.spef";; \
-		no_clock_nets) parasitics=$(CLOCK_SLEW_CASES)/no_clock_nets; reason="without parasitics";; \
-		stale) parasitics=$(CLOCK_SLEW_CASES)/stale; reason="is older than";; \
-		other_design) parasitics=$(CLOCK_SLEW_CASES)/other_design; reason="is not a SPEF of rast_tile";; \
+		no_clock_nets) parasitics=$(CLOCK_SLEW_CASES)/no_clock_nets; reason="does not match .*first: net c[^ ]* of the netlist, with [0-9]* connections, is not in the SPEF";; \
+		other_design) parasitics=$(CLOCK_SLEW_CASES)/other_design; reason="is a SPEF of haro_rast, not of rast_tile";; \
+		renamed_net) netlist=$(CLOCK_SLEW_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
 		esac; \
 		log=$(CLOCK_SLEW_CASES)/$$case.log; \
 		echo "Case clock_slew_$$case: running"; \
-		if $(call clock_slew,rast_tile,func,SS,$$sdc,$$parasitics,$(CLOCK_SLEW_CASES)/$$case) > $$log 2>&1; then \
+		if $(call clock_slew,rast_tile,func,SS,$$sdc,$$parasitics,$(CLOCK_SLEW_CASES)/$$case,$$netlist) > $$log 2>&1; then \
 			echo "Case clock_slew_$$case: the check passed, see $$log"; exit 1; fi; \
 		grep -q "^clock_slew: .*$$reason" $$log || { echo "Case clock_slew_$$case: failed for another reason, see $$log"; exit 1; }; \
 		grep "^clock_slew: .*FAIL" $$log | tail -1; \

@@ -25,6 +25,7 @@ if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
 source [file join flow lib kit.tcl]
+source [file join scripts spef_match.tcl]
 foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib] {
     if {![file isfile $input]} {
         fail "$corner: missing input $input"
@@ -47,15 +48,24 @@ foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
 }
 read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
 
-# Link both levels flat and annotate every tile copy
+# Link both levels flat
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design haro_rast
-read_spef $top_spef
 set tiles [get_cells -filter "ref_name == rast_tile" *]
 if {[llength $tiles] == 0} {
     fail "$corner: no rast_tile instance in $top_netlist"
 }
+
+# Refuse parasitics that do not belong to their netlist
+# Every copy of the tile has the same netlist, so the first is compared.
+set count [require_spef_match $top_spef haro_rast "" $top_netlist]
+puts "clock_alignment: $top_spef matches $top_netlist, $count nets"
+set count [require_spef_match $tile_spef rast_tile "[spef_plain_name [get_full_name [lindex $tiles 0]]]/" $tile_netlist]
+puts "clock_alignment: $tile_spef matches $tile_netlist, $count nets"
+
+# Annotate the top and every tile copy
+read_spef $top_spef
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_spef
 }

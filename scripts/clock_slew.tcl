@@ -26,6 +26,7 @@ if {$corner ni {SS TT FF}} {
     fail "$run: unknown corner $corner"
 }
 source [file join flow lib kit.tcl]
+source [file join scripts spef_match.tcl]
 
 # List the inputs
 set inputs [list $netlist $sdc $spef]
@@ -42,19 +43,6 @@ foreach input [concat $inputs $libs] {
     }
 }
 
-# Refuse parasitics of another design or an older layout
-# Sign-off extracts after the layout is written, so an older SPEF belongs to an earlier netlist
-# whose nets may share the names of the new one.
-set channel [open $spef r]
-set header [read $channel 2000]
-close $channel
-if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design] || $spef_design ne $level} {
-    fail "$run: $spef is not a SPEF of $level"
-}
-if {[file mtime $spef] < [file mtime $netlist]} {
-    fail "$run: $spef is older than $netlist"
-}
-
 # Read the cells, macros and netlist
 puts "clock_slew: $run from $netlist, $sdc and $spef"
 foreach lib $libs {
@@ -62,6 +50,11 @@ foreach lib $libs {
 }
 read_verilog $netlist
 link_design $level
+
+# Refuse parasitics that do not belong to the netlist
+# A checkout or a copy lays files anew with new dates, so the SPEF is compared by content.
+set count [require_spef_match $spef $level "" $netlist]
+puts "clock_slew: $spef matches $netlist, $count nets"
 read_spef $spef
 
 # Read the constraints as after the clock tree

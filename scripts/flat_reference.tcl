@@ -23,6 +23,7 @@ set tile_lib $::env(FLAT_TILE_LIB)
 set output $::env(FLAT_TOP_SDC)
 set mode_sdc constraints/haro_rast/$mode.sdc
 source [file join flow lib kit.tcl]
+source [file join scripts spef_match.tcl]
 
 # Stop on a missing input
 foreach input [list $top_netlist $top_spef $tile_lib $mode_sdc] {
@@ -42,6 +43,8 @@ read_liberty $tile_lib
 # Link the top with the tiles as macros
 read_verilog $top_netlist
 link_design haro_rast
+set count [require_spef_match $top_spef haro_rast "" $top_netlist]
+puts "flat_reference: $top_spef matches $top_netlist, $count nets"
 read_spef $top_spef
 
 # Read the constraints as after the clock tree

@@ -28,26 +28,12 @@ set report_dir $::env(FLAT_REPORT_DIR)
 set run "$mode $corner"
 file mkdir $report_dir
 source [file join flow lib kit.tcl]
+source [file join scripts spef_match.tcl]
 
 # Stop on a missing input
 foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $top_sdc $tile_budgets $::env(FLAT_TIMER_SETTINGS)] {
     if {![file isfile $input]} {
         fail "missing input $input"
-    }
-}
-
-# Refuse parasitics of another design or of an older netlist
-# Sign-off extracts after the layout is written, so an older SPEF belongs to an earlier netlist
-# whose nets may share the names of the new one.
-foreach {spef design netlist} [list $top_spef haro_rast $top_netlist $tile_spef rast_tile $tile_netlist] {
-    set channel [open $spef]
-    set header [read $channel 2000]
-    close $channel
-    if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design] || $spef_design ne $design} {
-        fail "$spef is not a SPEF of $design"
-    }
-    if {[file mtime $spef] < [file mtime $netlist]} {
-        fail "$spef is older than $netlist"
     }
 }
 
@@ -94,12 +80,22 @@ read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design haro_rast
 
-# Annotate the top and every tile copy
-read_spef $top_spef
 set tiles [get_cells -filter "ref_name == rast_tile" *]
 if {[llength $tiles] == 0} {
     fail "no rast_tile instance in $top_netlist"
 }
+
+# Refuse parasitics that do not belong to their netlist
+# The files' dates say nothing once a checkout or a copy lays them anew, so each SPEF is compared
+# with its netlist net by net. Every copy of the tile has the same netlist, so the first is read.
+set count [require_spef_match $top_spef haro_rast "" $top_netlist]
+puts "flat_timing: $top_spef matches $top_netlist, $count nets"
+set first_tile "[spef_plain_name [get_full_name [lindex $tiles 0]]]/"
+set count [require_spef_match $tile_spef rast_tile $first_tile $tile_netlist]
+puts "flat_timing: $tile_spef matches $tile_netlist, $count nets"
+
+# Annotate the top and every tile copy
+read_spef $top_spef
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_spef
 }
