@@ -77,7 +77,8 @@ floorplan-haro_rast:
 # Flat timing of the final netlists with sign-off's parasitics
 # Each level's sign-off folder may be given apart, for a run kept under another name. The top's
 # constraints are first resolved on the top alone with the tiles' views, as its sign-off reads
-# them, so that its port budgets count from its own registers and not from the tiles'.
+# them, so that its port budgets count from its own registers and not from the tiles'. That
+# session also reports the worst edge at each group of tile data inputs.
 FLAT_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
 FLAT_TILE_SIGNOFF ?= $(call signoff_dir,rast_tile)
 FLAT_TOP_BUILD ?= build/haro_rast

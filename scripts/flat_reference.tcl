@@ -73,3 +73,51 @@ foreach clock [lsort [dict keys $references]] {
         $clock [mean_clock_arrival $clock] [join [dict keys [dict get $references $clock]] ", "]]
 }
 puts "flat_reference: wrote $output"
+
+# Report the worst edge at each group of tile data inputs
+# The edge is read at the tile's pin with the tile as its timing view, as the top's sign-off reads
+# it. The tile's constraints ask the top's layout for 45 ps there, which the views do not carry,
+# so the figure is reported and not judged.
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+set tiles [get_cells -filter "ref_name == rast_tile" *]
+if {![llength $tiles]} {
+    fail "no rast_tile instance in $top_netlist"
+}
+set edge_report [file join [file dirname $output] input_edges_${mode}_${corner}.rpt]
+set channel [open $edge_report w]
+puts $channel "Worst edge at each group of tile data inputs over every tile, $mode mode at $corner, in ps"
+puts $channel "Read at the tile's pins with the tiles as their timing views, from $top_netlist and $top_spef."
+puts $channel [format "%-10s %6s %8s %-34s %8s" inputs pins "worst" pin "over 45"]
+foreach pattern {rec_* pix_* rst_n res_ready scan_in*} {
+    set worst ""
+    set count 0
+    set over {}
+    foreach tile $tiles {
+        set tile_name [spef_plain_name [get_full_name $tile]]
+        set pins [get_pins -quiet -filter "direction == input" [string map {[ \\[ ] \\]} $tile_name]/$pattern]
+        if {![llength $pins]} {
+            fail "$tile_name has no input $pattern"
+        }
+        foreach pin $pins {
+            set slew [expr {[get_property $pin slew_max] * $to_ps}]
+            if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e9} {
+                fail "no edge at [get_full_name $pin]"
+            }
+            incr count
+            if {$slew > 45.0} {
+                lappend over [format "%s %.1f" [spef_plain_name [get_full_name $pin]] $slew]
+            }
+            if {$worst eq "" || $slew > [lindex $worst 0]} {
+                set worst [list $slew [spef_plain_name [get_full_name $pin]]]
+            }
+        }
+    }
+    lassign $worst slew pin
+    puts $channel [format "%-10s %6d %8.1f %-34s %8d" $pattern $count $slew $pin [llength $over]]
+    if {[llength $over]} {
+        puts $channel "           over 45 ps: [join $over {, }]"
+    }
+    puts [format "TILE_INPUT_EDGE %s %s %s worst_ps %.1f at %s pins %d over_45_ps %d" $mode $corner $pattern $slew $pin $count [llength $over]]
+}
+close $channel
+puts "flat_reference: tile input edges in $edge_report"

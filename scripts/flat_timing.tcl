@@ -318,15 +318,114 @@ foreach row $rows {
 }
 close $table
 
-# Write the worst path of each group with its split, and judge the tile's part against its budget
-# For setup a part is over its budget when it is longer, for hold when it is shorter. The top's
-# part is shown against the same budget but not judged, because the top's sign-off times it
-# against the tile's timing views, and in the shift mode the tile's budgets are far inside the
-# period.
+# Find the row of a group whose part comes nearest its budget, or lies furthest over it
+# For setup a part is over its budget when it is longer, for hold when it is shorter. Gives the
+# margin, negative when over, and the row.
+proc nearest_budget {check rows index budget_index} {
+    set nearest ""
+    foreach row $rows {
+        set value [lindex $row $index]
+        set limit [lindex $row $budget_index]
+        set margin [expr {$check eq "setup" ? $limit - $value : $value - $limit}]
+        if {$nearest eq "" || $margin < [lindex $nearest 0]} {
+            set nearest [list $margin $row]
+        }
+    }
+    return $nearest
+}
+
+# Read the worst edge at the first cells inside a tile pin, or nothing where none has an edge
+proc inside_edge {tile port} {
+    set net [get_nets -quiet [string map {[ \\[ ] \\]} $tile/$port]]
+    if {![llength $net]} {
+        return ""
+    }
+    set worst ""
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slew [expr {[get_property $load slew_max] * $::to_ps}]
+        if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e9} {
+            continue
+        }
+        if {$worst eq "" || $slew > [lindex $worst 0]} {
+            set worst [list $slew [string range [spef_plain_name [get_full_name $load]] [string length $tile/] end]]
+        }
+    }
+    return $worst
+}
+
+# Convert the timer's units to ps
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+
+# Judge both parts of each group against the tile's budgets
+# The tile's part must be within its budget. The top's part is reported against the same budget
+# but not judged: the top's sign-off times it against the tile's timing views, the shift mode's
+# budgets lie far inside its period, and a top whose part is over can be mended only in its base
+# layers, which a metal-only change keeps.
+set summary {}
+set over {}
+set top_over {}
+foreach check {setup hold} {
+    foreach {group direction patterns} $groups {
+        set group_rows [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $rows $check] $group]
+        if {![llength $group_rows]} {
+            fail "$run: no timed $check path through the $group pins"
+        }
+        set worst [lindex [lsort -real -index 5 $group_rows] 0]
+        lassign [nearest_budget $check $group_rows 6 8] top_margin top_row
+        lassign [nearest_budget $check $group_rows 7 9] tile_margin tile_row
+        dict set summary $check $group [list $worst $top_margin $top_row $tile_margin $tile_row]
+        set top_pin "[lindex $top_row 2]/[lindex $top_row 3]"
+        set tile_pin "[lindex $tile_row 2]/[lindex $tile_row 3]"
+        puts [format "FLAT_GROUP %s %s %s %s top_ps %.1f top_budget_ps %.0f tile_ps %.1f tile_budget_ps %.0f whole_slack_ps %.1f" \
+            $mode $corner $check $group [lindex $top_row 6] [lindex $top_row 8] [lindex $tile_row 7] [lindex $tile_row 9] [lindex $worst 5]]
+        if {$tile_margin < 0} {
+            lappend over [format "%s %s: the tile's part in %s takes %.1f ps against its budget %.0f ps" \
+                $check $group $tile_pin [lindex $tile_row 7] [lindex $tile_row 9]]
+        }
+        if {$top_margin < 0} {
+            lappend top_over [format "%s %s: the top's part to %s takes %.1f ps against the tile's budget %.0f ps, whole path %+.1f ps" \
+                $check $group $top_pin [lindex $top_row 6] [lindex $top_row 8] [lindex $worst 5]]
+        }
+    }
+}
+
+# Read the edge at each tile data input, at the first cells inside the tile
+# These are the edges that the tile's part of each input path was timed with above.
+set edge_groups {rec_* pix_* rst_n res_ready scan_in*}
+set edges {}
+foreach pattern $edge_groups {
+    set worst ""
+    foreach tile $tile_names {
+        set pins [get_pins -quiet -filter "direction == input" [string map {[ \\[ ] \\]} $tile]/$pattern]
+        if {![llength $pins]} {
+            fail "$run: $tile has no input $pattern"
+        }
+        foreach pin $pins {
+            set port [string range [spef_plain_name [get_full_name $pin]] [string length $tile/] end]
+            set edge [inside_edge $tile $port]
+            if {$edge eq ""} {
+                fail "$run: no edge at the cells inside $tile/$port"
+            }
+            if {$worst eq "" || [lindex $edge 0] > [lindex $worst 0]} {
+                set worst [list {*}$edge $tile $port]
+            }
+        }
+    }
+    lassign $worst slew cell tile port
+    set part_rows [lsearch -all -inline -exact -index 3 [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 0 $rows setup] $tile] $port]
+    if {![llength $part_rows]} {
+        fail "$run: no timed setup path through $tile/$port"
+    }
+    set part_row [lindex [lsort -real -decreasing -index 7 $part_rows] 0]
+    dict set edges $pattern [list $slew $tile $port $cell [lindex $part_row 7] [lindex $part_row 9]]
+    puts [format "FLAT_EDGE %s %s %s worst_ps %.1f at %s/%s tile_part_ps %.1f tile_budget_ps %.0f" \
+        $mode $corner $pattern $slew $tile $port [lindex $part_row 7] [lindex $part_row 9]]
+}
+
+# Write the report
 set report [open [file join $report_dir ports_${mode}_${corner}.rpt] w]
 puts $report "Tile port paths, $mode mode at $corner, split at the tile's pins"
 puts $report "Times are in ps from each tile's mean clock arrival, and the budgets come from $tile_budgets."
-puts $report "Each group's worst path is followed by the pins whose part outside and inside comes nearest its budget."
 foreach line $reference_lines {
     puts $report $line
 }
@@ -336,42 +435,45 @@ foreach tile $tile_names {
     puts $report [format "  %-14s %.1f ps (%+.1f ps), %d registers" $tile [dict get $tile_reference $tile] \
         [expr {[dict get $tile_reference $tile] - $top_core_mean}] [llength [dict get $registers [list core_clk $tile]]]]
 }
+
+# Both parts of each group against the budgets
 puts $report ""
-set header [format "%-6s %-13s %-14s %-18s %8s %8s %8s %8s %8s" check group tile pin slack outside budget inside budget]
-puts $report $header
-set over {}
-foreach check {setup hold} {
-    foreach {group direction patterns} $groups {
-        set group_rows [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $rows $check] $group]
-        if {![llength $group_rows]} {
-            puts $report [format "%-6s %-13s no timed path" $check $group]
-            continue
-        }
-        set worst [lindex [lsort -real -index 5 $group_rows] 0]
-        lassign $worst - - tile port edge slack outside inside budget budget_inside
-        puts $report [format "%-6s %-13s %-14s %-18s %+8.1f %8.1f %8.0f %8.1f %8.0f" $check $group $tile $port $slack $outside $budget $inside $budget_inside]
-        foreach {part index budget_index} {outside 6 8 inside 7 9} {
-            set nearest ""
-            foreach row $group_rows {
-                set value [lindex $row $index]
-                set limit [lindex $row $budget_index]
-                set excess [expr {$check eq "setup" ? $value - $limit : $limit - $value}]
-                if {$nearest eq "" || $excess > [lindex $nearest 0]} {
-                    set nearest [list $excess $row]
-                }
-            }
-            lassign $nearest excess row
-            set value [lindex $row $index]
-            set limit [lindex $row $budget_index]
-            set verdict [expr {$excess > 0 ? "over" : "within"}]
-            puts $report [format "%-6s %-13s %-14s %-18s %8s   %.1f, %s %.0f by %.1f" "" "  $part" [lindex $row 2] [lindex $row 3] "" \
-                $value $verdict $limit [expr {abs($excess)}]]
-            if {$excess > 0 && $part eq "inside"} {
-                lappend over [format "%s %s: the tile's part in %s at %s takes %.1f ps against its budget %.0f ps" \
-                    $check $group [lindex $row 2] [lindex $row 3] $value $limit]
-            }
-        }
+puts $report "Each group's part in the top and in the tile, at the pin nearest the tile's budget or furthest over it,"
+puts $report "and the whole path's worst slack. A margin below 0 is over the budget. The tile's part is judged,"
+puts $report "the top's part is reported only."
+puts $report [format "%-6s %-13s %10s %7s %8s %-4s %11s %7s %8s %-4s %10s" check group "top's part" budget margin "" \
+    "tile's part" budget margin "" "whole path"]
+dict for {check groups_of_check} $summary {
+    dict for {group entry} $groups_of_check {
+        lassign $entry worst top_margin top_row tile_margin tile_row
+        puts $report [format "%-6s %-13s %10.1f %7.0f %+8.1f %-4s %11.1f %7.0f %+8.1f %-4s %+10.1f" $check $group \
+            [lindex $top_row 6] [lindex $top_row 8] $top_margin [expr {$top_margin < 0 ? "over" : ""}] \
+            [lindex $tile_row 7] [lindex $tile_row 9] $tile_margin [expr {$tile_margin < 0 ? "over" : ""}] [lindex $worst 5]]
+        puts $report [format "%-20s top's part at %s/%s, tile's part at %s/%s, whole path at %s/%s" "" \
+            [lindex $top_row 2] [lindex $top_row 3] [lindex $tile_row 2] [lindex $tile_row 3] [lindex $worst 2] [lindex $worst 3]]
     }
+}
+
+# Worst path of each group with its split
+puts $report ""
+puts $report "Each group's worst path split at the tile's pin"
+puts $report [format "%-6s %-13s %-14s %-18s %8s %10s %8s %11s %8s" check group tile pin slack "top's part" budget "tile's part" budget]
+dict for {check groups_of_check} $summary {
+    dict for {group entry} $groups_of_check {
+        lassign [lindex $entry 0] - - tile port edge slack outside inside budget budget_inside
+        puts $report [format "%-6s %-13s %-14s %-18s %+8.1f %10.1f %8.0f %11.1f %8.0f" $check $group $tile $port $slack \
+            $outside $budget $inside $budget_inside]
+    }
+}
+
+# Edges at the tile's data inputs
+puts $report ""
+puts $report "Worst edge at each group of tile data inputs over every tile, at the first cells inside the tile,"
+puts $report "with the tile's part of that pin's setup path. The tile's own constraints ask for 45 ps at its pins."
+puts $report [format "%-10s %8s %-34s %-24s %11s %7s" inputs "edge" pin "first cell" "tile's part" budget]
+dict for {pattern entry} $edges {
+    lassign $entry slew tile port cell part budget_inside
+    puts $report [format "%-10s %8.1f %-34s %-24s %11.1f %7.0f" $pattern $slew $tile/$port $cell $part $budget_inside]
 }
 puts $report ""
 puts $report "Pin edges without a timed path (constants and untimed pins): $open_pins"
@@ -384,6 +486,9 @@ set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_wns $setup_tns $hold_wns]
+foreach line $top_over {
+    puts "flat_timing: top's part over the tile's budget, reported and not judged: $line"
+}
 foreach line $over {
     puts "flat_timing: over budget: $line"
 }

@@ -165,7 +165,7 @@ The part outside the tiles of some port groups lies over the budget that the til
 bars on `rast_tile_1200` and then `haro_rast_1200`, and then the project's own checks: the Vt mix of
 each final layout, the scan shift through every chain of the final netlists, flat timing of both
 levels' netlists with sign-off's parasitics (SS and FF, both modes, with the tile's part of each port
-group against its budget), the slew at every clock-tree pin of both levels (SS, TT and FF, both
+group judged against its budget and the top's part reported beside it), the slew at every clock-tree pin of both levels (SS, TT and FF, both
 modes), the four-state run, the floorplan checks of both levels, the short-list rate bench (fails
 below 912 per mille) and the top's pins against release 1.1's. `make signoff SIGNOFF_FLAGS=--record`
 renews `runs/signoff.csv` instead, since a release run compares its figures with that record.
@@ -194,6 +194,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
 | `make spares` | every spare cell of both final layouts by level, kind, cell, place and state, in `build/spares` |
+| `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, the tile's part judged and the top's reported, and the worst edge at each group of tile data inputs, in `build/flat` |
 | `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, a budget line it can't read, a tile netlist with one net renamed, a top netlist with one instance removed and the tile's SPEF named as the top's, and passing on a SPEF dated before its netlist |
 | `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level and the worst register paths between the top and each tile |
 | `make test-clock-slew` | the clock-tree slew check failing on a tight or missing limit, a clock gate cut by a constraint, a missing SPEF, a SPEF without the tree, one of another design and a netlist with one net renamed, and passing on a SPEF dated before its netlist |
