@@ -75,19 +75,23 @@ floorplan-haro_rast:
 	$(MAKE) BLOCK=haro_rast check-channels
 
 # Flat timing of the final netlists with sign-off's parasitics
-# Each level's sign-off folder may be given apart, for a run kept under another name. The top's
-# constraints are first resolved on the top alone with the tiles' views, as its sign-off reads
-# them, so that its port budgets count from its own registers and not from the tiles'. That
-# session also reports the worst edge at each group of tile data inputs.
+# Each level's sign-off folder may be given apart, for a run kept under another name. Another top,
+# such as the ECO's (build/haro_rast_eco, signed off in build/signoff/haro_rast_eco), is timed with
+# FLAT_TOP_BUILD and FLAT_TOP_SIGNOFF, which the clock alignment and the top's clock-tree slew
+# follow too. The top's constraints are first resolved on the top alone with the tiles' views, as
+# its sign-off reads them, so that its port budgets count from its own registers and not from the
+# tiles'. That session also reports the worst edge at each group of tile data inputs.
 FLAT_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
 FLAT_TILE_SIGNOFF ?= $(call signoff_dir,rast_tile)
 FLAT_TOP_BUILD ?= build/haro_rast
 FLAT_TILE_BUILD ?= build/rast_tile
 FLAT_TILE_BUDGETS ?= constraints/rast_tile/interface.sdc
+FLAT_TOP_CONSTRAINTS ?= constraints/haro_rast
 FLAT_OUT ?= build/flat
 
 # Resolve the top's constraints: $(call flat_reference,MODE,CORNER,OUTPUT)
-flat_reference = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v \
+flat_reference = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_MODE_SDC=$(FLAT_TOP_CONSTRAINTS)/$(1).sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v \
 	FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$(2).spef \
 	FLAT_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst F,f,$(2))).lib \
 	FLAT_TOP_SDC=$(3) $(call layout,scripts/flat_reference.tcl)
@@ -146,7 +150,7 @@ test-flat-timing:
 		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
 		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
-		tile_reference) sdc=constraints/haro_rast/func.sdc; reason="count from tile.*not of the top";; \
+		tile_reference) sdc=$(FLAT_TOP_CONSTRAINTS)/func.sdc; reason="count from tile.*not of the top";; \
 		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
 		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="part is over its budget in";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
@@ -163,15 +167,18 @@ test-flat-timing:
 		echo "Case flat_$$case: failed as expected"; \
 	done
 
-# Clock arrival at both levels' registers and the register paths between them, one corner
-# The report reads the same netlists and parasitics as the flat timing.
+# Clock arrival at both levels' registers, each tile's offset from the top's registers, and the
+# register paths between them, one corner
+# The report reads the same netlists and parasitics as the flat timing, so FLAT_TOP_BUILD and
+# FLAT_TOP_SIGNOFF point it at another top.
 ALIGN_OUT ?= build/clockalign
+ALIGN_TOP_SDC ?= $(FLAT_TOP_CONSTRAINTS)/func.sdc
 align_view = $(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
 clock-alignment-%:
 	@mkdir -p $(ALIGN_OUT)
-	ALIGN_CORNER=$* ALIGN_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v ALIGN_TILE_NETLIST=build/rast_tile/final.v \
+	ALIGN_CORNER=$* ALIGN_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v ALIGN_TILE_NETLIST=$(FLAT_TILE_BUILD)/final.v \
 		ALIGN_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$*.spef ALIGN_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$*.spef \
-		ALIGN_TILE_LIB=$(call align_view,$*) ALIGN_REPORT_DIR=$(ALIGN_OUT) \
+		ALIGN_TILE_LIB=$(call align_view,$*) ALIGN_TOP_SDC=$(ALIGN_TOP_SDC) ALIGN_REPORT_DIR=$(ALIGN_OUT) \
 		$(call layout,scripts/clock_alignment.tcl) 2>&1 | tee $(ALIGN_OUT)/$*.log
 
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner

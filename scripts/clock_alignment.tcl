@@ -9,7 +9,7 @@ proc fail {reason} {
 # Read the settings
 # ALIGN_CORNER is SS, TT or FF. The tile's timing view of that corner gives the latency that the
 # top's tree builder balances the tiles' clock pins with.
-foreach name {CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_LIB REPORT_DIR} {
+foreach name {CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_LIB TOP_SDC REPORT_DIR} {
     if {![info exists ::env(ALIGN_$name)] || $::env(ALIGN_$name) eq ""} {
         fail "ALIGN_$name is not set"
     }
@@ -20,13 +20,14 @@ set tile_netlist $::env(ALIGN_TILE_NETLIST)
 set top_spef $::env(ALIGN_TOP_SPEF)
 set tile_spef $::env(ALIGN_TILE_SPEF)
 set tile_lib $::env(ALIGN_TILE_LIB)
+set top_sdc $::env(ALIGN_TOP_SDC)
 set report_dir $::env(ALIGN_REPORT_DIR)
 if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
-foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib] {
+foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib $top_sdc] {
     if {![file isfile $input]} {
         fail "$corner: missing input $input"
     }
@@ -72,7 +73,7 @@ foreach tile $tiles {
 
 # Read the top's constraints as after the clock tree
 set ::clock_tree_built 1
-read_sdc constraints/haro_rast/func.sdc
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
 # Sort the core clock's register clock pins by level
@@ -129,6 +130,18 @@ foreach level [linsert $tile_names 0 top "top SRAM"] {
         [expr {$greatest - $least}] $early_mean [expr {$mean - $top_mean}]]
     puts $report $line
     puts "ALIGN $corner $line"
+}
+
+# Report each tile's offset from the top's registers
+# Each offset is a late arrival at the tile's registers less the mean late arrival at the top's.
+puts $report ""
+puts $report [format "Tile clock offsets against the mean arrival at the top's registers, %.1f ps, %s (ps)" $top_mean $corner]
+puts $report [format "%-18s %14s %14s %14s" tile "registers' mean" "latest" "earliest"]
+foreach tile_name $tile_names {
+    lassign [spread [dict get $arrivals "$tile_name late"]] count least greatest mean
+    set offsets [list [expr {$mean - $top_mean}] [expr {$greatest - $top_mean}] [expr {$least - $top_mean}]]
+    puts $report [format "%-18s %+14.1f %+14.1f %+14.1f" $tile_name {*}$offsets]
+    puts [format "TILE_CLOCK_OFFSET %s %s mean_ps %+.1f latest_ps %+.1f earliest_ps %+.1f" $corner $tile_name {*}$offsets]
 }
 
 # Report each tile's clock entry against its view

@@ -7,10 +7,11 @@ proc fail {reason} {
 }
 
 # Read the settings
-# FLAT_MODE is func or shift and FLAT_CORNER SS or FF. The top is read as its sign-off reads
-# it, with the tiles as their timing views of the corner, and the constraints are written with
-# every value resolved to FLAT_TOP_SDC.
-foreach name {MODE CORNER TOP_NETLIST TOP_SPEF TILE_LIB TOP_SDC} {
+# FLAT_MODE is func or shift and FLAT_CORNER SS or FF, and FLAT_MODE_SDC holds the top's
+# constraints of the mode. The top is read as its sign-off reads it, with the tiles as their
+# timing views of the corner, and the constraints are written with every value resolved to
+# FLAT_TOP_SDC.
+foreach name {MODE CORNER MODE_SDC TOP_NETLIST TOP_SPEF TILE_LIB TOP_SDC} {
     if {![info exists ::env(FLAT_$name)] || $::env(FLAT_$name) eq ""} {
         fail "FLAT_$name is not set"
     }
@@ -21,7 +22,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set top_spef $::env(FLAT_TOP_SPEF)
 set tile_lib $::env(FLAT_TILE_LIB)
 set output $::env(FLAT_TOP_SDC)
-set mode_sdc constraints/haro_rast/$mode.sdc
+set mode_sdc $::env(FLAT_MODE_SDC)
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
 

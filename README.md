@@ -194,9 +194,9 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
 | `make spares` | every spare cell of both final layouts by level, kind, cell, place and state, in `build/spares` |
-| `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, the tile's part judged and the top's reported, and the worst edge at each group of tile data inputs, in `build/flat` |
+| `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, the tile's part judged and the top's reported, and the worst edge at each group of tile data inputs, in `build/flat`; `FLAT_TOP_BUILD` and `FLAT_TOP_SIGNOFF` point it at another top |
 | `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, a budget line it can't read, a tile netlist with one net renamed, a top netlist with one instance removed and the tile's SPEF named as the top's, and passing on a SPEF dated before its netlist |
-| `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level and the worst register paths between the top and each tile |
+| `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level, each tile's offset from the mean arrival at the top's registers, and the worst register paths between the top and each tile, in `build/clockalign` |
 | `make test-clock-slew` | the clock-tree slew check failing on a tight or missing limit, a clock gate cut by a constraint, a missing SPEF, a SPEF without the tree, one of another design and a netlist with one net renamed, and passing on a SPEF dated before its netlist |
 | `make check-tile-pins`, `make test-check-tile-pins` | the tile's LEF against obstructions that crowd its edge pins, and the check failing on release 2.0's abstract |
 | `make test-check-constrained` | the flow's constraint check failing on a flop outside the spares without a clock and on an output without a delay |
