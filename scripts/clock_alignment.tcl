@@ -9,7 +9,7 @@ proc fail {reason} {
 # Read the settings
 # ALIGN_CORNER is SS, TT or FF. The tile's timing view of that corner gives the latency that the
 # top's tree builder balances the tiles' clock pins with.
-foreach name {CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_LIB REPORT_DIR} {
+foreach name {CORNER TOP_NETLIST TILE_NETLIST TOP_SPEF TILE_SPEF TILE_LIB TOP_SDC REPORT_DIR} {
     if {![info exists ::env(ALIGN_$name)] || $::env(ALIGN_$name) eq ""} {
         fail "ALIGN_$name is not set"
     }
@@ -20,12 +20,14 @@ set tile_netlist $::env(ALIGN_TILE_NETLIST)
 set top_spef $::env(ALIGN_TOP_SPEF)
 set tile_spef $::env(ALIGN_TILE_SPEF)
 set tile_lib $::env(ALIGN_TILE_LIB)
+set top_sdc $::env(ALIGN_TOP_SDC)
 set report_dir $::env(ALIGN_REPORT_DIR)
 if {$corner ni {SS TT FF}} {
     fail "unknown corner $corner"
 }
 source [file join flow lib kit.tcl]
-foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib] {
+source [file join scripts spef_match.tcl]
+foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib $top_sdc] {
     if {![file isfile $input]} {
         fail "$corner: missing input $input"
     }
@@ -47,22 +49,31 @@ foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
 }
 read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
 
-# Link both levels flat and annotate every tile copy
+# Link both levels flat
 read_verilog $tile_netlist
 read_verilog $top_netlist
 link_design haro_rast
-read_spef $top_spef
 set tiles [get_cells -filter "ref_name == rast_tile" *]
 if {[llength $tiles] == 0} {
     fail "$corner: no rast_tile instance in $top_netlist"
 }
+
+# Refuse parasitics that do not belong to their netlist
+# Every copy of the tile has the same netlist, so the first is compared.
+set count [require_spef_match $top_spef haro_rast "" $top_netlist]
+puts "clock_alignment: $top_spef matches $top_netlist, $count nets"
+set count [require_spef_match $tile_spef rast_tile "[spef_plain_name [get_full_name [lindex $tiles 0]]]/" $tile_netlist]
+puts "clock_alignment: $tile_spef matches $tile_netlist, $count nets"
+
+# Annotate the top and every tile copy
+read_spef $top_spef
 foreach tile $tiles {
     read_spef -path [get_full_name $tile] $tile_spef
 }
 
 # Read the top's constraints as after the clock tree
 set ::clock_tree_built 1
-read_sdc constraints/haro_rast/func.sdc
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 
 # Sort the core clock's register clock pins by level
@@ -119,6 +130,18 @@ foreach level [linsert $tile_names 0 top "top SRAM"] {
         [expr {$greatest - $least}] $early_mean [expr {$mean - $top_mean}]]
     puts $report $line
     puts "ALIGN $corner $line"
+}
+
+# Report each tile's offset from the top's registers
+# Each offset is a late arrival at the tile's registers less the mean late arrival at the top's.
+puts $report ""
+puts $report [format "Tile clock offsets against the mean arrival at the top's registers, %.1f ps, %s (ps)" $top_mean $corner]
+puts $report [format "%-18s %14s %14s %14s" tile "registers' mean" "latest" "earliest"]
+foreach tile_name $tile_names {
+    lassign [spread [dict get $arrivals "$tile_name late"]] count least greatest mean
+    set offsets [list [expr {$mean - $top_mean}] [expr {$greatest - $top_mean}] [expr {$least - $top_mean}]]
+    puts $report [format "%-18s %+14.1f %+14.1f %+14.1f" $tile_name {*}$offsets]
+    puts [format "TILE_CLOCK_OFFSET %s %s mean_ps %+.1f latest_ps %+.1f earliest_ps %+.1f" $corner $tile_name {*}$offsets]
 }
 
 # Report each tile's clock entry against its view
