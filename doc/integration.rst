@@ -524,8 +524,38 @@ inverted at its output (the interface description, section Scan). Each tile chai
 length (934 flops, the floorplan and power plan, section Scan chains) and delivers its input as sent.
 In the scan check of the grade's top, chains 3, 7, 11 and 15 hold 2,032 flops and deliver their input
 as sent, the other twelve ``core_clk`` chains hold 2,031 and invert it, and the APB chain holds 79 and
-inverts it. ``make scan-check BLOCK=haro_rast`` prints the length and polarity of every chain of the
-final netlist.
+inverts it.
+
+Release 2.2 makes a spare scan flop of the APB block the ``ACCESS_ERROR`` register and joins it to the
+APB chain, so that chain holds 80 flops in release 2.2. A spare inverter after the new flop's output
+keeps the chain inverting, so a test program written for release 2.1 needs only the longer chain. The
+other sixteen chains are those of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - chains
+     - flops in release 2.1
+     - flops in release 2.2
+     - output
+   * - 3, 7, 11, 15
+     - 2,032
+     - 2,032
+     - as sent
+   * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
+     - 2,031
+     - 2,031
+     - inverted
+   * - 16 (APB)
+     - 79
+     - 80
+     - inverted
+
+``make scan-check BLOCK=haro_rast SCAN_STAGE=final`` prints the length and polarity of every chain of
+release 2.1's final netlist, and ``make scan-check-eco`` those of release 2.2's. The check fails where
+a chain differs from the table above, which the repository keeps for each top in
+``flow/haro_rast/scan_chains.txt`` and ``flow/haro_rast/scan_chains_eco.txt``.
 
 Spare cells
 -----------

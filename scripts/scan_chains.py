@@ -2,6 +2,7 @@
 """Scan chain trace of a netlist"""
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -250,11 +251,70 @@ def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
 
 
+SPARES_HEADER = ["instance", "cell", "function", "x_um", "y_um"]
+
+
+def read_spares_used(path):
+    """Read the list of spares that a metal-only fix used; return {instance: cell}."""
+    spares = {}
+    rows = [row for row in csv.reader(line for line in Path(path).read_text().splitlines()
+                                      if line.strip() and not line.startswith("#"))]
+    if not rows or rows[0] != SPARES_HEADER:
+        raise Failure(f"{path} does not begin with the header {','.join(SPARES_HEADER)}")
+    for number, row in enumerate(rows[1:], start=2):
+        if len(row) != len(SPARES_HEADER):
+            raise Failure(f"{path}: entry {number} has {len(row)} fields, not {len(SPARES_HEADER)}")
+        instance, cell, _, x, y = (field.strip() for field in row)
+        try:
+            float(x)
+            float(y)
+        except ValueError:
+            raise Failure(f"{path}: entry {number} gives no place in um for {instance}") from None
+        if instance in spares:
+            raise Failure(f"{path} lists {instance} twice")
+        spares[instance] = cell
+    return spares
+
+
+def check_spares_used(module, spares):
+    """Fault each listed spare that the module does not hold as that spare cell."""
+    masters = {name: master for master, name, _ in module.instances if name is not None}
+    faults = []
+    for instance, cell in spares.items():
+        if instance not in masters:
+            faults.append(f"the list of used spares names {instance}, which {module.name} does not hold")
+        elif not is_spare(instance):
+            faults.append(f"the list of used spares names {instance}, which is not a spare")
+        elif masters[instance] != cell:
+            faults.append(f"the list of used spares gives {instance} as {cell}, the netlist as {masters[instance]}")
+    return faults
+
+
+def read_expected(path):
+    """Read an expected chain table; return {chain: (length, inversion)}."""
+    expected = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit() \
+                or fields[2] not in {"inverting", "non-inverting"}:
+            raise Failure(f"{path}: unparsed line \"{line}\"")
+        if fields[0] in expected:
+            raise Failure(f"{path} gives chain {fields[0]} twice")
+        expected[fields[0]] = (int(fields[1]), fields[2] == "inverting")
+    if not expected:
+        raise Failure(f"{path} gives no chain")
+    return expected
+
+
 # Trace chains
 
 class Tracer:
-    def __init__(self, modules, scan_in, scan_out):
+    def __init__(self, modules, scan_in, scan_out, top=None, spares_used=None):
         self.modules = modules
+        self.top = top
+        self.spares_used = spares_used or {}
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.kinds = {}
@@ -279,6 +339,12 @@ class Tracer:
         return self.maps[master]
 
     def trace_module(self, module):
+        # The list of used spares holds for the top alone
+        used_spares = self.spares_used if module.name == self.top else {}
+
+        def unlisted_spare(name):
+            return is_spare(name) and name not in used_spares
+
         # Join nets that assigns alias
         parent = {}
 
@@ -313,8 +379,9 @@ class Tracer:
                         loads.setdefault(find(net), []).append((name, master, pin_bit))
                     elif cell.directions.get(pin) == "output":
                         outputs_of[(name, pin_bit)] = find(net)
-            # Count the flops that must be chained; spare flops stay off every chain
-            if kind[0] == "flop" and not is_spare(name):
+            # Count the flops that must be chained
+            # Spare flops stay off every chain, but a listed spare has become a register of the design.
+            if kind[0] == "flop" and not unlisted_spare(name):
                 flop_count += 1
             elif kind[0] == "block":
                 self.chain_map(master)
@@ -326,15 +393,15 @@ class Tracer:
 
         def successors(net):
             found = []
-            frontier = [(net, False, 0)]
+            frontier = [(net, False, 0, ())]
             seen = set()
             while frontier:
-                current, inverted, repeaters = frontier.pop()
+                current, inverted, repeaters, spares = frontier.pop()
                 if current in seen:
                     continue
                 seen.add(current)
                 for bit in scan_outputs.get(current, []):
-                    found.append(("out", bit, repeaters, inverted))
+                    found.append(("out", bit, spares, repeaters, inverted))
                 for name, master, pin in loads.get(current, []):
                     kind = self.kind(master)
                     if kind[0] == "repeater":
@@ -342,11 +409,12 @@ class Tracer:
                                       if self.modules[master].directions[p] == "output"][0]
                         following = outputs_of.get((name, output_pin))
                         if following is not None:
-                            frontier.append((following, inverted ^ kind[1], repeaters + 1))
+                            passed = spares + (name,) if unlisted_spare(name) else spares
+                            frontier.append((following, inverted ^ kind[1], repeaters + 1, passed))
                     elif kind[0] == "flop" and pin == "SI":
-                        found.append(("flop", name, master, repeaters, inverted))
+                        found.append(("flop", name, master, spares, repeaters, inverted))
                     elif kind[0] == "block" and pin in self.chain_map(master):
-                        found.append(("block", name, master, pin, repeaters, inverted))
+                        found.append(("block", name, master, pin, spares, repeaters, inverted))
             return found
 
         chains = {}
@@ -372,24 +440,26 @@ class Tracer:
                 step = found[0]
                 inversion ^= step[-1]
                 repeaters += step[-2]
+                faults.extend(f"passes the spare cell {name} after {after}, which no list of used spares names"
+                              for name in step[-3])
                 if step[0] == "out":
                     end = step[1]
                     break
                 if step[0] == "flop":
-                    _, name, master, _, _ = step
+                    name, master = step[1], step[2]
                     if name in used:
                         faults.append(f"meets {name} a second time (first on {used[name]})")
                         break
                     used[name] = start
-                    if is_spare(name):
-                        faults.append(f"passes the spare flop {name}")
+                    if unlisted_spare(name):
+                        faults.append(f"passes the spare flop {name}, which no list of used spares names")
                     length += 1
                     inversion ^= self.kind(master)[1] == "QN"
                     flops.append(name)
                     net = outputs_of.get((name, self.kind(master)[1]))
                     after = name
                 else:
-                    _, name, master, pin, _, _ = step
+                    name, master, pin = step[1], step[2], step[3]
                     key = f"{name}/{pin}"
                     if key in used:
                         faults.append(f"meets {key} a second time (first on {used[key]})")
@@ -413,6 +483,11 @@ class Tracer:
         return chains
 
 
+def table_entry(entry):
+    length, inversion = entry
+    return f"{length} flops, {'inverting' if inversion else 'non-inverting'}"
+
+
 def describe(item):
     if item[0] == "out":
         return f"port {item[1]}"
@@ -430,24 +505,35 @@ def main():
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--chains", required=True, help="chain table to write")
     parser.add_argument("--order", help="flop order to write")
+    parser.add_argument("--expected", required=True, help="chain table that the netlist must have")
+    parser.add_argument("--spares-used", help="list of the top's spare cells that a metal-only fix used")
     parser.add_argument("sources", nargs="+", help="netlists and cell models")
     arguments = parser.parse_args()
 
+    # Read the expected table, the used spares and the netlists
+    try:
+        expected_table = read_expected(arguments.expected)
+        spares_used = read_spares_used(arguments.spares_used) if arguments.spares_used else {}
+    except (Failure, OSError) as failure:
+        print(f"scan_chains: FAIL {failure}")
+        return 1
     modules = read_modules(arguments.sources)
     if arguments.top not in modules:
         print(f"scan_chains: no module {arguments.top} in the sources")
         return 1
-    tracer = Tracer(modules, arguments.scan_in, arguments.scan_out)
+    top = modules[arguments.top]
+    faults = check_spares_used(top, spares_used)
+    if arguments.spares_used:
+        print(f"scan_chains: {len(spares_used)} used spares listed in {arguments.spares_used}")
+    tracer = Tracer(modules, arguments.scan_in, arguments.scan_out, arguments.top, spares_used)
     try:
         chains = tracer.chain_map(arguments.top)
     except Failure as failure:
         print(f"scan_chains: {failure}")
         return 1
     total = tracer.totals[arguments.top]
-    top = modules[arguments.top]
 
     # Check each chain's end and the flop count
-    faults = []
     lines = []
     order = []
     for index, start in enumerate(reversed(top.bits(arguments.scan_in))):
@@ -466,6 +552,21 @@ def main():
     chained = sum(chains[start]["length"] for start in top.bits(arguments.scan_in))
     if chained < total:
         faults.append(f"{total - chained} of {total} scan flops are on no chain")
+
+    # Compare the chains with the expected table
+    found = {line.split()[0]: (int(line.split()[1]), line.split()[2] == "1") for line in lines}
+    differences = []
+    for number in sorted(set(found) | set(expected_table), key=int):
+        if number not in expected_table:
+            differences.append(f"chain {number} is not in the expected table {arguments.expected}")
+        elif number not in found:
+            differences.append(f"chain {number} of the expected table {arguments.expected} is missing")
+        elif found[number] != expected_table[number]:
+            differences.append(f"chain {number} holds {table_entry(found[number])}, "
+                               f"the expected table {arguments.expected} gives {table_entry(expected_table[number])}")
+    if not differences:
+        print(f"scan_chains: every chain as the expected table {arguments.expected} gives")
+    faults.extend(differences)
 
     Path(arguments.chains).write_text("\n".join(lines) + "\n")
     if arguments.order:

@@ -3,7 +3,9 @@
 #
 # Usage: scripts/scan_shift.sh TOP OUTPUT_DIR NETLIST [NETLIST ...]
 # The first netlist holds TOP, the others the blocks and macros that it instantiates. The
-# simulator's command line comes from tools/scan.mk, by way of make scan-check.
+# simulator's command line comes from tools/scan.mk, by way of make scan-check. SCAN_EXPECTED
+# names the chain table that the netlist must have, and SPARES_USED, where set, the list of
+# TOP's spare cells that a metal-only fix used.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -20,8 +22,13 @@ start=$(date +%s.%N)
 # Check the inputs
 : "${SCAN_SIMULATOR:?scan_shift: SCAN_SIMULATOR is not set}"
 : "${SCAN_CELL_MODELS:?scan_shift: SCAN_CELL_MODELS is not set}"
+: "${SCAN_EXPECTED:?scan_shift: SCAN_EXPECTED is not set}"
 clocks=${SCAN_CLOCKS:-core_clk}
-for file in "${netlists[@]}"; do
+spares=()
+if [ -n "${SPARES_USED:-}" ]; then
+    spares=(--spares-used "$SPARES_USED")
+fi
+for file in "${netlists[@]}" "$SCAN_EXPECTED" ${SPARES_USED:+"$SPARES_USED"}; do
     if [ ! -f "$file" ]; then
         echo "scan_shift: FAIL $file is missing (build it with make first)"
         exit 1
@@ -35,6 +42,7 @@ fi
 rm -rf "$out"
 mkdir -p "$out"
 echo "scan_shift: $top from ${netlists[*]}"
+echo "scan_shift: chains expected as $SCAN_EXPECTED gives, used spares ${SPARES_USED:-not listed}"
 
 # Copy the cell models for each threshold flavour
 # The kit models RVT cells only, and the other flavours have the same functions. Flop outputs
@@ -57,7 +65,7 @@ models=("$out"/cells_R.v "$out"/cells_L.v "$out"/cells_SL.v)
 verdict=0
 echo "scan_shift: tracing the chains"
 if ! python3 scripts/scan_chains.py --top "$top" --chains "$out/chains.txt" --order "$out/order.txt" \
-        "${netlists[@]}" "${models[@]}" | tee "$out/trace.log"; then
+        --expected "$SCAN_EXPECTED" "${spares[@]}" "${netlists[@]}" "${models[@]}" | tee "$out/trace.log"; then
     verdict=1
 fi
 if [ ! -s "$out/chains.txt" ]; then
