@@ -57,7 +57,7 @@ stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
 .PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares unit-paths check-floorplan \
-	test-check-floorplan ci-flow clean-block
+	check-floorplan-eco test-check-floorplan test-floorplan-spares ci-flow clean-block
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash of the inputs' contents, the settings and the
@@ -156,25 +156,93 @@ unit-paths: $(BUILD)/$(UNIT_STAGE).odb
 	BLOCK=$(BLOCK) CHECK_DB=$< CHECK_ESTIMATE=-placement $(call layout,scripts/unit_paths.tcl) 2>&1 | tee $(LOGS)/unit_paths.log
 
 # Floorplan and scan check of the placed database
+# SPARES_USED names the list of spare cells that a metal-only fix used, which the check excuses.
+floorplan_check = CHECK_DB=$(1) SPARES_USED=$(2) $(call layout,scripts/check_floorplan.tcl)
 check-floorplan: $(BUILD)/4_place.odb
-	CHECK_DB=$< $(call layout,scripts/check_floorplan.tcl) 2>&1 | tee $(LOGS)/check_floorplan.log
+	$(call floorplan_check,$<,$(SPARES_USED)) 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# The check must fail on each bad case, for the reason that the case names
+# Floorplan and scan check of release 2.2's top, with the spares that its ECO used
+# The ECO's final database is read as it stands; make eco builds it.
+check-floorplan-eco:
+	@test -f $(ECO_BUILD)/final.odb || { echo "check-floorplan-eco: FAIL $(ECO_BUILD)/final.odb is missing"; exit 1; }
+	@mkdir -p $(ECO_LOGS)
+	BLOCK=haro_rast $(call floorplan_check,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/spares_used.csv) \
+		2>&1 | tee $(ECO_LOGS)/check_floorplan.log
+
+# The check must fail on each bad case of the level, for the reason that the case names
+# A case that writes the list CASE_SPARES is checked with that list.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
+FLOORPLAN_CASE_DIR ?= $(BUILD)/cases
 test-check-floorplan: $(BUILD)/4_place.odb
-	@mkdir -p $(BUILD)/cases
+	@mkdir -p $(FLOORPLAN_CASE_DIR)
 	@for case in $(FLOORPLAN_CASES); do \
 		name=$$(basename $$case .tcl); \
 		expected=$$(sed -n 's/^# Fails: //p' $$case); \
+		if ! grep -q "^# Levels: .*\b$(BLOCK)\b" $$case; then echo "Case $$name: not a case of $(BLOCK)"; continue; fi; \
 		echo "Case $$name: expecting FAIL $$expected"; \
-		CHECK_DB=$< CASE_DB=$(BUILD)/cases/$$name.odb $(call layout,$$case) > $(BUILD)/cases/$$name.log 2>&1; \
-		if CHECK_DB=$(BUILD)/cases/$$name.odb $(call layout,scripts/check_floorplan.tcl) >> $(BUILD)/cases/$$name.log 2>&1; then \
+		log=$(FLOORPLAN_CASE_DIR)/$$name.log; \
+		spares=$(FLOORPLAN_CASE_DIR)/$$name.csv; \
+		rm -f $$spares; \
+		CHECK_DB=$< CASE_DB=$(FLOORPLAN_CASE_DIR)/$$name.odb CASE_SPARES=$$spares $(call layout,$$case) > $$log 2>&1; \
+		if [ ! -f $$spares ]; then spares=$(SPARES_USED); fi; \
+		if $(call floorplan_check,$(FLOORPLAN_CASE_DIR)/$$name.odb,$$spares) >> $$log 2>&1; then \
 			echo "Case $$name: the check passed a bad database"; exit 1; \
 		fi; \
-		if ! grep -q "^FAIL $$expected " $(BUILD)/cases/$$name.log; then \
+		if ! grep -q "^FAIL $$expected " $$log; then \
 			echo "Case $$name: the check failed, but not on $$expected"; exit 1; \
 		fi; \
 		echo "Case $$name: failed as expected"; \
+	done
+
+# The check on a copy of release 2.1's final top with a spare flop joined to the APB chain, as
+# release 2.2's ECO joins it
+# It must pass with both spares listed, and fail with either spare left out of the list, with a
+# list that names a missing instance or a cell that is not a spare, and with no list at all.
+FLOORPLAN_SPARES_DB ?= build/haro_rast/final.odb
+FLOORPLAN_SPARES_DIR ?= build/floorplan-spares
+test-floorplan-spares:
+	@test -f $(FLOORPLAN_SPARES_DB) || { echo "test-floorplan-spares: FAIL $(FLOORPLAN_SPARES_DB) is missing"; exit 1; }
+	@mkdir -p $(FLOORPLAN_SPARES_DIR)
+	@run_case() { \
+		name=$$1; shift; \
+		dir=$(FLOORPLAN_SPARES_DIR); \
+		env "$$@" BLOCK=haro_rast CHECK_DB=$(FLOORPLAN_SPARES_DB) CASE_DB=$$dir/$$name.odb CASE_SPARES=$$dir/$$name.csv \
+			$(call layout,tests/cases/floorplan_spare_unlisted.tcl) > $$dir/$$name.log 2>&1 \
+			|| { tail -5 $$dir/$$name.log; echo "Case $$name: the edit failed"; exit 1; }; \
+		grep "^Joined\|^Listed" $$dir/$$name.log; \
+	}; \
+	check() { \
+		BLOCK=haro_rast $(call floorplan_check,$(FLOORPLAN_SPARES_DIR)/$$1.odb,$$2) >> $(FLOORPLAN_SPARES_DIR)/$$1.log 2>&1; \
+	}; \
+	echo "Case spares_listed: expecting PASS with the APB chain 80 flops long"; \
+	run_case spares_listed CASE_LISTED=both; \
+	check spares_listed $(FLOORPLAN_SPARES_DIR)/spares_listed.csv \
+		|| { cat $(FLOORPLAN_SPARES_DIR)/spares_listed.log | grep -v '^\[\|^read'; echo "Case spares_listed: the check failed"; exit 1; }; \
+	grep "^pass chains" $(FLOORPLAN_SPARES_DIR)/spares_listed.log; \
+	grep -q "^pass chains (17 chains of .*, 80 flops," $(FLOORPLAN_SPARES_DIR)/spares_listed.log \
+		|| { echo "Case spares_listed: the APB chain is not 80 flops long"; exit 1; }; \
+	echo "Case spares_listed: passed as expected"; \
+	for name in unlisted_flop unlisted_inverter missing_instance not_spare no_list; do \
+		list=$(FLOORPLAN_SPARES_DIR)/$$name.csv; \
+		case $$name in \
+		unlisted_flop) edit=CASE_LISTED=inverter; section=chains; \
+			message="passes the spare spare_apb_0_0_flop_0, which no list of used spares names";; \
+		unlisted_inverter) edit=CASE_LISTED=flop; section=spares; \
+			message="spare spare_apb_0_0_inv_0 has A off its cluster's ties";; \
+		missing_instance) edit="CASE_LISTED=both CASE_ADD_ENTRY=spare_apb_9_9_inv_0,INVx1_ASAP7_75t_R"; section=spares; \
+			message="names spare_apb_9_9_inv_0, which the database does not hold";; \
+		not_spare) edit="CASE_LISTED=both CASE_ADD_ENTRY=clkbuf_leaf_0_apb_clk,BUFx16f_ASAP7_75t_L"; section=spares; \
+			message="names clkbuf_leaf_0_apb_clk, which is not a spare";; \
+		no_list) edit=CASE_LISTED=both; list=; section=scan_flops; \
+			message="spare spare_apb_0_0_flop_0 has CLK off its cluster's ties";; \
+		esac; \
+		echo "Case spares_$$name: expecting FAIL $$section"; \
+		run_case $$name $$edit; \
+		if check $$name "$$list"; then echo "Case spares_$$name: the check passed a bad list"; exit 1; fi; \
+		grep -q "^FAIL $$section " $(FLOORPLAN_SPARES_DIR)/$$name.log && grep -qF -- "$$message" $(FLOORPLAN_SPARES_DIR)/$$name.log \
+			|| { echo "Case spares_$$name: the check failed, but not on $$section with \"$$message\""; exit 1; }; \
+		grep -F -- "$$message" $(FLOORPLAN_SPARES_DIR)/$$name.log; \
+		echo "Case spares_$$name: failed as expected"; \
 	done
 
 # Flow through placement for CI

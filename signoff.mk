@@ -67,12 +67,14 @@ scan-final-%:
 
 # Floorplan of each level
 # The tile's placed database is held to its outline, its utilization at the floorplan and
-# after placement, its band, pins, chains and layers; the top's channels to their contents.
+# after placement, its band, pins, chains and layers; the top's channels to their contents, and
+# its macros, scan flops, spares, chains and layers as the tile's.
 floorplan-rast_tile:
 	$(MAKE) BLOCK=rast_tile check-floorplan
 
 floorplan-haro_rast:
 	$(MAKE) BLOCK=haro_rast check-channels
+	$(MAKE) BLOCK=haro_rast check-floorplan
 
 # Flat timing of the final netlists with sign-off's parasitics
 # Each level's sign-off folder may be given apart, for a run kept under another name. The top's

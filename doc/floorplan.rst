@@ -1253,9 +1253,21 @@ spares and on an output port without a delay. No listed allowance of sign-off wa
 spares.
 
 The spare flops are on no scan chain. The chain stitch leaves every ``spare_`` instance out, the
-floorplan check fails a spare flop whose inputs leave its cluster's ties, and the chain trace of the
-scan shift check fails a chain that passes a spare flop. Each of these has a bad case among the
-checks' tests. ``make spares`` lists every spare cell of both final layouts by kind and place, and
+floorplan check fails a spare whose inputs leave its cluster's ties or whose output drives a net, and
+the chain trace of the scan shift check fails a chain that passes a spare flop or a spare inverter or
+buffer. Each of these has a bad case among the checks' tests.
+
+A metal-only fix that uses spares writes the list of them, with the header
+``instance,cell,function,x_um,y_um`` and one spare a line, and both checks read it from the make
+variable ``SPARES_USED``. A listed flop is then checked as a register of the design, on a scan clock,
+on ``scan_en`` and on a chain, and a listed cell may leave its ties. Every spare that the list leaves
+out is held as before, and a listed name that is not a spare of the layout, or that is listed with
+another cell, fails. ``make test-scan-spares`` and ``make test-floorplan-spares`` join a spare flop of
+the APB cluster to the APB chain of release 2.1's final top, after ``error_q`` on its ``apb_clk``
+leaf and with a spare inverter after it, as release 2.2's ECO does. Both checks pass with the two
+spares listed and fail with either of them left out. The floorplan check also runs at the top, where
+it holds the macros, the scan flops, the spares, the chains through the tiles and the layers. The
+top's outline, pins and channels have checks of their own. ``make spares`` lists every spare cell of both final layouts by kind and place, and
 marks a spare that a fix has used (section Spare cells of the integration notes).
 
 On the first layouts with spares (runs rast_tile-spares and haro_rast-spares) the tile passed every

@@ -6,6 +6,17 @@ source [file join flow $block_name setup.tcl]
 read_db $::env(CHECK_DB)
 puts "Checking $::env(CHECK_DB) against the settings of $block_name"
 
+# Choose the sections of each level
+# The top's outline and pins are held by the pin comparison with release 1.1 and its channels by
+# the channel check, so here the top is held to its macros, scan flops, spares, chains and layers.
+# Its grid joins the tiles' M6 straps to M8 through M7 stripes and crosses the die on M9.
+set sections {utilization band pins macros spares scan_flops chains layers}
+if {$block_name eq "haro_rast"} {
+    set sections {macros spares scan_flops chains layers}
+    set scan_clocks {core_clk apb_clk}
+    set grid_layers {M1 M2 M5 M7 M8 M9}
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set failed {}
@@ -36,116 +47,174 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# Split a line of comma-separated fields, any of them in double quotes
+proc split_fields {line} {
+    set fields {}
+    while {[regexp {^\s*(?:"((?:[^"]|"")*)"|([^,]*?))\s*(,|$)(.*)$} $line -> quoted plain separator line]} {
+        lappend fields [expr {$quoted ne "" ? [string map {{""} {"}} $quoted] : $plain}]
+        if {$separator eq ""} break
+    }
+    return $fields
+}
+
+# Read the list of spares that a metal-only fix used
+# Each listed spare must be a spare cell of the database, of the listed cell. A listed flop is
+# checked as a scan flop, and a listed cell may leave its ties; every other spare stays tied.
+set spares_used [dict create]
+set list_faults {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set spares_file $::env(SPARES_USED)
+    if {![file readable $spares_file]} {
+        lappend list_faults "the list of used spares $spares_file is missing"
+    } else {
+        set channel [open $spares_file]
+        set rows {}
+        foreach line [split [read $channel] "\n"] {
+            if {[string trim $line] eq "" || [string match "#*" $line]} continue
+            lappend rows [split_fields $line]
+        }
+        close $channel
+        if {[lindex $rows 0] ne {instance cell function x_um y_um}} {
+            lappend list_faults "$spares_file does not begin with the header instance,cell,function,x_um,y_um"
+            set rows {}
+        }
+        foreach row [lrange $rows 1 end] {
+            lassign $row name cell function x y
+            set inst [$block findInst $name]
+            if {[llength $row] != 5 || ![string is double -strict $x] || ![string is double -strict $y]} {
+                lappend list_faults "$spares_file: unparsed entry \"[join $row ,]\""
+            } elseif {[dict exists $spares_used $name]} {
+                lappend list_faults "$spares_file lists $name twice"
+            } elseif {$inst eq "NULL"} {
+                lappend list_faults "the list of used spares names $name, which the database does not hold"
+            } elseif {![string match spare_* $name]} {
+                lappend list_faults "the list of used spares names $name, which is not a spare"
+            } elseif {[[$inst getMaster] getName] ne $cell} {
+                lappend list_faults "the list of used spares gives $name as $cell, the database as [[$inst getMaster] getName]"
+            } else {
+                dict set spares_used $name $inst
+            }
+        }
+        puts "Used spares: [dict size $spares_used] listed in $spares_file"
+    }
+}
 
 # Check the outline and the utilization
-set faults {}
-if {abs($die_height / $die_width - 2.0) > 0.005} {
-    lappend faults [format "outline %.2f x %.2f um is not twice as tall as wide" $die_width $die_height]
-}
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
+if {"utilization" in $sections} {
+    set faults {}
+    if {abs($die_height / $die_width - 2.0) > 0.005} {
+        lappend faults [format "outline %.2f x %.2f um is not twice as tall as wide" $die_width $die_height]
+    }
+    set property [odb::dbDoubleProperty_find $block floorplan_cell_area]
 
-# Count the spare cells with the floorplan's cells
-# They are placed after the floorplan, but they are planned cells and take their room.
-set spare_area 0.0
-set spare_count 0
-foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]]} {
+    # Count the spare cells with the floorplan's cells
+    # They are placed after the floorplan, but they are planned cells and take their room.
+    set spare_area 0.0
+    set spare_count 0
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            incr spare_count
+        }
+    }
+    if {$property eq "NULL"} {
+        lappend faults "the database holds no floorplan cell area"
+    } else {
+        set planned [expr {([$property getValue] + $spare_area) / $core_area}]
+        puts [format "Floorplan cells %.1f um2 and %d spare cells %.1f um2 on a core of %.1f um2 (%.1f%%)" \
+            [$property getValue] $spare_count $spare_area $core_area [expr {100 * $planned}]]
+        if {abs($planned - $utilization) > $utilization_tolerance} {
+            lappend faults [format "floorplan utilization %.1f%% is not within %.1f points of %.1f%%" \
+                [expr {100 * $planned}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+        }
+    }
+    set placed_area 0.0
+    foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        incr spare_count
+        if {[$master getType] in {CORE CORE_WELLTAP} || [$master isBlock]} {
+            set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        }
     }
-}
-if {$property eq "NULL"} {
-    lappend faults "the database holds no floorplan cell area"
-} else {
-    set planned [expr {([$property getValue] + $spare_area) / $core_area}]
-    puts [format "Floorplan cells %.1f um2 and %d spare cells %.1f um2 on a core of %.1f um2 (%.1f%%)" \
-        [$property getValue] $spare_count $spare_area $core_area [expr {100 * $planned}]]
-    if {abs($planned - $utilization) > $utilization_tolerance} {
-        lappend faults [format "floorplan utilization %.1f%% is not within %.1f points of %.1f%%" \
-            [expr {100 * $planned}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization}]]
+    set placed [expr {$placed_area / $core_area}]
+    if {$placed > $placed_utilization_limit} {
+        lappend faults [format "placed utilization %.1f%% is over %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
     }
+    verdict utilization $faults [format "(outline %.2f x %.2f um, placed %.1f%%)" $die_width $die_height [expr {100 * $placed}]]
 }
-set placed_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] in {CORE CORE_WELLTAP} || [$master isBlock]} {
-        set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-}
-set placed [expr {$placed_area / $core_area}]
-if {$placed > $placed_utilization_limit} {
-    lappend faults [format "placed utilization %.1f%% is over %.1f%%" [expr {100 * $placed}] [expr {100 * $placed_utilization_limit}]]
-}
-verdict utilization $faults [format "(outline %.2f x %.2f um, placed %.1f%%)" $die_width $die_height [expr {100 * $placed}]]
 
 # Check the band kept free on its layer
-set faults {}
-set band_layer_db [$tech findLayer $band_layer]
-set band_bottom [expr {$die_height * $band_bottom_share}]
-set band_top [expr {$die_height * $band_top_share}]
-set covered 0
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $band_layer_db} continue
-    if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]
-        && [microns [$box yMin]] <= $band_bottom + 0.001 && [microns [$box yMax]] >= $band_top - 0.001} {
-        set covered 1
+if {"band" in $sections} {
+    set faults {}
+    set band_layer_db [$tech findLayer $band_layer]
+    set band_bottom [expr {$die_height * $band_bottom_share}]
+    set band_top [expr {$die_height * $band_top_share}]
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne $band_layer_db} continue
+        if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]
+            && [microns [$box yMin]] <= $band_bottom + 0.001 && [microns [$box yMax]] >= $band_top - 0.001} {
+            set covered 1
+        }
     }
-}
-if {!$covered} {
-    lappend faults [format "no %s blockage covers the band from %.2f to %.2f um" $band_layer $band_bottom $band_top]
-}
-foreach net [$block getNets] {
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getTechLayer] ne $band_layer_db} continue
-            if {[microns [$box yMax]] > $band_bottom && [microns [$box yMin]] < $band_top} {
-                lappend faults [format "%s strap on %s at y %.2f um lies in the band" [$net getName] $band_layer [microns [$box yMin]]]
+    if {!$covered} {
+        lappend faults [format "no %s blockage covers the band from %.2f to %.2f um" $band_layer $band_bottom $band_top]
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $band_layer_db} continue
+                if {[microns [$box yMax]] > $band_bottom && [microns [$box yMin]] < $band_top} {
+                    lappend faults [format "%s strap on %s at y %.2f um lies in the band" [$net getName] $band_layer [microns [$box yMin]]]
+                }
             }
         }
     }
+    verdict band $faults [format "(%s free from %.2f to %.2f um)" $band_layer $band_bottom $band_top]
 }
-verdict band $faults [format "(%s free from %.2f to %.2f um)" $band_layer $band_bottom $band_top]
 
 # Check pin sides, layer and height
-set faults {}
-set pin_layer_db [$tech findLayer $pin_layer]
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set side ""
-    foreach pattern $west_pins {
-        if {[string match $pattern $name]} { set side west }
-    }
-    foreach pattern $east_pins {
-        if {[string match $pattern $name]} { set side east }
-    }
-    if {$side eq ""} {
-        lappend faults "$name is on neither side's list"
-        continue
-    }
-    set boxes {}
-    foreach bpin [$bterm getBPins] {
-        lappend boxes {*}[$bpin getBoxes]
-    }
-    if {![llength $boxes]} {
-        lappend faults "$name has no pin shape"
-    }
-    foreach box $boxes {
-        if {[$box getTechLayer] ne $pin_layer_db} {
-            lappend faults "$name is on [[$box getTechLayer] getName], not $pin_layer"
+if {"pins" in $sections} {
+    set faults {}
+    set pin_layer_db [$tech findLayer $pin_layer]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set side ""
+        foreach pattern $west_pins {
+            if {[string match $pattern $name]} { set side west }
         }
-        if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])} {
-            lappend faults "$name is not on the $side edge"
+        foreach pattern $east_pins {
+            if {[string match $pattern $name]} { set side east }
         }
-        if {[microns [$box yMin]] < $band_bottom || [microns [$box yMax]] > $band_top} {
-            lappend faults [format "%s at y %.2f um is outside the band" $name [microns [$box yMin]]]
+        if {$side eq ""} {
+            lappend faults "$name is on neither side's list"
+            continue
+        }
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+        if {![llength $boxes]} {
+            lappend faults "$name has no pin shape"
+        }
+        foreach box $boxes {
+            if {[$box getTechLayer] ne $pin_layer_db} {
+                lappend faults "$name is on [[$box getTechLayer] getName], not $pin_layer"
+            }
+            if {($side eq "west" && [$box xMin] != [$die xMin]) || ($side eq "east" && [$box xMax] != [$die xMax])} {
+                lappend faults "$name is not on the $side edge"
+            }
+            if {[microns [$box yMin]] < $band_bottom || [microns [$box yMax]] > $band_top} {
+                lappend faults [format "%s at y %.2f um is outside the band" $name [microns [$box yMin]]]
+            }
         }
     }
+    verdict pins $faults "([llength [$block getBTerms]] ports)"
 }
-verdict pins $faults "([llength [$block getBTerms]] ports)"
 
 # Check macros and their orientation
 set faults {}
@@ -213,9 +282,43 @@ proc source_through_repeaters {net} {
     return "nothing"
 }
 
+# Give the faults of a spare that no fix has used: an input off the ties or a driven output
+proc unused_spare_faults {inst} {
+    set faults {}
+    set tie [string match TIELO* [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match spare_*_tie_lo_*_net [$net getName]])} {
+            lappend faults "spare [$inst getName] has [[$iterm getMTerm] getName] off its cluster's ties"
+        }
+        if {[$iterm isOutputSignal] && $net ne "NULL" && !$tie} {
+            lappend faults "spare [$inst getName] drives [$net getName] from [[$iterm getMTerm] getName]"
+        }
+    }
+    return $faults
+}
+
+# Check the list of used spares and hold every other spare gate to its ties
+set faults $list_faults
+set spare_gates 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [dict exists $spares_used [$inst getName]]} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    incr spare_gates
+    lappend faults {*}[unused_spare_faults $inst]
+}
+verdict spares $faults "([dict size $spares_used] used spares listed, $spare_gates other spare gates and ties unused)"
+
 # Check that every flop is a scan flop on the clock and the enable
+# A listed spare flop has become a register of the design and is checked as one.
 set faults {}
 set flops [scan_flops]
+dict for {name inst} $spares_used {
+    if {[string match $kit_scan_flops [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
 set flop_names [dict create]
 foreach inst $flops {
     dict set flop_names [$inst getName] 1
@@ -231,13 +334,7 @@ foreach inst [$block getInsts] {
 
     # Hold a spare flop to its ties, off every chain and clock
     incr spare_flops
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![string match spare_*_tie_lo_*_net [$net getName]]} {
-            lappend faults "spare [$inst getName] has [[$iterm getMTerm] getName] off its cluster's ties"
-        }
-    }
+    lappend faults {*}[unused_spare_faults $inst]
 }
 foreach inst $flops {
     set clock [source_through_repeaters [[$inst findITerm CLK] getNet]]
@@ -252,9 +349,13 @@ foreach inst $flops {
 verdict scan_flops $faults "([llength $flops] scan flops on $scan_clocks, $spare_flops spare flops tied off)"
 
 # Trace each chain from its input to its output
+# At the top a chain passes tile chains, from a tile's scan input to its scan output of the same
+# number, and only the top's own flops are counted.
 set faults {}
 set seen [dict create]
+set tile_pins [dict create]
 set lengths {}
+set tile_counts {}
 set links {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set port [$block findBTerm "$scan_in\[$chain\]"]
@@ -264,6 +365,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     set net [$port getNet]
     set length 0
+    set tile_chains 0
     set previous ""
     while 1 {
         set ends {}
@@ -281,7 +383,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set scan_inputs [lmap iterm [loads_through_repeaters $net] {
-            if {[[$iterm getMTerm] getName] ne "SI"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin ne "SI" && !([[[$iterm getInst] getMaster] isBlock] && [string match "${scan_in}\\\[*" $pin])} continue
             set iterm
         }]
         if {[llength $scan_inputs] != 1} {
@@ -289,8 +392,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [[lindex $scan_inputs 0] getInst]
-        if {[string match spare_* [$inst getName]]} {
-            lappend faults "chain $chain passes the spare [$inst getName]"
+
+        # Pass a tile's chain
+        if {[[$inst getMaster] isBlock]} {
+            set pin [[[lindex $scan_inputs 0] getMTerm] getName]
+            set output_pin $scan_out[string range $pin [string length $scan_in] end]
+            if {[dict exists $tile_pins "[$inst getName]/$pin"]} {
+                lappend faults "chain $chain passes [$inst getName]/$pin twice"
+                break
+            }
+            dict set tile_pins "[$inst getName]/$pin" $chain
+            incr tile_chains
+            set previous ""
+            set output [$inst findITerm $output_pin]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                lappend faults "chain $chain stops at [$inst getName]/$output_pin, which is open"
+                break
+            }
+            set net [$output getNet]
+            continue
+        }
+        if {[string match spare_* [$inst getName]] && ![dict exists $spares_used [$inst getName]]} {
+            lappend faults "chain $chain passes the spare [$inst getName], which no list of used spares names"
             break
         }
         if {[dict exists $seen [$inst getName]]} {
@@ -312,6 +435,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     lappend lengths $length
+    lappend tile_counts $tile_chains
 }
 set inputs [llength [lsearch -all -glob [lmap bterm [$block getBTerms] { $bterm getName }] "${scan_in}\\\[*"]]
 if {$inputs != $scan_chains} {
@@ -320,8 +444,17 @@ if {$inputs != $scan_chains} {
 if {[dict size $seen] != [llength $flops]} {
     lappend faults "[expr {[llength $flops] - [dict size $seen]}] scan flops are on no chain"
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    lappend faults "chain lengths [join $lengths {, }] differ by more than one"
+
+# Compare the lengths of chains that pass as many tile chains
+# At the top the APB chain passes no tile and is held to no other chain's length.
+set groups [dict create]
+foreach length $lengths count $tile_counts {
+    dict lappend groups $count $length
+}
+dict for {count group} $groups {
+    if {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group] > 1} {
+        lappend faults "chain lengths [join $group {, }] differ by more than one"
+    }
 }
 set mean_link 0.0
 if {[llength $links]} {
@@ -331,7 +464,8 @@ if {[llength $links]} {
         lappend faults [format "mean link of %.2f um is over three times the flop spacing of %.2f um, so the chains are not stitched by location" $mean_link $spacing]
     }
 }
-verdict chains $faults [format "(%d chains of %s flops, mean link %.2f um)" $scan_chains [join $lengths {, }] $mean_link]
+set tile_summary [expr {[dict size $tile_pins] ? ", [dict size $tile_pins] tile chains passed" : ""}]
+verdict chains $faults [format "(%d chains of %s flops%s, mean link %.2f um)" $scan_chains [join $lengths {, }] $tile_summary $mean_link]
 
 # Check routing layers and supply layers
 set faults {}
@@ -356,16 +490,27 @@ foreach net [$block getNets] {
 if {[lsort $supply_layers] ne [lsort $grid_layers]} {
     lappend faults "the grid uses [lsort $supply_layers], not $grid_layers"
 }
+# Supply pins stand on the grid's layers, signal pins no higher than the signal layers
 foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $high_level} {
-                lappend faults "[$bterm getName] has a shape on [[$box getTechLayer] getName]"
+            set layer [$box getTechLayer]
+            if {$supply && [$layer getName] ni $grid_layers} {
+                lappend faults "supply pin [$bterm getName] has a shape on [$layer getName], off the grid"
+            } elseif {!$supply && [$layer getRoutingLevel] > $high_level} {
+                lappend faults "[$bterm getName] has a shape on [$layer getName]"
             }
         }
     }
 }
 verdict layers $faults "(signals $signal_layers, grid [lsort $supply_layers])"
+
+# Name the sections that other checks hold at this level
+set left_out [lmap name {utilization band pins} { if {$name in $sections} continue; set name }]
+if {[llength $left_out]} {
+    puts "Not checked at $block_name: [join $left_out {, }], which checks of their own hold"
+}
 
 if {[llength $failed]} {
     puts "Floorplan check FAILED: [join $failed {, }]"

@@ -1,5 +1,6 @@
 # Scan chain cut in the middle
 # Fails: chains
+# Levels: rast_tile haro_rast
 
 source [file join flow $::env(BLOCK) setup.tcl]
 read_db $::env(CHECK_DB)

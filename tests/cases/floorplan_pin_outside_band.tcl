@@ -1,5 +1,6 @@
 # Pin moved out of the band
 # Fails: pins
+# Levels: rast_tile
 
 source [file join flow $::env(BLOCK) setup.tcl]
 read_db $::env(CHECK_DB)

@@ -1,5 +1,6 @@
 # Spare flop on the scan enable
 # Fails: scan_flops
+# Levels: rast_tile haro_rast
 
 source [file join flow $::env(BLOCK) setup.tcl]
 read_db $::env(CHECK_DB)
