@@ -3,11 +3,13 @@ Haro-RAST interface
 
 This page gives what you can see at the ports and registers of the two levels, ``haro_rast`` (the
 macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times), as built in
-release 2.0, the 1.2 GHz grade. Release 2.0 has release 1.1's ports and registers, with ``core_clk``
-at 1.2 GHz, and every latency that this page states is the same in cycles. Its result beats can leave
-one cycle later than release 1.1's for the same input, a delay that this page leaves open (section
-Results). Release 1.0 differs in one register value, given at the end of section Resets. Bit layouts
-of records and results, and every arithmetic rule, are in the specification.
+release 2.2 of the 1.2 GHz grade. Release 2.2 adds two register fields to release 2.1, which has
+release 2.0's ports and registers (section Release 2.1 differs). Release 2.0 has release 1.1's ports
+and registers, with ``core_clk`` at 1.2 GHz, and every latency that this page states is the same in
+cycles. Its result beats can leave one cycle later than release 1.1's for the same input, a delay that
+this page leaves open (section Results). Release 1.0 differs in one register value, given at the end
+of section Resets. Bit layouts of records and results, and every arithmetic rule, are in the
+specification.
 
 Every handshake in this page is valid/ready: a transfer completes on a rising edge of its clock
 where both valid and ready are high. Once valid is high it stays high, with the data unchanged,
@@ -99,7 +101,7 @@ Top-level ports
    * - ``apb_pslverr``
      - out
      - south
-     - error on an unmapped address
+     - error on an unmapped address, recorded in ``ERROR.ACCESS_ERROR``
    * - ``scan_en``
      - in
      - south
@@ -154,7 +156,7 @@ APB
 The slave follows APB3 with no wait states: every access phase has ``apb_pready`` high, except
 while the APB domain is in reset, when ``apb_pready`` is low and no transfer completes. An
 address that is not listed below, or that is not a multiple of 4, completes with
-``apb_pslverr`` high, read data 0 and no effect.
+``apb_pslverr`` high and read data 0. Its only effect is to set ``ERROR.ACCESS_ERROR``.
 
 Registers
 ---------
@@ -170,7 +172,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - bits 31:16 are 0x4852, bits 7:0 are ``NUM_TILES``, other bits 0
+     - bits 31:16 are 0x4852, bits 15:8 ``REVISION`` are 0x22 (bits 15:12 the major release,
+       bits 11:8 the minor), bits 7:0 are ``NUM_TILES``
    * - 0x004
      - ``CTRL``
      - RW
@@ -188,7 +191,9 @@ Registers
    * - 0x010
      - ``ERROR``
      - W1C
-     - bit 0 ``LIST_OVERFLOW``, set when a list had more than 256 records
+     - bit 0 ``LIST_OVERFLOW``, set when a list had more than 256 records. Bit 1
+       ``ACCESS_ERROR``, set when an APB access completes with ``apb_pslverr`` high. Both are 0
+       after an APB reset, and a write of 1 clears a bit without changing the other
 
 Writes to read-only registers complete without error and change nothing. Bits not listed read 0
 and ignore writes.
@@ -217,6 +222,11 @@ Requests that meet
      - outcome
    * - An overflow and a write of 1 to ``ERROR.LIST_OVERFLOW`` in the same ``apb_clk`` cycle
      - the bit stays 1
+   * - An overflow and a write of 1 to ``ERROR.ACCESS_ERROR`` alone in the same ``apb_clk`` cycle
+     - ``LIST_OVERFLOW`` sets and ``ACCESS_ERROR`` clears
+   * - An access with ``apb_pslverr`` high and a write of 1 to ``ERROR.ACCESS_ERROR``
+     - they cannot complete in the same cycle, because one access completes per ``apb_clk`` cycle, so
+       the later of the two decides the bit
    * - A write of 0 to ``CTRL.ENABLE`` while a header is being taken
      - the header is taken and its bin is rendered; ``STOPPED`` stays 0 until it has been sent
    * - A header offered while both list buffers are held
@@ -228,12 +238,26 @@ Requests that meet
    * - An APB access during a core reset
      - completes as usual; ``STATUS`` shows the reset values, and ``BIN_COUNT`` holds its last value
        until the APB side has seen the core leave reset and two ``apb_clk`` cycles more, at most eight
-       ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0
+       ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0. An access with ``apb_pslverr``
+       high sets ``ERROR.ACCESS_ERROR``, and a write of 1 clears it, as at any other time
    * - An APB reset alone
-     - ``CTRL.ENABLE`` returns to 0 and ``ERROR`` to 0. The core renders and sends the lists and bins
-       it has taken, and ``BIN_COUNT`` reads the core's count once the reset ends. A header can still be
-       taken until the third ``core_clk`` rising edge after the fifth ``apb_clk`` rising edge that follows
-       the fall of ``apb_rst_n``, and none after that until ``ENABLE`` is written to 1 again
+     - ``CTRL.ENABLE`` returns to 0 and both bits of ``ERROR`` to 0. The core renders and sends the
+       lists and bins it has taken, and ``BIN_COUNT`` reads the core's count once the reset ends. A
+       header can still be taken until the third ``core_clk`` rising edge after the fifth ``apb_clk``
+       rising edge that follows the fall of ``apb_rst_n``, and none after that until ``ENABLE`` is
+       written to 1 again
+   * - An APB reset that falls while an access with ``apb_pslverr`` high is under way
+     - the access completes if its access phase ends before ``apb_pready`` falls, and sets
+       ``ERROR.ACCESS_ERROR``, which the reset then clears. ``ERROR`` reads 0 after the reset in either
+       case
+
+Release 2.1 differs
+~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 and every release before it, ``ID`` bits 15:8 read 0, and ``ERROR`` bit 1 reads 0 and
+ignores writes, so an access with ``apb_pslverr`` high leaves no record. A driver can tell release 2.2
+from them by a ``REVISION`` other than 0. Software written for release 2.1 also runs on release 2.2
+if it tests ``ERROR.LIST_OVERFLOW`` alone and not the whole register, because bit 1 can now read 1.
 
 Resets
 ------
@@ -258,15 +282,17 @@ then act synchronously. Both clocks must run while either reset is asserted.
      - 4 ``apb_clk`` cycles
      - ``apb_pready`` is low after the fourth ``apb_clk`` rising edge that follows the fall of
        ``apb_rst_n``, and high again after the fourth edge that follows its rise. An access phase that
-       ends before it falls completes, and its write is then lost to the reset.
+       ends before it falls completes, and its write is then lost to the reset. ``CTRL.ENABLE`` and both
+       bits of ``ERROR`` are 0 after the reset.
 
 Edges are counted from the first rising edge after the pin changes.
 
 A core reset alone sets no error and tears no count: the APB side holds ``BIN_COUNT`` and reloads its
 overflow reference while the core is in reset and for two ``apb_clk`` cycles after. It leaves
 ``CTRL.ENABLE`` as it was, so with ``ENABLE`` at 1 a header offered after the fifth edge is taken, and
-with ``ENABLE`` at 0 ``splat_in_ready`` stays low until software writes it. An APB reset alone leaves
-the lists and bins already taken running, and clears ``ENABLE``.
+with ``ENABLE`` at 0 ``splat_in_ready`` stays low until software writes it. It also leaves
+``ERROR.ACCESS_ERROR`` as it was. An APB reset alone leaves the lists and bins already taken running,
+and clears ``ENABLE`` and ``ERROR``.
 
 Release 1.0 differs
 ~~~~~~~~~~~~~~~~~~~
