@@ -194,3 +194,4 @@ include rate.mk
 include releases.mk
 include pins.mk
 include spares.mk
+include mutants.mk
