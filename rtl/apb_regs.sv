@@ -50,7 +50,6 @@ module apb_regs #(
     logic        aligned;
     logic        write_access;
     logic        error_access;
-    logic [31:0] register_data;
     logic        core_hold;
     logic [15:0] count_binary;
 
@@ -166,30 +165,23 @@ module apb_regs #(
 
     // Return read data
     always_comb begin
-        register_data = 32'd0;
+        apb_prdata = 32'd0;
         if (select_id_q) begin
-            register_data = {IDENTITY, 8'd0, 8'(NUM_TILES)};
+            apb_prdata = {IDENTITY, REVISION, 8'(NUM_TILES)};
         end
         if (select_ctrl_q) begin
-            register_data = {31'd0, enable_q};
+            apb_prdata = {31'd0, enable_q};
         end
         if (select_status_q) begin
-            register_data = {26'd0, status_sync};
+            apb_prdata = {26'd0, status_sync};
         end
         if (select_count_q) begin
-            register_data = {16'd0, count_held_q};
+            apb_prdata = {16'd0, count_held_q};
         end
         if (select_error_q) begin
-            register_data = {31'd0, error_q};
+            apb_prdata = {30'd0, access_error_q, error_q};
         end
     end
-
-    // Add the fields of release 2.2
-    // The selects are one-hot, so the new bits are ORed onto the release 2.1 read data, which
-    // keeps each change to one gate on the old read path.
-    assign apb_prdata = register_data
-        | ({32{select_id_q}} & {16'd0, REVISION, 8'd0})
-        | ({32{select_error_q}} & {30'd0, access_error_q, 1'b0});
 
     assign apb_pready = rst_n;
     assign apb_pslverr = invalid_q;
