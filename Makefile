@@ -262,3 +262,4 @@ include rate.mk
 include releases.mk
 include pins.mk
 include spares.mk
+include mutants.mk
