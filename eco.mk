@@ -1,7 +1,9 @@
-# Functional ECO on the grade's routed top
+# Metal-only ECO on the grade's routed top
 
-# The patch is given on the command line: make eco ECO_PATCH=eco/NAME.patch
-ECO_PATCH ?=
+include tools/eco.mk
+
+# Release 2.2's patch is the default; another is given as make eco ECO_PATCH=eco/NAME.patch
+ECO_PATCH ?= eco/release-2.2.patch
 ECO_ROOT := build/eco
 ECO_REPO := $(ECO_ROOT)/repo
 ECO_REPO_BUILD := $(ECO_ROOT)/build
@@ -59,41 +61,80 @@ ECO_MACRO_LIBERTY = $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/rast
 
 ifneq ($(BUILD),$(ECO_BUILD))
 
-# Compare the netlists and write the new cones
+# Compare the frozen layout's netlist with the changed RTL's and write the change
+# A new register takes a spare flop on the clock leaf of its reference, so that release 2.2's
+# ACCESS_ERROR runs on the ungated apb_clk of ERROR.LIST_OVERFLOW, and the scan outputs, which
+# the chains rewire, are left out of the comparison.
+ECO_CLOCK_LIKE := u_apb_regs.error_q
 $(ECO_BUILD)/eco_plan.stamp: eco-synth FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_BUILD)/1_synth.v $(FROZEN_BUILD)/1_synth.v scripts/eco_cones.py $(ECO_MACRO_LIBERTY) \
+	@{ echo '$(ECO_CLOCK_LIKE)'; sha256sum $(ECO_BUILD)/1_synth.v $(FROZEN_BUILD)/final.v scripts/eco_cones.py $(ECO_MACRO_LIBERTY); } \
 		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: netlists changed"; fi
 
 $(ECO_BUILD)/eco_plan.tcl: $(ECO_BUILD)/eco_plan.stamp
 	@mkdir -p $(ECO_LOGS)
-	python3 scripts/eco_cones.py --old $(FROZEN_BUILD)/1_synth.v --new $(ECO_BUILD)/1_synth.v --top haro_rast \
-		--liberty $(ECO_CELL_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --plan $@ 2>&1 | tee $(ECO_LOGS)/eco_plan.log
+	python3 scripts/eco_cones.py --metal-only --old $(FROZEN_BUILD)/final.v --new $(ECO_BUILD)/1_synth.v --top haro_rast \
+		--liberty $(ECO_CELL_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --clock-like $(ECO_CLOCK_LIKE) \
+		--ignore-ports 'scan_out*' --logic $(ECO_BUILD)/eco_logic.v --plan $@ 2>&1 | tee $(ECO_LOGS)/eco_plan.log
 
-# Change the frozen final top
+# List the frozen top's spares
+$(ECO_BUILD)/spares_frozen.csv: $(FROZEN_BUILD)/final.odb scripts/spare_list.tcl flow/lib/spares.tcl
+	@mkdir -p $(ECO_LOGS)
+	BLOCK=haro_rast CHECK_DB=$< SPARE_LIST=$@ $(call layout,scripts/spare_list.tcl) > $(ECO_LOGS)/spares_frozen.log 2>&1 \
+		|| { cat $(ECO_LOGS)/spares_frozen.log; exit 1; }
+	@grep "^spares:" $(ECO_LOGS)/spares_frozen.log
+
+# Map the changed logic onto the spare kinds and fit it to the nearest cluster
+# The fit builds the largest table again by exact synthesis on the cells that the cluster has
+# left, when synthesis's mapping needs more of a kind than the cluster holds.
+ECO_REACH_UM := 80
+$(ECO_BUILD)/eco_cells.tcl: $(ECO_BUILD)/eco_plan.tcl $(ECO_BUILD)/spares_frozen.csv tools/spare_map.tcl flow/lib/spares.tcl \
+		scripts/spare_fit.py
+	SPARE_MAP_INPUT=$(ECO_BUILD)/eco_logic.v SPARE_MAP_OUTPUT=$(ECO_BUILD)/eco_mapped.v $(map_spares) \
+		2>&1 | tee $(ECO_LOGS)/eco_map.log
+	python3 scripts/spare_fit.py --plan $(ECO_BUILD)/eco_plan.tcl --logic $(ECO_BUILD)/eco_logic.v \
+		--mapped $(ECO_BUILD)/eco_mapped.v --spares $(ECO_BUILD)/spares_frozen.csv --def $(FROZEN_BUILD)/final.def \
+		--reach $(ECO_REACH_UM) --cells $@ 2>&1 | tee $(ECO_LOGS)/eco_fit.log
+
+# Put the change onto spares of the frozen final top
+# The stage's inputs are hashed with the frozen database, so a new release 2.1 top redoes it.
 ECO_LAYOUT_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/haro_rast/*.tcl) $(wildcard constraints/haro_rast/*.sdc) \
-	$(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk $(TILE_VIEW_FILES)
-$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco_plan.tcl FORCE
+	$(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk $(TILE_VIEW_FILES) scripts/def_splice.py
+ECO_LAYERS := M2-M5
+$(ECO_BUILD)/eco.stamp: $(ECO_BUILD)/eco_cells.tcl FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_BUILD)/eco_plan.tcl $(FROZEN_BUILD)/final.odb $(ECO_LAYOUT_INPUTS) | sha256sum > $@.new
+	@{ echo '$(ECO_LAYERS)'; sha256sum $(ECO_BUILD)/eco_plan.tcl $< $(FROZEN_BUILD)/final.odb $(ECO_LAYOUT_INPUTS); } \
+		| sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: layout inputs changed"; fi
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco.stamp
+$(ECO_BUILD)/eco_open.odb: $(ECO_BUILD)/eco.stamp
 	@mkdir -p $(ECO_LOGS)
-	@echo "eco: running the ECO stage on $(FROZEN_BUILD)/final.odb"
-	ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl ECO_PREFIX=$(ECO_PREFIX) STAGE_INPUT=$(FROZEN_BUILD)/final.odb \
-		STAGE_OUTPUT=$@ STAGE_DIR=$(ECO_BUILD) $(call layout,flow/haro_rast/eco.tcl) 2>&1 | tee $(ECO_LOGS)/8_eco.log
+	@echo "eco: mapping the change onto spares of $(FROZEN_BUILD)/final.odb"
+	ECO_PLAN=$(ECO_BUILD)/eco_plan.tcl ECO_CELLS=$(ECO_BUILD)/eco_cells.tcl \
+		STAGE_INPUT=$(FROZEN_BUILD)/final.odb STAGE_OUTPUT=$@ STAGE_DIR=$(ECO_BUILD) \
+		$(call layout,flow/haro_rast/eco_spares.tcl) 2>&1 | tee $(ECO_LOGS)/8_eco_spares.log
+
+# Route the changed nets with every other net held, and take their wiring into the design
+$(ECO_BUILD)/eco_routed.def: $(ECO_BUILD)/eco_open.odb
+	ECO_OPEN_DEF=$(ECO_BUILD)/eco_open.def ECO_NETS=$(ECO_BUILD)/eco_nets.txt ECO_LAYERS=$(ECO_LAYERS) \
+		ECO_ROUTED_DEF=$@ STAGE_DIR=$(ECO_BUILD) $(call layout,flow/haro_rast/eco_route.tcl) \
+		2>&1 | tee $(ECO_LOGS)/9_eco_route.log
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco_routed.def
+	python3 scripts/def_splice.py --base $(ECO_BUILD)/eco_open.def --routed $< --nets $(ECO_BUILD)/eco_nets.txt \
+		--output $(ECO_BUILD)/eco.def 2>&1 | tee $(ECO_LOGS)/10_eco_join.log
+	ECO_DEF=$(ECO_BUILD)/eco.def STAGE_OUTPUT=$@ $(call layout,flow/haro_rast/eco_join.tcl) 2>&1 | tee -a $(ECO_LOGS)/10_eco_join.log
 
 # Fill, final checks, database, DEF, netlist and parasitics, as for the frozen top
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb
 	STAGE_INPUT=$< STAGE_OUTPUT=$@ STAGE_DIR=$(ECO_BUILD) $(call layout,flow/haro_rast/final.tcl) \
-		2>&1 | tee $(ECO_LOGS)/9_final.log
+		2>&1 | tee $(ECO_LOGS)/11_final.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/lib/stream_gds.py $(TILE_BUILD)/final.gds
 	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --def $(ECO_BUILD)/final.def --tech $(KIT_VIEWS)/KLayout/asap7.lyt \
 		$(addprefix --lef ,$(KIT_LEFS) $(macro_lefs_haro_rast)) $(addprefix --gds ,$(KIT_GDS) $(TILE_BUILD)/final.gds) \
-		$(addprefix --blackbox ,$(gds_blackboxes_haro_rast)) --output $@ 2>&1 | tee $(ECO_LOGS)/10_gds.log
+		$(addprefix --blackbox ,$(gds_blackboxes_haro_rast)) --output $@ 2>&1 | tee $(ECO_LOGS)/12_gds.log
 
 # Check the patch before the long builds
 eco: eco-patch

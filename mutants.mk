@@ -1,8 +1,7 @@
 # Hand-written mutants of release 2.2's register fields
 
-# The mutants change rtl/apb_regs.sv of the checkout in ECO_MUTANTS_ROOT, which must hold release 2.2's
-# RTL and bench: the patched copy of an ECO (build/eco/repo) or a checkout with the patch applied.
-ECO_MUTANTS_ROOT ?= .
+# The mutants change rtl/apb_regs.sv of the patched copy, which holds release 2.2's RTL and bench.
+ECO_MUTANTS_ROOT ?= $(ECO_REPO)
 ECO_MUTANTS_THREADS ?= 4
 ECO_MUTANTS_DIR := build/eco_mutants
 eco_mutants = python3 scripts/eco_mutants.py --root $(ECO_MUTANTS_ROOT) --threads $(ECO_MUTANTS_THREADS)
@@ -10,11 +9,11 @@ eco_mutants = python3 scripts/eco_mutants.py --root $(ECO_MUTANTS_ROOT) --thread
 .PHONY: eco-mutants test-eco-mutants
 
 # Every mutant must fail a run of the main testbench
-eco-mutants:
+eco-mutants: eco-repo
 	@$(eco_mutants) --mutants tests/cases/eco_mutants.txt --work $(ECO_MUTANTS_DIR)/all
 
 # A rewrite that changes nothing must survive, and the check must fail on it
-test-eco-mutants:
+test-eco-mutants: eco-repo
 	@mkdir -p $(ECO_MUTANTS_DIR)
 	@echo "Case eco_mutants_equivalent: expecting FAIL mutant set_reordered survived"
 	@if $(eco_mutants) --mutants tests/cases/eco_mutants_equivalent.txt --work $(ECO_MUTANTS_DIR)/equivalent \

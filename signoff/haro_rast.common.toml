@@ -66,16 +66,6 @@ names = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]",
          "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
 reason = "bits not listed in the register map read 0, and these are 0 in the ID value too (interface, section Registers)"
 
-[[allow]]
-what = "unread_input"
-names = ["apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]",
-         "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
-         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
-         "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
-         "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
-         "apb_pwdata[31]"]
-reason = "the writable bits are CTRL.ENABLE and ERROR.LIST_OVERFLOW, both bit 0; other bits ignore writes (interface, section Registers)"
-
 # Crossings between core_clk and apb_clk
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,6 @@
+# Top metal-only ECO database
+
+# Read the design with the changed nets' new wiring and write it as the stage's database
+source [file join flow haro_rast setup.tcl]
+read_def $::env(ECO_DEF)
+write_db $::env(STAGE_OUTPUT)
