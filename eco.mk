@@ -40,6 +40,7 @@ $(ECO_ROOT)/repo.done: $(ECO_ROOT)/repo.stamp
 	ln -sfn ../../rast_tile $(ECO_REPO_BUILD)/rast_tile
 	ln -sfn ../../haro_rast $(ECO_REPO_BUILD)/haro_rast
 	ln -sfn ../../haro_rast_eco $(ECO_REPO_BUILD)/haro_rast_eco
+	ln -sfn ../../signoff $(ECO_REPO_BUILD)/signoff
 	touch $@
 
 eco-repo: $(ECO_ROOT)/repo.done
@@ -175,3 +176,64 @@ test-eco-cones:
 		&& grep -q "changed: register u_apb_regs.error_q" $(ECO_CASES)/rewire_register.log \
 		|| { echo "Case eco_rewire_register: the comparison did not find the rewired register alone"; exit 1; }; \
 	echo "Case eco_rewire_register: found as expected"
+
+# Sign-off of release 2.2's top
+# The configuration runs in the patched copy, whose RTL and testbench are release 2.2's, and
+# writes its run folder beside the other levels'.
+ECO_CONFIG := haro_rast_eco
+ECO_SIGNOFF := build/signoff/$(ECO_CONFIG)
+.PHONY: signoff-eco signoff-own-eco eco-views vt-mix-eco xcheck-eco rate-short-eco check-pins-eco \
+	test-check-pins-eco handoff-eco check-handoff-eco eco-alignment
+signoff-eco: eco-repo
+	@echo "signoff: $(ECO_CONFIG), $(SIGNOFF_FLAGS), in $(ECO_REPO)"
+	cd $(ECO_REPO) && signoff run signoff/$(ECO_CONFIG).toml $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF) 2>&1 \
+		| tee $(CURDIR)/build/signoff-$(ECO_CONFIG).log
+
+# Views of release 2.2's top
+eco-views:
+	$(MAKE) top-views HANDOFF_TOP_BUILD=$(ECO_BUILD)
+
+# Own checks of release 2.2's top
+# The layout's checks read the ECO's build folder and sign-off run; the checks of the RTL and
+# testbench run in the patched copy. The channels hold release 2.1's placement, which the
+# change keeps, so their check is not repeated.
+ECO_FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-eco-$(mode)-$(corner)))
+ECO_CLOCK_SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-eco-$(mode)-$(corner)))
+ECO_OWN_CHECKS := vt-mix-eco scan-check-eco check-floorplan-eco $(ECO_FLAT_CHECKS) $(ECO_CLOCK_SLEW_CHECKS) \
+	xcheck-eco rate-short-eco eco-mutants check-pins-eco test-check-pins-eco
+signoff-own-eco: $(ECO_OWN_CHECKS)
+
+vt-mix-eco:
+	BLOCK=haro_rast CHECK_DB=$(ECO_BUILD)/final.odb $(call layout,scripts/vt_mix.tcl) 2>&1 | tee $(ECO_LOGS)/vt_mix.log
+
+flat-eco-%:
+	$(MAKE) flat-$* FLAT_TOP_BUILD=$(ECO_BUILD) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_OUT=build/flat-eco
+
+clock-slew-eco-%:
+	$(MAKE) clock-slew-haro_rast-$* CLOCK_SLEW_BUILD_haro_rast=$(ECO_BUILD) \
+		CLOCK_SLEW_PARASITICS_haro_rast=$(ECO_SIGNOFF)/parasitics CLOCK_SLEW_OUT=build/clockslew-eco
+
+eco-alignment:
+	$(MAKE) clock-alignment-SS clock-alignment-FF FLAT_TOP_BUILD=$(ECO_BUILD) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) \
+		ALIGN_OUT=build/clockalign-eco
+
+xcheck-eco: eco-repo
+	$(MAKE) -C $(ECO_REPO) xcheck
+
+rate-short-eco: eco-repo
+	$(MAKE) -C $(ECO_REPO) rate-short
+
+check-pins-eco:
+	$(MAKE) check-pins PINS_LEF=$(ECO_BUILD)/abstract/haro_rast.lef PINS_OUT=build/pins-eco
+
+test-check-pins-eco:
+	$(MAKE) test-check-pins PINS_CASE_LEF=$(ECO_BUILD)/abstract/haro_rast.lef PINS_OUT=build/pins-eco
+
+# Hand-off of release 2.2: its top beside release 2.1's tile
+ECO_HANDOFF := HANDOFF_TOP_BUILD=$(ECO_BUILD) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_RELEASE=2.2 \
+	HANDOFF_DIR=build/handoff/release-2.2 HANDOFF_SDC_DIR=build/handoff-sdc-2.2 HANDOFF_CHECK_DIR=build/handoff-check-2.2
+handoff-eco:
+	$(MAKE) handoff $(ECO_HANDOFF)
+
+check-handoff-eco:
+	$(MAKE) check-handoff $(ECO_HANDOFF)

@@ -1,11 +1,17 @@
 # Hand-off views of both levels
 
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR ?= build/handoff
 HANDOFF_LEVELS := rast_tile haro_rast
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
-TOP_VIEWS := build/haro_rast/abstract
-TOP_VIEW_INPUTS := build/haro_rast/final.odb flow/haro_rast/abstract.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
+# The top's build folder; make handoff HANDOFF_TOP_BUILD=build/haro_rast_eco hands off release 2.2's top
+HANDOFF_TOP_BUILD ?= build/haro_rast
+HANDOFF_RELEASE ?= 2.1
+handoff_build_rast_tile := build/rast_tile
+handoff_build_haro_rast = $(HANDOFF_TOP_BUILD)
+handoff_build = $$( [ $$level = rast_tile ] && echo build/rast_tile || echo $(HANDOFF_TOP_BUILD) )
+TOP_VIEWS = $(HANDOFF_TOP_BUILD)/abstract
+TOP_VIEW_INPUTS = $(HANDOFF_TOP_BUILD)/final.odb flow/haro_rast/abstract.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
 	$(wildcard constraints/haro_rast/*.sdc) $(TILE_VIEW_FILES)
 
 # Sign-off runs whose extraction the hand-off carries
@@ -19,9 +25,9 @@ signoff_of_haro_rast = $(HANDOFF_TOP_SIGNOFF)
 
 # Write one corner's timing view of the top, and its LEF with the slow one
 define top_view
-	@mkdir -p build/haro_rast/logs
-	ABSTRACT_CORNER=$(1) STAGE_INPUT=build/haro_rast/final.odb STAGE_DIR=build/haro_rast \
-		$(call layout,flow/haro_rast/abstract.tcl) 2>&1 | tee build/haro_rast/logs/9_abstract_$(1).log
+	@mkdir -p $(HANDOFF_TOP_BUILD)/logs
+	ABSTRACT_CORNER=$(1) STAGE_INPUT=$(HANDOFF_TOP_BUILD)/final.odb STAGE_DIR=$(HANDOFF_TOP_BUILD) \
+		$(call layout,flow/haro_rast/abstract.tcl) 2>&1 | tee $(HANDOFF_TOP_BUILD)/logs/9_abstract_$(1).log
 endef
 
 $(TOP_VIEWS)/haro_rast.lef $(TOP_VIEWS)/haro_rast_ss.lib &: $(TOP_VIEW_INPUTS)
@@ -38,14 +44,15 @@ top-views: $(TOP_VIEWS)/haro_rast.lef $(addprefix $(TOP_VIEWS)/haro_rast_,ss.lib
 # Resolve each level's constraints in each mode
 # The port delays' reference pins are chosen on the final layout with sign-off's parasitics, at
 # every corner at once.
-HANDOFF_SDC_DIR := build/handoff-sdc
+HANDOFF_SDC_DIR ?= build/handoff-sdc
 sdc_inputs_rast_tile := constraints/rast_tile/interface.sdc
 sdc_inputs_haro_rast := $(TILE_VIEW_FILES)
 define handoff_sdc
-$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: build/$(1)/final.odb constraints/$(1)/$(2).sdc $(sdc_inputs_$(1)) \
+$(HANDOFF_SDC_DIR)/$(1)_$(2).sdc: $(handoff_build_$(1))/final.odb constraints/$(1)/$(2).sdc $(sdc_inputs_$(1)) \
 		$(SDC_HELPER_DIR)/sdc.tcl scripts/handoff_sdc.tcl $$(signoff_of_$(1))/report.json
 	@mkdir -p $(HANDOFF_SDC_DIR)
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_SIGNOFF=$$(signoff_of_$(1)) HANDOFF_SDC=$$@ \
+		HANDOFF_LAYOUT=$(handoff_build_$(1))/final \
 		$$(call layout,scripts/handoff_sdc.tcl) 2>&1 | tee $(HANDOFF_SDC_DIR)/$(1)_$(2).log
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
@@ -55,7 +62,7 @@ HANDOFF_SDC_FILES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 handoff_commit = $(shell git describe --always --dirty)
 handoff_verdict = $(shell sed -n 's/^ *"verdict": "\([A-Z]*\)".*/\1/p' $(1)/report.json)
 define handoff_readme
-Haro-RAST hand-off views, 1.2 GHz grade (release 2.0)
+Haro-RAST hand-off views, 1.2 GHz grade (release $(HANDOFF_RELEASE))
 
 Written by make handoff at commit $(handoff_commit). The integration notes of that commit
 (doc/integration.rst) describe each view and how the macro is integrated.
@@ -105,10 +112,11 @@ handoff: top-views tile-views $(HANDOFF_SDC_FILES)
 		done; \
 		rm -rf $(HANDOFF_DIR)/$$level; \
 		mkdir -p $(HANDOFF_DIR)/$$level; \
-		cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-		cp build/$$level/abstract/$$level.lef $(foreach corner,ss tt ff,build/$$level/abstract/$$level\_$(corner).lib) \
+		build=$(handoff_build); \
+		cp $$build/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+		cp $$build/abstract/$$level.lef $(foreach corner,ss tt ff,$$build/abstract/$$level\_$(corner).lib) \
 			$(HANDOFF_DIR)/$$level/; \
-		cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+		cp $$build/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 		for corner in $(HANDOFF_CORNERS); do \
 			suffix=$$(echo $$corner | tr A-Z a-z); \
 			cp $$signoff_dir/parasitics/$$corner.spef $(HANDOFF_DIR)/$$level/$$level\_$$suffix.spef; \
@@ -133,7 +141,7 @@ handoff-readme:
 # which would use up most of the bound.
 # $(1) hand-off folder, $(2) log folder. CHECK_LEVELS, CHECK_MODES and CHECK_CORNERS narrow it.
 TIMER := sta -no_init -no_splash -exit
-HANDOFF_CHECK_DIR := build/handoff-check
+HANDOFF_CHECK_DIR ?= build/handoff-check
 CHECK_LEVELS ?= $(HANDOFF_LEVELS)
 CHECK_MODES ?= $(HANDOFF_MODES)
 CHECK_CORNERS ?= $(HANDOFF_CORNERS)

@@ -33,7 +33,9 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds top-views
-	$(MAKE) -k signoff-levels signoff-own
+	$(MAKE) eco
+	$(MAKE) eco-views
+	$(MAKE) -k signoff-levels signoff-own signoff-eco signoff-own-eco
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict
 # The top runs even when the tile fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

@@ -6,10 +6,11 @@ SPARE_DIR := build/spares
 .PHONY: spares test-check-constrained
 
 # List every spare cell of each level by kind and place
+# Release 2.2's top, the ECO of release 2.1's, is listed as haro_rast_eco with the spares left.
 spares:
 	@mkdir -p $(SPARE_DIR)
-	@for level in $(SPARE_LEVELS); do \
-		BLOCK=$$level CHECK_DB=build/$$level/final.odb SPARE_LIST=$(SPARE_DIR)/$$level.csv \
+	@for level in $(SPARE_LEVELS) haro_rast_eco; do \
+		BLOCK=$${level%_eco} CHECK_DB=build/$$level/final.odb SPARE_LIST=$(SPARE_DIR)/$$level.csv \
 			$(call layout,scripts/spare_list.tcl) > $(SPARE_DIR)/$$level.log 2>&1 \
 			|| { cat $(SPARE_DIR)/$$level.log; echo "spares: FAIL $$level"; exit 1; }; \
 		grep "^spares:" $(SPARE_DIR)/$$level.log; \

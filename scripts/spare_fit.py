@@ -233,14 +233,6 @@ def exact(sources, rows, stock, gates, work, seconds, threads):
     for kind in kinds:
         lines.append(f"(assert ((_ at-most {stock[kind]}) {' '.join(f't{gate}_{kind}' for gate in range(gates))}))")
 
-    # Hold the pins that a kind lacks on the first source, and let every gate feed a later one
-    for gate in range(gates):
-        for kind in kinds:
-            for pin in range(len(PINS[kind]), 4):
-                lines.append(f"(assert (=> t{gate}_{kind} s{gate}_{pin}_0))")
-        if gate < gates - 1:
-            lines.append("(assert (or " + " ".join(f"s{later}_{pin}_{len(sources) + gate}"
-                                                  for later in range(gate + 1, gates) for pin in range(4)) + "))")
     for row, value in rows.items():
         lines.append(f"(assert (= v{gates - 1}_{row} {'true' if value else 'false'}))")
     lines += ["(check-sat)", "(get-model)"]
@@ -318,7 +310,7 @@ def main():
     parser.add_argument("--reach", type=float, default=80.0, help="um from the change to the cluster's cells")
     parser.add_argument("--most-gates", type=int, default=9, help="largest network that exact synthesis tries")
     parser.add_argument("--seconds", type=int, default=600, help="time of each exact synthesis")
-    parser.add_argument("--threads", type=int, default=4, help="solver runs side by side")
+    parser.add_argument("--threads", type=int, default=8, help="solver runs side by side")
     parser.add_argument("--cells", required=True, help="Tcl list of the cells on their spares")
     args = parser.parse_args()
 
@@ -445,7 +437,8 @@ def main():
                 column = sources[[source[0] for source in sources].index(q_label)][1]
                 sources.append((label, {row: not value for row, value in column.items()}))
         network = None
-        # Try the most gates that the cluster has left first, where the solver is freest
+        # Try the most gates that the cluster has left, where the solver is freest; gates that the
+        # network leaves unread are dropped afterwards
         most = min(args.most_gates, sum(left_stock.values()))
         for count in range(most, 0, -1):
             network = exact(sources, rows, left_stock, count, args.cells.replace(".tcl", ""), args.seconds, args.threads)
