@@ -180,7 +180,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
+| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, the early constraint checks of both levels, and then, in the ECO's patched copy, the same function checks of release 2.2's top, its four-state and short-list rate runs, and its register mutants with their bad case |
 | `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and then `haro_rast_1200`, then the project's own checks, each of which runs even after another fails |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
