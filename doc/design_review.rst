@@ -245,7 +245,10 @@ paths, the router's reports and the abstracts of release 2.0.
        clock pin read 73.0 ps of slew against 75 ps.
      - medium
      - Each tile's clock pin has a buffer of its own, tapped from the core tree so that the tile's
-       latest register, by its timing view, lands 9 ps after the top's mean.
+       latest register, by its timing view, lands 9 ps after the top's mean. Measured on release
+       2.1's layouts, which release 2.2 keeps, tiles 5 and 7 miss the aim late and tile 2 early
+       (table below). Tile 5's tap shares a net that a split of the tree moved. Only a base-layer
+       change can move the taps, and the next base-layer release fixes them.
      - ``make clock-alignment-SS`` and ``-FF``, the clock-tree slew check and flat timing of
        ``make signoff``
    * - R21-5
@@ -257,5 +260,164 @@ paths, the router's reports and the abstracts of release 2.0.
        layout stages read a copy of the tile's views with that limit, so that their repair meets
        it. A first limit of 60 ps still left a 48 ps edge at the end of a 50 um wire, 3.5 ps over the
        budget. Sign-off's extraction reads these edges up to 18% above the router's, so the views
-       that sign-off reads keep the tile's own limits.
-     - the flat check's group budgets
+       that sign-off reads keep the tile's own limits. The 45 ps is thus a target of the top's
+       layout stages. With sign-off's parasitics four pins of tile 5 read up to 51.6 ps, and the
+       tile's part stays within its budget there (the integration notes, section Known
+       limitations).
+     - the flat check's group budgets and its worst edge at each group of tile data inputs
+       (``make flat-func-SS``)
+
+The table gives each tile's clock offset for row R21-4, measured on release 2.1's layouts, which
+release 2.2 keeps, with release 2.1's sign-off parasitics (``make clock-alignment-SS`` and ``-FF``).
+Each offset is the late arrival at the tile's registers less the mean late arrival at the top's
+registers, derates included. That mean is 378.7 ps at SS and 240.3 ps at FF. The aim puts the
+latest register of every tile at +9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - tile
+     - mean, SS (ps)
+     - latest, SS (ps)
+     - mean, FF (ps)
+     - latest, FF (ps)
+   * - 0
+     - +6.7
+     - +12.4
+     - +1.4
+     - +7.9
+   * - 1
+     - +0.5
+     - +6.2
+     - -2.8
+     - +3.7
+   * - 2
+     - -9.1
+     - -3.5
+     - -9.2
+     - -2.7
+   * - 3
+     - +0.5
+     - +6.2
+     - -1.1
+     - +5.4
+   * - 4
+     - +6.1
+     - +11.7
+     - +7.0
+     - +13.4
+   * - 5
+     - +32.1
+     - +37.7
+     - +29.0
+     - +35.4
+   * - 6
+     - +1.2
+     - +6.9
+     - +2.6
+     - +9.1
+   * - 7
+     - +17.2
+     - +22.8
+     - +14.2
+     - +20.7
+
+At SS the latest registers of tiles 5 and 7 land 28.7 and 13.8 ps after the aim, and tile 2's
+12.5 ps ahead of it. The other five tiles lie within 5.3 ps of the aim at both corners.
+
+Release 2.2
+-----------
+
+Release 2.2 adds ``ID.REVISION`` and ``ERROR.ACCESS_ERROR`` as a metal-only change on release 2.1's
+spare cells. Its plan was reviewed in the same way by a reviewer who had no part in it, through
+ordinary operation, resets, mode changes and the sign-off checks. The review also worked through
+``REVISION`` on read data bits 9 and 13 with one-hot selects, the error response and read data taken
+from registers, the new bit's set and clear, which cannot complete in the same cycle, the absence of a
+completed access in an APB reset, the reset as a gate on D with ``apb_clk`` running in both resets,
+the chain length against its limit, setup at 10 ns and the absence of a new crossing, and found no
+fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22-1
+     - Release 1.1's netlist comparison stopped at a register that only the new netlist holds. Past
+       that, it wrote each changed endpoint's whole new cone, so ``apb_prdata[1]``, ``[9]`` and
+       ``[13]`` would have needed whole read multiplexers, more than the one spare cluster near the
+       APB block holds.
+     - high
+     - The ECO stage synthesizes the patched RTL and compares it with release 2.1's final top
+       netlist. The new register ``u_apb_regs.access_error_q`` maps to a spare flop. Each changed
+       endpoint is written as a small function of the old driver's net, ahead of its output buffer,
+       and at most three other nets of the layout, proved on every leaf value. The new register's D
+       cone is cut where its nets equal nets of the layout. Synthesis maps the change onto the spare
+       kinds, and the fit puts it on the nearest cluster, ``apb_0_0``, about 61 um from the cells
+       that the change connects to and the only one within the fit's reach of 80 um. Where that
+       mapping needs more of a kind than the cluster holds, the largest table (the new register's D
+       input) is built again by exact synthesis, with a SAT solver, on the cells that the cluster has
+       left. The fit stops with a plain message when the nearby spares cannot hold a change.
+     - ``make eco`` on the release 2.2 patch, whose log lists each spare used with its new function
+       and place, ``make test-eco-cones`` (equal netlists and a dropped register fail, and a rewired
+       register is found alone), and sign-off's equiv and rtl checks on the 2.2 top
+       (``haro_rast_eco``)
+   * - R22-2
+     - The project's scan check fails a chain that passes a spare flop, and the floorplan check fails
+       a spare whose pins are off its cluster's ties, so neither could pass on the 2.2 top.
+     - medium
+     - The ECO stage writes the spares that it used to ``build/haro_rast_eco/spares_used.csv``, and
+       both checks excuse exactly those. Every other spare still fails them.
+     - ``make scan-check-eco`` and ``make check-floorplan-eco`` on the 2.2 top. ``make
+       test-scan-spares`` and ``make test-floorplan-spares`` join a spare flop and inverter to the APB
+       chain of a copy of release 2.1's top. They pass it with both spares listed and fail it with
+       either left out (cases ``scan_spare_unlisted`` and ``floorplan_spare_unlisted``), or with a
+       list that names a missing instance or a cell that is not a spare.
+   * - R22-3
+     - The kit's scan flops have only QN, so a flop added to the APB chain (79 flops, inverting)
+       makes it 80 flops long and non-inverting, and a test program written for release 2.1 fails on
+       good silicon. A nearest-neighbour choice of SI could also take a ``core_clk`` flop and mix the
+       domains in one chain.
+     - medium
+     - The new flop joins the APB chain (chain 16) alone, right after ``u_apb_regs.error_q``, and
+       takes that flop's SE net. The change's inverter of the new flop's QN drives the SI of the next
+       flop, ``u_apb_regs.core_settled_q``, so the chain grows from 79 to 80 flops and keeps its
+       inversion. The integration notes give the new length (section Scan).
+     - ``make scan-check-eco``, the scan shift through every chain of the 2.2 top against its chain
+       table, which agrees with the integration notes, and ``make test-scan-spares``, which fails
+       each top against the other release's table
+   * - R22-4
+     - Clocked from the gated ``count_clock`` leaf, which stops while the core is in reset, the new
+       flop would miss an erroring access and a clear of bit 1 made during a core reset, which the
+       interface description says complete as usual.
+     - medium
+     - The flop takes the clock leaf of ``u_apb_regs.error_q``, ``clknet_leaf_0_apb_clk``, on the
+       ungated ``apb_clk`` branch.
+     - ``test=core_reset`` of the patched testbench (the bit set and cleared while the core is held
+       in reset, and kept through a core reset) on the patched RTL and in sign-off's gatesim check on
+       the 2.2 top, and ``make eco-mutants``, in which the testbench must catch every hand-written
+       mutant of the new register lines
+   * - R22-5
+     - The plan put the changed metal layers in the ``layers`` list of the [frozen] table, which
+       names what must stay unchanged, so sign-off's frozen check would fail on the change's own
+       wires.
+     - low
+     - ``layers`` names M6 to M9 and V5 to V8, which hold the power straps, the tiles' buses and the
+       clock trunks. A comment gives the reason why M1 to M5 and V1 to V4 are left out, since the
+       changed nets climb to the pins' M5. ``keep`` holds the base layers, ports, pins, pin order and
+       outline.
+     - sign-off's frozen check on the 2.2 top, and its goals of no cell added, removed, moved or
+       resized
+   * - R22-6
+     - No failing case was shown. The new flop's clock pin loads its leaf, ``clknet_leaf_0_apb_clk``,
+       and delays the leaf's other APB flops, against the +9.1 ps flat hold margin from
+       ``apb_paddr[2]``.
+     - note
+     - Hold is checked on every flop of that leaf, not on the new one alone.
+     - hold at FF on every flop of the leaf in the release 2.2 run (see the run record of the release
+       2.2 ECO)

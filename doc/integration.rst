@@ -8,6 +8,58 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
+Release 2.2
+-----------
+
+Release 2.2 adds a revision field and an access-error bit to the registers, made in metal alone on
+release 2.1's spare cells, so that the chip can take it as a metal-only change of the macro. Its GDS
+has release 2.1's base layers, with the same cells at the same places, and release 2.1's outline,
+ports, pins, power grid and tile. Only metal and via shapes on M1 to M5 near the APB block changed.
+What changed for you is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.1
+     - release 2.2
+   * - ``ID`` bits 15:8
+     - read 0
+     - ``REVISION``, reads 0x22
+   * - ``ERROR`` bit 1
+     - reads 0 and ignores writes
+     - ``ACCESS_ERROR``, set by an access that completes with ``apb_pslverr`` high and cleared by a
+       write of 1
+   * - ``apb_pwdata[1]``
+     - not connected inside the macro
+     - read by the write that clears ``ACCESS_ERROR``
+   * - APB scan chain (section Scan)
+     - release 2.1's
+     - one flop longer, still inverting
+   * - base layers, cells, outline, ports, pins, power grid, tile
+     - release 2.1's
+     - the same
+   * - metal and via shapes
+     - release 2.1's
+     - changed on M1 to M5 near the APB block, the same on M6 to M9
+   * - hand-off
+     - ``make handoff``, in ``build/handoff``
+     - ``make handoff-eco``, in ``build/handoff/release-2.2``, the 2.2 top beside release 2.1's tile
+
+The interface description gives both fields (section Registers) and what software written for
+release 2.1 must allow for (section Release 2.1 differs). A driver tells release 2.2 from earlier
+releases by a ``REVISION`` other than 0. The new bit is clocked by the ungated ``apb_clk``, so an
+erroring access or a clear made while the core is held in reset acts as at any other time.
+``apb_pwdata[1]`` now drives a spare buffer, so its pin carries that buffer's load.
+
+The ECO stage (``make eco``) made the change on release 2.1's routed top. It puts the new register
+on a spare flop of the cluster ``apb_0_0`` beside the APB block and the change's gates on the same
+cluster's spares (section Spare cells). It routes only the changed nets, on M2 to M5, with every
+other net held in place. Sign-off's frozen check compares the 2.2 top with release 2.1's and holds
+unchanged its base layers, ports, pins, pin order and outline, and every shape on M6 to M9 and V5 to
+V8. Its goals allow no cell added, removed, moved or resized.
+
 Release 2.1
 -----------
 
@@ -321,6 +373,7 @@ The macro's own registers are the top's, outside the tiles. The tiles are harden
 their own budgets, and their registers count for neither the mean nor the reference pin. In release
 2.0 they are clocked up to 26 ps ahead of the top's mean at the slow corner (the floorplan and power
 plan, section Margins for later changes), so a mean over both levels would lie some 10 ps earlier.
+Release 2.1's offsets are in section Known limitations.
 The top's sign-off, the hand-off's constraints and timing views, and the project's flat timing check
 all count the macro's budgets from the top's registers alone. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
 output with a load of 5 fF. Every minimum delay is 0. The budgets are release 1.1's, since the
@@ -670,6 +723,13 @@ written again. The spare flops' clock pins are tied low, so they load no clock t
 a spare flop must bring a clock leaf to it, and its hold and the tree's skew must then be checked
 again.
 
+Release 2.2 uses spares of one cluster of the top, ``apb_0_0`` beside the APB block, and none of the
+tiles'. The ECO writes each spare that it used, with its new function and place, to
+``build/haro_rast_eco/spares_used.csv``, and the project's scan and floorplan checks excuse exactly
+those on the 2.2 top. The new flop takes the clock leaf of ``ERROR.LIST_OVERFLOW``'s register on the
+ungated ``apb_clk`` and joins the APB chain. Inputs that the change does not need stay on the
+cluster's low ties, and its high ties stay unused.
+
 Threshold voltages
 ------------------
 
@@ -725,6 +785,9 @@ that timed another layout or other tile views.
    * - ``make signoff``
      - both levels with their views, then the sign-off runs ``rast_tile_1200`` and ``haro_rast_1200``
        in ``build/signoff/NAME`` with their parasitics at each corner, then the project's own checks
+   * - ``make eco``
+     - release 2.1's layouts, then the release 2.2 top's layout, DEF, netlist and GDS in
+       ``build/haro_rast_eco``
    * - ``make handoff``
      - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
    * - ``make check-handoff``
@@ -765,6 +828,182 @@ verdict record (run record Releases rebuilt from their commits).
 
 Release 1.1's top is release 1.0's layout with a functional ECO beside the APB pins, and its tile is
 release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins.
+
+Known limitations
+-----------------
+
+Three findings of the review of release 2.1 can only be fixed by a change of the base layers, which
+a metal-only release such as 2.2 leaves as they are. The next base-layer release fixes each of them.
+The figures below were measured on release 2.1's layouts, which release 2.2 keeps, with release
+2.1's sign-off parasitics (``make flat-func-SS``, ``make clock-alignment-SS`` and ``-FF``).
+
+Input edge at the tiles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's interface constraints ask the top for an edge of at most 45 ps at every data input. The
+45 ps is a target of the top's layout stages, which repair against the router's estimate of the
+edge. The views that sign-off and you read are the tile's own and do not carry it, and sign-off's
+extraction reads these edges higher than the router does. The table gives the worst edge at each
+group of tile data inputs over the eight tiles, at SS with sign-off's parasitics. Four pins lie over
+45 ps, all of them ``rec_*`` pins of tile 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 26 14 16 16
+
+   * - inputs
+     - worst edge at the pin (ps)
+     - pin
+     - edge at the first cell (ps)
+     - tile's part (ps)
+     - tile's budget (ps)
+   * - ``rec_*``
+     - 51.6
+     - tile 5, ``rec_data[29]``
+     - 51.7
+     - 98.6
+     - 143
+   * - ``pix_*``
+     - 40.9
+     - tile 5, ``pix_quad[3]``
+     - 40.9
+     - 141.3
+     - 193
+   * - ``rst_n``
+     - 32.1
+     - tile 7
+     - 32.1
+     - 129.9
+     - 308
+   * - ``res_ready``
+     - 34.9
+     - tile 2
+     - 34.9
+     - 285.8
+     - 318
+   * - ``scan_in``
+     - 42.0
+     - tile 4, ``scan_in[2]``
+     - 43.0
+     - 180.7
+     - 228
+
+The flat check reads the edge at the first cell behind each tile pin and times the tile's part of
+that pin's setup path with it. At each of these edges the tile's part lies within its budget. The
+comment in the tile's interface constraints still gives the 45 ps as release 2.1 has it, because the
+tile is frozen, and this section corrects it. The next base-layer release fixes the edge.
+
+Top's part of the tile port groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets of each group of tile ports assume a part of the path outside the tile, in the top (the
+floorplan and power plan, section Tile ports). The top's part of three groups lies over it at SS
+setup, and that of the result data at SS hold. Every whole path keeps a positive margin, so the
+macro's own timing is met. The flat check reports the top's part of every group beside the tile's
+part and the whole path's margin, and judges the tile's part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 14 14 20 16
+
+   * - group
+     - check
+     - top's part (ps)
+     - tile's budget for it (ps)
+     - pin
+     - whole path's margin (ps)
+   * - ``scan_in``
+     - setup
+     - 630.2
+     - 575
+     - tile 3, ``scan_in[0]``
+     - +23.5
+   * - ``scan_out``
+     - setup
+     - 458.3
+     - 435
+     - tile 3, ``scan_out[3]``
+     - +114.3
+   * - ``grp_*``
+     - setup
+     - 271.3
+     - 250
+     - tile 7, ``grp_done[1]``
+     - +339.0
+   * - ``res_bank``, ``res_slot``, ``res_data``
+     - hold
+     - -31.0
+     - -25
+     - tile 2, ``res_data[76]``
+     - +98.1
+
+The scan inputs' worst whole path runs into tile 5's ``scan_in[2]``, where the top's part is 612.4
+ps. A hold budget is a minimum, so the result data's top's part lies 6.0 ps under it. The next
+base-layer release fixes these parts.
+
+Tile clock offsets
+~~~~~~~~~~~~~~~~~~
+
+The top's tree taps each tile's clock pin so that the tile's latest register, by its timing view,
+lands 9 ps after the mean arrival at the top's registers (the design review, row R21-4). The table
+gives each tile's offset, the late arrival at the tile's registers less the mean late arrival at the
+top's registers, derates included. That mean is 378.7 ps at SS and 240.3 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - tile
+     - mean, SS (ps)
+     - latest, SS (ps)
+     - mean, FF (ps)
+     - latest, FF (ps)
+   * - 0
+     - +6.7
+     - +12.4
+     - +1.4
+     - +7.9
+   * - 1
+     - +0.5
+     - +6.2
+     - -2.8
+     - +3.7
+   * - 2
+     - -9.1
+     - -3.5
+     - -9.2
+     - -2.7
+   * - 3
+     - +0.5
+     - +6.2
+     - -1.1
+     - +5.4
+   * - 4
+     - +6.1
+     - +11.7
+     - +7.0
+     - +13.4
+   * - 5
+     - +32.1
+     - +37.7
+     - +29.0
+     - +35.4
+   * - 6
+     - +1.2
+     - +6.9
+     - +2.6
+     - +9.1
+   * - 7
+     - +17.2
+     - +22.8
+     - +14.2
+     - +20.7
+
+Tiles 5 and 7 miss the aim. At SS their latest registers land 28.7 and 13.8 ps after it, and tile
+2's lands 12.5 ps ahead of it. Tile 5's tap shares a net that a split of the tree moved. The offsets
+lie inside the macro and change none of its port budgets, which count from the top's own registers
+(section Clocks and port budgets), and the flat check times every path between the levels with
+them. Only a base-layer change can move the taps, and the next base-layer release fixes them.
 
 What has been run
 -----------------
