@@ -237,3 +237,30 @@ handoff-eco:
 
 check-handoff-eco:
 	$(MAKE) check-handoff $(ECO_HANDOFF)
+
+# The fit must fail plainly on a change that the nearby spares cannot hold
+# The case reads REVISION as 0xFF, so that eight read-data bits change instead of two.
+ECO_FIT_CASE := $(ECO_ROOT)/cases/fit_large
+.PHONY: test-eco-fit
+test-eco-fit: eco-repo $(ECO_BUILD)/spares_frozen.csv
+	@rm -rf $(ECO_FIT_CASE) && mkdir -p $(ECO_FIT_CASE)/rtl
+	cp $(ECO_REPO)/rtl/*.sv $(ECO_FIT_CASE)/rtl/
+	sed -i -f tests/cases/eco_fit_large.sed $(ECO_FIT_CASE)/rtl/apb_regs.sv
+	@if cmp -s $(ECO_REPO)/rtl/apb_regs.sv $(ECO_FIT_CASE)/rtl/apb_regs.sv; then echo "Case eco_fit_large: the edit changed nothing"; exit 1; fi
+	$(MAKE) BLOCK=haro_rast BUILD=$(ECO_FIT_CASE) RTL_DIR=$(ECO_FIT_CASE)/rtl synth > $(ECO_FIT_CASE)/synth.log 2>&1
+	python3 scripts/eco_cones.py --metal-only --old $(FROZEN_BUILD)/final.v --new $(ECO_FIT_CASE)/1_synth.v --top haro_rast \
+		--liberty $(ECO_CELL_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --clock-like $(ECO_CLOCK_LIKE) \
+		--ignore-ports 'scan_out*' --logic $(ECO_FIT_CASE)/eco_logic.v --plan $(ECO_FIT_CASE)/eco_plan.tcl \
+		> $(ECO_FIT_CASE)/plan.log 2>&1
+	SPARE_MAP_INPUT=$(ECO_FIT_CASE)/eco_logic.v SPARE_MAP_OUTPUT=$(ECO_FIT_CASE)/eco_mapped.v $(map_spares) \
+		> $(ECO_FIT_CASE)/map.log 2>&1
+	@echo "Case eco_fit_large: expecting FAIL the nearby spares cannot hold this change"
+	@if python3 scripts/spare_fit.py --plan $(ECO_FIT_CASE)/eco_plan.tcl --logic $(ECO_FIT_CASE)/eco_logic.v \
+			--mapped $(ECO_FIT_CASE)/eco_mapped.v --spares $(ECO_BUILD)/spares_frozen.csv --def $(FROZEN_BUILD)/final.def \
+			--reach $(ECO_REACH_UM) --cells $(ECO_FIT_CASE)/eco_cells.tcl > $(ECO_FIT_CASE)/fit.log 2>&1; then \
+		cat $(ECO_FIT_CASE)/fit.log; echo "Case eco_fit_large: the fit placed a change that the cluster cannot hold"; exit 1; \
+	fi
+	@grep "^spare_fit" $(ECO_FIT_CASE)/fit.log | tail -3
+	@grep -q "FAIL .*the nearby spares cannot hold this change" $(ECO_FIT_CASE)/fit.log \
+		|| { echo "Case eco_fit_large: the fit failed for another reason"; exit 1; }
+	@echo "Case eco_fit_large: failed as expected"
