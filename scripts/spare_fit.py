@@ -204,7 +204,7 @@ def evaluate(kind, values):
             "AO22": lambda: (a[0] and a[1]) or (a[2] and a[3])}[kind]()
 
 
-def exact(sources, rows, stock, gates, work, seconds, threads):
+def exact(sources, rows, stock, gates, work, seconds, threads, first_seed):
     """A network of at most stock[kind] gates of each kind that gives rows, or None.
 
     sources: list of (label, value by row). The low tie is a source too, so a gate may hold an
@@ -243,21 +243,27 @@ def exact(sources, rows, stock, gates, work, seconds, threads):
     # Run the solver from several seeds at once and take the first answer
     # Its time on one query varies by a factor of ten from seed to seed.
     start = time.time()
-    runs = [subprocess.Popen(["z3", f"-T:{seconds}", f"sat.random_seed={seed}", f"smt.random_seed={seed}", query],
-                             stdout=subprocess.PIPE, stderr=subprocess.PIPE, text=True) for seed in range(1, threads + 1)]
+    # Each run writes to a file of its own, since a model fills a pipe and would stop the run.
+    runs = []
+    for seed in range(first_seed, first_seed + threads):
+        answer_file = f"{query}.{seed}"
+        with open(answer_file, "w") as handle:
+            runs.append((subprocess.Popen(["z3", f"-T:{seconds}", f"sat.random_seed={seed}", f"smt.random_seed={seed}",
+                                           query], stdout=handle, stderr=subprocess.STDOUT), answer_file))
     output = ""
     answer = "unknown"
     while runs and answer not in ("sat", "unsat"):
         time.sleep(0.5)
-        for run in list(runs):
+        for run, answer_file in list(runs):
             if run.poll() is not None:
-                text = run.stdout.read()
-                runs.remove(run)
+                runs.remove((run, answer_file))
+                with open(answer_file) as handle:
+                    text = handle.read()
                 first = text.split("\n", 1)[0].strip()
                 if first in ("sat", "unsat"):
                     answer, output = first, text
                     break
-    for run in runs:
+    for run, answer_file in runs:
         run.kill()
         run.wait()
     report(f"exact synthesis with {gates} gates: {answer} after {time.time() - start:.0f} s")
@@ -310,7 +316,8 @@ def main():
     parser.add_argument("--reach", type=float, default=80.0, help="um from the change to the cluster's cells")
     parser.add_argument("--most-gates", type=int, default=9, help="largest network that exact synthesis tries")
     parser.add_argument("--seconds", type=int, default=600, help="time of each exact synthesis")
-    parser.add_argument("--threads", type=int, default=8, help="solver runs side by side")
+    parser.add_argument("--threads", type=int, default=12, help="solver runs side by side")
+    parser.add_argument("--first-seed", type=int, default=11, help="seed of the first solver run")
     parser.add_argument("--cells", required=True, help="Tcl list of the cells on their spares")
     args = parser.parse_args()
 
@@ -441,7 +448,8 @@ def main():
         # network leaves unread are dropped afterwards
         most = min(args.most_gates, sum(left_stock.values()))
         for count in range(most, 0, -1):
-            network = exact(sources, rows, left_stock, count, args.cells.replace(".tcl", ""), args.seconds, args.threads)
+            network = exact(sources, rows, left_stock, count, args.cells.replace(".tcl", ""), args.seconds, args.threads,
+                            args.first_seed)
             if network is not None:
                 break
         if network is None:
