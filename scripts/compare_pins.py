@@ -283,8 +283,11 @@ def compare(reference, macro):
         else:
             fault("place", f"{name} is at {shape_text(found.shapes)}, reference {shape_text(expected.shapes)}")
 
-    # Order of the pins in the LEF, over the names that both have
-    common = set(reference.pins) & set(macro.pins)
+    # Order of the signal pins in the LEF, over the names that both have
+    # A layout read back from DEF holds its supply pins ahead of the signals, so the supply pins'
+    # place in the file says nothing of the pins; their shapes are compared above.
+    common = {name for name in set(reference.pins) & set(macro.pins)
+              if not reference.pins[name].is_supply() and not macro.pins[name].is_supply()}
     expected_order = [name for name in reference.order if name in common]
     found_order = [name for name in macro.order if name in common]
     if found_order != expected_order:
