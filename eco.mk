@@ -40,6 +40,7 @@ $(ECO_ROOT)/repo.done: $(ECO_ROOT)/repo.stamp
 	ln -sfn ../../rast_tile $(ECO_REPO_BUILD)/rast_tile
 	ln -sfn ../../haro_rast $(ECO_REPO_BUILD)/haro_rast
 	ln -sfn ../../haro_rast_eco $(ECO_REPO_BUILD)/haro_rast_eco
+	rm -rf $(ECO_REPO_BUILD)/signoff
 	ln -sfn ../../signoff $(ECO_REPO_BUILD)/signoff
 	touch $@
 
@@ -264,3 +265,23 @@ test-eco-fit: eco-repo $(ECO_BUILD)/spares_frozen.csv
 	@grep -q "FAIL .*the nearby spares cannot hold this change" $(ECO_FIT_CASE)/fit.log \
 		|| { echo "Case eco_fit_large: the fit failed for another reason"; exit 1; }
 	@echo "Case eco_fit_large: failed as expected"
+
+# Timing of every changed net of release 2.2 and hold into every flop of the new flop's clock leaf
+# The leaf's hold is also timed on release 2.1's top, whose netlist lacks the changed nets.
+ECO_PATHS_OUT := build/eco-paths
+ECO_PATHS_LEAF := clknet_leaf_0_apb_clk
+.PHONY: eco-paths
+eco-paths: $(foreach mode,func shift,$(foreach corner,SS FF,eco-paths-$(mode)-$(corner)))
+
+eco_paths = ECO_PATHS_MODE=$(1) ECO_PATHS_CORNER=$(2) ECO_PATHS_NETLIST=$(3)/final.v \
+	ECO_PATHS_SPEF=$(4)/parasitics/$(2).spef ECO_PATHS_SDC=constraints/haro_rast/$(1).sdc \
+	ECO_PATHS_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst F,f,$(2))).lib ECO_PATHS_NETS=$(5) \
+	ECO_PATHS_LEAF=$(ECO_PATHS_LEAF) ECO_PATHS_REPORT=$(6) $(call layout,scripts/eco_paths.tcl)
+
+eco-paths-%:
+	@mkdir -p $(ECO_PATHS_OUT)
+	@: > $(ECO_PATHS_OUT)/no_nets.txt
+	$(call eco_paths,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(ECO_BUILD),$(ECO_SIGNOFF),$(ECO_BUILD)/eco_nets.txt,$(ECO_PATHS_OUT)/$*.csv) \
+		2>&1 | tee $(ECO_PATHS_OUT)/$*.log
+	$(call eco_paths,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FROZEN_BUILD),$(call signoff_dir,haro_rast),$(ECO_PATHS_OUT)/no_nets.txt,$(ECO_PATHS_OUT)/$*-2.1.csv) \
+		2>&1 | tee $(ECO_PATHS_OUT)/$*-2.1.log

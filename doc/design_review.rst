@@ -364,9 +364,10 @@ fault in them.
        input) is built again by exact synthesis, with a SAT solver, on the cells that the cluster has
        left. The fit stops with a plain message when the nearby spares cannot hold a change.
      - ``make eco`` on the release 2.2 patch, whose log lists each spare used with its new function
-       and place, ``make test-eco-cones`` (equal netlists and a dropped register fail, and a rewired
-       register is found alone), and sign-off's equiv and rtl checks on the 2.2 top
-       (``haro_rast_eco``)
+       and place, ``make test-eco-fit`` (a patch that reads ``REVISION`` as 0xFF changes eight
+       read-data bits, and the fit stops because the cluster cannot hold it), ``make test-eco-cones``
+       (equal netlists and a dropped register fail, and a rewired register is found alone), and
+       sign-off's equiv and rtl checks on the 2.2 top (``haro_rast_eco``)
    * - R22-2
      - The project's scan check fails a chain that passes a spare flop, and the floorplan check fails
        a spare whose pins are off its cluster's ties, so neither could pass on the 2.2 top.

@@ -160,7 +160,7 @@ foreach cell $eco_cells {
             tie_lo { }
             default { connect_pin $inst $pin [label_net $label] }
         }
-        lappend described "$pin=[resolve $label]"
+        lappend described "$pin=[expr {$label eq {tie_lo} ? {low tie} : [[label_net $label] getName]}]"
     }
     record_use $inst "$kind of the change ([join $described {, }])"
 }

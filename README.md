@@ -181,7 +181,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | command | what it does |
 | --- | --- |
 | `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, the early constraint checks of both levels, and then, in the ECO's patched copy, the same function checks of release 2.2's top, its four-state and short-list rate runs, and its register mutants with their bad case |
-| `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and then `haro_rast_1200`, then the project's own checks, each of which runs even after another fails |
+| `make signoff` | builds release 2.1's tile and top to GDS with their views, runs release 2.2's ECO on that top, runs the sign-off command at the release bars on `rast_tile_1200`, `haro_rast_1200` and `haro_rast_eco`, then the project's own checks of both tops, each of which runs even after another fails |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
@@ -189,12 +189,15 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
 | `make releases` | rebuilds releases 1.0 and 1.1 and then release 2.0 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
 | `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
-| `make eco ECO_PATCH=eco/NAME.patch` | a functional ECO: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the frozen top's netlist, and changes the grade's final top to GDS in `build/haro_rast_eco` (it stops at once without a patch) |
-| `make test-eco-cones` | shows the ECO's netlist comparison failing on equal netlists and a dropped register, and finding a rewired register |
+| `make eco` | release 2.2's metal-only ECO: copies the repository with `eco/release-2.2.patch` applied (`ECO_PATCH` names another), synthesizes the changed RTL, compares it with release 2.1's final top netlist, maps the change onto the nearest spare cluster, routes the changed nets with every other net held, and writes the 2.2 top to GDS in `build/haro_rast_eco`, with the spares used in `spares_used.csv` |
+| `make test-eco-cones`, `make test-eco-fit` | the ECO's netlist comparison failing on equal netlists and a dropped register and finding a rewired register, and the fit failing plainly on a change that the nearby spares cannot hold |
+| `make eco-mutants`, `make test-eco-mutants` | fifteen hand-written mutants of release 2.2's register lines, each of which the patched testbench must catch, and the check failing on a rewrite that changes nothing |
+| `make signoff-eco`, `make signoff-own-eco` | release 2.2's sign-off in the patched copy, and the own checks of the 2.2 top (Vt mix, scan shift against `flow/haro_rast/scan_chains_eco.txt`, floorplan with the used spares, flat timing, clock-tree slew, four-state run, short-list rate, pins) |
+| `make handoff-eco`, `make check-handoff-eco` | release 2.2's hand-off in `build/handoff/release-2.2`, with release 2.1's tile, and its check |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved |
 | `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
-| `make spares` | every spare cell of both final layouts by level, kind, cell, place and state, in `build/spares` |
+| `make spares` | every spare cell of release 2.1's tile and top and of release 2.2's top (`haro_rast_eco`) by kind, cell, place and state, in `build/spares` |
 | `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, the tile's part judged and the top's reported, and the worst edge at each group of tile data inputs, in `build/flat`; `FLAT_TOP_BUILD` and `FLAT_TOP_SIGNOFF` point it at another top |
 | `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, a budget line it can't read, a tile netlist with one net renamed, a top netlist with one instance removed and the tile's SPEF named as the top's, and passing on a SPEF dated before its netlist |
 | `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level, each tile's offset from the mean arrival at the top's registers, and the worst register paths between the top and each tile, in `build/clockalign` |
