@@ -157,6 +157,8 @@ def assign(cells, instances):
                 if instance["kind"] == way_kind:
                     choices.append((index, (way_kind, pin_map)))
         if cell.get("strong"):
+            # The chain's inverter is a true inverter, which the scan checks trace, and the strongest
+            choices = [choice for choice in choices if choice[1][0] == "INV"]
             choices.sort(key=lambda choice: -instances[choice[0]]["strength"])
         options.append(choices)
     owner = {}
@@ -240,8 +242,9 @@ def exact(sources, rows, stock, gates, work, seconds, threads, first_seed):
     with open(query, "w") as handle:
         handle.write("\n".join(lines))
 
-    # Run the solver from several seeds at once and take the first answer
-    # Its time on one query varies by a factor of ten from seed to seed.
+    # Run the solver from several seeds at once and take the answer of the first seed in turn
+    # Its time on one query varies by a factor of ten from seed to seed. A later seed's answer is
+    # taken only once every earlier seed has ended without one, so that a build repeats exactly.
     start = time.time()
     # Each run writes to a file of its own, since a model fills a pipe and would stop the run.
     runs = []
@@ -253,16 +256,14 @@ def exact(sources, rows, stock, gates, work, seconds, threads, first_seed):
     output = ""
     answer = "unknown"
     while runs and answer not in ("sat", "unsat"):
-        time.sleep(0.5)
-        for run, answer_file in list(runs):
-            if run.poll() is not None:
-                runs.remove((run, answer_file))
-                with open(answer_file) as handle:
-                    text = handle.read()
-                first = text.split("\n", 1)[0].strip()
-                if first in ("sat", "unsat"):
-                    answer, output = first, text
-                    break
+        run, answer_file = runs[0]
+        run.wait()
+        runs.pop(0)
+        with open(answer_file) as handle:
+            text = handle.read()
+        first = text.split("\n", 1)[0].strip()
+        if first in ("sat", "unsat"):
+            answer, output = first, text
     for run, answer_file in runs:
         run.kill()
         run.wait()
@@ -317,7 +318,8 @@ def main():
     parser.add_argument("--most-gates", type=int, default=9, help="largest network that exact synthesis tries")
     parser.add_argument("--seconds", type=int, default=600, help="time of each exact synthesis")
     parser.add_argument("--threads", type=int, default=12, help="solver runs side by side")
-    parser.add_argument("--first-seed", type=int, default=11, help="seed of the first solver run")
+    parser.add_argument("--first-seed", type=int, default=14,
+                        help="seed of the first solver run; on release 2.2's change it answered in about two minutes")
     parser.add_argument("--cells", required=True, help="Tcl list of the cells on their spares")
     args = parser.parse_args()
 
