@@ -258,12 +258,12 @@ test-clock-slew:
 		echo "Case clock_slew_$$case: failed as expected"; \
 	done
 
-# Excerpts of both sign-off logs for review
+# Excerpts of the sign-off logs of release 2.1's two levels and release 2.2's top for review
 # The build folder is a link to a cache outside the checkout, whose path each log names; the
 # excerpt gives the folder relative to the repository instead.
 .PHONY: report-excerpts
 report-excerpts:
-	@for config in $(SIGNOFF_CONFIGS); do \
+	@for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIG); do \
 		log=build/signoff-$$config.log; \
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
