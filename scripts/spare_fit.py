@@ -107,6 +107,7 @@ def read_tables(path):
 def read_def(path, nets):
     """Places of every component, pins and the pins of the named nets."""
     places = {}
+    masters = {}
     pins = {}
     net_pins = {}
     section = None
@@ -123,6 +124,7 @@ def read_def(path, nets):
                 match = re.match(r"\s*- (\S+) (\S+) .*PLACED \( (-?\d+) (-?\d+) \)", line)
                 if match:
                     places[match.group(1)] = (int(match.group(3)), int(match.group(4)))
+                    masters[match.group(1)] = match.group(2)
             elif section == "PINS":
                 match = re.match(r"\s*- (\S+) ", line)
                 if match:
@@ -136,7 +138,21 @@ def read_def(path, nets):
                     current = match.group(1)
                 if current in nets:
                     net_pins.setdefault(current, []).extend(re.findall(r"\( (\S+) (\S+) \)", line))
-    return places, pins, net_pins
+    return places, pins, net_pins, masters
+
+
+def load_budget(net, net_pins, masters):
+    """New loads that a layout net may take: two behind a port or a cell of drive 2 or more, else one.
+
+    The spares stand some 60 um from the block, so each new load adds a long branch, which a
+    register's QN or a small gate that already drives several loads cannot take twice in time."""
+    for instance, pin in net_pins.get(net, []):
+        if instance == "PIN":
+            return 2
+        if pin in ("Y", "QN", "Q"):
+            match = re.search(r"x(\d+)", masters.get(unescape(instance), masters.get(instance, "")))
+            return 2 if match and int(match.group(1)) >= 2 else 1
+    return 1
 
 
 def unescape(name):
@@ -206,7 +222,7 @@ def evaluate(kind, values):
             "AO22": lambda: (a[0] and a[1]) or (a[2] and a[3])}[kind]()
 
 
-def exact(sources, rows, stock, gates, work, seconds, threads, first_seed):
+def exact(sources, rows, stock, gates, work, seconds, threads, first_seed, budgets):
     """A network of at most stock[kind] gates of each kind that gives rows, or None.
 
     sources: list of (label, value by row). The low tie is a source too, so a gate may hold an
@@ -234,6 +250,13 @@ def exact(sources, rows, stock, gates, work, seconds, threads, first_seed):
                 lines.append(f"(assert (=> t{gate}_{kind} (= v{gate}_{row} {function_text(kind, pins)})))")
     for kind in kinds:
         lines.append(f"(assert ((_ at-most {stock[kind]}) {' '.join(f't{gate}_{kind}' for gate in range(gates))}))")
+
+    # Hold each layout net to its budget of new loads
+    for index, (label, values) in enumerate(sources):
+        if label not in budgets:
+            continue
+        uses = [f"(or {' '.join(f's{gate}_{pin}_{index}' for pin in range(4))})" for gate in range(gates)]
+        lines.append(f"(assert ((_ at-most {max(0, budgets[label])}) {' '.join(uses)}))")
 
     for row, value in rows.items():
         lines.append(f"(assert (= v{gates - 1}_{row} {'true' if value else 'false'}))")
@@ -318,8 +341,8 @@ def main():
     parser.add_argument("--most-gates", type=int, default=9, help="largest network that exact synthesis tries")
     parser.add_argument("--seconds", type=int, default=600, help="time of each exact synthesis")
     parser.add_argument("--threads", type=int, default=12, help="solver runs side by side")
-    parser.add_argument("--first-seed", type=int, default=14,
-                        help="seed of the first solver run; on release 2.2's change it answered in about two minutes")
+    parser.add_argument("--first-seed", type=int, default=22,
+                        help="seed of the first solver run; on release 2.2's change it answered in under three minutes")
     parser.add_argument("--cells", required=True, help="Tcl list of the cells on their spares")
     args = parser.parse_args()
 
@@ -334,7 +357,7 @@ def main():
 
     # Find the change's place from the layout pins on its nets
     layout_nets = {name for kind, name in inputs.values() if kind == "net"} | set(complements.values())
-    places, port_places, net_pins = read_def(args.def_path, layout_nets)
+    places, port_places, net_pins, masters = read_def(args.def_path, layout_nets)
     points = []
     for net in layout_nets:
         for instance, pin in net_pins.get(net, []):
@@ -445,13 +468,28 @@ def main():
             if q_label in names:
                 column = sources[[source[0] for source in sources].index(q_label)][1]
                 sources.append((label, {row: not value for row, value in column.items()}))
+        # Budgets of new loads on the layout nets, less what the kept cells take
+        budgets = {}
+        for label, _ in sources:
+            name = label.replace("complement:", "")
+            if label.startswith("complement:"):
+                net = complements.get(name)
+            elif inputs.get(name, [None])[0] == "net":
+                net = inputs[name][1]
+            else:
+                continue
+            pin_label = name + "_n" if label.startswith("complement:") else name
+            kept_uses = sum(1 for entry in kept if "cell" in entry
+                            and pin_label in [value for pin, value in entry["cell"]["pins"].items() if pin != "Y"])
+            budgets[label] = load_budget(net, net_pins, masters) - kept_uses
+        report("load budgets of the layout nets: " + ", ".join(f"{label} {value}" for label, value in budgets.items()))
         network = None
         # Try the most gates that the cluster has left, where the solver is freest; gates that the
         # network leaves unread are dropped afterwards
         most = min(args.most_gates, sum(left_stock.values()))
         for count in range(most, 0, -1):
             network = exact(sources, rows, left_stock, count, args.cells.replace(".tcl", ""), args.seconds, args.threads,
-                            args.first_seed)
+                            args.first_seed, budgets)
             if network is not None:
                 break
         if network is None:
