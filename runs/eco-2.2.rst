@@ -51,8 +51,16 @@ invert. The fit therefore keeps the mapping of the read data and of the chain's 
 the new register's D input again by exact synthesis on the six gates that the cluster then has left::
 
     spare_fit: cells left for out_3: 1 AO22, 1 AOI22, 1 NOR2, 1 OAI21, 1 OAI22, 1 XOR2
-    spare_fit: exact synthesis with 6 gates: sat after 52 s
+    spare_fit: load budgets of the layout nets: in_11 2, in_3 0, complement:in_3 1, in_10 2, in_9 1, complement:in_9 1, in_8 2, in_7 2, in_6 1, complement:in_6 2
+    spare_fit: exact synthesis with 6 gates: sat after 88 s
     spare_fit: 14 gates and 1 flops on cluster apb_0_0, 1 of its gates left free
+
+Each net of the layout may take one new load where a register or a gate of drive 1 drives it, and
+two behind a port or a stronger cell, less the loads that the kept mapping gives it. The inverse of a
+net, where the layout has one, is offered as a source of its own, so the exact synthesis can read the
+ERROR select, the registered PSLVERR and the APB reset in either polarity. The solver runs from
+twelve seeds at once, and the answer of the first seed in turn (22) is taken once every earlier one
+has ended, so that a build repeats exactly: two fits of the same plan wrote the same cells.
 
 An inverter made of a NOR2 has its second input on the cluster's low tie, and a gate whose function
 needs fewer inputs takes one net on two pins. The cluster's high tie stays unused, since release 2.1
@@ -82,9 +90,9 @@ spares cannot hold this change".
    * - ``spare_apb_0_0_aoi21_0``, ``_nor2_0``
      - AOI21x1, NOR2x1 as an inverter
      - ``apb_prdata[1]``: the old net ORed with the ERROR select and the new bit
-   * - ``spare_apb_0_0_mux_0``, ``_xor2_0``, ``_aoi22_0``, ``_oai21_0``, ``_nor2_1``, ``_oai22_0``
-     - AO22x1, XOR2x2, AOI22x1, OAI21x1, NOR2x1, OAI22x1
-     - the new register's D input, with the APB reset as its last gate
+   * - ``spare_apb_0_0_aoi22_0``, ``_xor2_0``, ``_oai21_0``, ``_nor2_1``, ``_oai22_0``, ``_mux_0``
+     - AOI22x1, XOR2x2, OAI21x1, NOR2x1, OAI22x1, AO22x1
+     - the new register's D input, the AO22 last
 
 The stage's log gives each spare with its function, its nets and its place. ``make spares`` lists the
 spares of release 2.2's top as ``haro_rast_eco``: 280 in all, 15 of them used.
@@ -105,9 +113,9 @@ with twice the width and spacing, because they run some 60 um between the APB bl
 Their wiring is taken back into release 2.1's design by ``scripts/def_splice.py``::
 
     ECO route: 33 changed nets
-    ECO route: 20626 nets held with 399819 shapes
+    ECO route: 30 changed nets at twice the spacing
     ECO route: detailed route left 0 violations
-    ECO route: shapes of the changed nets by layer: M2 151 M5 54 M4 127 M3 161 M4/M5 107 M3/M4 106 M2/M3 163 M1/M2 120
+    ECO route: shapes of the changed nets by layer: M2 147 M5 52 M4 124 M3 172 M4/M5 101 M3/M4 119 M2/M3 156 M1/M2 120
 
 The final stage of the release flow places no fill, since no cell moved, and its checks pass::
 
@@ -122,6 +130,10 @@ What failed on the way
   The fit now keeps the change on one cluster.
 - A net on the cluster's high tie made sign-off's frozen check count one cell added, since the tie
   had no connection in release 2.1's netlist. The high ties are no longer used.
+- With two new loads on ``_04292_``, the ERROR select behind an INVx1 that already drives five,
+  sign-off read 168.5 ps at SS. The load budgets took the second load off, and the worst slew of the
+  change is now 156.0 ps at that net's first new load (sign-off's electrical check alone on this
+  layout). Its margin of 4 ps is the smallest of the change.
 - The chain's inverter was first a NOR2 with a tied input, which the scan checks do not trace as an
   inverter. It is now the cluster's INVx4, which also drives the 60 um to the next chain flop.
 - The design read back from DEF lists its supply pins ahead of the signals, which the pin check's
