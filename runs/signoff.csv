@@ -29,3 +29,19 @@ rast_tile_1200,setup_slack_ns,0.027071
 rast_tile_1200,synth_cells,19266
 rast_tile_1200,timed_endpoints,15202
 rast_tile_1200,wire_length_um,86476
+haro_rast_eco,bench_cycles,33152
+haro_rast_eco,bench_early_time_permille,986
+haro_rast_eco,bench_pair_rate_permille,988
+haro_rast_eco,cell_area_um2,2686.96
+haro_rast_eco,core_area_um2,83440
+haro_rast_eco,die_area_um2,84717.6
+haro_rast_eco,excepted_endpoints,108
+haro_rast_eco,exceptions,14
+haro_rast_eco,hold_slack_ns,0.010975
+haro_rast_eco,max_delays_ns,0.833
+haro_rast_eco,period_ns,0.833
+haro_rast_eco,power_mw,140.451
+haro_rast_eco,setup_slack_ns,0.02454
+haro_rast_eco,synth_cells,6455
+haro_rast_eco,timed_endpoints,14130
+haro_rast_eco,wire_length_um,465514
