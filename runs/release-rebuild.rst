@@ -40,6 +40,27 @@ exception counts to equality, and every other figure to 2% of its recorded value
 the figures equal to the record at the record's own precision, which is a stronger result than the
 bars ask for.
 
+Run of commit 2accd47
+---------------------
+
+Commit 2accd47, the first with the comparison of every verdict line, was cloned into a new folder
+with an empty build folder, and ``make releases`` ran there from 02:50:25 UTC on 2026-12-26. It
+finished after 4,675 s (77.9 minutes) and exited with 0::
+
+    releases: PASS releases 1.0 and 1.1 rebuilt from commit e879525
+    releases: PASS release 2.0 rebuilt from commit aceb82e
+
+Commit e879525's ``make signoff`` took 2,730 s, ``make handoff`` 31 s and ``make check-handoff``
+210 s; commit aceb82e's took 1,524 s, 11 s and 166 s, all with exit 0. Every figure came out equal
+to its record at the record's precision (62 of 62 and 31 of 31), and every verdict line equal to its
+release's verdict record apart from wall times (273 of 273 and 164 of 164)::
+
+    release_verdicts: PASS every verdict of the 273 recorded lines came again in steps signoff, handoff, check-handoff, and 273 lines are equal to the record apart from wall times
+    release_verdicts: PASS every verdict of the 164 recorded lines came again in steps signoff, handoff, check-handoff, and 164 lines are equal to the record apart from wall times
+
+The later commits of release 2.2 change neither ``releases.mk`` nor the comparisons' scripts, so the
+run was not repeated on them.
+
 Run of commit 396e58a
 ---------------------
 
