@@ -267,8 +267,8 @@ paths, the router's reports and the abstracts of release 2.0.
      - the flat check's group budgets and its worst edge at each group of tile data inputs
        (``make flat-func-SS``)
 
-The table gives each tile's clock offset for row R21-4, measured on release 2.1's layouts, which
-release 2.2 keeps, with release 2.1's sign-off parasitics (``make clock-alignment-SS`` and ``-FF``).
+The table gives each tile's clock offset for row R21-4, measured in release 2.2's release run with
+its sign-off parasitics (``make eco-alignment``); release 2.1's layouts give the same figures.
 Each offset is the late arrival at the tile's registers less the mean late arrival at the top's
 registers, derates included. That mean is 378.7 ps at SS and 240.3 ps at FF. The aim puts the
 latest register of every tile at +9 ps.
@@ -419,6 +419,8 @@ fault in them.
        and delays the leaf's other APB flops, against the +9.1 ps flat hold margin from
        ``apb_paddr[2]``.
      - note
-     - Hold is checked on every flop of that leaf, not on the new one alone.
-     - hold at FF on every flop of the leaf in the release 2.2 run (see the run record of the release
-       2.2 ECO)
+     - Hold is checked on every flop of that leaf, not on the new one alone. In release 2.2's release
+       run the worst hold into the leaf's 21 flops at FF is +16.0 ps, against +18.1 ps into its 20
+       flops in release 2.1, and the flat hold margin stays +9.1 ps.
+     - ``make eco-paths``, which times hold into every flop of the leaf before and after the change
+       at SS and FF in both modes, and flat timing of the 2.2 top (run record Release 2.2)

@@ -834,8 +834,8 @@ Known limitations
 
 Three findings of the review of release 2.1 can only be fixed by a change of the base layers, which
 a metal-only release such as 2.2 leaves as they are. The next base-layer release fixes each of them.
-The figures below were measured on release 2.1's layouts, which release 2.2 keeps, with release
-2.1's sign-off parasitics (``make flat-func-SS``, ``make clock-alignment-SS`` and ``-FF``).
+The figures below come from release 2.2's release run (``make flat-eco-func-SS`` and ``make
+eco-alignment``, with release 2.2's sign-off parasitics), and equal those of release 2.1's layouts.
 
 Input edge at the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,3 +46,6 @@ haro_rast-24,top,own checks,19.7,0,10.2,0,0,,cda0cc4,layout stages asked for 36 
 rast_tile-10,tile,signoff,27.1,0,7.9,0,0,3378.4,5664465,spares on a 2 by 5 grid (200); pin margins; budgets from the array; 45 ps input edge; SIGNOFF PASS in the --record run; 59.2% at floorplan and 62.8% placed; clock-tree slew 53.1 ps
 haro_rast-25,top,signoff,24.5,0,11.0,0,0,2687.0,5664465,views keep the tile's own limits and the layout stages read a copy with the 45 ps edge; SIGNOFF PASS in the --record run; flat +23.5 / +9.1 ps; clock-tree slew 61.8 ps; 0 router faults
 release-2.1,both,make signoff,23.5,0,9.1,0,0,,5664465,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; final DEFs equal the working build's; hand-off check within 1.68 ps; flat figures
+haro_rast_eco-1,top,signoff (structure electrical frozen),,,,0,,,3594057,release 2.2 ECO with each cell on the nearest spare of its kind over three clusters; data slew 190 ps at SS on 17 pins; frozen passes; taken back
+haro_rast_eco-2,top,signoff,24.5,0,11.0,0,0,,bb34869,ECO on one cluster by exact synthesis; two new loads on an INVx1 gave 168.5 ps of slew on 7 pins; load budgets followed
+haro_rast_eco-3,top,signoff,24.5,0,11.0,0,0,,e0559fb,ECO with load budgets; worst data slew 156.0 ps; 0 cells added removed moved or resized and 33 nets rerouted; SIGNOFF PASS in the --record run on a clean clone

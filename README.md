@@ -1,7 +1,7 @@
 # Haro-RAST
 
 Haro-RAST is the 2D Gaussian surfel rasterizer of a headset SoC, built as one ASAP7 macro. This is
-release 2.1 of its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
+release 2.2 of its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
 a front-to-back list of splat records. The macro stores the list in one of two SRAM list buffers,
 broadcasts it once per pixel group to eight identical pixel tiles, and each tile composites one
 pixel-splat pair per cycle (plane intersection, reciprocal with a Newton step, Gaussian table,
@@ -10,51 +10,55 @@ SRAMs and sent to the frame writer in pixel order. An APB3 register block runs o
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420">
 
-**Status: release 2.1, signed off at the release bars at 1.2 GHz.** Release 2.1 keeps release 2.0's
-function, clock, outline, ports, pins and limits, and lays the base layers of both levels out once
-more for later fixes in metal alone: spare cells in both levels, a tile pin access on which the top
-routes with no fault, the tile's port budgets from the array, and margins that a metal-only fix can
-use. `make signoff` from a clean checkout of commit 5664465, with an empty build folder, rebuilt
-both levels to GDS and gave SIGNOFF PASS with `--release` at `rast_tile_1200` and `haro_rast_1200`,
-and every check of the project's own passed (`runs/release-2.1.rst`). Excerpts of both sign-off logs
-are in `signoff/reports`. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits by `make
-releases`.
+**Status: release 2.2, signed off at the release bars at 1.2 GHz.** Release 2.2 adds the register
+field `ID.REVISION` (0x22) and the bit `ERROR.ACCESS_ERROR`, made in metal alone on release 2.1's spare
+cells: its base layers, outline, ports, pins, power grid and tile are release 2.1's, and only wires and
+vias on M1 to M5 near the APB block changed (`runs/eco-2.2.rst`). `make signoff` from a clean checkout,
+with an empty build folder, rebuilt release 2.1's tile and top to GDS with final DEFs equal to release
+2.1's, ran the ECO and gave SIGNOFF PASS with `--release` at `rast_tile_1200`, `haro_rast_1200` (release
+2.1's top, the ECO's start) and `haro_rast_eco` (release 2.2's top), and every check of the project's
+own passed on both tops (`runs/release-2.2.rst`). Excerpts of the sign-off logs are in
+`signoff/reports`. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits by `make releases`,
+and release 2.1 by `make signoff` on this commit, which builds it before the ECO.
 
 ## Targets and results
 
 Every figure of release 2.1 below comes from the release run on commit 5664465
-(`runs/release-2.1.rst`) unless the row names another source, and the release 2.0 columns from
-release 2.0's release run on commit aceb82e (`runs/release-2.0.rst`). The sign-off figures are also
-in `runs/signoff.csv`.
+(`runs/release-2.1.rst`), and every figure of release 2.2 from release 2.2's release run
+(`runs/release-2.2.rst`), unless the row names another source. Release 2.2 keeps release 2.1's tile,
+so one column serves both. The sign-off figures are also in `runs/signoff.csv`, and release 2.0's
+columns are in `runs/release-2.0.rst`.
 
-| target | limit at 1.2 GHz | rast_tile, 2.1 | haro_rast, 2.1 | rast_tile, 2.0 | haro_rast, 2.0 |
-| --- | --- | --- | --- | --- | --- |
-| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +24.5 ps | +28.0 ps | +18.1 ps |
-| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 | 0 |
-| worst hold (FF; 8 ps uncertainty) | at least 0 | +7.9 ps | +11.0 ps | +5.7 ps | +9.2 ps |
-| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | +23.5 / +9.1 ps | | +3.6 / +1.2 ps |
-| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | +0.37 ns | | |
-| tile's part of each port group within its budget (own check) | all 14 groups | | met | | |
-| scan shift mode, setup at SS / hold at FF | at least 0 | +9.19 ns / +7.9 ps | +0.37 ns / +11.0 ps | +9.20 ns / +5.7 ps | +0.33 ns / +9.2 ps |
-| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 25.7 ps | 3.9 ps | 18.8 ps |
-| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 42.3 ps | 26.0 ps | 36.4 ps |
-| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 61.8 ps | 44.9 ps | 73.0 ps |
-| data slew and fanout at every corner | 160 ps, 32 | met | met | met | met |
-| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 1.65% | 0.67% | 1.53% |
-| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 0.2% / 93.0% | 10.1% / 71.2% | 0.7% / 96.9% |
-| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 (8 counted apart) |
-| spare cells | about 1 to 2% of cells | 200 (0.9%) | 280 (1.5%), 1,880 in the macro | | |
-| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 84,718 um2 | 5,601 um2 | 84,718 um2 |
-| top pins against release 1.1 (own check) | equal | | outline and 513 pins equal | | outline and 513 pins equal |
-| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 67.4% with macros | 58.4%, 61.9% | 67.3% |
-| tile channels | at most 10 um | | 9.29 um and 9.98 um | | 9.29 um and 9.98 um |
-| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,152 cycles) | | 988 (33,152 cycles) |
-| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | 928 (8,267 cycles) | | 928 (8,267 cycles) |
-| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 / 14 (top's bench) | 28 (+1 equivalent) / 19 (+3 equivalent) |
-| power at TT, workload activity | | 11.91 mW (tile's own workload) | 140.5 mW as sign-off counts it | 11.56 mW (top's workload) | 137.0 mW |
-| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 6,530 of the top's own | 19,059 | 6,463 |
+| target | limit at 1.2 GHz | rast_tile, 2.1 and 2.2 | haro_rast, 2.1 | haro_rast, 2.2 |
+| --- | --- | --- | --- | --- |
+| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS |
+| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +24.5 ps | +24.5 ps |
+| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 |
+| worst hold (FF; 8 ps uncertainty) | at least 0 | +7.9 ps | +11.0 ps | +11.0 ps |
+| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | +23.5 / +9.1 ps | +23.5 / +9.1 ps |
+| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | +0.37 ns | +0.37 ns |
+| tile's part of each port group within its budget (own check) | all 14 groups | | met | met |
+| top's part of each port group against the tile's budget (own check, reported) | within the tile's budget | | over in 3 groups (scan_in, scan_out, group status) | the same, whole paths +23.5, +114.3 and +339.0 ps |
+| scan shift mode, setup at SS / hold at FF | at least 0 | +9.19 ns / +7.9 ps | +0.37 ns / +11.0 ps | +0.37 ns / +11.0 ps |
+| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 25.7 ps | 25.7 ps |
+| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 42.3 ps | 42.3 ps |
+| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 61.8 ps | 61.8 ps |
+| data slew and fanout at every corner | 160 ps, 32 | met | met | met (worst 156.0 ps, on a net of the change) |
+| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 1.65% | 1.65% |
+| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 0.2% / 93.0% | 0.2% / 93.0% |
+| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 |
+| spare cells | about 1 to 2% of cells | 200 (0.9%) | 280 (1.5%), 1,880 in the macro | 280, 15 of them used |
+| metal-only change: cells added, removed, moved, resized / nets rerouted (sign-off's frozen check) | 0 / as few as the fix needs | | | 0, 0, 0, 0 / 33, on M1 to M5 |
+| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
+| top pins against release 1.1 (own check) | equal | | outline and 513 pins equal | outline and 513 pins equal |
+| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 67.4% with macros | 67.4% with macros |
+| tile channels | at most 10 um | | 9.29 um and 9.98 um | release 2.1's |
+| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,152 cycles) | 988 (33,152 cycles) |
+| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | 928 (8,267 cycles) | 928 (8,267 cycles), patched RTL |
+| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 (+1 equivalent) / 19 (+3 equivalent); and 15 of 15 hand-written mutants of the new lines (own check) |
+| power at TT, workload activity | | 11.91 mW (tile's own workload) | 140.5 mW as sign-off counts it | 140.5 mW |
+| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 6,530 of the top's own | 6,455 of the top's own (the patched RTL) |
 
 The SRAMs have a typical timing and power view only, so their paths carry a 10% derate and their
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
@@ -65,6 +69,25 @@ at SS on the Gray count of `BIN_COUNT` into its synchronizer in the APB block, a
 power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that
 the drop analysis needs. The tile's power comes from the workload run of its own bench, which the
 tile's sign-off now scores and which uses every grid slot.
+
+### Release 2.2
+
+Release 2.2 is the first change made on release 2.1's spare cells. `make eco` applies
+`eco/release-2.2.patch` to a copy of the repository, synthesizes the patched RTL and compares it with
+release 2.1's final top netlist. The new register maps to a spare flop, and each of the three changed
+read-data bits keeps its old read path, with the new function written on the old driver's net. The
+change goes onto the fifteen spares of one cluster, `apb_0_0`, about 61 um from the APB block, where
+an exact synthesis builds the new register's D input on the cells left by synthesis's mapping. The
+flop takes `error_q`'s ungated `apb_clk` leaf and joins the APB chain after it, which grows to 80
+flops and stays inverting through the spare INVx4 after the flop. The 33 changed nets were routed on
+M2 to M5 with every other net held, and sign-off's frozen check finds the base layers, ports, pins,
+pin order, outline and the layers M6 to M9 unchanged, with no cell added, removed, moved or resized
+(`runs/eco-2.2.rst`).
+
+What is left open for a base-layer release is in doc/integration.rst, section Known limitations:
+the tiles' 45 ps input edge is a target of the top's layout stages that the views do not carry, the
+top's part of three tile port groups is over the tile's budget, and two tiles' registers are clocked
+well after the top's mean.
 
 ### Release 2.1
 
@@ -141,35 +164,49 @@ own cells at TT.
 - The tile's 45 ps input edge is a layout target of the top: the top's layout stages repair against
   it, and sign-off's extraction reads up to 18% more on those wires, so the flat check, not the top's
   sign-off, judges what it costs inside the tiles.
+- Release 2.2's top was signed off in the patched copy of the repository, whose RTL and testbench
+  are release 2.2's, with the same limits as release 2.1's top, and every own check ran on it: the Vt
+  mix, the scan shift through every chain against its table (the APB chain 80 flops), the floorplan
+  check with the spares that the ECO used, flat timing, the clock-tree slew, the four-state run and the
+  short-list rate of the patched RTL, the pins against release 1.1's, the fifteen hand-written mutants
+  of the new lines, and the hand-off views (`runs/release-2.2.rst`).
+- Sign-off's mutant draw on the patched RTL drew no mutant in release 2.2's new lines, so those lines
+  are judged by the project's own mutants (`make eco-mutants`), all fifteen caught.
 - Not run: glitch power, a drop analysis with the tiles' own grids inside the top's (each level's
-  drop is judged apart against its share), DRC or LVS inside the SRAMs, and a metal-only fix that
-  uses the spares.
+  drop is judged apart against its share), and DRC or LVS inside the SRAMs.
 
 ## Closed and open
 
-Closed in release 2.1: spare cells in both levels; no router fault in the top, with nothing counted
-apart; flat timing read as each level's sign-off reads it, with the split of every tile port group
-and the tile's part within its budget; the tile's budgets from the array; flat setup and hold and the
-clock-tree slew within the margins set for metal-only fixes; the tile scored by its own bench with
-every control mutant caught; `BIN_COUNT` bit 12 reached in a scored run; release 2.0 rebuilt by `make
-releases`.
+Closed in release 2.2: `ID.REVISION` and `ERROR.ACCESS_ERROR` in metal alone on release 2.1's spare
+cells, with the change's own sign-off configuration and its [frozen] table; the netlist comparison
+mapping a new register to a spare flop and each change onto the old driver's net; the scan and
+floorplan checks excusing exactly the spares used; the APB chain of 80 flops kept inverting; `make
+releases` comparing every verdict line; the flat and clock-slew checks judging a SPEF by content;
+the pin check's bad cases run in `make signoff`; CI running release 2.2's patched bench.
 
 Open, listed in `tb/pending`: three mutants that survive the benches (tile 25, and tiles' 27 and 108
 drawn at the top), each with the test that was added and the reason no input at the ports shows it.
-The part outside the tiles of some port groups lies over the budget that the tile assumes, by up to
-37.4 ps (the scan inputs' 612.4 ps against 575 ps), with the whole path met (the floorplan and power plan, section Timing budgets).
+Open for the next base-layer release (doc/integration.rst, section Known limitations): the top's part
+of three tile port groups lies over the tile's budget (scan inputs 630.2 ps against 575 ps at tile 3,
+the group status 271.3 ps against 250 ps, the scan outputs 458.3 ps against 435 ps), with every whole
+path met; the tiles' 45 ps input edge is a target of the top's layout stages that the views do not
+carry (sign-off's extraction reads 51.6 ps at four of tile 5's record pins); tiles 5 and 7 are clocked
+well after the top's mean, and tile 2 before it. The change's worst data slew is 156.0 ps against
+160 ps, on a register's inverter that release 2.1 placed 61 um from the nearest spares.
 
 ## Sign-off
 
-`make signoff` builds the tile and the top to GDS with their views, runs `signoff` at the release
-bars on `rast_tile_1200` and then `haro_rast_1200`, and then the project's own checks: the Vt mix of
-each final layout, the scan shift through every chain of the final netlists, flat timing of both
-levels' netlists with sign-off's parasitics (SS and FF, both modes, with the tile's part of each port
-group judged against its budget and the top's part reported beside it), the slew at every clock-tree pin of both levels (SS, TT and FF, both
-modes), the four-state run, the floorplan checks of both levels, the short-list rate bench (fails
-below 912 per mille) and the top's pins against release 1.1's, with that check's bad cases on the
-same LEF. `make signoff SIGNOFF_FLAGS=--record`
-renews `runs/signoff.csv` instead, since a release run compares its figures with that record.
+`make signoff` builds release 2.1's tile and top to GDS with their views, runs release 2.2's ECO on
+that top, runs `signoff` at the release bars on `rast_tile_1200`, `haro_rast_1200` and, in the patched
+copy, `haro_rast_eco`, and then the project's own checks of both tops: the Vt mix of each final
+layout, the scan shift through every chain of the final netlists against each top's chain table,
+flat timing of both levels' netlists with sign-off's parasitics (SS and FF, both modes, with the
+tile's part of each port group judged against its budget and the top's part reported beside it), the
+slew at every clock-tree pin (SS, TT and FF, both modes), the four-state run, the floorplan checks
+(with the spares that the ECO used on the 2.2 top), the short-list rate bench (fails below 912 per
+mille), the top's pins against release 1.1's with that check's bad cases on the same LEF, and the
+fifteen mutants of release 2.2's new lines. `make signoff SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv` instead, since a release run compares its figures with that record.
 
 ## Using the repository
 
@@ -216,7 +253,8 @@ when the content of its inputs changes.
 | 1.0 | 0f6fea8 | `runs/release-1.0.rst` | `make releases`, from commit e879525, whose `make signoff` builds release 1.0 before its ECO |
 | 1.1 | e879525 | `runs/release-1.1.rst`, `runs/eco-1.1.rst` | `make releases`, from commit e879525 |
 | 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
-| 2.1 | 5664465 | `runs/release-2.1.rst` | `make signoff` and `make handoff` in a checkout of that commit |
+| 2.1 | 5664465 | `runs/release-2.1.rst` | `make signoff` and `make handoff` in a checkout of that commit, or of release 2.2's, whose `make signoff` builds release 2.1 before its ECO |
+| 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make signoff`, `make handoff-eco` and `make check-handoff-eco` in a checkout of that commit |
 
 `make releases` rebuilds releases 1.0 and 1.1 from commit e879525 and then release 2.0 from commit
 aceb82e, which it reads from this table, in work trees in `build/release-1.1/repo` and
