@@ -783,8 +783,10 @@ that timed another layout or other tile views.
    * - ``make top-views``
      - the top's LEF and its Liberty views at the three corners
    * - ``make signoff``
-     - both levels with their views, then the sign-off runs ``rast_tile_1200`` and ``haro_rast_1200``
-       in ``build/signoff/NAME`` with their parasitics at each corner, then the project's own checks
+     - both levels of release 2.1 with their views, then release 2.2's ECO and its top's views, then
+       the sign-off runs ``rast_tile_1200``, ``haro_rast_1200`` and ``haro_rast_eco`` in
+       ``build/signoff/NAME`` with their parasitics at each corner, then the project's own checks of
+       both tops
    * - ``make eco``
      - release 2.1's layouts, then the release 2.2 top's layout, DEF, netlist and GDS in
        ``build/haro_rast_eco``
@@ -792,6 +794,9 @@ that timed another layout or other tile views.
      - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
    * - ``make check-handoff``
      - the hand-off, then its check against the sign-off runs
+   * - ``make handoff-eco``, ``make check-handoff-eco``
+     - release 2.2's hand-off in ``build/handoff/release-2.2``, with release 2.1's tile, then its check
+       against ``build/signoff/haro_rast_eco``
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
    * - ``make releases``
