@@ -82,7 +82,10 @@ flop takes `error_q`'s ungated `apb_clk` leaf and joins the APB chain after it, 
 flops and stays inverting through the spare INVx4 after the flop. The 33 changed nets were routed on
 M2 to M5 with every other net held, and sign-off's frozen check finds the base layers, ports, pins,
 pin order, outline and the layers M6 to M9 unchanged, with no cell added, removed, moved or resized
-(`runs/eco-2.2.rst`).
+(`runs/eco-2.2.rst`). The picture shows the south-west corner of release 2.2's top, with the cluster
+outlined at the upper left, the APB block at the lower right and the change's wires between them.
+
+<img src="doc/images/haro_rast_eco.png" alt="Release 2.2's change in the top's south-west corner" width="420">
 
 What is left open for a base-layer release is in doc/integration.rst, section Known limitations:
 the tiles' 45 ps input edge is a target of the top's layout stages that the views do not carry, the
