@@ -166,7 +166,8 @@ What was not run
 
 - ``make releases`` was not run again on this commit. Its run on commit 2accd47 passed, and the later
   commits change neither ``releases.mk`` nor its scripts (``runs/release-rebuild.rst``).
-- CI's ``.ci/run`` was run on a clean clone of the branch that added release 2.2's function checks
-  to it, before the last commits of the ECO, and passed in 664 s.
+- CI's ``.ci/run`` passed on a clean clone of commit aafd0a3, which holds this record's figures,
+  with an empty HOME, in 627 s, release 2.2's function checks, four-state run, short-list rate and
+  mutants included.
 - Glitch power, a drop analysis with the tiles' grids inside the top's, and DRC or LVS inside the
   SRAMs, as for release 2.1.
