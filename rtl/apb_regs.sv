@@ -22,6 +22,7 @@ module apb_regs #(
 );
 
     localparam logic [15:0] IDENTITY = 16'h4852;
+    localparam logic [7:0]  REVISION = 8'h23;
 
     // Synchronized core state
     logic        core_reset_n_sync;
@@ -32,6 +33,7 @@ module apb_regs #(
     // Registers
     logic        enable_q;
     logic        error_q;
+    logic        access_error_q;
     logic        toggle_reference_q;
     logic        core_out_q;
     logic        core_settled_q;
@@ -47,6 +49,7 @@ module apb_regs #(
     logic        invalid_q;
     logic        aligned;
     logic        write_access;
+    logic        error_access;
     logic        core_hold;
     logic [15:0] count_binary;
 
@@ -119,6 +122,20 @@ module apb_regs #(
         end
     end
 
+    // Record an access that ends with PSLVERR
+    // The bit stays on the ungated apb_clk, so an access made while the core is in reset is kept.
+    assign error_access = apb_psel & apb_penable & apb_pready & apb_pslverr;
+
+    always_ff @(posedge apb_clk) begin
+        if (!rst_n) begin
+            access_error_q <= 1'b0;
+        end else if (error_access) begin
+            access_error_q <= 1'b1;
+        end else if (write_access && select_error_q && apb_pwdata[1]) begin
+            access_error_q <= 1'b0;
+        end
+    end
+
     // Follow the overflow toggle
     // The reference has no reset: it loads from the synchronizer in every cycle, also in either reset.
     always_ff @(posedge apb_clk) begin
@@ -150,7 +167,7 @@ module apb_regs #(
     always_comb begin
         apb_prdata = 32'd0;
         if (select_id_q) begin
-            apb_prdata = {IDENTITY, 8'd0, 8'(NUM_TILES)};
+            apb_prdata = {IDENTITY, REVISION, 8'(NUM_TILES)};
         end
         if (select_ctrl_q) begin
             apb_prdata = {31'd0, enable_q};
@@ -162,7 +179,7 @@ module apb_regs #(
             apb_prdata = {16'd0, count_held_q};
         end
         if (select_error_q) begin
-            apb_prdata = {31'd0, error_q};
+            apb_prdata = {30'd0, access_error_q, error_q};
         end
     end
 
