@@ -29,10 +29,12 @@ foreach region [$block_db getRegions] {
 }
 
 # Place spare clusters over the top's own logic regions
-# About 50 um apart along each region, and 4 um inside it.
+# About 60 um apart along each region, and 4 um inside it. The channel stage's group stands in
+# its channel, and no other spare may.
 source [file join flow lib spares.tcl]
 source [file join flow haro_rast spares.tcl]
-spare_place [top_spare_clusters 50.0 4.0]
+spare_place [top_spare_clusters 60.0 4.0]
+top_spare_channels
 
 # Follow a clock net back through gates and buffers to its port
 proc clock_port {net} {

@@ -1,11 +1,41 @@
 # Top spare regions
 
+# Cells of the channel stage's spare group
+# The channels take repeaters alone, so the group holds the cluster's inverters and buffers, and
+# its low tie stands outside the channel.
+set stage_spare_mix {
+    inv     INVx1   2
+    inv_x4  INVx4   2
+    buf     BUFx2   2
+    buf_x4  BUFx4   2
+    tie_lo  TIELOx1 1
+}
+
+# Units of the top's own logic, for the spare list's distances
+# Each entry gives the unit's name, its label and the patterns of its instance names. Synthesis
+# keeps those names on the unit's registers and a few gates. A macro that a pattern matches
+# counts by the cells that drive its inputs, so the list buffers are the cells that drive their
+# SRAMs' address, enables and data.
+set spare_units {
+    list      "list buffers"       {u_list_buf*}
+    splat     "splat input"        {u_splat_in*}
+    scheduler "bin scheduler"      {u_bin_sched*}
+    feeder    "feeder"             {u_rec_feed*}
+    stage     "channel stage"      {u_channel_stage*}
+    collector "result collector"   {u_res_collect*}
+    output    "result output"      {u_res_out*}
+    apb       "APB block"          {u_apb_regs* u_apb_reset*}
+}
+
 # List the spare clusters over the top's own logic regions
-# The regions are found from the macros: the list buffers' two SRAM columns west of the tile
-# array, the result buffers' column east of it, and the core. Each region is shrunk by a margin
-# on every side, which keeps the clusters clear of the SRAMs' pins, the tiles' pins and the
-# channels between tiles, and clusters stand on a grid of about the pitch inside it. Returns
-# the cluster list for spare_place.
+# The regions are found from the macros. The list buffers' two SRAM columns stand west of the
+# tile array and the result buffers' column east of it, all flush with the north edge, and the
+# south strip runs below them all. The logic gathers in the channels beside the SRAM columns,
+# in the blocks below those columns, and in the south strip, where the APB block stands by its
+# pins under the first tile column. Each region is shrunk by a margin on every side, which
+# keeps the clusters clear of the SRAMs' pins, the tiles' pins and the channels between tiles,
+# and clusters stand on a grid of about the pitch inside it. The channel stage gets a group of
+# its own (top_stage_spares). Returns the cluster list for spare_place.
 proc top_spare_clusters {pitch margin} {
     global tile_master sram_master
     set block [ord::get_db_block]
@@ -27,9 +57,11 @@ proc top_spare_clusters {pitch margin} {
     lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { ord::dbu_to_microns $value }] \
         core_x1 core_y1 core_x2 core_y2
 
-    # Find the array and the SRAM columns
+    # Find the array, its first column and the SRAM columns
     set array_x1 [tcl::mathfunc::min {*}[lmap box $tiles { lindex $box 0 }]]
+    set array_y1 [tcl::mathfunc::min {*}[lmap box $tiles { lindex $box 1 }]]
     set array_x2 [tcl::mathfunc::max {*}[lmap box $tiles { lindex $box 2 }]]
+    set first_column_x2 [tcl::mathfunc::min {*}[lmap box $tiles { lindex $box 2 }]]
     set columns [dict create]
     foreach box $srams {
         lassign $box x1 y1 x2 y2
@@ -58,12 +90,17 @@ proc top_spare_clusters {pitch margin} {
     lassign [lindex $east 0] result_x1 result_y1 result_x2 result_y2
 
     # Regions by unit, from west to east
+    # The scheduler's block leaves out the part below the first SRAM column, the die's corner,
+    # which no unit reaches. The APB region is the south strip below the feeder's channel and
+    # the first tile column, beside the APB pins (release 1.1's places).
     set regions [list \
         list      [list $list_west_x2 $list_y1 $list_east_x1 $list_y2] \
         feeder    [list $list_east_x2 $list_y1 $array_x1 $list_y2] \
-        apb       [list $core_x1 $core_y1 $array_x1 $list_y1] \
+        scheduler [list $list_west_x2 $array_y1 $array_x1 $list_y1] \
+        apb       [list $list_east_x2 $core_y1 $first_column_x2 $array_y1] \
+        south     [list $first_column_x2 $core_y1 $array_x2 $array_y1] \
         collector [list $array_x2 $result_y1 $result_x1 $result_y2] \
-        result    [list $array_x2 $core_y1 $core_x2 $result_y1] \
+        result    [list $array_x2 $array_y1 $core_x2 $result_y1] \
         output    [list $result_x2 $result_y1 $core_x2 $result_y2]]
     set clusters {}
     foreach {name box} $regions {
@@ -72,5 +109,66 @@ proc top_spare_clusters {pitch margin} {
         puts [format "Spare region %s: x %.2f to %.2f, y %.2f to %.2f um" $name {*}[lmap index {0 2 1 3} { lindex $inner $index }]]
         lappend clusters {*}[spare_grid $name $inner $pitch]
     }
+    lappend clusters [top_stage_spares $margin]
     return $clusters
+}
+
+# Give the channel stage's spare group
+# The stage's fence fills the channel west of the first column that it feeds, and its
+# registers stand beside that column's south tile, whose broadcast pins lie in the middle
+# third of its west edge. The group stands at that tile's mid-height in the channel, and its
+# tie in the south strip below the channel's open end, the margin away from the array.
+proc top_stage_spares {margin} {
+    global stage_spare_mix tile_master
+    set block [ord::get_db_block]
+    set region [$block findRegion channel_stage]
+    if {$region eq "NULL"} {
+        error "spares: no channel_stage region, so the channel stage's spares have no place"
+    }
+    set fence [lindex [$region getBoundaries] 0]
+    lassign [lmap value [list [$fence xMin] [$fence yMin] [$fence xMax]] { ord::dbu_to_microns $value }] x1 y1 x2
+    set tile_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tile_master] getHeight]]
+    set x [expr {($x1 + $x2) / 2}]
+    set y [expr {$y1 + $tile_height / 2}]
+    puts [format "Spare group stage: x %.2f, y %.2f um, tie at y %.2f um" $x $y [expr {$y1 - $margin}]]
+    return [list stage_0_0 $x $y $stage_spare_mix [list $x [expr {$y1 - $margin}]]]
+}
+
+# Hold each spare to its side of the channels
+# The stage's group stands in its channel, in the fence's group so that legalization keeps it,
+# and every other spare, its tie included, stands outside every channel.
+proc top_spare_channels {} {
+    set block [ord::get_db_block]
+    set group [$block findGroup channel_stage]
+    set stage_box [lindex [[$block findRegion channel_stage] getBoundaries] 0]
+    set stage_box [list [$stage_box xMin] [$stage_box yMin] [$stage_box xMax] [$stage_box yMax]]
+    set faults {}
+    set grouped 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        set cell [$inst getBBox]
+        set channel ""
+        foreach box [channel_boxes] {
+            lassign $box x1 y1 x2 y2
+            if {[$cell xMax] > $x1 && [$cell xMin] < $x2 && [$cell yMax] > $y1 && [$cell yMin] < $y2} {
+                set channel $box
+            }
+        }
+        set stage_cell [expr {[string match spare_stage_* $name] && ![string match *_tie_lo_* $name]}]
+        if {$stage_cell && $channel ne $stage_box} {
+            lappend faults "$name stands outside the channel stage's channel"
+        } elseif {$stage_cell && ![channel_cell $inst]} {
+            lappend faults "$name ([[$inst getMaster] getName]) may not stand in a channel"
+        } elseif {$stage_cell} {
+            $group addInst $inst
+            incr grouped
+        } elseif {$channel ne ""} {
+            lappend faults "$name ([[$inst getMaster] getName]) stands in a channel"
+        }
+    }
+    if {[llength $faults]} {
+        error "spares: [join $faults {; }]"
+    }
+    puts "Spares: $grouped in the channel stage's group, every other spare off the channels"
 }

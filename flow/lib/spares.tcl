@@ -111,19 +111,28 @@ proc spare_find_site {width anchor_x anchor_y reach} {
 # Every input is tied to one of the cluster's low ties, in turn, and the outputs stay open.
 # The cells are fixed, so that later placement works around them, and all but the flops are
 # dont_touch. A dont_touch flop would stop the clock tree builder, and no step resizes a flop.
-proc spare_place_cluster {name x y} {
+# A cluster may have a mix of its own, given as spare_cluster is, and its ties may stand
+# around a point of their own, {x y} in um, where the cluster's place allows no tie cell.
+proc spare_place_cluster {name x y {mix {}} {tie_point {}}} {
     global spare_cluster spare_vt_suffix spare_taken
     set block [ord::get_db_block]
     set db [ord::get_db]
-    set anchor_x [ord::microns_to_dbu $x]
-    set anchor_y [ord::microns_to_dbu $y]
+    if {![llength $mix]} {
+        set mix $spare_cluster
+    }
+    if {![llength $tie_point]} {
+        set tie_point [list $x $y]
+    }
     set reach [ord::microns_to_dbu 8.0]
     set placed {}
-    foreach {kind cell count} $spare_cluster {
+    foreach {kind cell count} $mix {
         set master [$db findMaster $cell$spare_vt_suffix]
         if {$master eq "NULL"} {
             error "spare cell $cell$spare_vt_suffix is not in the libraries"
         }
+        set point [expr {$kind eq "tie_lo" ? $tie_point : [list $x $y]}]
+        set anchor_x [ord::microns_to_dbu [lindex $point 0]]
+        set anchor_y [ord::microns_to_dbu [lindex $point 1]]
         for {set index 0} {$index < $count} {incr index} {
             set site [spare_find_site [$master getWidth] $anchor_x $anchor_y $reach]
             if {![llength $site]} {
@@ -169,13 +178,13 @@ proc spare_place_cluster {name x y} {
 }
 
 # Place clusters at a list of points
-# Each entry is {name x y}, in um.
+# Each entry is {name x y}, in um, and may go on with a mix and a tie point of its own.
 proc spare_place {clusters} {
     spare_site_map
     set cells 0
     foreach cluster $clusters {
-        lassign $cluster name x y
-        incr cells [spare_place_cluster $name $x $y]
+        lassign $cluster name x y mix tie_point
+        incr cells [spare_place_cluster $name $x $y $mix $tie_point]
         puts [format "Spare cluster %s at (%.2f, %.2f) um" $name $x $y]
     }
     puts "Spares: [llength $clusters] clusters, $cells cells"
