@@ -1,20 +1,61 @@
 # Spare cells
 
-SPARE_LEVELS := rast_tile haro_rast
-SPARE_DIR := build/spares
+SPARE_LEVELS ?= rast_tile haro_rast haro_rast_eco
+SPARE_DIR ?= build/spares
+SPARE_DB_rast_tile ?= build/rast_tile/final.odb
+SPARE_DB_haro_rast ?= build/haro_rast/final.odb
+SPARE_DB_haro_rast_eco ?= build/haro_rast_eco/final.odb
 
-.PHONY: spares test-check-constrained
+# Bound from each unit of the top's own logic to its nearest spare cluster, in um
+# Release 2.2's change ran 61 um from the APB block to its cluster and reached 156 of 160 ps of
+# slew. 40 um is two thirds of that, and a grid of 60 um leaves no point of a strip-shaped region
+# farther from its cluster (30 um along the strip and half its width across).
+# Release 2.2's top keeps release 2.1's base layers, so its units are listed and not judged.
+SPARE_UNIT_REACH ?= 40
+spare_reach_haro_rast = $(SPARE_UNIT_REACH)
 
-# List every spare cell of each level by kind and place
+.PHONY: spares test-spares test-check-constrained
+
+# List every spare cell of each level by kind and place, and each top unit's nearest cluster
 # Release 2.2's top, the ECO of release 2.1's, is listed as haro_rast_eco with the spares left.
 spares:
 	@mkdir -p $(SPARE_DIR)
-	@for level in $(SPARE_LEVELS) haro_rast_eco; do \
-		BLOCK=$${level%_eco} CHECK_DB=build/$$level/final.odb SPARE_LIST=$(SPARE_DIR)/$$level.csv \
-			$(call layout,scripts/spare_list.tcl) > $(SPARE_DIR)/$$level.log 2>&1 \
+	@for entry in $(foreach level,$(SPARE_LEVELS),$(level):$(SPARE_DB_$(level)):$(spare_reach_$(level))); do \
+		IFS=: read -r level database reach <<< "$$entry"; \
+		BLOCK=$${level%_eco} CHECK_DB=$$database SPARE_LIST=$(SPARE_DIR)/$$level.csv \
+			SPARE_UNIT_REACH=$$reach $(call layout,scripts/spare_list.tcl) > $(SPARE_DIR)/$$level.log 2>&1 \
 			|| { cat $(SPARE_DIR)/$$level.log; echo "spares: FAIL $$level"; exit 1; }; \
 		grep "^spares:" $(SPARE_DIR)/$$level.log; \
 	done
+
+# The spare list must fail on a top whose clusters near the APB block are removed, as release
+# 2.1's top stood, and the channel check on the channel stage's spare tie moved into its channel
+SPARE_CASE_DB ?= build/haro_rast/4_place.odb
+SPARE_CASE_DIR ?= build/haro_rast/cases
+test-spares:
+	@test -f $(SPARE_CASE_DB) || { echo "test-spares: FAIL $(SPARE_CASE_DB) is missing"; exit 1; }
+	@mkdir -p $(SPARE_CASE_DIR)
+	@echo "Case spares_far_unit: expecting FAIL unit apb"
+	@BLOCK=haro_rast CHECK_DB=$(SPARE_CASE_DB) CASE_DB=$(SPARE_CASE_DIR)/spares_far_unit.odb \
+		$(call layout,tests/cases/spares_far_unit.tcl) > $(SPARE_CASE_DIR)/spares_far_unit.log 2>&1 \
+		|| { tail -5 $(SPARE_CASE_DIR)/spares_far_unit.log; echo "Case spares_far_unit: the edit failed"; exit 1; }
+	@grep "^Removed" $(SPARE_CASE_DIR)/spares_far_unit.log
+	@if BLOCK=haro_rast CHECK_DB=$(SPARE_CASE_DIR)/spares_far_unit.odb SPARE_LIST=$(SPARE_CASE_DIR)/spares_far_unit.csv \
+		SPARE_UNIT_REACH=$(SPARE_UNIT_REACH) $(call layout,scripts/spare_list.tcl) >> $(SPARE_CASE_DIR)/spares_far_unit.log 2>&1; then \
+		echo "Case spares_far_unit: the list passed a top without spares near the APB block"; exit 1; fi
+	@grep "^spares: FAIL unit apb (APB block) has its nearest cluster" $(SPARE_CASE_DIR)/spares_far_unit.log \
+		|| { grep "^spares:" $(SPARE_CASE_DIR)/spares_far_unit.log; echo "Case spares_far_unit: no FAIL line for the APB block"; exit 1; }
+	@echo "Case spares_far_unit: failed as expected"
+	@echo "Case channels_spare_tie: expecting FAIL channels"
+	@CHECK_DB=$(SPARE_CASE_DB) CASE_DB=$(SPARE_CASE_DIR)/channels_spare_tie.odb \
+		$(call layout,tests/cases/channels_spare_tie.tcl) > $(SPARE_CASE_DIR)/channels_spare_tie.log 2>&1 \
+		|| { tail -5 $(SPARE_CASE_DIR)/channels_spare_tie.log; echo "Case channels_spare_tie: the edit failed"; exit 1; }
+	@if CHECK_DB=$(SPARE_CASE_DIR)/channels_spare_tie.odb $(call layout,scripts/check_top_channels.tcl) \
+		>> $(SPARE_CASE_DIR)/channels_spare_tie.log 2>&1; then \
+		echo "Case channels_spare_tie: the check passed a spare tie in a channel"; exit 1; fi
+	@grep "^FAIL channels " $(SPARE_CASE_DIR)/channels_spare_tie.log && grep "spare_stage_.*_tie_lo_.* stands in a channel" \
+		$(SPARE_CASE_DIR)/channels_spare_tie.log || { echo "Case channels_spare_tie: no FAIL line for the tie"; exit 1; }
+	@echo "Case channels_spare_tie: failed as expected"
 
 # The flow's constraint check must fail on each bad case, with the lines that the case names
 CONSTRAINED_CASES := $(wildcard tests/cases/constrained_*.tcl)

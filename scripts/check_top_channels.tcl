@@ -56,7 +56,9 @@ proc allowed_in_channel {inst} {
 }
 
 # Check every cell in the channels
+# Spares follow the same rule, so only the channel stage's spare repeaters may stand there.
 set counts [dict create]
+set spare_counts [dict create]
 set stage_gaps {}
 lassign $array_box x1 y1 x2 y2
 foreach inst [$block_db getInsts] {
@@ -66,6 +68,9 @@ foreach inst [$block_db getInsts] {
     set stage_register [expr {[string match u_channel_stage* [$inst getName]] && [[$inst getMaster] isSequential]}]
     if {$inside && [allowed_in_channel $inst]} {
         dict incr counts [lindex [regexp -inline {^[A-Z]+} [[$inst getMaster] getName]] 0]
+        if {[regexp {^spare_(.+?_\d+_\d+)_} [$inst getName] -> cluster]} {
+            dict incr spare_counts $cluster
+        }
     } elseif {$inside} {
         lappend faults "[$inst getName] ([[$inst getMaster] getName]) stands in a channel"
     }
@@ -87,6 +92,9 @@ if {[llength $stage_gaps] != 1} {
 # Report
 dict for {kind count} $counts {
     puts "  in channels: $count $kind cells"
+}
+dict for {cluster count} $spare_counts {
+    puts "  in channels: $count spare cells of cluster $cluster"
 }
 foreach fault [lrange $faults 0 19] {
     puts "  $fault"
