@@ -3,8 +3,9 @@ Haro-RAST interface
 
 This page gives what you can see at the ports and registers of the two levels, ``haro_rast`` (the
 macro) and ``rast_tile`` (the pixel tile, hardened once and placed ``NUM_TILES`` times), as built in
-release 2.2 of the 1.2 GHz grade. Release 2.2 adds two register fields to release 2.1, which has
-release 2.0's ports and registers (section Release 2.1 differs). Release 2.0 has release 1.1's ports
+release 2.3 of the 1.2 GHz grade. Release 2.3 has release 2.2's ports and registers with a new
+``REVISION`` value, and release 2.2 added two register fields to release 2.1, which has release 2.0's
+ports and registers (section Release 2.2 differs). Release 2.0 has release 1.1's ports
 and registers, with ``core_clk`` at 1.2 GHz, and every latency that this page states is the same in
 cycles. Its result beats can leave one cycle later than release 1.1's for the same input, a delay that
 this page leaves open (section Results). Release 1.0 differs in one register value, given at the end
@@ -172,7 +173,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - bits 31:16 are 0x4852, bits 15:8 ``REVISION`` are 0x22 (bits 15:12 the major release,
+     - bits 31:16 are 0x4852, bits 15:8 ``REVISION`` are 0x23 (bits 15:12 the major release,
        bits 11:8 the minor), bits 7:0 are ``NUM_TILES``
    * - 0x004
      - ``CTRL``
@@ -251,13 +252,15 @@ Requests that meet
        ``ERROR.ACCESS_ERROR``, which the reset then clears. ``ERROR`` reads 0 after the reset in either
        case
 
-Release 2.1 differs
+Release 2.2 differs
 ~~~~~~~~~~~~~~~~~~~
 
-In release 2.1 and every release before it, ``ID`` bits 15:8 read 0, and ``ERROR`` bit 1 reads 0 and
-ignores writes, so an access with ``apb_pslverr`` high leaves no record. A driver can tell release 2.2
-from them by a ``REVISION`` other than 0. Software written for release 2.1 also runs on release 2.2
-if it tests ``ERROR.LIST_OVERFLOW`` alone and not the whole register, because bit 1 can now read 1.
+In release 2.2, ``REVISION`` reads 0x22, and every other field is as this page gives it.
+``ERROR.ACCESS_ERROR`` behaves the same in both releases. Release 2.1 and every release before it
+have neither field: ``ID`` bits 15:8 read 0, and ``ERROR`` bit 1 reads 0 and ignores writes, so an
+access with ``apb_pslverr`` high leaves no record. A driver can tell release 2.2 and later from them
+by a ``REVISION`` other than 0. Software written for release 2.1 also runs on releases 2.2 and 2.3 if
+it tests ``ERROR.LIST_OVERFLOW`` alone and not the whole register, because bit 1 can read 1.
 
 Resets
 ------
