@@ -15,12 +15,13 @@ SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(signoff_config_$(level)))
 
 # Own checks of both final layouts
 # The sustained rate at short lists and the top's pins against release 1.1 have targets of
-# their own (rate-short, check-pins). The pin check's bad cases edit the same LEF
-# (test-check-pins), so that every run shows the check failing on them.
+# their own (rate-short, check-pins). The bad cases of the pin check and the flat timing edit the
+# same layout's files (test-check-pins, test-flat-timing), so that every run shows each check
+# failing on them.
 CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift, \
 	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
 OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) xcheck \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing xcheck \
 	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
@@ -121,10 +122,12 @@ flat-%:
 
 # The flat check must fail on the top's own constraints read flat, which count the top's port
 # budgets from a tile's register, on a reference pin moved off the top's mean, on a tile budget that
-# its broadcast paths exceed, on a budget line that it cannot read, and on a SPEF that does not
-# belong to its netlist: a tile netlist with one net renamed, a top netlist with one instance
-# removed, and the tile's SPEF named as the top's. It must pass on the top's own SPEF dated before
-# its netlist, since a new checkout or copy dates files at random.
+# its broadcast paths exceed inside the tile, on one that the top's broadcast exceeds outside it, on
+# a budget line that it cannot read, and on a SPEF that does not belong to its netlist: a tile
+# netlist with one net renamed, a top netlist with one instance removed, and the tile's SPEF named as
+# the top's. It must read the top's own SPEF dated before its netlist, since a new checkout or copy
+# dates files at random, and reach its figures there; any failure on that SPEF must be one of the
+# figures' own.
 # Each case runs in the functional mode at SS and must end on its own reason.
 FLAT_CASES := $(FLAT_OUT)/cases
 FLAT_REMOVED_INSTANCE := _08818_
@@ -134,10 +137,14 @@ test-flat-timing:
 	$(call flat_reference,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc) > $(FLAT_CASES)/reference.log 2>&1
 	sed -f tests/cases/flat_late_reference.sed $(FLAT_CASES)/haro_rast_func_SS.sdc > $(FLAT_CASES)/late_reference.sdc
 	sed -f tests/cases/flat_tight_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/tight_budget.sdc
+	sed -f tests/cases/flat_top_over_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/top_over_budget.sdc
 	sed -f tests/cases/flat_unparsed_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/unparsed_budget.sdc
 	sed -f tests/cases/flat_renamed_net.sed $(FLAT_TILE_BUILD)/final.v > $(FLAT_CASES)/renamed_net.v
 	awk -v instance='$(FLAT_REMOVED_INSTANCE)' -f tests/cases/flat_removed_instance.awk $(FLAT_TOP_BUILD)/final.v \
 		> $(FLAT_CASES)/removed_instance.v
+	@for case in tight_budget top_over_budget; do \
+		cmp -s $(FLAT_TILE_BUDGETS) $(FLAT_CASES)/$$case.sdc && { echo "Case flat_$$case: no budget changed"; exit 1; } || true; \
+	done
 	@cmp -s $(FLAT_TILE_BUILD)/final.v $(FLAT_CASES)/renamed_net.v && { echo "Case flat_renamed_net: no net renamed"; exit 1; } || true
 	@cmp -s $(FLAT_TOP_BUILD)/final.v $(FLAT_CASES)/removed_instance.v && { echo "Case flat_removed_instance: no instance removed"; exit 1; } || true
 	sed '1,10s/^\*DESIGN "rast_tile"/*DESIGN "haro_rast"/' $(FLAT_TILE_SIGNOFF)/parasitics/SS.spef > $(FLAT_CASES)/tile_spef_as_top.spef
@@ -146,18 +153,24 @@ test-flat-timing:
 	@echo "Case flat_swapped_dates: running"
 	@log=$(FLAT_CASES)/swapped_dates.log; \
 	test $(FLAT_CASES)/swapped_dates/SS.spef -ot $(FLAT_TOP_BUILD)/final.v || { echo "Case flat_swapped_dates: the SPEF is not older"; exit 1; }; \
-	if ! $(call flat_timing,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc,$(FLAT_TILE_BUDGETS),$(FLAT_CASES)/swapped_dates,,$(FLAT_CASES)/swapped_dates/SS.spef) \
-		> $$log 2>&1; then echo "Case flat_swapped_dates: the check failed, see $$log"; exit 1; fi; \
+	$(call flat_timing,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc,$(FLAT_TILE_BUDGETS),$(FLAT_CASES)/swapped_dates,,$(FLAT_CASES)/swapped_dates/SS.spef) \
+		> $$log 2>&1 || true; \
 	grep -q "^flat_timing: .*swapped_dates/SS.spef matches" $$log || { echo "Case flat_swapped_dates: no match line, see $$log"; exit 1; }; \
-	grep "^flat_timing: PASS" $$log; \
-	echo "Case flat_swapped_dates: passed as expected"
-	@for case in tile_reference late_reference tight_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
+	grep -q "^FLAT func SS " $$log || { echo "Case flat_swapped_dates: no figures, see $$log"; exit 1; }; \
+	if grep "^flat_timing: FAIL" $$log | grep -v -e ": the tile's part" -e ": the top's part" -e ": the whole path" \
+		-e "group checks" -e ": negative slack" | grep .; then \
+		echo "Case flat_swapped_dates: failed on another reason than a figure, see $$log"; exit 1; fi; \
+	grep -e "^flat_timing: PASS" -e "^flat_timing: FAIL .*group checks failed" -e "^flat_timing: FAIL .*negative slack" $$log \
+		|| { echo "Case flat_swapped_dates: no verdict, see $$log"; exit 1; }; \
+	echo "Case flat_swapped_dates: read and judged as expected"
+	@for case in tile_reference late_reference tight_budget top_over_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
 		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
 		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
 		tile_reference) sdc=$(FLAT_TOP_CONSTRAINTS)/func.sdc; reason="count from tile.*not of the top";; \
 		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
-		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="part is over its budget in";; \
+		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="func SS: setup broadcast: the tile's part in [^ ]* takes [0-9.]* ps against its budget 43 ps";; \
+		top_over_budget) budgets=$(FLAT_CASES)/top_over_budget.sdc; reason="func SS: setup broadcast: the top's part to [^ ]* takes [0-9.]* ps against the tile's budget 400 ps";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
 		renamed_net) tile_netlist=$(FLAT_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
 		removed_instance) top_netlist=$(FLAT_CASES)/removed_instance.v; reason="does not match .*$(FLAT_REMOVED_INSTANCE)";; \
@@ -168,9 +181,11 @@ test-flat-timing:
 		if $(call flat_timing,func,SS,$$sdc,$$budgets,$(FLAT_CASES)/$$case,$$top_netlist,$$top_spef,$$tile_netlist) > $$log 2>&1; then \
 			echo "Case flat_$$case: the check passed, see $$log"; exit 1; fi; \
 		grep -q "^flat_timing: FAIL .*$$reason" $$log || { echo "Case flat_$$case: failed for another reason, see $$log"; exit 1; }; \
-		grep "^flat_timing: FAIL" $$log | tail -1; \
+		grep "^flat_timing: FAIL .*$$reason" $$log | tail -1; \
 		echo "Case flat_$$case: failed as expected"; \
 	done
+	@if grep -q "^flat_timing: FAIL .*setup broadcast: the tile's part" $(FLAT_CASES)/top_over_budget.log; then \
+		echo "Case flat_top_over_budget: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi
 
 # Clock arrival at both levels' registers, each tile's offset from the top's registers, and the
 # register paths between them, one corner

@@ -357,13 +357,16 @@ proc inside_edge {tile port} {
 set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 
 # Judge both parts of each group against the tile's budgets
-# The tile's part must be within its budget. The top's part is reported against the same budget
-# but not judged: the top's sign-off times it against the tile's timing views, the shift mode's
-# budgets lie far inside its period, and a top whose part is over can be mended only in its base
-# layers, which a metal-only change keeps.
+# The tile's part must be within its budget in both modes. In the functional mode the top's part
+# must be within the tile's budget too, at setup and at hold. In the shift mode the top's scan
+# ports carry 2 ns outside, so the top's part of every port-fed scan_in path lies far over the
+# tile's budget on any layout; there the top's part is reported and the group's whole path is
+# judged instead.
+set judge_top [expr {$mode eq "func"}]
 set summary {}
 set over {}
 set top_over {}
+set whole_over {}
 foreach check {setup hold} {
     foreach {group direction patterns} $groups {
         set group_rows [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $rows $check] $group]
@@ -385,6 +388,10 @@ foreach check {setup hold} {
         if {$top_margin < 0} {
             lappend top_over [format "%s %s: the top's part to %s takes %.1f ps against the tile's budget %.0f ps, whole path %+.1f ps" \
                 $check $group $top_pin [lindex $top_row 6] [lindex $top_row 8] [lindex $worst 5]]
+        }
+        if {[lindex $worst 5] < 0} {
+            lappend whole_over [format "%s %s: the whole path through %s/%s has %+.1f ps of slack" \
+                $check $group [lindex $worst 2] [lindex $worst 3] [lindex $worst 5]]
         }
     }
 }
@@ -439,8 +446,13 @@ foreach tile $tile_names {
 # Both parts of each group against the budgets
 puts $report ""
 puts $report "Each group's part in the top and in the tile, at the pin nearest the tile's budget or furthest over it,"
-puts $report "and the whole path's worst slack. A margin below 0 is over the budget. The tile's part is judged,"
-puts $report "the top's part is reported only."
+puts $report "and the whole path's worst slack. A margin below 0 is over the budget. The tile's part and the whole"
+if {$judge_top} {
+    puts $report "path are judged, and so is the top's part, in this functional mode."
+} else {
+    puts $report "path are judged. The top's part is reported only, since the top's scan ports carry 2 ns outside in"
+    puts $report "this shift mode."
+}
 puts $report [format "%-6s %-13s %10s %7s %8s %-4s %11s %7s %8s %-4s %10s" check group "top's part" budget margin "" \
     "tile's part" budget margin "" "whole path"]
 dict for {check groups_of_check} $summary {
@@ -486,16 +498,37 @@ set setup_wns [worst_slack -max]
 set hold_wns [worst_slack -min]
 set setup_tns [total_negative_slack -max]
 puts [format "FLAT %s %s setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $mode $corner $setup_wns $setup_tns $hold_wns]
-foreach line $top_over {
-    puts "flat_timing: top's part over the tile's budget, reported and not judged: $line"
+set group_checks [expr {[llength $groups] / 3 * 2}]
+if {!$judge_top} {
+    foreach line $top_over {
+        puts "flat_timing: top's part over the tile's budget, reported and not judged in the shift mode: $line"
+    }
 }
+set failures {}
 foreach line $over {
-    puts "flat_timing: over budget: $line"
+    lappend failures "$run: $line"
+}
+if {$judge_top} {
+    foreach line $top_over {
+        lappend failures "$run: $line"
+    }
+}
+foreach line $whole_over {
+    lappend failures "$run: $line"
+}
+foreach line $failures {
+    puts "flat_timing: FAIL $line"
+}
+if {[llength $over]} {
+    puts "flat_timing: FAIL $run: the tile's part is over its budget in [llength $over] of $group_checks group checks"
+}
+if {$judge_top && [llength $top_over]} {
+    puts "flat_timing: FAIL $run: the top's part is over the tile's budget in [llength $top_over] of $group_checks group checks"
 }
 if {$setup_wns < 0 || $hold_wns < 0} {
     fail "$run: negative slack"
 }
-if {[llength $over]} {
-    fail "$run: the tile's part is over its budget in [llength $over] of [expr {[llength $groups] / 3 * 2}] group checks"
+if {[llength $failures]} {
+    fail "$run: [llength $failures] group checks failed"
 }
 puts "flat_timing: PASS $run"
