@@ -15,13 +15,14 @@ SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(signoff_config_$(level)))
 
 # Own checks of both final layouts
 # The sustained rate at short lists and the top's pins against release 1.1 have targets of
-# their own (rate-short, check-pins). The bad cases of the pin check and the flat timing edit the
-# same layout's files (test-check-pins, test-flat-timing), so that every run shows each check
-# failing on them.
+# their own (rate-short, check-pins). The bad cases of the pin check, the flat timing and the
+# clock alignment edit the same layout's files (test-check-pins, test-flat-timing,
+# test-clock-alignment), so that every run shows each check failing on them.
 CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift, \
 	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
 OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing xcheck \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing \
+	clock-alignment-SS clock-alignment-FF test-clock-alignment xcheck \
 	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
@@ -189,17 +190,56 @@ test-flat-timing:
 
 # Clock arrival at both levels' registers, each tile's offset from the top's registers, and the
 # register paths between them, one corner
-# The report reads the same netlists and parasitics as the flat timing, so FLAT_TOP_BUILD and
+# The check fails where a tile's registers lie more than 10 ps from the top's own on average. The
+# report reads the same netlists and parasitics as the flat timing, so FLAT_TOP_BUILD and
 # FLAT_TOP_SIGNOFF point it at another top.
 ALIGN_OUT ?= build/clockalign
 ALIGN_TOP_SDC ?= $(FLAT_TOP_CONSTRAINTS)/func.sdc
 align_view = $(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
+
+# Run the check: $(call clock_alignment,CORNER,REPORT_DIR[,TOP_NETLIST,TOP_SPEF])
+# The last two default to the top's final netlist and sign-off's parasitics of the corner.
+clock_alignment = ALIGN_CORNER=$(1) ALIGN_TOP_NETLIST=$(or $(3),$(FLAT_TOP_BUILD)/final.v) \
+	ALIGN_TILE_NETLIST=$(FLAT_TILE_BUILD)/final.v ALIGN_TOP_SPEF=$(or $(4),$(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef) \
+	ALIGN_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$(1).spef ALIGN_TILE_LIB=$(call align_view,$(1)) \
+	ALIGN_TOP_SDC=$(ALIGN_TOP_SDC) ALIGN_REPORT_DIR=$(2) $(call layout,scripts/clock_alignment.tcl)
+
 clock-alignment-%:
 	@mkdir -p $(ALIGN_OUT)
-	ALIGN_CORNER=$* ALIGN_TOP_NETLIST=$(FLAT_TOP_BUILD)/final.v ALIGN_TILE_NETLIST=$(FLAT_TILE_BUILD)/final.v \
-		ALIGN_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$*.spef ALIGN_TILE_SPEF=$(FLAT_TILE_SIGNOFF)/parasitics/$*.spef \
-		ALIGN_TILE_LIB=$(call align_view,$*) ALIGN_TOP_SDC=$(ALIGN_TOP_SDC) ALIGN_REPORT_DIR=$(ALIGN_OUT) \
-		$(call layout,scripts/clock_alignment.tcl) 2>&1 | tee $(ALIGN_OUT)/$*.log
+	$(call clock_alignment,$*,$(ALIGN_OUT)) 2>&1 | tee $(ALIGN_OUT)/$*.log
+
+# The alignment check must fail on a top whose tile clock buffer is swapped for the kit's weakest
+# hold buffer, and on a missing SPEF
+# The weak buffer stands in for a resize by a later repair or a metal-only change: the netlist
+# and the SPEF name the new cell, and the wires stay as extracted. Each case runs at SS and must
+# end on its own reason, the weak buffer's on a line that names the tile it clocks late.
+ALIGN_CASES := $(ALIGN_OUT)/cases
+ALIGN_CASE_BUFFER := tile_clock_buffer_1
+ALIGN_CASE_CELL := HB1xp67_ASAP7_75t_R
+.PHONY: test-clock-alignment
+test-clock-alignment:
+	@mkdir -p $(ALIGN_CASES)
+	awk -v instance=$(ALIGN_CASE_BUFFER) -v cell=$(ALIGN_CASE_CELL) -f tests/cases/align_weak_buffer_netlist.awk \
+		$(FLAT_TOP_BUILD)/final.v > $(ALIGN_CASES)/weak_buffer.v
+	awk -v instance=$(ALIGN_CASE_BUFFER) -v cell=$(ALIGN_CASE_CELL) -f tests/cases/align_weak_buffer_spef.awk \
+		$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef > $(ALIGN_CASES)/weak_buffer.spef
+	@cmp -s $(FLAT_TOP_BUILD)/final.v $(ALIGN_CASES)/weak_buffer.v && { echo "Case align_weak_buffer: no cell swapped in the netlist"; exit 1; } || true
+	@cmp -s $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef $(ALIGN_CASES)/weak_buffer.spef && { echo "Case align_weak_buffer: no cell swapped in the SPEF"; exit 1; } || true
+	@for case in weak_buffer missing_spef; do \
+		netlist=$(FLAT_TOP_BUILD)/final.v; spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; \
+		case $$case in \
+		weak_buffer) netlist=$(ALIGN_CASES)/weak_buffer.v; spef=$(ALIGN_CASES)/weak_buffer.spef; \
+			reason="SS: the registers of [^ ]* lie +[0-9.]* ps from the top's on average.* driven by $(ALIGN_CASE_BUFFER) ($(ALIGN_CASE_CELL))";; \
+		missing_spef) spef=$(ALIGN_CASES)/missing/SS.spef; reason="SS: missing input .*missing/SS.spef";; \
+		esac; \
+		log=$(ALIGN_CASES)/$$case.log; \
+		echo "Case align_$$case: running"; \
+		if $(call clock_alignment,SS,$(ALIGN_CASES)/$$case,$$netlist,$$spef) > $$log 2>&1; then \
+			echo "Case align_$$case: the check passed, see $$log"; exit 1; fi; \
+		grep -q "^clock_alignment: FAIL $$reason" $$log || { echo "Case align_$$case: failed for another reason, see $$log"; exit 1; }; \
+		grep "^clock_alignment: FAIL $$reason" $$log | tail -1; \
+		echo "Case align_$$case: failed as expected"; \
+	done
 
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
 # The parasitics folders follow the flat timing's sign-off folders unless given apart.

@@ -132,17 +132,42 @@ foreach level [linsert $tile_names 0 top "top SRAM"] {
     puts "ALIGN $corner $line"
 }
 
+# Give the cell that drives a tile's clock pin, or a question mark
+proc clock_driver {tile_name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $tile_name]/core_clk]
+    set net [get_nets -quiet -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        return ?
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    return "[get_full_name $cell] ([get_property $cell ref_name])"
+}
+
 # Report each tile's offset from the top's registers
 # Each offset is a late arrival at the tile's registers less the mean late arrival at the top's.
+# The table is read again by the budgets' derivation (scripts/tile_budgets.py).
 puts $report ""
 puts $report [format "Tile clock offsets against the mean arrival at the top's registers, %.1f ps, %s (ps)" $top_mean $corner]
-puts $report [format "%-18s %14s %14s %14s" tile "registers' mean" "latest" "earliest"]
+puts $report [format "%-18s %14s %14s %14s  %s" tile "registers' mean" "latest" "earliest" "clock pin driven by"]
+set table [open [file join $report_dir tile_offsets_$corner.tsv] w]
+puts $table [join {corner tile mean latest earliest driver} "\t"]
+set offset_limit 10.0
+set outside_window {}
 foreach tile_name $tile_names {
     lassign [spread [dict get $arrivals "$tile_name late"]] count least greatest mean
     set offsets [list [expr {$mean - $top_mean}] [expr {$greatest - $top_mean}] [expr {$least - $top_mean}]]
-    puts $report [format "%-18s %+14.1f %+14.1f %+14.1f" $tile_name {*}$offsets]
+    set driver [clock_driver $tile_name]
+    puts $report [format "%-18s %+14.1f %+14.1f %+14.1f  %s" $tile_name {*}$offsets $driver]
+    puts $table [join [list $corner [spef_plain_name $tile_name] {*}[lmap offset $offsets { format %.1f $offset }] \
+        [lindex $driver 0]] "\t"]
     puts [format "TILE_CLOCK_OFFSET %s %s mean_ps %+.1f latest_ps %+.1f earliest_ps %+.1f" $corner $tile_name {*}$offsets]
+    if {abs([lindex $offsets 0]) > $offset_limit} {
+        lappend outside_window [format "%s: the registers of %s lie %+.1f ps from the top's on average (top's mean %.1f ps), beyond %.0f ps; its clock pin is driven by %s" \
+            $corner [spef_plain_name $tile_name] [lindex $offsets 0] $top_mean $offset_limit $driver]
+    }
 }
+close $table
 
 # Report each tile's clock entry against its view
 # The two levels' parasitics meet at the tile's pin, which the timer does not place on the
@@ -205,3 +230,15 @@ foreach tile $tiles {
 close $report
 puts [format "CLOCK_ALIGNMENT %s top_late_mean_ps %.1f between_levels_setup_ps %.1f between_levels_hold_ps %.1f" \
     $corner $top_mean $worst_setup $worst_hold]
+
+# Judge each tile's offset
+# Every tile's registers must lie within 10 ps of the top's own on average, the window that the
+# tile's port budgets are derived for (floorplan document, section Timing budgets).
+foreach line $outside_window {
+    puts "clock_alignment: FAIL $line"
+}
+if {[llength $outside_window]} {
+    fail [format "%s: %d of %d tiles lie beyond %.0f ps of the top's registers" $corner [llength $outside_window] [llength $tile_names] $offset_limit]
+}
+puts [format "clock_alignment: PASS %s: every tile's registers' mean lies within %.0f ps of the top's registers' mean %.1f ps" \
+    $corner $offset_limit $top_mean]
