@@ -241,6 +241,42 @@ test-clock-alignment:
 		echo "Case align_$$case: failed as expected"; \
 	done
 
+# Tile port budgets derived from the flat split of the functional mode and the tiles' clock offsets
+# The target reads what make flat-func-SS, flat-func-FF, clock-alignment-SS and clock-alignment-FF
+# wrote, and runs none of them, since those fail on a layout whose budgets are to be derived again.
+# It fails where a derived budget leaves the tile less than its own part.
+TILE_BUDGETS_OUT ?= build/tilebudgets
+tile_budgets = python3 scripts/tile_budgets.py --setup-split $(or $(1),$(FLAT_OUT)/ports_func_SS.tsv) \
+	--hold-split $(FLAT_OUT)/ports_func_FF.tsv --setup-offsets $(or $(2),$(ALIGN_OUT)/tile_offsets_SS.tsv) \
+	--hold-offsets $(ALIGN_OUT)/tile_offsets_FF.tsv --budgets $(FLAT_TILE_BUDGETS) --out $(3)
+
+.PHONY: tile-budgets test-tile-budgets
+tile-budgets:
+	@mkdir -p $(TILE_BUDGETS_OUT)
+	$(call tile_budgets,,,$(TILE_BUDGETS_OUT)) 2>&1 | tee $(TILE_BUDGETS_OUT)/tile_budgets.log
+
+# The derivation must fail on a split whose res_ready paths take 300 ps more in the top, which
+# leaves the tile less than its own part, and on missing clock offsets
+TILE_BUDGETS_CASES := $(TILE_BUDGETS_OUT)/cases
+test-tile-budgets:
+	@mkdir -p $(TILE_BUDGETS_CASES)
+	awk -v ports='res_ready' -v longer=300 -f tests/cases/flat_budgets_long_top.awk $(FLAT_OUT)/ports_func_SS.tsv \
+		> $(TILE_BUDGETS_CASES)/long_top.tsv
+	@for case in long_top missing_offsets; do \
+		split=$(FLAT_OUT)/ports_func_SS.tsv; offsets=$(ALIGN_OUT)/tile_offsets_SS.tsv; \
+		case $$case in \
+		long_top) split=$(TILE_BUDGETS_CASES)/long_top.tsv; reason="setup res_ready: the derived budget [0-9]* ps leaves the tile at most";; \
+		missing_offsets) offsets=$(TILE_BUDGETS_CASES)/missing/tile_offsets_SS.tsv; reason="missing clock offsets at SS";; \
+		esac; \
+		log=$(TILE_BUDGETS_CASES)/$$case.log; \
+		echo "Case tile_budgets_$$case: running"; \
+		if $(call tile_budgets,$$split,$$offsets,$(TILE_BUDGETS_CASES)/$$case) > $$log 2>&1; then \
+			echo "Case tile_budgets_$$case: the derivation passed, see $$log"; exit 1; fi; \
+		grep -q "^tile_budgets: FAIL $$reason" $$log || { echo "Case tile_budgets_$$case: failed for another reason, see $$log"; exit 1; }; \
+		grep "^tile_budgets: FAIL $$reason" $$log | tail -1; \
+		echo "Case tile_budgets_$$case: failed as expected"; \
+	done
+
 # Clock-tree slew of the final layouts with sign-off's parasitics, every level, mode and corner
 # The parasitics folders follow the flat timing's sign-off folders unless given apart.
 CLOCK_SLEW_OUT ?= build/clockslew
