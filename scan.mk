@@ -14,6 +14,34 @@ SCAN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_EXPECTED ?= flow/$(BLOCK)/scan_chains.txt
 SPARES_USED ?=
 
+# Write the chain table of a layout's final netlist
+# The table gives each chain's length and polarity, traced through the netlists that the scan
+# check links, and a header that names them. It goes to the committed table unless SCAN_TABLE
+# names another file, and nothing is written while a chain is broken or passes an unlisted spare.
+SCAN_TABLE ?= flow/$(BLOCK)/scan_chains.txt
+SCAN_TABLE_NETLIST ?= $(SCAN_BUILD)/final.v
+
+scan_table = python3 scripts/scan_chains.py --top $(BLOCK) --cell-models $(SCAN_CELL_MODELS) \
+	$(if $(SPARES_USED),--spares-used $(SPARES_USED))
+
+.PHONY: scan-table test-scan-table
+scan-table:
+	$(scan_table) --table $(SCAN_TABLE) $(SCAN_TABLE_NETLIST) $(scan_linked_netlists)
+
+# No table may come from a copy of that netlist with two chains' scan inputs swapped
+test-scan-table:
+	@dir=$(SCAN_DIR)/table; rm -rf $$dir; mkdir -p $$dir; \
+	$(scan_table) --table $$dir/layout.txt --order $$dir/order.txt $(SCAN_TABLE_NETLIST) $(scan_linked_netlists) \
+		> $$dir/layout.log || { cat $$dir/layout.log; exit 1; }; \
+	tail -n +2 $$dir/layout.txt; \
+	echo "Case table_swapped_inputs: expecting no table"; \
+	python3 tests/cases/scan_swapped_inputs.py --netlist $(SCAN_TABLE_NETLIST) --order $$dir/order.txt --output $$dir/swapped.v; \
+	if $(scan_table) --table $$dir/swapped.txt $$dir/swapped.v $(scan_linked_netlists) > $$dir/swapped.log; then \
+		echo "Case table_swapped_inputs: a table came from a broken netlist"; exit 1; fi; \
+	test ! -e $$dir/swapped.txt || { echo "Case table_swapped_inputs: $$dir/swapped.txt was written"; exit 1; }; \
+	grep "FAIL chain 0 ends at" $$dir/swapped.log || { echo "Case table_swapped_inputs: no FAIL line"; exit 1; }; \
+	echo "Case table_swapped_inputs: failed as expected"
+
 # Netlists of each block
 # The top links the tile's final netlist once there is one, else its placed one, so that
 # its chains run through the tiles.

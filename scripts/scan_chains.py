@@ -193,10 +193,10 @@ def parse_instance(module, statement):
         module.gates.append((master, ordered))
 
 
-def read_modules(paths):
+def read_modules(paths, texts=()):
     modules = {}
-    for path in paths:
-        items = tokens(Path(path).read_text())
+    for text in [Path(path).read_text() for path in paths] + list(texts):
+        items = tokens(text)
         position = 0
         while position < len(items):
             if items[position] != "module":
@@ -227,6 +227,15 @@ def read_modules(paths):
             modules[module.name] = module
             position = end + 1
     return modules
+
+
+def cell_model_texts(directory):
+    """Give the kit's cell models once for each threshold flavour; the kit models RVT cells only."""
+    sources = sorted(Path(directory).glob("asap7sc7p5t_*.v"))
+    if not sources:
+        raise Failure(f"no cell models in {directory}")
+    text = "\n".join(path.read_text() for path in sources + [Path(directory) / "empty.v"])
+    return [re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{suffix}", text) for suffix in ("R", "L", "SL")]
 
 
 # Classify cells
@@ -424,6 +433,8 @@ class Tracer:
             length = 0
             inversion = False
             repeaters = 0
+            blocks = []
+            own = 0
             flops = []
             faults = []
             end = None
@@ -454,6 +465,7 @@ class Tracer:
                     if unlisted_spare(name):
                         faults.append(f"passes the spare flop {name}, which no list of used spares names")
                     length += 1
+                    own += 1
                     inversion ^= self.kind(master)[1] == "QN"
                     flops.append(name)
                     net = outputs_of.get((name, self.kind(master)[1]))
@@ -470,6 +482,7 @@ class Tracer:
                     if inner["end"] is None:
                         break
                     length += inner["length"]
+                    blocks += [master] + inner["blocks"]
                     inversion ^= inner["inversion"]
                     repeaters += inner["repeaters"]
                     flops.extend(f"{name}/{flop}" for flop in inner["flops"])
@@ -478,8 +491,8 @@ class Tracer:
                 if net is None:
                     faults.append(f"ends at {after}, whose output is open")
                     break
-            chains[start] = {"end": end, "length": length, "inversion": inversion,
-                             "repeaters": repeaters, "flops": flops, "faults": faults}
+            chains[start] = {"end": end, "length": length, "inversion": inversion, "repeaters": repeaters,
+                             "blocks": blocks, "own": own, "flops": flops, "faults": faults}
         return chains
 
 
@@ -503,21 +516,25 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
-    parser.add_argument("--chains", required=True, help="chain table to write")
+    parser.add_argument("--chains", help="chain lengths and inversions to write for the simulation")
     parser.add_argument("--order", help="flop order to write")
-    parser.add_argument("--expected", required=True, help="chain table that the netlist must have")
+    goal = parser.add_mutually_exclusive_group(required=True)
+    goal.add_argument("--expected", help="chain table that the netlist must have")
+    goal.add_argument("--table", help="chain table to write from the netlist, which must have no fault")
     parser.add_argument("--spares-used", help="list of the top's spare cells that a metal-only fix used")
+    parser.add_argument("--cell-models", help="folder of the kit's cell models, read for every flavour")
     parser.add_argument("sources", nargs="+", help="netlists and cell models")
     arguments = parser.parse_args()
 
     # Read the expected table, the used spares and the netlists
     try:
-        expected_table = read_expected(arguments.expected)
+        expected_table = read_expected(arguments.expected) if arguments.expected else {}
         spares_used = read_spares_used(arguments.spares_used) if arguments.spares_used else {}
+        models = cell_model_texts(arguments.cell_models) if arguments.cell_models else []
+        modules = read_modules(arguments.sources, models)
     except (Failure, OSError) as failure:
         print(f"scan_chains: FAIL {failure}")
         return 1
-    modules = read_modules(arguments.sources)
     if arguments.top not in modules:
         print(f"scan_chains: no module {arguments.top} in the sources")
         return 1
@@ -536,6 +553,7 @@ def main():
     # Check each chain's end and the flop count
     lines = []
     order = []
+    passes = {}
     for index, start in enumerate(reversed(top.bits(arguments.scan_in))):
         chain = chains[start]
         number = start[len(arguments.scan_in) + 1:-1] if start.endswith("]") else str(index)
@@ -545,6 +563,8 @@ def main():
         if chain["end"] is not None and chain["end"] != expected:
             faults.append(f"chain {number} ends at {chain['end']}, not {expected}")
         lines.append(f"{number} {chain['length']} {int(chain['inversion'])}")
+        passed = [f"{chain['blocks'].count(master)} chains of {master}" for master in sorted(set(chain["blocks"]))]
+        passes[number] = ", ".join(passed + [f"{chain['own']} flops of {arguments.top}"])
         order.extend(f"{number} {position} {flop}" for position, flop in enumerate(chain["flops"]))
         polarity = "inverting" if chain["inversion"] else "non-inverting"
         print(f"scan_chains: chain {number}: {chain['length']} flops and {chain['repeaters']} buffers "
@@ -556,7 +576,7 @@ def main():
     # Compare the chains with the expected table
     found = {line.split()[0]: (int(line.split()[1]), line.split()[2] == "1") for line in lines}
     differences = []
-    for number in sorted(set(found) | set(expected_table), key=int):
+    for number in sorted(set(found) | set(expected_table), key=int) if arguments.expected else []:
         if number not in expected_table:
             differences.append(f"chain {number} is not in the expected table {arguments.expected}")
         elif number not in found:
@@ -564,11 +584,26 @@ def main():
         elif found[number] != expected_table[number]:
             differences.append(f"chain {number} holds {table_entry(found[number])}, "
                                f"the expected table {arguments.expected} gives {table_entry(expected_table[number])}")
-    if not differences:
+    if arguments.expected and not differences:
         print(f"scan_chains: every chain as the expected table {arguments.expected} gives")
     faults.extend(differences)
 
-    Path(arguments.chains).write_text("\n".join(lines) + "\n")
+    # Write the table of a netlist without faults
+    # Its comment after each chain names what the chain passes, which the comparison passes over.
+    if arguments.table and not faults:
+        header = [f"# Scan chains of {arguments.top}",
+                  f"# Generated by make scan-table from {', '.join(arguments.sources)}; regenerate it, do not edit it",
+                  "",
+                  "# chain, flops, polarity at scan_out"]
+        rows = [f"{number} {length} {'inverting' if inversion else 'non-inverting'}  # {passes[number]}"
+                for number, (length, inversion) in sorted(found.items(), key=lambda item: int(item[0]))]
+        Path(arguments.table).write_text("\n".join(header + rows) + "\n")
+        print(f"scan_chains: table of {len(rows)} chains written to {arguments.table}")
+    elif arguments.table:
+        print(f"scan_chains: no table written to {arguments.table}, since the chains have faults")
+
+    if arguments.chains:
+        Path(arguments.chains).write_text("\n".join(lines) + "\n")
     if arguments.order:
         Path(arguments.order).write_text("\n".join(order) + "\n")
     print(f"scan_chains: {len(lines)} chains, {chained} of {total} scan flops chained")
