@@ -124,26 +124,32 @@ flat-%:
 # The flat check must fail on the top's own constraints read flat, which count the top's port
 # budgets from a tile's register, on a reference pin moved off the top's mean, on a tile budget that
 # its broadcast paths exceed inside the tile, on one that the top's broadcast exceeds outside it, on
-# a budget line that it cannot read, and on a SPEF that does not belong to its netlist: a tile
-# netlist with one net renamed, a top netlist with one instance removed, and the tile's SPEF named as
-# the top's. It must read the top's own SPEF dated before its netlist, since a new checkout or copy
-# dates files at random, and reach its figures there; any failure on that SPEF must be one of the
-# figures' own.
-# Each case runs in the functional mode at SS and must end on its own reason.
+# a minimum that the top's result data paths fall short of at hold, on a budget line that it cannot
+# read, and on a SPEF that does not belong to its netlist: a tile netlist with one net renamed, a
+# top netlist with one instance removed, and the tile's SPEF named as the top's. It must read the
+# top's own SPEF dated before its netlist, since a new checkout or copy dates files at random, and
+# reach its figures there; any failure on that SPEF must be one of the figures' own.
+# Each case runs in the functional mode at SS and must end on its own reason. One more runs in the
+# shift mode at SS with the top's scan inputs 9.9 ns outside: it must fail on the scan_in group's
+# whole path and not on the top's part, which that mode does not judge.
 FLAT_CASES := $(FLAT_OUT)/cases
 FLAT_REMOVED_INSTANCE := _08818_
 .PHONY: test-flat-timing
 test-flat-timing:
 	@mkdir -p $(FLAT_CASES)/swapped_dates
 	$(call flat_reference,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc) > $(FLAT_CASES)/reference.log 2>&1
+	$(call flat_reference,shift,SS,$(FLAT_CASES)/haro_rast_shift_SS.sdc) > $(FLAT_CASES)/reference_shift.log 2>&1
+	sed -f tests/cases/flat_shift_late_scan.sed $(FLAT_CASES)/haro_rast_shift_SS.sdc > $(FLAT_CASES)/shift_late_scan.sdc
+	@cmp -s $(FLAT_CASES)/haro_rast_shift_SS.sdc $(FLAT_CASES)/shift_late_scan.sdc && { echo "Case flat_shift_late_scan: no delay raised"; exit 1; } || true
 	sed -f tests/cases/flat_late_reference.sed $(FLAT_CASES)/haro_rast_func_SS.sdc > $(FLAT_CASES)/late_reference.sdc
 	sed -f tests/cases/flat_tight_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/tight_budget.sdc
 	sed -f tests/cases/flat_top_over_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/top_over_budget.sdc
+	sed -f tests/cases/flat_top_short_hold.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/top_short_hold.sdc
 	sed -f tests/cases/flat_unparsed_budget.sed $(FLAT_TILE_BUDGETS) > $(FLAT_CASES)/unparsed_budget.sdc
 	sed -f tests/cases/flat_renamed_net.sed $(FLAT_TILE_BUILD)/final.v > $(FLAT_CASES)/renamed_net.v
 	awk -v instance='$(FLAT_REMOVED_INSTANCE)' -f tests/cases/flat_removed_instance.awk $(FLAT_TOP_BUILD)/final.v \
 		> $(FLAT_CASES)/removed_instance.v
-	@for case in tight_budget top_over_budget; do \
+	@for case in tight_budget top_over_budget top_short_hold; do \
 		cmp -s $(FLAT_TILE_BUDGETS) $(FLAT_CASES)/$$case.sdc && { echo "Case flat_$$case: no budget changed"; exit 1; } || true; \
 	done
 	@cmp -s $(FLAT_TILE_BUILD)/final.v $(FLAT_CASES)/renamed_net.v && { echo "Case flat_renamed_net: no net renamed"; exit 1; } || true
@@ -164,7 +170,7 @@ test-flat-timing:
 	grep -e "^flat_timing: PASS" -e "^flat_timing: FAIL .*group checks failed" -e "^flat_timing: FAIL .*negative slack" $$log \
 		|| { echo "Case flat_swapped_dates: no verdict, see $$log"; exit 1; }; \
 	echo "Case flat_swapped_dates: read and judged as expected"
-	@for case in tile_reference late_reference tight_budget top_over_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
+	@for case in tile_reference late_reference tight_budget top_over_budget top_short_hold unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
 		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
 		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
@@ -172,6 +178,7 @@ test-flat-timing:
 		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
 		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="func SS: setup broadcast: the tile's part in [^ ]* takes [0-9.]* ps against its budget 43 ps";; \
 		top_over_budget) budgets=$(FLAT_CASES)/top_over_budget.sdc; reason="func SS: setup broadcast: the top's part to [^ ]* takes [0-9.]* ps against the tile's budget 400 ps";; \
+		top_short_hold) budgets=$(FLAT_CASES)/top_short_hold.sdc; reason="func SS: hold results: the top's part to [^ ]*/res_[a-z]*[^ ]* takes [-0-9.]* ps against the tile's budget 40 ps";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
 		renamed_net) tile_netlist=$(FLAT_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
 		removed_instance) top_netlist=$(FLAT_CASES)/removed_instance.v; reason="does not match .*$(FLAT_REMOVED_INSTANCE)";; \
@@ -187,6 +194,18 @@ test-flat-timing:
 	done
 	@if grep -q "^flat_timing: FAIL .*setup broadcast: the tile's part" $(FLAT_CASES)/top_over_budget.log; then \
 		echo "Case flat_top_over_budget: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi
+	@if grep -q "^flat_timing: FAIL .*hold results: the tile's part" $(FLAT_CASES)/top_short_hold.log; then \
+		echo "Case flat_top_short_hold: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi
+	@echo "Case flat_shift_late_scan: running"
+	@log=$(FLAT_CASES)/shift_late_scan.log; \
+	if $(call flat_timing,shift,SS,$(FLAT_CASES)/shift_late_scan.sdc,$(FLAT_TILE_BUDGETS),$(FLAT_CASES)/shift_late_scan) > $$log 2>&1; then \
+		echo "Case flat_shift_late_scan: the check passed, see $$log"; exit 1; fi; \
+	grep -q "^flat_timing: FAIL shift SS: setup scan: the whole path through [^ ]*/scan_in[^ ]* has -[0-9.]* ps of slack" $$log \
+		|| { echo "Case flat_shift_late_scan: failed for another reason, see $$log"; exit 1; }; \
+	if grep -q "^flat_timing: FAIL .*the top's part" $$log; then \
+		echo "Case flat_shift_late_scan: the top's part was judged in the shift mode, see $$log"; exit 1; fi; \
+	grep "^flat_timing: FAIL shift SS: setup scan: the whole path" $$log; \
+	echo "Case flat_shift_late_scan: failed as expected"
 
 # Clock arrival at both levels' registers, each tile's offset from the top's registers, and the
 # register paths between them, one corner
