@@ -57,7 +57,7 @@ stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
 .PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares unit-paths check-floorplan \
-	check-floorplan-eco test-check-floorplan test-floorplan-spares ci-flow clean-block
+	test-check-floorplan test-floorplan-spares ci-flow clean-block
 
 # Stamp a stage's inputs by content
 # The stamp is rewritten only when the hash of the inputs' contents, the settings and the
@@ -161,14 +161,6 @@ floorplan_check = CHECK_DB=$(1) SPARES_USED=$(2) $(call layout,scripts/check_flo
 check-floorplan: $(BUILD)/4_place.odb
 	$(call floorplan_check,$<,$(SPARES_USED)) 2>&1 | tee $(LOGS)/check_floorplan.log
 
-# Floorplan and scan check of release 2.2's top, with the spares that its ECO used
-# The ECO's final database is read as it stands; make eco builds it.
-check-floorplan-eco:
-	@test -f $(ECO_BUILD)/final.odb || { echo "check-floorplan-eco: FAIL $(ECO_BUILD)/final.odb is missing"; exit 1; }
-	@mkdir -p $(ECO_LOGS)
-	BLOCK=haro_rast $(call floorplan_check,$(ECO_BUILD)/final.odb,$(ECO_BUILD)/spares_used.csv) \
-		2>&1 | tee $(ECO_LOGS)/check_floorplan.log
-
 # The check must fail on each bad case of the level, for the reason that the case names
 # A case that writes the list CASE_SPARES is checked with that list.
 FLOORPLAN_CASES := $(wildcard tests/cases/floorplan_*.tcl)
@@ -194,54 +186,66 @@ test-check-floorplan: $(BUILD)/4_place.odb
 		echo "Case $$name: failed as expected"; \
 	done
 
-# The check on a copy of release 2.1's final top with a spare flop joined to the APB chain, as
-# release 2.2's ECO joins it
-# It must pass with both spares listed, and fail with either spare left out of the list, with a
-# list that names a missing instance or a cell that is not a spare, and with no list at all.
+# The check on a copy of the final top with a spare flop joined to the APB chain, as a metal-only
+# fix of the APB block would join it
+# It must pass with both spares listed, with one chain one flop longer than on the top as built,
+# and fail with either spare left out of the list, with a list that names a missing instance or a
+# flop that is not a spare, and with no list at all. The names that the messages give are the
+# ones that the case chose.
 FLOORPLAN_SPARES_DB ?= build/haro_rast/final.odb
 FLOORPLAN_SPARES_DIR ?= build/floorplan-spares
 test-floorplan-spares:
 	@test -f $(FLOORPLAN_SPARES_DB) || { echo "test-floorplan-spares: FAIL $(FLOORPLAN_SPARES_DB) is missing"; exit 1; }
 	@mkdir -p $(FLOORPLAN_SPARES_DIR)
-	@run_case() { \
+	@dir=$(FLOORPLAN_SPARES_DIR); \
+	run_case() { \
 		name=$$1; shift; \
-		dir=$(FLOORPLAN_SPARES_DIR); \
 		env "$$@" BLOCK=haro_rast CHECK_DB=$(FLOORPLAN_SPARES_DB) CASE_DB=$$dir/$$name.odb CASE_SPARES=$$dir/$$name.csv \
-			$(call layout,tests/cases/floorplan_spare_unlisted.tcl) > $$dir/$$name.log 2>&1 \
+			CASE_FACTS=$$dir/$$name.facts $(call layout,tests/cases/floorplan_spare_unlisted.tcl) > $$dir/$$name.log 2>&1 \
 			|| { tail -5 $$dir/$$name.log; echo "Case $$name: the edit failed"; exit 1; }; \
 		grep "^Joined\|^Listed" $$dir/$$name.log; \
 	}; \
 	check() { \
-		BLOCK=haro_rast $(call floorplan_check,$(FLOORPLAN_SPARES_DIR)/$$1.odb,$$2) >> $(FLOORPLAN_SPARES_DIR)/$$1.log 2>&1; \
+		BLOCK=haro_rast $(call floorplan_check,$$dir/$$1.odb,$$2) >> $$dir/$$1.log 2>&1; \
 	}; \
-	echo "Case spares_listed: expecting PASS with the APB chain 80 flops long"; \
+	lengths() { sed -n 's/^pass chains ([0-9]* chains of \([0-9, ]*\) flops.*/\1/p' $$1 | tr -d ' ' | tr ',' '\n'; }; \
+	echo "Case spares_none: the top as built, expecting PASS"; \
+	BLOCK=haro_rast $(call floorplan_check,$(FLOORPLAN_SPARES_DB),) > $$dir/spares_none.log 2>&1 \
+		|| { grep "^FAIL" $$dir/spares_none.log; echo "Case spares_none: the check failed on the top as built"; exit 1; }; \
+	grep "^pass chains" $$dir/spares_none.log; \
+	echo "Case spares_listed: expecting PASS with one chain one flop longer"; \
 	run_case spares_listed CASE_LISTED=both; \
-	check spares_listed $(FLOORPLAN_SPARES_DIR)/spares_listed.csv \
-		|| { cat $(FLOORPLAN_SPARES_DIR)/spares_listed.log | grep -v '^\[\|^read'; echo "Case spares_listed: the check failed"; exit 1; }; \
-	grep "^pass chains" $(FLOORPLAN_SPARES_DIR)/spares_listed.log; \
-	grep -q "^pass chains (17 chains of .*, 80 flops," $(FLOORPLAN_SPARES_DIR)/spares_listed.log \
-		|| { echo "Case spares_listed: the APB chain is not 80 flops long"; exit 1; }; \
+	check spares_listed $$dir/spares_listed.csv \
+		|| { grep -v '^\[\|^read' $$dir/spares_listed.log; echo "Case spares_listed: the check failed"; exit 1; }; \
+	grep "^pass chains" $$dir/spares_listed.log; \
+	paste -d ' ' <(lengths $$dir/spares_none.log) <(lengths $$dir/spares_listed.log) \
+		| awk 'NF != 2 { bad = 1 } $$1 != $$2 { longer++; if ($$2 != $$1 + 1) bad = 1 } END { exit !(NR > 0 && longer == 1 && !bad) }' \
+		|| { echo "Case spares_listed: the chains are not those of the top as built with one flop more on one chain"; exit 1; }; \
 	echo "Case spares_listed: passed as expected"; \
+	flop=$$(sed -n 's/^flop //p' $$dir/spares_listed.facts); \
+	inverter=$$(sed -n 's/^inverter //p' $$dir/spares_listed.facts); \
+	chained=$$(sed -n 's/^chained //p' $$dir/spares_listed.facts); \
+	[ -n "$$flop" ] && [ -n "$$inverter" ] && [ -n "$$chained" ] || { echo "Case spares_listed: the case named no spares"; exit 1; }; \
 	for name in unlisted_flop unlisted_inverter missing_instance not_spare no_list; do \
-		list=$(FLOORPLAN_SPARES_DIR)/$$name.csv; \
+		list=$$dir/$$name.csv; \
 		case $$name in \
 		unlisted_flop) edit=CASE_LISTED=inverter; section=chains; \
-			message="passes the spare spare_apb_0_0_flop_0, which no list of used spares names";; \
+			message="passes the spare $$flop, which no list of used spares names";; \
 		unlisted_inverter) edit=CASE_LISTED=flop; section=spares; \
-			message="spare spare_apb_0_0_inv_0 has A off its cluster's ties";; \
+			message="spare $$inverter has A off its cluster's ties";; \
 		missing_instance) edit="CASE_LISTED=both CASE_ADD_ENTRY=spare_apb_9_9_inv_0,INVx1_ASAP7_75t_R"; section=spares; \
 			message="names spare_apb_9_9_inv_0, which the database does not hold";; \
-		not_spare) edit="CASE_LISTED=both CASE_ADD_ENTRY=clkbuf_leaf_0_apb_clk,BUFx16f_ASAP7_75t_L"; section=spares; \
-			message="names clkbuf_leaf_0_apb_clk, which is not a spare";; \
+		not_spare) edit="CASE_LISTED=both CASE_LIST_CHAINED=1"; section=spares; \
+			message="names $$chained, which is not a spare";; \
 		no_list) edit=CASE_LISTED=both; list=; section=scan_flops; \
-			message="spare spare_apb_0_0_flop_0 has CLK off its cluster's ties";; \
+			message="spare $$flop has CLK off its cluster's ties";; \
 		esac; \
 		echo "Case spares_$$name: expecting FAIL $$section"; \
 		run_case $$name $$edit; \
 		if check $$name "$$list"; then echo "Case spares_$$name: the check passed a bad list"; exit 1; fi; \
-		grep -q "^FAIL $$section " $(FLOORPLAN_SPARES_DIR)/$$name.log && grep -qF -- "$$message" $(FLOORPLAN_SPARES_DIR)/$$name.log \
+		grep -q "^FAIL $$section " $$dir/$$name.log && grep -qF -- "$$message" $$dir/$$name.log \
 			|| { echo "Case spares_$$name: the check failed, but not on $$section with \"$$message\""; exit 1; }; \
-		grep -F -- "$$message" $(FLOORPLAN_SPARES_DIR)/$$name.log; \
+		grep -F -- "$$message" $$dir/$$name.log; \
 		echo "Case spares_$$name: failed as expected"; \
 	done
 

@@ -2,8 +2,8 @@
 
 include tools/eco.mk
 
-# Release 2.2's patch is the default; another is given as make eco ECO_PATCH=eco/NAME.patch
-ECO_PATCH ?= eco/release-2.2.patch
+# The change comes as a patch, make eco ECO_PATCH=eco/NAME.patch, and there is no default
+ECO_PATCH ?=
 ECO_ROOT := build/eco
 ECO_REPO := $(ECO_ROOT)/repo
 ECO_REPO_BUILD := $(ECO_ROOT)/build
@@ -64,10 +64,10 @@ ECO_MACRO_LIBERTY = $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/rast
 ifneq ($(BUILD),$(ECO_BUILD))
 
 # Compare the frozen layout's netlist with the changed RTL's and write the change
-# A new register takes a spare flop on the clock leaf of its reference, so that release 2.2's
-# ACCESS_ERROR runs on the ungated apb_clk of ERROR.LIST_OVERFLOW, and the scan outputs, which
-# the chains rewire, are left out of the comparison.
-ECO_CLOCK_LIKE := u_apb_regs.error_q
+# A new register takes a spare flop on the clock leaf of the reference that ECO_CLOCK_LIKE names,
+# by default ERROR.LIST_OVERFLOW's flop on the ungated apb_clk. The scan outputs, which the chains
+# rewire, are left out of the comparison.
+ECO_CLOCK_LIKE ?= u_apb_regs.error_q
 $(ECO_BUILD)/eco_plan.stamp: eco-synth FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(ECO_CLOCK_LIKE)'; sha256sum $(ECO_BUILD)/1_synth.v $(FROZEN_BUILD)/final.v scripts/eco_cones.py $(ECO_MACRO_LIBERTY); } \
@@ -100,7 +100,7 @@ $(ECO_BUILD)/eco_cells.tcl: $(ECO_BUILD)/eco_plan.tcl $(ECO_BUILD)/spares_frozen
 		--reach $(ECO_REACH_UM) --cells $@ 2>&1 | tee $(ECO_LOGS)/eco_fit.log
 
 # Put the change onto spares of the frozen final top
-# The stage's inputs are hashed with the frozen database, so a new release 2.1 top redoes it.
+# The stage's inputs are hashed with the frozen database, so a new frozen top redoes it.
 ECO_LAYOUT_INPUTS = $(wildcard flow/lib/*.tcl) $(wildcard flow/haro_rast/*.tcl) $(wildcard constraints/haro_rast/*.sdc) \
 	$(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk $(TILE_VIEW_FILES) scripts/def_splice.py
 ECO_LAYERS := M2-M5
@@ -178,81 +178,25 @@ test-eco-cones:
 		|| { echo "Case eco_rewire_register: the comparison did not find the rewired register alone"; exit 1; }; \
 	echo "Case eco_rewire_register: found as expected"
 
-# Sign-off of release 2.2's top
-# The configuration runs in the patched copy, whose RTL and testbench are release 2.2's, and
-# writes its run folder beside the other levels'.
-ECO_CONFIG := haro_rast_eco
-ECO_SIGNOFF := build/signoff/$(ECO_CONFIG)
-.PHONY: signoff-eco signoff-own-eco eco-views vt-mix-eco xcheck-eco rate-short-eco check-pins-eco \
-	test-check-pins-eco handoff-eco check-handoff-eco eco-alignment
-signoff-eco: eco-repo
-	@echo "signoff: $(ECO_CONFIG), $(SIGNOFF_FLAGS), in $(ECO_REPO)"
-	cd $(ECO_REPO) && signoff run signoff/$(ECO_CONFIG).toml $(SIGNOFF_FLAGS) -j 8 --out $(ECO_SIGNOFF) 2>&1 \
-		| tee $(CURDIR)/build/signoff-$(ECO_CONFIG).log
-
-# Views of release 2.2's top
-eco-views:
-	$(MAKE) top-views HANDOFF_TOP_BUILD=$(ECO_BUILD)
-
-# Own checks of release 2.2's top
-# The layout's checks read the ECO's build folder and sign-off run; the checks of the RTL and
-# testbench run in the patched copy. The channels hold release 2.1's placement, which the
-# change keeps, so their check is not repeated.
-ECO_FLAT_CHECKS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-eco-$(mode)-$(corner)))
-ECO_CLOCK_SLEW_CHECKS := $(foreach mode,func shift,$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-eco-$(mode)-$(corner)))
-ECO_OWN_CHECKS := vt-mix-eco scan-check-eco check-floorplan-eco $(ECO_FLAT_CHECKS) $(ECO_CLOCK_SLEW_CHECKS) \
-	xcheck-eco rate-short-eco eco-mutants check-pins-eco test-check-pins-eco
-signoff-own-eco: $(ECO_OWN_CHECKS)
-
-vt-mix-eco:
-	BLOCK=haro_rast CHECK_DB=$(ECO_BUILD)/final.odb $(call layout,scripts/vt_mix.tcl) 2>&1 | tee $(ECO_LOGS)/vt_mix.log
-
-flat-eco-%:
-	$(MAKE) flat-$* FLAT_TOP_BUILD=$(ECO_BUILD) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) FLAT_OUT=build/flat-eco
-
-clock-slew-eco-%:
-	$(MAKE) clock-slew-haro_rast-$* CLOCK_SLEW_BUILD_haro_rast=$(ECO_BUILD) \
-		CLOCK_SLEW_PARASITICS_haro_rast=$(ECO_SIGNOFF)/parasitics CLOCK_SLEW_OUT=build/clockslew-eco
-
-eco-alignment:
-	$(MAKE) clock-alignment-SS clock-alignment-FF FLAT_TOP_BUILD=$(ECO_BUILD) FLAT_TOP_SIGNOFF=$(ECO_SIGNOFF) \
-		ALIGN_OUT=build/clockalign-eco
-
-xcheck-eco: eco-repo
-	$(MAKE) -C $(ECO_REPO) xcheck
-
-rate-short-eco: eco-repo
-	$(MAKE) -C $(ECO_REPO) rate-short
-
-check-pins-eco:
-	$(MAKE) check-pins PINS_LEF=$(ECO_BUILD)/abstract/haro_rast.lef PINS_OUT=build/pins-eco
-
-test-check-pins-eco:
-	$(MAKE) test-check-pins PINS_CASE_LEF=$(ECO_BUILD)/abstract/haro_rast.lef PINS_OUT=build/pins-eco
-
-# Hand-off of release 2.2: its top beside release 2.1's tile
-ECO_HANDOFF := HANDOFF_TOP_BUILD=$(ECO_BUILD) HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF) HANDOFF_RELEASE=2.2 \
-	HANDOFF_DIR=build/handoff/release-2.2 HANDOFF_SDC_DIR=build/handoff-sdc-2.2 HANDOFF_CHECK_DIR=build/handoff-check-2.2
-handoff-eco:
-	$(MAKE) handoff $(ECO_HANDOFF)
-
-check-handoff-eco:
-	$(MAKE) check-handoff $(ECO_HANDOFF)
-
 # The fit must fail plainly on a change that the nearby spares cannot hold
-# The case reads REVISION as 0xFF, so that eight read-data bits change instead of two.
+# The case's patch reads REVISION with each bit inverted, so that eight read-data bits change, each
+# needing about two cells, more than the cluster beside the APB block holds. 0xFF changes five bits,
+# which that cluster holds. The patch applies to a copy of the RTL, so the test needs no ECO copy of
+# the repository.
 ECO_FIT_CASE := $(ECO_ROOT)/cases/fit_large
+ECO_FIT_PATCH := tests/cases/eco_fit_large.patch
 .PHONY: test-eco-fit
-test-eco-fit: eco-repo $(ECO_BUILD)/spares_frozen.csv
+test-eco-fit: $(ECO_BUILD)/spares_frozen.csv
 	@rm -rf $(ECO_FIT_CASE) && mkdir -p $(ECO_FIT_CASE)/rtl
-	cp $(ECO_REPO)/rtl/*.sv $(ECO_FIT_CASE)/rtl/
-	sed -i -f tests/cases/eco_fit_large.sed $(ECO_FIT_CASE)/rtl/apb_regs.sv
-	@if cmp -s $(ECO_REPO)/rtl/apb_regs.sv $(ECO_FIT_CASE)/rtl/apb_regs.sv; then echo "Case eco_fit_large: the edit changed nothing"; exit 1; fi
+	cp rtl/*.sv $(ECO_FIT_CASE)/rtl/
+	patch -p1 -d $(ECO_FIT_CASE) --no-backup-if-mismatch --forward < $(ECO_FIT_PATCH)
+	@if cmp -s rtl/apb_regs.sv $(ECO_FIT_CASE)/rtl/apb_regs.sv; then echo "Case eco_fit_large: the patch changed nothing"; exit 1; fi
 	$(MAKE) BLOCK=haro_rast BUILD=$(ECO_FIT_CASE) RTL_DIR=$(ECO_FIT_CASE)/rtl synth > $(ECO_FIT_CASE)/synth.log 2>&1
 	python3 scripts/eco_cones.py --metal-only --old $(FROZEN_BUILD)/final.v --new $(ECO_FIT_CASE)/1_synth.v --top haro_rast \
 		--liberty $(ECO_CELL_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --clock-like $(ECO_CLOCK_LIKE) \
 		--ignore-ports 'scan_out*' --logic $(ECO_FIT_CASE)/eco_logic.v --plan $(ECO_FIT_CASE)/eco_plan.tcl \
-		> $(ECO_FIT_CASE)/plan.log 2>&1
+		> $(ECO_FIT_CASE)/plan.log 2>&1 || { tail -5 $(ECO_FIT_CASE)/plan.log; exit 1; }
+	@grep "changed:" $(ECO_FIT_CASE)/plan.log
 	SPARE_MAP_INPUT=$(ECO_FIT_CASE)/eco_logic.v SPARE_MAP_OUTPUT=$(ECO_FIT_CASE)/eco_mapped.v $(map_spares) \
 		> $(ECO_FIT_CASE)/map.log 2>&1
 	@echo "Case eco_fit_large: expecting FAIL the nearby spares cannot hold this change"
@@ -265,23 +209,3 @@ test-eco-fit: eco-repo $(ECO_BUILD)/spares_frozen.csv
 	@grep -q "FAIL .*the nearby spares cannot hold this change" $(ECO_FIT_CASE)/fit.log \
 		|| { echo "Case eco_fit_large: the fit failed for another reason"; exit 1; }
 	@echo "Case eco_fit_large: failed as expected"
-
-# Timing of every changed net of release 2.2 and hold into every flop of the new flop's clock leaf
-# The leaf's hold is also timed on release 2.1's top, whose netlist lacks the changed nets.
-ECO_PATHS_OUT := build/eco-paths
-ECO_PATHS_LEAF := clknet_leaf_0_apb_clk
-.PHONY: eco-paths
-eco-paths: $(foreach mode,func shift,$(foreach corner,SS FF,eco-paths-$(mode)-$(corner)))
-
-eco_paths = ECO_PATHS_MODE=$(1) ECO_PATHS_CORNER=$(2) ECO_PATHS_NETLIST=$(3)/final.v \
-	ECO_PATHS_SPEF=$(4)/parasitics/$(2).spef ECO_PATHS_SDC=constraints/haro_rast/$(1).sdc \
-	ECO_PATHS_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst F,f,$(2))).lib ECO_PATHS_NETS=$(5) \
-	ECO_PATHS_LEAF=$(ECO_PATHS_LEAF) ECO_PATHS_REPORT=$(6) $(call layout,scripts/eco_paths.tcl)
-
-eco-paths-%:
-	@mkdir -p $(ECO_PATHS_OUT)
-	@: > $(ECO_PATHS_OUT)/no_nets.txt
-	$(call eco_paths,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(ECO_BUILD),$(ECO_SIGNOFF),$(ECO_BUILD)/eco_nets.txt,$(ECO_PATHS_OUT)/$*.csv) \
-		2>&1 | tee $(ECO_PATHS_OUT)/$*.log
-	$(call eco_paths,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FROZEN_BUILD),$(call signoff_dir,haro_rast),$(ECO_PATHS_OUT)/no_nets.txt,$(ECO_PATHS_OUT)/$*-2.1.csv) \
-		2>&1 | tee $(ECO_PATHS_OUT)/$*-2.1.log

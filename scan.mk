@@ -55,16 +55,11 @@ scan_linked_netlists = $(wordlist 2,$(words $(scan_netlists_$(BLOCK))),$(scan_ne
 scan_environment = SCAN_SIMULATOR="$(scan_simulator)" SCAN_CELL_MODELS=$(SCAN_CELL_MODELS) \
 	SCAN_CLOCKS="$(scan_clocks_$(BLOCK))" SCAN_EXPECTED=$(SCAN_EXPECTED) SPARES_USED=$(SPARES_USED)
 
-.PHONY: scan-check test-scan-check scan-check-eco test-scan-spares
+.PHONY: scan-check test-scan-check test-scan-spares
 
 # Shift a pattern through every chain of the block's netlist
 scan-check:
 	$(scan_environment) scripts/scan_shift.sh $(BLOCK) $(SCAN_DIR) $(scan_netlists_$(BLOCK))
-
-# Shift through release 2.2's top, with the chain table and the spares of its ECO
-scan-check-eco:
-	$(MAKE) BLOCK=haro_rast SCAN_STAGE=final SCAN_BUILD=$(ECO_BUILD) SCAN_DIR=build/scan/haro_rast_eco \
-		SCAN_EXPECTED=flow/haro_rast/scan_chains_eco.txt SPARES_USED=$(ECO_BUILD)/spares_used.csv scan-check
 
 # Each broken copy of the netlist must fail, with the messages that its case names
 # A case that writes spares_used.csv beside its netlist is checked with that list.
@@ -95,54 +90,71 @@ test-scan-check: scan-check
 		echo "Case $$name: failed as expected"; \
 	done
 
-# The check on a copy of release 2.1's final top with a spare flop joined to the APB chain, as
-# release 2.2's ECO joins it
-# It must pass with both spares listed and release 2.2's table, and fail with either spare left
-# out of the list, with a list that names a missing instance or a cell that is not a spare, and
-# with the other release's table.
+# The check on a copy of the final top with a spare flop joined to the APB chain, as a metal-only
+# fix of the APB block would join it
+# The spare's QN passes a spare inverter, so the case's table is the top's own with that chain one
+# flop longer and of the same polarity. The check must pass with both spares listed and that
+# table, and fail with either spare left out of the list, with a list that names a missing
+# instance or a flop that is not a spare, with the top's own table on the joined netlist, and with
+# the case's table on the top as built. The names and lengths that the messages give come from
+# the case and the tables.
 SCAN_SPARES_DIR ?= build/scan/spares
 test-scan-spares: BLOCK := haro_rast
 scan_spares_case = tests/cases/scan_spare_unlisted.py
 test-scan-spares:
-	$(MAKE) BLOCK=haro_rast SCAN_STAGE=final SCAN_DIR=$(SCAN_SPARES_DIR)/release_2.1 scan-check
-	@dir=$(SCAN_SPARES_DIR); \
+	$(MAKE) BLOCK=haro_rast SCAN_STAGE=final SCAN_DIR=$(SCAN_SPARES_DIR)/final scan-check
+	@dir=$(SCAN_SPARES_DIR); table=$(SCAN_EXPECTED); joined=$$dir/joined_table.txt; \
 	shift_check() { \
 		$(scan_environment) SCAN_EXPECTED=$$2 SPARES_USED=$$3 scripts/scan_shift.sh haro_rast $$dir/$$1/check \
 			$$4 $(scan_linked_netlists) > $$dir/$$1/check.log 2>&1; \
 	}; \
-	for name in listed unlisted_flop unlisted_inverter missing_instance not_spare release_table eco_table; do \
-		rm -rf $$dir/$$name; mkdir -p $$dir/$$name; \
-		listed=both; extra=; table=flow/haro_rast/scan_chains_eco.txt; netlist=$$dir/$$name/netlist.v; \
-		spares=$$dir/$$name/spares_used.csv; \
+	make_case() { \
+		python3 $(scan_spares_case) --netlist $(SCAN_BUILD)/final.v --order $$dir/final/order.txt \
+			--output $$dir/$$1/netlist.v --facts $$dir/$$1/facts.txt "$${@:2}"; \
+	}; \
+	rm -rf $$dir/listed; mkdir -p $$dir/listed; \
+	echo "Case spares_listed: expecting PASS"; \
+	make_case listed --listed both || exit 1; \
+	flop=$$(sed -n 's/^flop //p' $$dir/listed/facts.txt); \
+	inverter=$$(sed -n 's/^inverter //p' $$dir/listed/facts.txt); \
+	chained=$$(sed -n 's/^chained //p' $$dir/listed/facts.txt); \
+	chain=$$(sed -n 's/^chain //p' $$dir/listed/facts.txt); \
+	read -r length polarity < <(awk -v chain="$$chain" '$$1 == chain { print $$2, $$3 }' $$table) || true; \
+	[ -n "$$length" ] && [ -n "$$polarity" ] || { echo "test-scan-spares: FAIL chain $$chain is not in $$table"; exit 1; }; \
+	awk -v chain="$$chain" '$$1 == chain { $$2 = $$2 + 1 } { print }' $$table > $$joined; \
+	shifted=$$([ $$polarity = inverting ] && echo inverted || echo "as sent"); \
+	echo "test-scan-spares: chain $$chain, $$length flops, $$polarity in $$table, one flop more in $$joined"; \
+	for name in listed unlisted_flop unlisted_inverter missing_instance not_spare top_table joined_table; do \
+		expected=$$joined; netlist=$$dir/$$name/netlist.v; spares=$$dir/$$name/spares_used.csv; \
 		case $$name in \
 		listed) message="scan_shift: haro_rast PASS";; \
-		unlisted_flop) listed=inverter; message="passes the spare flop spare_apb_0_0_flop_0, which no list of used spares names";; \
-		unlisted_inverter) listed=flop; message="passes the spare cell spare_apb_0_0_inv_0 after spare_apb_0_0_flop_0, which no list";; \
-		missing_instance) extra="--add-entry spare_apb_9_9_inv_0,INVx1_ASAP7_75t_R"; \
+		unlisted_flop) edit="--listed inverter"; message="passes the spare flop $$flop, which no list of used spares names";; \
+		unlisted_inverter) edit="--listed flop"; message="passes the spare cell $$inverter after $$flop, which no list";; \
+		missing_instance) edit="--listed both --add-entry spare_apb_9_9_inv_0,INVx1_ASAP7_75t_R"; \
 			message="names spare_apb_9_9_inv_0, which haro_rast does not hold";; \
-		not_spare) extra="--add-entry clkbuf_leaf_0_apb_clk,BUFx16f_ASAP7_75t_L"; \
-			message="names clkbuf_leaf_0_apb_clk, which is not a spare";; \
-		release_table) table=flow/haro_rast/scan_chains.txt; \
-			message="chain 16 holds 80 flops, inverting, the expected table flow/haro_rast/scan_chains.txt gives 79 flops, inverting";; \
-		eco_table) netlist=$(SCAN_BUILD)/final.v; spares=; \
-			message="chain 16 holds 79 flops, inverting, the expected table flow/haro_rast/scan_chains_eco.txt gives 80 flops, inverting";; \
+		not_spare) edit="--listed both --list-chained"; message="names $$chained, which is not a spare";; \
+		top_table) edit="--listed both"; expected=$$table; \
+			message="chain $$chain holds $$((length + 1)) flops, $$polarity, the expected table $$table gives $$length flops, $$polarity";; \
+		joined_table) netlist=$(SCAN_BUILD)/final.v; spares=; \
+			message="chain $$chain holds $$length flops, $$polarity, the expected table $$joined gives $$((length + 1)) flops, $$polarity";; \
 		esac; \
-		if [ $$name = eco_table ]; then echo "Case spares_$$name: release 2.1's top against release 2.2's table, expecting FAIL"; \
-		else \
-			echo "Case spares_$$name: expecting $$([ $$name = listed ] && echo PASS || echo FAIL)"; \
-			python3 $(scan_spares_case) --netlist $(SCAN_BUILD)/final.v --order $$dir/release_2.1/order.txt \
-				--output $$netlist --listed $$listed $$extra || exit 1; \
+		if [ $$name = joined_table ]; then echo "Case spares_joined_table: the top as built against the case's table, expecting FAIL"; \
+		elif [ $$name != listed ]; then \
+			echo "Case spares_$$name: expecting FAIL"; \
+			rm -rf $$dir/$$name; mkdir -p $$dir/$$name; \
+			make_case $$name $$edit || exit 1; \
 		fi; \
-		if shift_check $$name $$table "$$spares" $$netlist; then verdict=PASS; else verdict=FAIL; fi; \
+		mkdir -p $$dir/$$name; \
+		if shift_check $$name $$expected "$$spares" $$netlist; then verdict=PASS; else verdict=FAIL; fi; \
 		if [ $$name = listed ] && [ $$verdict = FAIL ]; then cat $$dir/$$name/check.log; echo "Case spares_listed: the check failed"; exit 1; fi; \
 		if [ $$name != listed ] && [ $$verdict = PASS ]; then echo "Case spares_$$name: the check passed a bad case"; exit 1; fi; \
 		grep -qF -- "$$message" $$dir/$$name/check.log \
 			|| { grep "FAIL" $$dir/$$name/check.log; echo "Case spares_$$name: no \"$$message\""; exit 1; }; \
 		grep -F -- "$$message" $$dir/$$name/check.log; \
 		if [ $$name = listed ]; then \
-			grep "chain 16" $$dir/$$name/check.log; \
-			grep -q "chain 16 PASS: .* after 80 shifts, inverted" $$dir/$$name/check.log \
-				|| { echo "Case spares_listed: the APB chain does not shift 80 flops, inverted"; exit 1; }; \
+			grep "chain $$chain PASS" $$dir/$$name/check.log; \
+			grep -q "chain $$chain PASS: .* after $$((length + 1)) shifts, $$shifted" $$dir/$$name/check.log \
+				|| { echo "Case spares_listed: chain $$chain does not shift $$((length + 1)) flops, $$shifted"; exit 1; }; \
 			echo "Case spares_listed: passed as expected"; \
 		else \
 			echo "Case spares_$$name: failed as expected"; \

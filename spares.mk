@@ -1,6 +1,6 @@
 # Spare cells
 
-SPARE_LEVELS ?= rast_tile haro_rast haro_rast_eco
+SPARE_LEVELS ?= rast_tile haro_rast
 SPARE_DIR ?= build/spares
 SPARE_DB_rast_tile ?= build/rast_tile/final.odb
 SPARE_DB_haro_rast ?= build/haro_rast/final.odb
@@ -10,14 +10,15 @@ SPARE_DB_haro_rast_eco ?= build/haro_rast_eco/final.odb
 # Release 2.2's change ran 61 um from the APB block to its cluster and reached 156 of 160 ps of
 # slew. 40 um is two thirds of that, and a grid of 60 um leaves no point of a strip-shaped region
 # farther from its cluster (30 um along the strip and half its width across).
-# Release 2.2's top keeps release 2.1's base layers, so its units are listed and not judged.
+# A metal-only ECO's top keeps the base layers of the top it started from, so its units are listed
+# and not judged.
 SPARE_UNIT_REACH ?= 40
 spare_reach_haro_rast = $(SPARE_UNIT_REACH)
 
 .PHONY: spares test-spares test-check-constrained
 
 # List every spare cell of each level by kind and place, and each top unit's nearest cluster
-# Release 2.2's top, the ECO of release 2.1's, is listed as haro_rast_eco with the spares left.
+# An ECO's top is listed with the spares left by SPARE_LEVELS="rast_tile haro_rast haro_rast_eco".
 spares:
 	@mkdir -p $(SPARE_DIR)
 	@for entry in $(foreach level,$(SPARE_LEVELS),$(level):$(SPARE_DB_$(level)):$(spare_reach_$(level))); do \

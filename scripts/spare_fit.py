@@ -30,7 +30,7 @@ PINS = {"INV": ["A"], "BUF": ["A"], "NAND2": ["A", "B"], "NOR2": ["A", "B"], "XO
 # Each way gives the kind and, for each of its input pins, the mapped pin that it takes or the
 # cluster's low tie. The kit has no OR gate, so an inverter may be a NAND2 or NOR2 with both
 # inputs on one net, and an OR or AND the AO22 with its inputs paired. The high ties stay
-# unused: release 2.1 left their outputs open, and a new net on one would add it to the netlist.
+# unused: the layout leaves their outputs open, and a new net on one would add it to the netlist.
 WAYS = {
     "INV": [("INV", {"A": "A"}), ("NOR2", {"A": "A", "B": "tie_lo"}), ("NAND2", {"A": "A", "B": "A"}),
             ("AOI21", {"A1": "A", "A2": "A", "B": "tie_lo"}), ("OAI21", {"A1": "A", "A2": "tie_lo", "B": "A"}),

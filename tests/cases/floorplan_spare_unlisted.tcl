@@ -82,7 +82,8 @@ puts "Joined $flop_name after [$before getName] on [[[$before findITerm CLK] get
 
 # Write the list of used spares
 # CASE_LISTED names the spares listed: inverter (the bad case, with the flop left out), flop or
-# both. CASE_ADD_ENTRY, INSTANCE,CELL, lists a further instance.
+# both. CASE_ADD_ENTRY, INSTANCE,CELL, lists a further instance, and CASE_LIST_CHAINED set to 1
+# the chained flop that the spare follows, which is not a spare.
 set listed [expr {[info exists ::env(CASE_LISTED)] ? $::env(CASE_LISTED) : "inverter"}]
 set entries {}
 if {$listed in {flop both}} {
@@ -103,8 +104,18 @@ foreach entry $entries {
 if {[info exists ::env(CASE_ADD_ENTRY)] && $::env(CASE_ADD_ENTRY) ne ""} {
     lappend lines "$::env(CASE_ADD_ENTRY),added by the case,0.000,0.000"
 }
+if {[info exists ::env(CASE_LIST_CHAINED)] && $::env(CASE_LIST_CHAINED) eq "1"} {
+    lappend lines "[$before getName],[[$before getMaster] getName],chained flop listed by the case,0.000,0.000"
+}
 set channel [open $::env(CASE_SPARES) w]
 puts $channel [join $lines "\n"]
 close $channel
 puts "Listed [join [lmap line [lrange $lines 2 end] { lindex [split $line ,] 0 }] {, }] in $::env(CASE_SPARES)"
+
+# Name what the case chose, for the messages that the check must give
+if {[info exists ::env(CASE_FACTS)] && $::env(CASE_FACTS) ne ""} {
+    set channel [open $::env(CASE_FACTS) w]
+    puts $channel "flop $flop_name\ninverter [$inverter getName]\nchained [$before getName]"
+    close $channel
+}
 write_db $::env(CASE_DB)

@@ -58,6 +58,9 @@ def main():
                         help="spares to list as used; with both the check must pass")
     parser.add_argument("--add-entry", action="append", default=[], metavar="INSTANCE,CELL",
                         help="list a further instance as used")
+    parser.add_argument("--list-chained", action="store_true",
+                        help="list the chained flop that the spare follows, which is not a spare, as used")
+    parser.add_argument("--facts", help="file to write the chosen spares, chained flop and chain to")
     arguments = parser.parse_args()
 
     order = [line.split(maxsplit=2) for line in Path(arguments.order).read_text().splitlines() if line]
@@ -135,10 +138,18 @@ def main():
     for entry in arguments.add_entry:
         name, cell = entry.split(",", 1)
         lines.append(f"{name},{cell},added by the case,0.000,0.000")
+    if arguments.list_chained:
+        cell = statements[before].split()[0]
+        lines.append(f"{before},{cell},chained flop listed by the case,0.000,0.000")
     spares = Path(arguments.spares) if arguments.spares else Path(arguments.output).with_name("spares_used.csv")
     spares.write_text("\n".join(lines) + "\n")
     listed = ", ".join(line.split(",")[0] for line in lines[2:])
     print(f"scan_spare_unlisted: {spares} lists {listed or 'nothing'}")
+
+    # Name what the case chose, for the messages that the check must give
+    if arguments.facts:
+        Path(arguments.facts).write_text(f"flop {spare_flop}\ninverter {spare_inverter}\nchained {before}\n"
+                                         f"chain {chain}\n")
     return 0
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-written mutants of an ECO's RTL lines against the main testbench."""
+"""Hand-written mutants of RTL lines against the main testbench."""
 
 import argparse
 import json
@@ -12,11 +12,11 @@ from pathlib import Path
 
 
 def say(text):
-    print(f"eco_mutants: {text}", flush=True)
+    print(f"register_mutants: {text}", flush=True)
 
 
 def fail(text):
-    print(f"eco_mutants: FAIL {text}", flush=True)
+    print(f"register_mutants: FAIL {text}", flush=True)
     sys.exit(1)
 
 
@@ -93,7 +93,7 @@ def write_schema(source, mutants, output):
         fail(f"no ports read from {source}")
 
     variants = [lines] + [apply_mutant(lines, mutant, source) for mutant in mutants]
-    body = [f"// Mutant schema of {module}, written by scripts/eco_mutants.py", ""]
+    body = [f"// Mutant schema of {module}, written by scripts/register_mutants.py", ""]
     for index, variant in enumerate(variants):
         renamed = list(variant)
         renamed[first] = re.sub(rf"\bmodule\s+{module}\b", f"module {module}_variant_{index}", renamed[first])
@@ -165,7 +165,7 @@ def main():
     parser.add_argument("--tests", default="core_reset,both_reset,apb_reset,apb",
                         help="runs of the design's bench, tried in this order")
     parser.add_argument("--models", nargs="+", default=["sim/fakeram_256x128.v", "sim/ICGx1_ASAP7_75t_R.sv"])
-    parser.add_argument("--work", default="build/eco_mutants")
+    parser.add_argument("--work", default="build/register_mutants")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
