@@ -29,7 +29,8 @@ RELEASE_MEMORY_WAIT ?= 60
 
 # Record of every verdict line of each rebuild's steps
 # scripts/release_verdicts.py knows each shape of verdict line, the sign-off command's table and
-# summary, the own checks' lines and make's errors, and fails on a verdict word in any other shape.
+# summary, the own checks' lines, the hand-written mutants' lines and make's errors, and fails on a
+# verdict word in any other shape.
 release_verdict_record = runs/release-$(1)-verdicts.txt
 release_verdict_logs = $(foreach step,$(RELEASE_STEPS),--log $(step)=$(call release_logs,$(1))/$(step).log)
 
@@ -286,6 +287,54 @@ test-release-verdicts:
 		fi; \
 		grep -m 2 "^release_verdicts: FAIL $$expected" $$out; \
 		echo "Case $$name: failed as expected"; \
+	done
+	@$(MAKE) --no-print-directory test-release-verdicts-eco
+
+# The same comparison on a short rebuild of release 2.2's commit, whose record has five steps and
+# whose sign-off holds the hand-written mutants' lines
+# It must pass the good logs, and fail on a mutant that survived, on a missing log of the last step,
+# and on the logs of the five steps against the same record cut to the first three.
+RELEASE_ECO_VERDICT_CASE_RECORD := tests/cases/release_eco_verdicts_record.txt
+RELEASE_ECO_VERDICT_CASE_LOGS := --log signoff=tests/cases/release_eco_verdicts_make_signoff.txt \
+	--log handoff=tests/cases/release_eco_verdicts_make_handoff.txt --log check-handoff=$(RELEASE_VERDICT_CASE_HANDOFF) \
+	--log handoff-eco=tests/cases/release_eco_verdicts_make_handoff.txt \
+	--log check-handoff-eco=tests/cases/release_eco_verdicts_make_check-handoff-eco.txt
+.PHONY: test-release-verdicts-eco
+test-release-verdicts-eco:
+	@mkdir -p $(RELEASE_CASES)/verdicts-eco
+	@echo "Case release_eco_verdicts_good: expecting PASS"
+	@$(RELEASE_VERDICTS) --record $(RELEASE_ECO_VERDICT_CASE_RECORD) $(RELEASE_ECO_VERDICT_CASE_LOGS) \
+		> $(RELEASE_CASES)/verdicts-eco/good.out 2>&1 || \
+		{ cat $(RELEASE_CASES)/verdicts-eco/good.out; echo "Case release_eco_verdicts_good: the comparison failed a good rebuild"; exit 1; }
+	@grep "^release_verdicts: PASS" $(RELEASE_CASES)/verdicts-eco/good.out
+	@grep -q " 29 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts-eco/good.out || \
+		{ cat $(RELEASE_CASES)/verdicts-eco/good.out; echo "Case release_eco_verdicts_good: expected 29 lines equal to the record"; exit 1; }
+	@echo "Case release_eco_verdicts_good: passed as expected"
+	@for name in survivor missing_step three_steps; do \
+		out=$(RELEASE_CASES)/verdicts-eco/$$name.out; \
+		record=$(RELEASE_ECO_VERDICT_CASE_RECORD); \
+		logs="$(RELEASE_ECO_VERDICT_CASE_LOGS)"; \
+		case $$name in \
+		survivor) \
+			signoff=$(RELEASE_CASES)/verdicts-eco/survivor.signoff.log; \
+			sed -f tests/cases/release_eco_verdicts_survivor.sed tests/cases/release_eco_verdicts_make_signoff.txt > $$signoff; \
+			if cmp -s $$signoff tests/cases/release_eco_verdicts_make_signoff.txt; then echo "Case release_eco_verdicts_$$name: the edit changed nothing"; exit 1; fi; \
+			logs=$$(echo "$$logs" | sed "s|signoff=[^ ]*|signoff=$$signoff|"); expected=changed;; \
+		missing_step) logs=$$(echo "$$logs" | sed "s|--log check-handoff-eco=[^ ]*||"); expected=file;; \
+		three_steps) \
+			record=$(RELEASE_CASES)/verdicts-eco/three_steps.record.txt; \
+			sed '/^step handoff-eco$$/,$$d' $(RELEASE_ECO_VERDICT_CASE_RECORD) > $$record; expected=step;; \
+		esac; \
+		echo "Case release_eco_verdicts_$$name: expecting FAIL $$expected"; \
+		if $(RELEASE_VERDICTS) --record $$record $$logs > $$out 2>&1; then \
+			echo "Case release_eco_verdicts_$$name: the comparison passed a bad rebuild, see $$out"; exit 1; \
+		fi; \
+		reasons=$$(sed -n 's/^release_verdicts: FAIL \([a-z]*\) .*/\1/p' $$out | sort -u | xargs); \
+		if [ "$$reasons" != "$$expected" ]; then \
+			cat $$out; echo "Case release_eco_verdicts_$$name: the comparison failed on '$$reasons', not on $$expected"; exit 1; \
+		fi; \
+		grep -m 3 "^release_verdicts: FAIL $$expected" $$out; \
+		echo "Case release_eco_verdicts_$$name: failed as expected"; \
 	done
 
 # The README's Releases table must give each release's commit, and fail where it gives none or two

@@ -16,6 +16,7 @@ FLOORPLAN_SUMMARY = re.compile(r"^Floorplan check (?P<verdict>passed|FAILED)\b")
 CHECK_ITEM = re.compile(r"^(?P<verdict>pass|FAIL) (?P<subject>[a-z_]+)\b")
 TAGGED = re.compile(r"^(?P<subject>[A-Z][A-Z_]+) (?P<verdict>PASS|FAIL)\b")
 CASE_END = re.compile(r"^Case (?P<subject>\S+): (passed|failed) as expected")
+MUTANT = re.compile(r"^(?P<name>[a-z][\w-]*): mutant (?P<subject>\S+): (?P<verdict>caught|survived)\b")
 NAMED = re.compile(r"^(?P<name>[a-z][\w-]*(?: [a-z][\w-]*)?): (?P<rest>.*)$")
 VERDICT_WORD = re.compile(r"(?<![\w/-])(PASS|PASSED|FAIL|FAILED|DIFFERENT)(?![\w/-])")
 COMPARED = re.compile(r"(?<=: )(same|DIFFERENT)$")
@@ -73,6 +74,12 @@ def classify(text):
     match = CASE_END.match(text)
     if match:
         return f"Case {match['subject']}", "PASS"
+
+    # Read a hand-written mutant's line as caught or survived
+    # A caught mutant's line quotes the bench's failure, which is the check passing.
+    match = MUTANT.match(text)
+    if match:
+        return f"{match['name']} mutant {match['subject']}", match["verdict"].upper()
     match = NAMED.match(text)
     word = (COMPARED.search(match["rest"]) or VERDICT_WORD.search(match["rest"])) if match else None
     if word:
