@@ -198,10 +198,13 @@ release-compare:
 # Each case of release 1.1's figures is one report of rast_tile, or the record with one line cut
 # short. The cases of release 2.0 hold a report of each 1.2 GHz configuration, and the top's
 # setup slack lies between 2% of 0.833 ns and 2% of 1 ns from its record, so that the bar must
-# follow the record's own period.
+# follow the record's own period. The cases of release 2.2 add haro_rast_eco's report to the same
+# folder, and show the comparison failing where the folder is named twice, as it would be through
+# the link of the patched copy's sign-off folder. A case names several folders with commas.
 RELEASE_CASES := build/release-compare-cases
 RELEASE_CASE_RECORD := tests/cases/release_compare.csv
 RELEASE_CASE_RECORD_1200 := tests/cases/release_compare_1200.csv
+RELEASE_CASE_RECORD_ECO := tests/cases/release_compare_eco.csv
 test-release-compare:
 	@rm -rf $(RELEASE_CASES)
 	@mkdir -p $(RELEASE_CASES)/missing
@@ -213,7 +216,11 @@ test-release-compare:
 		mkdir -p $(RELEASE_CASES)/$${case}_1200/rast_tile_1200 $(RELEASE_CASES)/$${case}_1200/haro_rast_1200; \
 		cp tests/cases/release_compare_1200_good.rast_tile_1200.json $(RELEASE_CASES)/$${case}_1200/rast_tile_1200/report.json; \
 		cp tests/cases/release_compare_1200_$$case.haro_rast_1200.json $(RELEASE_CASES)/$${case}_1200/haro_rast_1200/report.json; \
+		cp -r $(RELEASE_CASES)/good_1200 $(RELEASE_CASES)/$${case}_eco; \
+		mkdir -p $(RELEASE_CASES)/$${case}_eco/haro_rast_eco; \
+		cp tests/cases/release_compare_eco_$$case.haro_rast_eco.json $(RELEASE_CASES)/$${case}_eco/haro_rast_eco/report.json; \
 	done
+	@ln -sfn good_eco $(RELEASE_CASES)/good_eco_link
 	@while read name record reports equal; do \
 		log=$(RELEASE_CASES)/$$name.log; \
 		echo "Case release_compare_$$name: expecting PASS"; \
@@ -225,11 +232,13 @@ test-release-compare:
 		echo "Case release_compare_$$name: passed as expected, with $$equal figures equal"; \
 	done < <(printf '%s\n' \
 		"good $(RELEASE_CASE_RECORD) good 4 of 6" \
-		"good_1200 $(RELEASE_CASE_RECORD_1200) good_1200 9 of 12")
+		"good_1200 $(RELEASE_CASE_RECORD_1200) good_1200 9 of 12" \
+		"good_eco $(RELEASE_CASE_RECORD_ECO) good_eco 14 of 18")
 	@while read name record reports expected; do \
 		log=$(RELEASE_CASES)/$$name.log; \
 		echo "Case release_compare_$$name: expecting FAIL $$expected"; \
-		if $(RELEASE_COMPARE) --record $$record --reports $(RELEASE_CASES)/$$reports > $$log 2>&1; then \
+		if $(RELEASE_COMPARE) --record $$record $$(for folder in $${reports//,/ }; do echo --reports $(RELEASE_CASES)/$$folder; done) \
+				> $$log 2>&1; then \
 			echo "Case release_compare_$$name: the comparison passed a bad input, see $$log"; exit 1; \
 		fi; \
 		grep -q "^release_compare: FAIL $$expected" $$log || \
@@ -244,7 +253,10 @@ test-release-compare:
 		"unparsed tests/cases/release_compare_unparsed.csv good tests/cases/release_compare_unparsed.csv line 4: unparsed line" \
 		"missing $(RELEASE_CASE_RECORD) missing rast_tile: no report.json in" \
 		"slack_off_1200 $(RELEASE_CASE_RECORD_1200) slack_off_1200 haro_rast_1200 setup_slack_ns: " \
-		"wrong_folder_1200 $(RELEASE_CASE_RECORD_1200) good rast_tile_1200: no report.json in")
+		"wrong_folder_1200 $(RELEASE_CASE_RECORD_1200) good rast_tile_1200: no report.json in" \
+		"slack_off_eco $(RELEASE_CASE_RECORD_ECO) slack_off_eco haro_rast_eco setup_slack_ns: " \
+		"missing_eco $(RELEASE_CASE_RECORD_ECO) good_1200 haro_rast_eco: no report.json in" \
+		"linked_eco $(RELEASE_CASE_RECORD_ECO) good_eco,good_eco_link haro_rast_eco: more than one report")
 	@$(MAKE) --no-print-directory test-release-verdicts
 
 # The verdict comparison must pass a good rebuild whose wall times and table order differ from its
