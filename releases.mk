@@ -2,23 +2,37 @@
 
 # Release commits to rebuild, one after the other
 # Release 1.1's commit also rebuilds release 1.0, whose layout its make signoff makes before the
-# ECO. Each commit gets a work tree with an empty build folder of its own in build/release-NAME.
-RELEASES := 1.1 2.0
+# ECO, and release 2.2's commit rebuilds release 2.1, whose tile and top its make signoff builds
+# before the metal-only ECO. Each commit gets a work tree with an empty build folder of its own in
+# build/release-NAME.
+RELEASES := 1.1 2.0 2.2
 release_title_1.1 := releases 1.0 and 1.1
 release_title_2.0 := release 2.0
+release_title_2.2 := releases 2.1 and 2.2
 release_root = build/release-$(1)
 release_tree = $(call release_root,$(1))/repo
 release_logs = $(call release_root,$(1))/logs
-RELEASE_STEPS := signoff handoff check-handoff
+
+# Steps of each release commit, in the order they run
+# Release 2.2's commit hands off release 2.1's two levels, and then release 2.2's top beside
+# release 2.1's tile.
+release_steps_1.1 := signoff handoff check-handoff
+release_steps_2.0 := signoff handoff check-handoff
+release_steps_2.2 := signoff handoff check-handoff handoff-eco check-handoff-eco
+release_steps = $(release_steps_$(1))
 RELEASE_COMPARE := python3 scripts/release_compare.py
 RELEASE_VERDICTS := python3 scripts/release_verdicts.py
 RELEASES_STATUS := build/releases-status
 
 # Sign-off folders of each rebuild
 # Release 1.1's commit signs release 1.1's tile and top off in its patched copy, whose build
-# folder is build/eco/build. Release 2.0's commit signs off in build/signoff alone.
+# folder is build/eco/build. Release 2.0's commit signs off in build/signoff alone. Release 2.2's
+# commit signs haro_rast_eco off in its patched copy too, but that copy's build/eco/build/signoff
+# is a link to build/signoff, so build/signoff holds all three runs. Naming the link as well would
+# find each report twice.
 release_reports_1.1 := build/signoff build/eco/build/signoff
 release_reports_2.0 := build/signoff
+release_reports_2.2 := build/signoff
 release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1)))
 
 # Memory a release's step waits for
@@ -32,7 +46,7 @@ RELEASE_MEMORY_WAIT ?= 60
 # summary, the own checks' lines, the hand-written mutants' lines and make's errors, and fails on a
 # verdict word in any other shape.
 release_verdict_record = runs/release-$(1)-verdicts.txt
-release_verdict_logs = $(foreach step,$(RELEASE_STEPS),--log $(step)=$(call release_logs,$(1))/$(step).log)
+release_verdict_logs = $(foreach step,$(call release_steps,$(1)),--log $(step)=$(call release_logs,$(1))/$(step).log)
 
 RELEASE_TREE_TARGETS := $(addprefix release-tree-,$(RELEASES))
 RELEASE_STEP_TARGETS := $(addprefix release-steps-,$(RELEASES))
@@ -71,6 +85,10 @@ release_commit = commit=$$(awk -F'|' -v release=$(1) "$$release_commit_awk" $(2)
 	""|*[!0-9a-f]*) echo "releases: FAIL the Releases table of $(2) gives no single commit for release $(1) (found '$$commit')"; exit 1;; \
 	esac
 
+# Fail at once on a release that lacks a title, steps or sign-off folders here
+release_known = test -n "$(release_title_$(1))" -a -n "$(call release_steps,$(1))" -a -n "$(release_reports_$(1))" || \
+	{ echo "releases: FAIL release $(1) has no title, steps or sign-off folders in releases.mk"; exit 1; }
+
 # Give release $(1)'s verdict from the steps that failed
 release_verdict = commit=$$(cat $(call release_root,$(1))/commit 2>/dev/null || echo unknown); \
 	failed=$$(awk '$$1 == "$(1)" { printf " %s", $$2 }' $(RELEASES_STATUS)/failed); \
@@ -104,6 +122,7 @@ releases:
 # Make a fresh work tree of a release's commit
 # A stale tree is removed with its build folder, which is a plain folder inside the tree.
 $(RELEASE_TREE_TARGETS): release-tree-%:
+	@$(call release_known,$*)
 	@$(call release_commit,$*,README.md); \
 	if ! full=$$(git rev-parse --verify --quiet "$$commit^{commit}"); then \
 		echo "releases: FAIL commit $$commit of release $*, named in the README, is not in this repository's history"; exit 1; \
@@ -130,11 +149,12 @@ $(RELEASE_TREE_TARGETS): release-tree-%:
 release_make = cd $(call release_tree,$(1)) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES -u BLOCK \
 	-u release_commit_awk TMPDIR=/tmp make
 $(RELEASE_STEP_TARGETS): release-steps-%:
+	@$(call release_known,$*)
 	@test -s $(call release_root,$*)/commit || { echo "releases: FAIL no work tree in $(call release_tree,$*), see make release-tree-$*"; exit 1; }
 	@mkdir -p $(call release_logs,$*)
 	@rm -f $(call release_logs,$*)/times.txt $(call release_logs,$*)/verdicts.txt
 	@failed=""; \
-	for step in $(RELEASE_STEPS); do \
+	for step in $(call release_steps,$*); do \
 		log=$(call release_logs,$*)/$$step.log; \
 		waited=0; \
 		while :; do \
@@ -163,6 +183,7 @@ $(RELEASE_STEP_TARGETS): release-steps-%:
 # line of its steps' logs with the record of that release's verdicts
 # Both comparisons run, and the target fails if either does.
 $(RELEASE_COMPARE_TARGETS): release-compare-%:
+	@$(call release_known,$*)
 	@test -s $(call release_root,$*)/commit || { echo "releases: FAIL no work tree in $(call release_tree,$*), see make release-tree-$*"; exit 1; }
 	@commit=$$(cat $(call release_root,$*)/commit); \
 	git show $$commit:runs/signoff.csv > $(call release_root,$*)/signoff.csv || \
@@ -177,13 +198,18 @@ $(RELEASE_COMPARE_TARGETS): release-compare-%:
 	exit $$status
 
 # Write the record of a release's verdicts from the logs of its kept rebuild
-# The record is committed, so only a rebuild whose every step passed should write it.
+# The record is committed, so only a rebuild in which every step of the release ran and passed
+# should write it.
 $(RELEASE_RECORD_TARGETS): release-verdicts-record-%:
 	@test -s $(call release_logs,$*)/commits.txt || \
 		{ echo "releases: FAIL no logs of a rebuild of release $* in $(call release_logs,$*)"; exit 1; }
 	@if grep -qv ' exit 0$$' $(call release_logs,$*)/times.txt; then \
 		echo "releases: FAIL a step of the kept rebuild of release $* did not exit with 0, see $(call release_logs,$*)/times.txt"; exit 1; \
 	fi
+	@for step in $(call release_steps,$*); do \
+		grep -q "^$$step .* exit 0$$" $(call release_logs,$*)/times.txt || \
+			{ echo "releases: FAIL make $$step did not run in the kept rebuild of release $*, see $(call release_logs,$*)/times.txt"; exit 1; }; \
+	done
 	$(RELEASE_VERDICTS) --write --record $(call release_verdict_record,$*) $(call release_verdict_logs,$*) \
 		--source "the rebuild of $(release_title_$*) by make releases ($$(cat $(call release_logs,$*)/commits.txt))" \
 		--generator "make $@ (releases.mk)"
@@ -351,7 +377,7 @@ test-release-verdicts-eco:
 
 # The README's Releases table must give each release's commit, and fail where it gives none or two
 # The good case also holds a table of the same headings under a later section, which must not be
-# read.
+# read, and a row of a release whose commit is not yet known, which fails only when asked for.
 test-release-commit:
 	@while read release readme expected; do \
 		echo "Case release_commit $$release, $$readme: expecting $$expected"; \
@@ -364,5 +390,7 @@ test-release-commit:
 	done < <(printf '%s\n' \
 		"1.1 tests/cases/release_readme.md commit 1a2b3c4" \
 		"2.0 tests/cases/release_readme.md commit 5d6e7f8" \
+		"2.2 tests/cases/release_readme.md commit 2c2d2e2" \
 		"2.1 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.1" \
+		"2.3 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.3 (found '')" \
 		"2.0 tests/cases/release_readme_twice.md releases: FAIL the Releases table of tests/cases/release_readme_twice.md gives no single commit for release 2.0")

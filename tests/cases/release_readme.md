@@ -8,6 +8,8 @@
 | 1.1 | `runs/release-1.1.rst` | `1a2b3c4` |
 | 2.0 | `runs/release-2.0.rst` | 5d6e7f8 |
 | 2.0.1 | `runs/release-2.0.1.rst` | 9a9b9c9 |
+| 2.2 | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | 2c2d2e2 |
+| 2.3 | `runs/release-2.3.rst` | |
 
 ## Documents
 
