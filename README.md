@@ -227,7 +227,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
 | `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad edits of that LEF (both run in `make signoff`) |
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
-| `make releases` | rebuilds releases 1.0 and 1.1 and then release 2.0 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
+| `make releases` | rebuilds releases 1.0 and 1.1, release 2.0, and releases 2.1 and 2.2 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
 | `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
 | `make eco` | release 2.2's metal-only ECO: copies the repository with `eco/release-2.2.patch` applied (`ECO_PATCH` names another), synthesizes the changed RTL, compares it with release 2.1's final top netlist, maps the change onto the nearest spare cluster, routes the changed nets with every other net held, and writes the 2.2 top to GDS in `build/haro_rast_eco`, with the spares used in `spares_used.csv` |
 | `make test-eco-cones`, `make test-eco-fit` | the ECO's netlist comparison failing on equal netlists and a dropped register and finding a rewired register, and the fit failing plainly on a change that the nearby spares cannot hold |
@@ -256,16 +256,18 @@ when the content of its inputs changes.
 | 1.0 | 0f6fea8 | `runs/release-1.0.rst` | `make releases`, from commit e879525, whose `make signoff` builds release 1.0 before its ECO |
 | 1.1 | e879525 | `runs/release-1.1.rst`, `runs/eco-1.1.rst` | `make releases`, from commit e879525 |
 | 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
-| 2.1 | 5664465 | `runs/release-2.1.rst` | `make signoff` and `make handoff` in a checkout of that commit, or of release 2.2's, whose `make signoff` builds release 2.1 before its ECO |
-| 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make signoff`, `make handoff-eco` and `make check-handoff-eco` in a checkout of that commit |
+| 2.1 | 5664465 | `runs/release-2.1.rst` | `make releases`, from commit 96ce11c, whose `make signoff` builds release 2.1 before its ECO |
+| 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make releases`, from commit 96ce11c |
 
-`make releases` rebuilds releases 1.0 and 1.1 from commit e879525 and then release 2.0 from commit
-aceb82e, which it reads from this table, in work trees in `build/release-1.1/repo` and
-`build/release-2.0/repo`, and compares the six sign-off runs with each commit's `runs/signoff.csv`.
-It also compares every verdict line of each commit's `make signoff`, `make handoff` and `make
-check-handoff` with `runs/release-1.1-verdicts.txt` and `runs/release-2.0-verdicts.txt`, which `make
-release-verdicts-record-1.1` and `-2.0` write from a kept rebuild. Its run is recorded in
-`runs/release-rebuild.rst`.
+`make releases` reads each release's commit from this table and rebuilds, one after the other,
+releases 1.0 and 1.1 from commit e879525, release 2.0 from commit aceb82e, and releases 2.1 and 2.2
+from commit 96ce11c, in work trees in `build/release-1.1/repo`, `build/release-2.0/repo` and
+`build/release-2.2/repo`. Each commit runs its own `make signoff`, `make handoff` and `make
+check-handoff`, and commit 96ce11c also `make handoff-eco` and `make check-handoff-eco`. The nine
+sign-off runs are compared with each commit's `runs/signoff.csv`, and every verdict line of the
+steps' logs with `runs/release-1.1-verdicts.txt`, `runs/release-2.0-verdicts.txt` and
+`runs/release-2.2-verdicts.txt`, which `make release-verdicts-record-1.1`, `-2.0` and `-2.2` write
+from a kept rebuild. Its run is recorded in `runs/release-rebuild.rst`.
 
 ## Documents
 
