@@ -800,8 +800,8 @@ that timed another layout or other tile views.
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
    * - ``make releases``
-     - releases 1.0, 1.1 and 2.0 with their hand-off views, from their own commits (section Earlier
-       releases)
+     - releases 1.0, 1.1, 2.0, 2.1 and 2.2 with their hand-off views, from their own commits (section
+       Earlier releases)
 
 ``make handoff`` takes each level's parasitics from ``build/signoff/rast_tile_1200`` and
 ``build/signoff/haro_rast_1200``. To take them from a sign-off run kept under another name, give its
@@ -812,12 +812,14 @@ Earlier releases
 ----------------
 
 ``make releases`` rebuilds the earlier releases from their own commits, which it reads from the
-README's Releases table. Releases 1.0 and 1.1 come from commit e879525 and release 2.0 from commit
-aceb82e. Each commit is checked out in a work tree of its own, under ``build/release-1.1`` and
-``build/release-2.0``, and the two rebuilds run one after the other. In each work tree the commit's
-own ``make signoff``, ``make handoff`` and ``make check-handoff`` run. Every figure is then
-compared with that commit's record, and every verdict line of the three logs with the release's
-verdict record (run record Releases rebuilt from their commits).
+README's Releases table. Releases 1.0 and 1.1 come from commit e879525, release 2.0 from commit
+aceb82e, and releases 2.1 and 2.2 from commit 96ce11c. Each commit is checked out in a work tree of
+its own, under ``build/release-1.1``, ``build/release-2.0`` and ``build/release-2.2``, and the three
+rebuilds run one after the other. In each work tree the commit's own ``make signoff``, ``make
+handoff`` and ``make check-handoff`` run, and in commit 96ce11c's also ``make handoff-eco`` and
+``make check-handoff-eco``. Every figure is then compared with that commit's record, and every
+verdict line of the steps' logs with the release's verdict record (run record Releases rebuilt from
+their commits).
 
 .. list-table::
    :header-rows: 1
@@ -830,9 +832,14 @@ verdict record (run record Releases rebuilt from their commits).
      - ``build/release-1.1/repo/build/handoff/release-1.1``
    * - 2.0
      - ``build/release-2.0/repo/build/handoff``
+   * - 2.1
+     - ``build/release-2.2/repo/build/handoff``
+   * - 2.2
+     - ``build/release-2.2/repo/build/handoff/release-2.2``
 
 Release 1.1's top is release 1.0's layout with a functional ECO beside the APB pins, and its tile is
-release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins.
+release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins. Release 2.2's top
+is release 2.1's with a metal-only ECO, and its tile is release 2.1's.
 
 Known limitations
 -----------------
