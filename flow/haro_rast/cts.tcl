@@ -94,9 +94,9 @@ global_connect
 # puts its leaf beside it, and clearing the channel then moves the gate to the channel's end, up to
 # 110 um from that leaf. Such a net read 96 ps at the slow corner after routing. A gate over 40 um
 # from its leaf moves to the nearest leaf of the ungated tree, and the old leaf goes if it is left
-# without loads.
+# without loads. Leaves are kept by name, since a removed leaf's handle is stale.
 set leaves [lmap net [$block_db getNets] {
-    if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_*_core_clk [$net getName]]} { set net } else continue
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf_*_core_clk [$net getName]]} { $net getName } else continue
 }]
 set far_reach [ord::microns_to_dbu 40.0]
 set gates [lmap inst [$block_db getInsts] { if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue }]
@@ -110,7 +110,9 @@ foreach inst $gates {
     if {abs($leaf_x - $gate_x) + abs($leaf_y - $gate_y) <= $far_reach} continue
     set nearest NULL
     set nearest_distance $far_reach
-    foreach leaf $leaves {
+    foreach leaf_name $leaves {
+        set leaf [$block_db findNet $leaf_name]
+        if {$leaf eq "NULL"} continue
         set driver [net_driver $leaf]
         if {$driver eq "NULL"} continue
         lassign [$driver getLocation] x y
@@ -245,11 +247,14 @@ if {$split} {
 # pin, and that buffer's input is tapped from the net of the core tree that brings the tile's
 # registers closest to the top's mean. The view gives the tile's latest register, which lies
 # 7 ps above the tile's mean and counts 2 ps of the tile's own wire to its first clock cell, so
-# the latest is aimed 9 ps after the top's mean. Only nets behind buffers from the clock port are
-# taps, never a gated one.
+# the latest would be aimed 9 ps after the top's mean. On routed wires with sign-off's
+# extraction, though, the tiles' registers came out 3 to 14 ps later than this estimate at
+# placement put them, 8 ps on average at SS and 3 ps at FF, so the latest is aimed 5 ps earlier,
+# 4 ps after the top's mean. Only nets behind buffers from the clock port are taps, never a
+# gated one.
 set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
 set late_derate 1.05
-set tile_latest_after_mean 9.0
+set tile_latest_after_mean 4.0
 set tile_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # List the taps: nets of the core tree behind buffers alone
@@ -322,7 +327,10 @@ set tile_buffers {}
 foreach tile $tiles {
     set pin [$tile findITerm core_clk]
     set old_net [$pin getNet]
-    lappend old_drivers [net_driver $old_net]
+    set old_driver [net_driver $old_net]
+    if {$old_driver ne "NULL"} {
+        lappend old_drivers [$old_driver getName]
+    }
     set buffer [odb::dbInst_create $block_db $tile_buffer_master tile_clock_buffer_$index]
     set net [odb::dbNet_create $block_db tile_clock_$index]
     $net setSigType CLOCK
@@ -337,13 +345,31 @@ foreach tile $tiles {
     incr index
 }
 
+# Let the buffers at the channel stage's edge stand in its fence
+# Tiles 4 and 5 have their clock pins on the channel that the stage's fence fills, so their
+# buffers would be legalized out of it, 46 and 55 um from the pins, on a wire that put tile 5's
+# registers 32.1 ps after the top's in release 2.2. They join the stage's group instead.
+proc join_stage_fence {inst} {
+    set block_db [ord::get_db_block]
+    lassign [$inst getLocation] x y
+    foreach box [[$block_db findRegion channel_stage] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            [$block_db findGroup channel_stage] addInst $inst
+            puts "Tile clocks: [$inst getName] joins the channel stage's group"
+        }
+    }
+}
+foreach buffer $tile_buffers {
+    join_stage_fence $buffer
+}
+
 # Remove the tree buffers left without loads, up their branch
-# The drivers are followed by name, since two tiles can share one and a removed buffer's handle
-# is stale.
+# The drivers are given and followed by name, since two tiles can share one and a removed
+# buffer's handle is stale.
 proc remove_unloaded_drivers {drivers} {
     set block_db [ord::get_db_block]
     set removed 0
-    set pending [lmap driver $drivers { if {$driver eq "NULL"} continue else { $driver getName } }]
+    set pending $drivers
     while {[llength $pending] > 0} {
         set driver [$block_db findInst [lindex $pending 0]]
         set pending [lrange $pending 1 end]
@@ -361,78 +387,195 @@ proc remove_unloaded_drivers {drivers} {
     return $removed
 }
 
-# Tap each buffer from the core tree, twice over
-# A tap's estimate is its driver's arrival and a wire of 0.15 ps/um to the pin. The ten best
-# estimates within 80 um, each with three buffer sizes, are tried in the timer and the closest
-# kept, unless the buffer's input or the tap's other loads pass the slew aim below. The second
-# round sees the loads that the first added to shared taps.
-set tap_reach [ord::microns_to_dbu 100.0]
+# Choose one tile's tap, feed and buffer size
+# A tap's estimate is its driver's arrival and a wire of 0.15 ps/um to the pin. The 24 best
+# estimates within 160 um are tried in the timer with every size of the tile's buffer, both with
+# the buffer on the tap and behind a feed buffer beside the tap's driver, and the closest is
+# kept, unless a buffer's input or the tap's other loads pass the slew aim below. The feed keeps
+# the long wire to the tile off the tap: without it the upper nets that would have brought tiles
+# 4 and 5 to the aim read 77 to 82 ps at their far end, and the tiles took leaves 5 to 9 ps late.
+# A buffer stands on a tap without a feed only within 20 um of the tap's driver, since the long
+# wire of one tile on a shared upper net moved the other tiles on it by 12 ps whenever that tile
+# chose again. A small delay buffer ahead of the feed serves a tile that every tap brings in
+# early: the weakest feed that still drives the wire left tiles 0 and 3 about 11 ps early. A feed
+# in the stage's channel stands below the stage's fence.
+set tap_reach [ord::microns_to_dbu 160.0]
+set direct_reach [ord::microns_to_dbu 20.0]
 set tap_slew_aim 45.0
 set tile_buffer_sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
-for {set round 1} {$round <= 2} {incr round} {
-    if {$round == 2} {
-        puts "Tile clocks: [remove_unloaded_drivers $old_drivers] tree buffers left without loads removed"
-        detailed_placement
-    }
-    set taps [list_taps]
-    foreach tile $tiles buffer $tile_buffers {
-        set input [$buffer findITerm A]
-        lassign [$buffer getLocation] buffer_x buffer_y
-        estimate_parasitics -placement
-        set wanted [expr {[late_arrival $input] - [tile_error $tile $tile_aim]}]
-        set ranked {}
-        foreach tap $taps {
-            set driver [net_driver $tap]
-            if {$driver eq "NULL"} continue
-            lassign [$driver getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
-            if {$distance > $tap_reach} continue
-            set estimate [expr {[late_arrival [$driver findITerm Y]] + 0.15 * [ord::dbu_to_microns $distance]}]
-            lappend ranked [list [expr {abs($estimate - $wanted)}] $tap]
+set feed_sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
+set delay_sizes {none BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+
+# Place a cell beside a tap's driver, below the stage's fence where the driver stands in it
+proc place_beside {inst driver rows} {
+    lassign [$driver getLocation] x y
+    set y [expr {$y + $rows * [ord::microns_to_dbu 1.08]}]
+    foreach box [[[ord::get_db_block] findRegion channel_stage] getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            set y [expr {[$box yMin] - ($rows + 1) * [ord::microns_to_dbu 1.08]}]
         }
-        set best_net [$input getNet]
-        set best_master [$buffer getMaster]
-        set best_error [tile_error $tile $tile_aim]
-        foreach candidate [lrange [lsort -real -index 0 $ranked] 0 15] {
-            set tap [lindex $candidate 1]
-            set slew_before [worst_load_slew $tap]
-            $input disconnect
-            $input connect $tap
-            foreach master $tile_buffer_sizes {
-                $buffer swapMaster $master
-                estimate_parasitics -placement
-                if {[worst_load_slew $tap] > max($tap_slew_aim, $slew_before + 1.0)} continue
-                set error [tile_error $tile $tile_aim]
-                if {abs($error) < abs($best_error)} {
-                    set best_error $error
-                    set best_net $tap
-                    set best_master $master
+    }
+    $inst setLocation $x $y
+}
+
+# Connect a tile's buffer to a tap: directly, behind its feed, or behind its delay and feed
+proc connect_tile_clock {cells tap fed delay} {
+    lassign $cells buffer feed feed_net delay_cell delay_net
+    foreach inst [list $buffer $feed $delay_cell] {
+        [$inst findITerm A] disconnect
+    }
+    if {!$fed} {
+        [$buffer findITerm A] connect $tap
+        return
+    }
+    [$buffer findITerm A] connect $feed_net
+    place_beside $feed [net_driver $tap] 1
+    if {$delay eq "none"} {
+        [$feed findITerm A] connect $tap
+    } else {
+        $delay_cell swapMaster [[ord::get_db] findMaster $delay]
+        [$delay_cell findITerm A] connect $tap
+        [$feed findITerm A] connect $delay_net
+        place_beside $delay_cell [net_driver $tap] 2
+    }
+}
+
+proc tap_tile {tile cells taps current} {
+    global tap_reach direct_reach tap_slew_aim tile_buffer_sizes feed_sizes delay_sizes tile_aim
+    lassign $cells buffer feed feed_net delay_cell delay_net
+    lassign [$buffer getLocation] buffer_x buffer_y
+    estimate_parasitics -placement
+    set wanted [expr {[late_arrival [$buffer findITerm A]] - [tile_error $tile $tile_aim]}]
+    set ranked {}
+    foreach tap $taps {
+        set driver [net_driver $tap]
+        if {$driver eq "NULL" || [string match tile_clock_* [$driver getName]]} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
+        if {$distance > $tap_reach} continue
+        set estimate [expr {[late_arrival [$driver findITerm Y]] + 0.15 * [ord::dbu_to_microns $distance]}]
+        lappend ranked [list [expr {abs($estimate - $wanted)}] $tap]
+    }
+    set best $current
+    set best_error [tile_error $tile $tile_aim]
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 23] {
+        set tap [lindex $candidate 1]
+        connect_tile_clock $cells $tap 0 none
+        estimate_parasitics -placement
+        set slew_before [worst_load_slew $tap]
+        lassign [[net_driver $tap] getLocation] driver_x driver_y
+        set near [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y) <= $direct_reach}]
+        foreach fed [expr {$near ? {0 1} : {1}}] {
+            foreach delay [expr {$fed ? $delay_sizes : {none}}] {
+                connect_tile_clock $cells $tap $fed $delay
+                foreach feed_master [expr {$fed ? $feed_sizes : [list [$feed getMaster]]}] {
+                    $feed swapMaster $feed_master
+                    foreach master $tile_buffer_sizes {
+                        $buffer swapMaster $master
+                        estimate_parasitics -placement
+                        if {[worst_load_slew $tap] > max($tap_slew_aim, $slew_before + 1.0)} continue
+                        if {$fed && [worst_load_slew $feed_net] > $tap_slew_aim} continue
+                        if {$delay ne "none" && [worst_load_slew $delay_net] > $tap_slew_aim} continue
+                        set error [tile_error $tile $tile_aim]
+                        if {abs($error) < abs($best_error)} {
+                            set best_error $error
+                            set best [list [$tap getName] $fed [$feed_master getName] [$master getName] $delay]
+                        }
+                    }
                 }
             }
         }
-        $input disconnect
-        $input connect $best_net
-        $buffer swapMaster $best_master
-        puts [format "Tile clocks, round %d: %s tapped from %s by %s, latest register %+.1f ps from the aim" \
-            $round [$tile getName] [$best_net getName] [$best_master getName] $best_error]
     }
+    lassign $best tap_name fed feed_name master_name delay
+    $feed swapMaster [[ord::get_db] findMaster $feed_name]
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    connect_tile_clock $cells [[ord::get_db_block] findNet $tap_name] $fed $delay
+    return [list $best $best_error]
 }
 
-# Remove the tree buffers that the second round left without loads
-set unloaded {}
-foreach net [$block_db getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        lappend unloaded [net_driver $net]
+# Give every tile's error against the aim, after legalization
+proc tile_errors {tiles} {
+    global tile_aim
+    estimate_parasitics -placement
+    return [lmap tile $tiles { tile_error $tile $tile_aim }]
+}
+
+# Tap each buffer from the core tree until every tile lies near the aim
+# Each tile's choice loads its tap and so moves the tiles on the same or a nearby net, and the
+# tree buffers that the taps leave without loads are removed between rounds, which speeds up
+# the nets above them. So the tiles are tapped again, the furthest from the aim first, until
+# every tile lies within the tolerance after legalization or the rounds run out. In release 2.2
+# two fixed rounds left tiles from -35.8 to +18.0 ps off the aim.
+set tap_tolerance 2.0
+set tap_rounds 6
+set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set tile_cells {}
+set states {}
+foreach tile $tiles buffer $tile_buffers {
+    set index [llength $tile_cells]
+    set cells [list $buffer]
+    foreach kind {feed delay} master [list $feed_master $delay_master] {
+        set inst [odb::dbInst_create $block_db $master tile_clock_${kind}_$index]
+        set net [odb::dbNet_create $block_db tile_clock_${kind}_net_$index]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        $inst setLocation {*}[$buffer getLocation]
+        $inst setPlacementStatus PLACED
+        lappend cells $inst $net
+    }
+    lappend tile_cells $cells
+    lappend states [list [[[$buffer findITerm A] getNet] getName] 0 [$feed_master getName] [[$buffer getMaster] getName] none]
+}
+for {set round 1} {$round <= $tap_rounds} {incr round} {
+    set errors [tile_errors $tiles]
+    set order [lsort -real -decreasing -index 0 [lmap error $errors index [lsearch -all $tiles *] { list [expr {abs($error)}] $index }]]
+    foreach entry $order {
+        set index [lindex $entry 1]
+        set tile [lindex $tiles $index]
+        lassign [tap_tile $tile [lindex $tile_cells $index] [list_taps] [lindex $states $index]] state error
+        lset states $index $state
+        lassign $state tap fed feed_name master_name delay
+        puts [format "Tile clocks, round %d: %s tapped from %s%s%s by %s, latest register %+.1f ps from the aim" \
+            $round [$tile getName] $tap [expr {$delay ne "none" ? " behind a $delay delay" : ""}] \
+            [expr {$fed ? " behind a $feed_name feed" : ""}] $master_name $error]
+    }
+    set removed [remove_unloaded_drivers $old_drivers]
+    set unloaded {}
+    foreach net [$block_db getNets] {
+        if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            set driver [net_driver $net]
+            if {$driver ne "NULL" && ![string match tile_clock_* [$driver getName]]} {
+                lappend unloaded [$driver getName]
+            }
+        }
+    }
+    incr removed [remove_unloaded_drivers $unloaded]
+    detailed_placement
+    global_connect
+    set errors [tile_errors $tiles]
+    set worst [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+    puts [format "Tile clocks, round %d: %d tree buffers left without loads removed, worst tile %.1f ps from the aim after legalization (%s)" \
+        $round $removed $worst [join [lmap error $errors { format %+.1f $error }] " "]]
+    if {$worst <= $tap_tolerance} break
+}
+
+# Remove the feeds and delays that no tile uses
+foreach cells $tile_cells {
+    foreach {inst net} [lrange $cells 1 end] {
+        if {[[$inst findITerm A] getNet] eq "NULL"} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
     }
 }
-puts "Tile clocks: [remove_unloaded_drivers $unloaded] tree buffers left without loads after the taps removed"
-
 detailed_placement
 global_connect
-estimate_parasitics -placement
-foreach tile $tiles {
-    puts [format "Tile clocks: %s latest register %+.1f ps from the aim after placement" [$tile getName] \
-        [tile_error $tile $tile_aim]]
+foreach tile $tiles buffer $tile_buffers error [tile_errors $tiles] {
+    set pin_box [[$tile findITerm core_clk] getBBox]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    puts [format "Tile clocks: %s latest register %+.1f ps from the aim after placement, buffer %.1f um from its pin" \
+        [$tile getName] $error [ord::dbu_to_microns [expr {abs($buffer_x - [$pin_box xMin]) + abs($buffer_y - [$pin_box yMin])}]]]
 }
 
 # Hold the tree's buffers in place
