@@ -50,7 +50,7 @@ SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(wildcard constraints/$(BLO
 
 # Inputs of every layout stage
 # The top's stages also read its channel procedures and the tile's views.
-layout_inputs_haro_rast := flow/haro_rast/channels.tcl flow/haro_rast/view_latency.tcl $(TILE_VIEW_FILES)
+layout_inputs_haro_rast := flow/haro_rast/channels.tcl flow/haro_rast/spares.tcl flow/haro_rast/view_latency.tcl $(TILE_VIEW_FILES)
 LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER_DIR)/sdc.tcl \
 	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk $(layout_inputs_$(BLOCK))
 stage_name = $(word 2,$(subst _, ,$(1)))

@@ -246,6 +246,30 @@ for {set column 0} {$column < $tile_columns - 1} {incr column} {
     }
     [odb::dbBlockage_create $block_db {*}[lmap value $channel { ord::microns_to_dbu $value }]] setSoft
 }
+
+# Centre the channel stage between the rows of its tiles
+# Each stage register drives the same broadcast pin of two south and two north tiles, so it
+# belongs halfway between the rows' pins. Over the whole channel the placer drew the registers
+# south towards the feeder, up to 150 um from the north tiles, and one broadcast bit into tile 5
+# took 650 ps across 25 repeaters. The fence now spans 80 um around the middle of the tiles'
+# broadcast pins, and the rest of the channel is a channel like the others.
+set broadcast_ys {}
+foreach mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+    if {![string match rec_* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    lappend broadcast_ys [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]
+}
+set stage_middle [expr {$array_south_y + $row_pitch / 2.0
+    + ([tcl::mathfunc::min {*}$broadcast_ys] + [tcl::mathfunc::max {*}$broadcast_ys]) / 2.0}]
+set stage_reach 40.0
+lassign $stage_channel stage_x1 stage_y1 stage_x2 stage_y2
+set stage_channel [list $stage_x1 [expr {$stage_middle - $stage_reach}] $stage_x2 [expr {$stage_middle + $stage_reach}]]
+foreach channel [list [list $stage_x1 $stage_y1 $stage_x2 [lindex $stage_channel 1]] \
+        [list $stage_x1 [lindex $stage_channel 3] $stage_x2 $stage_y2]] {
+    [odb::dbBlockage_create $block_db {*}[lmap value $channel { ord::microns_to_dbu $value }]] setSoft
+}
+puts [format "Channel stage: fence from y %.2f to %.2f um, around the broadcast pins' middle" \
+    [lindex $stage_channel 1] [lindex $stage_channel 3]]
 for {set row 0} {$row < $tile_rows - 1} {incr row} {
     set bottom [expr {$array_south_y + $row * $row_pitch + $tile_height}]
     set channel [list $array_x $bottom $array_east [expr {$array_south_y + ($row + 1) * $row_pitch}]]
@@ -283,6 +307,26 @@ proc fence {name box patterns} {
 # the cells they serve. The channel stage keeps its fence, and the buffers that serve only
 # the stage join its group (channels.tcl).
 fence channel_stage $stage_channel {u_channel_stage*}
+
+# Keep the stage's output inverters with its registers
+# The kit's scan flops have only QN, so each stage register reaches the tiles through an
+# inverter of synthesis's own naming. Outside the group, global placement kept it out of the
+# channel and put it in the south strip, and a broadcast bit ran from its register 87 um south
+# to the inverter and 180 um north again to tile 7.
+set stage_group [$block_db findGroup channel_stage]
+set stage_inverters 0
+foreach inst [$stage_group getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [$cell getGroup] ne "NULL" || ![regexp {^(INV|BUF)} [[$cell getMaster] getName]]} continue
+            $stage_group addInst $cell
+            incr stage_inverters
+        }
+    }
+}
+puts "Fence channel_stage: $stage_inverters inverters and buffers behind its registers joined"
 set list_bottom $sram_lower_y
 fence west [list $core_margin $core_margin $array_x $core_north] {u_splat_in* u_bin_sched* u_rec_feed* u_list_buf*}
 fence apb [list $core_margin $core_margin $array_x $list_bottom] {u_apb_regs* u_apb_reset*}

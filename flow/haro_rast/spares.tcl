@@ -114,10 +114,10 @@ proc top_spare_clusters {pitch margin} {
 }
 
 # Give the channel stage's spare group
-# The stage's fence fills the channel west of the first column that it feeds, and its
-# registers stand beside that column's south tile, whose broadcast pins lie in the middle
-# third of its west edge. The group stands at that tile's mid-height in the channel, and its
-# tie in the south strip below the channel's open end, the margin away from the array.
+# The stage's fence stands in the channel west of the first column that it feeds, around the
+# middle of the tiles' broadcast pins, and its registers fill it. The group stands at the
+# fence's middle, and its tie in the south strip below the channel's open end, the margin away
+# from the array, since no tie may stand in a channel.
 proc top_stage_spares {margin} {
     global stage_spare_mix tile_master
     set block [ord::get_db_block]
@@ -126,12 +126,18 @@ proc top_stage_spares {margin} {
         error "spares: no channel_stage region, so the channel stage's spares have no place"
     }
     set fence [lindex [$region getBoundaries] 0]
-    lassign [lmap value [list [$fence xMin] [$fence yMin] [$fence xMax]] { ord::dbu_to_microns $value }] x1 y1 x2
-    set tile_height [ord::dbu_to_microns [[[ord::get_db] findMaster $tile_master] getHeight]]
+    lassign [lmap value [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]] { ord::dbu_to_microns $value }] x1 y1 x2 y2
+    set array_y1 {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            lappend array_y1 [ord::dbu_to_microns [[$inst getBBox] yMin]]
+        }
+    }
+    set tie_y [expr {[tcl::mathfunc::min {*}$array_y1] - $margin}]
     set x [expr {($x1 + $x2) / 2}]
-    set y [expr {$y1 + $tile_height / 2}]
-    puts [format "Spare group stage: x %.2f, y %.2f um, tie at y %.2f um" $x $y [expr {$y1 - $margin}]]
-    return [list stage_0_0 $x $y $stage_spare_mix [list $x [expr {$y1 - $margin}]]]
+    set y [expr {($y1 + $y2) / 2}]
+    puts [format "Spare group stage: x %.2f, y %.2f um, tie at y %.2f um" $x $y $tie_y]
+    return [list stage_0_0 $x $y $stage_spare_mix [list $x $tie_y]]
 }
 
 # Hold each spare to its side of the channels
