@@ -27,15 +27,26 @@ sdc = ["constraints/rast_tile/shift.sdc"]
 # Port budgets of the tile
 # Each group's delays outside the tile are those of the constraints, derived from the array in the
 # floorplan document (section Timing budgets). The entry for every port holds the largest minimum
-# and the smallest maximum of the groups, and each group's entry tightens it to its own.
+# and the smallest maximum of the groups, and each group's entry tightens it to its own. The data
+# inputs have no driving cell: the constraints time them at the 55 ps edge that the top brings,
+# slower than a BUFx4's, and the clock and the scan enable keep the BUFx4.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.03, 0.345]
 output_ns = [0.01, 0.25]
-driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rec_*"
@@ -97,8 +108,17 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.03, 0.345]
 output_ns = [0.01, 0.25]
-driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[timing.port]]
+name = "core_clk"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = "rec_*"

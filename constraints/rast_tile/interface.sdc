@@ -6,16 +6,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Drive and load ports as the top does
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive the clock and the scan enable as the top does
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk scan_en}]
 set_load 5 [all_outputs]
 
-# Hold the data inputs to a sharp edge
-# The budgets inside the tile assume the driving cell's edge above. In the array a 150 ps edge at
-# the end of a long broadcast wire added 35 ps to a tile's first input buffer, and at 48 ps the
-# wire and buffer still took 28 ps more than in the tile alone, so the top must bring every data
-# input in within 45 ps (floorplan document, section Timing budgets).
-set_max_transition 45 [get_ports {rec_* pix_* rst_n res_ready scan_in}]
+# Time the data inputs at the edge that the top brings
+# The top's layout aims at 45 ps at every data input on the router's estimate, and sign-off's
+# extraction read up to 18% more on those wires (51.6 ps against 43.7 ps at tile 5 in release
+# 2.2). The tile is therefore timed and closed at 55 ps, set as the inputs' transition in place
+# of a driving cell, and its timing views carry 55 ps as each data input's limit, which the top's
+# sign-off judges with its own extraction (floorplan document, section Timing budgets).
+set data_inputs [get_ports {rec_* pix_* rst_n res_ready scan_in}]
+set_input_transition 55 $data_inputs
+set_max_transition 55 $data_inputs
 
 # Count budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

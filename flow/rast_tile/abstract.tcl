@@ -116,19 +116,14 @@ report_worst_slack -min -digits 1
 set view_name ${block}_[string tolower $process]
 write_timing_model -library_name $view_name [file join $view_dir $view_name.lib]
 
-# Write the top's layout copy of the view with the inputs' edge limit
-# The view gives each input the limit of its first cell, 160 ps, but the tile's budgets need the
-# sharper edge that the interface constraints ask of the top. The top's layout stages read a copy
-# of the view with that limit, so that their repair meets it. Sign-off and the hand-off read the
-# view itself: sign-off's extraction reads these edges up to 18% above the router's, and the flat
-# check judges what the edge costs inside the tile against the tile's budgets.
-proc limit_input_transitions {lib_file sdc_file output_file} {
-    set channel [open $sdc_file]
-    set sdc [read $channel]
-    close $channel
-    if {![regexp -line {^set_max_transition\s+([0-9.]+)\s+\[get_ports \{([^\}]+)\}\]} $sdc -> limit patterns]} {
-        error "$sdc_file sets no transition limit on input ports"
-    }
+# Limit the data inputs' transition in a view
+# The view gives each input the limit of its first cell, about 160 ps, while the tile is timed
+# and closed at the edge that its constraints set on the data inputs. The view itself carries
+# that edge as each data input's limit, so that the top's sign-off judges every tile pin with its
+# own extraction. The top's layout stages read a copy with the top's tighter aim of 45 ps on the
+# router's estimate, since sign-off's extraction reads these edges up to 18% above the router's.
+set layout_edge_aim 45
+proc limit_input_transitions {lib_file limit patterns output_file} {
     set channel [open $lib_file]
     set lines [split [read $channel] "\n"]
     close $channel
@@ -160,8 +155,78 @@ proc limit_input_transitions {lib_file sdc_file output_file} {
     close $channel
     puts "Abstract: $limited input pins limited to $limit ps of transition in $output_file"
 }
+
+# Shift the hold side of a view's arcs on some pins, for the top's layout copy
+# On inputs the hold constraints grow by the amount; on outputs the clock-to-output delays
+# shrink by it, so that the top's hold repair gives those paths the amount more delay.
+proc shift_hold_side {lib_file patterns amount} {
+    set channel [open $lib_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set pin ""
+    set timing_type ""
+    set in_table 0
+    set shifted 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+            set pin ""
+            set bus [regsub {\[\d+\]$} $name ""]
+            foreach pattern $patterns {
+                if {[string match $pattern $name] || [string match $pattern $bus]} {
+                    set pin $name
+                }
+            }
+        }
+        regexp {^\s*timing_type : (\w+);} $line -> timing_type
+        if {$pin ne "" && [regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
+            set in_table [expr {($timing_type eq "hold_rising" && [string match *_constraint $table])
+                || ($timing_type eq "rising_edge" && [string match cell_* $table])}]
+            set sign [expr {[string match *_constraint $table] ? 1 : -1}]
+        }
+        if {$in_table && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+            set numbers [join [lmap value [split $numbers ,] { format %.2f [expr {$value + $sign * $amount}] }] ,]
+            set line "$head$numbers$tail"
+            incr shifted
+        }
+        if {$in_table && [string match *\)\;* $line]} {
+            set in_table 0
+        }
+        lappend kept $line
+    }
+    if {$shifted == 0} {
+        error "no hold arc of $lib_file matches $patterns"
+    }
+    set channel [open $lib_file w]
+    puts -nonewline $channel [join $kept "\n"]
+    close $channel
+    puts "Abstract: $shifted table rows of $patterns given $amount ps more hold in $lib_file"
+}
+
+# Read the data inputs' edge from the constraints
+set channel [open constraints/rast_tile/interface.sdc]
+set interface_sdc [read $channel]
+close $channel
+if {![regexp -line {^set data_inputs \[get_ports \{([^\}]+)\}\]} $interface_sdc -> data_patterns]
+        || ![regexp -line {^set_max_transition\s+([0-9.]+)\s+\$data_inputs} $interface_sdc -> data_edge]} {
+    error "constraints/rast_tile/interface.sdc sets no transition limit on the data inputs"
+}
+
+# Write the view with the edge as its limit, and the top's layout copy
 set view_file [file join $view_dir $view_name.lib]
+limit_input_transitions $view_file $data_edge $data_patterns $view_file
 if {$corner ne "typical"} {
-    limit_input_transitions $view_file constraints/rast_tile/interface.sdc \
-        [file join $view_dir ${view_name}_layout.lib]
+    limit_input_transitions $view_file $layout_edge_aim $data_patterns [file join $view_dir ${view_name}_layout.lib]
+}
+
+# Ask the top's layout for hold room on the broadcast and the results
+# The budgets count each minimum from the shortest part outside at the fast corner at the
+# worse edge of the 10 ps clock window, less 20 ps on inputs and 10 ps on outputs. Without more
+# delay there, the broadcast's minimum would fall from 20 ps to 0 and the results' from -25 ps
+# to -40 ps, each asking the tile for more hold than its part keeps (-3.0 ps into
+# rec_data[55], 44.2 ps against 48 out of the results). The top's layout reads a fast view
+# that asks for this much more hold room on those pins, so that its repair lengthens them.
+if {$corner eq "fast"} {
+    shift_hold_side [file join $view_dir ${view_name}_layout.lib] {rec_*} 20
+    shift_hold_side [file join $view_dir ${view_name}_layout.lib] {res_bank res_slot res_data} 15
 }
