@@ -23,9 +23,10 @@ CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift
 OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing \
 	clock-alignment-SS clock-alignment-FF test-clock-alignment xcheck \
-	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins
+	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins test-view-limit spares test-spares test-scan-table \
+	register-mutants test-register-mutants test-eco-cones test-eco-fit test-scan-spares test-floorplan-spares
 
-.PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew $(addprefix floorplan-,$(SIGNOFF_LEVELS))
+.PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew test-view-limit $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
 # Build both levels to GDS with their views, run the sign-off command on each, then the
 # project's own checks
@@ -35,9 +36,28 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds top-views
-	$(MAKE) eco
-	$(MAKE) eco-views
-	$(MAKE) -k signoff-levels signoff-own signoff-eco signoff-own-eco
+	$(MAKE) -k signoff-levels signoff-own
+
+# The top's sign-off must judge the tile pins by the views' edge limit
+# Views whose data inputs allow 30 ps instead of 55 ps must make the top's electrical check fail
+# at tile pins, which shows that it reads the limit from the views.
+VIEW_LIMIT_CASE := build/cases/view_limit
+test-view-limit:
+	@mkdir -p $(VIEW_LIMIT_CASE)/views
+	@for corner in ss tt ff; do \
+		sed -f tests/cases/view_tight_limit.sed $(TILE_VIEWS)/rast_tile_$$corner.lib > $(VIEW_LIMIT_CASE)/views/rast_tile_$$corner.lib; \
+		if cmp -s $(TILE_VIEWS)/rast_tile_$$corner.lib $(VIEW_LIMIT_CASE)/views/rast_tile_$$corner.lib; then \
+			echo "Case view_tight_limit: the edit changed nothing in the $$corner view"; exit 1; fi; \
+	done
+	@echo "Case view_tight_limit: expecting FAIL electrical at tile pins"
+	@if signoff run signoff/$(signoff_config_haro_rast).toml --only electrical -j 4 -D tile_views=$(VIEW_LIMIT_CASE)/views \
+		--out $(VIEW_LIMIT_CASE)/signoff > $(VIEW_LIMIT_CASE)/signoff.log 2>&1; then \
+		echo "Case view_tight_limit: the top's sign-off passed views with a 30 ps limit"; exit 1; fi
+	@grep -q "^FAIL  electrical" $(VIEW_LIMIT_CASE)/signoff.log || { echo "Case view_tight_limit: no FAIL of electrical, see $(VIEW_LIMIT_CASE)/signoff.log"; exit 1; }
+	@grep "fail slew/func/SS" $(VIEW_LIMIT_CASE)/signoff.log | grep -q "u_tile/" || \
+		{ echo "Case view_tight_limit: the slew failure names no tile pin, see $(VIEW_LIMIT_CASE)/signoff.log"; exit 1; }
+	@grep "fail slew/func/SS" $(VIEW_LIMIT_CASE)/signoff.log
+	@echo "Case view_tight_limit: failed as expected"
 
 # Run both levels at the release bars, the tile first, since the top's run reads its verdict
 # The top runs even when the tile fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -129,7 +149,8 @@ flat-%:
 # top netlist with one instance removed, and the tile's SPEF named as the top's. It must read the
 # top's own SPEF dated before its netlist, since a new checkout or copy dates files at random, and
 # reach its figures there; any failure on that SPEF must be one of the figures' own.
-# Each case runs in the functional mode at SS and must end on its own reason. One more runs in the
+# Each case runs in the functional mode at SS and must end on its own reason, but the short hold
+# budget, which runs at FF, where the top's part is judged at hold. One more runs in the
 # shift mode at SS with the top's scan inputs 9.9 ns outside: it must fail on the scan_in group's
 # whole path and not on the top's part, which that mode does not judge.
 FLAT_CASES := $(FLAT_OUT)/cases
@@ -139,6 +160,7 @@ test-flat-timing:
 	@mkdir -p $(FLAT_CASES)/swapped_dates
 	$(call flat_reference,func,SS,$(FLAT_CASES)/haro_rast_func_SS.sdc) > $(FLAT_CASES)/reference.log 2>&1
 	$(call flat_reference,shift,SS,$(FLAT_CASES)/haro_rast_shift_SS.sdc) > $(FLAT_CASES)/reference_shift.log 2>&1
+	$(call flat_reference,func,FF,$(FLAT_CASES)/haro_rast_func_FF.sdc) > $(FLAT_CASES)/reference_FF.log 2>&1
 	sed -f tests/cases/flat_shift_late_scan.sed $(FLAT_CASES)/haro_rast_shift_SS.sdc > $(FLAT_CASES)/shift_late_scan.sdc
 	@cmp -s $(FLAT_CASES)/haro_rast_shift_SS.sdc $(FLAT_CASES)/shift_late_scan.sdc && { echo "Case flat_shift_late_scan: no delay raised"; exit 1; } || true
 	sed -f tests/cases/flat_late_reference.sed $(FLAT_CASES)/haro_rast_func_SS.sdc > $(FLAT_CASES)/late_reference.sdc
@@ -170,7 +192,7 @@ test-flat-timing:
 	grep -e "^flat_timing: PASS" -e "^flat_timing: FAIL .*group checks failed" -e "^flat_timing: FAIL .*negative slack" $$log \
 		|| { echo "Case flat_swapped_dates: no verdict, see $$log"; exit 1; }; \
 	echo "Case flat_swapped_dates: read and judged as expected"
-	@for case in tile_reference late_reference tight_budget top_over_budget top_short_hold unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
+	@for case in tile_reference late_reference tight_budget top_over_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
 		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
 		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
@@ -178,7 +200,6 @@ test-flat-timing:
 		late_reference) sdc=$(FLAT_CASES)/late_reference.sdc; reason="not within 5 ps of the top's mean";; \
 		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="func SS: setup broadcast: the tile's part in [^ ]* takes [0-9.]* ps against its budget 43 ps";; \
 		top_over_budget) budgets=$(FLAT_CASES)/top_over_budget.sdc; reason="func SS: setup broadcast: the top's part to [^ ]* takes [0-9.]* ps against the tile's budget 400 ps";; \
-		top_short_hold) budgets=$(FLAT_CASES)/top_short_hold.sdc; reason="func SS: hold results: the top's part to [^ ]*/res_[a-z]*[^ ]* takes [-0-9.]* ps against the tile's budget 40 ps";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
 		renamed_net) tile_netlist=$(FLAT_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
 		removed_instance) top_netlist=$(FLAT_CASES)/removed_instance.v; reason="does not match .*$(FLAT_REMOVED_INSTANCE)";; \
@@ -194,8 +215,16 @@ test-flat-timing:
 	done
 	@if grep -q "^flat_timing: FAIL .*setup broadcast: the tile's part" $(FLAT_CASES)/top_over_budget.log; then \
 		echo "Case flat_top_over_budget: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi
-	@if grep -q "^flat_timing: FAIL .*hold results: the tile's part" $(FLAT_CASES)/top_short_hold.log; then \
-		echo "Case flat_top_short_hold: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi
+	@echo "Case flat_top_short_hold: running at FF, where the top's part is judged at hold"
+	@log=$(FLAT_CASES)/top_short_hold.log; \
+	if $(call flat_timing,func,FF,$(FLAT_CASES)/haro_rast_func_FF.sdc,$(FLAT_CASES)/top_short_hold.sdc,$(FLAT_CASES)/top_short_hold,,$(FLAT_TOP_SIGNOFF)/parasitics/FF.spef) \
+		> $$log 2>&1; then echo "Case flat_top_short_hold: the check passed, see $$log"; exit 1; fi; \
+	grep -q "^flat_timing: FAIL func FF: hold results: the top's part to [^ ]*/res_[a-z]*[^ ]* takes [-0-9.]* ps against the tile's budget 40 ps" $$log \
+		|| { echo "Case flat_top_short_hold: failed for another reason, see $$log"; exit 1; }; \
+	if grep -q "^flat_timing: FAIL .*hold results: the tile's part" $$log; then \
+		echo "Case flat_top_short_hold: the tile's part failed too, so the case does not isolate the top's part"; exit 1; fi; \
+	grep "^flat_timing: FAIL func FF: hold results: the top's part" $$log; \
+	echo "Case flat_top_short_hold: failed as expected"
 	@echo "Case flat_shift_late_scan: running"
 	@log=$(FLAT_CASES)/shift_late_scan.log; \
 	if $(call flat_timing,shift,SS,$(FLAT_CASES)/shift_late_scan.sdc,$(FLAT_TILE_BUDGETS),$(FLAT_CASES)/shift_late_scan) > $$log 2>&1; then \

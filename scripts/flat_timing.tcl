@@ -358,7 +358,8 @@ set to_ps [expr {[sta::unit_scale time] / 1e-12}]
 
 # Judge both parts of each group against the tile's budgets
 # The tile's part must be within its budget in both modes. In the functional mode the top's part
-# must be within the tile's budget too, at setup and at hold. In the shift mode the top's scan
+# must be within the tile's budget too, at setup at SS and at hold at FF, the corners from which
+# the budgets are derived; at the other corner it is reported. In the shift mode the top's scan
 # ports carry 2 ns outside, so the top's part of every port-fed scan_in path lies far over the
 # tile's budget on any layout; there the top's part is reported and the group's whole path is
 # judged instead.
@@ -366,6 +367,7 @@ set judge_top [expr {$mode eq "func"}]
 set summary {}
 set over {}
 set top_over {}
+set top_noted {}
 set whole_over {}
 foreach check {setup hold} {
     foreach {group direction patterns} $groups {
@@ -385,8 +387,11 @@ foreach check {setup hold} {
             lappend over [format "%s %s: the tile's part in %s takes %.1f ps against its budget %.0f ps" \
                 $check $group $tile_pin [lindex $tile_row 7] [lindex $tile_row 9]]
         }
-        if {$top_margin < 0} {
+        if {$top_margin < 0 && (($check eq "setup" && $corner eq "SS") || ($check eq "hold" && $corner eq "FF"))} {
             lappend top_over [format "%s %s: the top's part to %s takes %.1f ps against the tile's budget %.0f ps, whole path %+.1f ps" \
+                $check $group $top_pin [lindex $top_row 6] [lindex $top_row 8] [lindex $worst 5]]
+        } elseif {$top_margin < 0} {
+            lappend top_noted [format "%s %s: the top's part to %s takes %.1f ps against the tile's budget %.0f ps, whole path %+.1f ps" \
                 $check $group $top_pin [lindex $top_row 6] [lindex $top_row 8] [lindex $worst 5]]
         }
         if {[lindex $worst 5] < 0} {
@@ -448,7 +453,7 @@ puts $report ""
 puts $report "Each group's part in the top and in the tile, at the pin nearest the tile's budget or furthest over it,"
 puts $report "and the whole path's worst slack. A margin below 0 is over the budget. The tile's part and the whole"
 if {$judge_top} {
-    puts $report "path are judged, and so is the top's part, in this functional mode."
+    puts $report "path are judged, and so is the top's part, in this functional mode, at setup at SS and hold at FF."
 } else {
     puts $report "path are judged. The top's part is reported only, since the top's scan ports carry 2 ns outside in"
     puts $report "this shift mode."
@@ -503,6 +508,9 @@ if {!$judge_top} {
     foreach line $top_over {
         puts "flat_timing: top's part over the tile's budget, reported and not judged in the shift mode: $line"
     }
+}
+foreach line $top_noted {
+    puts "flat_timing: top's part over the tile's budget, reported and not judged at $corner: $line"
 }
 set failures {}
 foreach line $over {
