@@ -268,7 +268,8 @@ paths, the router's reports and the abstracts of release 2.0.
        (``make flat-func-SS``)
 
 The table gives each tile's clock offset for row R21-4, measured in release 2.2's release run with
-its sign-off parasitics (``make eco-alignment``); release 2.1's layouts give the same figures.
+its sign-off parasitics (``make eco-alignment`` at release 2.2's commit); release 2.1's layouts give
+the same figures. Release 2.3 taps the tiles again (row R23-2).
 Each offset is the late arrival at the tile's registers less the mean late arrival at the top's
 registers, derates included. That mean is 378.7 ps at SS and 240.3 ps at FF. The aim puts the
 latest register of every tile at +9 ps.
@@ -336,7 +337,10 @@ ordinary operation, resets, mode changes and the sign-off checks. The review als
 from registers, the new bit's set and clear, which cannot complete in the same cycle, the absence of a
 completed access in an APB reset, the reset as a gate on D with ``apb_clk`` running in both resets,
 the chain length against its limit, setup at 10 ns and the absence of a new crossing, and found no
-fault in them.
+fault in them. The targets named in this table are those of release 2.2's commit, 96ce11c, which
+``make releases`` rebuilds. Release 2.3 keeps the ECO stage for later fixes (``make eco
+ECO_PATCH=...``, ``make test-eco-cones``, ``make test-eco-fit``, ``make test-scan-spares`` and ``make
+test-floorplan-spares``), with release 2.2's change in the RTL itself.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +405,9 @@ fault in them.
        ungated ``apb_clk`` branch.
      - ``test=core_reset`` of the patched testbench (the bit set and cleared while the core is held
        in reset, and kept through a core reset) on the patched RTL and in sign-off's gatesim check on
-       the 2.2 top, and ``make eco-mutants``, in which the testbench must catch every hand-written
-       mutant of the new register lines
+       the 2.2 top, and the hand-written mutants of the new register lines, each of which the
+       testbench must catch (``make eco-mutants`` at release 2.2's commit, ``make register-mutants``
+       on the main RTL and bench from release 2.3 on)
    * - R22-5
      - The plan put the changed metal layers in the ``layers`` list of the [frozen] table, which
        names what must stay unchanged, so sign-off's frozen check would fail on the change's own
@@ -424,3 +429,105 @@ fault in them.
        flops in release 2.1, and the flat hold margin stays +9.1 ps.
      - ``make eco-paths``, which times hold into every flop of the leaf before and after the change
        at SS and FF in both modes, and flat timing of the 2.2 top (run record Release 2.2)
+
+Release 2.3
+-----------
+
+Release 2.3 lays out the base layers of both levels again, so that what each level assumes of the
+other holds in the views that sign-off and the integrator read, and is judged by a check rather than
+reported. Its plan was reviewed in the same way by a reviewer who had no part in it, through the
+tile's budgets against the top's paths, the input edge, the tile clocks, the scan chains, the spare
+cells and the order of work. The review found five faults, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R23-1
+     - The plan put a 45 ps limit in the tile's views and aimed the top's repair at 38 ps. Release 2.1
+       had tried 36 ps (run haro_rast-24, run record Both levels of release 2.1 brought together):
+       flat setup fell from +23.5 to +11.7 ps, the top's clock tree reached 104.4 ps of slew, and
+       sign-off's electrical check still failed at tile pins, because the 18% that sign-off's
+       extraction reads above the router came from a pin that the repair never touched. The tile's
+       own sign-off meanwhile timed its inputs behind a BUFx4, about 17 ps, and its views at an ideal
+       edge, since the abstract drops the driving cell.
+     - high
+     - The top keeps its aim of 45 ps on the router's estimate, and its layout stages read copies of
+       the views with that limit. The tile is timed and closed with every data input at 55 ps or
+       slower (45 ps with the 18%, rounded up), and ``set data_input_limit 55`` in its interface
+       constraints is written into every timing view as each data input's limit, so the top's
+       sign-off judges every tile pin with its own extraction. The plan asked for a set input
+       transition in place of the driving cell, which could not stand: sign-off's constraint check
+       asks for a driving cell on every input, and failed on all 85 data inputs without one, and in
+       the timer a set input transition gives way to a driving cell. The data inputs are therefore
+       driven by the kit's weakest inverter, INVxp33, from a 140 ps edge, which brings 55 to 67 ps
+       to the pins at SS.
+     - ``make test-view-limit`` (the top's sign-off on views whose data inputs allow 30 ps must fail
+       its electrical check at tile pins), sign-off's electrical check at the top on the release
+       views, the tile's sign-off at that edge, and the worst edge at each group of tile inputs in
+       ``make flat-func-SS``
+   * - R23-2
+     - Both parts of a path through a tile pin count from the tile's mean clock arrival, so a tile
+       clocked d earlier lengthens the top's part of its inputs and shortens that of its outputs by
+       d. A tree that stays within the 10 ps window but lands a tile 17 ps from where the budgets were
+       derived (tile 4 from +7.0 to -10 ps at FF) takes 7 ps past the outputs' 10 ps hold margin, so
+       the flat check fails while the alignment passes, and each tile closed again moves its
+       latency once more. The result data's hold at FF (top's part -31.0 against -25 ps) was not
+       among the items to fix.
+     - high
+     - ``make tile-budgets`` moves each top's part from the tile's measured offset to the edge of the
+       10 ps window that is worse for it before it applies the margins (the floorplan and power
+       plan, section Tile ports), so any tree that passes the alignment keeps every group within its
+       budget. The clock alignment fails a tile beyond 10 ps at SS or FF, the flat check fails the
+       top's part outside the tile's budget, and the loop ends when both pass. A hold budget that
+       asks the tile for more than its part keeps is met by the tile when it closes again against
+       the derived budgets.
+     - ``make clock-alignment-SS`` and ``-FF`` with ``make test-clock-alignment``, ``make
+       flat-func-SS`` and ``flat-func-FF`` with the cases ``top_over_budget`` and ``top_short_hold``
+       of ``make test-flat-timing``, and ``make tile-budgets`` with ``make test-tile-budgets``, on the
+       release layouts
+   * - R23-3
+     - In scan shift the top's scan ports carry 2 ns outside, so the top's part of a scan input path
+       fed from a port takes about 2,380 ps against the tile's 575 ps budget, which holds in both
+       modes. Judging the top's part in both modes would fail ``make signoff`` on any layout.
+     - high
+     - The top's part is judged against the tile's budgets in the functional mode, at setup at SS and
+       hold at FF, the corners that the budgets come from. In scan shift the tile's part and each
+       group's whole path are judged, and the top's part is reported.
+     - ``make flat-shift-SS`` and ``flat-shift-FF`` on the release layouts, and the case
+       ``shift_late_scan`` of ``make test-flat-timing``, whose whole scan input paths must fail with
+       no failure of the top's part
+   * - R23-4
+     - In release 2.2 the APB chain holds 80 flops and a spare inverter and inverts. In release 2.3
+       the new register is an ordinary scan flop with only QN and no inverter follows it, so the
+       chain of 80 does not invert whatever its order. A register added beside a tile would also
+       move one core chain from 2,031 flops, inverting, to 2,032, not inverting. A test program
+       written for release 2.2 then fails on good silicon.
+     - medium
+     - ``make scan-table`` writes the chain table (length and polarity of all 17 chains) from the
+       final layout's netlist, traced through the tile's netlist, and writes nothing while a chain
+       is broken. The scan shift check reads that table, and the integration notes give it with its
+       changes from release 2.2 and ask for a new test program.
+     - ``make scan-final-haro_rast`` against the regenerated ``flow/haro_rast/scan_chains.txt``,
+       ``make test-scan-table`` (no table from a netlist with two chains' scan inputs swapped), and
+       the table in the integration notes (section Scan)
+   * - R23-5
+     - The channel stage stands in a 9.3 um channel where the channel check allows only buffers,
+       inverters, taps, fill, decaps and the stage itself, and spare clusters keep off the channels.
+       A cluster beside every unit either fails the channel check or leaves the stage over 120 um
+       from a cluster.
+     - low
+     - The stage gets a spare group of its own, two each of INVx1, INVx4, BUFx2 and BUFx4, at the
+       middle of its fence and in the fence's group, with its TIELOx1 in the south strip below the
+       channel. The south strip below the array gets two spare regions, the APB block's under the
+       first tile column and one under the others, and the blocks below the list and result buffers
+       get one each. Placement stops if a spare stands on the wrong side of a channel, and the
+       channel check names every spare in a channel.
+     - ``make check-channels`` with ``make test-check-channels``, and ``make spares``, which lists
+       each unit's nearest cluster and fails beyond 40 um, with ``make test-spares`` (a top without
+       the clusters near the APB block, and the stage's tie moved into its channel, must each fail)
