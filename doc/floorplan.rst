@@ -22,6 +22,11 @@ release run's and were read from sign-off's reports on these layouts. The projec
 timing, clock-tree slew, scan, floorplan, channels and pins) ran on the same layouts, and the flow's
 figures come from the logs of the run named with them.
 
+Release 2.3 lays both levels out again in the same outlines, with the same pins and grids. Its
+changes are described in sections Array (the channel stage's fence), Tile clocks, Tile ports, Scan
+chains and Spare cells. Their figures come from trial layouts of release 2.3, named with each figure
+by the run record that gives it, and the other figures on this page are release 2.0's.
+
 Tile
 ----
 
@@ -226,6 +231,23 @@ design review, DR-6), and its registers relay the broadcast to the two eastern c
 an M5 obstruction over every tile, so that its own M5 straps and wires stay off the tile's M5. On the
 grade's placed top the channels hold only inverters and buffers, the channel stage's 116 flops, and
 tap cells.
+
+Release 2.3 fences the channel stage over 80 um of its channel only, centred on the middle of the
+tiles' broadcast pins, and the rest of that channel is a plain channel like the others. Each stage
+register drives the same broadcast pin of two south and two north tiles, so it belongs halfway
+between the rows. With the fence over the whole channel, placement drew the registers south towards
+the feeder, and one broadcast bit into tile 5 took 650 ps over 25 repeaters (run record Channel stage
+fenced between the tile rows). Only members of the fence's group may stand in the fence, and the
+rest of the channel keeps placement out, so these cells join the group:
+
+- the inverters and buffers behind the stage's registers (116 in that record), since the kit's scan
+  flops have only QN and each register reaches the tiles through an inverter;
+- buffers and inverters within 5 um of the fence whose every load is in the group;
+- a scan enable buffer whose loads are all SE pins of the stage, wherever it stands, since one left
+  outside stood 76 um away and drove those pins at 203 ps, over the data limit (run record Tile
+  budgets, the 55 ps input edge and the top on the new views);
+- the clock buffers of tiles 4 and 5, whose clock pins face the fence (section Tile clocks);
+- the stage's spare group (section Spare cells).
 
 West and east regions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -697,6 +719,45 @@ up to 5% of the period, 41.65 ps at 0.833 ns. No chain therefore ends on a chann
 nor on one of the collector's capture registers, which stand behind their own gates. Run
 haro_rast-11 ended four chain shares on capture registers, and its port skew came to 72.0 ps.
 
+Tile clocks
+~~~~~~~~~~~
+
+Release 2.3 clocks every tile's registers, on average, with the top's own registers. Each tile's
+clock pin has a buffer of its own, and the clock tree stage chooses where in the core tree to tap
+that buffer's input. The tile's timing view gives only the earliest and the latest register behind
+its clock pin, so the tile's abstract also writes, at each corner, how far the view's latest
+register lies above the mean of the tile's registers (``rast_tile_ss.clock`` and
+``rast_tile_ff.clock`` beside the views). The stage aims each tile's latest register that far after
+the mean late arrival at the top's registers at the slow corner, less 2 ps for what routing and
+sign-off's extraction add over the placement estimate, which puts both corners near the middle of
+the window.
+
+The taps are nets of the core tree behind buffers alone, never a gated net. For each tile the
+stage tries the 24 taps within 160 um whose estimate comes nearest the aim, with every size of the
+tile's buffer from BUFx4f to BUFx16f, with the buffer on the tap or behind a feed buffer beside the
+tap's driver, and with or without a small delay buffer ahead of the feed. It keeps the choice that
+brings the tile's latest register nearest the aim while the tap's other loads and the delay's net
+stay within 45 ps of slew and the feed's wire within 55 ps. A buffer stands directly on a tap only
+within 20 um of the tap's driver. The feed carries the long wire to the tile, which would otherwise
+slow the tap's other loads, and keeps one tile's choice from moving the other tiles on a shared
+upper net by about 12 ps each time. The delay buffer serves a tile that every tap brings in early.
+Each choice loads its tap and moves its neighbours, so the tiles are tapped again in rounds, the
+furthest from the aim first, until every tile lies within 2 ps of the aim after legalization, for
+at most six rounds. A tile still off the aim then has its buffer moved along its channel, up to
+24 um either side of its pin, to the place nearest the aim. The buffers of tiles 4 and 5, whose
+clock pins face the channel stage's fence, and any feed in that channel stand at the fence's edge:
+the buffers join the stage's group, which had legalized them 46 and 55 um from their pins, and the
+feeds stand below the fence (run record Tile clock taps within the alignment window).
+
+``make clock-alignment-SS`` and ``-FF`` read both levels' final netlists with sign-off's
+parasitics and give each tile's offset, the late arrival at the tile's registers less the mean late
+arrival at the top's registers, derates included. They fail where a tile lies more than 10 ps from
+the top's mean, and name the tile, its offset and the cell that drives its clock pin. ``make
+test-clock-alignment`` shows them failing on the top with tile 1's clock buffer swapped for the
+kit's weakest hold buffer, and on a missing SPEF. On the trial top of run record Tile clock taps
+within the alignment window the tiles lay from -0.7 to +5.4 ps of the top's mean at SS and from
+-4.8 to +5.7 ps at FF.
+
 Timing budgets
 --------------
 
@@ -724,117 +785,165 @@ arrival at that tile's own registers, as the tile's budgets do. For setup the tw
 slack add up to the period less the 30 ps uncertainty, 803 ps. For hold the two parts less the
 slack are the 8 ps uncertainty. The timer has no arrival on the pin itself, so the part outside
 ends at the output of the top's last cell before the pin, and the wire into the tile counts inside.
-The tile alone sees the same wire behind the BUFx4 that drives each input in its constraints.
+The tile alone sees the same wire behind the driving cell that its constraints give each input
+(below).
 
-The tile's budgets are derived from that split on release 2.0's layouts, where every port had 458 ps
-outside and a minimum of 0. Each maximum is the longest part outside of its ports at the slow
-corner plus 20 ps, and leaves the tile 803 ps less the maximum. Each minimum is the shortest part
-outside at the fast corner less 20 ps on inputs and less 10 ps on outputs. The tile must then keep
-its own part of a hold path at least 8 ps less the minimum. Values are rounded outwards to 5 ps.
+Release 2.3 derives the tile's budgets from that split on the array itself, with ``make
+tile-budgets``. The target reads the flat check's split of the functional mode, setup at the slow
+corner and hold at the fast corner, and each tile's clock offset that the clock alignment measured at
+the same corners (section Tile clocks). Both parts count from the tile's own mean arrival, so a tile
+clocked d ps earlier lengthens the top's part of its inputs by d and shortens that of its outputs by
+d, at setup and at hold alike, and leaves the tile's part alone. Each top's part is therefore first
+moved from its tile's measured offset to the edge of the 10 ps window that is worse for it, -10 ps
+for an input at setup and an output at hold, and +10 ps for an output at setup and an input at hold.
+A tree that passes the alignment check then keeps every group within the budgets, wherever in the
+window it puts each tile.
+
+From the parts at the worse edge, each maximum is the longest part outside of its ports plus 20 ps,
+and leaves the tile 803 ps less the maximum. Each minimum is the shortest part outside less 20 ps on
+inputs and less 10 ps on outputs, and the tile must keep its own part of a hold path at least 8 ps
+less the minimum. Values are rounded outwards to 5 ps. The target prints the table and the
+constraint lines for the tile's interface constraints in ``build/tilebudgets``. It fails where a
+maximum leaves the tile less than its own part at setup, and names the top's path to shorten. Such a
+group is mended in the top, by the place of the launching or capturing register or by repeaters,
+rather than by a wider budget, which would take the room from the tile. A minimum that asks the tile
+for more hold than its part keeps is printed as a note. The tile, closed again against the derived
+budgets, adds that delay inside, and the flat check then judges its part against the new minimum.
+``make test-tile-budgets`` shows the target failing on a split whose ``res_ready`` paths take 300 ps
+more in the top, and on missing clock offsets.
+
+The table gives the derivation on the trial top that followed run record Tile budgets, the 55 ps
+input edge and the top on the new views, whose sign-off electrical check and clock alignment passed.
+Each part outside is the worst of its group at the window's worse edge, and the last two columns give
+the tile's part that each budget leaves room for.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 14 14 14
+   :widths: 24 13 11 13 13 11 15
 
    * - ports
-     - longest outside, SS (ps)
+     - longest outside, SS, worse edge (ps)
      - maximum (ps)
      - tile's part at setup, at most (ps)
-     - shortest outside, FF (ps)
+     - shortest outside, FF, worse edge (ps)
      - minimum (ps)
+     - tile's part at hold, at least (ps)
    * - ``rec_*``, in
-     - 635.7
-     - 660
-     - 143
-     - 41.5
+     - 714.6
+     - 735
+     - 68
+     - 40.1
      - 20
+     - -12
    * - ``pix_*``, in
-     - 587.0
-     - 610
-     - 193
-     - 31.3
-     - 10
+     - 384.4
+     - 405
+     - 398
+     - 28.4
+     - 5
+     - 3
    * - ``rst_n``, in
-     - 472.2
+     - 690.1
+     - 715
+     - 88
+     - 35.0
+     - 15
+     - -7
+   * - ``res_ready``, in
+     - 498.6
+     - 520
+     - 283
+     - 59.4
+     - 35
+     - -27
+   * - ``scan_in``, in
+     - 325.0
+     - 345
+     - 458
+     - 20.3
+     - 0
+     - 8
+   * - ``grp_*``, out
+     - 192.4
+     - 215
+     - 588
+     - -19.6
+     - -30
+     - 38
+   * - ``res_valid``, out
+     - 473.2
      - 495
      - 308
-     - 25.8
+     - 18.1
      - 5
-   * - ``res_ready``, in
-     - 464.5
-     - 485
-     - 318
-     - 52.9
-     - 30
-   * - ``scan_in``, in
-     - 554.5
-     - 575
-     - 228
-     - 25.3
-     - 5
-   * - ``grp_*``, out
-     - 229.8
-     - 250
-     - 553
-     - -0.8
-     - -15
-   * - ``res_valid``, out
-     - 528.9
-     - 550
-     - 253
-     - 24.9
-     - 10
+     - 3
    * - ``res_bank``, ``res_slot``, ``res_data``, out
-     - 509.7
-     - 530
-     - 273
-     - -11.8
-     - -25
+     - 516.3
+     - 540
+     - 263
+     - -20.6
+     - -35
+     - 43
    * - ``scan_out``, out
-     - 414.7
-     - 435
-     - 368
-     - 9.9
-     - -5
+     - 375.4
+     - 400
+     - 403
+     - -11.6
+     - -25
+     - 33
 
-The reset and the scan inputs are taken from an array of release 2.1 (run haro_rast-17), whose top
-brought every data input to the tiles within a 60 ps edge, as the next paragraph explains. The
-buffers that this takes lengthened the reset's part outside from 324.6 to 472.2 ps, so the same rule
-was applied to both groups there. The other rows are release 2.0's.
+On that top the derivation leaves the tile less than its own part at setup in three groups: the
+broadcast (96.3 ps against 68 ps), the reset (91.5 against 88 ps) and the result data (272.6 against
+263 ps). Their top's parts, into tile 7 and out of tile 0, must be shortened before the tile takes
+these budgets. The result data's minimum asks the tile for 43 ps of hold, 3.9 ps more than its part
+keeps. The first derivation, on the trial top of run record Tile budgets, the 55 ps input edge and
+the top on the new views, fitted every setup group.
 
-The tile's part of an input path also depends on the edge at its pin. The tile alone sees the edge of
-the BUFx4 that its constraints give each input, about 17 ps, while in the array a broadcast wire of
-release 2.1's first joined layout brought 161.6 ps to tile 5's ``rec_data[24]``, and the tile's input
-buffer took 78.0 ps there against 43.5 ps at 20.6 ps. The tile's constraints therefore ask the top for
-an edge of at most 45 ps at every data input. The top's layout stages read a copy of the tile's
-timing views that carries that limit, so that their repair meets it, while sign-off and the hand-off
-read the views themselves, with the tile's own limits. Sign-off's extraction reads these edges up to
-18% above the router's (51.6 ps against 43.7 ps at tile 5's ``rec_data[29]``), and the flat check
-judges what they cost inside the tile against its budgets. A first limit of 60 ps left a 48
-ps edge at the end of a 50 um wire, whose tile's part was 3.5 ps over its budget (run record Both
-levels of release 2.1 brought together).
+The tile's part of an input path also depends on the edge at its pin. In release 2.1's first joined
+layout a broadcast wire brought 161.6 ps to tile 5's ``rec_data[24]``, and the tile's input buffer
+took 78.0 ps there against 43.5 ps at 20.6 ps. The top's layout stages therefore aim at 45 ps at
+every tile data input (``rec_*``, ``pix_*``, ``rst_n``, ``res_ready`` and ``scan_in``) on the
+router's estimate, and read copies of the tile's timing views with that limit, so that their repair
+meets it. Sign-off's extraction reads these edges up to 18% higher (51.6 ps against 43.7 ps at tile
+5's ``rec_data[29]`` in release 2.2). A tighter aim of 36 ps, tried in release 2.1, took flat setup
+from +23.5 to +11.7 ps and the top's clock tree to 104.4 ps of slew, and still left pins over (run
+record Both levels of release 2.1 brought together). Release 2.3 therefore keeps the 45 ps aim and
+closes the tile at 45 ps with the 18%, rounded up to 55 ps.
+
+The tile's interface constraints drive every data input from the kit's weakest inverter, INVxp33,
+with a 140 ps edge at its input, which brings 55 to 67 ps to the pins at SS, so the tile is timed
+and closed with every data input at 55 ps or slower. The same constraints give the limit, ``set
+data_input_limit 55``, which the tile's abstract writes into every timing view as each data input's
+transition limit. The top's sign-off then judges every tile pin against 55 ps with its own
+extraction, while the top's layout copies of the views keep the 45 ps aim. ``make test-view-limit``
+shows the top's electrical check failing at tile pins on views whose limit is 30 ps. A set input
+transition of 55 ps in place of the driving cell, as release 2.3 was first planned, cannot be used:
+sign-off's constraint check asks for a driving cell on every input, and in the timer a set input
+transition gives way to a driving cell (the design review, R23-1).
 
 The margins answer what can move each side later. A metal-only fix adds a spare cell and its wire
 to a path, which can take 15 to 20 ps at the slow corner, and the tile alone and the array read the
-tile's part a few ps apart. Both are covered by the 20 ps on every maximum. A fix can only lengthen
-a hold path, but the top's tree places the tiles' registers between 26 ps ahead of the mean of the
-top's registers and 5 ps after it at the slow corner, and between 20 ps ahead and 7 ps after at the
-fast corner (section Margins for later changes). If the tree is changed to align them, the input
-parts outside of an early tile shrink at hold by as much, which the 20 ps on the inputs' minimum
-covers. The same change lengthens that tile's output parts outside at hold, so the outputs' minimum
-keeps 10 ps for the timers and for tile 2, which lies 7 ps after the top's mean at the fast corner. It also lengthens each output's part outside at
-setup, by up to 26 ps, which the outputs' maximum does not cover. Derive the budgets again from the
-flat check once the top's tree changes.
+tile's part a few ps apart. Both are covered by the 20 ps on every maximum. The tiles' clock offsets
+take nothing from the margins, since every part is counted at the window's worse edge. A fix can
+only lengthen a hold path, and the minima keep 20 ps on inputs and 10 ps on outputs for the timers.
 
-One budget for ``rec_*`` asks the tile for a short broadcast stage. Within the group, the pins with
-the longest parts outside (``rec_data[10]``, 635.7 ps) are not those with the longest parts inside
-(``rec_data[55]``, 191.6 ps, with two hold buffers), and the release 2.0 tile's 191.6 ps is over the
-new 143 ps. The inputs' minimum above 0 removes those hold buffers. The results are split the same
-way, because ``res_valid`` ends at the collector's capture gate, whose enable path is the longest
-outside, while the data bits have the longest paths inside.
+Release 2.1 derived its budgets by the same margins without the window, from release 2.0's layouts,
+where every port had 458 ps outside and a minimum of 0, and for the reset and the scan inputs from an
+early array of release 2.1 (run haro_rast-17) whose top brought every data input within 60 ps. Its
+maxima and minima were 660 and 20 ps on ``rec_*``, 610 and 10 on ``pix_*``, 495 and 5 on ``rst_n``,
+485 and 30 on ``res_ready``, 575 and 5 on ``scan_in``, 250 and -15 on ``grp_*``, 550 and 10 on
+``res_valid``, 530 and -25 on the result data, and 435 and -5 ps on ``scan_out``, and release 2.2
+keeps them.
 
-The tile's flow closed against these budgets (run rast_tile-budgets, run record Flat timing against
-each level's sign-off). The broadcast inputs went from 145 hold buffers within six levels of their
+Release 2.1's budget for ``rec_*`` asked the tile for a short broadcast stage. Within the group,
+the pins with the longest parts outside (``rec_data[10]``, 635.7 ps) are not those with the longest
+parts inside (``rec_data[55]``, 191.6 ps, with two hold buffers), and the release 2.0 tile's 191.6 ps
+was over release 2.1's 143 ps. The inputs' minimum above 0 removed those hold buffers. The results
+are split the same way, because ``res_valid`` ends at the collector's capture gate, whose enable path
+is the longest outside, while the data bits have the longest paths inside.
+
+Release 2.1's tile closed against these budgets (run rast_tile-budgets, run record Flat timing
+against each level's sign-off). The broadcast inputs went from 145 hold buffers within six levels of their
 pins to one, and the tile as a whole from 442 to 338. Sign-off's timing read the tile at +28.1 ps
 setup at the slow corner and +5.1 ps hold at the fast corner, against +28.0 and +5.7 ps in release
 2.0. The table gives the flat check's split on release 2.0's top with this tile, at the slow corner
@@ -906,12 +1015,16 @@ for setup and the fast corner for hold. Every tile's part is within its budget.
      - 237.3, 40.6
 
 The broadcast from the channel stage into tile 7, the top's worst path in release 2.0 at +17.4 ps
-flat, now keeps +86.5 ps. The release 2.0 tile is over the new budgets in four places
-(``rec_*``, ``res_ready`` and the result data at setup, ``scan_in`` at hold), and the flat check fails
-on it. In the shift mode the scan inputs arrive about 2.3 ns after the tile's mean, because the top's
-scan ports carry 2 ns outside. The tile's budgets are the same in both modes, and the tile's part
-stays far inside the 10 ns period. The flat check shows the top's part against the budget and judges
-only the tile's part, because the top's sign-off times the top's part against the tiles' views.
+flat, then kept +86.5 ps. The release 2.0 tile was over release 2.1's budgets in four places
+(``rec_*``, ``res_ready`` and the result data at setup, ``scan_in`` at hold), and the flat check
+fails on it. In the shift mode the scan inputs of release 2.1 arrived about 2.3 ns after the tile's
+mean, because the top's scan ports carry 2 ns outside. The tile's budgets are the same in both modes,
+and the tile's part stays far inside the 10 ns period. Until release 2.2 the flat check reported the
+top's part and judged only the tile's. From release 2.3 it judges the top's part against the tile's
+budget in the functional mode too, at setup at the slow corner and hold at the fast corner, where the
+budgets come from. In the shift mode it judges the tile's part and each group's whole path, and
+reports the top's part, which the scan ports' 2 ns put far over the budget on any layout (the design
+review, R23-3).
 
 Top ports
 ~~~~~~~~~
@@ -1068,7 +1181,8 @@ lands late. The worst register path between the levels keeps +53.4 ps of setup (
 functional mode, on the Gray count of ``BIN_COUNT`` into its first synchronizer stage and on tile 5's
 ``scan_in[2]``, +365.5 ps in the shift mode, and +9.1 ps of hold at FF in both modes, from the
 ``apb_paddr[2]`` port into the APB block. The worst clock-tree pin reads 61.8 ps at the top and 53.1
-ps in the tile at the slow corner, under the 70 ps that a fix leaves itself against the 75 ps limit.
+ps in the tile at the slow corner, under the 70 ps that a fix leaves itself against the 75 ps limit. Release
+2.3 taps the tiles again and holds each within 10 ps of the top's mean (section Tile clocks).
 
 Scan chains
 -----------
@@ -1080,17 +1194,45 @@ stripe. Each stripe is ordered as a snake of columns from west to east. Run rast
 chains of 934 flops.
 
 At the top, chains 2t and 2t + 1 pass through tile t's chains 0 and 1 and its chains 2 and 3, and
-chain 16 holds the APB domain alone, so no chain crosses between clocks. The top's own ``core_clk``
-flops are cut into 16 shares by their position from west to east, and the chains are ranked by the
-position of the tile pin that they leave, so the chain that leaves the westmost tile takes the
-westmost share. Each share runs as a snake from the tile's chain output to the chain's output pin, so
-the tile's chain inputs keep the nets that the RTL gives them. A synchronizer's first stage, a
-channel-stage register or a capture register never ends a share (section Clocks). With two tile
-chains in each top chain, the specification's limit of 2,500 flops (section Test) leaves at most 632
-flops for a share. On the grade's top the shares hold 163 or 164 flops, so twelve chains hold 2,031
-flops and four hold 2,032, and the APB chain 79 (run haro_rast-13). ``make scan-check
-BLOCK=haro_rast`` prints the length and polarity of every chain, and the scan shift through every
-chain of both final netlists passed.
+chain 16 holds the APB domain alone, so no chain crosses between clocks. Until release 2.2 a core
+chain ran from its input port straight to its tile's first scan input, from the tile's first scan
+output around the tile to its second scan input, and from the tile's last scan output through the
+top's share to the output port. The port's wire and the wire to the share were long, and the top's
+part of both scan groups lay over the tile's budget. On the grade's top the shares held 163 or 164
+flops, so twelve chains held 2,031 flops and four 2,032, and the APB chain 79 (run haro_rast-13).
+
+Release 2.3 stitches the top's flops beside each tile's scan pins. Four flops of every core chain
+are taken nearest its tile's four scan pins, the pins of every chain in turn: the last flop before
+each scan input and the first after each scan output. A synchronizer's first stage and a collector's
+capture register, whose clock gate puts it up to 72 ps after the mean, are never taken. The other
+``core_clk`` flops are cut into 16 shares by their position from west to east, and the chains are
+ranked by the position of the tile pin that they leave, so the chain that leaves the westmost tile
+takes the westmost share. Each share runs as a snake within its columns, split in half. A core chain
+then runs:
+
+#. from its scan input port through the first half of its share and the flop beside the tile's
+   first scan input, into the tile's first chain;
+#. from the tile's first scan output through the flops beside it and beside the second scan input,
+   into the tile's second chain;
+#. from the tile's last scan output through the flop beside it and the second half of the share, to
+   its scan output port.
+
+No port drives a tile's scan input, and no tile's scan output drives a port or the tile's other
+chain. A synchronizer's first stage, a channel-stage register or a capture register never ends a
+chain (section Clocks). With two tile chains in each top chain, the specification's limit of 2,500
+flops (section Test) leaves at most 632 flops for the top's part of a chain. On the trial top of run
+record Scan chains stitched beside the tile pins the flops beside the pins stood 2.8 to 98.5 um from
+them, and the top's part of the scan inputs fell from 646.9 to 361.3 ps at SS and of the scan
+outputs from 541.2 to 207.8 ps. By the stitch's own count on the trial tops, each core chain takes
+163 or 164 of the top's flops, so the core chains keep release 2.2's lengths of 2,031 and 2,032
+flops, and the APB chain holds 80 flops with the register of ``ERROR.ACCESS_ERROR`` and, with no
+inverter after it, does not invert. No chain table was written on those tops.
+
+``make scan-table`` writes the chain table of the final top, ``flow/haro_rast/scan_chains.txt``, with
+the length and polarity of every chain traced through the tile's netlist, and writes nothing while a
+chain is broken. ``make scan-final-haro_rast`` shifts a pattern through every chain of the final
+netlists and fails where a chain differs from the table. ``make test-scan-table`` shows that no table
+comes from a netlist with two chains' scan inputs swapped.
 
 Spare cells
 -----------
@@ -1196,10 +1338,16 @@ the spares with the cells planned at the floorplan, which gives 59.2% against th
 netlist grew by 18.5 um2, and that grid brought it to 59.6% at floorplan, over the bound, so the grid
 was opened to the one above. The tile's nearest cluster is then still closer than the top's.
 
-At the top the clusters stand about 50 um apart in each of the top's own logic regions, which the
-script finds from the SRAM columns and the tile array. Each region is taken 4 um inside its edges,
-which keeps the clusters off the SRAMs' pins, the tiles' pins and the channels between tiles. The
-top's 14 clusters hold 280 cells, 1.6% of its 17,681 logic cells of release 2.0.
+At the top the clusters stand on a grid of about 60 um in each of the top's own logic regions, which
+the script finds from the SRAM columns and the tile array. Each region is taken 4 um inside its
+edges, which keeps the clusters off the SRAMs' pins, the tiles' pins and the channels between tiles.
+Release 2.2's change ran 61 um from the APB block to its cluster, and its worst data slew reached
+156.0 ps of 160 ps. Release 2.3 therefore gives every unit of the top's own logic a cluster in or
+beside its region. The south strip below the array holds two regions, the APB block's beside its
+pins under the first tile column and one under the other three columns, and the blocks below the
+list buffers and below the result buffers hold one each. The grid opened from 50 to 60 um, which
+leaves no point of a strip-shaped region more than 30 um along the strip from its cluster. The top's
+18 clusters hold 360 cells.
 
 .. list-table::
    :header-rows: 1
@@ -1210,17 +1358,25 @@ top's 14 clusters hold 280 cells, 1.6% of its 17,681 logic cells of release 2.0.
      - clusters
      - found between
    * - ``list``
-     - splat input and list buffers
+     - splat input, list buffers and feeder
      - 3
      - the two list buffer columns
    * - ``feeder``
-     - scheduler and feeder
+     - feeder
      - 3
      - list buffer 1 and the array
+   * - ``scheduler``
+     - bin scheduler
+     - 1
+     - the south strip and the list buffers, west of the array
    * - ``apb``
      - APB block
      - 1
-     - the south edge and the list buffers
+     - the south edge and the array, from list buffer 1 to the first tile column's east edge
+   * - ``south``
+     - cells below the array
+     - 3
+     - the south edge and the array, under the other three tile columns
    * - ``collector``
      - collector
      - 3
@@ -1228,11 +1384,26 @@ top's 14 clusters hold 280 cells, 1.6% of its 17,681 logic cells of release 2.0.
    * - ``result``
      - collector and result output
      - 1
-     - the south edge and the result buffers, east of the array
+     - the south strip and the result buffers, east of the array
    * - ``output``
      - result output
      - 3
      - the result buffers and the east edge
+   * - ``stage``
+     - channel stage
+     - a group of 8
+     - the middle of the channel stage's fence
+
+The channel stage stands in its channel, where the channel check allows only buffers, inverters,
+taps, fill, decaps and the stage itself, and no cluster may stand there (the design review, R23-5).
+The stage therefore has a spare group of its own, two each of INVx1, INVx4, BUFx2 and BUFx4, at the
+middle of its fence and in the fence's group, so that legalization keeps them there. Their eight
+inputs are tied to one TIELOx1, which stands in the south strip 4 um below the array, under the
+channel's open end, because no tie may stand in a channel. Placement stops if a spare of the group
+stands outside the stage's channel or is of a kind that the channel does not allow, or if any other
+spare, a tie included, stands in a channel. With the group the top holds 369 spare cells, 1.96% of
+its 18,862 logic cells on the trial top that followed run record Tile budgets, the 55 ps input edge
+and the top on the new views.
 
 Connections
 ~~~~~~~~~~~
@@ -1265,13 +1436,21 @@ A metal-only fix that uses spares writes the list of them, with the header
 variable ``SPARES_USED``. A listed flop is then checked as a register of the design, on a scan clock,
 on ``scan_en`` and on a chain, and a listed cell may leave its ties. Every spare that the list leaves
 out is held as before, and a listed name that is not a spare of the layout, or that is listed with
-another cell, fails. ``make test-scan-spares`` and ``make test-floorplan-spares`` join a spare flop of
-the APB cluster to the APB chain of release 2.1's final top, after ``error_q`` on its ``apb_clk``
-leaf and with a spare inverter after it, as release 2.2's ECO does. Both checks pass with the two
+another cell, fails. ``make test-scan-spares`` and ``make test-floorplan-spares`` join a spare flop
+of the APB cluster to the APB chain of the final top, after ``error_q`` on its ``apb_clk`` leaf and
+with a spare inverter after it, as release 2.2's ECO did. Both checks pass with the two
 spares listed and fail with either of them left out. The floorplan check also runs at the top, where
 it holds the macros, the scan flops, the spares, the chains through the tiles and the layers. The
-top's outline, pins and channels have checks of their own. ``make spares`` lists every spare cell of both final layouts by kind and place, and
-marks a spare that a fix has used (section Spare cells of the integration notes).
+top's outline, pins and channels have checks of their own.
+
+``make spares`` lists every spare cell of both final layouts by kind and place, and marks a spare
+that a fix has used (section Spare cells of the integration notes). For each unit of the top's own
+logic it also gives the nearest cluster, that cluster's distance from the unit's centre in x plus y,
+and the share of the unit's cells within 40 um of a spare, and it fails where a unit's nearest
+cluster lies more than 40 um from its centre. The bound is two thirds of release 2.2's 61 um, and
+the 60 um grid keeps every region within it. ``make test-spares`` shows the list failing on the top
+with every spare within 60 um of the APB block removed, and the channel check failing on the
+stage's tie moved into its channel.
 
 On the first layouts with spares (runs rast_tile-spares and haro_rast-spares) the tile passed every
 check that was run. The top failed sign-off's routing check at each tile's ``rec_data[58]`` pin and
@@ -1290,6 +1469,13 @@ corners, the clock-tree slew at every corner and mode, the floorplan and channel
 check. The Vt recovery of both levels is recorded in ``runs/recovery-2.0.rst``. The release run of
 release 2.0 rebuilds these layouts byte for byte. Releases 1.0 and 1.1 came from runs rast_tile-1 to
 rast_tile-6 and haro_rast-1 to haro_rast-6, whose records stay in ``runs/``.
+
+The figures of release 2.3 on this page come from trial layouts: the runs of run records Release
+2.2's commit rebuilt on this machine, Tile clock taps within the alignment window, Channel stage
+fenced between the tile rows, Scan chains stitched beside the tile pins, and Tile budgets, the 55 ps
+input edge and the top on the new views (rows rast_tile-11 and -12 and haro_rast-26 to -32 of
+``runs/runs.csv``), and the trial top that followed them. Sign-off ran its timing group alone on
+those tops, and no layout of release 2.3 has been signed off whole.
 
 Not measured on the grade's layouts: the edges at the D pins of the tile's worst endpoints beyond the
 five that sign-off reports, and a drop analysis with the tiles' grids inside the top's. The split of
