@@ -8,6 +8,120 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
+Release 2.3
+-----------
+
+Release 2.3 lays out the base layers of both levels again, so that what each level assumes of the
+other holds in the views that sign-off and you read, and is judged by a check. Its outline, ports,
+pins, pin order, power grid, port budgets, limits and function are release 2.2's. The top's LEF
+keeps release 1.1's outline and 513 pins (``make check-pins``), and release 2.2's register fields
+are now in the RTL itself, with ``REVISION`` reading 0x23. Because the base layers are new, the chip
+takes release 2.3 as a new layout of the macro, not as a metal-only change. What changed for you is
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.2
+     - release 2.3
+   * - ``ID.REVISION``
+     - 0x22
+     - 0x23
+   * - ``ERROR.ACCESS_ERROR``
+     - made in metal on spare cells
+     - in the RTL, with the same behaviour
+   * - base layers, cells
+     - release 2.1's
+     - laid out again, tile and top
+   * - transition limit of each tile data input in the tile's views
+     - the limit of the tile's first cell, about 160 ps
+     - 55 ps, at every corner
+   * - scan chains (section Scan)
+     - 17, the APB chain 80 flops and inverting
+     - 17, the APB chain 80 flops and not inverting
+   * - spare cells (section Spare cells)
+     - 1,880, the top's 280 in 14 clusters
+     - 1,969, the top's 369 in 18 clusters and a group of 8 in the channel stage's channel
+   * - each tile's clock offset from the top's registers (section Known limitations)
+     - -9.1 to +32.1 ps at SS
+     - within 10 ps at SS and FF, checked
+   * - hand-off
+     - ``make handoff-eco`` at commit 96ce11c (section Earlier releases)
+     - ``make handoff``, in ``build/handoff``
+
+A driver tells release 2.3 from release 2.2 by ``REVISION`` (the interface description, section
+Registers). The scan chains were stitched again, so generate a new test program from release 2.3's
+chain table (section Scan). A program written for release 2.2 fails on the APB chain, whose output
+is no longer inverted.
+
+The tile's timing views now carry 55 ps as the transition limit of every data input (``rec_*``,
+``pix_*``, ``rst_n``, ``res_ready`` and ``scan_in``), at every corner, and the tile is timed and
+closed with each of them at 55 ps or slower (the floorplan and power plan, section Tile ports). The
+top's sign-off judges every tile pin against that limit with its own extraction, and so does your
+timer when you time the top from its netlist with the tile's views. The 45 ps of releases 2.1 and
+2.2 stays the aim of the top's layout stages on the router's estimate.
+
+Every unit of the top's own logic now has a spare cluster within 40 um of its centre, which ``make
+spares`` checks. Release 2.2's change ran 61 um from the APB block to its cluster. The table gives
+each unit's nearest cluster on the trial top that followed run record Tile budgets, the 55 ps input
+edge and the top on the new views, with the distance from the unit's centre in x plus y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 22 20 22
+
+   * - unit
+     - cells
+     - nearest cluster
+     - distance (um)
+     - cells within 40 um of a spare
+   * - list buffers
+     - 523
+     - ``list_0_1``
+     - 17.1
+     - 100.0%
+   * - splat input
+     - 337
+     - ``list_0_1``
+     - 9.8
+     - 99.4%
+   * - bin scheduler
+     - 207
+     - ``scheduler_0_0``
+     - 32.8
+     - 97.1%
+   * - feeder
+     - 387
+     - ``list_0_0``
+     - 15.1
+     - 100.0%
+   * - channel stage
+     - 116
+     - ``stage_0_0``
+     - 5.3
+     - 96.6%
+   * - result collector
+     - 1,411
+     - ``collector_0_0``
+     - 7.2
+     - 99.9%
+   * - result output
+     - 442
+     - ``output_0_0``
+     - 34.2
+     - 99.1%
+   * - APB block
+     - 81
+     - ``apb_0_0``
+     - 33.4
+     - 100.0%
+
+A unit's cells are its registers and the gates that keep its name, and a list buffer counts by the
+cells that drive its SRAMs. Where release 2.3 stands on each of release 2.2's known limitations is in
+section Known limitations.
+
 Release 2.2
 -----------
 
@@ -45,7 +159,8 @@ What changed for you is below.
      - changed on M1 to M5 near the APB block, the same on M6 to M9
    * - hand-off
      - ``make handoff``, in ``build/handoff``
-     - ``make handoff-eco``, in ``build/handoff/release-2.2``, the 2.2 top beside release 2.1's tile
+     - ``make handoff-eco`` at commit 96ce11c, the 2.2 top beside release 2.1's tile (section Earlier
+       releases)
 
 The interface description gives both fields (section Registers) and what software written for
 release 2.1 must allow for (section Release 2.1 differs). A driver tells release 2.2 from earlier
@@ -53,12 +168,12 @@ releases by a ``REVISION`` other than 0. The new bit is clocked by the ungated `
 erroring access or a clear made while the core is held in reset acts as at any other time.
 ``apb_pwdata[1]`` now drives a spare buffer, so its pin carries that buffer's load.
 
-The ECO stage (``make eco``) made the change on release 2.1's routed top. It puts the new register
-on a spare flop of the cluster ``apb_0_0`` beside the APB block and the change's gates on the same
-cluster's spares (section Spare cells). It routes only the changed nets, on M2 to M5, with every
-other net held in place. Sign-off's frozen check compares the 2.2 top with release 2.1's and holds
-unchanged its base layers, ports, pins, pin order and outline, and every shape on M6 to M9 and V5 to
-V8. Its goals allow no cell added, removed, moved or resized.
+The ECO stage of release 2.2's commit (its ``make eco``) made the change on release 2.1's routed
+top. It put the new register on a spare flop of the cluster ``apb_0_0`` beside the APB block and the
+change's gates on the same cluster's spares (section Spare cells). It routed only the changed nets,
+on M2 to M5, with every other net held in place. Sign-off's frozen check compares the 2.2 top with
+release 2.1's and holds unchanged its base layers, ports, pins, pin order and outline, and every
+shape on M6 to M9 and V5 to V8. Its goals allow no cell added, removed, moved or resized.
 
 Release 2.1
 -----------
@@ -369,16 +484,16 @@ is counted from the mean arrival of its clock at the macro's own registers, as i
 the other end were clocked at that moment. Your clock tree must therefore balance your registers
 against the macro's insertion delay.
 
-The macro's own registers are the top's, outside the tiles. The tiles are hardened blocks with
-their own budgets, and their registers count for neither the mean nor the reference pin. In release
-2.0 they are clocked up to 26 ps ahead of the top's mean at the slow corner (the floorplan and power
+The macro's own registers are the top's, outside the tiles. The tiles are hardened blocks with their
+own budgets, and their registers count for neither the mean nor the reference pin. In release 2.0
+they are clocked up to 26 ps ahead of the top's mean at the slow corner (the floorplan and power
 plan, section Margins for later changes), so a mean over both levels would lie some 10 ps earlier.
-Release 2.1's offsets are in section Known limitations.
-The top's sign-off, the hand-off's constraints and timing views, and the project's flat timing check
-all count the macro's budgets from the top's registers alone. Each input is timed as driven by a BUFx4_ASAP7_75t_R and each
-output with a load of 5 fF. Every minimum delay is 0. The budgets are release 1.1's, since the
-neighbours' clock-to-output and wire delays do not scale with the macro's clock, so the part of the
-cycle left inside the macro is shorter at 0.833 ns.
+The offsets of releases 2.1 and 2.2, and where release 2.3 holds them, are in section Known
+limitations. The top's sign-off, the hand-off's constraints and timing views, and the project's flat
+timing check all count the macro's budgets from the top's registers alone. Each input is timed as
+driven by a BUFx4_ASAP7_75t_R and each output with a load of 5 fF. Every minimum delay is 0. The
+budgets are release 1.1's, since the neighbours' clock-to-output and wire delays do not scale with
+the macro's clock, so the part of the cycle left inside the macro is shorter at 0.833 ns.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +546,8 @@ budgets only keep the paths timed. Each group of the tile's ports has a budget o
 in both modes and counted from the mean arrival at the tile's own registers. It is derived from what
 the top takes outside the tile in the array, with a margin, and a minimum above 0 on an input spares
 the tile hold buffers there (the floorplan and power plan, section Tile ports). In release 2.0 every
-port of the tile had 458 ps outside and a minimum of 0.
+port of the tile had 458 ps outside and a minimum of 0. Release 2.3 derives the budgets again from
+its own array, with each tile's clock at the worse edge of the 10 ps window (``make tile-budgets``).
 
 The insertion delay that you balance against is the mean arrival of each clock at the level's own
 registers, macros and clock gates left out. The top's SRAMs and tiles are clocked from the same tree
@@ -579,46 +695,62 @@ In the scan check of the grade's top, chains 3, 7, 11 and 15 hold 2,032 flops an
 as sent, the other twelve ``core_clk`` chains hold 2,031 and invert it, and the APB chain holds 79 and
 inverts it.
 
-Release 2.2 makes a spare scan flop of the APB block the ``ACCESS_ERROR`` register and joins it to the
-APB chain, so that chain holds 80 flops in release 2.2. A spare inverter after the new flop's output
-keeps the chain inverting, so a test program written for release 2.1 needs only the longer chain. The
-other sixteen chains are those of release 2.1.
+Release 2.2 made a spare scan flop of the APB block the ``ACCESS_ERROR`` register and joined it to
+the APB chain, with a spare inverter after the new flop's output, so that chain held 80 flops and
+still inverted. Release 2.3 has the register in the RTL as an ordinary scan flop, and stitches every
+chain again, with four flops of each core chain beside its tile's scan pins (the floorplan and power
+plan, section Scan chains). Its APB chain holds 80 flops with no inverter after the new flop, and
+does not invert, so a test program written for release 2.2 fails on it. Generate a new program from
+release 2.3's chain table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 24 24 22
+   :widths: 28 18 18 18 18
 
    * - chains
-     - flops in release 2.1
      - flops in release 2.2
-     - output
+     - output in release 2.2
+     - flops in release 2.3
+     - output in release 2.3
    * - 3, 7, 11, 15
      - 2,032
+     - as sent
      - 2,032
      - as sent
    * - 0 to 2, 4 to 6, 8 to 10, 12 to 14
      - 2,031
+     - inverted
      - 2,031
      - inverted
    * - 16 (APB)
-     - 79
      - 80
      - inverted
+     - 80
+     - as sent
 
-``make scan-check BLOCK=haro_rast SCAN_STAGE=final`` prints the length and polarity of every chain of
-release 2.1's final netlist, and ``make scan-check-eco`` those of release 2.2's. The check fails where
-a chain differs from the table above, which the repository keeps for each top in
-``flow/haro_rast/scan_chains.txt`` and ``flow/haro_rast/scan_chains_eco.txt``.
+Release 2.2's chains are release 2.1's table with the APB chain one flop longer. Release 2.3's come
+from the stitch of the trial tops of run record Scan chains stitched beside the tile pins, which gave
+each core chain 163 or 164 of the top's flops and the APB chain 80.
+
+``make scan-table`` writes the table of the final top's netlist to
+``flow/haro_rast/scan_chains.txt``, with each chain's length and polarity traced through the tile's
+netlist, and writes nothing while a chain is broken. ``make scan-final-haro_rast`` shifts a pattern
+through every chain of the final netlists, prints the length and polarity of each, and fails where a
+chain differs from that table.
 
 Spare cells
 -----------
 
-Release 2.1 carries spare cells in the base layers of the tile and of the top, so that a later
-functional fix can be made by changing metal alone. They stand in clusters of twenty RVT cells, with
-every input tied low to the cluster's own tie cells and every output open, and no spare flop is on a
-scan chain. Their names begin with ``spare_``. The mix, the places and the reasons are in the
-floorplan and power plan (section Spare cells). Each tile copy holds the tile's spares at its own
-place in the array, so the macro holds 8 x 200 + 280 = 1,880 spare cells in all.
+Both levels carry spare cells in their base layers, so that a later functional fix can be made by
+changing metal alone. They stand in clusters of twenty RVT cells, with every input tied low to the
+cluster's own tie cells and every output open, and no spare flop is on a scan chain. Their names
+begin with ``spare_``. Release 2.3 gives every unit of the top's own logic a cluster in or beside its
+region, 18 clusters in all, and the channel stage a group of its own in its channel: two each of
+INVx1, INVx4, BUFx2 and BUFx4 at the middle of the stage's fence, tied to one TIELOx1 in the south
+strip below the array, since the channels take only repeaters. The mix, the places and the reasons
+are in the floorplan and power plan (section Spare cells). Each tile copy holds the tile's spares at
+its own place in the array, so the macro holds 8 x 200 + 369 = 1,969 spare cells in all, where
+release 2.2 held 1,880.
 
 .. list-table::
    :header-rows: 1
@@ -632,90 +764,93 @@ place in the array, so the macro holds 8 x 200 + 280 = 1,880 spare cells in all.
    * - ``inv``
      - INVx1
      - 20
-     - 28
-     - 188
+     - 38
+     - 198
    * - ``inv_x4``
      - INVx4
      - 10
-     - 14
-     - 94
+     - 20
+     - 100
    * - ``buf``
      - BUFx2
      - 10
-     - 14
-     - 94
+     - 20
+     - 100
    * - ``buf_x4``
      - BUFx4
      - 10
-     - 14
-     - 94
+     - 20
+     - 100
    * - ``nand2``
      - NAND2x1
      - 20
-     - 28
-     - 188
+     - 36
+     - 196
    * - ``nor2``
      - NOR2x1
      - 20
-     - 28
-     - 188
+     - 36
+     - 196
    * - ``aoi21``
      - AOI21x1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``oai21``
      - OAI21x1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``aoi22``
      - AOI22x1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``oai22``
      - OAI22x1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``xor2``
      - XOR2x2
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``mux``
      - AO22x1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - ``flop``
      - SDFHx1
      - 20
-     - 28
-     - 188
+     - 36
+     - 196
    * - ``tie_lo``
      - TIELOx1
      - 20
-     - 28
-     - 188
+     - 37
+     - 197
    * - ``tie_hi``
      - TIEHIx1
      - 10
-     - 14
-     - 94
+     - 18
+     - 98
    * - all
      -
      - 200
-     - 280
-     - 1,880
+     - 369
+     - 1,969
 
-The counts were written by ``make spares`` on the final layouts of runs rast_tile-10 and
-haro_rast-25. ``make spares`` writes one list for each level, ``build/spares/rast_tile.csv`` and
-``build/spares/haro_rast.csv``, with each spare's instance, kind, cell, lower-left corner in um,
-orientation and state. A spare is ``free`` while its inputs are on its cluster's ties and its outputs
-drive nothing, and ``used`` once a fix has changed either. The tile's places are in the tile's own
-coordinates. Add the origin of a tile instance in the top's layout to find that copy's spares.
+The counts follow from the clusters and the stage's group, and ``make spares`` gave them on trial
+layouts of release 2.3. The top's spares are 1.96% of its 18,862 logic cells on the trial top that
+followed run record Tile budgets, the 55 ps input edge and the top on the new views. ``make spares``
+writes one list for each level, ``build/spares/rast_tile.csv`` and ``build/spares/haro_rast.csv``,
+with each spare's instance, kind, cell, lower-left corner in um, orientation, state and cluster, and
+for the top a list of its units with each unit's nearest cluster (section Release 2.3). A spare is
+``free`` while its inputs are on its cluster's ties and its outputs drive nothing, and ``used`` once a
+fix has changed either. The tile's places are in the tile's own coordinates. Add the origin of a tile
+instance in the top's layout to find that copy's spares.
 
 The spares add no port, pin or timing arc, since nothing reads their outputs, and they draw only
 leakage. The layouts around them were placed and routed again, so the tile's timing views were
@@ -723,12 +858,11 @@ written again. The spare flops' clock pins are tied low, so they load no clock t
 a spare flop must bring a clock leaf to it, and its hold and the tree's skew must then be checked
 again.
 
-Release 2.2 uses spares of one cluster of the top, ``apb_0_0`` beside the APB block, and none of the
-tiles'. The ECO writes each spare that it used, with its new function and place, to
+Release 2.2's change used spares of one cluster of release 2.1's top, ``apb_0_0`` beside the APB
+block, and none of the tiles'. Release 2.3 is laid out again, and every one of its spares is free. A
+later metal-only fix writes each spare that it uses, with its new function and place, to
 ``build/haro_rast_eco/spares_used.csv``, and the project's scan and floorplan checks excuse exactly
-those on the 2.2 top. The new flop takes the clock leaf of ``ERROR.LIST_OVERFLOW``'s register on the
-ungated ``apb_clk`` and joins the APB chain. Inputs that the change does not need stay on the
-cluster's low ties, and its high ties stay unused.
+those on the changed top.
 
 Threshold voltages
 ------------------
@@ -777,26 +911,24 @@ that timed another layout or other tile views.
    * - ``make BLOCK=rast_tile final gds``
      - the tile's layout, DEF, netlist and GDS
    * - ``make tile-views``
-     - the tile's LEF and its Liberty views at the three corners
+     - the tile's LEF and its Liberty views at the three corners, each with the 55 ps limit of the
+       data inputs, and at the slow and fast corners the top's layout copies with 45 ps and the clock
+       figures (``rast_tile_ss.clock``, ``rast_tile_ff.clock``) that the top's clock tree reads
    * - ``make BLOCK=haro_rast final gds``
      - the top's layout, DEF, netlist and GDS, with the tile's views
    * - ``make top-views``
      - the top's LEF and its Liberty views at the three corners
    * - ``make signoff``
-     - both levels of release 2.1 with their views, then release 2.2's ECO and its top's views, then
-       the sign-off runs ``rast_tile_1200``, ``haro_rast_1200`` and ``haro_rast_eco`` in
-       ``build/signoff/NAME`` with their parasitics at each corner, then the project's own checks of
-       both tops
-   * - ``make eco``
-     - release 2.1's layouts, then the release 2.2 top's layout, DEF, netlist and GDS in
-       ``build/haro_rast_eco``
+     - both levels with their views, then the sign-off runs ``rast_tile_1200`` and
+       ``haro_rast_1200`` in ``build/signoff/NAME`` with their parasitics at each corner, then the
+       project's own checks of both levels
+   * - ``make eco ECO_PATCH=eco/NAME.patch``
+     - a later metal-only change on the final top: both levels' layouts, then the changed top's
+       layout, DEF, netlist and GDS in ``build/haro_rast_eco``; it stops at once without a patch
    * - ``make handoff``
      - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
    * - ``make check-handoff``
      - the hand-off, then its check against the sign-off runs
-   * - ``make handoff-eco``, ``make check-handoff-eco``
-     - release 2.2's hand-off in ``build/handoff/release-2.2``, with release 2.1's tile, then its check
-       against ``build/signoff/haro_rast_eco``
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
    * - ``make releases``
@@ -845,9 +977,13 @@ Known limitations
 -----------------
 
 Three findings of the review of release 2.1 can only be fixed by a change of the base layers, which
-a metal-only release such as 2.2 leaves as they are. The next base-layer release fixes each of them.
-The figures below come from release 2.2's release run (``make flat-eco-func-SS`` and ``make
-eco-alignment``, with release 2.2's sign-off parasitics), and equal those of release 2.1's layouts.
+the metal-only release 2.2 left as they were. The figures of release 2.2 below come from its release
+run (``make flat-eco-func-SS`` and ``make eco-alignment`` at commit 96ce11c, with release 2.2's
+sign-off parasitics), and equal those of release 2.1's layouts. Release 2.3 is the base-layer change,
+and each of them is now judged by a check that fails ``make signoff``: the top's electrical check
+reads the views' edge limit, the flat check judges the top's part of every tile port group, and the
+clock alignment fails a tile beyond 10 ps. Each subsection ends with where release 2.3 stands on the
+trial layouts of its run records.
 
 Input edge at the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -901,9 +1037,15 @@ group of tile data inputs over the eight tiles, at SS with sign-off's parasitics
      - 228
 
 The flat check reads the edge at the first cell behind each tile pin and times the tile's part of
-that pin's setup path with it. At each of these edges the tile's part lies within its budget. The
-comment in the tile's interface constraints still gives the 45 ps as release 2.1 has it, because the
-tile is frozen, and this section corrects it. The next base-layer release fixes the edge.
+that pin's setup path with it. At each of these edges the tile's part lies within its budget. In
+release 2.2 the comment in the tile's interface constraints still gave the 45 ps as release 2.1 had
+it, because the tile was frozen.
+
+Closed in release 2.3. The tile is timed and closed with every data input at 55 ps or slower, and its
+views carry 55 ps as each data input's limit at every corner, which the top's sign-off judges at
+every tile pin with its own extraction (section Release 2.3). The top laid out on the 55 ps tile's
+views brought no tile input over 55 ps at any corner (run record Tile budgets, the 55 ps input edge
+and the top on the new views).
 
 Top's part of the tile port groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -950,8 +1092,18 @@ part and the whole path's margin, and judges the tile's part.
      - +98.1
 
 The scan inputs' worst whole path runs into tile 5's ``scan_in[2]``, where the top's part is 612.4
-ps. A hold budget is a minimum, so the result data's top's part lies 6.0 ps under it. The next
-base-layer release fixes these parts.
+ps. A hold budget is a minimum, so the result data's top's part lies 6.0 ps under it.
+
+Open on the trial tops of release 2.3. The flat check now judges the top's part of every group
+against the tile's budget in the functional mode, at setup at SS and hold at FF, so ``make signoff``
+fails on any group over. The scan stitch beside the tile pins brought the top's part of the scan
+inputs to 361.3 ps and of the scan outputs to 207.8 ps at SS (run record Scan chains stitched beside
+the tile pins), and the result data's part at FF hold to -19.5 ps (run record Tile budgets, the 55 ps
+input edge and the top on the new views). On the same top the group status outputs stayed over, at
+291.1 ps against 250 ps into tile 6's ``grp_tag[0]``, and the scan outputs' part at FF hold came to
+-7.3 ps against -5 ps. The tile's budgets are derived again from release 2.3's own array (the
+floorplan and power plan, section Tile ports), and the release layouts must bring every group within
+them.
 
 Tile clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -1015,7 +1167,15 @@ Tiles 5 and 7 miss the aim. At SS their latest registers land 28.7 and 13.8 ps a
 2's lands 12.5 ps ahead of it. Tile 5's tap shares a net that a split of the tree moved. The offsets
 lie inside the macro and change none of its port budgets, which count from the top's own registers
 (section Clocks and port budgets), and the flat check times every path between the levels with
-them. Only a base-layer change can move the taps, and the next base-layer release fixes them.
+them. Only a base-layer change can move the taps.
+
+Closed on the trial top of run record Tile clock taps within the alignment window. Release 2.3 taps
+each tile's clock buffer from the core tree again (the floorplan and power plan, section Tile
+clocks), and there every tile lay from -0.7 to +5.4 ps of the top's mean at SS and from -4.8 to
++5.7 ps at FF. The top laid out next, on the 55 ps tile's views, put tile 5 at +13.1 ps at SS and
++10.4 ps at FF, after which the choice of taps was changed to count the delay of the feed and delay
+buffers (run record Tile budgets, the 55 ps input edge and the top on the new views). The clock
+alignment fails ``make signoff`` where a tile lies beyond 10 ps at SS or FF.
 
 What has been run
 -----------------
@@ -1036,3 +1196,8 @@ mode), and the slew at every clock-tree pin (worst 44.9 ps in the tile and 73.0 
 against 75 ps). An earlier top, before a clock gate was upsized, failed the clock-tree slew check
 with 76.8 ps (run haro_rast-7). The top's SRAM figures rest on a typical-only model and are
 estimates.
+
+The release 2.3 figures in these notes come from trial layouts, each named with its figure by the
+run record that gives it, and from the trial top that followed run record Tile budgets, the 55 ps
+input edge and the top on the new views. Sign-off ran its timing group alone on those tops, and no
+layout of release 2.3 has yet been signed off whole.
