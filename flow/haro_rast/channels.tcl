@@ -34,7 +34,9 @@ proc channel_cell {inst} {
 # every load of its output is in the group; chains join from the stage backwards. Only a cell
 # that stands within reach of the fence joins: a repeater far out on a broadcast net would
 # otherwise be pulled into the channel and leave its driver a long wire (at 0.833 ns a broadcast
-# bit into tile 2 lost 55 ps so, with a cell moved 146 um).
+# bit into tile 2 lost 55 ps so, with a cell moved 146 um). A buffer of the scan enable joins from
+# anywhere, since the channel below the fence keeps placement out: one stood 76 um south of the
+# stage's registers and drove their SE pins at 203 ps, over the data slew limit.
 proc join_channel_stage {} {
     set group [[ord::get_db_block] findGroup channel_stage]
     set reach [ord::microns_to_dbu 5.0]
@@ -46,10 +48,11 @@ proc join_channel_stage {} {
         foreach inst [[ord::get_db_block] getInsts] {
             if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
             set cell [$inst getBBox]
-            if {[$cell xMax] < [$fence xMin] - $reach || [$cell xMin] > [$fence xMax] + $reach ||
-                [$cell yMax] < [$fence yMin] - $reach || [$cell yMin] > [$fence yMax] + $reach} continue
+            set far [expr {[$cell xMax] < [$fence xMin] - $reach || [$cell xMin] > [$fence xMax] + $reach ||
+                [$cell yMax] < [$fence yMin] - $reach || [$cell yMin] > [$fence yMax] + $reach}]
             set loads 0
             set outside 0
+            set enables 0
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
                 if {[llength [[$iterm getNet] getBTerms]]} {
@@ -61,9 +64,12 @@ proc join_channel_stage {} {
                     if {[[$load getInst] getGroup] ne $group} {
                         incr outside
                     }
+                    if {[[$load getMTerm] getName] eq "SE"} {
+                        incr enables
+                    }
                 }
             }
-            if {$loads && !$outside} {
+            if {$loads && !$outside && (!$far || $enables == $loads)} {
                 $group addInst $inst
                 incr joined
                 set changed 1

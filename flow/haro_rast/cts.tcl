@@ -245,16 +245,22 @@ if {$split} {
 # 26 ps apart and some behind long or shared wires, so the tiles' registers came out from 24 ps
 # before to 9 ps after the top's own registers on average. Each tile now gets a buffer at its
 # pin, and that buffer's input is tapped from the net of the core tree that brings the tile's
-# registers closest to the top's mean. The view gives the tile's latest register, which lies
-# 7 ps above the tile's mean and counts 2 ps of the tile's own wire to its first clock cell, so
-# the latest would be aimed 9 ps after the top's mean. On routed wires with sign-off's
-# extraction, though, the tiles' registers came out 3 to 14 ps later than this estimate at
-# placement put them, 8 ps on average at SS and 3 ps at FF, so the latest is aimed 5 ps earlier,
-# 4 ps after the top's mean. Only nets behind buffers from the clock port are taps, never a
-# gated one.
+# registers closest to the top's mean. The view gives the tile's latest register, and the tile's
+# abstract writes how far that lies above the registers' mean (7.0 ps at SS for this tile). On
+# routed wires with sign-off's extraction the tiles' registers came out about 4 ps later than
+# this estimate at placement at SS, and about 0.5 ps earlier at FF, so the latest is aimed 2 ps
+# less than that difference after the top's mean, which puts both corners near the middle of
+# the 10 ps window. Only nets behind buffers from the clock port are taps, never a gated one.
 set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
 set late_derate 1.05
-set tile_latest_after_mean 4.0
+set channel [open [file join $tile_view_dir ${tile_master}_ss.clock]]
+set clock_figures [read $channel]
+close $channel
+if {![regexp -line {^late_over_mean_ps ([-0-9.]+)$} $clock_figures -> late_over_mean]} {
+    error "[file join $tile_view_dir ${tile_master}_ss.clock] gives no late_over_mean_ps"
+}
+set routing_lag 2.0
+set tile_latest_after_mean [expr {$late_over_mean - $routing_lag}]
 set tile_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # List the taps: nets of the core tree behind buffers alone
@@ -388,8 +394,9 @@ proc remove_unloaded_drivers {drivers} {
 }
 
 # Choose one tile's tap, feed and buffer size
-# A tap's estimate is its driver's arrival and a wire of 0.15 ps/um to the pin. The 24 best
-# estimates within 160 um are tried in the timer with every size of the tile's buffer, both with
+# A tap's estimate is its driver's arrival and a wire of 0.15 ps/um to the pin, and about 25 ps
+# more behind a feed and 20 ps more behind a delay. The 24 taps within 160 um whose best
+# estimate comes nearest are tried in the timer with every size of the tile's buffer, both with
 # the buffer on the tap and behind a feed buffer beside the tap's driver, and the closest is
 # kept, unless a buffer's input or the tap's other loads pass the slew aim below. The feed keeps
 # the long wire to the tile off the tap: without it the upper nets that would have brought tiles
@@ -398,13 +405,18 @@ proc remove_unloaded_drivers {drivers} {
 # wire of one tile on a shared upper net moved the other tiles on it by 12 ps whenever that tile
 # chose again. A small delay buffer ahead of the feed serves a tile that every tap brings in
 # early: the weakest feed that still drives the wire left tiles 0 and 3 about 11 ps early. A feed
-# in the stage's channel stands below the stage's fence.
+# in the stage's channel stands below the stage's fence. The feed's wire, whose only load is the
+# tile's buffer, may reach 55 ps here, since sign-off's extraction adds up to 18% and the clock-path
+# limit is 75 ps: at 45 ps no feed on an upper net could reach tile 5, which stayed 11 ps late.
 set tap_reach [ord::microns_to_dbu 160.0]
 set direct_reach [ord::microns_to_dbu 20.0]
 set tap_slew_aim 45.0
 set tile_buffer_sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
 set feed_sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
-set delay_sizes {none BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set delay_sizes {none BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set feed_slew_aim 55.0
+set feed_guess 25.0
+set delay_guess 20.0
 
 # Place a cell beside a tap's driver, below the stage's fence where the driver stands in it
 proc place_beside {inst driver rows} {
@@ -441,7 +453,7 @@ proc connect_tile_clock {cells tap fed delay} {
 }
 
 proc tap_tile {tile cells taps current} {
-    global tap_reach direct_reach tap_slew_aim tile_buffer_sizes feed_sizes delay_sizes tile_aim
+    global tap_reach direct_reach tap_slew_aim feed_slew_aim tile_buffer_sizes feed_sizes delay_sizes tile_aim feed_guess delay_guess
     lassign $cells buffer feed feed_net delay_cell delay_net
     lassign [$buffer getLocation] buffer_x buffer_y
     estimate_parasitics -placement
@@ -454,7 +466,11 @@ proc tap_tile {tile cells taps current} {
         set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
         if {$distance > $tap_reach} continue
         set estimate [expr {[late_arrival [$driver findITerm Y]] + 0.15 * [ord::dbu_to_microns $distance]}]
-        lappend ranked [list [expr {abs($estimate - $wanted)}] $tap]
+        set errors [list [expr {abs($estimate + $feed_guess - $wanted)}] [expr {abs($estimate + $feed_guess + $delay_guess - $wanted)}]]
+        if {$distance <= $direct_reach} {
+            lappend errors [expr {abs($estimate - $wanted)}]
+        }
+        lappend ranked [list [tcl::mathfunc::min {*}$errors] $tap]
     }
     set best $current
     set best_error [tile_error $tile $tile_aim]
@@ -474,7 +490,7 @@ proc tap_tile {tile cells taps current} {
                         $buffer swapMaster $master
                         estimate_parasitics -placement
                         if {[worst_load_slew $tap] > max($tap_slew_aim, $slew_before + 1.0)} continue
-                        if {$fed && [worst_load_slew $feed_net] > $tap_slew_aim} continue
+                        if {$fed && [worst_load_slew $feed_net] > $feed_slew_aim} continue
                         if {$delay ne "none" && [worst_load_slew $delay_net] > $tap_slew_aim} continue
                         set error [tile_error $tile $tile_aim]
                         if {abs($error) < abs($best_error)} {
@@ -560,6 +576,37 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
     if {$worst <= $tap_tolerance} break
 }
 
+# Trim the tiles left off the aim by the place of their buffer
+# The taps, feeds and delays come in steps of 5 to 12 ps, and tiles 0 and 1 stayed 6 and 7 ps
+# off the aim. Moving a tile's buffer along its channel away from the pin lengthens the wire
+# that the buffer drives to the pin, and moves the feed's wire with it, in steps of about a ps.
+# Each tile off the aim tries its buffer up to 24 um either side of its pin, and keeps the
+# place nearest the aim after legalization, within the slew aims.
+set trim_steps {-24 -18 -12 -8 -5 -3 -1.5 1.5 3 5 8 12 18 24}
+foreach tile $tiles buffer $tile_buffers cells $tile_cells {
+    set error [tile_error $tile $tile_aim]
+    if {abs($error) <= $tap_tolerance} continue
+    lassign [$buffer getLocation] home_x home_y
+    set input_net [[$buffer findITerm A] getNet]
+    set best_y $home_y
+    set best_error $error
+    foreach step $trim_steps {
+        $buffer setLocation $home_x [expr {$home_y + [ord::microns_to_dbu $step]}]
+        estimate_parasitics -placement
+        if {[worst_load_slew $input_net] > $feed_slew_aim} continue
+        set trial [tile_error $tile $tile_aim]
+        if {abs($trial) < abs($best_error)} {
+            set best_error $trial
+            set best_y [expr {$home_y + [ord::microns_to_dbu $step]}]
+        }
+    }
+    $buffer setLocation $home_x $best_y
+    puts [format "Tile clocks: %s buffer moved %.1f um along its channel, latest register %+.1f ps from the aim" \
+        [$tile getName] [ord::dbu_to_microns [expr {$best_y - $home_y}]] $best_error]
+}
+detailed_placement
+global_connect
+
 # Remove the feeds and delays that no tile uses
 foreach cells $tile_cells {
     foreach {inst net} [lrange $cells 1 end] {
@@ -629,6 +676,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+clear_channels
 detailed_placement
 global_connect
 

@@ -2,8 +2,9 @@
 
 TILE_BUILD := build/rast_tile
 TILE_VIEWS := $(TILE_BUILD)/abstract
-TILE_VIEW_FILES := $(TILE_VIEWS)/rast_tile.lef $(addprefix $(TILE_VIEWS)/rast_tile_,ss.lib tt.lib ff.lib ss_layout.lib ff_layout.lib)
-TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
+TILE_VIEW_FILES := $(TILE_VIEWS)/rast_tile.lef $(addprefix $(TILE_VIEWS)/rast_tile_,ss.lib tt.lib ff.lib ss_layout.lib ff_layout.lib \
+	ss.clock ff.clock)
+TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/haro_rast/view_latency.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
 	scripts/check_tile_pins.tcl $(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
 TOP_BUILD := build/haro_rast
 
@@ -28,15 +29,15 @@ define tile_view
 endef
 
 # The LEF is judged at once, so that the top never routes against obstructions that crowd the pins.
-$(TILE_VIEWS)/rast_tile.lef $(TILE_VIEWS)/rast_tile_ss.lib $(TILE_VIEWS)/rast_tile_ss_layout.lib &: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/rast_tile.lef $(TILE_VIEWS)/rast_tile_ss.lib $(TILE_VIEWS)/rast_tile_ss_layout.lib $(TILE_VIEWS)/rast_tile_ss.clock &: $(TILE_VIEW_INPUTS)
 	$(call tile_view,slow)
 	ABSTRACT_LEF=$(TILE_VIEWS)/rast_tile.lef $(call layout,scripts/check_tile_pins.tcl) 2>&1 | \
 		tee $(TILE_BUILD)/logs/check_tile_pins.log
 
-$(TILE_VIEWS)/rast_tile_tt.lib: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/rast_tile_tt.lib $(TILE_VIEWS)/rast_tile_tt.clock &: $(TILE_VIEW_INPUTS)
 	$(call tile_view,typical)
 
-$(TILE_VIEWS)/rast_tile_ff.lib $(TILE_VIEWS)/rast_tile_ff_layout.lib &: $(TILE_VIEW_INPUTS)
+$(TILE_VIEWS)/rast_tile_ff.lib $(TILE_VIEWS)/rast_tile_ff_layout.lib $(TILE_VIEWS)/rast_tile_ff.clock &: $(TILE_VIEW_INPUTS)
 	$(call tile_view,fast)
 
 tile-views: $(TILE_VIEW_FILES)
