@@ -224,19 +224,23 @@ def main():
     print(f"tile_budgets: report and constraints in {arguments.out}")
 
     # Judge what each budget leaves the tile
-    # A group whose budget leaves the tile less than its own part must be shortened in the top.
+    # A group whose setup budget leaves the tile less than its own part must be shortened in the
+    # top. A hold budget that asks the tile for more than its part keeps is noted: the tile, which
+    # is closed again against the derived budgets, adds that much hold delay inside, and the flat
+    # check then judges its part against the new budget.
     failures = []
     for result in results:
         if result["fits"]:
             continue
         tile = result["tile"]
         worst = result["worst"]
-        if result["check"] == "setup":
-            room = f"leaves the tile at most {result['room']:g} ps"
-            mend = "shorten the top's part"
-        else:
-            room = f"asks the tile for at least {result['room']:g} ps"
-            mend = "add hold delay to the top's part"
+        if result["check"] == "hold":
+            print(f"tile_budgets: note hold {result['ports']}: the derived budget {result['budget']} ps asks the tile for "
+                  f"at least {result['room']:g} ps, and its part in {tile['tile']}/{tile['port']} takes "
+                  f"{tile['inside']:.1f} ps today; the tile adds the difference when it closes against this budget")
+            continue
+        room = f"leaves the tile at most {result['room']:g} ps"
+        mend = "shorten the top's part"
         failures.append(
             f"{result['check']} {result['ports']}: the derived budget {result['budget']} ps {room}, and its part "
             f"in {tile['tile']}/{tile['port']} takes {tile['inside']:.1f} ps; {mend} from {worst['tile']}/"
@@ -244,9 +248,9 @@ def main():
     for failure in failures:
         print(f"tile_budgets: FAIL {failure}")
     if failures:
-        print(f"tile_budgets: FAIL {len(failures)} of {len(results)} group checks leave the tile less than its part")
+        print(f"tile_budgets: FAIL {len(failures)} of {len(results)} group checks leave the tile less than its setup part")
         return 1
-    print(f"tile_budgets: PASS every one of {len(results)} derived budgets leaves the tile its part")
+    print(f"tile_budgets: PASS every one of {len(results)} derived budgets leaves the tile its setup part")
     return 0
 
 
