@@ -103,9 +103,8 @@ floorplan-haro_rast:
 
 # Flat timing of the final netlists with sign-off's parasitics
 # Each level's sign-off folder may be given apart, for a run kept under another name. Another top,
-# such as the ECO's (build/haro_rast_eco, signed off in build/signoff/haro_rast_eco), is timed with
-# FLAT_TOP_BUILD and FLAT_TOP_SIGNOFF, which the clock alignment and the top's clock-tree slew
-# follow too. The top's constraints are first resolved on the top alone with the tiles' views, as
+# such as a metal-only fix's, is timed with FLAT_TOP_BUILD and FLAT_TOP_SIGNOFF, which the clock
+# alignment and the top's clock-tree slew follow too. The top's constraints are first resolved on the top alone with the tiles' views, as
 # its sign-off reads them, so that its port budgets count from its own registers and not from the
 # tiles'. That session also reports the worst edge at each group of tile data inputs.
 FLAT_TOP_SIGNOFF ?= $(call signoff_dir,haro_rast)
@@ -402,7 +401,7 @@ test-clock-slew:
 # excerpt gives the folder relative to the repository instead.
 .PHONY: report-excerpts
 report-excerpts:
-	@for config in $(SIGNOFF_CONFIGS) $(ECO_CONFIG); do \
+	@for config in $(SIGNOFF_CONFIGS); do \
 		log=build/signoff-$$config.log; \
 		test -s $$log || { echo "report-excerpts: $$log is missing"; exit 1; }; \
 		tail -1 $$log | grep -q "^SIGNOFF " || { echo "report-excerpts: $$log has no verdict"; exit 1; }; \
