@@ -28,14 +28,15 @@ sdc = ["constraints/rast_tile/shift.sdc"]
 # Each group's delays outside the tile are those of the constraints, derived from the array in the
 # floorplan document (section Timing budgets). The entry for every port holds the largest minimum
 # and the smallest maximum of the groups, and each group's entry tightens it to its own. The data
-# inputs have no driving cell: the constraints time them at the 55 ps edge that the top brings,
-# slower than a BUFx4's, and the clock and the scan enable keep the BUFx4.
+# inputs are driven as the interface constraints drive them, by the kit's weakest inverter from a
+# 140 ps edge, which brings 55 to 67 ps to the pins at SS; the clock and the scan enable keep the
+# BUFx4 of the top's ports.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.03, 0.345]
-output_ns = [0.01, 0.25]
+input_ns = [0.025, 0.325]
+output_ns = [0.005, 0.24]
 load_ff = 5
 
 [[timing.port]]
@@ -51,63 +52,68 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "rec_*"
 modes = ["func"]
-input_ns = [0.02, 0.66]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "pix_*"
 modes = ["func"]
-input_ns = [0.01, 0.61]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.005, 0.495]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.005, 0.415]
 
 [[timing.port]]
 name = "res_ready"
 modes = ["func"]
-input_ns = [0.03, 0.485]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.025, 0.54]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.005, 0.575]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.005, 0.325]
 
 [[timing.port]]
 name = "grp_*"
 modes = ["func"]
-output_ns = [-0.015, 0.25]
+output_ns = [-0.005, 0.24]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["func"]
-output_ns = [0.01, 0.55]
+output_ns = [0.005, 0.565]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["func"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["func"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["func"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.005, 0.435]
+output_ns = [-0.02, 0.255]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.03, 0.345]
-output_ns = [0.01, 0.25]
+input_ns = [0.025, 0.325]
+output_ns = [0.005, 0.24]
 load_ff = 5
 
 [[timing.port]]
@@ -123,57 +129,62 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "rec_*"
 modes = ["shift"]
-input_ns = [0.02, 0.66]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = "pix_*"
 modes = ["shift"]
-input_ns = [0.01, 0.61]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.0, 0.405]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.005, 0.495]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.005, 0.415]
 
 [[timing.port]]
 name = "res_ready"
 modes = ["shift"]
-input_ns = [0.03, 0.485]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.025, 0.54]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.005, 0.575]
+driver = "INVxp33_ASAP7_75t_L"
+input_ns = [0.005, 0.325]
 
 [[timing.port]]
 name = "grp_*"
 modes = ["shift"]
-output_ns = [-0.015, 0.25]
+output_ns = [-0.005, 0.24]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["shift"]
-output_ns = [0.01, 0.55]
+output_ns = [0.005, 0.565]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["shift"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["shift"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["shift"]
-output_ns = [-0.025, 0.53]
+output_ns = [-0.025, 0.34]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.005, 0.435]
+output_ns = [-0.02, 0.255]
 
 [[macro]]
 name = "fakeram_256x128"
