@@ -125,13 +125,22 @@ def read_split(path, check, corner, groups, offsets, window):
 
 def derive(groups, setup_split, setup_total, hold_split, hold_total, setup_margin, input_hold_margin,
            output_hold_margin):
-    """Apply the floorplan document's rule to each group and its two checks."""
+    """Apply the floorplan document's rule to each group and its two checks.
+
+    A present budget stays where the top's part at the window's edge still lies within it and the
+    tile's part fits in the rest; otherwise the budget moves to the top's part with its margin.
+    Every change re-closes the tile, whose recovery then spends the room it is given, and moves
+    the top's layout, whose parts moved by up to 200 ps between layouts, so a budget that holds
+    is kept.
+    """
     results = []
     for ports, group in groups.items():
         entries = setup_split[ports]
         worst = max(entries, key=lambda entry: entry["shifted"])
         budget = math.ceil((worst["shifted"] + setup_margin) / 5.0) * 5
         tile_part = max(entries, key=lambda entry: entry["inside"])
+        if worst["shifted"] <= group["max"] and tile_part["inside"] <= setup_total - group["max"]:
+            budget = int(round(group["max"]))
         room = setup_total - budget
         results.append({"ports": ports, "group": group, "check": "setup", "side": "max", "worst": worst,
                         "margin": setup_margin, "budget": budget, "present": group["max"], "tile": tile_part,
@@ -142,6 +151,8 @@ def derive(groups, setup_split, setup_total, hold_split, hold_total, setup_margi
         margin = input_hold_margin if group["direction"] == "input" else output_hold_margin
         budget = math.floor((worst["shifted"] - margin) / 5.0) * 5
         tile_part = min(entries, key=lambda entry: entry["inside"])
+        if worst["shifted"] >= group["min"] and tile_part["inside"] >= hold_total - group["min"]:
+            budget = int(round(group["min"]))
         room = hold_total - budget
         results.append({"ports": ports, "group": group, "check": "hold", "side": "min", "worst": worst,
                         "margin": -margin, "budget": budget, "present": group["min"], "tile": tile_part,
