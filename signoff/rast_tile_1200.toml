@@ -35,8 +35,8 @@ sdc = ["constraints/rast_tile/shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.025, 0.325]
-output_ns = [0.005, 0.24]
+input_ns = [0.03, 0.345]
+output_ns = [0.01, 0.25]
 load_ff = 5
 
 [[timing.port]]
@@ -53,67 +53,67 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rec_*"
 modes = ["func"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.66]
 
 [[timing.port]]
 name = "pix_*"
 modes = ["func"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.0, 0.405]
+input_ns = [0.01, 0.61]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.005, 0.415]
+input_ns = [0.005, 0.495]
 
 [[timing.port]]
 name = "res_ready"
 modes = ["func"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.025, 0.54]
+input_ns = [0.03, 0.485]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.005, 0.325]
+input_ns = [0.005, 0.575]
 
 [[timing.port]]
 name = "grp_*"
 modes = ["func"]
-output_ns = [-0.005, 0.24]
+output_ns = [-0.015, 0.25]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["func"]
-output_ns = [0.005, 0.565]
+output_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["func"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["func"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["func"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.02, 0.255]
+output_ns = [-0.005, 0.435]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.025, 0.325]
-output_ns = [0.005, 0.24]
+input_ns = [0.03, 0.345]
+output_ns = [0.01, 0.25]
 load_ff = 5
 
 [[timing.port]]
@@ -130,61 +130,61 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rec_*"
 modes = ["shift"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.0, 0.65]
+input_ns = [0.02, 0.66]
 
 [[timing.port]]
 name = "pix_*"
 modes = ["shift"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.0, 0.405]
+input_ns = [0.01, 0.61]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.005, 0.415]
+input_ns = [0.005, 0.495]
 
 [[timing.port]]
 name = "res_ready"
 modes = ["shift"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.025, 0.54]
+input_ns = [0.03, 0.485]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 driver = "INVxp33_ASAP7_75t_L"
-input_ns = [0.005, 0.325]
+input_ns = [0.005, 0.575]
 
 [[timing.port]]
 name = "grp_*"
 modes = ["shift"]
-output_ns = [-0.005, 0.24]
+output_ns = [-0.015, 0.25]
 
 [[timing.port]]
 name = "res_valid"
 modes = ["shift"]
-output_ns = [0.005, 0.565]
+output_ns = [0.01, 0.55]
 
 [[timing.port]]
 name = "res_bank"
 modes = ["shift"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_slot"
 modes = ["shift"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "res_data*"
 modes = ["shift"]
-output_ns = [-0.025, 0.34]
+output_ns = [-0.025, 0.53]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.02, 0.255]
+output_ns = [-0.005, 0.435]
 
 [[macro]]
 name = "fakeram_256x128"
