@@ -80,9 +80,32 @@ proc join_channel_stage {} {
     return $joined
 }
 
+# Give the mean place of the other pins on an instance's signal nets
+proc connection_centre {inst} {
+    set xs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [[$other getInst] getLocation] x y
+            lappend xs $x
+        }
+        foreach bterm [$net getBTerms] {
+            lappend xs [[$bterm getBBox] xMin]
+        }
+    }
+    if {![llength $xs]} {
+        return ""
+    }
+    return [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+}
+
 # Move every other cell out of the channels
-# A cell goes to the nearest open end of its channel: the south end of a vertical channel,
-# since the north row is flush with the core's edge, or the nearer end of a horizontal one.
+# A cell goes to an open end of its channel: the south end of a vertical channel, since the
+# north row is flush with the core's edge, below the channel stage's fence where the channel
+# holds it, or the end of a horizontal one nearer to the pins it connects to. Going to the end nearer to itself, a collector capture gate of tile 1 went to
+# the west end, 250 um from the collector, and its enable path missed setup by 32 ps.
 # Legalization then finds it a site there. The stage's own buffers join its group first.
 proc clear_channels {} {
     join_channel_stage
@@ -96,9 +119,20 @@ proc clear_channels {} {
             lassign $box x1 y1 x2 y2
             if {[$cell xMax] <= $x1 || [$cell xMin] >= $x2 || [$cell yMax] <= $y1 || [$cell yMin] >= $y2} continue
             lassign [$inst getLocation] x y
+            set centre [connection_centre $inst]
+            if {$centre eq ""} {
+                set centre $x
+            }
             if {$y2 - $y1 > $x2 - $x1} {
-                set y [expr {$y1 - $margin - [$cell dy]}]
-            } elseif {[$cell xMin] - $x1 < $x2 - [$cell xMax]} {
+                set south $y1
+                foreach other $boxes {
+                    lassign $other other_x1 other_y1 other_x2
+                    if {$other_x1 == $x1 && $other_x2 == $x2} {
+                        set south [expr {min($south, $other_y1)}]
+                    }
+                }
+                set y [expr {$south - $margin - [$cell dy]}]
+            } elseif {abs($centre - $x1) < abs($centre - $x2)} {
                 set x [expr {$x1 - $margin - [$cell dx]}]
             } else {
                 set x [expr {$x2 + $margin}]

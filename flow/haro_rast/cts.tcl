@@ -224,6 +224,24 @@ foreach net [$block_db getNets] {
             incr moved_loads
         }
     }
+
+    # Take the split back where the copy's own input comes in slow
+    # The copy hangs on its driver's input net, which a clock gate may drive from far away: a
+    # capture gate's tree copied so read 133 ps at the copy's input with sign-off's parasitics.
+    estimate_parasitics -placement
+    set copy_input_slew [get_property [get_pins [[$copy findITerm A] getName]] slew_max]
+    if {$copy_input_slew > $slew_aim} {
+        foreach iterm [$copy_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $copy_net
+        puts [format "Clock tree: %s left whole, a copy's input would read %.1f ps" [$net getName] $copy_input_slew]
+        continue
+    }
     puts [format "Clock tree: %s split, %d of %d loads on a copy at (%.1f, %.1f) um, worst slew %.1f ps" [$net getName] \
         $moved_loads [llength $loads] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y] $worst]
     if {$moved_loads == [llength $loads]} {
