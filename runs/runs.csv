@@ -58,3 +58,9 @@ haro_rast-30,top,signoff timing,27.7,0,15.0,,,,0c82275,working tree; tile clock 
 haro_rast-31,both,tile budgets,,,,,,,5b91081,working tree; derivation from haro_rast-30's split fits every setup group; hold over on rec_* (tile's part -3.0 against 8 ps) and the result data (44.2 against 48 ps); the top's fast layout view asks 20 and 15 ps more hold there
 rast_tile-12,tile,signoff timing,26.6,0,6.7,0,0,,5b91081,working tree; data inputs timed at 55 ps and the views carry 55 ps as their limit; 22.4 / 7.3 ps at the move to RVT (25.0 / 7.1 before); sdc check fails on 85 inputs without a driving cell
 haro_rast-32,top,signoff timing,29.0,0,15.4,0,0,,5b91081,after 5b91081 on the 55 ps tile's views; electrical fails on 8 SE pins of the channel stage (203.1 ps); clock alignment fails at tile 5 (+13.1 ps SS and +10.4 ps FF); its fixes (scan enable buffer in the stage's group and tap ranking with the feed's delay) not yet committed
+rast_tile-13,tile,signoff timing,3.6,0,4.0,0,0,,fbd0323,budgets derived from haro_rast-30's split; Vt recovery spent the room given to the result data (part 258.0 to 297.2 ps)
+haro_rast-33,top,global route,-31.7,,,,,,fbd0323,working tree; on rast_tile-13's views; a capture gate's enable gate sent to the west end of the horizontal channel
+haro_rast-34,top,signoff timing,30.3,0,3.7,0,0,,fbd0323,working tree; channel clearing towards the connections; top's part over the new budgets in 4 groups (result data 526.3 of 340 ps); clock-tree slew 104.0 ps at a split capture gate tree
+haro_rast-35,top,signoff timing,29.7,0,14.0,0,0,fd201ee,working tree; budgets in the top's layout copies on release 2.1's budgets; top's parts within every budget; tile's hold part under budget in three groups with the slow edge for hold
+rast_tile-14,tile,signoff timing,6.1,0,2.9,0,0,,30a92ab,release 2.1's budgets; data inputs at the slow edge for setup and behind BUFx4 for hold
+haro_rast-36,top,signoff timing,39.2,0,13.3,0,0,,d7b9436,clock alignment, flat check in both modes and the budget derivation pass; clock-tree slew 65.3 ps; final DEF equal to the working build's
