@@ -11,7 +11,7 @@ in commits fd201ee, 34a2ff2, 30a92ab and d7b9436.
 Budgets that moved the tile
 ---------------------------
 
-The budgets derived from haro_rast-30's split (commit fbd0323) gave the tile 163 ps more room on the
+The budgets derived from haro_rast-30's split (commit fbd0323) gave the tile 190 ps more room on the
 result data and 205 ps more on ``pix_*``, and took 55 ps from ``res_ready``. The tile closed against
 them at +3.6 ps setup and +4.0 ps hold in sign-off's timing (+26.6 and +6.7 ps before, row
 rast_tile-13), because its Vt recovery spent the room it was given: the result data's part grew from

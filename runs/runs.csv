@@ -61,6 +61,6 @@ haro_rast-32,top,signoff timing,29.0,0,15.4,0,0,,5b91081,after 5b91081 on the 55
 rast_tile-13,tile,signoff timing,3.6,0,4.0,0,0,,fbd0323,budgets derived from haro_rast-30's split; Vt recovery spent the room given to the result data (part 258.0 to 297.2 ps)
 haro_rast-33,top,global route,-31.7,,,,,,fbd0323,working tree; on rast_tile-13's views; a capture gate's enable gate sent to the west end of the horizontal channel
 haro_rast-34,top,signoff timing,30.3,0,3.7,0,0,,fbd0323,working tree; channel clearing towards the connections; top's part over the new budgets in 4 groups (result data 526.3 of 340 ps); clock-tree slew 104.0 ps at a split capture gate tree
-haro_rast-35,top,signoff timing,29.7,0,14.0,0,0,fd201ee,working tree; budgets in the top's layout copies on release 2.1's budgets; top's parts within every budget; tile's hold part under budget in three groups with the slow edge for hold
+haro_rast-35,top,signoff timing,29.7,0,14.0,0,0,,fd201ee,working tree; budgets in the top's layout copies on release 2.1's budgets; top's parts within every budget; tile's hold part under budget in three groups with the slow edge for hold
 rast_tile-14,tile,signoff timing,6.1,0,2.9,0,0,,30a92ab,release 2.1's budgets; data inputs at the slow edge for setup and behind BUFx4 for hold
 haro_rast-36,top,signoff timing,39.2,0,13.3,0,0,,d7b9436,clock alignment, flat check in both modes and the budget derivation pass; clock-tree slew 65.3 ps; final DEF equal to the working build's
