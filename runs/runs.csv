@@ -28,7 +28,7 @@ haro_rast-13,top,signoff,18.1,0,9.2,0,0,2569.0,aceb82e,slow clock gates upsized;
 release-2.0,both,make signoff,3.6,0,1.2,0,0,,aceb82e,clean checkout and empty build; SIGNOFF PASS at the release bars at both levels; own checks pass; hand-off check within 1.77 ps; flat figures
 rast_tile-9,tile,recovery,23.0,0,7.4,0,0,3347,f21e35d,M4 blocked within the core margin but for the edge pins; abstract's M4 there is the pin columns alone; sign-off routing lvs drc slack electrical clocks pass; router figures
 haro_rast-14,top,recovery,41.8,0,12.2,0,0,56238,f21e35d,no router fault at the tiles' pins and none counted apart; sign-off routing lvs drc slack electrical clocks pass; own clock-tree slew 143.8 ps at SS against 75 at the channel stage's leaves
-rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,0,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); every check run passes (structure to slack, gatesim, grid, DRC, LVS); power and drop not run; clock-tree slew 58.4 ps
+rast_tile-spares,tile,signoff partial,28.4,0,7.7,0,0,3387.2,e4a0e05,18 spare clusters of 20 RVT cells (360); every check run passes (structure to slack and gatesim and grid and DRC and LVS); power and drop not run; clock-tree slew 58.4 ps
 haro_rast-spares,top,signoff partial,21.7,0,11.9,0,0,2631.0,e4a0e05,14 spare clusters (280) in six logic regions; routing fails on 16 end-of-line faults at each tile's rec_data[58]; clock-tree slew 108.0 ps at a capture gate; gatesim grid DRC LVS pass; power and drop not run
 releases-rebuild-2,both,make releases,3.6,0,1.2,0,0,,396e58a,clean clone and empty build; releases 1.0 and 1.1 from commit e879525 then release 2.0 from commit aceb82e in work trees of their own; SIGNOFF PASS at the release bars in six runs; own checks and all three hand-off checks pass; 62 of 62 and 31 of 31 recorded figures equal; flat figures of release 2.0
 rast_tile-budgets,tile,signoff timing,28.1,0,5.1,0,0,,d58ee52,port budgets from release 2.0's array with 20 ps of margin (10 ps on the outputs' minimum); hold buffers 442 to 338; every timing check passes; flat on release 2.0's top +19.8 / +8.2 ps
@@ -63,4 +63,4 @@ haro_rast-33,top,global route,-31.7,,,,,,fbd0323,working tree; on rast_tile-13's
 haro_rast-34,top,signoff timing,30.3,0,3.7,0,0,,fbd0323,working tree; channel clearing towards the connections; top's part over the new budgets in 4 groups (result data 526.3 of 340 ps); clock-tree slew 104.0 ps at a split capture gate tree
 haro_rast-35,top,signoff timing,29.7,0,14.0,0,0,,fd201ee,working tree; budgets in the top's layout copies on release 2.1's budgets; top's parts within every budget; tile's hold part under budget in three groups with the slow edge for hold
 rast_tile-14,tile,signoff timing,6.1,0,2.9,0,0,,30a92ab,release 2.1's budgets; data inputs at the slow edge for setup and behind BUFx4 for hold
-haro_rast-36,top,signoff timing,39.2,0,13.3,0,0,,d7b9436,clock alignment, flat check in both modes and the budget derivation pass; clock-tree slew 65.3 ps; final DEF equal to the working build's
+haro_rast-36,top,signoff timing,39.2,0,13.3,0,0,,d7b9436,clock alignment and flat check in both modes pass and the budget derivation keeps every budget; clock-tree slew 65.3 ps; final DEF equal to the working build's
