@@ -1,12 +1,15 @@
-Release 2.2's commit rebuilt on this machine
-============================================
+The first build on this machine
+==============================
 
 Release 2.3 starts from the layouts of release 2.2's commit line, commit 4d43e4b, whose build makes
-release 2.1's tile and top. Before any change, that commit was built again here from synthesis, in
-an empty build folder, tile first. The tile came out equal to release 2.1's. The top stopped in its
-clock tree stage, so release 2.2's commit does not rebuild its top on this machine. The cause of the
-difference from release 2.2's own release run, which built the same top through every stage, was
-not found. The runs are rows rast_tile-11, haro_rast-26 and haro_rast-27 of ``runs/runs.csv``.
+release 2.1's tile and top. That commit's scripts were built again here from synthesis, in an empty
+build folder, tile first. The tile came out equal to release 2.1's. The top, however, was
+synthesized from the working tree while release 2.2's register change was being written into the
+RTL for release 2.3, so it is not release 2.1's top: its synthesized netlist differs from the one
+that ``make releases`` later built from release 2.2's commit 96ce11c, which gave release 2.1's final
+top DEF again (``9972ab7d...``, runs/release-rebuild.rst). On this new netlist the top stopped in its
+clock tree stage on a fault of the stage's script, which release 2.1's netlist never reached. The
+runs are rows rast_tile-11, haro_rast-26 and haro_rast-27 of ``runs/runs.csv``.
 
 The tile
 --------
@@ -35,9 +38,8 @@ stopped there::
 The list of leaves was made once, before the moves, and held each leaf's net itself. Both gates went
 to ``clknet_leaf_13_core_clk``, the leaf that one of them left had no load any more and was removed,
 and the search for the next gate's nearest leaf then read the removed net. The stop repeated in a
-second build folder. The top's synthesis outputs and its placed DEF (``1a94f2ec...``) were equal by
-sha256 in every build folder here, so the stop is repeatable on this machine. Release 2.2's release
-run passed this stage with the same scripts, and what differs from that run was not found.
+second build folder, with the synthesis outputs and the placed DEF (``1a94f2ec...``) equal by
+sha256. Release 2.1's netlist moves only one gate there, so its build never met the fault.
 
 Fix
 ---

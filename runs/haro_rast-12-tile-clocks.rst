@@ -3,7 +3,7 @@ Tile clock taps within the alignment window
 
 Release 2.3 asks that the mean clock arrival at every tile's registers lie within 10 ps of the mean
 at the top's own registers, at SS and at FF, and the clock alignment check fails otherwise. On
-release 2.2's commit rebuilt here (run record Release 2.2's commit rebuilt on this machine) tiles 4
+the first build here (run record The first build on this machine) tiles 4
 and 5 failed it at both corners::
 
     clock_alignment: FAIL SS: the registers of tile[4].u_tile lie -28.5 ps from the top's on average (top's mean 378.3 ps), beyond 10 ps; its clock pin is driven by tile_clock_buffer_4 (BUFx4f_ASAP7_75t_L)

@@ -50,7 +50,7 @@ haro_rast_eco-1,top,signoff (structure electrical frozen),,,,0,,,3594057,release
 haro_rast_eco-2,top,signoff,24.5,0,11.0,0,0,,bb34869,ECO on one cluster by exact synthesis; two new loads on an INVx1 gave 168.5 ps of slew on 7 pins; load budgets followed
 haro_rast_eco-3,top,signoff,24.5,0,11.0,0,0,,e0559fb,ECO with load budgets; worst data slew 156.0 ps; 0 cells added removed moved or resized and 33 nets rerouted; SIGNOFF PASS in the --record run on a clean clone
 rast_tile-11,tile,signoff,27.1,0,7.9,0,0,3378.4,4d43e4b,release 2.2's commit rebuilt on this machine; final DEF equal to release 2.1's by sha256; SIGNOFF PASS at the release bars (28 passed)
-haro_rast-26,top,clock tree,,,,,,,4d43e4b,release 2.2's commit rebuilt on this machine; synthesis and placed DEF equal between build folders by sha256; the clock tree stage stopped on a leaf removed after two capture gates moved to clknet_leaf_13
+haro_rast-26,top,clock tree,,,,,,,4d43e4b,scripts of release 2.2's commit on the working tree's RTL with the register change being folded in; synthesis and placed DEF equal between build folders by sha256; the clock tree stage stopped on a leaf removed after two capture gates moved to clknet_leaf_13
 haro_rast-27,top,signoff timing,12.2,0,8.2,0,0,,e358e40,working tree; leaves of the clock-gate move kept by name; electrical fails on 13 pins (186.3 ps at SS); tiles 4 and 5 at -28.5 and +18.7 ps; flat +10.6 / +8.2 ps with the top's part over budget in 6 groups
 haro_rast-28,top,global route,-73.3,,,,,,e358e40,working tree; tile clock taps behind feeds and delay buffers; route stage stopped on setup into tile 5 (scan_in[2] and rec_data[39])
 haro_rast-29,top,detailed route,43.9,,,,,,4280768,working tree; channel stage fence 80 um around the broadcast pins' middle with the stage's inverters in its group; clock alignment fails at SS (tiles 0 and 6 at +11.6 and +10.4 ps) with the aim 9 ps after the top's mean
