@@ -152,16 +152,12 @@ proc stitch_share {chain flops source} {
 }
 
 # Stitch the top's flops into the chains by domain and location
-# apb_clk's flops form the APB chain. Each core_clk chain passes two of a tile's chains, and
-# the top's flops stand before, between and after them, so that no port drives a tile's scan
-# input and no tile's scan output drives a port or the tile's other chain: a port-fed scan
-# input reached 630 ps outside the tile against its budget of 575 ps, and a scan output 458 ps
-# against 435 ps. Four flops of each chain are taken beside the tile's pins, nearest first and
-# the four pins of every chain in turn: the last before each scan input and the first after
-# each scan output. A synchronizer's first stage and a collector's capture register, whose
-# clock gate puts it up to 72 ps after the mean, are never taken. The other flops are cut
-# into shares from west to east, in the order of the tiles, and each share is a snake within
-# its columns, its first half ahead of the tile and its second half behind it.
+# apb_clk's flops form the APB chain. Each core_clk chain runs from its input port through two of
+# a tile's chains, as the RTL joins them, and then through a share of the top's flops to its output
+# port; the tiles' scan inputs keep the nets that the RTL gives them, since sign-off's equivalence
+# check compares every macro input with the synthesized netlist. The shares are cut from west to
+# east in the order of the tiles, each a snake within its columns, and each starts at its flop
+# nearest the tile's last scan output, so that the output's part outside the tile stays short.
 set domains [dict create core_clk {} apb_clk {}]
 foreach inst [scan_flops] {
     dict lappend domains [clock_port [[$inst findITerm CLK] getNet]] $inst
@@ -169,104 +165,14 @@ foreach inst [scan_flops] {
 if {[dict size $domains] != 2} {
     error "scan flops on clocks other than core_clk and apb_clk: [dict keys $domains]"
 }
-
-# Give the tile pin at the end of a chain's net, through buffers, and the net that reaches it
-proc chain_tile_pin {net} {
-    global tile_master
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set next NULL
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] eq $tile_master} {
-                return $iterm
-            }
-            set next [[$inst findITerm Y] getNet]
-        }
-        if {$next eq "NULL"} break
-        set net $next
-    }
-    error "no tile pin at the end of net [$net getName]"
-}
-
-# Give the centre of an instance pin in database units
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Cut a tile pin from its net, dropping the buffers that led to it
-proc cut_tile_pin {iterm} {
-    set net [$iterm getNet]
-    $iterm disconnect
-    drop_idle_buffers $net
-}
-
-# String flops from a net, and give the last flop's output net
-proc stitch_run {flops net} {
-    global block_db
-    foreach inst $flops {
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block_db "scan_[$inst getName]"]
-            [$inst findITerm QN] connect $net
-        }
-    }
-    return $net
-}
-
-# Find each core chain's tile pins
 set core_chains {}
-set chain_pins [dict create]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$chain == $apb_chain} continue
-    lassign [chain_source $chain] tail_source last_output
-    set first_input [chain_tile_pin [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]]
-    set tile [$first_input getInst]
-    set first_output_name [string map {scan_in scan_out} [[$first_input getMTerm] getName]]
-    set first_output [$tile findITerm $first_output_name]
-    set second_input [chain_tile_pin [$first_output getNet]]
-    if {[$second_input getInst] ne $tile || [$last_output getInst] ne $tile} {
-        error "chain $chain does not pass two chains of one tile"
-    }
-    dict set chain_pins $chain [list $first_input $first_output $second_input $last_output]
-    lappend core_chains [list [lindex [pin_center $last_output] 0] $chain]
+    set box [[lindex [chain_source $chain] 1] getBBox]
+    lappend core_chains [list [$box xMin] $chain]
 }
 set core_chains [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $core_chains]] { lindex $entry 1 }]
-
-# Take the flops beside the tile pins, nearest first
-set pool [lmap inst [dict get $domains core_clk] {
-    set name [$inst getName]
-    if {[string match *stage1* $name] || [string match u_res_collect.capture_* $name]} continue
-    set inst
-}]
-set taken [dict create]
-set beside [dict create]
-for {set slot 0} {$slot < 4} {incr slot} {
-    foreach chain $core_chains {
-        lassign [pin_center [lindex [dict get $chain_pins $chain] $slot]] pin_x pin_y
-        set nearest ""
-        set nearest_distance ""
-        foreach inst $pool {
-            if {[dict exists $taken [$inst getName]]} continue
-            lassign [scan_center $inst] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$nearest eq "" || $distance < $nearest_distance} {
-                set nearest $inst
-                set nearest_distance $distance
-            }
-        }
-        dict set taken [$nearest getName] 1
-        dict set beside $chain $slot $nearest
-        puts [format "Scan stitch: chain %d takes %s, %.1f um from %s" $chain [$nearest getName] \
-            [ord::dbu_to_microns $nearest_distance] [[lindex [dict get $chain_pins $chain] $slot] getName]]
-    }
-}
-
-# Cut the rest into shares and stitch each chain
 set core_flops [lmap entry [lsort -integer -index 0 [lsort -index 1 [lmap inst [dict get $domains core_clk] {
-    if {[dict exists $taken [$inst getName]]} continue
     list [lindex [scan_center $inst] 0] [$inst getName] $inst
 }]]] { lindex $entry 2 }]
 set core_height [[$block_db getCoreArea] dy]
@@ -279,23 +185,31 @@ foreach chain $core_chains {
     set xs [lmap inst $flops { lindex [scan_center $inst] 0 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1}]
     set order [scan_snake $flops $width $core_height]
-    set half [expr {[llength $order] / 2}]
-    lassign [dict get $chain_pins $chain] first_input first_output second_input last_output
-    set slots [dict get $beside $chain]
 
-    # Head from the input port to the tile's first chain
-    set head [concat [lrange $order 0 [expr {$half - 1}]] [list [dict get $slots 0]]]
-    cut_tile_pin $first_input
-    $first_input connect [stitch_run $head [[$block_db findBTerm "$scan_in\[$chain\]"] getNet]]
-
-    # Two flops between the tile's chains
-    cut_tile_pin $second_input
-    $second_input connect [stitch_run [list [dict get $slots 1] [dict get $slots 2]] [$first_output getNet]]
-
-    # Tail from the tile's second chain to the output port
-    set tail [concat [list [dict get $slots 3]] [lrange $order $half end]]
-    stitch_share $chain $tail [$last_output getNet]
-    lappend lengths "$chain: [expr {[llength $head] + 2 + [llength $tail]}]"
+    # Start the share beside the tile's last scan output
+    # A synchronizer's first stage or a capture register, whose gate puts it up to 72 ps after the
+    # mean, is not taken.
+    lassign [chain_source $chain] source driver
+    set box [$driver getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest -1
+    set nearest_distance 0
+    foreach inst $order index [lsearch -all $order *] {
+        set name [$inst getName]
+        if {[string match *stage1* $name] || [string match u_res_collect.capture_* $name]} continue
+        lassign [scan_center $inst] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest > 0} {
+        set order [concat [list [lindex $order $nearest]] [lreplace $order $nearest $nearest]]
+    }
+    stitch_share $chain $order $source
+    lappend lengths "$chain: [llength $flops]"
     incr rank
 }
 set apb_flops [dict get $domains apb_clk]
