@@ -265,10 +265,11 @@ if {$split} {
 # pin, and that buffer's input is tapped from the net of the core tree that brings the tile's
 # registers closest to the top's mean. The view gives the tile's latest register, and the tile's
 # abstract writes how far that lies above the registers' mean (7.0 ps at SS for this tile). On
-# routed wires with sign-off's extraction the tiles' registers came out about 4 ps later than
-# this estimate at placement at SS, and about 0.5 ps earlier at FF, so the latest is aimed 2 ps
-# less than that difference after the top's mean, which puts both corners near the middle of
-# the 10 ps window. Only nets behind buffers from the clock port are taps, never a gated one.
+# routed wires with sign-off's extraction the tiles' registers came out 5 to 9 ps later on
+# average than this estimate at placement put them at SS, and 0 to 2 ps at FF, so the latest is
+# aimed 6.5 ps less than that difference after the top's mean, which puts both corners near the
+# middle of the 10 ps window. Only nets behind buffers from the clock port are taps, never a gated
+# one.
 set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
 set late_derate 1.05
 set channel [open [file join $tile_view_dir ${tile_master}_ss.clock]]
@@ -277,7 +278,7 @@ close $channel
 if {![regexp -line {^late_over_mean_ps ([-0-9.]+)$} $clock_figures -> late_over_mean]} {
     error "[file join $tile_view_dir ${tile_master}_ss.clock] gives no late_over_mean_ps"
 }
-set routing_lag 2.0
+set routing_lag 6.5
 set tile_latest_after_mean [expr {$late_over_mean - $routing_lag}]
 set tile_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
@@ -413,7 +414,7 @@ proc remove_unloaded_drivers {drivers} {
 
 # Choose one tile's tap, feed and buffer size
 # A tap's estimate is its driver's arrival and a wire of 0.15 ps/um to the pin, and about 25 ps
-# more behind a feed and 20 ps more behind a delay. The 24 taps within 160 um whose best
+# more behind a feed and 20 ps more behind a delay. The 32 taps within 220 um whose best
 # estimate comes nearest are tried in the timer with every size of the tile's buffer, both with
 # the buffer on the tap and behind a feed buffer beside the tap's driver, and the closest is
 # kept, unless a buffer's input or the tap's other loads pass the slew aim below. The feed keeps
@@ -421,17 +422,21 @@ proc remove_unloaded_drivers {drivers} {
 # 4 and 5 to the aim read 77 to 82 ps at their far end, and the tiles took leaves 5 to 9 ps late.
 # A buffer stands on a tap without a feed only within 20 um of the tap's driver, since the long
 # wire of one tile on a shared upper net moved the other tiles on it by 12 ps whenever that tile
-# chose again. A small delay buffer ahead of the feed serves a tile that every tap brings in
-# early: the weakest feed that still drives the wire left tiles 0 and 3 about 11 ps early. A feed
-# in the stage's channel stands below the stage's fence. The feed's wire, whose only load is the
+# chose again. A relay halfway from the feed to the tile serves a tile that every near tap brings
+# in early, as the weakest feed that still drives the wire left tiles 0 and 3 about 11 ps early,
+# and a far tap, whose wire from a feed alone read 63 to 98 ps for tile 1, which stayed 9 ps late
+# without it. Feeds and relays are BUFx4f or stronger, like the core tree's own buffers, so that a
+# tile keeps its place at both corners: behind BUFx2 and BUFx3 delays tiles 2 and 3 lay 10 to 12 ps
+# earlier at FF than at SS, against 2 to 3 ps behind strong buffers. A feed in the stage's channel
+# stands below the stage's fence. The feed's wire, whose only load is the
 # tile's buffer, may reach 55 ps here, since sign-off's extraction adds up to 18% and the clock-path
 # limit is 75 ps: at 45 ps no feed on an upper net could reach tile 5, which stayed 11 ps late.
-set tap_reach [ord::microns_to_dbu 160.0]
+set tap_reach [ord::microns_to_dbu 220.0]
 set direct_reach [ord::microns_to_dbu 20.0]
 set tap_slew_aim 45.0
 set tile_buffer_sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
-set feed_sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
-set delay_sizes {none BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set feed_sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
+set delay_sizes {none BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set feed_slew_aim 55.0
 set feed_guess 25.0
 set delay_guess 20.0
@@ -448,25 +453,37 @@ proc place_beside {inst driver rows} {
     $inst setLocation $x $y
 }
 
-# Connect a tile's buffer to a tap: directly, behind its feed, or behind its delay and feed
-proc connect_tile_clock {cells tap fed delay} {
-    lassign $cells buffer feed feed_net delay_cell delay_net
-    foreach inst [list $buffer $feed $delay_cell] {
+# Connect a tile's buffer to a tap: directly, behind its feed, or behind its feed and a relay
+# The relay stands halfway from the feed to the tile's buffer and drives the second half of the
+# wire, which serves a far tap as well as a tile that every near tap brings in early. A relay that
+# would stand in the stage's fence stands below it.
+proc connect_tile_clock {cells tap fed relay} {
+    lassign $cells buffer feed feed_net relay_cell relay_net
+    foreach inst [list $buffer $feed $relay_cell] {
         [$inst findITerm A] disconnect
     }
     if {!$fed} {
         [$buffer findITerm A] connect $tap
         return
     }
-    [$buffer findITerm A] connect $feed_net
+    [$feed findITerm A] connect $tap
     place_beside $feed [net_driver $tap] 1
-    if {$delay eq "none"} {
-        [$feed findITerm A] connect $tap
+    if {$relay eq "none"} {
+        [$buffer findITerm A] connect $feed_net
     } else {
-        $delay_cell swapMaster [[ord::get_db] findMaster $delay]
-        [$delay_cell findITerm A] connect $tap
-        [$feed findITerm A] connect $delay_net
-        place_beside $delay_cell [net_driver $tap] 2
+        $relay_cell swapMaster [[ord::get_db] findMaster $relay]
+        [$relay_cell findITerm A] connect $feed_net
+        [$buffer findITerm A] connect $relay_net
+        lassign [$feed getLocation] feed_x feed_y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set relay_x [expr {($feed_x + $buffer_x) / 2}]
+        set relay_y [expr {($feed_y + $buffer_y) / 2}]
+        foreach box [[[ord::get_db_block] findRegion channel_stage] getBoundaries] {
+            if {$relay_x >= [$box xMin] && $relay_x < [$box xMax] && $relay_y >= [$box yMin] && $relay_y < [$box yMax]} {
+                set relay_y [expr {[$box yMin] - 2 * [ord::microns_to_dbu 1.08]}]
+            }
+        }
+        $relay_cell setLocation $relay_x $relay_y
     }
 }
 
@@ -492,7 +509,7 @@ proc tap_tile {tile cells taps current} {
     }
     set best $current
     set best_error [tile_error $tile $tile_aim]
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 23] {
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 31] {
         set tap [lindex $candidate 1]
         connect_tile_clock $cells $tap 0 none
         estimate_parasitics -placement
@@ -509,7 +526,7 @@ proc tap_tile {tile cells taps current} {
                         estimate_parasitics -placement
                         if {[worst_load_slew $tap] > max($tap_slew_aim, $slew_before + 1.0)} continue
                         if {$fed && [worst_load_slew $feed_net] > $feed_slew_aim} continue
-                        if {$delay ne "none" && [worst_load_slew $delay_net] > $tap_slew_aim} continue
+                        if {$delay ne "none" && [worst_load_slew $delay_net] > $feed_slew_aim} continue
                         set error [tile_error $tile $tile_aim]
                         if {abs($error) < abs($best_error)} {
                             set best_error $error
@@ -543,13 +560,13 @@ proc tile_errors {tiles} {
 set tap_tolerance 2.0
 set tap_rounds 6
 set feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set tile_cells {}
 set states {}
 foreach tile $tiles buffer $tile_buffers {
     set index [llength $tile_cells]
     set cells [list $buffer]
-    foreach kind {feed delay} master [list $feed_master $delay_master] {
+    foreach kind {feed relay} master [list $feed_master $delay_master] {
         set inst [odb::dbInst_create $block_db $master tile_clock_${kind}_$index]
         set net [odb::dbNet_create $block_db tile_clock_${kind}_net_$index]
         $net setSigType CLOCK
@@ -571,8 +588,8 @@ for {set round 1} {$round <= $tap_rounds} {incr round} {
         lset states $index $state
         lassign $state tap fed feed_name master_name delay
         puts [format "Tile clocks, round %d: %s tapped from %s%s%s by %s, latest register %+.1f ps from the aim" \
-            $round [$tile getName] $tap [expr {$delay ne "none" ? " behind a $delay delay" : ""}] \
-            [expr {$fed ? " behind a $feed_name feed" : ""}] $master_name $error]
+            $round [$tile getName] $tap [expr {$fed ? " behind a $feed_name feed" : ""}] \
+            [expr {$delay ne "none" ? " and a $delay relay" : ""}] $master_name $error]
     }
     set removed [remove_unloaded_drivers $old_drivers]
     set unloaded {}
@@ -625,7 +642,7 @@ foreach tile $tiles buffer $tile_buffers cells $tile_cells {
 detailed_placement
 global_connect
 
-# Remove the feeds and delays that no tile uses
+# Remove the feeds and relays that no tile uses
 foreach cells $tile_cells {
     foreach {inst net} [lrange $cells 1 end] {
         if {[[$inst findITerm A] getNet] eq "NULL"} {

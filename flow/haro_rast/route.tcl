@@ -82,6 +82,148 @@ puts "Detailed route: $violations violations left by the router"
 # setup margin keeps the result paths from the western tiles, which lost over 100 ps from
 # global to detailed routing, well clear of the recovery stage's floor.
 repair_routed_timing -setup_margin 40 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+# Trim the tiles' clocks on extracted wires
+# At placement the estimate of each tile's clock against the top's registers lay 3 to 14 ps from
+# what sign-off's parasitics give, so on the routed layout each tile's buffer, and its feed where it
+# or relay has one, takes the size that brings the tile nearest its aim on extracted wires. The aim is the
+# tile's latest register 21 ps after the top's mean late arrival: on the routed top of run
+# haro_rast-40 this estimate lay 18.6 ps (from 17.2 to 20.8) above the offset of each tile's
+# registers' mean that the flat clock alignment measures with sign-off's parasitics, so the tiles
+# come out about 2.5 ps late at SS, which leaves the fast corner, 3 to 8 ps earlier, inside the
+# window too. The changed cells, held in place since the clock tree, are legalized again, and they
+# and any cell that legalization moves are routed again.
+source [file join flow haro_rast view_latency.tcl]
+set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
+set trim_aim 21.0
+set trim_tolerance 1.5
+set block_db [ord::get_db_block]
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# Give the top's registers' mean late arrival and each tile's latest register against it
+proc tile_clock_offsets {} {
+    global tile_view tile_master
+    set block_db [ord::get_db_block]
+    set arrivals {}
+    foreach inst [$block_db getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set arrival [get_property [get_pins [$clock_pin getName]] arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            lappend arrivals $arrival
+        }
+    }
+    set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set offsets {}
+    foreach inst [$block_db getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        set pin [get_pins "[$inst getName]/core_clk"]
+        set latest [expr {[get_property $pin arrival_max_rise] + 1.05 * [view_latency $tile_view late [get_property $pin slew_max_rise]]}]
+        dict set offsets [$inst getName] [expr {$latest - $top_mean}]
+    }
+    return $offsets
+}
+
+# Give the driver of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
+set offsets [tile_clock_offsets]
+set changed {}
+foreach tile [dict keys $offsets] {
+    set error [expr {[dict get $offsets $tile] - $trim_aim}]
+    set buffer [net_driver [[[$block_db findInst $tile] findITerm core_clk] getNet]]
+    set feed NULL
+    if {$buffer ne "NULL"} {
+        set feed [net_driver [[$buffer findITerm A] getNet]]
+        if {$feed ne "NULL" && ![string match tile_clock_* [$feed getName]]} {
+            set feed NULL
+        }
+    }
+    if {abs($error) <= $trim_tolerance || $buffer eq "NULL" || ![string match tile_clock_buffer_* [$buffer getName]]} {
+        puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, kept" $tile $error]
+        continue
+    }
+    set cells [list $buffer]
+    if {$feed ne "NULL"} {
+        lappend cells $feed
+    }
+    set best [lmap cell $cells { $cell getMaster }]
+    set best_error $error
+    foreach buffer_master $sizes {
+        foreach feed_master [expr {$feed ne "NULL" ? $sizes : [list NULL]}] {
+            $buffer swapMaster $buffer_master
+            if {$feed ne "NULL"} {
+                $feed swapMaster $feed_master
+            }
+            set trial [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}]
+            if {abs($trial) < abs($best_error)} {
+                set best_error $trial
+                set best [list $buffer_master $feed_master]
+            }
+        }
+    }
+    foreach cell $cells master $best {
+        if {[$cell getMaster] ne $master} {
+            $cell swapMaster $master
+        }
+        lappend changed $cell
+    }
+    puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, %+.1f ps with %s" $tile $error \
+        $best_error [join [lmap cell $cells { [$cell getMaster] getName }] { and }]]
+}
+
+# Route the changed cells again
+if {[llength $changed]} {
+    set places [dict create]
+    foreach inst [$block_db getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    global_route -start_incremental
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $changed {
+        $inst setPlacementStatus FIRM
+    }
+    set touched $changed
+    foreach inst [$block_db getInsts] {
+        if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+            lappend touched $inst
+        }
+    }
+    set nets {}
+    foreach inst $touched {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 1
+    puts "Tile clocks on extracted wires: [llength $touched] cells and [llength $nets] nets routed again"
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    dict for {tile offset} [tile_clock_offsets] {
+        puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim after routing" $tile [expr {$offset - $trim_aim}]]
+    }
+}
+
 detailed_route -check_only -output_drc [file join $report_dir route_drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "Detailed route after repair: $violations violations"
