@@ -97,3 +97,19 @@ What failed and what was not checked
 - The distances of the taken flops come from the run's notes, whose placement log was overwritten
   by a later run. The chain lengths and polarities given here were not checked with the scan chain
   table or the scan shift simulation on this top.
+
+Taken back
+----------
+
+The first whole sign-off of a top with this stitch failed its equivalence check, which compares
+every macro input of the final netlist with the synthesized one::
+
+    FAIL  equiv        5 of 6 items passed, 78 s
+            fail macros: 32 of 1530 macro inputs differ from the synthesised netlist: tile[7].u_tile/scan_in[0], tile[7].u_tile/scan_in[1], tile[7].u_tile/scan_in[2], ...
+
+Sign-off's [[inserted]] table names only ports that scan rewires, not macro pins, so the tiles' scan
+inputs must keep the nets that the RTL gives them. The stitch went back to the RTL's order (commit
+after 590cd07): port, tile chain, tile chain, the top's share, port, with each share starting at its
+flop nearest the tile's last scan output. The top's part of both scan groups is now kept within the
+tile's budgets by the budgets that the top's layout copies of the tile's views carry (run record
+Budgets in the top's layout copies of the tile's views).

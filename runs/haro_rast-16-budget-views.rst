@@ -95,3 +95,71 @@ The final DEF of haro_rast-36 and that of the top built in the working build fol
 commit are equal by sha256 (``fc500a6e...``). Tile 1 lies at +10.0 ps at SS, on the alignment
 window's edge. Not run on these tops: the sign-off checks beyond the timing group, which the record
 and release runs made.
+
+Tile clocks trimmed on extracted wires
+--------------------------------------
+
+The stitch's change to keep the tiles' scan inputs on the RTL's nets (run record Scan chains
+stitched beside the tile pins) moved the top's layout, and the same clock tree stage put every tile
+6 to 13 ps after the top's mean at SS (row haro_rast-37): the estimate at placement drifts from what
+sign-off's parasitics give by a different amount on every layout. Four more runs (rows haro_rast-38
+to -41) made the tile clocks independent of that drift:
+
+- Feeds and delay buffers are BUFx4f or stronger. Behind BUFx2 and BUFx3 delays, tiles 2 and 3 lay
+  10 to 12 ps earlier at FF than at SS, against 2 to 3 ps behind strong buffers.
+- A relay halfway from the feed to the tile lets a far tap reach a tile: tile 1's feeds alone read
+  63 to 98 ps on their wires, and the tile stayed 9 ps late.
+- After detailed routing, each tile's buffer and its feed or relay take the size that brings the
+  tile nearest its aim on the router's extraction, and the changed cells are routed again. On row
+  haro_rast-40 that estimate lay 18.6 ps (17.2 to 20.8 ps) above the offsets that the flat alignment
+  measured with sign-off's parasitics, so the aim is the latest register 21 ps after the top's mean.
+
+On row haro_rast-41 the trim moved seven tiles by 1.6 to 12.1 ps, routed 17 cells and 25 nets again
+with no router fault, and left tile 6 4.7 ps early and tile 1 4.3 ps, where no size went further::
+
+    clock_alignment: PASS SS: every tile's registers' mean lies within 10 ps of the top's registers' mean
+    clock_alignment: PASS FF: every tile's registers' mean lies within 10 ps of the top's registers' mean
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - haro_rast-37, SS (ps)
+     - +12.6
+     - +11.8
+     - +6.8
+     - +6.3
+     - +9.9
+     - +7.4
+     - +6.8
+     - +6.2
+   * - haro_rast-41, SS (ps)
+     - +2.2
+     - -2.8
+     - +2.4
+     - +0.7
+     - +4.6
+     - +2.3
+     - -2.7
+     - +4.6
+   * - haro_rast-41, FF (ps)
+     - -2.9
+     - -9.3
+     - -7.6
+     - -7.2
+     - -1.3
+     - -1.9
+     - -6.5
+     - -4.2
+
+The trim aims at SS alone, so the fast corner lies 3 to 8 ps earlier: tile 1 stands 0.7 ps inside
+the window at FF. The trim's aim is a calibration of this tile's views against sign-off's
+parasitics, to be measured again when the tile changes.

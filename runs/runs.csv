@@ -64,3 +64,8 @@ haro_rast-34,top,signoff timing,30.3,0,3.7,0,0,,fbd0323,working tree; channel cl
 haro_rast-35,top,signoff timing,29.7,0,14.0,0,0,,fd201ee,working tree; budgets in the top's layout copies on release 2.1's budgets; top's parts within every budget; tile's hold part under budget in three groups with the slow edge for hold
 rast_tile-14,tile,signoff timing,6.1,0,2.9,0,0,,30a92ab,release 2.1's budgets; data inputs at the slow edge for setup and behind BUFx4 for hold
 haro_rast-36,top,signoff timing,39.2,0,13.3,0,0,,d7b9436,clock alignment and flat check in both modes pass and the budget derivation keeps every budget; clock-tree slew 65.3 ps; final DEF equal to the working build's
+haro_rast-37,top,signoff timing,47.5,0,14.4,0,0,,cb736da,working tree; scan inputs of the tiles back on the RTL's nets after equivalence failed on 32 macro inputs; flat and budgets pass; clock alignment fails at SS (tiles 0 and 1 at +12.6 and +11.8 ps)
+haro_rast-38,top,signoff timing,39.8,0,14.4,0,0,,c7b698d,working tree; feeds and delays BUFx4f or stronger and the aim 4.5 ps earlier; tile 1 left 8.9 ps late at placement and +13.7 ps at SS
+haro_rast-39,top,detailed route,40.8,,40.9,,0,,c7b698d,working tree; taps within 220 um and BUFx16f feeds; tile 1 still 9.3 ps late at placement (its feeds' wires read 63 to 98 ps)
+haro_rast-40,top,signoff timing,35.0,0,14.7,0,0,,c7b698d,working tree; relay halfway to the tile; tiles early (-7.4 to +1.2 ps SS and -11.1 to -3.4 ps FF); the extracted estimate lies 18.6 ps above the flat offsets (17.2 to 20.8)
+haro_rast-41,top,signoff timing,37.3,0,14.8,0,0,,c7b698d,tile clocks trimmed on extracted wires after routing; clock alignment (-2.8 to +4.6 ps SS and -9.3 to -1.3 ps FF) and flat check pass; clock-tree slew 63.2 ps
