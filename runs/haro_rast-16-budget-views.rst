@@ -114,8 +114,8 @@ to -41) made the tile clocks independent of that drift:
   haro_rast-40 that estimate lay 18.6 ps (17.2 to 20.8 ps) above the offsets that the flat alignment
   measured with sign-off's parasitics, so the aim is the latest register 21 ps after the top's mean.
 
-On row haro_rast-41 the trim moved seven tiles by 1.6 to 12.1 ps, routed 17 cells and 25 nets again
-with no router fault, and left tile 6 4.7 ps early and tile 1 4.3 ps, where no size went further::
+On row haro_rast-41 the trim moved six tiles by 1.7 to 7.8 ps, routed 17 cells and 25 nets again
+with no router fault, and left tile 6 5.0 ps early and tile 1 4.3 ps, where no size went further::
 
     clock_alignment: PASS SS: every tile's registers' mean lies within 10 ps of the top's registers' mean
     clock_alignment: PASS FF: every tile's registers' mean lies within 10 ps of the top's registers' mean
