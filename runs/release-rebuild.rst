@@ -40,6 +40,59 @@ exception counts to equality, and every other figure to 2% of its recorded value
 the figures equal to the record at the record's own precision, which is a stronger result than the
 bars ask for.
 
+Run of commit 23b882d
+---------------------
+
+Commit 23b882d, the first to rebuild releases 2.1 and 2.2 in ``make releases``, was cloned into a
+new folder with an empty build folder, and ``make releases`` ran there from 10:01:48 UTC on
+2026-12-26. It finished after 9,754 s (162.6 minutes) and exited with 2, because release 2.2's
+verdict record did not yet exist; every step of the three rebuilds exited with 0 and every
+comparison of figures passed::
+
+    releases: PASS releases 1.0 and 1.1 rebuilt from commit e879525
+    releases: PASS release 2.0 rebuilt from commit aceb82e
+    releases: FAIL releases 2.1 and 2.2 from commit 96ce11c, failed: comparison
+    release_verdicts: FAIL file the record runs/release-2.2-verdicts.txt is missing
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - step
+     - started (UTC)
+     - time
+     - exit
+   * - e879525
+     - signoff, handoff, check-handoff
+     - 10:01:48
+     - 3,175 s, 36 s, 210 s
+     - 0, 0, 0
+   * - aceb82e
+     - signoff, handoff, check-handoff
+     - 10:58:50
+     - 2,068 s, 20 s, 208 s
+     - 0, 0, 0
+   * - 96ce11c
+     - signoff, handoff, check-handoff, handoff-eco, check-handoff-eco
+     - 11:37:08
+     - 3,634 s, 15 s, 173 s, 18 s, 192 s
+     - 0, 0, 0, 0, 0
+
+Every figure came out equal to its record at the record's precision: 62 of 62 for commit e879525,
+31 of 31 for aceb82e and 46 of 46 for 96ce11c (``haro_rast_1200``, ``haro_rast_eco`` and
+``rast_tile_1200``, each with verdict PASS at the release bars). Every verdict line of releases 1.1
+and 2.0 came again equal to its record apart from wall times (273 of 273 and 164 of 164).
+
+Release 2.2's verdict record, ``runs/release-2.2-verdicts.txt``, was then written from this run's
+kept logs by ``make release-verdicts-record-2.2`` (273 lines of step signoff, 25 of check-handoff and
+25 of check-handoff-eco), and ``make release-compare-2.2`` in the same work tree then passed::
+
+    release_verdicts: PASS every verdict of the 323 recorded lines came again in steps signoff, handoff, check-handoff, handoff-eco, check-handoff-eco, and 323 lines are equal to the record apart from wall times
+
+That comparison sets the record beside the logs it was written from, so it shows only that the
+record reads back; it becomes a test of a rebuild from the next run of ``make releases`` on. A
+whole ``make releases`` with the record committed has not been run.
+
 Run of commit 2accd47
 ---------------------
 
