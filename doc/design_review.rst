@@ -464,9 +464,9 @@ cells and the order of work. The review found five faults, and the plan was corr
        sign-off judges every tile pin with its own extraction. The plan asked for a set input
        transition in place of the driving cell, which could not stand: sign-off's constraint check
        asks for a driving cell on every input, and failed on all 85 data inputs without one, and in
-       the timer a set input transition gives way to a driving cell. The data inputs are therefore
-       driven by the kit's weakest inverter, INVxp33, from a 140 ps edge, which brings 55 to 67 ps
-       to the pins at SS.
+       the timer a set input transition gives way to a driving cell. For setup the data inputs are
+       therefore driven by the kit's weakest inverter, INVxp33, from a 140 ps edge, which brings 55
+       to 67 ps to the pins at SS; for hold they keep the top's BUFx4, the array's sharpest edge.
      - ``make test-view-limit`` (the top's sign-off on views whose data inputs allow 30 ps must fail
        its electrical check at tile pins), sign-off's electrical check at the top on the release
        views, the tile's sign-off at that edge, and the worst edge at each group of tile inputs in
@@ -481,12 +481,15 @@ cells and the order of work. The review found five faults, and the plan was corr
        among the items to fix.
      - high
      - ``make tile-budgets`` moves each top's part from the tile's measured offset to the edge of the
-       10 ps window that is worse for it before it applies the margins (the floorplan and power
-       plan, section Tile ports), so any tree that passes the alignment keeps every group within its
-       budget. The clock alignment fails a tile beyond 10 ps at SS or FF, the flat check fails the
-       top's part outside the tile's budget, and the loop ends when both pass. A hold budget that
-       asks the tile for more than its part keeps is met by the tile when it closes again against
-       the derived budgets.
+       10 ps window that is worse for it before it judges the budgets (the floorplan and power plan,
+       section Tile ports), so any tree that passes the alignment keeps every group within its
+       budget. A budget that still holds both parts there is kept, since every change closes the
+       tile again and moves the top; one that fails moves by the margins. The top's layout copies of
+       the tile's views carry the budgets, so the top closes each group within them, and the result
+       data's hold gets its delay in the top's result paths. The clock alignment fails a tile beyond
+       10 ps at SS or FF, the flat check fails the top's part outside the tile's budget, and the loop
+       ended when both passed with every budget of release 2.1 kept (run record Budgets in the top's
+       layout copies of the tile's views).
      - ``make clock-alignment-SS`` and ``-FF`` with ``make test-clock-alignment``, ``make
        flat-func-SS`` and ``flat-func-FF`` with the cases ``top_over_budget`` and ``top_short_hold``
        of ``make test-flat-timing``, and ``make tile-budgets`` with ``make test-tile-budgets``, on the

@@ -725,38 +725,45 @@ Tile clocks
 Release 2.3 clocks every tile's registers, on average, with the top's own registers. Each tile's
 clock pin has a buffer of its own, and the clock tree stage chooses where in the core tree to tap
 that buffer's input. The tile's timing view gives only the earliest and the latest register behind
-its clock pin, so the tile's abstract also writes, at each corner, how far the view's latest
-register lies above the mean of the tile's registers (``rast_tile_ss.clock`` and
-``rast_tile_ff.clock`` beside the views). The stage aims each tile's latest register that far after
-the mean late arrival at the top's registers at the slow corner, less 2 ps for what routing and
-sign-off's extraction add over the placement estimate, which puts both corners near the middle of
-the window.
+its clock pin, so the tile's abstract also writes, at each corner, how far the view's latest register
+lies above the mean of the tile's registers (``rast_tile_ss.clock`` and ``rast_tile_ff.clock`` beside
+the views), and the stage aims each tile's latest register from that figure.
 
-The taps are nets of the core tree behind buffers alone, never a gated net. For each tile the
-stage tries the 24 taps within 160 um whose estimate comes nearest the aim, with every size of the
-tile's buffer from BUFx4f to BUFx16f, with the buffer on the tap or behind a feed buffer beside the
-tap's driver, and with or without a small delay buffer ahead of the feed. It keeps the choice that
-brings the tile's latest register nearest the aim while the tap's other loads and the delay's net
-stay within 45 ps of slew and the feed's wire within 55 ps. A buffer stands directly on a tap only
+The taps are nets of the core tree behind buffers alone, never a gated net. For each tile the stage
+tries the 32 taps within 220 um whose estimate comes nearest the aim, with every size of the tile's
+buffer from BUFx4f to BUFx16f, with the buffer on the tap or behind a feed buffer beside the tap's
+driver, and with or without a relay halfway from the feed to the tile. It keeps the choice that
+brings the tile's latest register nearest the aim while the tap's other loads stay within 45 ps of
+slew and the feed's and the relay's wires within 55 ps. A buffer stands directly on a tap only
 within 20 um of the tap's driver. The feed carries the long wire to the tile, which would otherwise
-slow the tap's other loads, and keeps one tile's choice from moving the other tiles on a shared
-upper net by about 12 ps each time. The delay buffer serves a tile that every tap brings in early.
-Each choice loads its tap and moves its neighbours, so the tiles are tapped again in rounds, the
-furthest from the aim first, until every tile lies within 2 ps of the aim after legalization, for
-at most six rounds. A tile still off the aim then has its buffer moved along its channel, up to
-24 um either side of its pin, to the place nearest the aim. The buffers of tiles 4 and 5, whose
-clock pins face the channel stage's fence, and any feed in that channel stand at the fence's edge:
-the buffers join the stage's group, which had legalized them 46 and 55 um from their pins, and the
-feeds stand below the fence (run record Tile clock taps within the alignment window).
+slow the tap's other loads, and keeps one tile's choice from moving the other tiles on a shared upper
+net by about 12 ps each time. The relay serves a far tap and a tile that every near tap brings in
+early. Feeds and relays are BUFx4f or stronger, like the core tree's own buffers, so that a tile
+keeps its place at both corners: behind BUFx2 and BUFx3 delays two tiles lay 10 to 12 ps earlier at
+FF than at SS. Each choice loads its tap and moves its neighbours, so the tiles are tapped again in
+rounds, the furthest from the aim first, until every tile lies within 2 ps of the aim after
+legalization, for at most six rounds. A tile still off the aim then has its buffer moved along its
+channel, up to 24 um either side of its pin. The buffers of tiles 4 and 5, whose clock pins face the
+channel stage's fence, join the stage's group, which had legalized them 46 and 55 um from their pins,
+and any feed or relay in that channel stands below the fence.
+
+The estimate at placement lay 3 to 14 ps from what sign-off's parasitics give, by a different amount
+on every layout. After detailed routing, each tile's buffer and its feed or relay therefore take the
+size that brings the tile nearest its aim on the router's extraction, and the changed cells are
+legalized and routed again. That aim is the tile's latest register 21 ps after the top's mean late
+arrival at SS: on one routed top this estimate lay 18.6 ps (17.2 to 20.8 ps) above the offsets of the
+registers' means that the flat alignment measures with sign-off's parasitics, so the tiles come out
+about 2.5 ps late at SS and 3 to 8 ps earlier at FF (run record Budgets in the top's layout copies of
+the tile's views). The aim is a calibration against this tile's views, to be measured again when the
+tile changes.
 
 ``make clock-alignment-SS`` and ``-FF`` read both levels' final netlists with sign-off's
 parasitics and give each tile's offset, the late arrival at the tile's registers less the mean late
 arrival at the top's registers, derates included. They fail where a tile lies more than 10 ps from
 the top's mean, and name the tile, its offset and the cell that drives its clock pin. ``make
 test-clock-alignment`` shows them failing on the top with tile 1's clock buffer swapped for the
-kit's weakest hold buffer, and on a missing SPEF. On the trial top of run record Tile clock taps
-within the alignment window the tiles lay from -0.7 to +5.4 ps of the top's mean at SS and from
--4.8 to +5.7 ps at FF.
+kit's weakest hold buffer, and on a missing SPEF. In the release run (runs/release-2.3.rst) the
+tiles lie from -2.8 to +4.6 ps of the top's mean at SS and from -9.3 to -1.3 ps at FF.
 
 Timing budgets
 --------------
@@ -788,7 +795,7 @@ ends at the output of the top's last cell before the pin, and the wire into the 
 The tile alone sees the same wire behind the driving cell that its constraints give each input
 (below).
 
-Release 2.3 derives the tile's budgets from that split on the array itself, with ``make
+Release 2.3 derives the tile's budgets again from that split on its own array, with ``make
 tile-budgets``. The target reads the flat check's split of the functional mode, setup at the slow
 corner and hold at the fast corner, and each tile's clock offset that the clock alignment measured at
 the same corners (section Tile clocks). Both parts count from the tile's own mean arrival, so a tile
@@ -799,105 +806,115 @@ for an input at setup and an output at hold, and +10 ps for an output at setup a
 A tree that passes the alignment check then keeps every group within the budgets, wherever in the
 window it puts each tile.
 
-From the parts at the worse edge, each maximum is the longest part outside of its ports plus 20 ps,
-and leaves the tile 803 ps less the maximum. Each minimum is the shortest part outside less 20 ps on
-inputs and less 10 ps on outputs, and the tile must keep its own part of a hold path at least 8 ps
-less the minimum. Values are rounded outwards to 5 ps. The target prints the table and the
-constraint lines for the tile's interface constraints in ``build/tilebudgets``. It fails where a
-maximum leaves the tile less than its own part at setup, and names the top's path to shorten. Such a
-group is mended in the top, by the place of the launching or capturing register or by repeaters,
-rather than by a wider budget, which would take the room from the tile. A minimum that asks the tile
-for more hold than its part keeps is printed as a note. The tile, closed again against the derived
-budgets, adds that delay inside, and the flat check then judges its part against the new minimum.
-``make test-tile-budgets`` shows the target failing on a split whose ``res_ready`` paths take 300 ps
-more in the top, and on missing clock offsets.
+A present budget stays where the top's longest part at the worse edge lies within it and the tile's
+own part fits in the rest, and a minimum likewise. A budget that fails moves to the top's part at
+the worse edge with a margin: each maximum to the longest part outside plus 20 ps, which leaves the
+tile 803 ps less the maximum, and each minimum to the shortest part outside less 20 ps on inputs and
+10 ps on outputs, after which the tile must keep its own hold part at least 8 ps less the minimum.
+Values are rounded outwards to 5 ps. A budget that holds is kept because every change of the tile's
+budgets closes the tile again, whose Vt recovery then spends whatever room it is given, and moves the
+top's layout through the tile's views: on the trial layouts of release 2.3 the top's part of one
+group moved by up to 200 ps between two layouts of the same flow (run record Tile budgets, the
+55 ps input edge and the top on the new views). The target prints the table and the constraint lines
+in ``build/tilebudgets``. It fails where a maximum would leave the tile less than its own part at
+setup, and names the top's path to shorten: such a group is mended in the top, by the place of the
+launching or capturing register or by repeaters, rather than by a wider budget, which would take the
+room from the tile. A minimum that asks the tile for more hold than its part keeps is noted, since
+the tile adds that delay when it closes against it. ``make test-tile-budgets`` shows the target
+failing on a split whose ``res_ready`` paths take 300 ps more in the top, and on missing clock
+offsets.
 
-The table gives the derivation on the trial top that followed run record Tile budgets, the 55 ps
-input edge and the top on the new views, whose sign-off electrical check and clock alignment passed.
-Each part outside is the worst of its group at the window's worse edge, and the last two columns give
-the tile's part that each budget leaves room for.
+The top closes each group within its budget because its layout copies of the tile's views carry
+the budgets (run record Budgets in the top's layout copies of the tile's views). In each copy an
+input's setup constraint is at least the period less the uncertainty, the budget and the tile's
+mean register latency, as if the tile took all the room its budget leaves it, and an output's
+clock-to-output delay likewise, so that the top's repair keeps its part of every pin within the
+budget, less its own margins. At the fast corner the hold constraints and the early output delays
+answer the minima, counted from the registers' early mean. Sign-off and the hand-off read the views
+themselves.
+
+On release 2.3's final layouts every budget of release 2.1 holds, so none moves. The table gives
+the derivation of the release run (runs/release-2.3.rst), each part outside the worst of its group
+at the window's worse edge, and each tile's part the worst of the tile's eight copies in the array.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 13 11 13 13 11 15
+   :widths: 24 13 10 13 13 10 13
 
    * - ports
      - longest outside, SS, worse edge (ps)
      - maximum (ps)
-     - tile's part at setup, at most (ps)
+     - tile's part at setup, room (ps)
      - shortest outside, FF, worse edge (ps)
      - minimum (ps)
      - tile's part at hold, at least (ps)
    * - ``rec_*``, in
-     - 714.6
-     - 735
-     - 68
-     - 40.1
+     - 629.0
+     - 660
+     - 102.9 of 143
+     - 30.4
      - 20
-     - -12
+     - -1.1 of -12
    * - ``pix_*``, in
-     - 384.4
-     - 405
-     - 398
-     - 28.4
-     - 5
-     - 3
+     - 414.2
+     - 610
+     - 138.2 of 193
+     - 33.9
+     - 10
+     - 14.3 of -2
    * - ``rst_n``, in
-     - 690.1
-     - 715
-     - 88
-     - 35.0
-     - 15
-     - -7
-   * - ``res_ready``, in
-     - 498.6
-     - 520
-     - 283
-     - 59.4
-     - 35
-     - -27
-   * - ``scan_in``, in
-     - 325.0
-     - 345
-     - 458
-     - 20.3
-     - 0
-     - 8
-   * - ``grp_*``, out
-     - 192.4
-     - 215
-     - 588
-     - -19.6
-     - -30
-     - 38
-   * - ``res_valid``, out
-     - 473.2
+     - 463.8
      - 495
-     - 308
-     - 18.1
+     - 137.1 of 308
+     - 60.2
      - 5
-     - 3
+     - 24.3 of 3
+   * - ``res_ready``, in
+     - 461.0
+     - 485
+     - 254.4 of 318
+     - 40.4
+     - 30
+     - 29.2 of -22
+   * - ``scan_in``, in
+     - 545.9
+     - 575
+     - 163.5 of 228
+     - 18.7
+     - 5
+     - 16.0 of 3
+   * - ``grp_*``, out
+     - 168.7
+     - 250
+     - 208.8 of 553
+     - 23.7
+     - -15
+     - 45.3 of 23
+   * - ``res_valid``, out
+     - 446.7
+     - 550
+     - 186.7 of 253
+     - 70.8
+     - 10
+     - 46.7 of -2
    * - ``res_bank``, ``res_slot``, ``res_data``, out
-     - 516.3
-     - 540
-     - 263
-     - -20.6
-     - -35
-     - 43
-   * - ``scan_out``, out
-     - 375.4
-     - 400
-     - 403
-     - -11.6
+     - 409.9
+     - 530
+     - 258.4 of 273
+     - 36.8
      - -25
-     - 33
+     - 46.4 of 33
+   * - ``scan_out``, out
+     - 312.2
+     - 435
+     - 214.9 of 368
+     - 59.2
+     - -5
+     - 34.3 of 13
 
-On that top the derivation leaves the tile less than its own part at setup in three groups: the
-broadcast (96.3 ps against 68 ps), the reset (91.5 against 88 ps) and the result data (272.6 against
-263 ps). Their top's parts, into tile 7 and out of tile 0, must be shortened before the tile takes
-these budgets. The result data's minimum asks the tile for 43 ps of hold, 3.9 ps more than its part
-keeps. The first derivation, on the trial top of run record Tile budgets, the 55 ps input edge and
-the top on the new views, fitted every setup group.
+The result data at hold, whose top's part lay 31.0 ps under the output's minimum of -25 ps in
+release 2.2, keeps +45.5 ps outside at the fast corner, the hold delay that the fast copy asks of
+the top's result paths.
 
 The tile's part of an input path also depends on the edge at its pin. In release 2.1's first joined
 layout a broadcast wire brought 161.6 ps to tile 5's ``rec_data[24]``, and the tile's input buffer
@@ -910,22 +927,28 @@ from +23.5 to +11.7 ps and the top's clock tree to 104.4 ps of slew, and still l
 record Both levels of release 2.1 brought together). Release 2.3 therefore keeps the 45 ps aim and
 closes the tile at 45 ps with the 18%, rounded up to 55 ps.
 
-The tile's interface constraints drive every data input from the kit's weakest inverter, INVxp33,
-with a 140 ps edge at its input, which brings 55 to 67 ps to the pins at SS, so the tile is timed
-and closed with every data input at 55 ps or slower. The same constraints give the limit, ``set
-data_input_limit 55``, which the tile's abstract writes into every timing view as each data input's
-transition limit. The top's sign-off then judges every tile pin against 55 ps with its own
-extraction, while the top's layout copies of the views keep the 45 ps aim. ``make test-view-limit``
-shows the top's electrical check failing at tile pins on views whose limit is 30 ps. A set input
-transition of 55 ps in place of the driving cell, as release 2.3 was first planned, cannot be used:
-sign-off's constraint check asks for a driving cell on every input, and in the timer a set input
-transition gives way to a driving cell (the design review, R23-1).
+The tile's interface constraints drive every data input for setup from the kit's weakest inverter,
+INVxp33, with a 140 ps edge at its input, which brings 55 to 67 ps to the pins at SS, so the tile is
+timed and closed at setup with every data input at 55 ps or slower. For hold the same inputs keep
+the top's BUFx4, whose sharp edge is the fastest that the array brings: with the slow edge for hold
+too, the tile's hold part of three input groups came out up to 5.4 ps under its budget in the array.
+The constraints also give the limit, ``set data_input_limit 55``, which the tile's abstract writes
+into every timing view as each data input's transition limit. The top's sign-off then judges every
+tile pin against 55 ps with its own extraction, while the top's layout copies of the views keep the
+45 ps aim. ``make test-view-limit`` shows the top's electrical check failing at tile pins on views
+whose limit is 30 ps. A set input transition of 55 ps in place of the driving cell, as release 2.3
+was first planned, cannot be used: sign-off's constraint check asks for a driving cell on every
+input, and in the timer a set input transition gives way to a driving cell (the design review,
+R23-1).
 
 The margins answer what can move each side later. A metal-only fix adds a spare cell and its wire
 to a path, which can take 15 to 20 ps at the slow corner, and the tile alone and the array read the
 tile's part a few ps apart. Both are covered by the 20 ps on every maximum. The tiles' clock offsets
 take nothing from the margins, since every part is counted at the window's worse edge. A fix can
-only lengthen a hold path, and the minima keep 20 ps on inputs and 10 ps on outputs for the timers.
+only lengthen a hold path, and a minimum moved by the rule keeps 20 ps on inputs and 10 ps on outputs
+for the timers. Under the kept budgets the release run's top keeps at least 24.0 ps under every
+maximum (``res_ready``) and 10.4 ps over every minimum (``rec_*`` and ``res_ready``) at the window's
+worse edge.
 
 Release 2.1 derived its budgets by the same margins without the window, from release 2.0's layouts,
 where every port had 458 ps outside and a minimum of 0, and for the reset and the scan inputs from an
@@ -1194,39 +1217,27 @@ stripe. Each stripe is ordered as a snake of columns from west to east. Run rast
 chains of 934 flops.
 
 At the top, chains 2t and 2t + 1 pass through tile t's chains 0 and 1 and its chains 2 and 3, and
-chain 16 holds the APB domain alone, so no chain crosses between clocks. Until release 2.2 a core
-chain ran from its input port straight to its tile's first scan input, from the tile's first scan
-output around the tile to its second scan input, and from the tile's last scan output through the
-top's share to the output port. The port's wire and the wire to the share were long, and the top's
-part of both scan groups lay over the tile's budget. On the grade's top the shares held 163 or 164
-flops, so twelve chains held 2,031 flops and four 2,032, and the APB chain 79 (run haro_rast-13).
+chain 16 holds the APB domain alone, so no chain crosses between clocks. A core chain runs from its
+input port straight to its tile's first scan input, from the tile's first scan output around the
+tile to its second scan input, as the RTL joins them, and from the tile's last scan output through
+the top's share of flops to the output port. The tiles' scan inputs keep the nets that the RTL gives
+them, because sign-off's equivalence check compares every macro input with the synthesized netlist:
+a trial of release 2.3 that put top flops ahead of each tile's scan inputs failed it on all 32 (run
+record Scan chains stitched beside the tile pins). The ``core_clk`` flops are cut into 16 shares by
+their position from west to east, and the chains are ranked by the position of the tile that they
+leave, so the chain that leaves the westmost tile takes the westmost share. Each share runs as a
+snake within its columns and starts at its flop nearest the tile's last scan output, so that the
+output's part outside the tile stays short. A synchronizer's first stage, a channel-stage register or
+a capture register never ends a chain (section Clocks). With two tile chains in each top chain, the
+specification's limit of 2,500 flops (section Test) leaves at most 632 flops for the top's part of a
+chain.
 
-Release 2.3 stitches the top's flops beside each tile's scan pins. Four flops of every core chain
-are taken nearest its tile's four scan pins, the pins of every chain in turn: the last flop before
-each scan input and the first after each scan output. A synchronizer's first stage and a collector's
-capture register, whose clock gate puts it up to 72 ps after the mean, are never taken. The other
-``core_clk`` flops are cut into 16 shares by their position from west to east, and the chains are
-ranked by the position of the tile pin that they leave, so the chain that leaves the westmost tile
-takes the westmost share. Each share runs as a snake within its columns, split in half. A core chain
-then runs:
-
-#. from its scan input port through the first half of its share and the flop beside the tile's
-   first scan input, into the tile's first chain;
-#. from the tile's first scan output through the flops beside it and beside the second scan input,
-   into the tile's second chain;
-#. from the tile's last scan output through the flop beside it and the second half of the share, to
-   its scan output port.
-
-No port drives a tile's scan input, and no tile's scan output drives a port or the tile's other
-chain. A synchronizer's first stage, a channel-stage register or a capture register never ends a
-chain (section Clocks). With two tile chains in each top chain, the specification's limit of 2,500
-flops (section Test) leaves at most 632 flops for the top's part of a chain. On the trial top of run
-record Scan chains stitched beside the tile pins the flops beside the pins stood 2.8 to 98.5 um from
-them, and the top's part of the scan inputs fell from 646.9 to 361.3 ps at SS and of the scan
-outputs from 541.2 to 207.8 ps. By the stitch's own count on the trial tops, each core chain takes
-163 or 164 of the top's flops, so the core chains keep release 2.2's lengths of 2,031 and 2,032
-flops, and the APB chain holds 80 flops with the register of ``ERROR.ACCESS_ERROR`` and, with no
-inverter after it, does not invert. No chain table was written on those tops.
+Until release 2.2 the port's wire and the wire around the tile were long, and the top's part of both
+scan groups lay over the tile's budget. In release 2.3 the top's layout copies of the tile's views
+carry the budgets (section Tile ports), so the top's repair keeps both groups within them. The shares
+hold 163 or 164 flops, so twelve core chains hold 2,031 flops and four 2,032, and the APB chain holds
+80 flops with the register of ``ERROR.ACCESS_ERROR`` and, with no inverter after it, does not invert
+(the integration notes, section Scan).
 
 ``make scan-table`` writes the chain table of the final top, ``flow/haro_rast/scan_chains.txt``, with
 the length and polarity of every chain traced through the tile's netlist, and writes nothing while a

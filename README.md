@@ -199,17 +199,18 @@ well after the top's mean, and tile 2 before it. The change's worst data slew is
 
 ## Sign-off
 
-`make signoff` builds release 2.1's tile and top to GDS with their views, runs release 2.2's ECO on
-that top, runs `signoff` at the release bars on `rast_tile_1200`, `haro_rast_1200` and, in the patched
-copy, `haro_rast_eco`, and then the project's own checks of both tops: the Vt mix of each final
-layout, the scan shift through every chain of the final netlists against each top's chain table,
-flat timing of both levels' netlists with sign-off's parasitics (SS and FF, both modes, with the
-tile's part of each port group judged against its budget and the top's part reported beside it), the
-slew at every clock-tree pin (SS, TT and FF, both modes), the four-state run, the floorplan checks
-(with the spares that the ECO used on the 2.2 top), the short-list rate bench (fails below 912 per
-mille), the top's pins against release 1.1's with that check's bad cases on the same LEF, and the
-fifteen mutants of release 2.2's new lines. `make signoff SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv` instead, since a release run compares its figures with that record.
+`make signoff` builds release 2.3's tile and top to GDS with their views, runs `signoff` at the
+release bars on `rast_tile_1200` and `haro_rast_1200`, and then the project's own checks of both
+levels: the Vt mix of each final layout, the scan shift through every chain of the final netlists
+against the chain table, flat timing of both levels' netlists with sign-off's parasitics (SS and FF,
+both modes, with the tile's part of each port group judged against its budget in both modes and the
+top's part in the functional mode), the clock alignment of every tile at SS and FF, the slew at every
+clock-tree pin (SS, TT and FF, both modes), the four-state run, the floorplan checks, the short-list
+rate bench (fails below 912 per mille), the top's pins against release 1.1's, the spare list with
+each unit's nearest cluster, the fifteen mutants of the register lines of release 2.2, and the bad
+cases of the pin, flat, alignment, view-limit, spare, chain-table, metal-only ECO and spare-case
+checks. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead, since a release run
+compares its figures with that record.
 
 ## Using the repository
 
@@ -220,8 +221,8 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the tile's flow through placement with its floorplan, scan and equivalence checks, the early constraint checks of both levels, and then, in the ECO's patched copy, the same function checks of release 2.2's top, its four-state and short-list rate runs, and its register mutants with their bad case |
-| `make signoff` | builds release 2.1's tile and top to GDS with their views, runs release 2.2's ECO on that top, runs the sign-off command at the release bars on `rast_tile_1200`, `haro_rast_1200` and `haro_rast_eco`, then the project's own checks of both tops, each of which runs even after another fails |
+| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the fifteen register mutants with their bad case, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
+| `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and `haro_rast_1200`, then the project's own checks of both levels, each of which runs even after another fails |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
@@ -229,18 +230,19 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
 | `make releases` | rebuilds releases 1.0 and 1.1, release 2.0, and releases 2.1 and 2.2 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
 | `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
-| `make eco` | release 2.2's metal-only ECO: copies the repository with `eco/release-2.2.patch` applied (`ECO_PATCH` names another), synthesizes the changed RTL, compares it with release 2.1's final top netlist, maps the change onto the nearest spare cluster, routes the changed nets with every other net held, and writes the 2.2 top to GDS in `build/haro_rast_eco`, with the spares used in `spares_used.csv` |
-| `make test-eco-cones`, `make test-eco-fit` | the ECO's netlist comparison failing on equal netlists and a dropped register and finding a rewired register, and the fit failing plainly on a change that the nearby spares cannot hold |
-| `make eco-mutants`, `make test-eco-mutants` | fifteen hand-written mutants of release 2.2's register lines, each of which the patched testbench must catch, and the check failing on a rewrite that changes nothing |
-| `make signoff-eco`, `make signoff-own-eco` | release 2.2's sign-off in the patched copy, and the own checks of the 2.2 top (Vt mix, scan shift against `flow/haro_rast/scan_chains_eco.txt`, floorplan with the used spares, flat timing, clock-tree slew, four-state run, short-list rate, pins) |
-| `make handoff-eco`, `make check-handoff-eco` | release 2.2's hand-off in `build/handoff/release-2.2`, with release 2.1's tile, and its check |
+| `make eco ECO_PATCH=eco/NAME.patch` | a metal-only change of the final top: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the final top's netlist, maps the change onto the nearest spare cluster, routes the changed nets with every other net held, and writes the changed top to GDS in `build/haro_rast_eco`; without a patch it stops |
+| `make test-eco-cones`, `make test-eco-fit` | the ECO's netlist comparison failing on equal netlists and a dropped register and finding a rewired register, and the fit failing plainly on a patch that the nearby spares cannot hold |
+| `make register-mutants`, `make test-register-mutants` | fifteen hand-written mutants of the `REVISION` and `ACCESS_ERROR` lines, each of which the main testbench must catch, and the check failing on a rewrite that changes nothing |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, and an SDC of each mode with its values resolved |
 | `make check-handoff` | loads the hand-off alone in a clean timer session and compares setup and hold with the sign-off runs in `build/signoff/rast_tile_1200` and `haro_rast_1200` |
 | `make recovery` | sign-off's timing checks before and after Vt recovery at both levels, with a table for each |
-| `make spares` | every spare cell of release 2.1's tile and top and of release 2.2's top (`haro_rast_eco`) by kind, cell, place and state, in `build/spares` |
-| `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, the tile's part judged and the top's reported, and the worst edge at each group of tile data inputs, in `build/flat`; `FLAT_TOP_BUILD` and `FLAT_TOP_SIGNOFF` point it at another top |
-| `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, a budget line it can't read, a tile netlist with one net renamed, a top netlist with one instance removed and the tile's SPEF named as the top's, and passing on a SPEF dated before its netlist |
-| `make clock-alignment-SS`, `-FF` | the clock arrival at the registers of each level, each tile's offset from the mean arrival at the top's registers, and the worst register paths between the top and each tile, in `build/clockalign` |
+| `make spares`, `make test-spares` | every spare cell of the tile and the top by kind, cell, place and state, and each top unit's nearest cluster and its distance, in `build/spares`, failing beyond 40 um; and the list failing on a top without the clusters near the APB block |
+| `make flat-MODE-CORNER` | flat timing of both levels with sign-off's parasitics (`func` or `shift`, `SS` or `FF`): each tile port group's part in the top and in the tile against the tile's budget with the whole path's slack, and the worst edge at each group of tile data inputs, in `build/flat`; `FLAT_TOP_BUILD` and `FLAT_TOP_SIGNOFF` point it at another top |
+| `make test-flat-timing` | the flat check failing on the top's own constraints read flat, a reference pin off the top's mean, a tile budget that the broadcast exceeds, the top's part over a budget at setup and under one at hold, the scan inputs' whole path in shift, a budget line it can't read, a tile netlist with one net renamed, a top netlist with one instance removed and the tile's SPEF named as the top's, and reading a SPEF dated before its netlist |
+| `make tile-budgets`, `make test-tile-budgets` | the tile's port budgets derived from the flat split, each top's part at the worse edge of the 10 ps clock window, and the derivation failing on a split that no budget can hold |
+| `make clock-alignment-SS`, `-FF`, `make test-clock-alignment` | each tile's mean register arrival against the top's registers, failing beyond 10 ps, in `build/clockalign`; and the check failing on a weak clock buffer at one tile and on a missing SPEF |
+| `make test-view-limit` | the top's sign-off on tile views whose data inputs allow 30 ps, which must fail its electrical check at tile pins |
+| `make scan-table`, `make test-scan-table` | the chain table of the final top, written from its netlist, and no table from a netlist with two chains swapped |
 | `make test-clock-slew` | the clock-tree slew check failing on a tight or missing limit, a clock gate cut by a constraint, a missing SPEF, a SPEF without the tree, one of another design and a netlist with one net renamed, and passing on a SPEF dated before its netlist |
 | `make check-tile-pins`, `make test-check-tile-pins` | the tile's LEF against obstructions that crowd its edge pins, and the check failing on release 2.0's abstract |
 | `make test-check-constrained` | the flow's constraint check failing on a flop outside the spares without a clock and on an output without a delay |
