@@ -2,33 +2,19 @@ name,figure,value
 haro_rast_1200,bench_cycles,33152
 haro_rast_1200,bench_early_time_permille,986
 haro_rast_1200,bench_pair_rate_permille,988
-haro_rast_1200,cell_area_um2,2686.96
+haro_rast_1200,cell_area_um2,2684.19
 haro_rast_1200,core_area_um2,83440
 haro_rast_1200,die_area_um2,84717.6
 haro_rast_1200,excepted_endpoints,108
 haro_rast_1200,exceptions,14
-haro_rast_1200,hold_slack_ns,0.010975
+haro_rast_1200,hold_slack_ns,0.014824
 haro_rast_1200,max_delays_ns,0.833
 haro_rast_1200,period_ns,0.833
-haro_rast_1200,power_mw,140.451
-haro_rast_1200,setup_slack_ns,0.02454
-haro_rast_1200,synth_cells,6530
-haro_rast_1200,timed_endpoints,14126
-haro_rast_1200,wire_length_um,464270
-rast_tile_1200,bench_cycles,262168
-rast_tile_1200,bench_pair_rate_permille,999
-rast_tile_1200,cell_area_um2,3378.4
-rast_tile_1200,core_area_um2,5262.8
-rast_tile_1200,die_area_um2,5601.05
-rast_tile_1200,excepted_endpoints,0
-rast_tile_1200,exceptions,2
-rast_tile_1200,hold_slack_ns,0.007868
-rast_tile_1200,period_ns,0.833
-rast_tile_1200,power_mw,11.9084
-rast_tile_1200,setup_slack_ns,0.027071
-rast_tile_1200,synth_cells,19266
-rast_tile_1200,timed_endpoints,15202
-rast_tile_1200,wire_length_um,86476
+haro_rast_1200,power_mw,139.693
+haro_rast_1200,setup_slack_ns,0.0373
+haro_rast_1200,synth_cells,6537
+haro_rast_1200,timed_endpoints,14130
+haro_rast_1200,wire_length_um,429200
 haro_rast_eco,bench_cycles,33152
 haro_rast_eco,bench_early_time_permille,986
 haro_rast_eco,bench_pair_rate_permille,988
@@ -45,3 +31,17 @@ haro_rast_eco,setup_slack_ns,0.02454
 haro_rast_eco,synth_cells,6455
 haro_rast_eco,timed_endpoints,14130
 haro_rast_eco,wire_length_um,465514
+rast_tile_1200,bench_cycles,262168
+rast_tile_1200,bench_pair_rate_permille,999
+rast_tile_1200,cell_area_um2,3346.37
+rast_tile_1200,core_area_um2,5262.8
+rast_tile_1200,die_area_um2,5601.05
+rast_tile_1200,excepted_endpoints,0
+rast_tile_1200,exceptions,2
+rast_tile_1200,hold_slack_ns,0.002859
+rast_tile_1200,period_ns,0.833
+rast_tile_1200,power_mw,11.8804
+rast_tile_1200,setup_slack_ns,0.006135
+rast_tile_1200,synth_cells,18962
+rast_tile_1200,timed_endpoints,15202
+rast_tile_1200,wire_length_um,85374.8
