@@ -24,8 +24,9 @@ figures come from the logs of the run named with them.
 
 Release 2.3 lays both levels out again in the same outlines, with the same pins and grids. Its
 changes are described in sections Array (the channel stage's fence), Tile clocks, Tile ports, Scan
-chains and Spare cells. Their figures come from trial layouts of release 2.3, named with each figure
-by the run record that gives it, and the other figures on this page are release 2.0's.
+chains and Spare cells. Their figures come from release 2.3's final layouts (runs rast_tile-14 and
+haro_rast-41, which its release run rebuilt and signed off), or from earlier layouts named with the
+run record that gives them; the other figures on this page are release 2.0's.
 
 Tile
 ----
@@ -33,7 +34,7 @@ Tile
 .. figure:: images/rast_tile.png
    :width: 300px
 
-   The routed tile of release 2.0 (run rast_tile-8), drawn from its GDS. M4 is blue, M5 green and
+   The routed tile of release 2.3 (run rast_tile-14), drawn from its GDS. M4 is blue, M5 green and
    M6 red. The middle third carries no M6, neither signal wires nor supply straps. You can redraw
    it with ``make pictures``.
 
@@ -203,9 +204,8 @@ between them (section West and east regions).
 .. figure:: images/haro_rast.png
    :width: 600px
 
-   The routed top of run haro_rast-12, drawn from its GDS, with M4 blue, M5 green, M6 red and M7
-   purple. Release 2.0's top (run haro_rast-13) shares its floorplan and placement stage, and
-   differs from the clock tree on, where its slow clock gates are upsized. The eight tiles stand in
+   The routed top of release 2.3 (run haro_rast-41), drawn from its GDS, with M4 blue, M5 green,
+   M6 red and M7 purple. The eight tiles stand in
    the middle, with the top's buses crossing the middle third of each on M6. The six SRAMs show only
    the top's wires over them, because the kit gives them no layout. You can redraw it from the
    current layout with ``make pictures``.
@@ -813,7 +813,7 @@ tile 803 ps less the maximum, and each minimum to the shortest part outside less
 10 ps on outputs, after which the tile must keep its own hold part at least 8 ps less the minimum.
 Values are rounded outwards to 5 ps. A budget that holds is kept because every change of the tile's
 budgets closes the tile again, whose Vt recovery then spends whatever room it is given, and moves the
-top's layout through the tile's views: on the trial layouts of release 2.3 the top's part of one
+top's layout through the tile's views: on the earlier layouts of release 2.3 the top's part of one
 group moved by up to 200 ps between two layouts of the same flow (run record Tile budgets, the
 55 ps input edge and the top on the new views). The target prints the table and the constraint lines
 in ``build/tilebudgets``. It fails where a maximum would leave the tile less than its own part at
@@ -1412,9 +1412,8 @@ middle of its fence and in the fence's group, so that legalization keeps them th
 inputs are tied to one TIELOx1, which stands in the south strip 4 um below the array, under the
 channel's open end, because no tie may stand in a channel. Placement stops if a spare of the group
 stands outside the stage's channel or is of a kind that the channel does not allow, or if any other
-spare, a tie included, stands in a channel. With the group the top holds 369 spare cells, 1.96% of
-its 18,862 logic cells on the trial top that followed run record Tile budgets, the 55 ps input edge
-and the top on the new views.
+spare, a tie included, stands in a channel. With the group the top holds 369 spare cells, 1.85% of
+its 19,978 placed cells on the final top (run haro_rast-41).
 
 Connections
 ~~~~~~~~~~~
@@ -1481,15 +1480,16 @@ check. The Vt recovery of both levels is recorded in ``runs/recovery-2.0.rst``. 
 release 2.0 rebuilds these layouts byte for byte. Releases 1.0 and 1.1 came from runs rast_tile-1 to
 rast_tile-6 and haro_rast-1 to haro_rast-6, whose records stay in ``runs/``.
 
-The figures of release 2.3 on this page come from trial layouts: the runs of run records Release
-2.2's commit rebuilt on this machine, Tile clock taps within the alignment window, Channel stage
-fenced between the tile rows, Scan chains stitched beside the tile pins, and Tile budgets, the 55 ps
-input edge and the top on the new views (rows rast_tile-11 and -12 and haro_rast-26 to -32 of
-``runs/runs.csv``), and the trial top that followed them. Sign-off ran its timing group alone on
-those tops, and no layout of release 2.3 has been signed off whole.
+The figures of release 2.3 on this page come from its final layouts, runs rast_tile-14 and
+haro_rast-41, which release 2.3's release run rebuilt from a clean clone and signed off whole
+(``runs/release-2.3.rst``), or from the earlier layouts of run records Release 2.2's commit rebuilt
+on this machine, Tile clock taps within the alignment window, Channel stage fenced between the tile
+rows, Scan chains stitched beside the tile pins, Tile budgets, the 55 ps input edge and the top on
+the new views, and Budgets in the top's layout copies of the tile's views (rows rast_tile-11 to -14
+and haro_rast-26 to -41 of ``runs/runs.csv``), each named with its figure.
 
 Not measured on the grade's layouts: the edges at the D pins of the tile's worst endpoints beyond the
 five that sign-off reports, and a drop analysis with the tiles' grids inside the top's. The split of
 each tile port path between the levels was measured by the flat check on release 2.0's top with the
-re-budgeted tile, which was not yet laid out again with the spare cells or signed off whole. The picture of the top is that of run
-haro_rast-12, not of the final layout.
+re-budgeted tile, which was not yet laid out again with the spare cells or signed off whole. The pictures in ``doc/images`` are those of release 2.3's
+final layouts.

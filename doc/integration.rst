@@ -46,7 +46,7 @@ below.
      - 1,969, the top's 369 in 18 clusters and a group of 8 in the channel stage's channel
    * - each tile's clock offset from the top's registers (section Known limitations)
      - -9.1 to +32.1 ps at SS
-     - within 10 ps at SS and FF, checked
+     - -2.8 to +4.6 ps at SS and -9.3 to -1.3 ps at FF, checked against 10 ps
    * - hand-off
      - ``make handoff-eco`` at commit 96ce11c (section Earlier releases)
      - ``make handoff``, in ``build/handoff``
@@ -65,8 +65,8 @@ timer when you time the top from its netlist with the tile's views. The 45 ps of
 
 Every unit of the top's own logic now has a spare cluster within 40 um of its centre, which ``make
 spares`` checks. Release 2.2's change ran 61 um from the APB block to its cluster. The table gives
-each unit's nearest cluster on the trial top that followed run record Tile budgets, the 55 ps input
-edge and the top on the new views, with the distance from the unit's centre in x plus y.
+each unit's nearest cluster on release 2.3's final top (``make spares`` in its release run), with the
+distance from the unit's centre in x plus y.
 
 .. list-table::
    :header-rows: 1
@@ -78,45 +78,48 @@ edge and the top on the new views, with the distance from the unit's centre in x
      - distance (um)
      - cells within 40 um of a spare
    * - list buffers
-     - 523
+     - 493
      - ``list_0_1``
-     - 17.1
+     - 11.3
      - 100.0%
    * - splat input
      - 337
      - ``list_0_1``
-     - 9.8
+     - 12.3
      - 99.4%
    * - bin scheduler
      - 207
      - ``scheduler_0_0``
-     - 32.8
-     - 97.1%
+     - 35.9
+     - 99.0%
    * - feeder
      - 387
      - ``list_0_0``
-     - 15.1
+     - 15.9
      - 100.0%
    * - channel stage
      - 116
      - ``stage_0_0``
-     - 5.3
-     - 96.6%
+     - 9.2
+     - 82.8%
    * - result collector
      - 1,411
      - ``collector_0_0``
-     - 7.2
+     - 5.7
      - 99.9%
    * - result output
      - 442
      - ``output_0_0``
-     - 34.2
-     - 99.1%
+     - 30.6
+     - 99.3%
    * - APB block
      - 81
      - ``apb_0_0``
-     - 33.4
+     - 21.7
      - 100.0%
+
+The channel stage's cells lie along its 80 um fence, so 82.8% of them are within 40 um of a spare;
+its group of eight sits at the fence's middle.
 
 A unit's cells are its registers and the gates that keep its name, and a list buffer counts by the
 cells that drive its SRAMs. Where release 2.3 stands on each of release 2.2's known limitations is in
@@ -729,8 +732,10 @@ release 2.3's chain table.
      - as sent
 
 Release 2.2's chains are release 2.1's table with the APB chain one flop longer. Release 2.3's come
-from the stitch of the trial tops of run record Scan chains stitched beside the tile pins, which gave
-each core chain 163 or 164 of the top's flops and the APB chain 80.
+from the stitch of its final top, which gives each core chain 163 or 164 of the top's flops, starting
+beside the last scan output of the chain's nearest tile, and the APB chain 80; each tile's scan inputs
+stay on the nets that the RTL gives them, since sign-off's equivalence check compares every macro
+input with the synthesized netlist (run record Scan chains stitched beside the tile pins).
 
 ``make scan-table`` writes the table of the final top's netlist to
 ``flow/haro_rast/scan_chains.txt``, with each chain's length and polarity traced through the tile's
@@ -842,9 +847,9 @@ release 2.2 held 1,880.
      - 369
      - 1,969
 
-The counts follow from the clusters and the stage's group, and ``make spares`` gave them on trial
-layouts of release 2.3. The top's spares are 1.96% of its 18,862 logic cells on the trial top that
-followed run record Tile budgets, the 55 ps input edge and the top on the new views. ``make spares``
+The counts follow from the clusters and the stage's group, and ``make spares`` gave them on release
+2.3's final layouts. The top's spares are 1.85% of its 19,978 placed cells, and the tile's 0.91% of
+its 21,995. ``make spares``
 writes one list for each level, ``build/spares/rast_tile.csv`` and ``build/spares/haro_rast.csv``,
 with each spare's instance, kind, cell, lower-left corner in um, orientation, state and cluster, and
 for the top a list of its units with each unit's nearest cluster (section Release 2.3). A spare is
@@ -982,8 +987,8 @@ run (``make flat-eco-func-SS`` and ``make eco-alignment`` at commit 96ce11c, wit
 sign-off parasitics), and equal those of release 2.1's layouts. Release 2.3 is the base-layer change,
 and each of them is now judged by a check that fails ``make signoff``: the top's electrical check
 reads the views' edge limit, the flat check judges the top's part of every tile port group, and the
-clock alignment fails a tile beyond 10 ps. Each subsection ends with where release 2.3 stands on the
-trial layouts of its run records.
+clock alignment fails a tile beyond 10 ps. Each subsection ends with where release 2.3 stands on its
+final layouts (runs haro_rast-41 and rast_tile-14, signed off in release 2.3's release run).
 
 Input edge at the tiles
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1043,9 +1048,10 @@ it, because the tile was frozen.
 
 Closed in release 2.3. The tile is timed and closed with every data input at 55 ps or slower, and its
 views carry 55 ps as each data input's limit at every corner, which the top's sign-off judges at
-every tile pin with its own extraction (section Release 2.3). The top laid out on the 55 ps tile's
-views brought no tile input over 55 ps at any corner (run record Tile budgets, the 55 ps input edge
-and the top on the new views).
+every tile pin with its own extraction (section Release 2.3). On release 2.3's final top the worst
+edge at a tile data input is 42.3 ps at SS, at tile 5's ``rec_data[28]`` (flat timing, func, SS): the
+``pix_*`` inputs reach 33.6 ps, ``rst_n`` 27.9 ps, ``res_ready`` 34.3 ps and ``scan_in`` 37.2 ps,
+and no pin lies over 45 ps.
 
 Top's part of the tile port groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1094,16 +1100,60 @@ part and the whole path's margin, and judges the tile's part.
 The scan inputs' worst whole path runs into tile 5's ``scan_in[2]``, where the top's part is 612.4
 ps. A hold budget is a minimum, so the result data's top's part lies 6.0 ps under it.
 
-Open on the trial tops of release 2.3. The flat check now judges the top's part of every group
-against the tile's budget in the functional mode, at setup at SS and hold at FF, so ``make signoff``
-fails on any group over. The scan stitch beside the tile pins brought the top's part of the scan
-inputs to 361.3 ps and of the scan outputs to 207.8 ps at SS (run record Scan chains stitched beside
-the tile pins), and the result data's part at FF hold to -19.5 ps (run record Tile budgets, the 55 ps
-input edge and the top on the new views). On the same top the group status outputs stayed over, at
-291.1 ps against 250 ps into tile 6's ``grp_tag[0]``, and the scan outputs' part at FF hold came to
--7.3 ps against -5 ps. The tile's budgets are derived again from release 2.3's own array (the
-floorplan and power plan, section Tile ports), and the release layouts must bring every group within
-them.
+Closed in release 2.3. The flat check judges the top's part of every group against the tile's budget
+in the functional mode, at setup at SS and hold at FF, so ``make signoff`` fails on any group over.
+The tile's budgets were derived again from release 2.3's own array, and every budget of release 2.1
+held there, so none moved (the floorplan and power plan, section Tile ports). The top's layout reads
+copies of the tile's views that carry the budgets, so that its stages close each group within its
+share. On the final top every group lies within the tile's budget; the table gives the top's part of
+each group at SS setup and at FF hold (flat timing, func, SS and FF).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group
+     - setup at SS: top's part (ps)
+     - budget (ps)
+     - hold at FF: top's part (ps)
+     - budget, a minimum (ps)
+   * - broadcast (``rec_*``, ``pix_*``)
+     - 614.4
+     - 660
+     - 43.3
+     - 20
+   * - reset
+     - 449.2
+     - 495
+     - 71.5
+     - 5
+   * - ``res_ready``
+     - 453.8
+     - 485
+     - 56.9
+     - 30
+   * - ``grp_*``
+     - 163.3
+     - 250
+     - 25.4
+     - -15
+   * - ``res_bank``, ``res_slot``, ``res_data``
+     - 437.4
+     - 550
+     - 39.3
+     - -25
+   * - ``scan_in``
+     - 538.7
+     - 575
+     - 30.0
+     - 5
+   * - ``scan_out``
+     - 306.8
+     - 435
+     - 61.8
+     - -5
+
+The broadcast group has the least room, 45.6 ps at SS setup; its whole path keeps +87.0 ps.
 
 Tile clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -1169,13 +1219,65 @@ lie inside the macro and change none of its port budgets, which count from the t
 (section Clocks and port budgets), and the flat check times every path between the levels with
 them. Only a base-layer change can move the taps.
 
-Closed on the trial top of run record Tile clock taps within the alignment window. Release 2.3 taps
-each tile's clock buffer from the core tree again (the floorplan and power plan, section Tile
-clocks), and there every tile lay from -0.7 to +5.4 ps of the top's mean at SS and from -4.8 to
-+5.7 ps at FF. The top laid out next, on the 55 ps tile's views, put tile 5 at +13.1 ps at SS and
-+10.4 ps at FF, after which the choice of taps was changed to count the delay of the feed and delay
-buffers (run record Tile budgets, the 55 ps input edge and the top on the new views). The clock
-alignment fails ``make signoff`` where a tile lies beyond 10 ps at SS or FF.
+Closed in release 2.3. Release 2.3 taps each tile's clock buffer from the core tree again, feeds far
+tiles through a relay halfway, and trims each tile's buffer and feed on the extracted wires after
+routing (the floorplan and power plan, section Tile clocks). On the final top the mean arrival at
+each tile's registers lies, against the mean at the top's registers (336.6 ps at SS and 211.6 ps at
+FF), as below (``make clock-alignment-SS`` and ``-FF``). The clock alignment fails ``make signoff``
+where a tile lies beyond 10 ps at SS or FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - tile
+     - mean, SS (ps)
+     - latest, SS (ps)
+     - mean, FF (ps)
+     - latest, FF (ps)
+   * - 0
+     - +2.2
+     - +9.8
+     - -2.9
+     - +3.5
+   * - 1
+     - -2.8
+     - +4.7
+     - -9.3
+     - -2.9
+   * - 2
+     - +2.4
+     - +9.9
+     - -7.6
+     - -1.1
+   * - 3
+     - +0.7
+     - +8.3
+     - -7.2
+     - -0.8
+   * - 4
+     - +4.6
+     - +12.2
+     - -1.3
+     - +5.1
+   * - 5
+     - +2.3
+     - +9.8
+     - -1.9
+     - +4.5
+   * - 6
+     - -2.7
+     - +4.9
+     - -6.5
+     - -0.1
+   * - 7
+     - +4.6
+     - +12.1
+     - -4.2
+     - +2.2
+
+The trim aims at SS alone, and at FF every tile lies 3 to 8 ps earlier than at SS: tile 1 stands
+0.7 ps inside the window. A later change of the tile or of the clock tree has little room at FF.
 
 What has been run
 -----------------
@@ -1197,7 +1299,9 @@ against 75 ps). An earlier top, before a clock gate was upsized, failed the cloc
 with 76.8 ps (run haro_rast-7). The top's SRAM figures rest on a typical-only model and are
 estimates.
 
-The release 2.3 figures in these notes come from trial layouts, each named with its figure by the
-run record that gives it, and from the trial top that followed run record Tile budgets, the 55 ps
-input edge and the top on the new views. Sign-off ran its timing group alone on those tops, and no
-layout of release 2.3 has yet been signed off whole.
+The release 2.3 figures in these notes come from its release run (``runs/release-2.3.rst``):
+``make signoff`` from a clean clone with an empty build folder gave SIGNOFF PASS at the release bars
+at ``rast_tile_1200`` and ``haro_rast_1200`` and passed every check of the project's own, and ``make
+handoff`` and ``make check-handoff`` followed. Its final layouts are those of runs rast_tile-14 and
+haro_rast-41 (``runs/runs.csv``); figures of earlier layouts are named with the run record that gives
+them.

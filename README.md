@@ -10,65 +10,102 @@ SRAMs and sent to the frame writer in pixel order. An APB3 register block runs o
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420">
 
-**Status: release 2.2, signed off at the release bars at 1.2 GHz.** Release 2.2 adds the register
-field `ID.REVISION` (0x22) and the bit `ERROR.ACCESS_ERROR`, made in metal alone on release 2.1's spare
-cells: its base layers, outline, ports, pins, power grid and tile are release 2.1's, and only wires and
-vias on M1 to M5 near the APB block changed (`runs/eco-2.2.rst`). `make signoff` from a clean checkout,
-with an empty build folder, rebuilt release 2.1's tile and top to GDS with final DEFs equal to release
-2.1's, ran the ECO and gave SIGNOFF PASS with `--release` at `rast_tile_1200`, `haro_rast_1200` (release
-2.1's top, the ECO's start) and `haro_rast_eco` (release 2.2's top), and every check of the project's
-own passed on both tops (`runs/release-2.2.rst`). Excerpts of the sign-off logs are in
-`signoff/reports`. Releases 1.0, 1.1 and 2.0 are rebuilt from their own commits by `make releases`,
-and release 2.1 by `make signoff` on this commit, which builds it before the ECO.
+**Status: release 2.3, signed off at the release bars at 1.2 GHz.** Release 2.3 is a base-layer
+release of the 1.2 GHz grade: release 2.2's function, with `ID.REVISION` (0x23) and
+`ERROR.ACCESS_ERROR` now in the RTL, and both levels laid out again in release 2.2's outlines, ports,
+pins and power grid, so that what each level assumes of the other is carried in the views and judged
+by a check. The tiles' data inputs carry a 55 ps transition limit in the tile's views, the top's part
+of every tile port group lies within the tile's budget, every tile's registers are clocked within
+10 ps of the top's at SS and FF, the scan chains are stitched again with the APB chain not
+inverting, and every unit of the top has a spare cluster within 40 um. `make signoff` from a clean
+checkout, with an empty build folder, built both levels to GDS and gave SIGNOFF PASS with
+`--release` at `rast_tile_1200` and `haro_rast_1200`, and every check of the project's own passed
+(`runs/release-2.3.rst`). Excerpts of the sign-off logs are in `signoff/reports`. Releases 1.0 to
+2.2 are rebuilt from their own commits by `make releases` (section Releases).
 
 ## Targets and results
 
-Every figure of release 2.1 below comes from the release run on commit 5664465
-(`runs/release-2.1.rst`), and every figure of release 2.2 from release 2.2's release run
-(`runs/release-2.2.rst`), unless the row names another source. Release 2.2 keeps release 2.1's tile,
-so one column serves both. The sign-off figures are also in `runs/signoff.csv`, and release 2.0's
-columns are in `runs/release-2.0.rst`.
+Every figure of release 2.3 below comes from release 2.3's release run (`runs/release-2.3.rst`), and
+every figure of release 2.2 from release 2.2's (`runs/release-2.2.rst`), unless the row names another
+source. Release 2.2 kept release 2.1's tile, so its tile column is release 2.1's. The sign-off
+figures are also in `runs/signoff.csv`, and the columns of releases 2.0 and 2.1 are in their run
+records.
 
-| target | limit at 1.2 GHz | rast_tile, 2.1 and 2.2 | haro_rast, 2.1 | haro_rast, 2.2 |
-| --- | --- | --- | --- | --- |
-| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS |
-| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +24.5 ps | +24.5 ps |
-| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 |
-| worst hold (FF; 8 ps uncertainty) | at least 0 | +7.9 ps | +11.0 ps | +11.0 ps |
-| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | +23.5 / +9.1 ps | +23.5 / +9.1 ps |
-| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | +0.37 ns | +0.37 ns |
-| tile's part of each port group within its budget (own check) | all 14 groups | | met | met |
-| top's part of each port group against the tile's budget (own check, reported) | within the tile's budget | | over in 3 groups (scan_in, scan_out, group status) | the same, whole paths +23.5, +114.3 and +339.0 ps |
-| scan shift mode, setup at SS / hold at FF | at least 0 | +9.19 ns / +7.9 ps | +0.37 ns / +11.0 ps | +0.37 ns / +11.0 ps |
-| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 25.7 ps | 25.7 ps |
-| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 42.3 ps | 42.3 ps |
-| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 61.8 ps | 61.8 ps |
-| data slew and fanout at every corner | 160 ps, 32 | met | met | met (worst 156.0 ps, on a net of the change) |
-| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 1.65% | 1.65% |
-| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 0.2% / 93.0% | 0.2% / 93.0% |
-| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 |
-| spare cells | about 1 to 2% of cells | 200 (0.9%) | 280 (1.5%), 1,880 in the macro | 280, 15 of them used |
-| metal-only change: cells added, removed, moved, resized / nets rerouted (sign-off's frozen check) | 0 / as few as the fix needs | | | 0, 0, 0, 0 / 33, on M1 to M5 |
-| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
-| top pins against release 1.1 (own check) | equal | | outline and 513 pins equal | outline and 513 pins equal |
-| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 67.4% with macros | 67.4% with macros |
-| tile channels | at most 10 um | | 9.29 um and 9.98 um | release 2.1's |
-| sustained rate, 16 bins of 64 records | at least 970 per mille | | 988 (33,152 cycles) | 988 (33,152 cycles) |
-| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | 928 (8,267 cycles) | 928 (8,267 cycles), patched RTL |
-| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 (+1 equivalent) / 19 (+3 equivalent); and 15 of 15 hand-written mutants of the new lines (own check) |
-| power at TT, workload activity | | 11.91 mW (tile's own workload) | 140.5 mW as sign-off counts it | 140.5 mW |
-| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 6,530 of the top's own | 6,455 of the top's own (the patched RTL) |
+| target | limit at 1.2 GHz | rast_tile, 2.2 | rast_tile, 2.3 | haro_rast, 2.2 | haro_rast, 2.3 |
+| --- | --- | --- | --- | --- | --- |
+| sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +6.1 ps | +24.5 ps | +37.3 ps |
+| setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 | 0 |
+| worst hold, any corner (8 ps uncertainty at FF) | at least 0 | +7.9 ps (FF) | +2.9 ps (TT) | +11.0 ps (FF) | +14.8 ps (FF) |
+| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | | +23.5 / +9.1 ps | +22.7 / +7.5 ps |
+| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | | +0.37 ns | +0.33 ns |
+| tile's part of each port group within its budget (own check) | all 14 groups | | | met | met |
+| top's part of each port group within the tile's budget (own check) | all 14 groups | | | over in 3 groups, reported only | met, judged (setup at SS, hold at FF) |
+| transition at the tile data inputs, sign-off's extraction (own check reports, sign-off judges) | at most 55 ps in the tile's views from 2.3 | | | 51.6 ps, not carried by the views | 42.3 ps at SS (`rec_data[28]` of tile 5) |
+| each tile's registers against the top's, mean clock arrival (own check) | within 10 ps at SS and FF from 2.3 | | | -9.1 to +32.1 ps at SS | -2.8 to +4.6 ps at SS, -9.3 to -1.3 ps at FF |
+| scan shift mode, setup at SS / worst hold | at least 0 | +9.19 ns / +7.9 ps | +9.17 ns / +2.9 ps | +0.37 ns / +11.0 ps | +0.33 ns / +14.8 ps |
+| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 4.9 ps | 25.7 ps | 10.9 ps |
+| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 24.8 ps | 42.3 ps | 29.2 ps |
+| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 59.4 ps | 61.8 ps | 63.2 ps |
+| data slew and fanout at every corner | 160 ps, 32 | met | met | met (worst 156.0 ps, on a net of the change) | met |
+| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 0.64% | 1.65% | 1.78% (VDD, at tile 7's clock relay) |
+| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 10.1% / 69.0% | 0.2% / 93.0% | 0.3% / 97.9% |
+| DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 |
+| spare cells | about 1 to 2% of cells | 200 (0.9%) | 200 (0.9%) | 280, 15 of them used; 1,880 in the macro | 369 (1.85%) in 18 clusters and the channel stage's group; 1,969 in the macro |
+| nearest spare cluster of each top unit (own check) | within 40 um from 2.3 | | | 61 um at the APB block | 35.9 um at most (bin scheduler) |
+| die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
+| top pins against release 1.1 (own check) | equal | | | outline and 513 pins equal | outline and 513 pins equal |
+| utilization, as sign-off counts it | tile 58 +/- 1.5% at floorplan, 65% placed | 62.8% | 64.2% | 67.4% with macros | 67.4% with macros |
+| tile channels | at most 10 um | | | 9.29 um and 9.98 um | 9.29 um and 9.98 um |
+| sustained rate, 16 bins of 64 records | at least 970 per mille | | | 988 (33,152 cycles) | 988 (33,152 cycles) |
+| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | | 928 (8,267 cycles), patched RTL | 928 (8,267 cycles) |
+| line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
+| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 (+1 equivalent) / 19 (+3 equivalent); and 15 of 15 hand-written mutants of the register lines (own check) |
+| power at TT, workload activity | | 11.91 mW (tile's own workload) | 11.88 mW (tile's own workload) | 140.5 mW as sign-off counts it | 139.7 mW as sign-off counts it |
+| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 18,962 | 6,455 of the top's own (the patched RTL) | 6,537 of the top's own |
 
 The SRAMs have a typical timing and power view only, so their paths carry a 10% derate and their
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
 its one figure covers the tiles' paths and the top's together, with the top's port budgets counted
-from the top's own registers as the top's sign-off counts them. Its margins are +23.5 ps of setup
-at SS on the Gray count of `BIN_COUNT` into its synchronizer in the APB block, and on tile 5's
-`scan_in[2]`, and +9.1 ps of hold at FF from the `apb_paddr[2]` port into the APB block. The top's
-power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that
-the drop analysis needs. The tile's power comes from the workload run of its own bench, which the
-tile's sign-off now scores and which uses every grid slot.
+from the top's own registers as the top's sign-off counts them. The tile's setup margin of +6.1 ps
+is on its record inputs (`rec_data[20]` into the broadcast's register), timed against the broadcast
+group's budget; on the whole path through the top, that group has +87.0 ps at SS (flat timing, func,
+SS). The top's power
+counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that the drop
+analysis needs. The tile's power comes from the workload run of its own bench, which uses every grid
+slot.
+
+The top's IR drop of 1.78% lies 0.02% under its limit of 1.8%, at the clock relay of tile 7 in the
+middle of the array, where release 2.3 puts strong relays for the far tiles' clocks (the floorplan and
+power plan, section Tile clocks). The tile's hold margin of +2.9 ps is at TT, and its setup margin of
++6.1 ps at SS; both are met, and a later change of the tile has little room at these corners.
+
+### Release 2.3
+
+Release 2.3 lays out the base layers of both levels again. What each level assumes of the other is
+now carried in the views that sign-off reads and judged by a check of the project's own:
+
+- The tile is timed and closed with each data input driven by an INVxp33 at the late edge and a BUFx4
+  at the early one, and its views carry 55 ps as the transition limit of every data input at every
+  corner, so the top's sign-off judges each tile pin on its own extraction (`make test-view-limit`
+  shows it failing on a 30 ps limit). The worst edge at a tile pin is 42.3 ps.
+- The tile's port budgets were derived again from the split of each port group's paths between the
+  levels (`make tile-budgets`). Every budget of release 2.1 still holds on release 2.3's array, so
+  none moves, and the top's layout reads copies of the tile's views that carry the budgets, so that
+  its stages close each group within its share. The flat check now fails the top's part of any group
+  over the tile's budget, and on the final layouts every group is within it.
+- Each tile's clock pin has a buffer of its own, fed from the clock tree by a strong buffer or, for
+  the far tiles, a relay halfway, and after routing each tile's buffer and feed take the sizes that
+  bring the tile nearest its aim on the extracted wires. The mean arrival at every tile's registers
+  lies within 10 ps of the top's at SS and FF, which `make clock-alignment-SS` and `-FF` check.
+- The scan chains were stitched again from the new layout: 16 core chains of 2,031 or 2,032 flops and
+  the APB chain of 80, now not inverting, with the chain table written from the final netlist (`make
+  scan-table`).
+- Every unit of the top's own logic has a spare cluster within 40 um, with a group of eight spares in
+  the channel stage's channel, which `make spares` checks.
+
+The figures of the runs that led to the final layouts are in the run records of `runs/` and in
+`runs/runs.csv` (rows `rast_tile-11` to `-14` and `haro_rast-26` to `-41`).
 
 ### Release 2.2
 
@@ -87,10 +124,10 @@ outlined at the upper left, the APB block at the lower right and the change's wi
 
 <img src="doc/images/haro_rast_eco.png" alt="Release 2.2's change in the top's south-west corner" width="420">
 
-What is left open for a base-layer release is in doc/integration.rst, section Known limitations:
-the tiles' 45 ps input edge is a target of the top's layout stages that the views do not carry, the
-top's part of three tile port groups is over the tile's budget, and two tiles' registers are clocked
-well after the top's mean.
+Release 2.2 left three findings for a base-layer release: the tiles' 45 ps input edge was a target
+of the top's layout stages that the views did not carry, the top's part of three tile port groups
+was over the tile's budget, and two tiles' registers were clocked well after the top's mean.
+Release 2.3 closes all three (doc/integration.rst, section Known limitations).
 
 ### Release 2.1
 
@@ -145,57 +182,55 @@ own cells at TT.
 
 ## What was run and what was not
 
-- Sign-off ran every check at both levels at the release bars, where an extra bench counts for
-  neither coverage nor mutants. No level has an extra bench any more: the tile's own bench gives the
-  tile's coverage, mutants and power, and the top's bench the top's.
-- In the clean checkout the lock check had no locked files beside it; it passed in the working
-  checkout (`signoff lock`).
+- Sign-off ran every check at both levels at the release bars, in a clean clone with an empty build
+  folder and with the locked limits beside it, so `lock` compared them there (`runs/release-2.3.rst`).
+  The tile's own bench gives the tile's coverage, mutants and power, and the top's bench the top's.
 - Sign-off's DRC at the top ran the kit's deck on a sample of the die's windows that its `--seed`
   draws, and the tile's on 36 of 66. Markers of the rules that stock blocks break too are not
   judged. The router reports no fault at either level, and none is counted apart.
 - The SRAMs have no layout in the kit. They are black boxes to DRC and LVS, taken as their LEF
   pins, and the tiles are traced to their pins in the top's LVS and checked inside by the tile's
   own run.
-- The project's own checks ran on both levels: the Vt mix, a scan shift through every chain of the
-  final netlists, flat timing of both levels in both modes at SS and FF with each tile port group's
-  split, the slew at every clock-tree pin at every corner and mode, a four-state run in which no
-  control output is unknown after reset, the floorplan checks (utilization with the spares,
-  band, pins, scan flops, spare ties, channel widths and contents), the tile's abstract against
-  crowded pins, the top's pins against release 1.1's, and the short-list rate bench.
+- The project's own checks ran on both levels, each with its bad cases: the Vt mix, a scan shift
+  through every chain of the final netlists against the chain table, flat timing of both levels in
+  both modes at SS and FF with each tile port group's split judged at both levels, the clock
+  alignment of every tile at SS and FF, the slew at every clock-tree pin at every corner and mode, a
+  four-state run in which no control output is unknown after reset, the floorplan checks
+  (utilization with the spares, band, pins, scan flops, spare ties, channel widths and contents),
+  the spare list with each unit's nearest cluster, the tile's abstract against crowded pins, the
+  top's pins against release 1.1's, the short-list rate bench, the fifteen register mutants, and the
+  metal-only ECO's netlist comparison and fit on their own cases.
 - The hand-off views were loaded alone in a clean timer session and compared with sign-off's
-  (`make check-handoff`, `runs/release-2.1.rst`).
-- The tile's 45 ps input edge is a layout target of the top: the top's layout stages repair against
-  it, and sign-off's extraction reads up to 18% more on those wires, so the flat check, not the top's
-  sign-off, judges what it costs inside the tiles.
-- Release 2.2's top was signed off in the patched copy of the repository, whose RTL and testbench
-  are release 2.2's, with the same limits as release 2.1's top, and every own check ran on it: the Vt
-  mix, the scan shift through every chain against its table (the APB chain 80 flops), the floorplan
-  check with the spares that the ECO used, flat timing, the clock-tree slew, the four-state run and the
-  short-list rate of the patched RTL, the pins against release 1.1's, the fifteen hand-written mutants
-  of the new lines, and the hand-off views (`runs/release-2.2.rst`).
-- Sign-off's mutant draw on the patched RTL drew no mutant in release 2.2's new lines, so those lines
-  are judged by the project's own mutants (`make eco-mutants`), all fifteen caught.
+  (`make check-handoff`, `runs/release-2.3.rst`).
+- The tile's 55 ps input limit is carried by its views and judged by the top's sign-off on its own
+  extraction. The 45 ps of releases 2.1 and 2.2 stays the aim of the top's layout stages on the
+  router's estimate, in the layout copies of the tile's views.
+- The trim of the tiles' clocks after routing aims each tile at an offset calibrated on one layout
+  (run record Budgets in the top's layout copies of the tile's views, section Tile clocks trimmed on
+  extracted wires); it is a layout step, and the alignment check, not the
+  trim, judges the result.
+- The metal-only ECO of release 2.2 is kept as a flow for later fixes (`make eco ECO_PATCH=...`) and
+  was run in release 2.3 only on its own cases (`make test-eco-fit`); no change was made on release
+  2.3's spares.
 - Not run: glitch power, a drop analysis with the tiles' own grids inside the top's (each level's
   drop is judged apart against its share), and DRC or LVS inside the SRAMs.
 
 ## Closed and open
 
-Closed in release 2.2: `ID.REVISION` and `ERROR.ACCESS_ERROR` in metal alone on release 2.1's spare
-cells, with the change's own sign-off configuration and its [frozen] table; the netlist comparison
-mapping a new register to a spare flop and each change onto the old driver's net; the scan and
-floorplan checks excusing exactly the spares used; the APB chain of 80 flops kept inverting; `make
-releases` comparing every verdict line; the flat and clock-slew checks judging a SPEF by content;
-the pin check's bad cases run in `make signoff`; CI running release 2.2's patched bench.
+Closed in release 2.3: `ID.REVISION` (0x23) and `ERROR.ACCESS_ERROR` in the RTL and the main
+testbench; the 55 ps limit at the tile's data inputs carried in the tile's views and judged by the
+top's sign-off; the top's part of every tile port group within the tile's budget, judged by the flat
+check; every tile's registers clocked within 10 ps of the top's at SS and FF, judged by the alignment
+check; the scan chains stitched again with the APB chain not inverting and a chain table written
+from the netlist; a spare cluster within 40 um of every unit of the top, judged by `make spares`.
 
 Open, listed in `tb/pending`: three mutants that survive the benches (tile 25, and tiles' 27 and 108
 drawn at the top), each with the test that was added and the reason no input at the ports shows it.
-Open for the next base-layer release (doc/integration.rst, section Known limitations): the top's part
-of three tile port groups lies over the tile's budget (scan inputs 630.2 ps against 575 ps at tile 3,
-the group status 271.3 ps against 250 ps, the scan outputs 458.3 ps against 435 ps), with every whole
-path met; the tiles' 45 ps input edge is a target of the top's layout stages that the views do not
-carry (sign-off's extraction reads 51.6 ps at four of tile 5's record pins); tiles 5 and 7 are clocked
-well after the top's mean, and tile 2 before it. The change's worst data slew is 156.0 ps against
-160 ps, on a register's inverter that release 2.1 placed 61 um from the nearest spares.
+Open as weaknesses of the final layouts, each met but with little room: the top's IR drop of 1.78%
+against 1.8%, at tile 7's clock relay; the tile's setup margin of +6.1 ps at SS and hold margin of
++2.9 ps at TT; tile 1's mean clock arrival 9.3 ps before the top's at FF, 0.7 ps inside the window.
+The tile's port budgets are release 2.1's, since every one held on the new array; the derivation
+found no budget to move (doc/floorplan.rst, section Tile ports).
 
 ## Sign-off
 
@@ -260,6 +295,7 @@ when the content of its inputs changes.
 | 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
 | 2.1 | 5664465 | `runs/release-2.1.rst` | `make releases`, from commit 96ce11c, whose `make signoff` builds release 2.1 before its ECO |
 | 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make releases`, from commit 96ce11c |
+| 2.3 | b8b1840 | `runs/release-2.3.rst`, `runs/recovery-2.3.rst` | `make signoff`, `make handoff` and `make check-handoff` on commit b8b1840; not yet in `make releases` |
 
 `make releases` reads each release's commit from this table and rebuilds, one after the other,
 releases 1.0 and 1.1 from commit e879525, release 2.0 from commit aceb82e, and releases 2.1 and 2.2
