@@ -109,9 +109,9 @@ The figures of the runs that led to the final layouts are in the run records of 
 
 ### Release 2.2
 
-Release 2.2 is the first change made on release 2.1's spare cells. `make eco` applies
-`eco/release-2.2.patch` to a copy of the repository, synthesizes the patched RTL and compares it with
-release 2.1's final top netlist. The new register maps to a spare flop, and each of the three changed
+Release 2.2 is the first change made on release 2.1's spare cells. At its commit, 96ce11c, `make
+eco` applies `eco/release-2.2.patch` to a copy of the repository, synthesizes the patched RTL and
+compares it with release 2.1's final top netlist. The new register maps to a spare flop, and each of the three changed
 read-data bits keeps its old read path, with the new function written on the old driver's net. The
 change goes onto the fifteen spares of one cluster, `apb_0_0`, about 61 um from the APB block, where
 an exact synthesis builds the new register's D input on the cells left by synthesis's mapping. The
@@ -121,6 +121,11 @@ M2 to M5 with every other net held, and sign-off's frozen check finds the base l
 pin order, outline and the layers M6 to M9 unchanged, with no cell added, removed, moved or resized
 (`runs/eco-2.2.rst`). The picture shows the south-west corner of release 2.2's top, with the cluster
 outlined at the upper left, the APB block at the lower right and the change's wires between them.
+Release 2.2's release run was made in two parts on a clean clone: the first rebuilt and signed off
+release 2.1's levels and was stopped as release 2.2's sign-off began, whose rows of figures did not
+yet exist, and the second signed off release 2.2's top at the next commit (`runs/release-2.2.rst`).
+`make releases` has since rebuilt releases 2.1 and 2.2 from commit 96ce11c in one run
+(`runs/release-rebuild.rst`).
 
 <img src="doc/images/haro_rast_eco.png" alt="Release 2.2's change in the top's south-west corner" width="420">
 
@@ -160,25 +165,25 @@ falls (`runs/bench-2.1.rst`).
 ### Vt recovery
 
 Each level's flow ends with a recovery stage that moves cells to RVT on the routed database, down to
-a setup floor. The Vt mix was met before the stage at both levels. The figures come from `make
-recovery`, which runs sign-off's timing, electrical and power checks on the routed database before
-the stage and on the final one (record in `runs/recovery-2.1.rst`). Leakage is that of the level's
-own cells at TT.
+a setup floor. The Vt mix was met before the stage at both levels. The figures of release 2.3 come
+from `make recovery`, which runs sign-off's timing, electrical and power checks on the routed
+database before the stage and on the final one (record in `runs/recovery-2.3.rst`; release 2.1's is
+in `runs/recovery-2.1.rst`). Leakage is that of the level's own cells at TT.
 
 | figure (sign-off) | tile before | tile after | top before | top after |
 | --- | --- | --- | --- | --- |
-| setup WNS, func, SS (ps) | 29.7 | 27.1 | 26.2 | 24.5 |
-| setup WNS, func, FF (ps) | 83.2 | 83.0 | 164.2 | 164.7 |
+| setup WNS, func, SS (ps) | 5.8 | 6.1 | 37.8 | 37.3 |
+| setup WNS, func, FF (ps) | 67.1 | 67.2 | 177.1 | 171.4 |
 | setup TNS, both modes, SS and FF (ps) | 0.0 | 0.0 | 0.0 | 0.0 |
-| worst hold, func, SS (ps) | 13.9 | 13.6 | 31.6 | 36.0 |
-| worst hold, func, FF (ps) | 7.0 | 7.9 | 11.0 | 11.0 |
-| setup WNS, shift, SS (ps) | 9196.7 | 9194.1 | 371.5 | 365.4 |
-| worst hold, shift, FF (ps) | 7.0 | 7.9 | 11.0 | 11.0 |
-| SLVT share of cells, spares counted | 16.2% (3626) | 8.3% (1851) | 3.8% (715) | 0.2% (38) |
-| LVT share of cells | 29.8% (6649) | 18.7% (4167) | 6.5% (1239) | 6.8% (1281) |
-| RVT share of cells | 54.0% (12043) | 73.0% (16300) | 89.7% (17009) | 93.0% (17644) |
-| leakage of the level's own cells at TT (uW) | 43.18 | 23.77 | 20.79 | 7.98 |
-| total power at TT, sign-off workload (mW) | 12.15 | 11.91 | 140.51 | 140.45 |
+| worst hold, func, SS (ps) | 4.9 | 5.2 | 43.3 | 45.6 |
+| worst hold, func, FF (ps) | 3.7 | 3.8 | 14.8 | 14.8 |
+| setup WNS, shift, SS (ps) | 9172.8 | 9173.1 | 348.1 | 330.6 |
+| worst hold, shift, FF (ps) | 3.7 | 3.8 | 14.8 | 14.8 |
+| SLVT share of cells, spares counted | 15.3% (3358) | 10.1% (2222) | 1.7% (349) | 0.3% (57) |
+| LVT share of cells | 31.0% (6824) | 20.9% (4586) | 4.2% (833) | 1.8% (356) |
+| RVT share of cells | 53.7% (11813) | 69.0% (15187) | 94.1% (18796) | 97.9% (19565) |
+| leakage of the level's own cells at TT (uW) | 40.77 | 30.50 | 12.76 | 6.41 |
+| total power at TT, sign-off workload (mW) | 12.02 | 11.88 | 139.72 | 139.69 |
 
 ## What was run and what was not
 
