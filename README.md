@@ -55,7 +55,7 @@ records.
 | nearest spare cluster of each top unit (own check) | within 40 um from 2.3 | | | 61 um at the APB block | 35.9 um at most (bin scheduler) |
 | die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
 | top pins against release 1.1 (own check) | equal | | | outline and 513 pins equal | outline and 513 pins equal |
-| utilization, as sign-off counts it | tile 58 +/- 1.5% at floorplan, 65% placed | 62.8% | 64.2% | 67.4% with macros | 67.4% with macros |
+| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 58.3% at floorplan, 62.2% placed, spares counted (64.2% as sign-off counts it) | 67.4% with macros | 67.4% with macros |
 | tile channels | at most 10 um | | | 9.29 um and 9.98 um | 9.29 um and 9.98 um |
 | sustained rate, 16 bins of 64 records | at least 970 per mille | | | 988 (33,152 cycles) | 988 (33,152 cycles) |
 | rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | | 928 (8,267 cycles), patched RTL | 928 (8,267 cycles) |
