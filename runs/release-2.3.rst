@@ -150,9 +150,10 @@ the sign-off runs; the largest difference was 0.74 ps (the tile's hold at TT)::
 What was not run here
 ---------------------
 
-- ``make releases`` did not run on this commit. Releases 1.0 to 2.2 were rebuilt by commit 23b882d
-  (``runs/release-rebuild.rst``).
+- ``make releases`` did not run on this commit. Releases 1.0 to 2.2 were rebuilt by commit 23b882d,
+  and releases 2.1 and 2.2 again by commit 83226c9 against release 2.2's committed verdict record,
+  which passed (``runs/release-rebuild.rst``).
 - ``make recovery`` ran in the working checkout on the same layouts (``runs/recovery-2.3.rst``), not
   in this clone.
-- CI ran on a clean clone of commit c7b698d and passed in 702 s; it was not run again on this commit,
-  whose later changes touch the flat check's late-reference case, records and documents only.
+- CI (``.ci/run`` with an empty HOME) ran on clean clones of commit c7b698d and of commit 1d70153,
+  which holds this record, and passed in 702 s and 615 s.

@@ -90,8 +90,20 @@ kept logs by ``make release-verdicts-record-2.2`` (273 lines of step signoff, 25
     release_verdicts: PASS every verdict of the 323 recorded lines came again in steps signoff, handoff, check-handoff, handoff-eco, check-handoff-eco, and 323 lines are equal to the record apart from wall times
 
 That comparison sets the record beside the logs it was written from, so it shows only that the
-record reads back; it becomes a test of a rebuild from the next run of ``make releases`` on. A
-whole ``make releases`` with the record committed has not been run.
+record reads back. The rebuild of release 2.2 was therefore run again against the committed record:
+commit 83226c9, which holds it, was cloned into a new folder with an empty build folder, and ``make
+releases RELEASES=2.2`` ran there from 13:35:09 UTC on 2026-12-26, while release 2.3's release run
+and ``make recovery`` shared the machine. It finished after 3,790 s and exited with 0. Commit
+96ce11c's ``make signoff`` took 3,405 s, ``make handoff`` 17 s, ``make check-handoff`` 154 s,
+``make handoff-eco`` 12 s and ``make check-handoff-eco`` 200 s, all with exit 0; all 46 figures came
+out equal to the record at its precision, and every verdict line equal to the record written from
+the first run::
+
+    release_verdicts: PASS every verdict of the 323 recorded lines came again in steps signoff, handoff, check-handoff, handoff-eco, check-handoff-eco, and 323 lines are equal to the record apart from wall times
+    releases: PASS releases 2.1 and 2.2 rebuilt from commit 96ce11c
+
+A whole ``make releases`` of all three release commits with release 2.2's record committed has not
+been run; releases 1.0, 1.1 and 2.0 were last rebuilt in the first run above.
 
 Run of commit 2accd47
 ---------------------
