@@ -287,6 +287,8 @@ test-release-compare:
 
 # The verdict comparison must pass a good rebuild whose wall times and table order differ from its
 # record, and fail on each damaged log and on a missing log, for its own reason and no other
+# The good log holds a bad-input test's case lines with a description before the verdict that
+# they expect, as release 2.3's spare cases print them.
 RELEASE_VERDICT_CASE_RECORD := tests/cases/release_verdicts_record.txt
 RELEASE_VERDICT_CASE_LOG := tests/cases/release_verdicts_make_signoff.txt
 RELEASE_VERDICT_CASE_HANDOFF := tests/cases/release_verdicts_make_check-handoff.txt
@@ -299,8 +301,8 @@ test-release-verdicts:
 		--log check-handoff=$(RELEASE_VERDICT_CASE_HANDOFF) > $(RELEASE_CASES)/verdicts/good.out 2>&1 || \
 		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: the comparison failed a good rebuild"; exit 1; }
 	@grep "^release_verdicts: PASS" $(RELEASE_CASES)/verdicts/good.out
-	@grep -q " 29 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
-		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 29 lines equal to the record"; exit 1; }
+	@grep -q " 32 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
+		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 32 lines equal to the record"; exit 1; }
 	@echo "Case release_verdicts_good: passed as expected"
 	@for case in $(RELEASE_VERDICT_CASES) missing_log; do \
 		name=$$(basename $$case .sed); \

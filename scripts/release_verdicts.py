@@ -23,9 +23,10 @@ COMPARED = re.compile(r"(?<=: )(same|DIFFERENT)$")
 FIGURE = re.compile(r"^[-+]?\d+\.\d+")
 
 # Lines that hold a verdict word without giving a verdict
-# A bad-input test names the verdict it expects before each case.
+# A bad-input test names the verdict it expects before each case, after a description of the
+# case where it has one. A description that holds a verdict word is not read as one.
 TOOL_MESSAGE = re.compile(r"^\[(INFO|WARNING|ERROR) [A-Z]+-\d+\]|^\s+note: ")
-CASE_START = re.compile(r"^Case \S+: expecting ")
+CASE_START = re.compile(r"^Case \S+: (?P<description>.*, )?expecting ")
 WALL_TIME = re.compile(r"(?<![\w.])\d+(\.\d+)? s(?!\w)")
 REPORT_LIMIT = 20
 
@@ -69,7 +70,10 @@ def classify(text):
     match = TAGGED.match(text)
     if match:
         return match["subject"], match["verdict"]
-    if TOOL_MESSAGE.match(text) or CASE_START.match(text):
+    if TOOL_MESSAGE.match(text):
+        return None
+    match = CASE_START.match(text)
+    if match and not VERDICT_WORD.search(match["description"] or ""):
         return None
     match = CASE_END.match(text)
     if match:
