@@ -227,6 +227,10 @@ release-compare:
 # follow the record's own period. The cases of release 2.2 add haro_rast_eco's report to the same
 # folder, and show the comparison failing where the folder is named twice, as it would be through
 # the link of the patched copy's sign-off folder. A case names several folders with commas.
+# Release 2.3's record still holds release 2.2's rows of haro_rast_eco, which its commit does not
+# sign off, so the cases of leaving a configuration out pass the record of release 2.2's cases
+# without that report, and fail where the left-out name is not recorded, where the rebuild signed
+# it off, and where nothing is left.
 RELEASE_CASES := build/release-compare-cases
 RELEASE_CASE_RECORD := tests/cases/release_compare.csv
 RELEASE_CASE_RECORD_1200 := tests/cases/release_compare_1200.csv
@@ -283,6 +287,29 @@ test-release-compare:
 		"slack_off_eco $(RELEASE_CASE_RECORD_ECO) slack_off_eco haro_rast_eco setup_slack_ns: " \
 		"missing_eco $(RELEASE_CASE_RECORD_ECO) good_1200 haro_rast_eco: no report.json in" \
 		"linked_eco $(RELEASE_CASE_RECORD_ECO) good_eco,good_eco_link haro_rast_eco: more than one report")
+	@echo "Case release_compare_skip_eco: expecting PASS"
+	@$(RELEASE_COMPARE) --record $(RELEASE_CASE_RECORD_ECO) --reports $(RELEASE_CASES)/good_1200 --skip haro_rast_eco \
+		> $(RELEASE_CASES)/skip_eco.log 2>&1 || \
+		{ cat $(RELEASE_CASES)/skip_eco.log; echo "Case release_compare_skip_eco: the comparison failed a good report"; exit 1; }
+	@grep "^release_compare: haro_rast_eco: 6 recorded figures left out" $(RELEASE_CASES)/skip_eco.log
+	@grep -q "^release_compare: 9 of 12 figures equal to the record" $(RELEASE_CASES)/skip_eco.log || \
+		{ cat $(RELEASE_CASES)/skip_eco.log; echo "Case release_compare_skip_eco: expected 9 of 12 figures equal to the record"; exit 1; }
+	@echo "Case release_compare_skip_eco: passed as expected, with 9 of 12 figures equal"
+	@while read name record reports skip expected; do \
+		log=$(RELEASE_CASES)/$$name.log; \
+		echo "Case release_compare_$$name: expecting FAIL $$expected"; \
+		if $(RELEASE_COMPARE) --record $$record --reports $(RELEASE_CASES)/$$reports \
+				$$(for configuration in $${skip//,/ }; do echo --skip $$configuration; done) > $$log 2>&1; then \
+			echo "Case release_compare_$$name: the comparison passed a bad input, see $$log"; exit 1; \
+		fi; \
+		grep -q "^release_compare: FAIL $$expected" $$log || \
+			{ cat $$log; echo "Case release_compare_$$name: the comparison failed for another reason"; exit 1; }; \
+		grep "^release_compare: FAIL $$expected" $$log; \
+		echo "Case release_compare_$$name: failed as expected"; \
+	done < <(printf '%s\n' \
+		"skip_unknown $(RELEASE_CASE_RECORD_1200) good_1200 haro_rast_eco haro_rast_eco: to be left out, but the record has no such" \
+		"skip_rebuilt $(RELEASE_CASE_RECORD_ECO) good_eco haro_rast_eco haro_rast_eco: to be left out, but the rebuild signed it off" \
+		"skip_all $(RELEASE_CASE_RECORD_1200) missing haro_rast_1200,rast_tile_1200 every recorded configuration was left out")
 	@$(MAKE) --no-print-directory test-release-verdicts
 
 # The verdict comparison must pass a good rebuild whose wall times and table order differ from its

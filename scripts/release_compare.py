@@ -25,6 +25,8 @@ def parse_arguments():
     parser.add_argument("--record", required=True, type=Path, help="the release commit's runs/signoff.csv")
     parser.add_argument("--reports", action="append", required=True, type=Path,
                         help="sign-off output folder holding NAME/report.json; repeat for more folders")
+    parser.add_argument("--skip", action="append", default=[], metavar="NAME",
+                        help="a recorded configuration that the rebuilt steps do not sign off; repeat for more")
     parser.add_argument("--percent", type=float, default=2.0,
                         help="bar in percent of the recorded figure, or of the period for a time (default 2)")
     return parser.parse_args()
@@ -150,6 +152,21 @@ def compare(record, folders, percent):
     return rows, failures, equal_counts
 
 
+# Leave out the recorded configurations that the rebuilt steps do not sign off
+# A name to leave out must be in the record, and no folder may hold a report of it, so that a
+# configuration that the steps do sign off is never left out.
+def leave_out(record, names, folders):
+    for name in names:
+        if name not in record:
+            raise Failure(f"{name}: to be left out, but the record has no such configuration")
+        found = [str(folder / name / "report.json") for folder in folders if (folder / name / "report.json").is_file()]
+        if found:
+            raise Failure(f"{name}: to be left out, but the rebuild signed it off: {', '.join(found)}")
+        say(f"{name}: {len(record.pop(name))} recorded figures left out, since the rebuilt steps do not sign it off")
+    if not record:
+        raise Failure("every recorded configuration was left out")
+
+
 def print_table(rows):
     header = ("configuration", "figure", "recorded", "measured", "bar", "equal", "result")
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
@@ -164,6 +181,8 @@ def main():
         count = sum(len(figures) for figures in record.values())
         say(f"record {arguments.record}: {count} figures of {len(record)} configurations "
             f"({', '.join(sorted(record))})")
+        leave_out(record, arguments.skip, arguments.reports)
+        count = sum(len(figures) for figures in record.values())
         rows, failures, equal_counts = compare(record, arguments.reports, arguments.percent)
     except Failure as failure:
         say(f"FAIL {failure}")
