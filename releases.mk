@@ -5,10 +5,14 @@
 # ECO, and release 2.2's commit rebuilds release 2.1, whose tile and top its make signoff builds
 # before the metal-only ECO. Each commit gets a work tree with an empty build folder of its own in
 # build/release-NAME.
-RELEASES := 1.1 2.0 2.2
+# A work tree has no ../shared/lock beside it, so sign-off reports lock as N/A and judges each
+# commit by the limits that it holds itself. The verdict records hold those N/A lines, so that a
+# rebuild beside a lock fails its comparison.
+RELEASES := 1.1 2.0 2.2 2.3
 release_title_1.1 := releases 1.0 and 1.1
 release_title_2.0 := release 2.0
 release_title_2.2 := releases 2.1 and 2.2
+release_title_2.3 := release 2.3
 release_root = build/release-$(1)
 release_tree = $(call release_root,$(1))/repo
 release_logs = $(call release_root,$(1))/logs
@@ -19,6 +23,7 @@ release_logs = $(call release_root,$(1))/logs
 release_steps_1.1 := signoff handoff check-handoff
 release_steps_2.0 := signoff handoff check-handoff
 release_steps_2.2 := signoff handoff check-handoff handoff-eco check-handoff-eco
+release_steps_2.3 := signoff handoff check-handoff
 release_steps = $(release_steps_$(1))
 RELEASE_COMPARE := python3 scripts/release_compare.py
 RELEASE_VERDICTS := python3 scripts/release_verdicts.py
@@ -33,7 +38,14 @@ RELEASES_STATUS := build/releases-status
 release_reports_1.1 := build/signoff build/eco/build/signoff
 release_reports_2.0 := build/signoff
 release_reports_2.2 := build/signoff
+release_reports_2.3 := build/signoff
 release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1)))
+
+# Recorded configurations that a commit's steps do not sign off
+# Release 2.3's runs/signoff.csv keeps release 2.2's rows of haro_rast_eco unchanged, while its
+# make signoff signs off rast_tile_1200 and haro_rast_1200 alone. Those rows are compared in the
+# rebuild of release 2.2's commit.
+release_skipped_2.3 := haro_rast_eco
 
 # Memory a release's step waits for
 # Each sign-off takes up to 8 cores and much memory, and the machine is shared, so a step waits
@@ -191,6 +203,7 @@ $(RELEASE_COMPARE_TARGETS): release-compare-%:
 	echo "releases: comparing the sign-off runs of release $*'s rebuild with runs/signoff.csv of $$commit"
 	@status=0; \
 	$(RELEASE_COMPARE) --record $(call release_root,$*)/signoff.csv $(addprefix --reports ,$(call release_reports,$*)) \
+		$(addprefix --skip ,$(release_skipped_$*)) \
 		2>&1 | tee $(call release_logs,$*)/compare.log || status=1; \
 	echo "releases: comparing the verdict lines of release $*'s rebuild with $(call release_verdict_record,$*)"; \
 	$(RELEASE_VERDICTS) --record $(call release_verdict_record,$*) $(call release_verdict_logs,$*) \
@@ -407,6 +420,7 @@ test-release-verdicts-eco:
 # The README's Releases table must give each release's commit, and fail where it gives none or two
 # The good case also holds a table of the same headings under a later section, which must not be
 # read, and a row of a release whose commit is not yet known, which fails only when asked for.
+# The project's own table must then give every release of RELEASES a commit of this history.
 test-release-commit:
 	@while read release readme expected; do \
 		echo "Case release_commit $$release, $$readme: expecting $$expected"; \
@@ -420,6 +434,13 @@ test-release-commit:
 		"1.1 tests/cases/release_readme.md commit 1a2b3c4" \
 		"2.0 tests/cases/release_readme.md commit 5d6e7f8" \
 		"2.2 tests/cases/release_readme.md commit 2c2d2e2" \
+		"2.3 tests/cases/release_readme.md commit 3a3b3c3" \
 		"2.1 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.1" \
-		"2.3 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.3 (found '')" \
+		"2.4 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.4 (found '')" \
 		"2.0 tests/cases/release_readme_twice.md releases: FAIL the Releases table of tests/cases/release_readme_twice.md gives no single commit for release 2.0")
+	@for release in $(RELEASES); do \
+		$(call release_commit,$$release,README.md); \
+		git rev-parse --verify --quiet "$$commit^{commit}" > /dev/null || \
+			{ echo "Case release_commit $$release, README.md: commit $$commit is not in this repository's history"; exit 1; }; \
+		echo "Case release_commit $$release, README.md: commit $$commit of this history"; \
+	done
