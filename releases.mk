@@ -5,7 +5,7 @@
 # ECO, and release 2.2's commit rebuilds release 2.1, whose tile and top its make signoff builds
 # before the metal-only ECO. Each commit gets a work tree with an empty build folder of its own in
 # build/release-NAME.
-# A work tree has no ../shared/lock beside it, so sign-off reports lock as N/A and judges each
+# A work tree has no lock folder beside it, so sign-off reports lock as N/A and judges each
 # commit by the limits that it holds itself. The verdict records hold those N/A lines, so that a
 # rebuild beside a lock fails its comparison.
 RELEASES := 1.1 2.0 2.2 2.3

@@ -153,6 +153,13 @@ What was not run here
 - ``make releases`` did not run on this commit. Releases 1.0 to 2.2 were rebuilt by commit 23b882d,
   and releases 2.1 and 2.2 again by commit 83226c9 against release 2.2's committed verdict record,
   which passed (``runs/release-rebuild.rst``).
+- ``make releases`` now rebuilds release 2.3 from this commit, judged by its own limits, but has not
+  yet run on it. Its verdict record, ``runs/release-2.3-verdicts.txt``, will be written from that
+  first rebuild and not from this run's logs: this run had the locked limits beside it and ``lock``
+  passed, where a work tree has none and reports ``lock`` as N/A, so a record from these logs would
+  fail every rebuild on those two lines (``runs/release-rebuild.rst``, section Release 2.3 before
+  its first rebuild). Until a later rebuild is compared with it, that record will only have been
+  read back against the logs it came from.
 - ``make recovery`` ran in the working checkout on the same layouts (``runs/recovery-2.3.rst``), not
   in this clone.
 - CI (``.ci/run`` with an empty HOME) ran on clean clones of commit c7b698d and of commit 1d70153,

@@ -12,8 +12,8 @@ the other::
 
 It then compares the verdict and every figure of that commit's ``runs/signoff.csv`` with the
 ``report.json`` of each of its sign-off runs, and every verdict line of the three steps' logs with
-the release's verdict record (section Verdict records). The two release commits are rebuilt one
-after the other, never side by side, because each sign-off takes up to 8 cores.
+the release's verdict record (section Verdict records). The release commits are rebuilt one after
+the other, never side by side, because each sign-off takes up to 8 cores.
 
 .. list-table::
    :header-rows: 1
@@ -30,15 +30,72 @@ after the other, never side by side, because each sign-off takes up to 8 cores.
      - 2.0
      - ``build/release-2.0/repo``
      - ``rast_tile_1200``, ``haro_rast_1200``
+   * - 96ce11c (row 2.2)
+     - 2.1 and 2.2
+     - ``build/release-2.2/repo``
+     - ``rast_tile_1200``, ``haro_rast_1200``, ``haro_rast_eco``
+   * - b8b1840 (row 2.3)
+     - 2.3
+     - ``build/release-2.3/repo``
+     - ``rast_tile_1200``, ``haro_rast_1200``
 
 Release 1.0's tile and top and release 1.1's ECO are all made by commit e879525's ``make signoff``,
-so that one commit rebuilds both releases. A step of either commit waits until 12 GB of memory is
-available, because the machine is shared.
+so that one commit rebuilds both releases, and commit 96ce11c rebuilds releases 2.1 and 2.2 in the
+same way. A step of any commit waits until 12 GB of memory is available, because the machine is
+shared. Each commit is judged by its own limits: a work tree has no lock folder beside it, so
+``lock`` is N/A and each configuration includes its own commit's ``signoff/*.limits.toml`` (the
+README, section Releases).
 
 The comparison holds a time to 2% of the period (20 ps at 1.0 GHz, 16.66 ps at 0.833 ns) and the two
 exception counts to equality, and every other figure to 2% of its recorded value. It also counts
 the figures equal to the record at the record's own precision, which is a stronger result than the
 bars ask for.
+
+Run of all four release commits, not yet made
+---------------------------------------------
+
+Release 2.3 was added to ``make releases`` after the run of commit 23b882d below, and a whole run
+over releases 1.0 to 2.3 with release 2.2's verdict record committed has not yet been made. It is to
+be made like the earlier ones: clone the main line's commit that holds this note into a new folder,
+give the clone an empty build folder, and start ``make releases`` there in the background with its
+output in a log of its own. From the earlier runs' times (commit e879525 3,421 s for its three
+steps, aceb82e 2,296 s, 96ce11c 4,032 s, and b8b1840 2,810 s in its release run), the run takes
+about 3.5 hours.
+
+Release 2.3's verdict record does not exist yet, so its comparison of verdict lines is expected to
+fail on that alone (``release_verdicts: FAIL file the record runs/release-2.3-verdicts.txt is
+missing``), and with it ``make releases``. If every step of release 2.3 exited with 0 and its
+figures passed, ``make release-verdicts-record-2.3`` writes the record from the run's kept logs,
+``make release-compare-2.3`` reads it back, and the record is committed with the run's result here.
+Set against the logs of release 2.3's release run, that record should then fail on the two lines of
+``lock`` alone, as in the trial below.
+Two readings of the run show that release 2.3 was judged by its own commit's limits: ``lock`` is N/A
+at ``rast_tile_1200`` and ``haro_rast_1200``, and ``goals`` passes 1 of 1 items at the tile and 2 of
+2 at the top, where the main line's limits would add the power goal that release 2.3 misses.
+
+Release 2.3 before its first rebuild
+------------------------------------
+
+Its comparisons were tried on release 2.3's release run, a clean clone of commit b8b1840 beside the
+locked limits of that time (``runs/release-2.3.rst``):
+
+- The comparison of figures, with ``haro_rast_eco`` left out, passed on that run's two sign-off
+  runs, with 30 of 30 figures equal to the record at its precision. Commit b8b1840 keeps
+  ``haro_rast_eco``'s 16 rows exactly as commit 96ce11c recorded them.
+- The comparison of verdict lines first stopped on two case lines of the spare checks (``Case
+  spares_none: the top as built, expecting PASS``), which describe the case before the verdict they
+  expect. The comparison now reads such lines, and reads all 286 verdict lines of the three logs
+  (261 of ``make signoff``, none of ``make handoff``, 25 of ``make check-handoff``).
+- A record written from these logs reads back against them, 286 of 286 lines equal. Set against the
+  same ``make signoff`` log with its lock lines as a work tree prints them, it fails::
+
+    release_verdicts: FAIL changed step signoff: signoff rast_tile_1200 lock: recorded PASS, rebuilt N/A (line 6130 'N/A   lock         there is no ../shared/lock, so nothing was compared')
+    release_verdicts: FAIL changed step signoff: signoff haro_rast_1200 lock: recorded PASS, rebuilt N/A (line 6184 'N/A   lock         there is no ../shared/lock, so nothing was compared')
+
+  The other 282 lines are equal to the record apart from wall times; the two SIGNOFF lines keep their
+  verdict and differ in their count of checks. This is why release 2.3's record is written from its
+  first rebuild, as release 2.2's was, rather than from its release run. That trial record was not
+  committed.
 
 Run of commit 23b882d
 ---------------------
@@ -103,7 +160,8 @@ the first run::
     releases: PASS releases 2.1 and 2.2 rebuilt from commit 96ce11c
 
 A whole ``make releases`` of all three release commits with release 2.2's record committed has not
-been run; releases 1.0, 1.1 and 2.0 were last rebuilt in the first run above.
+been run; releases 1.0, 1.1 and 2.0 were last rebuilt in the first run above (section Run of all four
+release commits, not yet made).
 
 Run of commit 2accd47
 ---------------------

@@ -20,8 +20,9 @@ of every tile port group lies within the tile's budget, every tile's registers a
 inverting, and every unit of the top has a spare cluster within 40 um. `make signoff` from a clean
 checkout, with an empty build folder, built both levels to GDS and gave SIGNOFF PASS with
 `--release` at `rast_tile_1200` and `haro_rast_1200`, and every check of the project's own passed
-(`runs/release-2.3.rst`). Excerpts of the sign-off logs are in `signoff/reports`. Releases 1.0 to
-2.2 are rebuilt from their own commits by `make releases` (section Releases).
+(`runs/release-2.3.rst`). Excerpts of the sign-off logs are in `signoff/reports`. `make releases`
+rebuilds releases 1.0 to 2.3 from their own commits, each judged by its own commit's limits (section
+Releases).
 
 ## Targets and results
 
@@ -268,8 +269,8 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
 | `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad edits of that LEF (both run in `make signoff`) |
 | `make pins-reference`, `make pins-floorplan` | the pin reference from release 1.1's LEF, and the floorplan's pin table from it |
-| `make releases` | rebuilds releases 1.0 and 1.1, release 2.0, and releases 2.1 and 2.2 from the commits of the table below, one after the other, signs them off, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
-| `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
+| `make releases` | rebuilds releases 1.0 and 1.1, release 2.0, releases 2.1 and 2.2, and release 2.3 from the commits of the table below, one after the other, signs them off by each commit's own limits, compares every figure with each commit's record and every verdict line of the steps' logs with the release's verdict record |
+| `make test-release-compare`, `make test-release-commit` | the release comparisons failing on bad reports, on a recorded configuration wrongly left out and on changed, missing or unreadable verdict lines, and the Releases table read for each release, failing on a missing or doubled row |
 | `make eco ECO_PATCH=eco/NAME.patch` | a metal-only change of the final top: copies the repository with the patch applied, synthesizes the changed RTL, compares it with the final top's netlist, maps the change onto the nearest spare cluster, routes the changed nets with every other net held, and writes the changed top to GDS in `build/haro_rast_eco`; without a patch it stops |
 | `make test-eco-cones`, `make test-eco-fit` | the ECO's netlist comparison failing on equal netlists and a dropped register and finding a rewired register, and the fit failing plainly on a patch that the nearby spares cannot hold |
 | `make register-mutants`, `make test-register-mutants` | fifteen hand-written mutants of the `REVISION` and `ACCESS_ERROR` lines, each of which the main testbench must catch, and the check failing on a rewrite that changes nothing |
@@ -300,17 +301,43 @@ when the content of its inputs changes.
 | 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
 | 2.1 | 5664465 | `runs/release-2.1.rst` | `make releases`, from commit 96ce11c, whose `make signoff` builds release 2.1 before its ECO |
 | 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make releases`, from commit 96ce11c |
-| 2.3 | b8b1840 | `runs/release-2.3.rst`, `runs/recovery-2.3.rst` | `make signoff`, `make handoff` and `make check-handoff` on commit b8b1840; not yet in `make releases` |
+| 2.3 | b8b1840 | `runs/release-2.3.rst`, `runs/recovery-2.3.rst` | `make releases`, from commit b8b1840 (not yet run there; its release run made `make signoff`, `make handoff` and `make check-handoff` on a clone of that commit) |
 
 `make releases` reads each release's commit from this table and rebuilds, one after the other,
-releases 1.0 and 1.1 from commit e879525, release 2.0 from commit aceb82e, and releases 2.1 and 2.2
-from commit 96ce11c, in work trees in `build/release-1.1/repo`, `build/release-2.0/repo` and
-`build/release-2.2/repo`. Each commit runs its own `make signoff`, `make handoff` and `make
-check-handoff`, and commit 96ce11c also `make handoff-eco` and `make check-handoff-eco`. The nine
-sign-off runs are compared with each commit's `runs/signoff.csv`, and every verdict line of the
-steps' logs with `runs/release-1.1-verdicts.txt`, `runs/release-2.0-verdicts.txt` and
-`runs/release-2.2-verdicts.txt`, which `make release-verdicts-record-1.1`, `-2.0` and `-2.2` write
-from a kept rebuild. Its run is recorded in `runs/release-rebuild.rst`.
+releases 1.0 and 1.1 from commit e879525, release 2.0 from commit aceb82e, releases 2.1 and 2.2 from
+commit 96ce11c, and release 2.3 from commit b8b1840, in work trees in `build/release-1.1/repo`,
+`build/release-2.0/repo`, `build/release-2.2/repo` and `build/release-2.3/repo`. Each commit runs its
+own `make signoff`, `make handoff` and `make check-handoff`, and commit 96ce11c also `make
+handoff-eco` and `make check-handoff-eco`. A step waits until 12 GB of memory is available. The
+eleven sign-off runs are compared with each commit's `runs/signoff.csv`, and every verdict line of
+the steps' logs with `runs/release-NAME-verdicts.txt`, which `make release-verdicts-record-NAME`
+writes from a kept rebuild. Release 2.3's `runs/signoff.csv` still holds release 2.2's rows of
+`haro_rast_eco`, which its commit does not sign off, so they are left out of its comparison; they
+are compared in the rebuild of commit 96ce11c. The whole run takes about 3.5 hours, and is recorded
+in `runs/release-rebuild.rst`.
+
+Each release is judged by its own commit's limits and records, never by the main line's. Sign-off's
+`lock` check compares the project with the locked files in a folder beside the project's root
+(`signoff help project`). A work tree's root is `build/release-NAME/repo`, and no such folder lies
+beside it, so `lock` is N/A there and each configuration includes the `signoff/*.limits.toml` of its
+own commit. The earlier rebuilds show both: every verdict record holds the N/A line of `lock` for
+each configuration, so a rebuild beside a lock would fail its comparison, and commit e879525 signed off
+its configurations `rast_tile` and `haro_rast` at 1.0 GHz, by limits files that the main line no
+longer holds. The main line's locked limits now hold release 2.4's power goals, at most 11.0 mW for
+the tile and 120 mW for the top, which release 2.3 does not meet (11.88 and 139.7 mW). Commit
+b8b1840's limits have no power goal, so its rebuild judges the die area alone at the tile, and the
+die area and the sustained rate at the top, as its release run did.
+
+Release 2.3's verdict record, `runs/release-2.3-verdicts.txt`, is to be written from its first
+rebuild by `make releases`, as release 2.2's was, and not from the logs of release 2.3's release run.
+The comparison keeps each line's check and verdict, and uses its text only to count the lines equal
+to the record, so the folder that a log was made in does not matter. The lock does: the release run
+was made beside the locked limits of that time, and `lock` passed at both levels where a work tree
+gives N/A, so a record from its logs would fail every rebuild on those two lines
+(`runs/release-rebuild.rst`, section Release 2.3 before its first rebuild). The first whole run
+therefore fails release 2.3's verdict comparison for want of its record.
+`make release-verdicts-record-2.3` then writes the record from that run's kept logs, and until a
+later rebuild is compared with it, the record has only been read back against the logs it came from.
 
 ## Documents
 
