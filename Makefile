@@ -267,3 +267,4 @@ include releases.mk
 include pins.mk
 include spares.mk
 include mutants.mk
+include power.mk
