@@ -48,6 +48,8 @@ module rast_tile (
     logic               stage_bank [2:LAST];
     logic [1:0]         stage_slot [2:LAST];
     logic               stage_pass [2:LAST];
+    logic               data_enable [12:18];
+    logic               data_clock [12:18];
     logic [5:0]         quad_w;
     logic [5:0]         quad_u;
     logic [5:0]         quad_v;
@@ -73,7 +75,7 @@ module rast_tile (
     logic [23:0]        tap_color;
     logic [23:0]        tap_normal;
     logic [15:0]        depth;
-    logic [15:0]        held_depth [13:18];
+    logic [15:0]        held_depth [12:18];
     logic               composite;
     logic [15:0]        weight;
     logic [7:0]         stopped;
@@ -164,6 +166,27 @@ module rast_tile (
         stage_pass[17] = composite;
     end
 
+    // Load the data registers of live pairs only
+    // Each enable is the AND of registers of the stage before, never a compare, so that it meets the
+    // gate's setup. The stop flag is left out here, because the Gaussian and opacity stages of a
+    // reused bank's first two pairs run before the start pair has cleared it.
+    always_comb begin
+        for (int t = 12; t <= 18; t++) begin
+            data_enable[t] = stage_live[t - 1];
+        end
+        data_enable[12] = stage_live[11] && in_disk;
+        data_enable[16] = stage_live[15] && visible;
+    end
+
+    for (genvar t = 12; t <= 18; t++) begin : g_data_gate
+        clock_gate u_gate (
+            .clk      (core_clk),
+            .enable   (data_enable[t]),
+            .scan_en  (scan_en),
+            .gated_clk(data_clock[t])
+        );
+    end
+
     // Evaluate the planes at the slot's pixel
     assign quad_w = bank_quad[issue_bank];
     assign quad_u = bank_quad[stage_bank[2]];
@@ -230,14 +253,16 @@ module rast_tile (
     );
 
     tile_gauss u_gauss (
-        .clk     (core_clk),
+        .segment_clk(data_clock[12]),
+        .gauss_clk  (data_clock[13]),
         .index   (radius_index),
         .fraction(radius_fraction),
         .gauss   (gauss)
     );
 
     tile_alpha u_alpha (
-        .clk       (core_clk),
+        .raw_clk       (data_clock[14]),
+        .complement_clk(data_clock[15]),
         .gauss     (gauss),
         .opacity   (tap_opacity),
         .complement(complement),
@@ -264,6 +289,7 @@ module rast_tile (
 
     tile_depth u_depth (
         .clk         (core_clk),
+        .depth_clk   (data_clock[12]),
         .coefficients(tap_depth),
         .exponent    (tap_exponent),
         .coordinate_u(coordinate_u),
@@ -272,11 +298,16 @@ module rast_tile (
     );
 
     // Hold depth until the weight is ready
-    always_ff @(posedge core_clk) begin
-        held_depth[13] <= depth;
-        for (int t = 14; t <= 18; t++) begin
-            held_depth[t] <= held_depth[t - 1];
+    assign held_depth[12] = depth;
+
+    for (genvar t = 13; t <= 18; t++) begin : g_depth_hold
+        logic [15:0] stored;
+
+        always_ff @(posedge data_clock[t]) begin
+            stored <= held_depth[t - 1];
         end
+
+        assign held_depth[t] = stored;
     end
 
     tile_transmit u_transmit (
@@ -287,6 +318,7 @@ module rast_tile (
         .read_slot           (stage_slot[14]),
         .read_start          (stage_start[14]),
         .complement          (complement),
+        .product_live        (data_enable[16]),
         .live                (stage_live[16]),
         .write_valid         (stage_valid[17]),
         .write_start         (stage_start[17]),
@@ -307,6 +339,7 @@ module rast_tile (
         .color        (tap_color),
         .normal       (tap_normal),
         .depth        (held_depth[18]),
+        .product_live (stage_live[18]),
         .valid        (stage_valid[19]),
         .start        (stage_start[19]),
         .live         (stage_live[19]),

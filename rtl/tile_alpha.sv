@@ -1,7 +1,8 @@
 // Alpha from opacity
 
 module tile_alpha (
-    input  logic        clk,
+    input  logic        raw_clk,
+    input  logic        complement_clk,
     input  logic [15:0] gauss,
     input  logic [7:0]  opacity,
     output logic [15:0] complement,
@@ -18,7 +19,7 @@ module tile_alpha (
     // Scale the Gaussian by opacity
     assign product = gauss * opacity;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge raw_clk) begin
         raw <= product[23:8];
     end
 
@@ -26,7 +27,7 @@ module tile_alpha (
     assign alpha = raw > ALPHA_MAX ? ALPHA_MAX : raw;
 
     // The complement 1 - alpha lets the transmittance loop skip a subtraction.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge complement_clk) begin
         complement <= 16'd0 - alpha;
         visible <= alpha >= ALPHA_MIN;
     end

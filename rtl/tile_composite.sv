@@ -7,6 +7,7 @@ module tile_composite (
     input  logic [23:0] color,
     input  logic [23:0] normal,
     input  logic [15:0] depth,
+    input  logic        product_live,
     input  logic        valid,
     input  logic        start,
     input  logic        live,
@@ -22,6 +23,7 @@ module tile_composite (
     logic [23:0] product_color [3];
     logic [23:0] product_normal [3];
     logic [31:0] product_depth;
+    logic        product_clock;
     logic [23:0] color_sum [8][3];
     logic [23:0] normal_sum [8][3];
     logic [31:0] depth_sum [8];
@@ -33,8 +35,15 @@ module tile_composite (
     logic [7:0]  pixel_clock;
     logic [2:0]  result_pixel;
 
-    // Weigh the record's values
-    always_ff @(posedge clk) begin
+    // Weigh the record's values of a composited pair
+    clock_gate u_product_gate (
+        .clk      (clk),
+        .enable   (product_live),
+        .scan_en  (scan_en),
+        .gated_clk(product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
         for (int i = 0; i < 3; i++) begin
             product_color[i] <= weight * color[8 * i +: 8];
             product_normal[i] <= weight * normal[8 * i +: 8];

@@ -2,6 +2,7 @@
 
 module tile_depth (
     input  logic               clk,
+    input  logic               depth_clk,
     input  logic [47:0]        coefficients,
     input  logic [7:0]         exponent,
     input  logic signed [15:0] coordinate_u,
@@ -68,7 +69,7 @@ module tile_depth (
     assign widened = {fixed[31:0], 16'd0};
     assign shifted = widened >> right_shift_11;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge depth_clk) begin
         if (fixed[32]) begin
             depth <= 16'd0;
         end else if (length > right_shift_11) begin

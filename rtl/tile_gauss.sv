@@ -1,7 +1,8 @@
 // Gaussian from table and interpolation
 
 module tile_gauss (
-    input  logic        clk,
+    input  logic        segment_clk,
+    input  logic        gauss_clk,
     input  logic [5:0]  index,
     input  logic [7:0]  fraction,
     output logic [15:0] gauss
@@ -16,7 +17,7 @@ module tile_gauss (
     logic [20:0] step;
 
     // Look up the segment
-    always_ff @(posedge clk) begin
+    always_ff @(posedge segment_clk) begin
         value <= EXP_VALUE[index];
         slope <= EXP_SLOPE[index];
         fraction_12 <= fraction;
@@ -25,7 +26,7 @@ module tile_gauss (
     // Interpolate down the segment
     assign step = slope * fraction_12;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gauss_clk) begin
         gauss <= value - 16'(step[20:8]);
     end
 

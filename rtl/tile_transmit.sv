@@ -8,6 +8,7 @@ module tile_transmit (
     input  logic [1:0]  read_slot,
     input  logic        read_start,
     input  logic [15:0] complement,
+    input  logic        product_live,
     input  logic        live,
     input  logic        write_valid,
     input  logic        write_start,
@@ -28,6 +29,8 @@ module tile_transmit (
     logic [2:0]  read_pixel;
     logic [15:0] current;
     logic        current_stopped;
+    logic        product_enable;
+    logic        product_clock;
     logic [23:0] product_high;
     logic [23:0] product_low;
     logic [15:0] held;
@@ -42,6 +45,7 @@ module tile_transmit (
     logic [2:0]  write_pixel;
     logic [7:0]  write_enable;
     logic [7:0]  pixel_clock;
+    logic        weight_clock;
 
     // Read the pixel, or start it afresh
     assign read_pixel = {read_bank, read_slot};
@@ -52,9 +56,24 @@ module tile_transmit (
     end
 
     // Multiply by 1 - alpha in two halves
-    always_ff @(posedge clk) begin
+    // The products load only for a pair that passed both tests and whose pixel runs, the pairs that
+    // pending lets through at cycle 16. The stop flag is current here, also across a reused bank.
+    assign product_enable = product_live && !current_stopped;
+
+    clock_gate u_product_gate (
+        .clk      (clk),
+        .enable   (product_enable),
+        .scan_en  (scan_en),
+        .gated_clk(product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
         product_high <= current * complement[15:8];
         product_low <= current * complement[7:0];
+    end
+
+    // Carry T and the stop flag on every pair
+    always_ff @(posedge clk) begin
         held <= current;
         held_stopped <= current_stopped;
     end
@@ -104,7 +123,14 @@ module tile_transmit (
     end
 
     // Find the weight of a composited pair
-    always_ff @(posedge clk) begin
+    clock_gate u_weight_gate (
+        .clk      (clk),
+        .enable   (composite),
+        .scan_en  (scan_en),
+        .gated_clk(weight_clock)
+    );
+
+    always_ff @(posedge weight_clock) begin
         weight <= previous - updated;
     end
 
