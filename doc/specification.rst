@@ -335,6 +335,85 @@ latency). The delay line fills at cycle 3, and three tap registers serve depth a
 
 Depth is evaluated from u and v in cycles 9 to 11, alongside the radius stage, and held to cycle 18.
 
+Contribution gating
+~~~~~~~~~~~~~~~~~~~
+
+A pair that contributes nothing leaves the tile's data registers as they are. Each stage carries a live
+bit (``stage_live``), which a null record, an inactive quad, W at or below zero (cycle 6), the
+three-sigma test (``in_disk``, registered at cycle 11) and the 1/255 test (``visible``, registered at
+cycle 15) clear. The data registers that a stage loads for a pair are clocked through one clock gate
+for each enable, and the gate opens only for a live pair. Every enable is a register, or an AND of
+registers of the cycle before, never a compare, because a gate's enable must meet its setup at the
+slow corner within one 0.833 ns cycle.
+
+The stop flag of a pixel is current from cycle 15, so it gates only the T products, the weight and the
+weight products. The Gaussian, alpha and depth registers take the two tests alone, because across a
+reused bank the start record and the record after it pass cycles 11 to 14 before the start pair has
+cleared the flag left by group g - 2.
+
+In the table, the cycle is the first in which a gated register holds the pair's value. Its enable is
+read in the cycle before, and every later stage of the same pair loads under the same tests, so a held
+value is never read as a new one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 34 14
+
+   * - group
+     - registers
+     - enable
+     - cycle
+   * - Gaussian segment
+     - ``u_gauss``: ``value``, ``slope``, ``fraction_12``; ``u_depth.depth``
+     - ``data_enable[12]``: ``stage_live[11]`` and ``in_disk``
+     - 12
+   * - Gaussian
+     - ``u_gauss.gauss``, ``held_depth[13]``
+     - ``data_enable[13]``: ``stage_live[12]``
+     - 13
+   * - opacity product
+     - ``u_alpha.raw``, ``held_depth[14]``
+     - ``data_enable[14]``: ``stage_live[13]``
+     - 14
+   * - alpha
+     - ``u_alpha``: ``complement``, ``visible``; ``held_depth[15]``
+     - ``data_enable[15]``: ``stage_live[14]``
+     - 15
+   * - depth hold
+     - ``held_depth[16]``
+     - ``data_enable[16]``: ``stage_live[15]`` and ``visible``
+     - 16
+   * - T products
+     - ``u_transmit``: ``product_high``, ``product_low``
+     - ``u_transmit.product_enable``: ``data_enable[16]`` and not ``current_stopped``
+     - 16
+   * - depth hold
+     - ``held_depth[17]``
+     - ``data_enable[17]``: ``stage_live[16]``
+     - 17
+   * - depth hold
+     - ``held_depth[18]``
+     - ``data_enable[18]``: ``stage_live[17]``
+     - 18
+   * - weight
+     - ``u_transmit.weight``
+     - ``u_transmit.composite``
+     - 18
+   * - weight products
+     - ``u_composite``: ``product_color``, ``product_normal``, ``product_depth``
+     - ``stage_live[18]``
+     - 19
+
+A group's start pair initializes its pixel whether or not it contributes. The registers of the T
+recurrence (``current``, ``current_stopped``, ``held``, ``held_stopped``, ``updated``,
+``updated_stopped``, ``composite`` and ``previous``) load on every pair and are never gated by the
+tests. The start pair sets ``current`` to 65535 and ``current_stopped`` to 0 at cycle 15. A start
+pair that is not live leaves T as it was read, so it writes T = 65535 and a stop flag of 0 into its
+pixel at the end of cycle 17, and at the end of cycle 19 it writes zero into the slot's sums. A live
+start pair writes its new T and its weight products instead. The pixel's T and sums are clocked
+through the bank gates, whose enables include the start flag, so a start pair writes them even when it
+is not live.
+
 Memories
 --------
 
@@ -432,5 +511,6 @@ Every flop is a scan flop. Chains stay within one clock domain, so no lockup lat
 has four chains. The top has 17: chains 0 to 15 on ``core_clk`` each pass through two tile chains and a
 share of the top's own flops, and chain 16 holds the APB domain. No chain exceeds 2,500 flops. In shift
 mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Clock gates, with their test enable on
-``scan_en``, sit on the record latch and delay line, on each bank and slot's accumulators, on the SRAM
-capture registers, on the collector's capture registers and on the APB registers.
+``scan_en``, sit on the record latch and delay line, on the tile's data registers from cycle 12 on
+(section Contribution gating), on each bank and slot's accumulators, on the SRAM capture registers, on
+the collector's capture registers and on the APB registers.
