@@ -268,3 +268,4 @@ include pins.mk
 include spares.mk
 include mutants.mk
 include power.mk
+include gating.mk
