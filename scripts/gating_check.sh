@@ -4,9 +4,9 @@
 set -uo pipefail
 
 if [ $# -lt 5 ]; then
-    echo "usage: $0 DESIGN RTL_DIR WORK CHECKERS RUNS [ASSERTION]"
+    echo "usage: $0 DESIGN RTL_DIR WORK CHECKERS RUNS [FAILURE]"
     echo "  runs each bench run of DESIGN that matches the expression RUNS, with the checks bound in;"
-    echo "  with ASSERTION the RTL is a bad case, and some run must fail that assertion"
+    echo "  with FAILURE the RTL is a bad case, and some run's checks must fail and print that text"
     exit 1
 fi
 
@@ -94,13 +94,13 @@ for entry in "${runs[@]}"; do
             checkers, starts, dead, updates, composites, accumulations, held, failures }' "$log")
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -n 1)
     if [ -n "$expected" ]; then
-        if grep -q " $expected failed at " "$log" && grep -q "^GATING CHECK FAIL " "$log"; then
+        if grep -q -- "$expected" "$log" && grep -q "^GATING CHECK FAIL " "$log"; then
             found=$((found + 1))
-            echo "gating-check $name: $entry: $expected failed as expected, $counts; bench: ${verdict:-no verdict} ($seconds s)"
-            grep -m 1 " $expected failed at " "$log" | sed 's/.*gating check /  first: /'
+            echo "gating-check $name: $entry: failed as expected ($expected), $counts; bench: ${verdict:-no verdict} ($seconds s)"
+            grep -m 1 -- "$expected" "$log" | sed 's/.*gating check /  first: /'
             grep "^gating check .*: starts " "$log" | sed 's/.*failures /  failed assertions by name: /'
         else
-            echo "gating-check $name: $entry: $expected did not fail, $counts; bench: ${verdict:-no verdict} ($seconds s)"
+            echo "gating-check $name: $entry: did not fail as expected ($expected), $counts; bench: ${verdict:-no verdict} ($seconds s)"
         fi
         continue
     fi
@@ -122,8 +122,8 @@ done
 
 # Give the verdict
 if [ -n "$expected" ]; then
-    [ $found -gt 0 ] || fail "the checks passed a bad design, $expected never failed"
-    echo "gating-check $name: PASS, the bad design failed $expected"
+    [ $found -gt 0 ] || fail "the checks passed a bad design, '$expected' was never printed"
+    echo "gating-check $name: PASS, the checks failed on the bad design ($expected)"
 else
     [ $failed -eq 0 ] || fail "$failed of ${#runs[@]} runs failed"
     echo "gating-check $name: PASS, ${#runs[@]} runs"
