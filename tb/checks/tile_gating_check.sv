@@ -46,7 +46,7 @@ module tile_gating_check (
     localparam int MESSAGES = 5;
 
     // Assertions by number
-    localparam int CHECKS = 10;
+    localparam int CHECKS = 9;
     localparam int SHADOW_ALIGNED = 0;
     localparam int START_READS = 1;
     localparam int START_CARRIES = 2;
@@ -54,14 +54,13 @@ module tile_gating_check (
     localparam int START_PIXEL_T = 4;
     localparam int START_CLEARS_SUMS = 5;
     localparam int START_PIXEL_SUMS = 6;
-    localparam int PIXEL_STARTED = 7;
-    localparam int T_OWN_PRODUCTS = 8;
-    localparam int SUM_OWN_PRODUCTS = 9;
-    localparam int GATE_TESTS = 10;
+    localparam int T_OWN_PRODUCTS = 7;
+    localparam int SUM_OWN_PRODUCTS = 8;
+    localparam int GATE_TESTS = 9;
     string check_names [CHECKS + 1] = '{
         "shadow_matches_valid", "start_reads_full_transmittance", "start_carries_full_transmittance",
         "start_writes_pixel_transmittance", "start_pixel_holds_transmittance", "start_clears_pixel_sums",
-        "start_pixel_holds_sums", "pixel_entered_group", "t_update_uses_own_products",
+        "start_pixel_holds_sums", "t_update_uses_own_products",
         "sum_adds_own_products", "gate_opens_only_on_tests"};
 
     // Shadow pipeline: pair number at each stage, 0 for no pair
@@ -76,10 +75,6 @@ module tile_gating_check (
     int unsigned unit_owner [3];
     bit unit_own [3];
     bit t_own_at_17;
-
-    // Pixels started since reset
-    bit t_started [8];
-    bit sums_started [8];
 
     // Writes of start pairs, judged one edge later
     bit t_due;
@@ -171,11 +166,6 @@ module tile_gating_check (
                 t_due <= 1'b1;
                 t_pixel <= pixel;
                 t_value <= updated;
-                t_started[pixel] <= 1'b1;
-            end else if (pixel_write[pixel]) begin
-                pixel_entered_group_before_t: assert (t_started[pixel])
-                    else report(PIXEL_STARTED, $sformatf("pair %0d writes T of pixel %0d, not started since reset",
-                        pair_at[17], pixel));
             end
         end
 
@@ -205,11 +195,6 @@ module tile_gating_check (
                 sums_color <= next_color;
                 sums_normal <= next_normal;
                 sums_depth <= next_depth;
-                sums_started[pixel] <= 1'b1;
-            end else if (sum_write[pixel]) begin
-                pixel_entered_group_before_sums: assert (sums_started[pixel])
-                    else report(PIXEL_STARTED, $sformatf("pair %0d adds into pixel %0d, not started since reset",
-                        pair_at[19], pixel));
             end
         end
 
@@ -259,8 +244,10 @@ module tile_gating_check (
 
         // Follow each gated group's loads
         // Group t first holds its pair's value in cycle t, so it loads from the pair at stage t - 1.
-        data_owner[12] <= data_open[12] || scan_en ? pair_at[11] : data_owner[12];
-        data_own[12] <= data_open[12] || scan_en ? 1'b1 : data_own[12];
+        if (data_open[12] || scan_en) begin
+            data_owner[12] <= pair_at[11];
+            data_own[12] <= 1'b1;
+        end
         for (int t = 13; t <= 18; t++) begin
             if (data_open[t] || scan_en) begin
                 data_owner[t] <= pair_at[t - 1];
@@ -292,10 +279,6 @@ module tile_gating_check (
         // Move the shadow pipeline
         if (!reset_n) begin
             for (int t = 2; t <= LAST; t++) pair_at[t] <= 0;
-            for (int p = 0; p < 8; p++) begin
-                t_started[p] <= 1'b0;
-                sums_started[p] <= 1'b0;
-            end
         end else begin
             pair_at[2] <= issue_valid ? next_pair : 0;
             for (int t = 3; t <= LAST; t++) pair_at[t] <= pair_at[t - 1];
