@@ -4,6 +4,7 @@ module channel_stage #(
     parameter int TILES = 4
 ) (
     input  logic                  clk,
+    input  logic                  scan_en,
     input  logic                  rec_valid_in,
     input  logic [1:0]            rec_beat_in,
     input  logic [63:0]           rec_data_in,
@@ -30,12 +31,13 @@ module channel_stage #(
     output logic [TILES-1:0][1:0] grp_tag_out
 );
 
+    logic data_clock;
+
     // Forward the broadcast to the eastern columns
     // rec_valid_out follows a reset register one cycle behind, so it needs no reset of its own.
     always_ff @(posedge clk) begin
         rec_valid_out <= rec_valid_in;
         rec_beat_out <= rec_beat_in;
-        rec_data_out <= rec_data_in;
         rec_start_out <= rec_start_in;
         rec_end_out <= rec_end_in;
         rec_null_out <= rec_null_in;
@@ -43,6 +45,18 @@ module channel_stage #(
         rec_tag_out <= rec_tag_in;
         pix_quad_out <= pix_quad_in;
         pix_active_out <= pix_active_in;
+    end
+
+    // Hold the record's wires to the eastern columns between valid beats
+    clock_gate u_data_gate (
+        .clk      (clk),
+        .enable   (rec_valid_in),
+        .scan_en  (scan_en),
+        .gated_clk(data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+        rec_data_out <= rec_data_in;
     end
 
     // Return the eastern tiles' group status

@@ -197,6 +197,7 @@ module haro_rast #(
 
     list_buf u_list_buf (
         .clk          (core_clk),
+        .scan_en      (scan_en),
         .write_enable (list_write_enable),
         .write_address(list_write_address),
         .write_data   (list_write_data),
@@ -275,6 +276,7 @@ module haro_rast #(
         .TILES(FAR_TILES)
     ) u_channel_stage (
         .clk           (core_clk),
+        .scan_en       (scan_en),
         .rec_valid_in  (near_valid),
         .rec_beat_in   (near_beat),
         .rec_data_in   (near_data),

@@ -2,6 +2,7 @@
 
 module list_buf (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic [1:0]       write_enable,
     input  logic [7:0]       write_address,
     input  logic [255:0]     write_data,
@@ -15,12 +16,14 @@ module list_buf (
         logic [7:0] address;
 
         // Share the port between the filling and the reading side
+        // Both enables come from registers, so the SRAM's clock gate sees an OR of registers.
         assign chip_enable = write_enable[b] | read_enable[b];
         assign address = write_enable[b] ? write_address : read_address;
 
         // Store record bits 127:0 and 255:128 at the record's index
         sram_256x128 u_list_lo (
             .clk         (clk),
+            .scan_en     (scan_en),
             .chip_enable (chip_enable),
             .write_enable(write_enable[b]),
             .address     (address),
@@ -30,6 +33,7 @@ module list_buf (
 
         sram_256x128 u_list_hi (
             .clk         (clk),
+            .scan_en     (scan_en),
             .chip_enable (chip_enable),
             .write_enable(write_enable[b]),
             .address     (address),

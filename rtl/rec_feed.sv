@@ -35,6 +35,9 @@ module rec_feed #(
     logic [1:0]   beat;
     logic         first_beat;
     logic         previous_valid_q;
+    logic         slot_live_q;
+    logic         beat_live;
+    logic         beat_clock;
 
     // Capture the record in the cycle after its read
     always_ff @(posedge clk) begin
@@ -62,14 +65,29 @@ module rec_feed #(
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             rec_valid <= 1'b0;
+            slot_live_q <= 1'b0;
         end else if (first_beat) begin
             rec_valid <= slot_valid;
+            slot_live_q <= slot_valid & ~slot_null;
         end
+    end
+
+    // Hold the record's wires across the array in slots without a record
+    assign beat_live = first_beat ? slot_valid & ~slot_null : slot_live_q;
+
+    clock_gate u_beat_gate (
+        .clk      (clk),
+        .enable   (beat_live),
+        .scan_en  (scan_en),
+        .gated_clk(beat_clock)
+    );
+
+    always_ff @(posedge beat_clock) begin
+        rec_data <= record_q[64 * beat +: 64];
     end
 
     always_ff @(posedge clk) begin
         rec_beat <= beat;
-        rec_data <= record_q[64 * beat +: 64];
         rec_start <= first_beat & slot_start;
         rec_end <= first_beat & slot_end;
         rec_null <= first_beat & slot_null;

@@ -248,6 +248,7 @@ module res_collect #(
 
         sram_256x128 u_result (
             .clk         (clk),
+            .scan_en     (scan_en),
             .chip_enable (chip_enable),
             .write_enable(write_enable_q[r]),
             .address     (address),

@@ -2,6 +2,7 @@
 
 module sram_256x128 (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         chip_enable,
     input  logic         write_enable,
     input  logic [7:0]   address,
@@ -9,8 +10,20 @@ module sram_256x128 (
     output logic [127:0] read_data
 );
 
+    logic gated_clk;
+
+    // Clock the macro only in cycles with an access
+    // With the clock stopped the macro keeps its last word on read_data, where the ungated model
+    // gave X; either way read_data is valid only in the cycle after a read.
+    clock_gate u_clock_gate (
+        .clk      (clk),
+        .enable   (chip_enable),
+        .scan_en  (scan_en),
+        .gated_clk(gated_clk)
+    );
+
     fakeram_256x128 u_ram (
-        .clk    (clk),
+        .clk    (gated_clk),
         .ce_in  (chip_enable),
         .we_in  (write_enable),
         .addr_in(address),
