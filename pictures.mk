@@ -13,3 +13,16 @@ pictures: $(addprefix picture-,$(PICTURE_BLOCKS))
 $(addprefix picture-,$(PICTURE_BLOCKS)): picture-%:
 	@echo "$* picture: drawing build/$*/final.gds"
 	$(KLAYOUT_PYTHON) $(PICTURE_SCRIPT) --gds build/$*/final.gds --output doc/images/$*.png
+
+# Draw the top's static drop on each rail from a sign-off run's voltage files
+# The colour scale ends at the top's limit, 1.8% of the 0.7 V supply of the drop analysis, so
+# that maps of different runs compare.
+DROP_SIGNOFF ?= build/signoff/haro_rast_1200
+DROP_DEF ?= build/haro_rast/final.def
+DROP_MAP ?= doc/images/haro_rast_drop.png
+.PHONY: drop-map
+drop-map:
+	@echo "drop map: drawing $(DROP_SIGNOFF)/ir on $(DROP_DEF)"
+	python3 scripts/drop_map.py --rail VDD=$(DROP_SIGNOFF)/ir/VDD.voltage.csv --rail VSS=$(DROP_SIGNOFF)/ir/VSS.voltage.csv \
+		--supply 0.7 --def $(DROP_DEF) --lef $(TILE_VIEWS)/rast_tile.lef --lef $(KIT_VIEWS)/lef/fakeram_256x128.lef \
+		--full-scale 1.8 --output $(DROP_MAP)
