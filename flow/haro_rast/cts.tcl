@@ -43,47 +43,125 @@ proc net_driver {net} {
     return NULL
 }
 
-# Move each SRAM two levels up its branch of the register tree
+# Give the late arrival of a pin at the slow corner
+proc late_arrival {iterm} {
+    get_property [get_pins [$iterm getName]] arrival_max_rise
+}
+
+# Give the mean late arrival at the top's own core_clk registers
+proc register_mean {} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        set clocks [get_property [get_pins [$clock_pin getName]] clocks]
+        if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
+        lappend arrivals [late_arrival $clock_pin]
+    }
+    list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]
+}
+
+# Move each SRAM's clock gate up its branch of the register tree
 # The SRAMs want 50 ps of hold on every input, which at the registers' latency took two or three
-# hold buffers on each of their data inputs. A copy of the SRAM's leaf buffer, fed from the
-# input of the buffer two levels up, clocks it about 50 ps ahead of the registers that write
-# it; its reads have room for that. The leaf left without loads is removed. The copy stands
-# halfway between the upper buffer and the SRAM's clock pin: at the leaf's place, the upper
-# buffer's long wire to it reached 76 ps at the slow corner, over the clock-path limit.
+# hold buffers on each of their data inputs. Each SRAM's clock comes from the clock gate of its
+# wrapper, which the tree builder hangs on a leaf at the registers' latency. The gate moves up the
+# branch from its clock input, in place of the leaf and the buffers above it, to the level that
+# clocks the SRAM nearest 50 ps ahead of the registers' mean; its reads have room for that. The
+# gate stands halfway between the buffer that now drives it and the SRAM's clock pin: at the
+# leaf's place, the upper buffer's long wire to it reached 76 ps at the slow corner in release
+# 2.3, over the clock-path limit. Leaves left without loads are removed.
+set sram_lead 50.0
+set sram_levels 6
+set sram_gate_sizes {ICGx1 ICGx2 ICGx4 ICGx8DC}
+set sram_slew_aim 60.0
+lassign [register_mean] sram_reference
+set sram_gates {}
 set srams [lmap inst [$block_db getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
-set index 0
 foreach inst $srams {
     set pin [$inst findITerm clk]
-    set leaf [net_driver [$pin getNet]]
-    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
-        error "SRAM [$inst getName] has no leaf buffer of the tree"
+    set gate [net_driver [$pin getNet]]
+    set gated_buffers {}
+    while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+        lappend gated_buffers [$gate getName]
+        set gate [net_driver [[$gate findITerm A] getNet]]
     }
-    set source $leaf
-    for {set level 0} {$level < 2} {incr level} {
-        set upper [net_driver [[$source findITerm A] getNet]]
-        if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
-            error "SRAM [$inst getName] has no buffer two levels up its branch"
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "SRAM [$inst getName] is not clocked by its clock gate"
+    }
+
+    # Take out the tree builder's buffers between the gate and the SRAM
+    # The builder gives each gated net a tree of its own, which here is one buffer for one pin.
+    if {[llength $gated_buffers] > 0} {
+        $pin disconnect
+        $pin connect [[$gate findITerm GCLK] getNet]
+        foreach name [lreverse $gated_buffers] {
+            set buffer [$block_db findInst $name]
+            set output [[$buffer findITerm Y] getNet]
+            if {[llength [$output getITerms]] == 1} {
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+            }
         }
-        set source $upper
     }
-    set leaf_net [$pin getNet]
-    set copy [odb::dbInst_create $block_db [$leaf getMaster] sram_clock_buffer_$index]
-    [$copy findITerm A] connect [[$source findITerm A] getNet]
-    set net [odb::dbNet_create $block_db sram_clock_$index]
-    $net setSigType CLOCK
-    [$copy findITerm Y] connect $net
-    $pin disconnect
-    $pin connect $net
+    set gate_clock [$gate findITerm CLK]
+    set leaf_net [$gate_clock getNet]
+    set branch {}
+    set source [net_driver $leaf_net]
+    for {set level 0} {$level < $sram_levels} {incr level} {
+        if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} break
+        lappend branch [[[$source findITerm A] getNet] getName] [$source getName]
+        set source [net_driver [[$source findITerm A] getNet]]
+    }
+    if {[llength $branch] < 4} {
+        error "SRAM [$inst getName] has fewer than two buffers above its clock gate"
+    }
+
+    # Try the gate on the input net of each buffer up the branch, in each size
+    # A size whose gated net reads over the slew aim at the slow corner is passed over.
     set pin_box [$pin getBBox]
-    lassign [$source getLocation] source_x source_y
-    $copy setLocation [expr {($source_x + [$pin_box xMin]) / 2}] [expr {($source_y + [$pin_box yMin]) / 2}]
-    $copy setPlacementStatus PLACED
+    set aim [expr {$sram_reference - $sram_lead}]
+    regexp {_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> gate_vt
+    set best_net ""
+    set best_error Inf
+    foreach {net_name driver_name} $branch {
+        set upper [$block_db findInst $driver_name]
+        lassign [$upper getLocation] upper_x upper_y
+        $gate_clock disconnect
+        $gate_clock connect [$block_db findNet $net_name]
+        $gate setLocation [expr {($upper_x + [$pin_box xMin]) / 2}] [expr {($upper_y + [$pin_box yMin]) / 2}]
+        foreach size $sram_gate_sizes {
+            $gate swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_$gate_vt]
+            estimate_parasitics -placement
+            if {[get_property [get_pins [$pin getName]] slew_max] > $sram_slew_aim} continue
+            set error [expr {[late_arrival $pin] - $aim}]
+            if {abs($error) < abs($best_error)} {
+                set best_error $error
+                set best_net $net_name
+                set best_driver $driver_name
+                set best_size $size
+                set best_place [$gate getLocation]
+            }
+        }
+    }
+    if {$best_net eq ""} {
+        error "SRAM [$inst getName]: no place of its clock gate keeps the clock pin within $sram_slew_aim ps of slew"
+    }
+    $gate_clock disconnect
+    $gate_clock connect [$block_db findNet $best_net]
+    $gate swapMaster [[ord::get_db] findMaster ${best_size}_ASAP7_75t_$gate_vt]
+    $gate setLocation {*}$best_place
+    $gate setPlacementStatus PLACED
+    lappend sram_gates [$gate getName]
     if {[llength [$leaf_net getITerms]] == 1} {
+        set leaf [net_driver $leaf_net]
         odb::dbInst_destroy $leaf
         odb::dbNet_destroy $leaf_net
     }
-    puts "SRAM [$inst getName]: clocked from the input of [$source getName]"
-    incr index
+    puts [format "SRAM %s: clock gate %s on the input of %s, clock %+.1f ps from %.1f ps ahead of the registers' mean" \
+        [$inst getName] $best_size $best_driver $best_error $sram_lead]
 }
 clear_channels
 detailed_placement
@@ -101,6 +179,7 @@ set leaves [lmap net [$block_db getNets] {
 set far_reach [ord::microns_to_dbu 40.0]
 set gates [lmap inst [$block_db getInsts] { if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue }]
 foreach inst $gates {
+    if {[$inst getName] in $sram_gates} continue
     set clock_pin [$inst findITerm CLK]
     set old_net [$clock_pin getNet]
     set old_leaf [net_driver $old_net]
@@ -302,11 +381,6 @@ proc list_taps {} {
     return $taps
 }
 
-# Give the late arrival of a pin at the slow corner
-proc late_arrival {iterm} {
-    get_property [get_pins [$iterm getName]] arrival_max_rise
-}
-
 # Give the late arrival of a tile's latest register against its aim
 proc tile_error {tile aim} {
     global tile_view late_derate
@@ -317,21 +391,10 @@ proc tile_error {tile aim} {
 }
 
 # Aim at the top's own registers' mean late arrival at the slow corner
-estimate_parasitics -placement
-set arrivals {}
-foreach inst [$block_db getInsts] {
-    set master [$inst getMaster]
-    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set clocks [get_property [get_pins [$clock_pin getName]] clocks]
-    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "core_clk"} continue
-    lappend arrivals [late_arrival $clock_pin]
-}
-set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+lassign [register_mean] top_mean register_count
 set tile_aim [expr {$top_mean + $tile_latest_after_mean}]
 puts [format "Tile clocks: top registers' late mean %.1f ps over %d, tiles' latest register aimed at %.1f ps" \
-    $top_mean [llength $arrivals] $tile_aim]
+    $top_mean $register_count $tile_aim]
 
 # Give the worst slew over a net's loads
 proc worst_load_slew {net} {
@@ -453,10 +516,64 @@ proc place_beside {inst driver rows} {
     $inst setLocation $x $y
 }
 
+# Tell whether a point lies over a tile or in the stage's channel beside a tile row
+# Between the rows, the stage's channel is fed by a single M5 strap of each rail, which the
+# stage's registers and the clock cells of tiles 4 and 5 load already.
+proc crowded_point {x y} {
+    global tile_master
+    set block_db [ord::get_db_block]
+    set stage_boxes [[$block_db findRegion channel_stage] getBoundaries]
+    foreach inst [$block_db getInsts] {
+        if {[[$inst getMaster] getName] ne $tile_master} continue
+        set box [$inst getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax]} continue
+        if {$x >= [$box xMin] && $x < [$box xMax]} {
+            return 1
+        }
+        foreach stage $stage_boxes {
+            if {$x >= [$stage xMin] && $x < [$stage xMax]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Give a relay's place halfway along its wire's path through the channels
+# The path runs along the feed's row channel and then up the tile's column channel, or the
+# other way round, and the relay stands at its middle on the first of the two that is neither
+# over a tile nor in the stage's channel between the rows. In release 2.3 the relay stood at the
+# straight line's middle, and tile 7's, pushed off tile 5 into the stage's channel, drew the
+# top's worst drop, 1.78% against the limit of 1.8%. That middle remains where both turns are
+# crowded.
+proc relay_place {feed_x feed_y buffer_x buffer_y} {
+    set dx [expr {$buffer_x - $feed_x}]
+    set dy [expr {$buffer_y - $feed_y}]
+    set half [expr {(abs($dx) + abs($dy)) / 2}]
+    set step_x [expr {$dx < 0 ? -1 : 1}]
+    set step_y [expr {$dy < 0 ? -1 : 1}]
+    if {abs($dx) >= $half} {
+        set row_first [list [expr {$feed_x + $step_x * $half}] $feed_y]
+    } else {
+        set row_first [list $buffer_x [expr {$feed_y + $step_y * ($half - abs($dx))}]]
+    }
+    if {abs($dy) >= $half} {
+        set column_first [list $feed_x [expr {$feed_y + $step_y * $half}]]
+    } else {
+        set column_first [list [expr {$feed_x + $step_x * ($half - abs($dy))}] $buffer_y]
+    }
+    foreach point [list $row_first $column_first] {
+        if {![crowded_point {*}$point]} {
+            return $point
+        }
+    }
+    list [expr {($feed_x + $buffer_x) / 2}] [expr {($feed_y + $buffer_y) / 2}]
+}
+
 # Connect a tile's buffer to a tap: directly, behind its feed, or behind its feed and a relay
-# The relay stands halfway from the feed to the tile's buffer and drives the second half of the
-# wire, which serves a far tap as well as a tile that every near tap brings in early. A relay that
-# would stand in the stage's fence stands below it.
+# The relay stands halfway along the wire from the feed to the tile's buffer and drives its
+# second half, which serves a far tap as well as a tile that every near tap brings in early. A
+# relay that would stand in the stage's fence stands below it.
 proc connect_tile_clock {cells tap fed relay} {
     lassign $cells buffer feed feed_net relay_cell relay_net
     foreach inst [list $buffer $feed $relay_cell] {
@@ -476,8 +593,7 @@ proc connect_tile_clock {cells tap fed relay} {
         [$buffer findITerm A] connect $relay_net
         lassign [$feed getLocation] feed_x feed_y
         lassign [$buffer getLocation] buffer_x buffer_y
-        set relay_x [expr {($feed_x + $buffer_x) / 2}]
-        set relay_y [expr {($feed_y + $buffer_y) / 2}]
+        lassign [relay_place $feed_x $feed_y $buffer_x $buffer_y] relay_x relay_y
         foreach box [[[ord::get_db_block] findRegion channel_stage] getBoundaries] {
             if {$relay_x >= [$box xMin] && $relay_x < [$box xMax] && $relay_y >= [$box yMin] && $relay_y < [$box yMax]} {
                 set relay_y [expr {[$box yMin] - 2 * [ord::microns_to_dbu 1.08]}]
