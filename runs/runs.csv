@@ -69,3 +69,5 @@ haro_rast-38,top,signoff timing,39.8,0,14.4,0,0,,c7b698d,working tree; feeds and
 haro_rast-39,top,detailed route,40.8,,40.9,,0,,c7b698d,working tree; taps within 220 um and BUFx16f feeds; tile 1 still 9.3 ps late at placement (its feeds' wires read 63 to 98 ps)
 haro_rast-40,top,signoff timing,35.0,0,14.7,0,0,,c7b698d,working tree; relay halfway to the tile; tiles early (-7.4 to +1.2 ps SS and -11.1 to -3.4 ps FF); the extracted estimate lies 18.6 ps above the flat offsets (17.2 to 20.8)
 haro_rast-41,top,signoff timing,37.3,0,14.8,0,0,,c7b698d,tile clocks trimmed on extracted wires after routing; clock alignment (-2.8 to +4.6 ps SS and -9.3 to -1.3 ps FF) and flat check pass; clock-tree slew 63.2 ps
+haro_rast-42,top,signoff slack electrical clocks power ir,25.4,0,12.2,,,,68016c5,release 2.3's tile; SRAM clocks gated with the gate 38 to 64 ps ahead at SS; SRAM input hold +23.8 ps at FF; 4748 hold buffers; 123.0 mW; ir FAIL VDD 2.15% in the channel stage's channel
+haro_rast-43,top,Vt recovery (failed),-2.3,,12.5,,0,,68016c5,working tree with clock gates over 32 registers cloned at their registers; recovery stopped at -2.3 ps setup at SS from tile 4's grp_tag to the channel stage; not committed
