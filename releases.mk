@@ -5,10 +5,14 @@
 # ECO, and release 2.2's commit rebuilds release 2.1, whose tile and top its make signoff builds
 # before the metal-only ECO. Each commit gets a work tree with an empty build folder of its own in
 # build/release-NAME.
-RELEASES := 1.1 2.0 2.2
+# A work tree has no lock folder beside it, so sign-off reports lock as N/A and judges each
+# commit by the limits that it holds itself. The verdict records hold those N/A lines, so that a
+# rebuild beside a lock fails its comparison.
+RELEASES := 1.1 2.0 2.2 2.3
 release_title_1.1 := releases 1.0 and 1.1
 release_title_2.0 := release 2.0
 release_title_2.2 := releases 2.1 and 2.2
+release_title_2.3 := release 2.3
 release_root = build/release-$(1)
 release_tree = $(call release_root,$(1))/repo
 release_logs = $(call release_root,$(1))/logs
@@ -19,6 +23,7 @@ release_logs = $(call release_root,$(1))/logs
 release_steps_1.1 := signoff handoff check-handoff
 release_steps_2.0 := signoff handoff check-handoff
 release_steps_2.2 := signoff handoff check-handoff handoff-eco check-handoff-eco
+release_steps_2.3 := signoff handoff check-handoff
 release_steps = $(release_steps_$(1))
 RELEASE_COMPARE := python3 scripts/release_compare.py
 RELEASE_VERDICTS := python3 scripts/release_verdicts.py
@@ -33,7 +38,14 @@ RELEASES_STATUS := build/releases-status
 release_reports_1.1 := build/signoff build/eco/build/signoff
 release_reports_2.0 := build/signoff
 release_reports_2.2 := build/signoff
+release_reports_2.3 := build/signoff
 release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1)))
+
+# Recorded configurations that a commit's steps do not sign off
+# Release 2.3's runs/signoff.csv keeps release 2.2's rows of haro_rast_eco unchanged, while its
+# make signoff signs off rast_tile_1200 and haro_rast_1200 alone. Those rows are compared in the
+# rebuild of release 2.2's commit.
+release_skipped_2.3 := haro_rast_eco
 
 # Memory a release's step waits for
 # Each sign-off takes up to 8 cores and much memory, and the machine is shared, so a step waits
@@ -191,6 +203,7 @@ $(RELEASE_COMPARE_TARGETS): release-compare-%:
 	echo "releases: comparing the sign-off runs of release $*'s rebuild with runs/signoff.csv of $$commit"
 	@status=0; \
 	$(RELEASE_COMPARE) --record $(call release_root,$*)/signoff.csv $(addprefix --reports ,$(call release_reports,$*)) \
+		$(addprefix --skip ,$(release_skipped_$*)) \
 		2>&1 | tee $(call release_logs,$*)/compare.log || status=1; \
 	echo "releases: comparing the verdict lines of release $*'s rebuild with $(call release_verdict_record,$*)"; \
 	$(RELEASE_VERDICTS) --record $(call release_verdict_record,$*) $(call release_verdict_logs,$*) \
@@ -227,6 +240,10 @@ release-compare:
 # follow the record's own period. The cases of release 2.2 add haro_rast_eco's report to the same
 # folder, and show the comparison failing where the folder is named twice, as it would be through
 # the link of the patched copy's sign-off folder. A case names several folders with commas.
+# Release 2.3's record still holds release 2.2's rows of haro_rast_eco, which its commit does not
+# sign off, so the cases of leaving a configuration out pass the record of release 2.2's cases
+# without that report, and fail where the left-out name is not recorded, where the rebuild signed
+# it off, and where nothing is left.
 RELEASE_CASES := build/release-compare-cases
 RELEASE_CASE_RECORD := tests/cases/release_compare.csv
 RELEASE_CASE_RECORD_1200 := tests/cases/release_compare_1200.csv
@@ -283,10 +300,35 @@ test-release-compare:
 		"slack_off_eco $(RELEASE_CASE_RECORD_ECO) slack_off_eco haro_rast_eco setup_slack_ns: " \
 		"missing_eco $(RELEASE_CASE_RECORD_ECO) good_1200 haro_rast_eco: no report.json in" \
 		"linked_eco $(RELEASE_CASE_RECORD_ECO) good_eco,good_eco_link haro_rast_eco: more than one report")
+	@echo "Case release_compare_skip_eco: expecting PASS"
+	@$(RELEASE_COMPARE) --record $(RELEASE_CASE_RECORD_ECO) --reports $(RELEASE_CASES)/good_1200 --skip haro_rast_eco \
+		> $(RELEASE_CASES)/skip_eco.log 2>&1 || \
+		{ cat $(RELEASE_CASES)/skip_eco.log; echo "Case release_compare_skip_eco: the comparison failed a good report"; exit 1; }
+	@grep "^release_compare: haro_rast_eco: 6 recorded figures left out" $(RELEASE_CASES)/skip_eco.log
+	@grep -q "^release_compare: 9 of 12 figures equal to the record" $(RELEASE_CASES)/skip_eco.log || \
+		{ cat $(RELEASE_CASES)/skip_eco.log; echo "Case release_compare_skip_eco: expected 9 of 12 figures equal to the record"; exit 1; }
+	@echo "Case release_compare_skip_eco: passed as expected, with 9 of 12 figures equal"
+	@while read name record reports skip expected; do \
+		log=$(RELEASE_CASES)/$$name.log; \
+		echo "Case release_compare_$$name: expecting FAIL $$expected"; \
+		if $(RELEASE_COMPARE) --record $$record --reports $(RELEASE_CASES)/$$reports \
+				$$(for configuration in $${skip//,/ }; do echo --skip $$configuration; done) > $$log 2>&1; then \
+			echo "Case release_compare_$$name: the comparison passed a bad input, see $$log"; exit 1; \
+		fi; \
+		grep -q "^release_compare: FAIL $$expected" $$log || \
+			{ cat $$log; echo "Case release_compare_$$name: the comparison failed for another reason"; exit 1; }; \
+		grep "^release_compare: FAIL $$expected" $$log; \
+		echo "Case release_compare_$$name: failed as expected"; \
+	done < <(printf '%s\n' \
+		"skip_unknown $(RELEASE_CASE_RECORD_1200) good_1200 haro_rast_eco haro_rast_eco: to be left out, but the record has no such" \
+		"skip_rebuilt $(RELEASE_CASE_RECORD_ECO) good_eco haro_rast_eco haro_rast_eco: to be left out, but the rebuild signed it off" \
+		"skip_all $(RELEASE_CASE_RECORD_1200) missing haro_rast_1200,rast_tile_1200 every recorded configuration was left out")
 	@$(MAKE) --no-print-directory test-release-verdicts
 
 # The verdict comparison must pass a good rebuild whose wall times and table order differ from its
 # record, and fail on each damaged log and on a missing log, for its own reason and no other
+# The good log holds a bad-input test's case lines with a description before the verdict that
+# they expect, as release 2.3's spare cases print them.
 RELEASE_VERDICT_CASE_RECORD := tests/cases/release_verdicts_record.txt
 RELEASE_VERDICT_CASE_LOG := tests/cases/release_verdicts_make_signoff.txt
 RELEASE_VERDICT_CASE_HANDOFF := tests/cases/release_verdicts_make_check-handoff.txt
@@ -299,8 +341,8 @@ test-release-verdicts:
 		--log check-handoff=$(RELEASE_VERDICT_CASE_HANDOFF) > $(RELEASE_CASES)/verdicts/good.out 2>&1 || \
 		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: the comparison failed a good rebuild"; exit 1; }
 	@grep "^release_verdicts: PASS" $(RELEASE_CASES)/verdicts/good.out
-	@grep -q " 29 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
-		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 29 lines equal to the record"; exit 1; }
+	@grep -q " 32 lines are equal to the record apart from wall times" $(RELEASE_CASES)/verdicts/good.out || \
+		{ cat $(RELEASE_CASES)/verdicts/good.out; echo "Case release_verdicts_good: expected 32 lines equal to the record"; exit 1; }
 	@echo "Case release_verdicts_good: passed as expected"
 	@for case in $(RELEASE_VERDICT_CASES) missing_log; do \
 		name=$$(basename $$case .sed); \
@@ -378,6 +420,7 @@ test-release-verdicts-eco:
 # The README's Releases table must give each release's commit, and fail where it gives none or two
 # The good case also holds a table of the same headings under a later section, which must not be
 # read, and a row of a release whose commit is not yet known, which fails only when asked for.
+# The project's own table must then give every release of RELEASES a commit of this history.
 test-release-commit:
 	@while read release readme expected; do \
 		echo "Case release_commit $$release, $$readme: expecting $$expected"; \
@@ -391,6 +434,13 @@ test-release-commit:
 		"1.1 tests/cases/release_readme.md commit 1a2b3c4" \
 		"2.0 tests/cases/release_readme.md commit 5d6e7f8" \
 		"2.2 tests/cases/release_readme.md commit 2c2d2e2" \
+		"2.3 tests/cases/release_readme.md commit 3a3b3c3" \
 		"2.1 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.1" \
-		"2.3 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.3 (found '')" \
+		"2.4 tests/cases/release_readme.md releases: FAIL the Releases table of tests/cases/release_readme.md gives no single commit for release 2.4 (found '')" \
 		"2.0 tests/cases/release_readme_twice.md releases: FAIL the Releases table of tests/cases/release_readme_twice.md gives no single commit for release 2.0")
+	@for release in $(RELEASES); do \
+		$(call release_commit,$$release,README.md); \
+		git rev-parse --verify --quiet "$$commit^{commit}" > /dev/null || \
+			{ echo "Case release_commit $$release, README.md: commit $$commit is not in this repository's history"; exit 1; }; \
+		echo "Case release_commit $$release, README.md: commit $$commit of this history"; \
+	done
