@@ -95,9 +95,11 @@ layout added 302 slew repair buffers (``load_slew``, 1,165 to 1,467, 0.73 to 1.0
 explained yet. The top's figure of 123.0 mW misses the goal of 120 mW on its own, as the plan
 foresaw; it counts each tile with release 2.3's 11.88 mW.
 
-Power by part is written by ``python3 scripts/power_parts.py --run FOLDER`` from sign-off's
-``power/instances.tsv`` and clock groups (release 2.3: other logic 2.995, clock tree and gates 1.850,
-registers 1.556, hold buffers 0.062 mW; haro_rast-42: 3.410, 1.575, 1.528 and 0.077 mW).
+Power by part comes from ``scripts/power_breakdown.py`` on a run's folder (``make power-table``
+for a folder of release runs), which gives each kind and unit and, within logic, the buffers
+that layout added by their names. Release 2.3 has 4,179 hold buffers (0.062 mW), 1,808 slew and
+load repair buffers (0.855 mW) and 6,388 setup repair buffers (1.814 mW); haro_rast-42 has 4,748
+(0.077 mW), 2,225 (1.210 mW) and 6,220 (1.861 mW).
 
 Drop
 ----

@@ -14,6 +14,11 @@ from pathlib import Path
 COLUMNS = ("instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w")
 KINDS = ("clock tree", "registers", "logic", "SRAM", "tiles", "leakage")
 
+# Buffers that layout adds, by the names that its repairs give them; they count as logic.
+ADDED_BUFFERS = (("hold buffers", re.compile(r"hold\d+$")),
+                 ("slew and load repair buffers", re.compile(r"(load_slew|max_length|max_cap)\d+$")),
+                 ("setup repair buffers", re.compile(r"rebuffer\d+$")))
+
 # Sums are compared in mW, and the tables print three decimals.
 ROUNDING_MW = 0.0005
 
@@ -398,6 +403,7 @@ def main():
         counts = defaultdict(int)
         sums = defaultdict(float)
         macro_mw = 0.0
+        added = {label: [0, 0.0, 0.0] for label, _ in ADDED_BUFFERS}
         for instance, cell_name, internal, switching, leakage in rows:
             sums["internal"] += internal
             sums["switching"] += switching
@@ -430,6 +436,11 @@ def main():
                     kind = "registers"
                 else:
                     kind = "logic"
+                    for label, pattern in ADDED_BUFFERS:
+                        if pattern.match(instance):
+                            added[label][0] += 1
+                            added[label][1] += dynamic
+                            added[label][2] += leakage
             table[unit][kind] += dynamic
             table[unit]["leakage"] += leakage
             counts[unit] += 1
@@ -493,6 +504,8 @@ def main():
         combined = own.get(unit, 0) + driven[unit]
         driven_rows.append([unit, f"{own.get(unit, 0):.3f}", f"{driven[unit]:.3f}", f"{combined:.3f}",
                             f"{100 * combined / total:.1f}%"])
+    added_rows = [[label, f"{count:,}", f"{dynamic:.3f}", f"{leakage:.3f}", f"{dynamic + leakage:.3f}"]
+                  for label, (count, dynamic, leakage) in added.items()]
     driven_rows.append(None)
     driven_rows.append(["not reaching a unit or port", "", f"{undriven:.3f}", f"{undriven:.3f}",
                         f"{100 * undriven / total:.1f}%"])
@@ -506,6 +519,8 @@ def main():
         "The kinds add up to sign-off's power_mw, within 0.0005 mW.",
         rst_table(["kind", "power, mW", "share"], kind_rows),
         rst_table(header, unit_rows),
+        "Buffers that layout added, by the names that its repairs give them, counted in logic above:",
+        rst_table(["buffers", "cells", "dynamic, mW", "leakage, mW", "total, mW"], added_rows),
         "Cells outside every unit, except the clock tree, given to the units that they drive:",
         rst_table(["unit", "own cells, mW", "driven into it, mW", "together, mW", "share"], driven_rows),
         rst_table(["sign-off figure", "sign-off, mW", "this table, mW"], figures),
