@@ -87,9 +87,91 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# Join each channel's M8 straps to the tiles' M8 straps beside them
+# pdngen cuts the core grid's M8 at the tiles and trims each piece in a channel to its last via,
+# so a piece reaches only the M9 straps over its own channel. In the channel stage's channel the
+# only VDD strap on M9 lies under no bump and meets the rest of the grid only in the row channel
+# and at the die's south edge, so the channel's northern half hung from one M9 strap fed from
+# 110 um away and read up to 2.15% of drop (run haro_rast-42). Each piece now meets, on M8, the
+# tile strap of its rail that lies on its row on either side within a channel's width, and the
+# tile straps meet M9 every 5.2 um. A joint that would come within the kit's 0.5 um spacing of
+# wide M8 from the other rail is left out.
+set block_db [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+set joint_spacing [ord::microns_to_dbu 0.5]
+set joint_overlap [ord::microns_to_dbu 0.2]
+set joint_reach [ord::microns_to_dbu $tile_channel]
+set tile_boxes [lmap inst [$block_db getInsts] {
+    if {[$inst getMaster] ne $tile} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set m8_shapes {}
+foreach net {VDD VSS} {
+    foreach swire [[$block_db findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $m8} continue
+            set on_tile 0
+            foreach box $tile_boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$shape xMin] >= $x1 && [$shape xMax] <= $x2 && [$shape yMin] >= $y1 && [$shape yMax] <= $y2} {
+                    set on_tile 1
+                }
+            }
+            lappend m8_shapes [list $net [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $on_tile]
+        }
+    }
+}
+set joints {}
+set crowded 0
+foreach piece $m8_shapes {
+    lassign $piece net px1 py1 px2 py2 on_tile
+    if {$on_tile} continue
+    foreach strap $m8_shapes {
+        lassign $strap strap_net sx1 sy1 sx2 sy2 strap_on_tile
+        set bottom [expr {max($py1, $sy1)}]
+        set top [expr {min($py2, $sy2)}]
+        if {!$strap_on_tile || $strap_net ne $net || $top <= $bottom} continue
+        if {$sx2 < $px1 && $px1 - $sx2 <= $joint_reach} {
+            set joint [list [expr {$sx2 - $joint_overlap}] $bottom [expr {$px1 + $joint_overlap}] $top]
+        } elseif {$sx1 > $px2 && $sx1 - $px2 <= $joint_reach} {
+            set joint [list [expr {$px2 - $joint_overlap}] $bottom [expr {$sx1 + $joint_overlap}] $top]
+        } else {
+            continue
+        }
+
+        # Keep the other rail's wide straps at their spacing
+        lassign $joint jx1 jy1 jx2 jy2
+        set clear 1
+        foreach other $m8_shapes {
+            lassign $other other_net ox1 oy1 ox2 oy2
+            if {$other_net ne $net && $ox1 < $jx2 + $joint_spacing && $ox2 > $jx1 - $joint_spacing \
+                    && $oy1 < $jy2 + $joint_spacing && $oy2 > $jy1 - $joint_spacing} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend joints [list $net {*}$joint]
+        } else {
+            incr crowded
+        }
+    }
+}
+foreach joint $joints {
+    lassign $joint net x1 y1 x2 y2
+    odb::dbSBox_create [lindex [[$block_db findNet $net] getSWires] 0] $m8 $x1 $y1 $x2 $y2 STRIPE
+}
+foreach net {VDD VSS} {
+    puts [format "Channel straps: %d %s joints on M8 to the tiles' straps" [llength [lsearch -all -index 0 $joints $net]] $net]
+}
+puts "Channel straps: $crowded joints left out for the other rail's spacing"
+if {![llength [lsearch -all -index 0 $joints VDD]]} {
+    error "no channel strap of VDD is joined to a tile's strap"
+}
+
 # Check that every tile strap has its vias
 # A strap is joined when a via from M6 of its net lies within its height over the tile.
-set block_db [ord::get_db_block]
 set m6_vias {}
 foreach net {VDD VSS} {
     foreach swire [[$block_db findNet $net] getSWires] {
