@@ -100,6 +100,12 @@ set block_db [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
 set joint_spacing [ord::microns_to_dbu 0.5]
 set joint_overlap [ord::microns_to_dbu 0.2]
+
+# Set each joint a step in from both straps' edges
+# The tile straps' edges lie 13 nm from the channel pieces', and a joint on either edge left a
+# 13 nm step in the other strap's outline, under the kit's 40 nm minimum step on M8.
+set joint_step [ord::microns_to_dbu 0.05]
+set joint_least [ord::microns_to_dbu 0.2]
 set joint_reach [ord::microns_to_dbu $tile_channel]
 set tile_boxes [lmap inst [$block_db getInsts] {
     if {[$inst getMaster] ne $tile} continue
@@ -129,9 +135,9 @@ foreach piece $m8_shapes {
     if {$on_tile} continue
     foreach strap $m8_shapes {
         lassign $strap strap_net sx1 sy1 sx2 sy2 strap_on_tile
-        set bottom [expr {max($py1, $sy1)}]
-        set top [expr {min($py2, $sy2)}]
-        if {!$strap_on_tile || $strap_net ne $net || $top <= $bottom} continue
+        set bottom [expr {max($py1, $sy1) + $joint_step}]
+        set top [expr {min($py2, $sy2) - $joint_step}]
+        if {!$strap_on_tile || $strap_net ne $net || $top - $bottom < $joint_least} continue
         if {$sx2 < $px1 && $px1 - $sx2 <= $joint_reach} {
             set joint [list [expr {$sx2 - $joint_overlap}] $bottom [expr {$px1 + $joint_overlap}] $top]
         } elseif {$sx1 > $px2 && $sx1 - $px2 <= $joint_reach} {
