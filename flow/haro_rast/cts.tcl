@@ -16,6 +16,103 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 clear_channels
 detailed_placement
 
+# Put each clock gate at its registers, cloned where they spread
+# Placement leaves a gate near its enable's logic. The collector's capture gates stood up to
+# 75 um from registers spread over as much as 290 um, behind gated trees four and five buffers
+# deep that clocked them up to 185 ps after the top's mean, which cost hold buffers on the
+# tiles' results and setup into the collector (run haro_rast-42). Each gate now stands at the
+# centre of its registers, and a gate whose registers span more than 40 um (half perimeter) is
+# cloned into parts of 16 registers or more, each clone on the gate's clock, enable and test
+# enable and each hung on the tree at its own part. A clone joins its gate's group, so that the
+# channel stage's fence keeps its clones in. The SRAMs' gates are left to the step below.
+set gate_span [ord::microns_to_dbu 40.0]
+set gate_least 16
+
+# Give the clock pins that a gate drives, each as {x y iterm}
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend sinks [list $x $y $iterm]
+    }
+    return $sinks
+}
+
+# Halve a group of sinks at the median of its longer side until each part is narrow enough
+proc gate_groups {sinks span least} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $span || [llength $sinks] < 2 * $least} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $sinks]]
+    set half [expr {[llength $sorted] / 2}]
+    concat [gate_groups [lrange $sorted 0 $half-1] $span $least] [gate_groups [lrange $sorted $half end] $span $least]
+}
+
+# Put a gate's cell on the register nearest the centre of its sinks
+# The centre itself can lie over a tile or in a channel, where clearing the channels sent a gate
+# to the channel's end, 83 um from its registers; a register always stands where a gate may.
+proc gate_move {gate sinks} {
+    set count [llength $sinks]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}]
+    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
+        list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] {*}[lrange $sink 0 1]
+    }]] 0]
+    lassign $nearest distance x y
+    set master [$gate getMaster]
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+}
+
+set clones 0
+set gate_count 0
+foreach gate [lmap inst [$block_db getInsts] { if {[string match ICG* [[$inst getMaster] getName]]} { set inst } else continue }] {
+    set sinks [gate_sinks $gate]
+    if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [[[lindex $sink 2] getInst] getMaster] isBlock }] 1] >= 0} continue
+    incr gate_count
+    set groups [gate_groups $sinks $gate_span $gate_least]
+    set net [[$gate findITerm GCLK] getNet]
+    gate_move $gate [lindex $groups 0]
+    set number 0
+    foreach group [lrange $groups 1 end] {
+        incr number
+        set clone [odb::dbInst_create $block_db [$gate getMaster] "[$gate getName]_clone_$number"]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set clone_net [odb::dbNet_create $block_db "[$net getName]_clone_$number"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        gate_move $clone $group
+        if {[$gate getGroup] ne "NULL"} {
+            [$gate getGroup] addInst $clone
+        }
+        incr clones
+    }
+    if {[llength $groups] > 1} {
+        puts [format "Clock gate %s: %d registers in %d parts of %s" [$gate getName] [llength $sinks] [llength $groups] \
+            [join [lmap group $groups { llength $group }] ", "]]
+    }
+}
+puts "Clock gates: $gate_count gates at their registers, with $clones clones"
+global_connect
+clear_channels
+detailed_placement
+
 # Build the trees from the south pins
 # The tiles' clock pins carry their internal latency in their timing views, so the tree
 # builder delays the top's registers to meet the tiles' registers. The SRAMs have none, and
