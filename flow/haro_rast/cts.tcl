@@ -918,10 +918,12 @@ if {[clear_channels]} {
 # Buffer the scan enable's tree for slew
 # Case analysis holds scan_en in both modes, so the timer reads no slew on its nets, but
 # sign-off judges them. Repair them with the hold lifted, with a margin for sign-off's
-# extraction, then read the constraints again.
+# extraction, then read the constraints again. At a margin of 10% a buffer in the south strip
+# drove tile 4's pin and a buffer 74 um up the stage's channel at 166 ps in sign-off, over the
+# tile's limit of 156 ps (run haro_rast-45), so the margin is 25%.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 clear_channels

@@ -17,7 +17,11 @@ set report_dir [file join $::env(STAGE_DIR) reports]
 file mkdir $report_dir
 set output_root [file rootname $::env(STAGE_OUTPUT)]
 set rcx_rules [file join $kit_platform rcx_patterns.rules]
-set hold_margin 10
+# Hold margin on the global routes
+# At 10 ps the routed top read +11.7 ps at FF in sign-off, on a scan path inside the channel
+# stage, under release 2.3's +14.8 ps less the 2 ps that the power release may give up (run
+# haro_rast-45).
+set hold_margin 14
 
 # Route globally and read the congestion
 # Congestion is accepted here so that the report and the database are written; the overflow
@@ -52,6 +56,7 @@ if {[clear_channels]} {
     repair_timing -hold -hold_margin $hold_margin
     clear_channels
 }
+
 detailed_placement
 global_route -end_incremental
 global_connect
