@@ -530,6 +530,12 @@ Top grid
      - 1.6
      - 5.2
      - the top's supply pins
+   * - M8
+     - in each tile channel, joints from each strap piece to the tile straps of its rail on its
+       row on either side, 0.05 um in from both straps' edges
+     - 0.38 or less
+     - 5.4
+     - join the channels to the tiles' M8
 
 The M5 straps climb to M8 through stacked vias with two rows of cuts, which keeps their landings on
 M6 within the kit's width rule. Apart from those landings and the M7 stripes over the tiles, M6 and M7
@@ -537,6 +543,17 @@ carry no supply at the top, so they stay free for signals. The stripes join the 
 points rather than along their whole length, because vias along the whole overlap would lay an M7 bar
 across the tile at every strap and close M7 to the vertical wires over the array (run haro_rast-3).
 The power grid script checks that every M6 strap of every tile reaches M8, and stops otherwise.
+
+The grid generator cuts the core grid's M8 at the tiles and trims each piece in a tile channel to
+its last via, so on its own a channel's M8 reaches only the M9 straps over that channel. The VDD
+strap on M9 over the channel stage's channel lies under no bump and meets the rest of the grid only
+in the row channel and at the die's south edge, so the channel's northern half hung from that one
+strap and read 2.15% of drop on VDD (run haro_rast-42). The power grid script therefore joins each
+channel piece on M8 to the tile strap of its rail on either side, and the tile straps meet M9 every
+5.2 um. A joint stands 0.05 um in from the edges of both straps it joins, because their edges lie
+13 nm apart, under the kit's 40 nm minimum step on M8. The same layout with the joints reads 1.12%
+on VDD (run haro_rast-44), and the top laid out again with them 1.05% on VDD and 1.14% on VSS
+(run haro_rast-46), on release 2.3's tile.
 
 Drop budget and bumps
 ~~~~~~~~~~~~~~~~~~~~~

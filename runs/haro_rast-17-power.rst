@@ -1,10 +1,11 @@
 Top power: SRAM clock gating, held broadcast and the relay's drop
 =================================================================
 
-This record covers the top's first layouts of the power release, rows haro_rast-42 and -43 of
+This record covers the top's first layouts of the power release, rows haro_rast-42 to -46 of
 ``runs/runs.csv``. Both were built on release 2.3's tile (its final layout and views, unchanged) and
-judged by sign-off's slack, electrical, clocks, power and ir checks only. The top is not closed by
-them: haro_rast-42 fails the drop limit, and haro_rast-43 stopped at Vt recovery.
+judged by sign-off's slack, electrical, clocks, power and ir checks only. haro_rast-42 fails the drop limit, and haro_rast-43 stopped at Vt recovery. haro_rast-44 to
+-46 fix the drop at its cause in the grid and the margins at theirs, the late branches of the
+collector's capture gates, and haro_rast-46 passes all five checks at the margins of release 2.3.
 
 The changes
 -----------
@@ -144,13 +145,164 @@ miss at SS::
 on the path from tile 4's ``grp_tag[0]`` through four hold buffers to the channel stage's
 ``grp_tag_out[0]``. The change is not committed, and its drop was not measured.
 
+The drop at its cause (haro_rast-44)
+-----------------------------------
+
+The channel's grid, read from the database, is the cause. The grid generator cuts the core grid's
+M8 at the tiles and trims each M8 piece in a tile channel to its last via, so the channel's pieces
+(1.6 um, every 5.4 um) reach only the M9 straps over that channel. In the channel stage's channel
+(x 182.5 to 191.8 um) that is one VDD strap on M9, at x 185.9 um, which lies under no bump (the
+VDD bumps stand 15 to 20 um east and west of it) and meets the rest of the grid only in the row
+channel and at the die's south edge, where the core grid's M8 runs across the die. The northern
+half of the channel therefore hung 110 um from the row channel on one M9 strap, and its drop rose
+steadily northward to 2.05% on average at the north end, where few cells stand. The VSS straps over
+the same channel lie under the VSS bumps, which is why VSS read only 1.27% there. The relay and the
+data gate only added to a drop that the supply connection set.
+
+The power grid script now joins each channel piece on M8 to the tile strap of its rail on its row
+on either side (240 VDD and 72 VSS joints), and the tile straps meet M9 every 5.2 um. haro_rast-44
+is haro_rast-42's layout with the joints added and nothing else (folder ``build/so-bridge-test``,
+power and ir only)::
+
+    VDD: Percentage drop  : 1.12 %   (haro_rast-42: 2.15 %)
+    VSS: Percentage drop  : 1.33 %   (haro_rast-42: 1.27 %)
+
+In the first layout with the joints, the joints' edges lay 13 nm from the straps' edges and the
+router's check found 160 minimum-step faults on M8; each joint now stands 0.05 um in from both
+straps' edges.
+
+Gates at their registers (haro_rast-45)
+---------------------------------------
+
+The margins and the hold buffers of haro_rast-42 had one cause: the collector's capture gates.
+Each drives the 95 capture registers of one tile, which placement spreads between the tile and the
+collector, over up to 294 by 178 um for tile 3. The gate stood at one end (up to 75 um from the
+centre of its registers), and the tree builder gave its net a tree of four and five buffers, which
+clocked capture registers up to 505.6 ps at SS against the registers' mean of 319.6 ps (release
+2.3: 379.6 ps at most). Late capture clocks raised the hold needed on the tiles' results: 2,668
+hold buffers ended on capture registers, against 1,753 in release 2.3, most of the 569 more. The same
+late clock launched the worst setup path, ``capture_data_q[290]`` into ``taken_data_q[14]``, whose
+launch clock arrived 242 ps after its capture clock.
+
+The clock tree script now puts every clock gate but the SRAMs' on the register nearest the centre
+of its registers before the tree is built, and clones a gate whose registers span more than 40 um
+(half perimeter) into parts of 16 registers or more, each clone on the gate's clock, enable and
+test enable, as the tile's flow does. 18 gates became 67, with 49 clones (the capture gates in two
+to four parts each, the splat input's data gate in eight, the channel stage's data gate in two).
+A clone joins its gate's group, so that the channel stage's clones stay inside the stage's fence.
+A gate was first placed at the centre itself, which can lie in a channel, and clearing the channels
+sent one to the channel's end, 83 um from its registers; the register nearest the centre is always
+a legal place. No gate had to be left whole for its margins: the worst enable of a clone has +50.8
+ps at SS.
+
+haro_rast-45 (folder ``build/so-45``) passed slack, clocks, power and ir (setup +49.0 ps at SS,
+hold +11.7 ps at FF, 3,556 hold buffers, drop 0.91% VDD and 1.16% VSS), but failed electrical on
+the scan enable (tile 4's pin at 165.9 ps against its 155.9 ps limit), and its hold was under the
+aim of +12.8 ps, on a scan path inside the channel stage.
+
+The final layout (haro_rast-46)
+-------------------------------
+
+Two settings follow from haro_rast-45: the clock tree step buffers the scan enable's tree with a
+slew margin of 25% instead of 10%, and routing repairs hold with a margin of 14 ps instead of 10.
+haro_rast-46 (folder ``build/so-46``) passes slack, electrical, clocks, power and ir::
+
+    figures: power_mw=123.01 period_ns=0.833 setup_slack_ns=0.047495 hold_slack_ns=0.014385
+    VDD: Percentage drop  : 1.05 %
+    VSS: Percentage drop  : 1.14 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.3
+     - haro_rast-42
+     - haro_rast-46
+   * - setup WNS at SS (sign-off)
+     - +37.3 ps
+     - +25.4 ps
+     - +47.5 ps (``write_enable_q[0]`` into ``full_q[0]`` of the collector)
+   * - worst hold (sign-off, FF)
+     - +14.8 ps
+     - +12.2 ps
+     - +14.4 ps (scan input of the channel stage's ``rec_valid_out``)
+   * - flat timing, func, setup at SS / hold at FF
+     - +22.7 / +7.5 ps
+     - not run
+     - +22.7 / +7.5 ps (both inside the tiles, release 2.3's layout)
+   * - tiles against the top's registers, SS / FF
+     - -2.8 to +4.6 / -9.3 to -1.3 ps
+     - not run
+     - +2.2 to +4.9 / -8.0 to -0.3 ps
+   * - worst clock-tree slew, any mode and corner
+     - 63.2 ps
+     - not run
+     - 53.1 ps (SS, ``tile_clock_buffer_0/A``)
+   * - clock gates (cells)
+     - 16
+     - 24 (18 and six SRAM gates)
+     - 73 (67 and six SRAM gates)
+   * - capture registers' clock at SS, mean / latest
+     - 312.7 / 379.6 ps
+     - 338.4 / 505.6 ps
+     - 337.9 / 380.1 ps
+   * - hold buffers
+     - 4,179 (0.062 mW)
+     - 4,748 (0.077 mW)
+     - 3,652 (0.056 mW)
+   * - slew and load repair buffers
+     - 1,808 (0.855 mW)
+     - 2,225 (1.210 mW)
+     - 1,981 (0.932 mW)
+   * - clock power (sign-off's ``clock_power_mw``)
+     - 1.85 mW
+     - 1.58 mW
+     - 2.16 mW
+   * - logic, the buffers included (breakdown)
+     - 
+     - 3.48 mW
+     - 2.92 mW
+   * - top power (``power_mw``)
+     - 139.7 mW
+     - 123.0 mW
+     - 123.0 mW
+   * - worst static drop, VDD / VSS
+     - 1.78% / 1.17%
+     - 2.15% / 1.27%
+     - 1.05% / 1.14% (VSS at tile 5's supply pin)
+
+The gates at their registers cost clock power: 49 more gates clock every cycle, and each gated net
+has a tree of its own, so the clock tree rose by 0.58 mW against haro_rast-42. The hold and repair
+buffers and the logic saved about as much, so the top's power stayed at 123.0 mW. The mean clock
+arrival at the top's registers rose from 319.6 to 333.4 ps at SS, since every gated
+register now lies behind a gate on a leaf; the tiles were aligned to it again. Fewer clones (a
+wider span or more registers a part) would cost less clock power; that was not tried.
+
+.. image:: ../doc/images/haro_rast_drop_46.png
+   :width: 100%
+
+haro_rast-46 (folder ``build/so-46``), on the same colour scale as the maps above.
+
+Own checks on haro_rast-46: the floorplan, channel, spare (every unit within 40 um of a cluster,
+the APB block at 19.9 um) and pin checks pass, as do flat timing in the functional mode at SS and
+FF, clock alignment at SS and FF, and the clock-tree slew in both modes at SS, TT and FF (folders
+``build/flat-46``, ``build/align-46``, ``build/slew-46``).
+
+Function of the final RTL (folder ``build/so-top-func``, ``--only lock,design,bench,coverage,mutants``):
+lock, design and bench pass (33,152 cycles, 988 per mille), lines and branches 100%, mutants 29 of
+30 and control mutants 19 of 20. Both survivors lie in the tile's RTL, not the top's: number 27
+inverts bit 0 of a constant in ``memwr_v2`` in the logic of ``tile[1].u_tile.stage_valid``, and
+number 108 inverts ``stage_slot[LAST] == 2'd3`` at ``rtl/rast_tile.sv`` line 348, in the logic of
+``tile[3].u_tile.committed_tag``.
+
 What is open
 ------------
 
-- The drop of the channel stage's channel: 2.15% against the limit of 1.8% and the aim of 1.6%.
-- Setup and hold margins fell by 11.9 and 2.6 ps against release 2.3, more than the 2 ps allowed;
-  the worst setup path is in the collector (capture data into ``taken_data_q``) and the worst hold at
-  the APB input ports.
-- Not run on these layouts: clock alignment, the clock-tree slew check, flat timing, spares,
-  channels, pins, coverage and mutants. The tree built from the gates (each gate at its registers,
-  no register on an ungated branch) is not done.
+- No register that a gate could serve has been looked for on the ungated branches: the gates are
+  the RTL's, placed and cloned, and registers with an enable but no gate (the scheduler's, for
+  instance) stay on the free tree.
+- The clock power of the cloned gates (2.16 mW against 1.58 mW) is not yet won back.
+- Shift-mode flat timing, equivalence and the rtl check were not all run on haro_rast-46 (see
+  below), nor drc, nor the SRAM clock figures of ``scripts/sram_timing.tcl``.
+- Everything here stands on release 2.3's tile, with its 11.88 mW; the tile's new layout will move
+  the tile clocks' alignment and the tiles' share of the drop.

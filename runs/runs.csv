@@ -71,3 +71,6 @@ haro_rast-40,top,signoff timing,35.0,0,14.7,0,0,,c7b698d,working tree; relay hal
 haro_rast-41,top,signoff timing,37.3,0,14.8,0,0,,c7b698d,tile clocks trimmed on extracted wires after routing; clock alignment (-2.8 to +4.6 ps SS and -9.3 to -1.3 ps FF) and flat check pass; clock-tree slew 63.2 ps
 haro_rast-42,top,signoff slack electrical clocks power ir,25.4,0,12.2,,,,68016c5,release 2.3's tile; SRAM clocks gated with the gate 38 to 64 ps ahead at SS; SRAM input hold +23.8 ps at FF; 4748 hold buffers; 123.0 mW; ir FAIL VDD 2.15% in the channel stage's channel
 haro_rast-43,top,Vt recovery (failed),-2.3,,12.5,,0,,68016c5,working tree with clock gates over 32 registers cloned at their registers; recovery stopped at -2.3 ps setup at SS from tile 4's grp_tag to the channel stage; not committed
+haro_rast-44,top,signoff power ir,,,,,,,984545e,haro_rast-42's layout with the channels' M8 pieces joined to the tiles' M8 straps and nothing else; drop VDD 1.12% (2.15%) and VSS 1.33%
+haro_rast-45,top,signoff slack electrical clocks power ir,49.0,0,11.7,,0,,ed3989c,working tree before the drop map; clock gates at their registers and cloned over 40 um (18 to 67); 3556 hold buffers; drop 0.91% / 1.16%; electrical FAIL on tile 4's scan_en at 165.9 ps; hold under the 12.8 ps aim
+haro_rast-46,top,signoff slack electrical clocks power ir,47.5,0,14.4,,0,,3f2ee25,scan enable buffered at a 25% slew margin and hold repaired at 14 ps on the global routes; 3652 hold buffers; clock power 2.16 mW; 123.0 mW; drop VDD 1.05% and VSS 1.14%; flat +22.7 / +7.5 ps; alignment and clock slew (53.1 ps) pass
