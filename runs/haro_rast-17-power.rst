@@ -302,7 +302,8 @@ What is open
   the RTL's, placed and cloned, and registers with an enable but no gate (the scheduler's, for
   instance) stay on the free tree.
 - The clock power of the cloned gates (2.16 mW against 1.58 mW) is not yet won back.
-- Shift-mode flat timing, equivalence and the rtl check were not all run on haro_rast-46 (see
-  below), nor drc, nor the SRAM clock figures of ``scripts/sram_timing.tcl``.
+- Sign-off's equiv and rtl checks pass on haro_rast-46 (folder ``build/so-46-equiv``, compared
+  with scan_en at 0, the scan outputs left out). Flat timing in the shift mode, drc and the SRAM
+  clock figures of ``scripts/sram_timing.tcl`` were not run on it.
 - Everything here stands on release 2.3's tile, with its 11.88 mW; the tile's new layout will move
   the tile clocks' alignment and the tiles' share of the drop.
