@@ -2,6 +2,7 @@
 
 source [file join flow rast_tile setup.tcl]
 source [file join flow lib reports.tcl]
+source [file join flow lib gates.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -10,6 +11,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Sign-off wants a cell between each port and the logic, and placement repair left some
 # ports on a register or gate. scan_en, held by case analysis, keeps the tree it has.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# Put each clock gate at its registers, cloned where they spread
+# Global placement leaves a gate near its enable's logic, up to 40 um from its registers, and
+# the composite's gates drive registers over 30 by 70 um. A clone serves each part of 40 um
+# (half perimeter) or less, with 16 registers at least.
+gate_place_at_sinks 40 16
 detailed_placement
 
 # Build the tree from the west-edge clock pin

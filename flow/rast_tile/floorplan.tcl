@@ -1,6 +1,7 @@
 # Tile floorplan
 
 source [file join flow rast_tile setup.tcl]
+source [file join flow lib gates.tcl]
 
 # Read the netlist
 read_verilog $::env(STAGE_INPUT)
@@ -11,6 +12,9 @@ print_vt_shares synthesis
 # Swap every flop for its scan twin
 # The swap comes first so that the utilization is measured on the scan netlist.
 scan_swap_flops $scan_enable
+
+# Give the clock gates of synthesis the scan enable as their test enable
+gate_join_test_enables $scan_enable
 
 # Measure the cell area
 set cell_area 0.0
