@@ -1,0 +1,210 @@
+# Power sizing
+
+# Give the next smaller drive of a cell's function and flavour, or nothing
+# A twin has the same Liberty function and pins, the same flavour suffix, less area and no more
+# width, so that it fits where the cell stands. Cells barred from use are passed over.
+proc size_smaller {master} {
+    set name [$master getName]
+    set cell [lindex [get_lib_cells -quiet $name] 0]
+    if {$cell eq "" || ![regexp {_([A-Z]+)$} $name -> flavour]} {
+        return ""
+    }
+    set area [get_property $cell area]
+    set best ""
+    set best_area 0.0
+    foreach twin [sta::find_equiv_cells $cell] {
+        set twin_name [get_name $twin]
+        if {![string match *_$flavour $twin_name] || [get_property $twin dont_use]} continue
+        set twin_area [get_property $twin area]
+        if {$twin_area >= $area || $twin_area <= $best_area} continue
+        set twin_master [[ord::get_db] findMaster $twin_name]
+        if {$twin_master eq "NULL" || [$twin_master getWidth] > [$master getWidth]} continue
+        set best $twin_master
+        set best_area $twin_area
+    }
+    return $best
+}
+
+# Sum the input capacitance of a cell in fF
+proc size_input_capacitance {master} {
+    set cell [lindex [get_lib_cells [$master getName]] 0]
+    set sum 0.0
+    foreach port [get_lib_pins -of_objects $cell] {
+        if {[get_property $port direction] eq "input"} {
+            set sum [expr {$sum + [get_property $port capacitance]}]
+        }
+    }
+    return $sum
+}
+
+# Tell whether a cell drives some load
+# Spare cells drive nothing and keep the sizes of their clusters.
+proc size_drives_loads {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                return 1
+            }
+        }
+        if {[llength [[$iterm getNet] getBTerms]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# List the cells that may take a smaller drive, largest input capacitance saving first
+# Each entry is {saving name instance twin}. Clock-tree cells, cells under dont_touch, cells on
+# nets that case analysis holds and cells that drive nothing keep their size. Ties go by name.
+proc size_candidates {} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match CORE* [$master getType]] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        if {[$inst isDoNotTouch] || [recover_drives_clock $inst] || [recover_drives_held $inst]} continue
+        if {![size_drives_loads $inst]} continue
+        set twin [size_smaller $master]
+        if {$twin eq ""} continue
+        set saving [expr {[size_input_capacitance $master] - [size_input_capacitance $twin]}]
+        lappend candidates [list $saving [$inst getName] $inst $twin]
+    }
+    lsort -real -decreasing -index 0 [lsort -index 1 $candidates]
+}
+
+# Give the worst slew at the loads of a cell's outputs
+proc size_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $load] slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Resize one cell and keep it only if timing holds its floors and the slew its limit
+proc size_try {inst twin setup_margin hold_margin slew_limit} {
+    set master [$inst getMaster]
+    if {![recover_try $inst $twin $setup_margin $hold_margin]} {
+        return 0
+    }
+    if {[size_load_slew $inst] > $slew_limit} {
+        $inst swapMaster $master
+        return 0
+    }
+    return 1
+}
+
+# Resize candidates in batches, each settled before the next
+# Returns the number of cells resized and their input capacitance saving in fF.
+proc size_pass {label candidates floors slew_limit batch_size} {
+    set setup_margin [dict get $floors setup_margin]
+    set hold_margin [dict get $floors hold_margin]
+    set electrical_limit [dict get $floors electrical]
+    set resized {}
+    set saved 0.0
+    for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
+        set swaps [dict create]
+        set savings [dict create]
+        foreach candidate [lrange $candidates $first [expr {$first + $batch_size - 1}]] {
+            lassign $candidate saving name inst twin
+            set master [$inst getMaster]
+            if {[size_try $inst $twin $setup_margin $hold_margin $slew_limit]} {
+                dict set swaps $name [list $inst $master]
+                dict set savings $name $saving
+            }
+        }
+        set tried [dict size $swaps]
+        set swaps [recover_settle $swaps $floors $electrical_limit]
+        dict for {name entry} $swaps {
+            set saved [expr {$saved + [dict get $savings $name]}]
+            lappend resized [lindex $entry 0]
+        }
+        puts [format "Sizing %s: candidates %d to %d, %d resized, %d kept; %d in all, %.1f fF of input saved; setup %.1f ps, hold %.1f ps" \
+            $label [expr {$first + 1}] [expr {min($first + $batch_size, [llength $candidates])}] $tried [dict size $swaps] \
+            [llength $resized] $saved [worst_slack -max] [worst_slack -min]]
+    }
+    return $resized
+}
+
+# Sum the area of the cells in um2
+proc size_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[string match CORE* [$master getType]]} {
+            set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+# Route the nets of resized cells again
+# A twin is no wider than its cell and keeps its place, so legalization moves nothing while
+# the other cells are locked; the nets on the resized cells lose their wires, since the pins
+# changed, and the router lays them again on their old guides.
+proc size_route_changes {resized route_report} {
+    set block [ord::get_db_block]
+    set changed [dict create]
+    foreach inst $resized {
+        dict set changed [$inst getName] 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set nets [dict create]
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "Sizing: [dict size $nets] nets of [llength $resized] resized cells routed again"
+    detailed_route -output_drc $route_report -verbose 1
+    set violations [detailed_route_num_drvs]
+    puts "Sizing: $violations violations left by the router"
+    return $violations
+}
+
+# Stop where a figure fell under its floor or the Vt mix is missed
+# Setup and hold may fall by the tolerance after routing again, and no lower than their
+# floors before.
+proc size_check {before after floors tolerance violations slvt_limit rvt_floor} {
+    set faults {}
+    if {[dict get $after setup_slow] < min([dict get $floors setup], [dict get $before setup_slow]) - $tolerance} {
+        lappend faults [format "setup at SS fell to %.1f ps" [dict get $after setup_slow]]
+    }
+    foreach corner {slow fast} {
+        if {[dict get $after hold_$corner] < min([dict get $floors hold_$corner], [dict get $before hold_$corner]) - $tolerance} {
+            lappend faults [format "hold at the %s corner fell to %.1f ps" $corner [dict get $after hold_$corner]]
+        }
+    }
+    if {$violations > 0} {
+        lappend faults "$violations routing violations remain"
+    }
+    if {[llength $faults]} {
+        error "sizing failed: [join $faults {; }]"
+    }
+    recover_check $before $after $slvt_limit $rvt_floor
+}
