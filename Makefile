@@ -56,7 +56,7 @@ LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER
 stage_name = $(word 2,$(subst _, ,$(1)))
 TOOL_VERSIONS := $(shell $(tool_versions) 2>&1 | sha256sum)
 
-.PHONY: FORCE synth floorplan pdn place cts route final gds equiv vt-shares unit-paths check-floorplan \
+.PHONY: FORCE synth floorplan pdn place cts route recover size final gds equiv vt-shares unit-paths check-floorplan \
 	test-check-floorplan test-floorplan-spares ci-flow clean-block
 
 # Stamp a stage's inputs by content
@@ -104,12 +104,20 @@ $(eval $(call layout_stage,5_cts,$(BUILD)/4_place.odb))
 $(eval $(call layout_stage,6_route,$(BUILD)/5_cts.odb))
 $(eval $(call layout_stage,7_recover,$(BUILD)/6_route.odb))
 
+# Power sizing after Vt recovery, at the levels that have a script for it
+ifneq ($(wildcard flow/$(BLOCK)/size.tcl),)
+$(eval $(call layout_stage,7_size,$(BUILD)/7_recover.odb))
+ROUTED := $(BUILD)/7_size.odb
+else
+ROUTED := $(BUILD)/7_recover.odb
+endif
+
 # Fill, final checks, database, DEF, netlist and parasitics
-$(BUILD)/final.stamp: $(BUILD)/7_recover.odb FORCE
-	$(call stamp,$(BUILD)/7_recover.odb flow/$(BLOCK)/final.tcl $(LAYOUT_COMMON))
+$(BUILD)/final.stamp: $(ROUTED) FORCE
+	$(call stamp,$(ROUTED) flow/$(BLOCK)/final.tcl $(LAYOUT_COMMON))
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
-	$(call run_stage,8_final,$(BUILD)/7_recover.odb,$(call layout,flow/$(BLOCK)/final.tcl))
+	$(call run_stage,8_final,$(ROUTED),$(call layout,flow/$(BLOCK)/final.tcl))
 
 # GDS from the final DEF and the kit's cell layouts
 # The cells stay instances of the kit's layouts, and the platform's layer map places the pins.
@@ -130,6 +138,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
 recover: $(BUILD)/7_recover.odb
+size: $(ROUTED)
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
