@@ -56,6 +56,11 @@ report_json: report.json
 log_file: eqcheck.log
 EOF
 
+# Let a library clock gate stand for a load enable, where synthesis inferred gates
+if [ -n "${EQUIV_GATES_AS_ENABLES:-}" ]; then
+    echo "clock_gates: as_enables" >> "$work/job.yaml"
+fi
+
 # Prove; only exit 0 is a pass
 echo "equiv: proving $EQUIV_NETLIST against the RTL in $work"
 cd "$work"

@@ -45,9 +45,20 @@ set_reset_inputs $::env(SYNTH_RESETS)
 # Read the functional constraints
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
 
+# Gate the clocks of registers with a load enable, where the level names a gate cell
+# The inferred gates' test enables are tied off here; the floorplan joins them to the scan
+# enable. The hints tell the equivalence checker which enables became gates.
+set clock_gate $::env(SYNTH_CLOCK_GATE)
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate
+}
+
 # Build and write
 synthesize -effort $::env(SYNTH_EFFORT) -stages [file join $out_dir synth_stages]
 write_netlist $::env(STAGE_OUTPUT)
+if {$clock_gate ne ""} {
+    write_hints [file join $out_dir synth_stages]
+}
 report_results > [file join $report_dir synth_results.txt]
 report_cell_usage > [file join $report_dir synth_cells.txt]
 report_checks -path_count 5 > [file join $report_dir synth_paths.txt]
