@@ -28,6 +28,11 @@ synth_vts_rast_tile := RVT LVT SLVT
 synth_vts_haro_rast := RVT LVT
 SYNTH_VTS ?= $(synth_vts_$(BLOCK))
 SYNTH_EFFORT := 2
+# Clock gate cell for registers with a load enable, which synthesis then clocks through a gate
+# The tile takes them; the top keeps the gates of its RTL alone.
+synth_clock_gate_rast_tile := ICGx1_ASAP7_75t_R
+synth_clock_gate_haro_rast :=
+SYNTH_CLOCK_GATE ?= $(synth_clock_gate_$(BLOCK))
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
 resets_rast_tile := rst_n
 resets_haro_rast := core_rst_n apb_rst_n
@@ -44,7 +49,7 @@ gds_blackboxes_haro_rast := fakeram_256x128
 # Packages are read first; the modules below the top are found by name in RTL_DIR.
 RTL_DIR ?= rtl
 SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(RTL_DIR)/$(BLOCK).sv
-SYNTH_SETTINGS := $(SYNTH_VTS) $(SYNTH_EFFORT) $(resets_$(BLOCK)) $(blackboxes_$(BLOCK)) $(SYNTH_SOURCES)
+SYNTH_SETTINGS := $(SYNTH_VTS) $(SYNTH_EFFORT) gate=$(SYNTH_CLOCK_GATE) $(resets_$(BLOCK)) $(blackboxes_$(BLOCK)) $(SYNTH_SOURCES)
 SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(wildcard constraints/$(BLOCK)/*.sdc) \
 	tools/synth.tcl tools/tools.mk flow/lib/kit.tcl $(SDC_HELPER_DIR)/sdc.tcl $(macro_libs_$(BLOCK)) $(macro_lefs_$(BLOCK))
 
@@ -83,7 +88,7 @@ $(BUILD)/1_synth.stamp: FORCE
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
-	$(call run_stage,1_synth,,SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(call run_stage,1_synth,,SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
 		SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_SDC=constraints/$(BLOCK)/func.sdc \
 		SYNTH_RESETS="$(resets_$(BLOCK))" SYNTH_BLACKBOXES="$(blackboxes_$(BLOCK))" \
 		SYNTH_MACRO_LIBS="$(macro_libs_$(BLOCK))" SYNTH_MACRO_LEFS="$(macro_lefs_$(BLOCK))" \
@@ -144,13 +149,15 @@ gds: $(BUILD)/final.gds
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
 # Functional mode holds scan_en low; the scan outputs, which the RTL ties off, and the taps,
-# which have no pins, are left out of both sides.
+# which have no pins, are left out of both sides. Where synthesis inferred clock gates, a gate
+# may stand for a register's load enable.
 EQUIV_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF AO OA SIMPLE, \
 	$(wildcard $(KIT_VIEWS)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
 equiv: $(BUILD)/4_place.odb
 	@EQUIV_TOP=$(BLOCK) EQUIV_NETLIST=$(BUILD)/4_place.v EQUIV_DIR=$(BUILD)/equiv \
 		EQUIV_STAGES=$(BUILD)/synth_stages EQUIV_CLOCKS="core_clk" EQUIV_CONSTANTS="scan_en=0" \
 		EQUIV_REMOVED_PORTS="scan_out" EQUIV_PINLESS_CELLS="TAPCELL_*" EQUIV_LIBERTY="$(EQUIV_LIBERTY)" \
+		EQUIV_GATES_AS_ENABLES=$(if $(SYNTH_CLOCK_GATE),1) \
 		EQUIV_SOURCES="$(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))" \
 		$(prove_equivalence) 2>&1 | tee $(LOGS)/equiv.log
 
