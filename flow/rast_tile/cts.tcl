@@ -14,10 +14,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
 # Put each clock gate at its registers, cloned where they spread
-# Global placement leaves a gate near its enable's logic, up to 40 um from its registers, and
-# the composite's gates drive registers over 30 by 70 um. A clone serves each part of 40 um
-# (half perimeter) or less, with 16 registers at least.
-gate_place_at_sinks 40 16
+# Global placement leaves a gate near its enable's logic, up to 40 um from its registers. A
+# clone serves each part of 120 um (half perimeter) or less, with 16 registers at least, which
+# clones none of today's gates: the composite's spread over 30 by 70 um, and clones for parts
+# of 40 or 80 um cost more clock power in the tree to them than they saved behind them.
+gate_place_at_sinks 120 16
 detailed_placement
 
 # Build the tree from the west-edge clock pin

@@ -56,8 +56,10 @@ set violations [detailed_route_num_drvs]
 puts "Detailed route: $violations violations left by the router"
 
 # Repair timing on extracted wires
-# Each round routes again and extracts, so the hold margin is met on the real wires.
-repair_routed_timing -setup_margin 5 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+# Each round routes again and extracts, so the hold margin is met on the real wires. The setup
+# margin keeps the record inputs' budget paths some 4 ps clear of sign-off's floor, where a
+# margin of 5 ps left them at +2.4 ps.
+repair_routed_timing -setup_margin 10 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
 detailed_route -check_only -output_drc [file join $report_dir route_drc.rpt]
 set violations [detailed_route_num_drvs]
 puts "Detailed route after repair: $violations violations"
