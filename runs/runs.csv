@@ -69,3 +69,11 @@ haro_rast-38,top,signoff timing,39.8,0,14.4,0,0,,c7b698d,working tree; feeds and
 haro_rast-39,top,detailed route,40.8,,40.9,,0,,c7b698d,working tree; taps within 220 um and BUFx16f feeds; tile 1 still 9.3 ps late at placement (its feeds' wires read 63 to 98 ps)
 haro_rast-40,top,signoff timing,35.0,0,14.7,0,0,,c7b698d,working tree; relay halfway to the tile; tiles early (-7.4 to +1.2 ps SS and -11.1 to -3.4 ps FF); the extracted estimate lies 18.6 ps above the flat offsets (17.2 to 20.8)
 haro_rast-41,top,signoff timing,37.3,0,14.8,0,0,,c7b698d,tile clocks trimmed on extracted wires after routing; clock alignment (-2.8 to +4.6 ps SS and -9.3 to -1.3 ps FF) and flat check pass; clock-tree slew 63.2 ps
+rast_tile-15,tile,signoff power,4.1,0,5.9,0,0,3425,9c9acaa,release 2.3's netlist; each clock gate at the centre of its registers and cloned over 40 um (27 gates and 58 clones); power 12.61 mW and clock power 2.17 mW against 11.88 and 1.48; 423 hold buffers against 681
+rast_tile-16,tile,signoff power,4.7,0,7.9,0,0,,fdafcd5,working tree; five gates from synthesis on 24 bits with scan_en as test enable; sizing stage; clones over 40 um; 12.48 mW and clock power 2.13 mW; equiv and rtl pass
+rast_tile-17,tile,signoff power,2.2,0,6.2,0,0,,fdafcd5,working tree copy; clones over 80 um (13); 11.99 mW and clock power 1.69 mW; setup under the +4.1 ps floor on rec_data budget paths
+rast_tile-18,tile,signoff power,2.4,0,8.0,0,0,,fdafcd5,working tree copy; no clones; 11.78 mW and clock power 1.51 mW; setup under the +4.1 ps floor (rec_data[61])
+rast_tile-19,tile,signoff power,8.3,0,4.9,0,0,3375,fdafcd5,working tree copy; gates left where global placement put them; 11.88 mW and clock power 1.59 mW; 678 hold buffers
+rast_tile-20,tile,signoff power,7.6,0,8.0,0,0,3368,77c4dc4,no clones and setup margin 10 ps after routing; 11.78 mW and clock power 1.51 mW (11.80 mW before sizing); 644 hold buffers; equiv and rtl pass
+rast_tile-21,tile,signoff power,9.7,0,5.1,0,0,3390,77c4dc4,working tree copy; tree slew aim 50 ps; 12.08 mW and clock power 1.81 mW; 616 hold buffers
+rast_tile-22,tile,signoff power,8.6,0,7.0,0,0,3364,dc74666,tree of BUFx4f to BUFx8; 11.68 mW (11.71 before sizing) and clock power 1.38 mW; 642 hold buffers; clock-tree slew 50.0 ps; power slack electrical clocks equiv rtl pass
