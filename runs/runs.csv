@@ -74,3 +74,11 @@ haro_rast-43,top,Vt recovery (failed),-2.3,,12.5,,0,,68016c5,working tree with c
 haro_rast-44,top,signoff power ir,,,,,,,984545e,haro_rast-42's layout with the channels' M8 pieces joined to the tiles' M8 straps and nothing else; drop VDD 1.12% (2.15%) and VSS 1.33%
 haro_rast-45,top,signoff slack electrical clocks power ir,49.0,0,11.7,,0,,ed3989c,working tree before the drop map; clock gates at their registers and cloned over 40 um (18 to 67); 3556 hold buffers; drop 0.91% / 1.16%; electrical FAIL on tile 4's scan_en at 165.9 ps; hold under the 12.8 ps aim
 haro_rast-46,top,signoff slack electrical clocks power ir,47.5,0,14.4,,0,,3f2ee25,scan enable buffered at a 25% slew margin and hold repaired at 14 ps on the global routes; 3652 hold buffers; clock power 2.16 mW; 123.0 mW; drop VDD 1.05% and VSS 1.14%; flat +22.7 / +7.5 ps; alignment and clock slew (53.1 ps) pass
+rast_tile-15,tile,signoff power,4.1,0,5.9,0,0,3425,9c9acaa,release 2.3's netlist; each clock gate at the centre of its registers and cloned over 40 um (27 gates and 58 clones); power 12.61 mW and clock power 2.17 mW against 11.88 and 1.48; 423 hold buffers against 681
+rast_tile-16,tile,signoff power,4.7,0,7.9,0,0,,fdafcd5,working tree; five gates from synthesis on 24 bits with scan_en as test enable; sizing stage; clones over 40 um; 12.48 mW and clock power 2.13 mW; equiv and rtl pass
+rast_tile-17,tile,signoff power,2.2,0,6.2,0,0,,fdafcd5,working tree copy; clones over 80 um (13); 11.99 mW and clock power 1.69 mW; setup under the +4.1 ps floor on rec_data budget paths
+rast_tile-18,tile,signoff power,2.4,0,8.0,0,0,,fdafcd5,working tree copy; no clones; 11.78 mW and clock power 1.51 mW; setup under the +4.1 ps floor (rec_data[61])
+rast_tile-19,tile,signoff power,8.3,0,4.9,0,0,3375,fdafcd5,working tree copy; gates left where global placement put them; 11.88 mW and clock power 1.59 mW; 678 hold buffers
+rast_tile-20,tile,signoff power,7.6,0,8.0,0,0,3368,77c4dc4,no clones and setup margin 10 ps after routing; 11.78 mW and clock power 1.51 mW (11.80 mW before sizing); 644 hold buffers; equiv and rtl pass
+rast_tile-21,tile,signoff power,9.7,0,5.1,0,0,3390,77c4dc4,working tree copy; tree slew aim 50 ps; 12.08 mW and clock power 1.81 mW; 616 hold buffers
+rast_tile-22,tile,signoff power,8.6,0,7.0,0,0,3364,dc74666,tree of BUFx4f to BUFx8; 11.68 mW (11.71 before sizing) and clock power 1.38 mW; 642 hold buffers; clock-tree slew 50.0 ps; power slack electrical clocks equiv rtl pass

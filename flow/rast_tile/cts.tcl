@@ -2,6 +2,7 @@
 
 source [file join flow rast_tile setup.tcl]
 source [file join flow lib reports.tcl]
+source [file join flow lib gates.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -12,13 +13,23 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
+# Put each clock gate at its registers, cloned where they spread
+# Global placement leaves a gate near its enable's logic, up to 40 um from its registers. A
+# clone serves each part of 120 um (half perimeter) or less, with 16 registers at least, which
+# clones none of today's gates: the composite's spread over 30 by 70 um, and clones for parts
+# of 40 or 80 um cost more clock power in the tree to them than they saved behind them.
+gate_place_at_sinks 120 16
+detailed_placement
+
 # Build the tree from the west-edge clock pin
-# Strong LVT buffers keep the insertion short, so the top's flops and the tile's registers
-# stay within reach of one another. The slew aim at the registers is set below what they
-# need, because it also paces the upper levels: at 45 ps the clock gates' inputs on the root
-# net reached 63 ps at the slow corner, against the 60 ps limit.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 20 -max_slew 38
+# LVT buffers keep the insertion short, so the top's flops and the tile's registers stay
+# within reach of one another. BUFx4f to BUFx8 below the root took 0.13 mW of clock power
+# off BUFx8 and BUFx12f for 6 ps more insertion at the slow corner. The slew aim at the
+# registers is set below what they need, because it also paces the upper levels: at 45 ps
+# the clock gates' inputs on the root net reached 63 ps at the slow corner, against the 60 ps
+# limit, and an aim of 50 ps raised the clock power by 0.31 mW.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 20 -max_slew 38
 report_cts
 
 # Count port budgets from the tree's mean arrival
