@@ -10,6 +10,20 @@ set report_dir [file join $::env(STAGE_DIR) reports]
 set output_root [file rootname $::env(STAGE_OUTPUT)]
 set rcx_rules [file join $kit_platform rcx_patterns.rules]
 
+# Remove the blockage around the edge pins
+# It kept the router off the tracks beside the pins, in routing and in the sizing stage's
+# routing again. Sign-off's routing check and the abstract would take it for metal of its
+# full width.
+set pin_layer_db [[ord::get_db_tech] findLayer $pin_layer]
+set pin_blockages 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $pin_layer_db} {
+        odb::dbObstruction_destroy $obstruction
+        incr pin_blockages
+    }
+}
+puts "Pin access: $pin_blockages blockages on $pin_layer removed"
+
 # Count the taps, which fill must leave in place
 proc count_taps {} {
     set count 0

@@ -70,19 +70,6 @@ set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
 set intruders [band_wires $band_layer [expr {$die_height * $band_bottom_share}] [expr {$die_height * $band_top_share}]]
 puts "Band: [llength $intruders] nets have wires on $band_layer in the band"
 
-# Remove the blockage around the edge pins
-# It only kept this router off the tracks beside the pins. Sign-off's routing check and the
-# abstract would take it for metal of its full width.
-set pin_layer_db [[ord::get_db_tech] findLayer $pin_layer]
-set pin_blockages 0
-foreach obstruction [[ord::get_db_block] getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $pin_layer_db} {
-        odb::dbObstruction_destroy $obstruction
-        incr pin_blockages
-    }
-}
-puts "Pin access: $pin_blockages blockages on $pin_layer removed"
-
 # Write the routed database before extraction
 write_db $::env(STAGE_OUTPUT)
 write_def ${output_root}.def
