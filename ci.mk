@@ -36,7 +36,8 @@ ci:
 	$(MAKE) -j 3 --output-sync=target ci-function-rast_tile ci-function-haro_rast ci-rest ci-registers
 
 ci-rest:
-	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles rate-short ci-flow check-tile-band test-check-tile-band test-check-tile-pins ci-early
+	$(MAKE) -j 1 THREADS=4 xcheck sim-tiles rate-short ci-flow check-tile-band test-check-tile-band test-check-tile-pins ci-early \
+		gating-check test-gating-check
 
 # Run the hand-written mutants of the register fields, after their bad case
 ci-registers:

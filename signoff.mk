@@ -24,7 +24,8 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing \
 	clock-alignment-SS clock-alignment-FF test-clock-alignment xcheck \
 	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins test-view-limit spares test-spares test-scan-table \
-	register-mutants test-register-mutants test-eco-cones test-eco-fit test-scan-spares test-floorplan-spares
+	register-mutants test-register-mutants test-eco-cones test-eco-fit test-scan-spares test-floorplan-spares \
+	gating-check test-gating-check power-table test-power-table
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew test-view-limit $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
