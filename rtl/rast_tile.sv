@@ -340,6 +340,8 @@ module rast_tile (
         .normal       (tap_normal),
         .depth        (held_depth[18]),
         .product_live (stage_live[18]),
+        .read_start   (stage_start[18]),
+        .read_slot    (stage_slot[18]),
         .valid        (stage_valid[19]),
         .start        (stage_start[19]),
         .live         (stage_live[19]),

@@ -8,6 +8,8 @@ module tile_composite (
     input  logic [23:0] normal,
     input  logic [15:0] depth,
     input  logic        product_live,
+    input  logic        read_start,
+    input  logic [1:0]  read_slot,
     input  logic        valid,
     input  logic        start,
     input  logic        live,
@@ -28,6 +30,8 @@ module tile_composite (
     logic [23:0] normal_sum [8][3];
     logic [31:0] depth_sum [8];
     logic [2:0]  pixel;
+    logic [1:0]  sum_slot;
+    logic [2:0]  sum_pixel;
     logic [23:0] next_color [3];
     logic [23:0] next_normal [3];
     logic [31:0] next_depth;
@@ -51,15 +55,29 @@ module tile_composite (
         product_depth <= weight * depth;
     end
 
+    // Select the sums of the next live pair
+    // The slot moves only for a live pair that does not start, so the sum read stays still while
+    // pairs that write nothing go by. Only the pixel written last can then change it. The bank is
+    // the pair's own and changes only between groups.
+    always_ff @(posedge clk) begin
+        if (product_live && !read_start) begin
+            sum_slot <= read_slot;
+        end
+    end
+
+    assign sum_pixel = {bank, sum_slot};
+
     // Add into the pixel, or start it afresh
+    // A dead pair that does not start writes nothing, so it adds the held products to keep the adders
+    // still; a dead start adds zero to zero.
     assign pixel = {bank, slot};
 
     always_comb begin
         for (int i = 0; i < 3; i++) begin
-            next_color[i] = (start ? 24'd0 : color_sum[pixel][i]) + (live ? product_color[i] : 24'd0);
-            next_normal[i] = (start ? 24'd0 : normal_sum[pixel][i]) + (live ? product_normal[i] : 24'd0);
+            next_color[i] = (start ? 24'd0 : color_sum[sum_pixel][i]) + (start && !live ? 24'd0 : product_color[i]);
+            next_normal[i] = (start ? 24'd0 : normal_sum[sum_pixel][i]) + (start && !live ? 24'd0 : product_normal[i]);
         end
-        next_depth = (start ? 32'd0 : depth_sum[pixel]) + (live ? product_depth : 32'd0);
+        next_depth = (start ? 32'd0 : depth_sum[sum_pixel]) + (start && !live ? 32'd0 : product_depth);
     end
 
     for (genvar p = 0; p < 8; p++) begin : g_pixel
