@@ -317,6 +317,7 @@ module rast_tile (
         .read_bank           (stage_bank[14]),
         .read_slot           (stage_slot[14]),
         .read_start          (stage_start[14]),
+        .read_live           (stage_live[14]),
         .complement          (complement),
         .product_live        (data_enable[16]),
         .live                (stage_live[16]),

@@ -7,6 +7,7 @@ module tile_transmit (
     input  logic        read_bank,
     input  logic [1:0]  read_slot,
     input  logic        read_start,
+    input  logic        read_live,
     input  logic [15:0] complement,
     input  logic        product_live,
     input  logic        live,
@@ -29,6 +30,8 @@ module tile_transmit (
     logic [2:0]  read_pixel;
     logic [15:0] current;
     logic        current_stopped;
+    logic        current_enable;
+    logic        current_clock;
     logic        product_enable;
     logic        product_clock;
     logic [23:0] product_high;
@@ -51,8 +54,24 @@ module tile_transmit (
     assign read_pixel = {read_bank, read_slot};
 
     always_ff @(posedge clk) begin
-        current <= read_start ? T_ONE : transmittance[read_pixel];
         current_stopped <= read_start ? 1'b0 : stopped[read_pixel];
+    end
+
+    // Read T only for a start pair or one still live
+    // Only such a pair loads the T products, writes T back or finds a weight, so T is held for the
+    // others and the multipliers below stay still. The stop flag is read on every pair, because every
+    // pair writes it back.
+    assign current_enable = read_start || read_live;
+
+    clock_gate u_current_gate (
+        .clk      (clk),
+        .enable   (current_enable),
+        .scan_en  (scan_en),
+        .gated_clk(current_clock)
+    );
+
+    always_ff @(posedge current_clock) begin
+        current <= read_start ? T_ONE : transmittance[read_pixel];
     end
 
     // Multiply by 1 - alpha in two halves
