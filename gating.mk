@@ -25,13 +25,16 @@ endef
 
 # The checks must fail on a start pair held like any other, on one that leaves the sums, on a stop
 # flag that gates the Gaussian before it is current, on gates that ignore the alpha test and the stop
-# flag, on a valid bit that the checker's pipeline does not follow, and on a tile that issues no pair
+# flag, on a T read and a sum select loaded late, on a valid bit that the checker's pipeline does not
+# follow, and on a tile that issues no pair
 test-gating-check:
 	@start=$$(date +%s); \
 	$(call gating_bad_case,start_held,start_reads_full_transmittance failed at) && \
 	$(call gating_bad_case,start_keeps_sums,start_clears_pixel_sums failed at) && \
 	$(call gating_bad_case,stop_gates_gauss,t_update_uses_own_products failed at) && \
 	$(call gating_bad_case,ignores_tests,gate_opens_only_on_tests failed at) && \
+	$(call gating_bad_case,current_late,t_update_uses_own_products failed at) && \
+	$(call gating_bad_case,select_late,sum_adds_own_products failed at) && \
 	$(call gating_bad_case,valid_live_only,shadow_matches_valid failed at) && \
 	$(call gating_bad_case,no_pairs,a count is zero) && \
 	echo "test-gating-check: PASS in $$(( $$(date +%s) - start )) s, the checks failed on every bad case"

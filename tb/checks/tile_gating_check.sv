@@ -13,6 +13,7 @@ module tile_gating_check (
     input  logic        in_disk,
     input  logic        visible,
     input  logic [18:12] data_open,
+    input  logic        current_open,
     input  logic        product_open,
     input  logic        weight_open,
     input  logic        sum_product_open,
@@ -28,6 +29,7 @@ module tile_gating_check (
     input  logic [15:0] transmittance [8],
     input  logic [7:0]  stopped,
     input  logic [7:0]  sum_write,
+    input  logic [2:0]  sum_select,
     input  logic [23:0] product_color [3],
     input  logic [23:0] product_normal [3],
     input  logic [31:0] product_depth,
@@ -75,6 +77,7 @@ module tile_gating_check (
     int unsigned unit_owner [3];
     bit unit_own [3];
     bit t_own_at_17;
+    int unsigned current_owner;
 
     // Writes of start pairs, judged one edge later
     bit t_due;
@@ -109,6 +112,7 @@ module tile_gating_check (
             unit_owner[i] = 0;
             unit_own[i] = 1'b0;
         end
+        current_owner = 0;
         for (int i = 0; i <= CHECKS; i++) failures[i] = 0;
     end
 
@@ -217,12 +221,13 @@ module tile_gating_check (
         t_own_at_17 <= !(stage_live[16] && !held_stopped)
             || (unit_owner[PRODUCT] == pair_at[16] && unit_own[PRODUCT]);
 
-        // Check that an accumulation adds its own weight products (cycle 19)
+        // Check that an accumulation adds its own weight products to its own pixel's sums (cycle 19)
         if (stage_valid[19] && stage_live[19]) begin
             accumulations++;
-            sum_adds_own_products: assert (unit_owner[SUM_PRODUCT] == pair_at[19] && unit_own[SUM_PRODUCT])
-                else report(SUM_OWN_PRODUCTS, $sformatf("pair %0d adds weight products loaded by pair %0d (own inputs %0b)",
-                    pair_at[19], unit_owner[SUM_PRODUCT], unit_own[SUM_PRODUCT]));
+            sum_adds_own_products: assert (unit_owner[SUM_PRODUCT] == pair_at[19] && unit_own[SUM_PRODUCT]
+                    && (stage_start[19] || sum_select == pixel_at(19)))
+                else report(SUM_OWN_PRODUCTS, $sformatf("pair %0d pixel %0d adds weight products loaded by pair %0d (own inputs %0b) to the sums of pixel %0d",
+                    pair_at[19], pixel_at(19), unit_owner[SUM_PRODUCT], unit_own[SUM_PRODUCT], sum_select));
         end
 
         // Check that each gate opens only under its tests
@@ -236,11 +241,12 @@ module tile_gating_check (
                 && (!data_open[16] || (stage_live[15] && visible))
                 && (!data_open[17] || stage_live[16])
                 && (!data_open[18] || stage_live[17])
+                && (!current_open || stage_start[14] || stage_live[14])
                 && (!product_open || (stage_live[15] && visible && !current_stopped))
                 && (!weight_open || composite)
                 && (!sum_product_open || stage_live[18])))
-            else report(GATE_TESTS, $sformatf("data gates %b, T products %0b, weight %0b, weight products %0b", data_open,
-                product_open, weight_open, sum_product_open));
+            else report(GATE_TESTS, $sformatf("data gates %b, T %0b, T products %0b, weight %0b, weight products %0b",
+                data_open, current_open, product_open, weight_open, sum_product_open));
 
         // Follow each gated group's loads
         // Group t first holds its pair's value in cycle t, so it loads from the pair at stage t - 1.
@@ -254,9 +260,12 @@ module tile_gating_check (
                 data_own[t] <= data_owner[t - 1] == pair_at[t - 1] && data_own[t - 1];
             end
         end
+        if (current_open || scan_en) begin
+            current_owner <= pair_at[14];
+        end
         if (product_open || scan_en) begin
             unit_owner[PRODUCT] <= pair_at[15];
-            unit_own[PRODUCT] <= data_owner[15] == pair_at[15] && data_own[15];
+            unit_own[PRODUCT] <= data_owner[15] == pair_at[15] && data_own[15] && current_owner == pair_at[15];
         end
         if (weight_open || scan_en) begin
             unit_owner[WEIGHT] <= pair_at[17];
@@ -326,6 +335,7 @@ bind rast_tile tile_gating_check u_gating_check (
     .data_open       ({g_data_gate[18].u_gate.enable, g_data_gate[17].u_gate.enable, g_data_gate[16].u_gate.enable,
                        g_data_gate[15].u_gate.enable, g_data_gate[14].u_gate.enable, g_data_gate[13].u_gate.enable,
                        g_data_gate[12].u_gate.enable}),
+    .current_open    (u_transmit.u_current_gate.enable),
     .product_open    (u_transmit.u_product_gate.enable),
     .weight_open     (u_transmit.u_weight_gate.enable),
     .sum_product_open(u_composite.u_product_gate.enable),
@@ -341,6 +351,7 @@ bind rast_tile tile_gating_check u_gating_check (
     .transmittance   (u_transmit.transmittance),
     .stopped         (stopped),
     .sum_write       (u_composite.write_enable),
+    .sum_select      (u_composite.sum_pixel),
     .product_color   (u_composite.product_color),
     .product_normal  (u_composite.product_normal),
     .product_depth   (u_composite.product_depth),
