@@ -383,6 +383,10 @@ value is never read as a new one.
      - ``held_depth[16]``
      - ``data_enable[16]``: ``stage_live[15]`` and ``visible``
      - 16
+   * - T read
+     - ``u_transmit.current``
+     - ``u_transmit.current_enable``: ``stage_start[14]`` or ``stage_live[14]``
+     - 15
    * - T products
      - ``u_transmit``: ``product_high``, ``product_low``
      - ``u_transmit.product_enable``: ``data_enable[16]`` and not ``current_stopped``
@@ -403,16 +407,33 @@ value is never read as a new one.
      - ``u_composite``: ``product_color``, ``product_normal``, ``product_depth``
      - ``stage_live[18]``
      - 19
+   * - sum select
+     - ``u_composite.sum_slot``
+     - ``stage_live[18]`` and not ``stage_start[18]``
+     - 19
 
 A group's start pair initializes its pixel whether or not it contributes. The registers of the T
-recurrence (``current``, ``current_stopped``, ``held``, ``held_stopped``, ``updated``,
-``updated_stopped``, ``composite`` and ``previous``) load on every pair and are never gated by the
-tests. The start pair sets ``current`` to 65535 and ``current_stopped`` to 0 at cycle 15. A start
+recurrence (``current_stopped``, ``held``, ``held_stopped``, ``updated``, ``updated_stopped``,
+``composite`` and ``previous``) load on every pair and are never gated by the tests, because every
+valid pair writes its pixel's stop flag back. ``current`` loads for every start pair and for every
+pair still live at cycle 14. Only such a pair loads the T products, writes T or finds a weight, so the
+T that a dead pair carries through ``held``, ``updated`` and ``previous`` is never written or
+weighed. The start pair sets ``current`` to 65535 and ``current_stopped`` to 0 at cycle 15. A start
 pair that is not live leaves T as it was read, so it writes T = 65535 and a stop flag of 0 into its
 pixel at the end of cycle 17, and at the end of cycle 19 it writes zero into the slot's sums. A live
 start pair writes its new T and its weight products instead. The pixel's T and sums are clocked
 through the bank gates, whose enables include the start flag, so a start pair writes them even when it
 is not live.
+
+The logic that reads a held register is kept still as well, so that a dead pair switches no adder or
+multiplier after the tests. The T multipliers read the held ``current``. The accumulator adders read
+the pixel's sums through a multiplexer whose slot select (``sum_slot``) moves only for a live pair
+that does not start, and whose bank select is the pair's own and changes only between groups. Their
+other operand is the held weight products, forced to zero only for a start pair that is not live, so
+that it writes zero sums. A dead pair that does not start writes nothing, so the sum that its adders
+show is never stored. A live pair reads the sums of its own pixel, because ``sum_slot`` was loaded
+from its own slot in the cycle before. None of these conditions adds logic to the T recurrence's data
+path, since ``current`` is held through its clock gate.
 
 Memories
 --------
