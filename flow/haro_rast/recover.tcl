@@ -10,7 +10,7 @@ set rcx_rules [file join $kit_platform rcx_patterns.rules]
 
 # Time the routed top on extracted wires
 # Leakage is ranked at the typical corner, where sign-off reads power.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+read_constraints_extracted $func_sdc $rcx_rules
 set leakage_corner TT
 set leakage [recover_leakage $leakage_corner $flow_vts]
 set before [recover_figures $leakage]

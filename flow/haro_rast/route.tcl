@@ -85,8 +85,11 @@ puts "Detailed route: $violations violations left by the router"
 # Repair timing on extracted wires
 # Each round routes again and extracts, so the hold margin is met on the real wires. The
 # setup margin keeps the result paths from the western tiles, which lost over 100 ps from
-# global to detailed routing, well clear of the recovery stage's floor.
+# global to detailed routing, well clear of the recovery stage's floor. The constraints are
+# read again on the extracted wires first, so that the budgets count from the routed mean.
+read_constraints_extracted $func_sdc $rcx_rules
 repair_routed_timing -setup_margin 40 -hold_margin $hold_margin -extract_args [list -ext_model_file $rcx_rules]
+
 # Trim the tiles' clocks on extracted wires
 # At placement the estimate of each tile's clock against the top's registers lay 3 to 14 ps from
 # what sign-off's parasitics give, so on the routed layout each tile's buffer, and its feed where it

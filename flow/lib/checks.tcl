@@ -10,6 +10,18 @@ proc read_constraints {file} {
     }
 }
 
+# Read the constraints on extracted wires
+# The port budgets count from the register whose clock arrival is the mean, picked when the
+# constraints are read. Picked on placement estimates and timed on extracted wires, it gave the
+# top's input hold paths 13 ps more at FF than sign-off reads, so the constraints are read again
+# once the wires are extracted, and the wires extracted again for the loads that they set.
+proc read_constraints_extracted {file rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    read_constraints $file
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
 # Stop where check_setup finds a gap, such as an unconstrained endpoint
 # Timing is brought up to date first, so that library warnings of the first update stay out
 # of the findings. The spare flops' clock pins are tied low, so they are listed as unclocked;
