@@ -27,6 +27,7 @@ detailed_placement
 # channel stage's fence keeps its clones in. The SRAMs' gates are left to the step below.
 set gate_span [ord::microns_to_dbu 40.0]
 set gate_least 16
+set gate_far [ord::microns_to_dbu 120.0]
 
 # Give the clock pins that a gate drives, each as {x y iterm}
 proc gate_sinks {gate} {
@@ -43,33 +44,77 @@ proc gate_sinks {gate} {
 }
 
 # Halve a group of sinks at the median of its longer side until each part is narrow enough
-proc gate_groups {sinks span least} {
+# A part of fewer than twice the least registers stays whole unless it spans more than the far
+# limit, and such a part is cut at the widest gap along its longer side: capture[1]'s first part
+# held 23 registers at the west and east ends of the north strip, 250 um apart, and its gate's
+# tree launched them 230 ps after the registers' mean.
+proc gate_groups {sinks span least far} {
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span || [llength $sinks] < 2 * $least} {
+    if {$width + $height <= $span || [llength $sinks] < 2} {
         return [list $sinks]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis [lsort -integer -index [expr {1 - $axis}] $sinks]]
-    set half [expr {[llength $sorted] / 2}]
-    concat [gate_groups [lrange $sorted 0 $half-1] $span $least] [gate_groups [lrange $sorted $half end] $span $least]
+    if {[llength $sinks] >= 2 * $least} {
+        set cut [expr {[llength $sorted] / 2}]
+    } elseif {$width + $height > $far} {
+        set cut 1
+        set widest 0
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+    } else {
+        return [list $sinks]
+    }
+    concat [gate_groups [lrange $sorted 0 $cut-1] $span $least $far] [gate_groups [lrange $sorted $cut end] $span $least $far]
 }
 
 # Put a gate's cell on the register nearest the centre of its sinks
 # The centre itself can lie over a tile or in a channel, where clearing the channels sent a gate
 # to the channel's end, 83 um from its registers; a register always stands where a gate may.
+# A gate is wider than a register, so one centred on a register at a channel's edge can reach
+# into the channel, and clearing then sent capture[1]'s gate 170 um south of its registers, whose
+# launch came 230 ps after the registers' mean: the nearest register where the gate stands clear
+# of every channel is taken.
+proc gate_in_channel {x1 y1 x2 y2} {
+    foreach box [channel_boxes] {
+        lassign $box channel_x1 channel_y1 channel_x2 channel_y2
+        if {$x2 > $channel_x1 && $x1 < $channel_x2 && $y2 > $channel_y1 && $y1 < $channel_y2} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc gate_move {gate sinks} {
     set count [llength $sinks]
     set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / $count}]
     set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / $count}]
-    set nearest [lindex [lsort -integer -index 0 [lmap sink $sinks {
-        list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] {*}[lrange $sink 0 1]
-    }]] 0]
-    lassign $nearest distance x y
     set master [$gate getMaster]
-    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set places [lsort -integer -index 0 [lmap sink $sinks {
+        list [expr {abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y)}] {*}[lrange $sink 0 1]
+    }]]
+    lassign [lindex $places 0] distance left bottom
+    foreach place $places {
+        lassign $place distance place_x place_y
+        set place_left [expr {$place_x - $width / 2}]
+        set place_bottom [expr {$place_y - $height / 2}]
+        if {![gate_in_channel $place_left $place_bottom [expr {$place_left + $width}] [expr {$place_bottom + $height}]]} {
+            set left $place_x
+            set bottom $place_y
+            break
+        }
+    }
+    $gate setLocation [expr {$left - $width / 2}] [expr {$bottom - $height / 2}]
     $gate setPlacementStatus PLACED
 }
 
@@ -79,7 +124,7 @@ foreach gate [lmap inst [$block_db getInsts] { if {[string match ICG* [[$inst ge
     set sinks [gate_sinks $gate]
     if {![llength $sinks] || [lsearch -exact [lmap sink $sinks { [[[lindex $sink 2] getInst] getMaster] isBlock }] 1] >= 0} continue
     incr gate_count
-    set groups [gate_groups $sinks $gate_span $gate_least]
+    set groups [gate_groups $sinks $gate_span $gate_least $gate_far]
     set net [[$gate findITerm GCLK] getNet]
     gate_move $gate [lindex $groups 0]
     set number 0
