@@ -534,3 +534,162 @@ cells and the order of work. The review found five faults, and the plan was corr
      - ``make check-channels`` with ``make test-check-channels``, and ``make spares``, which lists
        each unit's nearest cluster and fails beyond 40 um, with ``make test-spares`` (a top without
        the clusters near the APB block, and the stage's tie moved into its channel, must each fail)
+
+Release 2.4
+-----------
+
+Release 2.4 lowers the power of the 1.2 GHz grade on the sustained workload, with release 2.3's
+function, outlines, ports, pins, port budgets and power grid. Its plan gates the SRAM clocks and
+the record broadcast at the top, holds the tile's data registers for pairs that contribute nothing,
+builds both clock trees from the gates and sizes cells down after the Vt recovery. The plan was
+reviewed in the same way by a reviewer who had no part in it, through ordinary operation, resets,
+stops and mode changes, and against the power, timing and drop budgets. The review found five
+faults (R24-1 to R24-5), and the plan was corrected for each. Rows R24-6 on are faults found later,
+during the layout work, that changed the design or the flow. Each is given as it was observed,
+with the commit or run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24-1
+     - A group's start pair initializes its pixel: it reads T as 65535 at cycle 14, writes T and a
+       stop flag of 0 at cycle 17 and clears the sums at cycle 19. In 2,436 of the workload's 4,096
+       pixel groups (59.5%) that pair contributes nothing. Holding every later register of such a
+       pair skips the start, so the pixel keeps the T, sums and stop flag of group g - 2 on the same
+       bank, or X after reset. With an old T of 20,000 and a next alpha of 16,384 the weight comes
+       out 5,000 instead of 16,383. A check that no held value reaches T cannot find a load that is
+       missing.
+     - high
+     - A start pair always loads the T recurrence's registers and writes T = 65535, a stop flag of
+       0 and zero sums, whether or not it contributes. Only the data registers (Gaussian, alpha,
+       depth hold, T and weight products) are held for a pair that contributes nothing (the
+       specification, section Contribution gating).
+     - ``test=workload``, ``test=random`` and ``test=early`` of the locked testbench, bit-exact;
+       ``make gating-check``, whose assertions are bound into every tile (among them
+       ``start_reads_full_transmittance``, ``start_clears_pixel_sums`` and the held-value
+       assertions ``t_update_uses_own_products`` and ``sum_adds_own_products``); ``make
+       test-gating-check``, in which each bad copy of the RTL must fail, among them a start pair
+       held like any other pair
+   * - R24-2
+     - The top clocks each SRAM about 50 ps ahead of the registers that write it, for the macro's
+       50 ps input hold, by hanging its clock pin two levels up its branch (run haro_rast-2: 1,769
+       hold buffers without it, 776 with it). The plan balanced the gated pin with the registers.
+       Every register-driven SRAM input (828 pins) would then need 58 ps of hold against 42 to 57 ps
+       of clock-to-output at FF, and the tree script stopped where the pin's driver was a gate
+       instead of a buffer.
+     - high
+     - The wrapper's gate takes the early buffer's place. The tree script walks up the branch from
+       the gate's clock input and keeps the level and gate size that clock the SRAM nearest 50 ps
+       ahead of the registers' mean at SS (the floorplan and power plan, section Clock gates).
+     - sign-off's hold at FF on the SRAM inputs and the gate enables' setup at SS, read by
+       ``scripts/sram_timing.tcl`` on the sign-off layout, with the hold-buffer count against
+       release 2.3's, in the run record Top power: SRAM clock gating, held broadcast and the
+       relay's drop. In run haro_rast-42 the pins lie 38.2 to 64.0 ps ahead at SS, none of the 828
+       inputs is short of hold at FF (worst +23.8 ps), the worst enable keeps +96.0 ps, and the top
+       holds 4,748 hold buffers against release 2.3's 4,179 (3,652 in run haro_rast-46).
+   * - R24-3
+     - A pixel's stop flag is written at cycle 17 and read by its next pair at cycle 14, while the
+       Gaussian registers load before the previous pair's stop test. On a reused bank the start
+       record and the one after it read group g - 2's flag before the start clears it. In
+       ``test=early`` pixel 0 of bin 0 stops at record 9 with T = 26, and group g + 2 on that bank
+       loses or corrupts its first two pairs if the flag gates the Gaussian, alpha or depth
+       registers.
+     - medium
+     - The stop flag gates only the T products, the weight and the weight products, from cycle 15,
+       where it is current. The Gaussian, alpha and depth registers take the three-sigma and alpha
+       tests alone.
+     - ``test=early``, ``test=random`` and ``test=core_reset`` of the locked testbench; the bad case
+       ``stop_gates_gauss`` of ``make test-gating-check``, on which ``t_update_uses_own_products``
+       must fail
+   * - R24-4
+     - The plan's estimate put the tile at 11.88 - 1.2 = 10.68 mW against a locked goal of
+       10.7 mW, 0.02 mW of room. The tile's power moved by up to 0.35 mW between layouts of one
+       function (11.56, 11.91 and 11.88 mW in releases 2.0, 2.1 and 2.3). A locked goal is never
+       relaxed, so a small miss of the estimate would stop the release.
+     - medium
+     - The tile's locked goal is 11.0 mW, 7% under release 2.3, with 10.7 mW as the aim. The top's
+       stays at 120 mW (aim 115 mW), which SRAM gating alone, at about 122.9 mW, does not meet.
+     - sign-off's power goals at both levels in release 2.4's release run, and each level's power
+       by unit and kind before and after (``make power-table``, run record Release 2.4, power
+       before and after)
+   * - R24-5
+     - Release 2.4 changes no register, so it reads ``ID.REVISION`` 0x23 like release 2.3. Both
+       levels are laid out again, so the scan chains are stitched anew and the insertion delay
+       moves (release 2.3: the top's registers at 336.6 ps at SS and 211.6 ps at FF). A test
+       program or views of release 2.3 fail on a 2.4 part, and software cannot tell the two apart.
+     - low
+     - ``REVISION`` stays 0x23, as the locked testbench reads it. The integration notes give
+       release 2.4's chain table and insertion delays, say that it needs its own test program and
+       views, and name the hand-off files that tell releases 2.3 and 2.4 apart (section Release
+       2.4).
+     - the chain table of the final top (``make scan-table``, with ``make scan-final-haro_rast``)
+       and the view check (``make check-handoff``) in release 2.4's release run, against the
+       integration notes
+   * - R24-6
+     - The top's port budgets count from the register whose clock arrival is the mean, picked when
+       the constraints are read. The layout picked it on placement estimates and kept it on the
+       routed wires, which gave the input hold paths 13 ps more at FF than sign-off reads:
+       ``splat_in_data[26]`` had +20.6 ps in the flow and +7.9 ps in sign-off, under release 2.3's
+       +14.8 ps less 2 ps, and the flow had nothing to repair there.
+     - medium
+     - The top reads its constraints again on the extracted wires before it repairs timing on the
+       routed wires, and before the Vt recovery and the sizing stage, so it repairs hold to what
+       sign-off reads (commit 284ce30).
+     - sign-off's hold at FF at the top, and flat timing's hold at FF (``make flat-func-FF``), in
+       release 2.4's release run
+   * - R24-7
+     - The top's tree script cut a gate's registers into parts only where it held 32 or more, so
+       no part had fewer than 16. The first part of tile 1's capture gate in the collector
+       (``capture[1]``) held 23 registers at the west and east ends of the north strip, 250 um
+       apart, and its tree launched them 230 ps after the registers' mean. Setup into the collector's taken data fell to +33.3 ps, under release 2.3's +37.3 ps
+       less 2 ps. A gate centred on a register at a channel's edge also reached into the channel,
+       and clearing the channels moved it 170 um from its registers.
+     - medium
+     - A part of fewer than 32 registers that spans more than 120 um is cut at the widest gap along
+       its longer side, and a gate stands on the nearest register where it is clear of every
+       channel (commit 5494e50).
+     - sign-off's setup at SS at the top in release 2.4's release run; the clock tree stage's log,
+       which lists each gate that it splits and its parts
+   * - R24-8
+     - The grid generator trims each M8 piece in a tile channel to its last via, so a channel's M8
+       reaches only the M9 straps over it. Over the channel stage's channel that is one VDD strap,
+       under no bump, which meets the grid only in the row channel and at the die's south edge. The
+       channel's northern half hung 110 um from the row channel on that strap and read 2.15% of
+       drop on VDD, against the top's 1.8% (run haro_rast-42). Release 2.3's worst point, 1.78% at
+       tile 7's clock relay, lay in the same channel.
+     - high
+     - The power grid script joins each channel piece on M8 to the tile straps of its rail on
+       either side, each joint 0.05 um in from both straps' edges (commit 984545e, the floorplan
+       and power plan, section Top grid).
+     - runs haro_rast-44 (the same layout with the joints, 1.12% on VDD) and haro_rast-46 (1.05%
+       on VDD, 1.14% on VSS); sign-off's ir check at the top in release 2.4's release run, and its
+       drop map (``make drop-map``)
+   * - R24-9
+     - Clones of a clock gate raised the clock power, since each clone's clock input switches on
+       every edge and the ungated tree must reach it. In the tile, clones for parts over 40 um took
+       the clock power from 1.48 to 2.17 mW and the tile from 11.88 to 12.61 mW (run rast_tile-15),
+       and over 80 um still to 1.69 mW. At the top, 49 clones took it from 1.58 to 2.16 mW (runs
+       haro_rast-42 and -46).
+     - medium
+     - The tile clones only parts over 120 um, which clones none of its gates today (run
+       rast_tile-22: clock power 1.38 mW). The top keeps its clones, since they brought the latest
+       capture register from 505.6 to 380.1 ps at SS and saved about as much power in hold and
+       repair buffers, so the top stayed at 123.0 mW. Fewer clones at the top were not tried.
+     - run records Tile, clock gates at their registers and power sizing, and Top power: SRAM clock
+       gating, held broadcast and the relay's drop; the clock tree's power at both levels in release
+       2.4's release run (``make power-table``)
+   * - R24-10
+     - The tile removed its routing blockage beside the edge pins at the end of routing, before
+       the sizing stage routed its changed nets again. That routing took the tracks beside the
+       pins, the abstract showed 23 M4 obstructions crowding the edge pins, and the pin check
+       stopped the tile's views.
+     - low
+     - The blockage stays until the final stage (commit 7010185).
+     - ``make check-tile-pins`` on the tile's LEF, which ``make tile-views`` runs, and ``make
+       test-check-tile-pins``, in which a crowded abstract must fail
