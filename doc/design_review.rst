@@ -647,9 +647,10 @@ with the commit or run that shows it.
      - The top's tree script cut a gate's registers into parts only where it held 32 or more, so
        no part had fewer than 16. The first part of tile 1's capture gate in the collector
        (``capture[1]``) held 23 registers at the west and east ends of the north strip, 250 um
-       apart, and its tree launched them 230 ps after the registers' mean. Setup into the collector's taken data fell to +33.3 ps, under release 2.3's +37.3 ps
-       less 2 ps. A gate centred on a register at a channel's edge also reached into the channel,
-       and clearing the channels moved it 170 um from its registers.
+       apart, and its tree launched them 230 ps after the registers' mean. Setup into the
+       collector's taken data fell to +33.3 ps, under release 2.3's +37.3 ps less 2 ps. A gate
+       centred on a register at a channel's edge also reached into the channel, and clearing the
+       channels moved it 170 um from its registers.
      - medium
      - A part of fewer than 32 registers that spans more than 120 um is cut at the widest gap along
        its longer side, and a gate stands on the nearest register where it is clear of every

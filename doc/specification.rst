@@ -12,6 +12,9 @@ register block runs on ``core_clk`` at 1.2 GHz, a period of 0.833 ns.
 This specification describes release 2.0, the 1.2 GHz grade. It has release 1.1's function, ports,
 registers and outline. It differs from release 1.1 in its clock, in the budgets that follow from the
 clock, and in one register stage of the result collector (section Pixel groups and flow control).
+Release 2.4 keeps that function, those ports and registers, and every result in value and cycle. It
+adds clock gates that keep registers, SRAMs and the broadcast wires still when they carry nothing
+new (sections Contribution gating, Memories and Clock gates).
 
 Ports, registers and reset behaviour at the ports are in the interface description. The Python
 reference model (``model/haro_model.py``) implements every rule of the Arithmetic section and is the
@@ -448,6 +451,36 @@ simulation model ORs a write into the old word, so the testbench and sign-off us
 (``sim/fakeram_256x128.v``). Power and drop analysis count 3.0 mW for each SRAM at one access per cycle
 at 1.2 GHz (2.5 pJ per access).
 
+Each wrapper clocks its macro through a clock gate of its own, so an SRAM is clocked only in cycles
+with an access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - gate pin
+     - connection
+   * - clock
+     - ``core_clk``
+   * - enable
+     - the wrapper's chip enable, which is also the macro's ``ce_in``
+   * - test enable
+     - ``scan_en``
+   * - gated clock
+     - the macro's clock pin
+
+A list buffer's chip enable is the OR of two registers, its write enable and its read enable. A
+result buffer's is the OR of its write enable register and the result output's read request, which
+is a few gates on registers and must still meet the gate's setup at the slow corner.
+
+While the clock is stopped the macro's output holds the last word that it read. Without the gate
+the simulation model gave X in those cycles. Neither value may be used, and none is: read data is
+still captured only in the cycle after a read, as before.
+
+The SRAM's inputs need 50 ps of hold in its timing view, so its clock pin stands about 50 ps ahead of
+the mean arrival at the registers that drive it. The gate takes the place of the buffer that clocked
+the SRAM early in earlier releases (section Clocks).
+
 Clocks
 ------
 
@@ -470,9 +503,69 @@ Clocks
 
 The two clocks are asynchronous. The top's clock tree balances its own flops against the tiles' internal
 latency taken from their timing views, and the SRAM clock pins hang on the register tree, not on a macro
-tree of their own. Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with 5% on-chip
-variation. Timing is closed at the slow corner (SS, 0.63 V, 100 C) for setup and at the slow and fast
-corners for hold.
+tree of their own. Each SRAM's clock gate is hung higher up its branch, so that the SRAM is clocked
+about 50 ps ahead of the registers' mean (section Memories). Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both modes, with 5% on-chip variation. Timing is closed at the slow corner (SS,
+0.63 V, 100 C) for setup and at the slow and fast corners for hold.
+
+Clock gates
+~~~~~~~~~~~
+
+Registers that load only in some cycles are clocked through clock gates, each behind the project's
+wrapper (``clock_gate``, the kit's ICGx1 in RVT), whose test enable is ``scan_en``. A gate's enable
+must meet its setup at the slow corner within one cycle, so it is a register, or a small function of
+registers. The gates of the RTL are listed below, and the tile's data gates in section Contribution
+gating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - unit
+     - registers behind a gate
+     - loaded when
+   * - splat input
+     - the list buffer's write data
+     - a beat is taken
+   * - feeder
+     - the record read from the list buffer
+     - in the cycle after its read
+   * - feeder
+     - ``rec_data``, the broadcast's data
+     - on the beats of a slot that carries a record, not a null record or nothing
+   * - channel stage
+     - ``rec_data_out``, the broadcast's data to the eastern columns
+     - on a valid beat
+   * - list and result buffers
+     - each SRAM macro
+     - in a cycle with an access (section Memories)
+   * - result collector
+     - each tile's capture registers
+     - on the tile's granted valid result
+   * - result collector
+     - the selected result, then the result buffer's write data
+     - on a taken result, then one cycle later
+   * - result output
+     - the output beat's data and the two queued beats behind it
+     - as each is loaded
+   * - APB block
+     - the held ``BIN_COUNT``
+     - in reset, and whenever ``BIN_COUNT`` is not held (section Crossings)
+   * - tile
+     - the record latch, the delay line, the result stage, the T read, the T and weight products
+       and each bank's and slot's accumulators
+     - sections Tile pipeline and Contribution gating
+
+The held broadcast keeps the long wires across the array still between records: in a slot without
+a record ``rec_data`` keeps the last beat of the record before, and the tiles ignore it, since they
+read data only on a valid beat of a record that is not null. Because the channel stage forwards
+every valid beat, a null record's beats pass as the feeder held them.
+
+Synthesis of the tile also clocks every register with a load enable through a gate of its own
+(the kit's ICGx1 in RVT) wherever enough bits share the enable to pay for one, and the floorplan joins
+each such gate's test enable to ``scan_en``. The top's synthesis infers no gates. The layout puts
+each gate at its registers before the clock tree is built and clones a gate whose registers spread
+far, at both levels (the floorplan and power plan, section Clock gates).
 
 Crossings
 ~~~~~~~~~
@@ -531,7 +624,5 @@ Test
 Every flop is a scan flop. Chains stay within one clock domain, so no lockup latch is needed. The tile
 has four chains. The top has 17: chains 0 to 15 on ``core_clk`` each pass through two tile chains and a
 share of the top's own flops, and chain 16 holds the APB domain. No chain exceeds 2,500 flops. In shift
-mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Clock gates, with their test enable on
-``scan_en``, sit on the record latch and delay line, on the tile's data registers from cycle 12 on
-(section Contribution gating), on each bank and slot's accumulators, on the SRAM capture registers, on
-the collector's capture registers and on the APB registers.
+mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Every clock gate, the SRAMs' included,
+has its test enable on ``scan_en`` and is open in shift mode (section Clock gates).
