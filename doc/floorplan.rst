@@ -28,6 +28,13 @@ chains and Spare cells. Their figures come from release 2.3's final layouts (run
 haro_rast-41, which its release run rebuilt and signed off), or from earlier layouts named with the
 run record that gives them; the other figures on this page are release 2.0's.
 
+Release 2.4 lays both levels out again in the same outlines, with the same pins and port budgets,
+to bring the power down. Its changes are described in sections Collector, Top grid (the joints of
+the channels' supply), Clocks, Tile clocks, Clock gates and Power sizing. Their figures come from the
+layouts of the run records Tile, clock gates at their registers and power sizing, and Top power: SRAM
+clock gating, held broadcast and the relay's drop, each named with its run. Those layouts were built
+before the last changes of the release, and the top's on release 2.3's tile.
+
 Tile
 ----
 
@@ -318,9 +325,10 @@ flops for the eight tiles' data, bank, slot and valid, each tile's behind a cloc
 It starts in the east region's fence with the rest of the collector, and once the fences are
 released it stands wherever its paths pull it between the tiles' result pins and the multiplexer,
 outside the channels. On the grade's final top 636 of these flops stand in the east region, 113 in
-the south strip below the array and 19 west of the array (run haro_rast-13). Their clock gates stand apart from their
-registers, which is why the top's tree upsizes slow clock gates (section Clocks) and why no scan
-share ends on a capture register (section Scan chains).
+the south strip below the array and 19 west of the array (run haro_rast-13). Their clock gates stood
+apart from their registers, which is why the top's tree upsizes slow clock gates (section Clocks) and
+why no scan share ends on a capture register (section Scan chains). Release 2.4 puts each capture
+gate at its registers and clones it where they spread (section Clock gates).
 
 Die and pins
 ~~~~~~~~~~~~
@@ -676,7 +684,8 @@ because it also paces the upper levels. At an aim of 45 ps the clock gates on th
 63.7 ps at the slow corner (run rast_tile-3). The fanout limit of 32 also bounds each leaf. In run
 rast_tile-8 the tree has 173 buffers in four levels (one BUFx16f, 90 BUFx12f and 82 BUFx8) for 3,736
 registers, and its pins stay at or under 44.9 ps at the slow corner, far inside the 75 ps
-clock-path limit.
+clock-path limit. Release 2.4 builds the levels below the root from BUFx4f, BUFx6f and BUFx8
+(section Clock gates).
 
 The top's tree is built the same way from the ``core_clk`` pin at the south edge below the array's
 centre, with the tile's cells and settings. As the specification requires (section Clocks), it
@@ -687,7 +696,9 @@ then moved two levels up its own branch, through a copy of its leaf buffer, so t
 ahead of the registers that write it by about the 50 ps of hold that its inputs need. That took the
 hold buffers from 1,769 to 776 (run haro_rast-2). Each SRAM's buffer stands halfway between its
 new driver and the SRAM. On the grade's final top the SRAMs' clock pins are reached 42 to 60 ps
-before the mean of the top's registers at the slow corner (run haro_rast-13).
+before the mean of the top's registers at the slow corner (run haro_rast-13). Release 2.4 clocks
+each SRAM through the clock gate of its wrapper, which takes that buffer's place (section Clock
+gates).
 
 The tree's upper levels cross the tiles, where no buffer can stand, on wires of 100 to 165 um, so
 the top's tree may also use BUFx16f. After the SRAMs' buffers move, every tree buffer whose net
@@ -764,6 +775,14 @@ channel, up to 24 um either side of its pin. The buffers of tiles 4 and 5, whose
 channel stage's fence, join the stage's group, which had legalized them 46 and 55 um from their pins,
 and any feed or relay in that channel stands below the fence.
 
+In release 2.3 a relay stood at the middle of the straight line from its feed to the tile's buffer,
+and tile 7's, pushed off tile 5 into the channel stage's channel, stood at the top's worst point of
+static drop, 1.78% on VDD. Release 2.4 places each relay halfway along its wire's path through the
+channels, along the feed's row channel and then up the tile's column channel, or the other way
+round, on the first of the two that is neither over a tile nor in the channel stage's channel
+between the rows. The straight line's middle is kept only where both are crowded. The cause of
+that drop lay in the channel's supply, which section Top grid describes.
+
 The estimate at placement lay 3 to 14 ps from what sign-off's parasitics give, by a different amount
 on every layout. After detailed routing, each tile's buffer and its feed or relay therefore take the
 size that brings the tile nearest its aim on the router's extraction, and the changed cells are
@@ -781,6 +800,75 @@ the top's mean, and name the tile, its offset and the cell that drives its clock
 test-clock-alignment`` shows them failing on the top with tile 1's clock buffer swapped for the
 kit's weakest hold buffer, and on a missing SPEF. In the release run (runs/release-2.3.rst) the
 tiles lie from -2.8 to +4.6 ps of the top's mean at SS and from -9.3 to -1.3 ps at FF.
+
+Clock gates
+~~~~~~~~~~~
+
+Release 2.4 builds both trees from the clock gates. Before the tree is built, every gate is put at
+its registers, so that the tree runs to the gate and the gated net that switches only while the gate
+is open stays short. Where a gate's registers spread far, the gate is cloned, each clone on the
+gate's clock, enable and test enable and serving one part of the registers. The SRAMs' gates are
+placed by the tree stage itself, later (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - level
+     - gates
+     - place
+     - clones
+   * - tile
+     - the RTL's, and those that synthesis infers for registers with a load enable
+     - the centre of its registers, then legalized
+     - parts over 120 um (half perimeter) with 16 registers or more, so none of today's gates
+   * - top
+     - the RTL's, the SRAMs' aside
+     - the register nearest the centre of its registers at which the gate stands clear of every
+       channel
+     - parts over 40 um with 16 registers or more, and a part of fewer than 32 registers over
+       120 um cut at the widest gap along its longer side; a clone joins its gate's group
+
+A gate left where global placement put it stood up to 40 um from its registers in the tile, and cost
+0.08 mW more clock power than one at its registers (run rast_tile-19). Clones cost power, because the
+ungated tree has to reach each clone and its clock input switches on every edge, while the buffers
+that a clone saves behind the gate switch only while it is open. In the tile, clones over 40 um took
+the clock power from 1.48 to 2.17 mW (run rast_tile-15), over 80 um to 1.69 mW, and without clones it
+was 1.51 mW, so the tile clones only over 120 um. Its widest gates, the composite's, cover 30 by 70 um.
+The tree below the root was then built from BUFx4f, BUFx6f and BUFx8 instead of BUFx8 and BUFx12f,
+which took the clock power to 1.38 mW and the worst clock-tree slew to 50.0 ps at SS, with the mean
+arrival at the registers at 153.2 ps against release 2.3's 147.2 ps (run rast_tile-22). A looser
+slew aim of 50 ps at the registers raised the clock power to 1.81 mW (run rast_tile-21).
+
+At the top the collector's capture gates decide it. Each clocks the 95 capture registers of one tile,
+which placement spreads between the tile and the collector, over up to 294 by 178 um. Standing at one
+end, behind a tree of four and five buffers, the gates clocked capture registers up to 505.6 ps at SS
+against the registers' mean of 319.6 ps, and the late clocks took 4,748 hold buffers (run
+haro_rast-42). With every gate at its registers and cloned over 40 um, the top's 18 gates became 67,
+the latest capture register lies at 380.1 ps, and the hold buffers fell to 3,652 (run haro_rast-46).
+The clock tree's power rose from 1.58 to 2.16 mW, and the hold and repair buffers saved about as much,
+so the top stayed at 123.0 mW. The mean arrival at the top's registers rose from 319.6 to 333.4 ps at
+SS, since every gated register now lies behind a gate on a leaf, and the tiles were aligned to it
+again. The top's gate is placed on a register rather than at the centre, because the centre can lie
+over a tile or in a channel, and clearing the channels sent one gate to the channel's end, 83 um from
+its registers. A part of fewer than 32 registers is cut only where it spans more than 120 um: the
+first part of tile 1's capture gate held 23 registers at both ends of the north strip, 250 um apart,
+and was launched 230 ps after the registers' mean (commit 5494e50). A clone joins its gate's group,
+so that the channel stage's clones stay inside the stage's fence.
+
+Each SRAM is clocked through the gate of its wrapper (the specification, section Memories), about
+50 ps ahead of the registers' mean. The tree builder hangs each SRAM's gate on a leaf at the
+registers' latency and gives the gated net a buffer of its own. The tree stage takes that buffer
+out, walks up the branch from the gate's clock input over up to six buffers, and tries the gate on
+the input net of each in four sizes, from ICGx1 to ICGx8DC. A size whose SRAM clock pin reads over
+60 ps of slew at SS on placement estimates is passed over, and the level and size that bring the
+pin nearest 50 ps ahead of the registers' mean are kept. The gate stands halfway between the buffer
+that now drives it and the SRAM, as the copied buffer did before. On the first top with the gates
+(run haro_rast-42, figures of ``scripts/sram_timing.tcl`` on its sign-off layout) the SRAM pins lie
+38.2 to 64.0 ps ahead of the registers' mean at SS and 21.1 to 34.9 ps at FF, against 12.0 to 47.4
+and 2.5 to 26.1 ps in release 2.3. None of the 828 register-driven SRAM inputs is short of hold at FF
+(worst +23.8 ps). The worst gate enable keeps +96.0 ps of setup at SS, at result buffer 0, whose read
+request is a few gates on registers, and the list buffers' +172.4 to +351.4 ps.
 
 Timing budgets
 --------------
@@ -1224,6 +1312,53 @@ functional mode, on the Gray count of ``BIN_COUNT`` into its first synchronizer 
 ps in the tile at the slow corner, under the 70 ps that a fix leaves itself against the 75 ps limit. Release
 2.3 taps the tiles again and holds each within 10 ps of the top's mean (section Tile clocks).
 
+Power sizing
+------------
+
+Release 2.4 adds a sizing stage at both levels, after the Vt recovery on the routed database (``make
+size``, ``7_size.odb``). A cell with room takes the next smaller drive of the same function and Vt,
+no wider than itself, with the kit's fractional drives left out. The nets of the resized cells are
+legalized and routed again and extracted. The stage stops if setup or hold falls under its floor by
+more than the tolerance, if the router leaves a violation, or if the Vt mix is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - setting
+     - tile
+     - top
+   * - setup and hold floors, the Vt recovery's (or a path's own, where less)
+     - 25 and 6 ps
+     - 45 and 10 ps
+   * - data slew at the loads of a resized cell
+     - at most 140 ps, 20 ps under the limit
+     - at most 140 ps
+   * - candidates
+     - every cell with a smaller twin, largest input saving first, in up to three passes of at most
+       500
+     - one batch of the 600 cells with the largest input saving, where every pin of every net of the
+       cell keeps 100 ps of setup, 30 ps of hold and at most 100 ps of slew
+   * - kept at their size
+     - clock cells, cells on held nets such as the scan enable, and spare cells
+     - the same, and registers and the drivers of tile and SRAM pins
+   * - tolerance under the floors
+     - 1 ps
+     - 3 ps
+   * - also
+     -
+     - the scan enable's drivers are made stronger where its held tree reads over 135 ps
+
+Each net routed again moves the coupling on its neighbours, also on paths that no resized cell
+touches, so the top keeps the nets that it routes again few and away from tight paths. The top's
+own cells draw little of its power, so little is lost by that. The scan enable is held in the
+functional mode, and the timer reads no slew on its tree there: on one routed top a setup repair
+buffer drove eight enables at 160.6 ps in sign-off, over the 160 ps limit (commit e72bd4f).
+
+In the tile the stage resized 611 of 21,989 cells, saved 10.8 um2, and took the power from 11.711 to
+11.676 mW (run rast_tile-22), on release 2.3's RTL. Only 1,565 cells had a smaller twin in the first
+pass, since most cells are already at x1. Sign-off judges the margins after the stage at both levels.
+
 Scan chains
 -----------
 
@@ -1510,3 +1645,8 @@ five that sign-off reports, and a drop analysis with the tiles' grids inside the
 each tile port path between the levels was measured by the flat check on release 2.0's top with the
 re-budgeted tile, which was not yet laid out again with the spare cells or signed off whole. The pictures in ``doc/images`` are those of release 2.3's
 final layouts.
+
+The figures of release 2.4 on this page come from the layouts of runs rast_tile-15 to -22 and
+haro_rast-42 to -46 (``runs/runs.csv``), each named with its figure. The tile's runs were made on
+release 2.3's RTL, before the contribution gating, and the top's on release 2.3's tile. Release
+2.4's final layouts are signed off in its release run.
