@@ -8,6 +8,95 @@ splat input on the west edge, the results on the east edge, and the APB register
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
 
+Release 2.4
+-----------
+
+Release 2.4 brings down the macro's power on the sustained workload at the same clock. Its outline,
+ports, pins, pin order, port budgets, supply pins, limits and function are release 2.3's, every
+result leaves in the same value and cycle, and ``ID.REVISION`` still reads 0x23, since no register
+or port changes. The RTL of both levels changes where the power is spent, and both levels are laid
+out again, so the chip takes release 2.4 as a new layout of the macro, with new base layers at both
+levels, not as a metal-only change. What changed for you is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - release 2.3
+     - release 2.4
+   * - ``ID.REVISION``, registers, ports, function
+     - 0x23
+     - the same
+   * - outline, pins, pin order, port budgets, supply pins
+     - release 2.2's
+     - the same
+   * - base layers, cells
+     - laid out again, tile and top
+     - laid out again, tile and top
+   * - SRAM clocks
+     - every cycle
+     - gated in each SRAM's wrapper by its chip enable, with ``scan_en`` as test enable
+   * - record broadcast across the array
+     - loaded in every cycle
+     - held between records
+   * - tile's data registers
+     - loaded for every pair
+     - held for a pair that contributes nothing
+   * - scan chains (section Scan)
+     - 17, release 2.3's stitch
+     - 17, stitched again
+   * - mean ``core_clk`` insertion at the top's registers, SS and FF
+     - 336.6 ps and 211.6 ps
+     - release 2.4's release run
+   * - power at TT on the workload, as sign-off counts it (section Power)
+     - 139.7 mW
+     - at most 120 mW (locked goal), measured in release 2.4's release run
+   * - hand-off
+     - ``make handoff`` at commit b8b1840
+     - ``make handoff``, in ``build/handoff``
+
+.. TODO lead: figure
+
+Release 2.3's insertion delays are the top's registers' mean in its release run, as the clock
+alignment measures it. The gates and the contribution gating are inside the macro, and none of them
+is seen at a port. The specification describes them (sections Contribution gating, Memories and
+Clock gates). In shift mode every clock gate is open, the SRAMs' included, since each has its test
+enable on ``scan_en``.
+
+Software cannot tell release 2.4 from release 2.3, since both read ``REVISION`` 0x23 and behave
+alike at every port. The two differ in their layouts. The scan chains were stitched again on the new
+layouts and the clock insertion delays moved, so release 2.4 needs its own test program, generated
+from its chain table (section Scan), and its own views. A test program or views of release 2.3 fail
+on a 2.4 part. The hand-off files below tell the releases apart, and the README of the hand-off
+folder names the commit and the sign-off runs that they come from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - what differs from release 2.3
+   * - ``haro_rast.gds``, ``rast_tile.gds``
+     - the new base layers of both levels
+   * - ``haro_rast.lef``, ``rast_tile.lef``
+     - the abstracts of the new layouts, with the same outlines and pins
+   * - ``NAME_ss.lib``, ``_tt.lib``, ``_ff.lib`` of both levels
+     - the timing views of the new layouts, among them the clock insertion of each level
+   * - ``haro_rast.v``, ``rast_tile.v``
+     - the netlists, with the clock gates and the new scan chains
+   * - ``flow/haro_rast/scan_chains.txt`` in the checkout
+     - the chain table of the final top, written by ``make scan-table``
+
+The parasitics and resolved constraints of each level change with its layout as well, and each
+constraints file names its own reference pin (section Constraints). Time release 2.4 only with
+release 2.4's views and parasitics, and check them with ``make check-handoff``.
+
+The tile's insertion delay moved with its new tree, so the top's tree aligns each tile's registers
+with its own again, within 10 ps at SS and FF (section Known limitations). The drop analysis still
+counts 3.0 mW for each SRAM at one access per cycle, so the drop figures stay on the safe side of
+the gated SRAMs.
+
 Release 2.3
 -----------
 
@@ -600,6 +689,9 @@ measured the same means to within 0.1 ps.
      - 102.2 ps
      - 82.9 ps
 
+Release 2.4's mean ``core_clk`` arrival at the top's registers is given in section Release 2.4,
+beside release 2.3's.
+
 In the sign-off runs the port registers of ``apb_clk`` were clocked within 1.1 ps of its mean arrival
 at every corner, those of the top's ``core_clk`` within 18.8 ps, and the tile's within 3.9 ps. Sign-off
 bounds the ``core_clk`` figures to 41.65 ps, 5% of the period, in the functional mode.
@@ -683,6 +775,19 @@ workload uses every grid slot, so the tiles' share is on the high side. The drop
 higher figure, so its result is on the safe side. Release 2.0's breakdown, with the tiles at the top's
 workload (119.0 mW), is in ``runs/power-breakdown.rst``.
 
+Release 2.4's power is recorded in the run record Release 2.4, power before and after
+(``runs/power-2.4.rst``), for both levels, by unit and by kind (clock tree, registers, logic, SRAM,
+tiles and leakage). Its before column is release 2.3's release run, and its after column release
+2.4's, each made by ``make power-table`` from sign-off's instance table of the run. The power is
+sign-off's, at the typical corner in the functional mode, with the final layout's parasitics and the
+activity of the locked workload. Glitch power is left out by sign-off's power check, because the
+activity comes from a simulation without cell delays, so every figure is without glitches. Release
+2.3 measured 11.88 mW for the tile and 139.7 mW for the top, and release 2.4's locked goals are
+11.0 mW and 120 mW. The top's figure still counts each SRAM twice, by its view, now only in the
+cycles in which its gate is open, and by the 3.0 mW of the limits, so subtract 18.0 mW to count each
+SRAM once. On the first top with the gated SRAMs the six SRAMs' view figures fell from 20.19 to
+3.36 mW (run haro_rast-42).
+
 Scan
 ----
 
@@ -736,6 +841,12 @@ from the stitch of its final top, which gives each core chain 163 or 164 of the 
 beside the last scan output of the chain's nearest tile, and the APB chain 80; each tile's scan inputs
 stay on the nets that the RTL gives them, since sign-off's equivalence check compares every macro
 input with the synthesized netlist (run record Scan chains stitched beside the tile pins).
+
+Release 2.4 stitches every chain again on its new layouts, in the same way, with the top's flops
+shared out among the core chains anew. Its chains are those of its own chain table, below, and a
+test program of release 2.3 is not to be used on it.
+
+.. TODO lead: figure
 
 ``make scan-table`` writes the table of the final top's netlist to
 ``flow/haro_rast/scan_chains.txt``, with each chain's length and polarity traced through the tile's
@@ -1305,3 +1416,6 @@ at ``rast_tile_1200`` and ``haro_rast_1200`` and passed every check of the proje
 handoff`` and ``make check-handoff`` followed. Its final layouts are those of runs rast_tile-14 and
 haro_rast-41 (``runs/runs.csv``); figures of earlier layouts are named with the run record that gives
 them.
+
+The release 2.4 figures in these notes come from the run records named with them, whose layouts
+came before the release's last changes. Its final figures come from release 2.4's release run.
