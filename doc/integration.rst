@@ -12,9 +12,9 @@ Release 2.4
 -----------
 
 Release 2.4 brings down the macro's power on the sustained workload at the same clock. Its outline,
-ports, pins, pin order, port budgets, supply pins, limits and function are release 2.3's, every
-result leaves in the same value and cycle, and ``ID.REVISION`` still reads 0x23, since no register
-or port changes. The RTL of both levels changes where the power is spent, and both levels are laid
+ports, pins, pin order, port budgets, supply pins, electrical limits and function are release
+2.3's, every result leaves in the same value and cycle, and ``ID.REVISION`` still reads 0x23, since
+no register or port changes. The RTL of both levels changes where the power is spent, and both levels are laid
 out again, so the chip takes release 2.4 as a new layout of the macro, with new base layers at both
 levels, not as a metal-only change. What changed for you is below.
 

@@ -512,7 +512,8 @@ Clock gates
 ~~~~~~~~~~~
 
 Registers that load only in some cycles are clocked through clock gates, each behind the project's
-wrapper (``clock_gate``, the kit's ICGx1 in RVT), whose test enable is ``scan_en``. A gate's enable
+wrapper (``clock_gate``, the kit's ICGx1 in RVT, which the layout may size up), whose test enable is
+``scan_en``. A gate's enable
 must meet its setup at the slow corner within one cycle, so it is a register, or a small function of
 registers. The gates of the RTL are listed below, and the tile's data gates in section Contribution
 gating.
