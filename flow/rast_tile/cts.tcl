@@ -23,13 +23,15 @@ detailed_placement
 
 # Build the tree from the west-edge clock pin
 # LVT buffers keep the insertion short, so the top's flops and the tile's registers stay
-# within reach of one another. BUFx4f to BUFx8 below the root took 0.13 mW of clock power
-# off BUFx8 and BUFx12f for 6 ps more insertion at the slow corner. The slew aim at the
+# within reach of one another, and the record inputs keep their window between setup and hold.
+# BUFx8 and BUFx12f below the root put 71 buffers above the gates where BUFx4f to BUFx8 put
+# 156, for 0.23 mW less clock power and 35 ps less insertion at the slow corner, though the
+# small buffers had saved 0.13 mW before the RTL gated most registers. The slew aim at the
 # registers is set below what they need, because it also paces the upper levels: at 45 ps
 # the clock gates' inputs on the root net reached 63 ps at the slow corner, against the 60 ps
 # limit, and an aim of 50 ps raised the clock power by 0.31 mW.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 20 -max_slew 38
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 20 -max_slew 38
 report_cts
 
 # Count port budgets from the tree's mean arrival
