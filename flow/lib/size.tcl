@@ -208,3 +208,65 @@ proc size_check {before after floors tolerance violations slvt_limit rvt_floor} 
     }
     recover_check $before $after $slvt_limit $rvt_floor
 }
+
+# List the buffers between each input port and its registers
+# The walk follows single buffers only, so that a port that fans out into logic ends there.
+proc size_port_buffers {ports} {
+    set found {}
+    foreach port [get_ports $ports] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set net [$bterm getNet]
+        while {$net ne "NULL"} {
+            set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {![string match BUFx* [[$inst getMaster] getName]]} break
+            lappend found $inst
+            set net [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
+}
+
+# Give the buffers on the input ports' paths the drive and Vt that split setup and hold best
+# An input register's window between the budgets' setup at the slow corner and their hold at
+# either corner is narrow, and a hold buffer chosen for hold alone (BUFx4, 33 ps at the slow
+# corner) took all the setup room of the record inputs. Each buffer takes, in two rounds, the
+# buffer cell whose smaller margin over the targets is largest; legalization follows, or with
+# in_place set only cells no wider than the buffer are taken. Returns the buffers that changed.
+proc size_port_paths {ports setup_target hold_target {in_place 0}} {
+    set masters {}
+    foreach size {2 3 4 4f 5} {
+        foreach suffix {R L SL} {
+            set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$suffix]
+            if {$master ne "NULL"} {
+                lappend masters $master
+            }
+        }
+    }
+    set buffers [size_port_buffers $ports]
+    set changed [dict create]
+    for {set round 1} {$round <= 2} {incr round} {
+        foreach inst $buffers {
+            set pin [get_pins [$inst getName]/Y]
+            set kept [$inst getMaster]
+            set best $kept
+            set best_score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+            foreach master $masters {
+                if {$master eq $kept || ($in_place && [$master getWidth] > [$kept getWidth])} continue
+                $inst swapMaster $master
+                set score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+                if {$score > $best_score} {
+                    set best $master
+                    set best_score $score
+                }
+            }
+            $inst swapMaster $best
+            if {$best ne $kept} {
+                dict set changed [$inst getName] $inst
+            }
+        }
+    }
+    puts [format "Port paths: %d buffers on the paths of %s, %d resized" [llength $buffers] $ports [dict size $changed]]
+    return [dict values $changed]
+}

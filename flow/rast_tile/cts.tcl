@@ -3,6 +3,7 @@
 source [file join flow rast_tile setup.tcl]
 source [file join flow lib reports.tcl]
 source [file join flow lib gates.tcl]
+source [file join flow lib size.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -48,6 +49,15 @@ report_clock_tree "the tree"
 set hold_margin 6
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin
+
+# Split the input ports' window between setup and hold
+# The hold repair gave the record inputs a BUFx4 of 33 ps at the slow corner for a need of
+# 19 ps, which took all their setup room. The hold target is above the repair's, because
+# sign-off times each corner from the register nearest that corner's mean, where the flow
+# takes one register for both, and read a scan input's hold at the fast corner 5 ps lower.
+set port_setup_margin 20
+set port_hold_margin 10
+size_port_paths {rec_* pix_* scan_in*} $port_setup_margin $port_hold_margin
 
 # Buffer the scan enable's tree for slew
 # Case analysis holds scan_en in both modes, so the timer reads no slew on its nets, but

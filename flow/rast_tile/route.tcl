@@ -2,6 +2,7 @@
 
 source [file join flow rast_tile setup.tcl]
 source [file join flow lib reports.tcl]
+source [file join flow lib size.tcl]
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -31,6 +32,8 @@ report_corner_slack "global route"
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
+set port_hold_margin [expr {$hold_margin + 4}]
+size_port_paths {rec_* pix_* scan_in*} 10 $port_hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect

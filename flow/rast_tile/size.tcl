@@ -14,6 +14,17 @@ file mkdir $report_dir
 
 # Time the recovered tile on extracted wires
 extract_parasitics -for_timing -ext_model_file $rcx_rules
+
+# Split the input ports' window between setup and hold
+# Sign-off read the record inputs' setup 3 ps above these wires and their hold at the slow
+# corner 5 ps below (rast_tile-27), because it times each corner from the register nearest
+# that corner's mean, so the targets aim at about +8 ps setup and +5 ps hold there. Each
+# buffer keeps its place: a wider one, moved off its wires, left setup at -7.9 ps.
+set port_setup_target 4
+set port_hold_target 8.5
+set port_resized [size_port_paths {rec_* pix_* scan_in*} $port_setup_target $port_hold_target 1]
+
+# Read the starting figures
 set leakage [recover_leakage TT $flow_vts]
 set before [recover_figures $leakage]
 set area_before [size_cell_area]
@@ -36,6 +47,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lappend resized {*}$moved
     if {![llength $moved]} break
 }
+lappend resized {*}$port_resized
 set resized [lsort -unique $resized]
 
 # Legalize and route the changed nets again
