@@ -38,6 +38,11 @@ set hold_margin 6
 set slew_limit 140
 set floors [recover_floors $before $setup_margin $hold_margin]
 
+# Offer the fractional drives to sizing
+# Placement and repair keep them out, because small cells crowd the pins. The cells resized
+# here are routed again, and the stage stops on any violation that the router leaves.
+unset_dont_use [get_lib_cells {*xp*_ASAP7* *x1p*_ASAP7*}]
+
 # Give cells with slack the next smaller drive, in passes until none is left
 set batch_size 500
 set resized {}
