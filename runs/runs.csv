@@ -82,3 +82,11 @@ rast_tile-19,tile,signoff power,8.3,0,4.9,0,0,3375,fdafcd5,working tree copy; ga
 rast_tile-20,tile,signoff power,7.6,0,8.0,0,0,3368,77c4dc4,no clones and setup margin 10 ps after routing; 11.78 mW and clock power 1.51 mW (11.80 mW before sizing); 644 hold buffers; equiv and rtl pass
 rast_tile-21,tile,signoff power,9.7,0,5.1,0,0,3390,77c4dc4,working tree copy; tree slew aim 50 ps; 12.08 mW and clock power 1.81 mW; 616 hold buffers
 rast_tile-22,tile,signoff power,8.6,0,7.0,0,0,3364,dc74666,tree of BUFx4f to BUFx8; 11.68 mW (11.71 before sizing) and clock power 1.38 mW; 642 hold buffers; clock-tree slew 50.0 ps; power slack electrical clocks equiv rtl pass
+rast_tile-23,tile,signoff power,9.8,0,0.8,0,0,3360,4c6901e,working tree copy; tree of BUFx8 and BUFx12f on the gated RTL; 11.08 mW and clock power 1.45 mW; 183 tree buffers against 397; hold under the +0.9 ps floor (scan_in[3] at FF)
+rast_tile-24,tile,signoff power,7.4,0,4.6,0,0,3350,4c6901e,working tree copy; placement keeps none of its timing-driven repairs; 11.14 mW and clock power 1.57 mW; 728 setup repair buffers against 2057 and 648 hold buffers
+rast_tile-25,tile,signoff power,14.5,0,5.9,0,0,3340,4c6901e,working tree copy; -23 and -24 with the input ports' buffers sized for setup and hold; 11.14 mW and clock power 1.52 mW; the registers 0.17 mW and the other logic 0.47 mW above commit 4c6901e's build
+rast_tile-26,tile,signoff power,11.2,0,6.0,0,0,3348,4c6901e,working tree copy; -25 with the clock gates left where placement put them; 11.43 mW and clock power 1.77 mW; 297 tree buffers
+rast_tile-27,tile,signoff power,13.0,0,0.1,0,0,3369,4c6901e,working tree copy; -23 with the input ports' buffers sized after the tree's and the global routes' hold repairs; 11.09 mW and clock power 1.45 mW; hold under the floor (rec_data[26] at SS)
+rast_tile-28,tile,signoff power,14.5,0,1.5,0,0,3335,4c6901e,working tree copy; -27 with fractional drives in sizing; 10.95 mW; 1805 cells resized against 603
+rast_tile-29,tile,signoff power,7.7,0,4.2,0,0,3369,edb1c8d,working tree copy; -27 with the input ports' buffers sized again at the start of sizing in place; 11.09 mW and clock power 1.45 mW; sizing and final stages run by hand on -27's recovered database
+rast_tile-30,tile,signoff power,7.6,0,2.5,0,0,3335,4b1b9bd,-29 with fractional drives in sizing; 10.95 mW and clock power 1.45 mW; 403 hold buffers; clock-tree slew 55.7 ps; power slack electrical clocks equiv routing pass; check-floorplan and make equiv pass
