@@ -9,6 +9,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $slvt_cells
 
+# Offer the fractional drives to placement and its repairs
+# The kit's smallest drives are barred elsewhere because they crowd the pins. Timing-driven
+# placement then buffers with HB1xp67 and INVxp33 in place of BUFx2 and INVx1, which took the
+# logic 0.29 mW lower (rast_tile-31); the router and sign-off's routing check passed on them.
+set fractional_cells [get_lib_cells {*xp*_ASAP7* *x1p*_ASAP7*}]
+unset_dont_use $fractional_cells
+
 # Place once to learn where the flops stand
 # The density target leaves room a little over the utilization for repair buffers.
 global_placement -routability_driven -density [expr {$utilization + 0.1}]
@@ -35,6 +42,7 @@ global_connect
 # Repair setup, SLVT allowed
 unset_dont_use $slvt_cells
 set_dont_use $kit_dont_use
+unset_dont_use $fractional_cells
 repair_timing -setup
 detailed_placement
 global_connect
