@@ -4,8 +4,8 @@ Tile, power and margins on the gated RTL
 These runs close the tile at release 2.4's power goal (11.0 mW, aim 10.7 mW) with the
 contribution gating in the RTL. The build of commit 4c6901e read 11.337 mW, with setup at
 +1.6 ps against the floor of +4.1 ps. Each run below went from synthesis to the final stage
-(rast_tile-29 and -30 from the recovered database of rast_tile-27) and was signed off with ``--only power,slack,electrical,clocks``. Power is sign-off's, at TT on the
-tile's workload. The tree above and behind the gates, the setup repair buffers (``rebuffer*``)
+(rast_tile-29 and -30 from the recovered database of rast_tile-27) and was signed off with
+``--only power,slack,electrical,clocks``. Power is sign-off's, at TT on the tile's workload. The tree above and behind the gates, the setup repair buffers (``rebuffer*``)
 and the hold buffers (``hold*``) are summed from ``power/instances.tsv``.
 
 The tree buffers
@@ -108,6 +108,14 @@ place of 603, from 4,320 candidates in its first pass against 1,565 in rast_tile
 are buffers and gates of one drive: 481 HB1xp67 buffers, and XOR2xp5, XNOR2xp5, NOR2xp33 and
 NAND2xp33. The router left no violation after sizing or in the final stage's check.
 
+Placement then took the fractional drives too (rast_tile-31). Timing-driven placement buffered
+with HB1xp67 and INVxp33 where it had taken BUFx2 and INVx1: 680 of the 2,085 setup repair
+buffers in the final layout are HB1xp67. The repair buffers took 0.891 mW in place of 0.968 mW
+and the other logic 4.387 mW in place of 4.590 mW, and the design area fell from 3,335 to
+3,298 um2. The tile read 10.593 mW, with setup +6.5 ps and hold +6.5 ps, and sign-off's
+routing check passed on it. The later stages still bar the fractional drives, so the tree,
+the hold repair and the repairs after routing do not use them.
+
 Runs
 ----
 
@@ -184,6 +192,13 @@ Runs
      - 3.863 mW
      - 5.637 mW
      - +7.6 / +2.5 ps
+   * - rast_tile-31
+     - -30 and fractional drives in placement
+     - 10.593 mW
+     - 1.437 mW
+     - 3.810 mW
+     - 5.346 mW
+     - +6.5 / +6.5 ps
 
 The hold figures of rast_tile-23 (+0.8 ps at FF, ``scan_in[3]`` into
 ``u_broadcast.incoming_data[38]``) and -27 (+0.1 ps at SS, ``rec_data[26]``) are under the
@@ -193,7 +208,7 @@ without keeping widths stopped at -7.9 ps setup and is not counted as a run.
 Before and after
 ----------------
 
-The tile as built with these changes (rast_tile-30) against the build of commit 4c6901e, both
+The tile as built with these changes (rast_tile-31) against the build of commit 4c6901e, both
 signed off with ``--only power,slack,electrical,clocks``. Power by kind comes from
 ``scripts/power_breakdown.py`` on each run.
 
@@ -202,56 +217,56 @@ signed off with ``--only power,slack,electrical,clocks``. Power by kind comes fr
 
    * - figure
      - commit 4c6901e
-     - rast_tile-30
+     - rast_tile-31
    * - total power at TT, workload
      - 11.337 mW
-     - 10.947 mW
+     - 10.593 mW
    * - clock tree
      - 1.678 mW
-     - 1.443 mW
+     - 1.434 mW
    * - registers
      - 3.876 mW
-     - 3.856 mW
+     - 3.804 mW
    * - logic
      - 5.756 mW
-     - 5.620 mW
+     - 5.331 mW
    * - leakage
      - 0.027 mW
-     - 0.028 mW
+     - 0.025 mW
    * - tree buffers above / behind the gates
      - 156 / 241
-     - 71 / 112
+     - 55 / 140
    * - setup repair buffers, count and power
      - 2,057, 0.974 mW
-     - 2,056, 0.968 mW
+     - 2,085, 0.891 mW
    * - hold buffers, count and power
      - 364, 0.063 mW
-     - 403, 0.032 mW
+     - 408, 0.068 mW
    * - setup WNS at SS, sign-off
      - +1.6 ps (``rec_data[48]``)
-     - +7.6 ps (``rec_data[26]``)
+     - +6.5 ps (``rec_data[1]``)
    * - worst hold, sign-off
      - +4.7 ps (SS, ``rec_valid``)
-     - +2.5 ps (FF, ``scan_in[3]``)
+     - +6.5 ps (FF, ``pix_quad[1]``)
    * - mean clock arrival at SS, sign-off
      - 172.8 ps
-     - 137.7 ps
+     - 134.9 ps
    * - clock-pin slew of registers at TT, sign-off (limit 60 ps)
      - 25.4 ps
-     - 26.3 ps
+     - 27.4 ps
    * - clock-tree slew, own check, worst of SS, TT and FF (aim 70 ps)
      -
-     - 55.7 ps (SS)
+     - 45.5 ps (SS)
    * - SLVT / RVT share of cells (final stage)
      -
-     - 9.5% / 73.2%
+     - 9.4% / 73.3%
    * - design area (final stage)
      - 3,349 um2
-     - 3,335 um2
+     - 3,298 um2
 
-On rast_tile-30, sign-off's power, slack, electrical and clocks checks passed
+On rast_tile-31, sign-off's power, slack, electrical and clocks checks passed
 (``build/signoff/rast_tile_1200``), and so did ``make BLOCK=rast_tile check-floorplan`` (placed
-62.1%), ``make equiv BLOCK=rast_tile`` and the clock-tree slew check in both modes at SS, TT
+61.8%), ``make equiv BLOCK=rast_tile`` and the clock-tree slew check in both modes at SS, TT
 and FF. Sign-off's equivalence and routing checks passed on the final layout too
 (``build/signoff-extra``), so the fractional drives are proved equal to the RTL and routed
 cleanly. The router left no violation in the sizing stage or in the final stage's check.
@@ -259,15 +274,16 @@ cleanly. The router left no violation in the sizing stage or in the final stage'
 What was not done
 -----------------
 
-- The aim of 10.7 mW is missed by 0.25 mW. The goal of 11.0 mW is met with 0.05 mW to spare,
-  less than the 0.35 mW by which the tile's power has moved between layouts of one function.
-- The worst hold, +2.5 ps, is 0.4 ps under release 2.3's +2.9 ps and 1.6 ps over the floor. The
-  input ports' window is narrow at both corners, and a later change of the tree moves it.
+- The aim of 10.7 mW is met by 0.11 mW and the goal of 11.0 mW by 0.41 mW. Setup, +6.5 ps, is
+  0.4 ps over release 2.3's +6.1 ps. The input ports' window is narrow at both corners, and a
+  later change of the tree moves it.
 - Sign-off ran the groups named above, not a whole run: the views, GDS checks, DRC, drop and
   the bench were not run on this layout, nor the top's flat timing and clock alignment with
   the tile's new insertion delay (137.7 ps mean at SS against 172.8 ps).
-- Every run but the last was built in a copy of the work tree, and rast_tile-29 and -30 took
-  the recovered database of rast_tile-27 and ran the sizing and final stages by hand. The last
-  configuration was built again by make from synthesis in a copy of the committed tree.
+- Every run was built in a copy of the work tree, and rast_tile-29 and -30 took the recovered
+  database of rast_tile-27 and ran the sizing and final stages by hand. rast_tile-30's
+  configuration was built again by make from synthesis in a copy of its commit and gave the
+  same final DEF. rast_tile-31's build was checked by make in the work tree at its commit, which
+  placed again and found every later stage up to date.
 - Each change was judged on one placement draw. The figures of one configuration may move by a
   few hundredths of a milliwatt and a few picoseconds with the placer's seed.

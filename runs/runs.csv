@@ -90,3 +90,4 @@ rast_tile-27,tile,signoff power,13.0,0,0.1,0,0,3369,4c6901e,working tree copy; -
 rast_tile-28,tile,signoff power,14.5,0,1.5,0,0,3335,4c6901e,working tree copy; -27 with fractional drives in sizing; 10.95 mW; 1805 cells resized against 603
 rast_tile-29,tile,signoff power,7.7,0,4.2,0,0,3369,edb1c8d,working tree copy; -27 with the input ports' buffers sized again at the start of sizing in place; 11.09 mW and clock power 1.45 mW; sizing and final stages run by hand on -27's recovered database
 rast_tile-30,tile,signoff power,7.6,0,2.5,0,0,3335,4b1b9bd,-29 with fractional drives in sizing; 10.95 mW and clock power 1.45 mW; 403 hold buffers; clock-tree slew 55.7 ps; power slack electrical clocks equiv routing pass; check-floorplan and make equiv pass
+rast_tile-31,tile,signoff power,6.5,0,6.5,0,0,3298,79755d1,-30 with fractional drives in placement and its repairs; 10.59 mW and clock power 1.44 mW; 680 of 2085 setup repair buffers HB1xp67; clock-tree slew 45.5 ps; power slack electrical clocks equiv routing pass; check-floorplan and make equiv pass
