@@ -3,6 +3,7 @@
 source [file join flow rast_tile setup.tcl]
 source [file join flow lib reports.tcl]
 source [file join flow lib gates.tcl]
+source [file join flow lib size.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -23,13 +24,15 @@ detailed_placement
 
 # Build the tree from the west-edge clock pin
 # LVT buffers keep the insertion short, so the top's flops and the tile's registers stay
-# within reach of one another. BUFx4f to BUFx8 below the root took 0.13 mW of clock power
-# off BUFx8 and BUFx12f for 6 ps more insertion at the slow corner. The slew aim at the
+# within reach of one another, and the record inputs keep their window between setup and hold.
+# BUFx8 and BUFx12f below the root put 71 buffers above the gates where BUFx4f to BUFx8 put
+# 156, for 0.23 mW less clock power and 35 ps less insertion at the slow corner, though the
+# small buffers had saved 0.13 mW before the RTL gated most registers. The slew aim at the
 # registers is set below what they need, because it also paces the upper levels: at 45 ps
 # the clock gates' inputs on the root net reached 63 ps at the slow corner, against the 60 ps
 # limit, and an aim of 50 ps raised the clock power by 0.31 mW.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} -max_skew 20 -max_slew 38
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 20 -max_slew 38
 report_cts
 
 # Count port budgets from the tree's mean arrival
@@ -46,6 +49,15 @@ report_clock_tree "the tree"
 set hold_margin 6
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin $hold_margin
+
+# Split the input ports' window between setup and hold
+# The hold repair gave the record inputs a BUFx4 of 33 ps at the slow corner for a need of
+# 19 ps, which took all their setup room. The hold target is above the repair's, because
+# sign-off times each corner from the register nearest that corner's mean, where the flow
+# takes one register for both, and read a scan input's hold at the fast corner 5 ps lower.
+set port_setup_margin 20
+set port_hold_margin 10
+size_port_paths {rec_* pix_* scan_in*} $port_setup_margin $port_hold_margin
 
 # Buffer the scan enable's tree for slew
 # Case analysis holds scan_en in both modes, so the timer reads no slew on its nets, but
