@@ -108,6 +108,51 @@ set batch_size 600
 set candidates [lrange [roomy_candidates [size_candidates] 100 30 100] 0 [expr {$batch_size - 1}]]
 set resized [size_pass "top" $candidates $floors $slew_limit $batch_size]
 
+# Give the hold buffers on slow paths the cell that splits setup and hold best
+# Hold repair puts its buffers at the registers' inputs, where every path into the pin passes
+# them: on the first top of this release an RVT BUFx2 of 29 ps before u_splat_in.list_bin[22]
+# left splat_in_valid's path at +34.9 ps in sign-off. A hold buffer whose output has less setup
+# than the target takes, among the buffers no wider than it, the cell whose smaller margin over
+# the two targets is largest.
+proc split_hold_buffers {setup_target hold_target} {
+    set masters {}
+    foreach size {2 3 4 4f 5} {
+        foreach suffix {R L SL} {
+            set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$suffix]
+            if {$master ne "NULL"} {
+                lappend masters $master
+            }
+        }
+    }
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match hold* [$inst getName]] || ![string match BUFx* [[$inst getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/Y]
+        if {[get_property $pin slack_max] >= $setup_target} continue
+        set kept [$inst getMaster]
+        set best $kept
+        set best_score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+        foreach master $masters {
+            if {$master eq $kept || [$master getWidth] > [$kept getWidth]} continue
+            $inst swapMaster $master
+            set score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+            if {$score > $best_score} {
+                set best $master
+                set best_score $score
+            }
+        }
+        $inst swapMaster $best
+        if {$best ne $kept} {
+            lappend changed $inst
+            puts [format "Hold buffers: %s from %s to %s, setup %.1f ps and hold %.1f ps at its output" [$inst getName] \
+                [$kept getName] [$best getName] [get_property $pin slack_max] [get_property $pin slack_min]]
+        }
+    }
+    puts "Hold buffers: [llength $changed] resized on paths under $setup_target ps of setup"
+    return $changed
+}
+lappend resized {*}[split_hold_buffers 50 14]
+
 # Strengthen the scan enable's drivers where sign-off would read a slow edge
 # The timer reads no slew on the held tree. On a routed top of this release a BUFx2 left by
 # setup repair drove the enable of eight loads 46 um up the collector's column at 160.6 ps in
