@@ -91,3 +91,9 @@ rast_tile-28,tile,signoff power,14.5,0,1.5,0,0,3335,4c6901e,working tree copy; -
 rast_tile-29,tile,signoff power,7.7,0,4.2,0,0,3369,edb1c8d,working tree copy; -27 with the input ports' buffers sized again at the start of sizing in place; 11.09 mW and clock power 1.45 mW; sizing and final stages run by hand on -27's recovered database
 rast_tile-30,tile,signoff power,7.6,0,2.5,0,0,3335,4b1b9bd,-29 with fractional drives in sizing; 10.95 mW and clock power 1.45 mW; 403 hold buffers; clock-tree slew 55.7 ps; power slack electrical clocks equiv routing pass; check-floorplan and make equiv pass
 rast_tile-31,tile,signoff power,6.5,0,6.5,0,0,3298,79755d1,-30 with fractional drives in placement and its repairs; 10.59 mW and clock power 1.44 mW; 680 of 2085 setup repair buffers HB1xp67; clock-tree slew 45.5 ps; power slack electrical clocks equiv routing pass; check-floorplan and make equiv pass
+haro_rast-47,both,signoff slack electrical clocks power ir,49.7,0,14.9,,,,d68124f,tile's gating and flow joined with the top's; tile 11.337 mW with setup +1.6 ps under its floor; top electrical fails at 160.6 ps on a scan enable net; the tile's views first stopped on 23 M4 obstructions crowding the edge pins (fixed by 7010185)
+haro_rast-48,top,signoff slack electrical clocks power ir,55.5,0,7.9,,,,7010185,working tree; first top sizing stage with every cell that held the floors; sign-off hold +7.9 ps at FF where the flow read +15.9 ps; constraints read on placement estimates
+haro_rast-49,top,signoff slack electrical clocks power ir,33.3,0,14.7,,,,284ce30,constraints read again on extracted wires; capture[1]'s gate part over the north strip launched 230 ps after the mean
+haro_rast-50,top,signoff slack electrical clocks power ir,37.7,0,15.2,,0,,e72bd4f,narrow far parts split at their widest gap; sizing of 599 cells and scan enable drivers over 135 ps strengthened; drop 1.16%
+haro_rast-51,both,signoff slack electrical clocks power ir,34.9,0,13.5,,0,,b681788,final tile (10.175 mW at +5.9 / +3.9 ps); top setup under its floor on an RVT hold buffer before u_splat_in.list_bin[22]; drop 1.10%
+haro_rast-52,top,signoff slack electrical clocks power ir,42.2,0,13.5,,0,,07c125f,49 hold buffers on slow paths resized; top's own cells and SRAMs 28.197 mW; drop 1.10%
