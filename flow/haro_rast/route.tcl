@@ -94,15 +94,17 @@ repair_routed_timing -setup_margin 40 -hold_margin $hold_margin -extract_args [l
 # At placement the estimate of each tile's clock against the top's registers lay 3 to 14 ps from
 # what sign-off's parasitics give, so on the routed layout each tile's buffer, and its feed where it
 # or relay has one, takes the size that brings the tile nearest its aim on extracted wires. The aim is the
-# tile's latest register 21 ps after the top's mean late arrival: on the routed top of run
-# haro_rast-40 this estimate lay 18.6 ps (from 17.2 to 20.8) above the offset of each tile's
-# registers' mean that the flat clock alignment measures with sign-off's parasitics, so the tiles
-# come out about 2.5 ps late at SS, which leaves the fast corner, 3 to 8 ps earlier, inside the
-# window too. The changed cells, held in place since the clock tree, are legalized again, and they
-# and any cell that legalization moves are routed again.
+# tile's latest register 25 ps after the top's mean late arrival. On release 2.4's first routed top
+# this estimate lay 0 to 2.5 ps above the offset of each tile's registers' mean that the flat clock
+# alignment measures with sign-off's parasitics at SS, and the fast corner read each tile 3.4 to
+# 10.3 ps earlier than the slow one: with an aim of 21 ps the tiles sat at -8.3 to +4.1 ps at SS and
+# three of them beyond -10 ps at FF. Aimed 4 ps later, both corners fall near the middle of the
+# 10 ps window. Buffers down to BUFx2 are offered, since tile 6's slowest pair left it 8.7 ps early.
+# The changed cells, held in place since the clock tree, are legalized again, and they and any cell
+# that legalization moves are routed again.
 source [file join flow haro_rast view_latency.tcl]
 set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
-set trim_aim 21.0
+set trim_aim 25.0
 set trim_tolerance 1.5
 set block_db [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $rcx_rules
@@ -143,7 +145,29 @@ proc net_driver {net} {
     return NULL
 }
 
-set sizes [lmap name {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
+# Give the buffer and feed sizes that bring a tile nearest its aim, with that error
+proc trim_sizes {tile buffer feed error {names {}}} {
+    global sizes trim_aim
+    set choices [expr {[llength $names] ? [lmap name $names { [ord::get_db] findMaster $name }] : $sizes}]
+    set best [list [$buffer getMaster] [expr {$feed ne "NULL" ? [$feed getMaster] : "NULL"}]]
+    set best_error $error
+    foreach buffer_master $choices {
+        foreach feed_master [expr {$feed ne "NULL" ? $choices : [list NULL]}] {
+            $buffer swapMaster $buffer_master
+            if {$feed ne "NULL"} {
+                $feed swapMaster $feed_master
+            }
+            set trial [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}]
+            if {abs($trial) < abs($best_error)} {
+                set best_error $trial
+                set best [list $buffer_master $feed_master]
+            }
+        }
+    }
+    list [lrange $best 0 [expr {$feed ne "NULL" ? 1 : 0}]] $best_error
+}
+
+set sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
 set offsets [tile_clock_offsets]
 set changed {}
 foreach tile [dict keys $offsets] {
@@ -164,26 +188,43 @@ foreach tile [dict keys $offsets] {
     if {$feed ne "NULL"} {
         lappend cells $feed
     }
-    set best [lmap cell $cells { $cell getMaster }]
-    set best_error $error
-    foreach buffer_master $sizes {
-        foreach feed_master [expr {$feed ne "NULL" ? $sizes : [list NULL]}] {
-            $buffer swapMaster $buffer_master
-            if {$feed ne "NULL"} {
-                $feed swapMaster $feed_master
-            }
-            set trial [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}]
-            if {abs($trial) < abs($best_error)} {
-                set best_error $trial
-                set best [list $buffer_master $feed_master]
-            }
-        }
-    }
+    lassign [trim_sizes $tile $buffer $feed $error] best best_error
     foreach cell $cells master $best {
         if {[$cell getMaster] ne $master} {
             $cell swapMaster $master
         }
         lappend changed $cell
+    }
+
+    # Delay a tile that its slowest sizes leave early by a buffer ahead of its own
+    # The trim's weakest buffer slows a tile more at SS than at FF: tile 6, left 13 ps early at
+    # the aim of 25 ps, took a BUFx2 that put it +3.5 ps from the top's registers at SS and
+    # -14.2 ps at FF. A buffer stage slows both corners as the tree does, so a tile whose best
+    # size is BUFx2 keeps BUFx4f or stronger and a BUFx4f ahead of it takes the delay.
+    if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+        set input [[$buffer findITerm A] getNet]
+        set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "tile_clock_delay_[$buffer getName]"]
+        set delayed [odb::dbNet_create $block_db "tile_clock_delayed_[$buffer getName]"]
+        $delayed setSigType CLOCK
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $delayed
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $delayed
+        global_connect
+        estimate_parasitics -placement
+        extract_parasitics -for_timing -ext_model_file $rcx_rules
+        lassign [trim_sizes $tile $buffer $feed [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}] {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] best best_error
+        foreach cell $cells master $best {
+            if {[$cell getMaster] ne $master} {
+                $cell swapMaster $master
+            }
+        }
+        lappend changed $delay
+        puts [format "Tile clocks on extracted wires: %s delayed by %s ahead of its buffer, %+.1f ps from the aim" $tile [$delay getName] $best_error]
     }
     puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, %+.1f ps with %s" $tile $error \
         $best_error [join [lmap cell $cells { [$cell getMaster] getName }] { and }]]
