@@ -656,9 +656,38 @@ class MetalOnly:
             return (9, net)
         return (0, net)
 
+    def layout_clone(self, endpoint, net):
+        """Tell whether an endpoint is a clock gate's copy that the layout made, on its gate's net.
+
+        The layout clones a clock gate where its registers spread, and each copy takes the gate's
+        clock, enable and test enable, so its enable pin is the gate's endpoint once more."""
+        kind, name, pin, index = endpoint
+        match = re.fullmatch(r"(.*)_clone_\d+", name)
+        if kind != "register" or match is None:
+            return False
+        source = (kind, match.group(1), pin, index)
+        if source not in self.old.endpoints:
+            return False
+        return self.behind_buffers(self.old.endpoints[source]) == self.behind_buffers(net)
+
+    def behind_buffers(self, net):
+        """Give the net ahead of every buffer that drives a net, as repair buffers a gate's enable."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            source = self.old.driver.get(net)
+            if source is None or source[0] == "leaf":
+                return net
+            master, pins = self.old.netlist.instances[source[0]]
+            if not BUFFER_CELL.match(master) or "A" not in pins:
+                return net
+            net = self.old.netlist.find(pins["A"][0])
+        return net
+
     def run(self):
         old, new, args = self.old, self.new, self.args
-        old_endpoints = {key: net for key, net in old.endpoints.items() if not self.ignored(key)}
+        old_endpoints = {key: net for key, net in old.endpoints.items()
+                         if not self.ignored(key) and not self.layout_clone(key, net)}
         new_endpoints = {key: net for key, net in new.endpoints.items() if not self.ignored(key)}
         only_old = sorted(set(old_endpoints) - set(new_endpoints))
         if only_old:
