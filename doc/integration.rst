@@ -797,11 +797,11 @@ the APB domain on ``apb_clk``. In shift mode you hold ``scan_en`` at 1 and run b
 specification gives (section Test), and in functional mode you tie ``scan_en`` to 0.
 
 Every scan flop of the kit has only an inverted output, so a chain of odd length delivers its input
-inverted at its output (the interface description, section Scan). Each tile chain has an even
-length (934 flops, the floorplan and power plan, section Scan chains) and delivers its input as sent.
-In the scan check of the grade's top, chains 3, 7, 11 and 15 hold 2,032 flops and deliver their input
-as sent, the other twelve ``core_clk`` chains hold 2,031 and invert it, and the APB chain holds 79 and
-inverts it.
+inverted at its output (the interface description, section Scan). The chain tables
+``flow/rast_tile/scan_chains.txt`` and ``flow/haro_rast/scan_chains.txt``, which ``make scan-table``
+writes from the final netlists, give each chain's length and polarity for the release at hand, and
+the tables below give them for the last releases. Up to release 2.3 each tile chain held 934 flops
+and delivered its input as sent.
 
 Release 2.2 made a spare scan flop of the APB block the ``ACCESS_ERROR`` register and joined it to
 the APB chain, with a spare inverter after the new flop's output, so that chain held 80 flops and
@@ -846,7 +846,35 @@ Release 2.4 stitches every chain again on its new layouts, in the same way, with
 shared out among the core chains anew. Its chains are those of its own chain table, below, and a
 test program of release 2.3 is not to be used on it.
 
-.. TODO lead: figure
+In release 2.4 the tile holds 3,738 scan flops, two more than before for the composite's sum select
+(the specification, section Contribution gating). Its chains 0 and 2 hold 934 flops and deliver
+their input as sent, and its chains 1 and 3 hold 935 and invert it. The top's own flops are shared
+out as before, 163 or 164 to each core chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - chains of the top
+     - flops in release 2.3
+     - output in release 2.3
+     - flops in release 2.4
+     - output in release 2.4
+   * - 3, 6, 9, 12, 15
+     - 2,031 (3 and 15: 2,032)
+     - inverted (3 and 15: as sent)
+     - 2,033
+     - inverted
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
+     - 2,031 (7, 11: 2,032)
+     - inverted (7, 11: as sent)
+     - 2,032
+     - as sent
+   * - 16 (APB)
+     - 80
+     - as sent
+     - 80
+     - as sent
 
 ``make scan-table`` writes the table of the final top's netlist to
 ``flow/haro_rast/scan_chains.txt``, with each chain's length and polarity traced through the tile's

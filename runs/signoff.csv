@@ -2,19 +2,19 @@ name,figure,value
 haro_rast_1200,bench_cycles,33152
 haro_rast_1200,bench_early_time_permille,986
 haro_rast_1200,bench_pair_rate_permille,988
-haro_rast_1200,cell_area_um2,2684.19
+haro_rast_1200,cell_area_um2,2786.88
 haro_rast_1200,core_area_um2,83440
 haro_rast_1200,die_area_um2,84717.6
 haro_rast_1200,excepted_endpoints,108
 haro_rast_1200,exceptions,14
-haro_rast_1200,hold_slack_ns,0.014824
+haro_rast_1200,hold_slack_ns,0.013484
 haro_rast_1200,max_delays_ns,0.833
 haro_rast_1200,period_ns,0.833
-haro_rast_1200,power_mw,139.693
-haro_rast_1200,setup_slack_ns,0.0373
-haro_rast_1200,synth_cells,6537
-haro_rast_1200,timed_endpoints,14130
-haro_rast_1200,wire_length_um,429200
+haro_rast_1200,power_mw,109.598
+haro_rast_1200,setup_slack_ns,0.042151
+haro_rast_1200,synth_cells,6546
+haro_rast_1200,timed_endpoints,14258
+haro_rast_1200,wire_length_um,472108
 haro_rast_eco,bench_cycles,33152
 haro_rast_eco,bench_early_time_permille,986
 haro_rast_eco,bench_pair_rate_permille,988
@@ -33,15 +33,15 @@ haro_rast_eco,timed_endpoints,14130
 haro_rast_eco,wire_length_um,465514
 rast_tile_1200,bench_cycles,262168
 rast_tile_1200,bench_pair_rate_permille,999
-rast_tile_1200,cell_area_um2,3346.37
+rast_tile_1200,cell_area_um2,3309.89
 rast_tile_1200,core_area_um2,5262.8
 rast_tile_1200,die_area_um2,5601.05
 rast_tile_1200,excepted_endpoints,0
 rast_tile_1200,exceptions,2
-rast_tile_1200,hold_slack_ns,0.002859
+rast_tile_1200,hold_slack_ns,0.003916
 rast_tile_1200,period_ns,0.833
-rast_tile_1200,power_mw,11.8804
-rast_tile_1200,setup_slack_ns,0.006135
-rast_tile_1200,synth_cells,18962
-rast_tile_1200,timed_endpoints,15202
-rast_tile_1200,wire_length_um,85374.8
+rast_tile_1200,power_mw,10.1751
+rast_tile_1200,setup_slack_ns,0.00594
+rast_tile_1200,synth_cells,18936
+rast_tile_1200,timed_endpoints,15242
+rast_tile_1200,wire_length_um,85586.8

@@ -1,7 +1,7 @@
 # Haro-RAST
 
 Haro-RAST is the 2D Gaussian surfel rasterizer of a headset SoC, built as one ASAP7 macro. This is
-release 2.2 of its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
+release 2.4 of its 1.2 GHz speed grade. An upstream binning unit sends each 16x16-pixel screen bin as
 a front-to-back list of splat records. The macro stores the list in one of two SRAM list buffers,
 broadcasts it once per pixel group to eight identical pixel tiles, and each tile composites one
 pixel-splat pair per cycle (plane intersection, reciprocal with a Newton step, Gaussian table,
