@@ -51,27 +51,60 @@ exception counts to equality, and every other figure to 2% of its recorded value
 the figures equal to the record at the record's own precision, which is a stronger result than the
 bars ask for.
 
-Run of all four release commits, not yet made
----------------------------------------------
+Run of commit 7de0552, all four release commits
+-----------------------------------------------
 
-Release 2.3 was added to ``make releases`` after the run of commit 23b882d below, and a whole run
-over releases 1.0 to 2.3 with release 2.2's verdict record committed has not yet been made. It is to
-be made like the earlier ones: clone the main line's commit that holds this note into a new folder,
-give the clone an empty build folder, and start ``make releases`` there in the background with its
-output in a log of its own. From the earlier runs' times (commit e879525 3,421 s for its three
-steps, aceb82e 2,296 s, 96ce11c 4,032 s, and b8b1840 2,810 s in its release run), the run takes
-about 3.5 hours.
+Commit 7de0552, the first with release 2.3 in ``make releases``, was cloned into a new folder with an
+empty build folder, and ``make releases`` ran there from 15:13:34 UTC on 2026-12-26, beside other
+layout work on the same machine. It finished after 13,138 s (3.65 hours) and exited with 2::
 
-Release 2.3's verdict record does not exist yet, so its comparison of verdict lines is expected to
-fail on that alone (``release_verdicts: FAIL file the record runs/release-2.3-verdicts.txt is
-missing``), and with it ``make releases``. If every step of release 2.3 exited with 0 and its
-figures passed, ``make release-verdicts-record-2.3`` writes the record from the run's kept logs,
-``make release-compare-2.3`` reads it back, and the record is committed with the run's result here.
-Set against the logs of release 2.3's release run, that record should then fail on the two lines of
-``lock`` alone, as in the trial below.
-Two readings of the run show that release 2.3 was judged by its own commit's limits: ``lock`` is N/A
-at ``rast_tile_1200`` and ``haro_rast_1200``, and ``goals`` passes 1 of 1 items at the tile and 2 of
-2 at the top, where the main line's limits would add the power goal that release 2.3 misses.
+    releases: PASS releases 1.0 and 1.1 rebuilt from commit e879525
+    releases: PASS release 2.0 rebuilt from commit aceb82e
+    releases: PASS releases 2.1 and 2.2 rebuilt from commit 96ce11c
+    releases: FAIL release 2.3 from commit b8b1840, failed: comparison
+
+Every step of every commit exited with 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - steps and their times (s)
+     - figures equal to the record
+     - verdict lines equal to the record
+   * - e879525 (releases 1.0 and 1.1)
+     - signoff 3,709, handoff 46, check-handoff 247
+     - 62 of 62
+     - 273 of 273
+   * - aceb82e (release 2.0)
+     - signoff 2,396, handoff 14, check-handoff 184
+     - 31 of 31
+     - 164 of 164
+   * - 96ce11c (releases 2.1 and 2.2)
+     - signoff 3,353, handoff 15, check-handoff 198, handoff-eco 19, check-handoff-eco 193
+     - 46 of 46
+     - 323 of 323, against release 2.2's committed record
+   * - b8b1840 (release 2.3)
+     - signoff 2,572, handoff 18, check-handoff 169
+     - 30 of 30, with ``haro_rast_eco``'s 16 rows left out
+     - no record yet
+
+Release 2.3's comparison of verdict lines failed on the missing record alone
+(``release_verdicts: FAIL file the record runs/release-2.3-verdicts.txt is missing``), as expected.
+``make release-verdicts-record-2.3`` then wrote ``runs/release-2.3-verdicts.txt`` from this run's
+logs (261 verdict lines of ``make signoff``, none of ``make handoff``, 25 of ``make
+check-handoff``), and ``make release-compare-2.3`` read it back against them, 286 of 286 lines equal
+apart from wall times. Set against the logs of release 2.3's release run, the record fails on the two
+lines of ``lock`` alone, which that run, with the locked limits beside it, passed::
+
+    release_verdicts: FAIL changed step signoff: signoff rast_tile_1200 lock: recorded N/A, rebuilt PASS (line 6130 'PASS  lock         2 of 2 items passed, 0 s')
+    release_verdicts: FAIL changed step signoff: signoff haro_rast_1200 lock: recorded N/A, rebuilt PASS (line 6184 'PASS  lock         2 of 2 items passed, 0 s')
+
+Release 2.3 was judged by its own commit's limits: ``lock`` is N/A at ``rast_tile_1200`` and
+``haro_rast_1200``, since a work tree has no locked limits beside it, and ``goals`` passed 1 of 1
+items at the tile and 2 of 2 at the top, where the main line's limits would add release 2.4's power
+goals, which release 2.3 misses. A whole run of ``make releases`` with release 2.3's record committed
+has not been made.
 
 Release 2.3 before its first rebuild
 ------------------------------------
@@ -159,9 +192,8 @@ the first run::
     release_verdicts: PASS every verdict of the 323 recorded lines came again in steps signoff, handoff, check-handoff, handoff-eco, check-handoff-eco, and 323 lines are equal to the record apart from wall times
     releases: PASS releases 2.1 and 2.2 rebuilt from commit 96ce11c
 
-A whole ``make releases`` of all three release commits with release 2.2's record committed has not
-been run; releases 1.0, 1.1 and 2.0 were last rebuilt in the first run above (section Run of all four
-release commits, not yet made).
+The run of commit 7de0552 above then rebuilt all four release commits in one run, with release 2.2's
+record committed (section Run of commit 7de0552, all four release commits).
 
 Run of commit 2accd47
 ---------------------
