@@ -15,7 +15,7 @@ those checks ran. The shares count every placed cell of the level, spare cells i
 The Vt mix (SLVT at most 32%, RVT at least 35%) was met before the stages at both levels: the tile
 had 18.3% SLVT and 53.0% RVT, the top's own cells 2.3% and 93.3%. In the tile the two stages cut the
 leakage of its own cells from 44.6 uW to 27.0 uW and the total power at TT from 10.43 to 10.18 mW, of
-which sizing took about 0.1 mW (its run records, rast_tile-28 against -27), and spent 3.0 ps of
+where sizing alone had taken 0.14 mW in run rast_tile-28 against -27, and spent 3.0 ps of
 setup at SS (8.9 to 5.9 ps), where the tile's record inputs are timed against the broadcast group's
 budget. Hold rose at SS (3.3 to 3.9 ps) and fell at FF (5.2 to 4.6 ps). At the top they cut
 leakage from 19.7 uW to 13.2 uW, and setup at SS rose from 34.5 to 41.5 ps, since the sizing stage
