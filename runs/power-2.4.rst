@@ -1,10 +1,10 @@
 Release 2.4, power before and after
 ===================================
 
-This record holds the power of release 2.3's final layouts at both levels, by unit and by kind,
-and the workload's pair statistics. It is the "before" column of every later table of release 2.4.
-The "after" column is not yet measured: it is filled in from release 2.4's release run with the same
-make targets.
+This record holds the power of release 2.3's final layouts (before) and release 2.4's (after) at
+both levels, by unit and by kind, and the workload's pair statistics. The "after" figures come from
+release 2.4's release run, ``make signoff`` on a clean clone of commit 100666b
+(``runs/release-2.4.rst``), whose own checks ran ``make power-table`` on its sign-off folders.
 
 The runs
 --------
@@ -49,50 +49,93 @@ Power by kind
      - top, after (mW)
    * - clock tree
      - 1.481
-     - not yet measured
+     - 1.465
      - 1.848
-     - not yet measured
+     - 2.097
    * - registers
      - 4.339
-     - not yet measured
+     - 3.694
      - 1.555
-     - not yet measured
+     - 1.527
    * - logic
      - 6.030
-     - not yet measured
+     - 4.990
      - 3.054
-     - not yet measured
+     - 3.199
    * - SRAM, own (six SRAMs)
      -
      -
      - 19.413
-     - not yet measured
+     - 2.582
    * - SRAM, added by the limits (6 x 3.0)
      -
      -
      - 18.000
-     - not yet measured
+     - 18.000
    * - tiles (8 x the tile's ``power_mw``)
      -
      -
      - 95.043
-     - not yet measured
+     - 81.401
    * - leakage
      - 0.030
-     - not yet measured
+     - 0.027
      - 0.780
-     - not yet measured
+     - 0.787
    * - total (sign-off's ``power_mw``)
      - 11.880
-     - not yet measured
+     - 10.175
      - 139.693
-     - not yet measured
+     - 109.592
 
 Of the top's leakage, 0.773 mW is the six SRAMs' (0.129 mW each in their view), so the top's own
-cells draw 6.46 mW with their leakage.
+cells draw 6.46 mW with their leakage before and 6.84 mW after.
 
-Tile by unit
-------------
+Where the power went
+--------------------
+
+The tile fell from 11.880 to 10.175 mW (-14.4%), under its goal of 11.0 mW and its aim of 10.7 mW.
+Its registers gave 0.645 mW, since the data registers of a pair that contributes nothing are held,
+and its logic 1.040 mW, since the logic behind them, the accumulator adders and the T multipliers
+stay still too and placement and sizing use smaller drives; its clock tree stayed at 1.47 mW, the
+gates' own power about matching what the held registers' clock pins save in the tree. The macro
+fell from 139.693 to 109.592 mW (-21.5%), under its goal of 120 mW and its aim of 115 mW: 16.83 mW in
+the SRAMs' own power, whose clocks now run only in the cycles they are accessed, and 13.64 mW in the
+eight tiles. The top's own cells rose by 0.38 mW: its clock tree by 0.25 mW, with 18 gates placed
+at their registers and 66 clones of them, and its logic by 0.15 mW. The clones were kept because
+the capture gates' long gated trees had cost the top 11.9 ps of setup and 569 hold buffers
+(``runs/haro_rast-17-power.rst``); for power alone they do not pay, as the tile's runs showed
+(``runs/rast_tile-15-power-sizing.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's power tables and the SRAM timing report)
+     - release 2.3
+     - release 2.4
+   * - tile clock power / hold buffers
+     - 1.481 mW / 681
+     - 1.465 mW / 684
+   * - top clock power / hold buffers
+     - 1.848 mW / 4,179
+     - 2.097 mW / 3,854
+   * - SRAM clock pins ahead of the top's registers' mean, SS / FF
+     - 12.0 to 47.4 ps / 2.5 to 26.1 ps
+     - 31.3 to 50.2 ps / 18.2 to 33.7 ps
+   * - SRAM input hold at FF, worst of 828 inputs
+     - +20.6 ps, none short
+     - +21.9 ps, none short
+   * - SRAM clock gates' enable setup at SS, worst
+     - no gate
+     - +69.3 ps (result buffer 1)
+
+The SRAM figures were written by ``scripts/sram_timing.tcl`` on the sign-off layout, parasitics and
+constraints of the final top at each corner (release 2.3's from its release run, release 2.4's from
+its release run's sign-off folder). Glitch power is left out at both levels,
+since sign-off's activity comes from a simulation without cell delays.
+
+Tile by unit, before
+--------------------
 
 Units are the instances of ``rtl/rast_tile.sv``, found by their name prefix. Cells without a unit
 prefix stand in rows of their own: the tile's own registers, the clock tree's buffers, the unnamed
@@ -157,8 +200,8 @@ output ports                        0.000          0.003               0.003    
 not reaching a unit or port                        0.000               0.000         0.0%
 ==================================  =============  ==================  ============  =====
 
-Top by unit
------------
+Top by unit, before
+-------------------
 
 Units are the instances of ``rtl/haro_rast.sv``, with the eight tiles in one row.
 
@@ -269,3 +312,148 @@ clock-pin power and leaves the 18.0 mW that the limits add. It holds the record 
 result returns when no beat is valid. In the tile it holds the data registers of a pair that fails
 the three-sigma or alpha test, builds the clock tree from the gates, and sizes cells down where they
 have slack. The "after" column comes from release 2.4's release run.
+
+Tile by unit, after
+-------------------
+
+Release 2.4's final tile, from its release run, with the layout's added buffers by their names below.
+
+==================================  ======  ==============  =============  =========  ===========  =========  ======
+unit                                cells   clock tree, mW  registers, mW  logic, mW  leakage, mW  total, mW  share
+==================================  ======  ==============  =============  =========  ===========  =========  ======
+unnamed synthesized logic (_N_)     14,644  0.000           0.000          4.086      0.014        4.100      40.3%
+clock tree (clkbuf_*)               169     1.303           0.000          0.000      0.001        1.304      12.8%
+no unit (rebuffer*)                 2,439   0.000           0.000          0.752      0.002        0.754      7.4%
+u_composite                         1,595   0.030           0.573          0.000      0.001        0.604      5.9%
+u_intersect                         222     0.000           0.571          0.000      0.001        0.572      5.6%
+rast_tile, own registers and logic  243     0.000           0.484          0.000      0.000        0.484      4.8%
+u_broadcast                         297     0.016           0.389          0.000      0.001        0.405      4.0%
+u_delay                             453     0.029           0.285          0.000      0.001        0.315      3.1%
+u_transmit                          279     0.031           0.255          0.000      0.002        0.288      2.8%
+u_recip                             111     0.000           0.284          0.000      0.001        0.286      2.8%
+u_depth                             141     0.000           0.284          0.000      0.000        0.284      2.8%
+u_radius                            78      0.000           0.181          0.000      0.000        0.181      1.8%
+no unit (g_depth_hold*)             96      0.000           0.106          0.000      0.000        0.106      1.0%
+u_gauss                             53      0.000           0.078          0.000      0.000        0.078      0.8%
+no unit (remap*)                    239     0.000           0.000          0.056      0.000        0.056      0.6%
+u_alpha                             33      0.000           0.051          0.000      0.001        0.052      0.5%
+no unit (hold*)                     684     0.000           0.000          0.049      0.000        0.049      0.5%
+g_data_gate[*].u_gate               7       0.047           0.000          0.000      0.000        0.047      0.5%
+u_plane_u                           22      0.000           0.045          0.000      0.000        0.045      0.4%
+no unit (input*)                    80      0.000           0.000          0.045      0.000        0.045      0.4%
+u_plane_v                           22      0.000           0.045          0.000      0.000        0.045      0.4%
+u_plane_w                           22      0.000           0.044          0.000      0.000        0.044      0.4%
+u_result                            103     0.001           0.020          0.000      0.000        0.021      0.2%
+no unit (clockgate*)                5       0.008           0.000          0.000      0.000        0.008      0.1%
+no unit (output*)                   104     0.000           0.000          0.001      0.000        0.001      0.0%
+spare cells (spare_*)               200     0.000           0.000          0.000      0.000        0.000      0.0%
+no unit (load_slew*)                34      0.000           0.000          0.000      0.000        0.000      0.0%
+fill, taps and decaps               24,018  0.000           0.000          0.000      0.000        0.000      0.0%
+----------------------------------  ------  --------------  -------------  ---------  -----------  ---------  ------
+total                               46,393  1.465           3.694          4.990      0.027        10.175     100.0%
+==================================  ======  ==============  =============  =========  ===========  =========  ======
+
+============================  =====  ===========  ===========  =========
+buffers                       cells  dynamic, mW  leakage, mW  total, mW
+============================  =====  ===========  ===========  =========
+hold buffers                  684    0.049        0.000        0.049
+slew and load repair buffers  34     0.000        0.000        0.000
+setup repair buffers          2,439  0.752        0.002        0.754
+============================  =====  ===========  ===========  =========
+
+==================================  =============  ==================  ============  =====
+unit                                own cells, mW  driven into it, mW  together, mW  share
+==================================  =============  ==================  ============  =====
+u_intersect                         0.572          1.081               1.653         16.2%
+u_composite                         0.604          1.045               1.649         16.2%
+u_recip                             0.286          0.656               0.942         9.3%
+u_depth                             0.284          0.605               0.888         8.7%
+rast_tile, own registers and logic  0.484          0.133               0.618         6.1%
+u_transmit                          0.288          0.262               0.549         5.4%
+u_broadcast                         0.405          0.134               0.539         5.3%
+u_radius                            0.181          0.344               0.525         5.2%
+u_delay                             0.315          0.076               0.391         3.8%
+u_gauss                             0.078          0.156               0.234         2.3%
+u_plane_u                           0.045          0.166               0.212         2.1%
+u_plane_v                           0.045          0.166               0.211         2.1%
+u_plane_w                           0.044          0.164               0.208         2.0%
+u_alpha                             0.052          0.103               0.155         1.5%
+g_data_gate[*].u_gate               0.047          0.001               0.048         0.5%
+u_result                            0.021          0.016               0.037         0.4%
+output ports                        0.000          0.003               0.003         0.0%
+----------------------------------  -------------  ------------------  ------------  -----
+not reaching a unit or port                        0.000               0.000         0.0%
+==================================  =============  ==================  ============  =====
+
+Top by unit, after
+------------------
+
+Release 2.4's final top, from its release run, each tile counted with the tile's own run
+(10.175 mW).
+
+=============================================  =======  ==============  =============  =========  ========  =========  ===========  =========  ======
+unit                                           cells    clock tree, mW  registers, mW  logic, mW  SRAM, mW  tiles, mW  leakage, mW  total, mW  share
+=============================================  =======  ==============  =============  =========  ========  =========  ===========  =========  ======
+tile[*].u_tile                                 8        0.000           0.000          0.000      0.000     81.401     0.000        81.401     74.3%
+u_list_buf                                     8        0.017           0.000          0.000      13.788    0.000      0.516        14.321     13.1%
+u_res_collect                                  1,165    0.079           0.296          0.000      6.794     0.000      0.261        7.429      6.8%
+no unit (rebuffer*)                            6,763    0.000           0.000          1.766      0.000     0.000      0.002        1.768      1.6%
+clock tree (clkbuf_*)                          210      1.618           0.000          0.000      0.000     0.000      0.001        1.619      1.5%
+no unit (load_slew*)                           1,774    0.000           0.000          0.847      0.000     0.000      0.001        0.848      0.8%
+u_rec_feed                                     398      0.089           0.411          0.000      0.000     0.000      0.001        0.501      0.5%
+unnamed synthesized logic (_N_)                3,720    0.000           0.000          0.301      0.000     0.000      0.001        0.302      0.3%
+u_bin_sched                                    207      0.000           0.298          0.000      0.000     0.000      0.000        0.298      0.3%
+u_channel_stage                                119      0.042           0.228          0.000      0.000     0.000      0.000        0.270      0.2%
+no unit (max_length*)                          581      0.000           0.000          0.201      0.000     0.000      0.000        0.202      0.2%
+u_res_out                                      450      0.027           0.123          0.000      0.000     0.000      0.001        0.151      0.1%
+u_splat_in                                     344      0.014           0.135          0.000      0.000     0.000      0.001        0.149      0.1%
+no unit (tile_clock_feed*)                     8        0.087           0.000          0.000      0.000     0.000      0.000        0.087      0.1%
+no unit (tile_clock_buffer*)                   8        0.077           0.000          0.000      0.000     0.000      0.000        0.077      0.1%
+no unit (hold*)                                3,854    0.000           0.000          0.066      0.000     0.000      0.001        0.067      0.1%
+no unit (tile_clock_relay*)                    5        0.044           0.000          0.000      0.000     0.000      0.000        0.044      0.0%
+u_core_reset_pipe                              13       0.000           0.019          0.000      0.000     0.000      0.000        0.019      0.0%
+no unit (output*)                              171      0.000           0.000          0.012      0.000     0.000      0.000        0.012      0.0%
+u_apb_regs                                     77       0.001           0.009          0.000      0.000     0.000      0.000        0.010      0.0%
+u_core_reset_sync                              3        0.000           0.004          0.000      0.000     0.000      0.000        0.004      0.0%
+no unit (input*)                               257      0.000           0.000          0.004      0.000     0.000      0.000        0.004      0.0%
+no unit (tile_clock_delay_tile_clock_buffer*)  1        0.003           0.000          0.000      0.000     0.000      0.000        0.003      0.0%
+u_enable_sync                                  2        0.000           0.003          0.000      0.000     0.000      0.000        0.003      0.0%
+no unit (remap*)                               87       0.000           0.000          0.002      0.000     0.000      0.000        0.002      0.0%
+u_apb_reset_sync                               3        0.000           0.000          0.000      0.000     0.000      0.000        0.000      0.0%
+u_apb_reset_pipe                               1        0.000           0.000          0.000      0.000     0.000      0.000        0.000      0.0%
+spare cells (spare_*)                          369      0.000           0.000          0.000      0.000     0.000      0.000        0.000      0.0%
+fill, taps and decaps                          99,958   0.000           0.000          0.000      0.000     0.000      0.000        0.000      0.0%
+---------------------------------------------  -------  --------------  -------------  ---------  --------  ---------  -----------  ---------  ------
+total                                          120,564  2.097           1.527          3.199      20.582    81.401     0.787        109.592    100.0%
+=============================================  =======  ==============  =============  =========  ========  =========  ===========  =========  ======
+
+============================  =====  ===========  ===========  =========
+buffers                       cells  dynamic, mW  leakage, mW  total, mW
+============================  =====  ===========  ===========  =========
+hold buffers                  3,854  0.066        0.001        0.067
+slew and load repair buffers  2,355  1.049        0.001        1.050
+setup repair buffers          6,763  1.766        0.002        1.768
+============================  =====  ===========  ===========  =========
+
+==================================  =============  ==================  ============  =====
+unit                                own cells, mW  driven into it, mW  together, mW  share
+==================================  =============  ==================  ============  =====
+tile[*].u_tile                      81.401         2.019               83.420        76.1%
+u_list_buf                          14.321         0.043               14.364        13.1%
+u_res_collect                       7.429          0.251               7.681         7.0%
+u_rec_feed                          0.501          0.413               0.914         0.8%
+u_channel_stage                     0.270          0.258               0.528         0.5%
+u_bin_sched                         0.298          0.042               0.341         0.3%
+u_res_out                           0.151          0.086               0.237         0.2%
+u_splat_in                          0.149          0.032               0.182         0.2%
+u_core_reset_pipe                   0.019          0.022               0.041         0.0%
+output ports                        0.000          0.032               0.032         0.0%
+u_apb_regs                          0.010          0.000               0.010         0.0%
+u_core_reset_sync                   0.004          0.006               0.010         0.0%
+u_enable_sync                       0.003          0.000               0.003         0.0%
+u_apb_reset_sync                    0.000          0.000               0.000         0.0%
+u_apb_reset_pipe                    0.000          0.000               0.000         0.0%
+haro_rast, own registers and logic  0.000          0.000               0.000         0.0%
+----------------------------------  -------------  ------------------  ------------  -----
+not reaching a unit or port                        0.000               0.000         0.0%
+==================================  =============  ==================  ============  =====

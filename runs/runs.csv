@@ -97,3 +97,6 @@ haro_rast-49,top,signoff slack electrical clocks power ir,33.3,0,14.7,,,,284ce30
 haro_rast-50,top,signoff slack electrical clocks power ir,37.7,0,15.2,,0,,e72bd4f,narrow far parts split at their widest gap; sizing of 599 cells and scan enable drivers over 135 ps strengthened; drop 1.16%
 haro_rast-51,both,signoff slack electrical clocks power ir,34.9,0,13.5,,0,,b681788,final tile (10.175 mW at +5.9 / +3.9 ps); top setup under its floor on an RVT hold buffer before u_splat_in.list_bin[22]; drop 1.10%
 haro_rast-52,top,signoff slack electrical clocks power ir,42.2,0,13.5,,0,,07c125f,49 hold buffers on slow paths resized; top's own cells and SRAMs 28.197 mW; drop 1.10%
+rast_tile-32,tile,signoff,5.9,0,3.9,0,0,3309.9,100666b,contribution gating and operand isolation on the closed flow; 10.175 mW; SIGNOFF PASS in the --record run and the release run; clock-tree slew 47.8 ps; Vt 9.8% SLVT and 72.0% RVT
+haro_rast-53,top,signoff,41.5,0,13.5,0,0,2786.7,a7869c9,tile clocks aimed 4 ps later with a delay buffer ahead of tile 6's; alignment +1.6 to +7.3 ps at SS and -9.1 to -0.8 ps at FF; 109.6 mW; drop 1.17% (VSS); flat +28.5 / +7.6 ps
+release-2.4,both,make signoff,28.5,0,7.6,0,0,,100666b,clean checkout and empty build beside the lock; SIGNOFF PASS at the release bars at both levels with the power goals passed; own checks pass; final DEFs equal the working build's; hand-off check within 1.15 ps; flat figures
