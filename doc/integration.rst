@@ -48,18 +48,17 @@ levels, not as a metal-only change. What changed for you is below.
      - 17, stitched again
    * - mean ``core_clk`` insertion at the top's registers, SS and FF
      - 336.6 ps and 211.6 ps
-     - release 2.4's release run
+     - 347.3 ps and 221.1 ps
    * - power at TT on the workload, as sign-off counts it (section Power)
      - 139.7 mW
-     - at most 120 mW (locked goal), measured in release 2.4's release run
+     - 109.6 mW (locked goal at most 120 mW); the tile 10.18 mW against 11.0 mW
    * - hand-off
      - ``make handoff`` at commit b8b1840
      - ``make handoff``, in ``build/handoff``
 
-.. TODO lead: figure
-
-Release 2.3's insertion delays are the top's registers' mean in its release run, as the clock
-alignment measures it. The gates and the contribution gating are inside the macro, and none of them
+Both releases' insertion delays are the top's registers' mean in their release runs, as the clock
+alignment measures it. The tiles' registers lie +1.6 to +7.3 ps from that mean at SS and -9.1 to
+-0.8 ps at FF in release 2.4. The gates and the contribution gating are inside the macro, and none of them
 is seen at a port. The specification describes them (sections Contribution gating, Memories and
 Clock gates). In shift mode every clock gate is open, the SRAMs' included, since each has its test
 enable on ``scan_en``.

@@ -10,76 +10,120 @@ SRAMs and sent to the frame writer in pixel order. An APB3 register block runs o
 
 <img src="doc/images/haro_rast.png" alt="Haro-RAST top layout" width="420">
 
-**Status: release 2.3, signed off at the release bars at 1.2 GHz.** Release 2.3 is a base-layer
-release of the 1.2 GHz grade: release 2.2's function, with `ID.REVISION` (0x23) and
-`ERROR.ACCESS_ERROR` now in the RTL, and both levels laid out again in release 2.2's outlines, ports,
-pins and power grid, so that what each level assumes of the other is carried in the views and judged
-by a check. The tiles' data inputs carry a 55 ps transition limit in the tile's views, the top's part
-of every tile port group lies within the tile's budget, every tile's registers are clocked within
-10 ps of the top's at SS and FF, the scan chains are stitched again with the APB chain not
-inverting, and every unit of the top has a spare cluster within 40 um. `make signoff` from a clean
-checkout, with an empty build folder, built both levels to GDS and gave SIGNOFF PASS with
-`--release` at `rast_tile_1200` and `haro_rast_1200`, and every check of the project's own passed
-(`runs/release-2.3.rst`). Excerpts of the sign-off logs are in `signoff/reports`. `make releases`
-rebuilds releases 1.0 to 2.3 from their own commits, each judged by its own commit's limits (section
-Releases).
+**Status: release 2.4, signed off at the release bars at 1.2 GHz.** Release 2.4 is the power
+release of the 1.2 GHz grade: release 2.3's function, outlines, ports, pins, port budgets and power
+grid, with both levels' RTL changed where the power is spent and both levels laid out again. The
+SRAMs' clocks are gated in their wrappers, the record broadcast is held between records, the tile
+holds its data registers and the logic behind them for pairs that contribute nothing, the clock
+gates stand at their registers, and each level's routed database takes power sizing after Vt
+recovery. On the locked workload at TT the tile draws 10.18 mW against its goal of 11.0 mW (release
+2.3: 11.88 mW), and the macro 109.6 mW as sign-off counts it against 120 mW (139.7 mW). `make
+signoff` from a clean checkout, with an empty build folder and the locked limits beside it, built
+both levels to GDS and gave SIGNOFF PASS with `--release` at `rast_tile_1200` and `haro_rast_1200`,
+the power goals among the passed items, and every check of the project's own passed
+(`runs/release-2.4.rst`). Excerpts of the sign-off logs are in `signoff/reports`, and the power by
+unit and kind before and after is in `runs/power-2.4.rst`. `make releases` rebuilds releases 1.0 to
+2.3 from their own commits, each judged by its own commit's limits, since release 2.3 does not meet
+release 2.4's power goals (section Releases).
 
 ## Targets and results
 
-Every figure of release 2.3 below comes from release 2.3's release run (`runs/release-2.3.rst`), and
-every figure of release 2.2 from release 2.2's (`runs/release-2.2.rst`), unless the row names another
-source. Release 2.2 kept release 2.1's tile, so its tile column is release 2.1's. The sign-off
-figures are also in `runs/signoff.csv`, and the columns of releases 2.0 and 2.1 are in their run
-records.
+Every figure of release 2.4 below comes from release 2.4's release run (`runs/release-2.4.rst`), and
+every figure of release 2.3 from release 2.3's (`runs/release-2.3.rst`), unless the row names another
+source. The sign-off figures are also in `runs/signoff.csv`, and the columns of releases 2.0 to 2.2
+are in their run records.
 
-| target | limit at 1.2 GHz | rast_tile, 2.2 | rast_tile, 2.3 | haro_rast, 2.2 | haro_rast, 2.3 |
+| target | limit at 1.2 GHz | rast_tile, 2.3 | rast_tile, 2.4 | haro_rast, 2.3 | haro_rast, 2.4 |
 | --- | --- | --- | --- | --- | --- |
 | sign-off verdict at the release bars | SIGNOFF PASS | PASS | PASS | PASS | PASS |
-| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns | +27.1 ps | +6.1 ps | +24.5 ps | +37.3 ps |
+| power at TT on the locked workload (`power_mw`, goal from 2.4) | tile at most 11.0 mW (aim 10.7), top at most 120 mW (aim 115) | 11.88 mW | 10.18 mW | 139.7 mW | 109.6 mW |
+| setup WNS, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | at least 0 at 0.833 ns; from 2.4 at most 2 ps below 2.3's | +6.1 ps | +5.9 ps | +37.3 ps | +41.5 ps |
 | setup TNS at SS and FF, both modes | 0 | 0 | 0 | 0 | 0 |
-| worst hold, any corner (8 ps uncertainty at FF) | at least 0 | +7.9 ps (FF) | +2.9 ps (TT) | +11.0 ps (FF) | +14.8 ps (FF) |
-| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | | +23.5 / +9.1 ps | +22.7 / +7.5 ps |
-| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | | +0.37 ns | +0.33 ns |
-| tile's part of each port group within its budget (own check) | all 14 groups | | | met | met |
-| top's part of each port group within the tile's budget (own check) | all 14 groups | | | over in 3 groups, reported only | met, judged (setup at SS, hold at FF) |
-| transition at the tile data inputs, sign-off's extraction (own check reports, sign-off judges) | at most 55 ps in the tile's views from 2.3 | | | 51.6 ps, not carried by the views | 42.3 ps at SS (`rec_data[28]` of tile 5) |
-| each tile's registers against the top's, mean clock arrival (own check) | within 10 ps at SS and FF from 2.3 | | | -9.1 to +32.1 ps at SS | -2.8 to +4.6 ps at SS, -9.3 to -1.3 ps at FF |
-| scan shift mode, setup at SS / worst hold | at least 0 | +9.19 ns / +7.9 ps | +9.17 ns / +2.9 ps | +0.37 ns / +11.0 ps | +0.33 ns / +14.8 ps |
-| port-register skew, worst corner | at most 41.65 ps (5%) | 2.8 ps | 4.9 ps | 25.7 ps | 10.9 ps |
-| clock-pin slew of registers at TT | at most 60 ps | 26.3 ps | 24.8 ps | 42.3 ps | 29.2 ps |
-| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 53.1 ps | 59.4 ps | 61.8 ps | 63.2 ps |
-| data slew and fanout at every corner | 160 ps, 32 | met | met | met (worst 156.0 ps, on a net of the change) | met |
-| static IR drop, worst rail | tile 1.2%, top 1.8% | 0.61% | 0.64% | 1.65% | 1.78% (VDD, at tile 7's clock relay) |
-| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 8.3% / 73.0% | 10.1% / 69.0% | 0.2% / 93.0% | 0.3% / 97.9% |
+| worst hold, any corner (8 ps uncertainty at FF) | at least 0; from 2.4 at most 2 ps below 2.3's | +2.9 ps (TT) | +3.9 ps (SS) | +14.8 ps (FF) | +13.5 ps (FF) |
+| flat timing across both levels (own check), setup at SS / hold at FF | at least 0; aim +15 / +5 ps | | | +22.7 / +7.5 ps | +28.5 / +7.6 ps |
+| flat timing in scan shift, setup at SS (own check) | at least 0; aim +15 ps | | | +0.33 ns | +0.36 ns |
+| tile's part and top's part of each port group within the tile's budget (own check) | all 14 groups | | | met | met |
+| transition at the tile data inputs, sign-off's extraction | at most 55 ps in the tile's views | | | 42.3 ps at SS | 39.9 ps at SS (`rec_data[24]` of tile 4) |
+| each tile's registers against the top's, mean clock arrival (own check) | within 10 ps at SS and FF | | | -2.8 to +4.6 ps at SS, -9.3 to -1.3 ps at FF | +1.6 to +7.3 ps at SS, -9.1 to -0.8 ps at FF |
+| scan shift mode, setup at SS / worst hold | at least 0 | +9.17 ns / +2.9 ps | +9.17 ns / +3.9 ps | +0.33 ns / +14.8 ps | +0.36 ns / +13.5 ps |
+| port-register skew, worst corner | at most 41.65 ps (5%) | 4.9 ps | 4.9 ps | 10.9 ps | 27.0 ps |
+| clock-pin slew of registers at TT | at most 60 ps | 24.8 ps | 26.5 ps | 29.2 ps | 27.9 ps |
+| slew at every clock-tree pin, worst corner (own check) | at most 75 ps; aim 70 ps | 59.4 ps | 47.8 ps | 63.2 ps | 59.7 ps |
+| data slew and fanout at every corner | 160 ps, 32 | met | met | met | met |
+| static IR drop, worst rail | tile 1.2%, top 1.8% (aim 1.6% from 2.4) | 0.64% | 0.60% | 1.78% (VDD, at tile 7's clock relay) | 1.17% (VSS, in the channel stage's channel) |
+| Vt mix: SLVT / RVT share of logic cells, spares counted | at most 32% / at least 35% | 10.1% / 69.0% | 9.8% / 72.0% | 0.3% / 97.9% | 1.1% / 97.3% |
 | DRC / LVS / router violations | none | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 | clean / clean / 0 |
-| spare cells | about 1 to 2% of cells | 200 (0.9%) | 200 (0.9%) | 280, 15 of them used; 1,880 in the macro | 369 (1.85%) in 18 clusters and the channel stage's group; 1,969 in the macro |
-| nearest spare cluster of each top unit (own check) | within 40 um from 2.3 | | | 61 um at the APB block | 35.9 um at most (bin scheduler) |
+| spare cells | about 1 to 2% of cells | 200 (0.9%) | 200 (0.9%) | 369 (1.85%) in 18 clusters and the channel stage's group; 1,969 in the macro | 369 (1.79%) in 18 clusters and the channel stage's group; 1,969 in the macro |
+| nearest spare cluster of each top unit (own check) | within 40 um | | | 35.9 um at most (bin scheduler) | 31.8 um at most (result output) |
 | die area (outline goal) | 5,602 and 84,720 um2 | 5,601 um2 | 5,601 um2 | 84,718 um2 | 84,718 um2 |
 | top pins against release 1.1 (own check) | equal | | | outline and 513 pins equal | outline and 513 pins equal |
-| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 59.2% at floorplan, 62.8% placed, spares counted | 58.3% at floorplan, 62.2% placed, spares counted (64.2% as sign-off counts it) | 67.4% with macros | 67.4% with macros |
+| utilization | tile 58 +/- 1.5% at floorplan, 65% placed | 58.3% at floorplan, 62.2% placed, spares counted | 58.3% at floorplan, 61.9% placed, spares counted (63.5% as sign-off counts it) | 67.4% with macros | 67.5% with macros |
 | tile channels | at most 10 um | | | 9.29 um and 9.98 um | 9.29 um and 9.98 um |
 | sustained rate, 16 bins of 64 records | at least 970 per mille | | | 988 (33,152 cycles) | 988 (33,152 cycles) |
-| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | | 928 (8,267 cycles), patched RTL | 928 (8,267 cycles) |
+| rate at short lists, 16 bins of 15 records (own bench) | at least 912 per mille | | | 928 (8,267 cycles) | 928 (8,267 cycles) |
 | line and branch coverage, release bars | 90% | 100% / 100% | 100% / 100% | 100% / 100% | 100% / 100% |
-| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 / 20 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 (+1 equivalent) / 19 (+3 equivalent); and 15 of 15 hand-written mutants of the register lines (own check) |
-| power at TT, workload activity | | 11.91 mW (tile's own workload) | 11.88 mW (tile's own workload) | 140.5 mW as sign-off counts it | 139.7 mW as sign-off counts it |
-| synthesized cells (ceilings 52,000 and 28,000) | | 19,266 | 18,962 | 6,455 of the top's own (the patched RTL) | 6,537 of the top's own |
+| mutants caught, release bars: all / control | 26 of 30 / 14 of 20 | 29 / 20 (tile's own bench) | 29 / 19 (tile's own bench) | 29 (+1 equivalent) / 19 (+3 equivalent) | 29 (+1 equivalent) / 19 (+3 equivalent, 4 set aside); and 15 of 15 hand-written mutants of the register lines (own check) |
+| contribution gating checks (own check) | every assertion holds, every count above zero | | pass on 4 tile runs and 12 main runs | | |
+| clock power, hold buffers (sign-off's power table) | | 1.48 mW, 681 | 1.47 mW, 684 | 1.85 mW, 4,179 | 2.10 mW, 3,854 |
+| synthesized cells (ceilings 52,000 and 28,000) | | 18,962 | 18,936 | 6,537 of the top's own | 6,546 of the top's own |
 
 The SRAMs have a typical timing and power view only, so their paths carry a 10% derate and their
 figures are estimates. Flat timing reads both levels' final netlists with sign-off's parasitics, so
 its one figure covers the tiles' paths and the top's together, with the top's port budgets counted
-from the top's own registers as the top's sign-off counts them. The tile's setup margin of +6.1 ps
-is on its record inputs (`rec_data[20]` into the broadcast's register), timed against the broadcast
-group's budget; on the whole path through the top, that group has +87.0 ps at SS (flat timing, func,
-SS). The top's power
-counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM that the drop
-analysis needs. The tile's power comes from the workload run of its own bench, which uses every grid
-slot.
+from the top's own registers as the top's sign-off counts them. The tile's setup margin of +5.9 ps
+is on its record inputs (`rec_data[28]` into the broadcast's register), timed against the broadcast
+group's budget; on the whole path through the top, that group has +104.2 ps at SS (flat
+timing, func, SS). Its hold margin of +3.9 ps is at SS, also on a record input (`rec_data[10]`). The
+top's power counts each SRAM twice, once by its Liberty view and once by the locked 3.0 mW per SRAM
+that the drop analysis needs, and each tile with the power of the tile's own run, whose workload uses
+every grid slot. Glitch power is left out, since sign-off's activity comes from a simulation without
+cell delays.
 
-The top's IR drop of 1.78% lies 0.02% under its limit of 1.8%, at the clock relay of tile 7 in the
-middle of the array, where release 2.3 puts strong relays for the far tiles' clocks (the floorplan and
-power plan, section Tile clocks). The tile's hold margin of +2.9 ps is at TT, and its setup margin of
-+6.1 ps at SS; both are met, and a later change of the tile has little room at these corners.
+The top's worst drop fell from 1.78% in release 2.3 to 1.17% (VSS, in the channel stage's channel;
+VDD 0.83%), once the tile channels' M8 supply pieces were joined to the tiles' straps (the floorplan
+and power plan, section Power). Tile 0's mean clock arrival lies 9.1 ps before the top's at FF, 0.9
+ps inside the window, since the trim after routing aims at SS; the other tiles lie within -8.3 to
++7.3 ps at both corners.
+
+### Release 2.4
+
+Release 2.4 brings the macro's power on the sustained workload down at the same clock, in release
+2.3's outlines, ports, pins, port budgets and power grid, with the same function and `ID.REVISION`
+0x23. Both levels change their RTL where the power is spent and are laid out again:
+
+- Each SRAM's wrapper gates the macro's clock with the project's clock gate, enabled by the chip
+  enable and tested on `scan_en`, so the SRAMs are clocked only in the cycles they are accessed. The
+  gate stands in place of the early buffer of release 2.3, so the SRAM pins stay about 50 ps ahead of
+  the registers for the macro's input hold, and the tree walks up from the gate's clock input.
+- The record broadcast is held between records in the feeder and in the channel stage, so the long
+  wires across the array switch only on data. The tiles' results were already held by a gate.
+- In the tile, a pair beyond three sigma or below the alpha floor no longer loads the Gaussian,
+  alpha, depth hold, T products, weight or weight products, and a stopped pixel skips the T and weight
+  products from cycle 15. A group's start pair always initializes its pixel. The accumulator adders
+  read a pixel's sums through a select that moves only for live pairs, and the T read loads only for
+  a start or a live pair, so the logic after a held register stays still too. No stage is added and
+  every result keeps its value and cycle (the specification, section Contribution gating);
+  `make gating-check` holds that with assertions bound into every tile, and `make test-gating-check`
+  shows them failing on eight bad copies of the RTL, among them a start pair held like any other.
+- At both levels the clock gates stand at the centre of their registers before the tree is built;
+  the top clones a gate whose registers spread over 40 um, the tile none (clones cost the tile clock
+  power). At the top the clones raised the clock tree's power from 1.85 to 2.10 mW; they were kept
+  because the capture gates' long gated trees had cost the top 11.9 ps of setup and 569 hold buffers.
+  The tile's registers with a load enable are clocked through gates that synthesis infers.
+- After Vt recovery each level's routed database takes power sizing: the tile resizes every cell
+  with room, fractional drives included, and the top one batch of the 600 cells with the largest
+  saving, far from both floors, since routing its changed nets again moves the coupling on their
+  neighbours.
+- The channel that holds the channel stage hung its supply from an M9 strap that no bump feeds; each
+  tile channel's M8 pieces are now joined to the tiles' straps of their rail, which took the top's
+  worst drop from 1.78% (and 2.15% on the first layout of this release) to 1.17% (VSS, in the
+  channel stage's channel; VDD 0.83%).
+
+The figures of the runs that led to the final layouts are in the run records of `runs/` and in
+`runs/runs.csv` (rows `rast_tile-15` to `-32` and `haro_rast-42` to `-53`), and the power by unit
+and kind before and after in `runs/power-2.4.rst`.
+
+<img src="doc/images/haro_rast_drop_2.4.png" alt="Static drop of the top's VDD and VSS in release 2.4" width="420">
 
 ### Release 2.3
 
@@ -112,21 +156,21 @@ The figures of the runs that led to the final layouts are in the run records of 
 
 Release 2.2 is the first change made on release 2.1's spare cells. At its commit, 96ce11c, `make
 eco` applies `eco/release-2.2.patch` to a copy of the repository, synthesizes the patched RTL and
-compares it with release 2.1's final top netlist. The new register maps to a spare flop, and each of the three changed
-read-data bits keeps its old read path, with the new function written on the old driver's net. The
-change goes onto the fifteen spares of one cluster, `apb_0_0`, about 61 um from the APB block, where
-an exact synthesis builds the new register's D input on the cells left by synthesis's mapping. The
-flop takes `error_q`'s ungated `apb_clk` leaf and joins the APB chain after it, which grows to 80
-flops and stays inverting through the spare INVx4 after the flop. The 33 changed nets were routed on
-M2 to M5 with every other net held, and sign-off's frozen check finds the base layers, ports, pins,
-pin order, outline and the layers M6 to M9 unchanged, with no cell added, removed, moved or resized
-(`runs/eco-2.2.rst`). The picture shows the south-west corner of release 2.2's top, with the cluster
-outlined at the upper left, the APB block at the lower right and the change's wires between them.
-Release 2.2's release run was made in two parts on a clean clone: the first rebuilt and signed off
-release 2.1's levels and was stopped as release 2.2's sign-off began, whose rows of figures did not
-yet exist, and the second signed off release 2.2's top at the next commit (`runs/release-2.2.rst`).
-`make releases` has since rebuilt releases 2.1 and 2.2 from commit 96ce11c in one run
-(`runs/release-rebuild.rst`).
+compares it with release 2.1's final top netlist. The new register maps to a spare flop, and each of
+the three changed read-data bits keeps its old read path, with the new function written on the old
+driver's net. The change goes onto the fifteen spares of one cluster, `apb_0_0`, about 61 um from
+the APB block, where an exact synthesis builds the new register's D input on the cells left by
+synthesis's mapping. The flop takes `error_q`'s ungated `apb_clk` leaf and joins the APB chain after
+it, which grows to 80 flops and stays inverting through the spare INVx4 after the flop. The 33
+changed nets were routed on M2 to M5 with every other net held, and sign-off's frozen check finds
+the base layers, ports, pins, pin order, outline and the layers M6 to M9 unchanged, with no cell
+added, removed, moved or resized (`runs/eco-2.2.rst`). The picture shows the south-west corner of
+release 2.2's top, with the cluster outlined at the upper left, the APB block at the lower right and
+the change's wires between them. Release 2.2's release run was made in two parts on a clean clone:
+the first rebuilt and signed off release 2.1's levels and was stopped as release 2.2's sign-off
+began, whose rows of figures did not yet exist, and the second signed off release 2.2's top at the
+next commit (`runs/release-2.2.rst`). `make releases` has since rebuilt releases 2.1 and 2.2 from
+commit 96ce11c in one run (`runs/release-rebuild.rst`).
 
 <img src="doc/images/haro_rast_eco.png" alt="Release 2.2's change in the top's south-west corner" width="420">
 
@@ -163,95 +207,101 @@ The tile is now scored by its own testbench at its ports, which catches every co
 in it, and the top's bench reaches `BIN_COUNT` bit 12 and checks a header offered as an APB reset
 falls (`runs/bench-2.1.rst`).
 
-### Vt recovery
+### Vt recovery and power sizing
 
 Each level's flow ends with a recovery stage that moves cells to RVT on the routed database, down to
-a setup floor. The Vt mix was met before the stage at both levels. The figures of release 2.3 come
-from `make recovery`, which runs sign-off's timing, electrical and power checks on the routed
-database before the stage and on the final one (record in `runs/recovery-2.3.rst`; release 2.1's is
-in `runs/recovery-2.1.rst`). Leakage is that of the level's own cells at TT.
+a setup floor, and from release 2.4 a power sizing stage that gives cells with room a smaller drive.
+The Vt mix was met before the stages at both levels. The figures of release 2.4 come from `make
+recovery`, which runs sign-off's timing, electrical and power checks on the routed database before
+both stages and on the final one (record in `runs/recovery-2.4.rst`; release 2.3's is in
+`runs/recovery-2.3.rst`). Leakage is that of the level's own cells at TT.
 
 | figure (sign-off) | tile before | tile after | top before | top after |
 | --- | --- | --- | --- | --- |
-| setup WNS, func, SS (ps) | 5.8 | 6.1 | 37.8 | 37.3 |
-| setup WNS, func, FF (ps) | 67.1 | 67.2 | 177.1 | 171.4 |
+| setup WNS, func, SS (ps) | 8.9 | 5.9 | 34.5 | 41.5 |
+| setup WNS, func, FF (ps) | 71.7 | 70.6 | 164.5 | 167.0 |
 | setup TNS, both modes, SS and FF (ps) | 0.0 | 0.0 | 0.0 | 0.0 |
-| worst hold, func, SS (ps) | 4.9 | 5.2 | 43.3 | 45.6 |
-| worst hold, func, FF (ps) | 3.7 | 3.8 | 14.8 | 14.8 |
-| setup WNS, shift, SS (ps) | 9172.8 | 9173.1 | 348.1 | 330.6 |
-| worst hold, shift, FF (ps) | 3.7 | 3.8 | 14.8 | 14.8 |
-| SLVT share of cells, spares counted | 15.3% (3358) | 10.1% (2222) | 1.7% (349) | 0.3% (57) |
-| LVT share of cells | 31.0% (6824) | 20.9% (4586) | 4.2% (833) | 1.8% (356) |
-| RVT share of cells | 53.7% (11813) | 69.0% (15187) | 94.1% (18796) | 97.9% (19565) |
-| leakage of the level's own cells at TT (uW) | 40.77 | 30.50 | 12.76 | 6.41 |
-| total power at TT, sign-off workload (mW) | 12.02 | 11.88 | 139.72 | 139.69 |
+| worst hold, func, SS (ps) | 3.3 | 3.9 | 44.0 | 44.0 |
+| worst hold, func, FF (ps) | 5.2 | 4.6 | 13.5 | 13.5 |
+| setup WNS, shift, SS (ps) | 9175.9 | 9172.9 | 384.6 | 361.1 |
+| worst hold, shift, FF (ps) | 5.2 | 4.6 | 13.5 | 13.5 |
+| SLVT share of cells, spares counted | 18.3% (4089) | 9.8% (2197) | 2.3% (480) | 1.1% (229) |
+| LVT share of cells | 28.7% (6422) | 18.1% (4060) | 4.3% (892) | 1.6% (323) |
+| RVT share of cells | 53.0% (11864) | 72.0% (16118) | 93.3% (19220) | 97.3% (20040) |
+| leakage of the level's own cells at TT (uW) | 44.57 | 27.00 | 19.70 | 13.22 |
+| total power at TT, sign-off workload (mW) | 10.43 | 10.18 | 109.62 | 109.59 |
 
 ## What was run and what was not
 
 - Sign-off ran every check at both levels at the release bars, in a clean clone with an empty build
-  folder and with the locked limits beside it, so `lock` compared them there (`runs/release-2.3.rst`).
+  folder and with the locked limits beside it, so `lock` compared them there (`runs/release-2.4.rst`).
   The tile's own bench gives the tile's coverage, mutants and power, and the top's bench the top's.
+  Power is sign-off's, on the locked workload at TT with the final parasitics; glitch power is left
+  out.
 - Sign-off's DRC at the top ran the kit's deck on a sample of the die's windows that its `--seed`
-  draws, and the tile's on 36 of 66. Markers of the rules that stock blocks break too are not
+  draws, and the tile's on a sample too. Markers of the rules that stock blocks break too are not
   judged. The router reports no fault at either level, and none is counted apart.
 - The SRAMs have no layout in the kit. They are black boxes to DRC and LVS, taken as their LEF
   pins, and the tiles are traced to their pins in the top's LVS and checked inside by the tile's
-  own run.
+  own run. Their power and timing views are typical only, so the SRAM clock gating's saving is an
+  estimate of that view.
 - The project's own checks ran on both levels, each with its bad cases: the Vt mix, a scan shift
   through every chain of the final netlists against the chain table, flat timing of both levels in
   both modes at SS and FF with each tile port group's split judged at both levels, the clock
   alignment of every tile at SS and FF, the slew at every clock-tree pin at every corner and mode, a
-  four-state run in which no control output is unknown after reset, the floorplan checks
+  four-state run in which no control output is unknown after reset, the contribution gating checks
+  bound into every tile on the tile's bench and the main testbench, the floorplan checks
   (utilization with the spares, band, pins, scan flops, spare ties, channel widths and contents),
   the spare list with each unit's nearest cluster, the tile's abstract against crowded pins, the
-  top's pins against release 1.1's, the short-list rate bench, the fifteen register mutants, and the
-  metal-only ECO's netlist comparison and fit on their own cases.
+  top's pins against release 1.1's, the short-list rate bench, the fifteen register mutants, the
+  power tables by unit and kind, and the metal-only ECO's netlist comparison and fit on their own
+  cases.
 - The hand-off views were loaded alone in a clean timer session and compared with sign-off's
-  (`make check-handoff`, `runs/release-2.3.rst`).
-- The tile's 55 ps input limit is carried by its views and judged by the top's sign-off on its own
-  extraction. The 45 ps of releases 2.1 and 2.2 stays the aim of the top's layout stages on the
-  router's estimate, in the layout copies of the tile's views.
-- The trim of the tiles' clocks after routing aims each tile at an offset calibrated on one layout
-  (run record Budgets in the top's layout copies of the tile's views, section Tile clocks trimmed on
-  extracted wires); it is a layout step, and the alignment check, not the
-  trim, judges the result.
+  (`make check-handoff`, `runs/release-2.4.rst`).
+- The trim of the tiles' clocks after routing aims each tile at an offset calibrated at SS on release
+  2.4's first layout (run record Both levels of release 2.4 brought together); it is a layout step,
+  and the alignment check, not the trim, judges the result at both corners.
+- Each layout change of this release was judged on one placement draw, by sign-off's figures.
 - The metal-only ECO of release 2.2 is kept as a flow for later fixes (`make eco ECO_PATCH=...`) and
-  was run in release 2.3 only on its own cases (`make test-eco-fit`); no change was made on release
-  2.3's spares.
+  was run in release 2.4 only on its own cases (`make test-eco-fit`); no change was made on release
+  2.4's spares.
 - Not run: glitch power, a drop analysis with the tiles' own grids inside the top's (each level's
-  drop is judged apart against its share), and DRC or LVS inside the SRAMs.
+  drop is judged apart against its share), DRC or LVS inside the SRAMs, and a whole `make releases`
+  with release 2.3's verdict record committed (its record was written from the one whole run, and
+  read back against it).
 
 ## Closed and open
 
-Closed in release 2.3: `ID.REVISION` (0x23) and `ERROR.ACCESS_ERROR` in the RTL and the main
-testbench; the 55 ps limit at the tile's data inputs carried in the tile's views and judged by the
-top's sign-off; the top's part of every tile port group within the tile's budget, judged by the flat
-check; every tile's registers clocked within 10 ps of the top's at SS and FF, judged by the alignment
-check; the scan chains stitched again with the APB chain not inverting and a chain table written
-from the netlist; a spare cluster within 40 um of every unit of the top, judged by `make spares`.
+Closed in release 2.4: the SRAM clocks gated with their pins about 50 ps ahead of the registers; the
+record broadcast held between records; contribution gating in the tile with the start rule held by
+the gating checks; the clock gates at their registers at both levels and the power sizing stages;
+the top's drop at its cause, from 1.78% to 1.17% (VSS, in the channel stage's channel; VDD 0.83%);
+the power goals of both levels, with the tile at 10.18 mW (aim 10.7) and the macro at 109.6 mW (aim
+115); and a whole run of `make releases` over releases 1.0 to 2.3 (`runs/release-rebuild.rst`).
 
-Open, listed in `tb/pending`: three mutants that survive the benches (tile 25, and tiles' 27 and 108
-drawn at the top), each with the test that was added and the reason no input at the ports shows it.
-Open as weaknesses of the final layouts, each met but with little room: the top's IR drop of 1.78%
-against 1.8%, at tile 7's clock relay; the tile's setup margin of +6.1 ps at SS and hold margin of
-+2.9 ps at TT; tile 1's mean clock arrival 9.3 ps before the top's at FF, 0.7 ps inside the window.
-The tile's port budgets are release 2.1's, since every one held on the new array; the derivation
-found no budget to move (doc/floorplan.rst, section Tile ports).
+Open, listed in `tb/pending`: four mutants that survive the benches (the tile's 15 and 90, and the
+tiles' 27 and 110 drawn at the top), each with the test that was added or the reason no input at the
+ports shows it. Open as weaknesses of the final layouts, each met but with little room: the tile's
+setup margin of +5.9 ps and hold margin of +3.9 ps at SS, both on its record inputs; tile 0's mean
+clock arrival 9.1 ps before the top's at FF, 0.9 ps inside the window. The tile's gates keep loading
+in idle grid slots, since the pair's live bit holds its last value there; the tile's own workload
+uses every slot, so this costs nothing in its figure, but does in the top's traffic.
 
 ## Sign-off
 
-`make signoff` builds release 2.3's tile and top to GDS with their views, runs `signoff` at the
+`make signoff` builds release 2.4's tile and top to GDS with their views, runs `signoff` at the
 release bars on `rast_tile_1200` and `haro_rast_1200`, and then the project's own checks of both
 levels: the Vt mix of each final layout, the scan shift through every chain of the final netlists
 against the chain table, flat timing of both levels' netlists with sign-off's parasitics (SS and FF,
 both modes, with the tile's part of each port group judged against its budget in both modes and the
-top's part in the functional mode), the clock alignment of every tile at SS and FF, the slew at every
-clock-tree pin (SS, TT and FF, both modes), the four-state run, the floorplan checks, the short-list
-rate bench (fails below 912 per mille), the top's pins against release 1.1's, the spare list with
-each unit's nearest cluster, the fifteen mutants of the register lines of release 2.2, and the bad
-cases of the pin, flat, alignment, view-limit, spare, chain-table, metal-only ECO and spare-case
-checks. `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` instead, since a release run
-compares its figures with that record.
+top's part in the functional mode), the clock alignment of every tile at SS and FF, the slew at
+every clock-tree pin (SS, TT and FF, both modes), the four-state run, the floorplan checks, the
+short-list rate bench (fails below 912 per mille), the top's pins against release 1.1's, the spare
+list with each unit's nearest cluster, the fifteen mutants of the register lines of release 2.2, the
+contribution gating checks (`make gating-check`), the power tables by unit and kind (`make
+power-table`), and the bad cases of the pin, flat, alignment, view-limit, spare, chain-table,
+metal-only ECO, spare-case, gating and power-table checks. `make signoff SIGNOFF_FLAGS=--record`
+renews `runs/signoff.csv` instead, since a release run compares its figures with that record.
 
 ## Using the repository
 
@@ -264,7 +314,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | --- | --- |
 | `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the fifteen register mutants with their bad case, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
 | `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and `haro_rast_1200`, then the project's own checks of both levels, each of which runs even after another fails |
-| `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `final`, `gds`) |
+| `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `size`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
 | `make rate-short` | the short-list bench: 16 bins of 15 records, bit-exact, fails below 912 per mille |
 | `make check-pins`, `make test-check-pins` | the top's LEF against release 1.1's outline and pins, and the check failing on bad edits of that LEF (both run in `make signoff`) |
@@ -287,6 +337,9 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make test-clock-slew` | the clock-tree slew check failing on a tight or missing limit, a clock gate cut by a constraint, a missing SPEF, a SPEF without the tree, one of another design and a netlist with one net renamed, and passing on a SPEF dated before its netlist |
 | `make check-tile-pins`, `make test-check-tile-pins` | the tile's LEF against obstructions that crowd its edge pins, and the check failing on release 2.0's abstract |
 | `make test-check-constrained` | the flow's constraint check failing on a flop outside the spares without a clock and on an output without a delay |
+| `make gating-check`, `make test-gating-check` | the contribution gating checks bound into every tile on the tile's bench and the main testbench (each pixel enters its group at T = 65535, stop 0 and zero sums, no held value reaches T or a sum), and the checks failing on eight bad copies of the RTL, a start pair held like any other among them |
+| `make power-table`, `make workload-pairs`, `make test-power-table` | the power of both levels by unit and by kind from sign-off's instance tables (`POWER_SIGNOFF` points it at other runs), the workload's pairs that contribute nothing, and both failing on bad inputs |
+| `make drop-map` | the top's static drop of each rail as a picture, from a sign-off run's voltage files |
 | `make pictures` | the layout pictures in `doc/images` |
 
 `build/` holds every result and is rebuilt by `make` from the committed files. A stage is redone
@@ -301,7 +354,8 @@ when the content of its inputs changes.
 | 2.0 | aceb82e | `runs/release-2.0.rst` | `make releases`, from commit aceb82e |
 | 2.1 | 5664465 | `runs/release-2.1.rst` | `make releases`, from commit 96ce11c, whose `make signoff` builds release 2.1 before its ECO |
 | 2.2 | 96ce11c | `runs/release-2.2.rst`, `runs/eco-2.2.rst` | `make releases`, from commit 96ce11c |
-| 2.3 | b8b1840 | `runs/release-2.3.rst`, `runs/recovery-2.3.rst` | `make releases`, from commit b8b1840 (not yet run there; its release run made `make signoff`, `make handoff` and `make check-handoff` on a clone of that commit) |
+| 2.3 | b8b1840 | `runs/release-2.3.rst`, `runs/recovery-2.3.rst` | `make releases`, from commit b8b1840 |
+| 2.4 | 100666b | `runs/release-2.4.rst`, `runs/recovery-2.4.rst`, `runs/power-2.4.rst` | `make signoff`, `make handoff` and `make check-handoff` on commit 100666b; not yet in `make releases` |
 
 `make releases` reads each release's commit from this table and rebuilds, one after the other,
 releases 1.0 and 1.1 from commit e879525, release 2.0 from commit aceb82e, releases 2.1 and 2.2 from
@@ -328,16 +382,17 @@ the tile and 120 mW for the top, which release 2.3 does not meet (11.88 and 139.
 b8b1840's limits have no power goal, so its rebuild judges the die area alone at the tile, and the
 die area and the sustained rate at the top, as its release run did.
 
-Release 2.3's verdict record, `runs/release-2.3-verdicts.txt`, is to be written from its first
-rebuild by `make releases`, as release 2.2's was, and not from the logs of release 2.3's release run.
-The comparison keeps each line's check and verdict, and uses its text only to count the lines equal
-to the record, so the folder that a log was made in does not matter. The lock does: the release run
-was made beside the locked limits of that time, and `lock` passed at both levels where a work tree
-gives N/A, so a record from its logs would fail every rebuild on those two lines
-(`runs/release-rebuild.rst`, section Release 2.3 before its first rebuild). The first whole run
-therefore fails release 2.3's verdict comparison for want of its record.
-`make release-verdicts-record-2.3` then writes the record from that run's kept logs, and until a
-later rebuild is compared with it, the record has only been read back against the logs it came from.
+Release 2.3's verdict record, `runs/release-2.3-verdicts.txt`, was written from its first rebuild by
+`make releases`, as release 2.2's was, and not from the logs of release 2.3's release run. The
+comparison keeps each line's check and verdict, and uses its text only to count the lines equal to
+the record, so the folder that a log was made in does not matter. The lock does: the release run was
+made beside the locked limits of that time, and `lock` passed at both levels where a work tree gives
+N/A, so a record from its logs would fail every rebuild on those two lines. The first whole run, of
+commit 7de0552, rebuilt releases 1.0 to 2.2 with every figure and verdict line equal to their
+records, and release 2.3 with every step exiting 0 and 30 of 30 figures equal; it failed release
+2.3's verdict comparison for want of its record alone. The record was then written from that run's
+logs and read back against them, 286 of 286 lines equal (`runs/release-rebuild.rst`). A later
+rebuild has not yet been compared with it.
 
 ## Documents
 
