@@ -786,12 +786,15 @@ that drop lay in the channel's supply, which section Top grid describes.
 The estimate at placement lay 3 to 14 ps from what sign-off's parasitics give, by a different amount
 on every layout. After detailed routing, each tile's buffer and its feed or relay therefore take the
 size that brings the tile nearest its aim on the router's extraction, and the changed cells are
-legalized and routed again. That aim is the tile's latest register 21 ps after the top's mean late
-arrival at SS: on one routed top this estimate lay 18.6 ps (17.2 to 20.8 ps) above the offsets of the
-registers' means that the flat alignment measures with sign-off's parasitics, so the tiles come out
-about 2.5 ps late at SS and 3 to 8 ps earlier at FF (run record Budgets in the top's layout copies of
-the tile's views). The aim is a calibration against this tile's views, to be measured again when the
-tile changes.
+legalized and routed again. That aim is the tile's latest register 25 ps after the top's mean late
+arrival at SS. On release 2.4's first routed top this estimate lay 0 to 2.5 ps above the offsets of
+the registers' means that the flat alignment measures with sign-off's parasitics, and the fast
+corner read each tile 3.4 to 10.3 ps earlier than the slow one, so the aim puts the tiles a few ps
+late at SS and the same amount early at FF (run record Both levels of release 2.4 brought together).
+A tile whose best size for its own buffer is BUFx2 gets a BUFx4f ahead of a stronger buffer
+instead, since a weak buffer at the tile's pin slows the slow corner more than the fast one: tile 6
+read +3.5 ps at SS and -14.2 ps at FF so. The aim is a calibration against this tile's views, to be
+measured again when the tile changes.
 
 ``make clock-alignment-SS`` and ``-FF`` read both levels' final netlists with sign-off's
 parasitics and give each tile's offset, the late arrival at the tile's registers less the mean late

@@ -1088,9 +1088,10 @@ Earlier releases
 
 ``make releases`` rebuilds the earlier releases from their own commits, which it reads from the
 README's Releases table. Releases 1.0 and 1.1 come from commit e879525, release 2.0 from commit
-aceb82e, and releases 2.1 and 2.2 from commit 96ce11c. Each commit is checked out in a work tree of
-its own, under ``build/release-1.1``, ``build/release-2.0`` and ``build/release-2.2``, and the three
-rebuilds run one after the other. In each work tree the commit's own ``make signoff``, ``make
+aceb82e, releases 2.1 and 2.2 from commit 96ce11c, and release 2.3 from commit b8b1840. Each commit is
+checked out in a work tree of its own, under ``build/release-1.1``, ``build/release-2.0``,
+``build/release-2.2`` and ``build/release-2.3``, and the four rebuilds run one after the other, each
+judged by its own commit's limits. In each work tree the commit's own ``make signoff``, ``make
 handoff`` and ``make check-handoff`` run, and in commit 96ce11c's also ``make handoff-eco`` and
 ``make check-handoff-eco``. Every figure is then compared with that commit's record, and every
 verdict line of the steps' logs with the release's verdict record (run record Releases rebuilt from
@@ -1111,10 +1112,13 @@ their commits).
      - ``build/release-2.2/repo/build/handoff``
    * - 2.2
      - ``build/release-2.2/repo/build/handoff/release-2.2``
+   * - 2.3
+     - ``build/release-2.3/repo/build/handoff``
 
 Release 1.1's top is release 1.0's layout with a functional ECO beside the APB pins, and its tile is
 release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins. Release 2.2's top
-is release 2.1's with a metal-only ECO, and its tile is release 2.1's.
+is release 2.1's with a metal-only ECO, and its tile is release 2.1's. Release 2.3 lays out both
+levels again with release 2.2's function and ``REVISION`` 0x23, which release 2.4 keeps.
 
 Known limitations
 -----------------
