@@ -312,7 +312,7 @@ and its flow platform are read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the fifteen register mutants with their bad case, the tile's flow through placement with its floorplan, scan and equivalence checks, and the early constraint checks of both levels |
+| `make ci` | the test command: the 1.2 GHz function checks of both levels (lock, design, bench, coverage, mutants), the four-state, tile-count and short-list rate runs, the fifteen register mutants with their bad case, the tile's flow through placement with its floorplan, scan and equivalence checks, the early constraint checks of both levels, and the contribution gating checks with their bad cases |
 | `make signoff` | builds the tile and the top to GDS with their views, runs the sign-off command at the release bars on `rast_tile_1200` and `haro_rast_1200`, then the project's own checks of both levels, each of which runs even after another fails |
 | `make BLOCK=rast_tile final gds` | one level's flow, stage by stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `recover`, `size`, `final`, `gds`) |
 | `make BLOCK=haro_rast unit-paths` | the worst placed path of each unit, with the Vt of its cells |
