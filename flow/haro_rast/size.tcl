@@ -115,33 +115,14 @@ set resized [size_pass "top" $candidates $floors $slew_limit $batch_size]
 # than the target takes, among the buffers no wider than it, the cell whose smaller margin over
 # the two targets is largest.
 proc split_hold_buffers {setup_target hold_target} {
-    set masters {}
-    foreach size {2 3 4 4f 5} {
-        foreach suffix {R L SL} {
-            set master [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$suffix]
-            if {$master ne "NULL"} {
-                lappend masters $master
-            }
-        }
-    }
+    set masters [size_buffer_masters]
     set changed {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match hold* [$inst getName]] || ![string match BUFx* [[$inst getMaster] getName]]} continue
         set pin [get_pins [$inst getName]/Y]
         if {[get_property $pin slack_max] >= $setup_target} continue
         set kept [$inst getMaster]
-        set best $kept
-        set best_score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
-        foreach master $masters {
-            if {$master eq $kept || [$master getWidth] > [$kept getWidth]} continue
-            $inst swapMaster $master
-            set score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
-            if {$score > $best_score} {
-                set best $master
-                set best_score $score
-            }
-        }
-        $inst swapMaster $best
+        set best [size_split_buffer $inst $masters $setup_target $hold_target 1]
         if {$best ne $kept} {
             lappend changed $inst
             puts [format "Hold buffers: %s from %s to %s, setup %.1f ps and hold %.1f ps at its output" [$inst getName] \

@@ -28,29 +28,6 @@ proc held_tree_drivers {port} {
     return $drivers
 }
 
-# Give the next larger drive of a cell's function and flavour, or nothing
-proc held_larger {master} {
-    set name [$master getName]
-    set cell [lindex [get_lib_cells -quiet $name] 0]
-    if {$cell eq "" || ![regexp {_([A-Z]+)$} $name -> flavour]} {
-        return ""
-    }
-    set area [get_property $cell area]
-    set best ""
-    set best_area 0.0
-    foreach twin [sta::find_equiv_cells $cell] {
-        set twin_name [get_name $twin]
-        if {![string match *_$flavour $twin_name] || [get_property $twin dont_use]} continue
-        set twin_area [get_property $twin area]
-        if {$twin_area <= $area || ($best ne "" && $twin_area >= $best_area)} continue
-        set twin_master [[ord::get_db] findMaster $twin_name]
-        if {$twin_master eq "NULL"} continue
-        set best $twin_master
-        set best_area $twin_area
-    }
-    return $best
-}
-
 # Give the worst slew at the loads of the port's net or of a cell's output, in ps
 proc held_load_slew {net} {
     set worst 0.0
@@ -79,7 +56,7 @@ proc held_slew_repair {port value aim} {
         if {$slew <= $aim} continue
         incr over
         for {set step 1} {$step <= 3 && $slew > $aim} {incr step} {
-            set twin [held_larger [$inst getMaster]]
+            set twin [size_twin [$inst getMaster] larger]
             if {$twin eq ""} break
             $inst swapMaster $twin
             dict set resized [$inst getName] $inst

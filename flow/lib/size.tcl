@@ -1,9 +1,10 @@
 # Power sizing
 
-# Give the next smaller drive of a cell's function and flavour, or nothing
-# A twin has the same Liberty function and pins, the same flavour suffix, less area and no more
-# width, so that it fits where the cell stands. Cells barred from use are passed over.
-proc size_smaller {master} {
+# Give the next drive of a cell's function and flavour, smaller or larger, or nothing
+# A twin has the same Liberty function and pins and the same flavour suffix. A smaller twin has
+# less area and no more width, so that it fits where the cell stands; a larger one is the least
+# area above the cell's. Cells barred from use are passed over.
+proc size_twin {master direction} {
     set name [$master getName]
     set cell [lindex [get_lib_cells -quiet $name] 0]
     if {$cell eq "" || ![regexp {_([A-Z]+)$} $name -> flavour]} {
@@ -16,13 +17,21 @@ proc size_smaller {master} {
         set twin_name [get_name $twin]
         if {![string match *_$flavour $twin_name] || [get_property $twin dont_use]} continue
         set twin_area [get_property $twin area]
-        if {$twin_area >= $area || $twin_area <= $best_area} continue
         set twin_master [[ord::get_db] findMaster $twin_name]
-        if {$twin_master eq "NULL" || [$twin_master getWidth] > [$master getWidth]} continue
+        if {$twin_master eq "NULL"} continue
+        if {$direction eq "smaller"} {
+            if {$twin_area >= $area || $twin_area <= $best_area || [$twin_master getWidth] > [$master getWidth]} continue
+        } elseif {$twin_area <= $area || ($best ne "" && $twin_area >= $best_area)} {
+            continue
+        }
         set best $twin_master
         set best_area $twin_area
     }
     return $best
+}
+
+proc size_smaller {master} {
+    size_twin $master smaller
 }
 
 # Sum the input capacitance of a cell in fF
@@ -235,6 +244,23 @@ proc size_port_buffers {ports} {
 # buffer cell whose smaller margin over the targets is largest; legalization follows, or with
 # in_place set only cells no wider than the buffer are taken. Returns the buffers that changed.
 proc size_port_paths {ports setup_target hold_target {in_place 0}} {
+    set masters [size_buffer_masters]
+    set buffers [size_port_buffers $ports]
+    set changed [dict create]
+    for {set round 1} {$round <= 2} {incr round} {
+        foreach inst $buffers {
+            set kept [$inst getMaster]
+            if {[size_split_buffer $inst $masters $setup_target $hold_target $in_place] ne $kept} {
+                dict set changed [$inst getName] $inst
+            }
+        }
+    }
+    puts [format "Port paths: %d buffers on the paths of %s, %d resized" [llength $buffers] $ports [dict size $changed]]
+    return [dict values $changed]
+}
+
+# List the buffer cells that the splits try, every drive in every flavour
+proc size_buffer_masters {} {
     set masters {}
     foreach size {2 3 4 4f 5} {
         foreach suffix {R L SL} {
@@ -244,29 +270,25 @@ proc size_port_paths {ports setup_target hold_target {in_place 0}} {
             }
         }
     }
-    set buffers [size_port_buffers $ports]
-    set changed [dict create]
-    for {set round 1} {$round <= 2} {incr round} {
-        foreach inst $buffers {
-            set pin [get_pins [$inst getName]/Y]
-            set kept [$inst getMaster]
-            set best $kept
-            set best_score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
-            foreach master $masters {
-                if {$master eq $kept || ($in_place && [$master getWidth] > [$kept getWidth])} continue
-                $inst swapMaster $master
-                set score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
-                if {$score > $best_score} {
-                    set best $master
-                    set best_score $score
-                }
-            }
-            $inst swapMaster $best
-            if {$best ne $kept} {
-                dict set changed [$inst getName] $inst
-            }
+    return $masters
+}
+
+# Give a buffer the cell whose smaller margin over the setup and hold targets is largest
+# With in_place set, only cells no wider than the buffer are tried. Returns the cell kept.
+proc size_split_buffer {inst masters setup_target hold_target in_place} {
+    set pin [get_pins [$inst getName]/Y]
+    set kept [$inst getMaster]
+    set best $kept
+    set best_score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+    foreach master $masters {
+        if {$master eq $kept || ($in_place && [$master getWidth] > [$kept getWidth])} continue
+        $inst swapMaster $master
+        set score [expr {min([get_property $pin slack_max] - $setup_target, [get_property $pin slack_min] - $hold_target)}]
+        if {$score > $best_score} {
+            set best $master
+            set best_score $score
         }
     }
-    puts [format "Port paths: %d buffers on the paths of %s, %d resized" [llength $buffers] $ports [dict size $changed]]
-    return [dict values $changed]
+    $inst swapMaster $best
+    return $best
 }
