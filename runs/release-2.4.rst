@@ -156,6 +156,15 @@ No margin fell more than 2 ps below release 2.3's: the tile's setup by 0.2 ps, t
 1.3 ps. The top's worst drop is now VSS in the channel stage's channel (1.17%, the drop map
 ``doc/images/haro_rast_drop_2.4.png``), under the aim of 1.6%.
 
+Later commits
+-------------
+
+Commit b3251bf shares three copies of the sizing stages' procedures (a cell's next drive, and the
+buffer cell that splits setup and hold). Both levels rebuilt from synthesis at that commit in the
+working build gave final DEFs equal by sha256 to those of this release run (``b1001f1c...`` and
+``9248e03c...``), so the release stands for it. The landing checks (``.ci/run`` in a clean clone
+with an empty HOME) passed on commit 6c092db in 758 s.
+
 What was not run
 ----------------
 
