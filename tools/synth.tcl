@@ -1,7 +1,9 @@
 # Synthesis of one level
 
 # Read the settings from make
+# A part may build a module of another name, as the compact part builds haro_rast.
 set block $::env(BLOCK)
+set top $::env(SYNTH_TOP)
 set out_dir $::env(STAGE_DIR)
 set report_dir [file join $out_dir reports]
 file mkdir $report_dir
@@ -29,7 +31,7 @@ set_tie_cells -high [list TIEHIx1_ASAP7_75t_$tie_vt H] -low [list TIELOx1_ASAP7_
 
 # Read the RTL
 # Each module sits in a file of its own name, so only the modules below the top are read.
-read_rtl -top $block -library_dir $::env(SYNTH_LIBRARY_DIR) {*}$::env(SYNTH_SOURCES)
+read_rtl -top $top -library_dir $::env(SYNTH_LIBRARY_DIR) {*}$::env(SYNTH_SOURCES)
 foreach box $::env(SYNTH_BLACKBOXES) {
     read_rtl -blackbox $box
 }
