@@ -2,12 +2,16 @@
 
 RATE_DESIGN ?= designs/haro_rast.json
 RATE_BENCH := tb/rate/haro_rast_rate_tb.sv
-RATE_MODELS := sim/fakeram_256x128.v sim/ICGx1_ASAP7_75t_R.sv
+# Models of the design's SRAM macros, then the clock gate cell
+rate_macros = $(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(RATE_DESIGN))
+RATE_MODELS = $(patsubst %,sim/%.v,$(filter fakeram%,$(rate_macros))) sim/ICGx1_ASAP7_75t_R.sv
 RATE_PERIOD ?= 0.833
 RATE_FLOOR ?= 912
 RATE_NAME ?= rate15
 RATE_PLUSARGS ?=
-RATE_DIR = build/rate/$(subst /,_,$(RTL_DIR))
+# Another design than the standard part gets a folder of its own
+RATE_DIR = build/rate/$(subst /,_,$(RTL_DIR))$(if $(filter-out designs/haro_rast.json,$(RATE_DESIGN)),_$(basename $(notdir $(RATE_DESIGN))))
 
 include tools/simulate.mk
 
