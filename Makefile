@@ -26,36 +26,55 @@ export BLOCK
 # netlist stays within the tile's outline at 58% utilization.
 synth_vts_rast_tile := RVT LVT SLVT
 synth_vts_haro_rast := RVT LVT
+synth_vts_haro_rast_c := RVT LVT
 SYNTH_VTS ?= $(synth_vts_$(BLOCK))
 SYNTH_EFFORT := 2
 # Clock gate cell for registers with a load enable, which synthesis then clocks through a gate
 # The tile takes them; the top keeps the gates of its RTL alone.
 synth_clock_gate_rast_tile := ICGx1_ASAP7_75t_R
 synth_clock_gate_haro_rast :=
+synth_clock_gate_haro_rast_c :=
 SYNTH_CLOCK_GATE ?= $(synth_clock_gate_$(BLOCK))
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
 resets_rast_tile := rst_n
 resets_haro_rast := core_rst_n apb_rst_n
+resets_haro_rast_c := core_rst_n apb_rst_n
 # The top sees the tile through its LEF and slow timing view, and the tile's RTL stays unread.
 macro_libs_haro_rast := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/rast_tile_ss.lib
 macro_lefs_haro_rast := $(KIT_VIEWS)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rast_tile.lef
 blackboxes_haro_rast := rast_tile
 
+# The compact part builds the same module on the 256x256 list macros
+macro_libs_haro_rast_c := $(KIT_VIEWS)/lib/NLDM/fakeram_256x128.lib $(KIT_VIEWS)/lib/NLDM/fakeram7_256x256.lib \
+	$(TILE_VIEWS)/rast_tile_ss.lib
+macro_lefs_haro_rast_c := $(KIT_VIEWS)/lef/fakeram_256x128.lef $(KIT_VIEWS)/lef/fakeram7_256x256.lef $(TILE_VIEWS)/rast_tile.lef
+blackboxes_haro_rast_c := rast_tile
+
 # Macro layouts merged into the top's GDS
-# The kit has no layout for the SRAM, which stays a black box there.
+# The kit has no layout for the SRAMs, which stay black boxes there.
 macro_gds_haro_rast := $(TILE_BUILD)/final.gds
 gds_blackboxes_haro_rast := fakeram_256x128
+macro_gds_haro_rast_c := $(TILE_BUILD)/final.gds
+gds_blackboxes_haro_rast_c := fakeram_256x128 fakeram7_256x256
 
-# Packages are read first; the modules below the top are found by name in RTL_DIR.
+# Module and sources of each block
+# Packages are read first; the modules below the top are found by name in RTL_DIR. The compact
+# part names its own list buffer, which takes the place of the standard one of the same name.
 RTL_DIR ?= rtl
-SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(RTL_DIR)/$(BLOCK).sv
+synth_top_haro_rast_c := haro_rast
+SYNTH_TOP := $(or $(synth_top_$(BLOCK)),$(BLOCK))
+part_sources_haro_rast_c := $(RTL_DIR)/compact/list_buf.sv
+SYNTH_SOURCES := $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(part_sources_$(BLOCK)) $(RTL_DIR)/$(SYNTH_TOP).sv
 SYNTH_SETTINGS := $(SYNTH_VTS) $(SYNTH_EFFORT) gate=$(SYNTH_CLOCK_GATE) $(resets_$(BLOCK)) $(blackboxes_$(BLOCK)) $(SYNTH_SOURCES)
-SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(wildcard constraints/$(BLOCK)/*.sdc) \
+SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(part_sources_$(BLOCK)) $(wildcard constraints/$(BLOCK)/*.sdc) \
 	tools/synth.tcl tools/tools.mk flow/lib/kit.tcl $(SDC_HELPER_DIR)/sdc.tcl $(macro_libs_$(BLOCK)) $(macro_lefs_$(BLOCK))
 
 # Inputs of every layout stage
-# The top's stages also read its channel procedures and the tile's views.
-layout_inputs_haro_rast := flow/haro_rast/channels.tcl flow/haro_rast/spares.tcl flow/haro_rast/view_latency.tcl $(TILE_VIEW_FILES)
+# The top's stages also read its channel procedures and the tile's views. The compact part's
+# stages run the standard top's scripts with its own settings, floorplan and grid.
+layout_inputs_haro_rast := flow/haro_rast/channels.tcl flow/haro_rast/spares.tcl flow/haro_rast/view_latency.tcl \
+	flow/haro_rast/pins_release_1.1.tcl $(TILE_VIEW_FILES)
+layout_inputs_haro_rast_c := $(sort $(wildcard flow/haro_rast/*.tcl) flow/haro_rast_c/pins.tcl) $(TILE_VIEW_FILES)
 LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER_DIR)/sdc.tcl \
 	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk $(layout_inputs_$(BLOCK))
 stage_name = $(word 2,$(subst _, ,$(1)))
@@ -89,7 +108,7 @@ $(BUILD)/1_synth.stamp: FORCE
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(call run_stage,1_synth,,SYNTH_VTS="$(SYNTH_VTS)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE)" \
-		SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_SDC=constraints/$(BLOCK)/func.sdc \
+		SYNTH_TOP=$(SYNTH_TOP) SYNTH_SOURCES="$(SYNTH_SOURCES)" SYNTH_LIBRARY_DIR=$(RTL_DIR) SYNTH_SDC=constraints/$(BLOCK)/func.sdc \
 		SYNTH_RESETS="$(resets_$(BLOCK))" SYNTH_BLACKBOXES="$(blackboxes_$(BLOCK))" \
 		SYNTH_MACRO_LIBS="$(macro_libs_$(BLOCK))" SYNTH_MACRO_LEFS="$(macro_lefs_$(BLOCK))" \
 		SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(call synthesize,$(THREADS)))
@@ -279,6 +298,7 @@ clean-block:
 	rm -rf $(BUILD)
 include eco.mk
 include rate.mk
+include sram.mk
 include releases.mk
 include pins.mk
 include spares.mk

@@ -9,7 +9,7 @@ PINS_RELEASE_LEF ?= $(PINS_RELEASE_REPO)/build/haro_rast_eco/abstract/haro_rast.
 # The commit is read only from a work tree of its own, never from a checkout that holds it.
 PINS_RELEASE_COMMIT ?= $(shell cd -P $(PINS_RELEASE_REPO) 2>/dev/null && \
 	[ "$$(git rev-parse --show-toplevel 2>/dev/null)" = "$$(pwd -P)" ] && git rev-parse --short=7 HEAD)
-PINS_CASES := $(sort $(wildcard tests/cases/pins_*.sed))
+PINS_CASES := $(filter-out tests/cases/pins_compact_%,$(sort $(wildcard tests/cases/pins_*.sed)))
 
 .PHONY: check-pins pins-reference test-check-pins
 
@@ -77,3 +77,86 @@ pins-floorplan: $(PINS_REFERENCE)
 		printf "fixed_pin {%s} %s %s %s %s %s\n", $$2, $$5, $$6, $$7, $$8, $$9 }' $(PINS_REFERENCE); \
 	} > $(PINS_FLOORPLAN)
 	@echo "pins-floorplan: $$(grep -c '^fixed_pin' $(PINS_FLOORPLAN)) pins written to $(PINS_FLOORPLAN)"
+
+# Compact part's pins
+# Its table moves release 1.1's pins with the regions that they serve, by the difference of the two
+# floorplans, and its check compares its LEF with release 2.4's pins, which equal release 1.1's.
+PINS_COMPACT_OUT := build/pins-compact
+PINS_COMPACT_TABLE := flow/haro_rast_c/pins.tcl
+PINS_STANDARD_DB ?= build/haro_rast/final.odb
+PINS_COMPACT_DB ?= build/haro_rast_c/2_floorplan.odb
+PINS_COMPACT_LEF ?= build/haro_rast_c/abstract/haro_rast_c.lef
+PINS_COMPACT_GEOMETRY := $(PINS_COMPACT_OUT)/floorplan.geometry
+PINS_COMPACT_CASES := $(addprefix tests/cases/pins_,$(addsuffix .sed,direction extra layer missing moved sequence truncated)) \
+	$(sort $(wildcard tests/cases/pins_compact_*.sed))
+PINS_COMPACT_CHECKS := check-pins-compact test-check-pins-compact
+compare_pins_compact = python3 scripts/compare_pins_compact.py --lef $(1) --reference $(PINS_REFERENCE) --table $(2) \
+	--floorplan $(PINS_COMPACT_GEOMETRY)
+
+.PHONY: pins-compact $(PINS_COMPACT_CHECKS)
+
+# Write a database's outline, columns and pins: $(call pins_geometry,DATABASE,OUTPUT)
+define pins_geometry
+	@test -f $(1) || { echo "$@: FAIL the database $(1) is missing"; exit 1; }
+	@mkdir -p $(dir $(2))
+	@CHECK_DB=$(1) GEOMETRY_OUTPUT=$(2) $(call layout,scripts/floorplan_geometry.tcl) > $(2).log 2>&1 || \
+		{ cat $(2).log; echo "$@: FAIL no geometry from $(1)"; exit 1; }
+	@grep "^Geometry:" $(2).log
+endef
+
+# Write the compact part's table from release 1.1's and both floorplans
+# The compact floorplan places its pins from this table, and its die and array do not depend on
+# them, so a floorplan built from an earlier table gives the same geometry.
+pins-compact: $(PINS_REFERENCE)
+	$(call pins_geometry,$(PINS_STANDARD_DB),$(PINS_COMPACT_OUT)/standard.geometry)
+	$(call pins_geometry,$(PINS_COMPACT_DB),$(PINS_COMPACT_OUT)/compact.geometry)
+	python3 scripts/pins_compact.py --reference $(PINS_REFERENCE) \
+		--standard $(PINS_COMPACT_OUT)/standard.geometry --standard-source $(PINS_STANDARD_DB) \
+		--compact $(PINS_COMPACT_OUT)/compact.geometry --compact-source $(PINS_COMPACT_DB) --output $(PINS_COMPACT_TABLE)
+
+# Compare the compact top's LEF with release 2.4's pins, the table and the floorplan
+check-pins-compact:
+	@echo "check-pins-compact: $(PINS_COMPACT_LEF) against $(PINS_REFERENCE), $(PINS_COMPACT_TABLE) and $(PINS_COMPACT_DB)"
+	$(call pins_geometry,$(PINS_COMPACT_DB),$(PINS_COMPACT_GEOMETRY))
+	$(call compare_pins_compact,$(PINS_COMPACT_LEF),$(PINS_COMPACT_TABLE)) 2>&1 | tee $(PINS_COMPACT_OUT)/check-pins-compact.log
+
+# Show the compact check failing on each bad LEF or table, for the reason that the case names
+# Release 1.1's cases that hold no standard coordinates edit the compact LEF too. A case marked
+# "Edits: table" edits the table instead, and the LEF stays good.
+PINS_COMPACT_CASE_LEF ?= $(PINS_COMPACT_LEF)
+test-check-pins-compact:
+	@test -f $(PINS_COMPACT_CASE_LEF) || \
+		{ echo "test-check-pins-compact: FAIL the compact top's LEF $(PINS_COMPACT_CASE_LEF) is missing; make BLOCK=haro_rast_c top-views writes it"; exit 1; }
+	$(call pins_geometry,$(PINS_COMPACT_DB),$(PINS_COMPACT_GEOMETRY))
+	@mkdir -p $(PINS_COMPACT_OUT)/cases
+	@echo "Case good: expecting PASS on $(PINS_COMPACT_CASE_LEF)"
+	@$(call compare_pins_compact,$(PINS_COMPACT_CASE_LEF),$(PINS_COMPACT_TABLE)) > $(PINS_COMPACT_OUT)/cases/good.log 2>&1 || \
+		{ echo "Case good: the check failed on the LEF that the cases edit"; cat $(PINS_COMPACT_OUT)/cases/good.log; exit 1; }
+	@echo "Case good: passed as expected"
+	@for case in $(PINS_COMPACT_CASES) missing_file; do \
+		name=$$(basename $$case .sed); \
+		lef=$(PINS_COMPACT_OUT)/cases/$$name.lef; \
+		table=$(PINS_COMPACT_TABLE); \
+		if [ $$case = missing_file ]; then \
+			expected=file; rm -f $$lef; \
+		else \
+			expected=$$(sed -n 's/^# Fails: //p' $$case); \
+			if grep -q '^# Edits: table$$' $$case; then \
+				lef=$(PINS_COMPACT_CASE_LEF); original=$(PINS_COMPACT_TABLE); table=$(PINS_COMPACT_OUT)/cases/$$name.tcl; edited=$$table; \
+			else \
+				original=$(PINS_COMPACT_CASE_LEF); edited=$$lef; \
+			fi; \
+			sed -f $$case $$original > $$edited; \
+			if cmp -s $$edited $$original; then echo "Case $$name: the edit changed nothing"; exit 1; fi; \
+		fi; \
+		echo "Case $$name: expecting FAIL $$expected"; \
+		if $(call compare_pins_compact,$$lef,$$table) > $(PINS_COMPACT_OUT)/cases/$$name.log 2>&1; then \
+			echo "Case $$name: the check passed a bad case"; exit 1; \
+		fi; \
+		reasons=$$(sed -n 's/^compare_pins_compact: FAIL \([a-z]*\) .*/\1/p' $(PINS_COMPACT_OUT)/cases/$$name.log | sort -u | xargs); \
+		if [ "$$reasons" != "$$expected" ]; then \
+			echo "Case $$name: the check failed on '$$reasons', not on $$expected"; cat $(PINS_COMPACT_OUT)/cases/$$name.log; exit 1; \
+		fi; \
+		echo "Case $$name: failed as expected, $$(sed -n '/^compare_pins_compact: FAIL /{s///p;q}' $(PINS_COMPACT_OUT)/cases/$$name.log)"; \
+	done
+	@echo "test-check-pins-compact: PASS $(PINS_COMPACT_CASE_LEF) passed, and each of $(words $(PINS_COMPACT_CASES) missing_file) bad cases failed for its own reason"

@@ -1,7 +1,7 @@
 # Top supply feed points for the drop analysis
 
-# Read the top's settings and a database with its grid
-source [file join flow haro_rast setup.tcl]
+# Read the part's settings and a database with its grid
+source [file join flow $::env(BLOCK) setup.tcl]
 read_db $::env(CHECK_DB)
 set block_db [ord::get_db_block]
 
@@ -81,11 +81,27 @@ foreach {net shift} [list VDD [expr {-$bump_pitch / 4}] VSS [expr {$bump_pitch /
     lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 
-# Write the table for the sign-off configuration
-set out [open $::env(SOURCES_TOML) w]
-puts $out "\[power\]"
-foreach line $lines {
-    puts $out $line
+# Write the feed points into the part's sign-off configuration
+# The section from its heading to the VSS points is replaced, or added at the end.
+set heading "# Bumps of each rail on a 50 um pitch, fed along the M9 straps under each 16 um pad"
+set section [join [concat [list $heading \
+    "# Written by scripts/power_sources.tcl from the part's grid (make BLOCK=$block power-sources)." \
+    "\[power\]"] $lines] "\n"]
+set config $::env(SOURCES_CONFIG)
+set in [open $config]
+set text [read $in]
+close $in
+set start [string first $heading $text]
+if {$start >= 0} {
+    set end [string first "\n" $text [string first "sources.VSS = " $text $start]]
+    if {$end < 0} {
+        set end [string length $text]
+    }
+    set text [string replace $text $start [expr {$end - 1}] $section]
+} else {
+    set text "[string trimright $text \n]\n\n$section\n"
 }
+set out [open $config w]
+puts -nonewline $out $text
 close $out
-puts "Feed points written to $::env(SOURCES_TOML)"
+puts "Feed points written to $config"

@@ -22,8 +22,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAMs have a typical timing view only, so they get twice the variation.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Drivers and loads, clocks included
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

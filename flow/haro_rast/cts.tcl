@@ -1,6 +1,6 @@
 # Top clock tree
 
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
 source [file join flow lib reports.tcl]
 source [file join flow haro_rast view_latency.tcl]
 read_db $::env(STAGE_INPUT)
@@ -221,7 +221,7 @@ set sram_gate_sizes {ICGx1 ICGx2 ICGx4 ICGx8DC}
 set sram_slew_aim 60.0
 lassign [register_mean] sram_reference
 set sram_gates {}
-set srams [lmap inst [$block_db getInsts] { if {[[$inst getMaster] getName] eq $sram_master} { set inst } else continue }]
+set srams [lmap inst [$block_db getInsts] { if {[[$inst getMaster] getName] in $sram_masters} { set inst } else continue }]
 foreach inst $srams {
     set pin [$inst findITerm clk]
     set gate [net_driver [$pin getNet]]

@@ -1,6 +1,6 @@
 # Top power grid
 
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
 read_db $::env(STAGE_INPUT)
 
 # Join every supply pin to VDD and VSS
@@ -82,7 +82,7 @@ add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: their M4 rails join the M5 straps
-define_pdn_grid -name srams -macro -cells $sram_master -voltage_domains CORE -halo 2.0
+define_pdn_grid -name srams -macro -cells $sram_masters -voltage_domains CORE -halo 2.0
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen

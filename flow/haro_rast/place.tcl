@@ -1,6 +1,6 @@
 # Top placement
 
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
 source [file join flow lib reports.tcl]
 read_db $::env(STAGE_INPUT)
 read_constraints $func_sdc

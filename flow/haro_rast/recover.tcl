@@ -1,6 +1,6 @@
 # Top Vt recovery
 
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
 source [file join flow lib recover.tcl]
 read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1

@@ -6,7 +6,7 @@
 # corner), which the top's registers are balanced against.
 proc report_tile_clocks {label} {
     global tile_master
-    global sram_master
+    global sram_masters
     set tile_late {}
     set tile_early {}
     set sram_late {}
@@ -19,7 +19,7 @@ proc report_tile_clocks {label} {
             set pin [get_pins "[$inst getName]/core_clk"]
             lappend tile_late [get_property $pin arrival_max_rise]
             lappend tile_early [get_property $pin arrival_min_rise]
-        } elseif {[$master getName] eq $sram_master} {
+        } elseif {[$master getName] in $sram_masters} {
             set pin [get_pins "[$inst getName]/clk"]
             lappend sram_late [get_property $pin arrival_max_rise]
             lappend sram_early [get_property $pin arrival_min_rise]

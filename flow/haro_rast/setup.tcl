@@ -11,7 +11,9 @@ set shift_sdc constraints/haro_rast/shift.sdc
 # Read the macro views
 # The SRAMs have a typical view only, which stands for both corners and carries the SDC's
 # wider derate. The tile's LEF and its views of each corner come from the tile's abstract step.
+# The shared stages find the SRAMs among every master in sram_masters.
 set sram_master fakeram_256x128
+set sram_masters [list $sram_master]
 set tile_master rast_tile
 set tile_view_dir [file join build rast_tile abstract]
 read_lef [file join $kit_lef_dir $sram_master.lef]

@@ -1,6 +1,6 @@
 # Top power sizing
 
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
 source [file join flow lib recover.tcl]
 source [file join flow lib size.tcl]
 source [file join flow lib held_slew.tcl]

@@ -37,7 +37,7 @@ set spare_units {
 # and clusters stand on a grid of about the pitch inside it. The channel stage gets a group of
 # its own (top_stage_spares). Returns the cluster list for spare_place.
 proc top_spare_clusters {pitch margin} {
-    global tile_master sram_master
+    global tile_master sram_masters
     set block [ord::get_db_block]
 
     # Collect the macros' boxes in um
@@ -49,7 +49,7 @@ proc top_spare_clusters {pitch margin} {
         set box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
         if {$master eq $tile_master} {
             lappend tiles $box
-        } elseif {$master eq $sram_master} {
+        } elseif {$master in $sram_masters} {
             lappend srams $box
         }
     }
@@ -82,26 +82,29 @@ proc top_spare_clusters {pitch margin} {
             lappend east $box
         }
     }
-    if {[llength $west] != 2 || [llength $east] != 1} {
-        error "spares: expected two SRAM columns west of the array and one east of it"
-    }
-    lassign [lindex $west 0] - - list_west_x2 -
-    lassign [lindex $west 1] list_east_x1 list_y1 list_east_x2 list_y2
-    lassign [lindex $east 0] result_x1 result_y1 result_x2 result_y2
+    if {[llength $west] == 1 && [llength $east] == 1} {
+        set regions [compact_spare_regions [lindex $west 0] [lindex $east 0] $core_y1 $array_x1 $array_y1 $array_x2]
+    } elseif {[llength $west] == 2 && [llength $east] == 1} {
+        lassign [lindex $west 0] - - list_west_x2 -
+        lassign [lindex $west 1] list_east_x1 list_y1 list_east_x2 list_y2
+        lassign [lindex $east 0] result_x1 result_y1 result_x2 result_y2
 
-    # Regions by unit, from west to east
-    # The scheduler's block leaves out the part below the first SRAM column, the die's corner,
-    # which no unit reaches. The APB region is the south strip below the feeder's channel and
-    # the first tile column, beside the APB pins (release 1.1's places).
-    set regions [list \
-        list      [list $list_west_x2 $list_y1 $list_east_x1 $list_y2] \
-        feeder    [list $list_east_x2 $list_y1 $array_x1 $list_y2] \
-        scheduler [list $list_west_x2 $array_y1 $array_x1 $list_y1] \
-        apb       [list $list_east_x2 $core_y1 $first_column_x2 $array_y1] \
-        south     [list $first_column_x2 $core_y1 $array_x2 $array_y1] \
-        collector [list $array_x2 $result_y1 $result_x1 $result_y2] \
-        result    [list $array_x2 $array_y1 $core_x2 $result_y1] \
-        output    [list $result_x2 $result_y1 $core_x2 $result_y2]]
+        # Regions by unit, from west to east
+        # The scheduler's block leaves out the part below the first SRAM column, the die's corner,
+        # which no unit reaches. The APB region is the south strip below the feeder's channel and
+        # the first tile column, beside the APB pins (release 1.1's places).
+        set regions [list \
+            list      [list $list_west_x2 $list_y1 $list_east_x1 $list_y2] \
+            feeder    [list $list_east_x2 $list_y1 $array_x1 $list_y2] \
+            scheduler [list $list_west_x2 $array_y1 $array_x1 $list_y1] \
+            apb       [list $list_east_x2 $core_y1 $first_column_x2 $array_y1] \
+            south     [list $first_column_x2 $core_y1 $array_x2 $array_y1] \
+            collector [list $array_x2 $result_y1 $result_x1 $result_y2] \
+            result    [list $array_x2 $array_y1 $core_x2 $result_y1] \
+            output    [list $result_x2 $result_y1 $core_x2 $result_y2]]
+    } else {
+        error "spares: expected one or two SRAM columns west of the array and one east of it"
+    }
     set clusters {}
     foreach {name box} $regions {
         lassign $box x1 y1 x2 y2
@@ -111,6 +114,25 @@ proc top_spare_clusters {pitch margin} {
     }
     lappend clusters [top_stage_spares $margin]
     return $clusters
+}
+
+# Give the compact part's regions by unit, from west to east
+# One list column stands flush with the west edge and the result column flush with the east
+# edge. The list buffers and the feeder share the west channel beside the list column, the
+# scheduler and the APB block the block below it, and the collector and the output registers
+# the collector channel.
+proc compact_spare_regions {list_column result_column core_y1 array_x1 array_y1 array_x2} {
+    lassign $list_column list_x1 list_y1 list_x2 list_y2
+    lassign $result_column result_x1 result_y1 result_x2 result_y2
+    set list_middle [expr {($list_y1 + $list_y2) / 2}]
+    list \
+        list      [list $list_x2 $list_middle $array_x1 $list_y2] \
+        feeder    [list $list_x2 $list_y1 $array_x1 $list_middle] \
+        scheduler [list $list_x1 $array_y1 $array_x1 $list_y1] \
+        apb       [list $list_x1 $core_y1 $array_x1 $array_y1] \
+        south     [list $array_x1 $core_y1 $array_x2 $array_y1] \
+        collector [list $array_x2 $result_y1 $result_x1 $result_y2] \
+        result    [list $array_x2 $core_y1 $result_x2 $result_y1]
 }
 
 # Give the channel stage's spare group

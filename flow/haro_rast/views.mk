@@ -6,7 +6,9 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/rast_tile.lef $(addprefix $(TILE_VIEWS)/rast_ti
 	ss.clock ff.clock)
 TILE_VIEW_INPUTS := $(TILE_BUILD)/final.odb flow/rast_tile/abstract.tcl flow/haro_rast/view_latency.tcl flow/lib/kit.tcl flow/lib/checks.tcl \
 	scripts/check_tile_pins.tcl $(wildcard constraints/rast_tile/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl tools/tools.mk
-TOP_BUILD := build/haro_rast
+# The top's build folder follows the part that BLOCK names, the standard part by default
+TOP_BLOCKS := haro_rast haro_rast_c
+TOP_BUILD := build/$(or $(filter $(BLOCK),$(TOP_BLOCKS)),haro_rast)
 
 .PHONY: tile-views check-tile-band test-check-tile-band check-tile-pins test-check-tile-pins check-channels \
 	test-check-channels
@@ -43,7 +45,7 @@ $(TILE_VIEWS)/rast_tile_ff.lib $(TILE_VIEWS)/rast_tile_ff_layout.lib $(TILE_VIEW
 tile-views: $(TILE_VIEW_FILES)
 
 # The top reads the tile's views from synthesis on
-$(TOP_BUILD)/1_synth.stamp $(TOP_BUILD)/2_floorplan.stamp: | $(TILE_VIEW_FILES)
+$(foreach top,$(TOP_BLOCKS),build/$(top)/1_synth.stamp build/$(top)/2_floorplan.stamp): | $(TILE_VIEW_FILES)
 
 # The band of M6 over the tile stays open in its LEF
 check-tile-band: $(TILE_VIEWS)/rast_tile.lef
@@ -97,7 +99,8 @@ test-check-channels: $(TOP_BUILD)/4_place.odb
 		echo "Case $$name: failed as expected"; \
 	done
 
-# Write the bump feed points of the top's grid for the sign-off configuration
+# Write the bump feed points of a top's grid into its sign-off configuration
+# Each part is fed under the bumps of its own die, so each configuration holds its own points.
 .PHONY: power-sources
 power-sources: $(TOP_BUILD)/3_pdn.odb
-	CHECK_DB=$< SOURCES_TOML=$(TOP_BUILD)/power_sources.toml $(call layout,scripts/power_sources.tcl)
+	CHECK_DB=$< SOURCES_CONFIG=signoff/$(BLOCK)_1200.toml $(call layout,scripts/power_sources.tcl)

@@ -1,0 +1,3 @@
+# Compact top, final stage
+
+source [file join flow haro_rast final.tcl]

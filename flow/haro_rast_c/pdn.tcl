@@ -1,0 +1,3 @@
+# Compact top power grid
+
+source [file join flow haro_rast pdn.tcl]

@@ -1,0 +1,3 @@
+# Compact top, placement stage
+
+source [file join flow haro_rast place.tcl]

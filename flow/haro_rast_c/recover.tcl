@@ -1,0 +1,3 @@
+# Compact top, Vt recovery stage
+
+source [file join flow haro_rast recover.tcl]

@@ -1,0 +1,3 @@
+# Compact top, power sizing stage
+
+source [file join flow haro_rast size.tcl]
