@@ -3,8 +3,10 @@
 source [file join flow lib kit.tcl]
 source [file join flow lib checks.tcl]
 
-set block haro_rast
-set func_sdc constraints/haro_rast/func.sdc
+# The part that BLOCK names, standard or compact; the view's cell keeps the module's name
+set block $::env(BLOCK)
+set func_sdc constraints/$block/func.sdc
+set sram_masters {fakeram_256x128 fakeram7_256x256}
 set view_dir [file join $::env(STAGE_DIR) abstract]
 file mkdir $view_dir
 
@@ -18,13 +20,17 @@ define_corners $corner
 foreach lib [kit_liberty $process $flow_vts] {
     read_liberty -corner $corner $lib
 }
-read_liberty -corner $corner [file join $kit_lib_dir fakeram_256x128.lib]
+foreach master $sram_masters {
+    read_liberty -corner $corner [file join $kit_lib_dir $master.lib]
+}
 read_liberty -corner $corner [file join build rast_tile abstract rast_tile_[string tolower $process].lib]
 read_lef $kit_tech_lef
 foreach lef [kit_cell_lefs $flow_vts] {
     read_lef $lef
 }
-read_lef [file join $kit_lef_dir fakeram_256x128.lef]
+foreach master $sram_masters {
+    read_lef [file join $kit_lef_dir $master.lef]
+}
 read_lef [file join build rast_tile abstract rast_tile.lef]
 read_db $::env(STAGE_INPUT)
 

@@ -106,6 +106,17 @@ source [file join flow haro_rast view_latency.tcl]
 set tile_view [read_view_latency [file join $tile_view_dir ${tile_master}_ss.lib] core_clk]
 set trim_aim 25.0
 set trim_tolerance 1.5
+
+# Give a tile's aim
+# A part's settings may aim each tile apart, in tile_trim_aims, at the middle of its own SS and FF
+# offsets; the others take trim_aim.
+proc tile_trim_aim {tile} {
+    global trim_aim tile_trim_aims
+    if {[info exists tile_trim_aims] && [dict exists $tile_trim_aims $tile]} {
+        return [dict get $tile_trim_aims $tile]
+    }
+    return $trim_aim
+}
 set block_db [ord::get_db_block]
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 
@@ -147,17 +158,18 @@ proc net_driver {net} {
 
 # Give the buffer and feed sizes that bring a tile nearest its aim, with that error
 proc trim_sizes {tile buffer feed error {names {}}} {
-    global sizes trim_aim
+    global sizes trim_feed_bar
     set choices [expr {[llength $names] ? [lmap name $names { [ord::get_db] findMaster $name }] : $sizes}]
+    set feed_choices [lmap master $choices { if {[$master getName] in $trim_feed_bar} continue else { set master } }]
     set best [list [$buffer getMaster] [expr {$feed ne "NULL" ? [$feed getMaster] : "NULL"}]]
     set best_error $error
     foreach buffer_master $choices {
-        foreach feed_master [expr {$feed ne "NULL" ? $choices : [list NULL]}] {
+        foreach feed_master [expr {$feed ne "NULL" ? $feed_choices : [list NULL]}] {
             $buffer swapMaster $buffer_master
             if {$feed ne "NULL"} {
                 $feed swapMaster $feed_master
             }
-            set trial [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}]
+            set trial [expr {[dict get [tile_clock_offsets] $tile] - [tile_trim_aim $tile]}]
             if {abs($trial) < abs($best_error)} {
                 set best_error $trial
                 set best [list $buffer_master $feed_master]
@@ -168,108 +180,114 @@ proc trim_sizes {tile buffer feed error {names {}}} {
 }
 
 set sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} { [ord::get_db] findMaster $name }]
-set offsets [tile_clock_offsets]
-set changed {}
-foreach tile [dict keys $offsets] {
-    set error [expr {[dict get $offsets $tile] - $trim_aim}]
-    set buffer [net_driver [[[$block_db findInst $tile] findITerm core_clk] getNet]]
-    set feed NULL
-    if {$buffer ne "NULL"} {
-        set feed [net_driver [[$buffer findITerm A] getNet]]
-        if {$feed ne "NULL" && ![string match tile_clock_* [$feed getName]]} {
-            set feed NULL
-        }
-    }
-    if {abs($error) <= $trim_tolerance || $buffer eq "NULL" || ![string match tile_clock_buffer_* [$buffer getName]]} {
-        puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, kept" $tile $error]
-        continue
-    }
-    set cells [list $buffer]
-    if {$feed ne "NULL"} {
-        lappend cells $feed
-    }
-    lassign [trim_sizes $tile $buffer $feed $error] best best_error
-    foreach cell $cells master $best {
-        if {[$cell getMaster] ne $master} {
-            $cell swapMaster $master
-        }
-        lappend changed $cell
-    }
 
-    # Delay a tile that its slowest sizes leave early by a buffer ahead of its own
-    # The trim's weakest buffer slows a tile more at SS than at FF: tile 6, left 13 ps early at
-    # the aim of 25 ps, took a BUFx2 that put it +3.5 ps from the top's registers at SS and
-    # -14.2 ps at FF. A buffer stage slows both corners as the tree does, so a tile whose best
-    # size is BUFx2 keeps BUFx4f or stronger and a BUFx4f ahead of it takes the delay.
-    if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
-        $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-        set input [[$buffer findITerm A] getNet]
-        set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "tile_clock_delay_[$buffer getName]"]
-        set delayed [odb::dbNet_create $block_db "tile_clock_delayed_[$buffer getName]"]
-        $delayed setSigType CLOCK
-        lassign [$buffer getLocation] x y
-        $delay setLocation $x $y
-        $delay setPlacementStatus PLACED
-        [$delay findITerm A] connect $input
-        [$delay findITerm Y] connect $delayed
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $delayed
-        global_connect
-        estimate_parasitics -placement
-        extract_parasitics -for_timing -ext_model_file $rcx_rules
-        lassign [trim_sizes $tile $buffer $feed [expr {[dict get [tile_clock_offsets] $tile] - $trim_aim}] {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] best best_error
+# Trim and route again, round by round
+# A part's settings may ask for more than one round: a delay buffer inserted in the first round is
+# timed on estimated wires, and once routed it can leave its tile several ps off the aim.
+for {set round 1} {$round <= $trim_rounds} {incr round} {
+    set offsets [tile_clock_offsets]
+    set changed {}
+    foreach tile [dict keys $offsets] {
+        set error [expr {[dict get $offsets $tile] - [tile_trim_aim $tile]}]
+        set buffer [net_driver [[[$block_db findInst $tile] findITerm core_clk] getNet]]
+        set feed NULL
+        if {$buffer ne "NULL"} {
+            set feed [net_driver [[$buffer findITerm A] getNet]]
+            if {$feed ne "NULL" && ![string match tile_clock_* [$feed getName]]} {
+                set feed NULL
+            }
+        }
+        if {abs($error) <= $trim_tolerance || $buffer eq "NULL" || ![string match tile_clock_buffer_* [$buffer getName]]} {
+            puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, kept" $tile $error]
+            continue
+        }
+        set cells [list $buffer]
+        if {$feed ne "NULL"} {
+            lappend cells $feed
+        }
+        lassign [trim_sizes $tile $buffer $feed $error] best best_error
         foreach cell $cells master $best {
             if {[$cell getMaster] ne $master} {
                 $cell swapMaster $master
             }
+            lappend changed $cell
         }
-        lappend changed $delay
-        puts [format "Tile clocks on extracted wires: %s delayed by %s ahead of its buffer, %+.1f ps from the aim" $tile [$delay getName] $best_error]
-    }
-    puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, %+.1f ps with %s" $tile $error \
-        $best_error [join [lmap cell $cells { [$cell getMaster] getName }] { and }]]
-}
 
-# Route the changed cells again
-if {[llength $changed]} {
-    set places [dict create]
-    foreach inst [$block_db getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
-    global_route -start_incremental
-    foreach inst $changed {
-        $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-    foreach inst $changed {
-        $inst setPlacementStatus FIRM
-    }
-    set touched $changed
-    foreach inst [$block_db getInsts] {
-        if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
-            lappend touched $inst
+        # Delay a tile that its slowest sizes leave early by a buffer ahead of its own
+        # The trim's weakest buffer slows a tile more at SS than at FF: tile 6, left 13 ps early at
+        # the aim of 25 ps, took a BUFx2 that put it +3.5 ps from the top's registers at SS and
+        # -14.2 ps at FF. A buffer stage slows both corners as the tree does, so a tile whose best
+        # size is BUFx2 keeps BUFx4f or stronger and a BUFx4f ahead of it takes the delay.
+        if {[[$buffer getMaster] getName] eq "BUFx2_ASAP7_75t_L" && [$block_db findInst "tile_clock_delay_[$buffer getName]"] eq "NULL"} {
+            $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+            set input [[$buffer findITerm A] getNet]
+            set delay [odb::dbInst_create $block_db [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "tile_clock_delay_[$buffer getName]"]
+            set delayed [odb::dbNet_create $block_db "tile_clock_delayed_[$buffer getName]"]
+            $delayed setSigType CLOCK
+            lassign [$buffer getLocation] x y
+            $delay setLocation $x $y
+            $delay setPlacementStatus PLACED
+            [$delay findITerm A] connect $input
+            [$delay findITerm Y] connect $delayed
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $delayed
+            global_connect
+            estimate_parasitics -placement
+            extract_parasitics -for_timing -ext_model_file $rcx_rules
+            lassign [trim_sizes $tile $buffer $feed [expr {[dict get [tile_clock_offsets] $tile] - [tile_trim_aim $tile]}] {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] best best_error
+            foreach cell $cells master $best {
+                if {[$cell getMaster] ne $master} {
+                    $cell swapMaster $master
+                }
+            }
+            lappend changed $delay
+            puts [format "Tile clocks on extracted wires: %s delayed by %s ahead of its buffer, %+.1f ps from the aim" $tile [$delay getName] $best_error]
         }
+        puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim, %+.1f ps with %s" $tile $error \
+            $best_error [join [lmap cell $cells { [$cell getMaster] getName }] { and }]]
     }
-    set nets {}
-    foreach inst $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
-                lappend nets $net
+
+    # Route the changed cells again
+    if {[llength $changed]} {
+        set places [dict create]
+        foreach inst [$block_db getInsts] {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+        global_route -start_incremental
+        foreach inst $changed {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_placement
+        foreach inst $changed {
+            $inst setPlacementStatus FIRM
+        }
+        set touched $changed
+        foreach inst [$block_db getInsts] {
+            if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+                lappend touched $inst
             }
         }
-    }
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set nets {}
+        foreach inst $touched {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0} {
+                    lappend nets $net
+                }
+            }
         }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 1
-    puts "Tile clocks on extracted wires: [llength $touched] cells and [llength $nets] nets routed again"
-    extract_parasitics -for_timing -ext_model_file $rcx_rules
-    dict for {tile offset} [tile_clock_offsets] {
-        puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim after routing" $tile [expr {$offset - $trim_aim}]]
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc [file join $report_dir route_drc.rpt] -verbose 1
+        puts "Tile clocks on extracted wires: [llength $touched] cells and [llength $nets] nets routed again"
+        extract_parasitics -for_timing -ext_model_file $rcx_rules
+        dict for {tile offset} [tile_clock_offsets] {
+            puts [format "Tile clocks on extracted wires: %s latest register %+.1f ps from the aim after routing" $tile [expr {$offset - [tile_trim_aim $tile]}]]
+        }
     }
 }
 

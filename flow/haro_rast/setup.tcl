@@ -91,3 +91,8 @@ set apb_chain 16
 set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
+
+# Tile clock trim after routing
+# One round of sizing and routing again, with every buffer size offered to a tile's feed.
+set trim_rounds 1
+set trim_feed_bar {}
