@@ -134,6 +134,33 @@ flat_timing = FLAT_MODE=$(1) FLAT_CORNER=$(2) \
 flat_mode = $(word 1,$(subst -, ,$*))
 flat_corner = $(word 2,$(subst -, ,$*))
 
+# The compact part's flat timing, clock alignment and tile budgets
+# Its top keeps the module name haro_rast and the tile is the standard part's, so the same targets
+# run on its own build, sign-off run and constraints, each writing to a folder of its own:
+# flat-haro_rast_c-MODE-CORNER, clock-alignment-haro_rast_c-CORNER and tile-budgets-haro_rast_c.
+COMPACT_TOP_BUILD ?= build/haro_rast_c
+COMPACT_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/haro_rast_c_1200
+COMPACT_TOP_CONSTRAINTS ?= constraints/haro_rast_c
+compact_timing = FLAT_TOP_BUILD=$(COMPACT_TOP_BUILD) FLAT_TOP_SIGNOFF=$(COMPACT_TOP_SIGNOFF) \
+	FLAT_TOP_CONSTRAINTS=$(COMPACT_TOP_CONSTRAINTS) FLAT_OUT=$(FLAT_OUT)/haro_rast_c ALIGN_OUT=$(ALIGN_OUT)/haro_rast_c \
+	TILE_BUDGETS_OUT=$(TILE_BUDGETS_OUT)/haro_rast_c
+
+flat-haro_rast_c-%:
+	$(MAKE) $(compact_timing) flat-$*
+
+clock-alignment-haro_rast_c-%:
+	$(MAKE) $(compact_timing) clock-alignment-$*
+
+.PHONY: tile-budgets-haro_rast_c
+tile-budgets-haro_rast_c:
+	$(MAKE) $(compact_timing) tile-budgets
+
+# Own timing checks of the compact part, for make signoff
+OWN_TIMING_CHECKS_haro_rast_c := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-haro_rast_c-$(mode)-$(corner))) \
+	clock-alignment-haro_rast_c-SS clock-alignment-haro_rast_c-FF \
+	$(foreach mode,func shift,$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-haro_rast_c-$(mode)-$(corner))) \
+	sram-timing-haro_rast_c
+
 flat-%:
 	@mkdir -p $(FLAT_OUT)
 	$(call flat_reference,$(flat_mode),$(flat_corner),$(FLAT_OUT)/haro_rast_$(flat_mode)_$(flat_corner).sdc) \
@@ -145,8 +172,9 @@ flat-%:
 # budgets from a tile's register, on a reference pin moved off the top's mean, on a tile budget that
 # its broadcast paths exceed inside the tile, on one that the top's broadcast exceeds outside it, on
 # a minimum that the top's result data paths fall short of at hold, on a budget line that it cannot
-# read, and on a SPEF that does not belong to its netlist: a tile netlist with one net renamed, a
-# top netlist with one instance removed, and the tile's SPEF named as the top's. It must read the
+# read, on a top netlist whose result buffers name an SRAM master that the kit has no view of, and
+# on a SPEF that does not belong to its netlist: a tile netlist with one net renamed, a top netlist
+# with one instance removed, and the tile's SPEF named as the top's. It must read the
 # top's own SPEF dated before its netlist, since a new checkout or copy dates files at random, and
 # reach its figures there; any failure on that SPEF must be one of the figures' own.
 # Each case runs in the functional mode at SS and must end on its own reason, but the short hold
@@ -171,11 +199,13 @@ test-flat-timing:
 	sed -f tests/cases/flat_renamed_net.sed $(FLAT_TILE_BUILD)/final.v > $(FLAT_CASES)/renamed_net.v
 	awk -v instance='$(FLAT_REMOVED_INSTANCE)' -f tests/cases/flat_removed_instance.awk $(FLAT_TOP_BUILD)/final.v \
 		> $(FLAT_CASES)/removed_instance.v
+	sed -f tests/cases/flat_unknown_sram.sed $(FLAT_TOP_BUILD)/final.v > $(FLAT_CASES)/unknown_sram.v
 	@for case in tight_budget top_over_budget top_short_hold; do \
 		cmp -s $(FLAT_TILE_BUDGETS) $(FLAT_CASES)/$$case.sdc && { echo "Case flat_$$case: no budget changed"; exit 1; } || true; \
 	done
 	@cmp -s $(FLAT_TILE_BUILD)/final.v $(FLAT_CASES)/renamed_net.v && { echo "Case flat_renamed_net: no net renamed"; exit 1; } || true
 	@cmp -s $(FLAT_TOP_BUILD)/final.v $(FLAT_CASES)/removed_instance.v && { echo "Case flat_removed_instance: no instance removed"; exit 1; } || true
+	@cmp -s $(FLAT_TOP_BUILD)/final.v $(FLAT_CASES)/unknown_sram.v && { echo "Case flat_unknown_sram: no SRAM master renamed"; exit 1; } || true
 	sed '1,10s/^\*DESIGN "rast_tile"/*DESIGN "haro_rast"/' $(FLAT_TILE_SIGNOFF)/parasitics/SS.spef > $(FLAT_CASES)/tile_spef_as_top.spef
 	cp $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef $(FLAT_CASES)/swapped_dates/SS.spef
 	touch -d 2000-01-01 $(FLAT_CASES)/swapped_dates/SS.spef
@@ -192,7 +222,7 @@ test-flat-timing:
 	grep -e "^flat_timing: PASS" -e "^flat_timing: FAIL .*group checks failed" -e "^flat_timing: FAIL .*negative slack" $$log \
 		|| { echo "Case flat_swapped_dates: no verdict, see $$log"; exit 1; }; \
 	echo "Case flat_swapped_dates: read and judged as expected"
-	@for case in tile_reference late_reference tight_budget top_over_budget unparsed_budget renamed_net removed_instance tile_spef_as_top; do \
+	@for case in tile_reference late_reference tight_budget top_over_budget unparsed_budget unknown_sram renamed_net removed_instance tile_spef_as_top; do \
 		sdc=$(FLAT_CASES)/haro_rast_func_SS.sdc; budgets=$(FLAT_TILE_BUDGETS); top_netlist=$(FLAT_TOP_BUILD)/final.v; \
 		top_spef=$(FLAT_TOP_SIGNOFF)/parasitics/SS.spef; tile_netlist=$(FLAT_TILE_BUILD)/final.v; \
 		case $$case in \
@@ -201,6 +231,7 @@ test-flat-timing:
 		tight_budget) budgets=$(FLAT_CASES)/tight_budget.sdc; reason="func SS: setup broadcast: the tile's part in [^ ]* takes [0-9.]* ps against its budget 43 ps";; \
 		top_over_budget) budgets=$(FLAT_CASES)/top_over_budget.sdc; reason="func SS: setup broadcast: the top's part to [^ ]* takes [0-9.]* ps against the tile's budget 400 ps";; \
 		unparsed_budget) budgets=$(FLAT_CASES)/unparsed_budget.sdc; reason="unparsed budget";; \
+		unknown_sram) top_netlist=$(FLAT_CASES)/unknown_sram.v; reason="places fakeram_256x999, which has no lib view";; \
 		renamed_net) tile_netlist=$(FLAT_CASES)/renamed_net.v; reason="does not match .*net _00100_ of the SPEF is not in the netlist";; \
 		removed_instance) top_netlist=$(FLAT_CASES)/removed_instance.v; reason="does not match .*$(FLAT_REMOVED_INSTANCE)";; \
 		tile_spef_as_top) top_spef=$(FLAT_CASES)/tile_spef_as_top.spef; reason="tile_spef_as_top.spef does not match";; \
@@ -240,7 +271,9 @@ test-flat-timing:
 # register paths between them, one corner
 # The check fails where a tile's registers lie more than 10 ps from the top's own on average. The
 # report reads the same netlists and parasitics as the flat timing, so FLAT_TOP_BUILD and
-# FLAT_TOP_SIGNOFF point it at another top.
+# FLAT_TOP_SIGNOFF point it at another top. Once both corners have run on the same netlists, it
+# also writes the mid-point of each tile's SS and FF offsets (tile_midpoints.tsv), which the
+# compact part's layout aims at; the mid-point is not judged.
 ALIGN_OUT ?= build/clockalign
 ALIGN_TOP_SDC ?= $(FLAT_TOP_CONSTRAINTS)/func.sdc
 align_view = $(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(1)))).lib
@@ -333,8 +366,14 @@ CLOCK_SLEW_PARASITICS_haro_rast ?= $(FLAT_TOP_SIGNOFF)/parasitics
 CLOCK_SLEW_BUILD_rast_tile ?= build/rast_tile
 CLOCK_SLEW_BUILD_haro_rast ?= $(FLAT_TOP_BUILD)
 
+# The compact part's top, module haro_rast, with its own constraints
+CLOCK_SLEW_PARASITICS_haro_rast_c ?= $(COMPACT_TOP_SIGNOFF)/parasitics
+CLOCK_SLEW_BUILD_haro_rast_c ?= $(COMPACT_TOP_BUILD)
+clock_slew_design_haro_rast_c := haro_rast
+clock_slew_constraints_haro_rast_c = $(COMPACT_TOP_CONSTRAINTS)
+
 # Run the check: $(call clock_slew,LEVEL,MODE,CORNER,SDC,PARASITICS,REPORT_DIR[,NETLIST])
-clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
+clock_slew = CLOCK_SLEW_LEVEL=$(1) CLOCK_SLEW_DESIGN=$(or $(clock_slew_design_$(1)),$(1)) CLOCK_SLEW_MODE=$(2) CLOCK_SLEW_CORNER=$(3) \
 	CLOCK_SLEW_NETLIST=$(or $(7),$(CLOCK_SLEW_BUILD_$(1))/final.v) CLOCK_SLEW_SDC=$(4) CLOCK_SLEW_SPEF=$(5)/$(3).spef \
 	CLOCK_SLEW_TILE_LIB=$(TILE_VIEWS)/rast_tile_$(subst S,s,$(subst T,t,$(subst F,f,$(3)))).lib \
 	CLOCK_SLEW_REPORT_DIR=$(6) $(call layout,scripts/clock_slew.tcl)
@@ -348,7 +387,7 @@ clock-slew-%:
 clock_slew_level = $(word 1,$(subst -, ,$*))
 clock_slew_mode = $(word 2,$(subst -, ,$*))
 clock_slew_corner = $(word 3,$(subst -, ,$*))
-clock_slew_sdc = constraints/$(clock_slew_level)/$(clock_slew_mode).sdc
+clock_slew_sdc = $(or $(clock_slew_constraints_$(clock_slew_level)),constraints/$(clock_slew_level))/$(clock_slew_mode).sdc
 clock_slew_parasitics = $(CLOCK_SLEW_PARASITICS_$(clock_slew_level))
 
 # The slew check must fail on a tight limit, a missing limit, a clock gate cut by a constraint, a
@@ -396,6 +435,37 @@ test-clock-slew:
 		grep "^clock_slew: .*FAIL" $$log | tail -1; \
 		echo "Case clock_slew_$$case: failed as expected"; \
 	done
+
+# SRAM clocks, input hold and clock gate enables of each top's sign-off layout
+# The inputs' hold counts at FF and the enables' setup at SS, so both corners are reported. The
+# report fails where it finds no SRAM or no register-driven SRAM input, and is not judged otherwise,
+# since sign-off times the same paths.
+SRAM_TIMING_OUT ?= build/sramtiming
+SRAM_TIMING_RUN_haro_rast ?= $(FLAT_TOP_SIGNOFF)
+SRAM_TIMING_RUN_haro_rast_c ?= $(COMPACT_TOP_SIGNOFF)
+
+# Run the report: $(call sram_timing,RUN,CORNER)
+sram_timing = SRAM_CORNER=$(2) SRAM_RUN=$(1) SRAM_TILE_VIEWS=$(TILE_VIEWS) $(call layout,scripts/sram_timing.tcl)
+
+sram-timing-%:
+	@mkdir -p $(SRAM_TIMING_OUT)
+	@test -n "$(SRAM_TIMING_RUN_$*)" || { echo "sram_timing: FAIL no sign-off run of $*"; exit 1; }
+	$(call sram_timing,$(SRAM_TIMING_RUN_$*),FF) 2>&1 | tee $(SRAM_TIMING_OUT)/$*_FF.log
+	$(call sram_timing,$(SRAM_TIMING_RUN_$*),SS) 2>&1 | tee $(SRAM_TIMING_OUT)/$*_SS.log
+
+# The report must fail on the tile's sign-off layout, which holds no SRAM
+SRAM_TIMING_CASES := $(SRAM_TIMING_OUT)/cases
+.PHONY: test-sram-timing
+test-sram-timing:
+	@mkdir -p $(SRAM_TIMING_CASES)
+	@echo "Case sram_timing_no_sram: running"
+	@log=$(SRAM_TIMING_CASES)/no_sram.log; \
+	if $(call sram_timing,$(FLAT_TILE_SIGNOFF),FF) > $$log 2>&1; then \
+		echo "Case sram_timing_no_sram: the report passed, see $$log"; exit 1; fi; \
+	grep -q "^sram_timing: FAIL FF: found no SRAM (fakeram\*)" $$log || \
+		{ echo "Case sram_timing_no_sram: failed for another reason, see $$log"; exit 1; }; \
+	grep "^sram_timing: FAIL" $$log; \
+	echo "Case sram_timing_no_sram: failed as expected"
 
 # Excerpts of the sign-off logs of release 2.1's two levels and release 2.2's top for review
 # The build folder is a link to a cache outside the checkout, whose path each log names; the

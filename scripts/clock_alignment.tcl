@@ -27,6 +27,7 @@ if {$corner ni {SS TT FF}} {
 }
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
+source [file join scripts sram_views.tcl]
 foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $tile_lib $top_sdc] {
     if {![file isfile $input]} {
         fail "$corner: missing input $input"
@@ -42,12 +43,18 @@ if {[catch {read_view_latency $tile_lib core_clk} view_tables]} {
     fail "$corner: $view_tables"
 }
 
-# Read the cells and macros of the corner
+# Read the cells of the corner and the SRAMs that the top places
 puts "clock_alignment: func at $corner"
+if {[catch {sram_views $top_netlist lib} sram_libs]} {
+    fail "$corner: $sram_libs"
+}
 foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
     read_liberty $lib
 }
-read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+puts "clock_alignment: SRAM views [join [lmap lib $sram_libs { file rootname [file tail $lib] }] {, }]"
 
 # Link both levels flat
 read_verilog $tile_netlist
@@ -168,6 +175,57 @@ foreach tile_name $tile_names {
     }
 }
 close $table
+
+# Report the mid-point of each tile's SS and FF offsets
+# A tile reads several ps earlier at FF than at SS, so the layout aims each tile at the middle of
+# its two offsets. The other corner's table is taken only when it is newer than both netlists,
+# since an older one may come from another layout. The mid-point is reported, not judged.
+set other [dict get {SS FF FF SS TT ""} $corner]
+set other_table [file join $report_dir tile_offsets_$other.tsv]
+set midpoint_note ""
+if {$other eq ""} {
+    set midpoint_note "no mid-points at $corner"
+} elseif {![file isfile $other_table]} {
+    set midpoint_note "no mid-points: $other_table is missing"
+} elseif {[file mtime $other_table] < max([file mtime $top_netlist], [file mtime $tile_netlist])} {
+    set midpoint_note "no mid-points: $other_table is older than the netlists"
+} else {
+    set offsets_by_corner {}
+    foreach table_file [list [file join $report_dir tile_offsets_$corner.tsv] $other_table] {
+        set channel [open $table_file]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            lassign [split $line "\t"] table_corner tile mean
+            dict set offsets_by_corner $table_corner $tile $mean
+        }
+        close $channel
+    }
+    set tile_list [lmap tile_name $tile_names { spef_plain_name $tile_name }]
+    foreach table_corner {SS FF} {
+        if {![dict exists $offsets_by_corner $table_corner]
+            || [lsort [dict keys [dict get $offsets_by_corner $table_corner]]] ne [lsort $tile_list]} {
+            set midpoint_note "no mid-points: the SS and FF tables do not list the same tiles"
+        }
+    }
+}
+if {$midpoint_note ne ""} {
+    puts "clock_alignment: $midpoint_note"
+} else {
+    set midpoint_file [file join $report_dir tile_midpoints.tsv]
+    set channel [open $midpoint_file w]
+    puts $channel [join {tile SS FF mid half_spread} "\t"]
+    foreach tile $tile_list {
+        set slow [dict get $offsets_by_corner SS $tile]
+        set fast [dict get $offsets_by_corner FF $tile]
+        set mid [expr {($slow + $fast) / 2.0}]
+        set half_spread [expr {abs($slow - $fast) / 2.0}]
+        puts $channel [join [list $tile $slow $fast [format %.2f $mid] [format %.2f $half_spread]] "\t"]
+        puts [format "TILE_CLOCK_MIDPOINT %s SS_ps %+.1f FF_ps %+.1f mid_ps %+.2f half_spread_ps %.2f" \
+            $tile $slow $fast $mid $half_spread]
+    }
+    close $channel
+    puts "clock_alignment: mid-points of the SS and FF offsets in $midpoint_file"
+}
 
 # Report each tile's clock entry against its view
 # The two levels' parasitics meet at the tile's pin, which the timer does not place on the

@@ -7,14 +7,16 @@ proc fail {reason} {
 }
 
 # Read the settings
-# CLOCK_SLEW_LEVEL is rast_tile or haro_rast, CLOCK_SLEW_MODE func or shift, CLOCK_SLEW_CORNER
-# SS, TT or FF. The top also needs the tile's timing view of the corner in CLOCK_SLEW_TILE_LIB.
-foreach name {LEVEL MODE CORNER NETLIST SDC SPEF REPORT_DIR} {
+# CLOCK_SLEW_LEVEL is rast_tile, haro_rast or haro_rast_c, and CLOCK_SLEW_DESIGN its module, which
+# is haro_rast for both tops. CLOCK_SLEW_MODE is func or shift, CLOCK_SLEW_CORNER SS, TT or FF. A
+# top also needs the tile's timing view of the corner in CLOCK_SLEW_TILE_LIB.
+foreach name {LEVEL DESIGN MODE CORNER NETLIST SDC SPEF REPORT_DIR} {
     if {![info exists ::env(CLOCK_SLEW_$name)] || $::env(CLOCK_SLEW_$name) eq ""} {
         fail "CLOCK_SLEW_$name is not set"
     }
 }
 set level $::env(CLOCK_SLEW_LEVEL)
+set design $::env(CLOCK_SLEW_DESIGN)
 set mode $::env(CLOCK_SLEW_MODE)
 set corner $::env(CLOCK_SLEW_CORNER)
 set netlist $::env(CLOCK_SLEW_NETLIST)
@@ -27,20 +29,31 @@ if {$corner ni {SS TT FF}} {
 }
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
+source [file join scripts sram_views.tcl]
 
 # List the inputs
 set inputs [list $netlist $sdc $spef]
 set libs [kit_liberty $corner {RVT LVT SLVT}]
-if {$level eq "haro_rast"} {
+set tile_libs {}
+if {$design eq "haro_rast"} {
     if {![info exists ::env(CLOCK_SLEW_TILE_LIB)]} {
         fail "$run: CLOCK_SLEW_TILE_LIB is not set"
     }
-    lappend libs [file join $kit_lib_dir fakeram_256x128.lib] $::env(CLOCK_SLEW_TILE_LIB)
+    set tile_libs [list $::env(CLOCK_SLEW_TILE_LIB)]
 }
-foreach input [concat $inputs $libs] {
+foreach input [concat $inputs $libs $tile_libs] {
     if {![file isfile $input]} {
         fail "$run: missing input $input"
     }
+}
+
+# Add the SRAMs that the netlist places
+if {[catch {sram_views $netlist lib} sram_libs]} {
+    fail "$run: $sram_libs"
+}
+set libs [concat $libs $sram_libs $tile_libs]
+if {[llength $sram_libs]} {
+    puts "clock_slew: SRAM views [join [lmap lib $sram_libs { file rootname [file tail $lib] }] {, }]"
 }
 
 # Read the cells, macros and netlist
@@ -49,11 +62,11 @@ foreach lib $libs {
     read_liberty $lib
 }
 read_verilog $netlist
-link_design $level
+link_design $design
 
 # Refuse parasitics that do not belong to the netlist
 # A checkout or a copy lays files anew with new dates, so the SPEF is compared by content.
-set count [require_spef_match $spef $level "" $netlist]
+set count [require_spef_match $spef $design "" $netlist]
 puts "clock_slew: $spef matches $netlist, $count nets"
 read_spef $spef
 

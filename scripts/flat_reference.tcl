@@ -25,6 +25,7 @@ set output $::env(FLAT_TOP_SDC)
 set mode_sdc $::env(FLAT_MODE_SDC)
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
+source [file join scripts sram_views.tcl]
 
 # Stop on a missing input
 foreach input [list $top_netlist $top_spef $tile_lib $mode_sdc] {
@@ -33,12 +34,18 @@ foreach input [list $top_netlist $top_spef $tile_lib $mode_sdc] {
     }
 }
 
-# Read the cells, the SRAM and the tile's view of the corner
+# Read the cells, the SRAMs that the top places and the tile's view of the corner
 puts "flat_reference: $mode at $corner from $mode_sdc"
+if {[catch {sram_views $top_netlist lib} sram_libs]} {
+    fail $sram_libs
+}
 foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
     read_liberty $lib
 }
-read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+puts "flat_reference: SRAM views [join [lmap lib $sram_libs { file rootname [file tail $lib] }] {, }]"
 read_liberty $tile_lib
 
 # Link the top with the tiles as macros

@@ -29,6 +29,7 @@ set run "$mode $corner"
 file mkdir $report_dir
 source [file join flow lib kit.tcl]
 source [file join scripts spef_match.tcl]
+source [file join scripts sram_views.tcl]
 
 # Stop on a missing input
 foreach input [list $top_netlist $tile_netlist $top_spef $tile_spef $top_sdc $tile_budgets $::env(FLAT_TIMER_SETTINGS)] {
@@ -68,12 +69,18 @@ proc port_budget {port direction side} {
     fail "no $side $direction budget for tile port $port in $::tile_budgets"
 }
 
-# Read the cells and macros of the corner
+# Read the cells of the corner and the SRAMs that the top places
 puts "flat_timing: $run"
+if {[catch {sram_views $top_netlist lib} sram_libs]} {
+    fail $sram_libs
+}
 foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
     read_liberty $lib
 }
-read_liberty [file join $kit_lib_dir fakeram_256x128.lib]
+foreach lib $sram_libs {
+    read_liberty $lib
+}
+puts "flat_timing: SRAM views [join [lmap lib $sram_libs { file rootname [file tail $lib] }] {, }]"
 
 # Link both levels flat
 read_verilog $tile_netlist
