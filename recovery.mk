@@ -1,18 +1,22 @@
 # Vt recovery figures
 
 RECOVERY_OUT := build/recovery
-RECOVERY_LEVELS := rast_tile haro_rast
+RECOVERY_LEVELS := rast_tile haro_rast haro_rast_c
 RECOVERY_CHECKS := corners,parasitics,slack,clocks,electrical,power
 recovery_title_rast_tile := Tile, sign-off figures before and after Vt recovery
 recovery_title_haro_rast := Top, sign-off figures before and after Vt recovery
+recovery_title_haro_rast_c := Compact top, sign-off figures before and after Vt recovery
+recovery_config = $(or $(signoff_config_$(1)),$(1)_1200)
 
 # Memory a level's sign-off run needs free, in GB
 recovery_memory_rast_tile := 8
 recovery_memory_haro_rast := 20
+recovery_memory_haro_rast_c := 20
 
 .PHONY: recovery test-recovery-table $(addprefix recovery-,$(RECOVERY_LEVELS))
 
 # Run the levels one after the other, so that one sign-off run goes at a time
+# The compact part has a target of its own, make recovery-haro_rast_c.
 recovery:
 	$(MAKE) recovery-rast_tile
 	$(MAKE) recovery-haro_rast
@@ -27,7 +31,7 @@ define recovery_signoff
 		echo "recovery: $$available GB available, more than $(recovery_memory_$(1)) needed for the $(1) run"; exit 1; \
 	fi
 	@echo "recovery: $(1) $(2), sign-off on $(3).def"
-	signoff run signoff/$(signoff_config_$(1)).toml --only $(RECOVERY_CHECKS) -j 4 -D layout=$(3) --out $(RECOVERY_OUT)/$(1)-$(2) \
+	signoff run signoff/$(call recovery_config,$(1)).toml --only $(RECOVERY_CHECKS) -j 4 -D layout=$(3) --out $(RECOVERY_OUT)/$(1)-$(2) \
 		2>&1 | tee $(RECOVERY_OUT)/$(1)-$(2).log || true
 	@tail -1 $(RECOVERY_OUT)/$(1)-$(2).log | grep -Eq "^SIGNOFF (PARTIAL|FAIL) " || \
 		{ echo "recovery: the $(1) $(2) run gave no verdict"; exit 1; }

@@ -21,7 +21,7 @@ SPARES_USED ?=
 SCAN_TABLE ?= flow/$(BLOCK)/scan_chains.txt
 SCAN_TABLE_NETLIST ?= $(SCAN_BUILD)/final.v
 
-scan_table = python3 scripts/scan_chains.py --top $(BLOCK) --cell-models $(SCAN_CELL_MODELS) \
+scan_table = python3 scripts/scan_chains.py --top $(scan_module) --part $(BLOCK) --cell-models $(SCAN_CELL_MODELS) \
 	$(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
 .PHONY: scan-table test-scan-table
@@ -48,18 +48,23 @@ test-scan-table:
 SCAN_TILE_NETLIST ?= $(firstword $(wildcard build/rast_tile/final.v) build/rast_tile/4_place.v)
 scan_netlists_rast_tile = $(SCAN_BUILD)/$(SCAN_STAGE).v
 scan_netlists_haro_rast = $(SCAN_BUILD)/$(SCAN_STAGE).v $(SCAN_TILE_NETLIST) sim/fakeram_256x128.v
+scan_netlists_haro_rast_c = $(SCAN_BUILD)/$(SCAN_STAGE).v $(SCAN_TILE_NETLIST) sim/fakeram_256x128.v sim/fakeram7_256x256.v
 scan_clocks_rast_tile := core_clk
 scan_clocks_haro_rast := core_clk apb_clk
+scan_clocks_haro_rast_c := core_clk apb_clk
+# The compact part builds the standard part's module
+scan_module_haro_rast_c := haro_rast
+scan_module = $(or $(scan_module_$(BLOCK)),$(BLOCK))
 scan_top_netlist = $(firstword $(scan_netlists_$(BLOCK)))
 scan_linked_netlists = $(wordlist 2,$(words $(scan_netlists_$(BLOCK))),$(scan_netlists_$(BLOCK)))
-scan_environment = SCAN_SIMULATOR="$(scan_simulator)" SCAN_CELL_MODELS=$(SCAN_CELL_MODELS) \
+scan_environment = SCAN_PART=$(BLOCK) SCAN_SIMULATOR="$(scan_simulator)" SCAN_CELL_MODELS=$(SCAN_CELL_MODELS) \
 	SCAN_CLOCKS="$(scan_clocks_$(BLOCK))" SCAN_EXPECTED=$(SCAN_EXPECTED) SPARES_USED=$(SPARES_USED)
 
 .PHONY: scan-check test-scan-check test-scan-spares
 
 # Shift a pattern through every chain of the block's netlist
 scan-check:
-	$(scan_environment) scripts/scan_shift.sh $(BLOCK) $(SCAN_DIR) $(scan_netlists_$(BLOCK))
+	$(scan_environment) scripts/scan_shift.sh $(scan_module) $(SCAN_DIR) $(scan_netlists_$(BLOCK))
 
 # Each broken copy of the netlist must fail, with the messages that its case names
 # A case that writes spares_used.csv beside its netlist is checked with that list.
@@ -75,7 +80,7 @@ test-scan-check: scan-check
 		python3 $$case --netlist $(scan_top_netlist) --order $(SCAN_DIR)/order.txt --output $$dir/netlist.v || exit 1; \
 		spares=$(SPARES_USED); \
 		if [ -f $$dir/spares_used.csv ]; then spares=$$dir/spares_used.csv; fi; \
-		if $(scan_environment) SPARES_USED=$$spares scripts/scan_shift.sh $(BLOCK) $$dir/check $$dir/netlist.v $(scan_linked_netlists) \
+		if $(scan_environment) SPARES_USED=$$spares scripts/scan_shift.sh $(scan_module) $$dir/check $$dir/netlist.v $(scan_linked_netlists) \
 				> $$dir/check.log 2>&1; then \
 			cat $$dir/check.log; \
 			echo "Case $$name: the check passed a broken netlist"; exit 1; \
@@ -160,3 +165,16 @@ test-scan-spares:
 			echo "Case spares_$$name: failed as expected"; \
 		fi; \
 	done
+
+# Floorplan check of the compact part, as floorplan-haro_rast for the standard one
+# Its channels and its placed database are held to the compact part's own settings.
+.PHONY: floorplan-haro_rast_c
+floorplan-haro_rast_c:
+	$(MAKE) BLOCK=haro_rast_c check-channels
+	$(MAKE) BLOCK=haro_rast_c check-floorplan
+
+# Own checks of the compact part, for make signoff
+# Each reads build/haro_rast_c and build/signoff/haro_rast_c_1200, and the bad cases stay on the
+# standard part, whose scripts are the same. The hand-off check covers both parts.
+OWN_CHECKS_haro_rast_c = vt-mix-haro_rast_c scan-final-haro_rast_c floorplan-haro_rast_c spares-haro_rast_c \
+	power-table-haro_rast_c

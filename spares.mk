@@ -5,6 +5,7 @@ SPARE_DIR ?= build/spares
 SPARE_DB_rast_tile ?= build/rast_tile/final.odb
 SPARE_DB_haro_rast ?= build/haro_rast/final.odb
 SPARE_DB_haro_rast_eco ?= build/haro_rast_eco/final.odb
+SPARE_DB_haro_rast_c ?= build/haro_rast_c/final.odb
 
 # Bound from each unit of the top's own logic to its nearest spare cluster, in um
 # Release 2.2's change ran 61 um from the APB block to its cluster and reached 156 of 160 ps of
@@ -14,8 +15,9 @@ SPARE_DB_haro_rast_eco ?= build/haro_rast_eco/final.odb
 # and not judged.
 SPARE_UNIT_REACH ?= 40
 spare_reach_haro_rast = $(SPARE_UNIT_REACH)
+spare_reach_haro_rast_c = $(SPARE_UNIT_REACH)
 
-.PHONY: spares test-spares test-check-constrained
+.PHONY: spares spares-haro_rast_c test-spares test-check-constrained
 
 # List every spare cell of each level by kind and place, and each top unit's nearest cluster
 # An ECO's top is listed with the spares left by SPARE_LEVELS="rast_tile haro_rast haro_rast_eco".
@@ -28,6 +30,10 @@ spares:
 			|| { cat $(SPARE_DIR)/$$level.log; echo "spares: FAIL $$level"; exit 1; }; \
 		grep "^spares:" $(SPARE_DIR)/$$level.log; \
 	done
+
+# List the compact top's spares and judge its units, in the same folder
+spares-haro_rast_c:
+	$(MAKE) --no-print-directory spares SPARE_LEVELS=haro_rast_c
 
 # The spare list must fail on a top whose clusters near the APB block are removed, as release
 # 2.1's top stood, and the channel check on the channel stage's spare tie moved into its channel
@@ -51,7 +57,7 @@ test-spares:
 	@CHECK_DB=$(SPARE_CASE_DB) CASE_DB=$(SPARE_CASE_DIR)/channels_spare_tie.odb \
 		$(call layout,tests/cases/channels_spare_tie.tcl) > $(SPARE_CASE_DIR)/channels_spare_tie.log 2>&1 \
 		|| { tail -5 $(SPARE_CASE_DIR)/channels_spare_tie.log; echo "Case channels_spare_tie: the edit failed"; exit 1; }
-	@if CHECK_DB=$(SPARE_CASE_DIR)/channels_spare_tie.odb $(call layout,scripts/check_top_channels.tcl) \
+	@if BLOCK=haro_rast CHECK_DB=$(SPARE_CASE_DIR)/channels_spare_tie.odb $(call layout,scripts/check_top_channels.tcl) \
 		>> $(SPARE_CASE_DIR)/channels_spare_tie.log 2>&1; then \
 		echo "Case channels_spare_tie: the check passed a spare tie in a channel"; exit 1; fi
 	@grep "^FAIL channels " $(SPARE_CASE_DIR)/channels_spare_tie.log && grep "spare_stage_.*_tie_lo_.* stands in a channel" \

@@ -7,11 +7,12 @@ read_db $::env(CHECK_DB)
 puts "Checking $::env(CHECK_DB) against the settings of $block_name"
 
 # Choose the sections of each level
-# The top's outline and pins are held by the pin comparison with release 1.1 and its channels by
-# the channel check, so here the top is held to its macros, scan flops, spares, chains and layers.
-# Its grid joins the tiles' M6 straps to M8 through M7 stripes and crosses the die on M9.
+# A top's outline and pins are held by its pin comparison and its channels by the channel check,
+# so here a top, the one whose settings name a tile, is held to its macros, scan flops, spares,
+# chains and layers. Its grid joins the tiles' M6 straps to M8 through M7 stripes and crosses the
+# die on M9.
 set sections {utilization band pins macros spares scan_flops chains layers}
-if {$block_name eq "haro_rast"} {
+if {[info exists tile_master]} {
     set sections {macros spares scan_flops chains layers}
     set scan_clocks {core_clk apb_clk}
     set grid_layers {M1 M2 M5 M7 M8 M9}

@@ -2,9 +2,11 @@
 
 # Read the settings
 # One session times one level in one mode at one corner, from the hand-off folder and the kit
-# alone. CHECK_SIGNOFF is the sign-off folder whose figures the session must repeat.
+# alone. CHECK_SIGNOFF is the sign-off folder whose figures the session must repeat, and
+# CHECK_CELL the cell inside the level's files, haro_rast for the compact part too.
 set handoff $::env(HANDOFF_DIR)
 set level $::env(CHECK_LEVEL)
+set cell [expr {[info exists ::env(CHECK_CELL)] ? $::env(CHECK_CELL) : $level}]
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set signoff_dir $::env(CHECK_SIGNOFF)
@@ -38,13 +40,29 @@ set sdc [file join $views ${level}_$mode.sdc]
 set own_liberty [file join $views ${level}_$suffix.lib]
 set lef [file join $views $level.lef]
 set gds [file join $views $level.gds]
-set macro_liberty {}
-if {$level eq "haro_rast"} {
-    set macro_liberty [file join $handoff rast_tile rast_tile_$suffix.lib]
-}
-set sram_liberty [file join $kit_lib_dir fakeram_256x128.lib]
 set report [file join $signoff_dir report.json]
-foreach view [concat $netlist $spef $sdc $own_liberty $lef $gds $macro_liberty $sram_liberty $report] {
+foreach view [list $netlist $spef $sdc $own_liberty $lef $gds $report] {
+    if {![file isfile $view] || ![file readable $view] || [file size $view] == 0} {
+        fail view "missing or empty $view"
+    }
+}
+
+# Find the macros' views
+# A top reads the tile's view from the hand-off and each SRAM master that its netlist places
+# (fakeram*) from the kit.
+set macro_liberty {}
+set sram_liberty {}
+if {$level ne "rast_tile"} {
+    set macro_liberty [file join $handoff rast_tile rast_tile_$suffix.lib]
+    set file [open $netlist]
+    set masters [lsort -unique [lmap {match master} [regexp -all -inline -line {^\s*(fakeram\w*)\s} [read $file]] { set master }]]
+    close $file
+    if {![llength $masters]} {
+        fail view "$netlist places no SRAM (fakeram*)"
+    }
+    set sram_liberty [lmap master $masters { file join $kit_lib_dir $master.lib }]
+}
+foreach view [concat $macro_liberty $sram_liberty] {
     if {![file isfile $view] || ![file readable $view] || [file size $view] == 0} {
         fail view "missing or empty $view"
     }
@@ -95,7 +113,9 @@ if {[catch {
         }
         read_liberty $lib
     }
-    read_liberty $sram_liberty
+    foreach lib $sram_liberty {
+        read_liberty $lib
+    }
     if {$macro_liberty ne ""} {
         read_liberty $macro_liberty
     }
@@ -109,7 +129,7 @@ if {[catch {
 if {[catch { read_verilog $netlist } message]} {
     fail view "unreadable netlist: $message"
 }
-if {[catch { printing [list link_design $level] } message]} {
+if {[catch { printing [list link_design $cell] } message]} {
     fail view "$netlist does not link: $message"
 }
 foreach line [split $printed "\n"] {
@@ -173,14 +193,18 @@ set ports [lsort [lmap port [get_ports *] { get_full_name $port }]]
 if {[catch { read_liberty $own_liberty } message]} {
     fail view "unreadable $own_liberty: $message"
 }
-set view_cell [get_lib_cells -quiet ${level}_$suffix/$level]
+set view_cell [get_lib_cells -quiet ${level}_$suffix/$cell]
 if {$view_cell eq ""} {
-    fail view "$own_liberty has no cell $level"
+    fail view "$own_liberty has no cell $cell in library ${level}_$suffix"
 }
-set liberty_pins [lsort [lmap pin [get_lib_pins -quiet ${level}_$suffix/$level/*] { get_full_name $pin }]]
+set liberty_pins [lsort [lmap pin [get_lib_pins -quiet ${level}_$suffix/$cell/*] { get_full_name $pin }]]
 set file [open $lef]
-set lef_pins [lsort -unique [lmap {match pin} [regexp -all -inline -line {^\s*PIN\s+(\S+)} [read $file]] { set pin }]]
+set lef_text [read $file]
 close $file
+if {![regexp -line "^\\s*MACRO\\s+$cell\\s*\$" $lef_text]} {
+    fail view "$lef has no macro $cell"
+}
+set lef_pins [lsort -unique [lmap {match pin} [regexp -all -inline -line {^\s*PIN\s+(\S+)} $lef_text] { set pin }]]
 foreach {name pins} [list $own_liberty $liberty_pins $lef $lef_pins] {
     set missing [lmap port $ports { if {$port in $pins} continue; set port }]
     if {[llength $missing]} {

@@ -1,7 +1,11 @@
 # Top channel contents check
 
 # Read the top's settings and a placed database
-source [file join flow haro_rast setup.tcl]
+source [file join flow $::env(BLOCK) setup.tcl]
+if {![info exists tile_master]} {
+    puts "FAIL channels: $::env(BLOCK) is no top, since its settings name no tile"
+    exit 1
+}
 read_db $::env(CHECK_DB)
 puts "Checking the tile channels of $::env(CHECK_DB)"
 set block_db [ord::get_db_block]

@@ -15,6 +15,7 @@ set layout_def $layout.def
 set mode_sdc constraints/$level/$mode.sdc
 set corners {SS TT FF}
 set tile_views build/rast_tile/abstract
+set top [expr {$level ne "rast_tile"}]
 
 proc fail {message} {
     puts "handoff_sdc: FAIL $message"
@@ -25,7 +26,7 @@ proc fail {message} {
 set inputs [list $layout_db $layout_def $mode_sdc [file join $signoff_dir report.json]]
 foreach corner $corners {
     lappend inputs [file join $signoff_dir parasitics $corner.spef]
-    if {$level eq "haro_rast"} {
+    if {$top} {
         lappend inputs [file join $tile_views rast_tile_[string tolower $corner].lib]
     }
 }
@@ -41,7 +42,7 @@ set report [open [file join $signoff_dir report.json]]
 set timed [read $report]
 close $report
 set compared [list $layout_def]
-if {$level eq "haro_rast"} {
+if {$top} {
     lappend compared {*}[lmap corner $corners { file join $tile_views rast_tile_[string tolower $corner].lib }]
 }
 foreach file $compared {
@@ -55,16 +56,32 @@ foreach file $compared {
     }
 }
 
+# Find the SRAM masters that the layout places (fakeram*)
+set srams {}
+set file [open $layout_def]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*-\s+\S+\s+(fakeram\w*)\s} $line -> master] && $master ni $srams} {
+        lappend srams $master
+    }
+    if {[string match "END COMPONENTS*" $line]} break
+}
+close $file
+if {$top && ![llength $srams]} {
+    fail "$layout_def places no SRAM (fakeram*)"
+}
+
 # Read every corner's cells and macros
-# The SRAM has a typical view only, which serves every corner.
+# The SRAMs have a typical view only, which serves every corner.
 puts "handoff_sdc: $level $mode from $mode_sdc"
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [kit_liberty $corner {RVT LVT SLVT}] {
         read_liberty -corner $corner $lib
     }
-    read_liberty -corner $corner [file join $kit_lib_dir fakeram_256x128.lib]
-    if {$level eq "haro_rast"} {
+    foreach master [lsort $srams] {
+        read_liberty -corner $corner [file join $kit_lib_dir $master.lib]
+    }
+    if {$top} {
         read_liberty -corner $corner [file join $tile_views rast_tile_[string tolower $corner].lib]
     }
 }
@@ -148,7 +165,7 @@ catch { set commit [exec git describe --always --dirty] }
 
 # Write the header and the constraints
 set file [open $output w]
-puts $file "# [string map {rast_tile Tile haro_rast Top} $level] hand-off constraints, $mode mode"
+puts $file "# [string map {rast_tile Tile haro_rast_c {Compact top} haro_rast Top} $level] hand-off constraints, $mode mode"
 puts $file "#"
 puts $file "# Written by scripts/handoff_sdc.tcl (make handoff) at commit $commit from $mode_sdc, read on"
 puts $file "# $layout_db after the clock tree with the parasitics of $signoff_dir."

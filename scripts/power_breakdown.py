@@ -91,10 +91,16 @@ def liberty_files(power):
     if not match:
         raise Failure(f"{path} names no Liberty files")
     files = [Path(name) for name in re.findall(r'"([^"]+)"', match.group(1))]
+
+    # Read the macros' files beside the script where the run was made in another place and copied
+    origin = path.resolve().parent
+    here = re.search(r'set ::so::here "([^"]+)"', path.read_text())
+    if here and Path(here.group(1)) != origin:
+        files = [origin / file.name if file.parent == Path(here.group(1)) else file for file in files]
     for file in files:
         if not file.is_file():
             raise Failure(f"missing Liberty file {file}")
-    return files
+    return files, origin
 
 
 class Cell:
@@ -349,6 +355,8 @@ def main():
     parser.add_argument("--netlist", type=Path, help="final netlist (default: the run's layout/final.v)")
     parser.add_argument("--block-run", action="append", default=[], metavar="CELL=FOLDER",
                         help="sign-off folder of a hardened block (default: the sibling folder of the same grade)")
+    parser.add_argument("--double-view", action="append", default=[], metavar="CELL",
+                        help="SRAM whose view's internal power and leakage count twice in a second figure")
     parser.add_argument("--title", required=True)
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
@@ -370,7 +378,7 @@ def main():
         additions = limits.get("power", {}).get("macro_mw", {})
 
         progress(f"{name}: reading Liberty and the netlist")
-        cells = read_liberty(liberty_files(power), power)
+        cells = read_liberty(*liberty_files(power))
         netlist = args.netlist or run / "layout" / "final.v"
         instances, output_ports = read_netlist(netlist)
         ports = clock_ports(power)
@@ -378,9 +386,11 @@ def main():
         progress(f"{name}: clock tree of {len(tree)} cells from {', '.join(ports)}, ending at {sinks} clock pins")
 
         # Find each hardened block's own power
+        # The grade is the run name's last part, _1200 also for the compact part's haro_rast_c_1200.
         blocks = {}
         given = dict(item.split("=", 1) for item in args.block_run)
-        grade = name[len(module):]
+        grade = re.search(r"_\d+$", name)
+        grade = grade.group(0) if grade else name[len(module):]
         used = {row[1] for row in rows}
         for cell_name in sorted(used):
             cell = cells.get(cell_name)
@@ -390,6 +400,19 @@ def main():
             block_report = read_report(folder / "report.json")
             blocks[cell_name] = figure(block_report, folder / "report.json", "power_mw")
             progress(f"{name}: {cell_name} counts with {blocks[cell_name]:.3f} mW from {folder}")
+
+        # Find the SRAMs whose view power counts twice in the second figure
+        # Each must be an SRAM with a macro_mw in the limits and have instances in the run.
+        doubled = {}
+        for cell_name in args.double_view:
+            found = [row for row in rows if row[1] == cell_name]
+            if not found:
+                raise Failure(f"{name} has no instance of {cell_name}, whose view power was to count twice")
+            cell = cells.get(cell_name)
+            if cell is None or not cell.macro or cell_name not in additions:
+                raise Failure(f"{cell_name} is not an SRAM with a macro_mw in {args.limits}")
+            doubled[cell_name] = (len(found), sum(row[2] for row in found), sum(row[4] for row in found))
+            progress(f"{name}: {len(found)} instances of {cell_name}, view power counted twice in the second figure")
 
         units, identifiers = rtl_units(args.rtl / f"{module}.sv")
         patterns = [(unit.replace("[N]", "[*]"),
@@ -475,9 +498,15 @@ def main():
         checks += [("clock_power_mw", groups["clock tree"], figure(report, report_path, "clock_power_mw")),
                    ("sequential_power_mw", groups["registers"], figure(report, report_path, "sequential_power_mw")),
                    ("combinational_power_mw", groups["logic"], figure(report, report_path, "combinational_power_mw"))]
+        # Name the hardened blocks where sign-off left their power out, as it does when its levels
+        # check fails
+        block_mw = sum(blocks[cell] * sum(1 for row in rows if row[1] == cell) for cell in blocks)
         for label, ours, theirs in checks:
             if abs(ours - theirs) > ROUNDING_MW:
-                raise Failure(f"{name}: the table gives {ours:.4f} mW where sign-off's {label} is {theirs:.4f} mW")
+                left_out = ""
+                if block_mw and label in ("power_mw", "macro_power_mw") and abs(ours - block_mw - theirs) <= ROUNDING_MW:
+                    left_out = f", which leaves out the {block_mw:.4f} mW of {', '.join(sorted(blocks))} (see its levels check)"
+                raise Failure(f"{name}: the table gives {ours:.4f} mW where sign-off's {label} is {theirs:.4f} mW{left_out}")
             progress(f"{name}: {label} {theirs:.4f} mW, table {ours:.4f} mW, equal within {ROUNDING_MW} mW")
     except Failure as failure:
         print(f"power-breakdown: FAIL {failure}", file=sys.stderr)
@@ -509,6 +538,24 @@ def main():
     driven_rows.append(None)
     driven_rows.append(["not reaching a unit or port", "", f"{undriven:.3f}", f"{undriven:.3f}",
                         f"{100 * undriven / total:.1f}%"])
+    sections = []
+    if doubled:
+        extra_internal = sum(internal for _, internal, _ in doubled.values())
+        extra_leakage = sum(leakage for _, _, leakage in doubled.values())
+        second = power_mw + extra_internal + extra_leakage
+        names = ", ".join(f"{count} {cell_name}" for cell_name, (count, _, _) in doubled.items())
+        sections = [
+            f"The second figure counts the view's internal power and leakage twice for {names}, "
+            "as sign-off's instance table gives them, since a real 256-bit access costs about two "
+            "128-bit ones and the view charges the narrower macro's figures.",
+            rst_table(["figure", "sign-off, mW", "view power doubled, mW"],
+                      [["SRAM", f"{totals.get('SRAM', 0.0):.3f}", f"{totals.get('SRAM', 0.0) + extra_internal:.3f}"],
+                       ["leakage", f"{totals.get('leakage', 0.0):.3f}", f"{totals.get('leakage', 0.0) + extra_leakage:.3f}"],
+                       None,
+                       ["power_mw", f"{power_mw:.3f}", f"{second:.3f}"]])]
+        progress(f"{name}: power_mw {power_mw:.3f} mW as sign-off counts it, {second:.3f} mW with the view power "
+                 f"of {names} doubled (+{extra_internal:.3f} mW internal, +{extra_leakage:.3f} mW leakage)")
+        print(f"POWER {name} signoff_mw {power_mw:.3f} view_doubled_mw {second:.3f}")
     text = "\n\n".join([
         f"{args.title}\n{'=' * len(args.title)}",
         f"Sign-off run ``{name}`` of ``{module}`` ({run}), power at TT on the workload. "
@@ -524,7 +571,7 @@ def main():
         "Cells outside every unit, except the clock tree, given to the units that they drive:",
         rst_table(["unit", "own cells, mW", "driven into it, mW", "together, mW", "share"], driven_rows),
         rst_table(["sign-off figure", "sign-off, mW", "this table, mW"], figures),
-    ]) + "\n"
+    ] + sections) + "\n"
     args.output.parent.mkdir(parents=True, exist_ok=True)
     args.output.write_text(text)
     print(text)

@@ -2,10 +2,11 @@
 # Scan shift simulation of a netlist
 #
 # Usage: scripts/scan_shift.sh TOP OUTPUT_DIR NETLIST [NETLIST ...]
-# The first netlist holds TOP, the others the blocks and macros that it instantiates. The
-# simulator's command line comes from tools/scan.mk, by way of make scan-check. SCAN_EXPECTED
+# The first netlist holds the module TOP, the others the blocks and macros that it instantiates.
+# The simulator's command line comes from tools/scan.mk, by way of make scan-check. SCAN_EXPECTED
 # names the chain table that the netlist must have, and SPARES_USED, where set, the list of
-# TOP's spare cells that a metal-only fix used.
+# TOP's spare cells that a metal-only fix used. SCAN_PART names the part in the messages, where
+# it builds TOP under a name of its own.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,6 +15,7 @@ if [ $# -lt 3 ]; then
     exit 2
 fi
 top=$1
+part=${SCAN_PART:-$1}
 out=$2
 shift 2
 netlists=("$@")
@@ -41,7 +43,11 @@ if [ ! -f "${kit_models[0]}" ] || [ ! -f "$SCAN_CELL_MODELS/empty.v" ]; then
 fi
 rm -rf "$out"
 mkdir -p "$out"
-echo "scan_shift: $top from ${netlists[*]}"
+if [ "$part" = "$top" ]; then
+    echo "scan_shift: $top from ${netlists[*]}"
+else
+    echo "scan_shift: $part (module $top) from ${netlists[*]}"
+fi
 echo "scan_shift: chains expected as $SCAN_EXPECTED gives, used spares ${SPARES_USED:-not listed}"
 
 # Copy the cell models for each threshold flavour
@@ -100,8 +106,8 @@ fi
 
 seconds=$(echo "$(date +%s.%N) - $start" | bc)
 if [ $verdict -ne 0 ]; then
-    printf 'scan_shift: %s FAIL after %.1f s (logs in %s)\n' "$top" "$seconds" "$out"
+    printf 'scan_shift: %s FAIL after %.1f s (logs in %s)\n' "$part" "$seconds" "$out"
     exit 1
 fi
-printf 'scan_shift: %s PASS, %d chains of %s flops, in %.1f s\n' "$top" "$chains" \
+printf 'scan_shift: %s PASS, %d chains of %s flops, in %.1f s\n' "$part" "$chains" \
     "$(awk '{print $2}' "$out/chains.txt" | paste -sd, - | sed 's/,/, /g')" "$seconds"

@@ -3,7 +3,11 @@
 set block_name $::env(BLOCK)
 source [file join flow $block_name setup.tcl]
 source [file join flow lib spares.tcl]
+# Read the level's spare regions and units, a part's from the design's folder where it has none
 set block_spares [file join flow $block_name spares.tcl]
+if {![file exists $block_spares] && [info exists design]} {
+    set block_spares [file join flow $design spares.tcl]
+}
 if {[file exists $block_spares]} {
     source $block_spares
 }
