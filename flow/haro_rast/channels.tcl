@@ -1,8 +1,8 @@
 # Tile channels
 
 # List the tile channels as {x1 y1 x2 y2} in database units
-# They are the soft blockages that the floorplan lays between the tiles and the channel
-# stage's region.
+# They are the soft blockages that the floorplan lays between the tiles, the channel stage's
+# region and the windows of the channels' spare groups.
 proc channel_boxes {} {
     set block_db [ord::get_db_block]
     set boxes {}
@@ -14,6 +14,12 @@ proc channel_boxes {} {
     }
     foreach box [[$block_db findRegion channel_stage] getBoundaries] {
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach region [$block_db getRegions] {
+        if {![string match channel_spares_* [$region getName]]} continue
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
     return $boxes
 }

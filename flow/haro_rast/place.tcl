@@ -222,6 +222,12 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 print_vt_shares "global placement"
 
+# Place the channel spare groups by their units' cells
+if {[llength $spare_channel_units]} {
+    spare_place [top_channel_spare_groups 4.0]
+    top_spare_channels
+}
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis, so it is named for a buffer tree of its own.
 repair_design -case_ports

@@ -96,3 +96,6 @@ set scan_out scan_out
 # One round of sizing and routing again, with every buffer size offered to a tile's feed.
 set trim_rounds 1
 set trim_feed_bar {}
+
+# Units whose spare group stands in the tile channel nearest their cells
+set spare_channel_units {}

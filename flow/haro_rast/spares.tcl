@@ -116,18 +116,115 @@ proc top_spare_clusters {pitch margin} {
     return $clusters
 }
 
+# List the spare groups of the units that the settings give a channel group
+# Placement calls this once timing-driven placement has put the units' cells in their places.
+proc top_channel_spare_groups {margin} {
+    global spare_channel_units spare_units
+    set clusters {}
+    foreach {unit label patterns} $spare_units {
+        if {$unit in $spare_channel_units} {
+            lappend clusters [top_unit_channel_spares $unit $patterns $margin]
+        }
+    }
+    return $clusters
+}
+
+# Give a unit's spare group in the tile channel nearest its cells
+# A unit whose cells spread over the array, as the compact part's collector does with its capture
+# registers beside the tiles, has its centre among the tiles, over 40 um from every region outside
+# the array. Its group of repeaters, the cells that a channel may hold, stands in the column
+# channel nearest that centre, at the centre's height within its tile row, in a window cut from
+# the channel's blockage and fenced for the group. The tie stands in the south strip below the
+# channel, as the stage group's does. The centre is taken after timing-driven placement, since the
+# first placement holds the unit in its fence.
+proc top_unit_channel_spares {unit patterns margin} {
+    global stage_spare_mix tile_master
+    set block [ord::get_db_block]
+
+    # Find the unit's centre on the first placement
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set box [$inst getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+                break
+            }
+        }
+    }
+    if {![llength $xs]} {
+        error "spares: unit $unit has no cells, so its channel group has no place"
+    }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+    # Find the tile rows and the column channel nearest the centre, the stage's channel aside
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tile_master} {
+            set box [$inst getBBox]
+            dict set rows [$box yMin] [$box yMax]
+        }
+    }
+    set stage_box [lindex [[$block findRegion channel_stage] getBoundaries] 0]
+    set nearest NULL
+    set nearest_distance inf
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        if {[$box dy] <= [$box dx] || ([$box xMin] == [$stage_box xMin] && [$box xMax] == [$stage_box xMax])} continue
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $centre_x)}]
+        if {$distance < $nearest_distance} {
+            set nearest $blockage
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq "NULL"} {
+        error "spares: no column channel for unit $unit"
+    }
+    set channel [$nearest getBBox]
+    lassign [list [$channel xMin] [$channel yMin] [$channel xMax] [$channel yMax]] x1 y1 x2 y2
+
+    # Cut a window at the centre's height, within the tile row that holds it
+    set half [ord::microns_to_dbu 6.0]
+    set window_y $centre_y
+    dict for {row_y1 row_y2} $rows {
+        if {$centre_y >= $row_y1 - [ord::microns_to_dbu 10.0] && $centre_y <= $row_y2} {
+            set window_y [expr {max($row_y1 + $half, min($row_y2 - $half, $centre_y))}]
+        }
+    }
+    set window [list $x1 [expr {$window_y - $half}] $x2 [expr {$window_y + $half}]]
+    odb::dbBlockage_destroy $nearest
+    [odb::dbBlockage_create $block $x1 $y1 $x2 [lindex $window 1]] setSoft
+    [odb::dbBlockage_create $block $x1 [lindex $window 3] $x2 $y2] setSoft
+    set region [odb::dbRegion_create $block channel_spares_$unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$window
+    odb::dbGroup_create $region channel_spares_$unit
+
+    # Stand the group at the window's middle and its tie below the array
+    set array_y1 [tcl::mathfunc::min {*}[dict keys $rows]]
+    set x [ord::dbu_to_microns [expr {($x1 + $x2) / 2}]]
+    set y [ord::dbu_to_microns $window_y]
+    set tie_y [expr {[ord::dbu_to_microns $array_y1] - $margin}]
+    puts [format "Spare group %s: centre of its cells at (%.2f, %.2f) um, group in the channel at (%.2f, %.2f) um, tie at y %.2f um" \
+        $unit [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $x $y $tie_y]
+    return [list channel_${unit}_0_0 $x $y $stage_spare_mix [list $x $tie_y]]
+}
+
 # Give the compact part's regions by unit, from west to east
 # One list column stands flush with the west edge and the result column flush with the east
-# edge. The list buffers and the feeder share the west channel beside the list column, the
-# scheduler and the APB block the block below it, and the collector and the output registers
-# the collector channel.
+# edge. The list buffers, the splat input and the feeder share the west channel beside the list
+# column, the scheduler and the APB block the block below it, and the collector and the output
+# registers the collector channel.
 proc compact_spare_regions {list_column result_column core_y1 array_x1 array_y1 array_x2} {
     lassign $list_column list_x1 list_y1 list_x2 list_y2
     lassign $result_column result_x1 result_y1 result_x2 result_y2
-    set list_middle [expr {($list_y1 + $list_y2) / 2}]
     list \
-        list      [list $list_x2 $list_middle $array_x1 $list_y2] \
-        feeder    [list $list_x2 $list_y1 $array_x1 $list_middle] \
+        list      [list $list_x2 $list_y1 $array_x1 $list_y2] \
         scheduler [list $list_x1 $array_y1 $array_x1 $list_y1] \
         apb       [list $list_x1 $core_y1 $array_x1 $array_y1] \
         south     [list $array_x1 $core_y1 $array_x2 $array_y1] \
@@ -163,13 +260,17 @@ proc top_stage_spares {margin} {
 }
 
 # Hold each spare to its side of the channels
-# The stage's group stands in its channel, in the fence's group so that legalization keeps it,
-# and every other spare, its tie included, stands outside every channel.
+# The stage's group stands in its channel, and a unit's channel group in its window, each in its
+# fence's group so that legalization keeps it; every other spare, its tie included, stands outside
+# every channel.
 proc top_spare_channels {} {
     set block [ord::get_db_block]
-    set group [$block findGroup channel_stage]
-    set stage_box [lindex [[$block findRegion channel_stage] getBoundaries] 0]
-    set stage_box [list [$stage_box xMin] [$stage_box yMin] [$stage_box xMax] [$stage_box yMax]]
+    set fences [dict create spare_stage_* channel_stage]
+    foreach region [$block getRegions] {
+        if {[regexp {^channel_spares_(.+)$} [$region getName] -> unit]} {
+            dict set fences spare_channel_${unit}_* [$region getName]
+        }
+    }
     set faults {}
     set grouped 0
     foreach inst [$block getInsts] {
@@ -183,13 +284,24 @@ proc top_spare_channels {} {
                 set channel $box
             }
         }
-        set stage_cell [expr {[string match spare_stage_* $name] && ![string match *_tie_lo_* $name]}]
-        if {$stage_cell && $channel ne $stage_box} {
-            lappend faults "$name stands outside the channel stage's channel"
-        } elseif {$stage_cell && ![channel_cell $inst]} {
+        set fence ""
+        dict for {pattern region_name} $fences {
+            if {[string match $pattern $name] && ![string match *_tie_lo_* $name]} {
+                set fence $region_name
+            }
+        }
+        if {$fence ne ""} {
+            set box [lindex [[$block findRegion $fence] getBoundaries] 0]
+            set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        if {$fence ne "" && $channel ne $box} {
+            lappend faults "$name stands outside its fence $fence"
+        } elseif {$fence ne "" && ![channel_cell $inst]} {
             lappend faults "$name ([[$inst getMaster] getName]) may not stand in a channel"
-        } elseif {$stage_cell} {
-            $group addInst $inst
+        } elseif {$fence ne ""} {
+            if {[$inst getGroup] eq "NULL"} {
+                [$block findGroup $fence] addInst $inst
+            }
             incr grouped
         } elseif {$channel ne ""} {
             lappend faults "$name ([[$inst getMaster] getName]) stands in a channel"
@@ -198,5 +310,5 @@ proc top_spare_channels {} {
     if {[llength $faults]} {
         error "spares: [join $faults {; }]"
     }
-    puts "Spares: $grouped in the channel stage's group, every other spare off the channels"
+    puts "Spares: $grouped in the channels' spare groups, every other spare off the channels"
 }
