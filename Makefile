@@ -305,3 +305,6 @@ include spares.mk
 include mutants.mk
 include power.mk
 include gating.mk
+
+# Own checks of make signoff, listed once every include has named its targets
+signoff-own: $(OWN_CHECKS)

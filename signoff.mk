@@ -1,7 +1,7 @@
 # Sign-off of every level
 
 SIGNOFF_OUT := build/signoff
-SIGNOFF_LEVELS := rast_tile haro_rast
+SIGNOFF_LEVELS := rast_tile haro_rast haro_rast_c
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
 CLOCK_SLEW_CORNERS := SS TT FF
@@ -10,26 +10,31 @@ CLOCK_SLEW_CORNERS := SS TT FF
 # The top's configuration reads the tile's verdict from the tile's run folder.
 signoff_config_rast_tile := rast_tile_1200
 signoff_config_haro_rast := haro_rast_1200
+signoff_config_haro_rast_c := haro_rast_c_1200
 signoff_dir = $(SIGNOFF_OUT)/$(signoff_config_$(1))
 SIGNOFF_CONFIGS := $(foreach level,$(SIGNOFF_LEVELS),$(signoff_config_$(level)))
 
-# Own checks of both final layouts
+# Own checks of every final layout
 # The sustained rate at short lists and the top's pins against release 1.1 have targets of
 # their own (rate-short, check-pins). The bad cases of the pin check, the flat timing and the
 # clock alignment edit the same layout's files (test-check-pins, test-flat-timing,
-# test-clock-alignment), so that every run shows each check failing on them.
-CLOCK_SLEW_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),$(foreach mode,func shift, \
+# test-clock-alignment), so that every run shows each check failing on them. The compact part's
+# checks follow the standard part's; the bad cases of the scripts that both tops share run on the
+# standard part, and those of the compact part's own pin table, pin check and SRAM model on it.
+CLOCK_SLEW_CHECKS := $(foreach level,rast_tile haro_rast,$(foreach mode,func shift, \
 	$(foreach corner,$(CLOCK_SLEW_CORNERS),clock-slew-$(level)-$(mode)-$(corner))))
-OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
+OWN_CHECKS = $(foreach level,rast_tile haro_rast,vt-mix-$(level) scan-final-$(level) floorplan-$(level)) \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-$(mode)-$(corner))) test-flat-timing \
 	clock-alignment-SS clock-alignment-FF test-clock-alignment xcheck \
 	$(CLOCK_SLEW_CHECKS) rate-short check-pins test-check-pins test-view-limit spares test-spares test-scan-table \
 	register-mutants test-register-mutants test-eco-cones test-eco-fit test-scan-spares test-floorplan-spares \
-	gating-check test-gating-check power-table test-power-table
+	gating-check test-gating-check power-table test-power-table sram-timing-haro_rast test-sram-timing \
+	$(OWN_CHECKS_haro_rast_c) $(OWN_TIMING_CHECKS_haro_rast_c) $(PINS_COMPACT_CHECKS) rate-short-haro_rast_c xcheck-haro_rast_c \
+	sram-model test-sram-model
 
 .PHONY: signoff signoff-levels signoff-own test-vt-mix test-clock-slew test-view-limit $(addprefix floorplan-,$(SIGNOFF_LEVELS))
 
-# Build both levels to GDS with their views, run the sign-off command on each, then the
+# Build every level to GDS with their views, run the sign-off command on each, then the
 # project's own checks
 # A level that fails to build stops the target, since every later step reads its layout. From
 # there every step runs even when an earlier one fails, and the target fails if any did. The
@@ -37,7 +42,13 @@ OWN_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),vt-mix-$(level) scan-final-$(lev
 signoff:
 	$(MAKE) BLOCK=rast_tile gds tile-views
 	$(MAKE) BLOCK=haro_rast gds top-views
+	$(MAKE) BLOCK=haro_rast_c gds top-views-haro_rast_c
 	$(MAKE) -k signoff-levels signoff-own
+
+# The short-list rate bench on the compact part's RTL
+.PHONY: rate-short-haro_rast_c
+rate-short-haro_rast_c:
+	$(MAKE) rate-short RATE_DESIGN=designs/haro_rast_c.json
 
 # The top's sign-off must judge the tile pins by the views' edge limit
 # Views whose data inputs allow 30 ps instead of 55 ps must make the top's electrical check fail
@@ -60,8 +71,8 @@ test-view-limit:
 	@grep "fail slew/func/SS" $(VIEW_LIMIT_CASE)/signoff.log
 	@echo "Case view_tight_limit: failed as expected"
 
-# Run both levels at the release bars, the tile first, since the top's run reads its verdict
-# The top runs even when the tile fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Run every level at the release bars, the tile first, since each top's run reads its verdict
+# The tops run even when the tile fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?= --release
 signoff-levels:
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
@@ -70,7 +81,6 @@ signoff-levels:
 			| tee build/signoff-$$config.log || status=1; \
 	done; exit $$status
 
-signoff-own: $(OWN_CHECKS)
 
 # Vt mix of each final layout
 vt-mix-%:
