@@ -35,9 +35,17 @@ set trim_rounds 2
 set trim_feed_bar {BUFx2_ASAP7_75t_L}
 
 # Aim each tile at the middle of its own SS and FF offsets
-# Run haro_rast_c-3, trimmed at 25 ps, read the tiles' SS and FF offsets from the top's registers
-# with sign-off's parasitics and their mid-points at -3.6 to +3.6 ps. A tile's FF offset moves
-# about 0.63 times as far as its SS offset, so each aim moves 1.22 times its mid-point earlier.
+# The flow's estimate of a tile's offset lies 13 to 23 ps from the one that sign-off's parasitics
+# give, differently for each tile and layout, and a tile reads 0.5 to 13 ps earlier at FF than at
+# SS. Each aim is the last aim less 1.22 times the mid-point of the tile's SS and FF offsets on the
+# last layout, since a tile's FF offset moves about 0.63 times as far as its SS offset. These come
+# from run haro_rast_c-5, whose mid-points lay at +0.3 to +12.3 ps with the aims of run -4.
 set tile_trim_aims [dict create \
-    {tile\[0\].u_tile} 29.3 {tile\[1\].u_tile} 20.6 {tile\[2\].u_tile} 26.3 {tile\[3\].u_tile} 22.9 \
-    {tile\[4\].u_tile} 20.6 {tile\[5\].u_tile} 23.2 {tile\[6\].u_tile} 23.9 {tile\[7\].u_tile} 24.3]
+    {tile\[0\].u_tile} 14.4 {tile\[1\].u_tile} 20.3 {tile\[2\].u_tile} 18.7 {tile\[3\].u_tile} 17.1 \
+    {tile\[4\].u_tile} 12.4 {tile\[5\].u_tile} 16.7 {tile\[6\].u_tile} 19.9 {tile\[7\].u_tile} 21.8]
+
+# Give the collector a spare group in the tile channel nearest its cells
+# Its capture registers stand beside the tiles, and on the first compact top the centre of its
+# cells lay among the tiles at (258.2, 95.1) um, 49.8 um from the nearest cluster of the collector
+# channel, against the spare list's 40 um.
+set spare_channel_units {collector}
