@@ -694,3 +694,80 @@ with the commit or run that shows it.
      - The blockage stays until the final stage (commit 7010185).
      - ``make check-tile-pins`` on the tile's LEF, which ``make tile-views`` runs, and ``make
        test-check-tile-pins``, in which a crowded abstract must fail
+
+Release 3.0
+-----------
+
+Release 3.0 adds the compact part, Haro-RAST C, beside the unchanged standard part (the
+specification, section Compact part). Its plan was reviewed in the same way by a reviewer who had no
+part in it, through the floorplan and its area, the bumps and the drop, the build's names, the
+constraints and SRAM scripts, the power figures and the tile clocks. The review found five faults,
+and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R30-1
+     - The bump rule gives seven columns per rail at 354.94 um, but six at any width within the
+       80,000 um2 goal, since seven need 341 um. At 330 um neither edge column keeps its pad of
+       release 2.4. The nearest VDD pad edge lies about 49 um from the 12 mW list column's
+       north-west corner, and each bump carries about 17% more current. The feed points stood in
+       the shared settings, which an included file cannot override, so the compact part would be
+       fed under pads that it does not have.
+     - high
+     - Each part's feed points are written from its own die into its own sign-off configuration
+       (``make BLOCK=haro_rast_c power-sources``). The drop of the candidate floorplans, with the
+       locked 6.0 and 3.0 mW per SRAM, was analysed before the channel widths were fixed.
+     - sign-off's ir check of ``haro_rast_c_1200`` in release 3.0's release run; the drop maps of
+       the candidate floorplans and of the final layout in the run record Compact floorplan (runs
+       haro_rast_c-1 and -2); the feed points written from the compact die, 24 bumps a rail
+   * - R30-2
+     - The build keys every path on the block's name. Built as ``haro_rast``, the compact part
+       would overwrite the database that ``haro_rast_1200`` signs off. The pin check compares with
+       release 1.1's outline and would fail by construction, release 2.4's APB pins would lie under
+       the first tile column, and a swapped Liberty file or netlist of the other part would link
+       silently, since both carry one cell name and the same ports.
+     - medium
+     - The compact part is the block ``haro_rast_c`` with its own build, flow, constraints,
+       sign-off and hand-off names, and the module stays ``haro_rast``. Its pins come from a table
+       generated from its floorplan, and its pin check compares with release 2.4's top and that
+       table. The integration notes list each part's views with their sha256.
+     - ``make signoff`` building all three levels in one run, with release 2.4's final DEFs equal
+       by sha256; ``make check-pins-compact`` and ``make test-check-pins-compact`` (16 bad cases);
+       ``make check-handoff`` of both parts; the hand-off views' sha256 table in the integration
+       notes
+   * - R30-3
+     - The constraints derated only ``*/fakeram_256x128`` for its typical-only view, and the SRAM
+       scripts took one master. Shared as they were, the 256x256 macros would be timed with the 5%
+       OCV alone (read data at 229 instead of 240 ps), and the early clock pins and the hold report
+       would cover one kind of SRAM. A second master named in the shared constraints would match
+       nothing in the standard part.
+     - medium
+     - Both tops' constraints derate every SRAM by the pattern ``*/fakeram*``, and the layout's
+       SRAM scripts find the SRAMs by a list of masters.
+     - ``make sram-timing-haro_rast_c``, which counts 808 register-driven SRAM inputs (2 x 266 and
+       2 x 138); ``make test-sram-timing``, which must fail on a layout without SRAMs; release
+       2.4's final DEFs unchanged by sha256
+   * - R30-4
+     - The 256x256 macro's view charges the 128-bit macro's energy per access and its leakage
+       (128.9 uW), so sign-off's figure lacks about 0.9 mW of list access power and 0.26 mW of
+       list leakage that a real part draws. That alone would meet the aim of at most release
+       2.4's power.
+     - low
+     - The power table gives sign-off's figure and one with the list macros' view power and
+       leakage doubled. The aim is judged on the second, the locked goal on sign-off's.
+     - ``make power-table-haro_rast_c``, with both figures
+   * - R30-5
+     - Release 2.4 read each tile 3.4 to 10.3 ps earlier at FF than at SS, so no tile could sit at
+       the middle of the alignment window at both corners, as the plan asked.
+     - low
+     - The compact part's trim aims each tile at the middle of its own SS and FF offsets,
+       calibrated on the previous layout, since the flow's estimate differs from sign-off's by 13
+       to 23 ps per tile (the floorplan and power plan, section Compact part).
+     - ``make clock-alignment-haro_rast_c-SS`` and ``-FF`` in release 3.0's release run

@@ -35,6 +35,10 @@ layouts of the run records Tile, clock gates at their registers and power sizing
 clock gating, held broadcast and the relay's drop, each named with its run. Those layouts were built
 before the last changes of the release, and the top's on release 2.3's tile.
 
+Release 3.0 adds the compact part, a second top with the same tile and array in a narrower die.
+Section Compact part gives its floorplan and power plan. Everything else on this page is the
+standard part's.
+
 Tile
 ----
 
@@ -1622,6 +1626,316 @@ check that was run. The top failed sign-off's routing check at each tile's ``rec
 the project's clock-tree slew check at one of the collector's capture gates, both away from any
 spare and both with the respun tile. The run record gives the causes.
 
+Compact part
+------------
+
+The compact part (the specification, section Compact part) is a second top, the block
+``haro_rast_c``, with the same tile, array, channels, south strip, power grid and flow stages as the
+standard top. The flow runs the standard top's scripts on the compact part's settings
+(``flow/haro_rast_c/setup.tcl``), with a floorplan script of its own
+(``flow/haro_rast_c/floorplan.tcl``). Only the west and east regions change. One column of two
+256x256 list SRAMs replaces the two columns of 128-bit SRAMs, and the output strip is gone. This
+section gives the sizes as the scripts build them. The timing, drop and power figures of the compact
+layouts are in the run record Compact floorplan.
+
+Outline and regions
+~~~~~~~~~~~~~~~~~~~
+
+The regions are laid out from west to east as follows. The height, the tile array and its channels
+(9.29 and 9.98 um), the row pitch and the south strip are release 2.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - item
+     - from x (um)
+     - to x (um)
+     - placement and reason
+   * - list buffers 0 and 1
+     - 1.08
+     - 34.33
+     - one column, MY, flush with the core's west edge, pins east into the west channel
+   * - west channel
+     - 34.33
+     - 57.02
+     - 22.69 um of rows for the splat input, scheduler, feeder, list buffer logic, SRAM gates and
+       hold buffers, beside one SRAM face
+   * - tile array
+     - 57.02
+     - 296.57
+     - four columns, as in release 2.4
+   * - collector channel
+     - 296.57
+     - 312.77
+     - 16.20 um for the collector, its capture stage and the output registers, at the result
+       SRAMs' pins
+   * - result buffers 0 and 1
+     - 312.77
+     - 329.49
+     - one column, R0, flush with the core's east edge, pins west to the collector
+
+Every x follows from the macro widths, three widths of the settings (a west channel of 22.0 um, tile
+channels of 10 um and a collector channel of 16.0 um) and the 1.728 um macro step (section Top). The
+list column ends at 1.08 + 33.25 = 34.33 um. The array starts on the first step at or past
+34.33 + 22.0 = 56.33 um, which is 57.024 um, so the west channel is 22.69 um wide. With the column
+pitch of 62.208 um the array ends at 57.024 + 3 x 62.208 + 52.92 = 296.568 um. The result column
+starts on the first step past 296.568 + 16.0 um, at 312.768 um, and ends at 329.488 um. The core
+must hold whole sites, so it ends on the first whole site past the column, 0.02 um further east at
+329.508 um. The die is therefore 330.588 x 238.68 um (78,905 um2), with the core 1.08 um inside it.
+
+The list SRAMs stand with buffer 0 above buffer 1 and the result SRAMs likewise, all flush with the
+core's north edge, so each column spans y 68.64 to 237.60 um as in the standard part. Below the list
+column, from the south edge to y 68.64 um and from the west edge to the array, a block of 55.94 x
+67.56 um holds the APB block. The first placement pass fences the splat input, scheduler, feeder and
+list buffer logic to the west region, the APB block and its reset logic to the block below the list
+column, and the collector and the output to the east region. Placement then releases these fences,
+as in the standard part.
+
+The locked area goal is at most 80,000 um2, which at a height of 238.68 um allows a die 335.18 um
+wide. Everything but the west channel takes 1.08 + 33.25 + 239.544 + 16.20 + 16.72 + 0.02 + 1.08 =
+307.89 um, which leaves at most 27.29 um for the west channel before the array is snapped to its
+step. On the step, the array may start at 60.480 um, a channel of 26.15 um and a die of 79,730 um2,
+but not at 62.208 um, where the channel is 27.88 um and the die 80,142 um2. The channel must also be
+at least 14 um wide, because the list column is a macro and shorter row pieces beside it get no tap
+(section Top). The first step past that is 48.384 um, a channel of 14.05 um. The width of 22.69 um
+was chosen between these bounds from the congestion at the list column's pin face and from the drop
+maps of the candidate floorplans (run record Compact floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - region
+     - release 2.4, width and area
+     - compact part, width and area
+   * - west region, the die's west edge to the array
+     - 67.392 um, 16,085 um2
+     - 57.024 um, 13,610 um2
+   * - tile array
+     - 239.544 um, 57,174 um2
+     - 239.544 um, 57,174 um2
+   * - east region, the array to the die's east edge
+     - 48.006 um, 11,458 um2
+     - 34.020 um, 8,120 um2
+   * - die
+     - 354.942 um, 84,718 um2
+     - 330.588 um, 78,905 um2
+
+The west region gives up 2,475 um2. The east region gives up 3,338 um2, about the area of release
+2.4's output strip.
+
+List column
+~~~~~~~~~~~
+
+The two list SRAMs stand at x 1.08 um in MY, so that their pins face east into the west channel.
+The 256x256 macro carries its 523 signal pins on M4 along one long edge, three M4 tracks (0.144 um)
+apart, so the west channel faces 1,046 list pins on one side, where the standard part's logic
+channel faced 538 on each of two. The macro's lowest signal pin lies 48 nm above its lower edge and
+its clock pin 264 nm below its upper edge. The two macros therefore stand 0.96 um apart (20 M4
+tracks), the lower one at y 68.64 um and the upper one at y 153.60 um, with a placement blockage over
+the gap, so that no row stands there and the router can reach the upper macro's lowest pins. The
+result column keeps the same gap.
+
+Without the output strip the output registers stand in the collector channel, and ``result_data``
+leaves them across the result SRAMs to the east edge on M6, as ``splat_in_data`` crosses the list
+column on the west. The top's tree clocks each of the four SRAMs through its wrapper's gate about
+50 ps ahead of the registers' mean (section Clock gates). The tree stage finds the SRAMs among the
+masters that the part's settings list, so two list gates take the place of four.
+
+Pins
+~~~~
+
+The compact part keeps release 2.4's pins in name, direction, layer, edge and order along each edge.
+Their places follow the compact floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 10 44
+
+   * - pins
+     - edge
+     - layer
+     - placement
+   * - ``splat_in_data[255:0]``
+     - west
+     - M6
+     - midway between the two list SRAMs' ``wd_in`` pins of its bit (y 150.88 to 187.60 um), since
+       the input register of bit i writes bit i of both SRAMs
+   * - ``splat_in_valid``, ``_ready``, ``_first``, ``_last``
+     - west
+     - M6
+     - release 2.4's places, just below the data pins
+   * - ``result_data[127:0]``
+     - east
+     - M6
+     - midway between the two result SRAMs' ``rd_out`` pins of its bit, as in release 2.4
+   * - ``result_valid``, ``_ready``, ``_last``
+     - east
+     - M6
+     - release 2.4's heights on the compact die's east edge
+   * - ``apb_*``
+     - south
+     - M5
+     - below the list column. The 31 pins below the standard part's first list column keep their
+       places, and the other 52 move 10.368 um west with the array.
+   * - ``core_clk``, ``core_rst_n``, ``scan_*``
+     - south
+     - M5
+     - release 2.4's places, moved 10.368 um west with the array
+
+The two buses are placed by computation from the SRAMs' pin heights, as in the standard part. The
+other 127 pins are placed from the compact part's own table, ``flow/haro_rast_c/pins.tcl``, which
+``make pins-compact`` writes with ``scripts/pins_compact.py`` from release 1.1's pin table, the
+standard part's final layout and the compact floorplan. Each pin moves with the region that it
+serves. A south pin east of the standard part's first list column (x 17.80 um) moves with the array
+by the difference of the two arrays' west edges, 67.392 - 57.024 = 10.368 um, so that release 2.4's
+APB pins at x 62.4 to 67.3 um, which would lie under the array's first column, come to x 52.0 to
+56.9 um below the west channel. The clock, reset and scan pins keep their distance from the array's
+centre. The west handshakes stay, and the east ones keep their distance from the east edge. The
+script fails where a pin would leave the die or an edge's order would change.
+
+``make check-pins-compact`` reads the compact top's LEF and compares the names, directions, layers,
+edges and order along each edge with release 2.4's top, the 127 table pins with the table's places
+and the 384 bus pins with the floorplan's places. It fails on a missing file or a line that it cannot
+read, and ``make test-check-pins-compact`` shows it failing on 16 bad cases.
+
+Power plan
+~~~~~~~~~~
+
+The compact top uses the standard top's grid unchanged (section Top grid). The SRAMs' grid takes
+every master of the part's settings, so the 256x256 macros' M4 rails join the M5 straps as the
+128-bit macros' do.
+
+The bumps keep the project's rule (section Drop budget and bumps), applied to the compact die. Seven
+columns of either rail need a die at least 341 um wide, so any width within the area goal gives six
+columns per rail, and the compact die has 24 bumps per rail against the standard die's 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - standard part
+     - compact part
+   * - VDD pad columns, x of centres
+     - 14.97 to 314.97 um, seven
+     - 52.79 to 302.79 um, six
+   * - VSS pad columns, x of centres
+     - 39.97 to 339.97 um, seven
+     - 27.79 to 277.79 um, six
+   * - pad rows, y of centres
+     - VDD 56.84 to 206.84 um and VSS 31.84 to 181.84 um, four each
+     - the same
+   * - bumps per rail
+     - 28
+     - 24
+   * - feed points, VDD and VSS
+     - 420 and 440
+     - 380 and 360
+
+In the standard part a VDD column stands over the west list column and a VSS column over the result
+column. On the compact die the list column has only VSS pads over it, and the nearest VDD pad's edge
+lies about 49 um from its north-west corner, beside two list SRAMs of 6.0 mW each. No pad of either
+rail stands over the result column. With four bumps fewer a rail, each bump carries about 17% more
+current (28 / 24). The drop of candidate floorplans was therefore analysed, with the locked 6.0 and
+3.0 mW per SRAM, before the channel widths were fixed (run record Compact floorplan).
+
+The feed points no longer stand in the settings that both tops include, since an included file can
+add to a configuration but cannot override it. ``scripts/power_sources.tcl`` places each part's
+points under its pads from that part's own grid and writes them into its own sign-off configuration
+(``make BLOCK=haro_rast_c power-sources`` for the compact part, ``make BLOCK=haro_rast
+power-sources`` for the standard one), replacing the section that it wrote before. The standard
+part's points are release 2.4's.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact part's clusters stand on the standard part's 60 um grid, each region taken 4 um inside
+its edges (section Spare cells). The regions follow the one SRAM column on each side of the array
+(``compact_spare_regions`` in ``flow/haro_rast/spares.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 26
+
+   * - region
+     - units
+     - clusters
+     - found between
+   * - ``list``
+     - splat input, list buffers and feeder
+     - 3
+     - the list column and the array, over the column's height
+   * - ``scheduler``
+     - bin scheduler
+     - 1
+     - the south strip and the list column, west of the array
+   * - ``apb``
+     - APB block
+     - 1
+     - the south edge and the array, west of the array
+   * - ``south``
+     - cells below the array
+     - 4
+     - the south edge and the array
+   * - ``collector``
+     - collector and output registers
+     - 3
+     - the array and the result column
+   * - ``result``
+     - collector and result output
+     - 1
+     - the south edge and the result column, east of the array
+   * - ``stage``
+     - channel stage
+     - a group of 8
+     - the middle of the channel stage's fence
+   * - ``channel_collector``
+     - collector
+     - a group of 8
+     - the column channel nearest the collector's cells
+
+The west channel is 161 um tall inside its margins and only 14.7 um wide, so the 60 um grid gives it
+three clusters about 54 um apart. On the first compact top, whose west channel held two clusters,
+the list buffers' centre lay 43.6 um from the nearest, beyond the spare list's 40 um.
+
+The collector's capture registers stand beside the tiles, as in the standard part, and with the
+output strip gone the centre of the collector's cells lies among the tiles. On the first compact top
+it lay at (258.2, 95.1) um, 49.8 um from the nearest cluster of the collector channel. A channel
+takes repeaters alone, so the collector gets a group like the channel stage's, two each of INVx1,
+INVx4, BUFx2 and BUFx4, in the column channel nearest that centre, the stage's channel aside
+(``top_unit_channel_spares``). Once timing-driven placement has placed the collector, the placement
+stage cuts a 12 um window from that channel's blockage at the centre's height within its tile row,
+fences the group in it, and stands the group's tie in the south strip 4 um below the array. At the
+centre above, that is the channel between the third and fourth columns. The channel check counts
+the window as a channel. The standard part names no unit for such a group, so its spares are
+unchanged.
+
+Tile clocks
+~~~~~~~~~~~
+
+The compact top trims its tiles' clocks after routing as the standard top does (section Tile
+clocks), with three settings of its own that the routing stage reads:
+
+- two rounds of trimming and routing again instead of one, since a delay buffer inserted in the
+  first round is timed on estimated wires and, once routed, can leave its tile several ps off the
+  aim;
+- no BUFx2 as a tile's feed, because a BUFx2 feed spread its tile's clock by 14 ps between SS and FF
+  on the first compact top;
+- an aim for each tile instead of the common 25 ps, set at the middle of that tile's own SS and FF
+  offsets.
+
+A tile reads earlier at FF than at SS, by a different amount for each tile, so no common aim can put
+every tile at the middle of the 10 ps window at both corners (the design review, R30-5). The aims
+cannot be set from the flow's own estimate either, since that estimate differs from sign-off's by 13
+to 23 ps, differently for each tile and layout. Each aim is therefore calibrated on the previous
+layout with sign-off's parasitics. A tile's SS offset moves with its aim, and its FF offset about
+0.63 times as far, so the mid-point of its two offsets moves (1 + 0.63) / 2 = 0.815 times as far as
+the aim. To bring a mid-point m to zero, the aim moves m / 0.815 = 1.22 m earlier. The aims are a
+calibration against the tile's views and the top's tree, to be measured again when either changes.
+``make clock-alignment-haro_rast_c-SS`` and ``-FF`` give each tile's offsets and their mid-point.
+
 What has been run
 -----------------
 
@@ -1653,3 +1967,7 @@ The figures of release 2.4 on this page come from the layouts of runs rast_tile-
 haro_rast-42 to -46 (``runs/runs.csv``), each named with its figure. The tile's runs were made on
 release 2.3's RTL, before the contribution gating, and the top's on release 2.3's tile. Release
 2.4's final layouts are signed off in its release run.
+
+The compact part's figures are not on this page. Its layouts, with their timing, drop, power and
+congestion, are given in the run record Compact floorplan, and its sign-off in release 3.0's release
+run.

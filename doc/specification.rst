@@ -16,6 +16,9 @@ Release 2.4 keeps that function, those ports and registers, and every result in 
 adds clock gates that keep registers, SRAMs and the broadcast wires still when they carry nothing
 new (sections Contribution gating, Memories and Clock gates).
 
+Release 3.0 adds a compact part, Haro-RAST C, which differs from the standard part only in the
+SRAMs of its list buffers (section Compact part). Everything else on this page holds for both parts.
+
 Ports, registers and reset behaviour at the ports are in the interface description. The Python
 reference model (``model/haro_model.py``) implements every rule of the Arithmetic section and is the
 reference for bit-exact results.
@@ -627,3 +630,149 @@ has four chains. The top has 17: chains 0 to 15 on ``core_clk`` each pass throug
 share of the top's own flops, and chain 16 holds the APB domain. No chain exceeds 2,500 flops. In shift
 mode ``scan_en`` is held at 1 and both clocks run at 100 MHz. Every clock gate, the SRAMs' included,
 has its test enable on ``scan_en`` and is open in shift mode (section Clock gates).
+
+Compact part
+------------
+
+Haro-RAST C is the rasterizer of a cost-reduced headset SoC, which builds its list memories from the
+kit's ``fakeram7`` set and gives the macro a narrower slot. It is built from the same commit as the
+standard part, as the block ``haro_rast_c``. Each of its two list buffers is one
+``fakeram7_256x256``, which holds 256 records of 256 bits, in place of two ``fakeram_256x128``. The
+standard part stays as release 2.4 built it, and building one part never overwrites the other's
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - standard part
+     - compact part
+   * - list buffer
+     - ``rtl/list_buf.sv``
+     - ``rtl/compact/list_buf.sv``
+   * - SRAMs of list buffer b
+     - ``u_list_buf.buffer[b].u_list_lo`` (record bits 127:0) and ``u_list_hi`` (bits 255:128), each
+       an ``sram_256x128`` around a ``fakeram_256x128`` of 16.72 x 84 um
+     - ``u_list_buf.buffer[b].u_list``, an ``sram_256x256`` (``rtl/sram_256x256.sv``) around a
+       ``fakeram7_256x256`` of 33.25 x 84 um, with the whole record at its index
+   * - SRAM macros in the top
+     - six
+     - four
+   * - drop and power analysis, per list SRAM at one access per cycle
+     - 3.0 mW
+     - 6.0 mW
+   * - design file
+     - ``designs/haro_rast.json``
+     - ``designs/haro_rast_c.json``
+   * - block and sign-off configuration
+     - ``haro_rast``, ``haro_rast_1200``
+     - ``haro_rast_c``, ``haro_rast_c_1200``
+   * - die
+     - 354.94 x 238.68 um
+     - 330.59 x 238.68 um (the floorplan and power plan, section Compact part)
+
+The design file picks the part. It lists ``rtl/compact/list_buf.sv`` and ``rtl/sram_256x256.sv`` in
+place of ``rtl/list_buf.sv``, names both SRAM masters and the part's own constraints, and every other
+source is the standard part's.
+
+Everything else is the standard part's. The top module is still ``haro_rast``, because the SoC's
+testbench and the project's testbench instantiate it by that name. The ports keep their names,
+directions, widths, order and edges, the registers are unchanged, and ``ID.REVISION`` reads 0x23 in
+both parts, since no register or port differs. The formats, the arithmetic, the pixel groups, the
+tile (``rast_tile``, the same macro in both parts), the result buffers (two ``sram_256x128``,
+``u_res_collect.buffer[b].u_result``), the clocks, clock gates, crossings, resets and scan follow the
+sections above. The list buffer keeps its ports and its one-cycle read, so every result leaves the
+compact part with the same value and in the same cycle as from the standard part.
+
+Both parts' views carry the cell name ``haro_rast`` and the same ports, so a Liberty file or netlist
+of one part links without a message in place of the other's. You tell the hand-off views apart by
+their names (``haro_rast_c.*`` for the compact part) and their sha256, which the integration notes
+list. Software tells the parts apart by the SoC's own ID, not by ``ID.REVISION``.
+
+List buffer
+~~~~~~~~~~~
+
+Each list buffer shares its SRAM's single port between the filling side and the reading side, as in
+the standard part. The chip enable is the OR of the buffer's write enable and read enable, both
+registers, and the address is the write address while the buffer fills and the read address
+otherwise. A write stores the whole record at its index, and a read returns it in the next cycle.
+A buffer is either filling or in use, so its SRAM is never read and written in one cycle.
+
+The wrapper ``sram_256x256`` has the ports of ``sram_256x128`` with 256-bit data. It clocks its
+macro through the project's clock gate, connected as the table in section Memories gives. The gate's
+clock is ``core_clk``, its enable is the wrapper's chip enable, which is also the macro's ``ce_in``,
+and its test enable is ``scan_en``. The macro is therefore clocked only in cycles with an access,
+and on every edge in shift mode. Read data are valid only in the cycle after a read and are captured
+there.
+
+The macro's timing view is typical only, like the 128-bit macro's, so the constraints of both parts
+derate every SRAM alike, whatever its master, and its clock pin stands about 50 ps ahead of the
+registers (section Clocks). A 256-bit access costs about two 128-bit ones, so power and drop analysis
+count 6.0 mW for each 256x256 macro at one access per cycle. The macro's own power view gives it the
+128-bit macro's energy per access and leakage, so the compact part's power table (``make
+power-table-haro_rast_c``) gives sign-off's figure and, beside it, one with the list macros' view
+power and leakage doubled.
+
+Simulation model of the list SRAM
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's simulation model of ``fakeram7_256x256`` ORs a write into the old word and drives X on
+every edge without ``ce_in``, as the 128-bit macro's model does. The testbench and sign-off therefore
+use the project's own model, ``sim/fakeram7_256x256.v``, written from the kit's views. It acts only
+on a rising clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - inputs at the edge
+     - array afterwards
+     - ``rd_out`` afterwards
+   * - ``ce_in`` high, ``we_in`` low
+     - unchanged
+     - the addressed word
+   * - ``ce_in`` high, ``we_in`` high
+     - the addressed word replaced by ``wd_in``
+     - the addressed word as it was before the write
+   * - ``ce_in`` low
+     - unchanged
+     - unchanged
+   * - ``ce_in`` unknown
+     - every word unknown
+     - unknown
+   * - ``ce_in`` high, ``addr_in`` or ``we_in`` unknown
+     - every word unknown
+     - the old word at a known address, unknown at an unknown one
+
+An edge without an access keeps the last word read, as a stopped clock does, so read data never
+change without an access. Neither that word nor the old word that a write returns is used, because
+the RTL captures read data only in the cycle after a read. A word that was never written reads
+unknown.
+
+``make sram-model`` runs the model's own testbench, ``tb/models/fakeram7_256x256_tb.sv``, which
+checks every access against the words that the array must hold. It reads back to back after writes,
+checks that read data hold on edges without an access and while the clock is stopped, writes and
+reads every address in a shuffled order, and runs 2,000 random steps of writes, reads and idle edges.
+Half of those writes set data bits only where the old word's are clear, so that a model that merges
+a write into the old word fails. The test ends with an unknown address, write enable and enable,
+after each of which every word must read unknown. It stops at the first fault and prints its cause.
+``make test-sram-model`` runs the same test on three bad copies of the model, each made by a script
+in ``tests/cases``, and passes only if each copy fails for its own reason alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - case
+     - change to the model
+     - the test fails on
+   * - ``stray_write``
+     - a write also stores its word at the address with bit 6 inverted
+     - a write to one address also changed another
+   * - ``read_without_access``
+     - an edge with ``ce_in`` low reads the addressed word
+     - read data changed without a read
+   * - ``late_output``
+     - read data pass a register behind the array
+     - read data one cycle late
