@@ -8,11 +8,12 @@
 # A work tree has no lock folder beside it, so sign-off reports lock as N/A and judges each
 # commit by the limits that it holds itself. The verdict records hold those N/A lines, so that a
 # rebuild beside a lock fails its comparison.
-RELEASES := 1.1 2.0 2.2 2.3
+RELEASES := 1.1 2.0 2.2 2.3 2.4
 release_title_1.1 := releases 1.0 and 1.1
 release_title_2.0 := release 2.0
 release_title_2.2 := releases 2.1 and 2.2
 release_title_2.3 := release 2.3
+release_title_2.4 := release 2.4
 release_root = build/release-$(1)
 release_tree = $(call release_root,$(1))/repo
 release_logs = $(call release_root,$(1))/logs
@@ -24,6 +25,7 @@ release_steps_1.1 := signoff handoff check-handoff
 release_steps_2.0 := signoff handoff check-handoff
 release_steps_2.2 := signoff handoff check-handoff handoff-eco check-handoff-eco
 release_steps_2.3 := signoff handoff check-handoff
+release_steps_2.4 := signoff handoff check-handoff
 release_steps = $(release_steps_$(1))
 RELEASE_COMPARE := python3 scripts/release_compare.py
 RELEASE_VERDICTS := python3 scripts/release_verdicts.py
@@ -39,6 +41,7 @@ release_reports_1.1 := build/signoff build/eco/build/signoff
 release_reports_2.0 := build/signoff
 release_reports_2.2 := build/signoff
 release_reports_2.3 := build/signoff
+release_reports_2.4 := build/signoff
 release_reports = $(addprefix $(call release_tree,$(1))/,$(release_reports_$(1)))
 
 # Recorded configurations that a commit's steps do not sign off

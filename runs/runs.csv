@@ -100,3 +100,9 @@ haro_rast-52,top,signoff slack electrical clocks power ir,42.2,0,13.5,,0,,07c125
 rast_tile-32,tile,signoff,5.9,0,3.9,0,0,3309.9,100666b,contribution gating and operand isolation on the closed flow; 10.175 mW; SIGNOFF PASS in the --record run and the release run; clock-tree slew 47.8 ps; Vt 9.8% SLVT and 72.0% RVT
 haro_rast-53,top,signoff,41.5,0,13.5,0,0,2786.7,a7869c9,tile clocks aimed 4 ps later with a delay buffer ahead of tile 6's; alignment +1.6 to +7.3 ps at SS and -9.1 to -0.8 ps at FF; 109.6 mW; drop 1.17% (VSS); flat +28.5 / +7.6 ps
 release-2.4,both,make signoff,28.5,0,7.6,0,0,,100666b,clean checkout and empty build beside the lock; SIGNOFF PASS at the release bars at both levels with the power goals passed; own checks pass; final DEFs equal the working build's; hand-off check within 1.15 ps; flat figures
+haro_rast_c-1,top,signoff,23.9,0,13.7,0,0,2810.0,679f92f,first compact top with a 22.69 um west channel (78905 um2); 28 passed with levels and record failed for a tile GDS written again and no record row; own checks failed on alignment (tile 1 +16.5 ps at SS; tile 0 -12.0 ps at FF); clock-tree slew 115.4 ps and two spare units over 40 um; drop 1.21% / 1.49%
+haro_rast_c-2,top,detailed route,-1.1,-2.2,14.9,0,0,,679f92f,west channel 17.51 um (77666 um2): 16% of its gcells at 90% or more and drop 1.04% / 1.28%; beside it 27.88 um (80142 um2 over the goal): +9.0 ps and drop 0.92% / 1.33%; 22.69 um kept
+haro_rast_c-3,top,final,25.0,0,14.5,0,0,,5d812f5,two trim rounds and no BUFx2 feed before the per-tile aims; tiles +2.2 to +7.9 ps at SS and -9.3 to +2.9 ps at FF; clock-tree slew 63.8 ps at SS; layout timer's figures
+haro_rast_c-4,top,final,23.6,0,14.5,0,0,,5d812f5,per-tile aims taken on run -3; tiles -2.4 to +8.3 ps at SS and -5.8 to -1.5 ps at FF; layout timer's figures
+haro_rast_c-5,top,final,13.3,0,15.2,0,0,,899bb14,collector's spare group in the channel nearest its cells and one spare region over the west channel; the new placement left tile 0 at +16.3 ps at SS with run -4's aims; layout timer's figures
+haro_rast_c-6,top,signoff slack electrical clocks,16.8,0,15.3,0,0,,f51276e,aims taken again on run -5; tiles -3.2 to +4.1 ps at SS and -3.1 to +6.8 ps at FF; every spare unit within 32.2 um; port-register skew 12.5 ps

@@ -2,19 +2,35 @@ name,figure,value
 haro_rast_1200,bench_cycles,33152
 haro_rast_1200,bench_early_time_permille,986
 haro_rast_1200,bench_pair_rate_permille,988
-haro_rast_1200,cell_area_um2,2786.88
+haro_rast_1200,cell_area_um2,2786.72
 haro_rast_1200,core_area_um2,83440
 haro_rast_1200,die_area_um2,84717.6
 haro_rast_1200,excepted_endpoints,108
 haro_rast_1200,exceptions,14
-haro_rast_1200,hold_slack_ns,0.013484
+haro_rast_1200,hold_slack_ns,0.013485
 haro_rast_1200,max_delays_ns,0.833
 haro_rast_1200,period_ns,0.833
-haro_rast_1200,power_mw,109.598
-haro_rast_1200,setup_slack_ns,0.042151
+haro_rast_1200,power_mw,109.592
+haro_rast_1200,setup_slack_ns,0.041533
 haro_rast_1200,synth_cells,6546
 haro_rast_1200,timed_endpoints,14258
-haro_rast_1200,wire_length_um,472108
+haro_rast_1200,wire_length_um,472081
+haro_rast_c_1200,bench_cycles,33152
+haro_rast_c_1200,bench_early_time_permille,986
+haro_rast_c_1200,bench_pair_rate_permille,988
+haro_rast_c_1200,cell_area_um2,2793.64
+haro_rast_c_1200,core_area_um2,77679.8
+haro_rast_c_1200,die_area_um2,78904.7
+haro_rast_c_1200,excepted_endpoints,108
+haro_rast_c_1200,exceptions,14
+haro_rast_c_1200,hold_slack_ns,0.01532
+haro_rast_c_1200,max_delays_ns,0.833
+haro_rast_c_1200,period_ns,0.833
+haro_rast_c_1200,power_mw,108.445
+haro_rast_c_1200,setup_slack_ns,0.016758
+haro_rast_c_1200,synth_cells,6473
+haro_rast_c_1200,timed_endpoints,14198
+haro_rast_c_1200,wire_length_um,525419
 haro_rast_eco,bench_cycles,33152
 haro_rast_eco,bench_early_time_permille,986
 haro_rast_eco,bench_pair_rate_permille,988
