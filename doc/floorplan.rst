@@ -1690,7 +1690,8 @@ column, from the south edge to y 68.64 um and from the west edge to the array, a
 67.56 um holds the APB block. The first placement pass fences the splat input, scheduler, feeder and
 list buffer logic to the west region, the APB block and its reset logic to the block below the list
 column, and the collector and the output to the east region. Placement then releases these fences,
-as in the standard part.
+as in the standard part, and on release 3.0's layout the APB block's cells gather in the south strip
+below the first tile column, near its pins (their centre at 90.1, 8.0 um).
 
 The locked area goal is at most 80,000 um2, which at a height of 238.68 um allows a die 335.18 um
 wide. Everything but the west channel takes 1.08 + 33.25 + 239.544 + 16.20 + 16.72 + 0.02 + 1.08 =
