@@ -477,7 +477,7 @@ test-sram-timing:
 	grep "^sram_timing: FAIL" $$log; \
 	echo "Case sram_timing_no_sram: failed as expected"
 
-# Excerpts of the sign-off logs of release 2.1's two levels and release 2.2's top for review
+# Excerpts of the sign-off logs of every level for review
 # The build folder is a link to a cache outside the checkout, whose path each log names; the
 # excerpt gives the folder relative to the repository instead.
 .PHONY: report-excerpts

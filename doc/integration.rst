@@ -2,11 +2,186 @@ Haro-RAST integration notes
 ===========================
 
 Haro-RAST is delivered as one hard macro, ``haro_rast``, which holds eight placed copies of the
-hardened pixel tile ``rast_tile`` and six SRAM macros. You place the macro as a whole, feed it two
+hardened pixel tile ``rast_tile`` and six SRAM macros. From release 3.0 a compact part of the same
+macro, with four SRAMs in a narrower outline, is delivered beside it (section Release 3.0). You place the macro as a whole, feed it two
 clocks, two resets and one supply pair, and connect its three interfaces and its scan ports: the
 splat input on the west edge, the results on the east edge, and the APB registers and scan ports on
 the south edge. Its ports and their behaviour are in the interface description, and its size, pin
 edges and layers in the floorplan and power plan (sections Top and Power).
+
+Release 3.0: the compact part
+-----------------------------
+
+Release 3.0 builds two parts from one commit. The standard part, the macro ``haro_rast`` described
+below, is release 2.4's, unchanged: its final layouts equal release 2.4's by the sha256 of their DEF.
+The compact part, Haro-RAST C, is a second macro for a narrower slot, with the same function, clock,
+tile, ports, pin order, edges and port budgets. Its list buffers are one ``fakeram7_256x256`` per bin
+in place of two ``fakeram_256x128``, so it holds four SRAMs, and its outline is 330.588 x 238.68 um
+(the floorplan and power plan, section Compact part). Both macros carry the cell name ``haro_rast``
+and ``ID.REVISION`` 0x23, so software and the chip's netlist cannot tell them apart; the chip's own ID
+tells software which part it has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - standard part (``haro_rast``)
+     - compact part (``haro_rast_c``)
+   * - outline
+     - 354.942 x 238.68 um, 84,718 um2
+     - 330.588 x 238.68 um, 78,905 um2
+   * - cell, ports, pin order, edges, layers, port budgets
+     - ``haro_rast``, release 2.2's
+     - the same
+   * - pin places
+     - release 1.1's table (``flow/haro_rast/pins_release_1.1.tcl``)
+     - its own table (``flow/haro_rast_c/pins.tcl``): the south pins 10.368 um further west with
+       the array, the APB pins at x 52.0 to 56.9 um, the east pins 24.354 um further west with the
+       east edge, and each bus pin between its SRAMs' pins
+   * - SRAM macros
+     - six ``fakeram_256x128``
+     - two ``fakeram7_256x256`` (list buffers) and two ``fakeram_256x128`` (result buffers)
+   * - tiles
+     - eight ``rast_tile``, release 2.4's
+     - the same eight, in the same array and channels
+   * - supply bumps (section Power)
+     - 28 a rail
+     - 24 a rail
+   * - scan chains (section Scan)
+     - ``flow/haro_rast/scan_chains.txt``
+     - ``flow/haro_rast_c/scan_chains.txt``: the same lengths and polarities, stitched by place on
+       its own floorplan
+   * - mean ``core_clk`` insertion at the top's registers, SS and FF
+     - 347.3 ps and 221.1 ps
+     - 349.9 ps and 220.1 ps
+   * - power at TT on the workload, as sign-off counts it
+     - 109.6 mW (locked goal at most 120 mW)
+     - 108.4 mW (locked goal at most 112 mW); 109.59 mW with the list macros' view figures doubled
+   * - hand-off
+     - ``build/handoff/haro_rast``
+     - ``build/handoff/haro_rast_c``, files ``haro_rast_c.*``
+
+The two parts' views carry the same cell and ports, so a view of one part links silently in place of
+the other's. Each part needs its own views, parasitics, constraints and test program. The chain
+tables give both parts 16 core chains of 2,032 or 2,033 flops and an APB chain of 80, but the order
+of the flops in each chain follows each part's own layout, so a test program generated for one part
+fails on the other. Take each part's files from its own hand-off folder, and check them by the sha256
+of the table below, which ``make handoff-sums`` wrote from the hand-off of release 3.0's release run.
+A GDS file carries the time that it was written, so a rebuild gives its GDS files other sums; the
+compact part's netlist and slow view in the working build equal the release run's by sha256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - part
+     - file
+     - sha256
+   * - rast_tile
+     - ``rast_tile.gds``
+     - ``4190c7d838a3cf49ace5c343ccc351ae4e277c279b2bea2770a6905196889a95``
+   * - rast_tile
+     - ``rast_tile.lef``
+     - ``51f5c737e5c9219d3124f28cf23b35e64f8ba10be1424c2279862d484550da0e``
+   * - rast_tile
+     - ``rast_tile_ss.lib``
+     - ``8d70302c198adb76ccd44f2489dfe5498abb2c0dd8d94710b2d1fa88fb80c3ec``
+   * - rast_tile
+     - ``rast_tile_tt.lib``
+     - ``70c38ca1578e27b9ca09356c099d6d279bbcd8b73b9e98a009cf83bafe11fb44``
+   * - rast_tile
+     - ``rast_tile_ff.lib``
+     - ``f9a916f2dd63c4b874973d35fe376da0e8a3d0d2331502211f19eff159f7f2aa``
+   * - rast_tile
+     - ``rast_tile.v``
+     - ``0cf635f62e69481b1568d0e6344793e5c70e525f241eb631c2d2e023516a2fed``
+   * - rast_tile
+     - ``rast_tile_ss.spef``
+     - ``a98c4f6169a7b8443929831ab65b2d14e62cd706ced8dda9c16c0259abd3977f``
+   * - rast_tile
+     - ``rast_tile_tt.spef``
+     - ``a98c4f6169a7b8443929831ab65b2d14e62cd706ced8dda9c16c0259abd3977f``
+   * - rast_tile
+     - ``rast_tile_ff.spef``
+     - ``a98c4f6169a7b8443929831ab65b2d14e62cd706ced8dda9c16c0259abd3977f``
+   * - rast_tile
+     - ``rast_tile_func.sdc``
+     - ``3222462e5e0dd5c96bfa96199fb5cfcaa3c18c48369a6d6837b2243ba3b1c7ed``
+   * - rast_tile
+     - ``rast_tile_shift.sdc``
+     - ``cd58f4b789648a9a7411d4ac304326313641d311c3eb0d44843271d759e6edcb``
+   * - haro_rast
+     - ``haro_rast.gds``
+     - ``8bf006c8a72a6c2f7c81ceb9d153e03ab789465563c31a70c2a477e1f587e4ec``
+   * - haro_rast
+     - ``haro_rast.lef``
+     - ``4b96cf8f2647dcffcc397c4a75387802e1baa21b7614873415ff1b7d6fba48c2``
+   * - haro_rast
+     - ``haro_rast_ss.lib``
+     - ``56d70922dc6bd29ce5a5b1c013e2e2aaf2793b2db2249b765aeaf6fe6edf8e07``
+   * - haro_rast
+     - ``haro_rast_tt.lib``
+     - ``b5743e2a5b27b94d717188504e5c404fa0230f0fd5120cb6b298eed0d2c812c4``
+   * - haro_rast
+     - ``haro_rast_ff.lib``
+     - ``917ee9bba6a2e626f105c691a3152cbd5c29a0f586adaaed971790a7fb9d71cb``
+   * - haro_rast
+     - ``haro_rast.v``
+     - ``ed2235aa5ef7f877c11edf4d3ebf87d89a56d31a4a95608b3cc8b4eb008271e5``
+   * - haro_rast
+     - ``haro_rast_ss.spef``
+     - ``05002999fd51e43a94b1d386d112f0d1d949702eaf4d869d1838a14c8deb5545``
+   * - haro_rast
+     - ``haro_rast_tt.spef``
+     - ``05002999fd51e43a94b1d386d112f0d1d949702eaf4d869d1838a14c8deb5545``
+   * - haro_rast
+     - ``haro_rast_ff.spef``
+     - ``05002999fd51e43a94b1d386d112f0d1d949702eaf4d869d1838a14c8deb5545``
+   * - haro_rast
+     - ``haro_rast_func.sdc``
+     - ``9e51f8fd2c591008405943a222ca67a70e0ea6bb94bfa58577adbca673023d9a``
+   * - haro_rast
+     - ``haro_rast_shift.sdc``
+     - ``e79be9b1c275f8b7c653b78e586b4cfa5686621a9e323dc358777a17979f8f60``
+   * - haro_rast_c
+     - ``haro_rast_c.gds``
+     - ``3cb3f5570176c406bbea2f9214a100bfe51de10d484a4b1ba8b1a4edfe976883``
+   * - haro_rast_c
+     - ``haro_rast_c.lef``
+     - ``63e14cd029da84fe80075e6870d9095904a3aaff075e7277bcde336800f79e86``
+   * - haro_rast_c
+     - ``haro_rast_c_ss.lib``
+     - ``d7761264877716af1039415993e2f2a5762b524218bd873e8ffd5cfd40ac428a``
+   * - haro_rast_c
+     - ``haro_rast_c_tt.lib``
+     - ``72bb493ba4a6fce491f05cce0d2671d62c6b1e41bef9771225f8a484dc2685ce``
+   * - haro_rast_c
+     - ``haro_rast_c_ff.lib``
+     - ``24fed9d9bde403d3d455698c0790b6dee5eac7389c38535d1f02ce1cd9ec3eef``
+   * - haro_rast_c
+     - ``haro_rast_c.v``
+     - ``d196a11efd332b22e317f7a65fba71e8cb070c826d861c09a72ac139aa9d0bfa``
+   * - haro_rast_c
+     - ``haro_rast_c_ss.spef``
+     - ``da9326a82e9dd3f5f798910832db58943ffd02a1272b13ecb8a9a438e1cbec39``
+   * - haro_rast_c
+     - ``haro_rast_c_tt.spef``
+     - ``da9326a82e9dd3f5f798910832db58943ffd02a1272b13ecb8a9a438e1cbec39``
+   * - haro_rast_c
+     - ``haro_rast_c_ff.spef``
+     - ``da9326a82e9dd3f5f798910832db58943ffd02a1272b13ecb8a9a438e1cbec39``
+   * - haro_rast_c
+     - ``haro_rast_c_func.sdc``
+     - ``6c9435af11e43482a399b732154e1a8f80bdca593989c747d80e5fef265c4eec``
+   * - haro_rast_c
+     - ``haro_rast_c_shift.sdc``
+     - ``8a580166088d9eaa09e6ccaea807fa0a9841015216ca8fff420fc0c1ae456eb4``
+
+The compact part's SRAMs are derated as the standard part's, by one pattern over both masters
+(section Views). Its power counts the list macros by their view, which gives the 256x256 macro the
+256x128 macro's energy per access and leakage; with those figures doubled, as a real 256-bit access
+would cost, the compact part draws 109.589 mW, against release 2.4's 109.592 mW (section Power).
 
 Release 2.4
 -----------
@@ -449,6 +624,10 @@ scripts (``$FLOW_HOME/platforms/asap7``, with ``FLOW_HOME`` at ``/opt/orfs/flow`
      - ``lef/fakeram_256x128.lef``
    * - SRAM ``fakeram_256x128``, Liberty (typical only)
      - ``lib/NLDM/fakeram_256x128.lib``
+   * - SRAM ``fakeram7_256x256`` of the compact part, LEF
+     - ``lef/fakeram7_256x256.lef``
+   * - SRAM ``fakeram7_256x256`` of the compact part, Liberty (typical only)
+     - ``lib/NLDM/fakeram7_256x256.lib``
    * - standard cells, Liberty at each corner
      - ``lib/NLDM/asap7sc7p5t_GROUP_VT_CORNER_nldm_*.lib*`` (RVT, LVT and SLVT)
    * - standard cells, LEF and GDS
@@ -456,9 +635,9 @@ scripts (``$FLOW_HOME/platforms/asap7``, with ``FLOW_HOME`` at ``/opt/orfs/flow`
    * - technology LEF
      - ``lef/asap7_tech_1x_201209.lef``
 
-The SRAM's Liberty gives typical figures only, and the same file serves every corner. The top's
-constraints derate its cells by 10% early and late instead of the 5% of every other cell, so every
-figure of a path through an SRAM is an estimate.
+Each SRAM's Liberty gives typical figures only, and the same file serves every corner. The tops'
+constraints derate every SRAM master (``*/fakeram*``) by 10% early and late instead of the 5% of
+every other cell, so every figure of a path through an SRAM is an estimate.
 
 Constraints
 ~~~~~~~~~~~
@@ -738,9 +917,11 @@ M9. The floorplan and power plan gives every layer of both grids (section Power)
 The top's drop analysis assumes bumps on a 50 um pitch for each rail, with a 16 um square pad.
 Each pad feeds the grid at points 4 um apart along every M9 strap of its rail under the pad. The VSS
 pattern is offset by half a pitch from the VDD pattern in both directions, and only pads that lie
-wholly on the die count, which gives 28 bumps of each rail. Your bumps should match this pattern,
-since the top's share of the drop holds only for this feed. ``make power-sources`` writes the feed
-points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_rast.common.toml``.
+wholly on the die count, which gives 28 bumps of each rail on the standard part's die and 24 on the
+compact part's. Your bumps should match this pattern, since the top's share of the drop holds only
+for this feed. ``make BLOCK=haro_rast power-sources`` and ``make BLOCK=haro_rast_c power-sources``
+write each part's feed points from its own grid, under ``[power]`` in its own configuration
+(``signoff/haro_rast_1200.toml`` and ``signoff/haro_rast_c_1200.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -755,6 +936,16 @@ points from the top's grid, and they stand under ``[power]`` in ``signoff/haro_r
    * - VSS
      - 39.97 + 50 i, for i from 0 to 6
      - 31.84 + 50 j, for j from 0 to 3
+   * - VDD, compact part
+     - 52.79 + 50 i, for i from 0 to 5
+     - 56.84 + 50 j, for j from 0 to 3
+   * - VSS, compact part
+     - 27.79 + 50 i, for i from 0 to 5
+     - 31.84 + 50 j, for j from 0 to 3
+
+On the compact die no VDD pad stands over the list column and no VSS pad over the result column.
+With its feed the compact part reads 1.53% on VSS, in the collector channel beside the result column, and 0.90% on VDD in release 3.0's release run, under the top's 1.8%
+and the aim of 1.6% (run record Compact floorplan).
 
 The drops of the two levels add, and the specification's 3% per rail is shared out as 1.2% for the
 tile and 1.8% for the top at 1.2 GHz (the floorplan and power plan, section Drop budget and bumps).
@@ -799,7 +990,11 @@ Every scan flop of the kit has only an inverted output, so a chain of odd length
 inverted at its output (the interface description, section Scan). The chain tables
 ``flow/rast_tile/scan_chains.txt`` and ``flow/haro_rast/scan_chains.txt``, which ``make scan-table``
 writes from the final netlists, give each chain's length and polarity for the release at hand, and
-the tables below give them for the last releases. Up to release 2.3 each tile chain held 934 flops
+the tables below give them for the last releases. The compact part's table,
+``flow/haro_rast_c/scan_chains.txt``, gives the same lengths and polarities as the standard part's in
+release 2.4 and 3.0 (16 core chains of 2,032 or 2,033 flops, the five of 2,033 inverting, and the APB chain
+of 80), but its chains are stitched by place on its own floorplan, so their flops come in another
+order. Up to release 2.3 each tile chain held 934 flops
 and delivered its input as sent.
 
 Release 2.2 made a spare scan flop of the APB block the ``ACCESS_ERROR`` register and joined it to
@@ -1061,22 +1256,28 @@ that timed another layout or other tile views.
      - the top's layout, DEF, netlist and GDS, with the tile's views
    * - ``make top-views``
      - the top's LEF and its Liberty views at the three corners
+   * - ``make BLOCK=haro_rast_c final gds``, ``make top-views-haro_rast_c``
+     - the compact part's layout, DEF, netlist and GDS, and its LEF and Liberty views
+       (``haro_rast_c.lef``, ``haro_rast_c_ss.lib`` and so on, with the cell ``haro_rast``)
    * - ``make signoff``
-     - both levels with their views, then the sign-off runs ``rast_tile_1200`` and
-       ``haro_rast_1200`` in ``build/signoff/NAME`` with their parasitics at each corner, then the
-       project's own checks of both levels
+     - all three levels with their views, then the sign-off runs ``rast_tile_1200``,
+       ``haro_rast_1200`` and ``haro_rast_c_1200`` in ``build/signoff/NAME`` with their parasitics at
+       each corner, then the project's own checks of every level
    * - ``make eco ECO_PATCH=eco/NAME.patch``
      - a later metal-only change on the final top: both levels' layouts, then the changed top's
        layout, DEF, netlist and GDS in ``build/haro_rast_eco``; it stops at once without a patch
    * - ``make handoff``
-     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder
+     - the resolved constraints in ``build/handoff-sdc``, then the hand-off folder with a folder for
+       the tile and each part (``HANDOFF_TOPS=haro_rast`` leaves the compact part out)
    * - ``make check-handoff``
      - the hand-off, then its check against the sign-off runs
+   * - ``make handoff-sums``
+     - the sha256 of every hand-off view of each part, in ``build/handoff/sha256.rst``
    * - ``make test-check-handoff``
      - the hand-off, then the check on each damaged copy, which must fail
    * - ``make releases``
-     - releases 1.0, 1.1, 2.0, 2.1 and 2.2 with their hand-off views, from their own commits (section
-       Earlier releases)
+     - releases 1.0 to 2.4 with their hand-off views, from their own commits (section Earlier
+       releases)
 
 ``make handoff`` takes each level's parasitics from ``build/signoff/rast_tile_1200`` and
 ``build/signoff/haro_rast_1200``. To take them from a sign-off run kept under another name, give its
@@ -1088,10 +1289,12 @@ Earlier releases
 
 ``make releases`` rebuilds the earlier releases from their own commits, which it reads from the
 README's Releases table. Releases 1.0 and 1.1 come from commit e879525, release 2.0 from commit
-aceb82e, releases 2.1 and 2.2 from commit 96ce11c, and release 2.3 from commit b8b1840. Each commit is
-checked out in a work tree of its own, under ``build/release-1.1``, ``build/release-2.0``,
-``build/release-2.2`` and ``build/release-2.3``, and the four rebuilds run one after the other, each
-judged by its own commit's limits. In each work tree the commit's own ``make signoff``, ``make
+aceb82e, releases 2.1 and 2.2 from commit 96ce11c, release 2.3 from commit b8b1840 and release 2.4
+from commit 100666b. Each commit is checked out in a work tree of its own, under
+``build/release-1.1``, ``build/release-2.0``, ``build/release-2.2``, ``build/release-2.3`` and
+``build/release-2.4``, and the rebuilds run one after the other, each judged by its own commit's
+limits. Release 2.4 has no verdict record yet: its first rebuild writes one (``make
+release-verdicts-record-2.4``), and until then its comparison fails for want of it. In each work tree the commit's own ``make signoff``, ``make
 handoff`` and ``make check-handoff`` run, and in commit 96ce11c's also ``make handoff-eco`` and
 ``make check-handoff-eco``. Every figure is then compared with that commit's record, and every
 verdict line of the steps' logs with the release's verdict record (run record Releases rebuilt from
@@ -1114,6 +1317,8 @@ their commits).
      - ``build/release-2.2/repo/build/handoff/release-2.2``
    * - 2.3
      - ``build/release-2.3/repo/build/handoff``
+   * - 2.4
+     - ``build/release-2.4/repo/build/handoff``
 
 Release 1.1's top is release 1.0's layout with a functional ECO beside the APB pins, and its tile is
 release 1.0's. Release 2.0 is the 1.2 GHz grade in release 1.1's outline and pins. Release 2.2's top
@@ -1450,3 +1655,11 @@ them.
 
 The release 2.4 figures in these notes come from the run records named with them, whose layouts
 came before the release's last changes. Its final figures come from release 2.4's release run.
+
+The release 3.0 figures in these notes come from its release run (``runs/release-3.0.rst``): ``make
+signoff`` from a clean clone beside the locked limits, with an empty build folder, built the tile and
+both tops and gave SIGNOFF PASS at the release bars at ``rast_tile_1200``, ``haro_rast_1200`` and
+``haro_rast_c_1200``, and every check of the project's own passed at both tops; ``make handoff``,
+``make check-handoff`` and ``make handoff-sums`` followed. The tile's and the standard top's final
+DEFs equal release 2.4's by sha256, so every figure of the standard part in these notes still holds.
+The compact part's figures of earlier layouts are named with the run records that give them.

@@ -106,3 +106,4 @@ haro_rast_c-3,top,final,25.0,0,14.5,0,0,,5d812f5,two trim rounds and no BUFx2 fe
 haro_rast_c-4,top,final,23.6,0,14.5,0,0,,5d812f5,per-tile aims taken on run -3; tiles -2.4 to +8.3 ps at SS and -5.8 to -1.5 ps at FF; layout timer's figures
 haro_rast_c-5,top,final,13.3,0,15.2,0,0,,899bb14,collector's spare group in the channel nearest its cells and one spare region over the west channel; the new placement left tile 0 at +16.3 ps at SS with run -4's aims; layout timer's figures
 haro_rast_c-6,top,signoff slack electrical clocks,16.8,0,15.3,0,0,,f51276e,aims taken again on run -5; tiles -3.2 to +4.1 ps at SS and -3.1 to +6.8 ps at FF; every spare unit within 32.2 um; port-register skew 12.5 ps
+release-3.0,all,make signoff,16.7,0,7.6,0,0,,409affa,clean checkout and empty build beside the lock; SIGNOFF PASS at the release bars at rast_tile_1200 haro_rast_1200 and haro_rast_c_1200 with goals lock and record passed; every own check passed at both tops; the tile and standard top equal release 2.4 by sha256; hand-off check within 1.15 ps; compact flat figures
