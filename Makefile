@@ -73,7 +73,7 @@ SYNTH_INPUTS := $(sort $(wildcard $(RTL_DIR)/*.sv)) $(part_sources_$(BLOCK)) $(w
 # The top's stages also read its channel procedures and the tile's views. The compact part's
 # stages run the standard top's scripts with its own settings, floorplan and grid.
 layout_inputs_haro_rast := flow/haro_rast/channels.tcl flow/haro_rast/spares.tcl flow/haro_rast/view_latency.tcl \
-	flow/haro_rast/pins_release_1.1.tcl $(TILE_VIEW_FILES)
+	flow/haro_rast/floorplan_lib.tcl flow/haro_rast/pins_release_1.1.tcl $(TILE_VIEW_FILES)
 layout_inputs_haro_rast_c := $(sort $(wildcard flow/haro_rast/*.tcl) flow/haro_rast_c/pins.tcl) $(TILE_VIEW_FILES)
 LAYOUT_COMMON := $(wildcard flow/lib/*.tcl) flow/$(BLOCK)/setup.tcl $(SDC_HELPER_DIR)/sdc.tcl \
 	$(wildcard constraints/$(BLOCK)/*.sdc) tools/tools.mk $(layout_inputs_$(BLOCK))
