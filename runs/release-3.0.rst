@@ -175,6 +175,15 @@ bar is 3 ps)::
 ``make handoff-sums`` wrote the sha256 of every view of each part, which the integration notes list
 (section Release 3.0: the compact part).
 
+After the release run
+---------------------
+
+The floorplan procedures that both tops share were then moved into one file of their own (commit
+c071643), in place of two copies. Both tops were built again from the floorplan in the working
+build: the standard top's floorplan database came out equal byte for byte, so no later stage ran
+again, and the compact top's final DEF equals the release run's by sha256 (``f81b50c5...``), so the
+release stands for that commit.
+
 Not run
 -------
 
