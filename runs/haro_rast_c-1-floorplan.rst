@@ -35,8 +35,8 @@ stands flush with the east edge in place of the output strip. Each region spans 
      - 354.942 x 238.68, 84,718
      - 330.588 x 238.68, 78,905
 
-The die lies 1,095 um2 under the locked goal of 80,000 um2 and 105 um2 over the plan's aim of about
-78,800 um2.
+The die lies 1,095 um2 under the locked goal of 80,000 um2 and 105 um2 over the aim of about
+78,800 um2, a die about 330 um wide.
 
 Channel width
 -------------
@@ -99,8 +99,8 @@ macros' pins, on a third of the M4 tracks beside it. The crowding is vertical, b
 where the 256 write data bits run from their input registers to both macros' pins 85 um apart and
 the 512 read data bits run to the feeder; at 17.51 um 16% of the channel's gcells are at 90% or more,
 and the layout lost 21 ps of setup against 22.69 um. 27.88 um crowds least but lies over the area
-goal. The width chosen is 22.69 um (``west_channel 22.0`` snapped to the macro step), the plan's
-about 22 um: its window keeps 11% of gcells at 90% or more, the router finds no overflow and no
+goal. The width chosen is 22.69 um (``west_channel 22.0`` snapped to the macro step), the aimed
+width of about 22 um: its window keeps 11% of gcells at 90% or more, the router finds no overflow and no
 violation, and the die keeps 1,095 um2 of the goal.
 
 .. image:: ../doc/images/haro_rast_c_congestion.png

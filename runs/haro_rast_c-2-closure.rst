@@ -27,7 +27,7 @@ on the routed wires of the first (commit 5d812f5). The delay buffers then came b
 their aim, every tile lay within 10 ps at both corners, and the worst clock-tree pin read 63.8 ps at
 SS.
 
-The plan asks that each tile be aimed at the middle of its own SS and FF offsets. The flow times
+The design review (row R30-5) asks that each tile be aimed at the middle of its own SS and FF offsets. The flow times
 both corners in one session, so it can estimate only the slow one, and its estimate lay 13 to 23 ps
 from the offset of the tile's registers' mean that sign-off's parasitics give, differently for each
 tile. The compact part's settings therefore give each tile an aim of its own, calibrated on the last
