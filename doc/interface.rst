@@ -30,7 +30,8 @@ Top-level ports
    * - ``core_clk``
      - in
      - south
-     - 1.2 GHz (0.833 ns) in functional mode, 100 MHz in scan shift
+     - at most 1.2 GHz (0.833 ns) in functional mode (range in the specification, section Clocks),
+       100 MHz in scan shift
    * - ``core_rst_n``
      - in
      - south
@@ -54,7 +55,7 @@ Top-level ports
    * - ``splat_in_first``
      - in
      - west
-     - the beat is a bin header
+     - the beat is a bin header (low on every record)
    * - ``splat_in_last``
      - in
      - west
@@ -126,8 +127,8 @@ and its other bits are ignored.
 
 ``splat_in_first`` is read only while the block waits for a header. A beat taken while it waits,
 with ``splat_in_first`` low, is discarded, so after a core reset that cut a list short the rest of
-that list is dropped until the next header arrives. ``splat_in_first`` on a beat inside an open
-list is ignored, and that beat is stored as a record.
+that list is dropped until the next header arrives. ``splat_in_first`` must be low on every record.
+Inside an open list it is ignored, and the beat is stored as a record.
 
 Records past the 256th of a list are taken and dropped. The bin is then rendered with its first
 256 records and ``ERROR.LIST_OVERFLOW`` is set.
@@ -192,7 +193,9 @@ Registers
    * - 0x010
      - ``ERROR``
      - W1C
-     - bit 0 ``LIST_OVERFLOW``, set when a list had more than 256 records. Bit 1
+     - bit 0 ``LIST_OVERFLOW``, set when a list had more than 256 records. It sets on the third
+       ``apb_clk`` rising edge after the ``core_clk`` edge that takes the list's 257th record, or on the
+       fourth when the synchronizer takes an edge more. Bit 1
        ``ACCESS_ERROR``, set when an APB access completes with ``apb_pslverr`` high. Both are 0
        after an APB reset, and a write of 1 clears a bit without changing the other
 
@@ -200,17 +203,20 @@ Writes to read-only registers complete without error and change nothing. Bits no
 and ignore writes.
 
 ``IDLE`` is 1 when no list is open or held, no group is running and no result is held. Result buffer
-bits 5:4 are 1 from the start of a bin that uses the buffer until its last beat has been sent.
+bits 5:4 are 1 from the start of a bin that uses the buffer until its last beat has been sent. Bins
+take list buffers 0 and 1 in turn, and result buffers 0 and 1 in turn, from buffer 0 after a core reset.
 ``STOPPED`` is 1 when ``ENABLE`` has reached the core as 0, ``splat_in_ready`` is low and the core is
 idle, all at the same time.
 Before you reset the core or stop ``core_clk``, clear ``ENABLE`` and wait for ``STOPPED``: a bin
 whose header was taken in the cycles before ``ENABLE`` reached the core keeps ``STOPPED`` at 0 until
-its last result beat has been sent. ``IDLE`` alone can read 1 for up to three ``apb_clk`` cycles after
-such a header was taken.
+its last result beat has been sent. ``IDLE`` alone can read 1 for up to three ``apb_clk`` cycles, or four
+when the synchronizer takes an edge more, after such a header was taken.
 
 Every status bit crosses from the core through its own two-stage synchronizer, so bits read in one
-access can come from different core cycles. ``BIN_COUNT`` crosses as a Gray code and never reads a
-value that the core's count did not hold.
+access can come from different core cycles. The core's status register follows the core by at most
+two ``core_clk`` cycles, and a read shows that register as it was two ``apb_clk`` cycles before the
+access completes, or three when a synchronizer takes an edge more. ``BIN_COUNT`` crosses as a Gray
+code and never reads a value that the core's count did not hold.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -237,7 +243,8 @@ Requests that meet
    * - A core reset while a bin is being received, rendered or sent
      - every list, group and result in the core is dropped; no further beat of them is sent
    * - An APB access during a core reset
-     - completes as usual; ``STATUS`` shows the reset values, and ``BIN_COUNT`` holds its last value
+     - completes as usual. ``STATUS`` reads ``IDLE`` 1, the buffer bits 0, and ``STOPPED`` 1 exactly when
+       ``ENABLE`` has reached the core as 0. ``BIN_COUNT`` holds its last value (0 after an APB reset)
        until the APB side has seen the core leave reset and two ``apb_clk`` cycles more, at most eight
        ``apb_clk`` cycles after ``core_rst_n`` rises, and then reads 0. An access with ``apb_pslverr``
        high sets ``ERROR.ACCESS_ERROR``, and a write of 1 clears it, as at any other time
@@ -247,10 +254,11 @@ Requests that meet
        header can still be taken until the third ``core_clk`` rising edge after the fifth ``apb_clk``
        rising edge that follows the fall of ``apb_rst_n``, and none after that until ``ENABLE`` is
        written to 1 again
-   * - An APB reset that falls while an access with ``apb_pslverr`` high is under way
-     - the access completes if its access phase ends before ``apb_pready`` falls, and sets
-       ``ERROR.ACCESS_ERROR``, which the reset then clears. ``ERROR`` reads 0 after the reset in either
-       case
+   * - An APB reset that meets an access with ``apb_pslverr`` high, under way when ``apb_rst_n`` falls
+       or started while ``apb_pready`` is low
+     - An access phase that ends before ``apb_pready`` falls completes and sets
+       ``ERROR.ACCESS_ERROR``, which the reset then clears. An access phase that meets ``apb_pready``
+       low waits, completes once ``apb_pready`` is high again, and then sets ``ACCESS_ERROR``
 
 Release 2.2 differs
 ~~~~~~~~~~~~~~~~~~~
@@ -293,8 +301,8 @@ Edges are counted from the first rising edge after the pin changes.
 A core reset alone sets no error and tears no count: the APB side holds ``BIN_COUNT`` and reloads its
 overflow reference while the core is in reset and for two ``apb_clk`` cycles after. It leaves
 ``CTRL.ENABLE`` as it was, so with ``ENABLE`` at 1 a header offered after the fifth edge is taken, and
-with ``ENABLE`` at 0 ``splat_in_ready`` stays low until software writes it. It also leaves
-``ERROR.ACCESS_ERROR`` as it was. An APB reset alone leaves the lists and bins already taken running,
+with ``ENABLE`` at 0 ``splat_in_ready`` stays low until software writes it. It also leaves both bits of
+``ERROR`` as they were. An APB reset alone leaves the lists and bins already taken running,
 and clears ``ENABLE`` and ``ERROR``.
 
 Release 1.0 differs

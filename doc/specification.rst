@@ -283,7 +283,8 @@ Each tile keeps two pixel banks, and groups alternate banks so that group g + 1 
 drains. The bin scheduler starts a group only when its bank is free, and starts a bin only when
 its list is complete and its result buffer is empty. It ends a group early when every active tile reports
 ``grp_done`` with the tag of the bank's latest start, by closing the group with a null record carrying the
-end flag. Records already in flight change nothing, because their pixels have stopped. The tag makes sure
+end flag. The end record follows at most eight grid slots after the record that stops the group's last
+pixel. Records already in flight change nothing, because their pixels have stopped. The tag makes sure
 that status left from a bank's previous group, or from an idle bank after reset, never ends a group.
 
 The result collector grants the tiles in turn, one each cycle, so a tile can hand over a result every
@@ -503,6 +504,9 @@ Clocks
      - 100 MHz
      - 100 MHz
      - ``apb_regs`` and the APB side of its synchronizers
+
+In functional mode ``core_clk`` can run at any frequency from 400 MHz to 1.2 GHz, with ``apb_clk`` at up
+to 100 MHz, and every latency given in cycles holds over that range.
 
 The two clocks are asynchronous. The top's clock tree balances its own flops against the tiles' internal
 latency taken from their timing views, and the SRAM clock pins hang on the register tree, not on a macro
